@@ -1,5 +1,6 @@
 // Design sources of tau_top, in compile order
 rtl/common/cfg_sync.v
+rtl/common/copy_reg.v
 rtl/common/reset_sync.v
 rtl/common/stat_sync.v
 rtl/common/sync_bit.v
@@ -34,7 +35,6 @@ rtl/lane/lane_add.v
 rtl/lane/lane_addx.v
 rtl/lane/lane_chain.v
 rtl/lane/lane_conv.v
-rtl/lane/lane_copy.v
 rtl/lane/lane_dsp.v
 rtl/lane/lane_max.v
 rtl/lane/lane_mul.v

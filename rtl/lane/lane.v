@@ -62,7 +62,7 @@ module lane #(
     genvar sc;
     generate
         for (sc = 0; sc < 4; sc = sc + 1) begin : step_copy
-            lane_copy u_step (.clk(clk), .d(aph == 3'd0 || aph == 3'd3), .q(issue_step[sc]));
+            copy_reg u_step (.clk(clk), .d(aph == 3'd0 || aph == 3'd3), .q(issue_step[sc]));
         end
     endgenerate
 
@@ -268,8 +268,8 @@ module lane #(
             // step 0 of the tree stage, and clear ahead of it, a copy per neuron
             wire dense_step0, dense_clear;
 
-            lane_copy u_step0 (.clk(clk), .d(~tk[8][TK_STEP]), .q(dense_step0));
-            lane_copy u_clear (.clk(clk), .d(tk[7][TK_ACTIVE] & ~tk[7][TK_STEP]),
+            copy_reg u_step0 (.clk(clk), .d(~tk[8][TK_STEP]), .q(dense_step0));
+            copy_reg u_clear (.clk(clk), .d(tk[7][TK_ACTIVE] & ~tk[7][TK_STEP]),
                                .q(dense_clear));
 
             wire [15:0] bias;

@@ -359,7 +359,7 @@ module lane_conv (
 
     // The dense multipliers are in another row of the die, so their copy is placed next to
     // them and the long route falls in this stage, which has the time for it.
-    lane_copy #(.W(24)) u_feature_copy (.clk(clk), .d(column_max), .q(feature_copy));
+    copy_reg #(.W(24)) u_feature_copy (.clk(clk), .d(column_max), .q(feature_copy));
 
     // clip drops the low five bits of every output
     /* verilator lint_off UNUSEDSIGNAL */

@@ -3,7 +3,7 @@
 // yosys merges flip-flops with the same input even when they are marked keep; a kept
 // hierarchy boundary is what stops it.
 (* keep_hierarchy *)
-module lane_copy #(
+module copy_reg #(
     parameter W = 1
 ) (
     input  wire         clk,
