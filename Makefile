@@ -17,7 +17,7 @@ LPF := constraints/tau_top.lpf
 RTL_LIST := rtl/files.f
 RTL := $(shell grep -v '^//' $(RTL_LIST) 2>/dev/null)
 
-.PHONY: test release lint model-test unit tb synth synth-check pnr pnr-check pnr-ci-check pack \
+.PHONY: test release lint model-test unit tb synth synth-check device-pack place-report pnr pnr-check pnr-report pack \
         plant crossings constraints iofreeze lane-ooc vectors train figures clean
 
 test:
@@ -66,22 +66,32 @@ synth:
 synth-check: synth
 	$(PYTHON) flow/check_synth.py $(BUILD)/synth/stat.json flow/budget.txt
 
+# CI packs the netlist for the device without placing it; place and route is a
+# full-size run.
+device-pack: synth
+	@mkdir -p $(BUILD)/pack
+	$(STAGE) device-pack --in $(BUILD)/synth/tau_top.json $(LPF) flow/lane/chain_ends.py \
+	  --tool nextpnr-ecp5 --out $(BUILD)/pack/nextpnr.log -- \
+	  bash -c 'nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/tau_top.json --lpf $(LPF) \
+	    --pre-pack flow/lane/chain_ends.py --pack-only > $(BUILD)/pack/nextpnr.log 2>&1'
+	$(PYTHON) flow/check_pack.py $(BUILD)/pack/nextpnr.log
+
 # nextpnr exits non-zero on a missed clock; the run still writes its reports, and
-# pnr-check decides. CI packs with the timing listed (pnr-ci-check), a release
-# requires it met on the committed seed (pnr-check).
+# pnr-check decides. A release requires every clock and hold met on the committed
+# seed (pnr-check); pnr-report lists the missed clocks and fails only on the rest.
 PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 PNR_TIMEOUT ?= 5400
 
 pnr: synth
 	@mkdir -p $(PNR_DIR)
 	$(STAGE) pnr-seed$(SEED) --in $(BUILD)/synth/tau_top.json $(LPF) flow/lane/chain_ends.py \
-	  --tool nextpnr-ecp5 \
-	  --out $(PNR_DIR)/report.json $(PNR_DIR)/tau_top.config -- \
+	  flow/floorplan.py --tool nextpnr-ecp5 \
+	  --out $(PNR_DIR)/report.json $(PNR_DIR)/tau_top.config $(PNR_DIR)/tau_top.sdf -- \
 	  bash -c 'timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/tau_top.json --lpf $(LPF) \
 	    --placer static --router router2 --threads 6 --seed $(SEED) \
-	    --pre-pack flow/lane/chain_ends.py \
+	    --pre-pack flow/lane/chain_ends.py --pre-place flow/floorplan.py \
 	    --textcfg $(PNR_DIR)/tau_top.config --report $(PNR_DIR)/report.json \
-	    --write $(PNR_DIR)/routed.json > $(PNR_DIR)/nextpnr.log 2>&1; \
+	    --sdf $(PNR_DIR)/tau_top.sdf --write $(PNR_DIR)/routed.json > $(PNR_DIR)/nextpnr.log 2>&1; \
 	    grep -q "Program finished normally" $(PNR_DIR)/nextpnr.log'
 
 pnr-check: pnr
@@ -89,12 +99,25 @@ pnr-check: pnr
 	  --summary $(PNR_DIR)/summary.txt
 	$(PYTHON) flow/iofreeze/check_io.py --routed $(PNR_DIR)/routed.json \
 	  --report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log --lpf $(LPF)
+	$(PYTHON) flow/hold_check.py $(PNR_DIR)/tau_top.sdf
 
-pnr-ci-check: pnr
+pnr-report: pnr
 	$(PYTHON) flow/check_pnr.py $(PNR_DIR)/report.json $(PNR_DIR)/nextpnr.log --clocks 5 \
 	  --summary $(PNR_DIR)/summary.txt --timing-advisory
 	$(PYTHON) flow/iofreeze/check_io.py --routed $(PNR_DIR)/routed.json \
 	  --report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log --lpf $(LPF) --timing-advisory
+
+# placement only, with paths estimated from the placer's net delays
+PROBE_DIR = $(BUILD)/probe/seed$(SEED)
+PROBE_CLOCKS = --clock clk_a=100 --clock clk_ll=120 --clock clk_lr=120 --clock clk_o=40 --clock clk_b=40
+
+place-report: synth
+	@mkdir -p $(PROBE_DIR)
+	PLACE_DUMP=$(PROBE_DIR)/dump.json nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/tau_top.json \
+	  --lpf $(LPF) --placer static --seed $(SEED) --pre-pack flow/lane/chain_ends.py \
+	  --pre-place flow/floorplan.py --pre-route flow/place_dump.py > $(PROBE_DIR)/nextpnr.log 2>&1
+	$(PYTHON) flow/place_timing.py $(PROBE_DIR)/dump.json $(PROBE_CLOCKS) > $(PROBE_DIR)/timing.txt
+	grep -A2 '^==' $(PROBE_DIR)/timing.txt
 
 crossings: pnr
 	$(PYTHON) flow/crossings.py $(PNR_DIR)

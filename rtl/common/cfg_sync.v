@@ -3,7 +3,9 @@
 // side takes the copy into cfg_f at the next load_f and answers with the request's
 // level. A new copy is launched as soon as the previous one is acknowledged, so a
 // change reaches cfg_f within one round trip after it is made, and a copy always
-// follows a reset. Either domain's reset clears both ends of the handshake.
+// follows a reset. Either domain's reset clears both ends of the handshake. The fast
+// side loads cfg_f in groups of 64 bits, each with its own copy of the load strobe
+// and of the reset, because a wide vector spreads over the die.
 module cfg_sync #(
     parameter W = 8
 ) (
@@ -13,7 +15,7 @@ module cfg_sync #(
     input  wire         clk_f,
     input  wire         rst_f,
     input  wire         load_f,
-    output reg  [W-1:0] cfg_f,
+    output wire [W-1:0] cfg_f,
     output reg          cfg_valid_f
 );
 
@@ -49,19 +51,48 @@ module cfg_sync #(
     // Fast side
     (* ASYNC_REG = "TRUE" *) reg [1:0] req_sync;
 
+    wire take = load_f && req_sync[1] != req_seen;
+
     always @(posedge clk_f or posedge hs_rst_f)
         if (hs_rst_f) begin
             req_sync    <= 2'b00;
             req_seen    <= 1'b0;
-            cfg_f       <= {W{1'b0}};
             cfg_valid_f <= 1'b0;
         end else begin
             req_sync <= {req_sync[0], req_t};
-            if (load_f && req_sync[1] != req_seen) begin
-                cfg_f       <= hold;
+            if (take) begin
                 req_seen    <= req_sync[1];
                 cfg_valid_f <= 1'b1;
             end
         end
+
+    // Group loads. Each pending copy is computed from the next state of req_sync and
+    // req_seen, so it equals req_sync[1] != req_seen in every cycle out of reset.
+    localparam GROUP  = 64;
+    localparam GROUPS = (W + GROUP - 1) / GROUP;
+
+    wire pending_next = !hs_rst_f && req_sync[0] != (take ? req_sync[1] : req_seen);
+
+    genvar g;
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : group
+            localparam LOW   = g * GROUP;
+            localparam WIDTH = (W - LOW < GROUP) ? W - LOW : GROUP;
+
+            wire             pending, group_rst;
+            reg  [WIDTH-1:0] value;
+
+            copy_reg u_pending (.clk(clk_f), .d(pending_next), .q(pending));
+            reset_sync u_rst (.clk(clk_f), .arst(rst_o | rst_f), .rst(group_rst));
+
+            always @(posedge clk_f or posedge group_rst)
+                if (group_rst)
+                    value <= {WIDTH{1'b0}};
+                else if (load_f && pending)
+                    value <= hold[LOW +: WIDTH];
+
+            assign cfg_f[LOW +: WIDTH] = value;
+        end
+    endgenerate
 
 endmodule

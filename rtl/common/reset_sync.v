@@ -1,4 +1,7 @@
 // Asynchronous assert, synchronous release
+//
+// Kept as a hierarchy so that copies made to split a reset's fanout are not merged.
+(* keep_hierarchy *)
 module reset_sync (
     input  wire clk,
     input  wire arst,

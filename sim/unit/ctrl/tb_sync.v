@@ -1,8 +1,8 @@
-// cfg_sync and stat_sync: transfer, no torn copies, resend after each reset
+// cfg_sync and stat_sync: transfer, no torn copies across load groups, resend after each reset
 `timescale 1ns/1ps
 module tb_sync;
 
-    localparam W = 48;
+    localparam W = 152;
 
     reg clk_o = 0;
     reg clk_f = 0;
@@ -49,7 +49,7 @@ module tb_sync;
 
     // Every value is six equal bytes, so a torn copy shows up at once
     function [W-1:0] pattern(input [7:0] b);
-        pattern = {6{b}};
+        pattern = {(W / 8){b}};
     endfunction
 
     function consistent(input [W-1:0] v);

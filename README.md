@@ -26,8 +26,9 @@ over the reduced A24/D16 VME bus.
 
 ```
 make test        # what CI runs (.ci/run)
-make release     # four place-and-route seeds with timing required, long simulations,
-                 # coverage, netlist smoke test, four-state run
+make release     # four place-and-route seeds with timing and hold required, long
+                 # simulations, coverage, netlist smoke test, four-state run
+make place-report SEED=n   # placement only, with estimated paths per clock
 make train       # retrain and requantize the network, rewrite the presets
 make vectors     # rewrite tests/cases from the model
 make iofreeze    # the I/O-only placement run that froze the pinout
@@ -37,11 +38,11 @@ make lane-ooc    # one network lane placed alone at 133 MHz
 `make test` lints the design, runs the model's unit tests, checks the constraints and
 test vectors against their generators, runs the cell-model and unit testbenches and the
 top-level testbench's short set, synthesizes the whole design and checks its resources,
-places and routes it, lists its clock crossings, packs the bitstream, and applies every
-planted fault in `ci/planted.tsv` to a copy, failing unless each one is caught. It uses
-the machine's Yosys, nextpnr-ecp5, ecppack with the Trellis database, Verilator, Icarus
-Verilog and Python with NumPy; `.ci/run` installs pytest. It takes close to an hour,
-most of it placement and routing, against an aim of twenty minutes.
+packs it for the device with nextpnr (`make device-pack`, no placement), and applies
+every planted fault in `ci/planted.tsv` to a copy, failing unless each one is caught.
+Placement, routing, the crossing report and the bitstream are full-size runs of
+`make release`. It uses the machine's Yosys, nextpnr-ecp5, ecppack with the Trellis
+database, Verilator, Icarus Verilog and Python with NumPy; `.ci/run` installs pytest.
 
 ## Status
 
@@ -74,7 +75,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 |---|---|
 | Full-design routing and timing | not met: the design places (61,110 packed LUTs, 73%), but routing had not converged after five router2 passes (36,780 wires overused), and the placer's estimates put the array, left-link and oscillator clocks at 54, 69 and 34 MHz against 100, 120 and 40 (`runs/full-2.md`). CI runs placement, routing, the crossing report and packing as known misses; the release requires them |
 | Placement picture of the whole design | not made: it needs a routed design (`flow/picture.py`); `runs/iofreeze.png` shows the I/O placement |
-| Hold timing | not checked: nextpnr-ecp5 0.11.1 reports no hold analysis, and no other timer for the ECP5 is on this machine |
+| Hold timing | nextpnr-ecp5 0.11.1 reports no hold analysis, so `flow/hold_check.py` walks the shortest routed paths in nextpnr's SDF against the hold times, with the skew inside one clock assumed to be 300 ps; not yet run on the whole design |
 | Release runs | not run: four seeds with timing required, the long model cases, coverage, the netlist smoke test and the four-state run of the whole board (`make release`) |
 | Relock over the whole PLL phase range (R4, R8) | fails: in `sim/tb`'s `relock` scenario (five relocks, PLL phase errors spread over +-12 ns, dividers starting on alternate edges) one relock gives wrong candidates on 37 crossings and another gives a latency of 21 crossings; the cause is not yet found. CI runs it as a known miss (`make -C sim/tb known`) |
 | Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings |
@@ -88,6 +89,5 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Tracking | a drift probe that meets the eye edge can pass a frame with two bit errors, which parity misses (0 to 2 per 2 ns of drift in the receiver test) |
 | Reference switch | a LUT on the raw clock pins replaces the DCSC that nextpnr cannot route; it is only switched under PLL reset, and it is not simulated as a glitching mux |
 | Preset selection | the preset set is the geographic slot number modulo 4 |
-| CI time | close to an hour against the aim of twenty minutes, most of it placement and routing |
 | Planted fault P4 | equivalent: dropping `-nodsp` changes nothing because no product is left for yosys to map (`ci/equivalent.txt`) |
 | Pile-up subtraction | not started; it belongs to a later release |
