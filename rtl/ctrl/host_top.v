@@ -122,6 +122,7 @@ module host_top #(
 
     // VME slave
     wire [17:0] bus_addr;
+    wire [17:0] bus_addr_next;
     wire [15:0] bus_wdata;
     wire [15:0] bus_rdata;
     wire        bus_we, bus_re, bus_tag, bus_ack, bus_ack_tag;
@@ -143,6 +144,7 @@ module host_top #(
         .vme_buf_oe_n   (vme_buf_oe_n),
         .sys_reset      (sys_reset),
         .bus_addr       (bus_addr),
+        .bus_addr_next  (bus_addr_next),
         .bus_wdata      (bus_wdata),
         .bus_we         (bus_we),
         .bus_re         (bus_re),
@@ -305,15 +307,22 @@ module host_top #(
         .stg_we          (stg_we),
         .stg_wdata       (stg_wdata),
         .stg_rdata       (stg_rdata),
-        .pb_addr         (pb_addr),
         .pb_we           (pb_we),
         .pb_wdata        (pb_wdata),
         .pb_rdata        (pb_rdata),
-        .spy_addr        (spy_addr),
         .spy_we          (spy_we),
         .spy_wdata       (spy_wdata),
         .spy_rdata       (spy_rdata)
     );
+
+    // Playback and spy addresses
+    // The playback and spy unit registers each group's read word on its way back, so
+    // its memories get the address one cycle ahead and a read still answers in two
+    // cycles.
+    assign pb_addr  = bus_addr_next[15:0];
+    assign spy_addr = bus_addr_next[15:0];
+
+    wire unused_addr_next = &{1'b0, bus_addr_next[17:16]};
 
     // Configuration crossings
     cfg_sync #(.W(131)) u_cfg_ll (

@@ -1,8 +1,9 @@
 // Host registers, counters and memory windows, in the oscillator domain.
 // Every access takes exactly two cycles from the request to the acknowledge. Each
 // address belongs to one domain, and while the sequencer reports that domain down a
-// read returns 0xDEAD and sets a sticky bit, and a write is dropped and counted. The
-// map is in doc/interface.rst.
+// read returns 0xDEAD and sets a sticky bit, and a write is dropped and counted. A
+// write is decided in its request cycle and takes effect one cycle later, from
+// registered strobes. The map is in doc/interface.rst.
 module regfile #(
     parameter [15:0] BOARD_ID    = 16'h7A55,
     parameter [15:0] VERSION     = 16'h0100,
@@ -65,15 +66,13 @@ module regfile #(
 
     // memory windows
     output wire [8:0]   stg_addr,
-    output wire         stg_we,
+    output reg          stg_we,
     output wire [15:0]  stg_wdata,
     input  wire [15:0]  stg_rdata,
-    output wire [15:0]  pb_addr,
-    output wire         pb_we,
+    output reg          pb_we,
     output wire [15:0]  pb_wdata,
     input  wire [15:0]  pb_rdata,
-    output wire [15:0]  spy_addr,
-    output wire         spy_we,
+    output reg          spy_we,
     output wire [15:0]  spy_wdata,
     input  wire [15:0]  spy_rdata
 );
@@ -95,17 +94,30 @@ module regfile #(
     wire blk_b  = in_regs && block == 4'd4;
 
     wire is_down = blk_ll && down[0] || blk_lr && down[1] || blk_a && down[2] || blk_b && down[3];
-    wire wr      = bus_we && !is_down;
+
+    // Write stage
+    // The domain state and the decode take most of a cycle and the memories lie all
+    // over the die, so a write is registered here and lands one cycle after its
+    // request. bus_addr and bus_wdata hold until the next access.
+    reg wr;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            wr     <= 1'b0;
+            stg_we <= 1'b0;
+            pb_we  <= 1'b0;
+            spy_we <= 1'b0;
+        end else begin
+            wr     <= bus_we && !is_down;
+            stg_we <= bus_we && !is_down && sel_stg;
+            pb_we  <= bus_we && !is_down && sel_pb;
+            spy_we <= bus_we && !is_down && sel_spy;
+        end
 
     // Memory ports
     assign stg_addr  = bus_addr[8:0];
-    assign stg_we    = wr && sel_stg;
     assign stg_wdata = bus_wdata;
-    assign pb_addr   = bus_addr[15:0];
-    assign pb_we     = wr && sel_pb;
     assign pb_wdata  = bus_wdata;
-    assign spy_addr  = bus_addr[15:0];
-    assign spy_we    = wr && sel_spy;
     assign spy_wdata = bus_wdata;
 
     // Configuration registers

@@ -6,6 +6,14 @@
 // the aligned words and, FRAME_DELAY crossings later, the output frame of the same
 // crossing, both at entry (crossing - start crossing) mod 1024.
 //
+// The memories sit in groups of six, and each group has its own registers for the
+// host strobe, data and read word and for the spy writes, so no single register
+// drives memories all over the die. A host read answers two cycles after its
+// address. A host write lands one cycle after its strobe, at the address presented
+// then, so the address must hold for that cycle (the VME slave holds it for the whole
+// access). A spy entry is written one cycle after the end of its slot, from
+// registered copies of the word, the entry and the strobe.
+//
 // The modes and the start crossing are expected to change only at slot boundaries.
 // Because of the read ahead, playback decides on the start crossing S during slot
 // S - 2, so its settings must be in the array domain by then (spy needs them in slot
@@ -163,62 +171,157 @@ module playspy #(
 
     wire [39:0] frame_seen = fvalid ? frame : IDLE_FRAME;
 
-    // Memories, one block RAM per link and per output pair
-    wire [359:0] play_host;
-    wire [399:0] spy_host;
+    // Memories, one block RAM per link and per output pair, in groups of GROUP
+    localparam GROUP       = 6;
+    localparam PLAY_GROUPS = 36 / GROUP;
+    localparam SPY_GROUPS  = 36 / GROUP + 1;
 
-    genvar u;
+    wire [10*PLAY_GROUPS-1:0] play_group_word;
+    wire [10*SPY_GROUPS-1:0]  spy_group_word;
+
+    genvar g, k;
     generate
-        for (u = 0; u < 36; u = u + 1) begin : g_play
-            reg [9:0] mem [0:1023];
-            reg [9:0] array_q;
-            reg [9:0] host_q;
+        for (g = 0; g < PLAY_GROUPS; g = g + 1) begin : g_play
+            wire                we;
+            wire [9:0]          wdata;
+            wire [5:0]          unit;
+            wire [10*GROUP-1:0] host_q;
+            reg  [9:0]          host_word;
 
-            always @(posedge clk_a)
-                array_q <= mem[play_next_entry];
+            copy_reg #(.W(17)) u_host (
+                .clk (clk_o),
+                .d   ({play_we, play_wdata[9:0], play_addr[15:10]}),
+                .q   ({we, wdata, unit})
+            );
 
-            always @(posedge clk_o) begin
-                if (play_we && play_addr[15:10] == u)
-                    mem[play_addr[9:0]] <= play_wdata[9:0];
-                host_q <= mem[play_addr[9:0]];
-            end
+            for (k = 0; k < GROUP; k = k + 1) begin : g_unit
+                localparam [5:0] U = GROUP * g + k;
 
-            assign play_read[10*u +: 10] = array_q;
-            assign play_host[10*u +: 10] = host_q;
-        end
+                reg [9:0] mem [0:1023];
+                reg [9:0] array_q;
+                reg [9:0] host_read;
 
-        for (u = 0; u < 40; u = u + 1) begin : g_spy
-            reg [9:0] mem [0:1023];
-            reg [9:0] host_q;
-
-            if (u < 36) begin : g_word
                 always @(posedge clk_a)
-                    if (spy_word_we)
-                        mem[spy_entry] <= link_word[10*u +: 10];
-            end else begin : g_frame
-                always @(posedge clk_a)
-                    if (spy_frame_we)
-                        mem[spy_frame_at] <= frame_seen[10*(u-36) +: 10];
+                    array_q <= mem[play_next_entry];
+
+                always @(posedge clk_o) begin
+                    if (we && unit == U)
+                        mem[play_addr[9:0]] <= wdata;
+                    host_read <= mem[play_addr[9:0]];
+                end
+
+                assign play_read[10*U +: 10] = array_q;
+                assign host_q[10*k +: 10]    = host_read;
             end
 
             always @(posedge clk_o)
-                host_q <= mem[spy_addr[9:0]];
+                host_word <= group_word(unit, GROUP * g, host_q);
 
-            assign spy_host[10*u +: 10] = host_q;
+            assign play_group_word[10*g +: 10] = host_word;
+        end
+
+        for (g = 0; g < SPY_GROUPS - 1; g = g + 1) begin : g_spy
+            wire                we;
+            wire [9:0]          entry;
+            wire [10*GROUP-1:0] word;
+            wire [5:0]          unit;
+            wire [10*GROUP-1:0] host_q;
+            reg  [9:0]          host_word;
+
+            copy_reg #(.W(11 + 10*GROUP)) u_write (
+                .clk (clk_a),
+                .d   ({spy_word_we, spy_entry, link_word[10*GROUP*g +: 10*GROUP]}),
+                .q   ({we, entry, word})
+            );
+
+            copy_reg #(.W(6)) u_host (.clk(clk_o), .d(spy_addr[15:10]), .q(unit));
+
+            for (k = 0; k < GROUP; k = k + 1) begin : g_unit
+                reg [9:0] mem [0:1023];
+                reg [9:0] host_read;
+
+                always @(posedge clk_a)
+                    if (we)
+                        mem[entry] <= word[10*k +: 10];
+
+                always @(posedge clk_o)
+                    host_read <= mem[spy_addr[9:0]];
+
+                assign host_q[10*k +: 10] = host_read;
+            end
+
+            always @(posedge clk_o)
+                host_word <= group_word(unit, GROUP * g, host_q);
+
+            assign spy_group_word[10*g +: 10] = host_word;
+        end
+
+        begin : g_spy_frame
+            wire        we;
+            wire [9:0]  entry;
+            wire [39:0] word;
+            wire [5:0]  unit;
+            wire [59:0] host_q;
+            reg  [9:0]  host_word;
+
+            copy_reg #(.W(51)) u_write (
+                .clk (clk_a),
+                .d   ({spy_frame_we, spy_frame_at, frame_seen}),
+                .q   ({we, entry, word})
+            );
+
+            copy_reg #(.W(6)) u_host (.clk(clk_o), .d(spy_addr[15:10]), .q(unit));
+
+            for (k = 0; k < 4; k = k + 1) begin : g_unit
+                reg [9:0] mem [0:1023];
+                reg [9:0] host_read;
+
+                always @(posedge clk_a)
+                    if (we)
+                        mem[entry] <= word[10*k +: 10];
+
+                always @(posedge clk_o)
+                    host_read <= mem[spy_addr[9:0]];
+
+                assign host_q[10*k +: 10] = host_read;
+            end
+
+            assign host_q[59:40] = 20'd0;
+
+            always @(posedge clk_o)
+                host_word <= group_word(unit, 36, host_q);
+
+            assign spy_group_word[10*(SPY_GROUPS-1) +: 10] = host_word;
         end
     endgenerate
 
-    // Host read data, one cycle after the address
-    reg [5:0] play_unit;
-    reg [5:0] spy_unit;
+    // Host read data, two cycles after the address
+    // A group's word is zero unless the unit is one of its own, so the groups are ORed.
+    function [9:0] group_word(input [5:0] unit, input integer first, input [10*GROUP-1:0] words);
+        integer i;
+        begin
+            group_word = 10'd0;
+            for (i = 0; i < GROUP; i = i + 1)
+                if ({26'd0, unit} == first + i)
+                    group_word = words[10*i +: 10];
+        end
+    endfunction
 
-    always @(posedge clk_o) begin
-        play_unit <= play_addr[15:10];
-        spy_unit  <= spy_addr[15:10];
+    reg [9:0] play_any;
+    reg [9:0] spy_any;
+    integer   n;
+
+    always @* begin
+        play_any = 10'd0;
+        spy_any  = 10'd0;
+        for (n = 0; n < PLAY_GROUPS; n = n + 1)
+            play_any = play_any | play_group_word[10*n +: 10];
+        for (n = 0; n < SPY_GROUPS; n = n + 1)
+            spy_any = spy_any | spy_group_word[10*n +: 10];
     end
 
-    assign play_rdata = play_unit < 6'd36 ? {6'd0, play_host[10*play_unit +: 10]} : 16'd0;
-    assign spy_rdata  = spy_unit < 6'd40 ? {6'd0, spy_host[10*spy_unit +: 10]} : 16'd0;
+    assign play_rdata = {6'd0, play_any};
+    assign spy_rdata  = {6'd0, spy_any};
 
     // The spy memory is read-only from the host. Its write inputs are kept so that both
     // windows have the same port shape.

@@ -30,6 +30,10 @@ FAULTS = [
     ("ctrl/sequencer.v",
      "start_park <= pre_rel || state == S_HOLD || state == S_RELEASE && cyc < 3 * STEP;",
      "start_park <= 1'b0;", "tb_host"),
+    ("ctrl/regfile.v", "stg_we <= bus_we && !is_down && sel_stg;", "stg_we <= bus_we && sel_stg;",
+     "tb_host"),
+    ("ctrl/host_top.v", "assign pb_addr  = bus_addr_next[15:0];", "assign pb_addr  = bus_addr[15:0];",
+     "tb_host"),
 ]
 
 

@@ -94,13 +94,36 @@ module tb_host;
             spy_mem[m] = 0;
         end
 
+    // Playback and spy as playspy has them: the strobe and data are registered, the
+    // address is not, and the read word is registered once more
+    reg [15:0] pb_wdata_q, spy_wdata_q, pb_read, spy_read;
+    reg        pb_we_q, spy_we_q;
+
     always @(posedge clk_osc) begin
-        if (stg_we) stg_mem[stg_addr] <= stg_wdata;
-        if (pb_we)  pb_mem[pb_addr[9:0]] <= pb_wdata;
-        if (spy_we) spy_mem[spy_addr[9:0]] <= spy_wdata;
+        pb_we_q     <= pb_we;
+        pb_wdata_q  <= pb_wdata;
+        spy_we_q    <= spy_we;
+        spy_wdata_q <= spy_wdata;
+    end
+
+    always @(posedge clk_osc) begin
+        if (stg_we)   stg_mem[stg_addr] <= stg_wdata;
+        if (pb_we_q)  pb_mem[pb_addr[9:0]] <= pb_wdata_q;
+        if (spy_we_q) spy_mem[spy_addr[9:0]] <= spy_wdata_q;
         stg_rdata <= stg_mem[stg_addr];
-        pb_rdata  <= pb_mem[pb_addr[9:0]];
-        spy_rdata <= spy_mem[spy_addr[9:0]];
+        pb_read   <= pb_mem[pb_addr[9:0]];
+        spy_read  <= spy_mem[spy_addr[9:0]];
+        pb_rdata  <= pb_read;
+        spy_rdata <= spy_read;
+    end
+
+    // playspy reads with bus_addr_next, which must become bus_addr at the next edge
+    reg [17:0] addr_next_seen;
+
+    always @(posedge clk_osc) begin
+        if (!rst_osc && $realtime > 1000.0)
+            check(dut.u_vme.bus_addr === addr_next_seen, "bus_addr differs from bus_addr_next");
+        addr_next_seen <= dut.bus_addr_next;
     end
 
     host_top #(
@@ -538,15 +561,17 @@ module tb_host;
         rd_expect(18'h010 + 18'h2F0, 16'hDEAD);
         wr(18'h301, 16'h1234);
         wr(18'h01005, 16'h1234);
+        wr(18'h10005, 16'h1234);
         rd_expect(18'h000, 16'h7A55);
         rd_expect(18'h006, 16'h0014);
-        rd_expect(18'h010, 16'd2);
+        rd_expect(18'h010, 16'd3);
         wait_state(S_RUN, 500);
         check(cfg_valid_a && cfg_a[17:3] == 15'h7FFF && cfg_a[18 +: 12] == 12'hABC,
               "array settings resent after its reset");
         check(loads == 1, "preset load repeated after it had completed");
         rd_expect(18'h301, 16'h7FFF);
         rd_expect(18'h01005, 16'h0000);
+        rd_expect(18'h10005, 16'h0000);
 
         // Accesses in the first cycle after each domain's reset ends
         first_cycle(0, 18'h105, 16'h007F, S_START);

@@ -8,6 +8,7 @@ COMMON  := $(ROOT)/rtl/common/reset_sync.v $(ROOT)/rtl/common/sync_bit.v
 READOUT := $(ROOT)/rtl/daq/readout.v $(ROOT)/rtl/daq/readout_event.v \
            $(ROOT)/rtl/daq/slice_buffer.v $(ROOT)/rtl/daq/readout_fifo.v $(COMMON)
 PLAYSPY := $(ROOT)/rtl/daq/playspy.v
+COPY    := $(ROOT)/rtl/common/copy_reg.v
 
 VERILATOR := verilator --binary --timing -j 4 -O2 --x-assign unique --x-initial unique
 
@@ -22,7 +23,7 @@ run: lint readout readout-fails playspy playspy-fails
 
 lint:
 	verilator --lint-only -Wall --top-module readout $(READOUT)
-	verilator --lint-only -Wall --top-module playspy $(PLAYSPY)
+	verilator --lint-only -Wall --top-module playspy $(PLAYSPY) $(COPY)
 
 # readout against the model's event format
 
@@ -50,10 +51,10 @@ readout-fails: readout
 
 # playback and spy, self-checking
 
-$(BUILD)/playspy/Vtb_playspy: tb_playspy.v $(PLAYSPY)
+$(BUILD)/playspy/Vtb_playspy: tb_playspy.v $(PLAYSPY) $(COPY)
 	@mkdir -p $(BUILD)/playspy
 	$(VERILATOR) --top-module tb_playspy --Mdir $(BUILD)/playspy/obj -o ../Vtb_playspy \
-	  tb_playspy.v $(PLAYSPY) > $(BUILD)/playspy/build.log 2>&1 || \
+	  tb_playspy.v $(PLAYSPY) $(COPY) > $(BUILD)/playspy/build.log 2>&1 || \
 	  { tail -30 $(BUILD)/playspy/build.log; exit 1; }
 
 playspy: $(BUILD)/playspy/Vtb_playspy
@@ -68,10 +69,10 @@ playspy-fails: $(BUILD)/playspy/Vtb_playspy
 
 # the same tests under Icarus Verilog
 
-icarus: $(READOUT) $(PLAYSPY)
+icarus: $(READOUT) $(PLAYSPY) $(COPY)
 	@mkdir -p $(BUILD)/icarus
 	iverilog -g2012 -o $(BUILD)/icarus/tb_readout.vvp -s tb_readout tb_readout.v $(READOUT)
-	iverilog -g2012 -o $(BUILD)/icarus/tb_playspy.vvp -s tb_playspy tb_playspy.v $(PLAYSPY)
+	iverilog -g2012 -o $(BUILD)/icarus/tb_playspy.vvp -s tb_playspy tb_playspy.v $(PLAYSPY) $(COPY)
 	$(PYTHON) readout_case.py schedule $(BUILD)/icarus
 	vvp -n $(BUILD)/icarus/tb_readout.vvp +dir=$(BUILD)/icarus | tee $(BUILD)/icarus/readout.log
 	! grep -q FAIL $(BUILD)/icarus/readout.log

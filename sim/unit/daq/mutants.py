@@ -48,6 +48,10 @@ FAULTS = [
      "play_on        <= play_next_on;", "playspy"),
     ("playspy.v", "spy_done <= spy_started && !spy_on && frame_on == {FRAME_DELAY{1'b0}};",
      "spy_done <= spy_started && !spy_on;", "playspy"),
+    ("playspy.v", ".d   ({play_we, play_wdata[9:0], play_addr[15:10]}),",
+     ".d   ({play_we, play_wdata[9:0], unit}),", "playspy"),
+    ("playspy.v", ".d   ({spy_word_we, spy_entry, link_word[10*GROUP*g +: 10*GROUP]}),",
+     ".d   ({spy_word_we, spy_entry + 10'd1, link_word[10*GROUP*g +: 10*GROUP]}),", "playspy"),
 ]
 
 READOUT = ["readout.v", "readout_event.v", "slice_buffer.v", "readout_fifo.v"]

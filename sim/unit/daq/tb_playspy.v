@@ -204,15 +204,16 @@ module tb_playspy;
         end
     endtask
 
-    // Host accesses are driven 1 ns after an oscillator edge. Read data are checked in
-    // the cycle after the address, which is one cycle of read latency.
+    // Host accesses are driven 1 ns after an oscillator edge. Read data are checked two
+    // cycles after the address, one cycle for the input registers and one for the
+    // memory.
     task host_read_check(input spy, input [15:0] a, input [9:0] want);
         begin
             @(posedge clk_o);
             #1;
             if (spy) spy_addr = a;
             else     play_addr = a;
-            @(posedge clk_o);
+            repeat (2) @(posedge clk_o);
             #1;
             if (spy)
                 result(spy_rdata == {6'd0, want}, "spy read", {16'd0, a}, {16'd0, spy_rdata});
@@ -223,6 +224,7 @@ module tb_playspy;
 
     integer u;
     integer e;
+    integer m;
     integer base;
     integer stop_at;
     integer first;
@@ -235,35 +237,31 @@ module tb_playspy;
         #1;
         rst_a = 1'b0;
 
-        // Load the playback memory while the board runs live, and check it
+        // Load the playback memory while the board runs live, and check it. The
+        // address holds for the cycle after each strobe, as the VME slave holds it.
         @(posedge clk_o);
-        for (u = 0; u < 36; u = u + 1)
+        for (u = 0; u < 37; u = u + 1)
             for (e = 0; e < 1024; e = e + 1) begin
                 @(posedge clk_o);
                 #1;
-                play_addr  = {u[5:0], e[9:0]};
-                play_we    = 1'b1;
-                play_wdata = {6'h2a, play_word(e, u)};
+                play_addr  = u < 36 ? {u[5:0], e[9:0]} : {6'd40, 10'd5};
+                play_we    = u < 36 || e == 0;
+                play_wdata = u < 36 ? {6'h2a, play_word(e, u)} : 16'h03ff;
+                @(posedge clk_o);
+                #1;
+                play_we = 1'b0;
             end
-        @(posedge clk_o);
-        #1;
-        play_addr  = {6'd40, 10'd5};
-        play_wdata = 16'h03ff;
-        @(posedge clk_o);
-        #1;
-        play_we = 1'b0;
 
-        // back-to-back reads, checked one cycle after each address
-        for (u = 0; u < 36; u = u + 1)
-            for (e = 0; e < 1024; e = e + 1) begin
-                @(posedge clk_o);
-                #1;
-                if (u != 0 || e != 0)
-                    result(play_rdata == {6'd0, play_word(e == 0 ? 1023 : e - 1,
-                                                         e == 0 ? u - 1 : u)},
-                           "playback read", u * 1024 + e, {16'd0, play_rdata});
-                play_addr = {u[5:0], e[9:0]};
-            end
+        // back-to-back reads, checked two cycles after each address
+        for (m = 0; m < 36 * 1024 + 2; m = m + 1) begin
+            @(posedge clk_o);
+            #1;
+            if (m >= 2)
+                result(play_rdata == {6'd0, play_word((m - 2) % 1024, (m - 2) / 1024)},
+                       "playback read", m - 2, {16'd0, play_rdata});
+            if (m < 36 * 1024)
+                play_addr = m[15:0];
+        end
         host_read_check(1'b0, {6'd40, 10'd5}, 10'd0);
         host_read_check(1'b0, {6'd63, 10'd1023}, 10'd0);
         $display("playback memory loaded and read back at crossing %0d", crossing);
