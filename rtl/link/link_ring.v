@@ -51,9 +51,24 @@ module link_ring (
         if (we)
             slots[waddr] <= wdata;
 
-    // Slot of the next crossing, less the read offset
-    wire [3:0]  read_tag = xnum_low + 4'd1 - {1'b0, read_offset};
-    wire [14:0] slot     = slots[read_tag[2:0]];
+    // Read tag, registered in every ring
+    // The tag is the slot of the next crossing less the read offset. The sum is formed
+    // once for all rings, and each ring holds its own copy next to its RAM, so the only
+    // path across the die is into that copy. The copy lags xnum by a cycle, which never
+    // matters at a load: array_timebase steps xnum at the edge that ends an xlast cycle
+    // (or loads it at the start, which makes the next cycle phase 3), and a slot is two
+    // or three cycles long, so the cycle before an xlast cycle always belongs to the
+    // same slot and already holds the new xnum. read_offset is loaded at the same slot
+    // edges. tb_ring_tag checks the copy against the sum in every xlast cycle.
+    wire [3:0] read_tag;
+
+    copy_reg #(.W(4)) u_tag (
+        .clk (clk_a),
+        .d   (xnum_low + 4'd1 - {1'b0, read_offset}),
+        .q   (read_tag)
+    );
+
+    wire [14:0] slot = slots[read_tag[2:0]];
 
     always @(posedge clk_a or posedge rst_a)
         if (rst_a) begin

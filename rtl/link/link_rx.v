@@ -3,6 +3,8 @@
 // the retiming to link cycle 2 of the second crossing after the frame's own, the ring
 // write and the error count. Training and tracking are run by the side's link_sweep,
 // which serves one receiver at a time and drives its mode, slip position and delay line.
+// The receiver keeps its own copies of the reset, timebase and configuration, so that
+// it can be placed at its pin, and drives the ring's write port from flops.
 module link_rx #(
     parameter integer LOSS_RUN = 4    // framing errors in a row that lose alignment
 ) (
@@ -44,10 +46,10 @@ module link_rx #(
     // to the side's link_sweep
     output reg  [2:0]  mode,
     output reg         violation,
-    output wire        clean,
+    output reg         clean,
 
     // ring write
-    output wire        we,
+    output reg         we,
     output wire [2:0]  waddr,
     output wire [14:0] wdata,
 
@@ -70,6 +72,29 @@ module link_rx #(
 
     localparam integer LOSS_LAST_N = LOSS_RUN - 1;
     localparam [2:0]   LOSS_LAST   = LOSS_LAST_N[2:0];
+
+    // Local resets
+    // Each receiver has its own copies, asserted at once and released two cycles
+    // after the side's reset, so that one far flop does not drive every IOLOGIC and the
+    // sweep. The gearing copy is asserted even while the divider holds the link clock,
+    // and it releases after the edge clock runs again, as the IDDRX2F order needs. The
+    // instances keep their hierarchy, since synthesis would merge identical copies.
+    wire rst_here;
+    wire gear_rst_here;
+
+    (* keep_hierarchy *)
+    reset_sync u_rst (
+        .clk  (clk),
+        .arst (rst),
+        .rst  (rst_here)
+    );
+
+    (* keep_hierarchy *)
+    reset_sync u_gear_rst (
+        .clk  (clk),
+        .arst (gear_rst),
+        .rst  (gear_rst_here)
+    );
 
     // Pin cells
     reg        loadn;
@@ -96,7 +121,7 @@ module link_rx #(
         .D       (delayed),
         .SCLK    (clk),
         .ECLK    (eclk),
-        .RST     (gear_rst),
+        .RST     (gear_rst_here),
         .ALIGNWD (1'b0),
         .Q0      (q[0]),
         .Q1      (q[1]),
@@ -106,24 +131,19 @@ module link_rx #(
 
     // Local copies of the timebase and configuration
     // lcyc is copied from its next value and so stays in step, the rest follow a cycle
-    // late. The copies are kept apart, since synthesis would otherwise merge the
-    // identical ones of the 18 receivers into one.
-    reg [1:0] lcyc_here;
-    reg [3:0] xnum_here;
-    reg       run_here;
-    reg       enable_here;
-    reg [3:0] boundary_here;
-    reg [1:0] offset_here;
+    // late. copy_reg keeps the 18 receivers' copies apart.
+    wire [1:0] lcyc_here;
+    wire [3:0] xnum_here;
+    wire       run_here;
+    wire       enable_here;
+    wire [3:0] boundary_here;
+    wire [1:0] offset_here;
 
-    (* keep *)
-    always @(posedge clk) begin
-        lcyc_here     <= (lcyc == 2'd2) ? 2'd0 : lcyc + 2'd1;
-        xnum_here     <= xnum_low;
-        run_here      <= run;
-        enable_here   <= enable;
-        boundary_here <= boundary;
-        offset_here   <= offset;
-    end
+    copy_reg #(.W(14)) u_copy (
+        .clk (clk),
+        .d   ({(lcyc == 2'd2) ? 2'd0 : lcyc + 2'd1, xnum_low, run, enable, boundary, offset}),
+        .q   ({lcyc_here, xnum_here, run_here, enable_here, boundary_here, offset_here})
+    );
 
     // Sample stream
     // stream[1] is the oldest bit kept. In link cycle c the newest four bits are
@@ -156,6 +176,12 @@ module link_rx #(
 
     wire [11:0] fresh = {^frame[10:1], ~frame[0] | frame[11], frame[10:1]};
 
+    // The same frame taken from the stream of the next cycle, for the ring write
+    wire [15:1] upcoming     = {q, sample, history[11:5]};
+    wire [13:0] half_upcoming = end_bit[0] ? upcoming[15:2] : upcoming[14:1];
+    wire [11:0] frame_ahead  = end_bit[1] ? half_upcoming[13:2] : half_upcoming[11:0];
+    wire [10:0] fresh_ahead  = {~frame_ahead[0] | frame_ahead[11], frame_ahead[10:1]};
+
     // Retiming
     // completed is the frame that ends in this crossing's window, previous and older
     // those of the two windows before. A frame of crossing n whose start bit is at s
@@ -178,7 +204,6 @@ module link_rx #(
     // start_bit is s + 2, 0 to 26
     reg  [4:0]  start_bit;
     wire [1:0]  lag      = (start_bit >= 5'd15) ? 2'd2 : (start_bit >= 5'd3) ? 2'd1 : 2'd0;
-    wire [10:0] outgoing = (lag == 2'd2) ? completed[10:0] : (lag == 2'd1) ? previous : older;
 
     // Ring write
     // A probe that meets the eye edge may have passed frames with two bit errors, so
@@ -187,19 +212,13 @@ module link_rx #(
     // demultiplexer, because upstream parity errors must reach it as single zero words.
     // The mode only changes after the crossing edge, so a framing error seen at a probe
     // also stops the write at that edge directly.
-    wire       delivering    = mode == M_TRACK || mode == M_PROBE;
-    wire       probing       = mode == M_PROBE;
+    wire       delivering = mode == M_TRACK || mode == M_PROBE;
+    wire       probing    = mode == M_PROBE;
     reg  [1:0] quarantine;
-    wire       probe_framing = probing & completed[10];
-    wire       frame_valid   = delivering & ~outgoing[10] & ~probe_framing & (quarantine == 2'd0);
     reg  [3:0] tag;
 
     always @(posedge clk)
         tag <= xnum_here - 4'd2 - {2'b00, offset_here};
-
-    assign we    = cross_end;
-    assign waddr = tag[2:0];
-    assign wdata = {frame_valid, tag, frame_valid ? outgoing[9:0] : 10'd0};
 
     // Frame checks on the frame that ended in this window, taken at the crossing edge.
     // The mode acts on them in link cycle 1, the same cycle as link_sweep.
@@ -221,7 +240,9 @@ module link_rx #(
         if (cross_end && mode == M_SCAN)
             mask <= scan_first ? rise : mask & rise;
 
-    assign clean = |mask;
+    // Read by link_sweep only in link cycle 1, while mask holds from the crossing edge
+    always @(posedge clk)
+        clean <= |mask;
 
     // Mode
     // The receiver leaves for a retrain, a loss or a disable on its own, and link_sweep
@@ -233,8 +254,8 @@ module link_rx #(
 
     wire start_wait = act && (request && mode != M_IDLE || mode == M_LOST && auto_train);
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge rst_here)
+        if (rst_here) begin
             mode    <= M_IDLE;
             request <= 1'b0;
             bad_run <= 3'd0;
@@ -265,8 +286,8 @@ module link_rx #(
                 mode <= command_mode;
         end
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge rst_here)
+        if (rst_here) begin
             position  <= 4'd0;
             start_bit <= 5'd2;
         end else if (command && mode == command_expect) begin
@@ -284,8 +305,8 @@ module link_rx #(
     wire       target = selected && (mode == M_TRAIN || mode == M_PROBE) ||
                         group_moving && mode == M_SCAN;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge rst_here)
+        if (rst_here) begin
             loadn     <= 1'b0;
             move      <= 1'b0;
             direction <= 1'b0;
@@ -308,8 +329,8 @@ module link_rx #(
     reg         count_error;
     wire [16:0] errors_next = {1'b0, errors} + 17'd1;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge rst_here)
+        if (rst_here) begin
             count_error <= 1'b0;
             errors      <= 16'd0;
         end else begin
@@ -319,13 +340,71 @@ module link_rx #(
                 errors <= errors_next[15:0];
         end
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            quarantine <= 2'd0;
-        else if (act && selected && probe_armed && probing && framing)
-            quarantine <= 2'd3;
+    // selected and probe_armed change only at the end of link cycle 2, so their local
+    // copy is right in cycle 1, where it is used.
+    reg       probe_watch;
+    reg [1:0] quarantine_next;
+
+    always @(posedge clk)
+        probe_watch <= selected && probe_armed;
+
+    always @(*)
+        if (act && probe_watch && probing && framing)
+            quarantine_next = 2'd3;
         else if (act && quarantine != 2'd0)
-            quarantine <= quarantine - 2'd1;
+            quarantine_next = quarantine - 2'd1;
+        else
+            quarantine_next = quarantine;
+
+    always @(posedge clk or posedge rst_here)
+        if (rst_here)
+            quarantine <= 2'd0;
+        else
+            quarantine <= quarantine_next;
+
+    // Write stage
+    // The RAM writes at the edge that ends link cycle 2. we, the tag and the data are
+    // flops loaded at the end of cycle 1 with what the frame, the mode and the quarantine
+    // will be in cycle 2, so the write edge stays put and only flops drive the ring.
+    // A frame that ends in cycle 2 comes from the stream as it will be then. The side's
+    // commands land in cycle 2 and change the mode and the frame selection (position,
+    // start bit) only at its end, so the write stage leaves them out and takes the
+    // selection from cycle 1; tb_link_rx checks that no command comes in another cycle.
+    // The valid bit and data clear with the reset, as the mode does.
+    reg  [1:0]  write_lag;
+    reg         write_late;
+    reg         valid_ahead_q;
+    reg  [9:0]  word_ahead_q;
+
+    always @(posedge clk) begin
+        write_lag  <= lag;
+        write_late <= done_cycle == 2'd2;
+    end
+
+    wire [10:0] completed_ahead = write_late ? fresh_ahead :
+                                  (done_cycle == 2'd1) ? fresh[10:0] : held[10:0];
+    wire [10:0] outgoing_ahead  = (write_lag == 2'd2) ? completed_ahead :
+                                  (write_lag == 2'd1) ? previous : older;
+    wire        mode_kept       = enable_here && run_here && !(act && request) &&
+                                  !(act && framing && bad_run == LOSS_LAST);
+    wire        valid_ahead     = mode_kept && delivering && !outgoing_ahead[10] &&
+                                  !(probing && completed_ahead[10]) &&
+                                  quarantine_next == 2'd0;
+
+    always @(posedge clk)
+        we <= lcyc_here == 2'd1;
+
+    always @(posedge clk or posedge rst_here)
+        if (rst_here) begin
+            valid_ahead_q <= 1'b0;
+            word_ahead_q  <= 10'd0;
+        end else begin
+            valid_ahead_q <= valid_ahead;
+            word_ahead_q  <= valid_ahead ? outgoing_ahead[9:0] : 10'd0;
+        end
+
+    assign waddr = tag[2:0];
+    assign wdata = {valid_ahead_q, tag, word_ahead_q};
 
     // Crossing boundary and guard band
     wire [3:0] boundary_used = (boundary_here > 4'd11) ? 4'd11 : boundary_here;

@@ -61,9 +61,20 @@ module link_side (
     wire        group_moving, scan_first, line_move, line_direction, probe_armed;
     wire        verify_count;
 
+    // The sweep's reset is a local copy like each receiver's, so the two leave reset on
+    // the same edge and a retrain pulse in the first cycle reaches every receiver.
+    wire rst_sweep;
+
+    (* keep_hierarchy *)
+    reset_sync u_rst_sweep (
+        .clk  (clk),
+        .arst (rst),
+        .rst  (rst_sweep)
+    );
+
     link_sweep #(.N(18)) u_sweep (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (rst_sweep),
         .xnum_low         (xnum[3:0]),
         .lcyc             (lcyc),
         .run              (run),

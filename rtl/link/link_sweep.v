@@ -270,16 +270,21 @@ module link_sweep #(
         end
 
     // Local copies of the timebase and configuration
-    reg [1:0] lcyc_here;
-    reg [3:0] xnum_here;
-    reg       run_here;
-    reg [3:0] retrain_last;
-    reg       act;
+    // copy_reg keeps them apart from the receivers' identical copies, which synthesis
+    // would otherwise merge into one flop at some receiver.
+    wire [1:0] lcyc_here;
+    wire [3:0] xnum_here;
+    wire       run_here;
+    reg  [3:0] retrain_last;
+    reg        act;
+
+    copy_reg #(.W(7)) u_copy (
+        .clk (clk),
+        .d   ({(lcyc == 2'd2) ? 2'd0 : lcyc + 2'd1, xnum_low, run}),
+        .q   ({lcyc_here, xnum_here, run_here})
+    );
 
     always @(posedge clk) begin
-        lcyc_here  <= (lcyc == 2'd2) ? 2'd0 : lcyc + 2'd1;
-        xnum_here  <= xnum_low;
-        run_here   <= run;
         auto_train <= auto_value;
         act        <= lcyc_here == 2'd0;
     end

@@ -2,7 +2,9 @@
 ROOT  := ../../..
 BUILD ?= build/link
 OUT   := $(ROOT)/$(BUILD)/sim
-RTL   := $(ROOT)/rtl/common/sync_bit.v $(wildcard $(ROOT)/rtl/link/*.v)
+RTL   := $(addprefix $(ROOT)/rtl/common/,sync_bit.v copy_reg.v reset_sync.v) \
+         $(wildcard $(ROOT)/rtl/link/*.v)
+TIME  := $(ROOT)/rtl/trig/array_timebase.v
 CELLS := $(addprefix $(ROOT)/sim/cells/,DELAYF.v IDDRX2F.v CLKDIVF.v ECLKSYNCB.v)
 IVL   := iverilog -g2012 -Wall -Wno-timescale
 
@@ -14,9 +16,9 @@ rx_down_ARGS := +phase=3100 +drift_down
 rx_odd_ARGS  := +phase=9500 +release_odd
 rx_late_ARGS := +phase=17000 +release_odd +drift_down
 
-.PHONY: run lint ooc clean tb_ring tb_demux tb_link_side $(RX_RUNS)
+.PHONY: run lint ooc ooc-rings clean tb_ring tb_ring_tag tb_demux tb_link_side $(RX_RUNS)
 
-run: lint tb_demux tb_ring $(RX_RUNS) tb_link_side
+run: lint tb_demux tb_ring tb_ring_tag $(RX_RUNS) tb_link_side
 
 lint:
 	@for top in link_rx link_sweep link_timebase link_side link_ring demux link_count; do \
@@ -27,7 +29,11 @@ $(OUT)/%.vvp: %.v $(RTL) $(CELLS)
 	@mkdir -p $(OUT)
 	$(IVL) -o $@ -s $* $< $(RTL) $(CELLS)
 
-tb_ring tb_demux tb_link_side: %: $(OUT)/%.vvp
+$(OUT)/tb_ring_tag.vvp: tb_ring_tag.v $(RTL) $(TIME)
+	@mkdir -p $(OUT)
+	$(IVL) -o $@ -s tb_ring_tag $< $(RTL) $(TIME)
+
+tb_ring tb_ring_tag tb_demux tb_link_side: %: $(OUT)/%.vvp
 	vvp -n $< > $(OUT)/$@.log 2>&1; status=$$?; \
 	  tail -n 3 $(OUT)/$@.log; \
 	  test $$status -eq 0 && grep -q "^PASS $@" $(OUT)/$@.log
@@ -46,7 +52,8 @@ OOC_SEED ?= 1
 ooc:
 	@mkdir -p $(OOC)
 	cd $(ROOT) && TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/yosys.log -p " \
-	  read_verilog -DSYNTHESIS rtl/common/sync_bit.v rtl/link/link_timebase.v \
+	  read_verilog -DSYNTHESIS rtl/common/sync_bit.v rtl/common/copy_reg.v \
+	    rtl/common/reset_sync.v rtl/link/link_timebase.v \
 	    rtl/link/link_sweep.v rtl/link/link_rx.v rtl/link/link_side.v; \
 	  hierarchy -top link_side; proc; flatten; \
 	  select -set cut w:*.u_rx.q w:*.u_rx.loadn w:*.u_rx.move w:*.u_rx.direction; \
@@ -61,6 +68,30 @@ ooc:
 	  END { if (f == \"\") { print \"no link clock figure\"; exit 1 } \
 	        print \"link clock\", f, \"MHz, operating 120 MHz\"; exit (f + 0 < 120) }" \
 	  $(OOC)/nextpnr.log
+
+# The same side with its 18 rings and the array timebase, the receivers on the left
+# edge and the rings in the middle of the die. The link clock is timed at 160 MHz and the
+# array clock at 133 MHz, and the target fails below 120 and 100 MHz.
+ooc-rings:
+	@mkdir -p $(OOC)
+	cd $(ROOT) && TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/rings_yosys.log -p " \
+	  read_verilog -DSYNTHESIS rtl/common/sync_bit.v rtl/common/copy_reg.v \
+	    rtl/common/reset_sync.v rtl/link/link_timebase.v rtl/link/link_sweep.v \
+	    rtl/link/link_rx.v rtl/link/link_side.v rtl/link/link_ring.v \
+	    rtl/trig/array_timebase.v sim/unit/link/ooc_side_rings.v; \
+	  hierarchy -top ooc_side_rings; proc; flatten; \
+	  select -set cut w:*.u_rx.q w:*.u_rx.loadn w:*.u_rx.move w:*.u_rx.direction; \
+	  expose -cut @cut; delete t:DELAYF t:IDDRX2F; \
+	  synth_ecp5 -nowidelut -top ooc_side_rings -json $(BUILD)/ooc/side_rings.json; \
+	  tee -q -o $(BUILD)/ooc/rings_stat.txt stat"
+	cd $(ROOT) && nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+	  --json $(BUILD)/ooc/side_rings.json --seed $(OOC_SEED) \
+	  --pre-pack sim/unit/link/ooc_clocks.py --pre-place sim/unit/link/ooc_rings_region.py \
+	  --report $(BUILD)/ooc/rings_report.json > $(BUILD)/ooc/rings_nextpnr.log 2>&1 || true
+	@awk "/Max frequency for clock +'clk'/ { l = \$$7 } /Max frequency for clock +'clk_a'/ { a = \$$7 } \
+	  END { if (l == \"\" || a == \"\") { print \"no clock figure\"; exit 1 } \
+	        print \"link clock\", l, \"MHz, array clock\", a, \"MHz\"; exit (l + 0 < 120 || a + 0 < 100) }" \
+	  $(OOC)/rings_nextpnr.log
 
 clean:
 	rm -rf $(OUT)

@@ -194,10 +194,9 @@ module tb_link_rx;
     // Arrival model
     // The start bit of frame u is caught by the first edge-clock edge at or after its
     // time plus the line delay. The cell models and the receiver's input register put
-    // that sample at window position (edge + pipe) of crossing (edge + pipe) / 12. pipe
-    // is 11 when the divider's first output edge comes one edge-clock cycle after the
-    // gearbox leaves reset, and 13 when they start together, because the gearbox then
-    // hands over its words one cycle later.
+    // that sample at window position (edge + pipe) of crossing (edge + pipe) / 12. The
+    // receiver's own copy of the gearing reset releases the gearbox just after a link
+    // clock edge, whichever edge the divider started on, which makes pipe 11.
     integer pipe = 11;
 
     function integer catch_edge;
@@ -260,11 +259,23 @@ module tb_link_rx;
         boundary_seen <= boundary;
     end
 
+    reg selected_q = 1'b0;
+    reg armed_q = 1'b0;
+
     always @(posedge clk) begin
         xabs = xcount + (((xnum - xcount) % 4096 + 4096 + 2048) % 4096 - 2048);
         aligned_q <= aligned;
         if (run && lcyc == 2'd1)
             check(xnum == xcnt, "xnum follows the bunch crossing count");
+        // The write stage takes the frame selection of cycle 2 from cycle 1, and the
+        // quarantine takes the probe selection of cycle 1 from cycle 0, which holds only
+        // while the sweep's commands land in cycle 2 and its selection changes at its end.
+        if (command || u_rx.command_position || u_rx.command_start)
+            check(lcyc == 2'd2, "commands only in link cycle 2");
+        if (!u_rx.rst_here && (selected !== selected_q || u_rx.probe_armed !== armed_q))
+            check(lcyc == 2'd0, "probe selection changes only at the end of link cycle 2");
+        selected_q <= selected;
+        armed_q    <= u_rx.probe_armed;
         if (run && !rst) begin
             check(we == (lcyc == 2'd2), "one write per crossing in cycle 2");
             if (we) begin
@@ -427,7 +438,6 @@ module tb_link_rx;
         @(posedge c40);
         #1;
         check(rise_link == rise_c40, "link clock rises with c40 in the chosen phase");
-        pipe = use_late ? 11 : 13;
 
         // start and timebase
         crossings(2);

@@ -19,7 +19,9 @@ module tb_link_side;
                 c40 = ~c40;
         end
 
-    reg  gear_rst = 1'b1;
+    // Reset edges come after time 0, so that every asynchronous reset sees its rise
+    reg  gear_rst = 1'b0;
+    initial #1 gear_rst = 1'b1;
     wire eclk, clk;
 
     ECLKSYNCB u_sync (.ECLKI(eclk_src), .STOP(1'b0), .ECLKO(eclk));
@@ -42,7 +44,8 @@ module tb_link_side;
     end
 
     // Configuration: link i has boundary i mod 12 and offset i mod 3
-    reg          rst = 1'b1;
+    reg          rst = 1'b0;
+    initial #1 rst = 1'b1;
     reg  [130:0] cfg = 131'd0;
     reg          cfg_valid = 1'b0;
     reg  [17:0]  pin = 18'd0;
@@ -128,7 +131,8 @@ module tb_link_side;
         end
     endgenerate
 
-    // Expected frame per link from the arrival model of the receiver bench
+    // Expected frame per link from the arrival model of the receiver bench, in which the
+    // receivers' own gearing resets make pipe 11 for either divider start
     integer pipe = 11;
     integer shift [0:17];
     reg     known [0:17];
@@ -192,7 +196,6 @@ module tb_link_side;
         repeat (8) @(posedge c40);
         if (div_phase) begin
             u_div.late_start = 1'b0;
-            pipe = 13;
             gear_rst = 1'b1;
             repeat (2) @(posedge c40);
             @(negedge eclk_src) gear_rst = 1'b0;
