@@ -1,7 +1,7 @@
 # Out-of-context synthesis, place and route of one lane, and of the parameter store
 # and loader, at 133 MHz. Run from the repository root: make lane-ooc [SEED=n]
-# flow/lane/chain_ends.py opens the carry-chain ends before packing. The lane run places
-# its multipliers by flow/lane/floorplan.py; FLOORPLAN= runs it free.
+# flow/lane/chain_ends.py opens the carry-chain ends before packing. The lane run keeps the
+# lane in the die's right half by flow/lane/floorplan.py; FLOORPLAN= runs it free.
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -44,9 +44,13 @@ $(OUT)/param.json: $(PARAM_RTL) flow/lane/param_ooc.v rtl/lane/presets.hex rtl/l
 	  tee -q -o $(OUT)/param-stat.txt stat; write_json $@"
 
 # place and route; the run keeps going on a timing failure so that its report exists,
-# and the check below fails instead
+# and the check below fails instead. The static placer can stall on the lane's 72
+# multipliers in the half's 72 sites, so a lane run that outlasts PNR_TIMEOUT seconds
+# is stopped and fails.
+PNR_TIMEOUT ?= 1800
+
 $(OUT)/lane-seed$(SEED).report.json: $(OUT)/lane.json flow/lane/chain_ends.py $(FLOORPLAN)
-	nextpnr-ecp5 $(DEVICE) --out-of-context --json $< --freq $(FREQ) \
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --out-of-context --json $< --freq $(FREQ) \
 	  --placer static --seed $(SEED) --timing-allow-fail $(PREPACK) \
 	  $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
 	  --report $@ --detailed-timing-report \

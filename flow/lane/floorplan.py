@@ -1,30 +1,30 @@
-# nextpnr-ecp5 --pre-place script: where the multipliers of one lane go, out of context.
+# nextpnr-ecp5 --pre-place script: one lane, out of context, in the die's right half.
 #
-# The multipliers sit in three rows (y = 10, 34 and 58), 52 per row from x = 4 to 119.
-# Each convolution unit's sixteen take their own 36-column stretch of the middle row,
-# so that the trees they feed can sit beside them, and the dense multipliers take the
-# bottom row. Only the multipliers are constrained; the logic follows them.
+# The full design gives each lane one half of the die and this run takes the tighter
+# one (x 66 to 124, y 1 to 70), which holds 24 multipliers in each of the rows y = 10,
+# 34 and 58, exactly the lane's 72. Convolution unit j gets row (10, 34, 58)[j] and the
+# dense multipliers go wherever the half has room. The lane's logic is kept in the half
+# too; lane_ooc's port registers stay free, as the units around the lane are elsewhere.
 
-REGIONS = {
-    "conv0": (2, 34, 37, 34),
-    "conv1": (40, 34, 76, 34),
-    "conv2": (78, 34, 120, 34),
-    "dense": (2, 58, 120, 58),
-}
+X0, Y0, X1, Y1 = 66, 1, 124, 70
+CONV_ROWS = (10, 34, 58)
 
-for name, (x0, y0, x1, y1) in REGIONS.items():
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+ctx.createRectangularRegion("lane", X0, Y0, X1, Y1)
+for j, row in enumerate(CONV_ROWS):
+    ctx.createRectangularRegion(f"conv{j}", X0, row, X1, row)
 
-placed = {name: 0 for name in REGIONS}
+placed = {"lane": 0, "conv0": 0, "conv1": 0, "conv2": 0}
 for cell_name, cell in ctx.cells:
-    if cell.type != "MULT18X18D":
+    # cells that nextpnr's packer added to a chain of the lane have no hierarchy
+    if not (cell_name.startswith("u_lane.") or cell_name.startswith("$nextpnr")):
         continue
-    region = "dense"
-    for j in range(3):
-        if cell_name.startswith(f"u_lane.conv[{j}]."):
-            region = f"conv{j}"
+    region = "lane"
+    if cell.type == "MULT18X18D":
+        for j in range(len(CONV_ROWS)):
+            if cell_name.startswith(f"u_lane.conv[{j}]."):
+                region = f"conv{j}"
     ctx.constrainCellToRegion(cell_name, region)
     placed[region] += 1
 
 for name, count in placed.items():
-    print(f"floorplan: {count} multipliers in region {name}")
+    print(f"floorplan: {count} cells in region {name}")

@@ -9,8 +9,8 @@ import sys
 
 # endpoint cell name pattern -> stage, first match wins
 STAGES = (
-    (r"tk_q", "tokens"),
-    (r"\.wr_(en|field|addr|data)", "parameter write bus"),
+    (r"tk_q|\.u_read\.|step_copy|_step0\.", "tokens"),
+    (r"\.u_port\.|\.u_write\.|u_head_write|\.mem\.", "parameter write bus"),
     (r"pair_sum_q", "t1 input pair sums"),
     (r"u_conv\.(corner_w|corner_x|bias_q1|h0_q1)|u_conv\.(u_taps|u_bias)|u_conv\..*u_mult\.[AB]\d", "t1 convolution issue"),
     (r"ns_q", "t2 input sums"),
@@ -27,7 +27,7 @@ STAGES = (
     (r"neuron\[\d\]\.(product_pair|pair_q|carry_q)", "t8 dense pairs"),
     (r"neuron.*bias_q", "t8 dense bias"),
     (r"neuron.*part_", "t9 dense trees"),
-    (r"head_in|head_hold", "t11 dense total and clip"),
+    (r"head_hold|\.u_in_(id|e)\.", "t11 dense total and clip"),
     (r"head_mult.*\.w_q", "t11 head weights"),
     (r"head_mult.*\.(s_q|v4_q)", "t12 head rows"),
     (r"head_pair_q", "t13 head pairs"),

@@ -16,7 +16,7 @@ module lane #(
     // window, stable for its crossing slot
     input  wire         win_valid,
     input  wire [3:0]   win_pos,
-    input  wire         win_bank,
+    input  wire [3:0]   win_bank,
     input  wire [2:0]   win_sh,
     input  wire [191:0] win_x,
 
@@ -66,7 +66,8 @@ module lane #(
         end
     endgenerate
 
-    assign tk[1] = {win_sh, win_pos, win_bank, win_valid, issue_step[3], issue};
+    // Each convolution unit reads its own copy of the window's bank, the token bit 3.
+    assign tk[1] = {win_sh, win_pos, win_bank[3], win_valid, issue_step[3], issue};
 
     integer s;
     always @(posedge clk or posedge rst)
@@ -93,25 +94,31 @@ module lane #(
         end
     endfunction
 
-    // Parameter write bus, one register stage with the field decoded
+    // Parameter write bus. The port register is the lane's own, and every group of LUT
+    // RAMs (a convolution unit, a third of a dense pair, a neuron's bias, the heads) has
+    // its own copy of the field decode, address and data one stage below it, placed
+    // beside its RAMs. Both are copy_reg because yosys would otherwise merge the two
+    // lanes' port registers, and the copies of one lane, into one register.
     localparam FIELDS = 85;
 
-    reg [FIELDS-1:0] wr_sel;
-    reg [1:0]        wr_addr;
-    reg [31:0]       wr_data;
+    wire        port_en;
+    wire [6:0]  port_field;
+    wire [1:0]  port_addr;
+    wire [31:0] port_data;
 
-    integer f;
-    always @(posedge clk or posedge rst)
-        if (rst)
-            wr_sel <= {FIELDS{1'b0}};
-        else
-            for (f = 0; f < FIELDS; f = f + 1)
-                wr_sel[f] <= pw_en && pw_field == f[6:0];
+    copy_reg #(.W(42)) u_port (
+        .clk(clk), .d({pw_en, pw_field, pw_bank, pw_step, pw_data}),
+        .q({port_en, port_field, port_addr, port_data}));
 
-    always @(posedge clk) begin
-        wr_addr <= {pw_bank, pw_step};
-        wr_data <= pw_data;
-    end
+    wire [FIELDS-1:0] hit;
+
+    genvar f;
+    generate
+        for (f = 0; f < FIELDS; f = f + 1) begin : field_hit
+            localparam [6:0] FIELD = f;
+            assign hit[f] = port_en && port_field == FIELD;
+        end
+    endgenerate
 
     // Input sum of every position, for the convolution's weight offset: ns(p, q) at
     // 15(3p+q) is ~{S, c}, which with a carry is -(32 S + c); c counts the high-field
@@ -167,30 +174,51 @@ module lane #(
     genvar j;
     generate
         for (j = 0; j < 3; j = j + 1) begin : conv
+            wire [2:0]  wr_en;
+            wire [1:0]  wr_addr;
+            wire [23:0] wr_data;
+
+            copy_reg #(.W(29)) u_write (
+                .clk(clk), .d({hit[6 + j], hit[2*j + 1], hit[2*j], port_addr, port_data[23:0]}),
+                .q({wr_en, wr_addr, wr_data}));
+
             lane_conv u_conv (
-                .clk(clk), .x(win_x), .rd_addr({win_bank, issue_step[j]}), .ns(ns_q),
-                .wr_en({wr_sel[6 + j], wr_sel[2*j + 1], wr_sel[2*j]}), .wr_addr(wr_addr),
-                .wr_data(wr_data[23:0]),
+                .clk(clk), .x(win_x), .rd_addr({win_bank[j], issue_step[j]}), .ns(ns_q),
+                .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data),
                 .feature(feature[24*j +: 24]), .feature_copy(feature_copy[24*j +: 24]));
         end
     endgenerate
 
     // Dense layer: weights read at t6 and t7, products at t7 and t8, pairs of products
     // summed at t8 and t9, the neuron trees at t9 and t10. Neuron pair np of feature fs
-    // puts neuron 2np in the low half.
+    // puts neuron 2np in the low half. Every four features of a pair share a copy of the
+    // write bus and of the read address.
     wire [11:0]  dense_prod [0:119];   // neuron n, feature fs at 12n + fs
     wire [119:0] dense_carry;
 
-    genvar np, fs;
+    genvar np, fs, dg;
     generate
         for (np = 0; np < 5; np = np + 1) begin : dense_pair
+            wire [11:0] wr_en;
+            wire [5:0]  wr_addr, rd_addr;
+            wire [35:0] wr_data;
+
+            for (dg = 0; dg < 3; dg = dg + 1) begin : dense_group
+                copy_reg #(.W(18)) u_write (
+                    .clk(clk), .d({hit[DENSE_W + 12*np + 4*dg +: 4], port_addr, port_data[11:0]}),
+                    .q({wr_en[4*dg +: 4], wr_addr[2*dg +: 2], wr_data[12*dg +: 12]}));
+                copy_reg #(.W(2)) u_read (
+                    .clk(clk), .d(address(tk[5])), .q(rd_addr[2*dg +: 2]));
+            end
+
             for (fs = 0; fs < 12; fs = fs + 1) begin : dense_feature
                 wire [11:0] w;
                 wire [5:0]  m = DENSE_DSP[np] ? feature_copy[6*fs +: 6] : feature[6*fs +: 6];
 
                 lane_wram #(.W(12)) u_w (
-                    .clk(clk), .wr_en(wr_sel[DENSE_W + 12*np + fs]), .wr_addr(wr_addr),
-                    .wr_data(wr_data[11:0]), .rd_addr(address(tk[6])), .rd_data(w));
+                    .clk(clk), .wr_en(wr_en[fs]), .wr_addr(wr_addr[2*(fs/4) +: 2]),
+                    .wr_data(wr_data[12*(fs/4) +: 12]), .rd_addr(rd_addr[2*(fs/4) +: 2]),
+                    .rd_data(w));
 
                 if (DENSE_DSP[np]) begin : dsp
                     // A = w_lo + 2048 w_hi. With 4096 the operand overflows for w_hi = -32
@@ -279,9 +307,19 @@ module lane #(
             wire [17:0] extra_a = dense_step0 ? {{2{bias_q[15]}}, bias_q} : part_a_q;
             wire [17:0] total;
 
+            // bias write bus and read address, a copy per neuron
+            wire        bias_wr_en;
+            wire [1:0]  bias_wr_addr, bias_rd_addr;
+            wire [15:0] bias_wr_data;
+
+            copy_reg #(.W(19)) u_write (
+                .clk(clk), .d({hit[DENSE_B + n], port_addr, port_data[15:0]}),
+                .q({bias_wr_en, bias_wr_addr, bias_wr_data}));
+            copy_reg #(.W(2)) u_read (.clk(clk), .d(address(tk[7])), .q(bias_rd_addr));
+
             lane_wram #(.W(16)) u_b (
-                .clk(clk), .wr_en(wr_sel[DENSE_B + n]), .wr_addr(wr_addr),
-                .wr_data(wr_data[15:0]), .rd_addr(address(tk[8])), .rd_data(bias));
+                .clk(clk), .wr_en(bias_wr_en), .wr_addr(bias_wr_addr),
+                .wr_data(bias_wr_data), .rd_addr(bias_rd_addr), .rd_data(bias));
 
             always @(posedge clk)
                 bias_q <= bias;
@@ -316,24 +354,28 @@ module lane #(
     endgenerate
 
     // Heads: h[0..4] from t12 and h[5..9] from t13, products at t13 and t14, their pairs
-    // summed at t13 and t14, the trees at t14 and t15. The clip to zero is the
-    // registers' synchronous reset.
-    wire       head_load = tk[11][TK_ACTIVE] & ~tk[11][TK_STEP];
-    reg  [5:0] head_in [0:4];
+    // summed at t13 and t14, the trees at t14 and t15. Each head multiplier has its own
+    // input register, so the clip to zero of h[0..4] is logic; h[5..9] keep it on the
+    // hold registers' synchronous reset.
     reg  [5:0] head_hold [0:4];
 
     integer k;
     always @(posedge clk)
-        for (k = 0; k < 5; k = k + 1) begin
-            if (head_load && h_negative[k])
-                head_in[k] <= 6'd0;
-            else
-                head_in[k] <= head_load ? h_saturated[6*k +: 6] : head_hold[k];
+        for (k = 0; k < 5; k = k + 1)
             if (h_negative[5 + k])
                 head_hold[k] <= 6'd0;
             else
                 head_hold[k] <= h_saturated[6*(5 + k) +: 6];
-        end
+
+    // write bus of the head weights and biases
+    wire [4:0]  head_wr_en;
+    wire        head_bias_wr_en;
+    wire [1:0]  head_wr_addr;
+    wire [31:0] head_wr_data;
+
+    copy_reg #(.W(40)) u_head_write (
+        .clk(clk), .d({hit[HEAD_B], hit[HEAD_W +: 5], port_addr, port_data}),
+        .q({head_bias_wr_en, head_wr_en, head_wr_addr, head_wr_data}));
 
     wire [11:0] id_prod [0:4];
     wire [11:0] e_prod [0:4];
@@ -343,18 +385,32 @@ module lane #(
         for (g = 0; g < 5; g = g + 1) begin : head_mult
             wire [11:0] w;
             reg  [11:0] w_q;
+            wire [1:0]  rd_addr;
+            wire        load;
+            wire [5:0]  in_id, in_e;
+
+            // read address and load at t11, a copy per multiplier pair
+            copy_reg #(.W(3)) u_read (
+                .clk(clk), .d({address(tk[10]), tk[10][TK_ACTIVE] & ~tk[10][TK_STEP]}),
+                .q({rd_addr, load}));
+
+            wire [5:0] next = !load ? head_hold[g] :
+                              h_negative[g] ? 6'd0 : h_saturated[6*g +: 6];
+
+            copy_reg #(.W(6)) u_in_id (.clk(clk), .d(next), .q(in_id));
+            copy_reg #(.W(6)) u_in_e (.clk(clk), .d(next), .q(in_e));
 
             lane_wram #(.W(12)) u_w (
-                .clk(clk), .wr_en(wr_sel[HEAD_W + g]), .wr_addr(wr_addr),
-                .wr_data(wr_data[11:0]), .rd_addr(address(tk[11])), .rd_data(w));
+                .clk(clk), .wr_en(head_wr_en[g]), .wr_addr(head_wr_addr),
+                .wr_data(head_wr_data[11:0]), .rd_addr(rd_addr), .rd_data(w));
 
             always @(posedge clk)
                 w_q <= w;
 
             lane_mul #(.SIGNED(1)) u_id (
-                .clk(clk), .w(w_q[5:0]), .x(head_in[g]), .p(id_prod[g]));
+                .clk(clk), .w(w_q[5:0]), .x(in_id), .p(id_prod[g]));
             lane_mul #(.SIGNED(1)) u_e (
-                .clk(clk), .w(w_q[11:6]), .x(head_in[g]), .p(e_prod[g]));
+                .clk(clk), .w(w_q[11:6]), .x(in_e), .p(e_prod[g]));
         end
     endgenerate
 
@@ -383,17 +439,21 @@ module lane #(
     reg  [31:0] head_bias_q;
     reg  [17:0] yid_q, ye_q;
     wire [17:0] yid, ye;
-    wire        head_step0 = ~tk[14][TK_STEP];
+    wire        id_step0, e_step0;
+
+    // step 0 of each head tree at t14
+    copy_reg u_id_step0 (.clk(clk), .d(~tk[13][TK_STEP]), .q(id_step0));
+    copy_reg u_e_step0 (.clk(clk), .d(~tk[13][TK_STEP]), .q(e_step0));
 
     lane_wram #(.W(32)) u_head_bias (
-        .clk(clk), .wr_en(wr_sel[HEAD_B]), .wr_addr(wr_addr),
-        .wr_data(wr_data), .rd_addr(address(tk[13])), .rd_data(head_bias));
+        .clk(clk), .wr_en(head_bias_wr_en), .wr_addr(head_wr_addr),
+        .wr_data(head_wr_data), .rd_addr(address(tk[13])), .rd_data(head_bias));
 
     always @(posedge clk)
         head_bias_q <= head_bias;
 
-    wire [17:0] id_extra = head_step0 ? {{2{head_bias_q[15]}}, head_bias_q[15:0]} : yid_q;
-    wire [17:0] e_extra = head_step0 ? {{2{head_bias_q[31]}}, head_bias_q[31:16]} : ye_q;
+    wire [17:0] id_extra = id_step0 ? {{2{head_bias_q[15]}}, head_bias_q[15:0]} : yid_q;
+    wire [17:0] e_extra = e_step0 ? {{2{head_bias_q[31]}}, head_bias_q[31:16]} : ye_q;
 
     lane_tree #(.N(4), .LT(18 + 13*3), .WS(18), .LW({8'd18, {3{8'd13}}})) u_yid (
         .leaf({id_extra, head_pair_q[2], head_pair_q[1], head_pair_q[0]}),

@@ -2,7 +2,8 @@
 // completed, and only once swap done is set, so no candidate stamped with the bank it
 // writes can still be in flight. It reads the 332 words of the set in the order of
 // param_map.hex and writes each assembled field into one bank of both lanes, or of its own
-// threshold and calibration registers. A reset aborts a load, which then runs again;
+// threshold and calibration registers. The done sequence is published only once the last
+// write has landed in the lanes' LUT RAMs. A reset aborts a load, which then runs again;
 // loaded parameters and the done sequence survive it.
 module param_loader #(
     parameter MAP = "rtl/lane/param_map.hex"
@@ -45,6 +46,9 @@ module param_loader #(
     localparam [6:0] FIELD_CAL = 7'd88;
     localparam SWAP_CROSSINGS = 4'd8;
 
+    // A lane write passes its port register and its group's copy before the LUT RAM.
+    localparam LANE_WRITE_STAGES = 2;
+
     initial load_done_seq = 4'd0;
 
     // Swap done: the active bank unchanged for eight crossing boundaries
@@ -78,6 +82,8 @@ module param_loader #(
     reg         map_valid;
     wire        end_read = map_valid && map_entry[19];
     wire        done;
+    reg  [LANE_WRITE_STAGES-1:0] done_delay;
+    wire        landed = done_delay[LANE_WRITE_STAGES-1];
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -107,7 +113,7 @@ module param_loader #(
                         map_addr <= map_addr + 9'd1;
                     if (end_read)
                         issuing <= 1'b0;
-                    if (done)
+                    if (landed)
                         state <= IDLE;
                 end
                 default:
@@ -115,8 +121,14 @@ module param_loader #(
             endcase
         end
 
+    always @(posedge clk or posedge rst)
+        if (rst)
+            done_delay <= {LANE_WRITE_STAGES{1'b0}};
+        else
+            done_delay <= {done_delay[LANE_WRITE_STAGES-2:0], done};
+
     always @(posedge clk)
-        if (state == RUN && done)
+        if (state == RUN && landed)
             load_done_seq <= seq;
 
     assign load_busy = state != IDLE;
@@ -199,11 +211,32 @@ module param_loader #(
         pw_data  <= assembled;
     end
 
-    // Thresholds and calibration factors
+    // Thresholds and calibration factors, written a cycle after the decode because the
+    // registers are placed beside the calibration unit that reads them
+    reg [5:0]  thr_we, cal_we;
+    reg [15:0] thr_cal_data;
+
+    integer n;
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            thr_we <= 6'd0;
+            cal_we <= 6'd0;
+        end else
+            for (n = 0; n < 3; n = n + 1) begin
+                thr_we[n]     <= word_valid && last && !target && field == FIELD_THR + n[6:0];
+                thr_we[3 + n] <= word_valid && last && target && field == FIELD_THR + n[6:0];
+                cal_we[n]     <= word_valid && last && !target && field == FIELD_CAL + n[6:0];
+                cal_we[3 + n] <= word_valid && last && target && field == FIELD_CAL + n[6:0];
+            end
+
+    always @(posedge clk)
+        thr_cal_data <= assembled[15:0];
+
     reg [15:0] thr [0:5];
     reg [11:0] cal [0:5];
 
     integer i;
+
     initial
         for (i = 0; i < 6; i = i + 1) begin
             thr[i] = 16'd0;
@@ -211,16 +244,12 @@ module param_loader #(
         end
 
     always @(posedge clk)
-        if (word_valid && last)
-            case (field)
-                FIELD_THR:     thr[3*target]     <= assembled[15:0];
-                FIELD_THR + 1: thr[3*target + 1] <= assembled[15:0];
-                FIELD_THR + 2: thr[3*target + 2] <= assembled[15:0];
-                FIELD_CAL:     cal[3*target]     <= assembled[11:0];
-                FIELD_CAL + 1: cal[3*target + 1] <= assembled[11:0];
-                FIELD_CAL + 2: cal[3*target + 2] <= assembled[11:0];
-                default: ;
-            endcase
+        for (i = 0; i < 6; i = i + 1) begin
+            if (thr_we[i])
+                thr[i] <= thr_cal_data;
+            if (cal_we[i])
+                cal[i] <= thr_cal_data[11:0];
+        end
 
     genvar b;
     generate

@@ -35,15 +35,6 @@ module demux (
     reg [35:0]  held_flag;
     reg [35:0]  held_used;
     reg [35:0]  follows_a;
-    reg         running;
-
-    always @(posedge clk_a or posedge rst_a)
-        if (rst_a)
-            running <= 1'b0;
-        else if (!arun)
-            running <= 1'b0;
-        else if (xlast)
-            running <= 1'b1;
 
     generate
         for (n = 0; n < 36; n = n + 1) begin : g_link
@@ -55,11 +46,19 @@ module demux (
                            (held_code[8*n +: 8] != 8'd0);
             wire b_alone = held_used[n] & (follows_a[n] ? ~held_flag[n] : held_flag[n]);
 
-            wire [7:0] tower_a = a_word ? held_code[8*n +: 8] : 8'd0;
-            wire [7:0] tower_b = a_word ? ((usable[n] & new_flag) ? new_code : 8'd0)
-                                        : (b_alone ? held_code[8*n +: 8] : 8'd0);
+            // Only the new word's parity and flag sit on the path from the ring to the
+            // codes. Every other term comes from registers of this unit. No run flag
+            // gates the codes: held_used is clear from reset or arun low up to the first
+            // slot end with arun high, which keeps every code zero until then.
+            wire       take_new  = a_word;
+            wire       take_held = ~a_word & b_alone;
+            wire       new_b     = usable[n] & new_flag;
 
-            assign code[16*n +: 16] = running ? {tower_b, tower_a} : 16'd0;
+            wire [7:0] tower_a = {8{take_new}} & held_code[8*n +: 8];
+            wire [7:0] tower_b = ({8{take_new & new_b}} & new_code) |
+                                 ({8{take_held}} & held_code[8*n +: 8]);
+
+            assign code[16*n +: 16] = {tower_b, tower_a};
 
             always @(posedge clk_a or posedge rst_a)
                 if (rst_a) begin

@@ -390,7 +390,8 @@ module tau_top (
     // Seeds and windows
 
     wire         bank;
-    wire         win0_valid, win1_valid, win0_bank, win1_bank, win_overflow;
+    wire         win0_valid, win1_valid, win_overflow;
+    wire [3:0]   win0_bank, win1_bank;
     wire [3:0]   win0_pos, win1_pos;
     wire [2:0]   win0_sh, win1_sh;
     wire [191:0] win0_x, win1_x;

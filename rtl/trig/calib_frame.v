@@ -100,11 +100,24 @@ module calib_frame #(
         end
     endgenerate
 
-    // Stages 2 and 3: products (operands registered in the multipliers)
-    wire [55:0] product;
+    // Operands are registered in the fabric and again in the multipliers, so that the
+    // path from the lanes ends at a flip-flop and not at a multiplier input
+    reg [31:0] energy2;
+    reg [23:0] factor2;
 
-    cal_mult u_mult0 (.clk(clk), .a(energy_now[15:0]),  .b(factor_now[11:0]),  .p(product[27:0]));
-    cal_mult u_mult1 (.clk(clk), .a(energy_now[31:16]), .b(factor_now[23:12]), .p(product[55:28]));
+    always @(posedge clk) begin
+        energy2 <= energy_now;
+        factor2 <= factor_now;
+    end
+
+    // Stages 2 and 3: products (operands registered in the multipliers)
+    // bits 6 to 0 of each product fall below the rounding
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [55:0] product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    cal_mult u_mult0 (.clk(clk), .a(energy2[15:0]),  .b(factor2[11:0]),  .p(product[27:0]));
+    cal_mult u_mult1 (.clk(clk), .a(energy2[31:16]), .b(factor2[23:12]), .p(product[55:28]));
 
     // Fields alongside the products
     reg [1:0] valid2, valid3, valid4;
@@ -127,17 +140,17 @@ module calib_frame #(
         tail4  <= tail3;
     end
 
-    // Stage 3: ecal = min(4095, (en * cal + 128) >> 8)
+    // Stage 4: ecal = min(4095, (en * cal + 128) >> 8) and its 6+2 code
     // The rounding carry reaches bit 12 only when bits 19 to 7 are all set.
-    reg [23:0] ecal4;
-    integer n;
+    wire [23:0] ecal;
 
-    always @(posedge clk)
-        for (n = 0; n < 2; n = n + 1)
-            ecal4[12*n +: 12] <= (|product[28*n+20 +: 8] || &product[28*n+7 +: 13]) ? 12'hFFF :
-                                 product[28*n+8 +: 12] + {11'd0, product[28*n+7]};
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : round
+            assign ecal[12*c +: 12] = (|product[28*c+20 +: 8] || &product[28*c+7 +: 13]) ? 12'hFFF :
+                                      product[28*c+8 +: 12] + {11'd0, product[28*c+7]};
+        end
+    endgenerate
 
-    // Stage 4: 6+2 code
     reg [15:0] code5;
     reg [1:0]  valid5;
     reg [7:0]  pos5;
@@ -159,7 +172,7 @@ module calib_frame #(
     endfunction
 
     always @(posedge clk) begin
-        code5  <= {encode(ecal4[23:12]), encode(ecal4[11:0])};
+        code5  <= {encode(ecal[23:12]), encode(ecal[11:0])};
         valid5 <= valid4;
         pos5   <= pos4;
         ids5   <= ids4;

@@ -1,10 +1,10 @@
 // Seed finder: 2x2 sums, local-maximum test of the nine core windows and top-two
-// ranking. The tower and pair sums take the cycle after the tower builder, and the 2x2
-// sums and every compare the cycle after that. The ranks, and the winner of the group
-// {0, 1, 3, 4} that the window cutter cuts ahead, are worked out in the next cycle and
-// left combinational, because the cutter registers what it needs at its end. Every
-// compare is built as a >= since that is the bare carry out of its chain, and a > b
-// is written as ~(b >= a).
+// ranking. The layer sums take the cycle of the tower builder's energies, and the phi
+// pairs, the 2x2 sums and every compare the cycle after that. The ranks, and the winner
+// of the group {0, 1, 3, 4} that the window cutter cuts ahead, are worked out in the
+// next cycle and left combinational, because the cutter registers what it needs at its
+// end. Every compare is built as a >= since that is the bare carry out of its chain,
+// and a > b is written as ~(b >= a).
 module seed_finder (
     input  wire              clk,
     input  wire [72*12-1:0]  energy,
@@ -12,44 +12,44 @@ module seed_finder (
     output wire [8:0]        first,
     output wire [8:0]        second,
     output wire [8:0]        maxima,
-    output wire [3:0]        winner
+    output wire [4*4-1:0]    winner
 );
 
     genvar t, i, j, p, q, k;
 
-    // Stage 2: layer sums and phi pairs
-    wire [36*13-1:0] tower_sum;
-    wire [30*14-1:0] pair_now;
+    // Stage 2: layer sums
+    wire [36*13-1:0] tower_now;
 
     generate
         for (t = 0; t < 36; t = t + 1) begin : layers
             seed_add #(.W(12)) u_add (
                 .a (energy[12*t +: 12]),
                 .b (energy[12*(36+t) +: 12]),
-                .s (tower_sum[13*t +: 13])
+                .s (tower_now[13*t +: 13])
             );
         end
+    endgenerate
 
+    reg [36*13-1:0] tower_sum;
+
+    always @(posedge clk)
+        tower_sum <= tower_now;
+
+    // Stage 3: phi pairs, then 2x2 sums S(i, j) at 15 (5 i + j)
+    wire [30*14-1:0] pair_sum;
+    wire [25*15-1:0] sum2x2;
+
+    generate
         for (i = 0; i < 6; i = i + 1) begin : pair_row
             for (j = 0; j < 5; j = j + 1) begin : pair_col
                 seed_add #(.W(13)) u_add (
                     .a (tower_sum[13*(6*i+j) +: 13]),
                     .b (tower_sum[13*(6*i+j+1) +: 13]),
-                    .s (pair_now[14*(5*i+j) +: 14])
+                    .s (pair_sum[14*(5*i+j) +: 14])
                 );
             end
         end
-    endgenerate
 
-    reg [30*14-1:0] pair_sum;
-
-    always @(posedge clk)
-        pair_sum <= pair_now;
-
-    // Stage 3: 2x2 sums S(i, j) at 15 (5 i + j)
-    wire [25*15-1:0] sum2x2;
-
-    generate
         for (i = 0; i < 5; i = i + 1) begin : sum_row
             for (j = 0; j < 5; j = j + 1) begin : sum_col
                 seed_add #(.W(14)) u_add (
@@ -65,6 +65,7 @@ module seed_finder (
     // win[8 p + k] is seed p's win against neighbour k: 0 to 3 are (-1,-1), (-1,0),
     // (-1,1) and (0,-1), won with >=, and 4 to 7 are (0,1), (1,-1), (1,0) and (1,1),
     // won with >. Two neighbouring seeds share one compare, the later sum >= the earlier.
+    wire [9*4-1:0] later_now;
     reg  [9*4-1:0] later_ge;
     reg  [8:0]     above;
     wire [9*8-1:0] win;
@@ -82,8 +83,10 @@ module seed_finder (
                 localparam integer NI = SI + (k == 4 ? 0 : 1);
                 localparam integer NJ = SJ + (k == 4 ? 1 : k - 6);
 
+                assign later_now[4*p+k-4] = sum2x2[15*(5*NI+NJ) +: 15] >= own;
+
                 always @(posedge clk)
-                    later_ge[4*p+k-4] <= sum2x2[15*(5*NI+NJ) +: 15] >= own;
+                    later_ge[4*p+k-4] <= later_now[4*p+k-4];
 
                 assign win[8*p+k] = ~later_ge[4*p+k-4];
             end
@@ -188,11 +191,32 @@ module seed_finder (
         end
     endgenerate
 
-    // Winner of the group {0, 1, 3, 4}: pairs 0-1, 0-3, 0-4, 1-3, 1-4 and 3-4
+    // Winner of the group {0, 1, 3, 4}: pairs 0-1, 0-3, 0-4, 1-3, 1-4 and 3-4, in four
+    // copies for the window cutter's rows. Copies 1 to 3 have their own registers.
+    wire [5:0] group_now = {later_now[4*3+0], later_now[4*1+2], later_now[4*1+1],
+                            later_now[4*0+3], later_now[4*0+2], later_now[4*0+0]};
+
     group_winner u_winner (
         .later_ge ({later_ge[4*3+0], later_ge[4*1+2], later_ge[4*1+1],
                     later_ge[4*0+3], later_ge[4*0+2], later_ge[4*0+0]}),
-        .winner   (winner)
+        .winner   (winner[0 +: 4])
     );
+
+    generate
+        for (k = 1; k < 4; k = k + 1) begin : winner_copy
+            wire [5:0] pairs;
+
+            copy_reg #(.W(6)) u_pairs (
+                .clk (clk),
+                .d   (group_now),
+                .q   (pairs)
+            );
+
+            group_winner u_winner (
+                .later_ge (pairs),
+                .winner   (winner[4*k +: 4])
+            );
+        end
+    endgenerate
 
 endmodule

@@ -1,8 +1,9 @@
 // Tower codes to candidate windows in two crossings (tower builder, seed finder,
-// window cutter). The stages run every cycle and take the codes of slot k only while
-// slot k lasts: the energies in its first two cycles and the held codes in its last.
-// Two slots always hold five cycles, so the window registers, loaded at the end of
-// slot k+1, see exactly the data of slot k.
+// window cutter). The codes of slot k are registered on entry and every stage runs
+// each cycle, so the sums work on the codes of the first cycle of slot k and the kept
+// codes load from its last. Two slots always hold five cycles. The entry register, the
+// layer sums, the compares and the ranks take four, and the window registers load in
+// the fifth, at the end of slot k+1, with exactly the data of slot k.
 module seed_path (
     input  wire              clk,
     input  wire              rst,
@@ -19,12 +20,12 @@ module seed_path (
     // windows, slot k+2
     output wire              win0_valid,
     output wire [3:0]        win0_pos,
-    output wire              win0_bank,
+    output wire [3:0]        win0_bank,
     output wire [2:0]        win0_sh,
     output wire [32*6-1:0]   win0_x,
     output wire              win1_valid,
     output wire [3:0]        win1_pos,
-    output wire              win1_bank,
+    output wire [3:0]        win1_bank,
     output wire [2:0]        win1_sh,
     output wire [32*6-1:0]   win1_x,
     output wire              win_overflow
@@ -32,7 +33,7 @@ module seed_path (
 
     genvar t;
 
-    // Stage 1
+    // Stages 1 and 2
     wire [72*12-1:0] energy;
     wire [72*8-1:0]  held;
 
@@ -49,7 +50,7 @@ module seed_path (
     wire [8:0] first;
     wire [8:0] second;
     wire [8:0] maxima;
-    wire [3:0] winner;
+    wire [4*4-1:0] winner;
 
     seed_finder u_seeds (
         .clk      (clk),

@@ -85,7 +85,7 @@ module tb_lane;
 
             lane u_lane (
                 .clk(clk_a), .rst(rst_lane), .aph(aph),
-                .win_valid(win[g][202]), .win_pos(win[g][201:198]), .win_bank(win[g][197]),
+                .win_valid(win[g][202]), .win_pos(win[g][201:198]), .win_bank({4{win[g][197]}}),
                 .win_sh(win[g][196:194]), .win_x(win[g][191:0]),
                 .pw_en(pw_en), .pw_field(pw_field), .pw_bank(pw_bank), .pw_step(pw_step),
                 .pw_data(pw_data),
@@ -244,6 +244,20 @@ module tb_lane;
             since_swap <= since_swap + 1;
         if (pw_en && since_swap < 8)
             fail("parameter write within eight crossings of a swap");
+    end
+
+    // A new done sequence only once the last lane write has landed: a write leaves the
+    // loader with pw_en and takes LANE_WRITE_STAGES more cycles to reach the LUT RAM.
+    parameter LANE_WRITE_STAGES = 2;
+
+    reg [LANE_WRITE_STAGES:1] pw_en_history = 0;
+    reg [3:0]                 done_seen = 4'd0;
+
+    always @(posedge clk_a) begin
+        pw_en_history <= {pw_en_history, pw_en};
+        done_seen <= load_done_seq;
+        if (load_done_seq != done_seen && (pw_en || |pw_en_history))
+            fail("load done before its last lane write landed");
     end
 
     // Thresholds and calibration of a bank against a parameter image

@@ -1,14 +1,14 @@
 # Trigger-path unit tests
 
 ROOT   := $(abspath ../../..)
-OUT    := $(ROOT)/build/trig/unit
+OUT    ?= $(ROOT)/build/trig/unit
 RTL    := $(ROOT)/rtl/trig
 CELLS  := $(ROOT)/sim/cells
 PYTHON ?= python3
 IVL    := iverilog -g2012
 BB     := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
-SEED_RTL  := $(addprefix $(RTL)/,seed_path.v tower_builder.v seed_finder.v seed_add.v \
+SEED_RTL  := $(ROOT)/rtl/common/copy_reg.v $(addprefix $(RTL)/,seed_path.v tower_builder.v seed_finder.v seed_add.v \
              group_winner.v window_cutter.v window_slice.v)
 CALIB_RTL := $(RTL)/calib_frame.v $(RTL)/cal_mult.v $(CELLS)/MULT18X18D.v
 OUT_RTL   := $(RTL)/array_timebase.v $(RTL)/out_ring.v $(RTL)/out_tx.v \
@@ -18,7 +18,7 @@ OUT_RTL   := $(RTL)/array_timebase.v $(RTL)/out_ring.v $(RTL)/out_tx.v \
 PHASES := 0:0:0 0:0:1 -12000:-12000:0 -12000:12000:1 12000:-12000:0 12000:12000:1 \
           -12000:0:1 12000:0:0 7300:-3100:1 -4900:8800:0 2500:-9600:1 -9100:4400:0
 
-.PHONY: run lint seed calib out delay negative ooc ooc-seed ooc-calib clean
+.PHONY: run lint seed calib out delay negative ooc ooc-seed ooc-demux ooc-calib clean
 
 run: lint seed calib out delay negative
 	@echo "trig unit tests: all passed"
@@ -83,7 +83,8 @@ delay: $(OUT)/slot_delay_tb
 	grep -q "slot_delay_tb: [1-9][0-9]* passed, 0 failed" $(OUT)/delay.log
 
 # Each testbench must fail on a bad input: one corrupted expected window, one corrupted
-# expected frame, and a ring read one crossing late.
+# expected frame, a ring read one crossing late, and window bank copies left out of the
+# reset.
 negative: $(OUT)/seed_path_tb $(OUT)/calib_frame_tb $(OUT)/seed/count.txt $(OUT)/calib/count.txt
 	rm -rf $(OUT)/bad_seed $(OUT)/bad_calib
 	cp -r $(OUT)/seed $(OUT)/bad_seed
@@ -97,6 +98,13 @@ negative: $(OUT)/seed_path_tb $(OUT)/calib_frame_tb $(OUT)/seed/count.txt $(OUT)
 	$(IVL) -P out_path_tb.READ_OFFSET=4 -o $(OUT)/bad_out_tb out_path_tb.v $(OUT_RTL)
 	! vvp -n $(OUT)/bad_out_tb > $(OUT)/bad_out.log 2>&1
 	grep -q "out_path_tb: [0-9]* passed, [1-9][0-9]* failed" $(OUT)/bad_out.log
+	@mkdir -p $(OUT)/bad_rtl
+	sed 's/wire next = rst ? 1.b0 : /wire next = /' $(RTL)/window_cutter.v > $(OUT)/bad_rtl/window_cutter.v
+	! cmp -s $(RTL)/window_cutter.v $(OUT)/bad_rtl/window_cutter.v
+	$(IVL) -o $(OUT)/bad_bank_tb seed_path_tb.v $(filter-out %/window_cutter.v,$(SEED_RTL)) \
+	  $(OUT)/bad_rtl/window_cutter.v
+	! vvp -n $(OUT)/bad_bank_tb +dir=$(OUT)/seed +n=$$(cat $(OUT)/seed/count.txt) > $(OUT)/bad_bank.log 2>&1
+	grep -q "bank copies" $(OUT)/bad_bank.log
 	@echo "negative: every testbench failed on its bad input"
 
 # Out-of-context place and route at 133 MHz, a third above the array clock. This takes
@@ -110,7 +118,7 @@ PNR     := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --fr
 # timing weight leaves about one seed in three short of it
 PNR_SEED := $(PNR) --placer-heap-timingweight 40 --tmg-ripup
 
-ooc: ooc-seed ooc-calib
+ooc: ooc-seed ooc-demux ooc-calib
 
 ooc-seed:
 	@mkdir -p $(OOC)
@@ -120,6 +128,17 @@ ooc-seed:
 	-$(PNR_SEED) --json $(OOC)/seed_path.json --report $(OOC)/seed_path.report.json \
 	  > $(OOC)/seed_path.nextpnr.log 2>&1
 	$(PYTHON) ooc_check.py $(OOC)/seed_path.report.json --mhz $(OOC_MHZ) --dsp 0
+
+# The seed path behind the demultiplexer, with registers standing in for the ring words
+ooc-demux:
+	@mkdir -p $(OOC)
+	rm -f $(OOC)/seed_demux.json $(OOC)/seed_demux.report.json
+	yosys -q -l $(OOC)/seed_demux.yosys.log -p "read_verilog -DSYNTHESIS seed_demux_ooc.v \
+	  $(ROOT)/rtl/link/demux.v $(ROOT)/rtl/link/link_count.v $(SEED_RTL); \
+	  synth_ecp5 -nodsp -nowidelut -top seed_demux_ooc -json $(OOC)/seed_demux.json"
+	-$(PNR_SEED) --json $(OOC)/seed_demux.json --report $(OOC)/seed_demux.report.json \
+	  > $(OOC)/seed_demux.nextpnr.log 2>&1
+	$(PYTHON) ooc_check.py $(OOC)/seed_demux.report.json --mhz $(OOC_MHZ) --dsp 0
 
 ooc-calib:
 	@mkdir -p $(OOC)

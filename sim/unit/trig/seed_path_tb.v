@@ -47,7 +47,8 @@ module seed_path_tb;
             end
         end
 
-    wire         win0_valid, win1_valid, win0_bank, win1_bank, win_overflow;
+    wire         win0_valid, win1_valid, win_overflow;
+    wire [3:0]   win0_bank, win1_bank;
     wire [3:0]   win0_pos, win1_pos;
     wire [2:0]   win0_sh, win1_sh;
     wire [191:0] win0_x, win1_x;
@@ -75,10 +76,12 @@ module seed_path_tb;
 
     // Checks
     // The windows of crossing k are due in slot k+2 and must hold for the whole slot.
-    // The bank is the one active at the end of slot k+1.
+    // The bank is the one active at the end of slot k+1, in all four copies of each
+    // window's stamp.
     wire [400:0] got = {win_overflow, win0_valid, win0_pos, win0_sh, win0_x,
                         win1_valid, win1_pos, win1_sh, win1_x};
-    wire [1:0]   got_bank = {win0_bank, win1_bank};
+    wire [1:0]   got_bank = {win0_bank[0], win1_bank[0]};
+    wire         copies_equal = win0_bank == {4{win0_bank[0]}} && win1_bank == {4{win1_bank[0]}};
 
     integer passed = 0;
     integer failed = 0;
@@ -86,6 +89,22 @@ module seed_path_tb;
     reg [400:0] held;
     reg [1:0]   held_bank;
     integer k;
+
+    // Bank copies: equal in every cycle after the first, and cleared by the reset
+    integer edges = 0;
+
+    always @(posedge clk)
+        edges <= edges + 1;
+
+    always @(posedge clk)
+        if (edges == 0) begin
+        end else if (copies_equal !== 1'b1) begin
+            failed = failed + 1;
+            $display("slot %0d: bank copies differ: %b %b", slot, win0_bank, win1_bank);
+        end else if (rst && slot < 0 && {win0_bank, win1_bank} !== 8'd0) begin
+            failed = failed + 1;
+            $display("bank copies not cleared in reset: %b %b", win0_bank, win1_bank);
+        end
 
     always @(posedge clk)
         if (!rst && slot >= 2 && slot - 2 < n_cross) begin

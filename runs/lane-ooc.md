@@ -12,43 +12,58 @@ from the repository root:
            --report ... --detailed-timing-report
 
 `lane_ooc` registers every lane port, as the window cutter, loader and calibration unit
-will. The run goes on when timing fails so that its report exists; flow/lane/check_ooc.py
-then fails the target, and flow/lane/stage_slack.py lists the worst arrival per pipeline
-stage. The parameter store and loader have their own top (`param_ooc`) in the same target.
+will, and takes the window's bank in four copies like the window cutter. floorplan.py keeps
+the lane in the die's right half (x 66 to 124, y 1 to 70), which is where the full design
+puts lane 1: its 72 multiplier sites are exactly the lane's 72, convolution unit j takes
+row (10, 34, 58)[j] and the dense multipliers the eight sites left in each row. The port
+registers of `lane_ooc` are left free. The run goes on when timing fails so that its
+report exists; flow/lane/check_ooc.py then fails the target, and flow/lane/stage_slack.py
+lists the worst arrival per pipeline stage. A lane run that takes longer than 30 minutes
+is stopped and fails (below). The parameter store and loader have their own top
+(`param_ooc`) in the same target.
 
 ## Final figures
 
 | Resource (one lane) | Used |
 |---|---|
-| TRELLIS_COMB after packing | 14,103 |
-| LUT4 before packing | 14,101: 1,057 logic, 11,298 carry, 1,164 RAM, 582 RAM write |
-| Flip-flops | 7,378 |
+| TRELLIS_COMB after packing | 14,142 |
+| LUT4 before packing | 14,140: 1,096 logic, 11,298 carry, 1,164 RAM, 582 RAM write |
+| Flip-flops | 7,988 |
 | MULT18X18D | 72 (48 convolution, 24 dense) |
 | TRELLIS_DPR16X4 | 291 |
 | Block RAM | 0 |
 
-Both lanes take 28,206 LUTs, 8.5 % above the 26,000 of the plan. The parameter store and
-loader take 4 DP16KD (staging, two for the presets, the loader's read order), 115 LUT4
-and 616 flip-flops.
+Both lanes take 28,284 LUTs, 8.8 % above the 26,000 of the plan. The parameter store and
+loader take 4 DP16KD (staging, two for the presets, the loader's read order), 112 LUT4
+and 630 flip-flops.
 
-| Seed | With floorplan.py | Without |
+| Seed | Run H' (before) | Run I |
 |---|---|---|
-| 1 | 146.7 MHz | 146.7 MHz |
-| 2 | 145.9 MHz | 125.9 MHz (t3 layer sums at 7.94 ns) |
-| 3 | 145.9 MHz | not run |
-| 4 | 144.8 MHz | not run |
+| 1 | 141.1 MHz | placement stalled, stopped |
+| 2 | 147.1 MHz | 141.3 MHz |
+| 3 | 143.2 MHz | placement stalled, stopped |
+| 4 | 145.8 MHz | 147.6 MHz |
+| 5 | not run | placement stalled, stopped |
+| 6 | not run | 143.2 MHz |
 
-The parameter store and loader reach 167.8 MHz in the array domain and 171.5 MHz in the
-oscillator domain (seed 1). Lines from the seed 1 lane run:
+Every completed run met 133 MHz. A stalled run is one whose static placer kept the
+multipliers overlapping (MUL overlap 18 to 22 %) for 2,000 to 8,800 iterations, where a
+normal run converges in about 600; those were stopped by hand. With the multipliers of
+every row bound to fixed sites (below), seeds 1 and 3 converged and gave 146.9 and
+150.1 MHz.
+
+The parameter store and loader reach 166.8 and 167.2 MHz in the array domain and
+172.3 MHz in the oscillator domain (seeds 1 and 2). Lines from the seed 4 lane run:
 
     chain_ends: opened 638 chain heads and 638 chain tails
-    Info: 	        TRELLIS_COMB:   14103/  83640    16%
-    Info: 	          MULT18X18D:      72/    156    46%
-    Info: Max frequency for clock 'clk': 146.74 MHz (PASS at 133.00 MHz)
+    floorplan: 22150 cells in region lane
+    floorplan: 16 cells in region conv0
+    Info: Max frequency for clock 'clk': 147.62 MHz (PASS at 133.00 MHz)
 
     stage                    endpoints  failing  worst ns
-    t5 clip and row max            108        0      6.82
-    t3 layer sums                  918        0      6.77
+    t11 dense total and clip       120        0      6.68
+    t3 layer sums                  918        0      6.60
+    parameter write bus           5285        0      4.93
 
 ## Runs
 
@@ -63,6 +78,8 @@ oscillator domain (seed 1). Lines from the seed 1 lane run:
 | F | feature copy beside the dense multipliers, floorplan.py | 17,056 COMB | 7,378 | 143.3 to 150.8 (three seeds) |
 | G | chain ends opened, pooling compare hand-mapped | 14,547 COMB | 7,378 | 144.4 to 153.9 (four seeds) |
 | H | a multiplier's row pairs and first adder in one chain, asynchronous resets | 14,103 COMB | 7,378 | 144.8 to 146.7 (four seeds) |
+| H' | H in the right half of the die | 14,103 COMB | 7,378 | 141.1 to 147.1 (four seeds) |
+| I | write bus, bank, token and head input copies, right half | 14,142 COMB | 7,988 | 141.3 to 147.6 (three of six seeds placed) |
 
 The LUT column is LUT4 before packing up to run E and TRELLIS_COMB after packing from run
 F on; the two differ by the cells nextpnr adds (run G). Fmax is for seed 1 unless a range
@@ -117,6 +134,58 @@ multiplier's three row pairs and its first adder, all in one pipeline stage, on 
 (rtl/lane/lane_chain.v), which leaves 638 chains, and makes the resets asynchronous in
 assertion like the rest of the design.
 
+**I.** The first full placement of the design (seed 2, static placer) put the array
+clock at 48.4 MHz, and the placement-stage report (flow/place_timing.py) showed that most
+of the lanes' failing paths were long wires from one register to loads all over the die,
+not deep logic:
+
+    740   13.22 ns  u_lane1.wr_data  ->  u_lane1.dense_pair[*].dense_feature[*]
+    260   11.16 ns  u_lane1.wr_data  ->  u_lane0.dense_pair[*].dense_feature[*]
+    152   12.79 ns  u_seeds.u_windows.win0_bank  ->  u_lane0.conv[*].u_conv
+     71   12.36 ns  u_lane0.step_copy[*].u_step  ->  u_lane0.conv[*].u_conv
+     46   14.14 ns  u_lane1.tk_q[*]  ->  u_lane1.dense_pair[*].dense_feature[*]
+     18   12.24 ns  u_lane1.head_in[*]  ->  u_lane1.head_mult[*].u_id
+      6   14.84 ns  u_loader.entry  ->  u_loader.thr[*]
+
+The second line is the worst case: yosys had merged the two lanes' write-data registers,
+so one flip-flop wrote the LUT RAMs of both halves of the die. Run I gives every group of
+LUT RAMs its own copy of the write bus one stage below the lane's own port register: each
+convolution unit, each four features of a dense neuron pair (fifteen groups), each
+neuron's bias and the heads. The field is decoded between the two stages, so each copy
+holds only its own write enables. Both stages are copy_reg, so neither the lanes nor the
+groups can share a register again. A write now lands one cycle later, and the loader
+publishes its done sequence two cycles after the end of the read order, when the last
+lane write is in its LUT RAM. The read order already ends with six threshold and
+calibration words, which the lanes do not take, so nothing had relied on the earlier
+landing. The unit testbench now checks that no write is still in flight when a new done
+sequence appears, and it fails when the testbench assumes a lane twelve stages deep. The
+loader writes its thresholds and calibration factors a cycle after the decode, from a
+registered enable and data word, because those registers are placed beside the
+calibration unit.
+
+The window's bank comes in four copies (`win_bank[3:0]`), one per convolution unit's
+read address and one for the token. The dense read addresses and the neuron bias read
+addresses are copied per group from the token a cycle early, each head multiplier pair
+gets its own copy of its read address and load strobe, and each head multiplier its own
+input register. The clip to zero of h[0..4] is now a LUT in front of those copies rather
+than a synchronous reset, which puts the head input stage at 6.68 to 6.96 ns, the worst
+stage of one run and the second of the other two. The copies add 610 flip-flops and 39
+LUTs to a lane.
+
+Out of context, one lane alone, the long wires of the full design do not appear, so run
+I shows what the copies cost rather than what they gain. Seeds 2, 4 and 6 give 141.3,
+147.6 and 143.2 MHz against 141.1 to 147.1 MHz for run H' in the same region, and the
+write bus is at 4.9 to 5.3 ns.
+
+Three of six seeds of run I stalled in placement, against none of four for run H'
+in the same region. The half has exactly the lane's 72 multiplier sites, and the static
+placer sometimes cannot spread the last multipliers into the last free sites. As a trial
+outside the flow, a pre-place script bound every multiplier to a site: convolution unit j
+and the dense multipliers of features 4j to 4j+3, which take unit j's features, to row j,
+with every third site dense. Both stalled seeds then placed normally. The flow now stops a
+lane run after 30 minutes (`PNR_TIMEOUT`) so that a stall fails the target instead of
+hanging it; this was seen to fail with a 5-second limit.
+
 The parameter store's block RAMs have a clock-to-out of 5.05 ns, which with the source
 multiplexer and the assembly gave 123.8 MHz. Registering the RAM outputs with no logic in
 between gave 132.8 MHz, and registering the loader's read-order RAM the same way gave
@@ -125,16 +194,21 @@ these registers are in the fabric.
 
 ## Not checked, and failures
 
-Without the floorplan the lane met 133 MHz on one of the two seeds tried in run H and on
-one of four in run E, so the full design needs the same placement of the lane's
-multipliers. In the full device both lanes and the calibration use 146 of the 156
-multipliers, nearly three full rows; one lane's convolution units in the top row, the
-other's in the bottom row and all dense multipliers in the middle row is the arrangement
-these runs support, and it has not been placed yet. The heap placer with region
-constraints on the logic as well (the first form of floorplan.py) found no legal
-placement, and with the multipliers alone it left two of three seeds congested for over
-20 minutes, so those runs were stopped. nextpnr reports no hold analysis for these runs.
+Run I places one lane alone in the right half, with the port registers of `lane_ooc`
+free, so it shows neither the lanes sharing a register nor the distance from
+the window cutter and loader to the lane. The effect of the copies on the full design's
+group lines above has not been measured; that needs the full placement again with both
+lanes in their halves. The full-design floorplan gives the lanes y 1 to 79, these runs y 1
+to 70. The stalls of the static placer on a full multiplier region are likely to hit
+lane 1 in the full design as well, and binding the multipliers to sites is the remedy
+these runs support.
+
+Without a floorplan the lane met 133 MHz on one of the two seeds tried in run H and on
+one of four in run E, so the full design needs the lane's multipliers placed. The heap
+placer with region constraints on the logic as well (the first form of floorplan.py)
+found no legal placement, and with the multipliers alone it left two of three seeds
+congested for over 20 minutes, so those runs were stopped. nextpnr reports no hold
+analysis for these runs.
 Opening a chain head relies on the CCU2C behaviour in yosys's simulation model (a half
 whose LUT is zero passes its generate); the unit testbench runs the lane with those heads
-open in Verilator and Icarus, but no hardware has run it. The figures are from
-out-of-context runs only; no run of the full design with both lanes has been made.
+open in Verilator and Icarus, but no hardware has run it.
