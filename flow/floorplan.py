@@ -2,46 +2,82 @@
 #
 # The multipliers sit in three rows (y = 10, 34 and 58), 28 per row left of the centre
 # spine (x 4 to 63) and 24 right of it (x 69 to 119). Each lane takes one half of the
-# die, lane 1 the right half, whose 72 sites are exactly its own, and every other
-# multiplier goes left. Convolution unit j of a lane takes row j of its half, the dense
-# multipliers the rest, and the lane's weight RAMs are kept in the half above the
-# bottom band, which is left to the seed path, the rings and the readout.
+# die, lane 1 the right half, whose 72 sites are exactly its own. Row j of a lane's
+# half holds convolution unit j and the dense multipliers of features 4j to 4j+3, which
+# take that unit's features, with every third site a dense one. The lanes' multipliers
+# are bound to their sites, because the static placer stalls with 72 multipliers in a
+# region of 72 sites, and the lanes' LUT RAMs are kept in their half above the bottom
+# band, which is left to the seed path, the rings and the readout. Every other
+# multiplier goes left, to the sites that lane 0 leaves free.
 #
 # Only multipliers and LUT RAMs are constrained. The static placer's legaliser does
 # not finish when a carry chain holds cells of two regions, and the chains' feed-in
 # cells carry no hierarchical name, so the rest of the lane follows its anchors.
+import re
 
 ROWS = (10, 34, 58)
+PER_ROW = 24
 HALVES = {
     "u_lane0.": (1, 63),
     "u_lane1.": (66, 124),
 }
 TOP, BOTTOM = 1, 79
 
+sites = {}
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) != "MULT18X18D":
+        continue
+    loc = ctx.getBelLocation(bel)
+    for prefix, (x0, x1) in HALVES.items():
+        if x0 <= loc.x <= x1 and loc.y in ROWS:
+            sites.setdefault((prefix, loc.y), []).append((loc.x, loc.z, str(bel)))
+
+multipliers = {key: {"conv": [], "dense": []} for key in sites}
+for name, cell in ctx.cells:
+    if cell.type != "MULT18X18D":
+        continue
+    for prefix in HALVES:
+        conv = re.match(re.escape(prefix) + r"conv\[(\d)\]\.", name)
+        dense = re.match(re.escape(prefix) + r"dense_pair\[\d+\]\.dense_feature\[(\d+)\]\.", name)
+        if conv:
+            multipliers[(prefix, ROWS[int(conv.group(1))])]["conv"].append(name)
+        elif dense:
+            multipliers[(prefix, ROWS[int(dense.group(1)) // 4])]["dense"].append(name)
+
+# the lane's sites are the 24 nearest the centre spine
+bound = 0
+for (prefix, row), found in sorted(multipliers.items()):
+    conv = sorted(found["conv"])
+    dense = sorted(found["dense"])
+    if (len(conv), len(dense)) != (16, 8):
+        raise RuntimeError(f"floorplan: {prefix} row {row} has {len(conv)} convolution and "
+                           f"{len(dense)} dense multipliers, expected 16 and 8")
+    row_sites = sorted(sites[(prefix, row)])
+    row_sites = row_sites[-PER_ROW:] if prefix == "u_lane0." else row_sites[:PER_ROW]
+    order = [dense.pop(0) if k % 3 == 2 else conv.pop(0) for k in range(PER_ROW)]
+    for name, (_, _, bel) in zip(order, row_sites):
+        ctx.cells[name].setAttr("BEL", bel)
+        bound += 1
+
 for prefix, (x0, x1) in HALVES.items():
-    lane = prefix.rstrip(".")
-    ctx.createRectangularRegion(lane, x0, TOP, x1, BOTTOM)
-    for j, row in enumerate(ROWS):
-        ctx.createRectangularRegion(f"{lane}_conv{j}", x0, row, x1, row)
+    ctx.createRectangularRegion(prefix.rstrip("."), x0, TOP, x1, BOTTOM)
 ctx.createRectangularRegion("other_dsp", 1, TOP, 63, BOTTOM)
 
 placed = {}
 for name, cell in ctx.cells:
     region = None
-    anchor = cell.type == "MULT18X18D" or "$DPRAM_COMB" in name or "$RAMW_SLICE" in name
-    for prefix in HALVES:
-        if anchor and name.startswith(prefix):
-            region = prefix.rstrip(".")
-            if cell.type == "MULT18X18D":
-                for j in range(len(ROWS)):
-                    if name.startswith(f"{prefix}conv[{j}]."):
-                        region = f"{region}_conv{j}"
-    if region is None and cell.type == "MULT18X18D":
-        region = "other_dsp"
+    if cell.type == "MULT18X18D":
+        if not any(name.startswith(prefix) for prefix in HALVES):
+            region = "other_dsp"
+    elif "$DPRAM_COMB" in name or "$RAMW_SLICE" in name:
+        for prefix in HALVES:
+            if name.startswith(prefix):
+                region = prefix.rstrip(".")
     if region is None:
         continue
     ctx.constrainCellToRegion(name, region)
     placed[region] = placed.get(region, 0) + 1
 
+print(f"floorplan: {bound} lane multipliers bound to sites")
 for region in sorted(placed):
     print(f"floorplan: {placed[region]} cells in region {region}")

@@ -1,5 +1,6 @@
 # nextpnr-ecp5 --pre-route script: write the placed netlist's arcs with the router's
-# delay estimate, for flow/place_timing.py, then stop before routing.
+# delay estimate, for flow/place_timing.py, then stop before routing unless
+# PLACE_DUMP_CONTINUE is set.
 import json
 import os
 import sys
@@ -42,4 +43,5 @@ with open(out_path, "w") as handle:
     json.dump({"cells": cells, "arcs": arcs}, handle)
 print(f"place_dump: {len(cells)} cells, {len(arcs)} arcs written to {out_path}")
 sys.stdout.flush()
-os._exit(0)
+if not os.environ.get("PLACE_DUMP_CONTINUE"):
+    os._exit(0)
