@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Placement picture of a routed tau_top: each tile coloured by the unit that fills it most."""
+"""Placement picture of tau_top: each tile coloured by the unit that fills it most.
+
+It reads a routed design (nextpnr --write) or a placement dump (flow/place_dump.py)."""
 import argparse
 import collections
 import json
@@ -33,18 +35,24 @@ def unit_of(name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("routed", help="nextpnr --write output")
+    parser.add_argument("routed", help="nextpnr --write output, or a place_dump.py file")
     parser.add_argument("png", help="picture to write")
     args = parser.parse_args()
 
     with open(args.routed) as f:
-        module = next(iter(json.load(f)["modules"].values()))
+        design = json.load(f)
 
     tiles = collections.defaultdict(collections.Counter)
-    for name, cell in module["cells"].items():
-        found = re.match(r"X(\d+)/Y(\d+)/", cell["attributes"].get("NEXTPNR_BEL", ""))
-        if found:
-            tiles[(int(found.group(1)), int(found.group(2)))][unit_of(name)] += 1
+    if "modules" in design:
+        module = next(iter(design["modules"].values()))
+        for name, cell in module["cells"].items():
+            found = re.match(r"X(\d+)/Y(\d+)/", cell["attributes"].get("NEXTPNR_BEL", ""))
+            if found:
+                tiles[(int(found.group(1)), int(found.group(2)))][unit_of(name)] += 1
+    else:
+        for name, cell in design["cells"].items():
+            if cell["x"] >= 0:
+                tiles[(cell["x"], cell["y"])][unit_of(name)] += 1
     if not tiles:
         sys.exit("picture: no placed cells in " + args.routed)
 

@@ -1,10 +1,18 @@
-# nextpnr-ecp5 --pre-pack script: carry-chain ends that need no cell of their own.
+# nextpnr-ecp5 --pre-pack script: carry-chain ends that need no cell of their own, and
+# carry-chain LUT inputs tied to zero.
 #
 # nextpnr gives a chain a feed-in cell whenever the head's CIN is connected, to a
 # constant too, and a feed-out cell whenever the last COUT is connected, read or not;
 # yosys's abc9 step connects both. A head whose first LUT is zero for every value of its
 # inputs passes its own generate and ignores the carry-in, and an unread carry-out needs
 # nothing, so both are disconnected here. The lane's chains start with such a half.
+#
+# nextpnr folds constant LUT inputs into the INIT of a LUT4 but not of a CCU2C, so every
+# CCU2C input tied to zero is routed from one ground net that spans the die (about
+# 19,000 pins in the lanes). A zero on C or D is folded here: the half's LUT4 copies its
+# C=0 or D=0 entries over the others, which leaves INIT[3:0], the generate LUT2 over A
+# and B, as it was. Each fold is checked against the cell's function before the pin is
+# disconnected.
 
 
 def constant(net):
@@ -43,3 +51,41 @@ for name in tails:
     ctx.disconnectPort(name, "COUT")
 
 print(f"chain_ends: opened {len(heads)} chain heads and {len(tails)} chain tails")
+
+
+def fold_zero(init, bit):
+    """INIT of a LUT4 with input `bit` (2 for C, 3 for D) held at zero."""
+    folded = 0
+    for index in range(16):
+        if (init >> (index & ~(1 << bit))) & 1:
+            folded |= 1 << index
+    return folded
+
+
+def same_half(old, new, bit):
+    """The half's LUT4 with the input at zero, and its generate LUT2, are unchanged."""
+    for index in range(16):
+        if (new >> index) & 1 != (old >> (index & ~(1 << bit))) & 1:
+            return False
+    return (new & 0xF) == (old & 0xF)
+
+
+folded = 0
+for name, cell in ctx.cells:
+    if cell.type != "CCU2C":
+        continue
+    for half in (0, 1):
+        key = f"INIT{half}"
+        init = int(str(cell.params[key]), 2)
+        for pin, bit in ((f"D{half}", 3), (f"C{half}", 2)):
+            if constant(cell.ports[pin].net) != 0:
+                continue
+            new = fold_zero(init, bit)
+            if not same_half(init, new, bit):
+                raise RuntimeError(f"chain_ends: folding {name}.{pin} changes the cell")
+            init = new
+            ctx.disconnectPort(name, pin)
+            folded += 1
+        cell.setParam(key, format(init, "016b"))
+
+print(f"chain_ends: folded {folded} carry-chain LUT inputs tied to zero")

@@ -10,8 +10,10 @@ module lane_wram #(
     output wire [W-1:0] rd_data
 );
 
-    // Addresses are {bank, step}. The upper half of the depth is never addressed but
-    // keeps yosys from trading the RAM for flip-flops.
+    // Addresses are {bank, step}, given twice so that no address input of the LUT RAM
+    // is tied to a constant, which nextpnr would route from one ground net across the
+    // die. Entries 0, 5, 10 and 15 are used. The full depth also keeps yosys from
+    // trading the RAM for flip-flops.
     reg [W-1:0] mem [0:15];
 
     integer i;
@@ -21,8 +23,8 @@ module lane_wram #(
 
     always @(posedge clk)
         if (wr_en)
-            mem[{2'b00, wr_addr}] <= wr_data;
+            mem[{wr_addr, wr_addr}] <= wr_data;
 
-    assign rd_data = mem[{2'b00, rd_addr}];
+    assign rd_data = mem[{rd_addr, rd_addr}];
 
 endmodule

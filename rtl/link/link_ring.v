@@ -40,16 +40,19 @@ module link_ring (
     output reg         tag_error
 );
 
-    reg [14:0] slots [0:7];
+    // The eight slots take a 16-entry LUT RAM whose top address bit repeats the lowest,
+    // so that no address input is tied to a constant, which nextpnr would route from one
+    // ground net across the die.
+    reg [14:0] slots [0:15];
 
     integer i;
     initial
-        for (i = 0; i < 8; i = i + 1)
+        for (i = 0; i < 16; i = i + 1)
             slots[i] = 15'd0;
 
     always @(posedge clk_l)
         if (we)
-            slots[waddr] <= wdata;
+            slots[{waddr[0], waddr}] <= wdata;
 
     // Read tag, registered in every ring
     // The tag is the slot of the next crossing less the read offset. The sum is formed
@@ -68,7 +71,7 @@ module link_ring (
         .q   (read_tag)
     );
 
-    wire [14:0] slot = slots[read_tag[2:0]];
+    wire [14:0] slot = slots[{read_tag[0], read_tag[2:0]}];
 
     always @(posedge clk_a or posedge rst_a)
         if (rst_a) begin

@@ -51,11 +51,13 @@ module out_ring #(
     wire [2:0]  ring_waddr = arun ? xtag[2:0] : sweep;
     wire [44:0] ring_wdata = {arun, xtag, frame};
 
-    reg [44:0] ring [0:7];
+    // Eight slots in a 16-entry LUT RAM whose top address bit repeats the lowest, so
+    // that no address input is tied to a constant
+    reg [44:0] ring [0:15];
 
     always @(posedge clk_a)
         if (ring_we)
-            ring[ring_waddr] <= ring_wdata;
+            ring[{ring_waddr[0], ring_waddr}] <= ring_wdata;
 
     // Read offset
     // We count time from the start of bunch crossing k, with ea and el the phases of
@@ -80,7 +82,7 @@ module out_ring #(
     localparam [3:0] AHEAD = 4'd1 - READ_OFFSET[3:0];
 
     wire [3:0]  want    = ltag + AHEAD;
-    wire [44:0] slot    = ring[want[2:0]];
+    wire [44:0] slot    = ring[{want[0], want[2:0]}];
     wire        written = slot[44];
     wire        match   = slot[43:40] == want;
 
