@@ -1,7 +1,7 @@
 # Self-tests of the cell models under Icarus Verilog and Verilator
 ROOT  := $(abspath ../..)
 BUILD ?= $(ROOT)/build/tb/cells
-TESTS := mult18x18d delayf iddrx2f oddrx2f eclksyncb eclkbridgecs clkdivf ehxplll dcsc dcca
+TESTS := mult18x18d delayf iddrx2f oddrx2f eclksyncb eclkbridgecs clkdivf ehxplll dcsc dcca dp16kd
 
 cell = $(shell echo $(1) | tr a-z A-Z)
 
@@ -38,7 +38,8 @@ MUTANTS := iddrx2f:'s/assign Q0 = q\[3\]/assign Q0 = q[2]/' \
            mult18x18d:"s/SIGNEDA === 1'b1, /1'b0, /" \
            clkdivf:"s/skip <= late_start;/skip <= 1'b0;/" \
            eclkbridgecs:'s/? CLK1 : CLK0/? CLK0 : CLK1/' \
-           ehxplll:'s/first = anchor + phase \* vco_period/first = anchor + (phase + 1) * vco_period/'
+           ehxplll:'s/first = anchor + phase \* vco_period/first = anchor + (phase + 1) * vco_period/' \
+           dp16kd:'s/data_bit = d < 8 ? d : d + 1/data_bit = d/'
 
 mutants:
 	@mkdir -p $(BUILD)/mutants

@@ -28,7 +28,8 @@ RING    ?=
 TOP_PARAMS ?=
 PYTHON  ?= python3
 
-YOSYS_ECP5 := $(shell yosys-config --datdir)/ecp5
+YOSYS_DAT  := $(shell yosys-config --datdir)
+YOSYS_ECP5 := $(YOSYS_DAT)/ecp5
 hash := $(shell printf '\043')
 comma := ,
 empty :=
@@ -124,45 +125,84 @@ long: $(BIN)
 	test -f $(LONGDIR)/index.txt || (cd $(ROOT) && $(PYTHON) model/gen_vectors.py --long)
 	cd $(ROOT) && $(BIN) $(RING) $(ARGS) --scenario sequence $(addprefix $(LONGDIR)/,$(shell awk '!/^\#/ && NF {print $$1}' $(LONGDIR)/index.txt 2>/dev/null))
 
-# Coverage: the short set on a build with line coverage, then the share of RTL lines hit
+# Coverage: the short set on a build with line coverage, then the share of RTL lines hit. The
+# figure is printed even when a run of the set fails, and the target then fails as well.
 COVER_OBJ := $(BUILD)/obj_$(XMODE)_cover$(if $(TOP_PARAMS),_$(shell echo '$(TOP_PARAMS)' | md5sum | cut -c1-6))
+COVER_TARGET ?= 90
 
 coverage:
-	rm -rf $(COVER_OBJ)/data $(COVER_OBJ)/annotated
+	@command -v verilator_coverage > /dev/null || { echo "verilator_coverage not found"; exit 1; }
+	rm -rf $(COVER_OBJ)/data $(COVER_OBJ)/annotated $(COVER_OBJ)/run.rc
 	mkdir -p $(COVER_OBJ)/data
-	-$(MAKE) run COVER=1 ARGS="$(ARGS) --coverage $(COVER_OBJ)/data/run"
-	verilator_coverage --annotate-min 1 --annotate $(COVER_OBJ)/annotated $(COVER_OBJ)/data/run.* > /dev/null
-	$(PYTHON) $(CURDIR)/coverage.py $(COVER_OBJ)/annotated $(RTL)
+	$(MAKE) run COVER=1 ARGS="$(ARGS) --coverage $(COVER_OBJ)/data/run"; echo $$? > $(COVER_OBJ)/run.rc
+	@ls $(COVER_OBJ)/data/run.* > /dev/null 2>&1 || { echo "no coverage data in $(COVER_OBJ)/data"; exit 1; }
+	verilator_coverage --write $(COVER_OBJ)/coverage.dat --annotate-all --annotate-min 1 --annotate $(COVER_OBJ)/annotated \
+		$(COVER_OBJ)/data/run.* > $(COVER_OBJ)/annotate.log
+	@$(PYTHON) $(CURDIR)/coverage.py --target $(COVER_TARGET) --root $(ROOT) $(COVER_OBJ)/annotated $(RTL) > $(COVER_OBJ)/coverage.txt; \
+		status=$$?; cat $(COVER_OBJ)/coverage.txt; exit $$status
+	@test "$$(cat $(COVER_OBJ)/run.rc)" = 0 || { echo "FAIL the short set failed (logs in $(BUILD)/logs)"; exit 1; }
 
-# Netlist smoke test: the design through synth_ecp5 (with TOP_PARAMS set by chparam), as
-# Verilog, under the same testbench on one case
-NETDIR := $(BUILD)/netlist
+# Netlist smoke test: flow/synth.ys on the RTL (TOP_PARAMS set by chparam), written as Verilog
+# into $(NETDIR), then the same testbench on the tau case. The script is taken with its output
+# lines dropped, so the netlist follows any change to the synthesis steps.
+NETDIR  := $(BUILD)/netlist
+NETCASE ?= tau
 NETPARAMS := $(foreach p,$(TOP_PARAMS),-set $(subst =, ,$(p)))
+NETTIME ?= 3600
 
-$(NETDIR)/tau_top_syn.v: $(RTL)
+$(NETDIR)/tau_top_syn.v: $(RTL) $(ROOT)/flow/synth.ys $(CURDIR)/netlist_script.py
 	@mkdir -p $(NETDIR)
+	$(PYTHON) $(CURDIR)/netlist_script.py $(ROOT)/flow/synth.ys $(NETDIR)/tau_top_syn.v > $(NETDIR)/synth.ys
 	cd $(ROOT) && TMPDIR=/tmp yosys -q -l $(NETDIR)/yosys.log -p "read_verilog -DSYNTHESIS $(RTL); \
-		$(if $(NETPARAMS),chparam $(NETPARAMS) tau_top;) hierarchy -check -top tau_top; \
-		synth_ecp5 -nodsp -nowidelut -top tau_top; write_verilog -noattr $@"
-	echo "$@" > $(NETDIR)/files.f
+		$(if $(NETPARAMS),chparam $(NETPARAMS) tau_top;) script $(NETDIR)/synth.ys" > /dev/null
+	@grep -q '^module tau_top' $@ || { echo "netlist $@ has no tau_top"; rm -f $@; exit 1; }
 
-netlist: $(NETDIR)/tau_top_syn.v
+# Block RAM model first, ahead of the empty DP16KD of yosys's cells_sim.v (Verilator keeps the
+# first of two declarations and reports MODDUP). The tristate drivers stay yosys cells ($_TBUF_),
+# modelled in its simcells.v.
+$(NETDIR)/files.f: $(NETDIR)/tau_top_syn.v
+	printf '%s\n' $(ROOT)/sim/cells/DP16KD.v $(YOSYS_DAT)/simcells.v $(NETDIR)/tau_top_syn.v > $@
+
+netlist: $(NETDIR)/files.f
+	@command -v verilator > /dev/null || { echo "verilator not found"; exit 1; }
 	$(MAKE) build FILES=$(NETDIR)/files.f BUILD=$(NETDIR) TOP_PARAMS=
-	$(NETDIR)/obj_$(XMODE)/Vtb_top $(ARGS) $(CASEDIR)/tau
+	@grep -q "MODDUP.*cells_sim.v.*'DP16KD'" $(NETDIR)/obj_$(XMODE)/verilate.log \
+		|| { echo "DP16KD model not taken ahead of cells_sim.v"; exit 1; }
+	@test -f $(CASEDIR)/$(NETCASE)/expect_frames.txt || { echo "no case $(CASEDIR)/$(NETCASE)"; exit 1; }
+	cd $(ROOT) && /usr/bin/time -f '%e s, %M kB' -o $(NETDIR)/run.time timeout $(NETTIME) \
+		$(NETDIR)/obj_$(XMODE)/Vtb_top $(RING) $(ARGS) $(CASEDIR)/$(NETCASE) > $(NETDIR)/run.log 2>&1; \
+		status=$$?; tail -3 $(NETDIR)/run.log; echo "run time $$(tail -1 $(NETDIR)/run.time)"; exit $$status
+	@grep -q '^[1-9][0-9]* passed, 0 failed$$' $(NETDIR)/run.log || { echo "no passing result line"; exit 1; }
 
-# Four-state run: Icarus with the cell models in their timed form
-FOURSTATE_US ?= 300
+# Four-state run: Icarus with the cell models in their timed form, from SYSRESET* through the
+# power-up to running traffic and a few accepts. The sequencer's PLL reset is cut from 1000 to
+# 20 us so that the power-up fits a short run. FORCE_X names an internal signal to force
+# unknown for 1 us once the board runs, to see the check fail.
+FOURSTATE_US     ?= 4000
+FOURSTATE_PLL_US ?= 20
+FOURSTATE_TIME   ?= 7200
+FORCE_X          ?=
+FSDIR     := $(BUILD)/fourstate
 
-fourstate: $(RTL) $(CELLS) fourstate_tb.v
-	@mkdir -p $(BUILD)/fourstate
-	cd $(ROOT) && iverilog -g2005 -o $(BUILD)/fourstate/tb.vvp -s fourstate_tb -I$(YOSYS_ECP5) -DNO_INCLUDES \
-		$(PARAM_DEFINE) -DFOURSTATE_US=$(FOURSTATE_US) \
-		$(RTL) $(CELLS) $(YOSYS_ECP5)/cells_sim.v $(YOSYS_ECP5)/cells_ff.vh $(YOSYS_ECP5)/cells_io.vh $(CURDIR)/fourstate_tb.v
-	vvp -n $(BUILD)/fourstate/tb.vvp | tee $(BUILD)/fourstate/run.log | tail -20
-	grep -q '^[1-9][0-9]* passed, 0 failed' $(BUILD)/fourstate/run.log
+fourstate:
+	@command -v iverilog > /dev/null && command -v vvp > /dev/null || { echo "iverilog or vvp not found"; exit 1; }
+	@test -f $(FILES) || { echo "no RTL file list $(FILES)"; exit 1; }
+	@mkdir -p $(FSDIR)
+	rm -f $(FSDIR)/tb.vvp $(FSDIR)/run.log
+	cd $(ROOT) && iverilog -g2005 -o $(FSDIR)/tb.vvp -s fourstate_tb -I$(YOSYS_ECP5) -DNO_INCLUDES \
+		$(PARAM_DEFINE) -DFOURSTATE_US=$(FOURSTATE_US) -DPLL_RESET_US=$(FOURSTATE_PLL_US) \
+		$(if $(FORCE_X),-DFORCE_X=$(FORCE_X)) \
+		$(RTL) $(CELLS) $(YOSYS_ECP5)/cells_sim.v $(YOSYS_ECP5)/cells_ff.vh $(YOSYS_ECP5)/cells_io.vh \
+		$(CURDIR)/fourstate_tb.v > $(FSDIR)/iverilog.log 2>&1 || { cat $(FSDIR)/iverilog.log; exit 1; }
+	cd $(ROOT) && /usr/bin/time -f '%e s, %M kB' -o $(FSDIR)/run.time timeout $(FOURSTATE_TIME) \
+		vvp -n $(FSDIR)/tb.vvp > $(FSDIR)/run.log 2>&1; status=$$?; \
+		grep -v '^VCD\|^WARNING' $(FSDIR)/run.log | tail -15; echo "run time $$(tail -1 $(FSDIR)/run.time)"; \
+		test $$status = 0 || { echo "FAIL vvp exited with $$status"; exit 1; }
+	@! grep -m 5 '^ERROR\|^FATAL' $(FSDIR)/run.log || { echo "FAIL simulator errors"; exit 1; }
+	@grep -q '^[1-9][0-9]* passed, 0 failed$$' $(FSDIR)/run.log || { echo "FAIL no passing result line"; exit 1; }
 
 cells:
 	$(MAKE) -C $(ROOT)/sim/cells test
 
 clean:
-	rm -rf $(BUILD)/obj_* $(NETDIR) $(BUILD)/fourstate
+	rm -rf $(BUILD)/obj_* $(NETDIR) $(FSDIR)

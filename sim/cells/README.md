@@ -19,6 +19,11 @@ once.
 | EHXPLLL | Locks after 16 steady reference periods. Frequencies from CLKI_DIV, CLKFB_DIV and the output dividers, static phases from CPHASE and FPHASE (CPHASE = DIV - 1 is no shift), feedback edge on the CLKI edge. LOCK falls and the outputs stop on RST, a lost reference or a period out of 0.1 %. No dynamic phase, no standby. |
 | DCSC | SEL0 alone selects CLK0, SEL1 alone CLK1. MODESEL low: glitchless switch (POS holds the output high between, NEG low), which never completes away from a stopped clock. MODESEL high: plain multiplexer. |
 | DCCA | CE taken while CLKI is low. |
+| DP16KD | 1,024 rows of 18 bits loaded from INITVAL (16 rows per INITVAL, each in a 20-bit slot). Widths 18 (byte enables on AD[1:0]), 9, 4, 2 and 1, where the narrow widths skip the parity bits 8 and 17. NORMAL, WRITETHROUGH and READBEFOREWRITE, NOREG and OUTREG, SYNC or ASYNC reset of the outputs, CSDECODE, inverted clocks. Any other setting stops the simulation. |
+
+DP16KD is not in `cells.f`. The RTL infers its block RAMs, so only a simulation of the
+synthesized netlist needs the model, and there it must be read ahead of the empty DP16KD of
+`cells_sim.v` (`sim/tb`'s `netlist` target does this).
 
 Control inputs left open count as low in every simulator, as they do in Verilator, so tie
 CE inputs high where a register is used.
