@@ -147,7 +147,7 @@ module tau_top (
         .stat_lr        (stat_lr),
         .clk_a          (clk_a),
         .rst_a          (rst_a),
-        .load_a         (xlast),
+        .load_a         (xlast_cfg),
         .cfg_a          (cfg_a),
         .cfg_valid_a    (cfg_valid_a),
         .stat_a         (stat_a),
@@ -267,7 +267,8 @@ module tau_top (
 
     wire [2:0]  aph;
     wire        xstart, arun;
-    wire [11:0] xnum_a, bcn_a;
+    wire [11:0] xnum_a, xnum_next, bcn_a;
+    wire        xlast_next;
 
     array_timebase u_atime (
         .clk        (clk_a),
@@ -279,7 +280,9 @@ module tau_top (
         .aph        (aph),
         .xstart     (xstart),
         .xlast      (xlast),
+        .xlast_next (xlast_next),
         .xnum       (xnum_a),
+        .xnum_next  (xnum_next),
         .bcn        (bcn_a),
         .arun       (arun)
     );
@@ -308,6 +311,30 @@ module tau_top (
     wire [107:0] ring_waddr = {waddr_r, waddr_l};
     wire [539:0] ring_wdata = {wdata_r, wdata_l};
 
+    // Slot-end copies, one per group of loads, so that no one net carries xlast over
+    // the die. Each is loaded from the timebase's next value and equals xlast, which
+    // itself serves the loader, the calibration and the overflow delay.
+    wire       xlast_cfg, xlast_spy, xlast_demux, xlast_seeds, xlast_readout;
+    wire [1:0] xlast_rings;
+
+    copy_reg u_xlast_cfg (.clk(clk_a), .d(xlast_next), .q(xlast_cfg));
+    copy_reg u_xlast_spy (.clk(clk_a), .d(xlast_next), .q(xlast_spy));
+    copy_reg u_xlast_demux (.clk(clk_a), .d(xlast_next), .q(xlast_demux));
+    copy_reg u_xlast_seeds (.clk(clk_a), .d(xlast_next), .q(xlast_seeds));
+    copy_reg u_xlast_readout (.clk(clk_a), .d(xlast_next), .q(xlast_readout));
+    copy_reg u_xlast_left (.clk(clk_a), .d(xlast_next), .q(xlast_rings[0]));
+    copy_reg u_xlast_right (.clk(clk_a), .d(xlast_next), .q(xlast_rings[1]));
+
+    // Crossing number copies for the rings of each side and for the readout. Each is
+    // loaded from the timebase's next value, so it equals xnum_a in every cycle, and
+    // sits beside its loads rather than where the timebase is placed.
+    wire [3:0]  xnum_rings [0:1];
+    wire [11:0] xnum_readout;
+
+    copy_reg #(.W(4)) u_xnum_left (.clk(clk_a), .d(xnum_next[3:0]), .q(xnum_rings[0]));
+    copy_reg #(.W(4)) u_xnum_right (.clk(clk_a), .d(xnum_next[3:0]), .q(xnum_rings[1]));
+    copy_reg #(.W(12)) u_xnum_readout (.clk(clk_a), .d(xnum_next), .q(xnum_readout));
+
     genvar n;
     generate
         for (n = 0; n < 36; n = n + 1) begin : g_ring
@@ -327,8 +354,8 @@ module tau_top (
                 .clk_a       (clk_a),
                 .rst_a       (rst_a),
                 .arun        (arun),
-                .xlast       (xlast),
-                .xnum_low    (xnum_a[3:0]),
+                .xlast       (xlast_rings[n / 18]),
+                .xnum_low    (xnum_rings[n / 18]),
                 .read_offset (ring_offset),
                 .word        (ring_word[10*n +: 10]),
                 .ok          (ring_ok[n]),
@@ -348,7 +375,7 @@ module tau_top (
         .clk_a          (clk_a),
         .rst_a          (rst_a),
         .arun           (arun),
-        .xlast          (xlast),
+        .xlast          (xlast_spy),
         .xnum           (xnum_a),
         .link_word      (ring_word),
         .link_ok        (ring_ok),
@@ -380,7 +407,7 @@ module tau_top (
         .clk_a         (clk_a),
         .rst_a         (rst_a),
         .arun          (arun),
-        .xlast         (xlast),
+        .xlast         (xlast_demux),
         .word          (word),
         .ok            (word_ok),
         .code          (code),
@@ -399,7 +426,7 @@ module tau_top (
     seed_path u_seeds (
         .clk          (clk_a),
         .rst          (rst_a),
-        .xlast        (xlast),
+        .xlast        (xlast_seeds),
         .tower_thr    (tower_thr),
         .seed_thr     (seed_thr),
         .bank         (bank),
@@ -596,13 +623,13 @@ module tau_top (
     // Readout
 
     // Slices are kept by the bunch crossing that their data carry
-    wire [11:0] xnum_data = xnum_a - {9'd0, data_lag};
+    wire [11:0] xnum_data = xnum_readout - {9'd0, data_lag};
 
     readout #(.FRAME_DELAY(FRAME_DELAY)) u_readout (
         .clk_a     (clk_a),
         .rst_a     (rst_a),
         .arun      (arun),
-        .xlast     (xlast),
+        .xlast     (xlast_readout),
         .xnum      (xnum_data),
         .word      (word),
         .ok        (word_ok),
@@ -627,7 +654,7 @@ module tau_top (
     link_count #(.N(36)) u_tag_count (
         .clk   (clk_a),
         .rst   (rst_a),
-        .xlast (xlast),
+        .xlast (xlast_readout),
         .flags (ring_tag_error),
         .count (tag_errors)
     );
@@ -635,7 +662,7 @@ module tau_top (
     link_count #(.N(1)) u_overflow_count (
         .clk   (clk_a),
         .rst   (rst_a),
-        .xlast (xlast),
+        .xlast (xlast_readout),
         .flags (overflow & arun),
         .count (overflows)
     );

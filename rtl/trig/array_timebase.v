@@ -17,7 +17,9 @@ module array_timebase (
     output reg  [2:0]  aph,
     output reg         xstart,
     output reg         xlast,
+    output wire        xlast_next,
     output reg  [11:0] xnum,
+    output wire [11:0] xnum_next,
     output reg  [11:0] bcn,
     output reg         arun
 );
@@ -66,6 +68,14 @@ module array_timebase (
     wire [2:0]  aph_next   = (aph == 3'd4) ? 3'd0 : aph + 3'd1;
     wire [11:0] start_bcn1 = (start_bcn == BCN_LAST) ? 12'd0 : start_bcn + 12'd1;
     wire [11:0] bcn_next   = (bcn == BCN_LAST) ? 12'd0 : bcn + 12'd1;
+
+    // The values xlast and xnum take at the next edge, for copies that must equal them
+    // in every cycle from the first edge in reset on
+    assign xlast_next = !rst && !start_seen && (aph_next == 3'd2 || aph_next == 3'd4);
+
+    assign xnum_next = rst        ? 12'd0 :
+                       start_seen ? start_xcnt + 12'd1 :
+                       xlast      ? xnum + 12'd1 : xnum;
 
     always @(posedge clk or posedge rst)
         if (rst) begin

@@ -33,8 +33,8 @@ module tb_ring_tag;
 
     reg         rst = 1'b1;
     wire [2:0]  aph;
-    wire        xstart, xlast, arun;
-    wire [11:0] xnum, bcn;
+    wire        xstart, xlast, xlast_next, arun;
+    wire [11:0] xnum, xnum_next, bcn;
 
     array_timebase u_time (
         .clk        (clk),
@@ -46,7 +46,9 @@ module tb_ring_tag;
         .aph        (aph),
         .xstart     (xstart),
         .xlast      (xlast),
+        .xlast_next (xlast_next),
         .xnum       (xnum),
+        .xnum_next  (xnum_next),
         .bcn        (bcn),
         .arun       (arun)
     );
@@ -58,6 +60,15 @@ module tb_ring_tag;
     always @(posedge clk)
         if (xlast)
             read_offset <= offset_next;
+
+    // The ring reads the crossing number and the slot end from copies loaded with
+    // xnum_next and xlast_next, as in tau_top, which must equal xnum and xlast in
+    // every cycle
+    wire [3:0] xnum_copy;
+    wire       xlast_copy;
+
+    copy_reg #(.W(4)) u_xnum_copy (.clk(clk), .d(xnum_next[3:0]), .q(xnum_copy));
+    copy_reg u_xlast_copy (.clk(clk), .d(xlast_next), .q(xlast_copy));
 
     // The ring's write side is idle, the read tag is what is checked
     wire [9:0] word;
@@ -71,8 +82,8 @@ module tb_ring_tag;
         .clk_a       (clk),
         .rst_a       (rst),
         .arun        (arun),
-        .xlast       (xlast),
-        .xnum_low    (xnum[3:0]),
+        .xlast       (xlast_copy),
+        .xnum_low    (xnum_copy),
         .read_offset (read_offset),
         .word        (word),
         .ok          (ok),
@@ -84,8 +95,12 @@ module tb_ring_tag;
     integer   slot_length = 0;
     reg [3:0] want;
 
+    integer copy_errors = 0;
+
     always @(negedge clk)
         if (!rst) begin
+            if (xnum_copy !== xnum[3:0] || xlast_copy !== xlast)
+                copy_errors = copy_errors + 1;
             slot_length = xstart ? 1 : slot_length + 1;
             if (xlast) begin
                 want = xnum[3:0] + 4'd1 - {1'b0, read_offset};
@@ -147,7 +162,8 @@ module tb_ring_tag;
         run_phase(47500.0);
         $display("%0d loads checked, %0d in two-cycle slots, %0d starts, %0d stale tags",
                  loads, short_slots, starts_seen, stale);
-        if (stale != 0)
+        $display("%0d cycles with a copy unequal to xnum or xlast", copy_errors);
+        if (stale != 0 || copy_errors != 0)
             errors = errors + 1;
         if (starts_seen != 12 || short_slots < 600 || loads < 1200) begin
             errors = errors + 1;
