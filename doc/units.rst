@@ -120,8 +120,8 @@ array                                                       parity errors, one c
                                                             (valid, pos 4, sum 15),
                                                             overflow
 ``window_cutter``   energies, seeds, active bank            ``win0``, ``win1``
-``lane`` (2)        ``win`` (valid, pos 4, bank, sh 3,      ``res`` (valid, pos 4, bank,
-                    ``x [32 x 6]``)                         sh 3, ``yid`` 18, ``ye`` 18)
+``lane`` (2)        ``win`` (valid, pos 4, bank in 4        ``res`` (valid, pos 4, bank,
+                    copies, sh 3, ``x [32 x 6]``)           sh 3, ``yid`` 18, ``ye`` 18)
 ``calib_frame``     ``res0``, ``res1``, overflow,           ``frame`` (40), ``fvalid``
                     thresholds and calibration per bank
 ``out_ring``        ``frame`` (array), read in ``lr``       to ``out_tx``

@@ -7,7 +7,6 @@
 #   make -C sim/tb netlist                     smoke test on the synthesized netlist
 #   make -C sim/tb fourstate                   Icarus run, no unknown output after reset
 #   make -C sim/tb build XMODE=unique          X values randomized instead of zero
-#   make -C sim/tb run TOP_PARAMS="PLL_RESET_US=20"   tau_top parameters for simulation
 #
 # The RTL comes from the file list FILES (paths from the repository root, # or // comments).
 # The cell models come from sim/cells/cells.f and yosys's own cells_sim.v, where they lie.

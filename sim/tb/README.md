@@ -30,7 +30,11 @@ make -C sim/tb cells                            self-tests of the cell models
 | `XMODE` | `fast` | `--x-assign` and `--x-initial`, `unique` for random initial values |
 | `THREADS` | 1 | Verilator threads |
 | `TRACE` | 0 | 1 builds with FST tracing (`ARGS="--trace file.fst"`) |
-| `TOP_PARAMS` | | `tau_top` parameters for simulation, for example `PLL_RESET_US=20` |
+| `TOP_PARAMS` | | `tau_top` parameters for simulation as NAME=VALUE pairs (`tau_top` has none at present) |
+| `COVER_TARGET` | 90 | `coverage`: the line coverage in percent below which it fails |
+| `NETCASE`, `NETTIME` | `tau`, 3600 | `netlist`: the case, and the time-out in seconds |
+| `FOURSTATE_US`, `FOURSTATE_PLL_US`, `FOURSTATE_TIME` | 4000, 20, 7200 | `fourstate`: simulated microseconds, the sequencer's PLL reset in microseconds (shortened with a `defparam` to keep power-up short), and the time-out in seconds |
+| `FORCE_X` | | `fourstate`: a signal to force to X, to see the check fail |
 
 The build is `verilator -O3` with the cell models of `sim/cells/cells.f`, yosys's own
 `cells_sim.v` where it lies, and a small wrapper (`tb_top.v`) that gives DTACK* its bus
