@@ -1,9 +1,9 @@
 // Tower codes to candidate windows in two crossings (tower builder, seed finder,
 // window cutter). The codes of slot k are registered on entry and every stage runs
-// each cycle, so the sums work on the codes of the first cycle of slot k and the kept
-// codes load from its last. Two slots always hold five cycles. The entry register, the
-// layer sums, the compares and the ranks take four, and the window registers load in
-// the fifth, at the end of slot k+1, with exactly the data of slot k.
+// each cycle, so the sums work on the codes of the first cycle of slot k, and the raw
+// codes and their kept flags load from its last. Two slots always hold five cycles. The
+// entry register, the layer sums, the compares and the ranks take four, and the window
+// registers load in the fifth, at the end of slot k+1, with exactly the data of slot k.
 module seed_path (
     input  wire              clk,
     input  wire              rst,
@@ -36,14 +36,16 @@ module seed_path (
     // Stages 1 and 2
     wire [72*12-1:0] energy;
     wire [72*8-1:0]  held;
+    wire [71:0]      held_kept;
 
     tower_builder u_towers (
-        .clk    (clk),
-        .xlast  (xlast),
-        .code   (code),
-        .thr    (tower_thr),
-        .energy (energy),
-        .held   (held)
+        .clk       (clk),
+        .xlast     (xlast),
+        .code      (code),
+        .thr       (tower_thr),
+        .energy    (energy),
+        .held      (held),
+        .held_kept (held_kept)
     );
 
     // Stages 2 to 4
@@ -77,6 +79,7 @@ module seed_path (
         .xlast        (xlast),
         .energy_high  (energy_high),
         .held         (held),
+        .held_kept    (held_kept),
         .first        (first),
         .second       (second),
         .maxima       (maxima),

@@ -1,15 +1,17 @@
 // Tower energies from 6+2 codes, each kept only above its own threshold. The codes
 // are registered on entry, so the path from the rings through the demultiplexer ends
 // here, and the energies are left combinational for the layer sums and the shift ORs
-// of the next stage. The kept codes load in the last cycle of the slot, so they hold
-// a crossing for the whole of the next slot, which is when the window cutter reads them.
+// of the next stage. The raw codes and their kept flags load in the last cycle of the
+// slot, so they hold a crossing for the whole of the next slot, which is when the
+// window cutter reads them and clears the towers that were not kept.
 module tower_builder (
     input  wire              clk,
     input  wire              xlast,
     input  wire [72*8-1:0]   code,
     input  wire [72*12-1:0]  thr,
     output wire [72*12-1:0]  energy,
-    output reg  [72*8-1:0]   held
+    output reg  [72*8-1:0]   held,
+    output reg  [71:0]       held_kept
 );
 
     genvar t;
@@ -28,12 +30,14 @@ module tower_builder (
 
             assign energy[12*t +: 12] = kept ? linear : 12'd0;
 
-            // The clear goes to the flip-flops' synchronous reset
+            // The threshold compare ends on one flag per tower. Clearing the held code
+            // here instead put the compare on the synchronous reset of eight flip-flops
+            // that sit wherever the window cutter reads them.
             always @(posedge clk)
-                if (xlast && !kept)
-                    held[8*t +: 8] <= 8'd0;
-                else if (xlast)
+                if (xlast) begin
                     held[8*t +: 8] <= tower_code;
+                    held_kept[t]   <= kept;
+                end
         end
     endgenerate
 

@@ -2,19 +2,20 @@
 // normalizes it to six bits and stamps it with the active bank. The shift of every
 // position comes from an OR over its window, one cycle after the tower builder. In the
 // ranking cycle the window of the group {0, 1, 3, 4} is cut at the group's winner, the
-// only one of the four that can be a local maximum. In the last cycle each seed picks
-// that window or one of the fixed windows of the other five positions, and the windows
-// load at the end of the slot (xlast).
+// only one of the four that can be a local maximum, and each seed's shift is registered.
+// In the last cycle each seed picks that window or one of the fixed windows of the other
+// five positions, and the windows load at the end of the slot (xlast).
 module window_cutter (
     input  wire              clk,
     input  wire              rst,
     input  wire              xlast,
     input  wire [72*6-1:0]   energy_high,
     input  wire [72*8-1:0]   held,
+    input  wire [71:0]       held_kept,
     input  wire [8:0]        first,
     input  wire [8:0]        second,
     input  wire [8:0]        maxima,
-    // copies 1 to 3 of the winner serve only the rows, which need no bit 0
+    // the rows need no bit 0 of any copy of the winner
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [4*4-1:0]    winner,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -79,8 +80,6 @@ module window_cutter (
     // 0, 1, 3 and 4), rows first, then columns. Each window row has its own copy of the
     // winner, so a select drives 64 cells and not 256.
     reg  [2*4*4*8-1:0] group_window;
-    wire [2:0]         group_sh_now;
-    reg  [2:0]         group_sh;
 
     generate
         for (r = 0; r < 4; r = r + 1) begin : group_row
@@ -88,19 +87,21 @@ module window_cutter (
             wire right = winner[4*r+1] | winner[4*r+3];
 
             for (l = 0; l < 2; l = l + 1) begin : group_layer
-                wire [5*8-1:0] band = down ? held[8*(36*l+6*(r+1)) +: 5*8] : held[8*(36*l+6*r) +: 5*8];
+                wire [5*8-1:0] band      = down ? held[8*(36*l+6*(r+1)) +: 5*8] : held[8*(36*l+6*r) +: 5*8];
+                wire [4:0]     band_kept = down ? held_kept[36*l+6*(r+1) +: 5] : held_kept[36*l+6*r +: 5];
 
-                always @(posedge clk)
-                    group_window[8*(16*l+4*r) +: 4*8] <= right ? band[8 +: 4*8] : band[0 +: 4*8];
+                for (c = 0; c < 4; c = c + 1) begin : group_col
+                    wire keep = right ? band_kept[c+1] : band_kept[c];
+
+                    always @(posedge clk)
+                        if (!keep)
+                            group_window[8*(16*l+4*r+c) +: 8] <= 8'd0;
+                        else
+                            group_window[8*(16*l+4*r+c) +: 8] <= right ? band[8*(c+1) +: 8] : band[8*c +: 8];
+                end
             end
         end
     endgenerate
-
-    assign group_sh_now = ({3{winner[0]}} & shift[3*0 +: 3]) | ({3{winner[1]}} & shift[3*1 +: 3]) |
-                          ({3{winner[2]}} & shift[3*3 +: 3]) | ({3{winner[3]}} & shift[3*4 +: 3]);
-
-    always @(posedge clk)
-        group_sh <= group_sh_now;
 
     // overflow: neighbouring positions are never both maxima, so the maxima fall into
     // four groups of mutual neighbours, {0, 1, 3, 4}, {2, 5}, {6, 7} and {8}, at most
@@ -120,60 +121,50 @@ module window_cutter (
         overflow <= overflow_now;
     end
 
-    // Shift of each candidate, in the ranking cycle for the slices' copies and in the last
-    // cycle for the window fields. The shifts of the fixed windows still belong to this
-    // crossing in the last cycle.
-    wire [6*3-1:0] shifts_now = {shift[3*8 +: 3], shift[3*7 +: 3], shift[3*6 +: 3], shift[3*5 +: 3],
-                                 shift[3*2 +: 3], group_sh_now};
-    wire [6*3-1:0] shifts     = {shift[3*8 +: 3], shift[3*7 +: 3], shift[3*6 +: 3], shift[3*5 +: 3],
-                                 shift[3*2 +: 3], group_sh};
-
-    // Stage 5: each seed's shift and position, then the windows, one slice per window row
-    wire [2*3-1:0] sh;
+    // Seed shifts. A seed in the group {0, 1, 3, 4} is the group's winner, so the shift
+    // at the seed's own position is the shift of the window it picks. The shift is
+    // registered here and again in every slice, so that the last cycle holds only the
+    // pick and the conversion.
+    wire [2*3-1:0] sh_now;
+    reg  [2*3-1:0] sh;
     wire [2*4-1:0] pos;
 
     generate
         for (w = 0; w < 2; w = w + 1) begin : field
-            wire [8:0] seed = seed_q[9*w +: 9];
+            wire [8:0] seed_now = (w == 0) ? first : second;
+            wire [8:0] seed     = seed_q[9*w +: 9];
+            reg  [2:0] value;
             reg  [3:0] code;
             integer n;
 
             always @* begin
-                code = 4'd0;
-                for (n = 0; n < 9; n = n + 1)
-                    code = code | ({4{seed[n]}} & n[3:0]);
+                value = 3'd0;
+                code  = 4'd0;
+                for (n = 0; n < 9; n = n + 1) begin
+                    value = value | ({3{seed_now[n]}} & shift[3*n +: 3]);
+                    code  = code | ({4{seed[n]}} & n[3:0]);
+                end
             end
 
-            assign sh[3*w +: 3] = ({3{seed[0] | seed[1] | seed[3] | seed[4]}} & shifts[0 +: 3]) |
-                                  ({3{seed[2]}} & shifts[3 +: 3]) | ({3{seed[5]}} & shifts[6 +: 3]) |
-                                  ({3{seed[6]}} & shifts[9 +: 3]) | ({3{seed[7]}} & shifts[12 +: 3]) |
-                                  ({3{seed[8]}} & shifts[15 +: 3]);
-            assign pos[4*w +: 4] = code;
+            assign sh_now[3*w +: 3] = value;
+            assign pos[4*w +: 4]    = code;
         end
     endgenerate
+
+    always @(posedge clk)
+        sh <= sh_now;
 
     wire [2*192-1:0] x;
 
     generate
         for (w = 0; w < 2; w = w + 1) begin : window
-            // Each window has its own copy of the held codes, one cycle behind, so that
-            // its slices can sit beside its lane. The codes load at the end of a slot and
-            // the slices read them in the last cycle of the next, at least two cycles
-            // later. The slices never read columns 0 and 1 of rows 0 and 1.
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [72*8-1:0] codes;
-            /* verilator lint_on UNUSEDSIGNAL */
-
-            copy_reg #(.W(72*8)) u_held (
-                .clk (clk),
-                .d   (held),
-                .q   (codes)
-            );
-
             for (r = 0; r < 4; r = r + 1) begin : row
-                wire [2*2*4*8-1:0] upper = {codes[8*(36+6*(r+1)+2) +: 4*8], codes[8*(36+6*r+2) +: 4*8],
-                                            codes[8*(6*(r+1)+2) +: 4*8],    codes[8*(6*r+2) +: 4*8]};
-                wire [2*6*8-1:0]   lower = {codes[8*(36+6*(r+2)) +: 6*8], codes[8*6*(r+2) +: 6*8]};
+                wire [2*2*4*8-1:0] upper      = {held[8*(36+6*(r+1)+2) +: 4*8], held[8*(36+6*r+2) +: 4*8],
+                                                 held[8*(6*(r+1)+2) +: 4*8],    held[8*(6*r+2) +: 4*8]};
+                wire [2*2*4-1:0]   upper_kept = {held_kept[36+6*(r+1)+2 +: 4], held_kept[36+6*r+2 +: 4],
+                                                 held_kept[6*(r+1)+2 +: 4],    held_kept[6*r+2 +: 4]};
+                wire [2*6*8-1:0]   lower      = {held[8*(36+6*(r+2)) +: 6*8], held[8*6*(r+2) +: 6*8]};
+                wire [2*6-1:0]     lower_kept = {held_kept[36+6*(r+2) +: 6], held_kept[6*(r+2) +: 6]};
                 wire [2*4*6-1:0]   slice_x;
 
                 window_slice u_slice (
@@ -181,10 +172,12 @@ module window_cutter (
                     .rst        (rst),
                     .xlast      (xlast),
                     .seed       ((w == 0) ? first : second),
-                    .shifts_now (shifts_now),
+                    .sh_now     (sh_now[3*w +: 3]),
                     .group      ({group_window[8*(16+4*r) +: 4*8], group_window[8*4*r +: 4*8]}),
                     .upper      (upper),
+                    .upper_kept (upper_kept),
                     .lower      (lower),
+                    .lower_kept (lower_kept),
                     .x          (slice_x)
                 );
 
@@ -242,3 +235,4 @@ module window_cutter (
     assign win1_bank = bank_q[4 +: 4];
 
 endmodule
+

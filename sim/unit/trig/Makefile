@@ -83,8 +83,8 @@ delay: $(OUT)/slot_delay_tb
 	grep -q "slot_delay_tb: [1-9][0-9]* passed, 0 failed" $(OUT)/delay.log
 
 # Each testbench must fail on a bad input: one corrupted expected window, one corrupted
-# expected frame, a ring read one crossing late, and window bank copies left out of the
-# reset.
+# expected frame, a ring read one crossing late, window bank copies left out of the
+# reset, and slices that ignore the tower thresholds.
 negative: $(OUT)/seed_path_tb $(OUT)/calib_frame_tb $(OUT)/seed/count.txt $(OUT)/calib/count.txt
 	rm -rf $(OUT)/bad_seed $(OUT)/bad_calib
 	cp -r $(OUT)/seed $(OUT)/bad_seed
@@ -105,6 +105,13 @@ negative: $(OUT)/seed_path_tb $(OUT)/calib_frame_tb $(OUT)/seed/count.txt $(OUT)
 	  $(OUT)/bad_rtl/window_cutter.v
 	! vvp -n $(OUT)/bad_bank_tb +dir=$(OUT)/seed +n=$$(cat $(OUT)/seed/count.txt) > $(OUT)/bad_bank.log 2>&1
 	grep -q "bank copies" $(OUT)/bad_bank.log
+	sed 's/upper_kept\[t\] ? upper\[8\*t +: 8\] : 8.d0/upper[8*t +: 8]/' $(RTL)/window_slice.v \
+	  > $(OUT)/bad_rtl/window_slice.v
+	! cmp -s $(RTL)/window_slice.v $(OUT)/bad_rtl/window_slice.v
+	$(IVL) -o $(OUT)/bad_kept_tb seed_path_tb.v $(filter-out %/window_slice.v,$(SEED_RTL)) \
+	  $(OUT)/bad_rtl/window_slice.v
+	! vvp -n $(OUT)/bad_kept_tb +dir=$(OUT)/seed +n=$$(cat $(OUT)/seed/count.txt) > $(OUT)/bad_kept.log 2>&1
+	grep -q "seed_path_tb: [0-9]* passed, [1-9][0-9]* failed" $(OUT)/bad_kept.log
 	@echo "negative: every testbench failed on its bad input"
 
 # Out-of-context place and route at 133 MHz, a third above the array clock. This takes
