@@ -3,12 +3,12 @@
 # The multipliers sit in three rows (y = 10, 34 and 58), 28 per row left of the centre
 # spine (x 4 to 63) and 24 right of it (x 69 to 119). Each lane takes one half of the
 # die, lane 1 the right half, whose 72 sites are exactly its own. Row j of a lane's
-# half holds convolution unit j and the dense multipliers of features 4j to 4j+3, which
-# take that unit's features, with every third site a dense one. The lanes' multipliers
-# are bound to their sites, because the static placer stalls with 72 multipliers in a
-# region of 72 sites, and the lanes' LUT RAMs are kept in their half above the bottom
-# band, which is left to the seed path, the rings and the readout. Every other
-# multiplier goes left, to the sites that lane 0 leaves free.
+# half holds convolution unit j next to the spine and, outside it, the dense
+# multipliers of features 4j to 4j+3, which take that unit's features. The lanes'
+# multipliers are bound to their sites, because the static placer stalls with 72
+# multipliers in a region of 72 sites, and the lanes' LUT RAMs are kept in their half
+# above the bottom band, which is left to the seed path, the rings and the readout.
+# Every other multiplier goes left, to the sites that lane 0 leaves free.
 #
 # Only multipliers and LUT RAMs are constrained. The static placer's legaliser does
 # not finish when a carry chain holds cells of two regions, and the chains' feed-in
@@ -54,7 +54,7 @@ for (prefix, row), found in sorted(multipliers.items()):
                            f"{len(dense)} dense multipliers, expected 16 and 8")
     row_sites = sorted(sites[(prefix, row)])
     row_sites = row_sites[-PER_ROW:] if prefix == "u_lane0." else row_sites[:PER_ROW]
-    order = [dense.pop(0) if k % 3 == 2 else conv.pop(0) for k in range(PER_ROW)]
+    order = conv + dense if prefix == "u_lane1." else dense + conv
     for name, (_, _, bel) in zip(order, row_sites):
         ctx.cells[name].setAttr("BEL", bel)
         bound += 1

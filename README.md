@@ -46,7 +46,7 @@ database, Verilator, Icarus Verilog and Python with NumPy; `.ci/run` installs py
 
 ## Status
 
-Figures are from the runs named, on the RTL of commit 3bb2543 unless a run says otherwise.
+Figures are from the runs named, on the RTL of commit 06c864e unless a run says otherwise.
 
 ### Met
 
@@ -58,12 +58,16 @@ Figures are from the runs named, on the RTL of commit 3bb2543 unless a run says 
 | Skews over a crossing, then timing-in (R3) | 173 checks, 0 failed | `r3` |
 | Clock loss and return, resets, bunch-clock glitches | 330, 649 and 357 checks, 0 failed | `clockloss`, `resets`, `glitch` |
 | Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20), identical in every pass | `r1`, `sequence`, `r3` |
-| Host acknowledge | at most 245 ns (bound 350 ns) | `sim/unit/ctrl` `tb_vme` |
+| Host acknowledge | 170 ns on writes, at most 245 ns on reads (bound 350 ns) | `sim/unit/ctrl` `tb_vme`, `tb_host` |
+| Line coverage | 92.5% of 2,152 RTL lines over the short set (target 90%); 39 of the missed lines are constant functions that Verilator evaluates while building | `make -C sim/tb coverage` on commit 2bc0a60 |
+| Netlist smoke test | the tau case bit-exact on the synthesized netlist, 173 checks, 0 failed | `make -C sim/tb netlist` on commit 2bc0a60 |
+| Four-state run | no unknown value on any control output from SYSRESET* through power-up and four read-out events (127,152 samples) | `make -C sim/tb fourstate` on commit 2bc0a60 |
 | Planted faults | P2, P3, P5 and P6 caught; P4 shown equivalent (synthesis unchanged without `-nodsp`) | `ci/plant.py check` on commit 31d4018 |
 | Synthesis budget check seen failing | a 6x6 product synthesized without `-nodsp` gives one MULT18X18D and fails the exact count of 146 | `flow/check_synth.py` |
 | Pinout frozen, every I/O cell on its pin | 125 port bits, 40 gearing cells, four seeds | `runs/iofreeze.md` |
-| Resources after synthesis | 57,122 LUT sites (68%), 146 MULT18X18D, 95 block RAMs, 31,700 flip-flops | CI step `synth` |
-| One lane alone at 133 MHz | 144.8 to 146.7 MHz on four seeds | `runs/lane-ooc.md` |
+| Resources after synthesis | 59,356 LUT sites (71%), 146 MULT18X18D, 95 block RAMs, 35,937 flip-flops | `make synth-check` |
+| Packing for the device | 60,959 LUTs and 820 RAM write slices, 74.8% of the LUTs | nextpnr's utilisation in run i2, commit 566f25a |
+| One lane alone at 133 MHz, in its half of the die | 141.3 to 147.6 MHz on three seeds | `runs/lane-ooc.md` |
 | Tau identification (model) | 0.967 efficiency at 90% jet rejection | `runs/model-figures.md` |
 | Energy resolution (model) | 5.6% core width, bias within 0.6% | `runs/model-figures.md` |
 
@@ -73,21 +77,21 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Full-design routing and timing | not met: the design places (61,110 packed LUTs, 73%), but routing had not converged after five router2 passes (36,780 wires overused), and the placer's estimates put the array, left-link and oscillator clocks at 54, 69 and 34 MHz against 100, 120 and 40 (`runs/full-2.md`). CI runs placement, routing, the crossing report and packing as known misses; the release requires them |
-| Placement picture of the whole design | not made: it needs a routed design (`flow/picture.py`); `runs/iofreeze.png` shows the I/O placement |
-| Hold timing | nextpnr-ecp5 0.11.1 reports no hold analysis, so `flow/hold_check.py` walks the shortest routed paths in nextpnr's SDF against the hold times, with the skew inside one clock assumed to be 300 ps; not yet run on the whole design |
-| Release runs | not run: four seeds with timing required, the long model cases, coverage, the netlist smoke test and the four-state run of the whole board (`make release`) |
+| Full-design routing and timing | not met: router2 stalls with 13,000 to 21,000 wires overused in the band between and below the lanes, on every floorplan and seed tried, and router1 had 161,000 of 256,000 arcs left after 32 minutes; placement estimates reach 85 MHz for the array clock against 100 and 100 to 115 MHz for the link clocks against 120, and pass the oscillator and bunch clocks (`runs/full-3.md`) |
+| Placement picture of the whole design | from a placement only (`runs/full-3.png`), as no routed design exists |
+| Hold timing | nextpnr-ecp5 0.11.1 reports no hold analysis, so `flow/hold_check.py` walks the shortest routed paths in nextpnr's SDF against the hold times, with the skew inside one clock assumed to be 300 ps; run only on a small test design, as the whole design has not been routed |
+| Release runs | not run as a set: the four place-and-route seeds cannot finish while routing does not converge; coverage, the netlist smoke test and the four-state run pass when run alone (above) |
 | Relock over the whole PLL phase range (R4, R8) | fails: in `sim/tb`'s `relock` scenario (five relocks, PLL phase errors spread over +-12 ns, dividers starting on alternate edges) one relock gives wrong candidates on 37 crossings and another gives a latency of 21 crossings; the cause is not yet found. CI runs it as a known miss (`make -C sim/tb known`) |
 | Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings |
 | External interface timing | no budget written for the VME bus, L1A and BCR, the readout port or the output pairs, and nextpnr ignores input and output delay constraints; the readout strobe's skew to the data is not budgeted |
-| Line coverage | 89.8% of the RTL's lines over the short set (target 90%), measured on an earlier revision of the lanes and not rerun |
-| Netlist smoke test | not run: yosys's `cells_sim.v` holds DP16KD as an empty box, so a netlist simulation reads zeros from every block RAM, and `sim/cells` has no DP16KD model yet |
-| Crossing delays | the crossing report checks nextpnr's largest delay per clock pair, not each path |
-| Unit sizes | the seed stage takes 9,519 LUT sites against the 4,000 estimated (its budget of 6,000 was missed, see `runs/full-1.md`), the lanes 28,206 against 22,000, and each receiver side 4,806 against 4,500 |
+| Crossing delays | the crossing report checks nextpnr's largest delay per clock pair, not each path, and has not been run on this revision |
+| Unit sizes | after packing, the seed stage takes 10,570 LUTs against the 4,000 estimated, the lanes 29,373 against 22,000, the receivers, rings and demultiplexer 14,448 against 9,000, and the host 3,171 against 3,800; the whole design is 31% above the 47,800 estimated, which is the main cause of the congestion (placement dump of run i2 in `runs/full-3.md`) |
+| Seed stage alone | 114.0 MHz out of context against 133 (it was 134.5 before the tower-builder cut); three carry chains in one stage |
 | Crossing of the data | frames are taken to arrive one crossing after the bunch crossing that they carry (`ARRIVAL_LAG` in `tau_top.v`); cabling with another delay needs this made a register |
 | Training time | all 18 links of a side align 81.7 us after configuration, since one controller per side serves them in turn |
 | Tracking | a drift probe that meets the eye edge can pass a frame with two bit errors, which parity misses (0 to 2 per 2 ns of drift in the receiver test) |
 | Reference switch | a LUT on the raw clock pins replaces the DCSC that nextpnr cannot route; it is only switched under PLL reset, and it is not simulated as a glitching mux |
+| Gearing reset release | the IDDRX2F gearing leaves reset while its edge clock runs, and the oscillator-domain divider reset reaches the local reset copies through the clock crossing list only |
 | Preset selection | the preset set is the geographic slot number modulo 4 |
 | Planted fault P4 | equivalent: dropping `-nodsp` changes nothing because no product is left for yosys to map (`ci/equivalent.txt`) |
 | Pile-up subtraction | not started; it belongs to a later release |
