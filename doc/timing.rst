@@ -1,0 +1,314 @@
+External timing budgets
+=======================
+
+nextpnr-ecp5 ignores input and output delay constraints, so the place and route runs
+say nothing about the board's pins. This page is the only statement of the external
+timing. It gives one budget per interface, with the clock or strobe it is timed
+against, every term that eats into the window and the margin left at the end.
+
+A figure without a mark comes from the RTL or from another page or run record of this
+repository. Every other figure is marked "(assumed)" and its basis is given in one
+clause. No routed design of the whole board exists yet, so every routed delay between
+a pin and a flop below is assumed as well. The figures were worked by hand from the
+sources named, and none of them was measured on a board.
+
+Input links
+-----------
+
+The 36 input pairs are system-synchronous. The sender and the link PLL run from the
+same bunch clock, but the cable delay and the PLL phase are unknown, so every receiver
+trains its own DELAYF tap and word alignment and then tracks the drift with probes.
+Static terms (cable delay, clock skew between the crates, the PLL's static phase
+error) therefore drop out of the eye budget, because training runs again at the end of
+every resume. What remains is the eye seen at the IDDRX2F sampling flop, measured in
+taps, against what the training and tracking logic needs.
+
+=================================================  ==========  ======================================
+Term                                               ps          Basis
+=================================================  ==========  ======================================
+Unit interval at 480 Mb/s                          2,083       25 ns / 12
+Sender jitter, peak to peak                        -200        (assumed) serializer with a PLL bit
+                                                               clock
+Intersymbol interference of the cable              -400        (assumed) 11 m of shielded pair, as
+                                                               cited below
+Crosstalk in cable, connector and through-pins     -100        (assumed) no layout yet
+Bunch-clock jitter between sender and link PLL     -100        (assumed) the part above the PLL
+                                                               bandwidth
+Link PLL and edge-clock jitter                     -100        (assumed) no data sheet figure used
+Sampling aperture, setup plus hold                 -300        (assumed) the vendor's 690 ps window
+                                                               for aligned X2 receive at 800 Mb/s
+                                                               includes
+                                                               clock-path spread that training
+                                                               removes
+Cable delay, clock skew, PLL static phase error    0           removed by training after every lock
+Eye at the sampling flop                           883         35 taps of 25 ps
+=================================================  ==========  ======================================
+
+The cable length is the one given for the input links in *The Digital Algorithm
+Processors for the ATLAS Level-1 Calorimeter Trigger* (section "Input data links").
+The tap step is taken as 25 ps (assumed), the nominal that the receiver's ``UI_TAPS``
+of 83 and the DELAYF cell model use, with a spread of 20% either way (assumed),
+because the delay line is not compensated for process, voltage and temperature.
+
+The tracking works as follows. A sweep of all 128 taps finds the longest clean run, and
+the receiver is set to its centre. Each receiver of a side is visited in turn, one per
+16 crossings, and a visit probes one side of the eye, alternating up and down. A probe
+moves out by the probe reach ``p``, which is the measured half eye less ``EYE_GUARD``
+(16 taps) and never less than 4 taps. If it meets the edge of the eye the centre moves
+16 taps away from that edge. The figures below follow from ``link_sweep`` and the
+35-tap eye above.
+
+================================================  ============  ===========================
+Figure                                            Value         Margin
+================================================  ============  ===========================
+Delay line                                        128 taps,     covers 1.5 UI, so a wrap
+                                                  3,200 ps      of 83 taps always fits
+Smallest eye that training accepts (``MIN_RUN``)  8 taps        27 taps
+Probe reach ``p``                                 4 taps        floor of the reach rule
+Smallest eye for which a 16-tap correction        24 taps       11 taps (275 ps)
+cannot overshoot into the far edge (``2p + 16``)
+Visit interval per receiver                       7.2 us        18 x 16 crossings
+Interval between probes of one eye edge           14.4 us
+Fastest drift the corrections can follow          27.8 ps/us    16 taps per 14.4 us
+Fastest drift with no sample past the edge        6.9 ps/us     ``p`` per 14.4 us
+between probes
+Drift of cable and clocks                         0.1 ps/us     (assumed) temperature
+                                                                changes over minutes
+Worst sample position between probes, from the    99 ps         ``p`` less 14.4 us of drift
+measured edge
+================================================  ============  ===========================
+
+With the assumed eye the margin between probes is about 99 ps, and the samples stay
+inside the eye for drift some 70 times faster than assumed. The top-level testbench
+drives 2 ps/us and the receiver test 6 ps/us, both inside the error-free limit of
+6.9 ps/us.
+
+Three things are not covered by a positive margin.
+
+- During a probe the sample sits ``p`` taps from the centre, and when the centre has
+  drifted by the guard the probe samples on the edge of the eye. That is how the edge
+  is found, so the margin at that moment is zero by design. A frame with a single bit
+  error is caught by parity, but a frame with two bit errors and correct framing is
+  passed (a known open item in the README).
+- A wrap moves the line by 83 taps. At a tap step of 20 or 30 ps that is 423 ps short of
+  or 407 ps beyond one bit time, against a half eye of 442 ps. From a centred sample a
+  wrap at the ends of the tap spread lands 19 to 35 ps inside the edge, and from a
+  sample that had already drifted towards that side it lands outside the eye. Such a
+  landing fails the alignment check after the wrap, and the link is then lost and
+  retrains, with no frames written meanwhile. Only the nominal tap step has been
+  simulated.
+- If the real eye is below 24 taps (600 ps), a correction can move the sample close to
+  the far edge and the next probe on that side moves it back, so the centre hunts. The
+  eye figures above are assumptions and must be confirmed on the first board before
+  the tracking settings are trusted.
+
+Crossing assignment
+~~~~~~~~~~~~~~~~~~~
+
+The frame's crossing follows from its start bit position and the per-link boundary,
+which the host sets away from the measured arrival. The guard flag rises when the start
+bit comes within 2 bit times of the boundary on either side, so a boundary set opposite
+the arrival leaves at least 4 bit times (8.3 ns) of movement before the flag.
+After timing-in the arrival moves only by the PLL static phase error at each relock,
+0.2 ns either way (assumed, no data sheet figure used), and by slow cable drift, under
+0.5 ns (assumed). The margin to the guard band is therefore at least 7.6 ns. This is
+the budget only. The relock test of the top-level testbench still fails on two of five
+relocks (README), and that failure is not explained by these figures.
+
+Output pairs
+------------
+
+The four output pairs leave on ODDRX2F cells clocked by the right edge clock. The
+receiving board is taken to train its own delay per pair, as ours does (assumed, the
+merger is not part of this repository). Pair-to-pair skew then drops out, and the
+budget is the eye at the far end.
+
+=================================================  ==========  ======================================
+Term                                               ps          Basis
+=================================================  ==========  ======================================
+Unit interval at 480 Mb/s                          2,083       25 ns / 12
+Link PLL and edge-clock jitter, with the bridge    -100        (assumed) as for the inputs
+to the right side
+ODDRX2F and LVDS driver jitter and duty-cycle      -100        (assumed) no data sheet figure used
+distortion
+Intersymbol interference of the cable              -400        (assumed) the same 11 m cable as the
+                                                               inputs
+Crosstalk                                          -100        (assumed) as for the inputs
+Bunch-clock jitter between this board and the      -100        (assumed) as for the inputs
+receiver
+Receiver sampling aperture                         -300        (assumed) a receiver like ours
+Eye at the receiver's sampling flop                883         42% of the unit interval
+=================================================  ==========  ======================================
+
+A receiver with one fixed sampling phase for all four pairs would also lose the
+pair-to-pair skew of the board, the cable and our four output paths. None of these
+is known, so that case has no budget.
+
+The receiving board aligns boards by fixed delays, so it also needs the phase of our
+frame against the bunch clock to stay the same from one relock to the next.
+
+=================================================  ============  ====================================
+Term                                               ns            Basis
+=================================================  ============  ====================================
+Start bit leaves the serializer after the link     16.7          link cycle 2 in ``out_tx``, with the
+PLL's crossing edge                                              cell model's gearing latency
+Bunch-clock pad to the reference switch and on to  4.3 to 5.1    ``runs/iofreeze.md``, four seeds
+the link PLL
+Reference switch LUT                               0.4           (assumed) not in nextpnr's figure
+Edge-clock insertion and ODDRX2F to pin            1.5           (assumed) not reported by nextpnr
+Start bit at our pin after the bunch-clock edge    22.9 to 23.7
+at our pin
+Change between relocks                             +-0.2         (assumed) PLL static phase error
+Change between bitstreams                          up to 0.8     spread of the reference route over
+                                                                 four seeds
+=================================================  ============  ====================================
+
+The link PLL feeds back its own 40 MHz output inside the PLL, so it compensates none of
+the reference route. The divider phase is fixed by the sequencer after every lock, so it
+adds no step. The start bit leaves 1.3 to 2.1 ns before the next bunch-clock edge at our
+pin, and the receiving board must set its crossing boundary away from that point after
+adding the cable delay. A new bitstream can move the phase by up to 0.8 ns, so the
+receiving board must time in again after every firmware change. The real gearing latency
+of the ODDRX2F may differ from the cell model by whole edge-clock periods, which would
+move this figure by 2.1 ns steps, and nothing checks it yet.
+
+Bunch clock, L1A and BCR
+------------------------
+
+The bunch clock enters on the PCLK pin A12 and reaches its DCCA in 0.25 ns on every
+seed (``runs/iofreeze.md``). The board assumes of it a duty cycle of 45 to 55%
+(assumed, the readout strobe uses the falling edge). A gap longer than the clock
+monitor's ``LOSS_TIME`` (500 ns at reset) counts as a clock loss.
+
+L1A and BCR are taken by a flop on the rising edge of the bunch clock in the bunch
+domain. The sender is taken to launch them on its own rising edge of the same clock
+(assumed, the trigger timing receiver is not specified in this repository).
+The capture flop is in the fabric, and whether nextpnr packs it into the I/O cell's
+register has not been checked, so the pin-to-flop delay is an assumption.
+
+=================================================  ======  ======  =================================
+Term                                               Setup   Hold    Basis
+                                                   ns      ns
+=================================================  ======  ======  =================================
+Clock period                                       25.0
+Sender clock-to-out, maximum and minimum           -6.0    +1.0    (assumed) no sender figure
+Clock-to-data skew on the backplane and board      -1.0    -1.0    (assumed) no layout yet
+Pin to capture flop, maximum and minimum           -3.0    +0.5    (assumed) general routing
+Clock insertion, pin to flop, minimum and maximum  +1.0    -2.5    0.25 ns to the DCCA, the rest
+                                                                   (assumed) global network
+Flop setup and hold                                -0.2    -0.1    (assumed)
+Margin                                             15.8    -2.1
+=================================================  ======  ======  =================================
+
+Setup has a wide margin, but hold cannot be shown. The hold margin is the sender's minimum
+clock-to-out less 3.1 ns, so it holds only if the sender keeps L1A and BCR for more
+than 3.1 ns after its clock edge. There are three ways to close it: a sender figure
+that shows this, a capture on the falling edge of the bunch clock (setup then about
+2 ns and hold about 9 ns with the figures above), or the flop placed in the I/O
+register with a known delay. This page changes none of them.
+
+Readout port
+------------
+
+The readout sends one 20-bit frame and the data-available flag per bunch-clock cycle to
+a serializer, as in *The Digital Algorithm Processors for the ATLAS Level-1 Calorimeter
+Trigger* (section "Readout"). ``ro_d`` and ``ro_dav`` come from flops on the rising edge
+of the bunch clock in ``readout_event``. ``ro_strobe`` is the inverted bunch clock
+through a LUT, so its rising edge falls in the middle of every frame. The serializer is
+taken to sample on the rising edge of the strobe (assumed). Data and strobe leave on
+plain LVCMOS33 outputs at 8 mA in bank 1, through general routing.
+
+=================================================  ======  ======  =================================
+Term                                               Setup   Hold    Basis
+                                                   ns      ns
+=================================================  ======  ======  =================================
+Half period to the strobe edge, at 45 to 55% duty  11.25   -13.75  duty cycle (assumed) above
+Next data change, one period later                         +25.0
+Data path, clock pin to data pin, maximum and      -8.0    +3.0    (assumed) insertion 1.0 to 2.5,
+minimum                                                            route 0.5 to 3.0, buffer 1.0 to
+                                                                   2.0, flop 0.5
+Strobe path, clock pin to strobe pin, minimum      +2.5    -7.5    (assumed) insertion 1.0 to 2.5,
+and maximum                                                        LUT 0.2 to 0.5, route 0.3 to
+                                                                   2.5, buffer 1.0 to 2.0
+Board skew, strobe to data                         -0.5    -0.5    (assumed) no layout yet
+Serializer setup and hold                          -2.0    -1.0    (assumed) no part chosen
+Margin                                             3.3     5.3
+=================================================  ======  ======  =================================
+
+Both margins are positive. The half-period offset between data and strobe carries the
+budget, and the routed skew between the strobe and the data pins may grow by about
+3 ns beyond the spreads assumed here before setup is lost. Nothing in the flow
+measures that skew yet. It can be read from the routed SDF once a routed design exists,
+in the way ``flow/hold_check.py`` reads it for hold. The strobe stops with the bunch
+clock, so the serializer loses its reference during a clock loss. This is expected,
+since the readout stops then.
+
+VME bus
+-------
+
+The reduced bus has DS0*, WRITE*, A23 to A1, D15 to D0, DTACK* and SYSRESET* only
+(*One Size Fits All: Multiple Uses of Common Modules in the ATLAS Level-1 Calorimeter
+Trigger*, section IV). It is asynchronous, and ``vme_slave`` samples it in the
+oscillator domain at 40 MHz. DS0* and SYSRESET* pass two synchronizer flops, which gives
+a full 25 ns cycle for metastability to settle. Address, WRITE* and write data are
+sampled directly at the edge after DS0* has been seen low in two successive cycles,
+which comes at least three oscillator cycles after DS0* falls at the pin. The DTACK*
+times and their limits are in ``interface.rst``. The master is taken to set address,
+WRITE* and write data no later than it asserts DS0*, and to hold them until it has seen
+DTACK* (assumed, as on the full VME bus, which the reduced bus follows).
+
+=================================================  ======  ==================================
+Term, address, WRITE* and write data               ns      Basis
+=================================================  ======  ==================================
+DS0* low at the pin to the sampling edge, minimum  75.0    three oscillator cycles
+Skew between DS0* and the sampled lines            -10.0   (assumed) backplane and the
+                                                           adapter card
+Pin-to-flop route, sampled line slower than DS0*   -3.0    (assumed) general routing
+Flop setup                                         -0.2    (assumed)
+Setup margin                                       61.8
+Sampling edge to DTACK* low, minimum               50.0    two cycles at least, the register
+                                                           file answers two cycles later
+Hold margin                                        50.0    the master holds until DTACK*
+=================================================  ======  ==================================
+
+For a read the slave drives the data onto its side of the buffer two cycles before
+DTACK*, switches the buffer on one cycle before, and keeps both until DS0* has been seen
+high twice.
+
+=================================================  ======  ==================================
+Term, read data                                    ns      Basis
+=================================================  ======  ==================================
+Buffer switched on before DTACK* is driven low     25.0    ``ENABLE`` state of ``vme_slave``
+Buffer enable time                                 -8.0    (assumed) a 3.3 V bus transceiver
+Skew between the enable and DTACK* outputs         -3.0    (assumed) general routing
+Data valid on the bus before DTACK* falls          14.0    the master needs 0 (assumed)
+DS0* high at the pin to buffer off, minimum        75.0    three oscillator cycles
+Read hold margin                                   75.0    the master needs 0 (assumed)
+DS0* low to DTACK* low, limit                      350     ``interface.rst``, no answer case
+Master's bus timer, shortest setting               4,000   (assumed) no master chosen
+Bus timer margin                                   3,650
+=================================================  ======  ==================================
+
+The VME margins are wide because each step of the slave waits for a whole oscillator
+cycle and the master waits for DTACK*.
+
+Summary
+-------
+
+=========================  ============================================  =================
+Interface                  Result                                        State
+=========================  ============================================  =================
+Input links                99 ps between probes, drift followed up to    shown, on
+                           27.8 ps/us, zero at a probe that meets the    assumed eye
+                           edge
+Input crossing assignment  7.6 ns to the guard band                      shown
+Output pairs               883 ps eye at a training receiver             shown, on
+                                                                         assumed eye
+Output phase               22.9 to 23.7 ns after the bunch clock,        fixed per
+                           +-0.2 ns between relocks                      bitstream
+L1A and BCR                setup 15.8 ns, hold -2.1 ns                   hold not shown
+Readout port               setup 3.3 ns, hold 5.3 ns                     shown, skew
+                                                                         unchecked
+VME bus                    61.8 ns setup, 50 ns hold, 14 ns read data    shown
+                           valid before DTACK*, 75 ns read hold
+=========================  ============================================  =================
