@@ -77,7 +77,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Full-design routing and timing | not met: router2 stalls with 13,000 to 21,000 wires overused in the band between and below the lanes, on every floorplan and seed tried, and router1 had 161,000 of 256,000 arcs left after 32 minutes; placement estimates reach 85 MHz for the array clock against 100 and 100 to 115 MHz for the link clocks against 120, and pass the oscillator and bunch clocks (`runs/full-3.md`) |
+| Full-design routing and timing | not met: router2 stalls with 13,000 to 21,000 wires overused in the band between and below the lanes, on every floorplan and seed tried, and router1 still had 146,000 to 175,000 of about 256,000 arcs left when stopped after 19 to 52 minutes, slowing as it went; placement estimates reach 85 MHz for the array clock against 100 and 100 to 115 MHz for the link clocks against 120, and pass the oscillator and bunch clocks (`runs/full-3.md`) |
 | Placement picture of the whole design | from a placement only (`runs/full-3.png`), as no routed design exists |
 | Hold timing | nextpnr-ecp5 0.11.1 reports no hold analysis, so `flow/hold_check.py` walks the shortest routed paths in nextpnr's SDF against the hold times, with the skew inside one clock assumed to be 300 ps; run only on a small test design, as the whole design has not been routed |
 | Release runs | not run as a set: the four place-and-route seeds cannot finish while routing does not converge; coverage, the netlist smoke test and the four-state run pass when run alone (above) |

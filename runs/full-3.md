@@ -105,14 +105,14 @@ stage became the seed path's worst at 11.21 ns. The playback data into the tower
 builder's input register (12.85 ns) and the readout's frame memory (12.5 ns) were then
 the worst array-clock paths.
 
-router1 was tried as well, on the same placements. It routes far more slowly here and
-had not finished when this record was written:
+router1 was tried as well. Each batch of 1,000 arcs took longer as it went, up to 80
+s, and every run was stopped by hand far from the end:
 
-| Run | Netlist | Placement | Arcs left of 256,000 (time) |
+| Run | Netlist | Placement | Arcs left of about 256,000 (routing time) |
 |---|---|---|---|
-| r1s2, seed 2 | 566f25a | as i2 | 181,024 (15 min), 161,227 (32 min), 157,723 (37 min) |
-| f_rows, seed 3 | 06c864e | as x_rows | 201,165 (4 min) |
-| f_block, seed 3 | 06c864e | as x_block | 185,933 (4 min) |
+| r1s2, seed 2 | 566f25a | as i2 | 181,024 (15 min), 161,227 (32 min), 150,731 (52 min) |
+| f_rows, seed 3 | 06c864e | as x_rows | 201,165 (4 min), 174,900 (19 min) |
+| f_block, seed 3 | 06c864e | as x_block | 185,933 (4 min), 146,580 (19 min) |
 
 ## Not run
 
