@@ -46,7 +46,7 @@ database, Verilator, Icarus Verilog and Python with NumPy; `.ci/run` installs py
 
 ## Status
 
-Figures are from the runs named, on the RTL of commit 06c864e unless a run says otherwise.
+Figures are from the runs named, on the RTL of commit 0395ea2 unless a run says otherwise.
 
 ### Met
 
@@ -62,11 +62,11 @@ Figures are from the runs named, on the RTL of commit 06c864e unless a run says 
 | Line coverage | 92.5% of 2,152 RTL lines over the short set (target 90%); 39 of the missed lines are constant functions that Verilator evaluates while building | `make -C sim/tb coverage` on commit 2bc0a60 |
 | Netlist smoke test | the tau case bit-exact on the synthesized netlist, 173 checks, 0 failed | `make -C sim/tb netlist` on commit 2bc0a60 |
 | Four-state run | no unknown value on any control output from SYSRESET* through power-up and four read-out events (127,152 samples) | `make -C sim/tb fourstate` on commit 2bc0a60 |
-| Planted faults | P2, P3, P5 and P6 caught; P4 shown equivalent (synthesis unchanged without `-nodsp`) | `ci/plant.py check` on commit 31d4018 |
+| Planted faults | P2, P3, P5 and P6 caught; P4 shown equivalent (synthesis unchanged without `-nodsp`) | `ci/plant.py check` |
 | Synthesis budget check seen failing | a 6x6 product synthesized without `-nodsp` gives one MULT18X18D and fails the exact count of 146 | `flow/check_synth.py` |
 | Pinout frozen, every I/O cell on its pin | 125 port bits, 40 gearing cells, four seeds | `runs/iofreeze.md` |
-| Resources after synthesis | 59,356 LUT sites (71%), 146 MULT18X18D, 95 block RAMs, 35,937 flip-flops | `make synth-check` |
-| Packing for the device | 60,959 LUTs and 820 RAM write slices, 74.8% of the LUTs | nextpnr's utilisation in run i2, commit 566f25a |
+| Resources after synthesis | 59,585 LUT sites (71%), 146 MULT18X18D, 95 block RAMs, 36,532 flip-flops | `make synth-check` |
+| Packing for the device | 61,230 LUTs and 820 RAM write slices, 75.2% of the LUTs | `make device-pack` |
 | One lane alone at 133 MHz, in its half of the die | 141.3 to 147.6 MHz on three seeds | `runs/lane-ooc.md` |
 | Tau identification (model) | 0.967 efficiency at 90% jet rejection | `runs/model-figures.md` |
 | Energy resolution (model) | 5.6% core width, bias within 0.6% | `runs/model-figures.md` |
