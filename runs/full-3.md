@@ -114,6 +114,20 @@ s, and every run was stopped by hand far from the end:
 | f_rows, seed 3 | 06c864e | as x_rows | 201,165 (4 min), 174,900 (19 min) |
 | f_block, seed 3 | 06c864e | as x_block | 185,933 (4 min), 146,580 (19 min) |
 
+## Cause and next steps
+
+The placement estimates are now within reach of the clocks (85 MHz for the array
+clock before routing, which routing usually improves by about a seventh), so routing
+is what blocks the release. The design packs to 75% of the device's LUTs, 31% above
+the 47,800 of the specification's estimate: the seed stage takes 10,570 LUTs against
+4,000, the lanes 29,373 against 22,000 and the receivers with rings and demultiplexer
+14,448 against 9,000. Every floorplan and seed tried leaves the same band over-used, so
+the next round should take area out of the units that sit in it, chiefly the seed stage
+and its configuration (the 864 threshold bits are held three times: in the register
+file, in `cfg_sync`'s holding register and in the array domain), and should look at the
+360-bit word bus, which feeds the demultiplexer, the spy memories and the readout's
+slice memory at once.
+
 ## Not run
 
 Routing to completion, and with it timing after routing, hold (`flow/hold_check.py`
