@@ -1,20 +1,9 @@
-# nextpnr-ecp5 --pre-place script: the full design's floorplan.
-#
-# The multipliers sit in three rows (y = 10, 34 and 58), 28 per row left of the centre
-# spine (x 4 to 63) and 24 right of it (x 69 to 119). Each lane takes one half of the
-# die, lane 1 the right half, whose 72 sites are exactly its own. Row j of a lane's
-# half holds convolution unit j next to the spine and, outside it, the dense
-# multipliers of features 4j to 4j+3, which take that unit's features. The lanes'
-# multipliers are bound to their sites, because the static placer stalls with 72
-# multipliers in a region of 72 sites, and the lanes' LUT RAMs are kept in their half
-# above the bottom band, which is left to the seed path, the rings and the readout.
-# Every other multiplier goes left, to the sites that lane 0 leaves free.
-#
-# Only multipliers and LUT RAMs are constrained. The static placer's legaliser does
-# not finish when a carry chain holds cells of two regions, and the chains' feed-in
-# cells carry no hierarchical name, so the rest of the lane follows its anchors.
+# nextpnr-ecp5 --pre-place script: the full design's floorplan
 import re
 
+# The multipliers sit in three rows (y = 10, 34 and 58), 28 per row left of the centre
+# spine (x 4 to 63) and 24 right of it (x 69 to 119). Each lane takes one half of the
+# die, lane 1 the right half, whose 72 sites are exactly its own.
 ROWS = (10, 34, 58)
 PER_ROW = 24
 HALVES = {
@@ -44,7 +33,10 @@ for name, cell in ctx.cells:
         elif dense:
             multipliers[(prefix, ROWS[int(dense.group(1)) // 4])]["dense"].append(name)
 
-# the lane's sites are the 24 nearest the centre spine
+# Row j of a lane's half holds convolution unit j next to the spine and, outside it,
+# the dense multipliers of features 4j to 4j+3, which take that unit's features. They
+# are bound to their sites because the static placer stalls with 72 multipliers in a
+# region of 72 sites. A lane's sites are the 24 nearest the spine.
 bound = 0
 for (prefix, row), found in sorted(multipliers.items()):
     conv = sorted(found["conv"])
@@ -59,6 +51,12 @@ for (prefix, row), found in sorted(multipliers.items()):
         ctx.cells[name].setAttr("BEL", bel)
         bound += 1
 
+# The lanes' LUT RAMs stay in their half above the bottom band, which is left to the
+# seed path, the rings and the readout, and every other multiplier goes left, to the
+# sites that lane 0 leaves free. Nothing else is constrained: the static placer's
+# legaliser does not finish when a carry chain holds cells of two regions, and the
+# chains' feed-in cells carry no hierarchical name, so the rest of a lane follows its
+# anchors.
 for prefix, (x0, x1) in HALVES.items():
     ctx.createRectangularRegion(prefix.rstrip("."), x0, TOP, x1, BOTTOM)
 ctx.createRectangularRegion("other_dsp", 1, TOP, 63, BOTTOM)

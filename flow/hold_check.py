@@ -1,18 +1,14 @@
 #!/usr/bin/env python3
-"""Hold check of a routed design from the SDF that nextpnr-ecp5 writes (--sdf).
-
-nextpnr-ecp5 0.11 analyses setup only. Its SDF carries every routed arc and cell arc
-as min:typ:max and every register's setup and hold, so this walks the shortest paths
-between registers of one clock and compares them with the hold times. The SDF gives
-global clock nets no delay, so the skew between two loads of one clock is not in it:
-CLOCK_SKEW is an assumed figure and is taken off every path.
-"""
+"""Hold check of a routed design from the SDF that nextpnr-ecp5 writes (--sdf)."""
 import argparse
 import collections
 import re
 import sys
 
-# assumed skew between two loads of one primary clock, ps
+# nextpnr-ecp5 0.11 analyses setup only, but its SDF has every routed and cell arc as
+# min:typ:max and every register's hold, so the shortest paths between registers of
+# one clock are walked here. The SDF gives global clock nets no delay, so the skew
+# between two loads of one clock is an assumed figure (ps), taken off every path.
 CLOCK_SKEW = 300
 
 TRIPLE = r"\((-?\d+):(-?\d+):(-?\d+)\)"

@@ -1,6 +1,4 @@
-# nextpnr-ecp5 --pre-route script: write the placed netlist's arcs with the router's
-# delay estimate, for flow/place_timing.py, then stop before routing unless
-# PLACE_DUMP_CONTINUE is set.
+# nextpnr-ecp5 --pre-route script: the placed netlist's arcs for flow/place_timing.py
 import json
 import os
 import sys
@@ -43,5 +41,7 @@ with open(out_path, "w") as handle:
     json.dump({"cells": cells, "arcs": arcs}, handle)
 print(f"place_dump: {len(cells)} cells, {len(arcs)} arcs written to {out_path}")
 sys.stdout.flush()
+
+# stop before routing unless asked to go on
 if not os.environ.get("PLACE_DUMP_CONTINUE"):
     os._exit(0)

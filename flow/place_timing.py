@@ -1,18 +1,14 @@
 #!/usr/bin/env python3
-"""Placement-stage timing estimate from a flow/place_dump.py file.
-
-nextpnr-ecp5 reports paths only after routing, so this walks the placed netlist with
-the router's own net estimates and fixed cell delays for speed grade 7, and lists the
-worst register-to-register paths in each clock. It is a guide for placement and RTL
-changes, not a sign-off figure: the cell delays below are round numbers.
-"""
+"""Worst register-to-register paths of a placed design, from a flow/place_dump.py file."""
 import argparse
 import collections
 import json
 import re
 import sys
 
-# cell delays in ns, the slow corner of the Trellis speed-7 cell timing
+# Cell delays in ns, the slow corner of the Trellis speed-7 cell timing. nextpnr-ecp5
+# reports paths only after routing, so these and the router's net estimates stand in
+# for it before then. The result guides placement and RTL changes; it is no sign-off.
 LUT = 0.21
 LUT_TO_CARRY = 0.40
 CARRY = 0.063

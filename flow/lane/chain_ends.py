@@ -1,18 +1,4 @@
-# nextpnr-ecp5 --pre-pack script: carry-chain ends that need no cell of their own, and
-# carry-chain LUT inputs tied to zero.
-#
-# nextpnr gives a chain a feed-in cell whenever the head's CIN is connected, to a
-# constant too, and a feed-out cell whenever the last COUT is connected, read or not;
-# yosys's abc9 step connects both. A head whose first LUT is zero for every value of its
-# inputs passes its own generate and ignores the carry-in, and an unread carry-out needs
-# nothing, so both are disconnected here. The lane's chains start with such a half.
-#
-# nextpnr folds constant LUT inputs into the INIT of a LUT4 but not of a CCU2C, so every
-# CCU2C input tied to zero is routed from one ground net that spans the die (about
-# 19,000 pins in the lanes). A zero on C or D is folded here: the half's LUT4 copies its
-# C=0 or D=0 entries over the others, which leaves INIT[3:0], the generate LUT2 over A
-# and B, as it was. Each fold is checked against the cell's function before the pin is
-# disconnected.
+# nextpnr-ecp5 --pre-pack script: open needless carry-chain ends, fold zero chain inputs
 
 
 def constant(net):
@@ -34,6 +20,11 @@ def first_half_zero(cell):
     return True
 
 
+# nextpnr gives a chain a feed-in cell whenever the head's CIN is connected, to a
+# constant too, and a feed-out cell whenever the last COUT is connected, read or not;
+# yosys's abc9 step connects both. A head whose first LUT is zero for every value of its
+# inputs passes its own generate and ignores the carry-in, and an unread carry-out needs
+# nothing, so both are disconnected here. The lane's chains start with such a half.
 heads = []
 tails = []
 for name, cell in ctx.cells:
@@ -53,6 +44,12 @@ for name in tails:
 print(f"chain_ends: opened {len(heads)} chain heads and {len(tails)} chain tails")
 
 
+# nextpnr folds constant LUT inputs into the INIT of a LUT4 but not of a CCU2C, so every
+# CCU2C input tied to zero is routed from one ground net that spans the die (about
+# 19,000 pins in the lanes). A zero on C or D is folded here: the half's LUT4 copies its
+# C=0 or D=0 entries over the others, which leaves INIT[3:0], the generate LUT2 over A
+# and B, as it was. Each fold is checked against the cell's function before the pin is
+# disconnected.
 def fold_zero(init, bit):
     """INIT of a LUT4 with input `bit` (2 for C, 3 for D) held at zero."""
     folded = 0
