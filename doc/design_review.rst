@@ -53,9 +53,11 @@ First review
      - High
      - Each fast domain captures the start on the falling edge of its PLL's 40 MHz
        output, half a crossing after the launch, and retimes it in its own PLL.
-     - Top-level testbench scenario ``relock`` (phase errors over +-12 ns), and the
-       start paths in the crossing report of the full run. The scenario still fails
-       on one relock in five and is a listed miss in the README.
+     - Top-level testbench scenario ``relock-fixed`` (phase errors fixed from
+       power-up, the array PLL 11.5 ns either side of the link PLL), and the start
+       paths in the crossing report of the full run. Scenario ``relock``, which moves
+       each PLL's phase by up to 23 ns at a relock, fails on two relocks in five and
+       is a listed miss in the README.
    * - R5
      - A swap at crossing k gives the candidate of k-3 its convolution on bank 0 and
        its dense layer and calibration on bank 1.
@@ -86,8 +88,7 @@ First review
      - The link timebase measures the divider phase and the sequencer resets the
        divider until it is the chosen one.
      - ``sim/unit/ctrl`` test ``tb_host`` (divider retries), top-level testbench
-       scenario ``relock`` with dividers starting on alternate edges, which still
-       fails (see R4).
+       scenario ``relock-fixed`` with dividers starting on alternate edges (see R4).
    * - R9
      - A reset mid-event clears only the write side of the readout FIFO, and accepts
        during the resume vanish.

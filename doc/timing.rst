@@ -111,9 +111,10 @@ bit comes within 2 bit times of the boundary on either side, so a boundary set o
 the arrival leaves at least 4 bit times (8.3 ns) of movement before the flag.
 After timing-in the arrival moves only by the PLL static phase error at each relock,
 0.2 ns either way (assumed, no data sheet figure used), and by slow cable drift, under
-0.5 ns (assumed). The margin to the guard band is therefore at least 7.6 ns. This is
-the budget only. The relock test of the top-level testbench still fails on two of five
-relocks (README), and that failure is not explained by these figures.
+0.5 ns (assumed). The margin to the guard band is therefore at least 7.6 ns. The
+top-level scenario ``relock-fixed`` keeps each PLL's error within 0.2 ns across relocks
+and passes. The scenario ``relock`` moves it by up to 23 ns at a relock, far beyond this
+margin, and fails on two relocks in five.
 
 Output pairs
 ------------

@@ -88,7 +88,8 @@ SHORT = \
 	"--scenario r3 --seed 7 $(CASEDIR)/tau" \
 	"--scenario clockloss $(CASEDIR)/readout_one" \
 	"--scenario resets $(CASEDIR)/readout_five" \
-	"--scenario glitch $(CASEDIR)/pileup"
+	"--scenario glitch $(CASEDIR)/pileup" \
+	"--scenario relock-fixed $(CASEDIR)/jet"
 
 # Scenarios that fail on the design as it stands, each a listed miss in the README
 KNOWN = \

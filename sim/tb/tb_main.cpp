@@ -218,7 +218,10 @@ static void usage() {
         "                      sequence (all cases one after another in one run, each with\n"
         "                      its own settings and parameters),\n"
         "                      relock (PLL phase errors over +-12 ns and both divider start\n"
-        "                      edges, each taken at a relock)\n"
+        "                      edges, each taken at a relock),\n"
+        "                      relock-fixed (five relocks at PLL phase errors fixed from\n"
+        "                      power-up, the array PLL 11.5 ns either side of the link PLL,\n"
+        "                      both divider start edges)\n"
         "  --phases N          phase steps per crossing for r1 (default 10)\n"
         "  --seed N            random seed (default 1)\n"
         "  --expect-latency N  pin-to-pin latency that every pass must show\n"
@@ -1122,6 +1125,38 @@ int main(int argc, char** argv) {
                 Options relock = options;
                 relock.board.divider_start = "alternate";
                 record(Run(relock, plan, steps).execute());
+            } else if (sc == "relock-fixed") {
+                // The EHXPLLL model puts its feedback edge back on the reference edge at every
+                // lock, as a PLL aligned to its reference does, so its static phase error
+                // survives a relock and here moves by 0.2 ns at most. Each run
+                // therefore fixes the errors from power-up, with the array PLL 11.5 ns before
+                // and then after the link PLL. The link PLL keeps the error of the options,
+                // because its phase against the bunch clock sets the latency of the run.
+                // Each left-link reset runs the full resume, PLL reset included.
+                Tick link = options.board.pll_phase_error.count(0) ? options.board.pll_phase_error.at(0)
+                                                                   : options.board.pll.phase_error;
+                const double offsets[] = {-11.5, 11.5};
+                const int relocks[] = {3, 2};
+                for (int r = 0; r < 2; r++) {
+                    Tick array = std::min(std::max(link + ns(offsets[r]), ns(-11.5)), ns(11.5));
+                    std::vector<Step> steps = {{"pass", &c}};
+                    for (int k = 0; k < relocks[r]; k++) {
+                        Tick drift = (k & 1) ? ps(-200) : ps(200);
+                        Step reset{"reset", nullptr, 0, 0};
+                        reset.pll_errors = {link + drift, array - drift};
+                        steps.push_back(reset);
+                        steps.push_back({"pass", &c});
+                    }
+                    Options relock = options;
+                    relock.board.divider_start = "alternate";
+                    relock.board.pll_phase_error[0] = link;
+                    relock.board.pll_phase_error[1] = array;
+                    LinkPlan errors = plan;
+                    char label[80];
+                    std::snprintf(label, sizeof label, ", PLL errors %+.2f and %+.2f ns", to_ns(link), to_ns(array));
+                    errors.label += label;
+                    record(Run(relock, errors, steps).execute());
+                }
             } else if (sc == "resets") {
                 std::vector<Step> steps = {{"pass", &c}};
                 for (int d = 0; d < 4; d++) {

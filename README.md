@@ -56,7 +56,7 @@ Figures are from the runs named, on the RTL of commit 0395ea2 unless a run says 
 | Bit-exact output and readout against the model | 1,269 checks over all 14 cases, 0 failed | top-level testbench, `sequence` |
 | Arrival phase swept over a crossing (R1) | 777 checks, 0 failed, one latency at every phase | `r1`, five phases |
 | Skews over a crossing, then timing-in (R3) | 173 checks, 0 failed | `r3` |
-| Clock loss and return, resets, bunch-clock glitches | 330, 649 and 357 checks, 0 failed | `clockloss`, `resets`, `glitch` |
+| Clock loss and return, resets, bunch-clock glitches, relocks at fixed PLL phase errors | 330, 649, 357 and 814 checks, 0 failed | `clockloss`, `resets`, `glitch`, `relock-fixed` |
 | Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20), identical in every pass | `r1`, `sequence`, `r3` |
 | Host acknowledge | 170 ns on writes, at most 245 ns on reads (bound 350 ns) | `sim/unit/ctrl` `tb_vme`, `tb_host` |
 | Line coverage | 92.5% of 2,152 RTL lines over the short set (target 90%); 39 of the missed lines are constant functions that Verilator evaluates while building | `make -C sim/tb coverage` on commit 2bc0a60 |
@@ -77,11 +77,11 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Full-design routing and timing | not met: router2 stalls with 13,000 to 21,000 wires overused in the band between and below the lanes, on every floorplan and seed tried, and router1 still had 146,000 to 175,000 of about 256,000 arcs left when stopped after 19 to 52 minutes, slowing as it went; placement estimates reach 85 MHz for the array clock against 100 and 100 to 115 MHz for the link clocks against 120, and pass the oscillator and bunch clocks (`runs/full-3.md`) |
+| Full-design routing and timing | not met: router2 stalls with 13,000 to 21,000 wires overused in the band between and below the lanes, on every floorplan and seed tried, and router1 still had 146,000 to 175,000 of about 256,000 arcs left when stopped after 19 to 52 minutes, slowing as it went; placement estimates reach 85 MHz for the array clock against 100 and 100 to 115 MHz for the link clocks against 120, and pass the oscillator and bunch clocks. With lane 1 left out of a scratch copy (55% of the LUTs) router2 came down to 2,353 overused wires and then rose again, so the seed path and the host's wide write buses make a hot spot of their own (`runs/full-3.md`) |
 | Placement picture of the whole design | from a placement only (`runs/full-3.png`), as no routed design exists |
 | Hold timing | nextpnr-ecp5 0.11.1 reports no hold analysis, so `flow/hold_check.py` walks the shortest routed paths in nextpnr's SDF against the hold times, with the skew inside one clock assumed to be 300 ps; run only on a small test design, as the whole design has not been routed |
 | Release runs | not run as a set: the four place-and-route seeds cannot finish while routing does not converge; coverage, the netlist smoke test and the four-state run pass when run alone (above) |
-| Relock over the whole PLL phase range (R4, R8) | fails: in `sim/tb`'s `relock` scenario (five relocks, PLL phase errors spread over +-12 ns, dividers starting on alternate edges) one relock gives wrong candidates on 37 crossings and another gives a latency of 21 crossings; the cause is not yet found. CI runs it as a known miss (`make -C sim/tb known`) |
+| Relock with PLL phase jumps (R4, R8) | the `relock-fixed` scenario (phase errors fixed from power-up, the array PLL 11.5 ns either side of the link PLL, five relocks, dividers on alternate edges) passes with 814 checks and is in the short set. The older `relock` scenario gives each PLL a new phase error at every relock, moving it by up to 23 ns against the bunch clock, far beyond the 7.6 ns that timing-in leaves (`doc/timing.rst`); it fails on two relocks in five (wrong candidates on 36 crossings, then a latency of 20 instead of 19, 606 passed, 37 failed) and stays a known miss in CI (`make -C sim/tb known`) until it is settled whether a PLL's phase can move that far at a relock |
 | Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. L1A and BCR hold cannot be shown (-2.1 ns unless the sender holds them for 3.1 ns), the readout strobe's routed skew to the data is not measured, and the output serializer's latency is taken from the simulation model |
 | Crossing delays | the crossing report checks nextpnr's largest delay per clock pair, not each path, and has not been run on this revision |

@@ -114,6 +114,15 @@ s, and every run was stopped by hand far from the end:
 | f_rows, seed 3 | 06c864e | as x_rows | 201,165 (4 min), 174,900 (19 min) |
 | f_block, seed 3 | 06c864e | as x_block | 185,933 (4 min), 146,580 (19 min) |
 
+One experiment left lane 1 out of a scratch copy of the top level (not committed) to
+see whether area alone decides. That netlist packs to 44,689 LUTs and 529 RAM write
+slices (55%). On seed 3 with the floorplan router2 came down to 11,126 overused wires
+after five passes, 4,154 after ten and 2,353 after twenty, then rose again to 3,968 at
+pass 34, when it was stopped. The rest sat in one spot (x 72 to 96, y 16 to 48), where
+the seed path took the room of the missing lane, and the most congested nets there were
+the host's playback write data to the 36 playback memories (`pb_wdata`), the staging
+address and the seed path's slot-end copy.
+
 ## Cause and next steps
 
 The placement estimates are now within reach of the clocks (85 MHz for the array
@@ -126,7 +135,10 @@ the next round should take area out of the units that sit in it, chiefly the see
 and its configuration (the 864 threshold bits are held three times: in the register
 file, in `cfg_sync`'s holding register and in the array domain), and should look at the
 360-bit word bus, which feeds the demultiplexer, the spy memories and the readout's
-slice memory at once.
+slice memory at once. The one-lane experiment shows that area is not the whole cause:
+the seed path with the host's wide write buses makes a hot spot of its own, so the
+playback write data needs copies per memory group like its strobes, and the seed path
+needs more than one copy of the slot end.
 
 ## Not run
 
