@@ -43,6 +43,8 @@ every planted fault in `ci/planted.tsv` to a copy, failing unless each one is ca
 Placement, routing, the crossing report and the bitstream are full-size runs of
 `make release`. It uses the machine's Yosys, nextpnr-ecp5, ecppack with the Trellis
 database, Verilator, Icarus Verilog and Python with NumPy; `.ci/run` installs pytest.
+A clean run of `.ci/run` took 15 minutes on this machine (commit 283129e): 14 steps
+passed, and the known miss `tb-known` failed as listed below.
 
 ## Status
 
