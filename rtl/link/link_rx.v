@@ -82,14 +82,12 @@ module link_rx #(
     wire rst_here;
     wire gear_rst_here;
 
-    (* keep_hierarchy *)
     reset_sync u_rst (
         .clk  (clk),
         .arst (rst),
         .rst  (rst_here)
     );
 
-    (* keep_hierarchy *)
     reset_sync u_gear_rst (
         .clk  (clk),
         .arst (gear_rst),

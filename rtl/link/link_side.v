@@ -65,7 +65,6 @@ module link_side (
     // the same edge and a retrain pulse in the first cycle reaches every receiver.
     wire rst_sweep;
 
-    (* keep_hierarchy *)
     reset_sync u_rst_sweep (
         .clk  (clk),
         .arst (rst),

@@ -69,8 +69,8 @@ module array_timebase (
     wire [11:0] start_bcn1 = (start_bcn == BCN_LAST) ? 12'd0 : start_bcn + 12'd1;
     wire [11:0] bcn_next   = (bcn == BCN_LAST) ? 12'd0 : bcn + 12'd1;
 
-    // The values xlast and xnum take at the next edge, for copies that must equal them
-    // in every cycle from the first edge in reset on
+    // Next values of xlast and xnum, which load the registers below and the copies in
+    // tau_top alike, so each copy equals its register in every cycle
     assign xlast_next = !rst && !start_seen && (aph_next == 3'd2 || aph_next == 3'd4);
 
     assign xnum_next = rst        ? 12'd0 :
@@ -79,28 +79,30 @@ module array_timebase (
 
     always @(posedge clk or posedge rst)
         if (rst) begin
+            xlast <= 1'b0;
+            xnum  <= 12'd0;
+        end else begin
+            xlast <= xlast_next;
+            xnum  <= xnum_next;
+        end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
             aph    <= 3'd0;
             xstart <= 1'b1;
-            xlast  <= 1'b0;
-            xnum   <= 12'd0;
             bcn    <= 12'd0;
             arun   <= 1'b0;
         end else if (start_seen) begin
             // the detecting cycle was phase 2 of crossing start_xcnt
             aph    <= 3'd3;
             xstart <= 1'b1;
-            xlast  <= 1'b0;
-            xnum   <= start_xcnt + 12'd1;
             bcn    <= start_bcn1;
             arun   <= 1'b1;
         end else begin
             aph    <= aph_next;
             xstart <= aph_next == 3'd0 || aph_next == 3'd3;
-            xlast  <= aph_next == 3'd2 || aph_next == 3'd4;
-            if (xlast) begin
-                xnum <= xnum + 12'd1;
-                bcn  <= bcn_next;
-            end
+            if (xlast)
+                bcn <= bcn_next;
         end
 
 endmodule
