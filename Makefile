@@ -12,7 +12,7 @@ STAGE := $(PYTHON) flow/stage.py
 YOSYS_DAT := $(shell yosys-config --datdir 2>/dev/null)
 ECP5_SIM := $(YOSYS_DAT)/ecp5/cells_sim.v
 DEVICE := --85k --package CABGA554 --speed 7
-SEED ?= 2
+SEED ?= 3
 LPF := constraints/tau_top.lpf
 RTL_LIST := rtl/files.f
 RTL := $(shell grep -v '^//' $(RTL_LIST) 2>/dev/null)
@@ -79,8 +79,11 @@ device-pack: synth
 # nextpnr exits non-zero on a missed clock; the run still writes its reports, and
 # pnr-check decides. A release requires every clock and hold met on the committed
 # seed (pnr-check); pnr-report lists the missed clocks and fails only on the rest.
+# router2 diverges on this design after about ten passes, and router1 only finishes
+# on a placement made for wire length (runs/full-4.md).
 PNR_DIR = $(BUILD)/pnr/seed$(SEED)
-PNR_TIMEOUT ?= 5400
+PNR_CLOCKS = clk_a,clk_ll,clk_lr,clk_o,clk_b --derived c40_l,c40_a
+PNR_TIMEOUT ?= 10800
 
 pnr: synth
 	@mkdir -p $(PNR_DIR)
@@ -88,21 +91,21 @@ pnr: synth
 	  flow/floorplan.py --tool nextpnr-ecp5 \
 	  --out $(PNR_DIR)/report.json $(PNR_DIR)/tau_top.config $(PNR_DIR)/tau_top.sdf -- \
 	  bash -c 'timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/tau_top.json --lpf $(LPF) \
-	    --placer static --router router2 --threads 6 --seed $(SEED) \
+	    --placer static --no-tmdriv --router router1 --seed $(SEED) \
 	    --pre-pack flow/lane/chain_ends.py --pre-place flow/floorplan.py \
 	    --textcfg $(PNR_DIR)/tau_top.config --report $(PNR_DIR)/report.json \
 	    --sdf $(PNR_DIR)/tau_top.sdf --write $(PNR_DIR)/routed.json > $(PNR_DIR)/nextpnr.log 2>&1; \
 	    grep -q "Program finished normally" $(PNR_DIR)/nextpnr.log'
 
 pnr-check: pnr
-	$(PYTHON) flow/check_pnr.py $(PNR_DIR)/report.json $(PNR_DIR)/nextpnr.log --clocks 5 \
+	$(PYTHON) flow/check_pnr.py $(PNR_DIR)/report.json $(PNR_DIR)/nextpnr.log --clocks $(PNR_CLOCKS) \
 	  --summary $(PNR_DIR)/summary.txt
 	$(PYTHON) flow/iofreeze/check_io.py --routed $(PNR_DIR)/routed.json \
 	  --report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log --lpf $(LPF)
 	$(PYTHON) flow/hold_check.py $(PNR_DIR)/tau_top.sdf
 
 pnr-report: pnr
-	$(PYTHON) flow/check_pnr.py $(PNR_DIR)/report.json $(PNR_DIR)/nextpnr.log --clocks 5 \
+	$(PYTHON) flow/check_pnr.py $(PNR_DIR)/report.json $(PNR_DIR)/nextpnr.log --clocks $(PNR_CLOCKS) \
 	  --summary $(PNR_DIR)/summary.txt --timing-advisory
 	$(PYTHON) flow/iofreeze/check_io.py --routed $(PNR_DIR)/routed.json \
 	  --report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log --lpf $(LPF) --timing-advisory

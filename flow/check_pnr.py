@@ -10,8 +10,10 @@ def main():
     ap = argparse.ArgumentParser(description=__doc__)
     ap.add_argument("report", help="nextpnr --report JSON")
     ap.add_argument("log", help="nextpnr log")
-    ap.add_argument("--clocks", type=int, required=True,
-                    help="number of clock domains that must be constrained and met")
+    ap.add_argument("--clocks", required=True,
+                    help="comma-separated clocks that must be constrained and met")
+    ap.add_argument("--derived", default="",
+                    help="comma-separated clocks that may appear too, met like the rest")
     ap.add_argument("--summary", help="write a short table of the results here")
     ap.add_argument("--timing-advisory", action="store_true",
                     help="list missed clocks as MISS without failing (CI packing runs)")
@@ -29,9 +31,18 @@ def main():
     except OSError as err:
         sys.exit(f"check_pnr: cannot read {args.log}: {err}")
 
+    required = set(filter(None, args.clocks.split(",")))
+    allowed = required | set(filter(None, args.derived.split(",")))
+
     lines = []
     failed = 0
+    seen = set()
     for net, entry in sorted(fmax.items()):
+        name = net.replace("$glbnet$", "")
+        seen.add(name)
+        if name not in allowed:
+            failed += 1
+            lines.append(f"FAIL {net}: a clock that the run should not have")
         achieved, target = entry["achieved"], entry["constraint"]
         ok = achieved >= target
         if ok:
@@ -43,9 +54,9 @@ def main():
             failed += 1
         lines.append(f"{label} {net}: {achieved:.1f} MHz (target {target:.1f})")
 
-    if len(fmax) != args.clocks:
+    for name in sorted(required - seen):
         failed += 1
-        lines.append(f"FAIL {len(fmax)} constrained clocks reported, {args.clocks} expected")
+        lines.append(f"FAIL {name}: not reported, so not constrained or without paths")
 
     for pattern in (r"^ERROR:.*", r"^Warning: .*no clock constraint.*", r".*unconstrained.*"):
         for hit in re.findall(pattern, log, re.MULTILINE | re.IGNORECASE):
@@ -58,7 +69,8 @@ def main():
         failed += 1
         lines.append("FAIL nextpnr did not finish normally")
 
-    for cell in ("TRELLIS_SLICE", "MULT18X18D", "DP16KD", "TRELLIS_IO", "EHXPLLL"):
+    for cell in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "MULT18X18D", "DP16KD",
+                 "TRELLIS_IO", "EHXPLLL"):
         if cell in util:
             lines.append(f"     {cell}: {util[cell]['used']} of {util[cell]['available']}")
 

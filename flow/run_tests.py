@@ -36,11 +36,11 @@ def ci_steps():
 
 def release_steps():
     steps = [("synth", ["make", "-s", "synth-check"], [])]
-    for seed in (2, 1, 3, 4):
+    for seed in (3, 1, 2, 4):
         steps.append((f"pnr-seed{seed}", ["make", "-s", "pnr-check", f"SEED={seed}"], ["synth"]))
     steps += [
-        ("crossings", ["make", "-s", "crossings"], ["pnr-seed2"]),
-        ("pack", ["make", "-s", "pack"], ["pnr-seed2"]),
+        ("crossings", ["make", "-s", "crossings"], ["pnr-seed3"]),
+        ("pack", ["make", "-s", "pack"], ["pnr-seed3"]),
         ("tb-long", ["make", "-s", "-C", "sim/tb", "long"], []),
         ("coverage", ["make", "-s", "-C", "sim/tb", "coverage"], []),
         ("netlist-smoke", ["make", "-s", "-C", "sim/tb", "netlist"], ["synth"]),

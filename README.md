@@ -69,6 +69,7 @@ Figures are from the runs named, on the RTL of commit 0395ea2 unless a run says 
 | Pinout frozen, every I/O cell on its pin | 125 port bits, 40 gearing cells, four seeds | `runs/iofreeze.md` |
 | Resources after synthesis | 59,585 LUT sites (71%), 146 MULT18X18D, 95 block RAMs, 36,532 flip-flops | `make synth-check` |
 | Packing for the device | 61,230 LUTs and 820 RAM write slices, 75.2% of the LUTs | `make device-pack` |
+| Full place and route | every arc routed on seed 3 with every clock constrained, every I/O cell on its planned pin, bitstream written by ecppack (timing not met, see below) | `make pnr`, run C of `runs/full-4.md` on commit bbd4af8 |
 | One lane alone at 133 MHz, in its half of the die | 141.3 to 147.6 MHz on three seeds | `runs/lane-ooc.md` |
 | Tau identification (model) | 0.967 efficiency at 90% jet rejection | `runs/model-figures.md` |
 | Energy resolution (model) | 5.6% core width, bias within 0.6% | `runs/model-figures.md` |
@@ -79,14 +80,13 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Full-design routing and timing | not met: router2 stalls with 13,000 to 21,000 wires overused in the band between and below the lanes, on every floorplan and seed tried, and router1 still had 146,000 to 175,000 of about 256,000 arcs left when stopped after 19 to 52 minutes, slowing as it went; placement estimates reach 85 MHz for the array clock against 100 and 100 to 115 MHz for the link clocks against 120, and pass the oscillator and bunch clocks. With lane 1 left out of a scratch copy (55% of the LUTs) router2 came down to 2,353 overused wires and then rose again, so the seed path and the host's wide write buses make a hot spot of their own (`runs/full-3.md`) |
-| Placement picture of the whole design | from a placement only (`runs/full-3.png`), as no routed design exists |
-| Hold timing | nextpnr-ecp5 0.11.1 reports no hold analysis, so `flow/hold_check.py` walks the shortest routed paths in nextpnr's SDF against the hold times, with the skew inside one clock assumed to be 300 ps; run only on a small test design, as the whole design has not been routed |
-| Release runs | not run as a set: the four place-and-route seeds cannot finish while routing does not converge; coverage, the netlist smoke test and the four-state run pass when run alone (above) |
+| Full-design timing | not met: the design routes (run C of `runs/full-4.md`, commit bbd4af8, seed 3, 59 minutes of router1), but only on a placement made for wire length, and reaches 52.9 MHz on the array clock against 100, 85.9 and 85.1 MHz on the link clocks against 120 and 38.5 MHz on the oscillator clock against 40; the bunch clock passes. Router2 diverges after about ten passes on every placement tried, and router1 slows to a crawl on the timing-driven placement. The design packs to 73% of the LUTs, 31% above the specification's estimate, and the band between the lanes and the receivers is crowded |
+| Hold timing | `flow/hold_check.py` on run C: 8 endpoints at -5 ps (write-address inputs of lane LUT RAMs), with the skew inside one clock assumed to be 300 ps since nextpnr-ecp5 0.11.1 reports no hold analysis |
+| Crossing delays | `flow/crossings.py` on run C: 7 of 21 clock pairs fail. The start retiming from the link PLL's 40 MHz output takes 5.0 and 3.2 ns (bound 3.0), the settings into the link clocks 14.4 and 12.8 ns (bound 12.5), and three pairs with that 40 MHz output are not in the crossing list. The report checks nextpnr's largest delay per clock pair, not each path |
+| Release runs | not run as a set: only seed 3 has been routed, and it misses timing; coverage, the netlist smoke test and the four-state run pass when run alone (above) |
 | Relock with PLL phase jumps (R4, R8) | the `relock-fixed` scenario (phase errors fixed from power-up, the array PLL 11.5 ns either side of the link PLL, five relocks, dividers on alternate edges) passes with 814 checks and is in the short set. The older `relock` scenario gives each PLL a new phase error at every relock, moving it by up to 23 ns against the bunch clock, far beyond the 7.6 ns that timing-in leaves (`doc/timing.rst`); it fails on two relocks in five (wrong candidates on 36 crossings, then a latency of 20 instead of 19, 606 passed, 37 failed) and stays a known miss in CI (`make -C sim/tb known`) until it is settled whether a PLL's phase can move that far at a relock |
 | Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. L1A and BCR hold cannot be shown (-2.1 ns unless the sender holds them for 3.1 ns), the readout strobe's routed skew to the data is not measured, and the output serializer's latency is taken from the simulation model |
-| Crossing delays | the crossing report checks nextpnr's largest delay per clock pair, not each path, and has not been run on this revision |
 | Unit sizes | after packing, the seed stage takes 10,570 LUTs against the 4,000 estimated, the lanes 29,373 against 22,000, the receivers, rings and demultiplexer 14,448 against 9,000, and the host 3,171 against 3,800; the whole design is 31% above the 47,800 estimated, which is the main cause of the congestion (placement dump of run i2 in `runs/full-3.md`) |
 | Seed stage alone | 114.0 MHz out of context against 133 (it was 134.5 before the tower-builder cut); three carry chains in one stage |
 | Crossing of the data | frames are taken to arrive one crossing after the bunch crossing that they carry (`ARRIVAL_LAG` in `tau_top.v`); cabling with another delay needs this made a register |
