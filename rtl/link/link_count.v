@@ -9,17 +9,34 @@ module link_count #(
     output reg  [15:0]  count
 );
 
-    // The flags are taken at the end of the slot and added a cycle later
+    localparam integer GROUP  = 6;
+    localparam integer GROUPS = (N + GROUP - 1) / GROUP;
+
+    // The flags are taken at the end of the slot, counted in groups of six a cycle
+    // later and added to the total in the cycle after that. The 36 flags come from
+    // rings all over the die, so a one-cycle count does not fit. A slot is at least
+    // two cycles long, so the groups are read before the next slot's flags reach them.
     reg [N-1:0] taken;
     reg         pending;
+    reg         adding;
+
+    reg [3*GROUPS-1:0] part;
+    reg [2:0]          part_next [0:GROUPS-1];
+    integer g, i;
+
+    always @(*)
+        for (g = 0; g < GROUPS; g = g + 1) begin
+            part_next[g] = 3'd0;
+            for (i = g * GROUP; i < (g + 1) * GROUP && i < N; i = i + 1)
+                part_next[g] = part_next[g] + {2'd0, taken[i]};
+        end
 
     reg [15:0] raised;
-    integer i;
 
     always @(*) begin
         raised = 16'd0;
-        for (i = 0; i < N; i = i + 1)
-            raised = raised + {15'd0, taken[i]};
+        for (g = 0; g < GROUPS; g = g + 1)
+            raised = raised + {13'd0, part[3*g +: 3]};
     end
 
     wire [16:0] sum = {1'b0, count} + {1'b0, raised};
@@ -28,12 +45,18 @@ module link_count #(
         if (rst) begin
             taken   <= {N{1'b0}};
             pending <= 1'b0;
+            adding  <= 1'b0;
+            part    <= {3*GROUPS{1'b0}};
             count   <= 16'd0;
         end else begin
             pending <= xlast;
+            adding  <= pending;
             if (xlast)
                 taken <= flags;
             if (pending)
+                for (g = 0; g < GROUPS; g = g + 1)
+                    part[3*g +: 3] <= part_next[g];
+            if (adding)
                 count <= sum[16] ? 16'hFFFF : sum[15:0];
         end
 

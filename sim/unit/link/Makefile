@@ -16,9 +16,10 @@ rx_down_ARGS := +phase=3100 +drift_down
 rx_odd_ARGS  := +phase=9500 +release_odd
 rx_late_ARGS := +phase=17000 +release_odd +drift_down
 
-.PHONY: run lint ooc ooc-rings clean tb_ring tb_ring_tag tb_demux tb_link_side $(RX_RUNS)
+.PHONY: run lint ooc ooc-rings clean tb_ring tb_ring_tag tb_demux tb_link_side tb_link_count \
+        $(RX_RUNS)
 
-run: lint tb_demux tb_ring tb_ring_tag $(RX_RUNS) tb_link_side
+run: lint tb_demux tb_ring tb_ring_tag tb_link_count $(RX_RUNS) tb_link_side
 
 lint:
 	@for top in link_rx link_sweep link_timebase link_side link_ring demux link_count; do \
@@ -33,7 +34,14 @@ $(OUT)/tb_ring_tag.vvp: tb_ring_tag.v $(RTL) $(TIME)
 	@mkdir -p $(OUT)
 	$(IVL) -o $@ -s tb_ring_tag $< $(RTL) $(TIME)
 
-tb_ring tb_ring_tag tb_demux tb_link_side: %: $(OUT)/%.vvp
+# The counter is built alone, so that COUNT_RTL can point at a changed copy
+COUNT_RTL ?= $(ROOT)/rtl/link/link_count.v
+
+$(OUT)/tb_link_count.vvp: tb_link_count.v $(COUNT_RTL)
+	@mkdir -p $(OUT)
+	$(IVL) -o $@ -s tb_link_count $< $(COUNT_RTL)
+
+tb_ring tb_ring_tag tb_demux tb_link_side tb_link_count: %: $(OUT)/%.vvp
 	vvp -n $< > $(OUT)/$@.log 2>&1; status=$$?; \
 	  tail -n 3 $(OUT)/$@.log; \
 	  test $$status -eq 0 && grep -q "^PASS $@" $(OUT)/$@.log

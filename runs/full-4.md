@@ -33,6 +33,17 @@ is less crowded. `make pnr` now uses `--no-tmdriv` and router1, on seed 3.
 | C, seed 3 | wire length | router1 | routed in 59 min |
 | D, seed 3 | timing-driven, lanes' LUT RAMs kept 8 to 11 columns further out | router2 | 16,070 at pass 10, 17,510 at pass 13, stopped |
 | E, seed 3 | timing-driven | router1 | 85,168 of 259,283 arcs left after 33 min, slowing |
+| F, seed 1 | wire length | router1 | routed in 45 min |
+| G, seed 2 | wire length | router1 | routed in 47 min |
+| H, seed 3 | heap placer, wire length, density 0.7 | router1 | 163,418 arcs left after 17 min, stopped |
+
+The three seeds on the wire-length placement give much the same result:
+
+| Seed | clk_a (100) | clk_ll (120) | clk_lr (120) | clk_o (40) | clk_b (40) | Hold below zero | Crossing failures |
+|---|---|---|---|---|---|---|---|
+| 3 (C) | 52.9 | 85.9 | 85.1 | 38.5 | 70.5 | 8 at -5 ps | 7 |
+| 1 (F) | 56.2 | 95.4 | 90.7 | 39.0 | 87.6 | 12 at -5 ps | 7 |
+| 2 (G) | 53.0 | 96.2 | 88.8 | 39.0 | 72.7 | 8 at -5 ps | 6 |
 
 ## Results of run C
 
@@ -64,8 +75,7 @@ that ignores timing.
 
 ## Not done
 
-Seeds 1 and 2 were still routing when this record was written. The timing-driven
-placement has not been routed to the end. The crossing failures and the three
+The timing-driven placement has not been routed to the end. The crossing failures and the three
 unlisted pairs have not been worked through, and the hold check's skew is assumed.
 
 ## Placement
