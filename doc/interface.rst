@@ -4,10 +4,10 @@ Ports, registers and sequences
 The board is controlled from the reduced VME bus, and everything the host sees lives
 in the oscillator domain, which runs from the local oscillator and never stops. The
 host bus, the register file, the clock monitor and the sequencer sit there. Settings
-reach the fast domains as whole vectors through ``cfg_sync`` and status comes back
-through ``stat_sync`` (``units.rst``), so a host access never waits for a fast domain
-and always completes within a fixed time, even while a domain is in reset or its
-clock is missing.
+reach the fast domains as whole vectors through ``cfg_sync``, and status comes back
+through ``stat_sync`` and, for the link sides, ``stat_words`` (``units.rst``), so a
+host access never waits for a fast domain and always completes within a fixed time,
+even while a domain is in reset or its clock is missing.
 
 The sequencer owns every reset and the clocking primitives. It locks both PLLs on
 the bunch clock (or on the oscillator while the bunch clock is missing), sets the
@@ -184,6 +184,15 @@ The retrain count is a command value. It steps by one for each retrain request, 
 the host or from the sequencer at the end of every resume, and the side retrains
 whenever the value it receives changes.
 
+LINK_STAT, LINK_ERR and SIDE_STAT are brought over from the link domain one register
+at a time, in a loop over the 37 registers of the side. Each register is consistent
+in itself, but LINK_STAT and LINK_ERR of one link, or two links, can be from moments
+up to one loop apart. A change of a link's status is in its register within 5.1 us
+(the loop takes about 3 us). After a reset of the side's link domain or of the
+oscillator domain the three kinds of register read 0 until the first loop after the
+reset is complete, at most 5.1 us after the later reset ends. While the side is down
+they read 0xDEAD, as every register of a down domain does.
+
 Array (``a`` at 0x300)
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -258,6 +267,14 @@ its PLL is unlocked, while its configuration copy is not yet valid after a reset
 until traffic is enabled at the end of the resume. The bunch domain is down while its
 reset request is asserted, until it is running and until its configuration is valid.
 Register 0x005 shows the four bits.
+
+A write to a domain's settings is held in the oscillator domain until the copy in
+flight to that domain has been taken, which takes at most 200 ns, so it is in place
+before the next access can arrive. If the domain's clock has stopped before the
+sequencer has seen it, a copy can hang, and a second write then waits behind it. For
+as long as a write waits, the register file also treats the domain as down (register
+0x005 does not show this). The waiting write takes effect when the clock returns or
+the domain is reset.
 
 Every access takes the same two cycles whatever the state of the domain, and the
 decision is made in the cycle in which the request reaches the register file:

@@ -167,26 +167,107 @@ tag.
 Host side
 ---------
 
-All host registers live in the oscillator domain. A fast domain receives its
-configuration as a vector through ``cfg_sync``, which copies the whole vector into
-the fast domain at a crossing boundary whenever it changes and again every time the
-fast domain leaves reset, so settings survive a domain reset. Status goes the other
-way through ``stat_sync``, which keeps refreshing an oscillator-domain copy of a
-fast domain's status vector. Host memories (parameter staging, playback, spy) are
-block RAMs with one port in the oscillator domain and one in the fast domain. A host
-access therefore never waits for a fast domain.
+All host registers live in the oscillator domain. The settings of each fast domain
+are held once, in a settings unit that the register file writes and reads back one
+register at a time. The unit's registers are the oscillator-side source of
+``cfg_sync``, which copies the whole vector into the fast domain at a crossing
+boundary whenever it changes and again every time the fast domain leaves reset, so
+settings survive a domain reset. Status goes the other way. ``stat_sync`` keeps
+refreshing an oscillator-domain copy of the array and bunch status vectors, and
+``stat_words`` brings each link side's status over one 16-bit register word at a time
+into a small memory that the register file reads. Host memories (parameter staging,
+playback, spy) are block RAMs with one port in the oscillator domain and one in the
+fast domain. A host access therefore never waits for a fast domain.
 
-==================  =====================================================================
-Module              Ports
-==================  =====================================================================
-``reset_sync``      ``clk``, ``arst`` in, ``rst`` out
-``sync_bit``        ``clk``, ``d`` in, ``q`` out (two flops, ``ASYNC_REG``)
-``cfg_sync #(W)``   ``clk_o``, ``rst_o``, ``cfg_o [W]``; ``clk_f``, ``rst_f``, ``load_f``
-                    (the crossing boundary, for example ``xlast``), ``cfg_f [W]``,
-                    ``cfg_valid_f``
-``stat_sync #(W)``  ``clk_f``, ``rst_f``, ``stat_f [W]``; ``clk_o``, ``rst_o``,
-                    ``stat_o [W]``, ``stat_fresh_o``
-==================  =====================================================================
+========================  ===============================================================
+Module                    Ports
+========================  ===============================================================
+``reset_sync``            ``clk``, ``arst`` in, ``rst`` out
+``sync_bit``              ``clk``, ``d`` in, ``q`` out (two flops, ``ASYNC_REG``)
+``cfg_sync #(W)``         ``clk_o``, ``rst_o``, ``cfg_o [W]``, ``send_o`` in, ``busy_o``
+                          out; ``clk_f``, ``rst_f``, ``load_f`` (the crossing boundary,
+                          for example ``xlast``), ``cfg_f [W]``, ``cfg_valid_f``
+``stat_sync #(W)``        ``clk_f``, ``rst_f``, ``stat_f [W]``; ``clk_o``, ``rst_o``,
+                          ``stat_o [W]``, ``stat_fresh_o``
+``stat_words #(WORDS)``   ``clk_f``, ``rst_f``, ``stat_f [WORDS x 16]``; ``clk_o``,
+                          ``rst_o``, ``rd_addr`` in, ``rd_data [16]`` out
+``link_settings``,        oscillator side ``wr_en``, ``wr_offset``, ``wr_data``,
+``array_settings``,       ``rd_offset`` in, ``rd_data`` out, ``waiting`` out; the
+``bunch_settings``        fast-domain end of their ``cfg_sync``
+========================  ===============================================================
+
+Settings crossing
+~~~~~~~~~~~~~~~~~
+
+The owner of ``cfg_o`` may change it only in a cycle in which ``busy_o`` is low, and
+raises ``send_o`` in that cycle. ``cfg_sync`` then toggles its request, and ``busy_o``
+stays high until the fast side's answer is back through two flops. The fast side takes
+``cfg_o`` at the first ``load_f`` after the request, so it always takes a value that
+has stood still since the request and stays still until after the answer.
+
+A host write leaves the register file one cycle after its request and goes into the
+unit's one-entry buffer. The unit applies it at the next edge at which no copy is in
+flight, so a write is in place from the fourth cycle after its request when nothing
+else is moving. A copy that is in flight ends within
+
+``R = (3 + L) Pf + 4 Po``
+
+after the edge that launched it, with ``Pf`` the fast clock period, ``L`` the longest
+distance between two ``load_f`` in fast cycles and ``Po`` = 25 ns. The three fast
+cycles and the four oscillator cycles cover the two flops on each side, one of them
+resolving late, and the cycle in which the unit sees the answer.
+
+==================  =======  ===  ============================
+Domain              ``Pf``   L    R
+==================  =======  ===  ============================
+``ll``, ``lr``      8.3 ns   3    150 ns, 6 oscillator cycles
+``a``               10 ns    3    160 ns, 7 oscillator cycles
+``b``               25 ns    1    200 ns, 8 oscillator cycles
+==================  =======  ===  ============================
+
+The VME slave cannot start requests closer than nine cycles apart. After a write's
+request cycle ``T1`` it waits two cycles for the answer, drives DTACK* from ``T4``,
+needs two samples of DS0* high (``T7``), goes idle at ``T8`` and needs two samples of
+DS0* low again before the next request, which therefore comes at ``T10`` at the
+earliest. A master that waits for DTACK* to be released, as the bus requires, starts
+two cycles later still.
+
+Counting edges so that edge ``n`` begins ``Tn``, a write can be applied from edge 4
+on, and any copy that it finds in flight was launched at edge 3 at the latest, since
+one launched later would have carried the write. On a link side R is 6 cycles, so
+every write is applied by edge 9, whatever launched the copy before it (a host write
+or the sequencer's retrain). In the array and bunch domains only the host's writes
+launch copies while the domain is up, because the preset load and the copy after a
+reset end before the domain comes up. A write applied at edge 4 has its copy over by
+edge 4 + R, at most edge 12, which is edge 3 of the next write, so every write there
+is applied at edge 4. Either way a write is in place before the next access reaches
+the register file at ``T10``, so that access reads the new value and finds the buffer
+empty. ``tb_host`` asserts this on every request, with writes spaced nine cycles apart
+behind a retrain among them.
+
+If a fast clock stops with a copy in flight, ``busy_o`` stays high until the
+sequencer notices and resets the domain. A second write then waits in the buffer,
+``waiting`` is high, and the register file treats the domain as down for every access
+meanwhile (reads give 0xDEAD, writes are dropped and counted). The waiting write is
+applied when the copy ends or the domain is reset.
+
+Link status words
+~~~~~~~~~~~~~~~~~
+
+``stat_words`` takes word after word of ``stat_f`` in the fast domain, in a loop over
+all ``WORDS``, and sends each with its index through a toggle handshake. The word and
+the index stay in their registers until the answer is back, and the oscillator side
+writes the word into its memory when the request arrives. Each word is taken in one
+fast cycle, so it is consistent in itself, but two words can be from different times.
+The link sides use 37 words, at the register offsets less 0x40: word ``2n`` is
+LINK_STAT and word ``2n + 1`` LINK_ERR of link ``n``, and word 36 is SIDE_STAT.
+
+One word takes at most ``4 Po + 4 Pf`` (133 ns with the link clock) from the fast side
+taking it to the fast side taking the next, and the memory is written within ``4 Po``
+of the take. A status change made just after its word was taken is therefore in the
+register within 37 x 133 + 100 ns, which is 5.1 us. In simulation the loop takes
+2.4 to 2.8 us. A reset of either domain clears both ends and a flag, and the words
+read as 0 until the loop has written word 36 again.
 
 Configuration and status fields
 -------------------------------

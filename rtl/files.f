@@ -1,12 +1,17 @@
 // Design sources of tau_top, in compile order
 rtl/common/cfg_sync.v
+rtl/common/copy_hold.v
 rtl/common/copy_reg.v
 rtl/common/reset_sync.v
 rtl/common/stat_sync.v
+rtl/common/stat_words.v
 rtl/common/sync_bit.v
+rtl/ctrl/array_settings.v
+rtl/ctrl/bunch_settings.v
 rtl/ctrl/bunch_timebase.v
 rtl/ctrl/clock_monitor.v
 rtl/ctrl/host_top.v
+rtl/ctrl/link_settings.v
 rtl/ctrl/regfile.v
 rtl/ctrl/sequencer.v
 rtl/ctrl/vme_slave.v

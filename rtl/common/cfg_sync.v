@@ -1,17 +1,20 @@
 // Configuration vector from the oscillator domain into a fast domain.
-// The oscillator side holds a copy of cfg_o stable and toggles a request; the fast
-// side takes the copy into cfg_f at the next load_f and answers with the request's
-// level. A new copy is launched as soon as the previous one is acknowledged, so a
-// change reaches cfg_f within one round trip after it is made, and a copy always
-// follows a reset. Either domain's reset clears both ends of the handshake. The fast
-// side loads cfg_f in groups of 64 bits, each with its own copy of the load strobe
-// and of the reset, because a wide vector spreads over the die.
+// cfg_o is the only oscillator-domain copy of the settings. Its owner changes it only
+// in a cycle in which busy_o is low, and raises send_o in that cycle. A copy is then
+// launched by toggling a request, the fast side takes cfg_o into cfg_f at the next
+// load_f and answers with the request's level, and busy_o stays high until the answer
+// is back, so cfg_o never moves while the fast side may be taking it. A copy also
+// follows every reset. Either domain's reset clears both ends of the handshake. The
+// fast side loads cfg_f in groups of 64 bits, each with its own copy of the load
+// strobe and of the reset, because a wide vector spreads over the die.
 module cfg_sync #(
     parameter W = 8
 ) (
     input  wire         clk_o,
     input  wire         rst_o,
     input  wire [W-1:0] cfg_o,
+    input  wire         send_o,
+    output wire         busy_o,
     input  wire         clk_f,
     input  wire         rst_f,
     input  wire         load_f,
@@ -27,26 +30,28 @@ module cfg_sync #(
     reset_sync u_rst_f (.clk(clk_f), .arst(rst_o | rst_f), .rst(hs_rst_f));
 
     // Oscillator side
-    reg [W-1:0] hold;
-    reg         req_t;
-    reg         req_seen;
+    reg req_t;
+    reg req_seen;
+    reg sent;
 
     (* ASYNC_REG = "TRUE" *) reg [1:0] ack_sync;
+
+    wire idle = ack_sync[1] == req_t;
 
     always @(posedge clk_o or posedge hs_rst_o)
         if (hs_rst_o) begin
             ack_sync <= 2'b00;
             req_t    <= 1'b0;
+            sent     <= 1'b0;
         end else begin
             ack_sync <= {ack_sync[0], req_seen};
-            if (ack_sync[1] == req_t)
+            if (idle && (send_o || !sent)) begin
                 req_t <= ~req_t;
+                sent  <= 1'b1;
+            end
         end
 
-    // hold changes only while no request is outstanding
-    always @(posedge clk_o)
-        if (ack_sync[1] == req_t)
-            hold <= cfg_o;
+    assign busy_o = !idle;
 
     // Fast side
     (* ASYNC_REG = "TRUE" *) reg [1:0] req_sync;
@@ -89,7 +94,7 @@ module cfg_sync #(
                 if (group_rst)
                     value <= {WIDTH{1'b0}};
                 else if (load_f && pending)
-                    value <= hold[LOW +: WIDTH];
+                    value <= cfg_o[LOW +: WIDTH];
 
             assign cfg_f[LOW +: WIDTH] = value;
         end

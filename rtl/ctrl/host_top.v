@@ -1,6 +1,6 @@
-// Oscillator-domain control: VME slave, registers, clock monitor, sequencer, and the
-// configuration and status crossings to every fast domain with their reset
-// synchronizers. The top level connects the fast-domain ends and the pins.
+// Oscillator-domain control: VME slave, registers, clock monitor, sequencer, the
+// settings of every fast domain with their crossings, the status crossings and the
+// reset synchronizers. The top level connects the fast-domain ends and the pins.
 module host_top #(
     parameter TICK         = 40,
     parameter PLL_RESET_US = 1000,
@@ -88,13 +88,11 @@ module host_top #(
     output wire         stg_we,
     output wire [15:0]  stg_wdata,
     input  wire [15:0]  stg_rdata,
-    output wire [15:0]  pb_addr,
+    output wire [15:0]  mem_addr,
+    output wire         mem_addr_open,
     output wire         pb_we,
     output wire [15:0]  pb_wdata,
     input  wire [15:0]  pb_rdata,
-    output wire [15:0]  spy_addr,
-    output wire         spy_we,
-    output wire [15:0]  spy_wdata,
     input  wire [15:0]  spy_rdata
 );
 
@@ -122,7 +120,6 @@ module host_top #(
 
     // VME slave
     wire [17:0] bus_addr;
-    wire [17:0] bus_addr_next;
     wire [15:0] bus_wdata;
     wire [15:0] bus_rdata;
     wire        bus_we, bus_re, bus_tag, bus_ack, bus_ack_tag;
@@ -144,7 +141,7 @@ module host_top #(
         .vme_buf_oe_n   (vme_buf_oe_n),
         .sys_reset      (sys_reset),
         .bus_addr       (bus_addr),
-        .bus_addr_next  (bus_addr_next),
+        .bus_open       (mem_addr_open),
         .bus_wdata      (bus_wdata),
         .bus_we         (bus_we),
         .bus_re         (bus_re),
@@ -248,10 +245,14 @@ module host_top #(
     sync_bit u_traffic_b (.clk(clk_b), .d(traffic_en), .q(traffic_b));
 
     // Register file
-    wire [130:0] cfg_ll_o, cfg_lr_o;
-    wire [906:0] cfg_a_o;
-    wire [14:0]  cfg_b_o;
-    wire [540:0] stat_ll_o, stat_lr_o;
+    wire [7:0]   set_offset;
+    wire [15:0]  set_data;
+    wire [3:0]   set_we;
+    wire [15:0]  set_rd_ll, set_rd_lr, set_rd_a, set_rd_b;
+    wire [3:0]   set_wait;
+    wire [3:0]   load_seq;
+    wire         load_waiting;
+    wire [15:0]  link_stat_l, link_stat_r;
     wire [56:0]  stat_a_o;
     wire [61:0]  stat_b_o;
     wire [15:0]  bcr_errors_o;
@@ -271,12 +272,18 @@ module host_top #(
         .bus_ack_tag     (bus_ack_tag),
         .ga_slot         (ga[4:0]),
         .ga_crate        (ga[8:5]),
-        .cfg_ll          (cfg_ll_o),
-        .cfg_lr          (cfg_lr_o),
-        .cfg_a           (cfg_a_o),
-        .cfg_b           (cfg_b_o),
-        .stat_ll         (stat_ll_o),
-        .stat_lr         (stat_lr_o),
+        .set_offset      (set_offset),
+        .set_data        (set_data),
+        .set_we          (set_we),
+        .set_rd_ll       (set_rd_ll),
+        .set_rd_lr       (set_rd_lr),
+        .set_rd_a        (set_rd_a),
+        .set_rd_b        (set_rd_b),
+        .set_wait        (set_wait),
+        .load_seq        (load_seq),
+        .load_waiting    (load_waiting),
+        .link_stat_l     (link_stat_l),
+        .link_stat_r     (link_stat_r),
         .stat_a          (stat_a_o),
         .stat_fresh_a    (stat_fresh_a),
         .stat_b          (stat_b_o),
@@ -288,8 +295,6 @@ module host_top #(
         .traffic_en      (traffic_en),
         .seen            (seen),
         .clock_seen      (clock_seen),
-        .seq_retrain     (retrain),
-        .seq_preset_load (preset_load),
         .ev_loss         (ev_loss),
         .ev_relock       (ev_relock),
         .ev_unlock       (ev_unlock),
@@ -310,58 +315,111 @@ module host_top #(
         .pb_we           (pb_we),
         .pb_wdata        (pb_wdata),
         .pb_rdata        (pb_rdata),
-        .spy_we          (spy_we),
-        .spy_wdata       (spy_wdata),
         .spy_rdata       (spy_rdata)
     );
 
-    // Playback and spy addresses
-    // The playback and spy unit registers each group's read word on its way back, so
-    // its memories get the address one cycle ahead and a read still answers in two
-    // cycles.
-    assign pb_addr  = bus_addr_next[15:0];
-    assign spy_addr = bus_addr_next[15:0];
+    // Playback and spy address
+    // Each memory group keeps its own copy of the address, taken straight from the pins
+    // while the slave is idle. Taken from bus_addr, the copy would add a cycle to reads.
+    assign mem_addr = vme_a[16:1];
 
-    wire unused_addr_next = &{1'b0, bus_addr_next[17:16]};
-
-    // Configuration crossings
-    cfg_sync #(.W(131)) u_cfg_ll (
-        .clk_o (clk_osc), .rst_o (rst_osc), .cfg_o (cfg_ll_o),
-        .clk_f (clk_ll),  .rst_f (rst_ll),  .load_f (load_ll),
-        .cfg_f (cfg_ll),  .cfg_valid_f (cfg_valid_ll)
+    // Settings, held once here and copied whole into each fast domain
+    link_settings u_set_ll (
+        .clk         (clk_osc),
+        .rst         (rst_osc),
+        .wr_en       (set_we[0]),
+        .wr_offset   (set_offset),
+        .wr_data     (set_data),
+        .rd_offset   (set_offset),
+        .rd_data     (set_rd_ll),
+        .seq_retrain (retrain),
+        .waiting     (set_wait[0]),
+        .clk_f       (clk_ll),
+        .rst_f       (rst_ll),
+        .load_f      (load_ll),
+        .cfg_f       (cfg_ll),
+        .cfg_valid_f (cfg_valid_ll)
     );
 
-    cfg_sync #(.W(131)) u_cfg_lr (
-        .clk_o (clk_osc), .rst_o (rst_osc), .cfg_o (cfg_lr_o),
-        .clk_f (clk_lr),  .rst_f (rst_lr),  .load_f (load_lr),
-        .cfg_f (cfg_lr),  .cfg_valid_f (cfg_valid_lr)
+    link_settings u_set_lr (
+        .clk         (clk_osc),
+        .rst         (rst_osc),
+        .wr_en       (set_we[1]),
+        .wr_offset   (set_offset),
+        .wr_data     (set_data),
+        .rd_offset   (set_offset),
+        .rd_data     (set_rd_lr),
+        .seq_retrain (retrain),
+        .waiting     (set_wait[1]),
+        .clk_f       (clk_lr),
+        .rst_f       (rst_lr),
+        .load_f      (load_lr),
+        .cfg_f       (cfg_lr),
+        .cfg_valid_f (cfg_valid_lr)
     );
 
-    cfg_sync #(.W(907)) u_cfg_a (
-        .clk_o (clk_osc), .rst_o (rst_osc), .cfg_o (cfg_a_o),
-        .clk_f (clk_a),   .rst_f (rst_a),   .load_f (load_a),
-        .cfg_f (cfg_a),   .cfg_valid_f (cfg_valid_a)
+    array_settings u_set_a (
+        .clk             (clk_osc),
+        .rst             (rst_osc),
+        .preset          (ga[1:0]),
+        .wr_en           (set_we[2]),
+        .wr_offset       (set_offset),
+        .wr_data         (set_data[14:0]),
+        .rd_offset       (set_offset),
+        .rd_data         (set_rd_a),
+        .seq_preset_load (preset_load),
+        .waiting         (set_wait[2]),
+        .load_waiting    (load_waiting),
+        .load_seq        (load_seq),
+        .clk_f           (clk_a),
+        .rst_f           (rst_a),
+        .load_f          (load_a),
+        .cfg_f           (cfg_a),
+        .cfg_valid_f     (cfg_valid_a)
     );
 
-    // every bunch-clock cycle is a crossing boundary
-    cfg_sync #(.W(15)) u_cfg_b (
-        .clk_o (clk_osc), .rst_o (rst_osc), .cfg_o (cfg_b_o),
-        .clk_f (clk_b),   .rst_f (rst_b),   .load_f (1'b1),
-        .cfg_f (cfg_b),   .cfg_valid_f (cfg_valid_b)
+    bunch_settings u_set_b (
+        .clk         (clk_osc),
+        .rst         (rst_osc),
+        .wr_en       (set_we[3]),
+        .wr_offset   (set_offset[1:0]),
+        .wr_data     (set_data[7:0]),
+        .rd_offset   (set_offset),
+        .rd_data     (set_rd_b),
+        .waiting     (set_wait[3]),
+        .clk_f       (clk_b),
+        .rst_f       (rst_b),
+        .cfg_f       (cfg_b),
+        .cfg_valid_f (cfg_valid_b)
     );
 
-    // Status crossings
-    wire unused_fresh_ll, unused_fresh_lr, unused_fresh_b, unused_fresh_bcr;
+    // Link status, one register word at a time: LINK_STAT and LINK_ERR of each link,
+    // then SIDE_STAT, at the register offsets less 0x40
+    wire [16*37-1:0] words_ll, words_lr;
 
-    stat_sync #(.W(541)) u_stat_ll (
-        .clk_f (clk_ll),  .rst_f (rst_ll),  .stat_f (stat_ll),
-        .clk_o (clk_osc), .rst_o (rst_osc), .stat_o (stat_ll_o), .stat_fresh_o (unused_fresh_ll)
+    genvar n;
+    generate
+        for (n = 0; n < 18; n = n + 1) begin : g_link_words
+            assign words_ll[32 * n +: 32] = {stat_ll[30 * n + 14 +: 16], 2'd0, stat_ll[30 * n +: 14]};
+            assign words_lr[32 * n +: 32] = {stat_lr[30 * n + 14 +: 16], 2'd0, stat_lr[30 * n +: 14]};
+        end
+    endgenerate
+
+    assign words_ll[16 * 36 +: 16] = {15'd0, stat_ll[540]};
+    assign words_lr[16 * 36 +: 16] = {15'd0, stat_lr[540]};
+
+    stat_words #(.WORDS(37)) u_stat_ll (
+        .clk_f (clk_ll),  .rst_f (rst_ll),  .stat_f (words_ll),
+        .clk_o (clk_osc), .rst_o (rst_osc), .rd_addr (bus_addr[5:0]), .rd_data (link_stat_l)
     );
 
-    stat_sync #(.W(541)) u_stat_lr (
-        .clk_f (clk_lr),  .rst_f (rst_lr),  .stat_f (stat_lr),
-        .clk_o (clk_osc), .rst_o (rst_osc), .stat_o (stat_lr_o), .stat_fresh_o (unused_fresh_lr)
+    stat_words #(.WORDS(37)) u_stat_lr (
+        .clk_f (clk_lr),  .rst_f (rst_lr),  .stat_f (words_lr),
+        .clk_o (clk_osc), .rst_o (rst_osc), .rd_addr (bus_addr[5:0]), .rd_data (link_stat_r)
     );
+
+    // Other status crossings
+    wire unused_fresh_b, unused_fresh_bcr;
 
     stat_sync #(.W(57)) u_stat_a (
         .clk_f (clk_a),   .rst_f (rst_a),   .stat_f (stat_a),

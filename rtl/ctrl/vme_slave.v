@@ -4,9 +4,10 @@
 // Each access goes to the register bus with a tag bit, and an acknowledge whose tag
 // does not match the current access is dropped. If the register bus does not answer
 // within BUS_WAIT cycles the access completes anyway (read data 0xDEAD, timeout
-// flagged), so DTACK* always follows DS0* within 14 cycles. The address that bus_addr
-// takes at the next edge is given out as well, so that a memory unit can load its own
-// copies of bus_addr at the same edge.
+// flagged), so DTACK* always follows DS0* within 14 cycles. bus_open is high while the
+// slave waits for a cycle. A memory unit can then take the address straight from the
+// pins, because they have been stable for two cycles when the slave starts an access,
+// and keep it while bus_open is low.
 module vme_slave #(
     parameter BUS_WAIT = 6
 ) (
@@ -31,7 +32,7 @@ module vme_slave #(
 
     // register bus
     output reg  [17:0] bus_addr,
-    output wire [17:0] bus_addr_next,
+    output wire        bus_open,
     output reg  [15:0] bus_wdata,
     output reg         bus_we,
     output reg         bus_re,
@@ -86,9 +87,8 @@ module vme_slave #(
 
     wire selected = vme_a[23:19] == ga_slot;
     wire ack_ok   = bus_ack && bus_ack_tag == bus_tag;
-    wire starting = state == IDLE && ds_on && selected;
 
-    assign bus_addr_next = starting ? vme_a[18:1] : bus_addr;
+    assign bus_open = state == IDLE;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -112,13 +112,13 @@ module vme_slave #(
             bus_re     <= 1'b0;
             ev_timeout <= 1'b0;
             ev_access  <= 1'b0;
-            bus_addr   <= bus_addr_next;
 
             case (state)
                 IDLE:
                     if (ds_on) begin
                         if (selected) begin
                             write      <= !vme_write_n;
+                            bus_addr   <= vme_a[18:1];
                             bus_wdata  <= vme_d_in;
                             bus_we     <= !vme_write_n;
                             bus_re     <= vme_write_n;

@@ -7,12 +7,15 @@
 // crossing, both at entry (crossing - start crossing) mod 1024.
 //
 // The memories sit in groups of six, and each group has its own registers for the
-// host strobe, data and read word and for the spy writes, so no single register
-// drives memories all over the die. A host read answers two cycles after its
-// address. A host write lands one cycle after its strobe, at the address presented
-// then, so the address must hold for that cycle (the VME slave holds it for the whole
-// access). A spy entry is written one cycle after the end of its slot, from
-// registered copies of the word, the entry and the strobe.
+// host address, strobe, data and read word and for the spy writes, so no single
+// register drives memories all over the die. Each group takes host_addr at every edge
+// at which host_open is high and keeps it otherwise. A read answers two cycles after
+// the edge that took its address. A write lands one cycle after its strobe, at the
+// address taken last, so host_open must be low in the strobe cycle. The VME slave
+// keeps host_open high only while it is idle, and the pins hold the address for two
+// cycles before it starts an access, so its answer still comes two cycles after the
+// start. A spy entry is written one cycle after the end of its slot, from registered
+// copies of the word, the entry and the strobe.
 //
 // The modes and the start crossing are expected to change only at slot boundaries.
 // Because of the read ahead, playback decides on the start crossing S during slot
@@ -41,13 +44,11 @@ module playspy #(
 
     // oscillator domain, address {unit 6, entry 10}
     input  wire         clk_o,
-    input  wire [15:0]  play_addr,
+    input  wire [15:0]  host_addr,
+    input  wire         host_open,
     input  wire         play_we,
     input  wire [15:0]  play_wdata,
     output wire [15:0]  play_rdata,
-    input  wire [15:0]  spy_addr,
-    input  wire         spy_we,
-    input  wire [15:0]  spy_wdata,
     output wire [15:0]  spy_rdata
 );
 
@@ -184,15 +185,13 @@ module playspy #(
         for (g = 0; g < PLAY_GROUPS; g = g + 1) begin : g_play
             wire                we;
             wire [9:0]          wdata;
-            wire [5:0]          unit;
+            wire [15:0]         addr;
             wire [10*GROUP-1:0] host_q;
+            reg  [5:0]          read_unit;
             reg  [9:0]          host_word;
 
-            copy_reg #(.W(17)) u_host (
-                .clk (clk_o),
-                .d   ({play_we, play_wdata[9:0], play_addr[15:10]}),
-                .q   ({we, wdata, unit})
-            );
+            copy_reg #(.W(11)) u_host (.clk(clk_o), .d({play_we, play_wdata[9:0]}), .q({we, wdata}));
+            copy_hold #(.W(16)) u_addr (.clk(clk_o), .load(host_open), .d(host_addr), .q(addr));
 
             for (k = 0; k < GROUP; k = k + 1) begin : g_unit
                 localparam [5:0] U = GROUP * g + k;
@@ -205,17 +204,19 @@ module playspy #(
                     array_q <= mem[play_next_entry];
 
                 always @(posedge clk_o) begin
-                    if (we && unit == U)
-                        mem[play_addr[9:0]] <= wdata;
-                    host_read <= mem[play_addr[9:0]];
+                    if (we && addr[15:10] == U)
+                        mem[addr[9:0]] <= wdata;
+                    host_read <= mem[addr[9:0]];
                 end
 
                 assign play_read[10*U +: 10] = array_q;
                 assign host_q[10*k +: 10]    = host_read;
             end
 
-            always @(posedge clk_o)
-                host_word <= group_word(unit, GROUP * g, host_q);
+            always @(posedge clk_o) begin
+                read_unit <= addr[15:10];
+                host_word <= group_word(read_unit, GROUP * g, host_q);
+            end
 
             assign play_group_word[10*g +: 10] = host_word;
         end
@@ -224,8 +225,9 @@ module playspy #(
             wire                we;
             wire [9:0]          entry;
             wire [10*GROUP-1:0] word;
-            wire [5:0]          unit;
+            wire [15:0]         addr;
             wire [10*GROUP-1:0] host_q;
+            reg  [5:0]          read_unit;
             reg  [9:0]          host_word;
 
             copy_reg #(.W(11 + 10*GROUP)) u_write (
@@ -234,7 +236,7 @@ module playspy #(
                 .q   ({we, entry, word})
             );
 
-            copy_reg #(.W(6)) u_host (.clk(clk_o), .d(spy_addr[15:10]), .q(unit));
+            copy_hold #(.W(16)) u_addr (.clk(clk_o), .load(host_open), .d(host_addr), .q(addr));
 
             for (k = 0; k < GROUP; k = k + 1) begin : g_unit
                 reg [9:0] mem [0:1023];
@@ -245,13 +247,15 @@ module playspy #(
                         mem[entry] <= word[10*k +: 10];
 
                 always @(posedge clk_o)
-                    host_read <= mem[spy_addr[9:0]];
+                    host_read <= mem[addr[9:0]];
 
                 assign host_q[10*k +: 10] = host_read;
             end
 
-            always @(posedge clk_o)
-                host_word <= group_word(unit, GROUP * g, host_q);
+            always @(posedge clk_o) begin
+                read_unit <= addr[15:10];
+                host_word <= group_word(read_unit, GROUP * g, host_q);
+            end
 
             assign spy_group_word[10*g +: 10] = host_word;
         end
@@ -260,8 +264,9 @@ module playspy #(
             wire        we;
             wire [9:0]  entry;
             wire [39:0] word;
-            wire [5:0]  unit;
+            wire [15:0] addr;
             wire [59:0] host_q;
+            reg  [5:0]  read_unit;
             reg  [9:0]  host_word;
 
             copy_reg #(.W(51)) u_write (
@@ -270,7 +275,7 @@ module playspy #(
                 .q   ({we, entry, word})
             );
 
-            copy_reg #(.W(6)) u_host (.clk(clk_o), .d(spy_addr[15:10]), .q(unit));
+            copy_hold #(.W(16)) u_addr (.clk(clk_o), .load(host_open), .d(host_addr), .q(addr));
 
             for (k = 0; k < 4; k = k + 1) begin : g_unit
                 reg [9:0] mem [0:1023];
@@ -281,21 +286,23 @@ module playspy #(
                         mem[entry] <= word[10*k +: 10];
 
                 always @(posedge clk_o)
-                    host_read <= mem[spy_addr[9:0]];
+                    host_read <= mem[addr[9:0]];
 
                 assign host_q[10*k +: 10] = host_read;
             end
 
             assign host_q[59:40] = 20'd0;
 
-            always @(posedge clk_o)
-                host_word <= group_word(unit, 36, host_q);
+            always @(posedge clk_o) begin
+                read_unit <= addr[15:10];
+                host_word <= group_word(read_unit, 36, host_q);
+            end
 
             assign spy_group_word[10*(SPY_GROUPS-1) +: 10] = host_word;
         end
     endgenerate
 
-    // Host read data, two cycles after the address
+    // Host read data, two cycles after the address is taken
     // A group's word is zero unless the unit is one of its own, so the groups are ORed.
     function [9:0] group_word(input [5:0] unit, input integer first, input [10*GROUP-1:0] words);
         integer i;
@@ -323,8 +330,6 @@ module playspy #(
     assign play_rdata = {6'd0, play_any};
     assign spy_rdata  = {6'd0, spy_any};
 
-    // The spy memory is read-only from the host. Its write inputs are kept so that both
-    // windows have the same port shape.
-    wire unused_host = &{1'b0, spy_we, spy_wdata, play_wdata[15:10]};
+    wire unused_host = &{1'b0, play_wdata[15:10]};
 
 endmodule

@@ -94,10 +94,8 @@ module tau_top (
     wire [8:0]   stg_addr;
     wire         stg_we;
     wire [15:0]  stg_wdata, stg_rdata;
-    wire [15:0]  pb_addr, pb_wdata, pb_rdata;
-    wire         pb_we;
-    wire [15:0]  spy_addr, spy_wdata, spy_rdata;
-    wire         spy_we;
+    wire [15:0]  mem_addr, pb_wdata, pb_rdata, spy_rdata;
+    wire         mem_addr_open, pb_we;
 
     wire         vme_dtack_oe, vme_d_oe;
     wire [15:0]  vme_d_out;
@@ -170,13 +168,11 @@ module tau_top (
         .stg_we         (stg_we),
         .stg_wdata      (stg_wdata),
         .stg_rdata      (stg_rdata),
-        .pb_addr        (pb_addr),
+        .mem_addr       (mem_addr),
+        .mem_addr_open  (mem_addr_open),
         .pb_we          (pb_we),
         .pb_wdata       (pb_wdata),
         .pb_rdata       (pb_rdata),
-        .spy_addr       (spy_addr),
-        .spy_we         (spy_we),
-        .spy_wdata      (spy_wdata),
         .spy_rdata      (spy_rdata)
     );
 
@@ -388,13 +384,11 @@ module tau_top (
         .start_crossing (start_crossing),
         .spy_done       (spy_done),
         .clk_o          (clk_o),
-        .play_addr      (pb_addr),
+        .host_addr      (mem_addr),
+        .host_open      (mem_addr_open),
         .play_we        (pb_we),
         .play_wdata     (pb_wdata),
         .play_rdata     (pb_rdata),
-        .spy_addr       (spy_addr),
-        .spy_we         (spy_we),
-        .spy_wdata      (spy_wdata),
         .spy_rdata      (spy_rdata)
     );
 

@@ -1,6 +1,6 @@
 # Unit tests of the synchronizer cells and the control unit
 ROOT  := ../../..
-OUT   := $(ROOT)/build/ctrl/sim
+OUT   ?= $(ROOT)/build/ctrl/sim
 RTL   := $(wildcard $(ROOT)/rtl/common/*.v) $(wildcard $(ROOT)/rtl/ctrl/*.v)
 TESTS := tb_sync tb_timebase tb_vme tb_host
 

@@ -3,6 +3,7 @@
 
 Fails unless every fault is caught. A fault whose line is no longer found also fails.
 """
+import argparse
 import glob
 import os
 import shutil
@@ -11,12 +12,11 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "../../.."))
-OUT = os.path.join(ROOT, "build/ctrl/mutants")
 
 # file, exact text, replacement, testbench
 FAULTS = [
-    ("common/cfg_sync.v", "if (load_f && req_sync[1] != req_seen) begin",
-     "if (req_sync[1] != req_seen) begin", "tb_sync"),
+    ("common/cfg_sync.v", "wire take = load_f && req_sync[1] != req_seen;",
+     "wire take = req_sync[1] != req_seen;", "tb_sync"),
     ("common/stat_sync.v", "if (started) begin", "if (1'b1) begin", "tb_sync"),
     ("common/cfg_sync.v", "reset_sync u_rst_f (.clk(clk_f), .arst(rst_o | rst_f), .rst(hs_rst_f));",
      "reset_sync u_rst_f (.clk(clk_f), .arst(rst_o), .rst(hs_rst_f));", "tb_sync"),
@@ -32,15 +32,27 @@ FAULTS = [
      "start_park <= 1'b0;", "tb_host"),
     ("ctrl/regfile.v", "stg_we <= bus_we && !is_down && sel_stg;", "stg_we <= bus_we && sel_stg;",
      "tb_host"),
-    ("ctrl/host_top.v", "assign pb_addr  = bus_addr_next[15:0];", "assign pb_addr  = bus_addr[15:0];",
+    ("ctrl/host_top.v", "assign mem_addr = vme_a[16:1];", "assign mem_addr = bus_addr[15:0];",
      "tb_host"),
+    ("ctrl/vme_slave.v", "assign bus_open = state == IDLE;", "assign bus_open = state != IDLE;", "tb_host"),
+    ("common/cfg_sync.v", "assign busy_o = !idle;", "assign busy_o = 1'b0;", "tb_sync"),
+    ("common/stat_words.v", "index <= index == LAST ? {AW{1'b0}} : index + 1'b1;",
+     "index <= index == LAST ? {AW{1'b0}} : index + 2'd2;", "tb_sync"),
+    ("common/stat_words.v", "if (sent_index == LAST)", "if (sent_index == {AW{1'b0}})", "tb_sync"),
+    ("ctrl/array_settings.v", "wire apply = (pend || preset_wait) && !busy;",
+     "wire apply = pend || preset_wait;", "tb_host"),
+    ("ctrl/link_settings.v", "if (seq_retrain && !host_retrain)", "if (1'b0)", "tb_host"),
+    ("ctrl/regfile.v", "wire [3:0] dom_down = down | set_wait;", "wire [3:0] dom_down = down;", "tb_host"),
 ]
 
 
 def main():
+    ap = argparse.ArgumentParser(description=__doc__)
+    ap.add_argument("--out", default=os.path.join(ROOT, "build/ctrl/mutants"))
+    args = ap.parse_args()
     failed = 0
     for number, (name, text, replacement, bench) in enumerate(FAULTS):
-        work = os.path.join(OUT, f"m{number}")
+        work = os.path.join(args.out, f"m{number}")
         shutil.rmtree(work, ignore_errors=True)
         for unit in ("common", "ctrl"):
             os.makedirs(os.path.join(work, unit))

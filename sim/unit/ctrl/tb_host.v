@@ -17,12 +17,13 @@ module tb_host;
     reg clk_ll = 0;
     reg clk_lr = 0;
     reg clk_a = 0;
+    reg a_on = 1;
 
     always #12.5     clk_osc   = !clk_osc;
     always #12.49935 bunch_src = !bunch_src;
     always #4.16667  clk_ll    = !clk_ll;
     always #4.16671  clk_lr    = !clk_lr;
-    always #5.00013  clk_a     = !clk_a;
+    always #5.00013  if (a_on) clk_a = !clk_a;
 
     wire clk_b = bunch_src && bunch_on;
 
@@ -78,52 +79,63 @@ module tb_host;
 
     // Memories
     wire [8:0]  stg_addr;
-    wire [15:0] pb_addr, spy_addr;
-    wire        stg_we, pb_we, spy_we;
-    wire [15:0] stg_wdata, pb_wdata, spy_wdata;
+    wire [15:0] mem_addr;
+    wire        mem_addr_open;
+    wire        stg_we, pb_we;
+    wire [15:0] stg_wdata, pb_wdata;
     reg  [15:0] stg_rdata, pb_rdata, spy_rdata;
     reg  [15:0] stg_mem [0:511];
     reg  [15:0] pb_mem  [0:1023];
     reg  [15:0] spy_mem [0:1023];
+
+    function [15:0] spy_word(input integer m);
+        spy_word = m[15:0] ^ 16'h0155;
+    endfunction
 
     integer m;
     initial
         for (m = 0; m < 1024; m = m + 1) begin
             if (m < 512) stg_mem[m] = 0;
             pb_mem[m]  = 0;
-            spy_mem[m] = 0;
+            spy_mem[m] = spy_word(m);
         end
 
-    // Playback and spy as playspy has them: the strobe and data are registered, the
-    // address is not, and the read word is registered once more
-    reg [15:0] pb_wdata_q, spy_wdata_q, pb_read, spy_read;
-    reg        pb_we_q, spy_we_q;
+    // Playback and spy as playspy has them: the address is taken from the pins while the
+    // slave is idle, the strobe and data are registered, and the read word is registered
+    // once more. The spy window is read only.
+    reg [15:0] mem_addr_q, pb_wdata_q, pb_read, spy_read;
+    reg        pb_we_q;
 
     always @(posedge clk_osc) begin
-        pb_we_q     <= pb_we;
-        pb_wdata_q  <= pb_wdata;
-        spy_we_q    <= spy_we;
-        spy_wdata_q <= spy_wdata;
+        if (mem_addr_open)
+            mem_addr_q <= mem_addr;
+        pb_we_q    <= pb_we;
+        pb_wdata_q <= pb_wdata;
     end
 
     always @(posedge clk_osc) begin
-        if (stg_we)   stg_mem[stg_addr] <= stg_wdata;
-        if (pb_we_q)  pb_mem[pb_addr[9:0]] <= pb_wdata_q;
-        if (spy_we_q) spy_mem[spy_addr[9:0]] <= spy_wdata_q;
+        if (stg_we)  stg_mem[stg_addr] <= stg_wdata;
+        if (pb_we_q) pb_mem[mem_addr_q[9:0]] <= pb_wdata_q;
         stg_rdata <= stg_mem[stg_addr];
-        pb_read   <= pb_mem[pb_addr[9:0]];
-        spy_read  <= spy_mem[spy_addr[9:0]];
+        pb_read   <= pb_mem[mem_addr_q[9:0]];
+        spy_read  <= spy_mem[mem_addr_q[9:0]];
         pb_rdata  <= pb_read;
         spy_rdata <= spy_read;
     end
 
-    // playspy reads with bus_addr_next, which must become bus_addr at the next edge
-    reg [17:0] addr_next_seen;
+    // The address that the memories took in the cycle before a request must be the
+    // request's own, and it must hold until a write has landed
+    reg [15:0] addr_taken;
+    integer    memory_requests = 0;
 
     always @(posedge clk_osc) begin
-        if (!rst_osc && $realtime > 1000.0)
-            check(dut.u_vme.bus_addr === addr_next_seen, "bus_addr differs from bus_addr_next");
-        addr_next_seen <= dut.bus_addr_next;
+        if (!rst_osc && (dut.u_regs.bus_re || dut.u_regs.bus_we)) begin
+            memory_requests = memory_requests + 1;
+            check(addr_taken === dut.u_regs.bus_addr[15:0], "memory address not taken before the request");
+        end
+        if (!rst_osc && pb_we_q)
+            check(mem_addr_q === dut.u_regs.bus_addr[15:0], "memory address moved before the write landed");
+        addr_taken <= mem_addr_q;
     end
 
     host_top #(
@@ -150,8 +162,8 @@ module tb_host;
         .b_bcr_errors(bcr_errors), .b_clk_div(clk_div),
         .b_start_req(start_req), .b_start_park(start_park),
         .stg_addr(stg_addr), .stg_we(stg_we), .stg_wdata(stg_wdata), .stg_rdata(stg_rdata),
-        .pb_addr(pb_addr), .pb_we(pb_we), .pb_wdata(pb_wdata), .pb_rdata(pb_rdata),
-        .spy_addr(spy_addr), .spy_we(spy_we), .spy_wdata(spy_wdata), .spy_rdata(spy_rdata)
+        .mem_addr(mem_addr), .mem_addr_open(mem_addr_open),
+        .pb_we(pb_we), .pb_wdata(pb_wdata), .pb_rdata(pb_rdata), .spy_rdata(spy_rdata)
     );
 
     `include "vme_master.vh"
@@ -283,12 +295,72 @@ module tb_host;
                                     cdiv_rst_l, cdiv_rst_r, rst_ll, rst_lr, rst_tx, rst_a, rst_b,
                                     start_req, start_park, traffic_a, traffic_b, led,
                                     vme_dtack_oe, vme_d_oe, vme_buf_dir, vme_buf_oe_n,
-                                    stg_we, pb_we, spy_we} === 1'bx)
+                                    stg_we, pb_we, mem_addr_open} === 1'bx)
             check(0, "unknown control output");
 
     // no DTACK without this board's cycle
     always @(posedge vme_dtack_oe)
         check(!vme_ds0_n && vme_a[23:19] == SLOT, "DTACK without a cycle");
+
+    // Settings units
+    // The source of a copy moves only while no copy is in flight, that is once the
+    // fast side has answered the last request. No request reaches the register file
+    // while a write still waits in a unit's buffer, so every write is in place for the
+    // next access; wait_allowed is set only while a fast clock is stopped on purpose.
+    reg         wait_allowed = 0;
+    integer     set_moves = 0;
+    integer     set_requests = 0;
+    integer     wait_max = 0;
+    integer     wait_run = 0;
+    integer     spacing_min = 1000;
+    integer     last_write = -1000;
+    integer     osc_cycle = 0;
+    reg [130:0] ll_before, lr_before;
+    reg [906:0] a_before;
+    reg [14:0]  b_before;
+    reg [3:0]   flight_before;
+
+    task source_moved(input moved, input flight, input [8*8-1:0] name);
+        if (moved) begin
+            set_moves = set_moves + 1;
+            if (flight) begin
+                $display("FAIL %0t %0s settings changed while a copy was in flight", $time, name);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    always @(posedge clk_osc) begin
+        ll_before = dut.u_set_ll.u_sync.cfg_o;
+        lr_before = dut.u_set_lr.u_sync.cfg_o;
+        a_before  = dut.u_set_a.u_sync.cfg_o;
+        b_before  = dut.u_set_b.u_sync.cfg_o;
+        flight_before = {dut.u_set_b.u_sync.req_t !== dut.u_set_b.u_sync.req_seen,
+                         dut.u_set_a.u_sync.req_t !== dut.u_set_a.u_sync.req_seen,
+                         dut.u_set_lr.u_sync.req_t !== dut.u_set_lr.u_sync.req_seen,
+                         dut.u_set_ll.u_sync.req_t !== dut.u_set_ll.u_sync.req_seen};
+        osc_cycle = osc_cycle + 1;
+        if (!rst_osc && (dut.u_regs.bus_re || dut.u_regs.bus_we)) begin
+            if (dut.set_wait !== 4'd0 && !wait_allowed) begin
+                $display("FAIL %0t request to %h while a settings write still waits (%b)", $time,
+                         dut.u_regs.bus_addr, dut.set_wait);
+                errors = errors + 1;
+            end
+            if (osc_cycle - last_write < spacing_min)
+                spacing_min = osc_cycle - last_write;
+            if (dut.u_regs.bus_we)
+                last_write = osc_cycle;
+            set_requests = set_requests + 1;
+        end
+        wait_run = dut.set_wait !== 4'd0 ? wait_run + 1 : 0;
+        if (wait_run > wait_max && !wait_allowed)
+            wait_max = wait_run;
+        #0.5;
+        source_moved(ll_before !== dut.u_set_ll.u_sync.cfg_o, flight_before[0], "ll");
+        source_moved(lr_before !== dut.u_set_lr.u_sync.cfg_o, flight_before[1], "lr");
+        source_moved(a_before !== dut.u_set_a.u_sync.cfg_o, flight_before[2], "a");
+        source_moved(b_before !== dut.u_set_b.u_sync.cfg_o, flight_before[3], "b");
+    end
 
     // Host access helpers
     reg [15:0] rd;
@@ -462,6 +534,7 @@ module tb_host;
     endtask
 
     integer i;
+    integer ack_wr_kept, ack_rd_kept;
     reg [15:0] v16;
     realtime t_loss;
 
@@ -524,6 +597,43 @@ module tb_host;
         wr(18'h301, 16'h7FFF);
         wr(18'h401, 16'h00C8);
 
+        // Writes at the closest spacing that the slave allows, from a master that
+        // starts the next cycle 50 ns after it raised DS0*, each read back at once.
+        // A retrain launches a copy of its own just before some of them. These cycles
+        // wait for the previous DTACK* release, so they stay out of the figures.
+        ack_wr_kept = ack_max_wr;
+        ack_rd_kept = ack_max_rd;
+        for (i = 0; i < 12; i = i + 1) begin
+            setup_ns = 0;
+            hold_ns  = 0;
+            high_ns  = 50;
+            wr(18'h220, 16'h8010);
+            wr(18'h200 + i, {9'd0, i[3:0], 3'b011});
+            wr(18'h381 + 5 * i, 16'h0300 + i);
+            wr(18'h301, 16'h0400 + i);
+            wr(18'h403, {13'd0, i[2:0]});
+            high_ns  = -1;
+            rd_expect(18'h403, {13'd0, i[2:0]});
+            high_ns  = 50;
+            wr(18'h200 + i, {9'd0, i[3:0], 3'b101});
+            high_ns  = -1;
+            rd_expect(18'h200 + i, {9'd0, i[3:0], 3'b101});
+            rd_expect(18'h381 + 5 * i, 16'h0300 + i);
+            rd_expect(18'h301, 16'h0400 + i);
+        end
+        setup_ns   = 35;
+        hold_ns    = 30;
+        ack_max_wr = ack_wr_kept;
+        ack_max_rd = ack_rd_kept;
+        repeat (40) @(posedge clk_osc);
+        check(cfg_lr[7 * 11 +: 7] == {4'd11, 3'b101} && cfg_lr[129:126] == dut.u_set_lr.retrain,
+              "right settings after the fast writes");
+        check(cfg_a[17:3] == 15'h040B && cfg_a[18 + 12 * 56 +: 12] == 12'h30B,
+              "array settings after the fast writes");
+        check(cfg_b[14:12] == 3'd3, "bunch settings after the fast writes");
+        rd_expect(18'h220, {11'd0, 1'b1, dut.u_set_lr.retrain});
+        wr(18'h301, 16'h7FFF);
+
         // Status words
         rd_expect(18'h140 + 2 * 7, {2'd0, 7'd7, 4'd7, 3'b101});
         rd_expect(18'h141 + 2 * 7, 16'h1007);
@@ -545,9 +655,19 @@ module tb_host;
         for (i = 0; i < 4; i = i + 1) begin
             rd_expect(18'h01000 + i * 170, 16'h5000 + i);
             rd_expect(18'h10000 + i * 300, 16'h6000 + i);
-            rd_expect(18'h20000 + i * 300, 16'h7000 + i);
+            rd_expect(18'h20000 + i * 300, spy_word(i * 300));
         end
         rd_expect(18'h3FFFF, 16'h0000);
+
+        // the same with the address changing together with DS0*
+        setup_ns = 0;
+        for (i = 0; i < 4; i = i + 1) begin
+            wr(18'h10000 + i * 257, 16'h6100 + i);
+            rd_expect(18'h20000 + i * 257, spy_word(i * 257));
+        end
+        for (i = 0; i < 4; i = i + 1)
+            rd_expect(18'h10000 + i * 257, 16'h6100 + i);
+        setup_ns = 35;
 
         // Array-domain reset: settings cleared in the domain, then resent unchanged;
         // accesses during the reset complete at once
@@ -573,15 +693,41 @@ module tb_host;
         rd_expect(18'h01005, 16'h0000);
         rd_expect(18'h10005, 16'h0000);
 
+        // Array clock stopped behind the sequencer's back. The first write leaves at
+        // once and its copy hangs, the second waits in the buffer, and meanwhile the
+        // array block answers as if down. The waiting write goes through once the
+        // clock runs again.
+        wr(18'h006, 16'h00FF);
+        wr(18'h010, 16'h0000);
+        wait_allowed = 1;
+        a_on = 0;
+        wr(18'h301, 16'h0AAA);
+        wr(18'h301, 16'h0BBB);
+        check(dut.set_wait === 4'b0100, "second write waits while the copy hangs");
+        rd_expect(18'h301, 16'hDEAD);
+        rd_expect(18'h10005, 16'hDEAD);
+        wr(18'h300, 16'h0003);
+        rd_expect(18'h003, 16'hA5C3);
+        rd_expect(18'h006, 16'h0014);
+        rd_expect(18'h010, 16'd1);
+        a_on = 1;
+        repeat (40) @(posedge clk_osc);
+        wait_allowed = 0;
+        check(dut.set_wait === 4'b0000, "waiting write left once the clock runs");
+        check(cfg_a[17:3] == 15'h0BBB && cfg_a[2:0] == 3'd5, "waiting write in the array domain");
+        rd_expect(18'h301, 16'h0BBB);
+        rd_expect(18'h300, 16'h0005);
+        wr(18'h301, 16'h7FFF);
+
         // Accesses in the first cycle after each domain's reset ends
         first_cycle(0, 18'h105, 16'h007F, S_START);
         first_cycle(1, 18'h211, 16'h007F, S_START);
         first_cycle(2, 18'h301, 16'h7FFF, S_START);
         first_cycle(3, 18'h401, 16'h00FF, S_TX);
         repeat (60) @(posedge clk_osc);
-        check(cfg_ll[35 +: 7] == dut.u_regs.links_l[35 +: 7], "ll setting after the reset test");
-        check(cfg_a[17:3] == dut.u_regs.seed_threshold, "a setting after the reset test");
-        check(cfg_b[8:1] == dut.u_regs.accept_latency, "b setting after the reset test");
+        check(cfg_ll[35 +: 7] == dut.u_set_ll.links[35 +: 7], "ll setting after the reset test");
+        check(cfg_a[17:3] == dut.u_set_a.seed_threshold, "a setting after the reset test");
+        check(cfg_b[8:1] == dut.u_set_b.accept_latency, "b setting after the reset test");
 
         // BCR slip: a new start, traffic stays on
         wait (bcn == 12'd20);
@@ -616,7 +762,7 @@ module tb_host;
         wait_state(S_RUN, 1000);
         check(dcsc_sel == 0, "back on the bunch clock");
         rd_expect(18'h012, 16'd2);
-        rd_expect(18'h105, {9'd0, dut.u_regs.links_l[35 +: 7]});
+        rd_expect(18'h105, {9'd0, dut.u_set_ll.links[35 +: 7]});
         never_fall = 0;
 
         // Clock loss with the lock following the reference
@@ -632,6 +778,9 @@ module tb_host;
         $display("%0d VME cycles, acknowledge at most %0d ns for writes, %0d ns for reads (bound %0d), DTACK release at most %0d ns",
                  cycles_done, ack_max_wr, ack_max_rd, BOUND_NS, release_max_ns);
         $display("setting to fast domain at most %0.0f ns", cfg_latency_max);
+        $display("%0d requests checked for the memory address taken from the pins", memory_requests);
+        $display("%0d requests checked against waiting settings writes, closest after a write %0d cycles, longest wait %0d cycles, %0d settings changes",
+                 set_requests, spacing_min, wait_max, set_moves);
         $display("%0d lock checks, %0d divider resyncs on the left", lock_checks, phase_tries);
         check(lock_checks >= 5, "lock checks");
         errors = errors + bus_errors;

@@ -1,4 +1,4 @@
-// cfg_sync and stat_sync: transfer, no torn copies across load groups, resend after each reset
+// cfg_sync, stat_sync and stat_words: transfer, no torn copies, resend and refill after each reset
 `timescale 1ns/1ps
 module tb_sync;
 
@@ -12,13 +12,19 @@ module tb_sync;
     reg [W-1:0] cfg_o = 0;
     reg [W-1:0] stat_f = 0;
 
-    // oscillator 40 MHz, fast domain 100 MHz with a slight offset
+    // oscillator 40 MHz, fast domain 100 MHz and link domain 120 MHz, each with a
+    // slight offset
     always #12.5   clk_o = !clk_o;
     always #4.9973 clk_f = !clk_f;
 
-    wire rst_o, rst_f;
+    reg clk_l = 0;
+    reg arst_l = 1;
+    always #4.16711 clk_l = !clk_l;
+
+    wire rst_o, rst_f, rst_l;
     reset_sync u_rst_o (.clk(clk_o), .arst(arst_o), .rst(rst_o));
     reset_sync u_rst_f (.clk(clk_f), .arst(arst_f), .rst(rst_f));
+    reset_sync u_rst_l (.clk(clk_l), .arst(arst_l), .rst(rst_l));
 
     // crossing boundary in two of every five fast cycles, as xlast
     reg [2:0] phase = 0;
@@ -31,9 +37,30 @@ module tb_sync;
     wire         cfg_valid_f;
     wire [W-1:0] stat_o;
     wire         stat_fresh_o;
+    wire         busy_o;
+
+    // Owner of cfg_o, as the settings units are: the latest value asked for is taken
+    // in a cycle without a copy in flight
+    reg [W-1:0] cfg_next = 0;
+    integer     asked = 0;
+    integer     given = 0;
+    wire        send_o = asked != given && !busy_o;
+
+    always @(posedge clk_o)
+        if (send_o) begin
+            cfg_o <= cfg_next;
+            given <= asked;
+        end
+
+    task set_cfg(input [W-1:0] v);
+        begin
+            cfg_next <= v;
+            asked    <= asked + 1;
+        end
+    endtask
 
     cfg_sync #(.W(W)) u_cfg (
-        .clk_o(clk_o), .rst_o(rst_o), .cfg_o(cfg_o),
+        .clk_o(clk_o), .rst_o(rst_o), .cfg_o(cfg_o), .send_o(send_o), .busy_o(busy_o),
         .clk_f(clk_f), .rst_f(rst_f), .load_f(load_f),
         .cfg_f(cfg_f), .cfg_valid_f(cfg_valid_f)
     );
@@ -41,6 +68,34 @@ module tb_sync;
     stat_sync #(.W(W)) u_stat (
         .clk_f(clk_f), .rst_f(rst_f), .stat_f(stat_f),
         .clk_o(clk_o), .rst_o(rst_o), .stat_o(stat_o), .stat_fresh_o(stat_fresh_o)
+    );
+
+    // Status words: word k carries k and a count of 25-ns ticks in the link domain, so
+    // a read shows where the word belongs and how old it is
+    localparam WORDS     = 37;
+    localparam AGE_BOUND = 204;
+
+    reg  [9:0]          tick = 0;
+    reg  [1:0]          tick_div = 0;
+    reg  [16*WORDS-1:0] words_l;
+    reg  [5:0]          word_addr = 0;
+    wire [15:0]         word_data;
+    integer             k;
+
+    always @(posedge clk_l) begin
+        tick_div <= tick_div == 2'd2 ? 2'd0 : tick_div + 2'd1;
+        if (tick_div == 2'd2)
+            tick <= tick + 10'd1;
+    end
+
+    always @* begin
+        for (k = 0; k < WORDS; k = k + 1)
+            words_l[16 * k +: 16] = {k[5:0], tick};
+    end
+
+    stat_words #(.WORDS(WORDS)) u_words (
+        .clk_f(clk_l), .rst_f(rst_l), .stat_f(words_l),
+        .clk_o(clk_o), .rst_o(rst_o), .rd_addr(word_addr), .rd_data(word_data)
     );
 
     integer errors = 0;
@@ -55,6 +110,25 @@ module tb_sync;
     function consistent(input [W-1:0] v);
         consistent = v == pattern(v[7:0]);
     endfunction
+
+    // cfg_o moves only while no copy is in flight, that is once the fast side has
+    // answered the last request
+    reg [W-1:0] cfg_before;
+    reg         flight_before;
+    integer     moves = 0;
+
+    always @(posedge clk_o) begin
+        cfg_before    = cfg_o;
+        flight_before = u_cfg.req_t !== u_cfg.req_seen;
+        #0.5;
+        if (cfg_o !== cfg_before) begin
+            moves = moves + 1;
+            if (flight_before) begin
+                $display("FAIL %0t configuration changed while a copy was in flight", $time);
+                errors = errors + 1;
+            end
+        end
+    end
 
     // cfg_f changes only at load_f, to a whole value
     reg [W-1:0] cfg_last = 0;
@@ -89,6 +163,65 @@ module tb_sync;
     always @(posedge clk_f)
         stat_f <= pattern(stat_f[7:0] + 8'd1);
 
+
+    // Every word read is its own, and no older than AGE_BOUND ticks, from the first
+    // complete loop after the resets on. words_check is cleared around each reset.
+    reg     words_check = 0;
+    integer word_reads = 0;
+    integer zero_reads = 0;
+    integer age_max = 0;
+    integer age;
+
+    always @(posedge clk_o) begin
+        if (words_check) begin
+            word_reads = word_reads + 1;
+            age = (tick - word_data[9:0]) & 10'h3FF;
+            if (age > age_max) age_max = age;
+            if (word_data[15:10] !== word_addr || age > AGE_BOUND) begin
+                $display("FAIL %0t status word %0d reads %h, age %0d ticks", $time, word_addr, word_data, age);
+                errors = errors + 1;
+            end
+        end else if (word_data === 16'd0) begin
+            zero_reads = zero_reads + 1;
+        end
+        word_addr <= word_addr == WORDS - 1 ? 6'd0 : word_addr + 6'd1;
+    end
+
+    // Waits until every word has come through after a reset, which must take no more
+    // than one loop, then checks again
+    task words_refill(input integer limit_ns);
+        realtime t0;
+        begin
+            words_check = 0;
+            t0 = $realtime;
+            while (u_words.filled !== 1'b1 && $realtime - t0 < limit_ns) @(posedge clk_o);
+            if (u_words.filled !== 1'b1) begin
+                $display("FAIL %0t status words not refilled within %0d ns", $time, limit_ns);
+                errors = errors + 1;
+            end else begin
+                $display("ok   status words refilled %0.0f ns after the reset", $realtime - t0);
+            end
+            @(posedge clk_o);
+            words_check = 1;
+        end
+    endtask
+
+    // Words read zero from the reset until the refill
+    task words_zero(input integer cycles);
+        integer c;
+        begin
+            words_check = 0;
+            for (c = 0; c < cycles; c = c + 1) begin
+                @(posedge clk_o);
+                #1;
+                if (word_data !== 16'd0) begin
+                    $display("FAIL %0t status word %0d reads %h after a reset", $time, word_addr, word_data);
+                    errors = errors + 1;
+                end
+            end
+        end
+    endtask
+
     task expect_cfg(input [W-1:0] v, input integer limit_ns);
         integer t;
         begin
@@ -113,13 +246,15 @@ module tb_sync;
     initial begin
         #100 arst_o = 0;
         #50  arst_f = 0;
+        arst_l = 0;
 
         // after both resets
         expect_cfg(0, 500);
+        words_refill(6000);
 
         // changes, including one every few cycles
         for (i = 1; i < 40; i = i + 1) begin
-            @(posedge clk_o) cfg_o <= pattern(i);
+            @(posedge clk_o) set_cfg(pattern(i));
             if (i % 8 == 0)
                 expect_cfg(pattern(i), 500);
             else
@@ -128,7 +263,7 @@ module tb_sync;
         expect_cfg(pattern(39), 500);
 
         // fast-domain reset: cleared, then the same value again with no host write
-        @(posedge clk_o) cfg_o <= pattern(8'h5A);
+        @(posedge clk_o) set_cfg(pattern(8'h5A));
         expect_cfg(pattern(8'h5A), 500);
         #3 arst_f = 1;
         #40;
@@ -142,19 +277,31 @@ module tb_sync;
         // fast-domain clock stopped through its reset, as in a clock loss
         #7 arst_f = 1;
         force clk_f = 1'b0;
-        @(posedge clk_o) cfg_o <= pattern(8'h33);
+        @(posedge clk_o) set_cfg(pattern(8'h33));
         #2000;
         release clk_f;
         #100 arst_f = 0;
         expect_cfg(pattern(8'h33), 600);
 
+        // link-domain reset: the words read zero until the first loop after it
+        words_check = 0;
+        #3 arst_l = 1;
+        repeat (3) @(posedge clk_o);
+        words_zero(40);
+        #500 arst_l = 0;
+        words_zero(20);
+        words_refill(6000);
+        #20000;
+
         // oscillator-domain reset alone, the registers returning to a default
+        words_check = 0;
         for (i = 0; i < 6; i = i + 1) begin
             #(5 + i * 3) arst_o = 1;
-            cfg_o = pattern(8'h70 + i);
+            @(posedge clk_o) set_cfg(pattern(8'h70 + i));
             #60 arst_o = 0;
             expect_cfg(pattern(8'h70 + i), 600);
         end
+        words_refill(6000);
 
         // status keeps refreshing and follows the fast domain
         t0 = freshes;
@@ -172,7 +319,14 @@ module tb_sync;
             errors = errors + 1;
         end
 
-        $display("%0d configuration copies, %0d status copies", copies, freshes);
+        $display("%0d configuration copies, %0d changes of the source, %0d status copies",
+                 copies, moves, freshes);
+        $display("%0d status word reads, oldest %0d ns (bound %0d ns), %0d zero reads in resets",
+                 word_reads, age_max * 25, AGE_BOUND * 25, zero_reads);
+        if (word_reads < 1000) begin
+            $display("FAIL too few status word reads");
+            errors = errors + 1;
+        end
         if (errors == 0) $display("PASS tb_sync");
         else             $display("FAIL tb_sync: %0d errors", errors);
         $finish;

@@ -28,7 +28,15 @@
         end
     end
 
-    // Address and WRITE* set up 35 ns before DS0*, data as well on a write
+    // Address and WRITE* set up setup_ns before DS0*, data as well on a write. DS0*
+    // rises hold_ns after DTACK*, and the next cycle starts gap_ns after its release.
+    // With high_ns set, the next cycle starts high_ns after DS0* rose instead, without
+    // waiting for the release, which is faster than the bus allows.
+    integer setup_ns = 35;
+    integer hold_ns  = 30;
+    integer gap_ns   = 20;
+    integer high_ns  = -1;
+
     task vme_cycle(input wr, input [23:1] addr, input [15:0] wdata, output [15:0] rdata,
                    output integer ack_ns);
         realtime t0;
@@ -38,9 +46,10 @@
             vme_write_n  = !wr;
             master_d     = wdata;
             master_drive = wr;
-            #35;
+            #(setup_ns);
             vme_ds0_n = 0;
             t0 = $realtime;
+            while (vme_dtack_oe && $realtime - t0 < 1000) #1;
             while (!vme_dtack_oe && $realtime - t0 < 5000) #1;
             ack_ns = $realtime - t0;
             if (!vme_dtack_oe) begin
@@ -59,20 +68,25 @@
                 $display("FAIL %0t read data not driven at DTACK", $time);
                 bus_errors = bus_errors + 1;
             end
-            #30;
+            #(hold_ns);
             vme_ds0_n = 1;
             t0 = $realtime;
-            while (vme_dtack_oe && $realtime - t0 < 1000) #1;
-            rel_ns = $realtime - t0;
-            if (rel_ns > release_max_ns)
-                release_max_ns = rel_ns;
-            if (vme_dtack_oe) begin
-                $display("FAIL %0t DTACK not released", $time);
-                bus_errors = bus_errors + 1;
+            if (high_ns >= 0) begin
+                master_drive = 0;
+                #(high_ns);
+            end else begin
+                while (vme_dtack_oe && $realtime - t0 < 1000) #1;
+                rel_ns = $realtime - t0;
+                if (rel_ns > release_max_ns)
+                    release_max_ns = rel_ns;
+                if (vme_dtack_oe) begin
+                    $display("FAIL %0t DTACK not released", $time);
+                    bus_errors = bus_errors + 1;
+                end
+                master_drive = 0;
+                vme_a        = 23'h7FFFFF;
+                #(gap_ns);
             end
-            master_drive = 0;
-            vme_a        = 23'h7FFFFF;
-            #20;
             cycles_done = cycles_done + 1;
         end
     endtask

@@ -48,8 +48,8 @@ FAULTS = [
      "play_on        <= play_next_on;", "playspy"),
     ("playspy.v", "spy_done <= spy_started && !spy_on && frame_on == {FRAME_DELAY{1'b0}};",
      "spy_done <= spy_started && !spy_on;", "playspy"),
-    ("playspy.v", ".d   ({play_we, play_wdata[9:0], play_addr[15:10]}),",
-     ".d   ({play_we, play_wdata[9:0], unit}),", "playspy"),
+    ("playspy.v", "mem[addr[9:0]] <= wdata;",
+     "mem[host_addr[9:0]] <= wdata;", "playspy"),
     ("playspy.v", ".d   ({spy_word_we, spy_entry, link_word[10*GROUP*g +: 10*GROUP]}),",
      ".d   ({spy_word_we, spy_entry + 10'd1, link_word[10*GROUP*g +: 10*GROUP]}),", "playspy"),
 ]

@@ -99,13 +99,11 @@ module tb_playspy;
     reg [11:0] start_crossing = 12'd0;
 
     // Host ports
-    reg  [15:0] play_addr = 16'd0;
+    reg  [15:0] host_addr = 16'd0;
+    reg         host_open = 1'b1;
     reg         play_we = 1'b0;
     reg  [15:0] play_wdata = 16'd0;
     wire [15:0] play_rdata;
-    reg  [15:0] spy_addr = 16'd0;
-    reg         spy_we = 1'b0;
-    reg  [15:0] spy_wdata = 16'd0;
     wire [15:0] spy_rdata;
 
     wire [359:0] out_word;
@@ -129,13 +127,11 @@ module tb_playspy;
         .start_crossing (start_crossing),
         .spy_done       (spy_done),
         .clk_o          (clk_o),
-        .play_addr      (play_addr),
+        .host_addr      (host_addr),
+        .host_open      (host_open),
         .play_we        (play_we),
         .play_wdata     (play_wdata),
         .play_rdata     (play_rdata),
-        .spy_addr       (spy_addr),
-        .spy_we         (spy_we),
-        .spy_wdata      (spy_wdata),
         .spy_rdata      (spy_rdata)
     );
 
@@ -205,15 +201,14 @@ module tb_playspy;
     endtask
 
     // Host accesses are driven 1 ns after an oscillator edge. Read data are checked two
-    // cycles after the address, one cycle for the input registers and one for the
-    // memory.
+    // cycles after the edge that takes the address, one cycle for the memory and one
+    // for the group's read word.
     task host_read_check(input spy, input [15:0] a, input [9:0] want);
         begin
             @(posedge clk_o);
             #1;
-            if (spy) spy_addr = a;
-            else     play_addr = a;
-            repeat (2) @(posedge clk_o);
+            host_addr = a;
+            repeat (3) @(posedge clk_o);
             #1;
             if (spy)
                 result(spy_rdata == {6'd0, want}, "spy read", {16'd0, a}, {16'd0, spy_rdata});
@@ -237,30 +232,39 @@ module tb_playspy;
         #1;
         rst_a = 1'b0;
 
-        // Load the playback memory while the board runs live, and check it. The
-        // address holds for the cycle after each strobe, as the VME slave holds it.
+        // Load the playback memory while the board runs live, and check it. As the
+        // VME slave does, the address is taken while host_open is high, and host_open
+        // is low in the strobe cycle. Other addresses are on host_addr from the strobe
+        // cycle on, which the memories must not take.
         @(posedge clk_o);
         for (u = 0; u < 37; u = u + 1)
             for (e = 0; e < 1024; e = e + 1) begin
                 @(posedge clk_o);
                 #1;
-                play_addr  = u < 36 ? {u[5:0], e[9:0]} : {6'd40, 10'd5};
-                play_we    = u < 36 || e == 0;
-                play_wdata = u < 36 ? {6'h2a, play_word(e, u)} : 16'h03ff;
+                host_addr  = u < 36 ? {u[5:0], e[9:0]} : {6'd40, 10'd5};
+                host_open  = 1'b1;
+                play_we    = 1'b0;
                 @(posedge clk_o);
                 #1;
-                play_we = 1'b0;
+                host_addr  = ~host_addr;
+                host_open  = 1'b0;
+                play_we    = u < 36 || e == 0;
+                play_wdata = u < 36 ? {6'h2a, play_word(e, u)} : 16'h03ff;
             end
+        @(posedge clk_o);
+        #1;
+        host_open = 1'b1;
+        play_we   = 1'b0;
 
-        // back-to-back reads, checked two cycles after each address
-        for (m = 0; m < 36 * 1024 + 2; m = m + 1) begin
+        // back-to-back reads, checked two cycles after the edge that takes each address
+        for (m = 0; m < 36 * 1024 + 3; m = m + 1) begin
             @(posedge clk_o);
             #1;
-            if (m >= 2)
-                result(play_rdata == {6'd0, play_word((m - 2) % 1024, (m - 2) / 1024)},
-                       "playback read", m - 2, {16'd0, play_rdata});
+            if (m >= 3)
+                result(play_rdata == {6'd0, play_word((m - 3) % 1024, (m - 3) / 1024)},
+                       "playback read", m - 3, {16'd0, play_rdata});
             if (m < 36 * 1024)
-                play_addr = m[15:0];
+                host_addr = m[15:0];
         end
         host_read_check(1'b0, {6'd40, 10'd5}, 10'd0);
         host_read_check(1'b0, {6'd63, 10'd1023}, 10'd0);

@@ -1,0 +1,165 @@
+// Array settings (RING_OFFSET to START_X and TOWER_THR), held once in the oscillator
+// domain and copied whole into the array domain through cfg_sync.
+// A host write goes into a one-entry buffer and is applied when no copy is in flight,
+// as is the sequencer's preset load. Every LOAD command takes the next sequence number
+// number when it is applied. While a write waits, waiting is high and the register
+// file treats the array domain as down, which only happens when the array clock has
+// stopped.
+module array_settings #(
+    parameter [2:0] RING_OFFSET = 3'd6
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire [1:0]   preset,
+
+    // register file
+    input  wire         wr_en,
+    input  wire [7:0]   wr_offset,
+    input  wire [14:0]  wr_data,
+    input  wire [7:0]   rd_offset,
+    output reg  [15:0]  rd_data,
+    input  wire         seq_preset_load,
+    output wire         waiting,
+    output wire         load_waiting,
+    output wire [3:0]   load_seq,
+
+    // array domain
+    input  wire         clk_f,
+    input  wire         rst_f,
+    input  wire         load_f,
+    output wire [906:0] cfg_f,
+    output wire         cfg_valid_f
+);
+
+    // Write buffer
+    reg        pend;
+    reg [7:0]  pend_offset;
+    reg [14:0] pend_data;
+    reg        preset_wait;
+
+    wire busy;
+    wire apply = (pend || preset_wait) && !busy;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            pend        <= 1'b0;
+            preset_wait <= 1'b0;
+        end else begin
+            if (wr_en)
+                pend <= 1'b1;
+            else if (apply)
+                pend <= 1'b0;
+
+            if (seq_preset_load)
+                preset_wait <= 1'b1;
+            else if (apply)
+                preset_wait <= 1'b0;
+        end
+
+    always @(posedge clk)
+        if (wr_en) begin
+            pend_offset <= wr_offset;
+            pend_data   <= wr_data[14:0];
+        end
+
+    assign waiting      = pend;
+    assign load_waiting = preset_wait || pend && pend_offset == 8'h03;
+
+    // Settings
+    reg [2:0]   ring_offset;
+    reg [14:0]  seed_threshold;
+    reg [863:0] tower_threshold;
+    reg         active_bank;
+    reg [3:0]   load_number;
+    reg         load_bank;
+    reg [2:0]   load_source;
+    reg [1:0]   playback_mode;
+    reg [1:0]   spy_mode;
+    reg [11:0]  start_crossing;
+
+    wire write = apply && pend;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            ring_offset    <= RING_OFFSET;
+            seed_threshold <= 15'd0;
+            active_bank    <= 1'b0;
+            load_number    <= 4'd0;
+            load_bank      <= 1'b0;
+            load_source    <= 3'd0;
+            playback_mode  <= 2'd0;
+            spy_mode       <= 2'd0;
+            start_crossing <= 12'd0;
+        end else begin
+            if (write)
+                case (pend_offset)
+                    8'h00: ring_offset    <= pend_data[2:0];
+                    8'h01: seed_threshold <= pend_data[14:0];
+                    8'h02: active_bank    <= pend_data[0];
+                    8'h04: playback_mode  <= pend_data[1:0];
+                    8'h05: spy_mode       <= pend_data[1:0];
+                    8'h06: start_crossing <= pend_data[11:0];
+                    default: ;
+                endcase
+
+            // parameter loads carry a fresh load_number number
+            if (apply && preset_wait) begin
+                load_number    <= load_number + 4'd1;
+                load_bank   <= active_bank;
+                load_source <= {1'b1, preset};
+            end else if (write && pend_offset == 8'h03) begin
+                load_number    <= load_number + 4'd1;
+                load_bank   <= pend_data[4];
+                load_source <= pend_data[7:5];
+            end
+        end
+
+    genvar t;
+    generate
+        for (t = 0; t < 72; t = t + 1) begin : g_tower
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    tower_threshold[12 * t +: 12] <= 12'd0;
+                else if (write && pend_offset == 8'h80 + t)
+                    tower_threshold[12 * t +: 12] <= pend_data[11:0];
+        end
+    endgenerate
+
+    assign load_seq = load_number;
+
+    // Read back
+    wire [6:0] tower = rd_offset[6:0] < 7'd72 ? rd_offset[6:0] : 7'd0;
+
+    always @* begin
+        rd_data = 16'd0;
+        if (rd_offset >= 8'h80 && rd_offset < 8'hC8)
+            rd_data = {4'd0, tower_threshold[12 * tower +: 12]};
+        else
+            case (rd_offset)
+                8'h00: rd_data = {13'd0, ring_offset};
+                8'h01: rd_data = {1'd0, seed_threshold};
+                8'h02: rd_data = {15'd0, active_bank};
+                8'h03: rd_data = {8'd0, load_source, load_bank, load_number};
+                8'h04: rd_data = {14'd0, playback_mode};
+                8'h05: rd_data = {14'd0, spy_mode};
+                8'h06: rd_data = {4'd0, start_crossing};
+                default: ;
+            endcase
+    end
+
+    // Crossing
+    cfg_sync #(.W(907)) u_sync (
+        .clk_o  (clk),
+        .rst_o  (rst),
+        .cfg_o  ({start_crossing, spy_mode, playback_mode, load_source, load_bank, load_number,
+                  active_bank, tower_threshold, seed_threshold, ring_offset}),
+        .send_o (apply),
+        .busy_o (busy),
+        .clk_f  (clk_f),
+        .rst_f  (rst_f),
+        .load_f (load_f),
+        .cfg_f  (cfg_f),
+        .cfg_valid_f (cfg_valid_f)
+    );
+
+endmodule
