@@ -21,22 +21,23 @@ module link_count #(
     reg         adding;
 
     reg [3*GROUPS-1:0] part;
-    reg [2:0]          part_next [0:GROUPS-1];
+    reg [3*GROUPS-1:0] part_next;
     integer g, i;
 
     always @(*)
         for (g = 0; g < GROUPS; g = g + 1) begin
-            part_next[g] = 3'd0;
+            part_next[3*g +: 3] = 3'd0;
             for (i = g * GROUP; i < (g + 1) * GROUP && i < N; i = i + 1)
-                part_next[g] = part_next[g] + {2'd0, taken[i]};
+                part_next[3*g +: 3] = part_next[3*g +: 3] + {2'd0, taken[i]};
         end
 
     reg [15:0] raised;
+    integer j;
 
     always @(*) begin
         raised = 16'd0;
-        for (g = 0; g < GROUPS; g = g + 1)
-            raised = raised + {13'd0, part[3*g +: 3]};
+        for (j = 0; j < GROUPS; j = j + 1)
+            raised = raised + {13'd0, part[3*j +: 3]};
     end
 
     wire [16:0] sum = {1'b0, count} + {1'b0, raised};
@@ -54,8 +55,7 @@ module link_count #(
             if (xlast)
                 taken <= flags;
             if (pending)
-                for (g = 0; g < GROUPS; g = g + 1)
-                    part[3*g +: 3] <= part_next[g];
+                part <= part_next;
             if (adding)
                 count <= sum[16] ? 16'hFFFF : sum[15:0];
         end
