@@ -79,3 +79,21 @@ for name, cell in ctx.cells:
 print(f"floorplan: {bound} lane multipliers bound to sites")
 for region in sorted(placed):
     print(f"floorplan: {placed[region]} cells in region {region}")
+
+# Each side's c40 captures sit beside their retiming flops in the link clock, which
+# take them with 4.2 ns either side of the edge. nextpnr times the two clocks as
+# unrelated, so only the placement keeps that path short.
+CAPTURE = ("crossing_t", "start_c40", "crossing_1", "start_1", "crossing_2", "start_2")
+BOXES = {"u_left.u_timebase.": (6, 72, 8, 74), "u_right.u_timebase.": (117, 72, 119, 74)}
+captured = 0
+for prefix, (x0, y0, x1, y1) in BOXES.items():
+    ctx.createRectangularRegion(prefix + "capture", x0, y0, x1, y1)
+    for name, cell in ctx.cells:
+        if cell.type != "TRELLIS_FF" or not name.startswith(prefix):
+            continue
+        if any(name.startswith(prefix + flop + "_TRELLIS_FF") for flop in CAPTURE):
+            ctx.constrainCellToRegion(name, prefix + "capture")
+            captured += 1
+if captured != 2 * len(CAPTURE):
+    raise RuntimeError(f"floorplan: {captured} timebase capture flops found, expected {2 * len(CAPTURE)}")
+print(f"floorplan: {captured} timebase capture flops beside their retiming flops")

@@ -2,6 +2,9 @@
 // link PLL's 40 MHz phase. A toggle on every falling edge of c40 marks each crossing in
 // the link clock, which keeps lcyc in step, and the bunch domain's start toggle, caught
 // on the same edge, loads xnum. The divider phase is measured against c40 as well.
+// The hierarchy is kept because synthesis otherwise merges the two sides' start
+// captures into one flop, which then lies far from one side's retiming flop.
+(* keep_hierarchy *)
 module link_timebase (
     input  wire        clk,
     input  wire        rst,
