@@ -1,17 +1,20 @@
 // Signed adder on one hand-mapped carry chain, with an XOR folded into one bit of each
-// operand and a carry-in made in the chain itself
+// operand, the first operand optionally complemented, and a carry-in made in the chain
+// itself
 //
-// Every LUT computes a ^ ax ^ b ^ bx for its bit, and the chain's generate reads the same
-// LUT with C and D low, which is the first operand's bit, as the carry rule needs. The
+// Every LUT computes a ^ ax ^ b ^ bx for its bit (~a with NOT_A), and the chain's
+// generate reads the same LUT with C and D low, which is the first operand's bit, as the
+// carry rule needs. An XOR on an operand's top bit also reaches its sign extension. The
 // chain starts with a half cell whose LUT is zero with C high, so its carry-out is its
-// generate: 0, c0, or ~(c0 ^ c1).
+// generate: 0, c0, ~(c0 ^ c1) or c0 ^ c1.
 module lane_addx #(
     parameter WA = 13,
     parameter WB = 13,
     parameter WS = 14,
     parameter XA = -1,      // bit of a that is XORed with ax, -1 for none
     parameter XB = -1,      // bit of b that is XORed with bx, -1 for none
-    parameter CARRY = 0     // carry-in 0: none, 1: ~(c0 ^ c1), 2: c0
+    parameter CARRY = 0,    // carry-in 0: none, 1: ~(c0 ^ c1), 2: c0, 3: c0 ^ c1
+    parameter NOT_A = 0     // 1: the sum takes ~a, sign-extended a complemented
 ) (
     input  wire [WA-1:0] a,
     input  wire [WB-1:0] b,
@@ -49,9 +52,11 @@ module lane_addx #(
         end
     endgenerate
 
-    // Bits: A^B^C^D. Start: zero with C high, and with C and D low ~(A^B), A or zero.
-    localparam [15:0] INIT_BIT = 16'h6996;
-    localparam [15:0] INIT_START = CARRY == 1 ? 16'h0009 : CARRY == 2 ? 16'h000A : 16'h0000;
+    // Bits: A^B^C^D, or its complement. Start: zero with C high, and with C and D low
+    // ~(A^B), A, A^B or zero.
+    localparam [15:0] INIT_BIT = NOT_A ? 16'h9669 : 16'h6996;
+    localparam [15:0] INIT_START = CARRY == 1 ? 16'h0009 : CARRY == 2 ? 16'h000A :
+                                   CARRY == 3 ? 16'h0006 : 16'h0000;
 
     function [16*HALVES-1:0] adder_inits;
         input integer unused;
@@ -74,14 +79,14 @@ module lane_addx #(
         for (h = 0; h < HALVES; h = h + 1) begin : half
             if (h == 0) begin : carry_start
                 assign in_a[h] = CARRY != 0 ? c0_used : 1'b0;
-                assign in_b[h] = CARRY == 1 ? c1_used : 1'b0;
+                assign in_b[h] = CARRY == 1 || CARRY == 3 ? c1_used : 1'b0;
                 assign in_c[h] = 1'b1;
                 assign in_d[h] = 1'b0;
             end else if (h < USED) begin : operand_bit
                 assign in_a[h] = ae[h - 1];
-                assign in_b[h] = (h - 1 == XA) ? ax_used : 1'b0;
+                assign in_b[h] = (h - 1 == XA || (XA == WA - 1 && h > WA)) ? ax_used : 1'b0;
                 assign in_c[h] = be[h - 1];
-                assign in_d[h] = (h - 1 == XB) ? bx_used : 1'b0;
+                assign in_d[h] = (h - 1 == XB || (XB == WB - 1 && h > WB)) ? bx_used : 1'b0;
             end else begin : spare
                 assign in_a[h] = 1'b0;
                 assign in_b[h] = 1'b0;

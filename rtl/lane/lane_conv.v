@@ -5,9 +5,9 @@
 // w_lo*x_hi + w_hi*x_lo and w_hi*x_hi, which belong to three neighbouring outputs. The
 // taps go in offset by 32 (unsigned) because two signed taps 4096 apart overflow the
 // 18-bit operand when the high one is -32, and the lane pays the offset back as -32
-// times each position's input sum (ns). Four LUT multipliers take the corner products,
-// and the outputs are summed, clipped and max pooled into the four features, registered
-// five cycles after the issue.
+// times each position's input sum. Four LUT pair multipliers take the corner products
+// of both layers, and the outputs are summed, clipped and max pooled into the four
+// features, registered five cycles after the issue.
 module lane_conv (
     input  wire         clk,
 
@@ -15,7 +15,8 @@ module lane_conv (
     input  wire [191:0] x,
     input  wire [1:0]   rd_addr,
 
-    // offset correction of position (p,q) at 15(3p+q), two cycles after the issue
+    // offset correction of position (p,q) at 15(3p+q), two cycles after the issue: the
+    // input sum S and the borrow count c as {S, c}, which the layer sums subtract
     input  wire [134:0] ns,
 
     // parameter writes: taps of layer 0, taps of layer 1, bias
@@ -23,7 +24,8 @@ module lane_conv (
     input  wire [1:0]   wr_addr,
     input  wire [23:0]  wr_data,
 
-    // m[u][v] at 6*(2u+v), and a copy of it for the dense multipliers
+    // m[u][v] at 6*(2u+v) for the dense LUT multipliers, with v = 1 complemented, and
+    // the plain m for the dense DSPs
     output reg  [23:0]  feature,
     output wire [23:0]  feature_copy
 );
@@ -112,12 +114,12 @@ module lane_conv (
     end
 
     // Corner products: corner n is 0 at (0,0) with tap (0,0), 1 at (0,2) tap (0,1),
-    // 2 at (2,0) tap (1,0) and 3 at (2,2) tap (1,1); both layers are summed before the
-    // output trees take them.
+    // 2 at (2,0) tap (1,0) and 3 at (2,2) tap (1,1); one pair multiplier sums both layers'
+    // products before the output trees take them.
     reg  [23:0] corner_w [0:1];
     reg  [23:0] corner_x [0:1];
-    wire [13:0] corner_pair [0:3];
-    reg  [13:0] corner_pair_q [0:3];
+    wire [12:0] corner_pair [0:3];
+    reg  [12:0] corner_pair_q [0:3];
 
     always @(posedge clk) begin
         corner_w[0] <= u[0];
@@ -129,14 +131,9 @@ module lane_conv (
     genvar n;
     generate
         for (n = 0; n < 4; n = n + 1) begin : corner
-            wire [12:0] k0, k1;
-
-            lane_mul #(.SIGNED(0)) u_layer0 (
-                .clk(clk), .w(corner_w[0][6*n +: 6]), .x(corner_x[0][6*n +: 6]), .p(k0));
-            lane_mul #(.SIGNED(0)) u_layer1 (
-                .clk(clk), .w(corner_w[1][6*n +: 6]), .x(corner_x[1][6*n +: 6]), .p(k1));
-            lane_add #(.WA(14), .WB(14), .WS(14)) u_pair (
-                .a({1'b0, k0}), .b({1'b0, k1}), .ci(1'b0), .s(corner_pair[n]));
+            lane_mul #(.SIGNED(0), .PAIR(1)) u_pair (
+                .clk(clk), .w(corner_w[0][6*n +: 6]), .x(corner_x[0][6*n +: 6]),
+                .w2(corner_w[1][6*n +: 6]), .x2(corner_x[1][6*n +: 6]), .p(corner_pair[n]));
 
             always @(posedge clk)
                 corner_pair_q[n] <= corner_pair[n];
@@ -167,12 +164,14 @@ module lane_conv (
     genvar q;
     generate
         for (q = 0; q < 9; q = q + 1) begin : ns_slice
-            assign nq[q] = {ns[15*q + 14], ns[15*q +: 15]};
+            assign nq[q] = {1'b0, ns[15*q +: 15]};
         end
     endgenerate
 
     // Layer sums: layer 0 with the bias, layer 1 with the offset correction, two adders
-    // deep. Output (p, q) is at 3p+q, row multiplier (l, dr, p) at 8l+3dr+p.
+    // deep. The correction enters complemented, -(32 S + c) - 1, through the first operand
+    // of its adder, and the output sum adds the one back. Output (p, q) is at 3p+q, row
+    // multiplier (l, dr, p) at 8l+3dr+p.
     `define ROW(l, dr, p) (8*(l) + 3*(dr) + (p))
     `define COL0(l) (8*(l) + 6)
     `define COL3(l) (8*(l) + 7)
@@ -204,22 +203,22 @@ module lane_conv (
             // (0,0): L, L | L, extra
             lane_addx #(.WA(13), .WB(13), .WS(14)) u_00a (
                 .a(fl[`ROW(a,0,0)]), .b(fl[`ROW(a,1,0)]), `PLAIN, .s(s00));
-            lane_addx #(.WA(13), .WB(16), .WS(17)) u_00b (
-                .a(fl[`COL0(a)]), .b(extra_00), `PLAIN, .s(t00));
+            lane_addx #(.WA(16), .WB(13), .WS(17), .NOT_A(a)) u_00b (
+                .a(extra_00), .b(fl[`COL0(a)]), `PLAIN, .s(t00));
             lane_add #(.WA(14), .WB(17), .WS(17)) u_00 (
                 .a(s00), .b(t00), .ci(1'b0), .s(part[2*0 + a]));
 
             // (0,1): M, M | extra
             lane_addx #(.WA(14), .WB(14), .WS(15), .XA(12), .XB(12)) u_01a (
                 `FM_PAIR(`ROW(a,0,0), `ROW(a,1,0)), .s(s01));
-            lane_add #(.WA(15), .WB(16), .WS(17)) u_01 (
-                .a(s01), .b(extra_01), .ci(1'b0), .s(part[2*1 + a]));
+            lane_addx #(.WA(16), .WB(15), .WS(17), .NOT_A(a)) u_01 (
+                .a(extra_01), .b(s01), `PLAIN, .s(part[2*1 + a]));
 
             // (0,2): H, H | L, extra
             lane_addx #(.WA(13), .WB(13), .WS(14), .CARRY(1)) u_02a (
                 `FH_PAIR(`ROW(a,0,0), `ROW(a,1,0)), .s(s02));
-            lane_addx #(.WA(13), .WB(16), .WS(17), .CARRY(1)) u_02b (
-                .a(fl[`COL3(a)]), .b(extra_02), .ax(1'b0), .bx(1'b0),
+            lane_addx #(.WA(16), .WB(13), .WS(17), .CARRY(1), .NOT_A(a)) u_02b (
+                .a(extra_02), .b(fl[`COL3(a)]), .ax(1'b0), .bx(1'b0),
                 .c0(p24[`ROW(a,1,0)]), .c1(h0_q2[`ROW(a,1,0)]), .s(t02));
             lane_add #(.WA(14), .WB(17), .WS(17)) u_02 (
                 .a(s02), .b(t02), .ci(1'b0), .s(part[2*2 + a]));
@@ -227,8 +226,8 @@ module lane_conv (
             // (1,0): L, L | M, extra
             lane_addx #(.WA(13), .WB(13), .WS(14)) u_10a (
                 .a(fl[`ROW(a,0,1)]), .b(fl[`ROW(a,1,1)]), `PLAIN, .s(s10));
-            lane_addx #(.WA(14), .WB(16), .WS(17), .XA(12)) u_10b (
-                .a(fm[`COL0(a)]), .b(extra_10), .ax(h0_q2[`COL0(a)]), .bx(1'b0),
+            lane_addx #(.WA(16), .WB(14), .WS(17), .XB(12), .NOT_A(a)) u_10b (
+                .a(extra_10), .b(fm[`COL0(a)]), .ax(1'b0), .bx(h0_q2[`COL0(a)]),
                 .c0(1'b0), .c1(1'b0), .s(t10));
             lane_add #(.WA(14), .WB(17), .WS(17)) u_10 (
                 .a(s10), .b(t10), .ci(1'b0), .s(part[2*3 + a]));
@@ -236,14 +235,14 @@ module lane_conv (
             // (1,1): M, M | extra
             lane_addx #(.WA(14), .WB(14), .WS(15), .XA(12), .XB(12)) u_11a (
                 `FM_PAIR(`ROW(a,0,1), `ROW(a,1,1)), .s(s11));
-            lane_add #(.WA(15), .WB(16), .WS(17)) u_11 (
-                .a(s11), .b(extra_11), .ci(1'b0), .s(part[2*4 + a]));
+            lane_addx #(.WA(16), .WB(15), .WS(17), .NOT_A(a)) u_11 (
+                .a(extra_11), .b(s11), `PLAIN, .s(part[2*4 + a]));
 
             // (1,2): H, H | M, extra
             lane_addx #(.WA(13), .WB(13), .WS(14), .CARRY(1)) u_12a (
                 `FH_PAIR(`ROW(a,0,1), `ROW(a,1,1)), .s(s12));
-            lane_addx #(.WA(14), .WB(16), .WS(17), .XA(12), .CARRY(1)) u_12b (
-                .a(fm[`COL3(a)]), .b(extra_12), .ax(h0_q2[`COL3(a)]), .bx(1'b0),
+            lane_addx #(.WA(16), .WB(14), .WS(17), .XB(12), .CARRY(1), .NOT_A(a)) u_12b (
+                .a(extra_12), .b(fm[`COL3(a)]), .ax(1'b0), .bx(h0_q2[`COL3(a)]),
                 .c0(p24[`ROW(a,1,1)]), .c1(h0_q2[`ROW(a,1,1)]), .s(t12));
             lane_add #(.WA(14), .WB(17), .WS(17)) u_12 (
                 .a(s12), .b(t12), .ci(1'b0), .s(part[2*5 + a]));
@@ -251,8 +250,8 @@ module lane_conv (
             // (2,0): L, L | H, extra
             lane_addx #(.WA(13), .WB(13), .WS(14)) u_20a (
                 .a(fl[`ROW(a,0,2)]), .b(fl[`ROW(a,1,2)]), `PLAIN, .s(s20));
-            lane_addx #(.WA(13), .WB(16), .WS(17), .CARRY(1)) u_20b (
-                .a(fh[`COL0(a)]), .b(extra_20), .ax(1'b0), .bx(1'b0),
+            lane_addx #(.WA(16), .WB(13), .WS(17), .CARRY(1), .NOT_A(a)) u_20b (
+                .a(extra_20), .b(fh[`COL0(a)]), .ax(1'b0), .bx(1'b0),
                 .c0(p24[`COL0(a)]), .c1(h0_q2[`COL0(a)]), .s(t20));
             lane_add #(.WA(14), .WB(17), .WS(17)) u_20 (
                 .a(s20), .b(t20), .ci(1'b0), .s(part[2*6 + a]));
@@ -260,14 +259,14 @@ module lane_conv (
             // (2,1): M, M | extra
             lane_addx #(.WA(14), .WB(14), .WS(15), .XA(12), .XB(12)) u_21a (
                 `FM_PAIR(`ROW(a,0,2), `ROW(a,1,2)), .s(s21));
-            lane_add #(.WA(15), .WB(16), .WS(17)) u_21 (
-                .a(s21), .b(extra_21), .ci(1'b0), .s(part[2*7 + a]));
+            lane_addx #(.WA(16), .WB(15), .WS(17), .NOT_A(a)) u_21 (
+                .a(extra_21), .b(s21), `PLAIN, .s(part[2*7 + a]));
 
             // (2,2): H, H | H, extra, and the third high field's carry in the last adder
             lane_addx #(.WA(13), .WB(13), .WS(14), .CARRY(1)) u_22a (
                 `FH_PAIR(`ROW(a,0,2), `ROW(a,1,2)), .s(s22));
-            lane_addx #(.WA(13), .WB(16), .WS(17), .CARRY(1)) u_22b (
-                .a(fh[`COL3(a)]), .b(extra_22), .ax(1'b0), .bx(1'b0),
+            lane_addx #(.WA(16), .WB(13), .WS(17), .CARRY(1), .NOT_A(a)) u_22b (
+                .a(extra_22), .b(fh[`COL3(a)]), .ax(1'b0), .bx(1'b0),
                 .c0(p24[`ROW(a,1,2)]), .c1(h0_q2[`ROW(a,1,2)]), .s(t22));
             lane_addx #(.WA(14), .WB(17), .WS(17), .CARRY(1)) u_22 (
                 .a(s22), .b(t22), .ax(1'b0), .bx(1'b0),
@@ -290,14 +289,13 @@ module lane_conv (
     // Outputs: both layers, the corner pair at the corners, and the carry that completes
     // the offset correction
     wire [16:0] y [0:8];
-    reg  [16:0] y_q [0:8];
 
     genvar o;
     generate
         for (o = 0; o < 9; o = o + 1) begin : output_sum
             if (o == 0 || o == 2 || o == 6 || o == 8) begin : corner_output
                 lane_tree #(.N(3), .LT(17*2 + 14), .WS(17), .LW({8'd14, 8'd17, 8'd17})) u_y (
-                    .leaf({corner_pair_q[o == 0 ? 0 : o == 2 ? 1 : o == 6 ? 2 : 3],
+                    .leaf({1'b0, corner_pair_q[o == 0 ? 0 : o == 2 ? 1 : o == 6 ? 2 : 3],
                            part_q[2*o + 1], part_q[2*o]}),
                     .carry(2'b01), .sum(y[o]));
             end else begin : edge_output
@@ -307,38 +305,36 @@ module lane_conv (
         end
     endgenerate
 
+    // clip(y >> 5) in two parts: a negative y is cleared by the register's synchronous
+    // reset, and y >> 5 above 63 sets the comparison's saturation input, which makes the
+    // value count as 63.
+    reg [10:0] y_q [0:8];
+
     integer v;
     always @(posedge clk)
         for (v = 0; v < 9; v = v + 1)
-            y_q[v] <= y[v];
-
-    // Clip and row max, then column max
-    function [5:0] clip6;
-        input [11:0] value;   // y >> 5
-        begin
-            if (value[11])
-                clip6 = 6'd0;
-            else if (|value[10:6])
-                clip6 = 6'd63;
+            if (y[v][16])
+                y_q[v] <= 11'd0;
             else
-                clip6 = value[5:0];
-        end
-    endfunction
+                y_q[v] <= y[v][15:5];
 
-    wire [5:0] clipped [0:8];
+    // Row max, then column max
+    wire [8:0] saturated;
     wire [5:0] row_pair [0:5];
     wire [5:0] column_pair [0:3];
     reg  [5:0] row_max [0:5];
 
     genvar co, pr, pc;
     generate
-        for (co = 0; co < 9; co = co + 1) begin : clip
-            assign clipped[co] = clip6(y_q[co][16:5]);
+        for (co = 0; co < 9; co = co + 1) begin : saturation
+            assign saturated[co] = |y_q[co][10:6];
         end
         for (pr = 0; pr < 3; pr = pr + 1) begin : row_pool
             for (pc = 0; pc < 2; pc = pc + 1) begin : col
-                lane_max u_max (.a(clipped[3*pr + pc]), .b(clipped[3*pr + pc + 1]),
-                                .m(row_pair[2*pr + pc]));
+                lane_max u_max (
+                    .a(y_q[3*pr + pc][5:0]), .a_full(saturated[3*pr + pc]),
+                    .b(y_q[3*pr + pc + 1][5:0]), .b_full(saturated[3*pr + pc + 1]),
+                    .m(row_pair[2*pr + pc]));
 
                 always @(posedge clk)
                     row_max[2*pr + pc] <= row_pair[2*pr + pc];
@@ -346,8 +342,10 @@ module lane_conv (
         end
         for (pr = 0; pr < 2; pr = pr + 1) begin : column_pool
             for (pc = 0; pc < 2; pc = pc + 1) begin : col
-                lane_max u_max (.a(row_max[2*pr + pc]), .b(row_max[2*pr + 2 + pc]),
-                                .m(column_pair[2*pr + pc]));
+                lane_max u_max (
+                    .a(row_max[2*pr + pc]), .a_full(1'b0),
+                    .b(row_max[2*pr + 2 + pc]), .b_full(1'b0),
+                    .m(column_pair[2*pr + pc]));
             end
         end
     endgenerate
@@ -355,16 +353,16 @@ module lane_conv (
     wire [23:0] column_max = {column_pair[3], column_pair[2], column_pair[1], column_pair[0]};
 
     always @(posedge clk)
-        feature <= column_max;
+        feature <= column_max ^ {6'h3F, 6'h00, 6'h3F, 6'h00};
 
     // The dense multipliers are in another row of the die, so their copy is placed next to
     // them and the long route falls in this stage, which has the time for it.
     copy_reg #(.W(24)) u_feature_copy (.clk(clk), .d(column_max), .q(feature_copy));
 
-    // clip drops the low five bits of every output
+    // the clip drops the low five bits of every output
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [44:0] y_dropped = {y_q[8][4:0], y_q[7][4:0], y_q[6][4:0], y_q[5][4:0], y_q[4][4:0],
-                             y_q[3][4:0], y_q[2][4:0], y_q[1][4:0], y_q[0][4:0]};
+    wire [44:0] y_dropped = {y[8][4:0], y[7][4:0], y[6][4:0], y[5][4:0], y[4][4:0],
+                             y[3][4:0], y[2][4:0], y[1][4:0], y[0][4:0]};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

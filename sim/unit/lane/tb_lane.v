@@ -96,6 +96,27 @@ module tb_lane;
         end
     endgenerate
 
+    // Biases are loaded for step 0 only, so their step-1 entries (5 and 15 of each LUT
+    // RAM) would read zero anyway; filled with other values they show that the lane
+    // clears the bias in step 1 itself.
+    genvar fl, fn;
+    generate
+        for (fl = 0; fl < 2; fl = fl + 1) begin : fill_lane
+            for (fn = 0; fn < 10; fn = fn + 1) begin : fill_neuron
+                initial begin
+                    #1;
+                    lanes[fl].u_lane.neuron[fn].u_b.mem[5] = 16'h7A51 + fn[15:0];
+                    lanes[fl].u_lane.neuron[fn].u_b.mem[15] = 16'h8C3E - fn[15:0];
+                end
+            end
+            initial begin
+                #1;
+                lanes[fl].u_lane.u_head_bias.mem[5] = 32'h6B2D_91C4;
+                lanes[fl].u_lane.u_head_bias.mem[15] = 32'h94E7_3A0F;
+            end
+        end
+    endgenerate
+
     // Stimulus and expected results
     reg [15:0]  params_a [0:511];
     reg [15:0]  params_b [0:511];

@@ -24,46 +24,52 @@ is stopped and fails (below). The parameter store and loader have their own top
 
 ## Final figures
 
-| Resource (one lane) | Used |
-|---|---|
-| TRELLIS_COMB after packing | 14,142 |
-| LUT4 before packing | 14,140: 1,096 logic, 11,298 carry, 1,164 RAM, 582 RAM write |
-| Flip-flops | 7,988 |
-| MULT18X18D | 72 (48 convolution, 24 dense) |
-| TRELLIS_DPR16X4 | 291 |
-| Block RAM | 0 |
-
-Both lanes take 28,284 LUTs, 8.8 % above the 26,000 of the plan. The parameter store and
-loader take 4 DP16KD (staging, two for the presets, the loader's read order), 112 LUT4
-and 630 flip-flops.
-
-| Seed | Run H' (before) | Run I |
+| Resource (one lane) | Run J | Run I (before) |
 |---|---|---|
-| 1 | 141.1 MHz | placement stalled, stopped |
-| 2 | 147.1 MHz | 141.3 MHz |
-| 3 | 143.2 MHz | placement stalled, stopped |
-| 4 | 145.8 MHz | 147.6 MHz |
-| 5 | not run | placement stalled, stopped |
-| 6 | not run | 143.2 MHz |
+| TRELLIS_COMB after packing | 12,669 | 14,142 |
+| LUT4 before packing | 12,667: 671 logic, 10,250 carry, 1,164 RAM, 582 RAM write | 14,140: 1,096 logic, 11,298 carry, 1,164 RAM, 582 RAM write |
+| LUT sites, LUT4 + 2 per CCU2C + 2 per TRELLIS_DPR16X4 | 11,503 | 12,976 |
+| Flip-flops | 7,572 | 7,988 |
+| MULT18X18D | 72 (48 convolution, 24 dense) | 72 |
+| TRELLIS_DPR16X4 | 291 | 291 |
+| Block RAM | 0 | 0 |
+
+Both lanes take 25,338 LUTs after packing, 2.5 % below the 26,000 of the plan and 15 %
+above the 22,000 of the specification's estimate. The LUT sites are counted the way the
+lane's area has been tracked between runs, with a 16x4 RAM as two; packing charges it
+six (four RAM LUTs and its write slice), which is why the two figures differ by 1,164.
+The parameter store and loader take 4 DP16KD (staging, two for the presets, the
+loader's read order), 112 LUT4 and 630 flip-flops; run J does not change them.
+
+| Seed | Run H' | Run I | Run J |
+|---|---|---|---|
+| 1 | 141.1 MHz | placement stalled, stopped | 145.2 MHz |
+| 2 | 147.1 MHz | 141.3 MHz | 147.4 MHz |
+| 3 | 143.2 MHz | placement stalled, stopped | 142.4 MHz |
+| 4 | 145.8 MHz | 147.6 MHz | 143.4 MHz |
+| 5 | not run | placement stalled, stopped | not run |
+| 6 | not run | 143.2 MHz | not run |
 
 Every completed run met 133 MHz. A stalled run is one whose static placer kept the
 multipliers overlapping (MUL overlap 18 to 22 %) for 2,000 to 8,800 iterations, where a
 normal run converges in about 600; those were stopped by hand. With the multipliers of
 every row bound to fixed sites (below), seeds 1 and 3 converged and gave 146.9 and
-150.1 MHz.
+150.1 MHz. None of the four run J seeds stalled.
 
 The parameter store and loader reach 166.8 and 167.2 MHz in the array domain and
-172.3 MHz in the oscillator domain (seeds 1 and 2). Lines from the seed 4 lane run:
+172.3 MHz in the oscillator domain (seeds 1 and 2). Lines from the seed 2 lane run of
+run J:
 
-    chain_ends: opened 638 chain heads and 638 chain tails
-    floorplan: 22150 cells in region lane
+    chain_ends: opened 534 chain heads and 534 chain tails
+    floorplan: 20263 cells in region lane
     floorplan: 16 cells in region conv0
-    Info: Max frequency for clock 'clk': 147.62 MHz (PASS at 133.00 MHz)
+    Info: Max frequency for clock 'clk': 147.43 MHz (PASS at 133.00 MHz)
 
     stage                    endpoints  failing  worst ns
-    t11 dense total and clip       120        0      6.68
-    t3 layer sums                  918        0      6.60
-    parameter write bus           5285        0      4.93
+    t3 layer sums                  918        0      6.78
+    t9 dense trees                 990        0      6.67
+    t11 dense total and clip       120        0      6.43
+    t2 corner rows                 324        0      6.27
 
 ## Runs
 
@@ -80,6 +86,7 @@ The parameter store and loader reach 166.8 and 167.2 MHz in the array domain and
 | H | a multiplier's row pairs and first adder in one chain, asynchronous resets | 14,103 COMB | 7,378 | 144.8 to 146.7 (four seeds) |
 | H' | H in the right half of the die | 14,103 COMB | 7,378 | 141.1 to 147.1 (four seeds) |
 | I | write bus, bank, token and head input copies, right half | 14,142 COMB | 7,988 | 141.3 to 147.6 (three of six seeds placed) |
+| J | pair multipliers, OR leaves, clip in the pooling, trimmed sums | 12,669 COMB | 7,572 | 142.4 to 147.4 (four seeds) |
 
 The LUT column is LUT4 before packing up to run E and TRELLIS_COMB after packing from run
 F on; the two differ by the cells nextpnr adds (run G). Fmax is for seed 1 unless a range
@@ -192,6 +199,87 @@ between gave 132.8 MHz, and registering the loader's read-order RAM the same way
 166.7 MHz. yosys does not map an extra read register into the DP16KD output register, so
 these registers are in the fabric.
 
+**J.** The full design does not route, and the two lanes pack to 29,400 LUTs against the
+22,000 of the estimate, so run J takes area out of the lane without touching its port
+schedule, its 72 multipliers, the weight banks or any result bit. Almost all of the lane
+is carry chain, and a chain pays one half cell per bit of every adder, so the changes
+remove adders and bits:
+
+- Pair multipliers (rtl/lane/lane_mul.v, `PAIR`). Every two LUT products that were
+  summed next (a neuron's features 2i and 2i+1, a head's multipliers 0 and 1 or 2 and 3,
+  a corner's two layers) are now one multiplier that forms its six rows across both
+  products, so the pair adder disappears into the rows: 88 half cells for two products
+  instead of 106 (signed) or 112 (unsigned). Signed pairs use NAND sign terms (Baugh-Wooley), which keeps
+  every row sum unsigned and saves the sign-extension halves; the second product's weight
+  is stored with its sign bit inverted and its activation complemented (the odd features
+  of the LUT neurons' copy and the odd head inputs), so that the chain's generate stays
+  right, and the 4,032 that the NAND terms add is taken back inside by two carries and
+  an inverted top bit. The row chain is split in two (30 and 38 halves) because nextpnr
+  times the carry through the zero halves between segments: with one chain of 34 cells
+  the corner rows were the worst stage of the first trial run, at 7.05 ns.
+- OR leaves. The bias and the running sum of a neuron's a side and of each head now enter
+  the tree as the OR of two registers, one of them cleared by a synchronous reset while
+  the other is used, instead of through an 18-bit multiplexer (216 LUTs).
+- The convolution's offset correction is stored uncomplemented and complemented inside
+  the chain LUT of its adder (lane_addx `NOT_A`), which removes 90 inverters behind the
+  input-sum chains.
+- The pooling clip: a negative output is cleared by the output register's synchronous
+  reset and an output above 63 enters the comparison as a saturation input ORed into the
+  chain LUT (lane_max), which removes the six clip LUTs per output.
+- Sum widths from the ranges: a pair of dense products lies in -4,032 to 3,906, so a
+  neuron's a side (bias and six pairs) stays within -56,960 to 56,203 (17 bits) and its b
+  side within 16 bits; a head sum lies in -52,928 to 52,297 (17 bits). Only the neuron
+  total keeps 18.
+- The dense DSPs' overlap fixes (P[11] XOR h0) ride in the pair adders' LUTs and carry-in
+  (lane_addx, XOR on the top bit and carry-in `c0 ^ c1`), which also takes a LUT level
+  off the t8 path from the multiplier's output register.
+
+| Part (one lane, LUT sites) | Run I | Run J |
+|---|---|---|
+| Dense products and product pairs | 4,740 | 4,080 |
+| Neuron trees and totals | 1,555 | 1,317 |
+| Convolution units | 5,217 | 4,869 |
+| Input sums | 446 | 356 |
+| Heads, write decode and the rest | 1,018 | 881 |
+| Lane | 12,976 | 11,503 |
+
+| Step (yosys synth_ecp5 -nodsp -nowidelut on `lane`) | LUT4 | CCU2C | DPR16X4 | LUT sites |
+|---|---|---|---|---|
+| Run I | 1,096 | 5,649 | 291 | 12,976 |
+| pair multipliers, OR leaves, uncomplemented correction | 851 | 5,169 | 291 | 11,771 |
+| clip in the output register and the comparison | 685 | 5,169 | 291 | 11,605 |
+| trial: DSP operand high part from the loader | 685 | 5,073 | 315 | 11,461 |
+| trial reverted, sums at 17 and 16 bits | 683 | 5,125 | 291 | 11,515 |
+| overlap fixes in the DSP pair adders | 671 | 5,125 | 291 | 11,503 |
+
+The trial moved the 7-bit adder that forms each dense DSP's high operand into the
+loader and stored the result in the lane's LUT RAM. It saved 144 LUT sites as counted
+here, but the wider RAM needed 24 more 16x4 cells, and after packing the lane's slices
+came out exactly the same (12,771 COMB and 291 RAMW against 12,723 and 315), so it was
+reverted. A deeper change, two adder levels behind the dense DSPs so that the neuron
+needs no final add, was not tried: the single adder there already arrives at 6.1 ns
+because of the multiplier's clock-to-output time.
+
+Run J meets 133 MHz on seeds 1 to 4 (142.4 to 147.4 MHz). The worst stages are still
+the convolution layer sums (6.6 to 6.9 ns), which run J does not change, and the dense
+total and head input (6.4 to 7.0 ns), whose adder is now a bit narrower. The
+intermediate versions gave 141.7 MHz (seed 1, one row chain), and 136.9 and 136.3 MHz
+(seeds 1 and 2, before the DSP overlap fixes).
+
+The unit testbench checks every operand set of both pair multipliers (2^24 each), the
+saturated comparison for every pair and flag, and the new adder modes on random operands,
+and the two-lane run now fills the bias RAMs' unused step-1 entries. Planted faults, each
+in a copy of the RTL: a missing carry of the signed pair, a wrong sign-row LUT, the
+comparison ignoring one saturation input, the wrong carry-in function, the top-bit XOR
+not reaching the sign extension and a non-inverting `NOT_A` were caught by tb_arith
+(4,032 to 16,777,216 errors each); the bias not cleared in step 1, the neuron sums not
+cleared, the head sums not cleared, the head bias not cleared, negative outputs not
+cleared, the LUT weights stored with one sign bit only and the features not complemented
+were caught by tb_lane (1,365 to 2,245 errors of 2,572 checks). The bias fault went
+through until the step-1 entries were filled, because the loader writes biases for step
+0 only and those entries keep the zero they start with. The four-state Icarus run
+(seed 3) passes with no unknown result bit.
+
 ## Not checked, and failures
 
 Run I places one lane alone in the right half, with the port registers of `lane_ooc`
@@ -209,6 +297,8 @@ placer with region constraints on the logic as well (the first form of floorplan
 found no legal placement, and with the multipliers alone it left two of three seeds
 congested for over 20 minutes, so those runs were stopped. nextpnr reports no hold
 analysis for these runs.
+Run J places the lane alone again, so its effect on the full design's congestion, where
+the two lanes pack to about 2,900 fewer LUTs, is not measured.
 Opening a chain head relies on the CCU2C behaviour in yosys's simulation model (a half
 whose LUT is zero passes its generate); the unit testbench runs the lane with those heads
 open in Verilator and Icarus, but no hardware has run it.
