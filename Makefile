@@ -79,8 +79,8 @@ device-pack: synth
 # nextpnr exits non-zero on a missed clock; the run still writes its reports, and
 # pnr-check decides. A release requires every clock and hold met on the committed
 # seed (pnr-check); pnr-report lists the missed clocks and fails only on the rest.
-# router2 diverges on this design after about ten passes, and router1 only finishes
-# on a placement made for wire length (runs/full-4.md).
+# router2 diverges on this design after about ten passes, so router1 is used
+# (runs/full-4.md).
 PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 PNR_CLOCKS = clk_a,clk_ll,clk_lr,clk_o,clk_b --derived c40_l,c40_a
 PNR_TIMEOUT ?= 10800
@@ -91,7 +91,7 @@ pnr: synth
 	  flow/floorplan.py --tool nextpnr-ecp5 \
 	  --out $(PNR_DIR)/report.json $(PNR_DIR)/tau_top.config $(PNR_DIR)/tau_top.sdf -- \
 	  bash -c 'timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/tau_top.json --lpf $(LPF) \
-	    --placer static --no-tmdriv --router router1 --seed $(SEED) \
+	    --placer static --router router1 --seed $(SEED) \
 	    --pre-pack flow/lane/chain_ends.py --pre-place flow/floorplan.py \
 	    --textcfg $(PNR_DIR)/tau_top.config --report $(PNR_DIR)/report.json \
 	    --sdf $(PNR_DIR)/tau_top.sdf --write $(PNR_DIR)/routed.json > $(PNR_DIR)/nextpnr.log 2>&1; \

@@ -73,10 +73,33 @@ address register to the register file's read multiplexer. Without timing-driven
 placement nothing keeps these ends together, so the figures are those of a placement
 that ignores timing.
 
+## Settings held once, status sent a word at a time
+
+Commit 939ca26 stopped holding every setting twice in the oscillator domain and
+replaced the two 541-bit link status crossings with a word-at-a-time handshake
+(host_top from 6,667 to 3,610 flip-flops), and 062ec3e counts the ring tag errors in
+groups. Those vectors ran through the crowded band, and taking them out changed the
+routing more than any placement option had:
+
+| Run | Netlist | Placement | Router1 time | clk_a | clk_ll | clk_lr | clk_o | clk_b |
+|---|---|---|---|---|---|---|---|---|
+| C, seed 3 | bbd4af8 | wire length | 59 min | 52.9 | 85.9 | 85.1 | 38.5 | 70.5 |
+| I, seed 3 | 939ca26 | wire length | 9 min | 64.8 | 95.7 | 98.6 | 46.0 | 83.2 |
+| J, seed 3 | 939ca26 | timing-driven | 24 min | 99.9 | 116.7 | 112.1 | 69.1 | 106.2 |
+
+Run J packs to 61,765 LUTs (73%), 33,723 FFs and 844 RAM write slices. Its crossing
+report passes on all 21 clock pairs, with the crossing list of commit 679223b. The
+worst paths are the seed finder's rank compares into the window cutter's shift
+(10.0 ns, 7.9 ns of it wire) and, in both link clocks, the training controller's
+decision logic (nine LUT levels, 8.6 and 8.9 ns). The hold check finds 12 endpoints at
+-5 ps, again only write-address inputs of LUT RAMs (lanes and the left training
+controller's run memory): the wire from the address flop is 603 ps at the shortest,
+against 308 ps of hold and the 300 ps of skew assumed for the whole device. `make pnr`
+goes back to the timing-driven placement.
+
 ## Not done
 
-The timing-driven placement has not been routed to the end. The crossing failures and the three
-unlisted pairs have not been worked through, and the hold check's skew is assumed.
+The hold check's skew is assumed for the whole device, not taken from the clock tree.
 
 ## Placement
 
