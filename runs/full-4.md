@@ -20,11 +20,11 @@ wires at pass 10 and then rose on every pass, to 23,050 at pass 21, and a placem
 made for wire length alone (`--no-tmdriv`) did the same (12,015 at pass 8, 22,990 at
 pass 17). Router2 diverges on this design, so it is not used.
 
-Router1 on the timing-driven placement still slows down as it goes (85,000 arcs left
-after 33 minutes, batches of 1,000 arcs taking up to 420 s). On the wire-length
-placement of the same seed it routed every arc in 59 minutes: the placement's
+Router1 on the timing-driven placement slows down as it goes and took 131 minutes
+(run E). On the wire-length placement of the same seed it routed every arc in 59
+minutes: the placement's
 half-perimeter wire length is 604,000 against 635,000, and the band below the lanes
-is less crowded. `make pnr` now uses `--no-tmdriv` and router1, on seed 3.
+is less crowded. `make pnr` used `--no-tmdriv` and router1, on seed 3, until the next netlist (below).
 
 | Run | Placement | Router | Result |
 |---|---|---|---|
@@ -32,10 +32,10 @@ is less crowded. `make pnr` now uses `--no-tmdriv` and router1, on seed 3.
 | B, seed 3 | wire length | router2 | 12,015 at pass 8, 22,990 at pass 17, stopped |
 | C, seed 3 | wire length | router1 | routed in 59 min |
 | D, seed 3 | timing-driven, lanes' LUT RAMs kept 8 to 11 columns further out | router2 | 16,070 at pass 10, 17,510 at pass 13, stopped |
-| E, seed 3 | timing-driven | router1 | 85,168 of 259,283 arcs left after 33 min, slowing |
+| E, seed 3 | timing-driven | router1 | routed in 131 min, batches of 1,000 arcs taking up to 420 s near the end: clk_a 92.8, clk_ll 118.7, clk_lr 106.1 MHz |
 | F, seed 1 | wire length | router1 | routed in 45 min |
 | G, seed 2 | wire length | router1 | routed in 47 min |
-| H, seed 3 | heap placer, wire length, density 0.7 | router1 | 163,418 arcs left after 17 min, stopped |
+| H, seed 3 | heap placer, wire length, density 0.7 | router1 | 163,418 arcs left after 17 min, stopped later |
 
 The three seeds on the wire-length placement give much the same result:
 
@@ -86,8 +86,12 @@ routing more than any placement option had:
 | C, seed 3 | bbd4af8 | wire length | 59 min | 52.9 | 85.9 | 85.1 | 38.5 | 70.5 |
 | I, seed 3 | 939ca26 | wire length | 9 min | 64.8 | 95.7 | 98.6 | 46.0 | 83.2 |
 | J, seed 3 | 939ca26 | timing-driven | 24 min | 99.9 | 116.7 | 112.1 | 69.1 | 106.2 |
+| L, seed 3 | eba9fd9 | timing-driven | 21 min | 93.4 | 121.8 | 123.3 | 64.1 | 101.9 |
 
-Run J packs to 61,765 LUTs (73%), 33,723 FFs and 844 RAM write slices. Its crossing
+Run L adds the lane's pair multipliers (eba9fd9). Run J packs to 61,765 LUTs (73%),
+33,723 FFs and 844 RAM write slices, run L to 58,809 LUTs (70%) and 32,895 FFs. In run L
+both link clocks pass and the array clock's worst path is again the seed finder's rank
+compare into a window slice's shift (10.7 ns). Its crossing
 report passes on all 21 clock pairs, with the crossing list of commit 679223b. The
 worst paths are the seed finder's rank compares into the window cutter's shift
 (10.0 ns, 7.9 ns of it wire) and, in both link clocks, the training controller's
