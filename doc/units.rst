@@ -115,11 +115,9 @@ array               frame, host memory ports                (played back or live
 ``demux``           36 words and ``ok`` flags               ``code [72 x 8]``,
 array                                                       parity errors, one crossing
                                                             later
-``tower_builder``   ``code [72 x 8]``, thresholds           ``energy [72 x 12]``
-``seed_finder``     ``energy [72 x 12]``, seed threshold    ``seed0``, ``seed1``
-                                                            (valid, pos 4, sum 15),
-                                                            overflow
-``window_cutter``   energies, seeds, active bank            ``win0``, ``win1``
+``seed_path``       ``code [72 x 8]``, tower thresholds     ``win0``, ``win1``,
+array               ``[72 x 12]``, seed threshold (15),     overflow, two crossings
+                    active bank                             later
 ``lane`` (2)        ``win`` (valid, pos 4, bank in 4        ``res`` (valid, pos 4, bank,
                     copies, sh 3, ``x [32 x 6]``)           sh 3, ``yid`` 18, ``ye`` 18)
 ``calib_frame``     ``res0``, ``res1``, overflow,           ``frame`` (40), ``fvalid``
@@ -131,6 +129,41 @@ array                                                       parity errors, one c
 The window's ``x`` is flattened as ``x[16 l + 4 r + c]``.
 The window cutter computes ``sh`` and ``x`` (formats.rst), so the lane starts from
 6-bit inputs.
+
+Seed stage
+----------
+
+``seed_path`` holds the tower builder, the seed finder and the window cutter. It
+takes the codes of slot ``k`` and presents the windows of that crossing for the whole
+of slot ``k+2``. Two slots always hold five array cycles, and the stage is a pipeline
+of five one-cycle steps that run in every cycle, so the windows are ready at the end of
+slot ``k+1`` whether slot ``k`` has two cycles or three. Only the held codes, which load
+at the end of slot ``k``, and the windows, which load at the end of slot ``k+1``,
+follow the slots.
+
+=====  ===============================================================================
+Cycle  Work
+=====  ===============================================================================
+1      codes registered
+2      6+2 decode, threshold compares, layer sums and the ORs of energy bits 11 to 6
+       over row pairs, codes and kept flags held at the end of slot ``k``
+3      2x2 sums, neighbour, ranking and seed threshold compares, shift of each position
+4      local maxima, top two and overflow, group windows cut at their winners
+5      each window row picks one group window and normalizes it, windows loaded
+=====  ===============================================================================
+
+Neighbouring positions are never both local maxima, so the nine positions fall into
+four groups of mutual neighbours, {0, 1, 3, 4}, {2, 5}, {6, 7} and {8}, each with at
+most one maximum. Which position of a group wins under the tie rule depends only on
+the neighbour compares, so in cycle 4 the window of each group is cut at its winner
+while the ranking is still being worked out, and in cycle 5 a candidate chooses
+between four windows. For example, with a maximum at position 5 the group {2, 5} is
+cut one row down from position 2, and the candidate that holds position 5 takes that
+window. An empty candidate takes none, which gives zero codes, ``sh`` 0 and ``x`` 0.
+
+Towers that were not kept are cleared inside the carry chains of the layer sums, in
+the shift ORs and when a window is cut, so the held codes themselves are raw and carry
+a kept flag each.
 
 Latency budget
 --------------

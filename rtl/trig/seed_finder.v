@@ -1,31 +1,36 @@
 // Seed finder: 2x2 sums, local-maximum test of the nine core windows and top-two
-// ranking. The layer sums take the cycle of the tower builder's energies, and the phi
-// pairs, the 2x2 sums and every compare the cycle after that. The ranks, and the winner
-// of the group {0, 1, 3, 4} that the window cutter cuts ahead, are worked out in the
-// next cycle and left combinational, because the cutter registers what it needs at its
-// end. Every compare is built as a >= since that is the bare carry out of its chain,
-// and a > b is written as ~(b >= a).
+// ranking. The layer sums take the cycle of the tower builder's energies and clear the
+// towers that were not kept in their own carry chains. The phi pairs, the 2x2 sums and
+// every compare take the cycle after that. The ranks, and the winners of the groups
+// that the window cutter cuts ahead, are worked out in the next cycle and left
+// combinational, because the cutter registers what it needs at its end. Every compare
+// is built as a >= since that is the bare carry out of its chain, and a > b is written
+// as ~(b >= a).
 module seed_finder (
     input  wire              clk,
-    input  wire [72*12-1:0]  energy,
+    input  wire [72*12-1:0]  linear,
+    input  wire [71:0]       kept,
     input  wire [14:0]       seed_thr,
     output wire [8:0]        first,
     output wire [8:0]        second,
     output wire [8:0]        maxima,
-    output wire [4*4-1:0]    winner
+    output wire [4*4-1:0]    winner,
+    output wire [4*2-1:0]    pair_winner
 );
 
     genvar t, i, j, p, q, k;
 
-    // Stage 2: layer sums
+    // Stage 2: layer sums of the kept towers
     wire [36*13-1:0] tower_now;
 
     generate
         for (t = 0; t < 36; t = t + 1) begin : layers
-            seed_add #(.W(12)) u_add (
-                .a (energy[12*t +: 12]),
-                .b (energy[12*(36+t) +: 12]),
-                .s (tower_now[13*t +: 13])
+            seed_add #(.W(12), .KEPT(1)) u_add (
+                .a      (linear[12*t +: 12]),
+                .a_kept (kept[t]),
+                .b      (linear[12*(36+t) +: 12]),
+                .b_kept (kept[36+t]),
+                .s      (tower_now[13*t +: 13])
             );
         end
     endgenerate
@@ -43,9 +48,11 @@ module seed_finder (
         for (i = 0; i < 6; i = i + 1) begin : pair_row
             for (j = 0; j < 5; j = j + 1) begin : pair_col
                 seed_add #(.W(13)) u_add (
-                    .a (tower_sum[13*(6*i+j) +: 13]),
-                    .b (tower_sum[13*(6*i+j+1) +: 13]),
-                    .s (pair_sum[14*(5*i+j) +: 14])
+                    .a      (tower_sum[13*(6*i+j) +: 13]),
+                    .a_kept (1'b1),
+                    .b      (tower_sum[13*(6*i+j+1) +: 13]),
+                    .b_kept (1'b1),
+                    .s      (pair_sum[14*(5*i+j) +: 14])
                 );
             end
         end
@@ -53,9 +60,11 @@ module seed_finder (
         for (i = 0; i < 5; i = i + 1) begin : sum_row
             for (j = 0; j < 5; j = j + 1) begin : sum_col
                 seed_add #(.W(14)) u_add (
-                    .a (pair_sum[14*(5*i+j) +: 14]),
-                    .b (pair_sum[14*(5*(i+1)+j) +: 14]),
-                    .s (sum2x2[15*(5*i+j) +: 15])
+                    .a      (pair_sum[14*(5*i+j) +: 14]),
+                    .a_kept (1'b1),
+                    .b      (pair_sum[14*(5*(i+1)+j) +: 14]),
+                    .b_kept (1'b1),
+                    .s      (sum2x2[15*(5*i+j) +: 15])
                 );
             end
         end
@@ -191,10 +200,13 @@ module seed_finder (
         end
     endgenerate
 
-    // Winner of the group {0, 1, 3, 4}: pairs 0-1, 0-3, 0-4, 1-3, 1-4 and 3-4, in four
-    // copies for the window cutter's rows. Copies 1 to 3 have their own registers.
+    // Winner of the group {0, 1, 3, 4}: pairs 0-1, 0-3, 0-4, 1-3, 1-4 and 3-4. Winners of
+    // the pairs {2, 5} and {6, 7}: bit 0 is set when 2 beats 5, bit 1 when 6 beats 7. Both
+    // come in four copies for the window cutter's rows, and copies 1 to 3 have their own
+    // registers.
     wire [5:0] group_now = {later_now[4*3+0], later_now[4*1+2], later_now[4*1+1],
                             later_now[4*0+3], later_now[4*0+2], later_now[4*0+0]};
+    wire [1:0] pair_now  = {later_now[4*6+0], later_now[4*2+2]};
 
     group_winner u_winner (
         .later_ge ({later_ge[4*3+0], later_ge[4*1+2], later_ge[4*1+1],
@@ -202,20 +214,25 @@ module seed_finder (
         .winner   (winner[0 +: 4])
     );
 
+    assign pair_winner[0 +: 2] = ~{later_ge[4*6+0], later_ge[4*2+2]};
+
     generate
         for (k = 1; k < 4; k = k + 1) begin : winner_copy
             wire [5:0] pairs;
+            wire [1:0] pair_ge;
 
-            copy_reg #(.W(6)) u_pairs (
+            copy_reg #(.W(8)) u_pairs (
                 .clk (clk),
-                .d   (group_now),
-                .q   (pairs)
+                .d   ({pair_now, group_now}),
+                .q   ({pair_ge, pairs})
             );
 
             group_winner u_winner (
                 .later_ge (pairs),
                 .winner   (winner[4*k +: 4])
             );
+
+            assign pair_winner[2*k +: 2] = ~pair_ge;
         end
     endgenerate
 

@@ -31,48 +31,45 @@ module seed_path (
     output wire              win_overflow
 );
 
-    genvar t;
-
     // Stages 1 and 2
-    wire [72*12-1:0] energy;
+    wire [72*12-1:0] linear;
+    wire [71:0]      kept;
+    wire [72*6-1:0]  energy_high;
     wire [72*8-1:0]  held;
     wire [71:0]      held_kept;
 
     tower_builder u_towers (
-        .clk       (clk),
-        .xlast     (xlast),
-        .code      (code),
-        .thr       (tower_thr),
-        .energy    (energy),
-        .held      (held),
-        .held_kept (held_kept)
+        .clk         (clk),
+        .xlast       (xlast),
+        .code        (code),
+        .thr         (tower_thr),
+        .linear      (linear),
+        .kept        (kept),
+        .energy_high (energy_high),
+        .held        (held),
+        .held_kept   (held_kept)
     );
 
     // Stages 2 to 4
-    wire [8:0] first;
-    wire [8:0] second;
-    wire [8:0] maxima;
+    wire [8:0]     first;
+    wire [8:0]     second;
+    wire [8:0]     maxima;
     wire [4*4-1:0] winner;
+    wire [4*2-1:0] pair_winner;
 
     seed_finder u_seeds (
-        .clk      (clk),
-        .energy   (energy),
-        .seed_thr (seed_thr),
-        .first    (first),
-        .second   (second),
-        .maxima   (maxima),
-        .winner   (winner)
+        .clk         (clk),
+        .linear      (linear),
+        .kept        (kept),
+        .seed_thr    (seed_thr),
+        .first       (first),
+        .second      (second),
+        .maxima      (maxima),
+        .winner      (winner),
+        .pair_winner (pair_winner)
     );
 
     // Stages 2 to 5
-    wire [72*6-1:0] energy_high;
-
-    generate
-        for (t = 0; t < 72; t = t + 1) begin : high
-            assign energy_high[6*t +: 6] = energy[12*t+6 +: 6];
-        end
-    endgenerate
-
     window_cutter u_windows (
         .clk          (clk),
         .rst          (rst),
@@ -84,6 +81,7 @@ module seed_path (
         .second       (second),
         .maxima       (maxima),
         .winner       (winner),
+        .pair_winner  (pair_winner),
         .bank         (bank),
         .win0_valid   (win0_valid),
         .win0_pos     (win0_pos),

@@ -1,10 +1,10 @@
 // Window cutter: cuts the 4x4, two-layer window around each seed from the held codes,
-// normalizes it to six bits and stamps it with the active bank. The shift of every
-// position comes from an OR over its window, one cycle after the tower builder. In the
-// ranking cycle the window of the group {0, 1, 3, 4} is cut at the group's winner, the
-// only one of the four that can be a local maximum, and each seed's shift is registered.
-// In the last cycle each seed picks that window or one of the fixed windows of the other
-// five positions, and the windows load at the end of the slot (xlast).
+// normalizes it to six bits and stamps it with the active bank. The nine positions fall
+// into four groups of mutual neighbours, {0, 1, 3, 4}, {2, 5}, {6, 7} and {8}, and each
+// group holds at most one local maximum. In the ranking cycle the window of each of the
+// first three groups is cut at that group's winner, which needs only the neighbour
+// compares, and each seed's group and shift are registered. In the last cycle each seed
+// picks one of the four group windows, and the windows load at the end of the slot.
 module window_cutter (
     input  wire              clk,
     input  wire              rst,
@@ -19,6 +19,7 @@ module window_cutter (
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [4*4-1:0]    winner,
     /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [4*2-1:0]    pair_winner,
     input  wire              bank,
 
     output reg               win0_valid,
@@ -34,7 +35,7 @@ module window_cutter (
     output reg               win_overflow
 );
 
-    genvar l, r, c, p, w;
+    genvar l, r, c, p, w, m;
 
     // Stages 2 and 3: shift of each position from energy bits 11 to 6 ORed over its
     // window. Rows i-1 to i+2 are the row pairs starting at i-1 and i+1, so the row pairs
@@ -67,45 +68,68 @@ module window_cutter (
     endgenerate
 
     reg [9*3-1:0] shift;
-    integer m;
+    integer i;
 
     always @(posedge clk) begin
         pair_high <= pair_now;
-        for (m = 0; m < 9; m = m + 1)
-            shift[3*m +: 3] <= high[6*m+5] ? 3'd6 : high[6*m+4] ? 3'd5 : high[6*m+3] ? 3'd4 :
-                               high[6*m+2] ? 3'd3 : high[6*m+1] ? 3'd2 : high[6*m]   ? 3'd1 : 3'd0;
+        for (i = 0; i < 9; i = i + 1)
+            shift[3*i +: 3] <= high[6*i+5] ? 3'd6 : high[6*i+4] ? 3'd5 : high[6*i+3] ? 3'd4 :
+                               high[6*i+2] ? 3'd3 : high[6*i+1] ? 3'd2 : high[6*i]   ? 3'd1 : 3'd0;
     end
 
-    // Stage 4: window of the group {0, 1, 3, 4} at its winner (one-hot over positions
-    // 0, 1, 3 and 4), rows first, then columns. Each window row has its own copy of the
-    // winner, so a select drives 64 cells and not 256.
-    reg  [2*4*4*8-1:0] group_window;
+    // Stage 4: group windows, each cut at its group's winner, with the towers that were
+    // not kept cleared. Window g, layer l, row r, column c is at tower 32 g + 16 l + 4 r + c.
+    // The group {0, 1, 3, 4} moves down for 3 and 4 and right for 1 and 4, {2, 5} moves
+    // down for 5 and {6, 7} right for 7. Each window row has its own copy of the winners,
+    // so a select drives 72 cells and not 288. The four-way cut of the first group is a
+    // PFUMX per bit, its two LUTs taking the right-hand pick of the upper and lower row.
+    reg [3*32*8-1:0] group_window;
 
     generate
         for (r = 0; r < 4; r = r + 1) begin : group_row
-            wire down  = winner[4*r+2] | winner[4*r+3];
-            wire right = winner[4*r+1] | winner[4*r+3];
+            wire down    = winner[4*r+2] | winner[4*r+3];
+            wire right   = winner[4*r+1] | winner[4*r+3];
+            wire down25  = ~pair_winner[2*r];
+            wire right67 = ~pair_winner[2*r+1];
 
             for (l = 0; l < 2; l = l + 1) begin : group_layer
-                wire [5*8-1:0] band      = down ? held[8*(36*l+6*(r+1)) +: 5*8] : held[8*(36*l+6*r) +: 5*8];
-                wire [4:0]     band_kept = down ? held_kept[36*l+6*(r+1) +: 5] : held_kept[36*l+6*r +: 5];
-
                 for (c = 0; c < 4; c = c + 1) begin : group_col
-                    wire keep = right ? band_kept[c+1] : band_kept[c];
+                    localparam integer T0 = 36*l + 6*r + c;
+                    localparam integer T1 = 36*l + 6*r + c + 2;
+                    localparam integer T2 = 36*l + 6*(r+2) + c;
+                    localparam integer G  = 16*l + 4*r + c;
 
-                    always @(posedge clk)
-                        if (!keep)
-                            group_window[8*(16*l+4*r+c) +: 8] <= 8'd0;
-                        else
-                            group_window[8*(16*l+4*r+c) +: 8] <= right ? band[8*(c+1) +: 8] : band[8*c +: 8];
+                    wire [8:0] upper = right ? {held_kept[T0+1], held[8*(T0+1) +: 8]}
+                                             : {held_kept[T0], held[8*T0 +: 8]};
+                    wire [8:0] lower = right ? {held_kept[T0+7], held[8*(T0+7) +: 8]}
+                                             : {held_kept[T0+6], held[8*(T0+6) +: 8]};
+                    wire [8:0] cut0;
+                    wire       kept1 = down25 ? held_kept[T1+6] : held_kept[T1];
+                    wire       kept2 = right67 ? held_kept[T2+1] : held_kept[T2];
+
+                    for (m = 0; m < 9; m = m + 1) begin : cut_bit
+                        PFUMX u_cut (
+                            .ALUT (lower[m]),
+                            .BLUT (upper[m]),
+                            .C0   (down),
+                            .Z    (cut0[m])
+                        );
+                    end
+
+                    always @(posedge clk) begin
+                        group_window[8*G +: 8] <= cut0[8] ? cut0[7:0] : 8'd0;
+                        group_window[8*(32+G) +: 8] <=
+                            kept1 ? (down25 ? held[8*(T1+6) +: 8] : held[8*T1 +: 8]) : 8'd0;
+                        group_window[8*(64+G) +: 8] <=
+                            kept2 ? (right67 ? held[8*(T2+1) +: 8] : held[8*T2 +: 8]) : 8'd0;
+                    end
                 end
             end
         end
     endgenerate
 
     // overflow: neighbouring positions are never both maxima, so the maxima fall into
-    // four groups of mutual neighbours, {0, 1, 3, 4}, {2, 5}, {6, 7} and {8}, at most
-    // one each, and more than two maxima means three or four groups
+    // the four groups, at most one each, and more than two maxima means three or four
     wire [3:0] group_max = {maxima[8], maxima[6] | maxima[7], maxima[2] | maxima[5],
                             maxima[0] | maxima[1] | maxima[3] | maxima[4]};
     wire       overflow_now = (group_max[0] & group_max[1] & group_max[2]) |
@@ -121,10 +145,9 @@ module window_cutter (
         overflow <= overflow_now;
     end
 
-    // Seed shifts. A seed in the group {0, 1, 3, 4} is the group's winner, so the shift
-    // at the seed's own position is the shift of the window it picks. The shift is
-    // registered here and again in every slice, so that the last cycle holds only the
-    // pick and the conversion.
+    // Seed shifts. A seed is its group's winner, so the shift at the seed's own position
+    // is the shift of the group window that it picks. The shift is registered here and
+    // again in every slice, so that the last cycle holds only the pick and the conversion.
     wire [2*3-1:0] sh_now;
     reg  [2*3-1:0] sh;
     wire [2*4-1:0] pos;
@@ -154,31 +177,31 @@ module window_cutter (
     always @(posedge clk)
         sh <= sh_now;
 
+    // Stage 5: pick and convert, one slice per window row
     wire [2*192-1:0] x;
 
     generate
         for (w = 0; w < 2; w = w + 1) begin : window
             for (r = 0; r < 4; r = r + 1) begin : row
-                wire [2*2*4*8-1:0] upper      = {held[8*(36+6*(r+1)+2) +: 4*8], held[8*(36+6*r+2) +: 4*8],
-                                                 held[8*(6*(r+1)+2) +: 4*8],    held[8*(6*r+2) +: 4*8]};
-                wire [2*2*4-1:0]   upper_kept = {held_kept[36+6*(r+1)+2 +: 4], held_kept[36+6*r+2 +: 4],
-                                                 held_kept[6*(r+1)+2 +: 4],    held_kept[6*r+2 +: 4]};
-                wire [2*6*8-1:0]   lower      = {held[8*(36+6*(r+2)) +: 6*8], held[8*6*(r+2) +: 6*8]};
-                wire [2*6-1:0]     lower_kept = {held_kept[36+6*(r+2) +: 6], held_kept[6*(r+2) +: 6]};
-                wire [2*4*6-1:0]   slice_x;
+                wire [2*4*6-1:0] slice_x;
+                wire [3*2*4*8-1:0] rows;
+
+                for (p = 0; p < 3; p = p + 1) begin : row_group
+                    for (l = 0; l < 2; l = l + 1) begin : row_layer
+                        assign rows[8*(8*p+4*l) +: 4*8] = group_window[8*(32*p+16*l+4*r) +: 4*8];
+                    end
+                end
 
                 window_slice u_slice (
-                    .clk        (clk),
-                    .rst        (rst),
-                    .xlast      (xlast),
-                    .seed       ((w == 0) ? first : second),
-                    .sh_now     (sh_now[3*w +: 3]),
-                    .group      ({group_window[8*(16+4*r) +: 4*8], group_window[8*4*r +: 4*8]}),
-                    .upper      (upper),
-                    .upper_kept (upper_kept),
-                    .lower      (lower),
-                    .lower_kept (lower_kept),
-                    .x          (slice_x)
+                    .clk       (clk),
+                    .rst       (rst),
+                    .xlast     (xlast),
+                    .seed      ((w == 0) ? first : second),
+                    .sh_now    (sh_now[3*w +: 3]),
+                    .group     (rows),
+                    .last      ({held[8*(36+6*(r+2)+2) +: 4*8], held[8*(6*(r+2)+2) +: 4*8]}),
+                    .last_kept ({held_kept[36+6*(r+2)+2 +: 4], held_kept[6*(r+2)+2 +: 4]}),
+                    .x         (slice_x)
                 );
 
                 for (c = 0; c < 4; c = c + 1) begin : column
@@ -235,4 +258,3 @@ module window_cutter (
     assign win1_bank = bank_q[4 +: 4];
 
 endmodule
-

@@ -6,7 +6,11 @@ RTL    := $(ROOT)/rtl/trig
 CELLS  := $(ROOT)/sim/cells
 PYTHON ?= python3
 IVL    := iverilog -g2012
-BB     := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+ECP5   := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+BB     := $(ECP5)/cells_bb.v
+# the seed path instantiates CCU2C and PFUMX cells, simulated with yosys's own models
+CELLS_SIM := $(ECP5)/cells_sim.v
+SEED_IVL  := $(IVL) -DNO_INCLUDES -I$(ECP5)
 
 SEED_RTL  := $(ROOT)/rtl/common/copy_reg.v $(addprefix $(RTL)/,seed_path.v tower_builder.v seed_finder.v seed_add.v \
              group_winner.v window_cutter.v window_slice.v)
@@ -25,7 +29,8 @@ run: lint seed calib out delay negative
 
 lint:
 	@test -s "$(BB)" || { echo "lint: yosys ECP5 cell library not found"; exit 1; }
-	verilator --lint-only -Wall --top-module seed_path $(SEED_RTL)
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-MODDUP --top-module seed_path -I$(ECP5) lint.vlt \
+	  $(CELLS_SIM) $(SEED_RTL)
 	verilator --lint-only -Wall --top-module calib_frame lint.vlt $(BB) $(RTL)/calib_frame.v $(RTL)/cal_mult.v
 	verilator --lint-only -Wall --top-module out_tx lint.vlt $(BB) $(RTL)/out_tx.v
 	verilator --lint-only -Wall --top-module out_ring $(RTL)/out_ring.v $(ROOT)/rtl/common/sync_bit.v
@@ -42,7 +47,7 @@ $(OUT)/calib/count.txt: gen_vectors.py $(MODEL)
 
 $(OUT)/seed_path_tb: seed_path_tb.v $(SEED_RTL)
 	@mkdir -p $(OUT)
-	$(IVL) -o $@ $^
+	$(SEED_IVL) -o $@ $^ $(CELLS_SIM)
 
 $(OUT)/calib_frame_tb: calib_frame_tb.v $(CALIB_RTL)
 	@mkdir -p $(OUT)
@@ -84,7 +89,7 @@ delay: $(OUT)/slot_delay_tb
 
 # Each testbench must fail on a bad input: one corrupted expected window, one corrupted
 # expected frame, a ring read one crossing late, window bank copies left out of the
-# reset, and slices that ignore the tower thresholds.
+# reset, slices that ignore the tower thresholds, and layer sums that ignore them.
 negative: $(OUT)/seed_path_tb $(OUT)/calib_frame_tb $(OUT)/seed/count.txt $(OUT)/calib/count.txt
 	rm -rf $(OUT)/bad_seed $(OUT)/bad_calib
 	cp -r $(OUT)/seed $(OUT)/bad_seed
@@ -101,17 +106,24 @@ negative: $(OUT)/seed_path_tb $(OUT)/calib_frame_tb $(OUT)/seed/count.txt $(OUT)
 	@mkdir -p $(OUT)/bad_rtl
 	sed 's/wire next = rst ? 1.b0 : /wire next = /' $(RTL)/window_cutter.v > $(OUT)/bad_rtl/window_cutter.v
 	! cmp -s $(RTL)/window_cutter.v $(OUT)/bad_rtl/window_cutter.v
-	$(IVL) -o $(OUT)/bad_bank_tb seed_path_tb.v $(filter-out %/window_cutter.v,$(SEED_RTL)) \
-	  $(OUT)/bad_rtl/window_cutter.v
+	$(SEED_IVL) -o $(OUT)/bad_bank_tb seed_path_tb.v $(filter-out %/window_cutter.v,$(SEED_RTL)) \
+	  $(OUT)/bad_rtl/window_cutter.v $(CELLS_SIM)
 	! vvp -n $(OUT)/bad_bank_tb +dir=$(OUT)/seed +n=$$(cat $(OUT)/seed/count.txt) > $(OUT)/bad_bank.log 2>&1
 	grep -q "bank copies" $(OUT)/bad_bank.log
-	sed 's/upper_kept\[t\] ? upper\[8\*t +: 8\] : 8.d0/upper[8*t +: 8]/' $(RTL)/window_slice.v \
+	sed 's/last\[8\*(4\*l+c) + b\] & last_kept\[4\*l+c\]/last[8*(4*l+c) + b]/' $(RTL)/window_slice.v \
 	  > $(OUT)/bad_rtl/window_slice.v
 	! cmp -s $(RTL)/window_slice.v $(OUT)/bad_rtl/window_slice.v
-	$(IVL) -o $(OUT)/bad_kept_tb seed_path_tb.v $(filter-out %/window_slice.v,$(SEED_RTL)) \
-	  $(OUT)/bad_rtl/window_slice.v
+	$(SEED_IVL) -o $(OUT)/bad_kept_tb seed_path_tb.v $(filter-out %/window_slice.v,$(SEED_RTL)) \
+	  $(OUT)/bad_rtl/window_slice.v $(CELLS_SIM)
 	! vvp -n $(OUT)/bad_kept_tb +dir=$(OUT)/seed +n=$$(cat $(OUT)/seed/count.txt) > $(OUT)/bad_kept.log 2>&1
 	grep -q "seed_path_tb: [0-9]* passed, [1-9][0-9]* failed" $(OUT)/bad_kept.log
+	sed 's/localparam \[15:0\]  SUM   = 16.h7888;/localparam [15:0]  SUM   = 16'"'"'h5A5A;/' $(RTL)/seed_add.v \
+	  > $(OUT)/bad_rtl/seed_add.v
+	! cmp -s $(RTL)/seed_add.v $(OUT)/bad_rtl/seed_add.v
+	$(SEED_IVL) -o $(OUT)/bad_sum_tb seed_path_tb.v $(filter-out %/seed_add.v,$(SEED_RTL)) \
+	  $(OUT)/bad_rtl/seed_add.v $(CELLS_SIM)
+	! vvp -n $(OUT)/bad_sum_tb +dir=$(OUT)/seed +n=$$(cat $(OUT)/seed/count.txt) > $(OUT)/bad_sum.log 2>&1
+	grep -q "seed_path_tb: [0-9]* passed, [1-9][0-9]* failed" $(OUT)/bad_sum.log
 	@echo "negative: every testbench failed on its bad input"
 
 # Out-of-context place and route at 133 MHz, a third above the array clock. This takes
@@ -121,8 +133,9 @@ OOC_MHZ := 133
 SEED    ?= 1
 OOC     := $(OUT)/ooc
 PNR     := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq $(OOC_MHZ) --seed $(SEED)
-# The seed stage closes with a few hundred picoseconds to spare, and the placer's default
-# timing weight leaves about one seed in three short of it
+# Neither target closes at 133 MHz: on seeds 1 to 3 the seed stage reaches 105 to 109 MHz,
+# limited by the cycle of 2x2 sums and compares. The placer's default timing weight
+# leaves it further short.
 PNR_SEED := $(PNR) --placer-heap-timingweight 40 --tmg-ripup
 
 ooc: ooc-seed ooc-demux ooc-calib

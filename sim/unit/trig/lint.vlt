@@ -1,3 +1,6 @@
 `verilator_config
-// the yosys ECP5 cell library is only read for its black-box ports
+// the yosys ECP5 cell library is read for its black-box ports, and its simulation
+// models for the CCU2C and PFUMX cells of the seed path
 lint_off -file "*/ecp5/cells_bb.v"
+lint_off -file "*/ecp5/cells_sim.v"
+lint_off -file "*/ecp5/*.vh"
