@@ -43,8 +43,9 @@ every planted fault in `ci/planted.tsv` to a copy, failing unless each one is ca
 Placement, routing, the crossing report and the bitstream are full-size runs of
 `make release`. It uses the machine's Yosys, nextpnr-ecp5, ecppack with the Trellis
 database, Verilator, Icarus Verilog and Python with NumPy; `.ci/run` installs pytest.
-A clean run of `.ci/run` took 15 minutes on this machine (commit 283129e): 14 steps
-passed, and the known miss `tb-known` failed as listed below.
+A clean run of `.ci/run` took 19 minutes on this machine (commit fc2802e, with four
+place-and-route runs beside it): 14 steps passed, and the known miss `tb-known` failed
+as listed below.
 
 ## Status
 
@@ -67,10 +68,11 @@ Figures are from the runs named, on the RTL of commit 0395ea2 unless a run says 
 | Planted faults | P2, P3, P5 and P6 caught; P4 shown equivalent (synthesis unchanged without `-nodsp`) | `ci/plant.py check` |
 | Synthesis budget check seen failing | a 6x6 product synthesized without `-nodsp` gives one MULT18X18D and fails the exact count of 146 | `flow/check_synth.py` |
 | Pinout frozen, every I/O cell on its pin | 125 port bits, 40 gearing cells, four seeds | `runs/iofreeze.md` |
-| Resources after synthesis | 59,585 LUT sites (71%), 146 MULT18X18D, 95 block RAMs, 36,532 flip-flops | `make synth-check` |
-| Packing for the device | 61,230 LUTs and 820 RAM write slices, 75.2% of the LUTs | `make device-pack` |
-| Full place and route | every arc routed on seed 3 with every clock constrained, every I/O cell on its planned pin, bitstream written by ecppack (timing not met, see below) | `make pnr`, run C of `runs/full-4.md` on commit bbd4af8 |
-| One lane alone at 133 MHz, in its half of the die | 141.3 to 147.6 MHz on three seeds | `runs/lane-ooc.md` |
+| Resources after synthesis | 55,428 LUT sites (66%), 146 MULT18X18D, 95 block RAMs, 31,622 flip-flops | `make synth-check` on commit fc2802e |
+| Packing for the device | 57,001 LUTs and 844 RAM write slices, 70.2% of the LUTs | `make device-pack` on commit fc2802e |
+| Clock crossings in the routed design | all 21 clock pairs within their bounds on every seed | `flow/crossings.py`, runs M1 to M4 |
+| Full place and route | every arc routed on four seeds with every clock constrained, every I/O cell on its planned pin, bitstream written by ecppack; oscillator and bunch clocks met on every seed (58.0 to 69.6 MHz against 40, 92.9 to 104.6 MHz against 40) | `make pnr`, runs M1 to M4 of `runs/full-4.md` on commit fc2802e |
+| One lane alone at 133 MHz, in its half of the die | 142.4 to 147.4 MHz on four seeds, 12,669 LUTs packed | `runs/lane-ooc.md` |
 | Tau identification (model) | 0.967 efficiency at 90% jet rejection | `runs/model-figures.md` |
 | Energy resolution (model) | 5.6% core width, bias within 0.6% | `runs/model-figures.md` |
 
@@ -80,15 +82,15 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Full-design timing | not met: the design routes (run C of `runs/full-4.md`, commit bbd4af8, seed 3, 59 minutes of router1), but only on a placement made for wire length, and reaches 52.9 MHz on the array clock against 100, 85.9 and 85.1 MHz on the link clocks against 120 and 38.5 MHz on the oscillator clock against 40; the bunch clock passes. Router2 diverges after about ten passes on every placement tried, and router1 slows to a crawl on the timing-driven placement. The design packs to 73% of the LUTs, 31% above the specification's estimate, and the band between the lanes and the receivers is crowded |
-| Hold timing | `flow/hold_check.py` on run C: 8 endpoints at -5 ps (write-address inputs of lane LUT RAMs), with the skew inside one clock assumed to be 300 ps since nextpnr-ecp5 0.11.1 reports no hold analysis |
-| Crossing delays | `flow/crossings.py` on run C: 7 of 21 clock pairs fail. The start retiming from the link PLL's 40 MHz output takes 5.0 and 3.2 ns (bound 3.0), the settings into the link clocks 14.4 and 12.8 ns (bound 12.5), and three pairs with that 40 MHz output are not in the crossing list. The report checks nextpnr's largest delay per clock pair, not each path |
-| Release runs | not run as a set: only seed 3 has been routed, and it misses timing; coverage, the netlist smoke test and the four-state run pass when run alone (above) |
+| Full-design timing | not met: on commit fc2802e the array clock reaches 94.9 MHz on the committed seed 3 (94.3 to 98.8 MHz on seeds 1, 2 and 4) against 100, limited by the seed finder's compares into the window slices' shift registers, about 8 ns of that path being wire; the link clocks reach 116.9 and 118.6 MHz on seed 3 (109.3 to 124.0 MHz on the others) against 120, limited inside each side's training controller. Router2 diverges on this design, so router1 is used (28 to 35 minutes per seed) (`runs/full-4.md`) |
+| Hold timing | `flow/hold_check.py` on runs M1 to M4: 12 to 16 endpoints at -5 ps, all write-address inputs of LUT RAMs, with the skew inside one clock assumed to be 300 ps for the whole device since nextpnr-ecp5 0.11.1 reports no hold analysis; every other endpoint has at least 63 ps |
+| Crossing delays | the crossing report checks nextpnr's largest delay per clock pair, not each path; it passes on runs M1 to M4 |
+| Release runs | `make release` was not run from a clean checkout. The four seeds of runs M1 to M4 were placed and routed from the netlist of commit fc2802e with the settings of `make pnr`, and they miss timing; coverage, the netlist smoke test and the four-state run pass when run alone (above), on older commits |
 | Relock with PLL phase jumps (R4, R8) | the `relock-fixed` scenario (phase errors fixed from power-up, the array PLL 11.5 ns either side of the link PLL, five relocks, dividers on alternate edges) passes with 814 checks and is in the short set. The older `relock` scenario gives each PLL a new phase error at every relock, moving it by up to 23 ns against the bunch clock, far beyond the 7.6 ns that timing-in leaves (`doc/timing.rst`); it fails on two relocks in five (wrong candidates on 36 crossings, then a latency of 20 instead of 19, 606 passed, 37 failed) and stays a known miss in CI (`make -C sim/tb known`) until it is settled whether a PLL's phase can move that far at a relock |
 | Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. L1A and BCR hold cannot be shown (-2.1 ns unless the sender holds them for 3.1 ns), the readout strobe's routed skew to the data is not measured, and the output serializer's latency is taken from the simulation model |
-| Unit sizes | after packing, the seed stage takes 10,570 LUTs against the 4,000 estimated, the lanes 29,373 against 22,000, the receivers, rings and demultiplexer 14,448 against 9,000, and the host 3,171 against 3,800; the whole design is 31% above the 47,800 estimated, which is the main cause of the congestion (placement dump of run i2 in `runs/full-3.md`) |
-| Seed stage alone | 114.0 MHz out of context against 133 (it was 134.5 before the tower-builder cut); three carry chains in one stage |
+| Unit sizes | in LUT sites after synthesis (commit fc2802e), the seed stage takes 9,039 against the 4,000 estimated, the receivers, rings and demultiplexer 13,974 against 9,000, and the two lanes 22,930 against 22,000; the host (2,734), playback and spy (857), readout (1,180) and calibration (701) are below their estimates. The whole design is 55,428, 16% above the 47,800 estimated |
+| Seed stage alone | 104.8 to 109.4 MHz out of context on three seeds against 133 (106.4 to 111.4 before the window cut of fc2802e); the worst stage is the 2x2 sums and their compares, three carry chains in one cycle |
 | Crossing of the data | frames are taken to arrive one crossing after the bunch crossing that they carry (`ARRIVAL_LAG` in `tau_top.v`); cabling with another delay needs this made a register |
 | Training time | all 18 links of a side align 81.7 us after configuration, since one controller per side serves them in turn |
 | Tracking | a drift probe that meets the eye edge can pass a frame with two bit errors, which parity misses (0 to 2 per 2 ns of drift in the receiver test) |
