@@ -49,7 +49,7 @@ as listed below.
 
 ## Status
 
-Figures are from the runs named, on the RTL of commit 0395ea2 unless a run says otherwise.
+Figures are from the runs named, on the RTL of commit fc2802e unless a run says otherwise.
 
 ### Met
 
