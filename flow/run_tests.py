@@ -24,6 +24,7 @@ def ci_steps():
         ("model-test", ["make", "-s", "model-test"], []),
         ("constraints", ["make", "-s", "constraints"], []),
         ("cells", ["make", "-s", "-C", "sim/tb", "cells"], []),
+        ("icarus-elab", ["make", "-s", "-C", "sim/tb", "fourstate-elab"], []),
         ("vectors-fresh", [sys.executable, "model/gen_vectors.py", "--check"], []),
         *unit_steps(),
         ("tb", ["make", "-s", "-C", "sim/tb", "run"], []),

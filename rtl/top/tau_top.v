@@ -85,6 +85,8 @@ module tau_top (
     wire [56:0]  stat_a;
     wire [61:0]  stat_b;
     wire         div_phase_l, div_phase_r;
+    wire         xlast_cfg, xlast_spy, xlast_demux, xlast_seeds, xlast_readout;
+    wire [1:0]   xlast_rings;
 
     wire         b_run, b_start_t, b_start_done, b_restart, b_clk_div;
     wire [15:0]  b_bcr_errors;
@@ -310,9 +312,6 @@ module tau_top (
     // Slot-end copies, one per group of loads, so that no one net carries xlast over
     // the die. Each is loaded from the timebase's next value and equals xlast, which
     // itself serves the loader, the calibration and the overflow delay.
-    wire       xlast_cfg, xlast_spy, xlast_demux, xlast_seeds, xlast_readout;
-    wire [1:0] xlast_rings;
-
     copy_reg u_xlast_cfg (.clk(clk_a), .d(xlast_next), .q(xlast_cfg));
     copy_reg u_xlast_spy (.clk(clk_a), .d(xlast_next), .q(xlast_spy));
     copy_reg u_xlast_demux (.clk(clk_a), .d(xlast_next), .q(xlast_demux));

@@ -58,7 +58,7 @@ ifeq ($(COVER),1)
 VFLAGS += --coverage-line
 endif
 
-.PHONY: build relink run known cases long coverage netlist fourstate cells clean
+.PHONY: fourstate-elab build relink run known cases long coverage netlist fourstate cells clean
 
 build: $(BIN)
 
@@ -184,7 +184,9 @@ FOURSTATE_TIME   ?= 7200
 FORCE_X          ?=
 FSDIR     := $(BUILD)/fourstate
 
-fourstate:
+# Icarus elaboration alone, which CI runs: it rejects a name used before its
+# declaration, which Verilator and yosys accept.
+fourstate-elab:
 	@command -v iverilog > /dev/null && command -v vvp > /dev/null || { echo "iverilog or vvp not found"; exit 1; }
 	@test -f $(FILES) || { echo "no RTL file list $(FILES)"; exit 1; }
 	@mkdir -p $(FSDIR)
@@ -194,6 +196,8 @@ fourstate:
 		$(if $(FORCE_X),-DFORCE_X=$(FORCE_X)) \
 		$(RTL) $(CELLS) $(YOSYS_ECP5)/cells_sim.v $(YOSYS_ECP5)/cells_ff.vh $(YOSYS_ECP5)/cells_io.vh \
 		$(CURDIR)/fourstate_tb.v > $(FSDIR)/iverilog.log 2>&1 || { cat $(FSDIR)/iverilog.log; exit 1; }
+
+fourstate: fourstate-elab
 	cd $(ROOT) && /usr/bin/time -f '%e s, %M kB' -o $(FSDIR)/run.time timeout $(FOURSTATE_TIME) \
 		vvp -n $(FSDIR)/tb.vvp > $(FSDIR)/run.log 2>&1; status=$$?; \
 		grep -v '^VCD\|^WARNING' $(FSDIR)/run.log | tail -15; echo "run time $$(tail -1 $(FSDIR)/run.time)"; \

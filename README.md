@@ -36,7 +36,8 @@ make lane-ooc    # one network lane placed alone at 133 MHz
 ```
 
 `make test` lints the design, runs the model's unit tests, checks the constraints and
-test vectors against their generators, runs the cell-model and unit testbenches and the
+test vectors against their generators, elaborates the design in Icarus, runs the
+cell-model and unit testbenches and the
 top-level testbench's short set, synthesizes the whole design and checks its resources,
 packs it for the device with nextpnr (`make device-pack`, no placement), and applies
 every planted fault in `ci/planted.tsv` to a copy, failing unless each one is caught.
