@@ -37,10 +37,10 @@ make lane-ooc    # one network lane placed alone at 133 MHz
 
 `make test` lints the design, runs the model's unit tests, checks the constraints and
 test vectors against their generators, elaborates the design in Icarus, runs the
-cell-model and unit testbenches and the
-top-level testbench's short set, synthesizes the whole design and checks its resources,
-packs it for the device with nextpnr (`make device-pack`, no placement), and applies
-every planted fault in `ci/planted.tsv` to a copy, failing unless each one is caught.
+cell-model and unit testbenches and the top-level testbench's short set, synthesizes
+the whole design and checks its resources, packs it for the device with nextpnr
+(`make device-pack`, no placement), and applies every planted fault in
+`ci/planted.tsv` to a copy, failing unless each one is caught.
 Placement, routing, the crossing report and the bitstream are full-size runs of
 `make release`. It uses the machine's Yosys, nextpnr-ecp5, ecppack with the Trellis
 database, Verilator, Icarus Verilog and Python with NumPy; `.ci/run` installs pytest.
@@ -64,8 +64,8 @@ Figures are from the runs named, on the RTL of commit fc2802e unless a run says 
 | Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20), identical in every pass | `r1`, `sequence`, `r3` |
 | Host acknowledge | 170 ns on writes, at most 245 ns on reads (bound 350 ns) | `sim/unit/ctrl` `tb_vme`, `tb_host` |
 | Line coverage | 92.5% of 2,152 RTL lines over the short set (target 90%); 39 of the missed lines are constant functions that Verilator evaluates while building | `make -C sim/tb coverage` on commit 2bc0a60 |
-| Netlist smoke test | the tau case bit-exact on the synthesized netlist, 173 checks, 0 failed | `make -C sim/tb netlist` on commit 2bc0a60 |
-| Four-state run | no unknown value on any control output from SYSRESET* through power-up and four read-out events (127,152 samples) | `make -C sim/tb fourstate` on commit 2bc0a60 |
+| Netlist smoke test | the tau case bit-exact on the synthesized netlist, 173 checks, 0 failed | `make -C sim/tb netlist` on commit fc2802e |
+| Four-state run | no unknown value on any control output from SYSRESET* through power-up and four read-out events (127,152 samples) | `make -C sim/tb fourstate` on commit 0797846 |
 | Planted faults | P2, P3, P5 and P6 caught; P4 shown equivalent (synthesis unchanged without `-nodsp`) | `ci/plant.py check` |
 | Synthesis budget check seen failing | a 6x6 product synthesized without `-nodsp` gives one MULT18X18D and fails the exact count of 146 | `flow/check_synth.py` |
 | Pinout frozen, every I/O cell on its pin | 125 port bits, 40 gearing cells, four seeds | `runs/iofreeze.md` |
@@ -86,7 +86,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Full-design timing | not met: on commit fc2802e the array clock reaches 94.9 MHz on the committed seed 3 (94.3 to 98.8 MHz on seeds 1, 2 and 4) against 100, limited by the seed finder's compares into the window slices' shift registers, about 8 ns of that path being wire; the link clocks reach 116.9 and 118.6 MHz on seed 3 (109.3 to 124.0 MHz on the others) against 120, limited inside each side's training controller. Router2 diverges on this design, so router1 is used (28 to 35 minutes per seed) (`runs/full-4.md`) |
 | Hold timing | `flow/hold_check.py` on runs M1 to M4: 12 to 16 endpoints at -5 ps, all write-address inputs of LUT RAMs, with the skew inside one clock assumed to be 300 ps for the whole device since nextpnr-ecp5 0.11.1 reports no hold analysis; every other endpoint has at least 63 ps |
 | Crossing delays | the crossing report checks nextpnr's largest delay per clock pair, not each path; it passes on runs M1 to M4 |
-| Release runs | `make release` was not run from a clean checkout. The four seeds of runs M1 to M4 were placed and routed from the netlist of commit fc2802e with the settings of `make pnr`, and they miss timing; coverage, the netlist smoke test and the four-state run pass when run alone (above), on older commits |
+| Release runs | `make release` was not run from a clean checkout. The four seeds of runs M1 to M4 were placed and routed from the netlist of commit fc2802e with the settings of `make pnr`, and they miss timing; coverage, the netlist smoke test and the four-state run pass when run alone (above) |
 | Relock with PLL phase jumps (R4, R8) | the `relock-fixed` scenario (phase errors fixed from power-up, the array PLL 11.5 ns either side of the link PLL, five relocks, dividers on alternate edges) passes with 814 checks and is in the short set. The older `relock` scenario gives each PLL a new phase error at every relock, moving it by up to 23 ns against the bunch clock, far beyond the 7.6 ns that timing-in leaves (`doc/timing.rst`); it fails on two relocks in five (wrong candidates on 36 crossings, then a latency of 20 instead of 19, 606 passed, 37 failed) and stays a known miss in CI (`make -C sim/tb known`) until it is settled whether a PLL's phase can move that far at a relock |
 | Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. L1A and BCR hold cannot be shown (-2.1 ns unless the sender holds them for 3.1 ns), the readout strobe's routed skew to the data is not measured, and the output serializer's latency is taken from the simulation model |
