@@ -165,6 +165,44 @@ Towers that were not kept are cleared inside the carry chains of the layer sums,
 the shift ORs and when a window is cut, so the held codes themselves are raw and carry
 a kept flag each.
 
+Link training
+-------------
+
+Each ``link_side`` holds its 18 ``link_rx`` and one ``link_sweep``, which trains and
+tracks all of them (the eye and drift figures are in ``timing.rst``). The sweep moves
+every waiting receiver through the 128 taps together, four windows to settle and
+``SCAN_FRAMES`` (8) to check at each tap, so a sweep takes 1,536 crossings (38.4 us).
+It then serves one receiver at a time for the seek, the bit slip, the probes and the
+wraps. Its control acts once per crossing, at the end of link cycle 1, on flops
+loaded at the end of cycle 0: the served receiver's mode and frame check, and a plan
+made from its own registers. Its writes reach the receiver at the end of cycle 2, so
+nothing the receiver's frame selection or ring write uses changes in mid-crossing.
+
+============================================  =============================================
+Signal                                        Timing at the receiver
+============================================  =============================================
+``command``, ``command_expect``,              high or valid in link cycle 2 only, taken at
+``command_mode``, ``command_position``,       its end when the receiver is still in
+``new_position``, ``command_start``,          ``command_expect`` (``group_start`` when it
+``new_start``, ``group_start``                waits)
+``selected``, ``probe_armed``,                change only at the end of cycle 2
+``group_moving``, ``verify_count``
+``scan_first``                                changes only at the end of cycle 1 while the
+                                              timebase runs, taken at the crossing edge
+``line_move``, ``line_direction``             MOVE is high for one cycle at a time and never
+                                              in cycle 2, DIRECTION changes only while MOVE
+                                              is low, and the selected receiver's DELAYF
+                                              follows a cycle later
+``mode``, ``violation`` (from the receiver)   taken by the sweep at the end of cycle 0
+``clean`` (from the receiver)                 taken by the sweep at the end of cycle 1 of
+                                              the last window of each tap
+============================================  =============================================
+
+The plan relies on the timebase's count of link cycles: the control's cycle always
+comes two cycles after a cycle 2, because ``lcyc`` only restarts early when the link
+clock slips, and the timebase stops then. ``tb_link_rx`` checks the cycle of every
+pulse and change from the sweep in the table.
+
 Latency budget
 --------------
 

@@ -4,7 +4,8 @@
 // a time: it moves the delay to the centre of the eye, finds the frame by bit slip,
 // and later takes each aligned receiver in turn for a probe either side of the centre
 // or a wrap of the line by one bit time. Per-receiver state between visits is held in
-// a small RAM.
+// a small RAM. The control acts once per crossing, in link cycle 1, on a plan that it
+// works out in cycle 0, so that its own cycle has little left to do.
 module link_sweep #(
     parameter integer N            = 18,
     parameter integer SCAN_FRAMES  = 8,    // frames checked at each tap
@@ -46,7 +47,7 @@ module link_sweep #(
     output reg  [4:0]     new_start,
     output reg            group_start,
     output reg            group_moving,
-    output wire           scan_first,
+    output reg            scan_first,
     output wire           line_move,
     output wire           line_direction,
     output reg            probe_armed,
@@ -82,6 +83,53 @@ module link_sweep #(
                      M_TRACK = 3'd5,
                      M_PROBE = 3'd6;
 
+    // Local copies of the timebase and configuration
+    // copy_reg keeps them apart from the receivers' identical copies, which synthesis
+    // would otherwise merge into one flop at some receiver.
+    wire [1:0] lcyc_here;
+    wire       probe_tick;
+    wire       run_here;
+    reg  [3:0] retrain_last;
+    reg        act;
+
+    copy_reg #(.W(4)) u_copy (
+        .clk (clk),
+        .d   ({(lcyc == 2'd2) ? 2'd0 : lcyc + 2'd1, xnum_low == 4'd15, run}),
+        .q   ({lcyc_here, probe_tick, run_here})
+    );
+
+    always @(posedge clk) begin
+        auto_train <= auto_value;
+        act        <= lcyc_here == 2'd0;
+    end
+
+    // A new retrain value asks every receiver for a retrain
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            retrain_last <= 4'd0;
+            retrain      <= 1'b0;
+        end else begin
+            retrain_last <= retrain_value;
+            retrain      <= retrain_value != retrain_last;
+        end
+
+    // Control state, one hot
+    localparam [3:0] S_FREE   = 4'd0,   // looking for a receiver to serve
+                     S_SCAN   = 4'd1,   // delay sweep of the waiting receivers
+                     S_SEEK   = 4'd2,   // to the centre of the eye
+                     S_ALIGN  = 4'd3,   // bit slip
+                     S_TRACK  = 4'd4,   // aligned, waiting for the probe crossing
+                     S_OUT    = 4'd5,   // probe, out to its tap
+                     S_DWELL  = 4'd6,   // probe, frames checked
+                     S_BACK   = 4'd7,   // probe, back to the centre
+                     S_WRAP   = 4'd8,   // delay moved by one bit time
+                     S_VERIFY = 4'd9;   // alignment checked after a wrap
+
+    localparam [9:0] FREE_ONLY = 10'd1;
+
+    reg [9:0] state;
+    reg [6:0] tap_now;
+
     // Eye finder
     // During the sweep each receiver reports, for every tap, whether the stop-to-start
     // edge sat at one bit position in every frame. The finder serves one report per
@@ -94,15 +142,15 @@ module link_sweep #(
     reg          loaded;
     reg  [19:0]  result;
     reg  [4:0]   result_index;
-    reg  [6:0]   tap_now;
+    reg  [N-1:0] result_hot;
 
     // Reports waiting
     reg [N-1:0] pending;
     reg [N-1:0] clean_held;
     reg [4:0]   pointer;
+    reg [N-1:0] pointer_hot;
 
-    wire [N-1:0] pointer_bit = {{(N-1){1'b0}}, 1'b1} << pointer;
-    wire         take        = |(pending & pointer_bit);
+    wire take = |(pending & pointer_hot);
 
     // Run state per receiver:
     // {prev_clean, run_len 7, run_low, best_len 7, best_end 7, best_low, best_high}
@@ -116,7 +164,7 @@ module link_sweep #(
     reg  [4:0]  stage_index;
     reg         stage_clean;
     reg         stage_first;
-    reg  [6:0]  report_tap;
+    reg         report_last;
     reg  [6:0]  report_below;
 
     integer i;
@@ -125,7 +173,8 @@ module link_sweep #(
             runs[i] = 25'd0;
 
     // Judge the tap
-    wire [6:0] tap        = report_tap;
+    // The run is compared with the best one straight from the entry, as longer or as
+    // long, which is all that grown > best_len needs.
     wire       prev_clean = !stage_first && entry[24];
     wire [6:0] run_len    = entry[23:17];
     wire       run_low    = entry[16];
@@ -133,9 +182,13 @@ module link_sweep #(
     wire       clean      = stage_clean;
 
     wire [6:0] grown   = !prev_clean ? 7'd1 : (run_len == 7'd127) ? run_len : run_len + 7'd1;
-    wire       low_now = prev_clean ? run_low : tap != 7'd0;
-    wire       ended   = !clean && prev_clean && run_len > best_len;
-    wire       topped  = clean && tap == 7'd127 && grown > best_len;
+    wire       low_now = prev_clean ? run_low : !stage_first;
+    wire       longer  = run_len > entry[15:9];
+    wire       as_long = run_len == entry[15:9];
+    wire       ended   = !clean && prev_clean && longer;
+    wire       grows   = prev_clean ? longer || as_long && run_len != 7'd127
+                                    : entry[15:9] == 7'd0;
+    wire       topped  = clean && report_last && grows;
 
     reg        judged;
     reg [4:0]  judged_index;
@@ -191,6 +244,7 @@ module link_sweep #(
     reg  [15:0] closing;
     reg  [6:0]  closing_excess;
     reg  [6:0]  closing_half_less;
+    reg         closing_far;
     reg  [4:0]  closing_index;
     reg         finishing;
 
@@ -205,7 +259,7 @@ module link_sweep #(
         if (closing_low && closing_high)
             to_centre = {1'b0, closing_len[6:1]};
         else if (closing_high)
-            to_centre = (closing_end >= HALF) ? HALF : {1'b0, closing_end[6:1]};
+            to_centre = closing_far ? HALF : {1'b0, closing_end[6:1]};
         else if (closing_low)
             to_centre = top_excess[6] ? {1'b0, closing_len[6:1]} : top_excess;
         else
@@ -223,114 +277,117 @@ module link_sweep #(
             pending           <= {N{1'b0}};
             clean_held        <= {N{1'b0}};
             pointer           <= 5'd0;
+            pointer_hot       <= {{(N-1){1'b0}}, 1'b1};
             entry             <= 25'd0;
             stage             <= 1'b0;
             stage_index       <= 5'd0;
             stage_clean       <= 1'b0;
             stage_first       <= 1'b0;
-            report_tap        <= 7'd0;
+            report_last       <= 1'b0;
             report_below      <= 7'd0;
             closing           <= 16'd0;
             closing_excess    <= 7'd0;
             closing_half_less <= 7'd0;
+            closing_far       <= 1'b0;
             closing_index     <= 5'd0;
             finishing         <= 1'b0;
             loaded            <= 1'b0;
             result            <= 20'd0;
             result_index      <= 5'd0;
+            result_hot        <= {N{1'b0}};
         end else begin
-            pending    <= (pending & ~(take ? pointer_bit : {N{1'b0}})) | report;
+            // A report that is not waiting has no bit to clear, so the pointer's bit is
+            // cleared whether it is taken or not.
+            pending    <= (pending & ~pointer_hot) | report;
             clean_held <= (clean_held & ~report) | (report_clean & report);
             if (report_now) begin
                 stage_first  <= tap_now == 7'd0;
-                report_tap   <= tap_now;
+                report_last  <= tap_now == 7'd127;
                 report_below <= tap_now - 7'd1;
             end
-            pointer    <= (pointer == LAST) ? 5'd0 : pointer + 5'd1;
+            pointer     <= (pointer == LAST) ? 5'd0 : pointer + 5'd1;
+            pointer_hot <= (pointer_hot << 1) | (pointer_hot >> LAST_N);
 
             // read
             stage       <= take;
             stage_index <= pointer;
-            stage_clean <= |(clean_held & pointer_bit);
+            stage_clean <= |(clean_held & pointer_hot);
             entry       <= runs[pointer];
 
             // after the last tap: take the run, then hand back the moves
-            finishing <= judged && report_tap == 7'd127;
-            if (judged && report_tap == 7'd127) begin
+            finishing <= judged && report_last;
+            if (judged && report_last) begin
                 closing           <= best_next;
                 closing_excess    <= best_next[15:9] - 7'd1 - HALF;
                 closing_half_less <= {1'b0, best_next[15:10]} - GUARD;
+                closing_far       <= best_next[8:2] >= HALF;
                 closing_index     <= judged_index;
             end
             loaded <= finishing;
-            if (finishing)
+            if (finishing) begin
                 result_index <= closing_index;
-            if (finishing)
-                result <= {closing_len < MIN_RUN, ~closing_end, to_centre, reach_cap};
-        end
-
-    // Local copies of the timebase and configuration
-    // copy_reg keeps them apart from the receivers' identical copies, which synthesis
-    // would otherwise merge into one flop at some receiver.
-    wire [1:0] lcyc_here;
-    wire [3:0] xnum_here;
-    wire       run_here;
-    reg  [3:0] retrain_last;
-    reg        act;
-
-    copy_reg #(.W(7)) u_copy (
-        .clk (clk),
-        .d   ({(lcyc == 2'd2) ? 2'd0 : lcyc + 2'd1, xnum_low, run}),
-        .q   ({lcyc_here, xnum_here, run_here})
-    );
-
-    always @(posedge clk) begin
-        auto_train <= auto_value;
-        act        <= lcyc_here == 2'd0;
-    end
-
-    // A new retrain value asks every receiver for a retrain
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            retrain_last <= 4'd0;
-            retrain      <= 1'b0;
-        end else begin
-            retrain_last <= retrain_value;
-            retrain      <= retrain_value != retrain_last;
+                result_hot   <= {{(N-1){1'b0}}, 1'b1} << closing_index;
+                result       <= {closing_len < MIN_RUN, ~closing_end, to_centre, reach_cap};
+            end
         end
 
     // The receiver being served
-    // Everything the control reads from it is registered here, two cycles after the
-    // current receiver last changed, so the reads are settled by the control's cycle.
+    // The control reads its mode, frame check, boundary and ready bit from flops loaded
+    // in link cycle 0, after the commands of the last crossing have landed. current
+    // only changes at the end of the control's cycle, so its one-hot copy is settled by
+    // then and picks the receiver with an AND-OR. Boundaries above 11 act as 11.
     reg  [4:0]   current;
+    reg  [N-1:0] current_hot;
     wire [4:0]   next_current = (current == LAST) ? 5'd0 : current + 5'd1;
-    wire [N-1:0] current_bit  = {{(N-1){1'b0}}, 1'b1} << current;
 
     reg  [N-1:0] ready;
-    reg  [2:0]   sel_mode;
+    reg  [2:0]   link_expect;
+    reg          sel_match;
+    reg          sel_scan_ready;
     reg          sel_violation;
     reg  [3:0]   sel_boundary;
-    reg          sel_ready;
+    reg          any_scan;
+    reg          join_sweep;
+    reg          sel_track;
+    reg          sweep_idle;
     reg  [N-1:0] scan_vector;
     reg  [N-1:0] wait_vector;
-    reg          any_scan;
-    reg          any_wait;
+
+    reg  [2:0]   mode_picked;
+    reg          violation_picked;
+    reg  [3:0]   boundary_picked;
+    reg          ready_picked;
 
     integer k;
-    always @(*)
+    always @(*) begin
+        mode_picked      = 3'd0;
+        violation_picked = 1'b0;
+        boundary_picked  = 4'd0;
+        ready_picked     = 1'b0;
         for (k = 0; k < N; k = k + 1) begin
-            scan_vector[k] = link_mode[3*k +: 3] == M_SCAN;
-            wait_vector[k] = link_mode[3*k +: 3] == M_WAIT;
+            scan_vector[k]   = link_mode[3*k +: 3] == M_SCAN;
+            wait_vector[k]   = link_mode[3*k +: 3] == M_WAIT;
+            mode_picked      = mode_picked | (link_mode[3*k +: 3] & {3{current_hot[k]}});
+            violation_picked = violation_picked | (link_violation[k] & current_hot[k]);
+            boundary_picked  = boundary_picked |
+                               (((boundary[4*k +: 4] > 4'd11) ? 4'd11 : boundary[4*k +: 4]) &
+                                {4{current_hot[k]}});
+            ready_picked     = ready_picked | (ready[k] & current_hot[k]);
         end
+    end
 
+    // A free control takes up a receiver with a result first, then starts a sweep when
+    // receivers wait and none is in one, then takes up a tracking receiver.
     always @(posedge clk) begin
-        sel_mode      <= link_mode[3*current +: 3];
-        sel_violation <= link_violation[current];
-        sel_boundary  <= boundary[4*current +: 4];
-        sel_ready     <= ready[current];
-        any_scan      <= |scan_vector;
-        any_wait      <= |wait_vector;
-        selected      <= current_bit;
+        sel_match      <= mode_picked == link_expect;
+        sel_scan_ready <= mode_picked == M_SCAN && ready_picked;
+        sel_violation  <= violation_picked;
+        sel_boundary   <= boundary_picked;
+        any_scan       <= |scan_vector;
+        join_sweep     <= |wait_vector && !(|scan_vector);
+        sel_track      <= mode_picked == M_TRACK;
+        sweep_idle     <= !(|scan_vector) && !(|wait_vector);
+        selected       <= current_hot;
     end
 
     // Per-receiver RAMs: the finder's result, and the state kept between visits as
@@ -353,66 +410,36 @@ module link_sweep #(
         visit_now  <= visits[current];
     end
 
-    // Control
-    localparam [3:0] S_FREE   = 4'd0,   // looking for a receiver to serve
-                     S_SCAN   = 4'd2,   // delay sweep of the waiting receivers
-                     S_SEEK   = 4'd3,   // to the centre of the eye
-                     S_ALIGN  = 4'd4,   // bit slip
-                     S_TRACK  = 4'd5,   // aligned, waiting for the probe crossing
-                     S_OUT    = 4'd6,   // probe, out to its tap
-                     S_DWELL  = 4'd7,   // probe, frames checked
-                     S_BACK   = 4'd8,   // probe, back to the centre
-                     S_WRAP   = 4'd9,   // delay moved by one bit time
-                     S_VERIFY = 4'd10;  // alignment checked after a wrap
-
-    reg [3:0] state;
-    reg [2:0] link_expect;
+    // Control registers
     reg [4:0] count;
     reg [1:0] rounds;
     reg       seek_second;
     reg       probe_up;
     reg       grazed;
     reg       wrap_up;
-    reg [4:0] excursion;
     reg [4:0] probe_taps;
     reg [6:0] centre_steps;
     reg [3:0] position;
     reg [4:0] start_bit;
     reg       settling;
 
-    // Moves still owed to the delay line, and their direction
-    reg [6:0] steps;
+    // Moves owed to the delay line, and their direction
+    // A move is taken off owed when MOVE is raised, so owed plus MOVE is what is left.
+    // turn is what owed becomes if the probe meets the eye edge now: the taps out so
+    // far, or owed on the way back, plus EYE_GUARD, because the edge found is EYE_GUARD
+    // taps closer than the centre assumed.
+    reg [6:0] owed;
+    reg [6:0] turn;
     reg       down;
     reg       move;
     reg       direction;
     reg       direction_set;
 
-    wire line_free  = steps == 7'd0 && !move;
-    wire probe_tick = xnum_here == 4'd15;
-    wire serving    = state != S_FREE && state != S_SCAN;
-    wire left       = serving && sel_mode != link_expect;
-    wire scan_end   = state == S_SCAN && any_scan && count == SCAN_LAST;
+    wire move_start = run_here && !state[S_FREE] && !move && owed != 7'd0 && !act &&
+                      direction == down && direction_set;
 
-    assign scan_first     = state == S_SCAN && count == SCAN_FIRST;
-    assign line_move      = move;
-    assign line_direction = direction;
-
-    // The control's state only changes at the end of its cycle, so these copies are
-    // right in the next control cycle, where the receivers use them. The sweep's first
-    // move comes crossings after the state changes.
-    wire probing_now = state == S_OUT || state == S_DWELL || state == S_BACK && !grazed;
-
-    always @(posedge clk) begin
-        group_moving <= state == S_SCAN;
-        probe_armed  <= probing_now;
-        verify_count <= state == S_VERIFY && !settling;
-    end
-
-    // Sweep reports at the last window of each tap
-    assign report_now = act && run_here && scan_end;
-    assign report     = report_now ? scan_vector : {N{1'b0}};
-
-    // The tap near either end of the line, a cycle late
+    // The tap near either end of the line, a cycle late. The plan only looks at them in
+    // tracking, where the line stands still.
     reg tap_low;
     reg tap_high;
 
@@ -421,325 +448,496 @@ module link_sweep #(
         tap_high <= tap_now > WRAP_HIGH;
     end
 
-    wire probe_hit_now = act && sel_violation && !left && probing_now;
+    // Plan for the control's cycle
+    // In link cycle 0 every condition and value that depends on the control's own
+    // registers is worked out for the current state, with owed and the tap as they will
+    // be in cycle 1, and held in plan flops that are high only in cycle 1. The control's
+    // cycle then only adds what it learns from the served receiver: whether it is still
+    // in the expected mode (if not, the control is freed), its frame check and, in the
+    // sweep, whether any receiver is left in it. run is taken straight from the
+    // timebase here, because run_here in cycle 1 is run in cycle 0.
 
-    // A probe that meets the edge of the eye finds that edge EYE_GUARD taps closer than
-    // the centre assumed, so the way back is EYE_GUARD taps longer.
-    reg  [6:0] way_back;
-    wire [6:0] way_back_hit = way_back + GUARD;
+    // Compares for the plan, from cycle 2
+    // The counts, the slip position and the rounds only change in the control's cycle,
+    // and no move ends in cycle 2, so these hold in cycle 0. owed can still lose the
+    // move raised in cycle 2, which owed_done allows for. The timebase only shortens a
+    // crossing when the link clock slips, and stops then, so the control's cycle always
+    // comes two cycles after a cycle 2.
+    reg count_scan_end;
+    reg count_scan_before_first;
+    reg count_wait_end;
+    reg count_align_end;
+    reg count_dwell_end;
+    reg last_try;
+    reg owed_done;
+    reg tap_is_top;
+    reg tap_is_top_less;
+    reg tap_is_zero;
 
-    always @(*)
-        case (state)
-            S_OUT:   way_back = {2'b00, excursion} + {6'd0, move};
-            S_DWELL: way_back = {2'b00, probe_taps};
-            default: way_back = steps - {6'd0, move};
-        endcase
+    always @(posedge clk) begin
+        count_scan_end          <= count == SCAN_LAST;
+        count_scan_before_first <= count == SCAN_FIRST - 5'd1;
+        count_wait_end          <= count == 5'd3;
+        count_align_end         <= count == ALIGN_LAST;
+        count_dwell_end         <= count == DWELL_LAST;
+        last_try                <= position == 4'd11 && rounds == 2'd3;
+        owed_done               <= !run_here || owed == 7'd0 || owed == 7'd1 && move_start;
+        tap_is_top              <= tap_now == 7'd127;
+        tap_is_top_less         <= tap_now == 7'd126;
+        tap_is_zero             <= tap_now == 7'd0;
+    end
+
+    wire upcoming  = lcyc_here == 2'd0;
+    wire running   = run_here;
+    wire starting  = upcoming && run;
+    wire line_done = !running || owed_done;
+    wire tap_top   = move ? (direction ? tap_is_zero : tap_is_top_less) : tap_is_top;
+    wire to_wrap   = (tap_low || tap_high) && line_done;
 
     // Alignment acquired: the boundary decides the frame's crossing. Wrap: one bit time
-    // more delay moves the start bit one position later. Both are registered, because
-    // their inputs stay still for crossings before they are used.
-    wire [3:0] boundary_used = (sel_boundary > 4'd11) ? 4'd11 : sel_boundary;
-    wire [5:0] distance      = {1'b0, start_bit} - {2'b00, boundary_used};
+    // more delay moves the start bit one position later, and a start bit that would
+    // cross the boundary loses the link instead. Their inputs stay still for crossings
+    // before they are used.
+    wire [5:0] distance      = {1'b0, start_bit} - {2'b00, sel_boundary};
     wire [3:0] next_position = (position == 4'd11) ? 4'd0 : position + 4'd1;
+    wire [3:0] prev_position = (position == 4'd0) ? 4'd11 : position - 4'd1;
 
     reg [4:0] acquired;
-    reg [3:0] wrapped_position;
     reg [4:0] wrapped_start;
     reg       wrap_too_far;
 
     always @(posedge clk) begin
-        acquired         <= (position >= boundary_used) ? {1'b0, position} + 5'd2
-                                                        : {1'b0, position} + 5'd14;
-        wrapped_position <= wrap_up ? next_position
-                                    : ((position == 4'd0) ? 4'd11 : position - 4'd1);
-        wrapped_start    <= wrap_up ? start_bit + 5'd1 : start_bit - 5'd1;
-        wrap_too_far     <= wrap_up ? distance >= 6'd15 : distance == 6'd0;
+        acquired      <= (position >= sel_boundary) ? {1'b0, position} + 5'd2
+                                                    : {1'b0, position} + 5'd14;
+        wrapped_start <= wrap_up ? start_bit + 5'd1 : start_bit - 5'd1;
+        wrap_too_far  <= wrap_up ? distance >= 6'd15 : distance == 6'd0;
     end
 
-    // Writes to the receiver land a cycle after the control's, in link cycle 2
-    task order;
-        input [2:0] to_mode;
-        begin
-            command        <= current_bit;
-            command_expect <= link_expect;
-            command_mode   <= to_mode;
-            link_expect    <= to_mode;
-        end
-    endtask
+    // Plan flops, by state
+    wire serve     = starting && running;
+    wire s_scan    = serve && state[S_SCAN];
+    wire s_seek    = serve && state[S_SEEK] && line_done;
+    wire s_align   = serve && state[S_ALIGN] && !settling;
+    wire s_track   = serve && state[S_TRACK];
+    wire s_out     = serve && state[S_OUT];
+    wire s_dwell   = serve && state[S_DWELL];
+    wire s_back    = serve && state[S_BACK];
+    wire s_wrap    = serve && state[S_WRAP] && line_done;
+    wire s_verify  = serve && state[S_VERIFY] && !settling;
+    wire judge_end = (s_align || s_verify) && count_align_end;
 
-    // The receiver goes back to tracking or is lost, and the next one is looked at
-    task hand_back;
-        input [2:0] to_mode;
-        input       up;
-        input [3:0] at_position;
-        input [4:0] at_start;
-        begin
-            order(to_mode);
-            state            <= S_FREE;
-            current          <= next_current;
-            visit_write      <= 1'b1;
-            visit_index      <= current;
-            visit_data       <= {up, probe_taps, at_position, at_start, tap_now};
+    reg       plan_free;
+    reg       plan_serving;
+    reg       plan_scan_step;
+    reg       plan_scan_report;
+    reg       plan_scan_end;
+    reg       plan_scan_first;
+    reg       plan_seek_centre;
+    reg       plan_seek_done;
+    reg       plan_slip;
+    reg       plan_acquire;
+    reg       plan_settled;
+    reg       plan_track_wrap;
+    reg       plan_track_probe;
+    reg       plan_probing;
+    reg       plan_out_end;
+    reg       plan_dwell_end;
+    reg       plan_wrap_end;
+    reg       plan_back_end;
+    reg       plan_back_clean_end;
+    reg       plan_count_clear;
+    reg       plan_count_clear_clean;
+    reg       plan_count_step;
+    reg       plan_count_step_clean;
+    reg       plan_order;
+    reg       plan_order_violation;
+    reg       plan_order_clean;
+    reg       plan_hand_back_violation;
+    reg       plan_hand_back_clean;
+    reg       plan_owed_load;
+    reg       plan_owed_load_clean;
+    reg [2:0] plan_mode_violation;
+    reg [2:0] plan_mode_clean;
+    reg [6:0] plan_owed;
+    reg       plan_down;
+    reg [3:0] plan_position;
+
+    always @(posedge clk) begin
+        plan_free                  <= starting && (state[S_FREE] || !running);
+        plan_serving               <= serve && !state[S_FREE] && !state[S_SCAN];
+
+        // sweep: one window of frames per tap
+        plan_scan_step             <= s_scan && !count_scan_end;
+        plan_scan_report           <= s_scan && count_scan_end;
+        plan_scan_end              <= s_scan && count_scan_end && tap_top;
+        plan_scan_first            <= s_scan && count_scan_before_first;
+
+        // seek, then slip until ALIGN_RUN clean frames, a wrap and its check
+        plan_seek_centre           <= s_seek && !seek_second;
+        plan_seek_done             <= s_seek && seek_second && count_wait_end;
+        plan_slip                  <= s_align;
+        plan_acquire               <= s_align && count_align_end;
+        plan_settled               <= serve && (state[S_ALIGN] || state[S_VERIFY]) && settling;
+        plan_wrap_end              <= s_wrap && count_wait_end;
+
+        // tracking and the probe
+        plan_track_wrap            <= s_track && to_wrap;
+        plan_track_probe           <= s_track && !to_wrap;
+        plan_probing               <= s_out || s_dwell || s_back && !grazed;
+        plan_out_end               <= s_out && line_done;
+        plan_dwell_end             <= s_dwell && count_dwell_end;
+        plan_back_end              <= s_back && grazed && line_done;
+        plan_back_clean_end        <= s_back && !grazed && line_done;
+
+        // count: cleared or stepped, whatever the frame check, or only on one outcome
+        plan_count_clear           <= s_seek && (!seek_second || count_wait_end) ||
+                                      s_track && to_wrap || s_wrap && count_wait_end;
+        plan_count_clear_clean     <= s_out && line_done;
+        plan_count_step            <= s_seek && seek_second && !count_wait_end ||
+                                      s_wrap && !count_wait_end;
+        plan_count_step_clean      <= (s_align || s_verify) && !count_align_end ||
+                                      s_dwell && !count_dwell_end;
+
+        // orders to the receiver and its hand-back
+        plan_order                 <= s_seek && seek_second && count_wait_end ||
+                                      s_track && to_wrap || s_back && grazed && line_done;
+        plan_order_violation       <= s_align || s_verify;
+        plan_order_clean           <= judge_end || s_back && !grazed && line_done;
+        plan_hand_back_violation   <= s_align && last_try || s_verify ||
+                                      s_back && grazed && line_done;
+        plan_hand_back_clean       <= judge_end || s_back && line_done;
+        plan_mode_violation        <= state[S_ALIGN] && last_try || state[S_VERIFY] ?
+                                      M_LOST :
+                                      state[S_BACK] ? M_TRACK :
+                                      state[S_TRACK] && !to_wrap ? M_PROBE : M_TRAIN;
+        plan_mode_clean            <= state[S_ALIGN] || state[S_VERIFY] || state[S_BACK] ?
+                                      M_TRACK :
+                                      state[S_TRACK] && !to_wrap ? M_PROBE : M_TRAIN;
+
+        // moves: the next leg of the line and its direction
+        plan_owed_load             <= s_seek && !seek_second || s_track && to_wrap;
+        plan_owed_load_clean       <= s_out && line_done || s_dwell && count_dwell_end;
+        plan_owed                  <= state[S_SCAN]  ? 7'd1 :
+                                      state[S_SEEK]  ? centre_steps :
+                                      state[S_TRACK] && to_wrap ? UI :
+                                      state[S_OUT] && PROBE_DWELL != 0 ? 7'd0 :
+                                                       {2'b00, probe_taps};
+        plan_down                  <= state[S_SCAN]  ? 1'b0 :
+                                      state[S_SEEK]  ? down :
+                                      state[S_TRACK] ? (to_wrap ? !tap_low : !probe_up) :
+                                                       probe_up;
+
+        // slip position and start bit written to the receiver
+        plan_position              <= state[S_SEEK] ? 4'd0 :
+                                      state[S_ALIGN] || wrap_up ? next_position :
+                                                                  prev_position;
+    end
+
+    // Actions in the control's cycle
+    // Each is a plan flop with what the control learns from the served receiver, and
+    // they exclude one another. kept is the served receiver still in the mode that the
+    // control expects.
+    wire kept      = sel_match;
+    wire violation = sel_violation;
+    wire clean_now = !sel_violation;
+    wire quit      = plan_serving && !sel_match ||
+                     (plan_scan_step || plan_scan_report) && !any_scan;
+
+    wire free_lost   = plan_free && sel_scan_ready && result_now[19];
+    wire free_seek   = plan_free && sel_scan_ready && !result_now[19];
+    wire free_claim  = plan_free && sel_scan_ready;
+    wire free_sweep  = plan_free && !sel_scan_ready && join_sweep;
+    wire free_track  = plan_free && !sel_scan_ready && sel_track && sweep_idle;
+    wire free_skip   = plan_free && !sel_scan_ready && !join_sweep && !(sel_track && sweep_idle);
+
+    wire scan_step   = any_scan && plan_scan_step;
+    wire scan_report = any_scan && plan_scan_report;
+    wire scan_end    = any_scan && plan_scan_end;
+    wire scan_next   = scan_report && !plan_scan_end;
+
+    wire seek_centre = kept && plan_seek_centre;
+    wire seek_done   = kept && plan_seek_done;
+    wire slip        = kept && violation && plan_slip;
+    wire acquire     = kept && clean_now && plan_acquire;
+    wire settled     = kept && plan_settled;
+    wire track_wrap  = kept && plan_track_wrap;
+    wire track_probe = kept && probe_tick && plan_track_probe;
+    wire probe_hit   = kept && violation && plan_probing;
+    wire out_end     = kept && clean_now && plan_out_end;
+    wire dwell_end   = kept && clean_now && plan_dwell_end;
+    wire wrap_end    = kept && plan_wrap_end;
+    wire wrap_lost   = wrap_end && wrap_too_far;
+    wire wrap_verify = wrap_end && !wrap_too_far;
+
+    wire ordered     = kept && (plan_order || violation && plan_order_violation ||
+                                clean_now && plan_order_clean) || track_probe || wrap_end;
+    wire hand_back   = kept && (violation ? plan_hand_back_violation : plan_hand_back_clean) ||
+                       wrap_lost;
+    wire advance     = free_lost || free_skip || hand_back;
+    wire back_end    = kept && (plan_back_end || clean_now && plan_back_clean_end);
+
+    wire count_clear = free_sweep || scan_report || slip ||
+                       kept && (plan_count_clear || clean_now && plan_count_clear_clean);
+    wire count_step  = scan_step ||
+                       kept && (plan_count_step || clean_now && plan_count_step_clean);
+    wire owed_load   = scan_next || track_probe ||
+                       kept && (plan_owed_load || clean_now && plan_owed_load_clean);
+    wire [2:0] order_mode = wrap_lost ? M_LOST :
+                            violation ? plan_mode_violation : plan_mode_clean;
+    wire [4:0] start_new  = state[S_ALIGN] ? acquired : wrapped_start;
+
+    wire [N-1:0] ready_loaded = ready | (loaded ? result_hot : {N{1'b0}});
+
+    // Control state
+    always @(posedge clk or posedge rst)
+        if (rst)
+            state <= FREE_ONLY;
+        else if (!running || quit || scan_end || hand_back)
+            state <= FREE_ONLY;
+        else
+            (* parallel_case *)
+            case (1'b1)
+                free_sweep:            state <= 10'd1 << S_SCAN;
+                free_seek:             state <= 10'd1 << S_SEEK;
+                free_track:            state <= 10'd1 << S_TRACK;
+                seek_done:             state <= 10'd1 << S_ALIGN;
+                track_wrap:            state <= 10'd1 << S_WRAP;
+                track_probe:           state <= 10'd1 << S_OUT;
+                out_end:               state <= 10'd1 << (PROBE_DWELL == 0 ? S_BACK : S_DWELL);
+                probe_hit, dwell_end:  state <= 10'd1 << S_BACK;
+                wrap_verify:           state <= 10'd1 << S_VERIFY;
+                default:               state <= state;
+            endcase
+
+    // The receiver served, and the orders it gets
+    // Writes to the receiver land a cycle after the control's, in link cycle 2. A
+    // receiver handed back goes to tracking or is lost, its state is kept for the next
+    // visit, and the next one is looked at.
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            current        <= 5'd0;
+            current_hot    <= {{(N-1){1'b0}}, 1'b1};
+            command        <= {N{1'b0}};
+            command_expect <= M_IDLE;
+            command_mode   <= M_IDLE;
+            link_expect    <= M_IDLE;
+            visit_write    <= 1'b0;
+        end else begin
+            if (advance) begin
+                current     <= next_current;
+                current_hot <= (current_hot << 1) | (current_hot >> LAST_N);
+            end
+
+            command <= (ordered || free_claim) ? current_hot : {N{1'b0}};
+            if (ordered) begin
+                command_expect <= link_expect;
+                command_mode   <= order_mode;
+                link_expect    <= order_mode;
+            end else if (free_claim) begin
+                command_expect <= M_SCAN;
+                command_mode   <= result_now[19] ? M_LOST : M_TRAIN;
+                link_expect    <= result_now[19] ? M_SCAN : M_TRAIN;
+            end else if (free_track)
+                link_expect <= M_TRACK;
+
+            visit_write <= hand_back;
         end
-    endtask
+
+    always @(posedge clk) begin
+        visit_index <= current;
+        visit_data  <= {state[S_BACK] ? ~probe_up : probe_up, probe_taps,
+                        state[S_WRAP] ? plan_position : position,
+                        state[S_WRAP] || state[S_ALIGN] && clean_now ? start_new : start_bit,
+                        tap_now};
+    end
+
+    // Receivers with a result waiting
+    always @(posedge clk or posedge rst)
+        if (rst)
+            ready <= {N{1'b0}};
+        else if (free_sweep)
+            ready <= {N{1'b0}};
+        else if (free_claim)
+            ready <= ready_loaded & ~current_hot;
+        else
+            ready <= ready_loaded;
+
+    // Slip position, start bit and their writes to the receiver
+    // The frame after a slip may mix both positions and is not judged.
+    wire new_place = seek_done || slip || wrap_end;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            state            <= S_FREE;
-            link_expect      <= M_IDLE;
-            current          <= 5'd0;
-            ready            <= {N{1'b0}};
-            command          <= {N{1'b0}};
-            command_expect   <= M_IDLE;
-            command_mode     <= M_IDLE;
+            position         <= 4'd0;
+            start_bit        <= 5'd2;
+            settling         <= 1'b0;
+            rounds           <= 2'd0;
             command_position <= 1'b0;
             command_start    <= 1'b0;
             new_position     <= 4'd0;
             new_start        <= 5'd2;
-            group_start      <= 1'b0;
-            visit_write      <= 1'b0;
-            visit_index      <= 5'd0;
-            visit_data       <= 22'd0;
-            count            <= 5'd0;
-            rounds           <= 2'd0;
-            seek_second      <= 1'b0;
-            probe_up         <= 1'b0;
-            grazed           <= 1'b0;
-            wrap_up          <= 1'b0;
-            excursion        <= 5'd0;
-            probe_taps       <= 5'd4;
-            centre_steps     <= 7'd0;
-            tap_now          <= 7'd0;
-            position         <= 4'd0;
-            start_bit        <= 5'd2;
-            settling         <= 1'b0;
-            steps            <= 7'd0;
-            down             <= 1'b0;
         end else begin
-            command          <= {N{1'b0}};
-            command_position <= 1'b0;
-            command_start    <= 1'b0;
-            group_start      <= 1'b0;
-            visit_write      <= 1'b0;
+            command_position <= new_place;
+            command_start    <= acquire || wrap_end;
 
-            if (loaded)
-                ready[result_index] <= 1'b1;
+            if (new_place) begin
+                position     <= plan_position;
+                new_position <= plan_position;
+            end else if (free_track)
+                position <= visit_now[15:12];
 
-            if (move) begin
-                steps   <= steps - 7'd1;
-                tap_now <= tap_now + {{6{direction}}, 1'b1};
-                if (state == S_OUT)
-                    excursion <= excursion + 5'd1;
-            end
+            if (acquire || wrap_end) begin
+                start_bit <= start_new;
+                new_start <= start_new;
+            end else if (free_track)
+                start_bit <= visit_now[11:7];
 
-            if (!run_here) begin
-                state <= S_FREE;
-                steps <= 7'd0;
-            end else if (act) begin
-                if (left || state == S_SCAN && !any_scan) begin
-                    // the receiver went on its own, or the sweep has no one left
-                    state <= S_FREE;
-                    steps <= 7'd0;
-                end else
-                    case (state)
-                        S_FREE:
-                            if (sel_mode == M_SCAN && sel_ready) begin
-                                ready[current] <= 1'b0;
-                                link_expect    <= M_SCAN;
-                                if (result_now[19]) begin
-                                    command        <= current_bit;
-                                    command_expect <= M_SCAN;
-                                    command_mode   <= M_LOST;
-                                    current        <= next_current;
-                                end else begin
-                                    command        <= current_bit;
-                                    command_expect <= M_SCAN;
-                                    command_mode   <= M_TRAIN;
-                                    link_expect    <= M_TRAIN;
-                                    state          <= S_SEEK;
-                                    steps          <= result_now[18:12];
-                                    down           <= 1'b1;
-                                    centre_steps   <= result_now[11:5];
-                                    probe_taps     <= result_now[4:0];
-                                    probe_up       <= 1'b0;
-                                    seek_second    <= 1'b0;
-                                    tap_now        <= 7'd127;
-                                end
-                            end else if (any_wait && !any_scan) begin
-                                // every waiting receiver joins the sweep at tap 0
-                                state         <= S_SCAN;
-                                group_start   <= 1'b1;
-                                ready         <= {N{1'b0}};
-                                count         <= 5'd0;
-                                tap_now       <= 7'd0;
-                            end else if (sel_mode == M_TRACK && !any_scan) begin
-                                state         <= S_TRACK;
-                                link_expect   <= M_TRACK;
-                                probe_up      <= visit_now[21];
-                                probe_taps    <= visit_now[20:16];
-                                position      <= visit_now[15:12];
-                                start_bit     <= visit_now[11:7];
-                                tap_now       <= visit_now[6:0];
-                            end else
-                                current <= next_current;
+            if (seek_done)
+                rounds <= 2'd0;
+            else if (slip && position == 4'd11)
+                rounds <= rounds + 2'd1;
 
-                        S_SCAN: begin
-                            count <= count + 5'd1;
-                            if (count == SCAN_LAST) begin
-                                count <= 5'd0;
-                                if (tap_now == 7'd127)
-                                    state <= S_FREE;
-                                else begin
-                                    steps <= 7'd1;
-                                    down  <= 1'b0;
-                                end
-                            end
-                        end
-
-                        // Down to the end of the best run, then on to its centre
-                        S_SEEK:
-                            if (line_free) begin
-                                if (!seek_second) begin
-                                    steps       <= centre_steps;
-                                    seek_second <= 1'b1;
-                                    count       <= 5'd0;
-                                end else begin
-                                    count <= count + 5'd1;
-                                    if (count == 5'd3) begin
-                                        state            <= S_ALIGN;
-                                        count            <= 5'd0;
-                                        rounds           <= 2'd0;
-                                        position         <= 4'd0;
-                                        settling         <= 1'b1;
-                                        order(M_TRAIN);
-                                        command_position <= 1'b1;
-                                        new_position     <= 4'd0;
-                                    end
-                                end
-                            end
-
-                        // The frame after a slip may mix both positions and is not judged.
-                        S_ALIGN:
-                            if (settling)
-                                settling <= 1'b0;
-                            else if (sel_violation) begin
-                                position         <= next_position;
-                                settling         <= 1'b1;
-                                count            <= 5'd0;
-                                command_position <= 1'b1;
-                                new_position     <= next_position;
-                                if (position == 4'd11) begin
-                                    rounds <= rounds + 2'd1;
-                                    if (rounds == 2'd3)
-                                        hand_back(M_LOST, probe_up, position, start_bit);
-                                    else
-                                        order(M_TRAIN);
-                                end else
-                                    order(M_TRAIN);
-                            end else if (count == ALIGN_LAST) begin
-                                start_bit     <= acquired;
-                                command_start <= 1'b1;
-                                new_start     <= acquired;
-                                hand_back(M_TRACK, probe_up, position, acquired);
-                            end else
-                                count <= count + 5'd1;
-
-                        S_TRACK:
-                            if ((tap_low || tap_high) && line_free) begin
-                                state   <= S_WRAP;
-                                wrap_up <= tap_low;
-                                steps   <= UI;
-                                down    <= !tap_low;
-                                count   <= 5'd0;
-                                order(M_TRAIN);
-                            end else if (probe_tick) begin
-                                state     <= S_OUT;
-                                grazed    <= 1'b0;
-                                excursion <= 5'd0;
-                                steps     <= {2'b00, probe_taps};
-                                down      <= !probe_up;
-                                order(M_PROBE);
-                            end
-
-                        // Probe: out, dwell, back. A violation on the way out, at the
-                        // dwell or early on the way back turns the probe round at once.
-                        S_OUT, S_DWELL, S_BACK:
-                            if (probe_hit_now) begin
-                                state  <= S_BACK;
-                                grazed <= 1'b1;
-                                steps  <= way_back_hit;
-                                down   <= probe_up;
-                            end else if (state == S_OUT) begin
-                                if (line_free) begin
-                                    state <= (PROBE_DWELL == 0) ? S_BACK : S_DWELL;
-                                    steps <= (PROBE_DWELL == 0) ? {2'b00, probe_taps} : 7'd0;
-                                    down  <= probe_up;
-                                    count <= 5'd0;
-                                end
-                            end else if (state == S_DWELL) begin
-                                if (count == DWELL_LAST) begin
-                                    state <= S_BACK;
-                                    steps <= {2'b00, probe_taps};
-                                end else
-                                    count <= count + 5'd1;
-                            end else if (line_free) begin
-                                probe_up <= ~probe_up;
-                                hand_back(M_TRACK, ~probe_up, position, start_bit);
-                            end
-
-                        S_WRAP:
-                            if (line_free) begin
-                                count <= count + 5'd1;
-                                if (count == 5'd3) begin
-                                    count            <= 5'd0;
-                                    position         <= wrapped_position;
-                                    start_bit        <= wrapped_start;
-                                    settling         <= 1'b1;
-                                    command_position <= 1'b1;
-                                    new_position     <= wrapped_position;
-                                    command_start    <= 1'b1;
-                                    new_start        <= wrapped_start;
-                                    if (wrap_too_far)
-                                        hand_back(M_LOST, probe_up, wrapped_position, wrapped_start);
-                                    else begin
-                                        state <= S_VERIFY;
-                                        order(M_TRAIN);
-                                    end
-                                end
-                            end
-
-                        S_VERIFY:
-                            if (settling)
-                                settling <= 1'b0;
-                            else if (sel_violation)
-                                hand_back(M_LOST, probe_up, position, start_bit);
-                            else if (count == ALIGN_LAST)
-                                hand_back(M_TRACK, probe_up, position, start_bit);
-                            else
-                                count <= count + 5'd1;
-
-                        default:
-                            state <= S_FREE;
-                    endcase
-            end
+            if (new_place)
+                settling <= 1'b1;
+            else if (settled)
+                settling <= 1'b0;
         end
+
+    // Frame and settle counts
+    always @(posedge clk or posedge rst)
+        if (rst)
+            count <= 5'd0;
+        else if (count_clear)
+            count <= 5'd0;
+        else if (count_step)
+            count <= count + 5'd1;
+
+    // Line moves owed, their direction and the tap
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            owed <= 7'd0;
+            turn <= 7'd0;
+            down <= 1'b0;
+        end else begin
+            (* parallel_case *)
+            case (1'b1)
+                !running, quit: owed <= 7'd0;
+                free_seek:      owed <= result_now[18:12];
+                probe_hit:      owed <= turn;
+                owed_load:      owed <= plan_owed;
+                move_start:     owed <= owed - 7'd1;
+                default:        owed <= owed;
+            endcase
+
+            (* parallel_case *)
+            case (1'b1)
+                track_probe:    turn <= GUARD;
+                out_end:        turn <= {2'b00, probe_taps} + GUARD;
+                probe_hit:      turn <= turn + GUARD;
+                move_start:     turn <= state[S_BACK] ? turn - 7'd1 : turn + 7'd1;
+                default:        turn <= turn;
+            endcase
+
+            if (free_seek)
+                down <= 1'b1;
+            else if (owed_load || probe_hit)
+                down <= plan_down;
+        end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            tap_now <= 7'd0;
+        else
+            (* parallel_case *)
+            case (1'b1)
+                free_seek:  tap_now <= 7'd127;
+                free_sweep: tap_now <= 7'd0;
+                free_track: tap_now <= visit_now[6:0];
+                move:       tap_now <= tap_now + {{6{direction}}, 1'b1};
+                default:    tap_now <= tap_now;
+            endcase
+
+    // Per-visit settings
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            probe_up     <= 1'b0;
+            probe_taps   <= 5'd4;
+            centre_steps <= 7'd0;
+            seek_second  <= 1'b0;
+            grazed       <= 1'b0;
+            wrap_up      <= 1'b0;
+            group_start  <= 1'b0;
+        end else begin
+            group_start <= free_sweep;
+
+            if (free_seek) begin
+                probe_up     <= 1'b0;
+                probe_taps   <= result_now[4:0];
+                centre_steps <= result_now[11:5];
+                seek_second  <= 1'b0;
+            end else if (free_track) begin
+                probe_up   <= visit_now[21];
+                probe_taps <= visit_now[20:16];
+            end else if (back_end)
+                probe_up <= ~probe_up;
+
+            if (seek_centre)
+                seek_second <= 1'b1;
+
+            if (track_probe)
+                grazed <= 1'b0;
+            else if (probe_hit)
+                grazed <= 1'b1;
+
+            if (track_wrap)
+                wrap_up <= tap_low;
+        end
+
+    // Copies for the receivers
+    // The control's state only changes at the end of its cycle, so these copies are
+    // right in the next control cycle, where the receivers use them. The sweep's first
+    // move comes crossings after the state changes. scan_first is made in the control's
+    // cycle from the count it leaves behind, since the receivers take it in cycle 2.
+    wire probing_now = state[S_OUT] || state[S_DWELL] || state[S_BACK] && !grazed;
+
+    always @(posedge clk) begin
+        group_moving <= state[S_SCAN];
+        probe_armed  <= probing_now;
+        verify_count <= state[S_VERIFY] && !settling;
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            scan_first <= 1'b0;
+        else if (!running)
+            scan_first <= 1'b0;
+        else if (act)
+            scan_first <= any_scan && plan_scan_first;
+
+    assign line_move      = move;
+    assign line_direction = direction;
+
+    // Sweep reports at the last window of each tap
+    assign report_now = scan_report;
+    assign report     = report_now ? scan_vector : {N{1'b0}};
 
     // Delay line moves
     // Up to one tap every second link cycle: MOVE is high for one cycle and the tap
     // counts on its falling edge. DIRECTION changes only while MOVE is low, a cycle ahead
     // of the move that needs it, and is set once at the start of every visit, since the
-    // receiver's own copy may differ. No move starts in the control's cycle, where steps
+    // receiver's own copy may differ. No move starts in the control's cycle, where owed
     // and down may change.
     always @(posedge clk or posedge rst)
         if (rst) begin
             move          <= 1'b0;
             direction     <= 1'b0;
-        end else if (!run_here || state == S_FREE) begin
+            direction_set <= 1'b0;
+        end else if (!running || state[S_FREE]) begin
             move          <= 1'b0;
             direction_set <= 1'b0;
         end else if (move)
             move <= 1'b0;
-        else if (steps != 7'd0 && !act) begin
+        else if (owed != 7'd0 && !act) begin
             if (direction == down && direction_set)
                 move <= 1'b1;
             else begin

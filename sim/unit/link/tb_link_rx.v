@@ -232,12 +232,26 @@ module tb_link_rx;
     // first sample to its write
     reg [14:0] far_tap = 15'd0;
     // While a probe is out, the dwell and the first taps either side of it are far
-    // The controller leads the receiver's delay line by a cycle.
-    wire       probing = u_sweep.state >= 4'd6 && u_sweep.state <= 4'd8;
-    wire       far_now = u_sweep.state == 4'd7 ||
-                         u_sweep.state == 4'd6 && u_sweep.steps <= 7'd3 ||
-                         u_sweep.state == 4'd8 && u_sweep.excursion + 5'd3 >= u_sweep.probe_taps &&
-                         u_sweep.steps + 7'd3 >= {2'b00, u_sweep.probe_taps} + (u_sweep.grazed ? 7'd16 : 7'd0);
+    // The controller leads the receiver's delay line by a cycle. remaining counts the
+    // move under way, and excursion the taps that the probe went out.
+    wire       in_out   = u_sweep.state[u_sweep.S_OUT];
+    wire       in_dwell = u_sweep.state[u_sweep.S_DWELL];
+    wire       in_back  = u_sweep.state[u_sweep.S_BACK];
+    wire [6:0] remaining = u_sweep.owed + {6'd0, u_sweep.move};
+    reg  [4:0] excursion = 5'd0;
+
+    always @(posedge clk)
+        if (u_sweep.state[u_sweep.S_TRACK])
+            excursion <= 5'd0;
+        else if (in_out && u_sweep.move)
+            excursion <= excursion + 5'd1;
+
+    wire       probing = in_out || in_dwell || in_back;
+    wire       far_now = in_dwell ||
+                         in_out && remaining <= 7'd3 ||
+                         in_back && excursion + 5'd3 >= u_sweep.probe_taps &&
+                         remaining + 7'd3 >=
+                         {2'b00, u_sweep.probe_taps} + (u_sweep.grazed ? 7'd16 : 7'd0);
     wire       probe_exposed = |far_tap;
 
     always @(posedge clk)
@@ -261,6 +275,12 @@ module tb_link_rx;
 
     reg selected_q = 1'b0;
     reg armed_q = 1'b0;
+    reg first_q = 1'b0;
+    reg moving_q = 1'b0;
+    reg verify_q = 1'b0;
+    reg move_q = 1'b0;
+    reg direction_q = 1'b0;
+    reg run_q = 1'b0;
 
     always @(posedge clk) begin
         xabs = xcount + (((xnum - xcount) % 4096 + 4096 + 2048) % 4096 - 2048);
@@ -270,12 +290,27 @@ module tb_link_rx;
         // The write stage takes the frame selection of cycle 2 from cycle 1, and the
         // quarantine takes the probe selection of cycle 1 from cycle 0, which holds only
         // while the sweep's commands land in cycle 2 and its selection changes at its end.
-        if (command || u_rx.command_position || u_rx.command_start)
+        if (command || u_rx.command_position || u_rx.command_start || u_rx.group_start)
             check(lcyc == 2'd2, "commands only in link cycle 2");
         if (!u_rx.rst_here && (selected !== selected_q || u_rx.probe_armed !== armed_q))
             check(lcyc == 2'd0, "probe selection changes only at the end of link cycle 2");
         selected_q <= selected;
         armed_q    <= u_rx.probe_armed;
+        // The sweep's delay line moves and scan window keep out of the crossing edge
+        if (line_move)
+            check(lcyc != 2'd2, "no line move in link cycle 2");
+        if (line_direction !== direction_q)
+            check(!line_move && !move_q, "line direction changes only while MOVE is low");
+        if (run && run_q && scan_first !== first_q)
+            check(lcyc == 2'd2, "scan_first changes only at the end of link cycle 1");
+        if (run && run_q && (group_moving !== moving_q || verify_count !== verify_q))
+            check(lcyc == 2'd0, "sweep and check flags change only at the end of link cycle 2");
+        first_q     <= scan_first;
+        moving_q    <= group_moving;
+        verify_q    <= verify_count;
+        move_q      <= line_move;
+        direction_q <= line_direction;
+        run_q       <= run;
         if (run && !rst) begin
             check(we == (lcyc == 2'd2), "one write per crossing in cycle 2");
             if (we) begin
