@@ -63,7 +63,7 @@ Figures are from the runs named, on the RTL of commit fc2802e unless a run says 
 | Clock loss and return, resets, bunch-clock glitches, relocks at fixed PLL phase errors | 330, 649, 357 and 814 checks, 0 failed | `clockloss`, `resets`, `glitch`, `relock-fixed` |
 | Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20), identical in every pass | `r1`, `sequence`, `r3` |
 | Host acknowledge | 170 ns on writes, at most 245 ns on reads (bound 350 ns) | `sim/unit/ctrl` `tb_vme`, `tb_host` |
-| Line coverage | 92.5% of 2,152 RTL lines over the short set (target 90%); 39 of the missed lines are constant functions that Verilator evaluates while building | `make -C sim/tb coverage` on commit 2bc0a60 |
+| Line coverage | 91.6% of 2,326 RTL lines over the short set (target 90%); the missed lines include constant functions that Verilator evaluates while building | `make -C sim/tb coverage` on commit fc2802e |
 | Netlist smoke test | the tau case bit-exact on the synthesized netlist, 173 checks, 0 failed | `make -C sim/tb netlist` on commit fc2802e |
 | Four-state run | no unknown value on any control output from SYSRESET* through power-up and four read-out events (127,152 samples) | `make -C sim/tb fourstate` on commit 0797846 |
 | Planted faults | P2, P3, P5 and P6 caught; P4 shown equivalent (synthesis unchanged without `-nodsp`) | `ci/plant.py check` |
