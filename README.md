@@ -44,8 +44,8 @@ the whole design and checks its resources, packs it for the device with nextpnr
 Placement, routing, the crossing report and the bitstream are full-size runs of
 `make release`. It uses the machine's Yosys, nextpnr-ecp5, ecppack with the Trellis
 database, Verilator, Icarus Verilog and Python with NumPy; `.ci/run` installs pytest.
-A clean run of `.ci/run` took 19 minutes on this machine (commit fc2802e, with four
-place-and-route runs beside it): 14 steps passed, and the known miss `tb-known` failed
+A clean run of `.ci/run` took 15 minutes on this machine (commit def8169, with two
+place-and-route runs beside it): 15 steps passed, and the known miss `tb-known` failed
 as listed below.
 
 ## Status
@@ -83,7 +83,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Full-design timing | not met: on commit fc2802e the array clock reaches 94.9 MHz on the committed seed 3 (94.3 to 98.8 MHz on seeds 1, 2 and 4) against 100, limited by the seed finder's compares into the window slices' shift registers, about 8 ns of that path being wire; the link clocks reach 116.9 and 118.6 MHz on seed 3 (109.3 to 124.0 MHz on the others) against 120, limited inside each side's training controller. Router2 diverges on this design, so router1 is used (28 to 35 minutes per seed) (`runs/full-4.md`) |
+| Full-design timing | not met: on commit fc2802e the array clock reaches 94.9 MHz on the committed seed 3 (94.3 to 98.8 MHz on seeds 1, 2 and 4) against 100, limited by the seed finder's compares into the window slices' shift registers, about 8 ns of that path being wire; the link clocks reach 116.9 and 118.6 MHz on seed 3 (109.3 to 124.0 MHz on the others) against 120, limited inside each side's training controller, which commit def8169 has since reworked (its worst path out of context fell from 6.9-7.3 to 5.8-6.0 ns) without a full routed run yet. Router2 diverges on this design, so router1 is used (28 to 35 minutes per seed) (`runs/full-4.md`) |
 | Hold timing | `flow/hold_check.py` on runs M1 to M4: 12 to 16 endpoints at -5 ps, all write-address inputs of LUT RAMs, with the skew inside one clock assumed to be 300 ps for the whole device since nextpnr-ecp5 0.11.1 reports no hold analysis; every other endpoint has at least 63 ps |
 | Crossing delays | the crossing report checks nextpnr's largest delay per clock pair, not each path; it passes on runs M1 to M4 |
 | Release runs | `make release` was not run from a clean checkout. The four seeds of runs M1 to M4 were placed and routed from the netlist of commit fc2802e with the settings of `make pnr`, and they miss timing; coverage, the netlist smoke test and the four-state run pass when run alone (above) |
