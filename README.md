@@ -83,7 +83,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Full-design timing | not met: on commit fc2802e the array clock reaches 94.9 MHz on the committed seed 3 (94.3 to 98.8 MHz on seeds 1, 2 and 4) against 100, limited by the seed finder's compares into the window slices' shift registers, about 8 ns of that path being wire; the link clocks reach 116.9 and 118.6 MHz on seed 3 (109.3 to 124.0 MHz on the others) against 120, limited inside each side's training controller, which commit def8169 has since reworked (its worst path out of context fell from 6.9-7.3 to 5.8-6.0 ns) without a full routed run yet. Router2 diverges on this design, so router1 is used (28 to 35 minutes per seed) (`runs/full-4.md`) |
+| Full-design timing | not met for the array clock: on commit def8169 it reaches 95.4 MHz on the committed seed 3 and 97.8 MHz on seed 2 against 100 (94.3 to 98.8 MHz on the four seeds of fc2802e), limited by the seed finder's compares into the window slices' shift registers, about 8 ns of that path being wire. The link clocks pass on def8169 (126.5 and 128.6 MHz on seed 3, 133.4 and 128.6 MHz on seed 2, against 120); seeds 1 and 4 of def8169 were not run. Router2 diverges on this design, so router1 is used (`runs/full-4.md`) |
 | Hold timing | `flow/hold_check.py` on runs M1 to M4: 12 to 16 endpoints at -5 ps, all write-address inputs of LUT RAMs, with the skew inside one clock assumed to be 300 ps for the whole device since nextpnr-ecp5 0.11.1 reports no hold analysis; every other endpoint has at least 63 ps |
 | Crossing delays | the crossing report checks nextpnr's largest delay per clock pair, not each path; it passes on runs M1 to M4 |
 | Release runs | `make release` was not run from a clean checkout. The four seeds of runs M1 to M4 were placed and routed from the netlist of commit fc2802e with the settings of `make pnr`, and they miss timing; coverage, the netlist smoke test and the four-state run pass when run alone (above) |

@@ -94,6 +94,18 @@ all write-address inputs of LUT RAMs: the shortest wire from the address flop is
 against 308 ps of hold plus the 300 ps of skew that the check assumes for the whole
 device. Every other endpoint has at least 63 ps.
 
+## Training controller reworked
+
+Commit def8169 plans the link training controller's decisions a cycle ahead. Seeds 3
+and 2 of that netlist, with the `make pnr` settings:
+
+| Seed | clk_a (100) | clk_ll (120) | clk_lr (120) | clk_o (40) | clk_b (40) | Hold below zero | Crossings |
+|---|---|---|---|---|---|---|---|
+| 3 (N3) | 95.4 | 126.5 | 128.6 | 61.1 | 103.2 | 12 at -5 ps | 21 of 21 |
+| 2 (N2) | 97.8 | 133.4 | 128.6 | 57.1 | 105.7 | 12 at -5 ps | 21 of 21 |
+
+Both link clocks now pass on both seeds; the array clock is unchanged in kind.
+
 ## Not done
 
 The hold check's skew is an assumed device-wide figure, not taken from the clock tree,
