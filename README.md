@@ -83,7 +83,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Full-design timing | not met for the array clock: on commit def8169 it reaches 95.4 MHz on the committed seed 3 and 97.8 MHz on seed 2 against 100 (94.3 to 98.8 MHz on the four seeds of fc2802e), limited by the seed finder's compares into the window slices' shift registers, about 8 ns of that path being wire. The link clocks pass on def8169 (126.5 and 128.6 MHz on seed 3, 133.4 and 128.6 MHz on seed 2, against 120); seeds 1 and 4 of def8169 were not run. Router2 diverges on this design, so router1 is used (`runs/full-4.md`) |
+| Full-design timing | not met for the array clock: on commit def8169 it reaches 95.4 MHz on the committed seed 3 and 97.8 MHz on seed 2 against 100 (94.3 to 98.8 MHz on the four seeds of fc2802e), limited on the rerun of seeds 3 and 2 (`runs/full-5.md`) by 30 and 7 of about 47,000 endpoints, by at most 0.48 ns: the tag-error counter's sum, the readout copy's block-RAM read into its entry pick, and the seed stage's layer-sum and compare cycles, whose median arrivals are 9.1 to 9.3 ns (`flow/setup_report.py`). The link clocks pass on def8169 (126.5 and 128.6 MHz on seed 3, 133.4 and 128.6 MHz on seed 2, against 120); seeds 1 and 4 of def8169 were not run. Router2 diverges on this design, so router1 is used (`runs/full-4.md`) |
 | Hold timing | `flow/hold_check.py` on runs M1 to M4: 12 to 16 endpoints at -5 ps, all write-address inputs of LUT RAMs, with the skew inside one clock assumed to be 300 ps for the whole device since nextpnr-ecp5 0.11.1 reports no hold analysis; every other endpoint has at least 63 ps |
 | Crossing delays | the crossing report checks nextpnr's largest delay per clock pair, not each path; it passes on runs M1 to M4 |
 | Release runs | `make release` was not run from a clean checkout. The four seeds of runs M1 to M4 were placed and routed from the netlist of commit fc2802e with the settings of `make pnr`, and they miss timing; coverage, the netlist smoke test and the four-state run pass when run alone (above) |
