@@ -39,3 +39,28 @@ The window-slice path named in `full-4.md` as the worst on runs M1 to M4 reaches
 ps on seed 3 here and is no longer the worst. The median arrival at the layer-sum
 registers is 9.1 to 9.3 ns and at the neighbour compares 9.2 ns, so those two cycles
 have no margin on any seed.
+
+## Trial: the four places fixed at once (not landed)
+
+A trial netlist on top of afb8d34 fixed all four places together: the counter's group
+sum registered before the add, the readout slice stored with each entry column's four
+bits side by side, every seed compare on a hand-built chain whose result leaves on a
+sum output, the threshold compare on the code's six bits against the threshold picked
+by its exponent, and the group windows normalized in cycle 4 so that cycle 5 is only
+the pick. It passed `make test` (15 steps, the seed path bit-exact on 2,353 checks, the
+top-level testbench's short set) and took 58,194 LUT sites after synthesis, 2,766 more
+than afb8d34, mostly the normalizers that moved from the eight slices into the four
+group windows.
+
+| Seed | clk_a (100) | clk_ll (120) | clk_lr (120) | clk_o (40) | clk_b (40) | clk_a endpoints over 10 ns |
+|---|---|---|---|---|---|---|
+| 3 | 92.99 | 127.49 | 114.82 | 60.10 | 107.82 | 3, all seed finder into the window cutter, worst 10,754 ps |
+| 2 | 94.71 | 124.81 | 116.96 | 62.73 | 103.17 | 12: 7 seed finder into the window cutter (10,559 ps), 4 host settings into the readout copy, 1 tower builder into the window cutter |
+
+The counter, the readout pick and the layer-sum and compare cycles left the list, but
+the ranking into the window cutter got longer, and one link clock now misses on both
+seeds. The trial is worse on the figures that decide, so its RTL was not taken into the
+design. What it shows: the targeted cycles can be fixed locally, and the cost of the
+normalizers (about 2,000 LUT sites) is what a next attempt must avoid, for example by
+keeping the normalizing in the slices and only moving the pick registers next to the
+ranking.
