@@ -31,10 +31,20 @@ def split_pin(text):
     return cell, port
 
 
-def parse(path):
-    arcs_in = collections.defaultdict(list)     # (cell, port) -> [(src cell, src port, min)]
-    cell_arcs = collections.defaultdict(list)   # (cell, out port) -> [(in port, min)]
-    checks = []                                 # (cell, data port, clock port, hold max)
+def arc_delay(found, first, corner):
+    """An arc's delay from its two triples starting at group `first`: the rise minimum
+    for hold, the largest of both maxima for setup."""
+    if corner == "min":
+        return int(found.group(first))
+    return max(int(found.group(first + 2)), int(found.group(first + 5)))
+
+
+def parse(path, corner="min"):
+    """Arcs and checks of an SDF: with corner "min" the delays for hold and each check's
+    hold, with "max" the delays for setup and each check's setup."""
+    arcs_in = collections.defaultdict(list)     # (cell, port) -> [(src cell, src port, delay)]
+    cell_arcs = collections.defaultdict(list)   # (cell, out port) -> [(in port, delay)]
+    checks = []                                 # (cell, data port, clock port, check max)
     clock_outs = set()                          # (cell, port) launched by a clock edge
     cell = None
     with open(path) as handle:
@@ -43,19 +53,20 @@ def parse(path):
             if found:
                 src = split_pin(found.group(1))
                 dst = split_pin(found.group(2))
-                arcs_in[dst].append((src[0], src[1], int(found.group(3))))
+                arcs_in[dst].append((src[0], src[1], arc_delay(found, 3, corner)))
                 continue
             found = IOPATH.search(line)
             if found:
                 if cell is None:
                     raise ValueError(f"line {number}: IOPATH outside a cell")
-                cell_arcs[(cell, found.group(2))].append((found.group(1), int(found.group(3))))
+                cell_arcs[(cell, found.group(2))].append((found.group(1), arc_delay(found, 3, corner)))
                 continue
             found = SETUPHOLD.search(line)
             if found:
                 if cell is None:
                     raise ValueError(f"line {number}: SETUPHOLD outside a cell")
-                checks.append((cell, found.group(2), found.group(4), int(found.group(10))))
+                check = int(found.group(10)) if corner == "min" else int(found.group(7))
+                checks.append((cell, found.group(2), found.group(4), check))
                 continue
             found = INSTANCE.search(line)
             if found:

@@ -10,40 +10,9 @@ clock skew is not in these figures. It is a diagnostic: it decides nothing in th
 """
 import argparse
 import collections
-import re
 import sys
 
-from hold_check import INSTANCE, SETUPHOLD, TRIPLE, split_pin, unescape
-
-INTERCONNECT = re.compile(r"\(INTERCONNECT (\S+) (\S+) " + TRIPLE + r" " + TRIPLE + r"\)")
-IOPATH = re.compile(r"\(IOPATH (\S+) (\S+) " + TRIPLE + r" " + TRIPLE + r"\)")
-
-
-def parse(path):
-    arcs_in = collections.defaultdict(list)     # (cell, port) -> [(src cell, src port, max)]
-    cell_arcs = collections.defaultdict(list)   # (cell, out port) -> [(in port, max)]
-    checks = []                                 # (cell, data port, clock port, setup max)
-    cell = None
-    with open(path) as handle:
-        for line in handle:
-            found = INTERCONNECT.search(line)
-            if found:
-                src, dst = split_pin(found.group(1)), split_pin(found.group(2))
-                arcs_in[dst].append((src[0], src[1], max(int(found.group(5)), int(found.group(8)))))
-                continue
-            found = IOPATH.search(line)
-            if found:
-                cell_arcs[(cell, found.group(2))].append(
-                    (found.group(1), max(int(found.group(5)), int(found.group(8)))))
-                continue
-            found = SETUPHOLD.search(line)
-            if found:
-                checks.append((cell, found.group(2), found.group(4), int(found.group(7))))
-                continue
-            found = INSTANCE.search(line)
-            if found:
-                cell = unescape(found.group(1))
-    return arcs_in, cell_arcs, checks
+from hold_check import parse
 
 
 def unit(name, depth):
@@ -59,7 +28,11 @@ def main():
     parser.add_argument("--trace", type=int, default=2, help="worst paths traced")
     args = parser.parse_args()
 
-    arcs_in, cell_arcs, checks = parse(args.sdf)
+    try:
+        arcs_in, cell_arcs, checks = parse(args.sdf, corner="max")
+    except (OSError, ValueError) as error:
+        print(f"setup_report: cannot report: {error}", file=sys.stderr)
+        return 1
     if not checks or not arcs_in:
         print("setup_report: the SDF holds no timing checks or no routed arcs", file=sys.stderr)
         return 1
