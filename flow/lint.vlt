@@ -8,3 +8,7 @@ lint_off -file "sim/cells/*"
 // take it synchronously and the others that take it asynchronously leave reset on the
 // same edge
 lint_off -rule SYNCASYNCNET -file "*rtl/*" -match "*rst*"
+
+// lane_hold's LUTs leave their unused inputs open, which nextpnr would otherwise route
+// from the ground net
+lint_off -rule PINCONNECTEMPTY -file "*rtl/lane/lane_hold.v"

@@ -45,6 +45,7 @@ rtl/lane/lane_max.v
 rtl/lane/lane_mul.v
 rtl/lane/lane_tree.v
 rtl/lane/lane_wram.v
+rtl/lane/lane_hold.v
 rtl/lane/param_loader.v
 rtl/lane/param_store.v
 rtl/daq/playspy.v

@@ -175,12 +175,13 @@ module lane #(
     generate
         for (j = 0; j < 3; j = j + 1) begin : conv
             wire [2:0]  wr_en;
-            wire [1:0]  wr_addr;
+            wire [1:0]  wr_addr, wr_addr_q;
             wire [23:0] wr_data;
 
             copy_reg #(.W(29)) u_write (
                 .clk(clk), .d({hit[6 + j], hit[2*j + 1], hit[2*j], port_addr, port_data[23:0]}),
-                .q({wr_en, wr_addr, wr_data}));
+                .q({wr_en, wr_addr_q, wr_data}));
+            lane_hold u_hold (.d(wr_addr_q), .q(wr_addr));
 
             lane_conv u_conv (
                 .clk(clk), .x(win_x), .rd_addr({win_bank[j], issue_step[j]}), .ns(ns_q),
@@ -204,14 +205,15 @@ module lane #(
             localparam [11:0] STORED = DENSE_DSP[np] ? 12'h000 : 12'h820;
 
             wire [11:0] wr_en;
-            wire [5:0]  wr_addr, rd_addr;
+            wire [5:0]  wr_addr, wr_addr_q, rd_addr;
             wire [35:0] wr_data;
 
             for (dg = 0; dg < 3; dg = dg + 1) begin : dense_group
                 copy_reg #(.W(18)) u_write (
                     .clk(clk),
                     .d({hit[DENSE_W + 12*np + 4*dg +: 4], port_addr, port_data[11:0] ^ STORED}),
-                    .q({wr_en[4*dg +: 4], wr_addr[2*dg +: 2], wr_data[12*dg +: 12]}));
+                    .q({wr_en[4*dg +: 4], wr_addr_q[2*dg +: 2], wr_data[12*dg +: 12]}));
+                lane_hold u_hold (.d(wr_addr_q[2*dg +: 2]), .q(wr_addr[2*dg +: 2]));
                 copy_reg #(.W(2)) u_read (
                     .clk(clk), .d(address(tk[5])), .q(rd_addr[2*dg +: 2]));
             end
@@ -357,12 +359,13 @@ module lane #(
 
             // bias write bus and read address, a copy per neuron
             wire        bias_wr_en;
-            wire [1:0]  bias_wr_addr, bias_rd_addr;
+            wire [1:0]  bias_wr_addr, bias_wr_addr_q, bias_rd_addr;
             wire [15:0] bias_wr_data;
 
             copy_reg #(.W(19)) u_write (
                 .clk(clk), .d({hit[DENSE_B + n], port_addr, port_data[15:0]}),
-                .q({bias_wr_en, bias_wr_addr, bias_wr_data}));
+                .q({bias_wr_en, bias_wr_addr_q, bias_wr_data}));
+            lane_hold u_hold (.d(bias_wr_addr_q), .q(bias_wr_addr));
             copy_reg #(.W(2)) u_read (.clk(clk), .d(address(tk[7])), .q(bias_rd_addr));
 
             lane_wram #(.W(16)) u_b (
