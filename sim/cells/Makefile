@@ -1,7 +1,7 @@
 # Self-tests of the cell models under Icarus Verilog and Verilator
 ROOT  := $(abspath ../..)
 BUILD ?= $(ROOT)/build/tb/cells
-TESTS := mult18x18d delayf iddrx2f oddrx2f eclksyncb eclkbridgecs clkdivf ehxplll dcsc dcca dp16kd
+TESTS := mult18x18d delayf iddrx2f oddrx2f oddrx1f eclksyncb eclkbridgecs clkdivf ehxplll dcsc dcca dp16kd
 
 cell = $(shell echo $(1) | tr a-z A-Z)
 
@@ -39,7 +39,8 @@ MUTANTS := iddrx2f:'s/assign Q0 = q\[3\]/assign Q0 = q[2]/' \
            clkdivf:"s/skip <= late_start;/skip <= 1'b0;/" \
            eclkbridgecs:'s/? CLK1 : CLK0/? CLK0 : CLK1/' \
            ehxplll:'s/first = anchor + phase \* vco_period/first = anchor + (phase + 1) * vco_period/' \
-           dp16kd:'s/data_bit = d < 8 ? d : d + 1/data_bit = d/'
+           dp16kd:'s/data_bit = d < 8 ? d : d + 1/data_bit = d/' \
+           oddrx1f:'s/assign Q = SCLK ? rise_bit : fall_bit/assign Q = SCLK ? fall_bit : rise_bit/'
 
 mutants:
 	@mkdir -p $(BUILD)/mutants

@@ -4,6 +4,7 @@ sim/cells/MULT18X18D.v
 sim/cells/DELAYF.v
 sim/cells/IDDRX2F.v
 sim/cells/ODDRX2F.v
+sim/cells/ODDRX1F.v
 sim/cells/ECLKSYNCB.v
 sim/cells/CLKDIVF.v
 sim/cells/EHXPLLL.v

@@ -13,6 +13,7 @@ once.
 | DELAYF | Tap counter 0 to 127, one step per falling edge of MOVE (DIRECTION low adds delay), DEL_VALUE on LOADN low, CFLAG at either end. 25 ps per tap, as a transport delay. |
 | IDDRX2F | D sampled on both ECLK edges, four bits per SCLK, Q0 the oldest. Each rising edge of ALIGNWD moves the word one bit later. |
 | ODDRX2F | D0 to D3 taken on SCLK, D0 sent first, one bit per ECLK edge. |
+| ODDRX1F | D0 and D1 taken on the rising SCLK edge, D0 out while SCLK is high and D1 while it is low, so no cycle is added to a plain output register (the silicon's latency is not documented here). RST clears both. |
 | ECLKSYNCB | STOP stops and restarts the clock glitchlessly, two falling edges after it changes. |
 | ECLKBRIDGECS | Multiplexer on SEL. |
 | CLKDIVF | DIV "2.0" only. RST holds the output low, and the first rising edge after RST comes on the first or second CLKI edge. ALIGNWD holds the output one more CLKI cycle. |
