@@ -103,12 +103,14 @@ pnr-check: pnr
 	$(PYTHON) flow/iofreeze/check_io.py --routed $(PNR_DIR)/routed.json \
 	  --report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log --lpf $(LPF)
 	$(PYTHON) flow/hold_check.py $(PNR_DIR)/tau_top.sdf
+	$(PYTHON) flow/check_io_cells.py --routed $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/tau_top.sdf
 
 pnr-report: pnr
 	$(PYTHON) flow/check_pnr.py $(PNR_DIR)/report.json $(PNR_DIR)/nextpnr.log --clocks $(PNR_CLOCKS) \
 	  --summary $(PNR_DIR)/summary.txt --timing-advisory
 	$(PYTHON) flow/iofreeze/check_io.py --routed $(PNR_DIR)/routed.json \
 	  --report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log --lpf $(LPF) --timing-advisory
+	$(PYTHON) flow/check_io_cells.py --routed $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/tau_top.sdf
 
 # placement only, with paths estimated from the placer's net delays
 PROBE_DIR = $(BUILD)/probe/seed$(SEED)

@@ -14,9 +14,11 @@ python3 flow/iofreeze/pins.py --check
 
 # Lint, with the vendor cell declarations of yosys in place
 DATDIR=$(yosys-config --datdir)
-SOURCES="rtl/common/reset_sync.v rtl/common/sync_bit.v rtl/top/tau_clocks.v flow/iofreeze/tau_top_io.v"
-printf '`verilator_config\nlint_off -file "%s/ecp5/cells_bb.v"\n' "$DATDIR" > "$OUT/vendor.vlt"
-verilator --lint-only -Wall --top-module tau_top_io "$OUT/vendor.vlt" $SOURCES "$DATDIR/ecp5/cells_bb.v"
+SOURCES="rtl/common/reset_sync.v rtl/common/sync_bit.v rtl/top/tau_clocks.v"
+SOURCES="$SOURCES rtl/top/trigger_capture.v rtl/top/readout_launch.v flow/iofreeze/tau_top_io.v"
+printf '`verilator_config\nlint_off -file "%s/ecp5/*"\n' "$DATDIR" > "$OUT/vendor.vlt"
+verilator --lint-only -Wall -Wno-MODDUP -Wno-SPECIFYIGN --top-module tau_top_io -I"$DATDIR/ecp5" "$OUT/vendor.vlt" $SOURCES \
+    "$DATDIR/ecp5/cells_bb.v" "$DATDIR/ecp5/cells_sim.v"
 
 # Synthesis
 timeout 600 yosys -q -l "$OUT/yosys.log" \
@@ -25,12 +27,16 @@ timeout 600 yosys -q -l "$OUT/yosys.log" \
 # Placement and routing
 timeout 1800 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --seed "$SEED" \
     --json "$OUT/synth.json" --lpf "$LPF" \
-    --report "$OUT/report.json" --write "$OUT/routed.json" --textcfg "$OUT/iofreeze.config" \
+    --report "$OUT/report.json" --write "$OUT/routed.json" --sdf "$OUT/tau_top_io.sdf" \
+    --textcfg "$OUT/iofreeze.config" \
     --log "$OUT/nextpnr.log" --quiet
 
 # Pins, gearing cells, PLLs and clocks
 python3 flow/iofreeze/check_io.py --routed "$OUT/routed.json" --report "$OUT/report.json" \
     --log "$OUT/nextpnr.log" --lpf "$LPF" | tee "$OUT/check.txt"
+
+# L1A and BCR capture and the readout launch in their I/O cells
+python3 flow/check_io_cells.py --routed "$OUT/routed.json" --sdf "$OUT/tau_top_io.sdf" | tee "$OUT/io_cells.txt"
 
 # Bitstream, to show that every setting packs, with the planned bank voltages
 python3 flow/iofreeze/bank_vccio.py "$OUT/iofreeze.config"

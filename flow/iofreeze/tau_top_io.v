@@ -102,6 +102,7 @@ module tau_top_io (
     assign vme_buf_oe_n = !(strobe[2] && selected);
 
     // Bunch domain: trigger inputs, crossing counter, start toggle, readout
+    wire        l1a_fall, bcr_fall;
     reg  [1:0]  trigger;
     reg  [11:0] crossing;
     reg         start_t;
@@ -117,7 +118,7 @@ module tau_top_io (
             frame     <= 20'd0;
             available <= 1'b0;
         end else begin
-            trigger   <= {l1a, bcr};
+            trigger   <= {l1a_fall, bcr_fall};
             crossing  <= trigger[0] ? 12'd0 : crossing + 12'd1;
             if (crossing[3:0] == 4'd0)
                 start_t <= !start_t;
@@ -125,9 +126,23 @@ module tau_top_io (
             available <= trigger[1];
         end
 
-    assign ro_d      = frame;
-    assign ro_dav    = available;
-    assign ro_strobe = ~clk_b;
+    trigger_capture trigger_cells (
+        .clk_b    (clk_b),
+        .l1a_pin  (l1a),
+        .bcr_pin  (bcr),
+        .l1a_fall (l1a_fall),
+        .bcr_fall (bcr_fall)
+    );
+
+    readout_launch readout_cells (
+        .clk_b     (clk_b),
+        .rst_b     (rst_b),
+        .frame     (frame),
+        .available (available),
+        .ro_d      (ro_d),
+        .ro_dav    (ro_dav),
+        .ro_strobe (ro_strobe)
+    );
 
     // Start capture half a crossing from the launch
     reg start_c40_l, start_c40_a;

@@ -2,9 +2,7 @@
 // builder and the FIFOs between them.
 // Requests go to the array domain, and slice data and a status per request come back,
 // all through dual-clock FIFOs. The FIFOs are reset only by the builder's clear, never
-// by the array reset alone, so their two sides always restart together. The strobe is
-// the inverted bunch clock on a plain output, which puts its rising edge in the middle
-// of every frame.
+// by the array reset alone, so their two sides always restart together.
 module readout #(
     parameter FRAME_DELAY = 10
 ) (
@@ -28,8 +26,7 @@ module readout #(
     input  wire [14:0]  cfg,
     output wire [61:0]  status,
     output wire [19:0]  ro_d,
-    output wire         ro_dav,
-    output wire         ro_strobe
+    output wire         ro_dav
 );
 
     // Data path state seen from the bunch domain
@@ -168,7 +165,5 @@ module readout #(
         .ro_dav       (ro_dav),
         .status       (status)
     );
-
-    assign ro_strobe = ~clk_b;
 
 endmodule

@@ -186,12 +186,21 @@ module tau_top (
 
     wire        l1a_b;
     wire [11:0] xcnt, bcn_b;
+    wire        l1a_fall, bcr_fall;
+
+    trigger_capture u_trigger (
+        .clk_b    (clk_b),
+        .l1a_pin  (l1a),
+        .bcr_pin  (bcr),
+        .l1a_fall (l1a_fall),
+        .bcr_fall (bcr_fall)
+    );
 
     bunch_timebase u_bunch (
         .clk_b      (clk_b),
         .rst_b      (rst_b),
-        .l1a_pin    (l1a),
-        .bcr_pin    (bcr),
+        .l1a_pin    (l1a_fall),
+        .bcr_pin    (bcr_fall),
         .l1a        (l1a_b),
         .bcr        (),
         .xcnt       (xcnt),
@@ -617,6 +626,8 @@ module tau_top (
 
     // Slices are kept by the bunch crossing that their data carry
     wire [11:0] xnum_data = xnum_readout - {9'd0, data_lag};
+    wire [19:0] ro_frame;
+    wire        ro_available;
 
     readout #(.FRAME_DELAY(FRAME_DELAY)) u_readout (
         .clk_a     (clk_a),
@@ -635,6 +646,15 @@ module tau_top (
         .l1a       (l1a_b),
         .cfg       (cfg_b),
         .status    (stat_b),
+        .ro_d      (ro_frame),
+        .ro_dav    (ro_available)
+    );
+
+    readout_launch u_readout_launch (
+        .clk_b     (clk_b),
+        .rst_b     (rst_b),
+        .frame     (ro_frame),
+        .available (ro_available),
         .ro_d      (ro_d),
         .ro_dav    (ro_dav),
         .ro_strobe (ro_strobe)

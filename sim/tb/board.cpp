@@ -148,8 +148,14 @@ void Board::describe_cells() const {
     }
 }
 
+// Accept and BCR pulses last one crossing. The sender launches each on the bunch-clock edge
+// before the one that takes it into the bunch domain, with a clock-to-out of 3 ns, so the
+// board's falling-edge capture sees it half a crossing after the launch. A pulse is named
+// by the crossing that the taking edge starts.
+const Tick TRIGGER_CLOCK_TO_OUT = ns(3.0);
+
 bool Board::pulse_level(const std::set<int64_t>& crossings, Tick t, bool orbit) const {
-    int64_t k = floor_div(t - bunch.phase + CROSSING / 2, CROSSING);
+    int64_t k = floor_div(t - bunch.phase + CROSSING - TRIGGER_CLOCK_TO_OUT, CROSSING);
     if (crossings.count(k))
         return true;
     return orbit && orbit_first >= 0 && k >= orbit_first && floor_mod(k - orbit_first, ORBIT) == 0;
@@ -158,10 +164,8 @@ bool Board::pulse_level(const std::set<int64_t>& crossings, Tick t, bool orbit) 
 bool Board::l1a_level(Tick t) const { return pulse_level(l1a_crossings, t, false); }
 bool Board::bcr_level(Tick t) const { return pulse_level(bcr_crossings, t, true); }
 
-// Accept and BCR pulses last one crossing, centred on the bunch-clock edge that samples them,
-// and are named by the crossing that edge starts.
 Tick Board::next_pulse_change(Tick after) const {
-    int64_t k = floor_div(after - bunch.phase + CROSSING / 2, CROSSING);
+    int64_t k = floor_div(after - bunch.phase + CROSSING - TRIGGER_CLOCK_TO_OUT, CROSSING);
     std::vector<int64_t> candidates;
     for (const std::set<int64_t>* crossings : {&l1a_crossings, &bcr_crossings}) {
         auto it = crossings->upper_bound(k);
@@ -178,7 +182,7 @@ Tick Board::next_pulse_change(Tick after) const {
     }
     std::sort(candidates.begin(), candidates.end());
     for (int64_t i : candidates) {
-        Tick t = bunch.phase - CROSSING / 2 + i * CROSSING;
+        Tick t = bunch.phase - CROSSING + TRIGGER_CLOCK_TO_OUT + i * CROSSING;
         if (i > k && (l1a_level(t) != l1a_level(t - 1) || bcr_level(t) != bcr_level(t - 1)))
             return t;
     }

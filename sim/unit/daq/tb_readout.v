@@ -199,7 +199,6 @@ module tb_readout;
     wire [61:0] status;
     wire [19:0] ro_d;
     wire        ro_dav;
-    wire        ro_strobe;
 
     readout #(.FRAME_DELAY(FRAME_DELAY)) dut (
         .clk_a     (clk_a),
@@ -219,8 +218,7 @@ module tb_readout;
         .cfg       (cfg),
         .status    (status),
         .ro_d      (ro_d),
-        .ro_dav    (ro_dav),
-        .ro_strobe (ro_strobe)
+        .ro_dav    (ro_dav)
     );
 
     // Dump and checks that need no model
@@ -250,14 +248,6 @@ module tb_readout;
 
     always @(posedge clk_a)
         arun_seen <= arun;
-
-    always @(clk_b) begin
-        #1;
-        if (tick >= 0 && ro_strobe !== ~clk_b) begin
-            $display("FAIL: strobe is not the inverted bunch clock at tick %0d", tick);
-            errors = errors + 1;
-        end
-    end
 
     // Nothing is checked before the first clock edge, which applies the resets
     always @(posedge clk_b) if (tick >= 0) begin
