@@ -171,3 +171,45 @@ Second review
        with the current tag every crossing, and invalid frames never count as tag
        errors.
      - ``sim/unit/link`` receiver test, top-level testbench scenario ``resets``.
+
+Work after the first two reviews
+--------------------------------
+
+These faults were found in the design after its RTL was written. Each row names a check
+that fails on the design before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1 trigger inputs
+     - A sender that holds L1A for 1.0 ns after its clock edge, with 1.0 ns of
+       board skew, meets a fabric capture flop whose clock arrives up to 2.5 ns after
+       the pin: the hold margin is -2.1 ns and an accept can count in the wrong
+       crossing.
+     - High
+     - L1A and BCR are sampled by the input register of their own I/O cells on the
+       falling edge of the bunch clock and retimed on the next rising edge, which
+       keeps the crossing of every accept. Setup 4.05 ns and hold 9.15 ns on the
+       assumed sender figures (``timing.rst``).
+     - ``flow/check_io_cells.py`` on the routed I/O-only run (``runs/io-cells.md``),
+       which fails on the previous pins since both are read by fabric, and in
+       ``make pnr-check`` for full runs. The top-level testbench's short set, with
+       pulses launched 3 ns after the sender's rising edge.
+   * - N2 readout port
+     - The strobe is the bunch clock through a LUT and general routing, the data
+       leave from fabric flops, and nothing measures the skew between them, so the
+       3.3 ns setup margin at the serializer is not shown.
+     - Medium
+     - Data, flag and strobe each leave from an ODDRX1F in their own I/O cells on
+       one clock, the strobe as 0 then 1 in each cycle. Their clock arrivals are read
+       from the SDF (0 ps apart, the global network's spread assumed), and the budget
+       gives setup 8.15 ns and hold 9.15 ns. The frames leave one cycle later.
+     - ``flow/check_io_cells.py`` (the same run, failing on the previous pins since
+       all 22 are driven from fabric), the ODDRX1F self-test in ``sim/cells``, and
+       the top-level testbench's readout checks, which capture on the strobe.

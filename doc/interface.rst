@@ -34,7 +34,10 @@ Port                   Dir  Width  Behaviour
                                    serializer reset until traffic is enabled, and whenever the
                                    array or right link domain is in reset. No framing while the
                                    PLLs are in reset or the divider phase is being set.
-``l1a``, ``bcr``       in   1      Sampled on the rising edge of the bunch clock. Ignored while
+``l1a``, ``bcr``       in   1      Sampled in the I/O cell on the falling edge of the bunch clock
+                                   and taken into the bunch domain on the next rising edge, so a
+                                   pulse launched on a rising edge counts in the crossing that the
+                                   following rising edge starts (``timing.rst``). Ignored while
                                    the bunch domain is in reset.
 ``vme_a``              in   23     A23 to A1. Sampled once DS0* has been seen low twice.
 ``vme_ds0_n``          in   1      Data strobe, synchronized to the oscillator.
@@ -46,9 +49,12 @@ Port                   Dir  Width  Behaviour
 ``vme_buf_oe_n``       out  1      Low (buffer on) except around a read's turn-round.
 ``vme_d``              io   16     D15 to D0. Driven only while ``vme_buf_dir`` is high.
 ``ro_d``, ``ro_dav``   out  21     Readout frames and data-available flag, one per bunch-clock
-                                   cycle (``formats.rst``). ``ro_dav`` is low while the bunch
-                                   domain is in reset.
-``ro_strobe``          out  1      Inverted bunch clock.
+                                   cycle (``formats.rst``), launched from ODDRX1F cells on the
+                                   rising edge. ``ro_dav`` is low while the bunch domain is in
+                                   reset.
+``ro_strobe``          out  1      Low in the first half of every bunch-clock cycle and high in
+                                   the second, from an ODDRX1F like the data, so it rises in the
+                                   middle of each frame. Runs in reset as well.
 ``ga_slot``            in   5      Static. Selects the board (A23 to A19) and the preset
                                    parameter set (``ga_slot`` mod 4).
 ``ga_crate``           in   4      Static. Readable only.

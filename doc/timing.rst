@@ -178,46 +178,71 @@ Bunch clock, L1A and BCR
 
 The bunch clock enters on the PCLK pin A12 and reaches its DCCA in 0.25 ns on every
 seed (``runs/iofreeze.md``). The board assumes of it a duty cycle of 45 to 55%
-(assumed, the readout strobe uses the falling edge). A gap longer than the clock
+(assumed, the L1A and BCR capture and the readout strobe use the falling edge). A gap longer than the clock
 monitor's ``LOSS_TIME`` (500 ns at reset) counts as a clock loss.
 
-L1A and BCR are taken by a flop on the rising edge of the bunch clock in the bunch
-domain. The sender is taken to launch them on its own rising edge of the same clock
-(assumed, the trigger timing receiver is not specified in this repository).
-The capture flop is in the fabric, and whether nextpnr packs it into the I/O cell's
-register has not been checked, so the pin-to-flop delay is an assumption.
+L1A and BCR are sampled by the input register of their own I/O cells
+(``trigger_capture``) on the falling edge of the bunch clock, and the bunch domain takes
+them on the next rising edge. The sender is taken to launch them on its own rising edge
+of the same clock (assumed, the trigger timing receiver is not specified in this
+repository), so the falling edge sits in the middle of its data and the crossing in
+which an accept counts is the same as with a rising-edge capture. The routed I/O-only
+run confirms that each register sits in the I/O logic at its pad, fed straight from the
+input buffer and clocked by ``clk_b`` with the clock inverted in the cell
+(``runs/io-cells.md``). The times below run from the sender's rising edge.
 
 =================================================  ======  ======  =================================
 Term                                               Setup   Hold    Basis
                                                    ns      ns
 =================================================  ======  ======  =================================
-Clock period                                       25.0
+Falling edge after the launching edge, at 45 to    11.25   -13.75  duty cycle (assumed) above
+55% duty
+Next launch, one period later                              +25.0
 Sender clock-to-out, maximum and minimum           -6.0    +1.0    (assumed) no sender figure
 Clock-to-data skew on the backplane and board      -1.0    -1.0    (assumed) no layout yet
-Pin to capture flop, maximum and minimum           -3.0    +0.5    (assumed) general routing
-Clock insertion, pin to flop, minimum and maximum  +1.0    -2.5    0.25 ns to the DCCA, the rest
-                                                                   (assumed) global network
-Flop setup and hold                                -0.2    -0.1    (assumed)
-Margin                                             15.8    -2.1
+Input buffer to the I/O register, maximum and      -1.0    +0.5    (assumed) LVCMOS33 buffer, no
+minimum                                                            data sheet figure used; no
+                                                                   general routing (routed run)
+Clock insertion, pin to the I/O register, minimum  +1.0    -2.5    0.25 ns to the DCCA, the rest
+and maximum                                                        (assumed) global network
+I/O register setup and hold                        -0.2    -0.1    (assumed)
+Margin                                             4.05    9.15
 =================================================  ======  ======  =================================
 
-Setup has a wide margin, but hold cannot be shown. The hold margin is the sender's minimum
-clock-to-out less 3.1 ns, so it holds only if the sender keeps L1A and BCR for more
-than 3.1 ns after its clock edge. There are three ways to close it: a sender figure
-that shows this, a capture on the falling edge of the bunch clock (setup then about
-2 ns and hold about 9 ns with the figures above), or the flop placed in the I/O
-register with a known delay. This page changes none of them.
+Both margins are positive, and hold no longer depends on how long the sender keeps its
+lines. Two other ways were weighed. A rising-edge capture in the I/O register with a
+DELAYG in its ``SCLK_ZEROHOLD`` mode is placed by nextpnr (59 taps on the top edge), but
+the mode only brings the register's hold at the pin to about zero, and with the sender's
+minimum clock-to-out of 1.0 ns against 1.0 ns of board skew the hold margin would be 0.
+A falling-edge capture in a fabric flop would leave the general-routing figures of 3.0 ns
+and 0.5 ns in the budget.
+
+The path from the I/O register to its retiming flop is half a cycle long. nextpnr takes
+the register's clock as rising in its timing model, so ``flow/check_io_cells.py`` checks
+this path itself against the shortest low time of 11.25 ns, from the register's
+clock-to-out and the routed delay in the SDF. The I/O-only run leaves at least 9.7 ns.
 
 Readout port
 ------------
 
 The readout sends one 20-bit frame and the data-available flag per bunch-clock cycle to
 a serializer, as in *The Digital Algorithm Processors for the ATLAS Level-1 Calorimeter
-Trigger* (section "Readout"). ``ro_d`` and ``ro_dav`` come from flops on the rising edge
-of the bunch clock in ``readout_event``. ``ro_strobe`` is the inverted bunch clock
-through a LUT, so its rising edge falls in the middle of every frame. The serializer is
-taken to sample on the rising edge of the strobe (assumed). Data and strobe leave on
-plain LVCMOS33 outputs at 8 mA in bank 1, through general routing.
+Trigger* (section "Readout"). ``ro_d``, ``ro_dav`` and ``ro_strobe`` each leave from an
+ODDRX1F in the I/O cell of their own pin (``readout_launch``), all on the rising edge of
+``clk_b``. A data cell carries the same value in both halves of the cycle. The strobe
+cell carries 0 in the first half and 1 in the second, so the strobe rises on the falling
+edge of the bunch clock, in the middle of every frame. The serializer is taken to sample
+on the rising edge of the strobe (assumed). The pins are LVCMOS33 at 8 mA in bank 1.
+
+Data and strobe therefore share every part of their path from the clock pin: the global
+network, the same cell in the same mode and the same output buffer. What is left is the
+spread of the clock between the 22 cells and the mismatch of the cells and buffers.
+``flow/check_io_cells.py`` reads the clock arrival at each of the 22 cells from the SDF.
+On the I/O-only run it is 0 ps at every cell, because nextpnr-ecp5 gives every load of a
+global clock net no delay, so the spread along the top edge stays an assumed term. The
+routing shows each cell reached in the same way, through three wires from the horizontal
+clock branch of its own column (``G_HPBX`` to ``JCLK0`` to the cell's clock pin), on
+columns 98 to 121 of the top edge.
 
 =================================================  ======  ======  =================================
 Term                                               Setup   Hold    Basis
@@ -225,24 +250,22 @@ Term                                               Setup   Hold    Basis
 =================================================  ======  ======  =================================
 Half period to the strobe edge, at 45 to 55% duty  11.25   -13.75  duty cycle (assumed) above
 Next data change, one period later                         +25.0
-Data path, clock pin to data pin, maximum and      -8.0    +3.0    (assumed) insertion 1.0 to 2.5,
-minimum                                                            route 0.5 to 3.0, buffer 1.0 to
-                                                                   2.0, flop 0.5
-Strobe path, clock pin to strobe pin, minimum      +2.5    -7.5    (assumed) insertion 1.0 to 2.5,
-and maximum                                                        LUT 0.2 to 0.5, route 0.3 to
-                                                                   2.5, buffer 1.0 to 2.0
+Clock arrival, strobe cell against data cells      0.0     0.0     SDF of the routed run, worst of
+                                                                   22 cells
+Clock spread along the top edge, not in the SDF    -0.3    -0.3    (assumed) 24 columns of one
+                                                                   clock branch
+Cell and output buffer, strobe against data        -0.3    -0.3    (assumed) same cell, mode and
+                                                                   drive, no data sheet figure used
 Board skew, strobe to data                         -0.5    -0.5    (assumed) no layout yet
 Serializer setup and hold                          -2.0    -1.0    (assumed) no part chosen
-Margin                                             3.3     5.3
+Margin                                             8.15    9.15
 =================================================  ======  ======  =================================
 
-Both margins are positive. The half-period offset between data and strobe carries the
-budget, and the routed skew between the strobe and the data pins may grow by about
-3 ns beyond the spreads assumed here before setup is lost. Nothing in the flow
-measures that skew yet. It can be read from the routed SDF once a routed design exists,
-in the way ``flow/hold_check.py`` reads it for hold. The strobe stops with the bunch
-clock, so the serializer loses its reference during a clock loss. This is expected,
-since the readout stops then.
+Both margins are positive, and larger than before because the strobe no longer passes a
+LUT and general routing that the data do not. The launch cells add one bunch-clock cycle
+between the event builder and the pins, so every frame leaves one cycle later than it did
+from the fabric flops. The strobe stops with the bunch clock, so the serializer loses
+its reference during a clock loss. This is expected, since the readout stops then.
 
 VME bus
 -------
@@ -307,9 +330,10 @@ Output pairs               883 ps eye at a training receiver             shown, 
                                                                          assumed eye
 Output phase               22.9 to 23.7 ns after the bunch clock,        fixed per
                            +-0.2 ns between relocks                      bitstream
-L1A and BCR                setup 15.8 ns, hold -2.1 ns                   hold not shown
-Readout port               setup 3.3 ns, hold 5.3 ns                     shown, skew
-                                                                         unchecked
+L1A and BCR                setup 4.05 ns, hold 9.15 ns, captured in      shown, on
+                           the I/O cell on the falling edge              assumed sender
+Readout port               setup 8.15 ns, hold 9.15 ns, 0 ps launch      shown, clock
+                           skew in the SDF                               spread assumed
 VME bus                    61.8 ns setup, 50 ns hold, 14 ns read data    shown
                            valid before DTACK*, 75 ns read hold
 =========================  ============================================  =================

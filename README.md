@@ -68,6 +68,7 @@ Figures are from the runs named, on the RTL of commit fc2802e unless a run says 
 | Four-state run | no unknown value on any control output from SYSRESET* through power-up and four read-out events (127,152 samples) | `make -C sim/tb fourstate` on commit 0797846 |
 | Planted faults | P2, P3, P5 and P6 caught; P4 shown equivalent (synthesis unchanged without `-nodsp`) | `ci/plant.py check` |
 | Synthesis budget check seen failing | a 6x6 product synthesized without `-nodsp` gives one MULT18X18D and fails the exact count of 146 | `flow/check_synth.py` |
+| L1A and BCR in their I/O cells, readout launched from I/O cells | input registers on the falling edge at the L1A and BCR pads, 22 ODDRX1F cells on one clock branch at the readout pads; setup 4.05 and hold 9.15 ns for L1A and BCR, setup 8.15 and hold 9.15 ns at the serializer, on assumed external figures | `flow/check_io_cells.py` on the I/O-only run, seeds 1 to 4, `runs/io-cells.md` |
 | Pinout frozen, every I/O cell on its pin | 125 port bits, 40 gearing cells, four seeds | `runs/iofreeze.md` |
 | Resources after synthesis | 55,428 LUT sites (66%), 146 MULT18X18D, 95 block RAMs, 31,622 flip-flops | `make synth-check` on commit fc2802e |
 | Packing for the device | 57,001 LUTs and 844 RAM write slices, 70.2% of the LUTs | `make device-pack` on commit fc2802e |
@@ -89,7 +90,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Release runs | `make release` was not run from a clean checkout. The four seeds of runs M1 to M4 were placed and routed from the netlist of commit fc2802e with the settings of `make pnr`, and they miss timing; coverage, the netlist smoke test and the four-state run pass when run alone (above) |
 | Relock with PLL phase jumps (R4, R8) | the `relock-fixed` scenario (phase errors fixed from power-up, the array PLL 11.5 ns either side of the link PLL, five relocks, dividers on alternate edges) passes with 814 checks and is in the short set. The older `relock` scenario gives each PLL a new phase error at every relock, moving it by up to 23 ns against the bunch clock, far beyond the 7.6 ns that timing-in leaves (`doc/timing.rst`); it fails on two relocks in five (wrong candidates on 36 crossings, then a latency of 20 instead of 19, 606 passed, 37 failed) and stays a known miss in CI (`make -C sim/tb known`) until it is settled whether a PLL's phase can move that far at a relock |
 | Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings |
-| External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. L1A and BCR hold cannot be shown (-2.1 ns unless the sender holds them for 3.1 ns), the readout strobe's routed skew to the data is not measured, and the output serializer's latency is taken from the simulation model |
+| External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency is taken from the simulation model, and so is the ODDRX1F's at the readout port. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. `flow/check_io_cells.py` has run on the I/O-only design only, not yet on a full routed design |
 | Unit sizes | in LUT sites after synthesis (commit fc2802e), the seed stage takes 9,039 against the 4,000 estimated, the receivers, rings and demultiplexer 13,974 against 9,000, and the two lanes 22,930 against 22,000; the host (2,734), playback and spy (857), readout (1,180) and calibration (701) are below their estimates. The whole design is 55,428, 16% above the 47,800 estimated |
 | Seed stage alone | 104.8 to 109.4 MHz out of context on three seeds against 133 (106.4 to 111.4 before the window cut of fc2802e); the worst stage is the 2x2 sums and their compares, three carry chains in one cycle |
 | Crossing of the data | frames are taken to arrive one crossing after the bunch crossing that they carry (`ARRIVAL_LAG` in `tau_top.v`); cabling with another delay needs this made a register |
