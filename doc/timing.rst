@@ -220,7 +220,8 @@ and 0.5 ns in the budget.
 The path from the I/O register to its retiming flop is half a cycle long. nextpnr takes
 the register's clock as rising in its timing model, so ``flow/check_io_cells.py`` checks
 this path itself against the shortest low time of 11.25 ns, from the register's
-clock-to-out and the routed delay in the SDF. The I/O-only run leaves at least 9.7 ns.
+clock-to-out and the routed delay in the SDF. The I/O-only runs of seeds 1 to 4 leave
+at least 9.2 ns.
 
 Readout port
 ------------
