@@ -116,8 +116,9 @@ grouped by the crossing in which their start bit leaves.
 
 These are the testbench's readings where the documents leave room:
 
-* `l1a` and `bcr` are driven for one crossing centred on the bunch-clock edge that samples
-  them, and a pulse belongs to the crossing that edge starts. `bcn` is 0 in the next one,
+* `l1a` and `bcr` are driven for one crossing from 3 ns after a rising bunch-clock edge,
+  as the sender launches them, so the board's falling-edge capture takes them half a
+  crossing later. A pulse belongs to the crossing that the next rising edge starts. `bcn` is 0 in the next one,
   and an accept sampled in crossing `j` takes crossing `j - LATENCY`.
 * The arrival bit and the boundary count bit times 0 to 11 within the link's crossing, and
   a new boundary takes effect when the side next retrains.
