@@ -52,6 +52,25 @@ PASS: L1A and BCR captured in their I/O cells on the falling edge, readout launc
 Every seed also passes `check_io.py` (every I/O cell on its planned pin, every clock met),
 and the bitstream packs.
 
+## Full design
+
+The whole design synthesizes within its budget (`make synth-check`: 55,163 LUT sites,
+146 MULT18X18D, 95 DP16KD, 31,836 flip-flops) and packs for the device
+(`make device-pack`: 56,720 LUTs, 69.8%). The packer attaches all 24 new cells to their
+pads, as in the I/O-only run:
+
+```
+Info: IOLOGIC component u_trigger.l1a_register connected to PIO Bel X63/Y0/PIOA
+Info: IOLOGIC component u_trigger.bcr_register connected to PIO Bel X63/Y0/PIOB
+Info: IOLOGIC component u_readout_launch.strobe_launch connected to PIO Bel X98/Y0/PIOA
+Info: IOLOGIC component u_readout_launch.available_launch connected to PIO Bel X98/Y0/PIOB
+```
+
+The top-level testbench's short set passes with the same counts as before the change
+(1,269, 777, 173, 330, 649, 357 and 814 checks in its seven runs, none failed), with the
+trigger pulses now launched 3 ns after a rising edge and the readout captured on the
+strobe's rising edge as before. The full design was not placed and routed here.
+
 ## Before the change
 
 The same check on the I/O-only top level of the previous commit, routed with seed 1 and
