@@ -8,7 +8,7 @@ module bunch_timebase (
     input  wire        clk_b,
     input  wire        rst_b,
 
-    // pins
+    // pin samples from the falling-edge I/O registers
     input  wire        l1a_pin,
     input  wire        bcr_pin,
 
@@ -49,7 +49,7 @@ module bunch_timebase (
 
     assign clk_div = div_count[2];
 
-    // Pin capture
+    // Trigger retiming
     always @(posedge clk_b or posedge rst_b)
         if (rst_b) begin
             l1a <= 1'b0;
