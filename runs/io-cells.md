@@ -69,7 +69,9 @@ Info: IOLOGIC component u_readout_launch.available_launch connected to PIO Bel X
 The top-level testbench's short set passes with the same counts as before the change
 (1,269, 777, 173, 330, 649, 357 and 814 checks in its seven runs, none failed), with the
 trigger pulses now launched 3 ns after a rising edge and the readout captured on the
-strobe's rising edge as before. The full design was not placed and routed here.
+strobe's rising edge as before. The four-state run (`make -C sim/tb fourstate`) shows no
+unknown control output, 127,152 samples and four read-out events as before. The full
+design was not placed and routed here, and the netlist smoke test was not run.
 
 ## Before the change
 
