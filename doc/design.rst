@@ -84,6 +84,45 @@ in ``sim/unit/link`` sweeps the phase between the PLLs from -12.4 to +12.4 ns an
 no miss at 6 and 7, and misses at 32 of 63 phases at 5. The output ring is read three
 crossings after its write, which leaves 26.7 ns at the extreme phases.
 
+Arrival crossing
+----------------
+
+A frame carries the data of one bunch crossing and reaches the board some whole
+number of crossings later, its arrival lag, which depends on the cables and on the
+upstream boards. The crossing offsets only take out the differences between links,
+so the lag of the earliest links is left, and the host measures it at timing-in
+and writes it to ARRIVAL_LAG (``interface.rst``).
+
+Slot ``X`` presents the frames tagged ``X - R``. One crossing more of cable makes
+every tag one crossing later, so the slot that presents a given bunch crossing moves
+with the lag one for one. The board therefore gives the data of slot ``X`` the bunch
+crossing ``X - L``, with
+
+``L = R + ARRIVAL_LAG - 2``
+
+The constant 2 keeps the reset value 1 at ``L = R - 1``, the relation that the board
+used before the lag became a register, for frames that arrive one crossing after the
+crossing that they carry. Over read offsets 4 to 7 and lags 0 to 3, ``L`` is 2 to 8.
+
+``L`` is used in two places, always together:
+
+- The calibration stamps the output frame with the low ``bcn`` bits of ``X - L``.
+  It works nine crossings after slot ``X`` (demultiplexer, seed stage and lane), so
+  it subtracts ``L + 9`` from the ``bcn`` of its own slot.
+- The slice buffer keeps the words of slot ``X`` under crossing ``X - L``. An accept
+  sampled in crossing ``j`` asks for crossing ``j - LATENCY`` and so gets the data
+  that the upstream boards sent for that crossing. A request for a crossing that has
+  not reached the buffer yet waits, as before.
+
+For example, with a read offset of 5 and a lag of 2, ``L`` is 5. Slot 1,000
+presents the frames of crossing 995, the output frame made from them carries the
+``bcn`` bits of crossing 995, and an accept of crossing 995 reads the words that slot
+1,000 presented.
+
+The lag moves no data. Ring reads, tag checks and the array path are the same at
+every lag, so the pin-to-pin latency below, counted from the crossing in which the
+start bit reaches its pin, is the same at every lag, and a lag of 3 costs no reserve.
+
 Latency
 -------
 

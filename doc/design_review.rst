@@ -171,3 +171,30 @@ Second review
        with the current tag every crossing, and invalid frames never count as tag
        errors.
      - ``sim/unit/link`` receiver test, top-level testbench scenario ``resets``.
+
+Later changes
+-------------
+
+Changes to the architecture after the first two reviews, each reviewed in the same
+way before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N3
+     - Every cable one crossing longer than the board assumes (a lag of 2): the
+       output frames carry the ``bcn`` bits of the crossing after the one whose data
+       they hold, and an accept of crossing ``j`` reads out the data of crossing
+       ``j - 1``, with no error anywhere.
+     - High
+     - The arrival lag is a register, ARRIVAL_LAG, measured at timing-in from the
+       crossing count in the spy memory and used for the output ``bcn`` and the
+       slice buffer's crossing numbers (``design.rst``, ``interface.rst``).
+     - Top-level testbench scenario ``lag``: lags of 0 to 3 crossings, bit-exact
+       output and readout, one latency (not run yet).

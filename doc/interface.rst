@@ -207,6 +207,9 @@ Word          Name         Access  Reset  Bits
 0x304         PLAY_MODE    RW      0      1:0 playback: 0 off, 1 once, 2 or 3 looping
 0x305         SPY_MODE     RW      0      1:0 spy: 0 off, 1 once, 2 or 3 looping
 0x306         START_X      RW      0      11:0 playback and spy start crossing
+0x307         ARRIVAL_LAG  RW      1      1:0 crossings from the bunch crossing that a
+                                          frame carries to the crossing in which it
+                                          arrives (timing-in, below)
 0x310         TAG_ERR      R       0      ring tag errors
 0x311         PARITY_ERR   R       0      parity errors
 0x312         ARRAY_STAT   R       0      0 swap done, 1 active bank in use, 5:2 load done
@@ -365,6 +368,49 @@ While the sequencer holds the fast domains in reset it also parks ``start_t`` at
 and it releases a fast domain only after it has seen ``start_t`` low. Every fast
 domain therefore leaves reset with ``start_t`` low, and the first change it sees is a
 real start.
+
+Timing-in
+---------
+
+The host times the board in once it runs with traffic enabled, and again whenever
+the cabling changes. Timing-in sets each link's boundary and crossing offset,
+RING_OFFSET and ARRIVAL_LAG. These are settings of the oscillator domain, so they
+are kept across every relock and every reset of another domain, and only SYSRESET*
+or power-up returns them to their reset values.
+
+During timing-in every upstream link sends a crossing count: the word of the frame
+that carries bunch crossing ``b`` has the code ``1 + (b mod 128)`` with the
+multiplexing flag clear, so a code ``c`` gives ``b mod 8 = (c - 1) mod 8``. The
+host takes its readings from the spy memory, whose entry ``e`` holds the aligned
+words of one crossing and the output frame of the same crossing. The steps are:
+
+1. Boundaries. Each link's boundary is set six bits away from the arrival bit in
+   its LINK_STAT, and both sides are retrained.
+2. Offsets. With RING_OFFSET at 7 and every crossing offset 0, one spy recording is
+   taken. A link whose entry shows an older count than the newest link gets the
+   difference as its offset, so that every link tags each crossing alike. An offset
+   above 2 is outside the skew that the rings hold (``design.rst``).
+3. Read offset. RING_OFFSET is set to 4 plus the largest offset, and a second
+   recording must show one code on all 36 links in every entry.
+4. Arrival lag. In the same recording, pair 3 of the output frame (spy link 39)
+   carries in bits 8 to 6 the low three bits ``f`` of the bunch crossing that the
+   board gives the entry's data. With ``t = (c - 1) mod 8`` from the links' code,
+   ``d = (f - t) mod 8``, read as -4 to 3, is how many crossings late the board's
+   numbers are, and ARRIVAL_LAG is written with its current value plus ``d``. A
+   third recording must give ``d = 0``.
+
+A result outside 0 to 3 means cabling outside the range that the register covers.
+Across the orbit's wrap ``f`` and ``t`` can differ by 4, so the host takes the
+``d`` that most entries give. Step 4 needs data frames, so a board that starts
+without a parameter set must first be given one by the host.
+
+ARRIVAL_LAG changes only the crossing numbers that the board gives its data: the
+``bcn`` bits of the output frames, and the crossing under which each slice is kept
+for the accepts, so an accept of crossing ``j`` reads the slices of the data that
+the upstream boards sent as crossing ``j``. It changes no timing, so the pin-to-pin
+latency is the same at every lag. A change of RING_OFFSET or ARRIVAL_LAG moves these
+numbers from the next crossing boundary on, which is why timing-in is done before
+RO_ENABLE is set. ``design.rst`` gives the arithmetic.
 
 Sequencer
 ---------
