@@ -198,3 +198,13 @@ way before its RTL was written.
        slice buffer's crossing numbers (``design.rst``, ``interface.rst``).
      - Top-level testbench scenario ``lag``: lags of 0 to 3 crossings, bit-exact
        output and readout, one latency (not run yet).
+   * - N4
+     - A board in crate 9, or in slot 0, 1 or 22 to 31 of any crate, loads preset
+       ``slot mod 4``, trained for a region that it does not serve, and sends
+       candidates calibrated for the wrong region without any sign of it.
+     - Medium
+     - A preset table over the whole geographic address (``interface.rst``,
+       Presets). An address outside it loads nothing, sets SEQ bit 8, and the
+       output frames stay idle until the host loads and swaps in a set.
+     - Top-level testbench scenario ``presets``: a mapped, an unmapped and a
+       changed address at power-up (not run yet).

@@ -31,8 +31,9 @@ Port                   Dir  Width  Behaviour
 ``lnk_l``, ``lnk_r``   in   18     Link frames at 480 Mb/s (``formats.rst``). Ignored while the
                                    side's link domain is in reset.
 ``out_p``              out  4      Output frames at 480 Mb/s. Idle frames from the release of the
-                                   serializer reset until traffic is enabled, and whenever the
-                                   array or right link domain is in reset. No framing while the
+                                   serializer reset until traffic is enabled, whenever the
+                                   array or right link domain is in reset, and while the board
+                                   has no parameter set (Presets). No framing while the
                                    PLLs are in reset or the divider phase is being set.
 ``l1a``, ``bcr``       in   1      Sampled on the rising edge of the bunch clock. Ignored while
                                    the bunch domain is in reset.
@@ -49,9 +50,11 @@ Port                   Dir  Width  Behaviour
                                    cycle (``formats.rst``). ``ro_dav`` is low while the bunch
                                    domain is in reset.
 ``ro_strobe``          out  1      Inverted bunch clock.
-``ga_slot``            in   5      Static. Selects the board (A23 to A19) and the preset
-                                   parameter set (``ga_slot`` mod 4).
-``ga_crate``           in   4      Static. Readable only.
+``ga_slot``            in   5      Static. Selects the board (A23 to A19) and, with
+                                   ``ga_crate``, the preset parameter set (Presets). Taken
+                                   while the oscillator domain is in reset.
+``ga_crate``           in   4      Static. Selects the preset parameter set with ``ga_slot``.
+                                   Taken while the oscillator domain is in reset.
 ``led``                out  5      0 bunch clock present, 1 both PLLs locked, 2 traffic enabled,
                                    3 host access in the last 26 ms, 4 any sticky bit set.
 =====================  ===  =====  =============================================================
@@ -128,7 +131,8 @@ Word     Name          Access  Reset     Bits
 0x003    SCRATCH       RW      0         15:0
 0x004    SEQ           R       0x0020    3:0 sequencer state (below), 5 reference is the
                                          oscillator, 6 traffic enabled, 7 preset loaded
-                                         since power-up
+                                         since power-up, 8 no preset for this geographic
+                                         address (reset 0x0120 then)
 0x005    DOMAINS       R       0x000F    0 ``ll`` down, 1 ``lr`` down, 2 ``a`` down,
                                          3 ``b`` down, 4 every domain holds a valid
                                          configuration, 5 bunch clock present, 6 link PLL
@@ -412,6 +416,38 @@ latency is the same at every lag. A change of RING_OFFSET or ARRIVAL_LAG moves t
 numbers from the next crossing boundary on, which is why timing-in is done before
 RO_ENABLE is set. ``design.rst`` gives the arithmetic.
 
+Presets
+-------
+
+The board holds four preset parameter sets, each trained for one detector region
+(the model's presets 0 to 3). The geographic address is taken while the oscillator
+domain is in reset, at power-up and at every SYSRESET*, and picks the set that the
+sequencer copies into the active bank:
+
+==========  ==========  ==========  ===================
+Crates      Slots       Preset set  Region served
+==========  ==========  ==========  ===================
+0 and 1     2 to 21     0           detector region 0
+2 and 3     2 to 21     1           detector region 1
+4 and 5     2 to 21     2           detector region 2
+6 and 7     2 to 21     3           detector region 3
+8 to 15     any         none
+any         0, 1,       none
+            22 to 31
+==========  ==========  ==========  ===================
+
+For an address with a set, SEQ bit 8 is clear and the preset is loaded in state 13
+as before. For an address without one, SEQ bit 8 is set, state 13 loads nothing, and
+traffic is enabled as usual, so the host can reach the array domain. The output pairs
+send idle frames until the host has loaded a set into a bank with LOAD (from staging
+or from a preset) and then made that bank active with a BANK write that swaps. The
+host must wait for the load done number (ARRAY_STAT 5:2) before the swap, as for any
+swap. From the first crossing boundary after the swap the frames are data again once
+the calibration has refilled, 12 crossings, as after a start. A swap to a bank that
+the host has not loaded since SYSRESET* does not end the idle frames. Relocks and
+domain resets do not bring the idle frames back, because the record of the swap is
+kept in the oscillator domain, and only SYSRESET* or power-up clear it.
+
 Sequencer
 ---------
 
@@ -437,8 +473,9 @@ State   Name           Action                                                   
                        park is lifted
 10, 11  start          start requested, then the request withdrawn                   handshake done
 12      configuration  waits until every fast domain holds a valid configuration     all valid
-13      preset         if no preset copy has finished since power-up, LOAD from      load done
-                       preset ``ga_slot`` mod 4 into the active bank
+13      preset         if the geographic address has a preset and no preset copy     load done
+                       has finished since power-up, LOAD from that preset into the
+                       active bank
 14      traffic        traffic enabled, both sides retrained                         1 cycle
 15      running        watches the clock, LOCK and reset requests; a BCR slip gives  fault
                        a new start (10, 11) without a reset

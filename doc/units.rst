@@ -354,7 +354,8 @@ Domain            Configuration (oscillator to fast domain)
 ``a``             ring read offset 3, seed threshold 15, tower thresholds ``[72 x 12]``,
                   active bank 1, load command 8 (sequence 4, target bank 1, source 3:
                   0 staging, 4 to 7 preset 0 to 3), playback mode 2, spy mode 2,
-                  playback and spy start crossing 12, arrival lag 2
+                  playback and spy start crossing 12, no parameter set 1,
+                  arrival lag 2
 ``b``             readout enable 1, accept latency 8, slice count 3, slice offset 3
 ================  =====================================================================
 

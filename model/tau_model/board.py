@@ -24,8 +24,11 @@ def load_preset(index):
     return params_module.load(preset_path(index))
 
 
-def preset_for_slot(ga_slot):
-    return ga_slot & 3
+def preset_for_address(ga_crate, ga_slot):
+    """Preset set of a geographic address, None where the table gives none."""
+    if ga_crate > 7 or not 2 <= ga_slot <= 21:
+        return None
+    return ga_crate // 2
 
 
 def encode_links(codes):

@@ -11,6 +11,7 @@ module array_settings #(
     input  wire         clk,
     input  wire         rst,
     input  wire [1:0]   preset,
+    input  wire         preset_missing,
 
     // register file
     input  wire         wr_en,
@@ -27,7 +28,7 @@ module array_settings #(
     input  wire         clk_f,
     input  wire         rst_f,
     input  wire         load_f,
-    output wire [906:0] cfg_f,
+    output wire [907:0] cfg_f,
     output wire         cfg_valid_f
 );
 
@@ -77,7 +78,25 @@ module array_settings #(
     reg [1:0]   spy_mode;
     reg [11:0]  start_crossing;
 
+    // Host set in use
+    // Without a preset the frames stay idle until the host has swapped in a bank that
+    // it loaded itself.
+    reg  [1:0]  host_loaded;
+    reg         host_swapped;
+    wire        set_missing = preset_missing && !host_swapped;
+
     wire write = apply && pend;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            host_loaded  <= 2'b00;
+            host_swapped <= 1'b0;
+        end else if (write) begin
+            if (pend_offset == 8'h03)
+                host_loaded[pend_data[4]] <= 1'b1;
+            if (pend_offset == 8'h02 && pend_data[0] != active_bank && host_loaded[pend_data[0]])
+                host_swapped <= 1'b1;
+        end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -148,10 +167,10 @@ module array_settings #(
     end
 
     // Crossing
-    cfg_sync #(.W(907)) u_sync (
+    cfg_sync #(.W(908)) u_sync (
         .clk_o  (clk),
         .rst_o  (rst),
-        .cfg_o  ({start_crossing, spy_mode, playback_mode, load_source, load_bank, load_number,
+        .cfg_o  ({set_missing, start_crossing, spy_mode, playback_mode, load_source, load_bank, load_number,
                   active_bank, tower_threshold, seed_threshold, ring_offset}),
         .send_o (apply),
         .busy_o (busy),

@@ -60,7 +60,7 @@ module host_top #(
     input  wire         clk_a,
     output wire         rst_a,
     input  wire         load_a,
-    output wire [906:0] cfg_a,
+    output wire [907:0] cfg_a,
     output wire         cfg_valid_a,
     input  wire [56:0]  stat_a,
     output wire         traffic_a,
@@ -109,14 +109,19 @@ module host_top #(
 
     reset_sync u_rst_osc (.clk(clk_osc), .arst(!por_done || sys_reset), .rst(rst_osc));
 
-    // Geographic address, static pins
+    // Geographic address, taken while the oscillator domain is in reset
     reg [8:0] ga_meta;
     reg [8:0] ga;
 
     always @(posedge clk_osc) begin
         ga_meta <= {ga_crate, ga_slot};
-        ga      <= ga_meta;
+        if (rst_osc)
+            ga <= ga_meta;
     end
+
+    // Preset table: crates 0 to 7 and slots 2 to 21, one set per crate pair
+    wire       preset_mapped = !ga[8] && ga[4:0] >= 5'd2 && ga[4:0] <= 5'd21;
+    wire [1:0] preset_set    = ga[7:6];
 
     // VME slave
     wire [17:0] bus_addr;
@@ -202,6 +207,7 @@ module host_top #(
         .cfg_valid_a  (cfg_valid_a),
         .cfg_valid_b  (cfg_valid_b),
         .load_done    (load_done),
+        .preset_mapped (preset_mapped),
         .lock_time    (lock_time),
         .phase_want   (phase_want),
         .reset_cmd    (reset_cmd),
@@ -292,6 +298,7 @@ module host_top #(
         .seq_state       (seq_state),
         .ref_osc         (ref_osc),
         .preset_done     (preset_done),
+        .preset_missing  (!preset_mapped),
         .traffic_en      (traffic_en),
         .seen            (seen),
         .clock_seen      (clock_seen),
@@ -361,7 +368,8 @@ module host_top #(
     array_settings u_set_a (
         .clk             (clk_osc),
         .rst             (rst_osc),
-        .preset          (ga[1:0]),
+        .preset          (preset_set),
+        .preset_missing  (!preset_mapped),
         .wr_en           (set_we[2]),
         .wr_offset       (set_offset),
         .wr_data         (set_data[14:0]),

@@ -54,6 +54,7 @@ module regfile #(
     input  wire [3:0]   seq_state,
     input  wire         ref_osc,
     input  wire         preset_done,
+    input  wire         preset_missing,
     input  wire         traffic_en,
     input  wire [6:0]   seen,
     input  wire         clock_seen,
@@ -245,7 +246,7 @@ module regfile #(
                         8'h01: reg_data = VERSION;
                         8'h02: reg_data = {7'd0, ga_crate, ga_slot};
                         8'h03: reg_data = scratch;
-                        8'h04: reg_data = {8'd0, preset_done, traffic_en, ref_osc, 1'b0, seq_state};
+                        8'h04: reg_data = {7'd0, preset_missing, preset_done, traffic_en, ref_osc, 1'b0, seq_state};
                         8'h05: reg_data = {4'd0, clock_seen, seen, down};
                         8'h06: reg_data = {8'd0, sticky};
                         8'h10: reg_data = dropped;

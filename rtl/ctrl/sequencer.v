@@ -28,6 +28,7 @@ module sequencer #(
     input  wire        cfg_valid_a,
     input  wire        cfg_valid_b,
     input  wire        load_done,
+    input  wire        preset_mapped,
 
     // settings
     input  wire [15:0] lock_time,
@@ -181,7 +182,8 @@ module sequencer #(
             S_START:     if (start_done) state_next = S_START_END;
             S_START_END: if (!start_done) state_next = restart_only ? S_RUN : S_CONFIG;
             S_CONFIG:    if (ready_ll && ready_lr && ready_a && ready_b) state_next = S_PRESET;
-            S_PRESET:    if (preset_done || (cyc >= 8'd8 && load_done)) state_next = S_TRAFFIC;
+            S_PRESET:    if (preset_done || !preset_mapped || (cyc >= 8'd8 && load_done))
+                             state_next = S_TRAFFIC;
             S_TRAFFIC:   state_next = S_RUN;
             S_RUN:       if (restart) state_next = S_START;
             default:     state_next = S_DOWN;
@@ -253,7 +255,7 @@ module sequencer #(
             else if (state_next == S_DOWN)
                 restart_only <= 1'b0;
 
-            if (state == S_PRESET && state_next == S_TRAFFIC)
+            if (state == S_PRESET && state_next == S_TRAFFIC && preset_mapped)
                 preset_done <= 1'b1;
 
             // Divider phase loop
@@ -337,7 +339,7 @@ module sequencer #(
 
             start_req   <= state == S_START;
             retrain     <= state == S_TRAFFIC;
-            preset_load <= state == S_PRESET && cyc == 8'd0 && !preset_done;
+            preset_load <= state == S_PRESET && cyc == 8'd0 && !preset_done && preset_mapped;
         end
 
     assign down = {rst_req_b  || !ready_b  || !run_b,

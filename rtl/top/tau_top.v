@@ -78,7 +78,7 @@ module tau_top (
 
     wire         rst_ll, rst_lr, rst_tx, rst_a, rst_b;
     wire [130:0] cfg_ll, cfg_lr;
-    wire [906:0] cfg_a;
+    wire [907:0] cfg_a;
     wire [14:0]  cfg_b;
     wire         cfg_valid_ll, cfg_valid_lr, cfg_valid_a;
     wire [540:0] stat_ll, stat_lr;
@@ -297,6 +297,7 @@ module tau_top (
     wire [1:0]   play_mode      = cfg_a[892:891];
     wire [1:0]   spy_mode       = cfg_a[894:893];
     wire [11:0]  start_crossing = cfg_a[906:895];
+    wire         set_missing    = cfg_a[907];
 
     // Crossings from the bunch crossing of a word to the ring slot that presents it
     wire [2:0]   data_lag       = ring_offset - ARRIVAL_LAG;
@@ -551,11 +552,21 @@ module tau_top (
 
     // Calibration and framing
 
+    // Frames stay idle while no parameter set has been given, and from a valid
+    // configuration without that flag on they refill as after a start.
+    reg set_hold;
+
+    always @(posedge clk_a or posedge rst_a)
+        if (rst_a)
+            set_hold <= 1'b1;
+        else if (cfg_valid_a)
+            set_hold <= set_missing;
+
     calib_frame u_calib (
         .clk        (clk_a),
         .rst        (rst_a),
         .xlast      (xlast),
-        .arun       (arun),
+        .arun       (arun && !set_hold),
         .res0_valid (res0_valid),
         .res0_pos   (res0_pos),
         .res0_bank  (res0_bank),

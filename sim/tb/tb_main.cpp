@@ -372,11 +372,12 @@ private:
     int64_t xnum_offset = 0;  // rough xnum of harness crossing k is k + xnum_offset
     RunResult result;
 
-    // The preset comes with the slot (ga_slot mod 4), so a case on a preset needs no LOAD
+    // The preset comes with the geographic address (crate pair), so a case on a preset needs no LOAD
     static BoardOptions board_options(const Options& o, const std::vector<Step>& steps) {
         BoardOptions b = o.board;
         for (const Step& step : steps)
             if (step.kase) {
+                b.ga_crate = 2 * ((int)step.kase->config.at("preset") % 4) + 1;
                 b.ga_slot = 8 + (int)step.kase->config.at("preset") % 4;
                 break;
             }

@@ -32,6 +32,7 @@ module tb_host;
     reg         vme_ds0_n = 1;
     reg         vme_write_n = 1;
     reg         vme_sysreset_n = 1;
+    reg  [3:0]  crate_pin = CRATE;
     wire        vme_dtack_oe;
     wire [15:0] vme_d_in;
     wire [15:0] vme_d_out;
@@ -53,7 +54,7 @@ module tb_host;
     // Domain ends
     wire         rst_osc, rst_ll, rst_lr, rst_tx, rst_a, rst_b;
     wire [130:0] cfg_ll, cfg_lr;
-    wire [906:0] cfg_a;
+    wire [907:0] cfg_a;
     wire [14:0]  cfg_b;
     wire         cfg_valid_ll, cfg_valid_lr, cfg_valid_a, cfg_valid_b;
     reg  [540:0] stat_ll, stat_lr;
@@ -141,7 +142,7 @@ module tb_host;
     host_top #(
         .TICK(TICK), .PLL_RESET_US(20), .TIMEOUT_US(3000), .POR_CYCLES(20)
     ) dut (
-        .clk_osc(clk_osc), .rst_osc(rst_osc), .ga_slot(SLOT), .ga_crate(CRATE), .led(led),
+        .clk_osc(clk_osc), .rst_osc(rst_osc), .ga_slot(SLOT), .ga_crate(crate_pin), .led(led),
         .vme_a(vme_a), .vme_ds0_n(vme_ds0_n), .vme_write_n(vme_write_n),
         .vme_sysreset_n(vme_sysreset_n), .vme_dtack_oe(vme_dtack_oe),
         .vme_d_in(vme_d_in), .vme_d_out(vme_d_out), .vme_d_oe(vme_d_oe),
@@ -316,7 +317,7 @@ module tb_host;
     integer     last_write = -1000;
     integer     osc_cycle = 0;
     reg [130:0] ll_before, lr_before;
-    reg [906:0] a_before;
+    reg [907:0] a_before;
     reg [14:0]  b_before;
     reg [3:0]   flight_before;
 
@@ -534,6 +535,7 @@ module tb_host;
     endtask
 
     integer i;
+    integer load_count;
     integer ack_wr_kept, ack_rd_kept;
     reg [15:0] v16;
     realtime t_loss;
@@ -549,7 +551,7 @@ module tb_host;
         check(dcsc_sel == 0, "running on the bunch clock");
         repeat (3) @(posedge clk_osc);
         check(traffic_a && traffic_b, "traffic enabled");
-        check(cfg_a[890:883] == {3'd4 + SLOT[1:0], 1'b0, 4'd1}, "preset load command");
+        check(cfg_a[890:883] == {3'd4 + CRATE[2:1], 1'b0, 4'd1}, "preset load command");
         repeat (200) @(posedge clk_a);
         check(done_seq == 1 && loads == 1, "preset load completed once");
 
@@ -774,6 +776,46 @@ module tb_host;
 
         // Another slot's cycles are ignored
         vme_other({5'd10, 18'h000});
+
+        // SYSRESET* with an unmapped address (crate 9): no preset, SEQ bit 8, and the
+        // frames held until the host has loaded a bank and swapped it in
+        load_count = loads;
+        crate_pin = 4'd9;
+        vme_sysreset_n = 0;
+        repeat (4) @(posedge clk_osc);
+        vme_sysreset_n = 1;
+        wait_state(S_RUN, 1000);
+        repeat (200) @(posedge clk_a);
+        check(loads == load_count && cfg_a[886:883] == 4'd0, "no preset load for an unmapped address");
+        check(cfg_a[907], "frames held without a parameter set");
+        rd_expect(18'h002, {7'd0, 4'd9, SLOT});
+        rd_expect(18'h004, {7'd0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, S_RUN});
+        wr(18'h302, 16'h0001);
+        repeat (20) @(posedge clk_osc);
+        check(cfg_a[882] && cfg_a[907], "frames still held after a swap to a bank never loaded");
+        wr(18'h303, 16'h0000);
+        repeat (200) @(posedge clk_a);
+        check(loads == load_count + 1 && cfg_a[907], "frames still held after a load without a swap");
+        rd_expect(18'h312, 16'h0107);
+        wr(18'h302, 16'h0000);
+        repeat (20) @(posedge clk_osc);
+        check(!cfg_a[882] && !cfg_a[907], "frames released by the swap to the loaded bank");
+        wr(18'h007, 16'h0004);
+        wait_state(S_DOWN, 10);
+        wait_state(S_RUN, 500);
+        check(cfg_valid_a && !cfg_a[907], "release kept across an array reset");
+        rd_expect(18'h004, {7'd0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, S_RUN});
+
+        // The mapped address again at the next SYSRESET*: its preset, bit 8 clear
+        crate_pin = CRATE;
+        vme_sysreset_n = 0;
+        repeat (4) @(posedge clk_osc);
+        vme_sysreset_n = 1;
+        wait_state(S_RUN, 1000);
+        repeat (200) @(posedge clk_a);
+        check(cfg_a[890:883] == {3'd4 + CRATE[2:1], 1'b0, 4'd1} && !cfg_a[907],
+              "preset load after the address changed back");
+        rd_expect(18'h004, {8'd0, 1'b1, 1'b1, 1'b0, 1'b0, S_RUN});
 
         $display("%0d VME cycles, acknowledge at most %0d ns for writes, %0d ns for reads (bound %0d), DTACK release at most %0d ns",
                  cycles_done, ack_max_wr, ack_max_rd, BOUND_NS, release_max_ns);

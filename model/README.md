@@ -50,8 +50,9 @@ identification cross-entropy on `yid / 64` plus the squared relative error of `y
 the true visible energy in units of `2^sh` counts, for taus only. The three thresholds give
 80, 90 and 95% jet rejection on the training set. Each preset then gets its own calibration,
 the factor per eta row that brings the median of `ecal` over the true energy to one on taus
-of its region. The board picks the preset from its geographic slot number, `ga_slot`
-mod 4 (`preset_for_slot`).
+of its region. The board picks the preset from its geographic address, one set per
+crate pair for crates 0 to 7 in slots 2 to 21, and none elsewhere (`preset_for_address`,
+the table in `doc/interface.rst`).
 
 ## Decisions where the formats leave a choice
 
