@@ -87,41 +87,53 @@ crossings after its write, which leaves 26.7 ns at the extreme phases.
 Arrival crossing
 ----------------
 
-A frame carries the data of one bunch crossing and reaches the board some whole
-number of crossings later, its arrival lag, which depends on the cables and on the
-upstream boards. The crossing offsets only take out the differences between links,
-so the lag of the earliest links is left, and the host measures it at timing-in
-and writes it to ARRIVAL_LAG (``interface.rst``).
+A frame carries the data of one bunch crossing and reaches the board some crossings
+later, depending on the upstream boards and the cables (11 m of cable alone is about
+two crossings). The crossing offsets only take out the differences between links, so
+the lag of the earliest links is left, and the host measures it at timing-in and
+writes it to ARRIVAL_LAG (``interface.rst``). The register counts from the bunch
+crossing ``b`` that a frame carries to the crossing ``w`` in which the receiver of a
+link with offset 0 writes it into the ring, the last crossing that the frame spends
+on its own link.
 
-Slot ``X`` presents the frames tagged ``X - R``. One crossing more of cable makes
-every tag one crossing later, so the slot that presents a given bunch crossing moves
-with the lag one for one. The board therefore gives the data of slot ``X`` the bunch
-crossing ``X - L``, with
+The receiver writes the frame of its crossing ``n`` (the window of its boundary) at
+the end of crossing ``n + 2``, tagged ``n`` minus its offset, so an offset-0 link
+writes tag ``w - 2``. Slot ``X`` presents the frames tagged ``X - R``, which carry
+crossing ``X - R + 2 - ARRIVAL_LAG``. The board therefore gives the data of slot
+``X`` the bunch crossing ``X - L``, with
 
 ``L = R + ARRIVAL_LAG - 2``
 
-The constant 2 keeps the reset value 1 at ``L = R - 1``, the relation that the board
-used before the lag became a register, for frames that arrive one crossing after the
-crossing that they carry. Over read offsets 4 to 7 and lags 0 to 3, ``L`` is 2 to 8.
+Which window a frame falls into depends on where the boundary sits. With the
+boundary on the bunch-clock edge as the link sees it, ``n`` is the crossing in which
+the start bit reaches the pin, and with the boundary six bits from the arrival bit
+it can be one crossing either side of that. Timing-in measures the board's own count,
+so the boundary does not matter as long as it is not moved afterwards. A frame that
+reaches its pin in the crossing that it carries has an ARRIVAL_LAG of 1 to 3, and the
+6-bit field covers lags up to 63 crossings. ``L`` is then 2 to 68 for read offsets 4
+to 7.
 
-``L`` is used in two places, always together:
+``L`` is used in three places, always together:
 
 - The calibration stamps the output frame with the low ``bcn`` bits of ``X - L``.
   It works nine crossings after slot ``X`` (demultiplexer, seed stage and lane), so
-  it subtracts ``L + 9`` from the ``bcn`` of its own slot.
+  it takes ``(bcn - L - 9) mod 3564`` from the ``bcn`` of its own slot. The register
+  keeps ``L + 9`` below 3,564, so one wrap at most is added.
 - The slice buffer keeps the words of slot ``X`` under crossing ``X - L``. An accept
   sampled in crossing ``j`` asks for crossing ``j - LATENCY`` and so gets the data
   that the upstream boards sent for that crossing. A request for a crossing that has
-  not reached the buffer yet waits, as before.
+  not reached the buffer yet waits, until at most ``L`` plus the slice count plus
+  11 crossings after the crossing that it asks for.
+- SPY_BCN is ``(bcn - L) mod 3564`` of the slot that fills spy entry 0.
 
-For example, with a read offset of 5 and a lag of 2, ``L`` is 5. Slot 1,000
-presents the frames of crossing 995, the output frame made from them carries the
-``bcn`` bits of crossing 995, and an accept of crossing 995 reads the words that slot
-1,000 presented.
+For example, with a read offset of 5 and an ARRIVAL_LAG of 4, ``L`` is 7. Slot 1,000
+presents the frames tagged 995, written in crossing 997, which carry crossing 993.
+The output frame made from them carries the ``bcn`` bits of crossing 993, and an
+accept of crossing 993 reads the words that slot 1,000 presented.
 
 The lag moves no data. Ring reads, tag checks and the array path are the same at
 every lag, so the pin-to-pin latency below, counted from the crossing in which the
-start bit reaches its pin, is the same at every lag, and a lag of 3 costs no reserve.
+start bit reaches its pin, is the same at every lag.
 
 Latency
 -------

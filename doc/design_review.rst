@@ -198,6 +198,32 @@ way before its RTL was written.
        slice buffer's crossing numbers (``design.rst``, ``interface.rst``).
      - Top-level testbench scenario ``lag``: lags of 0 to 3 crossings, bit-exact
        output and readout, one latency (not run yet).
+   * - N3.1
+     - The plan's ``L = R + ARRIVAL_LAG - 2`` called the lag the crossing of arrival,
+       whose tag gives ``L = R + lag``, and its 2-bit field could not hold the lag
+       of 11 m of cable (about two crossings) plus the upstream boards.
+     - High
+     - The lag is counted to the crossing in which the receiver writes the frame
+       into the ring, two crossings after the window that gives its tag, which is
+       where the 2 comes from (``design.rst``). The field is 6 bits, lags 0 to 63.
+     - Derivation in ``design.rst``, scenario ``lag`` (not run yet).
+   * - N3.2
+     - Measured from three ``bcn`` bits, a lag 8 crossings away from the register's
+       value passed timing-in, and every accept then read the data of another
+       crossing with no error.
+     - High
+     - SPY_BCN gives the whole number that the board gives spy entry 0, and the
+       host compares it with the links' 7-bit count, exact over -64 to 63.
+     - Scenario ``lag`` (not run yet).
+   * - N3.3
+     - The plan gave no modulus for the ``bcn`` stamp and let a majority of spy
+       entries decide, which would hide a stamp that is 4 off for the first
+       crossings of each orbit.
+     - Low
+     - The stamp is ``(bcn - L - 9) mod 3564``, as the calibration computes it, and
+       the check after timing-in requires agreement on every entry.
+     - ``sim/unit/trig`` calibration test over the orbit's wrap, scenario ``lag``
+       (not run yet).
    * - N4
      - A board in crate 9, or in slot 0, 1 or 22 to 31 of any crate, loads preset
        ``slot mod 4``, trained for a region that it does not serve, and sends

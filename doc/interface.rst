@@ -211,15 +211,18 @@ Word          Name         Access  Reset  Bits
 0x304         PLAY_MODE    RW      0      1:0 playback: 0 off, 1 once, 2 or 3 looping
 0x305         SPY_MODE     RW      0      1:0 spy: 0 off, 1 once, 2 or 3 looping
 0x306         START_X      RW      0      11:0 playback and spy start crossing
-0x307         ARRIVAL_LAG  RW      1      1:0 crossings from the bunch crossing that a
-                                          frame carries to the crossing in which it
-                                          arrives (timing-in, below)
+0x307         ARRIVAL_LAG  RW      1      5:0 crossings from the bunch crossing that a
+                                          frame carries to the crossing in which its
+                                          receiver writes it into the ring, for a link
+                                          with crossing offset 0 (timing-in, below)
 0x310         TAG_ERR      R       0      ring tag errors
 0x311         PARITY_ERR   R       0      parity errors
 0x312         ARRAY_STAT   R       0      0 swap done, 1 active bank in use, 5:2 load done
                                           sequence number, 6 load busy, 7 spy done,
                                           8 timebase running
 0x313         OVERFLOW     R       0      crossings with more than two seeds
+0x314         SPY_BCN      R       0      11:0 bunch crossing that the board gives the
+                                          data of spy entry 0 of the latest recording
 0x380 + t     TOWER_THR    RW      0      11:0 threshold of tower ``t`` (0 to 71)
 ============  ===========  ======  =====  ==================================================
 
@@ -384,9 +387,11 @@ or power-up returns them to their reset values.
 
 During timing-in every upstream link sends a crossing count: the word of the frame
 that carries bunch crossing ``b`` has the code ``1 + (b mod 128)`` with the
-multiplexing flag clear, so a code ``c`` gives ``b mod 8 = (c - 1) mod 8``. The
-host takes its readings from the spy memory, whose entry ``e`` holds the aligned
-words of one crossing and the output frame of the same crossing. The steps are:
+multiplexing flag clear. The host takes its readings from the spy memory, whose
+entry ``e`` holds the aligned words of one crossing and the output frame of the same
+crossing, and from SPY_BCN, the bunch crossing that the board gives the data of
+entry 0. The board numbers the data of entry ``e`` as ``(SPY_BCN + e) mod 3564``.
+The steps are:
 
 1. Boundaries. Each link's boundary is set six bits away from the arrival bit in
    its LINK_STAT, and both sides are retrained.
@@ -396,25 +401,34 @@ words of one crossing and the output frame of the same crossing. The steps are:
    above 2 is outside the skew that the rings hold (``design.rst``).
 3. Read offset. RING_OFFSET is set to 4 plus the largest offset, and a second
    recording must show one code on all 36 links in every entry.
-4. Arrival lag. In the same recording, pair 3 of the output frame (spy link 39)
-   carries in bits 8 to 6 the low three bits ``f`` of the bunch crossing that the
-   board gives the entry's data. With ``t = (c - 1) mod 8`` from the links' code,
-   ``d = (f - t) mod 8``, read as -4 to 3, is how many crossings late the board's
-   numbers are, and ARRIVAL_LAG is written with its current value plus ``d``. A
-   third recording must give ``d = 0``.
+4. Arrival lag. The host picks an entry ``e`` whose number ``n = (SPY_BCN + e) mod
+   3564`` lies between 128 and 3,435, so that no orbit wrap falls between ``n`` and
+   the crossing that the links carry. With ``c`` the entry's code,
+   ``d = (n - (c - 1)) mod 128``, read as -64 to 63, is how many crossings late the
+   board's numbers are, and ARRIVAL_LAG is written with its current value plus
+   ``d``.
+5. Check. A third recording must give ``d = 0`` on every entry away from the wrap,
+   and, when the board sends data frames, the bits 8 to 6 of pair 3 (spy link 39),
+   which are the low ``bcn`` bits of the entry's output frame, must equal
+   ``(c - 1) mod 8`` on every entry. Both numbers are bunch crossings of the same
+   crossing, so they agree across the orbit's wrap too.
 
-A result outside 0 to 3 means cabling outside the range that the register covers.
-Across the orbit's wrap ``f`` and ``t`` can differ by 4, so the host takes the
-``d`` that most entries give. Step 4 needs data frames, so a board that starts
-without a parameter set must first be given one by the host.
+For example, with ARRIVAL_LAG at its reset value 1, a recording might give SPY_BCN
+= 1,200 and the code 42 in entry 10. The board numbers that entry 1,210, the links
+carry crossing ``b`` with ``b mod 128 = 41``, and ``(1,210 - 41) mod 128 = 17``, so
+the host writes 18.
+
+A result outside 0 to 63 means cabling outside the range that the register covers,
+and timing-in fails. Steps 2 to 4 work while the output frames are idle, so a board
+without a parameter set can be timed in before the host gives it one.
 
 ARRIVAL_LAG changes only the crossing numbers that the board gives its data: the
-``bcn`` bits of the output frames, and the crossing under which each slice is kept
-for the accepts, so an accept of crossing ``j`` reads the slices of the data that
-the upstream boards sent as crossing ``j``. It changes no timing, so the pin-to-pin
-latency is the same at every lag. A change of RING_OFFSET or ARRIVAL_LAG moves these
-numbers from the next crossing boundary on, which is why timing-in is done before
-RO_ENABLE is set. ``design.rst`` gives the arithmetic.
+``bcn`` bits of the output frames, SPY_BCN, and the crossing under which each slice is
+kept for the accepts, so an accept of crossing ``j`` reads the slices of the data
+that the upstream boards sent as crossing ``j``. It changes no timing, so the
+pin-to-pin latency is the same at every lag. A change of RING_OFFSET or ARRIVAL_LAG
+moves these numbers from the next crossing boundary on, which is why timing-in is
+done before RO_ENABLE is set. ``design.rst`` gives the arithmetic.
 
 Presets
 -------

@@ -355,7 +355,7 @@ Domain            Configuration (oscillator to fast domain)
                   active bank 1, load command 8 (sequence 4, target bank 1, source 3:
                   0 staging, 4 to 7 preset 0 to 3), playback mode 2, spy mode 2,
                   playback and spy start crossing 12, no parameter set 1,
-                  arrival lag 2
+                  arrival lag 6
 ``b``             readout enable 1, accept latency 8, slice count 3, slice offset 3
 ================  =====================================================================
 
@@ -366,7 +366,7 @@ Domain            Status (fast domain to oscillator)
                   tap 7, error count 16; per side: divider phase 1
 ``a``             tag errors 16, parity errors 16, swap done 1, active bank 1, load done
                   sequence 4, load busy 1, overflow count 16, spy done 1, timebase
-                  running 1
+                  running 1, bunch crossing of spy entry 0 12
 ``b``             accepts 20, events 20, header-only events 16, queue level 5, readout
                   busy 1
 ================  =====================================================================
