@@ -28,7 +28,7 @@ module array_settings #(
     input  wire         clk_f,
     input  wire         rst_f,
     input  wire         load_f,
-    output wire [907:0] cfg_f,
+    output wire [913:0] cfg_f,
     output wire         cfg_valid_f
 );
 
@@ -77,6 +77,7 @@ module array_settings #(
     reg [1:0]   playback_mode;
     reg [1:0]   spy_mode;
     reg [11:0]  start_crossing;
+    reg [5:0]   arrival_lag;
 
     // Host set in use
     // Without a preset the frames stay idle until the host has swapped in a bank that
@@ -109,6 +110,7 @@ module array_settings #(
             playback_mode  <= 2'd0;
             spy_mode       <= 2'd0;
             start_crossing <= 12'd0;
+            arrival_lag    <= 6'd1;
         end else begin
             if (write)
                 case (pend_offset)
@@ -118,6 +120,7 @@ module array_settings #(
                     8'h04: playback_mode  <= pend_data[1:0];
                     8'h05: spy_mode       <= pend_data[1:0];
                     8'h06: start_crossing <= pend_data[11:0];
+                    8'h07: arrival_lag    <= pend_data[5:0];
                     default: ;
                 endcase
 
@@ -162,15 +165,16 @@ module array_settings #(
                 8'h04: rd_data = {14'd0, playback_mode};
                 8'h05: rd_data = {14'd0, spy_mode};
                 8'h06: rd_data = {4'd0, start_crossing};
+                8'h07: rd_data = {10'd0, arrival_lag};
                 default: ;
             endcase
     end
 
     // Crossing
-    cfg_sync #(.W(908)) u_sync (
+    cfg_sync #(.W(914)) u_sync (
         .clk_o  (clk),
         .rst_o  (rst),
-        .cfg_o  ({set_missing, start_crossing, spy_mode, playback_mode, load_source, load_bank, load_number,
+        .cfg_o  ({arrival_lag, set_missing, start_crossing, spy_mode, playback_mode, load_source, load_bank, load_number,
                   active_bank, tower_threshold, seed_threshold, ring_offset}),
         .send_o (apply),
         .busy_o (busy),

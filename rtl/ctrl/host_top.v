@@ -60,9 +60,9 @@ module host_top #(
     input  wire         clk_a,
     output wire         rst_a,
     input  wire         load_a,
-    output wire [907:0] cfg_a,
+    output wire [913:0] cfg_a,
     output wire         cfg_valid_a,
-    input  wire [56:0]  stat_a,
+    input  wire [68:0]  stat_a,
     output wire         traffic_a,
 
     // bunch domain
@@ -259,7 +259,7 @@ module host_top #(
     wire [3:0]   load_seq;
     wire         load_waiting;
     wire [15:0]  link_stat_l, link_stat_r;
-    wire [56:0]  stat_a_o;
+    wire [68:0]  stat_a_o;
     wire [61:0]  stat_b_o;
     wire [15:0]  bcr_errors_o;
     wire         stat_fresh_a;
@@ -429,7 +429,7 @@ module host_top #(
     // Other status crossings
     wire unused_fresh_b, unused_fresh_bcr;
 
-    stat_sync #(.W(57)) u_stat_a (
+    stat_sync #(.W(69)) u_stat_a (
         .clk_f (clk_a),   .rst_f (rst_a),   .stat_f (stat_a),
         .clk_o (clk_osc), .rst_o (rst_osc), .stat_o (stat_a_o), .stat_fresh_o (stat_fresh_a)
     );

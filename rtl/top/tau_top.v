@@ -37,11 +37,7 @@ module tau_top (
 
     // Crossings from a ring slot to the lane results of the same data (demultiplexer 1,
     // seed stage 2, lane 6)
-    localparam [4:0] RESULT_LAG  = 5'd9;
-    // The tags count the crossing in which a frame arrives, and frames arrive one
-    // crossing after the bunch crossing that they carry. Timing-in sets only the
-    // offsets between links, so this lag is a constant of the board's cabling.
-    localparam [2:0] ARRIVAL_LAG = 3'd1;
+    localparam [6:0] RESULT_LAG  = 7'd9;
     // Crossings from the playback and spy output to the output frame
     localparam       FRAME_DELAY = 11;
 
@@ -78,11 +74,11 @@ module tau_top (
 
     wire         rst_ll, rst_lr, rst_tx, rst_a, rst_b;
     wire [130:0] cfg_ll, cfg_lr;
-    wire [907:0] cfg_a;
+    wire [913:0] cfg_a;
     wire [14:0]  cfg_b;
     wire         cfg_valid_ll, cfg_valid_lr, cfg_valid_a;
     wire [540:0] stat_ll, stat_lr;
-    wire [56:0]  stat_a;
+    wire [68:0]  stat_a;
     wire [61:0]  stat_b;
     wire         div_phase_l, div_phase_r;
     wire         xlast_cfg, xlast_spy, xlast_demux, xlast_seeds, xlast_readout;
@@ -298,9 +294,12 @@ module tau_top (
     wire [1:0]   spy_mode       = cfg_a[894:893];
     wire [11:0]  start_crossing = cfg_a[906:895];
     wire         set_missing    = cfg_a[907];
+    wire [5:0]   arrival_lag    = cfg_a[913:908];
 
-    // Crossings from the bunch crossing of a word to the ring slot that presents it
-    wire [2:0]   data_lag       = ring_offset - ARRIVAL_LAG;
+    // Crossings from the bunch crossing of a word to the ring slot that presents it.
+    // The lag runs to the crossing of the ring write, which comes two crossings after
+    // the one that gives the tag.
+    wire [6:0]   data_lag       = {4'd0, ring_offset} + {1'b0, arrival_lag} - 7'd2;
 
     // Alignment rings
 
@@ -581,7 +580,7 @@ module tau_top (
         .res1_ye    (res1_ye),
         .overflow   (overflow),
         .bcn        (bcn_a),
-        .bcn_lag    ({2'd0, data_lag} + RESULT_LAG),
+        .bcn_lag    (data_lag + RESULT_LAG),
         .thr_flat   (thr_flat),
         .cal_flat   (cal_flat),
         .frame      (frame),
@@ -627,7 +626,7 @@ module tau_top (
     // Readout
 
     // Slices are kept by the bunch crossing that their data carry
-    wire [11:0] xnum_data = xnum_readout - {9'd0, data_lag};
+    wire [11:0] xnum_data = xnum_readout - {5'd0, data_lag};
 
     readout #(.FRAME_DELAY(FRAME_DELAY)) u_readout (
         .clk_a     (clk_a),
@@ -671,7 +670,19 @@ module tau_top (
         .count (overflows)
     );
 
-    assign stat_a = {arun, spy_done, overflows, load_busy, load_done_seq, bank, swap_done,
+    // Bunch crossing of spy entry 0, taken in the slot that fills it: the first slot
+    // at the start crossing after the spy is armed
+    reg  [11:0] spy_bcn;
+    wire        spy_wraps = bcn_a < {5'd0, data_lag};
+    wire [11:0] spy_bcn_now = bcn_a - {5'd0, data_lag} + (spy_wraps ? 12'd3564 : 12'd0);
+
+    always @(posedge clk_a or posedge rst_a)
+        if (rst_a)
+            spy_bcn <= 12'd0;
+        else if (xlast_spy && arun && spy_mode != 2'd0 && !spy_done && xnum_a == start_crossing)
+            spy_bcn <= spy_bcn_now;
+
+    assign stat_a = {spy_bcn, arun, spy_done, overflows, load_busy, load_done_seq, bank, swap_done,
                      parity_errors, tag_errors};
 
 endmodule

@@ -29,7 +29,7 @@ module calib_frame #(
 
     // bunch number of slot k, and how many crossings the results lag it
     input  wire [11:0]       bcn,
-    input  wire [4:0]        bcn_lag,
+    input  wire [6:0]        bcn_lag,
 
     // parameters of both banks
     input  wire [2*3*16-1:0] thr_flat,
@@ -56,7 +56,7 @@ module calib_frame #(
 
     // Low bits of the candidates' bunch number
     // A negative difference wraps by adding 3564, which is 4 modulo 8.
-    wire       bcn_wraps = bcn < {7'd0, bcn_lag};
+    wire       bcn_wraps = bcn < {5'd0, bcn_lag};
     wire [2:0] bcn_low   = bcn[2:0] - bcn_lag[2:0] + {bcn_wraps, 2'b00};
 
     // Stage 1: ID bits, restored energy and calibration factor

@@ -54,11 +54,11 @@ module tb_host;
     // Domain ends
     wire         rst_osc, rst_ll, rst_lr, rst_tx, rst_a, rst_b;
     wire [130:0] cfg_ll, cfg_lr;
-    wire [907:0] cfg_a;
+    wire [913:0] cfg_a;
     wire [14:0]  cfg_b;
     wire         cfg_valid_ll, cfg_valid_lr, cfg_valid_a, cfg_valid_b;
     reg  [540:0] stat_ll, stat_lr;
-    wire [56:0]  stat_a;
+    wire [68:0]  stat_a;
     wire [61:0]  stat_b = {1'b1, 5'd7, 16'h00FF, 20'h12345, 20'hABCDE};
     wire         traffic_a, traffic_b;
     reg          load_ll = 0, load_lr = 0, load_a = 0;
@@ -254,7 +254,7 @@ module tb_host;
             end
         end
 
-    assign stat_a = {1'b1, 1'b0, 16'h3333, busy, done_seq, cfg_a[882], 1'b1, 16'h2222, 16'h1111};
+    assign stat_a = {12'hBC5, 1'b1, 1'b0, 16'h3333, busy, done_seq, cfg_a[882], 1'b1, 16'h2222, 16'h1111};
 
     // Assertions
     // dcsc_sel moves only with both PLLs in reset, and never just before release
@@ -317,7 +317,7 @@ module tb_host;
     integer     last_write = -1000;
     integer     osc_cycle = 0;
     reg [130:0] ll_before, lr_before;
-    reg [907:0] a_before;
+    reg [913:0] a_before;
     reg [14:0]  b_before;
     reg [3:0]   flight_before;
 
@@ -563,6 +563,14 @@ module tb_host;
         rd_expect(18'h003, 16'hA5C3);
         rd_expect(18'h004, {8'd0, 1'b1, 1'b1, 1'b0, 1'b0, S_RUN});
         rd_expect(18'h012, 16'd2);
+
+        // Arrival lag and the spy's bunch crossing
+        rd_expect(18'h307, 16'h0001);
+        wr(18'h307, 16'hFFEA);
+        rd_expect(18'h307, 16'h002A);
+        repeat (20) @(posedge clk_osc);
+        check(cfg_a[913:908] == 6'h2A, "arrival lag in the array domain");
+        rd_expect(18'h314, 16'h0BC5);
         check(dut.u_regs.retries > 0, "divider phase retried");
 
         // Settings reach the fast domains in their places
@@ -691,6 +699,7 @@ module tb_host;
         check(cfg_valid_a && cfg_a[17:3] == 15'h7FFF && cfg_a[18 +: 12] == 12'hABC,
               "array settings resent after its reset");
         check(loads == 1, "preset load repeated after it had completed");
+        check(cfg_a[913:908] == 6'h2A, "arrival lag kept across the array reset");
         rd_expect(18'h301, 16'h7FFF);
         rd_expect(18'h01005, 16'h0000);
         rd_expect(18'h10005, 16'h0000);
@@ -789,6 +798,7 @@ module tb_host;
         check(loads == load_count && cfg_a[886:883] == 4'd0, "no preset load for an unmapped address");
         check(cfg_a[907], "frames held without a parameter set");
         rd_expect(18'h002, {7'd0, 4'd9, SLOT});
+        rd_expect(18'h307, 16'h0001);
         rd_expect(18'h004, {7'd0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, S_RUN});
         wr(18'h302, 16'h0001);
         repeat (20) @(posedge clk_osc);

@@ -6,7 +6,7 @@ module calib_frame_tb;
 
     parameter MAXN = 4096;
     parameter FILL = 12;
-    parameter LAG  = 11;
+    parameter LAG  = 77;
     parameter RESET_AT = 1500;
 
     reg [102:0] results  [0:MAXN-1];
@@ -73,7 +73,7 @@ module calib_frame_tb;
         .res1_ye    (res_in[30:13]),
         .overflow   (res_in[12]),
         .bcn        (bcn_in),
-        .bcn_lag    (LAG[4:0]),
+        .bcn_lag    (LAG[6:0]),
         .thr_flat   (par_in[167:72]),
         .cal_flat   (par_in[71:0]),
         .frame      (frame),
