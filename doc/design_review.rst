@@ -196,8 +196,10 @@ way before its RTL was written.
      - The arrival lag is a register, ARRIVAL_LAG, measured at timing-in from the
        crossing count in the spy memory and used for the output ``bcn`` and the
        slice buffer's crossing numbers (``design.rst``, ``interface.rst``).
-     - Top-level testbench scenario ``lag``: lags of 0 to 3 crossings, bit-exact
-       output and readout, one latency (not run yet).
+     - Cable lengthened by two crossings in the top-level testbench, with the
+       register at 1 and at its right value (``runs/arrival-lag.md``). Top-level
+       testbench scenario ``lag``: lags of 0 to 3 crossings, bit-exact output and
+       readout, one latency (not run yet).
    * - N3.1
      - The plan's ``L = R + ARRIVAL_LAG - 2`` called the lag the crossing of arrival,
        whose tag gives ``L = R + lag``, and its 2-bit field could not hold the lag
@@ -206,7 +208,8 @@ way before its RTL was written.
      - The lag is counted to the crossing in which the receiver writes the frame
        into the ring, two crossings after the window that gives its tag, which is
        where the 2 comes from (``design.rst``). The field is 6 bits, lags 0 to 63.
-     - Derivation in ``design.rst``, scenario ``lag`` (not run yet).
+     - Derivation in ``design.rst``, ``runs/arrival-lag.md``, scenario ``lag`` (not
+       run yet).
    * - N3.2
      - Measured from three ``bcn`` bits, a lag 8 crossings away from the register's
        value passed timing-in, and every accept then read the data of another
@@ -214,7 +217,8 @@ way before its RTL was written.
      - High
      - SPY_BCN gives the whole number that the board gives spy entry 0, and the
        host compares it with the links' 7-bit count, exact over -64 to 63.
-     - Scenario ``lag`` (not run yet).
+     - SPY_BCN against the output frames in ``runs/arrival-lag.md``, ``tb_host``
+       (register read), scenario ``lag`` (not run yet).
    * - N3.3
      - The plan gave no modulus for the ``bcn`` stamp and let a majority of spy
        entries decide, which would hide a stamp that is 4 off for the first
@@ -232,5 +236,7 @@ way before its RTL was written.
      - A preset table over the whole geographic address (``interface.rst``,
        Presets). An address outside it loads nothing, sets SEQ bit 8, and the
        output frames stay idle until the host loads and swaps in a set.
-     - Top-level testbench scenario ``presets``: a mapped, an unmapped and a
-       changed address at power-up (not run yet).
+     - ``sim/unit/ctrl`` test ``tb_host``: an unmapped address after SYSRESET*, the
+       release by a host load and swap, kept across an array reset, then the mapped
+       address again. Top-level testbench scenario ``presets``: a mapped, an unmapped
+       and a changed address at power-up (not run yet).

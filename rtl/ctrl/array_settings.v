@@ -174,7 +174,8 @@ module array_settings #(
     cfg_sync #(.W(914)) u_sync (
         .clk_o  (clk),
         .rst_o  (rst),
-        .cfg_o  ({arrival_lag, set_missing, start_crossing, spy_mode, playback_mode, load_source, load_bank, load_number,
+        .cfg_o  ({arrival_lag, set_missing,
+                  start_crossing, spy_mode, playback_mode, load_source, load_bank, load_number,
                   active_bank, tower_threshold, seed_threshold, ring_offset}),
         .send_o (apply),
         .busy_o (busy),
