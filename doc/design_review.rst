@@ -172,11 +172,13 @@ Second review
        errors.
      - ``sim/unit/link`` receiver test, top-level testbench scenario ``resets``.
 
-Work after the first two reviews
---------------------------------
+Later changes
+-------------
 
-These faults were found in the design after its RTL was written. Each row names a check
-that fails on the design before the fix.
+These faults were found after the first two reviews, in the design as built or in a
+later change. Changes to the architecture (rows N3 and N5) were reviewed in the same
+way before their RTL was written, and the review's findings are rows of their own.
+Each row names a check that fails on the design before the fix.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +215,56 @@ that fails on the design before the fix.
      - ``flow/check_io_cells.py`` (the same run, failing on the previous pins since
        all 22 are driven from fabric), the ODDRX1F self-test in ``sim/cells``, and
        the top-level testbench's readout checks, which capture on the strobe.
+   * - N3
+     - Every cable one crossing longer than the board assumes (a lag of 2): the
+       output frames carry the ``bcn`` bits of the crossing after the one whose data
+       they hold, and an accept of crossing ``j`` reads out the data of crossing
+       ``j - 1``, with no error anywhere.
+     - High
+     - The arrival lag is a register, ARRIVAL_LAG, measured at timing-in from the
+       crossing count in the spy memory and used for the output ``bcn`` and the
+       slice buffer's crossing numbers (``design.rst``, ``interface.rst``).
+     - Cable lengthened by two crossings in the top-level testbench, with the
+       register at 1 and at its right value (``runs/arrival-lag.md``). Top-level
+       testbench scenario ``lag``: lags of 0 to 3 crossings, bit-exact output and
+       readout, one latency (not run yet).
+   * - N3.1
+     - The plan's ``L = R + ARRIVAL_LAG - 2`` called the lag the crossing of arrival,
+       whose tag gives ``L = R + lag``, and its 2-bit field could not hold the lag
+       of 11 m of cable (about two crossings) plus the upstream boards.
+     - High
+     - The lag is counted to the crossing in which the receiver writes the frame
+       into the ring, two crossings after the window that gives its tag, which is
+       where the 2 comes from (``design.rst``). The field is 6 bits, lags 0 to 63.
+     - Derivation in ``design.rst``, ``runs/arrival-lag.md``, scenario ``lag`` (not
+       run yet).
+   * - N3.2
+     - Measured from three ``bcn`` bits, a lag 8 crossings away from the register's
+       value passed timing-in, and every accept then read the data of another
+       crossing with no error.
+     - High
+     - SPY_BCN gives the whole number that the board gives spy entry 0, and the
+       host compares it with the links' 7-bit count, exact over -64 to 63.
+     - SPY_BCN against the output frames in ``runs/arrival-lag.md``, ``tb_host``
+       (register read), scenario ``lag`` (not run yet).
+   * - N3.3
+     - The plan gave no modulus for the ``bcn`` stamp and let a majority of spy
+       entries decide, which would hide a stamp that is 4 off for the first
+       crossings of each orbit.
+     - Low
+     - The stamp is ``(bcn - L - 9) mod 3564``, as the calibration computes it, and
+       the check after timing-in requires agreement on every entry.
+     - ``sim/unit/trig`` calibration test over the orbit's wrap, scenario ``lag``
+       (not run yet).
+   * - N4
+     - A board in crate 9, or in slot 0, 1 or 22 to 31 of any crate, loads preset
+       ``slot mod 4``, trained for a region that it does not serve, and sends
+       candidates calibrated for the wrong region without any sign of it.
+     - Medium
+     - A preset table over the whole geographic address (``interface.rst``,
+       Presets). An address outside it loads nothing, sets SEQ bit 8, and the
+       output frames stay idle until the host loads and swaps in a set.
+     - ``sim/unit/ctrl`` test ``tb_host``: an unmapped address after SYSRESET*, the
+       release by a host load and swap, kept across an array reset, then the mapped
+       address again. Top-level testbench scenario ``presets``: a mapped, an unmapped
+       and a changed address at power-up (not run yet).

@@ -31,8 +31,9 @@ Port                   Dir  Width  Behaviour
 ``lnk_l``, ``lnk_r``   in   18     Link frames at 480 Mb/s (``formats.rst``). Ignored while the
                                    side's link domain is in reset.
 ``out_p``              out  4      Output frames at 480 Mb/s. Idle frames from the release of the
-                                   serializer reset until traffic is enabled, and whenever the
-                                   array or right link domain is in reset. No framing while the
+                                   serializer reset until traffic is enabled, whenever the
+                                   array or right link domain is in reset, and while the board
+                                   has no parameter set (Presets). No framing while the
                                    PLLs are in reset or the divider phase is being set.
 ``l1a``, ``bcr``       in   1      Sampled in the I/O cell on the falling edge of the bunch clock
                                    and taken into the bunch domain on the next rising edge, so a
@@ -55,9 +56,11 @@ Port                   Dir  Width  Behaviour
 ``ro_strobe``          out  1      Low in the first half of every bunch-clock cycle and high in
                                    the second, from an ODDRX1F like the data, so it rises in the
                                    middle of each frame. Runs in reset as well.
-``ga_slot``            in   5      Static. Selects the board (A23 to A19) and the preset
-                                   parameter set (``ga_slot`` mod 4).
-``ga_crate``           in   4      Static. Readable only.
+``ga_slot``            in   5      Static. Selects the board (A23 to A19) and, with
+                                   ``ga_crate``, the preset parameter set (Presets). Taken
+                                   while the oscillator domain is in reset.
+``ga_crate``           in   4      Static. Selects the preset parameter set with ``ga_slot``.
+                                   Taken while the oscillator domain is in reset.
 ``led``                out  5      0 bunch clock present, 1 both PLLs locked, 2 traffic enabled,
                                    3 host access in the last 26 ms, 4 any sticky bit set.
 =====================  ===  =====  =============================================================
@@ -134,7 +137,8 @@ Word     Name          Access  Reset     Bits
 0x003    SCRATCH       RW      0         15:0
 0x004    SEQ           R       0x0020    3:0 sequencer state (below), 5 reference is the
                                          oscillator, 6 traffic enabled, 7 preset loaded
-                                         since power-up
+                                         since power-up, 8 no preset for this geographic
+                                         address (reset 0x0120 then)
 0x005    DOMAINS       R       0x000F    0 ``ll`` down, 1 ``lr`` down, 2 ``a`` down,
                                          3 ``b`` down, 4 every domain holds a valid
                                          configuration, 5 bunch clock present, 6 link PLL
@@ -213,12 +217,18 @@ Word          Name         Access  Reset  Bits
 0x304         PLAY_MODE    RW      0      1:0 playback: 0 off, 1 once, 2 or 3 looping
 0x305         SPY_MODE     RW      0      1:0 spy: 0 off, 1 once, 2 or 3 looping
 0x306         START_X      RW      0      11:0 playback and spy start crossing
+0x307         ARRIVAL_LAG  RW      1      5:0 crossings from the bunch crossing that a
+                                          frame carries to the crossing in which its
+                                          receiver writes it into the ring, for a link
+                                          with crossing offset 0 (timing-in, below)
 0x310         TAG_ERR      R       0      ring tag errors
 0x311         PARITY_ERR   R       0      parity errors
 0x312         ARRAY_STAT   R       0      0 swap done, 1 active bank in use, 5:2 load done
                                           sequence number, 6 load busy, 7 spy done,
                                           8 timebase running
 0x313         OVERFLOW     R       0      crossings with more than two seeds
+0x314         SPY_BCN      R       0      11:0 bunch crossing that the board gives the
+                                          data of spy entry 0 of the latest recording
 0x380 + t     TOWER_THR    RW      0      11:0 threshold of tower ``t`` (0 to 71)
 ============  ===========  ======  =====  ==================================================
 
@@ -372,6 +382,92 @@ and it releases a fast domain only after it has seen ``start_t`` low. Every fast
 domain therefore leaves reset with ``start_t`` low, and the first change it sees is a
 real start.
 
+Timing-in
+---------
+
+The host times the board in once it runs with traffic enabled, and again whenever
+the cabling changes. Timing-in sets each link's boundary and crossing offset,
+RING_OFFSET and ARRIVAL_LAG. These are settings of the oscillator domain, so they
+are kept across every relock and every reset of another domain, and only SYSRESET*
+or power-up returns them to their reset values.
+
+During timing-in every upstream link sends a crossing count: the word of the frame
+that carries bunch crossing ``b`` has the code ``1 + (b mod 128)`` with the
+multiplexing flag clear. The host takes its readings from the spy memory, whose
+entry ``e`` holds the aligned words of one crossing and the output frame of the same
+crossing, and from SPY_BCN, the bunch crossing that the board gives the data of
+entry 0. The board numbers the data of entry ``e`` as ``(SPY_BCN + e) mod 3564``.
+The steps are:
+
+1. Boundaries. Each link's boundary is set six bits away from the arrival bit in
+   its LINK_STAT, and both sides are retrained.
+2. Offsets. With RING_OFFSET at 7 and every crossing offset 0, one spy recording is
+   taken. A link whose entry shows an older count than the newest link gets the
+   difference as its offset, so that every link tags each crossing alike. An offset
+   above 2 is outside the skew that the rings hold (``design.rst``).
+3. Read offset. RING_OFFSET is set to 4 plus the largest offset, and a second
+   recording must show one code on all 36 links in every entry.
+4. Arrival lag. The host picks an entry ``e`` whose number ``n = (SPY_BCN + e) mod
+   3564`` lies between 128 and 3,435, so that no orbit wrap falls between ``n`` and
+   the crossing that the links carry. With ``c`` the entry's code,
+   ``d = (n - (c - 1)) mod 128``, read as -64 to 63, is how many crossings late the
+   board's numbers are, and ARRIVAL_LAG is written with its current value plus
+   ``d``.
+5. Check. A third recording must give ``d = 0`` on every entry away from the wrap,
+   and, when the board sends data frames, the bits 8 to 6 of pair 3 (spy link 39),
+   which are the low ``bcn`` bits of the entry's output frame, must equal
+   ``(c - 1) mod 8`` on every entry. Both numbers are bunch crossings of the same
+   crossing, so they agree across the orbit's wrap too.
+
+For example, with ARRIVAL_LAG at its reset value 1, a recording might give SPY_BCN
+= 1,200 and the code 42 in entry 10. The board numbers that entry 1,210, the links
+carry crossing ``b`` with ``b mod 128 = 41``, and ``(1,210 - 41) mod 128 = 17``, so
+the host writes 18.
+
+A result outside 0 to 63 means cabling outside the range that the register covers,
+and timing-in fails. Steps 2 to 4 work while the output frames are idle, so a board
+without a parameter set can be timed in before the host gives it one.
+
+ARRIVAL_LAG changes only the crossing numbers that the board gives its data: the
+``bcn`` bits of the output frames, SPY_BCN, and the crossing under which each slice is
+kept for the accepts, so an accept of crossing ``j`` reads the slices of the data
+that the upstream boards sent as crossing ``j``. It changes no timing, so the
+pin-to-pin latency is the same at every lag. A change of RING_OFFSET or ARRIVAL_LAG
+moves these numbers from the next crossing boundary on, which is why timing-in is
+done before RO_ENABLE is set. ``design.rst`` gives the arithmetic.
+
+Presets
+-------
+
+The board holds four preset parameter sets, each trained for one detector region
+(the model's presets 0 to 3). The geographic address is taken while the oscillator
+domain is in reset, at power-up and at every SYSRESET*, and picks the set that the
+sequencer copies into the active bank:
+
+==========  ==========  ==========  ===================
+Crates      Slots       Preset set  Region served
+==========  ==========  ==========  ===================
+0 and 1     2 to 21     0           detector region 0
+2 and 3     2 to 21     1           detector region 1
+4 and 5     2 to 21     2           detector region 2
+6 and 7     2 to 21     3           detector region 3
+8 to 15     any         none
+any         0, 1,       none
+            22 to 31
+==========  ==========  ==========  ===================
+
+For an address with a set, SEQ bit 8 is clear and the preset is loaded in state 13
+as before. For an address without one, SEQ bit 8 is set, state 13 loads nothing, and
+traffic is enabled as usual, so the host can reach the array domain. The output pairs
+send idle frames until the host has loaded a set into a bank with LOAD (from staging
+or from a preset) and then made that bank active with a BANK write that swaps. The
+host must wait for the load done number (ARRAY_STAT 5:2) before the swap, as for any
+swap. From the first crossing boundary after the swap the frames are data again once
+the calibration has refilled, 12 crossings, as after a start. A swap to a bank that
+the host has not loaded since SYSRESET* does not end the idle frames. Relocks and
+domain resets do not bring the idle frames back, because the record of the swap is
+kept in the oscillator domain, and only SYSRESET* or power-up clear it.
+
 Sequencer
 ---------
 
@@ -397,8 +493,9 @@ State   Name           Action                                                   
                        park is lifted
 10, 11  start          start requested, then the request withdrawn                   handshake done
 12      configuration  waits until every fast domain holds a valid configuration     all valid
-13      preset         if no preset copy has finished since power-up, LOAD from      load done
-                       preset ``ga_slot`` mod 4 into the active bank
+13      preset         if the geographic address has a preset and no preset copy     load done
+                       has finished since power-up, LOAD from that preset into the
+                       active bank
 14      traffic        traffic enabled, both sides retrained                         1 cycle
 15      running        watches the clock, LOCK and reset requests; a BCR slip gives  fault
                        a new start (10, 11) without a reset
