@@ -267,6 +267,28 @@ def long_cases(crossings):
     return cases
 
 
+def rate_case(accepts=520, mean=400, burst=48, seed=2000):
+    """Random accepts at a mean spacing of `mean` crossings, with a burst of `burst`
+    accepts on consecutive crossings after the first half, followed by a quiet stretch
+    long enough for the readout to send every event of the burst. The traffic mixes
+    taus, jets, noise and pile-up."""
+    rng = np.random.default_rng(seed)
+    half = accepts // 2
+    gaps = np.maximum(1, np.rint(rng.exponential(mean, accepts)).astype(np.int64))
+    times = list(20 + np.cumsum(gaps[:half]))
+    start = int(times[-1]) + 400
+    times += range(start, start + burst)
+    restart = start + burst + 110 * burst
+    times += list(restart + np.cumsum(gaps[half:]))
+    ncross = int(times[-1]) + 20
+    generator = EventGenerator(seed + 1, region=1, pileup=4.0, noise=1.0)
+    codes = events_case(generator, ncross - 1, 0.3, 0.3)
+    return Case("rate", f"{accepts} accepts at a mean spacing of {mean} crossings and a "
+                f"burst of {burst}, five slices", codes, accepts=[int(t) for t in times],
+                preset=1, slice_count=5, slice_offset=2, seed_threshold=20, first_bcn=0,
+                burst_first=half, burst_length=burst)
+
+
 def write_all(cases, folder):
     for entry in os.listdir(folder) if os.path.isdir(folder) else []:
         config = os.path.join(folder, entry, "config.txt")
@@ -300,13 +322,19 @@ def main():
     ap = argparse.ArgumentParser(description=__doc__)
     ap.add_argument("--out", help="output folder (default tests/cases, or build/model/cases-long with --long)")
     ap.add_argument("--long", action="store_true", help="write the long set instead of the CI set")
+    ap.add_argument("--rate", action="store_true",
+                    help="write the case of the long run at rate instead (default build/model/cases-rate)")
     ap.add_argument("--crossings", type=int, default=5000, help="crossings per long case (default 5000)")
     ap.add_argument("--check", action="store_true",
                     help="regenerate into a scratch folder and fail if it differs from --out")
     args = ap.parse_args()
-    default = os.path.join("build", "model", "cases-long") if args.long else os.path.join("tests", "cases")
+    if args.rate:
+        default, cases = os.path.join("build", "model", "cases-rate"), [rate_case()]
+    elif args.long:
+        default, cases = os.path.join("build", "model", "cases-long"), long_cases(args.crossings)
+    else:
+        default, cases = os.path.join("tests", "cases"), ci_cases()
     out = args.out or os.path.join(ROOT, default)
-    cases = long_cases(args.crossings) if args.long else ci_cases()
 
     if args.check:
         with tempfile.TemporaryDirectory() as scratch:

@@ -3,6 +3,7 @@
 #   make -C sim/tb run                         the short set that CI runs
 #   make -C sim/tb cases CASES="tau jet" ARGS="--scenario r1 --phases 7"
 #   make -C sim/tb long                        the model's long cases, outside CI
+#   make -C sim/tb rate                        the long run at rate, outside CI
 #   make -C sim/tb coverage                    line coverage of the RTL over the short set
 #   make -C sim/tb netlist                     smoke test on the synthesized netlist
 #   make -C sim/tb fourstate                   Icarus run, no unknown output after reset
@@ -58,7 +59,7 @@ ifeq ($(COVER),1)
 VFLAGS += --coverage-line
 endif
 
-.PHONY: fourstate-elab build relink run known cases long coverage netlist fourstate cells clean
+.PHONY: fourstate-elab build relink run known cases long rate coverage netlist fourstate cells clean
 
 build: $(BIN)
 
@@ -93,7 +94,9 @@ SHORT = \
 
 # Scenarios that fail on the design as it stands, each a listed miss in the README
 KNOWN = \
-	"--scenario relock $(CASEDIR)/jet"
+	"--scenario relock $(CASEDIR)/jet" \
+	"--scenario lag $(CASEDIR)/readout_five" \
+	"--scenario presets $(CASEDIR)/tau $(CASEDIR)/jet"
 
 # The sets run side by side, each with its own log in build/tb/logs
 run: $(BIN)
@@ -124,6 +127,19 @@ LONGDIR := $(ROOT)/build/model/cases-long
 long: $(BIN)
 	test -f $(LONGDIR)/index.txt || (cd $(ROOT) && $(PYTHON) model/gen_vectors.py --long)
 	cd $(ROOT) && $(BIN) $(RING) $(ARGS) --scenario sequence $(addprefix $(LONGDIR)/,$(shell awk '!/^\#/ && NF {print $$1}' $(LONGDIR)/index.txt 2>/dev/null))
+
+# Long run at rate: the case (about 30 MB) is written into the build folder by the model and
+# not kept in the repository
+RATEDIR := $(ROOT)/build/model/cases-rate
+
+$(RATEDIR)/index.txt: $(ROOT)/model/gen_vectors.py
+	cd $(ROOT) && $(PYTHON) model/gen_vectors.py --rate
+
+rate: $(BIN) $(RATEDIR)/index.txt
+	@mkdir -p $(BUILD)/logs
+	cd $(ROOT) && /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/rate.time $(BIN) $(RING) $(ARGS) --scenario rate \
+		$(RATEDIR)/rate > $(BUILD)/logs/rate.log 2>&1; status=$$?; grep -v '^  *[0-9.]* us ' $(BUILD)/logs/rate.log | tail -25; \
+		echo "run time $$(tail -1 $(BUILD)/logs/rate.time)"; exit $$status
 
 # Coverage: the short set on a build with line coverage, then the share of RTL lines hit. The
 # figure is printed even when a run of the set fails, and the target then fails as well.

@@ -6,7 +6,8 @@
 // Word addresses (A18 to A1). The board answers where A23 to A19 equal ga_slot.
 namespace reg {
 const uint32_t ID = 0x000;
-const uint32_t SEQ = 0x004;          // 3:0 state, 5 reference is the oscillator, 6 traffic enabled
+const uint32_t SEQ = 0x004;          // 3:0 state, 5 reference is the oscillator, 6 traffic enabled,
+                                     // 7 preset loaded, 8 no preset for the geographic address
 const uint32_t DOMAINS = 0x005;      // 3:0 ll, lr, a, b down
 const uint32_t STICKY = 0x006;
 const uint32_t RESET = 0x007;        // 0 ll, 1 lr, 2 a, 3 b
@@ -28,6 +29,7 @@ const uint32_t BANK = 0x302;
 const uint32_t LOAD = 0x303;         // write 4 target bank, 7:5 source; read 3:0 sequence
 const uint32_t SPY_MODE = 0x305;
 const uint32_t START_X = 0x306;
+const uint32_t ARRIVAL_LAG = 0x307;  // 1:0, reset 1
 const uint32_t TAG_ERR = 0x310;
 const uint32_t PARITY_ERR = 0x311;
 const uint32_t ARRAY_STAT = 0x312;   // 0 swap done, 1 bank in use, 5:2 load done, 6 busy, 7 spy done
@@ -37,6 +39,11 @@ const uint32_t RO_ENABLE = 0x400;
 const uint32_t LATENCY = 0x401;
 const uint32_t SLICES = 0x402;
 const uint32_t SLICE_OFF = 0x403;
+const uint32_t ACCEPTS_LO = 0x410;
+const uint32_t EVENTS_LO = 0x412;
+const uint32_t HIGH = 0x411;         // 3:0 bits 19:16 latched by a read of 0x410 or 0x412
+const uint32_t HEADER_ONLY = 0x414;
+const uint32_t RO_STAT = 0x415;      // 4:0 queue level, 5 busy
 const uint32_t BCR_ERR = 0x416;
 
 inline uint32_t STAGING(int word) { return 0x01000 + word; }

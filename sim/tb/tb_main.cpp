@@ -205,7 +205,16 @@ struct Options {
     int boundary = -1;
     bool boundary_edge = false;
     int return_time_us = 20;
+    bool find_lag = false;
+    bool rate = false;
 };
+
+// Preset set that the geographic address selects, -1 for none
+static int preset_of(int crate, int slot) {
+    if (crate > 7 || slot < 2 || slot > 21)
+        return -1;
+    return crate / 2;
+}
 
 static void usage() {
     std::printf(
@@ -221,7 +230,10 @@ static void usage() {
         "                      edges, each taken at a relock),\n"
         "                      relock-fixed (five relocks at PLL phase errors fixed from\n"
         "                      power-up, the array PLL 11.5 ns either side of the link PLL,\n"
-        "                      both divider start edges)\n"
+        "                      both divider start edges),\n"
+        "                      lag (arrival lags of 0 to 3 crossings, ARRIVAL_LAG set at\n"
+        "                      timing-in), presets (mapped, unmapped and changed geographic\n"
+        "                      addresses), rate (one long case with the readout measured)\n"
         "  --phases N          phase steps per crossing for r1 (default 10)\n"
         "  --seed N            random seed (default 1)\n"
         "  --expect-latency N  pin-to-pin latency that every pass must show\n"
@@ -341,6 +353,7 @@ struct Step {
     Tick length = 0;
     int domain = 0;
     std::vector<Tick> pll_errors;  // new PLL phase errors, taken at the relock that the reset causes
+    int crate = -1, slot = -1;     // address: geographic address for the next power-up
 };
 
 struct RunResult {
@@ -366,18 +379,28 @@ private:
     int64_t orbit_start = 0;
     int64_t tag_shift = 0;  // words sent in system crossing s are tagged with bunch crossing s + tag_shift
     std::array<int, LINKS> boundary{};
+    bool timed_in = false;
     int pass_number = 0;
     size_t accepts_sent = 0;
     int64_t not_before = 0;
     int64_t xnum_offset = 0;  // rough xnum of harness crossing k is k + xnum_offset
+    std::vector<std::pair<Tick, uint16_t>> ro_stat;  // RO_STAT read during a rate pass
     RunResult result;
 
-    // The preset comes with the slot (ga_slot mod 4), so a case on a preset needs no LOAD
+    // The preset comes with the geographic address, so a case on a preset needs no LOAD.
+    // Slot 8 + preset is one that the older rule (ga_slot mod 4) maps alike.
     static BoardOptions board_options(const Options& o, const std::vector<Step>& steps) {
         BoardOptions b = o.board;
+        if (!steps.empty() && steps[0].kind == "address") {
+            b.ga_crate = steps[0].crate;
+            b.ga_slot = steps[0].slot;
+            return b;
+        }
         for (const Step& step : steps)
             if (step.kase) {
-                b.ga_slot = 8 + (int)step.kase->config.at("preset") % 4;
+                int preset = (int)step.kase->config.at("preset") % 4;
+                b.ga_crate = 2 * preset + 1;
+                b.ga_slot = 8 + preset;
                 break;
             }
         return b;
@@ -399,14 +422,22 @@ private:
               const std::string& what);
 
     void snapshot(const char* when);
-    bool power_up();
+    bool power_up(const Step* address = nullptr);
     bool wait_ready();
+    bool write_settings(const CaseData& c, bool first);
+    bool load_shadow(const std::vector<uint16_t>& params, int source, int& shadow);
+    bool swap_in(int shadow);
     bool configure(const CaseData& c, bool first);
+    bool expect_idle(int crossings, const std::string& when);
+    bool host_load(const Step& step);
     bool retrain();
     bool spy_capture(int start_x, std::array<int, LINKS>& entry, double limit_us);
     bool timing_in();
+    bool marker_shift(int64_t& shift);
     bool calibrate();
     bool pass();
+    void sample_busy(Tick stop);
+    void check_rate(size_t from, int64_t first);
     bool disturb(const Step& step);
     void background_traffic(bool on);
     void check_outputs(int64_t first, int64_t marker);
@@ -459,18 +490,28 @@ void Run::snapshot(const char* when) {
     std::printf("             link status:%s\n", text.c_str());
 }
 
-bool Run::power_up() {
+// SYSRESET* for 1 us. A new geographic address goes on the pins while it is low.
+bool Run::power_up(const Step* address) {
+    Tick begin = board.now;
     board.sysreset = true;
-    board.run_until(ns(1000));
+    board.run_until(begin + ns(200));
+    if (address) {
+        board.options.ga_crate = address->crate;
+        board.options.ga_slot = address->slot;
+        board.top->ga_crate = address->crate;
+        board.top->ga_slot = address->slot;
+        std::printf("  %s: SYSRESET* with crate %d, slot %d\n", where().c_str(), address->crate, address->slot);
+    }
+    board.run_until(begin + ns(1000));
     board.sysreset = false;
     orbit_start = board.crossing() + 20;
     board.orbit_first = orbit_start;
-    board.run_until(ns(2000));
+    board.run_until(begin + ns(2000));
 
     // The oscillator domain comes out of reset some time after SYSRESET*, and the first read
     // is answered once it has. Acknowledge times are counted from the first answer on.
     uint16_t value = 0;
-    Tick released = ns(1000);
+    Tick released = begin + ns(1000);
     if (!read(reg::ID, value) || value != reg::ID_VALUE) {
         verdict.fail(where() + ": board ID reads " + std::to_string(value));
         return false;
@@ -509,8 +550,7 @@ bool Run::wait_ready() {
     return true;
 }
 
-bool Run::configure(const CaseData& c, bool first) {
-    kase = &c;
+bool Run::write_settings(const CaseData& c, bool first) {
     bool ok = write(reg::SEED_THR, (uint16_t)c.config.at("seed_threshold"));
     std::vector<int> thresholds(72, 0);
     for (const auto& th : c.thresholds)
@@ -521,35 +561,103 @@ bool Run::configure(const CaseData& c, bool first) {
     ok = ok && write(reg::SLICES, (uint16_t)c.config.at("slice_count"));
     ok = ok && write(reg::SLICE_OFF, (uint16_t)c.config.at("slice_offset"));
     ok = ok && write(reg::LATENCY, (uint16_t)c.config.at("accept_latency"));
-    ok = ok && write(reg::RO_ENABLE, 1);
-    if (!ok)
+    return ok && write(reg::RO_ENABLE, 1);
+}
+
+// A parameter set (staging, source 0) or a preset (source 4 to 7) into the shadow bank
+bool Run::load_shadow(const std::vector<uint16_t>& params, int source, int& shadow) {
+    uint16_t value = 0;
+    bool ok = true;
+    for (size_t w = 0; w < params.size() && ok; w++)
+        ok = write(reg::STAGING((int)w), params[w]);
+    ok = ok && read(reg::ARRAY_STAT, value);
+    shadow = ((value >> 1) & 1) ^ 1;
+    ok = ok && write(reg::LOAD, (uint16_t)(shadow << 4 | source << 5)) && read(reg::LOAD, value);
+    int sequence = value & 15;
+    return ok && poll(reg::ARRAY_STAT, value,
+                      [&](uint16_t v) { return v != reg::DEAD && ((v >> 2) & 15) == sequence && !(v & 64); }, 500,
+                      "the parameter load completes");
+}
+
+bool Run::swap_in(int shadow) {
+    uint16_t value = 0;
+    bool ok = write(reg::BANK, (uint16_t)shadow) &&
+              poll(reg::ARRAY_STAT, value,
+                   [&](uint16_t v) { return v != reg::DEAD && (v & 1) && ((v >> 1) & 1) == shadow; }, 500,
+                   "the bank swap completes");
+    progress("parameters in bank " + std::to_string(shadow));
+    return ok;
+}
+
+bool Run::configure(const CaseData& c, bool first) {
+    kase = &c;
+    if (!write_settings(c, first))
         return false;
 
     uint16_t value = 0;
     int preset = (int)c.config.at("preset");
     if (first && c.params.empty()) {
-        ok = read(reg::SEQ, value);
-        verdict.check(ok && (value & 128), where() + ": preset " + std::to_string(preset) + " loaded at power-up");
+        bool ok = read(reg::SEQ, value);
+        char text[40];
+        std::snprintf(text, sizeof text, " (SEQ reads %04x)", value);
+        verdict.check(ok && (value & 0x180) == 0x80, where() + ": preset " + std::to_string(preset) +
+                                                         " loaded at power-up, no unmapped address" + text);
         return ok;
     }
 
     // Own parameter set (or another preset) into the shadow bank, then a swap
-    if (!c.params.empty())
-        for (size_t w = 0; w < c.params.size() && ok; w++)
-            ok = write(reg::STAGING((int)w), c.params[w]);
-    ok = ok && read(reg::ARRAY_STAT, value);
-    int shadow = ((value >> 1) & 1) ^ 1;
-    int source = c.params.empty() ? 4 + preset : 0;
-    ok = ok && write(reg::LOAD, (uint16_t)(shadow << 4 | source << 5)) && read(reg::LOAD, value);
-    int sequence = value & 15;
-    ok = ok && poll(reg::ARRAY_STAT, value,
-                    [&](uint16_t v) { return v != reg::DEAD && ((v >> 2) & 15) == sequence && !(v & 64); }, 500,
-                    "the parameter load completes");
-    ok = ok && write(reg::BANK, (uint16_t)shadow);
-    ok = ok && poll(reg::ARRAY_STAT, value,
-                    [&](uint16_t v) { return v != reg::DEAD && (v & 1) && ((v >> 1) & 1) == shadow; }, 500,
-                    "the bank swap completes");
-    progress("parameters in bank " + std::to_string(shadow));
+    int shadow = 0;
+    return load_shadow(c.params, c.params.empty() ? 4 + preset : 0, shadow) && swap_in(shadow);
+}
+
+// Every output frame over the next crossings must be idle
+bool Run::expect_idle(int crossings, const std::string& when) {
+    size_t before[PAIRS];
+    for (int p = 0; p < PAIRS; p++)
+        before[p] = board.out[p].frames.size();
+    if (!board.run_crossings(crossings))
+        return false;
+    int idle = 0, other = 0;
+    for (int p = 0; p < PAIRS; p++)
+        for (size_t i = before[p]; i < board.out[p].frames.size(); i++) {
+            const OutFrame& f = board.out[p].frames[i];
+            (f.ok && f.word == idle_words[p] ? idle : other)++;
+        }
+    verdict.check(idle > 0 && other == 0, where() + ": idle frames " + when + " (" + std::to_string(idle) +
+                                              " idle, " + std::to_string(other) + " other)");
+    return true;
+}
+
+// After power-up on an unmapped address: no set is loaded, SEQ bit 8 is set, and the outputs
+// stay idle with traffic on the links until the host has loaded the case's preset through the
+// staging memory and swapped it in. Step domain 0 only checks, 1 also loads.
+bool Run::host_load(const Step& step) {
+    const CaseData& c = *step.kase;
+    kase = &c;
+    uint16_t value = 0;
+    bool ok = read(reg::SEQ, value);
+    char text[40];
+    std::snprintf(text, sizeof text, " (SEQ reads %04x)", value);
+    verdict.check(ok && (value & 0x180) == 0x100,
+                  where() + ": no preset loaded and SEQ bit 8 set for an unmapped address" + text);
+    background_traffic(true);
+    ok = ok && expect_idle(300, "before any set is loaded");
+    if (ok && step.domain == 1) {
+        std::vector<std::string> lines;
+        std::string file = "model/params/preset" + std::to_string(c.config.at("preset")) + ".hex";
+        std::vector<uint16_t> words;
+        if (read_lines(file, lines, true))
+            for (const std::string& line : lines)
+                words.push_back((uint16_t)std::strtol(line.c_str(), nullptr, 16));
+        if (words.size() != 336) {
+            verdict.fail(file + " does not hold 336 words");
+            ok = false;
+        }
+        int shadow = 0;
+        ok = ok && write_settings(c, true) && load_shadow(words, 0, shadow) &&
+             expect_idle(100, "after the load, before the swap") && swap_in(shadow);
+    }
+    background_traffic(false);
     return ok;
 }
 
@@ -690,7 +798,7 @@ bool Run::timing_in() {
 // The tag of the earliest links is their arrival crossing, give or take a crossing of the
 // boundary. The crossing number that the output frame of a marker carries picks the one
 // tag shift (of eight around it) that the board uses.
-bool Run::calibrate() {
+bool Run::marker_shift(int64_t& shift_found) {
     int64_t marker = board.crossing() + 20;
     board.links.words[marker] = marker_words();
     int64_t pin = INT64_MAX;
@@ -711,13 +819,43 @@ bool Run::calibrate() {
         int bits = (got[3] >> 6) & 7;
         for (int64_t shift = pin - marker - 3; shift <= pin - marker + 4; shift++)
             if ((bcn_of(marker + shift) & 7) == bits)
-                tag_shift = shift;
+                shift_found = shift;
         std::printf("  %s: calibration marker out after %lld crossings, tag shift %lld\n", where().c_str(),
-                    (long long)(k - pin), (long long)tag_shift);
+                    (long long)(k - pin), (long long)shift_found);
         return true;
     }
     verdict.fail(where() + ": calibration marker never reached the outputs");
     return false;
+}
+
+// With find_lag the frames carry known bunch crossings: the tag shift is that of lag 1 on the
+// cabling of the other scenarios (LAG_ONE_SHIFT), whatever the cable delay. The host sets
+// ARRIVAL_LAG from the shift that the reset value gives, and the passes are then judged
+// against the known crossings, not against what the board reports.
+static const int LAG_ONE_SHIFT = 1;
+
+bool Run::calibrate() {
+    if (!marker_shift(tag_shift))
+        return false;
+    if (!options.find_lag)
+        return true;
+    uint16_t value = 0;
+    bool ok = read(reg::ARRIVAL_LAG, value);
+    verdict.check(ok && value == 1, where() + ": ARRIVAL_LAG reads its reset value 1 (reads " +
+                                        std::to_string(value) + ")");
+    int lag = 1 + (int)tag_shift - LAG_ONE_SHIFT;
+    std::printf("  %s: arrival lag %d found with ARRIVAL_LAG at 1\n", where().c_str(), lag);
+    verdict.check(lag >= 0 && lag <= 3, where() + ": arrival lag " + std::to_string(lag) + " within 0 to 3");
+    ok = ok && write(reg::ARRIVAL_LAG, (uint16_t)(lag & 3)) && read(reg::ARRIVAL_LAG, value);
+    verdict.check(ok && value == (lag & 3), where() + ": ARRIVAL_LAG reads back " + std::to_string(lag & 3) +
+                                                " (reads " + std::to_string(value) + ")");
+    int64_t shift = 0;
+    ok = ok && board.run_crossings(60) && marker_shift(shift);
+    verdict.check(ok && shift == LAG_ONE_SHIFT, where() + ": tag shift " + std::to_string(shift) +
+                                                    " with ARRIVAL_LAG set, expected " +
+                                                    std::to_string(LAG_ONE_SHIFT));
+    tag_shift = LAG_ONE_SHIFT;
+    return ok;
 }
 
 void Run::check_outputs(int64_t first, int64_t marker) {
@@ -865,15 +1003,138 @@ bool Run::pass() {
         board.l1a_crossings.insert(first + c + tag_shift + latency + timing.l1a_extra);
     size_t readout_from = board.readout.size();
 
-    int64_t end = first + (int64_t)kase->links.size() + 60 + 110 * (int64_t)kase->accepts.size() + latency;
-    board.run_until(board.crossing_start(end));
+    int64_t end = first + (int64_t)kase->links.size() + 60 + 110 * std::min((int64_t)kase->accepts.size(), (int64_t)48) +
+                  latency;
+    if (options.rate)
+        sample_busy(board.crossing_start(end));
+    else
+        board.run_until(board.crossing_start(end));
     if (board.halted)
         return false;
     check_outputs(first, marker);
-    check_readout(readout_from);
+    if (options.rate)
+        check_rate(readout_from, first);
+    else
+        check_readout(readout_from);
     accepts_sent += kase->accepts.size();
     board.links.words.clear();
     return true;
+}
+
+// RO_STAT read about once a microsecond until the end of the pass
+void Run::sample_busy(Tick stop) {
+    while (board.now < stop && !board.halted) {
+        uint16_t value = 0;
+        if (!read(reg::RO_STAT, value))
+            return;
+        ro_stat.push_back({board.now, value});
+        board.run_until(std::min(stop, board.now + ns(1000)));
+    }
+}
+
+// Readout of a long pass, event by event. Every accept gives one event in accept order.
+// Outside the burst (config burst_first, burst_length) each event is the model's. In the
+// burst an event may instead be header-only with flag 8, except for the first 16, which the
+// accept queue holds. The busy fraction outside the burst, from the data-available flag, is
+// then compared with the specification's 26%. The share of RO_STAT reads with the busy bit
+// is only reported, because the specification does not say which interval the bit covers.
+void Run::check_rate(size_t from, int64_t first) {
+    auto split = [](const std::vector<int>& frames, std::vector<std::pair<size_t, size_t>>& events) {
+        for (size_t i = 0; i < frames.size();) {
+            if ((frames[i] >> 16) != 0xA)
+                return false;
+            size_t size = 3 + 20 * ((frames[i] >> 13) & 7);
+            events.push_back({i, std::min(size, frames.size() - i)});
+            i += size;
+        }
+        return true;
+    };
+    std::vector<int> got_frames;
+    for (size_t i = from; i < board.readout.size(); i++)
+        got_frames.push_back(board.readout[i].frame);
+    std::vector<std::pair<size_t, size_t>> got, want;
+    verdict.check(split(got_frames, got), where() + ": readout splits into events");
+    verdict.check(split(kase->readout, want) && want.size() == kase->accepts.size(),
+                  where() + ": the case's readout holds one event per accept");
+
+    size_t burst_first = kase->config.count("burst_first") ? (size_t)kase->config.at("burst_first") : want.size();
+    size_t burst_end = burst_first + (kase->config.count("burst_length") ? (size_t)kase->config.at("burst_length") : 0);
+    int differ = 0, header_only = 0, header_only_outside = 0, zero_bcn = 0;
+    for (size_t e = 0; e < std::min(got.size(), want.size()); e++) {
+        std::vector<int> expect(kase->readout.begin() + want[e].first,
+                                kase->readout.begin() + want[e].first + want[e].second);
+        expect[1] = (expect[1] + (int)accepts_sent) & 0xFFFFF;
+        std::vector<int> header{0xA << 16 | 1 << 12 | (expect[0] & 0xFFF), expect[1], 0x5 << 16 | 1 << 8 | 3};
+        std::vector<int> seen(got_frames.begin() + got[e].first, got_frames.begin() + got[e].first + got[e].second);
+        if (seen == expect)
+            continue;
+        bool unnumbered = seen.size() == 3 && seen[0] == (header[0] & ~0xFFF) && seen[1] == header[1] && seen[2] == header[2];
+        if (seen == header || unnumbered) {
+            header_only++;
+            zero_bcn += unnumbered && seen != header;
+            if (e < burst_first + 16 || e >= burst_end)
+                header_only_outside++;
+            continue;
+        }
+        if (differ++ < 5) {
+            char text[200];
+            std::snprintf(text, sizeof text, "%s: event %zu (accept at case line %d) differs, header %05x %05x, expected %05x %05x",
+                          where().c_str(), e, kase->accepts[e], seen[0], seen.size() > 1 ? seen[1] : -1, expect[0],
+                          expect[1]);
+            verdict.fail(text);
+        }
+    }
+    verdict.check(differ == 0, where() + ": " + std::to_string(differ) + " events differ from the model");
+    verdict.check(got.size() == want.size(), where() + ": " + std::to_string(got.size()) + " events for " +
+                                                 std::to_string(want.size()) + " accepts");
+    verdict.check(header_only_outside == 0, where() + ": " + std::to_string(header_only_outside) +
+                                                " header-only events outside the burst or among its first 16");
+    verdict.check(zero_bcn == 0, where() + ": " + std::to_string(zero_bcn) +
+                                     " header-only events carry crossing number 0 instead of the accepted crossing's");
+    std::printf("  %s: %zu events, %d header-only in the burst of %zu accepts\n", where().c_str(), got.size(),
+                header_only, burst_end - burst_first);
+
+    // Host counters
+    uint16_t low = 0, high = 0, events_low = 0, events_high = 0, empty = 0;
+    bool ok = read(reg::ACCEPTS_LO, low) && read(reg::HIGH, high) && read(reg::EVENTS_LO, events_low) &&
+              read(reg::HIGH, events_high) && read(reg::HEADER_ONLY, empty);
+    int accepts = (high & 15) << 16 | low, events = (events_high & 15) << 16 | events_low;
+    int sent = (int)(accepts_sent + kase->accepts.size());
+    verdict.check(ok && accepts == sent && events == sent && empty == header_only,
+                  where() + ": counters read " + std::to_string(accepts) + " accepts, " + std::to_string(events) +
+                      " events, " + std::to_string(empty) + " header-only");
+
+    // Busy fraction outside the burst: frames with the data-available flag per crossing, and
+    // the share of RO_STAT reads with bit 5 set
+    int latency = (int)kase->config.at("accept_latency");
+    auto sampled = [&](size_t e) { return board.crossing_start(first + kase->accepts[e] + tag_shift + latency); };
+    std::vector<std::pair<Tick, Tick>> spans;
+    if (burst_first > 0)
+        spans.push_back({sampled(0), sampled(burst_first)});
+    if (burst_end < kase->accepts.size())
+        spans.push_back({sampled(burst_end), sampled(kase->accepts.size() - 1) + 103 * CROSSING});
+    int64_t crossings = 0, frames = 0, reads = 0, busy = 0;
+    for (const auto& span : spans) {
+        crossings += (span.second - span.first) / CROSSING;
+        for (size_t i = from; i < board.readout.size(); i++)
+            frames += board.readout[i].time >= span.first && board.readout[i].time < span.second;
+        for (const auto& sample : ro_stat)
+            if (sample.first >= span.first && sample.first < span.second) {
+                reads++;
+                busy += (sample.second >> 5) & 1;
+            }
+    }
+    double fraction = crossings ? (double)frames / crossings : 0, bit = reads ? (double)busy / reads : 0;
+    int queue = 0;
+    for (const auto& sample : ro_stat)
+        queue = std::max(queue, sample.second & 31);
+    char text[240];
+    std::snprintf(text, sizeof text,
+                  "%s: readout busy %.1f%% of %lld crossings outside the burst (RO_STAT busy in %.1f%% of %lld reads), "
+                  "specification 26%%",
+                  where().c_str(), 100 * fraction, (long long)crossings, 100 * bit, (long long)reads);
+    std::printf("  %s\n  %s: largest accept queue level read %d\n", text, where().c_str(), queue);
+    verdict.check(std::fabs(fraction - 0.26) <= 0.02, text);
 }
 
 // While a disturbance is on, the links carry the last case's crossings over and over
@@ -1008,17 +1269,36 @@ RunResult Run::execute() {
     if (board.halted || !power_up())
         return result;
     int passes = 0;
-    for (const Step& step : steps) {
+    for (size_t i = 0; i < steps.size(); i++) {
+        const Step& step = steps[i];
         pass_number = passes;
+        if (step.kind == "address") {
+            // The first address is the power-up's. A later one starts everything again.
+            if (i == 0)
+                continue;
+            kase = nullptr;
+            timed_in = false;
+            accepts_sent = 0;
+            not_before = 0;
+            if (!power_up(&step))
+                return result;
+            continue;
+        }
+        if (step.kind == "unmapped") {
+            if (!host_load(step))
+                return result;
+            continue;
+        }
         if (step.kind != "pass") {
             if (!disturb(step))
                 return result;
             continue;
         }
-        if (kase != step.kase && !configure(*step.kase, passes == 0))
+        if (kase != step.kase && !configure(*step.kase, !timed_in))
             return result;
-        if (passes == 0 && (!timing_in() || !calibrate()))
+        if (!timed_in && (!timing_in() || !calibrate()))
             return result;
+        timed_in = true;
         passes++;
         if (!pass())
             return result;
@@ -1157,6 +1437,52 @@ int main(int argc, char** argv) {
                     errors.label += label;
                     record(Run(relock, errors, steps).execute());
                 }
+            } else if (sc == "lag") {
+                // Lag 1 is the cabling of the other scenarios. Lag L moves every cable by L - 1
+                // crossings, and the frames still carry the same bunch crossings.
+                Options lagged = options;
+                lagged.find_lag = true;
+                for (int lag = 0; lag <= 3; lag++) {
+                    LinkPlan cabled = plan;
+                    for (Tick& base : cabled.base)
+                        base += (lag - 1) * CROSSING;
+                    cabled.label = "lag " + std::to_string(lag) + ", " + plan.label;
+                    record(Run(lagged, cabled, {{"pass", &c}}).execute());
+                }
+            } else if (sc == "presets") {
+                // A mapped address whose slot is not the preset mod 4, an unmapped one with the
+                // set loaded by the host, and the address changed at SYSRESET* from mapped to
+                // unmapped and to mapped again. The second case, if given, is the last one's.
+                const CaseData& next = cases.back();
+                int preset = (int)c.config.at("preset") % 4, other = (int)next.config.at("preset") % 4;
+                auto address = [](int crate, int slot) {
+                    Step step{"address"};
+                    step.crate = crate;
+                    step.slot = slot;
+                    return step;
+                };
+                auto unmapped = [&](const CaseData* kase, int load) {
+                    Step step{"unmapped", kase};
+                    step.domain = load;
+                    return step;
+                };
+                const std::vector<std::vector<Step>> runs = {
+                    {address(2 * preset, 21 - preset), {"pass", &c}},
+                    {address(9, 8 + preset), unmapped(&c, 1), {"pass", &c}},
+                    {address(2 * preset + 1, 2 + (preset + 3) % 4), {"pass", &c}, address(2 * other, 23),
+                     unmapped(&next, 0), address(2 * other + 1, 21 - other), {"pass", &next}}};
+                for (const auto& steps : runs) {
+                    LinkPlan addressed = plan;
+                    int mapped = preset_of(steps[0].crate, steps[0].slot);
+                    addressed.label = "crate " + std::to_string(steps[0].crate) + " slot " + std::to_string(steps[0].slot) +
+                                      (mapped < 0 ? " (unmapped)" : " (preset " + std::to_string(mapped) + ")");
+                    record(Run(options, addressed, steps).execute());
+                }
+                break;
+            } else if (sc == "rate") {
+                Options rate = options;
+                rate.rate = true;
+                record(Run(rate, plan, {{"pass", &c}}).execute());
             } else if (sc == "resets") {
                 std::vector<Step> steps = {{"pass", &c}};
                 for (int d = 0; d < 4; d++) {
