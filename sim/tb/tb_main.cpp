@@ -432,6 +432,8 @@ private:
     bool host_load(const Step& step);
     bool retrain();
     bool spy_capture(int start_x, std::array<int, LINKS>& entry, double limit_us);
+    bool lag_error(int& late);
+    bool set_arrival_lag();
     bool timing_in();
     bool marker_shift(int64_t& shift);
     bool calibrate();
@@ -630,7 +632,8 @@ bool Run::expect_idle(int crossings, const std::string& when) {
 
 // After power-up on an unmapped address: no set is loaded, SEQ bit 8 is set, and the outputs
 // stay idle with traffic on the links until the host has loaded the case's preset through the
-// staging memory and swapped it in. Step domain 0 only checks, 1 also loads.
+// staging memory and swapped it in. A swap to a bank never loaded must not end the idle
+// frames. Step domain 0 only checks, 1 also loads.
 bool Run::host_load(const Step& step) {
     const CaseData& c = *step.kase;
     kase = &c;
@@ -653,9 +656,12 @@ bool Run::host_load(const Step& step) {
             verdict.fail(file + " does not hold 336 words");
             ok = false;
         }
+        // A swap to a bank that was never loaded leaves the outputs idle
+        ok = ok && write_settings(c, true) && read(reg::ARRAY_STAT, value) && swap_in(((value >> 1) & 1) ^ 1) &&
+             expect_idle(100, "after a swap to a bank that was never loaded");
         int shadow = 0;
-        ok = ok && write_settings(c, true) && load_shadow(words, 0, shadow) &&
-             expect_idle(100, "after the load, before the swap") && swap_in(shadow);
+        ok = ok && load_shadow(words, 0, shadow) && expect_idle(100, "after the load, before the swap") &&
+             swap_in(shadow);
     }
     background_traffic(false);
     return ok;
@@ -703,6 +709,50 @@ bool Run::spy_capture(int start_x, std::array<int, LINKS>& entry, double limit_u
 // the spy memory takes one crossing of all links: a link that shows an older count than the
 // others gets the larger offset, so that all links tag each crossing alike. Last, the ring
 // read offset is brought down to the smallest at which every link still arrives in time.
+// With find_lag the frames carry known bunch crossings: a frame sent in system crossing s
+// carries crossing s + LAG_ONE_SHIFT, the tag shift that the board's reset ARRIVAL_LAG gives
+// on the cabling of the other scenarios, whatever the cable delay.
+static const int LAG_ONE_SHIFT = 1;
+
+// Arrival lag reading from one spy recording: the links' crossing count against the bcn bits
+// of the output frame in the same entries (pair 3, bits 8 to 6), the difference that most
+// entries give, read as -4 to 3
+bool Run::lag_error(int& late) {
+    int votes[8] = {};
+    for (int e = 200; e < 216; e++) {
+        uint16_t word = 0, frame = 0;
+        if (!read(reg::SPY(0, e), word) || !read(reg::SPY(LINKS + 3, e), frame))
+            return false;
+        votes[(((frame >> 6) & 7) - ((word & 0xFF) - 1)) & 7]++;
+    }
+    int best = (int)(std::max_element(votes, votes + 8) - votes);
+    late = best >= 4 ? best - 8 : best;
+    return true;
+}
+
+// Timing-in step 4: ARRIVAL_LAG becomes its value plus the lateness that the recording shows,
+// and a third recording must show none
+bool Run::set_arrival_lag() {
+    uint16_t value = 0;
+    int late = 0;
+    bool ok = read(reg::ARRIVAL_LAG, value) && lag_error(late);
+    verdict.check(ok && value == 1, where() + ": ARRIVAL_LAG reads its reset value 1 (reads " +
+                                        std::to_string(value) + ")");
+    int lag = (value & 3) + late;
+    std::printf("  %s: board's crossings %d late at ARRIVAL_LAG %d, arrival lag %d\n", where().c_str(), late,
+                value & 3, lag);
+    verdict.check(lag >= 0 && lag <= 3, where() + ": arrival lag " + std::to_string(lag) + " within 0 to 3");
+    ok = ok && write(reg::ARRIVAL_LAG, (uint16_t)(lag & 3)) && read(reg::ARRIVAL_LAG, value);
+    verdict.check(ok && value == (lag & 3), where() + ": ARRIVAL_LAG reads back " + std::to_string(lag & 3) +
+                                                " (reads " + std::to_string(value) + ")");
+    std::array<int, LINKS> entry;
+    ok = ok && board.run_crossings(60) &&
+         spy_capture((int)floor_mod(board.crossing() + xnum_offset + 200, 4096), entry, 200) && lag_error(late);
+    verdict.check(ok && late == 0, where() + ": a recording after ARRIVAL_LAG is set shows the board's crossings " +
+                                       std::to_string(late) + " late");
+    return ok;
+}
+
 bool Run::timing_in() {
     uint16_t status = 0;
     bool ok = true;
@@ -733,7 +783,13 @@ bool Run::timing_in() {
     if (!ok)
         return false;
     ok = ok && retrain();
-    board.links.pattern = [](int, int64_t crossing) { return make_word((uint64_t)floor_mod(crossing, 255) + 1); };
+    // The crossing count: with find_lag the code of interface.rst's timing-in, 1 + (b mod 128)
+    // for bunch crossing b, and otherwise 1 + (s mod 255) for system crossing s
+    int modulus = options.find_lag ? 128 : 255;
+    if (options.find_lag)
+        board.links.pattern = [this](int, int64_t crossing) { return make_word(1 + bcn_of(crossing + LAG_ONE_SHIFT) % 128); };
+    else
+        board.links.pattern = [](int, int64_t crossing) { return make_word((uint64_t)floor_mod(crossing, 255) + 1); };
     std::array<int, LINKS> entry;
     ok = write(reg::RING_OFFSET, 7) && board.run_crossings(40) &&
          spy_capture(0, entry, 1000.0 * (4096 + 2 * reg::SPY_ENTRIES) * 25 / 1e6 + 20);
@@ -754,7 +810,7 @@ bool Run::timing_in() {
             std::printf("  spy link %d: entry 200 reads %03x\n", n, entry[n]);
     }
     for (int n = 0; n < LINKS; n++) {
-        ahead[n] = (int)floor_mod(count[n] - count[0] + 127, 255) - 127;
+        ahead[n] = (int)floor_mod(count[n] - count[0] + modulus / 2, modulus) - modulus / 2;
         most = std::max(most, ahead[n]);
     }
     std::string offsets;
@@ -780,13 +836,12 @@ bool Run::timing_in() {
             chosen = -1;
             break;
         }
+    if (ok && chosen < 0)
+        verdict.fail(where() + ": no ring read offset brings every link");
+    ok = ok && chosen >= 0 && (!options.find_lag || set_arrival_lag());
     board.links.pattern = nullptr;
     if (!ok)
         return false;
-    if (chosen < 0) {
-        verdict.fail(where() + ": no ring read offset brings every link");
-        return false;
-    }
     ring_offsets.push_back(chosen);
     std::printf("  %s: ring read offset %d\n", where().c_str(), chosen);
     ok = write(reg::RING_OFFSET, (uint16_t)chosen);
@@ -828,34 +883,18 @@ bool Run::marker_shift(int64_t& shift_found) {
     return false;
 }
 
-// With find_lag the frames carry known bunch crossings: the tag shift is that of lag 1 on the
-// cabling of the other scenarios (LAG_ONE_SHIFT), whatever the cable delay. The host sets
-// ARRIVAL_LAG from the shift that the reset value gives, and the passes are then judged
-// against the known crossings, not against what the board reports.
-static const int LAG_ONE_SHIFT = 1;
-
+// With find_lag the marker is a check of ARRIVAL_LAG: its output frame must carry the known
+// bunch crossing, and the passes are judged against the known crossings, not against what
+// the board reports.
 bool Run::calibrate() {
     if (!marker_shift(tag_shift))
         return false;
     if (!options.find_lag)
         return true;
-    uint16_t value = 0;
-    bool ok = read(reg::ARRIVAL_LAG, value);
-    verdict.check(ok && value == 1, where() + ": ARRIVAL_LAG reads its reset value 1 (reads " +
-                                        std::to_string(value) + ")");
-    int lag = 1 + (int)tag_shift - LAG_ONE_SHIFT;
-    std::printf("  %s: arrival lag %d found with ARRIVAL_LAG at 1\n", where().c_str(), lag);
-    verdict.check(lag >= 0 && lag <= 3, where() + ": arrival lag " + std::to_string(lag) + " within 0 to 3");
-    ok = ok && write(reg::ARRIVAL_LAG, (uint16_t)(lag & 3)) && read(reg::ARRIVAL_LAG, value);
-    verdict.check(ok && value == (lag & 3), where() + ": ARRIVAL_LAG reads back " + std::to_string(lag & 3) +
-                                                " (reads " + std::to_string(value) + ")");
-    int64_t shift = 0;
-    ok = ok && board.run_crossings(60) && marker_shift(shift);
-    verdict.check(ok && shift == LAG_ONE_SHIFT, where() + ": tag shift " + std::to_string(shift) +
-                                                    " with ARRIVAL_LAG set, expected " +
-                                                    std::to_string(LAG_ONE_SHIFT));
+    verdict.check(tag_shift == LAG_ONE_SHIFT, where() + ": tag shift " + std::to_string(tag_shift) +
+                                                  " with ARRIVAL_LAG set, expected " + std::to_string(LAG_ONE_SHIFT));
     tag_shift = LAG_ONE_SHIFT;
-    return ok;
+    return true;
 }
 
 void Run::check_outputs(int64_t first, int64_t marker) {
@@ -951,6 +990,8 @@ void Run::check_outputs(int64_t first, int64_t marker) {
             verdict.failed++;
         }
     }
+    if (mismatches)
+        std::printf("  %s: %d output crossings differ\n", where().c_str(), mismatches);
     int framing = 0;
     for (int p = 0; p < PAIRS; p++)
         for (Tick t : board.out[p].framing_errors)
@@ -1468,7 +1509,7 @@ int main(int argc, char** argv) {
                 };
                 const std::vector<std::vector<Step>> runs = {
                     {address(2 * preset, 21 - preset), {"pass", &c}},
-                    {address(9, 8 + preset), unmapped(&c, 1), {"pass", &c}},
+                    {address(9, 8 + preset), unmapped(&c, 1), {"pass", &c}, {"reset", nullptr, 0, 2}, {"pass", &c}},
                     {address(2 * preset + 1, 2 + (preset + 3) % 4), {"pass", &c}, address(2 * other, 23),
                      unmapped(&next, 0), address(2 * other + 1, 21 - other), {"pass", &next}}};
                 for (const auto& steps : runs) {

@@ -26,6 +26,7 @@ The scripts are run from the repository root.
 | `python3 model/gen_vectors.py` | the CI cases in `tests/cases/` |
 | `python3 model/gen_vectors.py --check` | fails when `tests/cases/` differs from what the script writes |
 | `python3 model/gen_vectors.py --long` | the long cases in `build/model/cases-long/` |
+| `python3 model/gen_vectors.py --rate` | the case of the long run at rate in `build/model/cases-rate/`, about 30 MB in 5 minutes |
 
 ## Events
 

@@ -15,6 +15,7 @@ design).
 make -C sim/tb run                              the short set that CI runs
 make -C sim/tb cases CASES="tau jet" ARGS="--scenario r1 --phases 7"
 make -C sim/tb long                             the model's long cases
+make -C sim/tb rate                             the long run at rate (below)
 make -C sim/tb coverage                         line coverage of the RTL over the short set
 make -C sim/tb netlist                          smoke test on the synthesized netlist
 make -C sim/tb fourstate                        Icarus run, no unknown output after reset
@@ -55,6 +56,9 @@ is used. Objects go to `build/tb/`.
 | `relock` | five relocks, each taking new PLL phase errors spread over +-12 ns (so a PLL's phase against the bunch clock moves by up to 23 ns at a relock) with the dividers starting on alternate edges, each followed by the case |
 | `relock-fixed` | two runs at PLL phase errors fixed from power-up, with the array PLL 11.5 ns before and then after the link PLL (kept within +-11.5 ns of the bunch clock), and five relocks in all, each moving the errors by 0.2 ns and followed by the case; the dividers start on alternate edges, and the link PLL's error comes from `--pll-error` |
 | `swap`, `sequence` | the cases one after another in one run, each with its settings; a preset or parameter set is loaded into the shadow bank and swapped in |
+| `lag` | four runs with arrival lags of 0 to 3 crossings (below), each timed in with ARRIVAL_LAG, then the case judged against the bunch crossings that the frames carry |
+| `presets` | three runs on the first case's preset: a mapped address whose slot is not the preset mod 4; an unmapped address, where SEQ bit 8 must be set and the outputs idle (also after a swap to a bank never loaded, and after the host's LOAD from staging until its swap), then the case, an array reset and the case again; and an address changed at SYSRESET* from mapped to unmapped to mapped on the last case's preset |
+| `rate` | one long case with a readout check per event and the readout busy fraction measured (below) |
 
 Every pass of a case must give bit-exact output frames and readout, and the same pin-to-pin
 latency as every other pass in the invocation. `--expect-latency N` also pins it across
@@ -67,8 +71,9 @@ invocations.
    are shortened (`--lock-time-us`, `--return-time-us`) and the orbit BCR starts.
 2. Ready is SEQ in state 15 with traffic enabled, no domain down, and every link aligned
    with its training done.
-3. The case's settings are written. A case on a preset runs on a slot whose `ga_slot mod 4`
-   is that preset, so the preset comes with the power-up. A case with `params.txt`, or a
+3. The case's settings are written. A case on a preset runs at crate 2 x preset + 1, slot 8 +
+   preset, which the preset table maps to that preset (slot mod 4 is the same preset), so the
+   preset comes with the power-up. A case with `params.txt`, or a
    later case of a sequence, goes through the staging memory or a preset LOAD into the
    shadow bank and a swap.
 4. Timing-in. Each link's boundary is set six bits away from its arrival bit and both sides
@@ -86,6 +91,37 @@ invocations.
 6. Each pass starts where the tag of its first crossing has the case's `first_bcn`, with
    the marker 30 crossings before it and empty crossings around it. Accepts are sent at
    their crossing plus the accept latency.
+
+## Arrival lag
+
+In the other scenarios a link's start bits reach its pin 3 to 28 ns after the bunch-clock
+edge, and the board's reset ARRIVAL_LAG of 1 then makes the frame sent in system crossing
+`s` carry bunch crossing `s + 1` (the tag shift that the marker finds in every scenario).
+`lag` keeps that relation and moves every cable by `L - 1` crossings for a lag `L`, so the
+board must be told the lag to number its crossings right. Timing-in follows the procedure of
+`doc/interface.rst`: the crossing count is `1 + (b mod 128)` for bunch crossing `b`, and after
+the read offset the host compares, in 16 spy entries, the count with the `bcn` bits of the
+output frame (spy unit 39) and adds the most common difference to ARRIVAL_LAG. A third
+recording must show no difference, the marker must come out with the known crossing, and
+the passes expect the known crossings (outputs, accepts and readout) rather than what the
+marker reports. Every lag must give the same latency.
+
+## Long run at rate
+
+`make -C sim/tb rate` writes one case with `model/gen_vectors.py --rate` into
+`build/model/cases-rate` (about 30 MB, so it is not kept in the repository; it takes about
+5 minutes and is written again when the generator changes) and runs the `rate` scenario on
+it. The case holds 226,000 crossings of taus, jets, noise and pile-up (preset 1), 520 random
+accepts at a mean spacing of 400 crossings (100 kHz), five slices each, and after the first
+half a burst of 48 accepts on consecutive crossings with a quiet stretch after it. The links
+drift as in every scenario (2 ps/us over +-120 ps). Every output frame is compared with the
+model. Every accept must give one event in accept order; outside the burst it must be the
+model's event, and in the burst, past its first 16 accepts (the queue depth), it may be a
+header-only event with error flag 8 and the accepted crossing's `bcn`. The ACCEPTS, EVENTS
+and HEADER_ONLY counters must agree. The readout busy fraction outside the burst is the
+share of crossings with `ro_dav` high, and must be within 2 points of the specification's
+26%. RO_STAT is read about once a microsecond throughout, and the share of reads with the
+busy bit and the largest queue level are reported.
 
 ## Models behind the pins
 
@@ -127,6 +163,8 @@ These are the testbench's readings where the documents leave room:
 * The spy done bit clears when the spy is armed again.
 * The oscillator domain's reset after SYSRESET* has no specified length.
 * The accept number restarts only with a reset of the bunch domain, a clock loss included.
+* A header-only event keeps the `bcn` of its accepted crossing in header 0, as every event
+  does in `doc/formats.rst`; the design at present gives 0 for accepts past a full queue.
 * PLL LOCK falls 2 us after the reference stops (`--pll-unlock-us`), after the clock
   monitor's 500 ns. With a faster fall the sequencer treats a clock loss as a lock loss
   first and reaches the oscillator one resume later.
