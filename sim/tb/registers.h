@@ -29,8 +29,9 @@ const uint32_t BANK = 0x302;
 const uint32_t LOAD = 0x303;         // write 4 target bank, 7:5 source; read 3:0 sequence
 const uint32_t SPY_MODE = 0x305;
 const uint32_t START_X = 0x306;
-const uint32_t ARRIVAL_LAG = 0x307;  // 1:0, reset 1
+const uint32_t ARRIVAL_LAG = 0x307;  // 5:0, reset 1
 const uint32_t TAG_ERR = 0x310;
+const uint32_t SPY_BCN = 0x314;      // 11:0 bunch crossing of spy entry 0
 const uint32_t PARITY_ERR = 0x311;
 const uint32_t ARRAY_STAT = 0x312;   // 0 swap done, 1 bank in use, 5:2 load done, 6 busy, 7 spy done
 inline uint32_t TOWER_THR(int tower) { return 0x380 + tower; }

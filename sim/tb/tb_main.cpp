@@ -362,6 +362,7 @@ struct RunResult {
 };
 
 static std::vector<int> ring_offsets;  // read offset chosen in each run
+static std::vector<int> arrival_lags;  // ARRIVAL_LAG found in each run of the lag scenario
 
 class Run {
 public:
@@ -432,7 +433,7 @@ private:
     bool host_load(const Step& step);
     bool retrain();
     bool spy_capture(int start_x, std::array<int, LINKS>& entry, double limit_us);
-    bool lag_error(int& late);
+    bool lag_readings(std::vector<int>& late, int& bits_wrong);
     bool set_arrival_lag();
     bool timing_in();
     bool marker_shift(int64_t& shift);
@@ -714,42 +715,59 @@ bool Run::spy_capture(int start_x, std::array<int, LINKS>& entry, double limit_u
 // on the cabling of the other scenarios, whatever the cable delay.
 static const int LAG_ONE_SHIFT = 1;
 
-// Arrival lag reading from one spy recording: the links' crossing count against the bcn bits
-// of the output frame in the same entries (pair 3, bits 8 to 6), the difference that most
-// entries give, read as -4 to 3
-bool Run::lag_error(int& late) {
-    int votes[8] = {};
+// Arrival lag readings from one spy recording (interface.rst, timing-in steps 4 and 5). The
+// board numbers the data of entry e as SPY_BCN + e, and the links' code c carries b mod 128 as
+// c - 1. Each entry of 200 to 215 away from the orbit wrap gives the board's lateness, read as
+// -64 to 63, and each entry's output frame must carry (c - 1) mod 8 in bits 8 to 6 of pair 3.
+bool Run::lag_readings(std::vector<int>& late, int& bits_wrong) {
+    uint16_t first = 0;
+    if (!read(reg::SPY_BCN, first))
+        return false;
+    late.clear();
+    bits_wrong = 0;
     for (int e = 200; e < 216; e++) {
         uint16_t word = 0, frame = 0;
         if (!read(reg::SPY(0, e), word) || !read(reg::SPY(LINKS + 3, e), frame))
             return false;
-        votes[(((frame >> 6) & 7) - ((word & 0xFF) - 1)) & 7]++;
+        int count = (word & 0xFF) - 1, number = (int)floor_mod((first & 0xFFF) + e, ORBIT);
+        if (number >= 128 && number <= ORBIT - 129)
+            late.push_back((int)floor_mod(number - count + 64, 128) - 64);
+        bits_wrong += ((frame >> 6) & 7) != (count & 7);
     }
-    int best = (int)(std::max_element(votes, votes + 8) - votes);
-    late = best >= 4 ? best - 8 : best;
     return true;
 }
 
-// Timing-in step 4: ARRIVAL_LAG becomes its value plus the lateness that the recording shows,
-// and a third recording must show none
+// ARRIVAL_LAG becomes its value plus the lateness of the first entry away from the wrap, and
+// a third recording must show none on any entry. Lag L of the scenario must give L.
 bool Run::set_arrival_lag() {
     uint16_t value = 0;
-    int late = 0;
-    bool ok = read(reg::ARRIVAL_LAG, value) && lag_error(late);
+    std::vector<int> late;
+    int bits_wrong = 0;
+    bool ok = read(reg::ARRIVAL_LAG, value) && lag_readings(late, bits_wrong);
     verdict.check(ok && value == 1, where() + ": ARRIVAL_LAG reads its reset value 1 (reads " +
                                         std::to_string(value) + ")");
-    int lag = (value & 3) + late;
-    std::printf("  %s: board's crossings %d late at ARRIVAL_LAG %d, arrival lag %d\n", where().c_str(), late,
-                value & 3, lag);
-    verdict.check(lag >= 0 && lag <= 3, where() + ": arrival lag " + std::to_string(lag) + " within 0 to 3");
-    ok = ok && write(reg::ARRIVAL_LAG, (uint16_t)(lag & 3)) && read(reg::ARRIVAL_LAG, value);
-    verdict.check(ok && value == (lag & 3), where() + ": ARRIVAL_LAG reads back " + std::to_string(lag & 3) +
-                                                " (reads " + std::to_string(value) + ")");
+    if (ok && late.empty()) {
+        verdict.fail(where() + ": every spy entry read lies at the orbit wrap");
+        return false;
+    }
+    int lag = (value & 63) + (ok ? late[0] : 0);
+    std::printf("  %s: board's crossings %d late at ARRIVAL_LAG %d, arrival lag %d\n", where().c_str(),
+                ok ? late[0] : 0, value & 63, lag);
+    arrival_lags.push_back(lag);
+    verdict.check(lag >= 0 && lag <= 63, where() + ": arrival lag " + std::to_string(lag) + " within 0 to 63");
+    ok = ok && write(reg::ARRIVAL_LAG, (uint16_t)(lag & 63)) && read(reg::ARRIVAL_LAG, value);
+    verdict.check(ok && value == (lag & 63), where() + ": ARRIVAL_LAG reads back " + std::to_string(lag & 63) +
+                                                 " (reads " + std::to_string(value) + ")");
     std::array<int, LINKS> entry;
     ok = ok && board.run_crossings(60) &&
-         spy_capture((int)floor_mod(board.crossing() + xnum_offset + 200, 4096), entry, 200) && lag_error(late);
-    verdict.check(ok && late == 0, where() + ": a recording after ARRIVAL_LAG is set shows the board's crossings " +
-                                       std::to_string(late) + " late");
+         spy_capture((int)floor_mod(board.crossing() + xnum_offset + 200, 4096), entry, 200) &&
+         lag_readings(late, bits_wrong);
+    int off = (int)std::count_if(late.begin(), late.end(), [](int d) { return d != 0; });
+    verdict.check(ok && !late.empty() && off == 0, where() + ": a recording after ARRIVAL_LAG is set shows " +
+                                                       std::to_string(off) + " of " + std::to_string(late.size()) +
+                                                       " entries late or early");
+    verdict.check(ok && bits_wrong == 0, where() + ": " + std::to_string(bits_wrong) +
+                                             " of 16 spy entries with output bcn bits other than the links' count");
     return ok;
 }
 
@@ -1488,7 +1506,10 @@ int main(int argc, char** argv) {
                     for (Tick& base : cabled.base)
                         base += (lag - 1) * CROSSING;
                     cabled.label = "lag " + std::to_string(lag) + ", " + plan.label;
+                    size_t found = arrival_lags.size();
                     record(Run(lagged, cabled, {{"pass", &c}}).execute());
+                    verdict.check(arrival_lags.size() == found + 1 && arrival_lags.back() == lag,
+                                  cabled.label + ": timing-in finds ARRIVAL_LAG " + std::to_string(lag));
                 }
             } else if (sc == "presets") {
                 // A mapped address whose slot is not the preset mod 4, an unmapped one with the

@@ -97,13 +97,15 @@ invocations.
 In the other scenarios a link's start bits reach its pin 3 to 28 ns after the bunch-clock
 edge, and the board's reset ARRIVAL_LAG of 1 then makes the frame sent in system crossing
 `s` carry bunch crossing `s + 1` (the tag shift that the marker finds in every scenario).
-`lag` keeps that relation and moves every cable by `L - 1` crossings for a lag `L`, so the
-board must be told the lag to number its crossings right. Timing-in follows the procedure of
-`doc/interface.rst`: the crossing count is `1 + (b mod 128)` for bunch crossing `b`, and after
-the read offset the host compares, in 16 spy entries, the count with the `bcn` bits of the
-output frame (spy unit 39) and adds the most common difference to ARRIVAL_LAG. A third
-recording must show no difference, the marker must come out with the known crossing, and
-the passes expect the known crossings (outputs, accepts and readout) rather than what the
+`lag` keeps that relation and moves every cable by `L - 1` crossings for a lag `L`, so that
+the lag as `doc/interface.rst` counts it, to the crossing of the ring write, is `L`.
+Timing-in follows the procedure there: the crossing count is `1 + (b mod 128)` for bunch
+crossing `b`, and after the read offset the host compares the count of the first spy entry
+from 200 on that lies away from the orbit wrap with the board's number for it (SPY_BCN
+plus the entry) and adds the difference to ARRIVAL_LAG, which must then be `L`. A third
+recording must show no difference in entries 200 to 215, whose output frames must carry
+the count's low three bits, the marker must come out with the known crossing, and the
+passes expect the known crossings (outputs, accepts and readout) rather than what the
 marker reports. Every lag must give the same latency.
 
 ## Long run at rate
