@@ -43,6 +43,7 @@ def release_steps():
         ("crossings", ["make", "-s", "crossings"], ["pnr-seed3"]),
         ("pack", ["make", "-s", "pack"], ["pnr-seed3"]),
         ("tb-long", ["make", "-s", "-C", "sim/tb", "long"], []),
+        ("tb-rate", ["make", "-s", "-C", "sim/tb", "rate"], []),
         ("coverage", ["make", "-s", "-C", "sim/tb", "coverage"], []),
         ("netlist-smoke", ["make", "-s", "-C", "sim/tb", "netlist"], ["synth"]),
         ("four-state", ["make", "-s", "-C", "sim/tb", "fourstate"], []),
