@@ -43,8 +43,11 @@ during the burst, so the burst did reach the full queue.
 
 The run's checks were seen to fail on bad inputs: the busy-fraction check fails on the
 `readout_five` case (50.0% over 38 crossings), and with `burst_first` moved from 260 to 270
-in a copy of the case the header-only events fall among the first 16 of the burst and
-that check fails.
+in a copy of the case, 10 header-only events fall among the first 16 of the burst and that
+check fails.
+
+The same run on the RTL of commit 20f8794, which adds the ARRIVAL_LAG register and the
+preset table, gave the same figures and the same single failure (211,930 passed, 1 failed).
 
 Not checked: the readout serializer's timing at the pins (the testbench samples `ro_d` at
 the strobe edge), and rates above 100 kHz.
