@@ -717,21 +717,25 @@ static const int LAG_ONE_SHIFT = 1;
 
 // Arrival lag readings from one spy recording (interface.rst, timing-in steps 4 and 5). The
 // board numbers the data of entry e as SPY_BCN + e, and the links' code c carries b mod 128 as
-// c - 1. Each entry of 200 to 215 away from the orbit wrap gives the board's lateness, read as
-// -64 to 63, and each entry's output frame must carry (c - 1) mod 8 in bits 8 to 6 of pair 3.
+// c - 1. Each of 16 entries away from the orbit wrap gives the board's lateness, read as -64
+// to 63, and each entry's output frame must carry (c - 1) mod 8 in bits 8 to 6 of pair 3. The
+// entries start at 200, or at 456 when entry 200 lies within 128 crossings of the wrap.
 bool Run::lag_readings(std::vector<int>& late, int& bits_wrong) {
     uint16_t first = 0;
     if (!read(reg::SPY_BCN, first))
         return false;
+    auto number = [&](int e) { return (int)floor_mod((first & 0xFFF) + e, ORBIT); };
+    auto away = [&](int e) { return number(e) >= 128 && number(e) <= ORBIT - 129; };
+    int start = away(200) ? 200 : 456;
     late.clear();
     bits_wrong = 0;
-    for (int e = 200; e < 216; e++) {
+    for (int e = start; e < start + 16; e++) {
         uint16_t word = 0, frame = 0;
         if (!read(reg::SPY(0, e), word) || !read(reg::SPY(LINKS + 3, e), frame))
             return false;
-        int count = (word & 0xFF) - 1, number = (int)floor_mod((first & 0xFFF) + e, ORBIT);
-        if (number >= 128 && number <= ORBIT - 129)
-            late.push_back((int)floor_mod(number - count + 64, 128) - 64);
+        int count = (word & 0xFF) - 1;
+        if (away(e))
+            late.push_back((int)floor_mod(number(e) - count + 64, 128) - 64);
         bits_wrong += ((frame >> 6) & 7) != (count & 7);
     }
     return true;

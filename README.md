@@ -98,8 +98,8 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Reference switch | a LUT on the raw clock pins replaces the DCSC that nextpnr cannot route; it is only switched under PLL reset, and it is not simulated as a glitching mux |
 | Gearing reset release | the IDDRX2F gearing leaves reset while its edge clock runs, and the oscillator-domain divider reset reaches the local reset copies through the clock crossing list only |
 | Preset selection | the preset set is the geographic slot number modulo 4 |
-| Arrival lag test | the `lag` scenario (lags of 0 to 3 crossings, ARRIVAL_LAG set at timing-in from the spy memory) fails on this RTL, which has no ARRIVAL_LAG register: lags 0, 2 and 3 give 108 differing output crossings and 265, 253 and 261 differing readout frames, at one latency of 19. It is a known miss in CI (`make -C sim/tb known`) |
-| Preset table test | the `presets` scenario fails on this RTL, which picks the preset by slot mod 4: a mapped address of another slot gives the wrong set (33 differing output crossings), and an unmapped address leaves SEQ bit 8 clear and sends data instead of idle frames (684 passed, 97 failed). It is a known miss in CI |
+| Arrival lag test | the `lag` scenario (lags of 0 to 3 crossings, ARRIVAL_LAG set at timing-in from the spy memory) fails on this RTL, which has no ARRIVAL_LAG register: lags 0, 2 and 3 give 108 differing output crossings and 265, 253 and 261 differing readout frames, at one latency of 19 (441 passed, 368 failed). It is a known miss in CI (`make -C sim/tb known`). On the RTL of commit 20f8794, which adds the register, it passes with 794 checks, and with 674 on `readout_one` at seeds 1 to 3 |
+| Preset table test | the `presets` scenario fails on this RTL, which picks the preset by slot mod 4: a mapped address of another slot gives the wrong set (33 differing output crossings), and an unmapped address leaves SEQ bit 8 clear and sends data instead of idle frames (684 passed, 97 failed). It is a known miss in CI. On the RTL of commit 20f8794, which adds the table, it passes with 781 checks |
 | Long run at rate | `make -C sim/tb rate` (`runs/rate-1.md`): 568 accepts with a burst of 48, every output frame and every event bit-exact, busy 25.9% against 26%, but the 32 header-only events of the burst carry `bcn` 0 where `doc/formats.rst` asks for the accepted crossing's |
 | Planted fault P4 | equivalent: dropping `-nodsp` changes nothing because no product is left for yosys to map (`ci/equivalent.txt`) |
 | Pile-up subtraction | not started; it belongs to a later release |

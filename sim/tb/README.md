@@ -103,10 +103,11 @@ Timing-in follows the procedure there: the crossing count is `1 + (b mod 128)` f
 crossing `b`, and after the read offset the host compares the count of the first spy entry
 from 200 on that lies away from the orbit wrap with the board's number for it (SPY_BCN
 plus the entry) and adds the difference to ARRIVAL_LAG, which must then be `L`. A third
-recording must show no difference in entries 200 to 215, whose output frames must carry
-the count's low three bits, the marker must come out with the known crossing, and the
-passes expect the known crossings (outputs, accepts and readout) rather than what the
-marker reports. Every lag must give the same latency.
+recording must show no difference in 16 entries (from 200, or from 456 when entry 200 lies
+within 128 crossings of the wrap), whose output frames must carry the count's low three
+bits, the marker must come out with the known crossing, and the passes expect the known
+crossings (outputs, accepts and readout) rather than what the marker reports. Every lag
+must give the same latency.
 
 ## Long run at rate
 
