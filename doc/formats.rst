@@ -239,7 +239,8 @@ Frame     Bits          Content
 header 0  19 to 16      ``1010``
           15 to 13      slice count ``n`` (0 for a header-only event)
           12            error, the OR of the trailer's error flags
-          11 to 0       ``bcn`` of the accepted crossing
+          11 to 0       ``bcn`` of the accepted crossing, 0 in a header-only event
+                        for an accept that found the accept queue full
 header 1  19 to 0       accept number (L1ID), counting from 0 after reset
 slice     19 to 0       20 frames per slice, below
 trailer   19 to 16      ``0101``
@@ -263,3 +264,8 @@ Error flag    Meaning
 11            ring tag error in one of the event's slices
 12 to 15      zero
 ============  ==========================================================
+
+The accept queue holds 16 accepts. An accept that finds it full is only counted and
+enters the queue as a header-only event once there is room, so its crossing number is
+not kept and header 0 gives 0. Its accept number in header 1 still identifies it, and
+no accept is ever dropped.

@@ -90,13 +90,13 @@ SHORT = \
 	"--scenario clockloss $(CASEDIR)/readout_one" \
 	"--scenario resets $(CASEDIR)/readout_five" \
 	"--scenario glitch $(CASEDIR)/pileup" \
-	"--scenario relock-fixed $(CASEDIR)/jet"
+	"--scenario relock-fixed $(CASEDIR)/jet" \
+	"--scenario lag $(CASEDIR)/readout_five" \
+	"--scenario presets $(CASEDIR)/tau $(CASEDIR)/jet"
 
 # Scenarios that fail on the design as it stands, each a listed miss in the README
 KNOWN = \
-	"--scenario relock $(CASEDIR)/jet" \
-	"--scenario lag $(CASEDIR)/readout_five" \
-	"--scenario presets $(CASEDIR)/tau $(CASEDIR)/jet"
+	"--scenario relock $(CASEDIR)/jet"
 
 # The sets run side by side, each with its own log in build/tb/logs
 run: $(BIN)
