@@ -122,6 +122,96 @@ one through the edge-clock bridge) and 40 MHz. The array PLL runs at 600 MHz and
 pin or the oscillator pin. nextpnr cannot route a DCSC output, and the LUT can glitch,
 so the sequencer changes the selection only while both PLLs are held in reset.
 
+Gearing start
+~~~~~~~~~~~~~
+
+An x2 gearbox (IDDRX2F or ODDRX2F) counts its word phase from the first edge-clock
+edge after its reset, and its CLKDIVF does the same for the link clock. If either
+leaves reset while the edge clock runs, the two counts can start on different edges
+and the word phase against the link clock is unknown. The sequencer therefore starts
+each side the way the device's x2 interfaces are started: it stops the edge clock at
+the side's ECLKSYNCB, releases the CLKDIVF reset and the reset of every gearbox of the
+side together, and then lets the edge clock run again. The gearbox resets come straight
+from the sequencer's registers and are not retimed, because the clock that would
+retime them is the one that is stopped. This runs after every lock, and again for a
+side whose divider phase comes up wrong (``interface.rst``, state 4).
+
+Relock
+~~~~~~
+
+The start capture and the ring read offset rely on where each PLL's crossing sits
+against the bunch clock. A fast domain takes the start on the falling edge of its PLL's
+40 MHz output, so its crossing numbers follow the bunch crossings only while that
+output is within 12.5 ns of the bunch-clock edge. The ring read offset that timing-in
+chooses is safe while the two PLLs are within 12.5 ns of each other (Ring offsets,
+above), and the link boundaries and offsets that timing-in sets are only right for the
+link PLL's phase at timing-in. A relock must therefore bring both PLLs back to the
+phase that they had when the board was timed in.
+
+What a relock can move is not settled by the device documentation that we could find.
+
+- The feedback output (CLKOS, 40 MHz, fed back inside the PLL) is put on the reference
+  edge by the phase detector at every lock, up to the static phase offset. We found no
+  figure for that offset or for its change from one lock to the next, so we take 0.2 ns
+  either way (assumed), as ``timing.rst`` does.
+- We found no statement whether RST starts the output dividers together. If it does
+  not, CLKOP can come up a whole number of VCO periods away from CLKOS: 2.08 ns steps
+  for the link PLL (half an edge-clock period), 1.67 ns steps for the array PLL. We
+  assume that this can happen.
+- Whether the array clock's shared edge with its 40 MHz output falls at an even or an
+  odd crossing is not known after a lock (``units.rst``), which moves the array
+  crossing slots by 5 ns.
+
+Since none of this is documented, the board does not rely on it. It measures the result
+after every lock on the bunch clock and relocks again while it is wrong.
+
+The measurement samples the bunch domain's crossing count bit 0 (``xcnt[0]``, which
+changes on every bunch-clock edge) on both edges of a PLL clock, in a frame of that
+PLL's own crossing:
+
+=============  ====================================  ================  =====================
+Domain         Samples                               Step              Position
+=============  ====================================  ================  =====================
+``ll``         six, on both edges of link cycles     4.17 ns           0 to 6
+               2, 0 and 1 (from the falling edge
+               of ``c40_l``)
+``a``          five, on both edges of phases 2 and   5 ns              0 to 5
+               3 and the rising edge of phase 4
+=============  ====================================  ================  =====================
+
+The position is the number of samples that still show the crossing's own count, that
+is, how many samples come before the bunch-clock edge. It is zero when the edge comes
+before the first sample and grows as the PLL moves earlier against the bunch clock. The
+frames start at the falling edge of the 40 MHz output, as the start capture does, so
+within the 12.5 ns that the start capture allows the position never wraps. For example
+with the link PLL 0.15 ns behind the bunch clock the edge falls 12.35 ns into the link
+frame and the link position is 2; with the PLL 11.5 ns ahead it is 5, and 11.5 ns
+behind it is 0.
+
+The first lock on the bunch clock after the oscillator domain leaves reset keeps both
+positions as the figure. Timing-in runs on that lock, so this is the phase that the
+boundaries, offsets and read offset are set for. A write to PHASE_SEEN clears the figure,
+and the next lock on the bunch clock keeps a new one (a host times in again after it).
+After every later lock on the bunch clock the sequencer waits 64 crossings after the
+start, reads both positions and compares them with the figure. Each may differ by one,
+because a sample that falls on the edge can go either way. A difference of two or more
+in either domain fails the check: the sequencer counts it in PHASE_RETRIES and goes back
+to the PLL reset, with traffic still disabled, so the outputs send idle frames and no
+candidate from a wrongly started crossing is sent. It relocks until the check passes.
+
+The window bounds what a passing lock can have moved. A move of less than one step
+always passes, and a move of two steps never does, so a passing lock is within 8.3 ns
+of the timed-in phase on the link PLL and within 10 ns on the array PLL. A move of the
+array slots by the even and odd variant alone uses one step of the array window.
+Because the two windows add, the check does not bound the phase between the PLLs
+tighter than the ring derivation's 12.5 ns on its own when timing-in left them far
+apart.
+
+A PLL that came back at the same wrong phase at every lock would keep the board
+relocking with idle outputs, and PHASE_RETRIES shows this to the host. Locks on the
+oscillator are not checked, because the bunch clock that the check samples is then
+missing and the outputs are idle anyway.
+
 Every clock crossing of the design is listed in ``flow/crossings.tsv`` with the way it
 is synchronized and the bound on its routed delay, and ``flow/crossings.py`` checks
 each clock pair that nextpnr reports against it. Data cross between the link, array

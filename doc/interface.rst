@@ -147,6 +147,10 @@ Word     Name          Access  Reset     Bits
 0x014    RETRIES       R/WC    0         divider resyncs that gave the wrong phase
 0x015    TIMEOUTS      R/WC    0         sequence steps that ran out of time
 0x016    BUSTIMEOUTS   R/WC    0         VME accesses completed by the slave's limit
+0x017    PHASE_RETRIES R/WC    0         relocks repeated because the phase check failed
+0x018    PHASE_SEEN    R/W     0         2:0 link position and 6:4 array position at the
+                                         last check, 10:8 and 14:12 the figure kept,
+                                         15 a figure is kept. Any write clears the figure.
 0x020    LOSS_TIME     RW      20        7:0 oscillator cycles without a bunch-clock edge
                                          before the clock counts as lost
 0x021    RETURN_TIME   RW      1000      15:0 microseconds of clean bunch clock before it
@@ -381,8 +385,8 @@ State   Name           Action                                                   
 2       switch         reference selected while the PLLs stay in reset               500 us
 3       lock           PLLs released; LOCK of both must stay high for LOCK_TIME      LOCK_TIME
                        from the release
-4       phase          divider resync (below) until both sides report the chosen     phase right
-                       phase
+4       phase          gearing start and divider resync (below) until both sides     phase right
+                       report the chosen phase
 5       serializers    serializer reset released; idle frames flow                   4 cycles
 6       holdover       on the oscillator, waiting for the bunch clock                clock present
 7       bunch          bunch domain released                                         running, valid
@@ -390,7 +394,8 @@ State   Name           Action                                                   
 9       release        ``ll``, then ``lr`` 8 cycles later, then ``a``, then the      32 cycles
                        park is lifted
 10, 11  start          start requested, then the request withdrawn                   handshake done
-12      configuration  waits until every fast domain holds a valid configuration     all valid
+12      configuration  waits until every fast domain holds a valid configuration,    all valid, check
+                       and on the bunch clock checks the PLL phases (below)          passed
 13      preset         if no preset copy has finished since power-up, LOAD from      load done
                        preset ``ga_slot`` mod 4 into the active bank
 14      traffic        traffic enabled, both sides retrained                         1 cycle
@@ -406,10 +411,20 @@ request from the host goes to state 1 from anywhere. The DCSC is kept in its
 multiplexer mode, because every switch is made with both PLLs in reset and the
 glitchless mode would wait for an edge of a clock that may be dead.
 
-The divider resync stops the side's ECLKSYNCB, resets its CLKDIVF, releases the reset
-and restarts the edge clock, four cycles per step, then waits 64 cycles for the link
-timebase to measure the phase. A side that reports the wrong phase is resynced again,
-and each such try counts in RETRIES. Only the wrong side is touched.
+The gearing start and divider resync stops the side's ECLKSYNCB, resets its CLKDIVF
+and every IDDRX2F and ODDRX2F of the side, releases these resets while the edge clock
+is stopped and then restarts it, four cycles per step, then waits 64 cycles for the
+link timebase to measure the phase. A side that reports the wrong phase is resynced
+again, and each such try counts in RETRIES. Only the wrong side is touched. Both sides
+run it after every lock, so no gearbox ever leaves reset with its edge clock running.
+
+The phase check (``design.rst``, Relock) runs in state 12 after every lock on the
+bunch clock, 64 cycles after the start. The first such lock after the oscillator
+domain leaves reset, or the first after a write to PHASE_SEEN, keeps the link and array
+positions as the figure and passes. Every later one passes when each position is
+within one of its figure. A failing check counts in PHASE_RETRIES and goes to state 1
+with the same reference. Traffic stays disabled meanwhile, so the output pairs send
+idle frames until a lock passes. Locks on the oscillator are not checked.
 
 Power-up runs states 0 to 6 on the oscillator, so idle frames flow early, and moves to
 the bunch clock as soon as it has been present for RETURN_TIME. A clock loss runs the
