@@ -188,29 +188,58 @@ with the link PLL 0.15 ns behind the bunch clock the edge falls 12.35 ns into th
 frame and the link position is 2; with the PLL 11.5 ns ahead it is 5, and 11.5 ns
 behind it is 0.
 
-The first lock on the bunch clock after the oscillator domain leaves reset keeps both
-positions as the figure. Timing-in runs on that lock, so this is the phase that the
-boundaries, offsets and read offset are set for. A write to PHASE_SEEN clears the figure,
-and the next lock on the bunch clock keeps a new one (a host times in again after it).
-After every later lock on the bunch clock the sequencer waits 64 crossings after the
-start, reads both positions and compares them with the figure. Each may differ by one,
-because a sample that falls on the edge can go either way. A difference of two or more
-in either domain fails the check: the sequencer counts it in PHASE_RETRIES and goes back
-to the PLL reset, with traffic still disabled, so the outputs send idle frames and no
-candidate from a wrongly started crossing is sent. It relocks until the check passes.
+Each probe keeps its position in a register of its own domain, rewritten in Gray code
+at the end of every frame, and the sequencer takes every bit through its own two-flop
+synchronizer. Two neighbouring positions differ in one bit, so a read that meets a
+change gives one of the two and never a third value. The probes need no reset and run
+whenever their clocks run, and the position belongs to the crossing numbering from the
+first frame after the start.
 
-The window bounds what a passing lock can have moved. A move of less than one step
-always passes, and a move of two steps never does, so a passing lock is within 8.3 ns
-of the timed-in phase on the link PLL and within 10 ns on the array PLL. A move of the
-array slots by the even and odd variant alone uses one step of the array window.
-Because the two windows add, the check does not bound the phase between the PLLs
-tighter than the ring derivation's 12.5 ns on its own when timing-in left them far
-apart.
+The host keeps the figure at the end of timing-in, by a write to PHASE_SEEN, which takes
+the positions of the running lock. Until that write the first lock on the bunch clock
+after the oscillator domain leaves reset keeps a provisional figure, and PHASE_SEEN bit
+11 tells the two apart. After every lock on the bunch clock the sequencer waits 64
+cycles after the start and compares both positions with the figure. The check passes
+when all three of these hold:
 
-A PLL that came back at the same wrong phase at every lock would keep the board
-relocking with idle outputs, and PHASE_RETRIES shows this to the host. Locks on the
-oscillator are not checked, because the bunch clock that the check samples is then
-missing and the outputs are idle anyway.
+- the link position is within one step of its figure;
+- the array position is within one step of its figure;
+- the two moves, taken as whole steps of 4.17 and 5 ns, differ by 5 ns or less.
+
+One step either way is allowed because a sample that falls on the edge can go either
+way. The third rule bounds the phase between the PLLs, which the ring read offset relies
+on. For example a link PLL one step later and an array PLL one step earlier than at
+timing-in are 9.2 ns further apart and fail, while both one step later pass. A failing
+check counts in PHASE_RETRIES and goes back to the PLL reset with traffic still
+disabled, so the outputs send idle frames and no candidate from a wrongly started
+crossing is sent. The board relocks until a check passes.
+
+The windows bound what a passing lock can have moved, but not tightly. A link move
+below 4.17 ns always passes, and a passing one is below 8.3 ns. Because the even and odd
+array variants put the array samples 2.5 or 7.5 ns after the frame start, position 0
+covers up to 7.5 ns, and a passing array move can reach 12.4 ns. The estimated moves
+are whole steps, so the third rule holds the true phase between the PLLs within about
+14 ns of its timed-in value, not within the 5 ns that it names. The following are known
+to be left open.
+
+- The link PLL times the output serializers, and the start bit leaves 1.3 to 2.1 ns
+  before the next bunch-clock edge at our pin (``timing.rst``). A link move that passes
+  the check but is later than that moves the output frame into the next crossing. A
+  CLKOP that comes up one VCO period (2.08 ns) off CLKOS is such a move, and no probe
+  resolves it. Feeding CLKOP back instead of CLKOS would put the edge clock itself on
+  the reference, but it changes the relation that the divider phase measurement
+  relies on and has not been simulated.
+- The ring derivation allows the PLLs 12.5 ns apart with about 5 ns left. The check
+  bounds the change from timing-in only to about 14 ns, so a board timed in with the
+  PLLs far apart can pass a lock at which the latest link is read before it is written.
+- The array position does not remove the even and odd variant, which uses one step of
+  its window.
+- The board retries without limit. A PLL that came back at the same wrong phase at
+  every lock would keep the outputs idle, which PHASE_RETRIES shows to the host. We
+  chose this over resuming at a phase that gives wrong candidates.
+
+Locks on the oscillator are not checked, because the bunch clock that the probes
+sample is then missing and the outputs are idle anyway.
 
 Every clock crossing of the design is listed in ``flow/crossings.tsv`` with the way it
 is synchronized and the bound on its routed delay, and ``flow/crossings.py`` checks

@@ -171,3 +171,90 @@ Second review
        with the current tag every crossing, and invalid frames never count as tag
        errors.
      - ``sim/unit/link`` receiver test, top-level testbench scenario ``resets``.
+
+Changes after the first two reviews
+-----------------------------------
+
+The relock check changes the architecture, so its plan went through the same kind of
+review before its RTL was written, together with the gearing start. Unlike the rows
+above, not every fault found there is fixed. Rows N5b, N5c and the retry limit of N5e
+stay open in ``design.rst`` (Relock) with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N5
+     - A relock that moves each PLL by up to 23 ns against the bunch clock (link PLL
+       11.5 ns early and array PLL 11.5 ns late, then the reverse) gives wrong
+       candidates on 36 crossings, then a latency of 20 instead of 19, and nothing in
+       the design notices.
+     - High
+     - Relock check: after every lock on the bunch clock two probes find where the
+       bunch-clock edge falls in the link and array crossing frames, and the
+       sequencer relocks, with idle outputs, until both are within one step of the
+       figure kept at timing-in (PHASE_RETRIES, PHASE_SEEN).
+     - Top-level testbench scenario ``relock`` (in the short set), ``relock-fixed``,
+       and ``sim/unit/ctrl`` test ``tb_host``, which fails when the window is widened.
+   * - N5a
+     - The figure was the first lock's, not the timed-in lock's. With a relock before
+       timing-in, two locks each one step from the figure are 12.4 ns apart, enough
+       to move every link across its boundary.
+     - High
+     - The host ends timing-in with a write to PHASE_SEEN, which takes the running
+       lock's positions. The first lock keeps only a provisional figure, and bit 11
+       tells the two apart.
+     - ``tb_host`` (the write and the lock after it), top-level testbench timing-in.
+   * - N5b
+     - A CLKOP one VCO period (2.08 ns) off CLKOS passes the check but moves the
+       output start bit past the next bunch-clock edge, so the latency changes by one
+       crossing.
+     - High
+     - None yet. Feeding CLKOP back would remove it but changes the divider phase
+       measurement and has not been simulated. Listed as open.
+     - Not covered: the PLL model starts its output dividers together.
+   * - N5c
+     - Windows of one step on each PLL add up: a link one step later and an array one
+       step earlier pass while the PLLs move 18 ns apart, and the latest link is read
+       before it is written.
+     - High
+     - Partly: a third rule fails a lock whose two moves differ by more than 5 ns in
+       whole steps. The true change can still reach about 14 ns, and the array
+       window is wider than one step in the even variant.
+     - ``tb_host`` (one step each in opposite directions fails). The remaining margin
+       is not covered.
+   * - N5d
+     - No path or freshness was given for the positions, and a torn read of a binary
+       value could give 000 or 111.
+     - Medium
+     - Gray-coded positions, rewritten every frame in their own domain and taken bit
+       by bit through two-flop synchronizers, read 64 cycles after the start.
+       Listed in ``flow/crossings.tsv``.
+     - Top-level testbench scenarios ``relock`` and ``relock-fixed``.
+   * - N5e
+     - An array lock in the other variant with a CLKOP one VCO period off fails the
+       check for good, and nothing limits the retries.
+     - Medium
+     - None. The variant is left in the position, and the board retries without
+       limit, so the outputs stay idle rather than send wrong candidates.
+     - Not covered.
+   * - N5f
+     - A PHASE_SEEN write in the cycle in which a check keeps a figure had no stated
+       outcome.
+     - Low
+     - The write wins, in ``interface.rst`` (Requests that meet).
+     - Not covered by a test in that exact cycle.
+   * - N6
+     - Every IDDRX2F and ODDRX2F left reset with its edge clock running, so its word
+       phase against the link clock could start one edge-clock cycle off.
+     - High
+     - Gearing start per side after every lock: the edge clock is stopped at its
+       ECLKSYNCB, the CLKDIVF and gearbox resets are released, and the edge clock
+       restarts. The gearbox resets come straight from the sequencer.
+     - Top-level testbench short set with gearbox models that start at an unknown
+       word phase when released with the edge clock running.

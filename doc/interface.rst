@@ -150,7 +150,9 @@ Word     Name          Access  Reset     Bits
 0x017    PHASE_RETRIES R/WC    0         relocks repeated because the phase check failed
 0x018    PHASE_SEEN    R/W     0         2:0 link position and 6:4 array position at the
                                          last check, 10:8 and 14:12 the figure kept,
-                                         15 a figure is kept. Any write clears the figure.
+                                         11 the figure was taken by the host, 15 a figure
+                                         is kept. Any write takes the running lock's
+                                         positions as the figure.
 0x020    LOSS_TIME     RW      20        7:0 oscillator cycles without a bunch-clock edge
                                          before the clock counts as lost
 0x021    RETURN_TIME   RW      1000      15:0 microseconds of clean bunch clock before it
@@ -314,6 +316,8 @@ Requests that meet
 
    * - Requests
      - Outcome
+   * - PHASE_SEEN written in the cycle in which a check keeps a provisional figure
+     - The write wins: the figure is the running lock's positions, and bit 11 is set.
    * - LOAD into either bank while swap done is clear
      - The load waits until swap done is set, so it never writes a bank that candidates
        in flight still use.
@@ -419,12 +423,14 @@ again, and each such try counts in RETRIES. Only the wrong side is touched. Both
 run it after every lock, so no gearbox ever leaves reset with its edge clock running.
 
 The phase check (``design.rst``, Relock) runs in state 12 after every lock on the
-bunch clock, 64 cycles after the start. The first such lock after the oscillator
-domain leaves reset, or the first after a write to PHASE_SEEN, keeps the link and array
-positions as the figure and passes. Every later one passes when each position is
-within one of its figure. A failing check counts in PHASE_RETRIES and goes to state 1
-with the same reference. Traffic stays disabled meanwhile, so the output pairs send
-idle frames until a lock passes. Locks on the oscillator are not checked.
+bunch clock, 64 cycles after the start. The host ends timing-in with a write to
+PHASE_SEEN, which takes the link and array positions of the running lock as the
+figure. Before that write the first checked lock after the oscillator domain leaves
+reset keeps them as a provisional figure and passes. Every later lock passes when each
+position is within one of its figure and the two moves differ by no more than 5 ns. A
+failing check counts in PHASE_RETRIES and goes to state 1 with the same reference.
+Traffic stays disabled meanwhile, so the output pairs send idle frames until a lock
+passes, and there is no limit on the retries. Locks on the oscillator are not checked.
 
 Power-up runs states 0 to 6 on the oscillator, so idle frames flow early, and moves to
 the bunch clock as soon as it has been present for RETURN_TIME. A clock loss runs the

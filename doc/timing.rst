@@ -111,10 +111,12 @@ bit comes within 2 bit times of the boundary on either side, so a boundary set o
 the arrival leaves at least 4 bit times (8.3 ns) of movement before the flag.
 After timing-in the arrival moves only by the PLL static phase error at each relock,
 0.2 ns either way (assumed, no data sheet figure used), and by slow cable drift, under
-0.5 ns (assumed). The margin to the guard band is therefore at least 7.6 ns. The
-top-level scenario ``relock-fixed`` keeps each PLL's error within 0.2 ns across relocks
-and passes. The scenario ``relock`` moves it by up to 23 ns at a relock, far beyond this
-margin, and fails on two relocks in five.
+0.5 ns (assumed). The margin to the guard band is therefore at least 7.6 ns. A relock
+that moves the link PLL further is caught by the relock check of ``design.rst`` only
+when it moves the bunch-clock edge by a whole step of 4.17 ns, and one below 8.3 ns can
+pass it. The top-level scenario ``relock-fixed`` keeps each PLL's error within 0.2 ns
+across relocks, and ``relock`` moves it by up to 23 ns at a relock, after which the
+board relocks until the check passes. Both pass.
 
 Output pairs
 ------------
@@ -159,7 +161,9 @@ Reference switch LUT                               0.4           (assumed) not i
 Edge-clock insertion and ODDRX2F to pin            1.5           (assumed) not reported by nextpnr
 Start bit at our pin after the bunch-clock edge    22.9 to 23.7
 at our pin
-Change between relocks                             +-0.2         (assumed) PLL static phase error
+Change between relocks                             +-0.2         (assumed) PLL static phase error,
+                                                                 unless CLKOP comes up a VCO period
+                                                                 off CLKOS (``design.rst``, Relock)
 Change between bitstreams                          up to 0.8     spread of the reference route over
                                                                  four seeds
 =================================================  ============  ====================================

@@ -2,6 +2,7 @@
 rtl/common/cfg_sync.v
 rtl/common/copy_hold.v
 rtl/common/copy_reg.v
+rtl/common/phase_probe.v
 rtl/common/reset_sync.v
 rtl/common/stat_sync.v
 rtl/common/stat_words.v

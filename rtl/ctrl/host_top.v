@@ -36,6 +36,8 @@ module host_top #(
     output wire         cdiv_rst_r,
     input  wire         pll_lock_l,
     input  wire         pll_lock_a,
+    input  wire [2:0]   phase_probe_l,
+    input  wire [2:0]   phase_probe_a,
 
     // left link domain
     input  wire         clk_ll,
@@ -180,6 +182,8 @@ module host_top #(
     wire        rst_req_ll, rst_req_lr, rst_req_tx, rst_req_a, rst_req_b;
     wire        traffic_en, retrain, preset_load;
     wire        ev_loss, ev_relock, ev_unlock, ev_retry, ev_timeout;
+    wire        ev_phase_retry, phase_take;
+    wire [15:0] phase_seen;
 
     sequencer #(
         .TICK         (TICK),
@@ -202,6 +206,9 @@ module host_top #(
         .cfg_valid_a  (cfg_valid_a),
         .cfg_valid_b  (cfg_valid_b),
         .load_done    (load_done),
+        .probe_l      (phase_probe_l),
+        .probe_a      (phase_probe_a),
+        .phase_take   (phase_take),
         .lock_time    (lock_time),
         .phase_want   (phase_want),
         .reset_cmd    (reset_cmd),
@@ -231,7 +238,9 @@ module host_top #(
         .ev_relock    (ev_relock),
         .ev_unlock    (ev_unlock),
         .ev_retry     (ev_retry),
-        .ev_timeout   (ev_timeout)
+        .ev_timeout   (ev_timeout),
+        .ev_phase_retry (ev_phase_retry),
+        .phase_seen   (phase_seen)
     );
 
     // Domain resets
@@ -301,6 +310,9 @@ module host_top #(
         .ev_retry        (ev_retry),
         .ev_timeout      (ev_timeout),
         .ev_bus_timeout  (ev_bus_timeout),
+        .ev_phase_retry  (ev_phase_retry),
+        .phase_seen      (phase_seen),
+        .phase_take    (phase_take),
         .load_done       (load_done),
         .reset_cmd       (reset_cmd),
         .loss_time       (loss_time),

@@ -63,6 +63,9 @@ module regfile #(
     input  wire         ev_retry,
     input  wire         ev_timeout,
     input  wire         ev_bus_timeout,
+    input  wire         ev_phase_retry,
+    input  wire [15:0]  phase_seen,
+    output reg          phase_take,
     output wire         load_done,
     output reg  [3:0]   reset_cmd,
     output reg  [7:0]   loss_time,
@@ -142,8 +145,10 @@ module regfile #(
             lock_time   <= LOCK_TIME;
             phase_want  <= 2'd0;
             reset_cmd   <= 4'd0;
+            phase_take <= 1'b0;
         end else begin
             reset_cmd <= 4'd0;
+            phase_take <= wr_osc && offset == 8'h18;
             if (wr_osc)
                 case (offset)
                     8'h03: scratch     <= bus_wdata;
@@ -184,6 +189,7 @@ module regfile #(
     reg [15:0] retries;
     reg [15:0] timeouts;
     reg [15:0] bus_timeouts;
+    reg [15:0] phase_retries;
     reg [7:0]  sticky;
 
     wire clear = wr_osc;
@@ -197,6 +203,7 @@ module regfile #(
             retries      <= 16'd0;
             timeouts     <= 16'd0;
             bus_timeouts <= 16'd0;
+            phase_retries <= 16'd0;
             sticky       <= 8'd0;
         end else begin
             if (clear && offset == 8'h10)        dropped <= 16'd0;
@@ -219,6 +226,9 @@ module regfile #(
 
             if (clear && offset == 8'h16)        bus_timeouts <= 16'd0;
             else if (ev_bus_timeout && ~&bus_timeouts) bus_timeouts <= bus_timeouts + 16'd1;
+
+            if (clear && offset == 8'h17)        phase_retries <= 16'd0;
+            else if (ev_phase_retry && ~&phase_retries) phase_retries <= phase_retries + 16'd1;
 
             // write one to clear
             sticky <= (clear && offset == 8'h06 ? sticky & ~bus_wdata[7:0] : sticky) |
@@ -255,6 +265,8 @@ module regfile #(
                         8'h14: reg_data = retries;
                         8'h15: reg_data = timeouts;
                         8'h16: reg_data = bus_timeouts;
+                        8'h17: reg_data = phase_retries;
+                        8'h18: reg_data = phase_seen;
                         8'h20: reg_data = {8'd0, loss_time};
                         8'h21: reg_data = return_time;
                         8'h22: reg_data = lock_time;

@@ -1,13 +1,15 @@
 // Clock, PLL and reset sequencer for the whole board, in the oscillator domain.
 // It locks both PLLs on the bunch clock or, while that is missing, on the oscillator,
 // sets the edge-clock divider phase, starts the crossing counters and releases the
-// domains in a fixed order. A lost clock, a lost lock, a domain reset or a stuck step
-// sends it back to the PLL reset, which is held across every switch of the reference.
+// domains in a fixed order. A lost clock, a lost lock, a domain reset, a stuck step or
+// a PLL that came back at another phase than at timing-in sends it back to the PLL
+// reset, which is held across every switch of the reference.
 module sequencer #(
     parameter TICK         = 40,     // oscillator cycles per microsecond
     parameter PLL_RESET_US = 1000,   // PLL reset, half before and half after the switch
     parameter TIMEOUT_US   = 50000,  // longest wait in any step
     parameter SETTLE       = 64,     // cycles for a new divider phase to be measured
+    parameter CHECK_WAIT   = 64,     // cycles from the start to the phase check
     parameter STEP         = 8       // cycles between domain releases
 ) (
     input  wire        clk,
@@ -28,6 +30,9 @@ module sequencer #(
     input  wire        cfg_valid_a,
     input  wire        cfg_valid_b,
     input  wire        load_done,
+    input  wire [2:0]  probe_l,
+    input  wire [2:0]  probe_a,
+    input  wire        phase_take,
 
     // settings
     input  wire [15:0] lock_time,
@@ -65,7 +70,9 @@ module sequencer #(
     output reg         ev_relock,
     output reg         ev_unlock,
     output reg         ev_retry,
-    output reg         ev_timeout
+    output reg         ev_timeout,
+    output reg         ev_phase_retry,
+    output wire [15:0] phase_seen
 );
 
     localparam [3:0] S_POR       = 4'd0,
@@ -110,6 +117,39 @@ module sequencer #(
     wire locked = lock_l && lock_a;
 
     assign seen = {run_b, phase_r, phase_l, lock_a, lock_l, clock_ok, ready_ll && ready_lr && ready_a && ready_b};
+
+    // Phase probes
+    // Gray coded, so each bit can be synchronized alone
+    wire [2:0] gray_l, gray_a;
+
+    sync_bit u_probe_l0 (.clk(clk), .d(probe_l[0]), .q(gray_l[0]));
+    sync_bit u_probe_l1 (.clk(clk), .d(probe_l[1]), .q(gray_l[1]));
+    sync_bit u_probe_l2 (.clk(clk), .d(probe_l[2]), .q(gray_l[2]));
+    sync_bit u_probe_a0 (.clk(clk), .d(probe_a[0]), .q(gray_a[0]));
+    sync_bit u_probe_a1 (.clk(clk), .d(probe_a[1]), .q(gray_a[1]));
+    sync_bit u_probe_a2 (.clk(clk), .d(probe_a[2]), .q(gray_a[2]));
+
+    wire [2:0] position_l = {gray_l[2], gray_l[2] ^ gray_l[1], gray_l[2] ^ gray_l[1] ^ gray_l[0]};
+    wire [2:0] position_a = {gray_a[2], gray_a[2] ^ gray_a[1], gray_a[2] ^ gray_a[1] ^ gray_a[0]};
+
+    // Figure kept at timing-in, and the positions of the last check
+    reg       figure_kept;
+    reg       figure_host;
+    reg [2:0] figure_l, figure_a;
+    reg [2:0] checked_l, checked_a;
+
+    // Moves in twelfths of 10 ns (a link step is 5, an array step 6), positive when the
+    // bunch-clock edge comes later in the frame, that is when the PLL moved earlier
+    wire signed [4:0] steps_l = $signed({2'b00, position_l}) - $signed({2'b00, figure_l});
+    wire signed [4:0] steps_a = $signed({2'b00, position_a}) - $signed({2'b00, figure_a});
+    wire signed [7:0] apart   = 8'sd5 * steps_l - 8'sd6 * steps_a;
+
+    wire near_l    = steps_l >= -5'sd1 && steps_l <= 5'sd1;
+    wire near_a    = steps_a >= -5'sd1 && steps_a <= 5'sd1;
+    wire near_both = apart >= -8'sd6 && apart <= 8'sd6;
+    wire phase_bad = figure_kept && !(near_l && near_a && near_both);
+
+    assign phase_seen = {figure_kept, figure_a, figure_host, figure_l, 1'b0, checked_a, 1'b0, checked_l};
 
     // Microsecond tick
     reg [7:0] prescale;
@@ -156,6 +196,7 @@ module sequencer #(
     reg       loss;
     reg       unlocked;
     reg       timeout;
+    reg       phase_fail;
 
     always @* begin
         state_next = state;
@@ -163,6 +204,7 @@ module sequencer #(
         loss       = 1'b0;
         unlocked   = 1'b0;
         timeout    = 1'b0;
+        phase_fail = 1'b0;
 
         case (state)
             S_POR:       if (cyc == 8'd15) state_next = S_DOWN;
@@ -180,7 +222,14 @@ module sequencer #(
             S_RELEASE:   if (cyc == 4 * STEP) state_next = S_START;
             S_START:     if (start_done) state_next = S_START_END;
             S_START_END: if (!start_done) state_next = restart_only ? S_RUN : S_CONFIG;
-            S_CONFIG:    if (ready_ll && ready_lr && ready_a && ready_b) state_next = S_PRESET;
+            S_CONFIG:    if (ready_ll && ready_lr && ready_a && ready_b && (ref_osc || cyc >= CHECK_WAIT)) begin
+                             if (!ref_osc && phase_bad) begin
+                                 phase_fail = 1'b1;
+                                 state_next = S_DOWN;
+                             end else begin
+                                 state_next = S_PRESET;
+                             end
+                         end
             S_PRESET:    if (preset_done || (cyc >= 8'd8 && load_done)) state_next = S_TRAFFIC;
             S_TRAFFIC:   state_next = S_RUN;
             S_RUN:       if (restart) state_next = S_START;
@@ -222,6 +271,13 @@ module sequencer #(
             ev_unlock    <= 1'b0;
             ev_retry     <= 1'b0;
             ev_timeout   <= 1'b0;
+            ev_phase_retry <= 1'b0;
+            figure_kept  <= 1'b0;
+            figure_host  <= 1'b0;
+            figure_l     <= 3'd0;
+            figure_a     <= 3'd0;
+            checked_l    <= 3'd0;
+            checked_a    <= 3'd0;
         end else begin
             state      <= state_next;
             ref_osc    <= ref_next;
@@ -230,6 +286,26 @@ module sequencer #(
             ev_unlock  <= unlocked;
             ev_retry   <= 1'b0;
             ev_timeout <= timeout;
+            ev_phase_retry <= phase_fail && !loss && !unlocked && !timeout;
+
+            // Phase check
+            // The first check on the bunch clock keeps a provisional figure. A host write
+            // at the end of timing-in takes the positions of the running lock, and it
+            // wins over a check in the same cycle.
+            if (state == S_CONFIG && state_next != S_CONFIG && !ref_osc) begin
+                checked_l <= position_l;
+                checked_a <= position_a;
+            end
+            if (phase_take) begin
+                figure_kept <= 1'b1;
+                figure_host <= 1'b1;
+                figure_l    <= position_l;
+                figure_a    <= position_a;
+            end else if (state == S_CONFIG && state_next == S_PRESET && !ref_osc && !figure_kept) begin
+                figure_kept <= 1'b1;
+                figure_l    <= position_l;
+                figure_a    <= position_a;
+            end
 
             if (entering) begin
                 cyc <= 8'd0;
@@ -311,6 +387,10 @@ module sequencer #(
             if (state == S_SWITCH)
                 dcsc_sel <= ref_osc;
 
+            // Gearing start, also the divider resync
+            // cdiv_rst also resets the side's IDDRX2F and ODDRX2F cells. It falls one
+            // step before STOP does, so every one of them leaves reset with the edge clock
+            // stopped and counts its word phase from the same first edge.
             eclk_stop_l <= clk_down || in_phase && redo[0] && step <= 3'd2;
             eclk_stop_r <= clk_down || in_phase && redo[1] && step <= 3'd2;
             cdiv_rst_l  <= clk_down || in_phase && redo[0] && step <= 3'd1;

@@ -73,25 +73,17 @@ module link_rx #(
     localparam integer LOSS_LAST_N = LOSS_RUN - 1;
     localparam [2:0]   LOSS_LAST   = LOSS_LAST_N[2:0];
 
-    // Local resets
-    // Each receiver has its own copies, asserted at once and released two cycles
-    // after the side's reset, so that one far flop does not drive every IOLOGIC and the
-    // sweep. The gearing copy is asserted even while the divider holds the link clock,
-    // and it releases after the edge clock runs again, as the IDDRX2F order needs. The
-    // instances keep their hierarchy, since synthesis would merge identical copies.
+    // Local reset
+    // Each receiver has its own copy, asserted at once and released two cycles after the
+    // side's reset, so that one far flop does not drive every receiver. The instance
+    // keeps its hierarchy, since synthesis would merge identical copies. The gearing
+    // reset is not retimed, because it is released while the edge clock is stopped.
     wire rst_here;
-    wire gear_rst_here;
 
     reset_sync u_rst (
         .clk  (clk),
         .arst (rst),
         .rst  (rst_here)
-    );
-
-    reset_sync u_gear_rst (
-        .clk  (clk),
-        .arst (gear_rst),
-        .rst  (gear_rst_here)
     );
 
     // Pin cells
@@ -119,7 +111,7 @@ module link_rx #(
         .D       (delayed),
         .SCLK    (clk),
         .ECLK    (eclk),
-        .RST     (gear_rst_here),
+        .RST     (gear_rst),
         .ALIGNWD (1'b0),
         .Q0      (q[0]),
         .Q1      (q[1]),

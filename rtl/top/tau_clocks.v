@@ -22,6 +22,8 @@ module tau_clocks (
     output wire clk_ll,
     output wire clk_lr,
     output wire clk_a,
+    output wire gear_rst_l,
+    output wire gear_rst_r,
     output wire c40_l,
     output wire c40_a,
     output wire lock_l,
@@ -149,5 +151,12 @@ module tau_clocks (
     CLKDIVF #(.DIV("2.0")) divider_r (.CLKI(eclk_r), .RST(cdiv_rst_r), .ALIGNWD(1'b0), .CDIVX(clk_lr));
 
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // Gearing resets
+    // Each side's IDDRX2F and ODDRX2F cells share the CLKDIVF reset, so they are released
+    // with it while the edge clock is stopped. They are not retimed, since the clock that
+    // would retime them is the one that is stopped.
+    assign gear_rst_l = cdiv_rst_l;
+    assign gear_rst_r = cdiv_rst_r;
 
 endmodule

@@ -51,6 +51,7 @@ module tau_top (
     wire lock_l, lock_a;
     wire dcsc_sel, pll_rst;
     wire eclk_stop_l, eclk_stop_r, cdiv_rst_l, cdiv_rst_r;
+    wire gear_rst_l, gear_rst_r;
 
     tau_clocks u_clocks (
         .pin_bunch   (clk_bunch),
@@ -68,6 +69,8 @@ module tau_top (
         .clk_ll      (clk_ll),
         .clk_lr      (clk_lr),
         .clk_a       (clk_a),
+        .gear_rst_l  (gear_rst_l),
+        .gear_rst_r  (gear_rst_r),
         .c40_l       (c40_l),
         .c40_a       (c40_a),
         .lock_l      (lock_l),
@@ -104,6 +107,7 @@ module tau_top (
 
     wire [1:0]   lcyc_ll, lcyc_lr;
     wire         xlast;
+    wire [2:0]   phase_probe_l, phase_probe_a;
 
     host_top u_host (
         .clk_osc        (clk_o),
@@ -130,6 +134,8 @@ module tau_top (
         .cdiv_rst_r     (cdiv_rst_r),
         .pll_lock_l     (lock_l),
         .pll_lock_a     (lock_a),
+        .phase_probe_l  (phase_probe_l),
+        .phase_probe_a  (phase_probe_a),
         .clk_ll         (clk_ll),
         .rst_ll         (rst_ll),
         .load_ll        (lcyc_ll == 2'd2),
@@ -214,6 +220,7 @@ module tau_top (
     wire [53:0]  waddr_l, waddr_r;
     wire [269:0] wdata_l, wdata_r;
     /* verilator lint_off UNUSEDSIGNAL */
+    wire [11:0]  xnum_ll;
     wire [11:0]  xnum_lr;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0]   xtag_lr = xnum_lr[3:0];
@@ -223,7 +230,7 @@ module tau_top (
         .clk        (clk_ll),
         .rst        (rst_ll),
         .eclk       (eclk_l),
-        .gear_rst   (cdiv_rst_l | rst_ll),
+        .gear_rst   (gear_rst_l),
         .c40        (c40_l),
         .start_t    (b_start_t),
         .start_xcnt (start_xcnt),
@@ -234,7 +241,7 @@ module tau_top (
         .ring_waddr (waddr_l),
         .ring_wdata (wdata_l),
         .status     (stat_ll),
-        .xnum       (),
+        .xnum       (xnum_ll),
         .lcyc       (lcyc_ll),
         .run        (),
         .div_phase  (div_phase_l)
@@ -244,7 +251,7 @@ module tau_top (
         .clk        (clk_lr),
         .rst        (rst_lr),
         .eclk       (eclk_r),
-        .gear_rst   (cdiv_rst_r | rst_lr),
+        .gear_rst   (gear_rst_r),
         .c40        (c40_l),
         .start_t    (b_start_t),
         .start_xcnt (start_xcnt),
@@ -283,6 +290,27 @@ module tau_top (
         .xnum_next  (xnum_next),
         .bcn        (bcn_a),
         .arun       (arun)
+    );
+
+    // Phase probes
+    // Where the bunch-clock edge falls in the link PLL's and the array PLL's crossing,
+    // for the sequencer's check after every lock
+    phase_probe #(.CYCLES(3), .SAMPLES(6)) u_probe_l (
+        .clk       (clk_ll),
+        .bunch_bit (xcnt[0]),
+        .own_bit   (xnum_ll[0]),
+        .first     (lcyc_ll == 2'd2),
+        .last      (lcyc_ll == 2'd1),
+        .position  (phase_probe_l)
+    );
+
+    phase_probe #(.CYCLES(3), .SAMPLES(5)) u_probe_a (
+        .clk       (clk_a),
+        .bunch_bit (xcnt[0]),
+        .own_bit   (xnum_a[0]),
+        .first     (aph == 3'd2),
+        .last      (aph == 3'd4),
+        .position  (phase_probe_a)
     );
 
     // Array configuration
@@ -602,9 +630,10 @@ module tau_top (
     generate
         for (p = 0; p < 4; p = p + 1) begin : g_out
             out_tx u_tx (
-                .clk  (clk_lr),
-                .eclk (eclk_r),
-                .rst  (rst_tx),
+                .clk      (clk_lr),
+                .eclk     (eclk_r),
+                .rst      (rst_tx),
+                .gear_rst (gear_rst_r),
                 .lrun (run_lr),
                 .lcyc (lcyc_lr),
                 .word (tx_frame[10*p +: 10]),

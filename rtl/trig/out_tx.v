@@ -8,6 +8,7 @@ module out_tx (
     input  wire       clk,
     input  wire       eclk,
     input  wire       rst,
+    input  wire       gear_rst,
     input  wire       lrun,
     input  wire [1:0] lcyc,
     input  wire [9:0] word,
@@ -46,7 +47,7 @@ module out_tx (
     ODDRX2F u_oddr (
         .SCLK (clk),
         .ECLK (eclk),
-        .RST  (rst),
+        .RST  (gear_rst),
         .D0   (nibble[0]),
         .D1   (nibble[1]),
         .D2   (nibble[2]),

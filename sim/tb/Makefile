@@ -89,11 +89,11 @@ SHORT = \
 	"--scenario clockloss $(CASEDIR)/readout_one" \
 	"--scenario resets $(CASEDIR)/readout_five" \
 	"--scenario glitch $(CASEDIR)/pileup" \
-	"--scenario relock-fixed $(CASEDIR)/jet"
+	"--scenario relock-fixed $(CASEDIR)/jet" \
+	"--scenario relock $(CASEDIR)/jet"
 
 # Scenarios that fail on the design as it stands, each a listed miss in the README
-KNOWN = \
-	"--scenario relock $(CASEDIR)/jet"
+KNOWN =
 
 # The sets run side by side, each with its own log in build/tb/logs
 run: $(BIN)

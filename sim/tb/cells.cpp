@@ -172,6 +172,21 @@ void Pll::advance(Tick now) {
 }
 
 void Pll::acquire(Tick now, bool keep_lock) {
+    // A scenario's new error is what one lock can do. The lock after it, which only the board
+    // causes, puts the PLL back where it locked before, so that a board that relocks after a
+    // failed phase check gets its old phase back.
+    if (!keep_lock) {
+        if (lock_error != NEVER && settings.phase_error != lock_error) {
+            if (!moved)
+                settled_error = lock_error;
+            moved = true;
+        } else if (moved) {
+            settings.phase_error = settled_error;
+            moved = false;
+        }
+        lock_error = settings.phase_error;
+    }
+
     // Phase step onto the reference: the feedback edge at least half a PFD period ahead is put
     // on the next PFD edge, and the ticks before it are spread evenly up to there.
     double step = pfd_period / period8;

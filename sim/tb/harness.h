@@ -120,6 +120,10 @@ private:
     int64_t next_tick = 0;
     int64_t feedback_tick = 0;
     Tick lock_at = -1;
+    // Error of the last lock, and the one before a scenario moved it
+    Tick lock_error = NEVER;
+    Tick settled_error = NEVER;
+    bool moved = false;
 
     double time_of(int64_t tick) const;
     int64_t boundary_after(int64_t tick) const;

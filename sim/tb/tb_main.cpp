@@ -438,7 +438,8 @@ void Run::snapshot(const char* when) {
     static const std::pair<const char*, uint32_t> words[] = {
         {"SEQ", reg::SEQ}, {"DOMAINS", reg::DOMAINS}, {"STICKY", reg::STICKY}, {"LOSSES", reg::LOSSES},
         {"RELOCKS", reg::RELOCKS}, {"TAG_ERR", reg::TAG_ERR}, {"PARITY_ERR", reg::PARITY_ERR},
-        {"ARRAY_STAT", reg::ARRAY_STAT}, {"BCR_ERR", reg::BCR_ERR}};
+        {"ARRAY_STAT", reg::ARRAY_STAT}, {"BCR_ERR", reg::BCR_ERR}, {"PHASE_RETRIES", reg::PHASE_RETRIES},
+        {"PHASE_SEEN", reg::PHASE_SEEN}};
     std::string text;
     for (const auto& w : words) {
         uint16_t value = 0;
@@ -683,6 +684,9 @@ bool Run::timing_in() {
     std::printf("  %s: ring read offset %d\n", where().c_str(), chosen);
     ok = write(reg::RING_OFFSET, (uint16_t)chosen);
     board.run_crossings(60);
+
+    // The board keeps the PLL phases of this lock as the figure for its relock check
+    ok = ok && write(reg::PHASE_SEEN, 0);
     snapshot("timed in");
     return ok;
 }

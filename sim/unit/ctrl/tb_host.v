@@ -48,6 +48,9 @@ module tb_host;
     reg  never_fall = 0;
     wire pll_lock = never_fall || lock_raw;
     reg  div_phase_l = 0;
+    // Phase probes in Gray code: link position 3, array position 2
+    reg  [2:0] probe_l = 3'b010;
+    reg  [2:0] probe_a = 3'b011;
     reg  div_phase_r = 0;
 
     // Domain ends
@@ -150,6 +153,7 @@ module tb_host;
         .eclk_stop_l(eclk_stop_l), .eclk_stop_r(eclk_stop_r),
         .cdiv_rst_l(cdiv_rst_l), .cdiv_rst_r(cdiv_rst_r),
         .pll_lock_l(pll_lock), .pll_lock_a(pll_lock),
+        .phase_probe_l(probe_l), .phase_probe_a(probe_a),
         .clk_ll(clk_ll), .rst_ll(rst_ll), .load_ll(load_ll), .div_phase_l(div_phase_l),
         .cfg_ll(cfg_ll), .cfg_valid_ll(cfg_valid_ll), .stat_ll(stat_ll),
         .clk_lr(clk_lr), .rst_lr(rst_lr), .rst_tx(rst_tx), .load_lr(load_lr),
@@ -771,6 +775,57 @@ module tb_host;
         bunch_on = 1;
         wait_state(S_RUN, 1000);
         rd_expect(18'h011, 16'd2);
+
+        // Phase check
+        // The figure is kept at the first lock on the bunch clock. A lock that comes back
+        // two link positions away (5 against 3) is relocked and counted, with traffic off,
+        // until it comes back one away (4).
+        rd_expect(18'h018, 16'hA323);
+        wr(18'h017, 16'h0000);
+        probe_l = 3'b111;
+        wr(18'h007, 16'h0001);
+        for (i = 0; i < 40000 && dut.u_regs.phase_retries != 16'd2; i = i + 1) @(posedge clk_osc);
+        check(dut.u_regs.phase_retries == 16'd2, "phase check failed and counted");
+        check(!traffic_a && !traffic_b && dut.u_seq.state <= S_LOCK, "traffic off while the check fails");
+        probe_l = 3'b110;
+        wait_state(S_RUN, 1000);
+        rd_expect(18'h017, 16'd2);
+        rd_expect(18'h018, 16'hA324);
+
+        // the same on the array side, three positions from its figure
+        probe_l = 3'b010;
+        probe_a = 3'b111;
+        wr(18'h007, 16'h0004);
+        for (i = 0; i < 40000 && dut.u_regs.phase_retries != 16'd3; i = i + 1) @(posedge clk_osc);
+        check(dut.u_regs.phase_retries == 16'd3, "phase check failed and counted");
+        probe_a = 3'b001;
+        wait_state(S_RUN, 1000);
+        rd_expect(18'h017, 16'd3);
+        rd_expect(18'h018, 16'hA313);
+
+        // One step each in opposite directions puts the PLLs too far apart
+        probe_l = 3'b110;
+        probe_a = 3'b001;
+        wr(18'h007, 16'h0001);
+        for (i = 0; i < 40000 && dut.u_regs.phase_retries != 16'd4; i = i + 1) @(posedge clk_osc);
+        check(dut.u_regs.phase_retries == 16'd4, "phase check failed on the PLLs apart");
+        probe_l = 3'b010;
+        probe_a = 3'b011;
+        wait_state(S_RUN, 1000);
+        rd_expect(18'h017, 16'd4);
+
+        // A write takes the running lock's positions as the figure, and the next lock
+        // is checked against them
+        probe_l = 3'b101;
+        probe_a = 3'b111;
+        repeat (10) @(posedge clk_osc);
+        wr(18'h018, 16'h0000);
+        rd_expect(18'h018, 16'hDE23);
+        wr(18'h007, 16'h0001);
+        wait_state(S_DOWN, 10);
+        wait_state(S_RUN, 1000);
+        rd_expect(18'h017, 16'd4);
+        rd_expect(18'h018, 16'hDE56);
 
         // Another slot's cycles are ignored
         vme_other({5'd10, 18'h000});
