@@ -61,6 +61,7 @@ Figures are from the runs named, on the RTL of commit fc2802e unless a run says 
 | Arrival phase swept over a crossing (R1) | 777 checks, 0 failed, one latency at every phase | `r1`, five phases |
 | Skews over a crossing, then timing-in (R3) | 173 checks, 0 failed | `r3` |
 | Clock loss and return, resets, bunch-clock glitches, relocks at fixed PLL phase errors | 330, 649, 357 and 814 checks, 0 failed | `clockloss`, `resets`, `glitch`, `relock-fixed` |
+| Relock with PLL phase moves of up to 23 ns (R4, R8) | 643 checks, 0 failed, latency 19 in all six passes; three of the five relocks fail the phase check once and resume at the timed-in phase (`runs/relock-check.md`) | `relock`, on commit f891ae8 |
 | Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20), identical in every pass | `r1`, `sequence`, `r3` |
 | Host acknowledge | 170 ns on writes, at most 245 ns on reads (bound 350 ns) | `sim/unit/ctrl` `tb_vme`, `tb_host` |
 | Line coverage | 91.6% of 2,326 RTL lines over the short set (target 90%); the missed lines include constant functions that Verilator evaluates while building | `make -C sim/tb coverage` on commit fc2802e |
@@ -87,7 +88,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Hold timing | `flow/hold_check.py` on runs M1 to M4: 12 to 16 endpoints at -5 ps, all write-address inputs of LUT RAMs, with the skew inside one clock assumed to be 300 ps for the whole device since nextpnr-ecp5 0.11.1 reports no hold analysis; every other endpoint has at least 63 ps |
 | Crossing delays | the crossing report checks nextpnr's largest delay per clock pair, not each path; it passes on runs M1 to M4 |
 | Release runs | `make release` was not run from a clean checkout. The four seeds of runs M1 to M4 were placed and routed from the netlist of commit fc2802e with the settings of `make pnr`, and they miss timing; coverage, the netlist smoke test and the four-state run pass when run alone (above) |
-| Relock with PLL phase jumps (R4, R8) | the `relock-fixed` scenario (phase errors fixed from power-up, the array PLL 11.5 ns either side of the link PLL, five relocks, dividers on alternate edges) passes with 814 checks and is in the short set. The older `relock` scenario gives each PLL a new phase error at every relock, moving it by up to 23 ns against the bunch clock, far beyond the 7.6 ns that timing-in leaves (`doc/timing.rst`); it fails on two relocks in five (wrong candidates on 36 crossings, then a latency of 20 instead of 19, 606 passed, 37 failed) and stays a known miss in CI (`make -C sim/tb known`) until it is settled whether a PLL's phase can move that far at a relock |
+| Relock check | `relock` passes only because the testbench's PLL model gives a repeated lock the phase that the PLL had before the scenario moved it, which is an assumption about the device. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing; the check holds the phase between the PLLs only to about 14 ns of its timed-in value; the board relocks without limit (`doc/design.rst`, Relock; `doc/design_review.rst`, N5b, N5c and N5e) |
 | Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. L1A and BCR hold cannot be shown (-2.1 ns unless the sender holds them for 3.1 ns), the readout strobe's routed skew to the data is not measured, and the output serializer's latency is taken from the simulation model |
 | Unit sizes | in LUT sites after synthesis (commit fc2802e), the seed stage takes 9,039 against the 4,000 estimated, the receivers, rings and demultiplexer 13,974 against 9,000, and the two lanes 22,930 against 22,000; the host (2,734), playback and spy (857), readout (1,180) and calibration (701) are below their estimates. The whole design is 55,428, 16% above the 47,800 estimated |
@@ -96,7 +97,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Training time | all 18 links of a side align 81.7 us after configuration, since one controller per side serves them in turn |
 | Tracking | a drift probe that meets the eye edge can pass a frame with two bit errors, which parity misses (0 to 2 per 2 ns of drift in the receiver test) |
 | Reference switch | a LUT on the raw clock pins replaces the DCSC that nextpnr cannot route; it is only switched under PLL reset, and it is not simulated as a glitching mux |
-| Gearing reset release | the IDDRX2F gearing leaves reset while its edge clock runs, and the oscillator-domain divider reset reaches the local reset copies through the clock crossing list only |
+| Gearing start | the IDDRX2F and ODDRX2F resets come straight from the sequencer, unretimed, and are released only while the edge clock is stopped; no timing report covers that path |
 | Preset selection | the preset set is the geographic slot number modulo 4 |
 | Planted fault P4 | equivalent: dropping `-nodsp` changes nothing because no product is left for yosys to map (`ci/equivalent.txt`) |
 | Pile-up subtraction | not started; it belongs to a later release |
