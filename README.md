@@ -62,6 +62,7 @@ Figures are from the runs named, on the RTL of commit fc2802e unless a run says 
 | Skews over a crossing, then timing-in (R3) | 173 checks, 0 failed | `r3` |
 | Clock loss and return, resets, bunch-clock glitches, relocks at fixed PLL phase errors | 330, 649, 357 and 814 checks, 0 failed | `clockloss`, `resets`, `glitch`, `relock-fixed` |
 | Relock with PLL phase moves of up to 23 ns (R4, R8) | 643 checks, 0 failed, latency 19 in all six passes; three of the five relocks fail the phase check once and resume at the timed-in phase (`runs/relock-check.md`) | `relock`, on commit f891ae8 |
+| Gearing start with the edge clock stopped | the short set and `relock` pass (1,269, 777, 173, 330, 649, 357, 814 and 643 checks, 0 failed) on gearbox models that start at an unknown word phase when released with the edge clock running and a reference LUT model that glitches when switched, and `resets` passes with every such release forced to the shifted phase (649 checks); those models are not in this branch, so the runs used a copy of commit f891ae8 with them applied | `runs/relock-check.md` |
 | Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20), identical in every pass | `r1`, `sequence`, `r3` |
 | Host acknowledge | 170 ns on writes, at most 245 ns on reads (bound 350 ns) | `sim/unit/ctrl` `tb_vme`, `tb_host` |
 | Line coverage | 91.6% of 2,326 RTL lines over the short set (target 90%); the missed lines include constant functions that Verilator evaluates while building | `make -C sim/tb coverage` on commit fc2802e |

@@ -30,7 +30,7 @@ fifth came back at the figure.
 | Run | Checks passed | Failed | Phase retries | Latency in the six passes | PLL locks |
 |---|---|---|---|---|---|
 | e714a87, no check | 606 | 37 | none | 19, 19, 20, 19, 19, 19 | 7 |
-| f891ae8, one-step windows only | 643 | 0 | 3 | 19 in all | 10 |
+| one-step windows only (working tree before f891ae8) | 643 | 0 | 3 | 19 in all | 10 |
 | f891ae8, with the third rule and the host's figure | 643 | 0 | 3 | 19 in all | 10 |
 
 The unit test `tb_host` in `sim/unit/ctrl` drives the probe positions directly: two
@@ -40,9 +40,26 @@ running positions. With the link window widened by one step on one side it fails
 four errors.
 
 The gearing start (stop ECLKSYNCB, release CLKDIVF and every gearbox, restart) was
-checked against the gearbox models that start at an unknown word phase when released
-with the edge clock running, in a copy of this tree with those models applied; the
-result is in the README.
+checked in a copy of commit f891ae8 with cell models applied that start a gearbox
+released with its edge clock running at a random word phase, and that give the
+reference LUT a runt pulse at every switch (failing the run if a PLL is out of reset
+then). Every scenario passed:
+
+| Scenario | Checks passed | Failed |
+|---|---|---|
+| `sequence` (all cases) | 1,269 | 0 |
+| `r1`, five phases | 777 | 0 |
+| `r3`, seed 7 | 173 | 0 |
+| `clockloss` | 330 | 0 |
+| `resets` | 649 | 0 |
+| `resets`, every running release forced to the shifted phase | 649 | 0 |
+| `glitch` | 357 | 0 |
+| `relock-fixed` | 814 | 0 |
+| `relock` | 643 | 0 |
+
+The same set on this branch's own cell models gave the same figures. That the set
+fails on the old release order with these models was not rerun here, since the build
+takes about half an hour on this machine.
 
 Not checked: a CLKOP that comes up a VCO period off CLKOS, because the PLL model starts
 its output dividers together, and the remaining margin of the ring read when the check
