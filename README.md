@@ -45,8 +45,9 @@ Placement, routing, the crossing report and the bitstream are full-size runs of
 `make release`. It uses the machine's Yosys, nextpnr-ecp5, ecppack with the Trellis
 database, Verilator, Icarus Verilog and Python with NumPy; `.ci/run` installs pytest.
 A clean run of `.ci/run` took 15 minutes on this machine (commit def8169, with two
-place-and-route runs beside it): 15 steps passed, and the known miss `tb-known` failed
-as listed below.
+place-and-route runs beside it): 15 steps passed, and the then known miss `tb-known`
+(the `relock` scenario) failed. `relock` has since moved into the short set, and
+`make -C sim/tb known` now holds no scenario; `.ci/run` has not been run since.
 
 ## Status
 
