@@ -256,5 +256,6 @@ stay open in ``design.rst`` (Relock) with their reasons.
      - Gearing start per side after every lock: the edge clock is stopped at its
        ECLKSYNCB, the CLKDIVF and gearbox resets are released, and the edge clock
        restarts. The gearbox resets come straight from the sequencer.
-     - Top-level testbench short set with gearbox models that start at an unknown
-       word phase when released with the edge clock running.
+     - Top-level testbench short set and ``relock`` with gearbox models that start at
+       an unknown word phase when released with the edge clock running, run on a copy
+       with those models applied (``runs/relock-check.md``).
