@@ -23,9 +23,10 @@ module tb_link_rx;
 
     // Clock cells
     reg  gear_rst = 1'b1;
+    reg  stop = 1'b0;
     wire eclk, clk;
 
-    ECLKSYNCB u_sync (.ECLKI(eclk_src), .STOP(1'b0), .ECLKO(eclk));
+    ECLKSYNCB u_sync (.ECLKI(eclk_src), .STOP(stop), .ECLKO(eclk));
     CLKDIVF #(.DIV("2.0")) u_div (.CLKI(eclk), .RST(gear_rst), .ALIGNWD(1'b0), .CDIVX(clk));
 
     // Bunch side: crossing count and start launch
@@ -433,18 +434,23 @@ module tb_link_rx;
 
     reg phase_early, phase_late, use_late;
 
-    // +release_odd releases the divider reset one edge-clock cycle later, which swaps
-    // the start that gives the chosen phase.
+    // The gearing start of the sequencer: the edge clock is stopped, the divider and
+    // gearbox resets are released, and the edge clock runs again. +release_odd releases
+    // the resets one edge-clock cycle later, which must change nothing.
     task divider_start;
         input late;
         begin
             u_div.late_start = late;
+            stop = 1'b1;
+            crossings(1);
             gear_rst = 1'b1;
             crossings(2);
             @(negedge eclk_src);
             if ($test$plusargs("release_odd"))
                 @(negedge eclk_src);
             gear_rst = 1'b0;
+            crossings(1);
+            stop = 1'b0;
             crossings(8);
         end
     endtask

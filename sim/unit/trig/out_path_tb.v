@@ -175,10 +175,11 @@ module out_path_tb;
     generate
         for (p = 0; p < 4; p = p + 1) begin : pair
             out_tx u_tx (
-                .clk  (clk_l),
-                .eclk (eclk),
-                .rst  (rst_tx),
-                .lrun (lrun),
+                .clk      (clk_l),
+                .eclk     (eclk),
+                .rst      (rst_tx),
+                .gear_rst (rst_tx),
+                .lrun     (lrun),
                 .lcyc (lcyc),
                 .word (tx_frame[10*p +: 10]),
                 .pin  (pins[p])

@@ -100,6 +100,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Tracking | a drift probe that meets the eye edge can pass a frame with two bit errors, which parity misses (0 to 2 per 2 ns of drift in the receiver test) |
 | Reference switch | a LUT on the raw clock pins replaces the DCSC that nextpnr cannot route; it is only switched under PLL reset, and it is not simulated as a glitching mux |
 | Gearing start | the IDDRX2F and ODDRX2F resets come straight from the sequencer, unretimed, and are released only while the edge clock is stopped; no timing report covers that path |
+| Receiver unit test on this branch's gearbox model | `sim/unit/link` `tb_link_rx` now starts its gearbox as the sequencer does (edge clock stopped while the resets are released) and fails its four runs here (83 and 84 errors, arrival measurement first), because this branch's IDDRX2F model counts its word phase from the reset release instead of from the CLKDIVF released with it; with the gearbox models that follow the device's documented start all four runs and `tb_link_side` pass |
 | Preset selection | the preset set is the geographic slot number modulo 4 |
 | Planted fault P4 | equivalent: dropping `-nodsp` changes nothing because no product is left for yosys to map (`ci/equivalent.txt`) |
 | Pile-up subtraction | not started; it belongs to a later release |
