@@ -87,6 +87,7 @@ void Board::start() {
 
     for (auto& pll : registry.plls) {
         pll->settings = options.pll;
+        pll->settings.seed = options.seed;
         if (options.pll_phase_error.count(pll->index))
             pll->settings.phase_error = options.pll_phase_error.at(pll->index);
         if (options.pll_lock_delay.count(pll->index))

@@ -172,15 +172,21 @@ void Pll::advance(Tick now) {
 }
 
 void Pll::acquire(Tick now, bool keep_lock) {
-    // A scenario's new error is what one lock can do. The lock after it, which only the board
-    // causes, puts the PLL back where it locked before, so that a board that relocks after a
-    // failed phase check gets its old phase back.
+    // A scenario's new error is what one lock can do. Every lock after it, which only the
+    // board causes, lands at the moved error or back at the one from before the move, each
+    // half the time, so a board that relocks after a failed phase check may need several
+    // tries. That a lock can come back at the earlier phase is an assumption about the
+    // device (doc/design.rst, Relock).
     if (!keep_lock) {
+        if (!chance_seeded) {
+            chance.seed(settings.seed * 1000003u + (uint64_t)index);
+            chance_seeded = true;
+        }
         if (lock_error != NEVER && settings.phase_error != lock_error) {
             if (!moved)
                 settled_error = lock_error;
             moved = true;
-        } else if (moved) {
+        } else if (moved && (chance() & 1)) {
             settings.phase_error = settled_error;
             moved = false;
         }

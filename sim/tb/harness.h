@@ -77,6 +77,7 @@ struct PllSettings {
     Tick unlock_delay = ns(2000);  // LOCK falls this long after the last reference edge
     bool unlock_on_step = true;  // a reference phase step drops LOCK until relock
     bool stop_when_lost = false;  // outputs stop when the reference stops
+    uint64_t seed = 1;  // draws of the locks that follow a moved one
 };
 
 // Harness side of one EHXPLLL: follows its CLKI and drives its outputs and LOCK
@@ -124,6 +125,8 @@ private:
     Tick lock_error = NEVER;
     Tick settled_error = NEVER;
     bool moved = false;
+    std::mt19937_64 chance;
+    bool chance_seeded = false;
 
     double time_of(int64_t tick) const;
     int64_t boundary_after(int64_t tick) const;

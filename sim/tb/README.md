@@ -52,7 +52,7 @@ is used. Objects go to `build/tb/`.
 | `clockloss` | the bunch clock is lost for 1.5 ms and then 0.5 ms, with the host bus read during the loss, idle frames required from 1.25 ms into the longer one, and the case after each |
 | `glitch` | a runt pulse, then a missing pulse on the bunch clock, each followed by the case |
 | `resets` | each domain reset alone in mid-traffic through the RESET register, reads of the domain during its reset and just after, then the case |
-| `relock` | five relocks, each taking new PLL phase errors spread over +-12 ns (so a PLL's phase against the bunch clock moves by up to 23 ns at a relock) with the dividers starting on alternate edges, each followed by the case; the board relocks again where its phase check fails, and the repeated lock finds the PLL at its earlier error (below) |
+| `relock` | five relocks, each taking new PLL phase errors spread over +-12 ns (so a PLL's phase against the bunch clock moves by up to 23 ns at a relock) with the dividers starting on alternate edges, each followed by the case; the board relocks again where its phase check fails, and each repeated lock finds a PLL at its moved or its earlier error, at random (below) |
 | `relock-fixed` | two runs at PLL phase errors fixed from power-up, with the array PLL 11.5 ns before and then after the link PLL (kept within +-11.5 ns of the bunch clock), and five relocks in all, each moving the errors by 0.2 ns and followed by the case; the dividers start on alternate edges, and the link PLL's error comes from `--pll-error` |
 | `swap`, `sequence` | the cases one after another in one run, each with its settings; a preset or parameter set is loaded into the shadow bank and swapped in |
 
@@ -105,11 +105,13 @@ on a steady reference, and then puts the feedback output's rising edge at every 
 edge plus the phase error. Outputs keep the CPHASE and FPHASE offsets of the cell, run on
 at the last frequency when the reference stops, and drop LOCK on a reference phase step
 (`--pll-step keep` holds it). On the oscillator they run at its frequency (+50 ppm). A
-new phase error set by a scenario (`relock`, `relock-fixed`) is taken by the next lock
-only: the lock after that one puts the PLL back at the error that it had before the
-scenario moved it. This is what lets a board that relocks after a failed phase check
-resume, and it is an assumption about the device (`doc/design.rst`, Relock). A PLL that
-stayed at the moved phase would keep the board relocking. Each CLKDIVF asks the harness on every reset whether its first edge comes on the first or the
+new phase error set by a scenario (`relock`, `relock-fixed`) is taken by the next lock.
+Every lock after it that the board causes lands at the moved error or back at the one from
+before the move, each half the time (drawn from `--seed`), so a board that relocks after a
+failed phase check may need several tries. That a lock can come back at the earlier phase
+is an assumption about the device (`doc/design.rst`, Relock); a PLL that stayed at the
+moved phase would keep the board relocking with its outputs idle.
+Each CLKDIVF asks the harness on every reset whether its first edge comes on the first or the
 second ECLK edge (`--divider-start`).
 
 The output pairs are sampled at every ODDRX2F edge, framed on the one bit phase at which
