@@ -92,11 +92,11 @@ SHORT = \
 	"--scenario glitch $(CASEDIR)/pileup" \
 	"--scenario relock-fixed $(CASEDIR)/jet" \
 	"--scenario lag $(CASEDIR)/readout_five" \
-	"--scenario presets $(CASEDIR)/tau $(CASEDIR)/jet"
+	"--scenario presets $(CASEDIR)/tau $(CASEDIR)/jet" \
+	"--scenario relock $(CASEDIR)/jet"
 
 # Scenarios that fail on the design as it stands, each a listed miss in the README
-KNOWN = \
-	"--scenario relock $(CASEDIR)/jet"
+KNOWN =
 
 # The sets run side by side, each with its own log in build/tb/logs
 run: $(BIN)

@@ -45,8 +45,9 @@ Placement, routing, the crossing report and the bitstream are full-size runs of
 `make release`. It uses the machine's Yosys, nextpnr-ecp5, ecppack with the Trellis
 database, Verilator, Icarus Verilog and Python with NumPy; `.ci/run` installs pytest.
 A clean run of `.ci/run` took 15 minutes on this machine (commit def8169, with two
-place-and-route runs beside it): 15 steps passed, and the known miss `tb-known` failed
-as listed below.
+place-and-route runs beside it): 15 steps passed, and the then known miss `tb-known`
+(the `relock` scenario) failed. `relock` has since moved into the short set, and
+`make -C sim/tb known` now holds no scenario; `.ci/run` has not been run since.
 
 ## Status
 
@@ -61,6 +62,8 @@ Figures are from the runs named, on the RTL of commit fc2802e unless a run says 
 | Arrival phase swept over a crossing (R1) | 777 checks, 0 failed, one latency at every phase | `r1`, five phases |
 | Skews over a crossing, then timing-in (R3) | 173 checks, 0 failed | `r3` |
 | Clock loss and return, resets, bunch-clock glitches, relocks at fixed PLL phase errors | 330, 649, 357 and 814 checks, 0 failed | `clockloss`, `resets`, `glitch`, `relock-fixed` |
+| Relock with PLL phase moves of up to 23 ns (R4, R8) | 643 checks, 0 failed, latency 19 in all six passes; three of the five relocks fail the phase check once and resume at the timed-in phase (`runs/relock-check.md`) | `relock`, on commit f891ae8 |
+| Gearing start with the edge clock stopped | the short set and `relock` pass (1,269, 777, 173, 330, 649, 357, 814 and 643 checks, 0 failed) on gearbox models that start at an unknown word phase when released with the edge clock running and a reference LUT model that glitches when switched, and `resets` passes with every such release forced to the shifted phase (649 checks); those models are not in this branch, so the runs used a copy of commit f891ae8 with them applied | `runs/relock-check.md` |
 | Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20), identical in every pass | `r1`, `sequence`, `r3` |
 | Host acknowledge | 170 ns on writes, at most 245 ns on reads (bound 350 ns) | `sim/unit/ctrl` `tb_vme`, `tb_host` |
 | Line coverage | 91.6% of 2,326 RTL lines over the short set (target 90%); the missed lines include constant functions that Verilator evaluates while building | `make -C sim/tb coverage` on commit fc2802e |
@@ -88,7 +91,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Hold timing | `flow/hold_check.py` on runs M1 to M4: 12 to 16 endpoints at -5 ps, all write-address inputs of LUT RAMs, with the skew inside one clock assumed to be 300 ps for the whole device since nextpnr-ecp5 0.11.1 reports no hold analysis; every other endpoint has at least 63 ps |
 | Crossing delays | the crossing report checks nextpnr's largest delay per clock pair, not each path; it passes on runs M1 to M4 |
 | Release runs | `make release` was not run from a clean checkout. The four seeds of runs M1 to M4 were placed and routed from the netlist of commit fc2802e with the settings of `make pnr`, and they miss timing; coverage, the netlist smoke test and the four-state run pass when run alone (above) |
-| Relock with PLL phase jumps (R4, R8) | the `relock-fixed` scenario (phase errors fixed from power-up, the array PLL 11.5 ns either side of the link PLL, five relocks, dividers on alternate edges) passes with 814 checks and is in the short set. The older `relock` scenario gives each PLL a new phase error at every relock, moving it by up to 23 ns against the bunch clock, far beyond the 7.6 ns that timing-in leaves (`doc/timing.rst`); it fails on two relocks in five (wrong candidates on 36 crossings, then a latency of 20 instead of 19, 606 passed, 37 failed) and stays a known miss in CI (`make -C sim/tb known`) until it is settled whether a PLL's phase can move that far at a relock |
+| Relock check | `relock` passes only because the testbench's PLL model gives a repeated lock the phase that the PLL had before the scenario moved it, which is an assumption about the device. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing; the check holds the phase between the PLLs only to about 14 ns of its timed-in value; the board relocks without limit (`doc/design.rst`, Relock; `doc/design_review.rst`, N5b, N5c and N5e) |
 | Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency is taken from the simulation model, and so is the ODDRX1F's at the readout port. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. `flow/check_io_cells.py` has run on the I/O-only design only, not yet on a full routed design |
 | Unit sizes | in LUT sites after synthesis (commit fc2802e), the seed stage takes 9,039 against the 4,000 estimated, the receivers, rings and demultiplexer 13,974 against 9,000, and the two lanes 22,930 against 22,000; the host (2,734), playback and spy (857), readout (1,180) and calibration (701) are below their estimates. The whole design is 55,428, 16% above the 47,800 estimated |
@@ -97,7 +100,8 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Training time | all 18 links of a side align 81.7 us after configuration, since one controller per side serves them in turn |
 | Tracking | a drift probe that meets the eye edge can pass a frame with two bit errors, which parity misses (0 to 2 per 2 ns of drift in the receiver test) |
 | Reference switch | a LUT on the raw clock pins replaces the DCSC that nextpnr cannot route; it is only switched under PLL reset, and it is not simulated as a glitching mux |
-| Gearing reset release | the IDDRX2F gearing leaves reset while its edge clock runs, and the oscillator-domain divider reset reaches the local reset copies through the clock crossing list only |
+| Gearing start | the IDDRX2F and ODDRX2F resets come straight from the sequencer, unretimed, and are released only while the edge clock is stopped; no timing report covers that path |
+| Receiver unit test on this branch's gearbox model | `sim/unit/link` `tb_link_rx` now starts its gearbox as the sequencer does (edge clock stopped while the resets are released) and fails its four runs here (83 and 84 errors, arrival measurement first), because this branch's IDDRX2F model counts its word phase from the reset release instead of from the CLKDIVF released with it; with the gearbox models that follow the device's documented start all four runs and `tb_link_side` pass |
 | Preset selection | the preset set is the geographic slot number modulo 4 |
 | Arrival lag test | the `lag` scenario (lags of 0 to 3 crossings, ARRIVAL_LAG set at timing-in from the spy memory) fails on this RTL, which has no ARRIVAL_LAG register: lags 0, 2 and 3 give 108 differing output crossings and 265, 253 and 261 differing readout frames, at one latency of 19 (441 passed, 368 failed). It is a known miss in CI (`make -C sim/tb known`). On the RTL of commit 20f8794, which adds the register, it passes with 794 checks, and with 674 on `readout_one` at seeds 1 to 3 |
 | Preset table test | the `presets` scenario fails on this RTL, which picks the preset by slot mod 4: a mapped address of another slot gives the wrong set (33 differing output crossings), and an unmapped address leaves SEQ bit 8 clear and sends data instead of idle frames (684 passed, 97 failed). It is a known miss in CI. On the RTL of commit 20f8794, which adds the table, it passes with 781 checks |
