@@ -1,7 +1,9 @@
 // Behavioural model of the ECP5 x2 input gearbox (DDR on ECLK, four bits per SCLK)
 `timescale 1ps / 1ps
 
-// Power-up values, unused vendor parameters and string parameters are normal in a cell model
+// Power-up values, unused vendor parameters, string parameters and time stamps taken with
+// blocking assignments are normal in a cell model
+/* verilator lint_off BLKSEQ */
 /* verilator lint_off PROCASSINIT */
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
@@ -32,6 +34,71 @@ module IDDRX2F (
 
     wire slip = align_sync[1] & ~align_sync[2];
 
+    // Start phase
+    // The word strobe is a divider inside the cell, cleared by RST. Released while ECLK is
+    // stopped, it starts with the first ECLK edge and hands its words over on the ECLK
+    // edges that raise the SCLK of a CLKDIVF released with it. Released while ECLK runs,
+    // it starts on either ECLK edge, and in the shifted phase every word holds the bits
+    // from one ECLK cycle (two bits) earlier. The choice is made once per release: by the
+    // harness in the cycle-based build, otherwise by +GEARING_PHASE=0/1 or a draw seeded
+    // by +GEARING_SEED.
+    reg [1:0] start_count = 2'd0;
+    reg       shifted = 1'b0;
+    reg       sclk_low = 1'b1;
+    realtime  released_at = 0.0;
+    realtime  last_rise = -1.0;
+    realtime  last_fall = -1.0;
+    realtime  high_time = 0.0;
+
+`ifdef ECP5_CELLS_DPI
+    import "DPI-C" context function int ecp5_cell_attach(input int kind);
+    import "DPI-C" function int ecp5_gearing_start(input int handle);
+
+    int handle = 0;
+    initial handle = ecp5_cell_attach(5);
+
+    function draw_shift;
+        input dummy;
+        draw_shift = ecp5_gearing_start(handle) != 0;
+    endfunction
+`else
+    integer forced = -1;
+    integer seed = 1;
+
+    initial begin
+        if (!$value$plusargs("GEARING_PHASE=%d", forced))
+            forced = -1;
+        if (!$value$plusargs("GEARING_SEED=%d", seed))
+            seed = 1;
+    end
+
+    function draw_shift;
+        input dummy;
+        draw_shift = forced >= 0 ? forced != 0 : ($random(seed) & 1) == 1;
+    endfunction
+`endif
+
+    always @(negedge RST)
+        released_at = $realtime;
+
+    always @(posedge ECLK)
+        last_rise = $realtime;
+
+    // ECLK stops only while low, so the high time is always the nominal half period
+    always @(negedge ECLK) begin
+        if (last_rise >= 0.0)
+            high_time = $realtime - last_rise;
+        last_fall = $realtime;
+        sclk_low = SCLK !== 1'b1;
+    end
+
+    function stopped;
+        input dummy;
+        stopped = last_fall < 0.0 || $realtime - last_fall > 2.0 * high_time && released_at >= last_fall;
+    endfunction
+
+    wire take = start_count == 2'd1 ? sclk_low ^ shifted : update;
+
     always @(posedge ECLK or posedge RST)
         if (RST)
             rise_sample <= 1'b0;
@@ -45,9 +112,10 @@ module IDDRX2F (
             fall_sample <= D;
 
     // Word assembly
-    // history[5] is the oldest bit. A word is taken every second ECLK cycle, counted from the
-    // release of RST. Each rising edge of ALIGNWD moves the word one bit later in the stream,
-    // the first by the select mux and the second by skipping one update and undoing the mux.
+    // history[5] is the oldest bit. A word is taken every second ECLK cycle in the phase
+    // chosen on the second ECLK edge after the release of RST. Each rising edge of ALIGNWD
+    // moves the word one bit later in the stream, the first by the select mux and the second
+    // by skipping one update and undoing the mux.
     always @(posedge ECLK or posedge RST)
         if (RST) begin
             history <= 6'd0;
@@ -55,14 +123,19 @@ module IDDRX2F (
             update <= 1'b0;
             select <= 1'b0;
             word <= 4'd0;
+            start_count <= 2'd0;
         end else begin
+            if (start_count == 2'd0)
+                shifted <= stopped(1'b0) ? 1'b0 : draw_shift(1'b0);
+            if (start_count != 2'd2)
+                start_count <= start_count + 2'd1;
+
             history <= {history[3:0], rise_sample, fall_sample};
             align_sync <= {align_sync[1:0], ALIGNWD === 1'b1};
             if (slip)
                 select <= ~select;
-            if (!(slip && select))
-                update <= ~update;
-            if (update)
+            update <= (slip && select) ? take : ~take;
+            if (take)
                 word <= select ? history[4:1] : history[5:2];
         end
 
@@ -78,6 +151,7 @@ module IDDRX2F (
     assign Q3 = q[0];
 endmodule
 
+/* verilator lint_on BLKSEQ */
 /* verilator lint_on PROCASSINIT */
 /* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on UNUSEDSIGNAL */
