@@ -20,7 +20,8 @@ static bool dtack_low(T* top, long) {
     return !top->vme_dtack_n;
 }
 
-Board::Board(const BoardOptions& opts) : options(opts), random(opts.seed) {
+Board::Board(const BoardOptions& opts)
+    : options(opts), random(opts.seed), gearing_random(mix_hash(opts.seed, 0x6EA2, 5)) {
     registry.cells.clear();
     registry.plls.clear();
     registry.oddr.clear();
@@ -42,6 +43,17 @@ Board::Board(const BoardOptions& opts) : options(opts), random(opts.seed) {
             std::printf("  %9.1f ns  %s starts on the %s edge\n", to_ns(now), name.c_str(),
                         late ? "second" : "first");
         return late;
+    };
+
+    // A gearing released while its edge clock runs starts in either word phase. Its own
+    // generator keeps the other random choices of a seed as they were.
+    registry.gearing_start = [this](const std::string& name) {
+        const std::string& mode = options.gearing_start;
+        int shifted = mode == "shifted" ? 1 : mode == "aligned" ? 0 : (int)(gearing_random() & 1);
+        if (options.verbose)
+            std::printf("  %9.1f ns  %s released with its edge clock running, %s word phase\n", to_ns(now),
+                        name.c_str(), shifted ? "shifted" : "documented");
+        return shifted;
     };
 }
 
@@ -134,11 +146,11 @@ void Board::map_delay_cells() {
 }
 
 void Board::describe_cells() const {
-    int counts[5] = {0, 0, 0, 0, 0};
+    int counts[6] = {0, 0, 0, 0, 0, 0};
     for (const auto& c : registry.cells)
         counts[c.kind]++;
-    std::printf("cells: %d DELAYF, %d CLKDIVF, %d EHXPLLL, %d ODDRX2F\n", counts[1], counts[2],
-                (int)registry.plls.size(), counts[4]);
+    std::printf("cells: %d DELAYF, %d CLKDIVF, %d EHXPLLL, %d ODDRX2F, %d IDDRX2F\n", counts[1], counts[2],
+                (int)registry.plls.size(), counts[4], counts[5]);
     for (const auto& pll : registry.plls) {
         std::printf("  PLL %d %s:", pll->index, pll->name.c_str());
         for (int i = 0; i < 4; i++)
@@ -248,6 +260,8 @@ void Board::step() {
     }
 
     // Outputs of this instant
+    registry.pin_bunch = top->clk_bunch;
+    registry.pin_osc = top->clk_osc;
     for (auto& pll : registry.plls)
         pll->push_and_sense(now);
     if (registry.oddr_edges > 0) {

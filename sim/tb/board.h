@@ -14,6 +14,7 @@ struct BoardOptions {
     int ga_slot = 5;
     int ga_crate = 1;
     std::string divider_start = "random";  // early, late, random or alternate
+    std::string gearing_start = "random";  // gearing released with ECLK running: aligned, shifted or random
     PllSettings pll;
     std::map<int, Tick> pll_phase_error;  // per PLL index
     std::map<int, Tick> pll_lock_delay;
@@ -81,5 +82,6 @@ private:
     bool prev_ro_dav = false;
     bool prev_ro_strobe = false;
     int alternate = 0;
+    std::mt19937_64 gearing_random;
     void* trace_handle = nullptr;
 };

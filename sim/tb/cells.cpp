@@ -8,7 +8,7 @@
 CellRegistry registry;
 
 // Cell kinds as the models pass them to ecp5_cell_attach
-enum { KIND_DELAYF = 1, KIND_CLKDIVF = 2, KIND_PLL = 3, KIND_ODDR = 4 };
+enum { KIND_DELAYF = 1, KIND_CLKDIVF = 2, KIND_PLL = 3, KIND_ODDR = 4, KIND_IDDR = 5 };
 
 extern "C" int ecp5_cell_attach(int kind) {
     svScope scope = svGetScope();
@@ -28,6 +28,12 @@ extern "C" int ecp5_clkdivf_start(int handle) {
     if (handle <= 0 || handle > (int)registry.cells.size() || !registry.divider_start)
         return 0;
     return registry.divider_start(registry.cells[handle - 1].name);
+}
+
+extern "C" int ecp5_gearing_start(int handle) {
+    if (handle <= 0 || handle > (int)registry.cells.size() || !registry.gearing_start)
+        return 0;
+    return registry.gearing_start(registry.cells[handle - 1].name);
 }
 
 extern "C" void ecp5_oddr_edge(int) { registry.oddr_edges++; }
@@ -246,9 +252,11 @@ void Pll::reference_edge(Tick now) {
 }
 
 std::string Pll::report() const {
-    char text[400];
-    int used = std::snprintf(text, sizeof text, "PLL %d: %d locks, %d unlocks, feedback %+.0f to %+.0f ps from CLKI, last lock",
-                             index, lock_count, unlock_count, to_ns(phase_min) * 1000, to_ns(phase_max) * 1000);
+    char text[480];
+    int used = std::snprintf(text, sizeof text, "PLL %d: %d locks, %d unlocks, %d reference switches (%d out of reset), "
+                             "feedback %+.0f to %+.0f ps from CLKI, last lock",
+                             index, lock_count, unlock_count, switches, live_switches, to_ns(phase_min) * 1000,
+                             to_ns(phase_max) * 1000);
     for (int i = 0; i < 4 && used < (int)sizeof text; i++)
         if (rises[i] > 1)
             used += std::snprintf(text + used, sizeof text - used, ", out%d %.4f MHz", i,
@@ -262,6 +270,19 @@ void Pll::push_and_sense(Tick now) {
     dirty = false;
     bool new_reset = sense & 2;
     bool new_clki = sense & 1;
+
+    // Reference switch
+    // The reference is a LUT on the two raw pins. Where the pins differ, CLKI shows which one
+    // is selected, and a change of selection is a switch. The LUT can glitch there, so a
+    // switch is given a runt pulse, which a PLL out of reset takes as a reference edge.
+    bool switched = false;
+    if (registry.pin_bunch != registry.pin_osc) {
+        int now_source = new_clki == registry.pin_osc ? 1 : 0;
+        switched = source >= 0 && now_source != source;
+        if (switched)
+            switches++;
+        source = now_source;
+    }
     if (new_reset) {
         if (!reset) {
             state = IDLE;
@@ -283,4 +304,11 @@ void Pll::push_and_sense(Tick now) {
     clki = new_clki;
     if (rising && ++ref_count % clki_div == 0)
         reference_edge(now);
+    if (switched) {
+        // Runt pulse of the LUT multiplexer at the switch
+        live_switches++;
+        verdict.fail(name + ": the reference was switched at " + std::to_string(to_ns(now)) +
+                     " ns while the PLL was out of reset");
+        reference_edge(now);
+    }
 }

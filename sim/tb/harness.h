@@ -89,6 +89,8 @@ public:
     int outputs = 0;  // bit 0 CLKOP, 1 CLKOS, 2 CLKOS2, 3 CLKOS3, 4 LOCK
     int lock_count = 0;
     int unlock_count = 0;
+    int switches = 0;  // reference switches seen on CLKI, and those made out of reset
+    int live_switches = 0;
     bool dirty = true;
     // While locked: feedback rising edge less the last reference edge, and rising edges per output
     Tick phase_min = NEVER, phase_max = -NEVER;
@@ -120,6 +122,7 @@ private:
     int64_t next_tick = 0;
     int64_t feedback_tick = 0;
     Tick lock_at = -1;
+    int source = -1;  // pin on CLKI: 0 bunch clock, 1 oscillator, -1 not yet known
 
     double time_of(int64_t tick) const;
     int64_t boundary_after(int64_t tick) const;
@@ -136,7 +139,9 @@ struct CellRegistry {
     std::vector<std::unique_ptr<Pll>> plls;
     std::vector<int> oddr;
     int oddr_edges = 0;
+    bool pin_bunch = false, pin_osc = false;  // pin levels of the last evaluation
     std::function<int(const std::string&)> divider_start;
+    std::function<int(const std::string&)> gearing_start;  // 1 for the shifted word phase
 };
 extern CellRegistry registry;
 

@@ -229,6 +229,8 @@ static void usage() {
         "  --jitter-ps X       peak link jitter (default 30)\n"
         "  --drift X           link drift in ps per us (default 2)\n"
         "  --divider-start M   early, late, random or alternate CLKDIVF start edge\n"
+        "  --gearing-start M   aligned, shifted or random word phase of a gearing released with\n"
+        "                      its edge clock running\n"
         "  --pll-error [I:]PS  PLL phase error, for PLL I or all (default 150)\n"
         "  --pll-lock-us X     PLL lock delay (default 3)\n"
         "  --pll-unlock-us X   LOCK falls this long after the reference stops (default 2)\n"
@@ -275,6 +277,8 @@ static bool parse_options(int argc, char** argv, Options& o) {
             o.board.drift_ps_per_us = std::atof(value().c_str());
         else if (a == "--divider-start")
             o.board.divider_start = value();
+        else if (a == "--gearing-start")
+            o.board.gearing_start = value();
         else if (a == "--pll-error") {
             std::string v = value();
             size_t colon = v.find(':');
