@@ -15,6 +15,7 @@ def unit_steps():
     for makefile in sorted(glob.glob("sim/unit/*/Makefile")):
         name = os.path.basename(os.path.dirname(makefile))
         steps.append((f"unit-{name}", ["make", "-s", "-C", os.path.dirname(makefile), "run"], []))
+    steps.append(("unit-link-drift", ["make", "-s", "-C", "sim/unit/link", "drift"], []))
     return steps
 
 
@@ -53,7 +54,7 @@ def release_steps():
 # CI steps that fail on the design as it stands. They run and are reported, and each is
 # a listed miss in the README; one that starts to pass is reported so that the list can
 # be shortened. A release has no listed misses: it requires every step.
-KNOWN_MISSES = {"tb-known"}
+KNOWN_MISSES = {"tb-known", "unit-link-drift"}
 
 
 def run(steps, jobs, only, known):
@@ -122,7 +123,7 @@ def main():
     if not steps:
         print("no steps to run")
         return 1
-    known = KNOWN_MISSES if args.set == "ci" else set()
+    known = KNOWN_MISSES if args.set in ("ci", "unit") else set()
     return run(steps, args.jobs, args.only, known)
 
 

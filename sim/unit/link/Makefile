@@ -16,7 +16,7 @@ rx_down_ARGS := +phase=3100 +drift_down
 rx_odd_ARGS  := +phase=9500 +release_odd
 rx_late_ARGS := +phase=17000 +release_odd +drift_down
 
-.PHONY: run lint ooc ooc-rings clean tb_ring tb_ring_tag tb_demux tb_link_side tb_link_count \
+.PHONY: run lint ooc ooc-rings clean tb_ring tb_ring_tag tb_demux tb_link_side tb_link_count drift \
         $(RX_RUNS)
 
 run: lint tb_demux tb_ring tb_ring_tag tb_link_count $(RX_RUNS) tb_link_side
@@ -50,6 +50,28 @@ $(RX_RUNS): $(OUT)/tb_link_rx.vvp
 	vvp -n $< $($@_ARGS) > $(OUT)/$@.log 2>&1; status=$$?; \
 	  tail -n 4 $(OUT)/$@.log; \
 	  test $$status -eq 0 && grep -q "^PASS tb_link_rx" $(OUT)/$@.log
+
+# Drift over the whole delay line and back at the fastest rate that doc/timing.rst says the
+# tracking follows, read from its table unless DRIFT_RATE (ps/us) is given. The pass figure
+# is zero frames changed on their way to the ring without a flag. It fails on the present
+# tracking and runs from flow/run_tests.py as a listed miss, outside `run`.
+#
+# A slow rate can be run DRIFT_SCALE times faster where the sweep counts its drift
+# allowance in crossings: DRIFT_TICK is then that count already divided by DRIFT_SCALE.
+DRIFT_RATE  ?= $(shell grep -m1 '^Fastest drift' $(ROOT)/doc/timing.rst | grep -o '[0-9.]* ps/us' | cut -d' ' -f1)
+DRIFT_SCALE ?= 1
+DRIFT_TICK  ?=
+DRIFT_ARGS  ?=
+
+$(OUT)/tb_link_drift.vvp: tb_link_drift.v $(RTL) $(CELLS)
+	@mkdir -p $(OUT)
+	$(IVL) -o $@ -s tb_link_drift $(if $(DRIFT_TICK),-DDRIFT_TICK=$(DRIFT_TICK)) $< $(RTL) $(CELLS)
+
+drift: $(OUT)/tb_link_drift.vvp
+	@test -n "$(DRIFT_RATE)" || { echo "no drift rate in doc/timing.rst"; exit 1; }
+	vvp -n $< +rate=$$(awk 'BEGIN { print $(DRIFT_RATE) * $(DRIFT_SCALE) }') $(DRIFT_ARGS) > $(OUT)/$@.log 2>&1; status=$$?; \
+	  tail -n 25 $(OUT)/$@.log; \
+	  test $$status -eq 0 && grep -q "^PASS tb_link_drift" $(OUT)/$@.log
 
 # Out-of-context timing of one side's receivers, outside CI, failing below the 120 MHz
 # link clock. The pin cells need pads, so their nets are cut into ports before
