@@ -94,9 +94,9 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Seed stage alone | 104.8 to 109.4 MHz out of context on three seeds against 133 (106.4 to 111.4 before the window cut of fc2802e); the worst stage is the 2x2 sums and their compares, three carry chains in one cycle |
 | Crossing of the data | frames are taken to arrive one crossing after the bunch crossing that they carry (`ARRIVAL_LAG` in `tau_top.v`); cabling with another delay needs this made a register |
 | Training time | all 18 links of a side align 81.7 us after configuration, since one controller per side serves them in turn |
-| Tracking | a drift probe that meets the eye edge can pass a frame with two bit errors, which parity misses (0 to 2 per 2 ns of drift in the receiver test) |
-| Reference switch | a LUT on the raw clock pins replaces the DCSC that nextpnr cannot route; it is only switched under PLL reset, and it is not simulated as a glitching mux |
-| Gearing reset release | the IDDRX2F gearing leaves reset while its edge clock runs, and the oscillator-domain divider reset reaches the local reset copies through the clock crossing list only |
+| Tracking | a drift probe that meets the eye edge can pass a frame with two bit errors, which parity misses. The side drift test (`make -C sim/unit/link drift`, all 18 links over the 3.2 ns line and back at 27.8 ps/us) lets 150 frames reach the rings changed without a flag and loses alignment 38 times, because one link's retraining stops the tracking of the other 17 (`runs/link-drift.md`). It is a known miss (`unit-link-drift` in `flow/run_tests.py`) |
+| Reference switch | a LUT on the raw clock pins replaces the DCSC that nextpnr cannot route. The testbench gives it a runt pulse at every switch and fails a run that switches it with a PLL out of reset; `clockloss` (5 switches) and `glitch` (1 switch) make every switch under PLL reset and pass (`runs/gearing-start.md`) |
+| Gearing reset release | the IDDRX2F and ODDRX2F gearings leave reset while their edge clock runs, so their word phase is not fixed. With the cell models drawing it, the short set fails in `r1` (39 checks: the ring read offset varies between power-ups, and at one phase no offset reaches every link), and four output pairs come up two bits apart without any check noticing (`runs/gearing-start.md`) |
 | Preset selection | the preset set is the geographic slot number modulo 4 |
 | Planted fault P4 | equivalent: dropping `-nodsp` changes nothing because no product is left for yosys to map (`ci/equivalent.txt`) |
 | Pile-up subtraction | not started; it belongs to a later release |

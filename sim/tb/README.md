@@ -106,7 +106,15 @@ edge plus the phase error. Outputs keep the CPHASE and FPHASE offsets of the cel
 at the last frequency when the reference stops, and drop LOCK on a reference phase step
 (`--pll-step keep` holds it). On the oscillator they run at its frequency (+50 ppm). Each
 CLKDIVF asks the harness on every reset whether its first edge comes on the first or the
-second ECLK edge (`--divider-start`).
+second ECLK edge (`--divider-start`). Each IDDRX2F and ODDRX2F released from reset while
+its edge clock runs asks for its word phase (`--gearing-start aligned`, `shifted` or
+`random`, drawn from a generator of its own per seed, see `sim/cells/README.md`).
+
+Both PLLs take their reference from a LUT on the two raw 40 MHz pins. The harness sees
+which pin is selected from CLKI wherever the two pins differ, and a change of selection is
+a switch. A LUT can glitch when its select input changes, so every switch gives the PLL a
+runt pulse, which counts as a reference edge for a PLL out of reset and fails the run.
+With `--verbose` the PLL report gives the switches and those made out of reset.
 
 The output pairs are sampled at every ODDRX2F edge, framed on the one bit phase at which
 eight frames in a row are idle or empty frames with good start, stop and parity bits, and
