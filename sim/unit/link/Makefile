@@ -11,10 +11,16 @@ IVL   := iverilog -g2012 -Wall -Wno-timescale
 # Receiver runs: phase of the stream, drift direction and the divider's start edge
 RX_RUNS := rx_base rx_down rx_odd rx_late
 
-rx_base_ARGS := +phase=3100
-rx_down_ARGS := +phase=3100 +drift_down
-rx_odd_ARGS  := +phase=9500 +release_odd
-rx_late_ARGS := +phase=17000 +release_odd +drift_down
+# The arrival models of the receiver and side benches assume the documented gearing
+# phase, which the stop, release, restart order gives. The benches release the gearing
+# with the edge clock running, so the phase is set here instead of drawn.
+GEARING := +GEARING_PHASE=0
+
+rx_base_ARGS := +phase=3100 $(GEARING)
+rx_down_ARGS := +phase=3100 +drift_down $(GEARING)
+rx_odd_ARGS  := +phase=9500 +release_odd $(GEARING)
+rx_late_ARGS := +phase=17000 +release_odd +drift_down $(GEARING)
+tb_link_side_ARGS := $(GEARING)
 
 .PHONY: run lint ooc ooc-rings clean tb_ring tb_ring_tag tb_demux tb_link_side tb_link_count drift \
         $(RX_RUNS)
@@ -42,7 +48,7 @@ $(OUT)/tb_link_count.vvp: tb_link_count.v $(COUNT_RTL)
 	$(IVL) -o $@ -s tb_link_count $< $(COUNT_RTL)
 
 tb_ring tb_ring_tag tb_demux tb_link_side tb_link_count: %: $(OUT)/%.vvp
-	vvp -n $< > $(OUT)/$@.log 2>&1; status=$$?; \
+	vvp -n $< $($@_ARGS) > $(OUT)/$@.log 2>&1; status=$$?; \
 	  tail -n 3 $(OUT)/$@.log; \
 	  test $$status -eq 0 && grep -q "^PASS $@" $(OUT)/$@.log
 
