@@ -269,6 +269,23 @@ void Board::step() {
             verdict.note("output serializers do not share one edge clock");
         for (int p = 0; p < PAIRS; p++)
             out[p].push((top->out_p >> p) & 1, now);
+
+        // The four serializers share one edge clock, so every framed pair must start its
+        // frames on the same bit. A gearing that came up in the other word phase does not.
+        int first = -1, first_pair = -1;
+        for (int p = 0; p < PAIRS; p++) {
+            if (out[p].phase < 0)
+                continue;
+            int bit = (int)(out[p].next_start % 12);
+            if (first < 0) {
+                first = bit;
+                first_pair = p;
+            } else if (bit != first && pair_skew++ == 0) {
+                verdict.fail("output pairs " + std::to_string(first_pair) + " and " + std::to_string(p) +
+                             " frame on bits " + std::to_string(first) + " and " + std::to_string(bit) +
+                             " of 12 at " + std::to_string(to_ns(now)) + " ns");
+            }
+        }
     }
     vme_observe();
     bool strobe = top->ro_strobe;

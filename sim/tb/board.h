@@ -51,6 +51,7 @@ public:
     bool sysreset = true;
     bool halted = false;
     int oddr_mismatch = 0;
+    int pair_skew = 0;  // edge instants at which framed output pairs disagree
     std::mt19937_64 random;
 
     void start();
