@@ -96,7 +96,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Training time | all 18 links of a side align 81.7 us after configuration, since one controller per side serves them in turn |
 | Tracking | a drift probe that meets the eye edge can pass a frame with two bit errors, which parity misses. The side drift test (`make -C sim/unit/link drift`, all 18 links over the 3.2 ns line and back at 27.8 ps/us) lets 150 frames reach the rings changed without a flag and loses alignment 38 times, because one link's retraining stops the tracking of the other 17 (`runs/link-drift.md`). It is a known miss (`unit-link-drift` in `flow/run_tests.py`) |
 | Reference switch | a LUT on the raw clock pins replaces the DCSC that nextpnr cannot route. The testbench gives it a runt pulse at every switch and fails a run that switches it with a PLL out of reset; `clockloss` (5 switches) and `glitch` (1 switch) make every switch under PLL reset and pass (`runs/gearing-start.md`) |
-| Gearing reset release | the IDDRX2F and ODDRX2F gearings leave reset while their edge clock runs, so their word phase is not fixed. With the cell models drawing it, the short set fails in `r1` (39 checks: the ring read offset varies between power-ups, and at one phase no offset reaches every link), and four output pairs come up two bits apart without any check noticing (`runs/gearing-start.md`) |
+| Gearing reset release | the IDDRX2F and ODDRX2F gearings leave reset while their edge clock runs, so their word phase is not fixed. With the cell models drawing it, the short set fails in `r1` (the ring read offset varies between power-ups, and at one phase no offset reaches every link), and in every set because the four output pairs come up two bits apart (`runs/gearing-start.md`) |
 | Preset selection | the preset set is the geographic slot number modulo 4 |
 | Planted fault P4 | equivalent: dropping `-nodsp` changes nothing because no product is left for yosys to map (`ci/equivalent.txt`) |
 | Pile-up subtraction | not started; it belongs to a later release |

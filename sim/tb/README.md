@@ -118,7 +118,8 @@ With `--verbose` the PLL report gives the switches and those made out of reset.
 
 The output pairs are sampled at every ODDRX2F edge, framed on the one bit phase at which
 eight frames in a row are idle or empty frames with good start, stop and parity bits, and
-grouped by the crossing in which their start bit leaves.
+grouped by the crossing in which their start bit leaves. The four pairs share one edge clock,
+so every pair that is framed must start its frames on the same bit as the others.
 
 ## Readings of the specification
 
