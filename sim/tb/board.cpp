@@ -20,7 +20,8 @@ static bool dtack_low(T* top, long) {
     return !top->vme_dtack_n;
 }
 
-Board::Board(const BoardOptions& opts) : options(opts), random(opts.seed) {
+Board::Board(const BoardOptions& opts)
+    : options(opts), random(opts.seed), gearing_random(mix_hash(opts.seed, 0x6EA2, 5)) {
     registry.cells.clear();
     registry.plls.clear();
     registry.oddr.clear();
@@ -42,6 +43,17 @@ Board::Board(const BoardOptions& opts) : options(opts), random(opts.seed) {
             std::printf("  %9.1f ns  %s starts on the %s edge\n", to_ns(now), name.c_str(),
                         late ? "second" : "first");
         return late;
+    };
+
+    // A gearing released while its edge clock runs starts in either word phase. Its own
+    // generator keeps the other random choices of a seed as they were.
+    registry.gearing_start = [this](const std::string& name) {
+        const std::string& mode = options.gearing_start;
+        int shifted = mode == "shifted" ? 1 : mode == "aligned" ? 0 : (int)(gearing_random() & 1);
+        if (options.verbose)
+            std::printf("  %9.1f ns  %s released with its edge clock running, %s word phase\n", to_ns(now),
+                        name.c_str(), shifted ? "shifted" : "documented");
+        return shifted;
     };
 }
 
@@ -135,11 +147,11 @@ void Board::map_delay_cells() {
 }
 
 void Board::describe_cells() const {
-    int counts[5] = {0, 0, 0, 0, 0};
+    int counts[6] = {0, 0, 0, 0, 0, 0};
     for (const auto& c : registry.cells)
         counts[c.kind]++;
-    std::printf("cells: %d DELAYF, %d CLKDIVF, %d EHXPLLL, %d ODDRX2F\n", counts[1], counts[2],
-                (int)registry.plls.size(), counts[4]);
+    std::printf("cells: %d DELAYF, %d CLKDIVF, %d EHXPLLL, %d ODDRX2F, %d IDDRX2F\n", counts[1], counts[2],
+                (int)registry.plls.size(), counts[4], counts[5]);
     for (const auto& pll : registry.plls) {
         std::printf("  PLL %d %s:", pll->index, pll->name.c_str());
         for (int i = 0; i < 4; i++)
@@ -253,6 +265,8 @@ void Board::step() {
     }
 
     // Outputs of this instant
+    registry.pin_bunch = top->clk_bunch;
+    registry.pin_osc = top->clk_osc;
     for (auto& pll : registry.plls)
         pll->push_and_sense(now);
     if (registry.oddr_edges > 0) {
@@ -260,6 +274,23 @@ void Board::step() {
             verdict.note("output serializers do not share one edge clock");
         for (int p = 0; p < PAIRS; p++)
             out[p].push((top->out_p >> p) & 1, now);
+
+        // The four serializers share one edge clock, so every framed pair must start its
+        // frames on the same bit. A gearing that came up in the other word phase does not.
+        int first = -1, first_pair = -1;
+        for (int p = 0; p < PAIRS; p++) {
+            if (out[p].phase < 0)
+                continue;
+            int bit = (int)(out[p].next_start % 12);
+            if (first < 0) {
+                first = bit;
+                first_pair = p;
+            } else if (bit != first && pair_skew++ == 0) {
+                verdict.fail("output pairs " + std::to_string(first_pair) + " and " + std::to_string(p) +
+                             " frame on bits " + std::to_string(first) + " and " + std::to_string(bit) +
+                             " of 12 at " + std::to_string(to_ns(now)) + " ns");
+            }
+        }
     }
     vme_observe();
     bool strobe = top->ro_strobe;

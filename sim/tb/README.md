@@ -149,13 +149,21 @@ Every lock after it that the board causes lands at the moved error or back at th
 before the move, each half the time (drawn from `--seed`), so a board that relocks after a
 failed phase check may need several tries. That a lock can come back at the earlier phase
 is an assumption about the device (`doc/design.rst`, Relock); a PLL that stayed at the
-moved phase would keep the board relocking with its outputs idle.
-Each CLKDIVF asks the harness on every reset whether its first edge comes on the first or the
-second ECLK edge (`--divider-start`).
+moved phase would keep the board relocking with its outputs idle. Each CLKDIVF asks the
+harness on every reset whether its first edge comes on the first or the second ECLK edge (`--divider-start`). Each IDDRX2F and ODDRX2F released from reset while
+its edge clock runs asks for its word phase (`--gearing-start aligned`, `shifted` or
+`random`, drawn from a generator of its own per seed, see `sim/cells/README.md`).
+
+Both PLLs take their reference from a LUT on the two raw 40 MHz pins. The harness sees
+which pin is selected from CLKI wherever the two pins differ, and a change of selection is
+a switch. A LUT can glitch when its select input changes, so every switch gives the PLL a
+runt pulse, which counts as a reference edge for a PLL out of reset and fails the run.
+With `--verbose` the PLL report gives the switches and those made out of reset.
 
 The output pairs are sampled at every ODDRX2F edge, framed on the one bit phase at which
 eight frames in a row are idle or empty frames with good start, stop and parity bits, and
-grouped by the crossing in which their start bit leaves.
+grouped by the crossing in which their start bit leaves. The four pairs share one edge clock,
+so every pair that is framed must start its frames on the same bit as the others.
 
 ## Readings of the specification
 
