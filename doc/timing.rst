@@ -50,13 +50,31 @@ The tap step is taken as 25 ps (assumed), the nominal that the receiver's ``UI_T
 of 83 and the DELAYF cell model use, with a spread of 20% either way (assumed),
 because the delay line is not compensated for process, voltage and temperature.
 
-The tracking works as follows. A sweep of all 128 taps finds the longest clean run, and
-the receiver is set to its centre. Each receiver of a side is visited in turn, one per
-16 crossings, and a visit probes one side of the eye, alternating up and down. A probe
-moves out by the probe reach ``p``, which is the measured half eye less ``EYE_GUARD``
-(16 taps) and never less than 4 taps. If it meets the edge of the eye the centre moves
-16 taps away from that edge. The figures below follow from ``link_sweep`` and the
-35-tap eye above.
+The tracking works as follows. A sweep of all 128 taps finds the longest clean run,
+the receiver is set to its centre, and the half eye ``h`` is kept for it (half the run,
+or ``HALF_EYE`` of 36 taps for a run that is open at an end of the line). The live
+sample then stays at the centre. An edge of the eye can only be found by sampling on
+it, and frames sampled there can carry two bit errors that parity does not see, so a
+receiver writes every frame invalid from the crossing in which its line leaves the
+centre until four crossings after it is back. Frames are therefore only passed from
+the centre, and the rule that keeps them free of undetected errors is that the centre
+must be at least the jitter allowance away from both edges at all times.
+
+The edges are found by measurements, which the controller makes only when they are
+due. After a receiver's last fix (its training, or a measurement that met an edge) the
+eye may have drifted at the followed rate, one tap per ``DRIFT_TICK`` crossings, and
+the measurement is due when that drift could have used up all but ``MEASURE_MARGIN``
+(8 taps) of the half eye, so after ``h - 8`` ticks. A measurement moves out on one side,
+alternating between visits unless the line has no room on that side, by up to
+``h + 8`` taps. It stops at the first frame with a parity or framing error and puts the
+centre ``h`` taps back from the tap it has reached, which is a new fix. If it reaches
+``h + 8`` without an error, the eye has moved away from that side, the centre goes
+``h`` taps back (8 taps towards that side) and the receiver is measured again, on the
+other side, at its next visit. For example, a 79-tap eye (``h`` = 39) is measured every
+6.2 ms, and a measurement that meets the edge 30 taps out moves the centre 9 taps
+back towards the other side.
+
+The figures below follow from ``link_sweep`` and the 35-tap eye above (``h`` = 17).
 
 ================================================  ============  ===========================
 Figure                                            Value         Margin
@@ -64,32 +82,30 @@ Figure                                            Value         Margin
 Delay line                                        128 taps,     covers 1.5 UI, so a wrap
                                                   3,200 ps      of 83 taps always fits
 Smallest eye that training accepts (``MIN_RUN``)  8 taps        27 taps
-Probe reach ``p``                                 4 taps        floor of the reach rule
-Smallest eye for which a 16-tap correction        24 taps       11 taps (275 ps)
-cannot overshoot into the far edge (``2p + 16``)
-Visit interval per receiver                       7.2 us        18 x 16 crossings
-Interval between probes of one eye edge           14.4 us
-Fastest drift the corrections can follow          27.8 ps/us    16 taps per 14.4 us
-Fastest drift with no sample past the edge        6.9 ps/us     ``p`` per 14.4 us
-between probes
+Fastest drift followed (``DRIFT_TICK`` of 8,000   0.125 ps/us   1.25 times the drift below
+crossings per tap)
 Drift of cable and clocks                         0.1 ps/us     (assumed) temperature
                                                                 changes over minutes
-Worst sample position between probes, from the    99 ps         ``p`` less 14.4 us of drift
-measured edge
+Interval between measurements, ``h - 8`` ticks    1.8 ms        6.2 ms for a 79-tap eye
+Centre to the nearer edge when a measurement is   8 taps        less the jitter and a
+due, at the followed drift                        (200 ps)      visit's delay (below 1 tap)
+Frames written invalid per measurement            about 40      0.06% of the frames
 ================================================  ============  ===========================
 
-With the assumed eye the margin between probes is about 99 ps, and the samples stay
-inside the eye for drift some 70 times faster than assumed. The top-level testbench
-drives 2 ps/us and the receiver test 6 ps/us, both inside the error-free limit of
-6.9 ps/us.
+The receiver drift test uses the followed rate of 0.125 ps/us. It drifts every link
+over the whole line (3.2 ns) and back in both directions and counts the frames that
+reach the ring changed without being flagged, which must be zero.
 
-Three things are not covered by a positive margin.
+Drift faster than 0.125 ps/us can bring an edge onto the centre before the measurement
+is due. Frames passed from the centre then carry errors: single errors are flagged by
+parity and counted, frames with two errors can pass, and four framing errors in a row
+lose the link, which then retrains with its frames invalid. A faster drift of small
+extent does no harm as long as its total since the last fix stays inside ``h - 8``
+taps. The top-level testbench drives 2 ps/us over +-120 ps (under 5 taps), and its
+79-tap eyes are not measured within its runs.
 
-- During a probe the sample sits ``p`` taps from the centre, and when the centre has
-  drifted by the guard the probe samples on the edge of the eye. That is how the edge
-  is found, so the margin at that moment is zero by design. A frame with a single bit
-  error is caught by parity, but a frame with two bit errors and correct framing is
-  passed (a known open item in the README).
+Two things are not covered by a positive margin.
+
 - A wrap moves the line by 83 taps. At a tap step of 20 or 30 ps that is 423 ps short of
   or 407 ps beyond one bit time, against a half eye of 442 ps. From a centred sample a
   wrap at the ends of the tap spread lands 19 to 35 ps inside the edge, and from a
@@ -97,10 +113,10 @@ Three things are not covered by a positive margin.
   landing fails the alignment check after the wrap, and the link is then lost and
   retrains, with no frames written meanwhile. Only the nominal tap step has been
   simulated.
-- If the real eye is below 24 taps (600 ps), a correction can move the sample close to
-  the far edge and the next probe on that side moves it back, so the centre hunts. The
-  eye figures above are assumptions and must be confirmed on the first board before
-  the tracking settings are trusted.
+- An eye of 16 taps or less is measured at every visit, and below about 12 taps the
+  jitter allowance leaves no margin at the centre. The eye figures above are
+  assumptions and must be confirmed on the first board before the tracking settings
+  are trusted.
 
 Crossing assignment
 ~~~~~~~~~~~~~~~~~~~
@@ -299,9 +315,9 @@ Summary
 =========================  ============================================  =================
 Interface                  Result                                        State
 =========================  ============================================  =================
-Input links                99 ps between probes, drift followed up to    shown, on
-                           27.8 ps/us, zero at a probe that meets the    assumed eye
-                           edge
+Input links                8 taps (200 ps) at the centre when a          shown, on
+                           measurement is due, drift followed up to      assumed eye
+                           0.125 ps/us, no frame passed off centre
 Input crossing assignment  7.6 ns to the guard band                      shown
 Output pairs               883 ps eye at a training receiver             shown, on
                                                                          assumed eye
