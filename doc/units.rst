@@ -172,8 +172,8 @@ Each ``link_side`` holds its 18 ``link_rx`` and one ``link_sweep``, which trains
 tracks all of them (the eye and drift figures are in ``timing.rst``). The sweep moves
 every waiting receiver through the 128 taps together, four windows to settle and
 ``SCAN_FRAMES`` (8) to check at each tap, so a sweep takes 1,536 crossings (38.4 us).
-It then serves one receiver at a time for the seek, the bit slip, the probes and the
-wraps. Its control acts once per crossing, at the end of link cycle 1, on flops
+It then serves one receiver at a time for the seek, the bit slip, the measurements
+and the wraps. Its control acts once per crossing, at the end of link cycle 1, on flops
 loaded at the end of cycle 0: the served receiver's mode and frame check, and a plan
 made from its own registers. Its writes reach the receiver at the end of cycle 2, so
 nothing the receiver's frame selection or ring write uses changes in mid-crossing.
@@ -197,6 +197,18 @@ Signal                                        Timing at the receiver
 ``clean`` (from the receiver)                 taken by the sweep at the end of cycle 1 of
                                               the last window of each tap
 ============================================  =============================================
+
+A tracking receiver keeps its half eye, the drift tick of its last fix, its slip
+position, start bit, tap and next measurement side in the controller's visit RAM. A
+visit wraps the line when the tap is within ``WRAP_MARGIN`` (22) of an end, makes a
+measurement when one is due, and otherwise hands the receiver back at once. The side
+counts drift ticks of ``DRIFT_TICK`` (8,000) crossings, and a measurement is due once
+``h - MEASURE_MARGIN`` ticks have passed since the fix (the rule and its figures are
+in ``timing.rst``). While the controller has a receiver in a measurement it holds
+``probe_armed`` for it, and the receiver writes every frame invalid from the crossing
+in which it sees ``probe_armed`` until four crossings after it falls. The four
+crossings cover a frame's way from the pin through the gearing and the retiming
+registers to its write, two to three crossings.
 
 The plan relies on the timebase's count of link cycles: the control's cycle always
 comes two cycles after a cycle 2, because ``lcyc`` only restarts early when the link

@@ -204,15 +204,16 @@ module link_rx #(
     wire [1:0]  lag      = (start_bit >= 5'd15) ? 2'd2 : (start_bit >= 5'd3) ? 2'd1 : 2'd0;
 
     // Ring write
-    // A probe that meets the eye edge may have passed frames with two bit errors, so
-    // after a framing error at a probe the frames still in the retiming registers and
-    // the next three are written invalid. A parity error alone is left to the
-    // demultiplexer, because upstream parity errors must reach it as single zero words.
-    // The mode only changes after the crossing edge, so a framing error seen at a probe
-    // also stops the write at that edge directly.
+    // A measurement samples on the eye edge, where a frame can carry two bit errors
+    // that parity does not see. Every frame is written invalid while the side's
+    // controller has this receiver's line off the centre, and for HOLD crossings
+    // after, which covers the frames still in the gearing and the retiming registers.
+    // A parity error alone is left to the demultiplexer, because upstream parity
+    // errors must reach it as single zero words.
+    localparam [2:0] HOLD = 3'd4;
+
     wire       delivering = mode == M_TRACK || mode == M_PROBE;
-    wire       probing    = mode == M_PROBE;
-    reg  [1:0] quarantine;
+    reg  [2:0] quarantine;
     reg  [3:0] tag;
 
     always @(posedge clk)
@@ -267,14 +268,14 @@ module link_rx #(
                 request <= 1'b0;
 
             if (act)
-                bad_run <= !delivering || !framing ? 3'd0 :
+                bad_run <= mode != M_TRACK || !framing ? 3'd0 :
                            (bad_run == LOSS_LAST) ? bad_run : bad_run + 3'd1;
 
             if (!enable_here || !run_here)
                 mode <= M_IDLE;
             else if (start_wait)
                 mode <= M_WAIT;
-            else if (act && delivering && framing && bad_run == LOSS_LAST)
+            else if (act && mode == M_TRACK && framing && bad_run == LOSS_LAST)
                 mode <= M_LOST;
             else if (act && mode == M_IDLE)
                 mode <= M_LOST;
@@ -341,22 +342,22 @@ module link_rx #(
     // selected and probe_armed change only at the end of link cycle 2, so their local
     // copy is right in cycle 1, where it is used.
     reg       probe_watch;
-    reg [1:0] quarantine_next;
+    reg [2:0] quarantine_next;
 
     always @(posedge clk)
         probe_watch <= selected && probe_armed;
 
     always @(*)
-        if (act && probe_watch && probing && framing)
-            quarantine_next = 2'd3;
-        else if (act && quarantine != 2'd0)
-            quarantine_next = quarantine - 2'd1;
+        if (act && probe_watch)
+            quarantine_next = HOLD;
+        else if (act && quarantine != 3'd0)
+            quarantine_next = quarantine - 3'd1;
         else
             quarantine_next = quarantine;
 
     always @(posedge clk or posedge rst_here)
         if (rst_here)
-            quarantine <= 2'd0;
+            quarantine <= 3'd0;
         else
             quarantine <= quarantine_next;
 
@@ -384,10 +385,9 @@ module link_rx #(
     wire [10:0] outgoing_ahead  = (write_lag == 2'd2) ? completed_ahead :
                                   (write_lag == 2'd1) ? previous : older;
     wire        mode_kept       = enable_here && run_here && !(act && request) &&
-                                  !(act && framing && bad_run == LOSS_LAST);
+                                  !(act && mode == M_TRACK && framing && bad_run == LOSS_LAST);
     wire        valid_ahead     = mode_kept && delivering && !outgoing_ahead[10] &&
-                                  !(probing && completed_ahead[10]) &&
-                                  quarantine_next == 2'd0;
+                                  quarantine_next == 3'd0;
 
     always @(posedge clk)
         we <= lcyc_here == 2'd1;

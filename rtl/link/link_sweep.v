@@ -2,9 +2,10 @@
 // receiver waiting for training through the 128 taps together, and the eye finder
 // below keeps each one's longest clean run. The controller then serves one receiver at
 // a time: it moves the delay to the centre of the eye, finds the frame by bit slip,
-// and later takes each aligned receiver in turn for a probe either side of the centre
-// or a wrap of the line by one bit time. Per-receiver state between visits is held in
-// a small RAM. The control acts once per crossing, in link cycle 1, on a plan that it
+// and later takes each aligned receiver in turn for a measurement of one eye edge,
+// when enough drift time has passed since its last one, or a wrap of the line by one
+// bit time. The receiver writes no valid frame while a measurement has its line off
+// the centre. Per-receiver state between visits is held in a small RAM. The control acts once per crossing, in link cycle 1, on a plan that it
 // works out in cycle 0, so that its own cycle has little left to do.
 module link_sweep #(
     parameter integer N            = 18,
@@ -13,7 +14,8 @@ module link_sweep #(
     parameter integer PROBE_DWELL  = 1,    // frames checked at a probe
     parameter integer UI_TAPS      = 83,   // taps in one bit time, nominal
     parameter integer HALF_EYE     = 36,   // taps from a lone eye edge to the centre
-    parameter integer EYE_GUARD    = 16,   // taps between a probe and the eye edge
+    parameter integer MEASURE_MARGIN = 8,  // taps of the half eye left when a measurement is due
+    parameter integer DRIFT_TICK   = 8000, // crossings per tap of the fastest drift followed
     parameter integer WRAP_MARGIN  = 22    // taps from a line end that start a wrap
 ) (
     input  wire           clk,
@@ -54,7 +56,7 @@ module link_sweep #(
     output reg            verify_count
 );
 
-    localparam integer PROBE_MAX_N  = HALF_EYE - EYE_GUARD;
+    localparam integer TICK_LAST_N  = DRIFT_TICK - 1;
     localparam integer LAST_N       = N - 1;
     localparam integer SCAN_LAST_N  = 4 + SCAN_FRAMES - 1;
     localparam integer ALIGN_LAST_N = ALIGN_RUN - 1;
@@ -62,8 +64,8 @@ module link_sweep #(
     localparam integer WRAP_HIGH_N  = 127 - WRAP_MARGIN;
 
     localparam [6:0] HALF       = HALF_EYE[6:0];
-    localparam [6:0] GUARD      = EYE_GUARD[6:0];
-    localparam [6:0] PROBE_MAX  = PROBE_MAX_N[6:0];
+    localparam [6:0] MARGIN     = MEASURE_MARGIN[6:0];
+    localparam [13:0] TICK_LAST = TICK_LAST_N[13:0];
     localparam [6:0] WRAP_LOW   = WRAP_MARGIN[6:0];
     localparam [6:0] WRAP_HIGH  = WRAP_HIGH_N[6:0];
     localparam [6:0] MIN_RUN    = 7'd8;
@@ -135,12 +137,12 @@ module link_sweep #(
     // edge sat at one bit position in every frame. The finder serves one report per
     // cycle, keeps each receiver's longest clean run in a small RAM, and after tap 127
     // gives the moves to the eye centre as
-    // {fail, taps down to the run's end, taps further down to the centre, probe reach}.
+    // {fail, taps down to the run's end, taps further down to the centre, half eye}.
     wire [N-1:0] report;
     wire         report_now;
     wire [N-1:0] report_clean = link_clean;
     reg          loaded;
-    reg  [19:0]  result;
+    reg  [20:0]  result;
     reg  [4:0]   result_index;
     reg  [N-1:0] result_hot;
 
@@ -243,7 +245,6 @@ module link_sweep #(
     // end for one open at tap 0, HALF_EYE above its start for one open at tap 127.
     reg  [15:0] closing;
     reg  [6:0]  closing_excess;
-    reg  [6:0]  closing_half_less;
     reg         closing_far;
     reg  [4:0]  closing_index;
     reg         finishing;
@@ -265,12 +266,8 @@ module link_sweep #(
         else
             to_centre = 7'd63;
 
-    // Probe reach: the measured half eye less EYE_GUARD, between 4 and the wrap margin
-    wire [6:0] half_less = closing_half_less;
-    wire [6:0] reach     = !(closing_low && closing_high) ? PROBE_MAX :
-                           half_less[6] ? 7'd4 : half_less;
-    wire [4:0] reach_cap = (reach < 7'd4) ? 5'd4 :
-                           (reach > WRAP_LOW) ? WRAP_LOW[4:0] : reach[4:0];
+    // Half eye kept for the measurements, HALF_EYE for a run open at a line end
+    wire [5:0] half_eye = (closing_low && closing_high) ? closing_len[6:1] : HALF[5:0];
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -287,12 +284,11 @@ module link_sweep #(
             report_below      <= 7'd0;
             closing           <= 16'd0;
             closing_excess    <= 7'd0;
-            closing_half_less <= 7'd0;
             closing_far       <= 1'b0;
             closing_index     <= 5'd0;
             finishing         <= 1'b0;
             loaded            <= 1'b0;
-            result            <= 20'd0;
+            result            <= 21'd0;
             result_index      <= 5'd0;
             result_hot        <= {N{1'b0}};
         end else begin
@@ -319,7 +315,6 @@ module link_sweep #(
             if (judged && report_last) begin
                 closing           <= best_next;
                 closing_excess    <= best_next[15:9] - 7'd1 - HALF;
-                closing_half_less <= {1'b0, best_next[15:10]} - GUARD;
                 closing_far       <= best_next[8:2] >= HALF;
                 closing_index     <= judged_index;
             end
@@ -327,7 +322,7 @@ module link_sweep #(
             if (finishing) begin
                 result_index <= closing_index;
                 result_hot   <= {{(N-1){1'b0}}, 1'b1} << closing_index;
-                result       <= {closing_len < MIN_RUN, ~closing_end, to_centre, reach_cap};
+                result       <= {closing_len < MIN_RUN, ~closing_end, to_centre, half_eye};
             end
         end
 
@@ -391,15 +386,15 @@ module link_sweep #(
     end
 
     // Per-receiver RAMs: the finder's result, and the state kept between visits as
-    // {probe_up, probe reach, slip position, start bit, tap}
-    reg [19:0] results [0:31];
-    reg [21:0] visits  [0:31];
-    reg [19:0] result_now;
-    reg [21:0] visit_now;
+    // {probe_up, half eye, tick of the last fix, slip position, start bit, tap}
+    reg [20:0] results [0:31];
+    reg [30:0] visits  [0:31];
+    reg [20:0] result_now;
+    reg [30:0] visit_now;
 
     reg        visit_write;
     reg [4:0]  visit_index;
-    reg [21:0] visit_data;
+    reg [30:0] visit_data;
 
     always @(posedge clk) begin
         if (loaded)
@@ -415,9 +410,10 @@ module link_sweep #(
     reg [1:0] rounds;
     reg       seek_second;
     reg       probe_up;
-    reg       grazed;
     reg       wrap_up;
-    reg [4:0] probe_taps;
+    reg [5:0] half;
+    reg [7:0] fix;
+    reg       due;
     reg [6:0] centre_steps;
     reg [3:0] position;
     reg [4:0] start_bit;
@@ -425,11 +421,7 @@ module link_sweep #(
 
     // Moves owed to the delay line, and their direction
     // A move is taken off owed when MOVE is raised, so owed plus MOVE is what is left.
-    // turn is what owed becomes if the probe meets the eye edge now: the taps out so
-    // far, or owed on the way back, plus EYE_GUARD, because the edge found is EYE_GUARD
-    // taps closer than the centre assumed.
     reg [6:0] owed;
-    reg [6:0] turn;
     reg       down;
     reg       move;
     reg       direction;
@@ -447,6 +439,46 @@ module link_sweep #(
         tap_low  <= tap_now < WRAP_LOW;
         tap_high <= tap_now > WRAP_HIGH;
     end
+
+    // Drift time, in ticks of DRIFT_TICK crossings
+    reg [13:0] tick_count;
+    reg [7:0]  epoch;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            tick_count <= 14'd0;
+            epoch      <= 8'd0;
+        end else if (act && run_here) begin
+            if (tick_count == TICK_LAST) begin
+                tick_count <= 14'd0;
+                epoch      <= epoch + 8'd1;
+            end else
+                tick_count <= tick_count + 14'd1;
+        end
+
+    // Measurement of a tracking receiver
+    // It is due once the drift allowed since the last fix may have left only
+    // MEASURE_MARGIN taps of the half eye. It goes out by up to MEASURE_MARGIN taps
+    // beyond the half eye, on the side that has the room for it, and comes back by
+    // the half eye, or by what the line has left on that side. An edge is acted on
+    // about two taps beyond the first tap with errors, because the frame is checked
+    // after it is complete and the line goes on moving, so the way back from an edge
+    // is two taps longer. half and the tap are loaded in the control's cycle, so the
+    // side is settled in cycle 2, ahead of the plan.
+    wire [6:0] excursion  = {1'b0, half} + MARGIN;
+    wire [5:0] due_after  = (half > MARGIN[5:0]) ? half - MARGIN[5:0] : 6'd0;
+    wire [6:0] back_room  = probe_up ? tap_now : 7'd127 - tap_now;
+    wire [6:0] back_edge  = {1'b0, half} + 7'd2;
+    wire       back_short = back_room < back_edge;
+    wire [6:0] back_hit   = back_short ? back_room : back_edge;
+    wire [6:0] back_steps = (back_room < {1'b0, half}) ? back_room : {1'b0, half};
+    wire       room_up    = {1'b0, tap_now} + {1'b0, excursion} <= 8'd127;
+    wire       room_down  = tap_now >= excursion;
+    wire       side_swap  = state[S_TRACK] && lcyc_here == 2'd2 &&
+                            (probe_up ? !room_up : !room_down);
+
+    always @(posedge clk)
+        due <= epoch - fix >= {2'b00, due_after};
 
     // Plan for the control's cycle
     // In link cycle 0 every condition and value that depends on the control's own
@@ -525,6 +557,7 @@ module link_sweep #(
     wire s_wrap    = serve && state[S_WRAP] && line_done;
     wire s_verify  = serve && state[S_VERIFY] && !settling;
     wire judge_end = (s_align || s_verify) && count_align_end;
+    wire track_idle = s_track && !to_wrap && !due;
 
     reg       plan_free;
     reg       plan_serving;
@@ -544,7 +577,6 @@ module link_sweep #(
     reg       plan_dwell_end;
     reg       plan_wrap_end;
     reg       plan_back_end;
-    reg       plan_back_clean_end;
     reg       plan_count_clear;
     reg       plan_count_clear_clean;
     reg       plan_count_step;
@@ -582,12 +614,11 @@ module link_sweep #(
 
         // tracking and the probe
         plan_track_wrap            <= s_track && to_wrap;
-        plan_track_probe           <= s_track && !to_wrap;
-        plan_probing               <= s_out || s_dwell || s_back && !grazed;
+        plan_track_probe           <= s_track && !to_wrap && due;
+        plan_probing               <= s_out || s_dwell;
         plan_out_end               <= s_out && line_done;
         plan_dwell_end             <= s_dwell && count_dwell_end;
-        plan_back_end              <= s_back && grazed && line_done;
-        plan_back_clean_end        <= s_back && !grazed && line_done;
+        plan_back_end              <= s_back && line_done;
 
         // count: cleared or stepped, whatever the frame check, or only on one outcome
         plan_count_clear           <= s_seek && (!seek_second || count_wait_end) ||
@@ -600,12 +631,12 @@ module link_sweep #(
 
         // orders to the receiver and its hand-back
         plan_order                 <= s_seek && seek_second && count_wait_end ||
-                                      s_track && to_wrap || s_back && grazed && line_done;
+                                      s_track && to_wrap || s_back && line_done;
         plan_order_violation       <= s_align || s_verify;
-        plan_order_clean           <= judge_end || s_back && !grazed && line_done;
+        plan_order_clean           <= judge_end;
         plan_hand_back_violation   <= s_align && last_try || s_verify ||
-                                      s_back && grazed && line_done;
-        plan_hand_back_clean       <= judge_end || s_back && line_done;
+                                      s_back && line_done || track_idle;
+        plan_hand_back_clean       <= judge_end || s_back && line_done || track_idle;
         plan_mode_violation        <= state[S_ALIGN] && last_try || state[S_VERIFY] ?
                                       M_LOST :
                                       state[S_BACK] ? M_TRACK :
@@ -620,8 +651,9 @@ module link_sweep #(
         plan_owed                  <= state[S_SCAN]  ? 7'd1 :
                                       state[S_SEEK]  ? centre_steps :
                                       state[S_TRACK] && to_wrap ? UI :
+                                      state[S_TRACK] ? excursion :
                                       state[S_OUT] && PROBE_DWELL != 0 ? 7'd0 :
-                                                       {2'b00, probe_taps};
+                                                       back_steps;
         plan_down                  <= state[S_SCAN]  ? 1'b0 :
                                       state[S_SEEK]  ? down :
                                       state[S_TRACK] ? (to_wrap ? !tap_low : !probe_up) :
@@ -643,8 +675,8 @@ module link_sweep #(
     wire quit      = plan_serving && !sel_match ||
                      (plan_scan_step || plan_scan_report) && !any_scan;
 
-    wire free_lost   = plan_free && sel_scan_ready && result_now[19];
-    wire free_seek   = plan_free && sel_scan_ready && !result_now[19];
+    wire free_lost   = plan_free && sel_scan_ready && result_now[20];
+    wire free_seek   = plan_free && sel_scan_ready && !result_now[20];
     wire free_claim  = plan_free && sel_scan_ready;
     wire free_sweep  = plan_free && !sel_scan_ready && join_sweep;
     wire free_track  = plan_free && !sel_scan_ready && sel_track && sweep_idle;
@@ -674,7 +706,7 @@ module link_sweep #(
     wire hand_back   = kept && (violation ? plan_hand_back_violation : plan_hand_back_clean) ||
                        wrap_lost;
     wire advance     = free_lost || free_skip || hand_back;
-    wire back_end    = kept && (plan_back_end || clean_now && plan_back_clean_end);
+    wire back_end    = kept && plan_back_end;
 
     wire count_clear = free_sweep || scan_report || slip ||
                        kept && (plan_count_clear || clean_now && plan_count_clear_clean);
@@ -735,8 +767,8 @@ module link_sweep #(
                 link_expect    <= order_mode;
             end else if (free_claim) begin
                 command_expect <= M_SCAN;
-                command_mode   <= result_now[19] ? M_LOST : M_TRAIN;
-                link_expect    <= result_now[19] ? M_SCAN : M_TRAIN;
+                command_mode   <= result_now[20] ? M_LOST : M_TRAIN;
+                link_expect    <= result_now[20] ? M_SCAN : M_TRAIN;
             end else if (free_track)
                 link_expect <= M_TRACK;
 
@@ -745,7 +777,7 @@ module link_sweep #(
 
     always @(posedge clk) begin
         visit_index <= current;
-        visit_data  <= {state[S_BACK] ? ~probe_up : probe_up, probe_taps,
+        visit_data  <= {state[S_BACK] ? ~probe_up : probe_up, half, fix,
                         state[S_WRAP] ? plan_position : position,
                         state[S_WRAP] || state[S_ALIGN] && clean_now ? start_new : start_bit,
                         tap_now};
@@ -816,26 +848,16 @@ module link_sweep #(
     always @(posedge clk or posedge rst)
         if (rst) begin
             owed <= 7'd0;
-            turn <= 7'd0;
             down <= 1'b0;
         end else begin
             (* parallel_case *)
             case (1'b1)
                 !running, quit: owed <= 7'd0;
-                free_seek:      owed <= result_now[18:12];
-                probe_hit:      owed <= turn;
+                free_seek:      owed <= result_now[19:13];
+                probe_hit:      owed <= back_hit;
                 owed_load:      owed <= plan_owed;
                 move_start:     owed <= owed - 7'd1;
                 default:        owed <= owed;
-            endcase
-
-            (* parallel_case *)
-            case (1'b1)
-                track_probe:    turn <= GUARD;
-                out_end:        turn <= {2'b00, probe_taps} + GUARD;
-                probe_hit:      turn <= turn + GUARD;
-                move_start:     turn <= state[S_BACK] ? turn - 7'd1 : turn + 7'd1;
-                default:        turn <= turn;
             endcase
 
             if (free_seek)
@@ -861,10 +883,10 @@ module link_sweep #(
     always @(posedge clk or posedge rst)
         if (rst) begin
             probe_up     <= 1'b0;
-            probe_taps   <= 5'd4;
+            half         <= HALF[5:0];
+            fix          <= 8'd0;
             centre_steps <= 7'd0;
             seek_second  <= 1'b0;
-            grazed       <= 1'b0;
             wrap_up      <= 1'b0;
             group_start  <= 1'b0;
         end else begin
@@ -872,22 +894,24 @@ module link_sweep #(
 
             if (free_seek) begin
                 probe_up     <= 1'b0;
-                probe_taps   <= result_now[4:0];
-                centre_steps <= result_now[11:5];
+                half         <= result_now[5:0];
+                centre_steps <= result_now[12:6];
                 seek_second  <= 1'b0;
             end else if (free_track) begin
-                probe_up   <= visit_now[21];
-                probe_taps <= visit_now[20:16];
-            end else if (back_end)
+                probe_up <= visit_now[30];
+                half     <= visit_now[29:24];
+            end else if (back_end || side_swap)
                 probe_up <= ~probe_up;
+
+            // The sweep has just measured the eye, or an edge was met where the line had
+            // room to put the centre its half eye away from it
+            if (free_seek || probe_hit && !back_short)
+                fix <= epoch;
+            else if (free_track)
+                fix <= visit_now[23:16];
 
             if (seek_centre)
                 seek_second <= 1'b1;
-
-            if (track_probe)
-                grazed <= 1'b0;
-            else if (probe_hit)
-                grazed <= 1'b1;
 
             if (track_wrap)
                 wrap_up <= tap_low;
@@ -898,7 +922,7 @@ module link_sweep #(
     // right in the next control cycle, where the receivers use them. The sweep's first
     // move comes crossings after the state changes. scan_first is made in the control's
     // cycle from the count it leaves behind, since the receivers take it in cycle 2.
-    wire probing_now = state[S_OUT] || state[S_DWELL] || state[S_BACK] && !grazed;
+    wire probing_now = state[S_OUT] || state[S_DWELL] || state[S_BACK];
 
     always @(posedge clk) begin
         group_moving <= state[S_SCAN];

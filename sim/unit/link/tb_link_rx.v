@@ -79,7 +79,9 @@ module tb_link_rx;
     wire        command_position, command_start, group_start, group_moving, scan_first;
     wire        line_move, line_direction, probe_armed, verify_count;
 
-    link_sweep #(.N(1)) u_sweep (
+    // The bench drifts faster than the design follows, so its drift tick is 64 times
+    // shorter (8 ps/us followed)
+    link_sweep #(.N(1), .DRIFT_TICK(125)) u_sweep (
         .clk(clk), .rst(rst), .xnum_low(xnum[3:0]), .lcyc(lcyc), .run(run),
         .boundary(boundary), .retrain_value(retrain), .auto_value(auto_train),
         .link_mode(link_mode), .link_violation(link_violation), .link_clean(link_clean),
@@ -226,36 +228,17 @@ module tb_link_rx;
     reg     shift_known = 1'b0;
     integer writes = 0, valid_writes = 0, invalid_aligned = 0, data_checked = 0;
     integer parity_passed = 0;
-    integer probe_passed = 0;
+    integer unflagged = 0;
 
-    // Far-tap exposure over the last 15 link cycles, about the life of a frame from its
-    // first sample to its write
-    reg [14:0] far_tap = 15'd0;
-    // While a probe is out, the dwell and the first taps either side of it are far
-    // The controller leads the receiver's delay line by a cycle. remaining counts the
-    // move under way, and excursion the taps that the probe went out.
-    wire       in_out   = u_sweep.state[u_sweep.S_OUT];
-    wire       in_dwell = u_sweep.state[u_sweep.S_DWELL];
-    wire       in_back  = u_sweep.state[u_sweep.S_BACK];
-    wire [6:0] remaining = u_sweep.owed + {6'd0, u_sweep.move};
-    reg  [4:0] excursion = 5'd0;
+    // Measurements: each one that starts, and each one that meets an edge
+    integer measurements = 0, edges_met = 0;
 
-    always @(posedge clk)
-        if (u_sweep.state[u_sweep.S_TRACK])
-            excursion <= 5'd0;
-        else if (in_out && u_sweep.move)
-            excursion <= excursion + 5'd1;
-
-    wire       probing = in_out || in_dwell || in_back;
-    wire       far_now = in_dwell ||
-                         in_out && remaining <= 7'd3 ||
-                         in_back && excursion + 5'd3 >= u_sweep.probe_taps &&
-                         remaining + 7'd3 >=
-                         {2'b00, u_sweep.probe_taps} + (u_sweep.grazed ? 7'd16 : 7'd0);
-    wire       probe_exposed = |far_tap;
-
-    always @(posedge clk)
-        far_tap <= {far_tap[13:0], probing && far_now};
+    always @(posedge clk) begin
+        if (u_sweep.track_probe)
+            measurements = measurements + 1;
+        if (u_sweep.probe_hit)
+            edges_met = edges_met + 1;
+    end
     integer expect_u, xabs;
     reg [3:0] expect_tag;
     reg aligned_q = 1'b0;
@@ -330,14 +313,13 @@ module tb_link_rx;
                                      wdata[9:0], sent[expect_u % 4096],
                                      ^wdata[9:0] ? " (parity error)" : "");
                         // A parity error is passed on for the demultiplexer to count. A
-                        // frame sampled at a probe's far tap can carry an even number of
-                        // errors; those are counted and bounded at the end.
+                        // changed frame with good parity is an undetected error.
                         if (^wdata[9:0])
                             parity_passed = parity_passed + 1;
-                        else if (wdata[9:0] != sent[expect_u % 4096] && probe_exposed)
-                            probe_passed = probe_passed + 1;
-                        else
-                            check(wdata[9:0] == sent[expect_u % 4096], "frame data bit-exact");
+                        else if (wdata[9:0] != sent[expect_u % 4096])
+                            unflagged = unflagged + 1;
+                        check(^wdata[9:0] || wdata[9:0] == sent[expect_u % 4096],
+                              "frame data bit-exact");
                     end
                 end else begin
                     check(wdata[9:0] == 10'd0, "invalid frame is zero");
@@ -558,10 +540,10 @@ module tb_link_rx;
         wait_aligned(200);
         crossings(200);
 
-        $display("%0d writes, %0d valid, %0d frames compared, %0d invalid while aligned, %0d with parity errors, %0d with two errors from a probe, %0d receiver errors, final tap %0d",
-                 writes, valid_writes, data_checked, invalid_aligned, parity_passed, probe_passed,
-                 link_errors, tap);
-        check(probe_passed <= 4, "few frames with two errors at the probes");
+        $display("%0d writes, %0d valid, %0d frames compared, %0d invalid while aligned, %0d with parity errors, %0d changed without a flag, %0d measurements, %0d met an edge, %0d receiver errors, final tap %0d",
+                 writes, valid_writes, data_checked, invalid_aligned, parity_passed, unflagged,
+                 measurements, edges_met, link_errors, tap);
+        check(unflagged == 0, "no changed frame without a flag");
         check(reset_writes > 0, "writes seen in reset");
         $display("%0d checks", checks);
         if (errors == 0)
