@@ -171,3 +171,32 @@ Second review
        with the current tag every crossing, and invalid frames never count as tag
        errors.
      - ``sim/unit/link`` receiver test, top-level testbench scenario ``resets``.
+
+Changes after the reviews
+-------------------------
+
+Later changes to the architecture were reviewed in the same way, and their rows follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N7
+     - A drift probe that meets the eye edge samples on it with live frames. A frame
+       with two bit errors and good framing passes parity, and the changed tower can
+       make a false candidate (0 to 2 such frames per 2 ns of drift in the receiver
+       test).
+     - High
+     - Link tracking passes frames only from the centre of the eye. The edges are
+       found by measurements whose frames are all written invalid, from the crossing
+       in which the line leaves the centre until four crossings after it is back,
+       and a measurement is due before the drift at the followed rate of 0.125 ps/us
+       can bring an edge within 8 taps of the centre (``timing.rst``).
+     - ``sim/unit/link`` receiver runs, which fail on any changed frame with good
+       parity, and the receiver drift test over the whole line and back in both
+       directions at 0.125 ps/us.

@@ -96,6 +96,13 @@ The receiver drift test uses the followed rate of 0.125 ps/us. It drifts every l
 over the whole line (3.2 ns) and back in both directions and counts the frames that
 reach the ring changed without being flagged, which must be zero.
 
+We ran the receiver testbench with this drift scaled 64 times, at 8 ps/us with
+``DRIFT_TICK`` at 125, over 3.3 ns and back in both directions, with 12 and 30 ps rms
+jitter (79-tap eyes). No frame reached the ring changed without a flag, 17 to 20
+measurements were made and 8 to 11 of them met an edge, and the smallest distance from
+a passed sample to a bit edge was at least 150 ps. At twice that rate the centre reached the
+edge, and 19 and 30 frames passed changed with good parity before the link was lost.
+
 Drift faster than 0.125 ps/us can bring an edge onto the centre before the measurement
 is due. Frames passed from the centre then carry errors: single errors are flagged by
 parity and counted, frames with two errors can pass, and four framing errors in a row

@@ -94,7 +94,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Seed stage alone | 104.8 to 109.4 MHz out of context on three seeds against 133 (106.4 to 111.4 before the window cut of fc2802e); the worst stage is the 2x2 sums and their compares, three carry chains in one cycle |
 | Crossing of the data | frames are taken to arrive one crossing after the bunch crossing that they carry (`ARRIVAL_LAG` in `tau_top.v`); cabling with another delay needs this made a register |
 | Training time | all 18 links of a side align 81.7 us after configuration, since one controller per side serves them in turn |
-| Tracking | a drift probe that meets the eye edge can pass a frame with two bit errors, which parity misses (0 to 2 per 2 ns of drift in the receiver test) |
+| Tracking | frames are passed only from the eye centre, and the edge measurements write theirs invalid (about 40 frames per measurement, every 1.8 ms at the assumed 35-tap eye). The drift followed is 0.125 ps/us, 1.25 times the assumed 0.1 ps/us, and a faster drift can bring an edge onto the centre, where frames with two bit errors pass parity (`doc/timing.rst`). The receiver runs drift at 8 ps/us with the drift tick scaled to match |
 | Reference switch | a LUT on the raw clock pins replaces the DCSC that nextpnr cannot route; it is only switched under PLL reset, and it is not simulated as a glitching mux |
 | Gearing reset release | the IDDRX2F gearing leaves reset while its edge clock runs, and the oscillator-domain divider reset reaches the local reset copies through the clock crossing list only |
 | Preset selection | the preset set is the geographic slot number modulo 4 |
