@@ -414,6 +414,7 @@ module link_sweep #(
     reg [5:0] half;
     reg [7:0] fix;
     reg       due;
+    reg       met;
     reg [6:0] centre_steps;
     reg [3:0] position;
     reg [4:0] start_bit;
@@ -885,6 +886,7 @@ module link_sweep #(
             probe_up     <= 1'b0;
             half         <= HALF[5:0];
             fix          <= 8'd0;
+            met          <= 1'b0;
             centre_steps <= 7'd0;
             seek_second  <= 1'b0;
             wrap_up      <= 1'b0;
@@ -904,11 +906,20 @@ module link_sweep #(
                 probe_up <= ~probe_up;
 
             // The sweep has just measured the eye, or an edge was met where the line had
-            // room to put the centre its half eye away from it
+            // room to put the centre its half eye away from it. A measurement that met
+            // no edge leaves the receiver due, with its age held so that the tick count
+            // cannot wrap past it.
             if (free_seek || probe_hit && !back_short)
                 fix <= epoch;
             else if (free_track)
                 fix <= visit_now[23:16];
+            else if (back_end && !met)
+                fix <= epoch - {2'b00, due_after};
+
+            if (track_probe)
+                met <= 1'b0;
+            else if (probe_hit)
+                met <= 1'b1;
 
             if (seek_centre)
                 seek_second <= 1'b1;
