@@ -208,7 +208,9 @@ in ``timing.rst``). While the controller has a receiver in a measurement it hold
 ``probe_armed`` for it, and the receiver writes every frame invalid from the crossing
 in which it sees ``probe_armed`` until four crossings after it falls. The four
 crossings cover a frame's way from the pin through the gearing and the retiming
-registers to its write, two to three crossings.
+registers to its write, two to three crossings. Only framing errors at the centre
+count towards the four in a row that lose the link, while the error count
+(``LINK_ERR``) also takes the frames with errors that a measurement meets at an edge.
 
 The plan relies on the timebase's count of link cycles: the control's cycle always
 comes two cycles after a cycle 2, because ``lcyc`` only restarts early when the link
