@@ -30,3 +30,24 @@ out of delivery for its 83 moves and the 16-frame check. The first three rows ar
 the committed design. The 16 ps/us rows were run one step earlier, before the way back
 from an edge met was made two taps longer, and were not repeated. That step raised the
 smallest distance in the first two rows from 107.8 and 110.9 ps.
+
+## Other checks on the committed design
+
+`make -C sim/unit/link run` passes, with all four receiver runs at 0 changed frames
+with good parity and 2 to 5 measurements each. `tb_link_side` aligns all 18 links 3,272
+crossings after the configuration, as before the change. `make -C sim/tb run` passes
+all seven sets with the same check counts as before (1,269, 777, 173, 330, 649, 357 and
+814) and a latency of 19 crossings from the earliest link in every pass. Its 79-tap
+eyes are due for a measurement 6.2 ms after a fix, so its runs met none.
+
+One side's receivers and controller after `synth_ecp5 -nowidelut` (pin cells cut out,
+as in the out-of-context run):
+
+| Cells | Before | After |
+|---|---|---|
+| LUT4 | 4,473 | 4,474 |
+| CCU2C | 425 | 451 |
+| TRELLIS_DPR16X4 | 36 | 42 |
+| TRELLIS_FF | 2,884 | 2,943 |
+
+`make synth-check` passes on the whole design (55,427 LUT sites, 31,950 flops).
