@@ -38,7 +38,8 @@ with good parity and 2 to 5 measurements each. `tb_link_side` aligns all 18 link
 crossings after the configuration, as before the change. `make -C sim/tb run` passes
 all seven sets with the same check counts as before (1,269, 777, 173, 330, 649, 357 and
 814) and a latency of 19 crossings from the earliest link in every pass. Its 79-tap
-eyes are due for a measurement 6.2 ms after a fix, so its runs met none.
+eyes are due for a measurement 6.2 ms after a fix, longer than its runs after training,
+so none is expected there (this was not traced).
 
 One side's receivers and controller after `synth_ecp5 -nowidelut` (pin cells cut out,
 as in the out-of-context run):
@@ -50,4 +51,6 @@ as in the out-of-context run):
 | TRELLIS_DPR16X4 | 36 | 42 |
 | TRELLIS_FF | 2,884 | 2,943 |
 
-`make synth-check` passes on the whole design (55,427 LUT sites, 31,950 flops).
+`make synth-check` passes on the whole design at commit 214913c (55,427 LUT sites,
+31,950 flops). The later hold of the due age (one flop and a subtraction per side) was
+synthesized only in the side table above.
