@@ -102,6 +102,9 @@ jitter (79-tap eyes). No frame reached the ring changed without a flag, 17 to 20
 measurements were made and 8 to 11 of them met an edge, and the smallest distance from
 a passed sample to a bit edge was at least 150 ps. At twice that rate the centre reached the
 edge, and 19 and 30 frames passed changed with good parity before the link was lost.
+At the followed rate itself (53 ms per run, both directions) none passed either, the
+smallest distance was 148 ps, and 0.07% of the frames were written invalid, wraps
+included.
 
 Drift faster than 0.125 ps/us can bring an edge onto the centre before the measurement
 is due. Frames passed from the centre then carry errors: single errors are flagged by

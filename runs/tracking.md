@@ -22,6 +22,16 @@ smallest distance from a sample whose frame was passed to the nearest bit edge.
 | up, at 16 ps/us | 12 | 1 (1) | 30 | 0.2 | 12,136 | 167 |
 | down, at 16 ps/us | 12 | 1 (1) | 19 | 0.1 | 12,133 | 135 |
 
+The same bench also ran at the followed rate itself, 0.125 ps/us with `DRIFT_TICK` at
+8,000, 53 ms of simulated time per run (about 80 minutes each), from the design one
+step before the hold of the due age, which changes nothing in runs where the edges are
+met:
+
+| Run | Measurements (met an edge) | Changed, good parity | Smallest distance (ps) | Valid frames | Invalid while aligned |
+|---|---|---|---|---|---|
+| up, then back | 19 (10) | 0 | 148.0 | 2,111,683 | 1,524 |
+| down, then back | 18 (9) | 0 | 164.6 | 2,111,438 | 1,463 |
+
 At the followed rate no changed frame passed unflagged. At twice the rate the edge
 reached the centre between measurements, frames with two errors passed, and the link
 was lost and retrained, as `doc/timing.rst` says for drift above the rate. The frames
