@@ -238,8 +238,7 @@ Each row names a check that fails on the design before the fix.
      - The lag is counted to the crossing in which the receiver writes the frame
        into the ring, two crossings after the window that gives its tag, which is
        where the 2 comes from (``design.rst``). The field is 6 bits, lags 0 to 63.
-     - Derivation in ``design.rst``, ``runs/arrival-lag.md``, scenario ``lag`` (not
-       run yet).
+     - Derivation in ``design.rst``, ``runs/arrival-lag.md``, scenario ``lag``.
    * - N3.2
      - Measured from three ``bcn`` bits, a lag 8 crossings away from the register's
        value passed timing-in, and every accept then read the data of another
@@ -256,8 +255,7 @@ Each row names a check that fails on the design before the fix.
      - Low
      - The stamp is ``(bcn - L - 9) mod 3564``, as the calibration computes it, and
        the check after timing-in requires agreement on every entry.
-     - ``sim/unit/trig`` calibration test over the orbit's wrap, scenario ``lag``
-      .
+     - ``sim/unit/trig`` calibration test over the orbit's wrap, scenario ``lag``.
    * - N4
      - A board in crate 9, or in slot 0, 1 or 22 to 31 of any crate, loads preset
        ``slot mod 4``, trained for a region that it does not serve, and sends
@@ -340,3 +338,17 @@ Each row names a check that fails on the design before the fix.
      - Top-level testbench short set and ``relock`` with gearbox models that start at
        an unknown word phase when released with the edge clock running, run on a copy
        with those models applied (``runs/relock-check.md``).
+   * - N7
+     - A drift probe that meets the eye edge samples on it with live frames. A frame
+       with two bit errors and good framing passes parity, and the changed tower can
+       make a false candidate (0 to 2 such frames per 2 ns of drift in the receiver
+       test).
+     - High
+     - Link tracking passes frames only from the centre of the eye. The edges are
+       found by measurements whose frames are all written invalid, from the crossing
+       in which the line leaves the centre until four crossings after it is back,
+       and a measurement is due before the drift at the followed rate of 0.125 ps/us
+       can bring an edge within 8 taps of the centre (``timing.rst``).
+     - ``sim/unit/link`` receiver runs, which fail on any changed frame with good
+       parity, and the receiver drift test over the whole line and back in both
+       directions at 0.125 ps/us.

@@ -98,7 +98,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Seed stage alone | 104.8 to 109.4 MHz out of context on three seeds against 133 (106.4 to 111.4 before the window cut of fc2802e); the worst stage is the 2x2 sums and their compares, three carry chains in one cycle |
 | Crossing of the data | frames are taken to arrive one crossing after the bunch crossing that they carry (`ARRIVAL_LAG` in `tau_top.v`); cabling with another delay needs this made a register |
 | Training time | all 18 links of a side align 81.7 us after configuration, since one controller per side serves them in turn |
-| Tracking | a drift probe that meets the eye edge can pass a frame with two bit errors, which parity misses. The side drift test (`make -C sim/unit/link drift`, all 18 links over the 3.2 ns line and back at 27.8 ps/us) lets 150 frames reach the rings changed without a flag and loses alignment 38 times, because one link's retraining stops the tracking of the other 17 (`runs/link-drift.md`). It is a known miss (`unit-link-drift` in `flow/run_tests.py`) |
+| Tracking | frames are passed only from the eye centre, and the edge measurements write theirs invalid (about 40 frames per measurement, every 1.8 ms at the assumed 35-tap eye). The drift followed is 0.125 ps/us, 1.25 times the assumed 0.1 ps/us, and a faster drift can bring an edge onto the centre, where frames with two bit errors pass parity (`doc/timing.rst`). The receiver runs drift at 8 ps/us with the drift tick scaled to match |
 | Reference switch | a LUT on the raw clock pins replaces the DCSC that nextpnr cannot route. The testbench gives it a runt pulse at every switch and fails a run that switches it with a PLL out of reset; `clockloss` (5 switches) and `glitch` (1 switch) make every switch under PLL reset and pass (`runs/gearing-start.md`) |
 | Gearing reset release | the IDDRX2F and ODDRX2F gearings leave reset while their edge clock runs, so their word phase is not fixed. With the cell models drawing it, the short set fails in `r1` (the ring read offset varies between power-ups, and at one phase no offset reaches every link), and in every set because the four output pairs come up two bits apart (`runs/gearing-start.md`) |
 | Gearing start | the IDDRX2F and ODDRX2F resets come straight from the sequencer, unretimed, and are released only while the edge clock is stopped; no timing report covers that path |
