@@ -9,11 +9,9 @@ through ``stat_sync`` and, for the link sides, ``stat_words`` (``units.rst``), s
 host access never waits for a fast domain and always completes within a fixed time,
 even while a domain is in reset or its clock is missing.
 
-The sequencer owns every reset and the clocking primitives. It locks both PLLs on
-the bunch clock (or on the oscillator while the bunch clock is missing), sets the
-edge-clock divider phase, starts the crossing counters and releases the domains in a
-fixed order. Any lost clock, lost lock or domain reset sends it through the same
-resume sequence.
+The sequencer in the oscillator domain owns every reset and the clocking primitives.
+Its states, the release order and the resume after a clock loss, a lock loss or a
+domain reset are in ``clocks.rst``.
 
 Top-level ports
 ---------------
@@ -23,18 +21,19 @@ Pins, banks and I/O standards are in ``pinout.rst``. One oscillator cycle is 25 
 =====================  ===  =====  =============================================================
 Port                   Dir  Width  Behaviour
 =====================  ===  =====  =============================================================
-``clk_bunch``          in   1      40 MHz bunch clock. Feeds the DCSC, and through a DCCA the
-                                   bunch domain. It counts as lost after ``LOSS_TIME`` oscillator
-                                   cycles without an edge and as back after ``RETURN_TIME`` with
-                                   edges.
+``clk_bunch``          in   1      40 MHz bunch clock. Feeds the PLL reference switch, and
+                                   through a DCCA the bunch domain. It counts as lost after
+                                   ``LOSS_TIME`` oscillator cycles without an edge and as back
+                                   after ``RETURN_TIME`` with edges.
 ``clk_osc``            in   1      40 MHz oscillator. Must always run.
 ``lnk_l``, ``lnk_r``   in   18     Link frames at 480 Mb/s (``formats.rst``). Ignored while the
                                    side's link domain is in reset.
-``out_p``              out  4      Output frames at 480 Mb/s. Idle frames from the release of the
-                                   serializer reset until traffic is enabled, whenever the
-                                   array or right link domain is in reset, and while the board
-                                   has no parameter set (Presets). No framing while the
-                                   PLLs are in reset or the divider phase is being set.
+``out_p``              out  4      Output frames at 480 Mb/s. Static from sequencer state 1
+                                   until the serializers are released in state 5, then idle
+                                   frames until the calibration has refilled, 12 crossings
+                                   after the start. Idle frames also whenever the array or
+                                   right link domain is in reset and while the board has no
+                                   parameter set (Presets).
 ``l1a``, ``bcr``       in   1      Sampled in the I/O cell on the falling edge of the bunch clock
                                    and taken into the bunch domain on the next rising edge, so a
                                    pulse launched on a rising edge counts in the crossing that the
@@ -51,7 +50,7 @@ Port                   Dir  Width  Behaviour
 ``vme_d``              io   16     D15 to D0. Driven only while ``vme_buf_dir`` is high.
 ``ro_d``, ``ro_dav``   out  21     Readout frames and data-available flag, one per bunch-clock
                                    cycle (``formats.rst``), launched from ODDRX1F cells on the
-                                   rising edge. ``ro_dav`` is low while the bunch domain is in
+                                   rising edge. Both are low while the bunch domain is in
                                    reset.
 ``ro_strobe``          out  1      Low in the first half of every bunch-clock cycle and high in
                                    the second, from an ODDRX1F like the data, so it rises in the
@@ -106,8 +105,10 @@ Register map
 
 Addresses are word addresses (A18 to A1). Registers fill the bottom 4k words, one
 256-word block per domain, and the memory windows lie above them. Reads of unused
-addresses return 0 (0xDEAD in the block of a down domain) and writes to them are
-ignored. Bits not listed read as 0.
+addresses return 0 (0xDEAD in the block or window of a down domain) and writes to them
+have no effect, except that a write into the block or window of a down domain is counted
+as dropped like any other. Bits not listed read as 0, and writes to read-only registers
+other than the counters have no effect.
 
 =====================  ======  ===================================
 Words                  Domain  Contents
@@ -135,7 +136,7 @@ Word     Name          Access  Reset     Bits
 0x001    VERSION       R       0x0100    15:8 major, 7:0 minor
 0x002    GEO           R       pins      4:0 slot, 8:5 crate
 0x003    SCRATCH       RW      0         15:0
-0x004    SEQ           R       0x0020    3:0 sequencer state (below), 5 reference is the
+0x004    SEQ           R       0x0020    3:0 sequencer state (``clocks.rst``), 5 reference is the
                                          oscillator, 6 traffic enabled, 7 preset loaded
                                          since power-up, 8 no preset for this geographic
                                          address (reset 0x0120 then)
@@ -149,7 +150,8 @@ Word     Name          Access  Reset     Bits
                                          ``a``, ``b``), 4 write dropped, 5 bus timeout,
                                          6 clock loss, 7 lock loss
 0x007    RESET         W       0         write 1 to reset a domain: 0 ``ll``, 1 ``lr``,
-                                         2 ``a``, 3 ``b``
+                                         2 ``a``, 3 ``b``. Any of bits 0 to 2 resets all
+                                         three fast domains (Domain resets). Reads 0.
 0x010    DROPPED       R/WC    0         writes dropped because their domain was down
 0x011    LOSSES        R/WC    0         bunch-clock losses
 0x012    RELOCKS       R/WC    0         completed PLL locks, power-up included
@@ -164,7 +166,8 @@ Word     Name          Access  Reset     Bits
 0x022    LOCK_TIME     RW      100       15:0 microseconds that both LOCK outputs must stay
                                          high after the PLLs leave reset
 0x023    PHASE         RW      0         0 left, 1 right: the divider phase to keep (0 is
-                                         the phase that the link timebase reports as low)
+                                         the phase that the link timebase reports as low,
+                                         and the only one for operation, ``clocks.rst``)
 =======  ============  ======  ========  =================================================
 
 R/WC counters saturate at 0xFFFF and clear on any write. The clock monitor sees the
@@ -213,7 +216,8 @@ Word          Name         Access  Reset  Bits
 0x301         SEED_THR     RW      0      14:0 seed threshold
 0x302         BANK         RW      0      0 active bank; writing the other bank swaps
 0x303         LOAD         RW      0      write 4 target bank, 7:5 source (0 staging, 4 to
-                                          7 preset 0 to 3); read 3:0 sequence number, 4, 7:5
+                                          7 preset 0 to 3, 1 to 3 read staging as 0 does);
+                                          read 3:0 sequence number, 4, 7:5
 0x304         PLAY_MODE    RW      0      1:0 playback: 0 off, 1 once, 2 or 3 looping
 0x305         SPY_MODE     RW      0      1:0 spy: 0 off, 1 once, 2 or 3 looping
 0x306         START_X      RW      0      11:0 playback and spy start crossing
@@ -234,8 +238,10 @@ Word          Name         Access  Reset  Bits
 
 Every write of LOAD is a new command: the register file gives it the next sequence
 number, and the array domain runs a load whenever the number it receives differs from
-the last one it finished. When the array domain leaves reset it takes the number in
-its first configuration copy as already done, so a reset never replays a load.
+the last one it finished. The finished number survives an array reset, so a load that
+had finished is not run again, and a load that the reset cut short runs again from its
+start once the domain is up. The array domain's counts (0x310, 0x311, 0x313) restart
+from 0 at every reset of that domain.
 
 Readout (``b`` at 0x400)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,24 +369,34 @@ Requests that meet
    * - Playback mode set to 0
      - Live data from the next crossing boundary
    * - Domain reset requested during a resume
-     - The resume starts again from the PLL reset.
+     - The resume starts again from the PLL reset. In sequencer state 0 the request is
+       ignored, since the resume follows anyway.
+   * - Several faults in one cycle (clock loss, lock loss, step timeout, RESET write,
+       failed phase check)
+     - One resume. Only the first in the order of ``clocks.rst`` (Sequencer) is counted.
    * - BCR that does not fall at the wrap
      - BCR_ERR steps (after the first BCR since reset), ``bcn`` is cleared and the
        sequencer issues a new start without any reset. Traffic stays enabled.
-
-Crossing counters and the start
--------------------------------
-
-``bcn`` is 0 in the crossing after the one in which BCR is sampled. On a start
-request the bunch timebase waits for the next crossing whose ``xcnt`` is even, toggles
-``start_t`` on the edge that begins it, and on the same edge loads ``start_xcnt`` and
-``start_bcn`` with the ``xcnt`` and ``bcn`` of that crossing. A fast domain reads them
-only after catching the toggle half a crossing later, so they are stable by then.
-
-While the sequencer holds the fast domains in reset it also parks ``start_t`` at 0,
-and it releases a fast domain only after it has seen ``start_t`` low. Every fast
-domain therefore leaves reset with ``start_t`` low, and the first change it sees is a
-real start.
+   * - Host retrain while the sequencer's retrain waits for its copy, or the reverse
+     - One retrain if both reach the side in the same copy, two otherwise. The retrain
+       count steps by two either way.
+   * - Counter read in the cycle of a counter event
+     - The read gives the count before the event.
+   * - Staging word written while a LOAD from staging reads it
+     - The word loaded from that address is undefined, since the two ports of the block
+       RAM run on different clocks. The host must wait for the load done number before
+       writing staging again.
+   * - Playback entry written in the cycle in which playback reads it
+     - The entry played in that crossing is undefined. Other entries are not affected.
+   * - Spy entry read in the cycle in which the spy writes it
+     - The word read is undefined. A recording that has finished (spy done, ARRAY_STAT
+       bit 7) reads back stable.
+   * - Array domain reset during a load
+     - The load is cut short and runs again from its start once the domain is up. The
+       bank holds a mix of old and new words until then.
+   * - SYSRESET* during an access
+     - DTACK* is released or never driven, and every register returns to its reset
+       value.
 
 Timing-in
 ---------
@@ -456,8 +472,8 @@ any         0, 1,       none
             22 to 31
 ==========  ==========  ==========  ===================
 
-For an address with a set, SEQ bit 8 is clear and the preset is loaded in state 13
-as before. For an address without one, SEQ bit 8 is set, state 13 loads nothing, and
+For an address with a set, SEQ bit 8 is clear and the sequencer copies the preset in
+its state 13 (``clocks.rst``). For an address without one, SEQ bit 8 is set, state 13 loads nothing, and
 traffic is enabled as usual, so the host can reach the array domain. The output pairs
 send idle frames until the host has loaded a set into a bank with LOAD (from staging
 or from a preset) and then made that bank active with a BANK write that swaps. The
@@ -467,56 +483,6 @@ the calibration has refilled, 12 crossings, as after a start. A swap to a bank t
 the host has not loaded since SYSRESET* does not end the idle frames. Relocks and
 domain resets do not bring the idle frames back, because the record of the swap is
 kept in the oscillator domain, and only SYSRESET* or power-up clear it.
-
-Sequencer
----------
-
-All times below are at their defaults. A microsecond is 40 oscillator cycles.
-
-======  =============  ============================================================  ==================
-State   Name           Action                                                        Leaves when
-======  =============  ============================================================  ==================
-0       power-up       every reset asserted, oscillator selected                     after 16 cycles
-1       down           PLLs, all fast domains and the serializers in reset; start    500 us
-                       parked; the bunch domain is reset too after a clock loss or
-                       its own reset request
-2       switch         reference selected while the PLLs stay in reset               500 us
-3       lock           PLLs released; LOCK of both must stay high for LOCK_TIME      LOCK_TIME
-                       from the release
-4       phase          divider resync (below) until both sides report the chosen     phase right
-                       phase
-5       serializers    serializer reset released; idle frames flow                   4 cycles
-6       holdover       on the oscillator, waiting for the bunch clock                clock present
-7       bunch          bunch domain released                                         running, valid
-8       park           waits for ``start_t`` to read 0                               ``start_t`` low
-9       release        ``ll``, then ``lr`` 8 cycles later, then ``a``, then the      32 cycles
-                       park is lifted
-10, 11  start          start requested, then the request withdrawn                   handshake done
-12      configuration  waits until every fast domain holds a valid configuration     all valid
-13      preset         if the geographic address has a preset and no preset copy     load done
-                       has finished since power-up, LOAD from that preset into the
-                       active bank
-14      traffic        traffic enabled, both sides retrained                         1 cycle
-15      running        watches the clock, LOCK and reset requests; a BCR slip gives  fault
-                       a new start (10, 11) without a reset
-======  =============  ============================================================  ==================
-
-A bunch-clock loss in any state from 3 on (except holdover) goes to state 1 with the
-oscillator as the next reference, and counts a loss. A fall of either LOCK in any
-state after 3 goes to state 1 with the same reference. A wait in states 3, 4, 7, 8,
-10, 11, 12 or 13 that lasts 50 ms goes to state 1 and counts a timeout. A domain reset
-request from the host goes to state 1 from anywhere. The DCSC is kept in its
-multiplexer mode, because every switch is made with both PLLs in reset and the
-glitchless mode would wait for an edge of a clock that may be dead.
-
-The divider resync stops the side's ECLKSYNCB, resets its CLKDIVF, releases the reset
-and restarts the edge clock, four cycles per step, then waits 64 cycles for the link
-timebase to measure the phase. A side that reports the wrong phase is resynced again,
-and each such try counts in RETRIES. Only the wrong side is touched.
-
-Power-up runs states 0 to 6 on the oscillator, so idle frames flow early, and moves to
-the bunch clock as soon as it has been present for RETURN_TIME. A clock loss runs the
-same path from state 1.
 
 Domain resets
 -------------
@@ -538,22 +504,24 @@ three, and the counters are loaded again by the start.
      - DTACK* released, data not driven, every other domain in reset, PLLs in reset
      - registers to their reset values, then the power-up sequence
    * - ``ll``
-     - RESET bit 0, loss of the link PLL's lock, clock loss
+     - RESET bit 0, 1 or 2, either LOCK falling, clock loss, a step timeout, a failed
+       phase check
      - left link inputs ignored, host reads of ``ll``, ``lr`` and ``a`` return 0xDEAD
      - states 1 to 15, and the links retrain at the end
    * - ``lr``
-     - RESET bit 1, as ``ll``
+     - as ``ll``
      - as ``ll``, and the output pairs send idle frames from state 5 on
      - as ``ll``
    * - ``a``
-     - RESET bit 2, loss of the array PLL's lock, clock loss
+     - as ``ll``
      - output pairs idle from state 5 on, accepts give header-only events with flag 9,
        playback and spy stop
      - as ``ll``, and the preset copy is repeated only if it had not finished since
        power-up
    * - ``b``
      - RESET bit 3, clock loss
-     - ``l1a`` and ``bcr`` ignored, ``ro_dav`` low, accept numbers restart at 0
+     - ``l1a`` and ``bcr`` ignored, ``ro_d`` and ``ro_dav`` low, accept numbers restart
+       at 0
      - states 1 to 15 with the bunch domain released in state 7, and ``xcnt`` restarts
        from 0
    * - serializers
@@ -561,7 +529,6 @@ three, and the counters are loaded again by the start.
      - output pins static until state 5
      - released in state 5, before any other fast domain
 
-The bunch domain's reset follows the fast domains' by one oscillator cycle, so the
-fast domains are already in reset when ``start_t`` is cleared. During a clock loss the
-readout and accept counting stop with the bunch clock, and the host bus keeps
+The release order and the timing of each resume are in ``clocks.rst``. During a clock
+loss the readout and accept counting stop with the bunch clock, and the host bus keeps
 answering throughout.
