@@ -46,7 +46,8 @@ Net                     MHz  Source                              Phase to the bu
 ======================  ===  ==================================  =========================  ==================================
 
 Both PLLs have a 40 MHz PFD, the link PLL a 480 MHz VCO and the array PLL a 600 MHz
-VCO, within the ECP5 ranges (VCO 400 to 800 MHz, PFD 3.125 to 400 MHz). Every output
+VCO, within the ECP5 ranges (VCO 400 to 800 MHz, PFD 3.125 to 400 MHz), which
+``flow/iofreeze/check_io.py`` recomputes from the routed netlist. Every output
 divider has a phase of zero (CPHASE one less than DIV). The edge clock therefore has a
 rising edge on every rising edge of ``c40_l``, and the array clock on every second
 rising edge of ``c40_a``. The PLL sites are fixed in

@@ -6,8 +6,8 @@ most energetic seeds in its core, runs a quantized network on a window around ea
 and sends both candidates to the merger a fixed number of crossings later. This page
 derives the sizes and margins that the rest of the specification relies on. The bit
 formats are in ``formats.rst``, the module boundaries and the latency budget in
-``units.rst``, the registers and reset behaviour in ``interface.rst``, and the pins in
-``pinout.rst``.
+``units.rst``, the registers and what a reset does at the ports in ``interface.rst``, the
+clocks, resets and their sequence in ``clocks.rst``, and the pins in ``pinout.rst``.
 
 Data path
 ---------
@@ -163,23 +163,6 @@ with links spread over one crossing (read offset 5), and 20 crossings with cable
 that need a link offset of 2 (read offset 6), identical in every pass of a run. A
 read offset above this rule adds its excess to the latency, so the register's reset
 value of 6, safe for every offset, costs up to two crossings until timing-in has run.
-
-Clocks and crossings
---------------------
-
-The link PLL runs its VCO at 480 MHz and gives 240 MHz for both edge clocks (the right
-one through the edge-clock bridge) and 40 MHz. The array PLL runs at 600 MHz and gives
-100 MHz and 40 MHz. Both take their reference from a LUT that selects the bunch-clock
-pin or the oscillator pin. nextpnr cannot route a DCSC output, and the LUT can glitch,
-so the sequencer changes the selection only while both PLLs are held in reset.
-
-Every clock crossing of the design is listed in ``flow/crossings.tsv`` with the way it
-is synchronized and the bound on its routed delay, and ``flow/crossings.py`` checks
-each clock pair that nextpnr reports against it. Data cross between the link, array
-and bunch domains only through the tagged rings, the readout FIFOs (Gray pointers) and
-the held start counters. Configuration and status cross to and from the oscillator
-domain through ``cfg_sync`` and ``stat_sync``, whose data are held stable for at least
-two destination cycles before they are taken.
 
 Overlap
 -------

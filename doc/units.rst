@@ -39,37 +39,11 @@ Port                   Dir.    Width  Bank      Use
 Clock domains
 -------------
 
-======  ========  ===============================================  ==============
-Name    Freq.     Source                                           Reset
-======  ========  ===============================================  ==============
-``b``   40 MHz    bunch-clock pin through DCCA                     ``rst_b``
-``o``   40 MHz    oscillator pin                                   ``rst_o``
-``ll``  120 MHz   left CLKDIVF, from the left edge clock            ``rst_ll``
-``lr``  120 MHz   right CLKDIVF, from the right edge clock          ``rst_lr``
-``a``   100 MHz   array PLL CLKOP                                  ``rst_a``
-======  ========  ===============================================  ==============
-
-Every reset is active high, asserted asynchronously and released synchronously by a
-two-flop synchronizer in its own domain (``reset_sync``). The edge clocks
-``eclk_l`` and ``eclk_r`` (240 MHz) clock only IDDRX2F and ODDRX2F cells.
-``c40_l`` and ``c40_a`` are the 40 MHz outputs of the link and array PLLs, used only
-to capture the start (below).
-
-Crossing numbers and the start
-------------------------------
-
-The bunch domain keeps two counters: ``xcnt``, a 12-bit crossing count that wraps
-at 4,096, and ``bcn``, the bunch-crossing number in the orbit, cleared by BCR and
-wrapping at 3,564. On a start request from the sequencer it holds the current
-``xcnt`` and ``bcn`` in two registers, then toggles ``start_t`` from a flop on its
-rising edge at a crossing whose ``xcnt`` is even. Each fast domain captures
-``start_t`` in a flop clocked by the falling edge of its PLL's 40 MHz output, half a
-crossing from the launching edge, retimes it into its own clock and loads its own
-``xnum`` (and, in the array domain, ``bcn``) from the held registers, which are
-stable by then. ``xnum`` equals ``xcnt`` of the same crossing, and counters are
-loaded only by the start. Ring addresses and tags come from ``xnum``, the tag being
-``xnum[3:0]``. A BCR that does not fall where ``bcn`` wraps is counted, clears
-``bcn`` and makes the sequencer issue the start again.
+The five clock domains are ``b`` (bunch clock, 40 MHz), ``o`` (oscillator, 40 MHz),
+``ll`` and ``lr`` (left and right link clocks, 120 MHz) and ``a`` (array clock, 100 MHz),
+with the resets ``rst_b``, ``rst_osc``, ``rst_ll``, ``rst_lr`` and ``rst_a``. Their
+sources, phases and resets, the crossing counters ``xcnt``, ``bcn`` and ``xnum`` and the
+start that loads them are in ``clocks.rst``.
 
 Array-domain crossing slots
 ---------------------------
