@@ -50,9 +50,9 @@ VCO, within the ECP5 ranges (VCO 400 to 800 MHz, PFD 3.125 to 400 MHz), which
 ``flow/iofreeze/check_io.py`` recomputes from the routed netlist. Every output
 divider has a phase of zero (CPHASE one less than DIV). The edge clock therefore has a
 rising edge on every rising edge of ``c40_l``, and the array clock on every second
-rising edge of ``c40_a``. The PLL sites are fixed in
-the RTL: the link PLL on the upper-left site, which has dedicated routes to the left edge
-clocks, and the array PLL on the upper-right site. The right edge clock reaches bank 3
+rising edge of ``c40_a``. The PLL sites are fixed in the RTL: the link PLL on the
+upper-left site, which has dedicated routes to the left edge clocks, and the array PLL
+on the upper-right site. The right edge clock reaches bank 3
 through the edge-clock bridge, and nextpnr puts the right ECLKSYNCB on the bridge's own
 synchronizer, so each side keeps its own STOP and divider reset while one PLL and one
 ``c40_l`` serve both sides.
@@ -120,8 +120,8 @@ A BCR that does not fall where ``bcn`` wraps clears ``bcn``, counts in BCR_ERR (
 first BCR after a reset of the bunch domain) and makes the sequencer issue the start
 again, without any reset and with traffic left enabled.
 
-Crossings between clocks
-~~~~~~~~~~~~~~~~~~~~~~~~
+Clock crossings
+---------------
 
 Every clock crossing of the design is listed in ``flow/crossings.tsv`` with the way it is
 synchronized and the bound on its routed delay, and ``flow/crossings.py`` checks each
@@ -185,20 +185,20 @@ sides restart together.
 Sequencer
 ---------
 
-The sequencer runs in the oscillator domain with the defaults below (``rtl/ctrl/sequencer.v``
-and the registers LOSS_TIME, RETURN_TIME, LOCK_TIME and PHASE). A microsecond is 40
-oscillator cycles. The state reads in SEQ bits 3 to 0.
+The sequencer runs in the oscillator domain. Times are given at the defaults of its
+parameters (``rtl/ctrl/sequencer.v``) and of the registers LOSS_TIME, RETURN_TIME and
+LOCK_TIME, and a microsecond is 40 oscillator cycles. The state reads in SEQ bits 3 to 0.
 
 ======  =============  ============================================================  ==================
 State   Name           Action                                                        Leaves when
 ======  =============  ============================================================  ==================
 0       power-up       every reset asserted, oscillator selected                     after 16 cycles
-1       down           PLLs, fast domains and serializers in reset, start parked;    500 us
-                       the bunch domain is reset too after a clock loss or its
-                       own reset request
+1       down           PLLs, fast domains and serializers in reset, start parked.    500 us
+                       The bunch domain is reset too after a clock loss or its
+                       own reset request.
 2       switch         reference selected while the PLLs stay in reset               500 us
-3       lock           PLLs released; LOCK of both must stay high for LOCK_TIME      LOCK_TIME
-                       from the release
+3       lock           PLLs released. LOCK of both must stay high for LOCK_TIME      LOCK_TIME
+                       from the release.
 4       phase          gearing start and divider resync until both sides report      phase right
                        the chosen phase
 5       serializers    serializer reset released, idle frames flow                   4 cycles
@@ -214,8 +214,8 @@ State   Name           Action                                                   
                        has finished since power-up, LOAD from that preset into the
                        active bank
 14      traffic        traffic enabled, both sides retrained                         1 cycle
-15      running        watches the clock, LOCK and reset requests; a BCR slip gives  fault
-                       a new start (10, 11) without a reset
+15      running        watches the clock, LOCK and reset requests. A BCR slip gives  fault
+                       a new start (10, 11) without a reset.
 ======  =============  ============================================================  ==================
 
 In state 4 each side that needs it is started as follows, four oscillator cycles per
@@ -252,9 +252,9 @@ The output pins are static from state 1 until the serializers are released in st
 because the edge clock is stopped and the gearboxes are held in reset. The frames are
 idle from state 5 until the calibration has refilled, 12 crossings after the start, and
 are data frames from then on. The traffic enable does not reach the data path, so the
-frames turn to data before the checks of state 12, and a failing phase check comes about
-50 crossings after they have. Until the links have retrained, the data frames carry no
-candidates unless playback is on.
+frames turn to data before the checks of state 12. The phase check comes some 65
+crossings after the start, when the frames have been data for about 50 crossings. Until
+the links have retrained, the data frames carry no candidates unless playback is on.
 
 Power-up
 --------
@@ -273,7 +273,7 @@ Lock on the oscillator                          0 to 3       1.11 ms
 Gearing start, serializers released, idle       4, 5         1.11 ms
 frames on the output pairs
 Bunch clock present for RETURN_TIME, counted    6            at once
-from the oscillator-domain reset
+from the end of the oscillator-domain reset
 Lock on the bunch clock                         1 to 3       2.21 ms
 Gearing start, serializers, bunch domain,       4, 5, 7 to   2.22 ms
 release, start, configuration, phase check      12
@@ -297,8 +297,9 @@ and then the bunch domain. It locks on the oscillator, releases the serializers 
 idle frames flow, and waits in state 6. Once the bunch clock has been present for
 RETURN_TIME it runs states 1 to 15 on the bunch clock as at power-up, except that the
 preset is not copied again if a copy has already finished. ``xcnt`` restarts from 0, and
-``bcn`` is aligned again by the next BCR, which also starts the fast domains again. Settings, the preset record and the phase figure
-are kept in the oscillator domain, so nothing has to be written again.
+``bcn`` is aligned again by the next BCR, which also starts the fast domains again.
+Settings, the preset record and the phase figure are kept in the oscillator domain, so
+nothing has to be written again.
 
 For example, with the defaults and a bunch clock that stops for 1.5 ms:
 
@@ -306,7 +307,7 @@ For example, with the defaults and a bunch clock that stops for 1.5 ms:
 Time            Event
 ==============  ===============================================================
 0               last bunch-clock edge
-0.5 to 0.6 us   loss seen, state 1, LOSSES steps, output pins static
+about 0.5 us    loss seen, state 1, LOSSES steps, output pins static
 1.11 ms         locked on the oscillator (plus the lock time), idle frames
 1.5 ms          bunch clock back
 2.5 ms          present for RETURN_TIME, state 1 with the bunch clock as reference
@@ -370,7 +371,9 @@ the position never wraps. With the link PLL 0.15 ns behind the bunch clock the e
 12.35 ns into the link frame and the link position is 2. It is 5 with the PLL 11.5 ns
 ahead and 0 with it 11.5 ns behind. Each probe rewrites its position in Gray code at the
 end of every frame, and the sequencer takes each bit through its own two-flop
-synchronizer, so a read that meets a change gives one of two neighbouring positions.
+synchronizer, so a read that meets a change gives one of two neighbouring positions. The
+probes have no reset and run whenever their clocks do, and a position belongs to the new
+crossing numbering from the first frame after the start.
 
 The host keeps the figure at the end of timing-in by writing PHASE_SEEN, which takes the
 positions of the running lock. Until then the first lock on the bunch clock after the
@@ -422,5 +425,6 @@ that the third rule names. These cases are left open:
   read before it is written, since the ring derivation leaves about 5 ns.
 - The array position keeps the even and odd variant, which uses one step of its window.
 - The board retries without limit. A PLL that came back at the same wrong phase at every
-  lock would keep the outputs idle, which PHASE_RETRIES shows. We chose this over resuming
-  at a phase that gives wrong candidates.
+  lock would keep the board relocking with no candidates on the outputs, which
+  PHASE_RETRIES shows. We chose this over resuming at a phase that gives wrong
+  candidates.
