@@ -249,12 +249,14 @@ counts a running clock as lost. The clock counts as present again once it has ru
 without such a gap for RETURN_TIME.
 
 The output pins are static from state 1 until the serializers are released in state 5,
-because the edge clock is stopped and the gearboxes are held in reset. The frames are
-idle from state 5 until the calibration has refilled, 12 crossings after the start, and
-are data frames from then on. The traffic enable does not reach the data path, so the
-frames turn to data before the checks of state 12. The phase check comes some 65
-crossings after the start, when the frames have been data for about 50 crossings. Until
-the links have retrained, the data frames carry no candidates unless playback is on.
+because the edge clock is stopped and the gearboxes are held in reset. From state 5 the
+frames are to be idle until traffic is enabled in state 14, so that nothing is sent from
+a lock that then fails its phase check. Note that the RTL does not do this yet. The
+synchronized traffic enable (``traffic_a`` of ``host_top``) is left unconnected in
+``tau_top``, so the frames turn to data 12 crossings after the start, once the
+calibration has refilled. The phase check comes some 65 crossings after the start, when
+the frames have been data for about 50 crossings. The links have not aligned again by
+then, so these frames carry no candidates unless playback is on.
 
 Power-up
 --------
@@ -284,8 +286,8 @@ Traffic enabled, both sides retrained           14, 15       links aligned
 
 The first lock on the bunch clock keeps a provisional phase figure for the relock check,
 and the host replaces it at the end of timing-in (``interface.rst``). The frames carry
-candidates once the links have aligned and a parameter set is in use (``interface.rst``,
-Presets).
+candidates once traffic is enabled, the links have aligned and a parameter set is in use
+(``interface.rst``, Presets).
 
 Resume after a clock loss
 -------------------------

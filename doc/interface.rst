@@ -30,10 +30,10 @@ Port                   Dir  Width  Behaviour
                                    side's link domain is in reset.
 ``out_p``              out  4      Output frames at 480 Mb/s. Static from sequencer state 1
                                    until the serializers are released in state 5, then idle
-                                   frames until the calibration has refilled, 12 crossings
-                                   after the start. Idle frames also whenever the array or
-                                   right link domain is in reset and while the board has no
-                                   parameter set (Presets).
+                                   frames until traffic is enabled (the RTL differs, see
+                                   ``clocks.rst``, Sequencer). Idle frames also whenever the
+                                   array or right link domain is in reset and while the board
+                                   has no parameter set (Presets).
 ``l1a``, ``bcr``       in   1      Sampled in the I/O cell on the falling edge of the bunch clock
                                    and taken into the bunch domain on the next rising edge, so a
                                    pulse launched on a rising edge counts in the crossing that the

@@ -98,6 +98,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Tracking | a drift probe that meets the eye edge can pass a frame with two bit errors, which parity misses (0 to 2 per 2 ns of drift in the receiver test) |
 | Reference switch | a LUT on the raw clock pins replaces the DCSC that nextpnr cannot route; it is only switched under PLL reset, and it is not simulated as a glitching mux |
 | Gearing reset release | the IDDRX2F gearing leaves reset while its edge clock runs, and the oscillator-domain divider reset reaches the local reset copies through the clock crossing list only |
+| Idle frames until traffic | the output frames are to stay idle until the sequencer enables traffic, but `traffic_a` of `host_top` is left unconnected in `tau_top`, so they turn to data 12 crossings after each start, before the configuration and preset steps; no check covers the frames between the start and the traffic enable (`doc/clocks.rst`, Sequencer) |
 | Preset selection | the preset set is the geographic slot number modulo 4 |
 | Arrival lag test | the `lag` scenario (lags of 0 to 3 crossings, ARRIVAL_LAG set at timing-in from the spy memory) fails on this RTL, which has no ARRIVAL_LAG register: lags 0, 2 and 3 give 108 differing output crossings and 265, 253 and 261 differing readout frames, at one latency of 19 (441 passed, 368 failed). It is a known miss in CI (`make -C sim/tb known`). On the RTL of commit 20f8794, which adds the register, it passes with 794 checks, and with 674 on `readout_one` at seeds 1 to 3 |
 | Preset table test | the `presets` scenario fails on this RTL, which picks the preset by slot mod 4: a mapped address of another slot gives the wrong set (33 differing output crossings), and an unmapped address leaves SEQ bit 8 clear and sends data instead of idle frames (684 passed, 97 failed). It is a known miss in CI. On the RTL of commit 20f8794, which adds the table, it passes with 781 checks |
