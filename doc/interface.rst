@@ -434,6 +434,9 @@ The steps are:
    which are the low ``bcn`` bits of the entry's output frame, must equal
    ``(c - 1) mod 8`` on every entry. Both numbers are bunch crossings of the same
    crossing, so they agree across the orbit's wrap too.
+6. Phase figure. A write to PHASE_SEEN keeps the PLL phases of the running lock as
+   the figure that the relock check compares every later lock with (``clocks.rst``,
+   Relock check). It is written only while the board runs on the bunch clock.
 
 For example, with ARRIVAL_LAG at its reset value 1, a recording might give SPY_BCN
 = 1,200 and the code 42 in entry 10. The board numbers that entry 1,210, the links
