@@ -226,8 +226,9 @@ A side that reports the wrong phase is started again on its own, and each such t
 counts in RETRIES. Both sides are started after every lock, and a try takes 76 cycles
 (1.9 us).
 
-Faults are checked in this order, and the first that applies decides the next state
-and is the only one counted:
+Faults are checked in this order. The first that applies decides the next state and is
+the only one counted, except that a failed phase check also counts beside a RESET write
+in the same cycle.
 
 ==================================================  ==============================  ==================
 Fault                                               Next state and reference        Counted in

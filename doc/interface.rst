@@ -373,7 +373,7 @@ Requests that meet
        ignored, since the resume follows anyway.
    * - Several faults in one cycle (clock loss, lock loss, step timeout, RESET write,
        failed phase check)
-     - One resume. Only the first in the order of ``clocks.rst`` (Sequencer) is counted.
+     - One resume, counted as ``clocks.rst`` (Sequencer) gives.
    * - BCR that does not fall at the wrap
      - BCR_ERR steps (after the first BCR since reset), ``bcn`` is cleared and the
        sequencer issues a new start without any reset. Traffic stays enabled.
