@@ -170,9 +170,8 @@ Word     Name          Access  Reset     Bits
                                          and the only one for operation, ``clocks.rst``)
 =======  ============  ======  ========  =================================================
 
-R/WC counters saturate at 0xFFFF and clear on any write. The clock monitor sees the
-bunch clock divided by eight, an edge every 100 ns, so the default loss time of 20
-cycles (500 ns) tolerates four missing edges.
+R/WC counters saturate at 0xFFFF and clear on any write. LOSS_TIME must be at least 5,
+and the clock monitor's timing is in ``clocks.rst`` (Sequencer).
 
 Links (``ll`` at 0x100, ``lr`` at 0x200)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
