@@ -367,6 +367,18 @@ Requests that meet
        mixed.
    * - Playback mode set to 0
      - Live data from the next crossing boundary
+   * - PLAY_MODE or SPY_MODE written with the value that it already holds
+     - No effect. Only a change of the value arms playback or a recording, so a second
+       recording in mode 1 needs a write of 0 first.
+   * - PLAY_MODE or SPY_MODE changed from one non-zero value to another while running
+     - Playback or recording stops at the next crossing boundary and is armed again,
+       starting with entry 0 at the next crossing whose ``xnum`` equals START_X.
+   * - START_X written while playback or a recording runs
+     - No effect on the running one. The next arming uses the new value.
+   * - Array domain reset with PLAY_MODE or SPY_MODE non-zero
+     - Playback and recording stop and are armed again once the timebase runs, so they
+       start anew with entry 0 at the next crossing whose ``xnum`` equals START_X, and
+       spy done is cleared.
    * - Domain reset requested during a resume
      - The resume starts again from the PLL reset. In sequencer state 0 the request is
        ignored, since the resume follows anyway.
