@@ -250,8 +250,10 @@ Word     Name          Access  Reset  Bits
 =======  ============  ======  =====  =======================================================
 0x400    RO_ENABLE     RW      0      0 accepts are taken
 0x401    LATENCY       RW      0      7:0 accept latency in crossings
-0x402    SLICES        RW      1      2:0 slice count
-0x403    SLICE_OFF     RW      0      2:0 slice offset
+0x402    SLICES        RW      1      2:0 slice count, 1 to 5 (0 is taken as 1, 6 and 7
+                                      as 5)
+0x403    SLICE_OFF     RW      0      2:0 slices before the accepted one (a value not
+                                      below the count is taken as the count less 1)
 0x410    ACCEPTS_LO    R       0      accepts 15:0; the read latches bits 19:16
 0x411    HIGH          R       0      3:0 bits 19:16 latched by the last read of 0x410 or
                                       0x412
@@ -360,6 +362,8 @@ Requests that meet
      - A header-only event with error flag 9
    * - Accept with RO_ENABLE clear
      - Ignored, with no event and no accept number
+   * - LATENCY, SLICES or SLICE_OFF written while accepts wait in the queue
+     - Every accept keeps the values in force in the crossing in which it was sampled.
    * - Playback mode written while live data flow
      - Playback replaces the aligned words of all 36 links from the first crossing
        boundary at which ``xnum`` equals START_X after the write, with entry 0 there and
