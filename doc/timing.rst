@@ -189,7 +189,7 @@ Start bit at our pin after the bunch-clock edge    22.9 to 23.7
 at our pin
 Change between relocks                             +-0.2         (assumed) PLL static phase error,
                                                                  unless CLKOP comes up a VCO period
-                                                                 off CLKOS (``design.rst``, Relock)
+                                                                 off CLKOS (``clocks.rst``, Relock check)
 Change between bitstreams                          up to 0.8     spread of the reference route over
                                                                  four seeds
 =================================================  ============  ====================================

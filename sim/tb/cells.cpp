@@ -182,7 +182,7 @@ void Pll::acquire(Tick now, bool keep_lock) {
     // board causes, lands at the moved error or back at the one from before the move, each
     // half the time, so a board that relocks after a failed phase check may need several
     // tries. That a lock can come back at the earlier phase is an assumption about the
-    // device (doc/design.rst, Relock).
+    // device (doc/clocks.rst, Relock check).
     if (!keep_lock) {
         if (!chance_seeded) {
             chance.seed(settings.seed * 1000003u + (uint64_t)index);

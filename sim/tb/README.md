@@ -148,7 +148,7 @@ new phase error set by a scenario (`relock`, `relock-fixed`) is taken by the nex
 Every lock after it that the board causes lands at the moved error or back at the one from
 before the move, each half the time (drawn from `--seed`), so a board that relocks after a
 failed phase check may need several tries. That a lock can come back at the earlier phase
-is an assumption about the device (`doc/design.rst`, Relock); a PLL that stayed at the
+is an assumption about the device (`doc/clocks.rst`, Relock check); a PLL that stayed at the
 moved phase would keep the board relocking with its outputs idle. Each CLKDIVF asks the
 harness on every reset whether its first edge comes on the first or the second ECLK edge (`--divider-start`). Each IDDRX2F and ODDRX2F released from reset while
 its edge clock runs asks for its word phase (`--gearing-start aligned`, `shifted` or
