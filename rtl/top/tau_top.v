@@ -102,7 +102,7 @@ module tau_top (
     wire [15:0]  vme_d_out;
 
     wire [1:0]   lcyc_ll, lcyc_lr;
-    wire         xlast;
+    wire         xlast, traffic_a;
     wire [2:0]   phase_probe_l, phase_probe_a;
 
     host_top u_host (
@@ -153,7 +153,7 @@ module tau_top (
         .cfg_a          (cfg_a),
         .cfg_valid_a    (cfg_valid_a),
         .stat_a         (stat_a),
-        .traffic_a      (),
+        .traffic_a      (traffic_a),
         .clk_b          (clk_b),
         .rst_b          (rst_b),
         .cfg_b          (cfg_b),
@@ -588,8 +588,9 @@ module tau_top (
 
     // Calibration and framing
 
-    // Frames stay idle while no parameter set has been given, and from a valid
-    // configuration without that flag on they refill as after a start.
+    // Frames stay idle while no parameter set has been given and until the sequencer
+    // enables traffic, which it does only after the phase check has passed, and from
+    // then on they refill as after a start.
     reg set_hold;
 
     always @(posedge clk_a or posedge rst_a)
@@ -602,7 +603,7 @@ module tau_top (
         .clk        (clk_a),
         .rst        (rst_a),
         .xlast      (xlast),
-        .arun       (arun && !set_hold),
+        .arun       (arun && !set_hold && traffic_a),
         .res0_valid (res0_valid),
         .res0_pos   (res0_pos),
         .res0_bank  (res0_bank),
