@@ -1474,6 +1474,10 @@ int main(int argc, char** argv) {
                 }
                 Options relock = options;
                 relock.board.divider_start = "alternate";
+                // A relock that moves both PLLs needs four locks on average before both are
+                // back (each comes back half the time), 1.2 ms each, so the domain may stay
+                // down well past the usual 6 ms
+                relock.ready_us = std::max(relock.ready_us, 20000.0);
                 record(Run(relock, plan, steps).execute());
             } else if (sc == "relock-fixed") {
                 // The EHXPLLL model puts its feedback edge back on the reference edge at every
