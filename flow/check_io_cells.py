@@ -5,7 +5,7 @@ import json
 import re
 import sys
 
-from hold_check import parse
+from sdf_paths import Timing
 
 TRIGGER_PORTS = [("l1a", None), ("bcr", None)]
 READOUT_PORTS = [("ro_d", i) for i in range(20)] + [("ro_dav", None), ("ro_strobe", None)]
@@ -150,8 +150,9 @@ def main():
     try:
         with open(args.routed) as handle:
             design = Design(top_module(json.load(handle)), args.clock)
-        arcs_min, cells_min, checks = parse(args.sdf, "min")
-        arcs_max, cells_max, setup_checks = parse(args.sdf, "max")
+        early_timing, late_timing = Timing(args.sdf, "min"), Timing(args.sdf, "max")
+        arcs_min, cells_min, checks = early_timing.arcs_in, early_timing.cell_arcs, early_timing.checks
+        arcs_max, cells_max, setup_checks = late_timing.arcs_in, late_timing.cell_arcs, late_timing.checks
     except (OSError, ValueError, KeyError, CheckError) as error:
         print("check_io_cells: cannot check: %s" % error, file=sys.stderr)
         return 1

@@ -9,6 +9,6 @@ lint_off -file "sim/cells/*"
 // same edge
 lint_off -rule SYNCASYNCNET -file "*rtl/*" -match "*rst*"
 
-// lane_hold's LUTs leave their unused inputs open, which nextpnr would otherwise route
+// hold_delay's LUTs leave their unused inputs open, which nextpnr would otherwise route
 // from the ground net
-lint_off -rule PINCONNECTEMPTY -file "*rtl/lane/lane_hold.v"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/common/hold_delay.v"

@@ -2,6 +2,7 @@
 rtl/common/cfg_sync.v
 rtl/common/copy_hold.v
 rtl/common/copy_reg.v
+rtl/common/hold_delay.v
 rtl/common/phase_probe.v
 rtl/common/reset_sync.v
 rtl/common/stat_sync.v
@@ -46,7 +47,6 @@ rtl/lane/lane_max.v
 rtl/lane/lane_mul.v
 rtl/lane/lane_tree.v
 rtl/lane/lane_wram.v
-rtl/lane/lane_hold.v
 rtl/lane/param_loader.v
 rtl/lane/param_store.v
 rtl/daq/playspy.v

@@ -15,7 +15,7 @@ DEVICE := --85k --package CABGA554 --speed 7
 PYTHON ?= python3
 
 LANE_RTL := $(addprefix rtl/lane/,lane_add.v lane_addx.v lane_chain.v lane_max.v lane_tree.v lane_mul.v lane_dsp.v \
-            lane_wram.v lane_hold.v lane_conv.v lane.v) rtl/common/copy_reg.v
+            lane_wram.v lane_conv.v lane.v) rtl/common/copy_reg.v rtl/common/hold_delay.v
 PARAM_RTL := rtl/lane/param_store.v rtl/lane/param_loader.v
 
 .PHONY: all lane param

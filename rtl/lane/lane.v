@@ -181,7 +181,7 @@ module lane #(
             copy_reg #(.W(29)) u_write (
                 .clk(clk), .d({hit[6 + j], hit[2*j + 1], hit[2*j], port_addr, port_data[23:0]}),
                 .q({wr_en, wr_addr_q, wr_data}));
-            lane_hold u_hold (.d(wr_addr_q), .q(wr_addr));
+            hold_delay u_hold (.d(wr_addr_q), .q(wr_addr));
 
             lane_conv u_conv (
                 .clk(clk), .x(win_x), .rd_addr({win_bank[j], issue_step[j]}), .ns(ns_q),
@@ -213,7 +213,7 @@ module lane #(
                     .clk(clk),
                     .d({hit[DENSE_W + 12*np + 4*dg +: 4], port_addr, port_data[11:0] ^ STORED}),
                     .q({wr_en[4*dg +: 4], wr_addr_q[2*dg +: 2], wr_data[12*dg +: 12]}));
-                lane_hold u_hold (.d(wr_addr_q[2*dg +: 2]), .q(wr_addr[2*dg +: 2]));
+                hold_delay u_hold (.d(wr_addr_q[2*dg +: 2]), .q(wr_addr[2*dg +: 2]));
                 copy_reg #(.W(2)) u_read (
                     .clk(clk), .d(address(tk[5])), .q(rd_addr[2*dg +: 2]));
             end
@@ -365,7 +365,7 @@ module lane #(
             copy_reg #(.W(19)) u_write (
                 .clk(clk), .d({hit[DENSE_B + n], port_addr, port_data[15:0]}),
                 .q({bias_wr_en, bias_wr_addr_q, bias_wr_data}));
-            lane_hold u_hold (.d(bias_wr_addr_q), .q(bias_wr_addr));
+            hold_delay u_hold (.d(bias_wr_addr_q), .q(bias_wr_addr));
             copy_reg #(.W(2)) u_read (.clk(clk), .d(address(tk[7])), .q(bias_rd_addr));
 
             lane_wram #(.W(16)) u_b (

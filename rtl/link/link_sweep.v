@@ -235,9 +235,12 @@ module link_sweep #(
                              judged_clean ? judged_low_now : judged_run[0],
                              best_next};
 
+    wire [4:0] judged_address;
+    hold_delay #(.W(5)) u_hold_runs (.d(judged_index), .q(judged_address));
+
     always @(posedge clk)
         if (judged)
-            runs[judged_index] <= stepped;
+            runs[judged_address] <= stepped;
 
     // Seek from tap 127
     // The first move goes down to the end of the best run, and the second on down to
@@ -396,11 +399,15 @@ module link_sweep #(
     reg [4:0]  visit_index;
     reg [30:0] visit_data;
 
+    wire [4:0] result_address, visit_address;
+    hold_delay #(.W(5)) u_hold_results (.d(result_index), .q(result_address));
+    hold_delay #(.W(5)) u_hold_visits (.d(visit_index), .q(visit_address));
+
     always @(posedge clk) begin
         if (loaded)
-            results[result_index] <= result;
+            results[result_address] <= result;
         if (visit_write)
-            visits[visit_index] <= visit_data;
+            visits[visit_address] <= visit_data;
         result_now <= results[current];
         visit_now  <= visits[current];
     end

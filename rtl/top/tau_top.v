@@ -336,7 +336,12 @@ module tau_top (
     // Crossings from the bunch crossing of a word to the ring slot that presents it.
     // The lag runs to the crossing of the ring write, which comes two crossings after
     // the one that gives the tag.
-    wire [6:0]   data_lag       = {4'd0, ring_offset} + {1'b0, arrival_lag} - 7'd2;
+    // Registered, since the sum would otherwise lie on the slice buffer's age compare.
+    // Both settings are static, and a change takes a cycle longer to arrive.
+    reg  [6:0]   data_lag;
+
+    always @(posedge clk_a)
+        data_lag <= {4'd0, ring_offset} + {1'b0, arrival_lag} - 7'd2;
 
     // Alignment rings
 

@@ -7,7 +7,7 @@ PYTHON ?= python3
 export TMPDIR := /tmp
 
 RTL := $(addprefix $(ROOT)/rtl/lane/,lane_add.v lane_addx.v lane_chain.v lane_max.v lane_tree.v lane_mul.v \
-       lane_dsp.v lane_wram.v lane_hold.v lane_conv.v lane.v param_store.v param_loader.v) $(ROOT)/rtl/common/copy_reg.v
+       lane_dsp.v lane_wram.v lane_conv.v lane.v param_store.v param_loader.v) $(ROOT)/rtl/common/copy_reg.v $(ROOT)/rtl/common/hold_delay.v
 CELLS := $(ROOT)/sim/cells/MULT18X18D.v ecp5_logic.v
 VFLAGS := --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
           -I$(YOSYS_DAT)/ecp5

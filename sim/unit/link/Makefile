@@ -2,11 +2,13 @@
 ROOT  := ../../..
 BUILD ?= build/link
 OUT   := $(ROOT)/$(BUILD)/sim
-RTL   := $(addprefix $(ROOT)/rtl/common/,sync_bit.v copy_reg.v reset_sync.v) \
+RTL   := $(addprefix $(ROOT)/rtl/common/,sync_bit.v copy_reg.v reset_sync.v hold_delay.v) \
          $(wildcard $(ROOT)/rtl/link/*.v)
 TIME  := $(ROOT)/rtl/trig/array_timebase.v
-CELLS := $(addprefix $(ROOT)/sim/cells/,DELAYF.v IDDRX2F.v CLKDIVF.v ECLKSYNCB.v)
-IVL   := iverilog -g2012 -Wall -Wno-timescale
+ECP5  := $(shell yosys-config --datdir)/ecp5
+CELLS := $(addprefix $(ROOT)/sim/cells/,DELAYF.v IDDRX2F.v CLKDIVF.v ECLKSYNCB.v) \
+         $(ROOT)/sim/unit/lane/ecp5_logic.v
+IVL   := iverilog -g2012 -Wall -Wno-timescale -I$(ECP5)
 
 # Receiver runs: phase of the stream, drift direction and the divider's start edge
 RX_RUNS := rx_base rx_down rx_odd rx_late
@@ -29,7 +31,7 @@ run: lint tb_demux tb_ring tb_ring_tag tb_link_count $(RX_RUNS) tb_link_side
 
 lint:
 	@for top in link_rx link_sweep link_timebase link_side link_ring demux link_count; do \
-	  verilator --lint-only -Wall --top-module $$top $(CELLS) $(RTL) || exit 1; \
+	  verilator --lint-only -Wall -Wno-SPECIFYIGN -I$(ECP5) --top-module $$top $(ROOT)/flow/lint.vlt $(CELLS) $(RTL) || exit 1; \
 	done; echo "lint clean"
 
 $(OUT)/%.vvp: %.v $(RTL) $(CELLS)
@@ -89,7 +91,7 @@ ooc:
 	@mkdir -p $(OOC)
 	cd $(ROOT) && TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/yosys.log -p " \
 	  read_verilog -DSYNTHESIS rtl/common/sync_bit.v rtl/common/copy_reg.v \
-	    rtl/common/reset_sync.v rtl/link/link_timebase.v \
+	    rtl/common/reset_sync.v rtl/common/hold_delay.v rtl/link/link_timebase.v \
 	    rtl/link/link_sweep.v rtl/link/link_rx.v rtl/link/link_side.v; \
 	  hierarchy -top link_side; proc; flatten; \
 	  select -set cut w:*.u_rx.q w:*.u_rx.loadn w:*.u_rx.move w:*.u_rx.direction; \
@@ -112,7 +114,7 @@ ooc-rings:
 	@mkdir -p $(OOC)
 	cd $(ROOT) && TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/rings_yosys.log -p " \
 	  read_verilog -DSYNTHESIS rtl/common/sync_bit.v rtl/common/copy_reg.v \
-	    rtl/common/reset_sync.v rtl/link/link_timebase.v rtl/link/link_sweep.v \
+	    rtl/common/reset_sync.v rtl/common/hold_delay.v rtl/link/link_timebase.v rtl/link/link_sweep.v \
 	    rtl/link/link_rx.v rtl/link/link_side.v rtl/link/link_ring.v \
 	    rtl/trig/array_timebase.v sim/unit/link/ooc_side_rings.v; \
 	  hierarchy -top ooc_side_rings; proc; flatten; \

@@ -1,9 +1,9 @@
-// Write address of a group of LUT RAMs, each bit through a LUT of its own
+// Write address of LUT RAMs, each bit through a LUT of its own
 //
 // The write address is held only 300 ps past the write clock at the RAM, about what a
 // register placed beside it gives, so the LUT's delay keeps the hold check positive
 // with the skew it assumes. Yosys keeps an instantiated LUT4.
-module lane_hold #(
+module hold_delay #(
     parameter W = 2
 ) (
     input  wire [W-1:0] d,
