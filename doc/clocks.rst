@@ -124,8 +124,10 @@ Clock crossings
 ---------------
 
 Every clock crossing of the design is listed in ``flow/crossings.tsv`` with the way it is
-synchronized and the bound on its routed delay, and ``flow/crossings.py`` checks each
-clock pair that nextpnr reports against it. Data cross between the link, array and
+synchronized and the bound on its routed delay. ``flow/crossings.py`` walks the routed
+SDF for every path from a register of one clock to a register of another, a LUT RAM's
+write clock to its read data included, and fails on a path over its pair's bound, on a
+pair that is not listed and on a listed pair with no path. Data cross between the link, array and
 bunch domains only through the tagged rings, the readout FIFOs (Gray pointers) and the
 held start counters. Configuration and status cross to and from the oscillator domain
 through ``cfg_sync`` and ``stat_sync`` (``stat_words`` for the link sides), whose data are

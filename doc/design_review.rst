@@ -350,5 +350,26 @@ Each row names a check that fails on the design before the fix.
        and a measurement is due before the drift at the followed rate of 0.125 ps/us
        can bring an edge within 8 taps of the centre (``timing.rst``).
      - ``sim/unit/link`` receiver runs, which fail on any changed frame with good
-       parity, and the receiver drift test over the whole line and back in both
-       directions at 0.125 ps/us.
+       parity, at 0.125 ps/us on one link over the whole line and back in both
+       directions (``runs/tracking.md``). The side drift test (all 18 links) is a
+       listed miss: run 50 times faster than 0.125 ps/us no frame reaches a ring
+       changed and unflagged, but links lose alignment (``runs/link-drift.md``).
+   * - N8
+     - The output frames turned to data 12 crossings after every start, before the
+       sequencer had checked the PLL phases and enabled traffic, so a lock that then
+       failed the check could send candidates from the wrong crossings.
+     - High
+     - The calibration runs only while the synchronized traffic enable is set, so the
+       frames stay idle until the sequencer's state 14 and then refill as after a
+       start.
+     - Not covered by a check that fails without the fix: the scenarios judge frames
+       only in their passes. Found by reading ``tau_top.v`` against the interface.
+   * - N9
+     - A copy register placed beside its LUT RAM left the write address 603 ps after
+       the clock against 308 ps of hold and an assumed 300 ps of skew, 5 ps short on
+       12 write-address pins of the lanes' weight RAMs (seed 3 of the routed design).
+     - Medium
+     - Every write address of the lanes' and link sweeps' LUT RAMs passes through a
+       LUT of its own (``hold_delay.v``), at least 176 ps.
+     - ``flow/hold_check.py`` on the routed SDF, which fails on the runs before the
+       fix (``runs/full-7.md``).
