@@ -51,3 +51,16 @@ preset table, gave the same figures and the same single failure (211,930 passed,
 
 Not checked: the readout serializer's timing at the pins (the testbench samples `ro_d` at
 the strobe edge), and rates above 100 kHz.
+
+## Rerun after the specification's reading
+
+The event format now says that a header-only event for an accept that found the accept
+queue full carries `bcn` 0, as the readout always did (`doc/formats.rst`, Readout event),
+and the run reports those events instead of failing on them. On commit 1e3fb0d, with the
+arrival register, the preset table and the I/O-cell ports merged, the same case gave:
+
+```
+  rate seed 1: 568 events, 32 header-only in the burst of 48 accepts, 32 of them without a crossing number
+211930 passed, 0 failed
+run time 191.57 s, 229216 kB
+```
