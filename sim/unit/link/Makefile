@@ -66,9 +66,12 @@ $(RX_RUNS): $(OUT)/tb_link_rx.vvp
 #
 # A slow rate can be run DRIFT_SCALE times faster where the sweep counts its drift
 # allowance in crossings: DRIFT_TICK is then that count already divided by DRIFT_SCALE.
+# The followed 0.125 ps/us takes hours in Icarus, so the default runs it 200 times faster,
+# about ten minutes, which leaves each measurement 200 times less drift time than at the
+# real rate (runs/link-drift.md).
 DRIFT_RATE  ?= $(shell grep -m1 '^Fastest drift' $(ROOT)/doc/timing.rst | grep -o '[0-9.]* ps/us' | cut -d' ' -f1)
-DRIFT_SCALE ?= 1
-DRIFT_TICK  ?=
+DRIFT_SCALE ?= 200
+DRIFT_TICK  ?= 40
 DRIFT_ARGS  ?=
 
 $(OUT)/tb_link_drift.vvp: tb_link_drift.v $(RTL) $(CELLS)
