@@ -48,3 +48,22 @@ counts its drift allowance in crossings) to stay within a few minutes; the run a
 
 Not checked: a run that passes. No setting of the present design drifts over the whole line
 without a loss of alignment, so the test has only been seen to fail.
+
+## After the centred tracking
+
+The tracking now passes frames only from the eye centre and follows 0.125 ps/us
+(`doc/timing.rst`). At that rate the side test takes hours in Icarus, so it was run
+faster, with the sweep's drift tick divided by the same factor (`DRIFT_SCALE`,
+`DRIFT_TICK` in `sim/unit/link/Makefile`), on commit d8c1c17 and its parent:
+
+| Speed-up | Frames correct | Invalid | Unflagged changed | Losses of alignment | Checks failed |
+|---|---|---|---|---|---|
+| 200 (default, 25 ps/us) | 76,933 | 113,185 | 172 | 39 (38 in the CI run) | 35 to 37 |
+| 50 (6.25 ps/us) | 720,515 | 24,550 | 0 | 45 | 18 (10 lines did not wrap) |
+
+Scaling shortens the time between a receiver's measurements by the same factor, but
+not the measurements themselves, which visit the 18 links in turn, so a faster run
+leaves the side less time per link than the real rate does. At 50 times no frame
+reached a ring changed without a flag, but links still lost alignment and retrained. A
+run at 20 times was started and stopped unfinished to free the machine. The test stays
+the listed miss `unit-link-drift`; whether the side passes at the real rate is not known.
