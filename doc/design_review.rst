@@ -369,7 +369,9 @@ Each row names a check that fails on the design before the fix.
        the clock against 308 ps of hold and an assumed 300 ps of skew, 5 ps short on
        12 write-address pins of the lanes' weight RAMs (seed 3 of the routed design).
      - Medium
-     - Every write address of the lanes' and link sweeps' LUT RAMs passes through a
-       LUT of its own (``hold_delay.v``), at least 176 ps.
+     - The write addresses of the lanes' convolution, dense and bias LUT RAMs and of
+       the link sweeps' pass through a LUT of their own (``hold_delay.v``), at least
+       176 ps. The head layer's write bus has no such LUTs yet, and four of its
+       write addresses are at -5 ps on run M2.
      - ``flow/hold_check.py`` on the routed SDF, which fails on the runs before the
-       fix (``runs/full-7.md``).
+       fix and on the head layer's RAMs of run M2 (``runs/full-7.md``).

@@ -33,6 +33,7 @@ make train       # retrain and requantize the network, rewrite the presets
 make vectors     # rewrite tests/cases from the model
 make iofreeze    # the I/O-only placement run that froze the pinout
 make lane-ooc    # one network lane placed alone at 133 MHz
+make -C sim/tb rate        # long run at the stated accept rate, with a burst
 ```
 
 `make test` lints the design, runs the model's unit tests, checks the constraints and
@@ -44,39 +45,40 @@ the whole design and checks its resources, packs it for the device with nextpnr
 Placement, routing, the crossing report and the bitstream are full-size runs of
 `make release`. It uses the machine's Yosys, nextpnr-ecp5, ecppack with the Trellis
 database, Verilator, Icarus Verilog and Python with NumPy; `.ci/run` installs pytest.
-A clean run of `.ci/run` took 15 minutes on this machine (commit def8169, with two
-place-and-route runs beside it): 15 steps passed, and the then known miss `tb-known`
-(the `relock` scenario) failed. `relock` has since moved into the short set, and
-`make -C sim/tb known` now holds no scenario; `.ci/run` has not been run since.
+A run of `.ci/run` on a fresh clone with an empty HOME passed every step (15 passed,
+0 failed) in 39 minutes on commit 392dfed, on this machine with five place-and-route
+runs and other simulations beside it; the listed miss `unit-link-drift` (below) failed
+as listed. Later commits change only documents and run records. On an idle machine an
+earlier, shorter set of steps took 12 minutes (commit afb8d34), so the twenty-minute aim
+is not shown for the present set.
 
 ## Status
 
-Figures are from the runs named, on the RTL of commit fc2802e unless a run says otherwise.
+Figures are from the runs named, on the RTL of the commit given with each.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
 | Full function at full size | 36 links, 72 towers, nine seed positions, two 692-MAC lanes, readout, VME | `rtl/files.f` |
-| Bit-exact output and readout against the model | 1,269 checks over all 14 cases, 0 failed | top-level testbench, `sequence` |
-| Arrival phase swept over a crossing (R1) | 777 checks, 0 failed, one latency at every phase | `r1`, five phases |
-| Skews over a crossing, then timing-in (R3) | 173 checks, 0 failed | `r3` |
-| Clock loss and return, resets, bunch-clock glitches, relocks at fixed PLL phase errors | 330, 649, 357 and 814 checks, 0 failed | `clockloss`, `resets`, `glitch`, `relock-fixed` |
-| Relock with PLL phase moves of up to 23 ns (R4, R8) | 643 checks, 0 failed, latency 19 in all six passes; three of the five relocks fail the phase check once and resume at the timed-in phase (`runs/relock-check.md`) | `relock`, on commit f891ae8 |
-| Gearing start with the edge clock stopped | the short set and `relock` pass (1,269, 777, 173, 330, 649, 357, 814 and 643 checks, 0 failed) on gearbox models that start at an unknown word phase when released with the edge clock running and a reference LUT model that glitches when switched, and `resets` passes with every such release forced to the shifted phase (649 checks); those models are not in this branch, so the runs used a copy of commit f891ae8 with them applied | `runs/relock-check.md` |
-| Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20), identical in every pass | `r1`, `sequence`, `r3` |
-| Host acknowledge | 170 ns on writes, at most 245 ns on reads (bound 350 ns) | `sim/unit/ctrl` `tb_vme`, `tb_host` |
-| Line coverage | 91.6% of 2,326 RTL lines over the short set (target 90%); the missed lines include constant functions that Verilator evaluates while building | `make -C sim/tb coverage` on commit fc2802e |
-| Netlist smoke test | the tau case bit-exact on the synthesized netlist, 173 checks, 0 failed | `make -C sim/tb netlist` on commit fc2802e |
-| Four-state run | no unknown value on any control output from SYSRESET* through power-up and four read-out events (127,152 samples) | `make -C sim/tb fourstate` on commit 0797846 |
+| Bit-exact output and readout against the model | 1,269 checks over all 14 cases, 0 failed | top-level testbench, `sequence`, commit fd62892 |
+| Arrival phase swept over a crossing (R1) | 777 checks, 0 failed, one latency at every phase | `r1`, five phases, commit fd62892 |
+| Skews over a crossing, then timing-in (R3) | 173 checks, 0 failed | `r3`, commit fd62892 |
+| Clock loss and return, resets, bunch-clock glitches, relocks at fixed PLL phase errors | 330, 649, 357 and 814 checks, 0 failed | `clockloss`, `resets`, `glitch`, `relock-fixed`, commit fd62892 |
+| Relock with PLL phase moves of up to 23 ns (R4, R8) | 643 checks, 0 failed, latency 19 in all six passes, on seeds 1 to 5; after every lock on the bunch clock the board checks both PLL phases against the figure kept at timing-in and relocks with idle outputs until they match. This rests on the assumption that a relock can bring a PLL back to its earlier phase (below) | `relock`, commit b99ad0a |
+| Arrival lag register (ARRIVAL_LAG, SPY_BCN) | cable lags of 0 to 3 crossings timed in through the spy memory: output frames and readout bit-exact, the output `bcn` equal to the sender's count, latency 19 at every lag (794 checks, 0 failed) | `lag`, commit fd62892; `runs/arrival-lag.md` |
+| Preset table over crate and slot | a mapped address loads its set, an unmapped one loads none, sets SEQ bit 8 and sends idle frames until the host loads and swaps in a set, and a changed address takes effect at the next SYSRESET* (781 checks, 0 failed) | `presets`, commit fd62892; `sim/unit/ctrl` `tb_host` |
+| Gearing start with the edge clock stopped | the short set passes on gearbox models that start at an unknown word phase when released with the edge clock running (without the sequence, `r1` fails 39 checks and the output pairs come up two bits apart) | short set, commit fd62892; `runs/gearing-start.md` |
+| Reference switch | a LUT replaces the DCSC; the testbench gives it a runt pulse at every switch and fails a run that switches with a PLL out of reset; every switch of `clockloss` and `glitch` is made under PLL reset | `runs/gearing-start.md` |
+| Long run at rate | 211,794 crossings, 520 random accepts at 101 kHz and a burst of 48: every output frame and event bit-exact, 32 header-only events past the full queue, busy 25.9% against the specification's 26% (211,930 checks, 0 failed) | `make -C sim/tb rate`, commit 1e3fb0d; `runs/rate-1.md` |
+| Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20), identical in every pass | short set, commit fd62892 |
+| Host acknowledge | 170 ns on writes and at most 246 ns on reads, against 200 and 275 ns | `sim/unit/ctrl`, `tb_host`; `rate` |
+| L1A and BCR in their I/O cells, readout launched from I/O cells | input registers on the falling edge at the L1A and BCR pads, 22 ODDRX1F cells on one clock branch at the readout pads, checked on the whole routed design (runs M1 and M2); setup 4.05 and hold 9.15 ns for L1A and BCR, setup 8.15 and hold 9.15 ns at the serializer, on assumed external figures (`doc/timing.rst`) | `flow/check_io_cells.py` on runs M1 and M2 of `runs/full-7.md` and on the I/O-only runs of `runs/io-cells.md` |
+| Clock crossings in the routed design | every one of 2,705 crossing paths in 23 clock pairs within its pair's bound, each pair listed (2,726 on M1) | `flow/crossings.py`, run M2 of `runs/full-7.md`, commit d8c1c17 |
 | Planted faults | P2, P3, P5 and P6 caught; P4 shown equivalent (synthesis unchanged without `-nodsp`) | `ci/plant.py check` |
 | Synthesis budget check seen failing | a 6x6 product synthesized without `-nodsp` gives one MULT18X18D and fails the exact count of 146 | `flow/check_synth.py` |
-| L1A and BCR in their I/O cells, readout launched from I/O cells | input registers on the falling edge at the L1A and BCR pads, 22 ODDRX1F cells on one clock branch at the readout pads; setup 4.05 and hold 9.15 ns for L1A and BCR, setup 8.15 and hold 9.15 ns at the serializer, on assumed external figures | `flow/check_io_cells.py` on the I/O-only run, seeds 1 to 4, `runs/io-cells.md` |
 | Pinout frozen, every I/O cell on its pin | 125 port bits, 40 gearing cells, four seeds | `runs/iofreeze.md` |
-| Resources after synthesis | 55,428 LUT sites (66%), 146 MULT18X18D, 95 block RAMs, 31,622 flip-flops | `make synth-check` on commit fc2802e |
-| Packing for the device | 57,001 LUTs and 844 RAM write slices, 70.2% of the LUTs | `make device-pack` on commit fc2802e |
-| Clock crossings in the routed design | all 21 clock pairs within their bounds on every seed | `flow/crossings.py`, runs M1 to M4 |
-| Full place and route | every arc routed on four seeds with every clock constrained, every I/O cell on its planned pin, bitstream written by ecppack; oscillator and bunch clocks met on every seed (58.0 to 69.6 MHz against 40, 92.9 to 104.6 MHz against 40) | `make pnr`, runs M1 to M4 of `runs/full-4.md` on commit fc2802e |
+| Resources after synthesis | 55,834 LUT sites (66%), 146 MULT18X18D, 95 block RAMs, 32,018 flip-flops, commit d8c1c17 | `make synth-check`, commit d8c1c17 |
 | One lane alone at 133 MHz, in its half of the die | 142.4 to 147.4 MHz on four seeds, 12,669 LUTs packed | `runs/lane-ooc.md` |
 | Tau identification (model) | 0.967 efficiency at 90% jet rejection | `runs/model-figures.md` |
 | Energy resolution (model) | 5.6% core width, bias within 0.6% | `runs/model-figures.md` |
@@ -87,25 +89,19 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Full-design timing | not met for the array clock: on commit def8169 it reaches 95.4 MHz on the committed seed 3 and 97.8 MHz on seed 2 against 100 (94.3 to 98.8 MHz on the four seeds of fc2802e), limited on the rerun of seeds 3 and 2 (`runs/full-5.md`) by 30 and 7 of about 47,000 endpoints, by at most 0.48 ns: the tag-error counter's sum, the readout copy's block-RAM read into its entry pick, and the seed stage's layer-sum and compare cycles, whose median arrivals are 9.1 to 9.3 ns (`flow/setup_report.py`). The link clocks pass on def8169 (126.5 and 128.6 MHz on seed 3, 133.4 and 128.6 MHz on seed 2, against 120); seeds 1 and 4 of def8169 were not run. Router2 diverges on this design, so router1 is used (`runs/full-4.md`) |
-| Hold timing | `flow/hold_check.py` on runs M1 to M4: 12 to 16 endpoints at -5 ps, all write-address inputs of LUT RAMs, with the skew inside one clock assumed to be 300 ps for the whole device since nextpnr-ecp5 0.11.1 reports no hold analysis; every other endpoint has at least 63 ps |
-| Crossing delays | the crossing report checks nextpnr's largest delay per clock pair, not each path; it passes on runs M1 to M4 |
-| Release runs | `make release` was not run from a clean checkout. The four seeds of runs M1 to M4 were placed and routed from the netlist of commit fc2802e with the settings of `make pnr`, and they miss timing; coverage, the netlist smoke test and the four-state run pass when run alone (above) |
-| Relock check | `relock` passes only because the testbench's PLL model gives a repeated lock the phase that the PLL had before the scenario moved it, which is an assumption about the device. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing; the check holds the phase between the PLLs only to about 14 ns of its timed-in value; the board relocks without limit (`doc/clocks.rst`, Relock check; `doc/design_review.rst`, N5b, N5c and N5e) |
-| Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings |
-| External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency is taken from the simulation model, and so is the ODDRX1F's at the readout port. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. `flow/check_io_cells.py` has run on the I/O-only design only, not yet on a full routed design |
-| Unit sizes | in LUT sites after synthesis (commit fc2802e), the seed stage takes 9,039 against the 4,000 estimated, the receivers, rings and demultiplexer 13,974 against 9,000, and the two lanes 22,930 against 22,000; the host (2,734), playback and spy (857), readout (1,180) and calibration (701) are below their estimates. The whole design is 55,428, 16% above the 47,800 estimated |
-| Seed stage alone | 104.8 to 109.4 MHz out of context on three seeds against 133 (106.4 to 111.4 before the window cut of fc2802e); the worst stage is the 2x2 sums and their compares, three carry chains in one cycle |
-| Crossing of the data | frames are taken to arrive one crossing after the bunch crossing that they carry (`ARRIVAL_LAG` in `tau_top.v`); cabling with another delay needs this made a register |
-| Training time | all 18 links of a side align 81.7 us after configuration, since one controller per side serves them in turn |
-| Tracking | frames are passed only from the eye centre, and the edge measurements write theirs invalid (about 40 frames per measurement, every 1.8 ms at the assumed 35-tap eye). The drift followed is 0.125 ps/us, 1.25 times the assumed 0.1 ps/us, and a faster drift can bring an edge onto the centre, where frames with two bit errors pass parity (`doc/timing.rst`). The receiver runs drift at 8 ps/us with the drift tick scaled to match |
-| Reference switch | a LUT on the raw clock pins replaces the DCSC that nextpnr cannot route. The testbench gives it a runt pulse at every switch and fails a run that switches it with a PLL out of reset; `clockloss` (5 switches) and `glitch` (1 switch) make every switch under PLL reset and pass (`runs/gearing-start.md`) |
-| Gearing reset release | the IDDRX2F and ODDRX2F gearings leave reset while their edge clock runs, so their word phase is not fixed. With the cell models drawing it, the short set fails in `r1` (the ring read offset varies between power-ups, and at one phase no offset reaches every link), and in every set because the four output pairs come up two bits apart (`runs/gearing-start.md`) |
-| Gearing start | the IDDRX2F and ODDRX2F resets come straight from the sequencer, unretimed, and are released only while the edge clock is stopped; no timing report covers that path |
-| Receiver unit test on this branch's gearbox model | `sim/unit/link` `tb_link_rx` now starts its gearbox as the sequencer does (edge clock stopped while the resets are released) and fails its four runs here (83 and 84 errors, arrival measurement first), because this branch's IDDRX2F model counts its word phase from the reset release instead of from the CLKDIVF released with it; with the gearbox models that follow the device's documented start all four runs and `tb_link_side` pass |
-| Preset selection | the preset set is the geographic slot number modulo 4 |
-| Arrival lag test | the `lag` scenario (lags of 0 to 3 crossings, ARRIVAL_LAG set at timing-in from the spy memory) fails on this RTL, which has no ARRIVAL_LAG register: lags 0, 2 and 3 give 108 differing output crossings and 265, 253 and 261 differing readout frames, at one latency of 19 (441 passed, 368 failed). It is a known miss in CI (`make -C sim/tb known`). On the RTL of commit 20f8794, which adds the register, it passes with 794 checks, and with 674 on `readout_one` at seeds 1 to 3 |
-| Preset table test | the `presets` scenario fails on this RTL, which picks the preset by slot mod 4: a mapped address of another slot gives the wrong set (33 differing output crossings), and an unmapped address leaves SEQ bit 8 clear and sends data instead of idle frames (684 passed, 97 failed). It is a known miss in CI. On the RTL of commit 20f8794, which adds the table, it passes with 781 checks |
-| Long run at rate | `make -C sim/tb rate` (`runs/rate-1.md`): 568 accepts with a burst of 48, every output frame and every event bit-exact, busy 25.9% against 26%, but the 32 header-only events of the burst carry `bcn` 0 where `doc/formats.rst` asks for the accepted crossing's |
+| Full-design timing | not met for the array clock: 87.17 MHz on seed 3 against 100 (run M2 of `runs/full-7.md`, commit d8c1c17), where def8169 reached 95.39 MHz on the same seed, so the interface and recovery work cost about 8 MHz. 19 of 50,654 endpoints miss: 16 from the ranking into the window cutter and 2 in the seed stage (up to 10.52 ns), and the slice buffer's room check (11.47 ns). The link clocks pass (125.1 and 134.0 MHz against 120), and so do the bunch and oscillator clocks (85.4 and 63.4 MHz against 40). Seed 2 of the same commit was still routing when this round closed, and seeds 1 and 4 were not run. Router2 diverges on this design, so router1 is used (`runs/full-4.md`) |
+| Seed stage alone | 104.8 to 109.4 MHz out of context on three seeds against 133 (`runs/full-6.md`); the worst stage is the 2x2 sums and their compares, three carry chains in one cycle. A six-cycle seed stage reached 125.8 to 137.2 MHz alone and passed every test, but it has no routed figure in the full design and was not taken (`runs/full-6.md`) |
+| Release runs | `make release` was not run from a clean checkout, so no release has been made. Coverage (91.6%, commit fc2802e), the netlist smoke test (fc2802e) and the four-state run (0797846) passed on older RTL and were not repeated on this round's |
+| Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. On run M2 (commit d8c1c17) four write addresses of lane 1's head-layer weight RAMs are at -5 ps, because that write bus was not given the LUTs that now delay the convolution, dense and bias write addresses and the link sweeps'; every other endpoint has at least +94 ps. Run M1 had 8 such endpoints in the link sweeps and none in the array clock, and def8169 had 12 in the lanes' dense layer |
+| Relock check | `relock` passes under an assumption about the device: the testbench's PLL model lets a repeated lock land at the moved or at the earlier phase, each half the time. A PLL that always came back at the moved phase would keep the board relocking with idle outputs, since no retry limit is set. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing, and the check holds the phase between the PLLs only to about 14 ns of its timed-in value (`doc/clocks.rst`, Relock check; `doc/design_review.rst`, N5b, N5c and N5e) |
+| Link tracking over a whole side | frames are passed only from the eye centre, and edge measurements write theirs invalid (about 40 frames each). The drift followed is 0.125 ps/us, 1.25 times the assumed 0.1 ps/us; one receiver drifted over the whole line and back at that rate passed no changed frame unflagged (`runs/tracking.md`). The side drift test (`make -C sim/unit/link drift`, all 18 links) is the listed miss `unit-link-drift`: at the real rate it takes hours in Icarus, and run 200 times faster 172 frames reach the rings changed and unflagged, with 38 losses of alignment; 50 times faster none does, but 45 links lose alignment. Whether the side passes at the real rate is not known (`runs/link-drift.md`) |
+| Idle frames before traffic (N8) | the output frames now stay idle until the sequencer enables traffic; no scenario checks the frames between a start and the traffic enable, so no test failed on the fault |
+| Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings, and ARRIVAL_LAG's reset value of 1 numbers the data one crossing late on the testbench's cabling |
+| External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency and the ODDRX1F's are taken from the simulation models. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. The gearbox resets come straight from the sequencer, unretimed, and no timing report covers that path |
+| Unit sizes | in LUT sites after synthesis (commit fc2802e), the seed stage takes 9,039 against the 4,000 estimated, the receivers, rings and demultiplexer 13,974 against 9,000, and the two lanes 22,930 against 22,000; the host (2,734), playback and spy (857), readout (1,180) and calibration (701) are below their estimates. Not measured again on this round's RTL |
+| Training time | all 18 links of a side align 81.8 us after configuration, since one controller per side serves them in turn |
+| RO_STAT busy bit | set in 29.3% of reads in the long run against 25.9% from the data-available flag; the interval the bit covers is not specified, so it is not judged |
+| Faults found by reading the RTL, not fixed or tested | after SYSRESET* the parameter loader's finished load number is not reset while the oscillator side restarts at 0, so unless it happens to be 0 the first configuration runs an unrequested load from staging into bank 0, which a preset copy then overwrites; a BANK write is followed at once although the interface says a swap waits for a running load; PHASE accepts the value 1, which puts a link-clock edge on the falling edge of `c40_l` where the start is taken; LOSS_TIME below 5 makes a running bunch clock count as lost; a PHASE_SEEN write is taken in any state, also on the oscillator, where the positions it keeps would make the board relock without end |
+| Timing-in near the orbit wrap | the link offsets of timing-in step 2 use the sender's count modulo 128, and 3,564 is not a multiple of 128, so a spy recording that straddles the orbit wrap gives wrong offsets unless the host picks its entries by SPY_BCN as step 4 does |
 | Planted fault P4 | equivalent: dropping `-nodsp` changes nothing because no product is left for yosys to map (`ci/equivalent.txt`) |
 | Pile-up subtraction | not started; it belongs to a later release |

@@ -49,6 +49,7 @@ the two link sweeps' LUT RAMs, which then got the same LUTs.
 |---|---|---|---|---|---|---|---|---|
 | R3 | def8169, rerun | 3 | 95.39 | 126.52 | 128.58 | 103.20 | 61.05 | 12 (clk_a) |
 | M1 | 1e3fb0d: I/O cells, arrival lag, presets, lane hold LUTs | 3 | 92.22 | 123.81 | 129.55 | 98.25 | 61.23 | 8 (link sweeps) |
+| M2 | d8c1c17: all of the above, gearing start, relock check, centred tracking, idle frames until traffic, registered lag, sweep hold LUTs | 3 | 87.17 | 125.08 | 134.03 | 85.38 | 63.37 | 4 (lane 1 head layer) |
 
 On M1, `flow/check_io_cells.py` passed on the whole routed design: L1A and BCR are taken
 by the input registers at their pads on the falling edge, and the 22 readout cells are
@@ -58,8 +59,34 @@ arrival lag sum into the slice buffer's age compare; that sum is now a register.
 other 12 endpoints over 10 ns were the seed stage (nine from the ranking into the window
 cutter).
 
+M2 is the design as it stands (`full-7.png`, lanes red and orange, seed path purple).
+It packs 57,453 LUTs and 32,016 flip-flops. `flow/check_io_cells.py` and the crossing
+report (2,705 paths) pass again. The array clock lost 8 MHz against def8169 on the same
+seed. 19 endpoints miss 10 ns:
+
+```
+$gbuf$clk_a/CLKO: 50654 same-clock endpoints, worst 11472 ps, 19 over 10000 ps
+     16  worst  10483 ps  u_seeds.u_seeds -> u_seeds.u_windows
+      2  worst  10516 ps  u_seeds.u_seeds -> u_seeds.u_seeds
+      1  worst  11472 ps  u_readout.u_slices -> u_readout.u_slices
+```
+
+The worst is the slice buffer's room check, a chain of three carry chains from the
+`future` register, and the ranking into the window cutter comes next, as in the trial of
+`full-5.md`. The hold check shows -5 ps on four write addresses of lane 1's head-layer
+weight RAMs, whose write bus was left without the hold LUTs; the convolution, dense and
+bias buses and the link sweeps now have none below +94 ps.
+
+The six-cycle seed stage of `full-6.md`, merged onto this design with the window slices'
+boxes dropped from the floorplan (synthesis 56,276 LUT sites, 33,432 flip-flops), passed
+the short set and the unit sets, and CI on a fresh clone (15 steps). Its seeds 3, 2 and
+1 were placed and routed beside M2. After 41 to 48 minutes of routing they still had
+184,000 to 190,000 arcs to route against M2's finish after 39 minutes, and they were
+stopped when the round closed. Seed 2 of M2 had 128,598 arcs left after 42 minutes and
+was stopped too.
+
 ## What was not run
 
-No run of this round was made from a clean checkout, and seeds 1 and 4 of M1 were not
-run. The netlist smoke test, coverage and the four-state run were not repeated on this
+No run of this round was made from a clean checkout, and no seed other than 3 of M1 or
+M2 finished. The netlist smoke test, coverage and the four-state run were not repeated on this
 round's RTL.
