@@ -367,7 +367,7 @@ module tb_host;
         source_moved(b_before !== dut.u_set_b.u_sync.cfg_o, flight_before[3], "b");
     end
 
-    // Host access helpers
+    // Host access tasks
     reg [15:0] rd;
     integer    ack_ns;
 
