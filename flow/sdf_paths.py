@@ -106,7 +106,6 @@ class Timing:
         # one check per data pin, for its rising and falling data alike
         self.checks = [(c, d, k, v) for (c, d, k), v in checks.items() if d != k]
         self.clock_pins = {(c, k) for c, _, k, _ in self.checks}
-        self.sequential = {c for c, _ in self.clock_pins}
 
         # a LUT RAM's contents change after its write clock, and its read address
         # reaches F through the same cell
