@@ -1,8 +1,9 @@
 // Write address of LUT RAMs, each bit through a LUT of its own
 //
-// The write address is held only 300 ps past the write clock at the RAM, about what a
-// register placed beside it gives, so the LUT's delay keeps the hold check positive
-// with the skew it assumes. Yosys keeps an instantiated LUT4.
+// A LUT RAM needs its write address held 308 ps past the write clock, and a copy
+// register placed beside it arrives about 600 ps after the clock, too early with the
+// 300 ps of skew that the hold check assumes. The LUT adds at least 176 ps. Yosys
+// keeps an instantiated LUT4.
 module hold_delay #(
     parameter W = 2
 ) (
