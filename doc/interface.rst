@@ -163,8 +163,10 @@ Word     Name          Access  Reset     Bits
 0x018    PHASE_SEEN    R/W     0         2:0 link position and 6:4 array position at the
                                          last check, 10:8 and 14:12 the figure kept,
                                          11 the figure was taken by the host, 15 a figure
-                                         is kept. Any write takes the running lock's
-                                         positions as the figure.
+                                         is kept. A write in state 15 with the bunch
+                                         clock as reference takes the running lock's
+                                         positions as the figure. A write in any other
+                                         state is ignored.
 0x020    LOSS_TIME     RW      20        7:0 oscillator cycles without a bunch-clock edge
                                          before the clock counts as lost
 0x021    RETURN_TIME   RW      1000      15:0 microseconds of clean bunch clock before it
@@ -173,11 +175,13 @@ Word     Name          Access  Reset     Bits
                                          high after the PLLs leave reset
 0x023    PHASE         RW      0         0 left, 1 right: the divider phase to keep (0 is
                                          the phase that the link timebase reports as low,
-                                         and the only one for operation, ``clocks.rst``)
+                                         and the only one for operation, ``clocks.rst``).
+                                         A write that sets bit 0 or 1 is ignored.
 =======  ============  ======  ========  =================================================
 
-R/WC counters saturate at 0xFFFF and clear on any write. LOSS_TIME must be at least 5,
-and the clock monitor's timing is in ``clocks.rst`` (Sequencer).
+R/WC counters saturate at 0xFFFF and clear on any write. LOSS_TIME is at least 5, and
+a write of a smaller value stores 5. The clock monitor's timing is in ``clocks.rst``
+(Sequencer).
 
 Links (``ll`` at 0x100, ``lr`` at 0x200)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,7 +226,10 @@ Word          Name         Access  Reset  Bits
 0x302         BANK         RW      0      0 active bank; writing the other bank swaps
 0x303         LOAD         RW      0      write 4 target bank, 7:5 source (0 staging, 4 to
                                           7 preset 0 to 3, 1 to 3 read staging as 0 does);
-                                          read 3:0 sequence number, 4, 7:5
+                                          read 3:0 sequence number, 4, 7:5. Power-up and
+                                          SYSRESET* clear the sequence number and the load
+                                          done number together, so no load runs until
+                                          LOAD is written or a preset is copied.
 0x304         PLAY_MODE    RW      0      1:0 playback: 0 off, 1 once, 2 or 3 looping
 0x305         SPY_MODE     RW      0      1:0 spy: 0 off, 1 once, 2 or 3 looping
 0x306         START_X      RW      0      11:0 playback and spy start crossing
@@ -339,8 +346,9 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - PHASE_SEEN written in the cycle in which a check keeps a provisional figure
-     - The write wins: the figure is the running lock's positions, and bit 11 is set.
+   * - PHASE_SEEN written while a check keeps a provisional figure
+     - Cannot meet, because the check runs in state 12 and the write is taken only in
+       state 15.
    * - LOAD into either bank while swap done is clear
      - The load waits until swap done is set, so it never writes a bank that candidates
        in flight still use.
