@@ -1,8 +1,8 @@
 # harnosand-tau build and test flow
 #
 # make test      the checks that CI runs
-# make release   full-size runs: place and route on four seeds, long simulations,
-#                coverage, netlist smoke test, four-state run
+# make release   full-size runs: place and route on four seeds with their checks and
+#                table, long simulations, coverage, netlist smoke test, four-state run
 
 SHELL := /bin/bash
 export TMPDIR := /tmp
@@ -18,6 +18,7 @@ RTL_LIST := rtl/files.f
 RTL := $(shell grep -v '^//' $(RTL_LIST) 2>/dev/null)
 
 .PHONY: test release lint model-test unit tb synth synth-check device-pack place-report pnr pnr-check pnr-report pack \
+        pnr-route pnr-clocks pnr-hold pnr-io \
         plant crossings constraints iofreeze lane-ooc vectors train figures clean
 
 test:
@@ -111,6 +112,36 @@ pnr-report: pnr
 	$(PYTHON) flow/iofreeze/check_io.py --routed $(PNR_DIR)/routed.json \
 	  --report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log --lpf $(LPF) --timing-advisory
 	$(PYTHON) flow/check_io_cells.py --routed $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/tau_top.sdf
+
+# The release takes each seed's route and its checks as separate steps, so that a missed
+# clock still leaves the hold and I/O results of that run. The checks read the route of
+# SEED as it stands and do not start one. Their outputs are removed with every route so
+# that flow/release_table.py never reads an earlier run's.
+PNR_FILES = report.json routed.json tau_top.config tau_top.sdf nextpnr.log
+
+pnr-route: pnr
+	rm -f $(PNR_DIR)/summary.txt $(PNR_DIR)/hold.txt $(PNR_DIR)/io.txt $(PNR_DIR)/io_cells.txt
+	@for file in $(PNR_FILES); do \
+	  test -s $(PNR_DIR)/$$file || { echo "FAIL $(PNR_DIR)/$$file missing or empty"; exit 1; }; done
+	@grep -q "Program finished normally" $(PNR_DIR)/nextpnr.log || { echo "FAIL nextpnr did not finish"; exit 1; }
+	@grep -E "Router1 time|Max frequency for clock" $(PNR_DIR)/nextpnr.log | tail -8
+
+pnr-clocks:
+	$(PYTHON) flow/check_pnr.py $(PNR_DIR)/report.json $(PNR_DIR)/nextpnr.log --clocks $(PNR_CLOCKS) \
+	  --summary $(PNR_DIR)/summary.txt
+
+pnr-hold:
+	$(PYTHON) flow/hold_check.py $(PNR_DIR)/tau_top.sdf > $(PNR_DIR)/hold.txt 2>&1; \
+	  status=$$?; cat $(PNR_DIR)/hold.txt; exit $$status
+
+# A missed clock is the clock step's result, so check_io.py runs here with it advisory
+pnr-io:
+	$(PYTHON) flow/iofreeze/check_io.py --routed $(PNR_DIR)/routed.json --report $(PNR_DIR)/report.json \
+	  --log $(PNR_DIR)/nextpnr.log --lpf $(LPF) --timing-advisory > $(PNR_DIR)/io.txt 2>&1; \
+	  pins=$$?; cat $(PNR_DIR)/io.txt; \
+	  $(PYTHON) flow/check_io_cells.py --routed $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/tau_top.sdf \
+	  > $(PNR_DIR)/io_cells.txt 2>&1; cells=$$?; cat $(PNR_DIR)/io_cells.txt; \
+	  test $$pins = 0 -a $$cells = 0
 
 # placement only, with paths estimated from the placer's net delays
 PROBE_DIR = $(BUILD)/probe/seed$(SEED)

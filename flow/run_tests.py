@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Run the project's checks, in parallel where they are independent, and summarize."""
 import argparse
+import collections
 import glob
 import os
 import subprocess
@@ -9,44 +10,81 @@ import time
 
 NPROC = os.cpu_count() or 4
 
+# A step waits for the steps in `after` and is skipped when one of them fails. It also waits
+# for the steps in `wait`, whatever their result. `cores` is what it takes of the jobs, and
+# the steps of one `pool` together take no more than that pool's limit.
+Step = collections.namedtuple("Step", "name cmd after wait cores pool",
+                              defaults=((), (), 1, None))
+
 
 def unit_steps():
     steps = []
     for makefile in sorted(glob.glob("sim/unit/*/Makefile")):
         name = os.path.basename(os.path.dirname(makefile))
-        steps.append((f"unit-{name}", ["make", "-s", "-C", os.path.dirname(makefile), "run"], []))
-    steps.append(("unit-link-drift", ["make", "-s", "-C", "sim/unit/link", "drift"], []))
+        steps.append(Step(f"unit-{name}", ["make", "-s", "-C", os.path.dirname(makefile), "run"]))
+    steps.append(Step("unit-link-drift", ["make", "-s", "-C", "sim/unit/link", "drift"]))
     return steps
 
 
 def ci_steps():
     return [
-        ("lint", ["make", "-s", "lint"], []),
-        ("model-test", ["make", "-s", "model-test"], []),
-        ("constraints", ["make", "-s", "constraints"], []),
-        ("cells", ["make", "-s", "-C", "sim/tb", "cells"], []),
-        ("icarus-elab", ["make", "-s", "-C", "sim/tb", "fourstate-elab"], []),
-        ("vectors-fresh", [sys.executable, "model/gen_vectors.py", "--check"], []),
+        Step("lint", ["make", "-s", "lint"]),
+        Step("model-test", ["make", "-s", "model-test"]),
+        Step("constraints", ["make", "-s", "constraints"]),
+        Step("cells", ["make", "-s", "-C", "sim/tb", "cells"]),
+        Step("icarus-elab", ["make", "-s", "-C", "sim/tb", "fourstate-elab"]),
+        Step("vectors-fresh", [sys.executable, "model/gen_vectors.py", "--check"]),
         *unit_steps(),
-        ("tb", ["make", "-s", "-C", "sim/tb", "run"], []),
-        ("synth", ["make", "-s", "synth-check"], []),
-        ("device-pack", ["make", "-s", "device-pack"], ["synth"]),
-        ("plant", [sys.executable, "ci/plant.py", "check"], []),
+        Step("tb", ["make", "-s", "-C", "sim/tb", "run"]),
+        Step("synth", ["make", "-s", "synth-check"]),
+        Step("device-pack", ["make", "-s", "device-pack"], ["synth"]),
+        Step("plant", [sys.executable, "ci/plant.py", "check"]),
     ]
 
 
+SEEDS = (3, 1, 2, 4)
+COMMITTED_SEED = 3
+
+# Every nextpnr run and check takes one core. The simulations share SIM_CORES, and each
+# Verilator build and the short set's parallel runs are held to it, so that four routes and
+# the simulations together stay within the default jobs (7 on 15 cores) and no route waits.
+SIM_CORES = 3
+POOLS = {"sim": SIM_CORES}
+
+
 def release_steps():
-    steps = [("synth", ["make", "-s", "synth-check"], [])]
-    for seed in (3, 1, 2, 4):
-        steps.append((f"pnr-seed{seed}", ["make", "-s", "pnr-check", f"SEED={seed}"], ["synth"]))
+    sim = ["make", "-s", "-C", "sim/tb", f"JOBS={SIM_CORES}", f"RUN_JOBS={SIM_CORES}"]
+    steps = [Step("synth", ["make", "-s", "synth-check"])]
+
+    # Each seed's route passes when it finished with its reports; the clock, hold and I/O
+    # checks of that route then run on their own, so that a missed clock hides nothing.
+    for seed in SEEDS:
+        steps.append(Step(f"route-seed{seed}", ["make", "-s", "pnr-route", f"SEED={seed}"], ["synth"]))
+    checks = []
+    for seed in SEEDS:
+        route = [f"route-seed{seed}"]
+        for check in ("clocks", "hold", "io"):
+            checks.append(Step(f"{check}-seed{seed}", ["make", "-s", f"pnr-{check}", f"SEED={seed}"],
+                               route))
+    steps += checks
+    committed = [f"route-seed{COMMITTED_SEED}"]
     steps += [
-        ("crossings", ["make", "-s", "crossings"], ["pnr-seed3"]),
-        ("pack", ["make", "-s", "pack"], ["pnr-seed3"]),
-        ("tb-long", ["make", "-s", "-C", "sim/tb", "long"], []),
-        ("tb-rate", ["make", "-s", "-C", "sim/tb", "rate"], []),
-        ("coverage", ["make", "-s", "-C", "sim/tb", "coverage"], []),
-        ("netlist-smoke", ["make", "-s", "-C", "sim/tb", "netlist"], ["synth"]),
-        ("four-state", ["make", "-s", "-C", "sim/tb", "fourstate"], []),
+        Step("crossings", ["make", "-s", "crossings", f"SEED={COMMITTED_SEED}"], committed),
+        Step("pack", ["make", "-s", "pack", f"SEED={COMMITTED_SEED}"], committed),
+        Step("release-table", [sys.executable, "flow/release_table.py",
+                               "--seeds", ",".join(map(str, SEEDS)),
+                               "--out", "build/release/table.md"],
+             wait=[step.name for step in checks]),
+    ]
+
+    # tb-long and tb-rate share one testbench build, made once ahead of them
+    steps += [
+        Step("tb-build", sim + ["build"], cores=SIM_CORES, pool="sim"),
+        Step("tb-long", sim + ["long"], ["tb-build"], pool="sim"),
+        Step("tb-rate", sim + ["rate"], ["tb-build"], pool="sim"),
+        Step("coverage", sim + ["coverage"], cores=SIM_CORES, pool="sim"),
+        Step("netlist-smoke", sim + ["netlist"], ["synth"], cores=SIM_CORES, pool="sim"),
+        Step("four-state", ["make", "-s", "-C", "sim/tb", "fourstate"], pool="sim"),
     ]
     return steps
 
@@ -57,50 +95,75 @@ def release_steps():
 KNOWN_MISSES = {"unit-link-drift"}
 
 
-def run(steps, jobs, only, known):
+def run(steps, jobs, only, known, pools=None):
+    pools = pools or {}
     os.makedirs("build/logs", exist_ok=True)
     if only:
-        steps = [s for s in steps if s[0] in only]
+        steps = [s for s in steps if s.name in only]
+    names = {s.name for s in steps}
     pending = list(steps)
     running = {}
     result = {}
+    took = {}
     start = time.time()
     while pending or running:
+        busy = collections.Counter()
+        for step, _, _, _ in running.values():
+            busy[None] += min(step.cores, jobs)
+            busy[step.pool] += min(step.cores, jobs) if step.pool else 0
         for step in list(pending):
-            name, cmd, after = step
-            if any(dep in [p[0] for p in pending] or dep in running for dep in after
-                   if dep in [s[0] for s in steps]):
+            before = [d for d in (*step.after, *step.wait) if d in names]
+            if any(d not in result for d in before):
                 continue
-            if any(result.get(dep) is False for dep in after):
+            failed = [d for d in step.after if d in names and result[d] is False]
+            if failed:
                 pending.remove(step)
-                result[name] = False
-                print(f"SKIP-FAIL {name}: needs {', '.join(after)}", flush=True)
+                result[step.name] = False
+                print(f"SKIP-FAIL {step.name}: needs {', '.join(failed)}", flush=True)
                 continue
-            if len(running) >= jobs:
-                break
+            cores = min(step.cores, jobs)
+            if busy[None] + cores > jobs:
+                continue
+            if step.pool and busy[step.pool] + cores > pools.get(step.pool, jobs):
+                continue
             pending.remove(step)
-            log = open(f"build/logs/{name}.log", "w")
-            running[name] = (subprocess.Popen(cmd, stdout=log, stderr=subprocess.STDOUT), log,
-                             time.time())
-            print(f"start {name}: {' '.join(cmd)}", flush=True)
+            busy[None] += cores
+            if step.pool:
+                busy[step.pool] += cores
+            log = open(f"build/logs/{step.name}.log", "w")
+            proc = subprocess.Popen(step.cmd, stdout=log, stderr=subprocess.STDOUT)
+            running[step.name] = (step, proc, log, time.time())
+            print(f"start {step.name}: {' '.join(step.cmd)}", flush=True)
         time.sleep(1)
-        for name, (proc, log, t0) in list(running.items()):
+        for name, (step, proc, log, t0) in list(running.items()):
             if proc.poll() is None:
                 continue
             log.close()
             del running[name]
             result[name] = proc.returncode == 0
+            took[name] = time.time() - t0
             if name in known:
                 status = "known miss, still failing" if not result[name] else \
                          "known miss NOW PASSES, take it off the list"
             else:
                 status = "pass" if result[name] else f"FAIL (exit {proc.returncode})"
-            print(f"{status} {name} after {time.time() - t0:.0f} s, log build/logs/{name}.log",
+            print(f"{status} {name} after {took[name]:.0f} s, log build/logs/{name}.log",
                   flush=True)
             if not result[name]:
                 with open(f"build/logs/{name}.log") as f:
                     tail = f.read().splitlines()[-25:]
                 print("\n".join("    " + line for line in tail), flush=True)
+
+    print("\nstep                 result      time")
+    for step in steps:
+        name = step.name
+        if name in took:
+            outcome = "pass" if result[name] else "fail"
+            if name in known:
+                outcome = "known " + outcome
+            print(f"{name:20s} {outcome:11s} {took[name]:6.0f} s")
+        else:
+            print(f"{name:20s} {'skipped':11s}      -")
     misses = [n for n in result if n in known]
     gating = {n: ok for n, ok in result.items() if n not in known}
     passed = sum(gating.values())
@@ -124,7 +187,8 @@ def main():
         print("no steps to run")
         return 1
     known = KNOWN_MISSES if args.set in ("ci", "unit") else set()
-    return run(steps, args.jobs, args.only, known)
+    pools = POOLS if args.set == "release" else {}
+    return run(steps, args.jobs, args.only, known, pools)
 
 
 if __name__ == "__main__":

@@ -98,12 +98,15 @@ SHORT = \
 # Scenarios that fail on the design as it stands, each a listed miss in the README
 KNOWN =
 
-# The sets run side by side, each with its own log in build/tb/logs
+# The sets run side by side, RUN_JOBS at a time, each with its own log in build/tb/logs
+RUN_JOBS ?= 10
+
 run: $(BIN)
 	@test -n "$(CASES)" || { echo "no cases (CASEDIR $(CASEDIR))"; exit 1; }
 	@mkdir -p $(BUILD)/logs
 	@i=0; for set in $(SHORT); do i=$$((i + 1)); \
 		( cd $(ROOT) && $(BIN) $(RING) $(ARGS) $$set > $(BUILD)/logs/run$$i.log 2>&1; echo $$? > $(BUILD)/logs/run$$i.rc ) & \
+		test $$((i % $(RUN_JOBS))) != 0 || wait; \
 	done; wait; \
 	status=0; i=0; for set in $(SHORT); do i=$$((i + 1)); \
 		echo "$$(tail -1 $(BUILD)/logs/run$$i.log)   $$set"; grep '^FAIL' $(BUILD)/logs/run$$i.log | head -5; \

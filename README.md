@@ -26,8 +26,9 @@ over the reduced A24/D16 VME bus.
 
 ```
 make test        # what CI runs (.ci/run)
-make release     # four place-and-route seeds with timing and hold required, long
-                 # simulations, coverage, netlist smoke test, four-state run
+make release     # four place-and-route seeds, each with its own clock, hold and I/O
+                 # checks and a table of all four, long simulations, coverage,
+                 # netlist smoke test, four-state run
 make place-report SEED=n   # placement only, with estimated paths per clock
 make train       # retrain and requantize the network, rewrite the presets
 make vectors     # rewrite tests/cases from the model
@@ -43,8 +44,13 @@ the whole design and checks its resources, packs it for the device with nextpnr
 (`make device-pack`, no placement), and applies every planted fault in
 `ci/planted.tsv` to a copy, failing unless each one is caught.
 Placement, routing, the crossing report and the bitstream are full-size runs of
-`make release`. It uses the machine's Yosys, nextpnr-ecp5, ecppack with the Trellis
-database, Verilator, Icarus Verilog and Python with NumPy; `.ci/run` installs pytest.
+`make release`. Each seed's route is one step and its clock, hold and I/O checks are
+three more, so a missed clock on one seed still leaves that seed's other results, and the
+crossing report and the bitstream need only seed 3's route. `flow/release_table.py`
+then writes the four seeds' figures as one table (`build/release/table.md`). The
+simulations share three of the seven default jobs beside the four routes. The flow uses
+the machine's Yosys, nextpnr-ecp5, ecppack with the Trellis database, Verilator, Icarus
+Verilog and Python with NumPy; `.ci/run` installs pytest.
 A run of `.ci/run` on a fresh clone with an empty HOME passed every step (15 passed,
 0 failed) in 39 minutes on commit 392dfed, on this machine with five place-and-route
 runs and other simulations beside it; the listed miss `unit-link-drift` (below) failed
