@@ -18,7 +18,7 @@ RTL_LIST := rtl/files.f
 RTL := $(shell grep -v '^//' $(RTL_LIST) 2>/dev/null)
 
 .PHONY: test release lint model-test unit tb synth synth-check device-pack place-report pnr pnr-check pnr-report pack \
-        pnr-route pnr-clocks pnr-hold pnr-io \
+        pnr-route pnr-clocks pnr-hold pnr-io unit-sizes \
         plant crossings constraints iofreeze lane-ooc vectors train figures clean
 
 test:
@@ -66,6 +66,10 @@ synth:
 
 synth-check: synth
 	$(PYTHON) flow/check_synth.py $(BUILD)/synth/stat.json flow/budget.txt
+
+# LUT sites, block RAMs and multipliers per unit against the specification's estimates
+unit-sizes: synth
+	$(PYTHON) flow/unit_sizes.py $(BUILD)/synth/tau_top.json --stat $(BUILD)/synth/stat.json
 
 # CI packs the netlist for the device without placing it; place and route is a
 # full-size run.

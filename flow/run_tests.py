@@ -54,7 +54,8 @@ POOLS = {"sim": SIM_CORES}
 
 def release_steps():
     sim = ["make", "-s", "-C", "sim/tb", f"JOBS={SIM_CORES}", f"RUN_JOBS={SIM_CORES}"]
-    steps = [Step("synth", ["make", "-s", "synth-check"])]
+    steps = [Step("synth", ["make", "-s", "synth-check"]),
+             Step("unit-sizes", ["make", "-s", "unit-sizes"], ["synth"])]
 
     # Each seed's route passes when it finished with its reports; the clock, hold and I/O
     # checks of that route then run on their own, so that a missed clock hides nothing.

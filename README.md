@@ -30,6 +30,7 @@ make release     # four place-and-route seeds, each with its own clock, hold and
                  # checks and a table of all four, long simulations, coverage,
                  # netlist smoke test, four-state run
 make place-report SEED=n   # placement only, with estimated paths per clock
+make unit-sizes  # LUT sites, block RAMs and multipliers per unit of the synthesis
 make train       # retrain and requantize the network, rewrite the presets
 make vectors     # rewrite tests/cases from the model
 make iofreeze    # the I/O-only placement run that froze the pinout
