@@ -147,6 +147,9 @@ def io_part(folder, row):
     verdicts = [(name, match) for name, match in found if name in ("pass", "fail")]
     if len(verdicts) != 1:
         raise InputError(f"{path}: {len(verdicts)} result lines, expected 1")
+    names = [name for name, _ in found]
+    if "problem" in names and ("fail" not in names or names.index("problem") < names.index("fail")):
+        raise InputError(f"{path}: an indented line that is no clock, PLL or placement line")
     name, match = verdicts[0]
     row["io_pins"] = "pass" if name == "pass" else f"fail ({match.group(1)})"
 
