@@ -219,14 +219,15 @@ def main():
         lines.append(f"Committed seed {seeds[0]} and one of seeds {', '.join(map(str, seeds[1:]))}: "
                      f"{'met' if met else 'not met'}.")
 
+    if errors:
+        lines.append("")
+        lines += [f"FAIL {error}" for error in errors]
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.out:
         os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
         with open(args.out, "w") as f:
             f.write(text)
-    for error in errors:
-        print(f"FAIL {error}")
     return 1 if errors else 0
 
 
