@@ -1,10 +1,10 @@
 # Unit tests of the synchronizer cells and the control unit
 ROOT  := ../../..
 OUT   ?= $(ROOT)/build/ctrl/sim
-RTL   := $(wildcard $(ROOT)/rtl/common/*.v) $(wildcard $(ROOT)/rtl/ctrl/*.v)
+RTL   := $(wildcard $(ROOT)/rtl/common/*.v) $(wildcard $(ROOT)/rtl/ctrl/*.v) $(ROOT)/rtl/lane/param_loader.v
 TESTS := tb_sync tb_timebase tb_vme tb_host
 
-.PHONY: run mutants clean $(TESTS)
+.PHONY: run outcomes mutants clean $(TESTS)
 
 run: $(TESTS)
 
@@ -14,6 +14,16 @@ $(TESTS):
 	timeout 900 vvp -n $(OUT)/$@.vvp > $(OUT)/$@.log 2>&1; status=$$?; \
 	  tail -n 3 $(OUT)/$@.log; \
 	  test $$status -eq 0 && grep -q "^PASS $@" $(OUT)/$@.log
+
+# The PHASE, LOSS_TIME, PHASE_SEEN, BANK and LOAD outcomes of doc/interface.rst, on
+# tb_host with the design's parameter loader. They fail on the present RTL and run from
+# flow/run_tests.py as a listed miss, outside `run`.
+outcomes:
+	@mkdir -p $(OUT)
+	iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array -o $(OUT)/outcomes.vvp -s tb_host tb_host.v $(RTL)
+	timeout 900 vvp -n $(OUT)/outcomes.vvp +outcomes > $(OUT)/outcomes.log 2>&1; status=$$?; \
+	  grep '^FAIL' $(OUT)/outcomes.log | head -n 20; tail -n 1 $(OUT)/outcomes.log; \
+	  test $$status -eq 0 && grep -q "^PASS tb_host outcomes" $(OUT)/outcomes.log
 
 mutants:
 	python3 mutants.py

@@ -73,7 +73,8 @@ def main():
             ["iverilog", "-g2012", "-Wno-timescale", "-o", image, "-s", bench,
              os.path.join(HERE, bench + ".v"), "-I", HERE,
              *sorted(glob.glob(os.path.join(work, "common", "*.v"))),
-             *sorted(glob.glob(os.path.join(work, "ctrl", "*.v")))],
+             *sorted(glob.glob(os.path.join(work, "ctrl", "*.v"))),
+             os.path.join(ROOT, "rtl", "lane", "param_loader.v")],
             capture_output=True, text=True)
         if build.returncode != 0:
             print(f"FAIL m{number}: mutant does not build\n{build.stderr}")

@@ -8,7 +8,7 @@ module tb_host;
     localparam integer BOUND_NS = 350;
 
     localparam [3:0] S_DOWN = 4'd1, S_LOCK = 4'd3, S_PHASE = 4'd4, S_TX = 4'd5,
-                     S_HOLD = 4'd6, S_START = 4'd10, S_RUN = 4'd15;
+                     S_HOLD = 4'd6, S_START = 4'd10, S_CONFIG = 4'd12, S_RUN = 4'd15;
 
     // Clocks
     reg clk_osc = 0;
@@ -258,7 +258,97 @@ module tb_host;
             end
         end
 
-    assign stat_a = {12'hBC5, 1'b1, 1'b0, 16'h3333, busy, done_seq, cfg_a[882], 1'b1, 16'h2222, 16'h1111};
+    wire [68:0] stat_model = {12'hBC5, 1'b1, 1'b0, 16'h3333, busy, done_seq, cfg_a[882], 1'b1,
+                              16'h2222, 16'h1111};
+
+    // The design's parameter loader, whose status replaces the model's in the outcomes
+    // run (+outcomes). The store answers two cycles after the address with a word made
+    // from it, so every threshold and calibration write changes its register.
+    reg         real_loader = 0;
+    wire        loader_busy, loader_swap_done, loader_bank;
+    wire [3:0]  loader_done;
+    wire [8:0]  param_addr;
+    reg  [15:0] param_q, param_data;
+    wire        pw_en, pw_bank, pw_step;
+    wire [6:0]  pw_field;
+    wire [31:0] pw_data;
+    wire [95:0] thr_flat;
+    wire [71:0] cal_flat;
+
+    initial real_loader = $test$plusargs("outcomes");
+
+    always @(posedge clk_a) begin
+        param_q    <= {7'h2B, param_addr};
+        param_data <= param_q;
+    end
+
+    param_loader #(.MAP("../../../rtl/lane/param_map.hex")) u_loader (
+        .clk(clk_a), .rst(rst_a), .xlast(load_a), .cfg_valid(cfg_valid_a),
+        .active_bank(cfg_a[882]), .load_seq(cfg_a[886:883]), .load_bank(cfg_a[887]),
+        .load_source(cfg_a[890:888]), .rd_source(), .rd_addr(param_addr), .rd_data(param_data),
+        .pw_en(pw_en), .pw_field(pw_field), .pw_bank(pw_bank), .pw_step(pw_step), .pw_data(pw_data),
+        .thr_flat(thr_flat), .cal_flat(cal_flat), .load_done_seq(loader_done),
+        .load_busy(loader_busy), .swap_done(loader_swap_done), .bank(loader_bank)
+    );
+
+    // Bank writes and loads started
+    integer     bank_writes = 0;
+    integer     loads_started = 0;
+    reg  [95:0] thr_last = 0;
+    reg  [71:0] cal_last = 0;
+    reg         busy_last = 0;
+
+    always @(posedge clk_a) begin
+        if (pw_en === 1'b1)
+            bank_writes = bank_writes + 1;
+        if (thr_flat !== thr_last || cal_flat !== cal_last)
+            bank_writes = bank_writes + 1;
+        if (loader_busy === 1'b1 && !busy_last)
+            loads_started = loads_started + 1;
+        thr_last  = thr_flat;
+        cal_last  = cal_flat;
+        busy_last = loader_busy === 1'b1;
+    end
+
+    // Swaps against loads. The bank in use must not change while a load is busy, and a
+    // swap left waiting must take effect within four array cycles of the load's end, the
+    // longest gap to the next crossing boundary (three cycles) and one to register it.
+    integer swap_in_load = 0;
+    integer swap_during_load = 0;
+    integer swap_late = 0;
+    integer swap_wait = 0;
+    reg     bank_in_use = 0;
+    reg     want_last = 0;
+    reg     busy_before = 0;
+
+    always @(posedge clk_a)
+        if (rst_a || !real_loader) begin
+            swap_wait = 0;
+        end else begin
+            if (cfg_valid_a && cfg_a[882] !== want_last && loader_busy)
+                swap_in_load = swap_in_load + 1;
+            if (loader_bank !== bank_in_use && busy_before) begin
+                swap_during_load = swap_during_load + 1;
+                $display("FAIL %0t bank in use changed to %0d during a load", $time, loader_bank);
+                errors = errors + 1;
+            end
+            swap_wait = cfg_valid_a && cfg_a[882] !== loader_bank && !loader_busy ? swap_wait + 1 : 0;
+            if (swap_wait == 5) begin
+                swap_late = swap_late + 1;
+                $display("FAIL %0t swap to bank %0d not taken within a crossing of the load's end",
+                         $time, cfg_a[882]);
+                errors = errors + 1;
+            end
+            want_last = cfg_a[882];
+        end
+
+    always @(posedge clk_a) begin
+        bank_in_use <= loader_bank;
+        busy_before <= loader_busy;
+    end
+
+    assign stat_a = real_loader ? {12'hBC5, 1'b1, 1'b0, 16'h3333, loader_busy, loader_done, loader_bank,
+                                   loader_swap_done, 16'h2222, 16'h1111} : stat_model;
 
     // Assertions
     // dcsc_sel moves only with both PLLs in reset, and never just before release
@@ -539,6 +629,199 @@ module tb_host;
     endtask
 
     integer i;
+
+    // Register outcomes
+    // The PHASE, LOSS_TIME, PHASE_SEEN, BANK and LOAD outcomes that the interface
+    // specifies, run with the design's parameter loader in place of the model (+outcomes).
+    reg [15:0] state_writes = 0;
+
+    always @(posedge clk_osc)
+        if (!rst_osc && dut.u_regs.bus_we && dut.u_regs.bus_addr == 18'h018)
+            state_writes[dut.u_seq.state] = 1'b1;
+
+    task read_word(input [17:0] addr, output [15:0] d);
+        begin
+            vme_cycle(0, {SLOT, addr}, 0, d, ack_ns);
+            check(ack_ns <= BOUND_NS, "read acknowledge bound");
+        end
+    endtask
+
+    task wait_load(input [3:0] number, input [8*40-1:0] what);
+        integer k;
+        reg [15:0] status;
+        reg        done;
+        begin
+            status = 16'hDEAD;
+            done   = 0;
+            for (k = 0; k < 400 && !done; k = k + 1) begin
+                repeat (20) @(posedge clk_osc);
+                read_word(18'h312, status);
+                done = status != 16'hDEAD && status[5:2] == number && !status[6];
+            end
+            if (!done) begin
+                $display("FAIL %0t %0s: ARRAY_STAT reads %h, load done number %0d expected", $time, what,
+                         status, number);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task sysreset(input [3:0] crate);
+        begin
+            crate_pin = crate;
+            vme_sysreset_n = 0;
+            repeat (4) @(posedge clk_osc);
+            vme_sysreset_n = 1;
+            wait_state(S_RUN, 2000);
+            wr(18'h021, 16'd20);
+        end
+    endtask
+
+    task register_outcomes;
+        integer k, writes, started;
+        reg [15:0] value, losses;
+        reg        lost;
+        begin
+            wr(18'h021, 16'd20);
+
+            // PHASE: a write that sets bit 0 or 1 is ignored, so the next relock still
+            // keeps divider phase 0 on both sides
+            rd_expect(18'h023, 16'h0000);
+            for (k = 1; k < 4; k = k + 1) begin
+                wr(18'h023, k);
+                rd_expect(18'h023, 16'h0000);
+            end
+            wr(18'h007, 16'h0001);
+            wait_state(S_DOWN, 10);
+            wait_state(S_RUN, 2000);
+            read_word(18'h005, value);
+            if (value[9:8] !== 2'b00) begin
+                $display("FAIL %0t PHASE: divider phases %b kept after writes of 1 to 3", $time, value[9:8]);
+                errors = errors + 1;
+            end
+
+            // LOSS_TIME: a value below 5 stores 5, and the running bunch clock is not lost
+            wr(18'h020, 16'd5);
+            rd_expect(18'h020, 16'd5);
+            wr(18'h020, 16'd6);
+            rd_expect(18'h020, 16'd6);
+            lost = 0;
+            for (k = 4; k >= 0 && !lost; k = k - 1) begin
+                read_word(18'h011, losses);
+                wr(18'h020, k);
+                rd_expect(18'h020, 16'd5);
+                for (i = 0; i < 800 && dut.u_seq.state == S_RUN; i = i + 1) @(posedge clk_osc);
+                read_word(18'h011, value);
+                if (dut.u_seq.state != S_RUN || value != losses) begin
+                    $display("FAIL %0t LOSS_TIME written %0d: running bunch clock counted as lost (LOSSES %0d to %0d)",
+                             $time, k, losses, value);
+                    errors = errors + 1;
+                    lost = 1;
+                end
+            end
+            wr(18'h020, 16'd20);
+            wait_state(S_RUN, 2000);
+            rd_expect(18'h020, 16'd20);
+
+            // PHASE_SEEN: the figure of the first lock, not taken by the host
+            rd_expect(18'h018, 16'hA323);
+
+            // writes in every state of a resume on the bunch clock are ignored, with the link
+            // probe one step on (4), where a taken write would move the figure
+            probe_l = 3'b110;
+            state_writes = 0;
+            wr(18'h007, 16'h0001);
+            wait_state(S_DOWN, 10);
+            // A write started late in state 12 could land in state 15, so the last one
+            // starts early in 12
+            while (dut.u_seq.state < S_CONFIG)
+                wr(18'h018, 16'h0000);
+            if (dut.u_seq.state == S_CONFIG)
+                wr(18'h018, 16'h0000);
+            wait_state(S_RUN, 2000);
+            $display("PHASE_SEEN written during a resume in states %b (bit n for state n)", state_writes);
+            check(state_writes[1] && state_writes[3] && state_writes[12] && !state_writes[15],
+                  "PHASE_SEEN writes reached the resume's states");
+            rd_expect(18'h018, 16'hA324);
+
+            // writes in holdover on the oscillator are ignored, with the link probe one
+            // step back (2)
+            probe_l = 3'b011;
+            bunch_on = 0;
+            wait_state(S_HOLD, 500);
+            state_writes = 0;
+            for (k = 0; k < 20; k = k + 1)
+                wr(18'h018, 16'h0000);
+            check(state_writes == 16'h0040 && dut.u_seq.ref_osc, "PHASE_SEEN writes in holdover");
+            bunch_on = 1;
+            wait_state(S_RUN, 2000);
+            rd_expect(18'h018, 16'hA322);
+
+            // a write in state 15 on the bunch clock takes the running positions (4 and 2)
+            probe_l = 3'b110;
+            repeat (10) @(posedge clk_osc);
+            wr(18'h018, 16'h0000);
+            rd_expect(18'h018, 16'hAC22);
+            probe_l = 3'b010;
+            wr(18'h018, 16'h0000);
+            rd_expect(18'h018, 16'hAB22);
+
+            // BANK written with the other bank while a load into it runs: the bank in use
+            // changes only after the load, at the next crossing boundary
+            wait_load(4'd1, "preset copy at power-up");
+            rd_expect(18'h312, 16'h0105);
+            swap_in_load = 0;
+            wr(18'h303, 16'h0010);
+            wait (loader_busy === 1'b1);
+            wr(18'h302, 16'h0001);
+            wait_load(4'd2, "load into bank 1");
+            repeat (40) @(posedge clk_osc);
+            check(swap_in_load == 1, "BANK write reached the array domain during the load");
+            rd_expect(18'h312, 16'h010B);
+            $display("swap during a load: %0d bank changes during the load, %0d late", swap_during_load, swap_late);
+            check(swap_during_load == 0 && swap_late == 0, "swap waits for the load");
+
+            // a third load, so that the array domain's done number is 3
+            wr(18'h303, 16'h0000);
+            wait_load(4'd3, "load into bank 0");
+
+            // Load number across an array reset alone: kept, nothing loaded again
+            writes  = bank_writes;
+            started = loads_started;
+            wr(18'h007, 16'h0004);
+            wait_state(S_DOWN, 10);
+            wait_state(S_RUN, 2000);
+            repeat (400) @(posedge clk_a);
+            rd_expect(18'h312, 16'h010F);
+            check(bank_writes == writes && loads_started == started, "no load after an array reset alone");
+
+            // SYSRESET* on an unmapped address clears the LOAD number and the load done
+            // number together: no load until LOAD is written
+            writes  = bank_writes;
+            started = loads_started;
+            sysreset(4'd9);
+            repeat (400) @(posedge clk_a);
+            $display("SYSRESET* with load done number 3: %0d loads started, %0d bank writes",
+                     loads_started - started, bank_writes - writes);
+            check(bank_writes == writes && loads_started == started, "no load after SYSRESET* before a LOAD write");
+            rd_expect(18'h303, 16'h0000);
+            rd_expect(18'h312, 16'h0101);
+            writes = bank_writes;
+            wr(18'h303, 16'h0010);
+            wait_load(4'd1, "first LOAD after SYSRESET*");
+            check(bank_writes > writes, "first LOAD after SYSRESET* writes the bank");
+
+            // and on a mapped address the preset copy, number 1, runs in full
+            writes  = bank_writes;
+            started = loads_started;
+            sysreset(CRATE);
+            wait_load(4'd1, "preset copy after SYSRESET*");
+            $display("SYSRESET* with load done number 1 and a preset: %0d loads started, %0d bank writes",
+                     loads_started - started, bank_writes - writes);
+            check(loads_started == started + 1 && bank_writes > writes, "the preset copy alone runs after SYSRESET*");
+        end
+    endtask
+
     integer load_count;
     integer ack_wr_kept, ack_rd_kept;
     reg [15:0] v16;
@@ -558,6 +841,14 @@ module tb_host;
         check(cfg_a[890:883] == {3'd4 + CRATE[2:1], 1'b0, 4'd1}, "preset load command");
         repeat (200) @(posedge clk_a);
         check(done_seq == 1 && loads == 1, "preset load completed once");
+
+        if (real_loader) begin
+            register_outcomes;
+            errors = errors + bus_errors;
+            if (errors == 0) $display("PASS tb_host outcomes");
+            else             $display("FAIL tb_host outcomes: %0d errors", errors);
+            $finish;
+        end
 
         // Board registers
         rd_expect(18'h000, 16'h7A55);
