@@ -8,6 +8,7 @@ module param_ooc (
 
     input  wire        clk_a,
     input  wire        rst,
+    input  wire        rst_board,
     input  wire        xlast,
     input  wire [9:0]  cfg,
     output reg  [41:0] pw,
@@ -52,7 +53,7 @@ module param_ooc (
         .clk_a(clk_a), .rd_source(source), .rd_addr(addr), .rd_data(data));
 
     param_loader u_loader (
-        .clk(clk_a), .rst(rst), .xlast(xlast_q),
+        .clk(clk_a), .rst(rst), .rst_board(rst_board), .xlast(xlast_q),
         .cfg_valid(cfg_q[9]), .active_bank(cfg_q[8]), .load_seq(cfg_q[3:0]),
         .load_bank(cfg_q[4]), .load_source(cfg_q[7:5]),
         .rd_source(source), .rd_addr(addr), .rd_data(data),

@@ -4,12 +4,14 @@
 // param_map.hex and writes each assembled field into one bank of both lanes, or of its own
 // threshold and calibration registers. The done sequence is published only once the last
 // write has landed in the lanes' LUT RAMs. A reset aborts a load, which then runs again;
-// loaded parameters and the done sequence survive it.
+// loaded parameters and the done sequence survive it. Only the board reset (power-up and
+// SYSRESET*) clears the done sequence, together with the command's sequence number.
 module param_loader #(
     parameter MAP = "rtl/lane/param_map.hex"
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        rst_board,
     input  wire        xlast,
 
     // configuration
@@ -48,8 +50,6 @@ module param_loader #(
 
     // A lane write passes its port register and its group's copy before the LUT RAM.
     localparam LANE_WRITE_STAGES = 2;
-
-    initial load_done_seq = 4'd0;
 
     // Swap done: the active bank unchanged for eight crossing boundaries
     reg [3:0] stable;
@@ -127,8 +127,10 @@ module param_loader #(
         else
             done_delay <= {done_delay[LANE_WRITE_STAGES-2:0], done};
 
-    always @(posedge clk)
-        if (state == RUN && landed)
+    always @(posedge clk or posedge rst_board)
+        if (rst_board)
+            load_done_seq <= 4'd0;
+        else if (state == RUN && landed)
             load_done_seq <= seq;
 
     assign load_busy = state != IDLE;

@@ -75,7 +75,7 @@ module tau_top (
 
     // Host bus, registers and sequencer
 
-    wire         rst_ll, rst_lr, rst_tx, rst_a, rst_b;
+    wire         rst_osc, rst_ll, rst_lr, rst_tx, rst_a, rst_b;
     wire [130:0] cfg_ll, cfg_lr;
     wire [913:0] cfg_a;
     wire [14:0]  cfg_b;
@@ -107,7 +107,7 @@ module tau_top (
 
     host_top u_host (
         .clk_osc        (clk_o),
-        .rst_osc        (),
+        .rst_osc        (rst_osc),
         .ga_slot        (ga_slot),
         .ga_crate       (ga_crate),
         .led            (led),
@@ -504,9 +504,18 @@ module tau_top (
         .rd_data    (rd_data)
     );
 
+    // The load done number must restart with the LOAD number, which lives in the
+    // oscillator domain, so it takes that domain's reset and never the array reset. The
+    // reset is asserted at once, also while clk_a is stopped, and released on clk_a long
+    // before rst_a is.
+    wire rst_board_a;
+
+    reset_sync u_rst_board_a (.clk(clk_a), .arst(rst_osc), .rst(rst_board_a));
+
     param_loader u_loader (
         .clk           (clk_a),
         .rst           (rst_a),
+        .rst_board     (rst_board_a),
         .xlast         (xlast),
         .cfg_valid     (cfg_valid_a),
         .active_bank   (active_bank),

@@ -12,7 +12,7 @@ module tb_lane;
     // Clocks and resets
     reg clk_a = 1'b0;
     reg clk_o = 1'b0;
-    reg rst_a = 1'b1;       // timebase
+    reg rst_a = 1'b1;       // timebase, and the loader's board reset
     reg rst_lane = 1'b1;    // lanes and loader, also pulsed in mid-traffic
 
     always #5 clk_a = ~clk_a;
@@ -64,7 +64,7 @@ module tb_lane;
         .clk_a(clk_a), .rd_source(store_source), .rd_addr(store_addr), .rd_data(store_data));
 
     param_loader #(.MAP(MAP)) u_loader (
-        .clk(clk_a), .rst(rst_lane), .xlast(xlast),
+        .clk(clk_a), .rst(rst_lane), .rst_board(rst_a), .xlast(xlast),
         .cfg_valid(cfg_valid), .active_bank(active_bank), .load_seq(load_seq),
         .load_bank(load_bank), .load_source(load_source),
         .rd_source(store_source), .rd_addr(store_addr), .rd_data(store_data),
