@@ -5,7 +5,8 @@
 // threshold and calibration registers. The done sequence is published only once the last
 // write has landed in the lanes' LUT RAMs. A reset aborts a load, which then runs again;
 // loaded parameters and the done sequence survive it. Only the board reset (power-up and
-// SYSRESET*) clears the done sequence, together with the command's sequence number.
+// SYSRESET*) clears the done sequence, together with the command's sequence number. A swap
+// waits while a load is busy, so a bank is never put in use half loaded.
 module param_loader #(
     parameter MAP = "rtl/lane/param_map.hex"
 ) (
@@ -58,7 +59,7 @@ module param_loader #(
         if (rst) begin
             bank   <= 1'b0;
             stable <= 4'd0;
-        end else if (active_bank != bank) begin
+        end else if (active_bank != bank && !load_busy) begin
             bank   <= active_bank;
             stable <= 4'd0;
         end else if (xlast && stable != SWAP_CROSSINGS) begin
