@@ -79,8 +79,8 @@ and 16.7 ns after the link PLL's crossing edge, and the first link edge after th
 falling edge of ``c40_l`` comes 4.2 ns later. The link timebase measures the phase by
 sampling a count of link cycles on both edges of ``c40_l`` and reports it in DOMAINS bits
 8 and 9 and in SIDE_STAT. In the other phase a link edge meets the falling edge of
-``c40_l``, on which the start and the crossing mark are captured, so PHASE must stay 0
-in operation.
+``c40_l``, on which the start and the crossing mark are captured, so PHASE stays 0 and
+ignores a write that sets either bit.
 
 The array clock and ``c40_a`` share a rising edge every 50 ns, at the start either of
 even or of odd crossings, and which one is not known after a lock. The array timebase

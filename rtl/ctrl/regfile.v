@@ -154,10 +154,11 @@ module regfile #(
                 case (offset)
                     8'h03: scratch     <= bus_wdata;
                     8'h07: reset_cmd   <= bus_wdata[3:0];
-                    8'h20: loss_time   <= bus_wdata[7:0];
+                    8'h20: loss_time   <= bus_wdata[7:0] < 8'd5 ? 8'd5 : bus_wdata[7:0];
                     8'h21: return_time <= bus_wdata;
                     8'h22: lock_time   <= bus_wdata;
-                    8'h23: phase_want  <= bus_wdata[1:0];
+                    // PHASE takes no write and stays 0, because divider phase 1 puts a
+                    // link-clock edge on the falling edge of c40_l, where the start is taken.
                     default: ;
                 endcase
         end
