@@ -292,13 +292,15 @@ module sequencer #(
 
             // Phase check
             // The first check on the bunch clock keeps a provisional figure. A host write
-            // at the end of timing-in takes the positions of the running lock, and it
-            // wins over a check in the same cycle.
+            // at the end of timing-in takes the positions of the running lock. It is taken
+            // only in state 15 on the bunch clock. In any other state the positions belong
+            // to no running lock, and a figure made of them could make the board relock
+            // without end.
             if (state == S_CONFIG && state_next != S_CONFIG && !ref_osc) begin
                 checked_l <= position_l;
                 checked_a <= position_a;
             end
-            if (phase_take) begin
+            if (phase_take && state == S_RUN && !ref_osc) begin
                 figure_kept <= 1'b1;
                 figure_host <= 1'b1;
                 figure_l    <= position_l;
