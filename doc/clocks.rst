@@ -162,6 +162,9 @@ Reset               Clock        Asserted in                      Released      
 ``rst_ll``          ``clk_ll``   states 0 to 8                    on entering state 9        the left link domain
 ``rst_lr``          ``clk_lr``   states 0 to 8                    8 cycles into state 9      the right link domain
 ``rst_a``           ``clk_a``    states 0 to 8                    16 cycles into state 9     the array domain
+``rst_board_a``     ``clk_a``    with ``rst_osc``, also while     second edge after          the load done number, which no
+                                 ``clk_a`` is stopped             ``rst_osc`` ends, before   array reset clears
+                                                                  ``rst_a``
 ``start_park``      ``clk_b``    states 0 to 8                    24 cycles into state 9     ``start_t`` at 0
 ==================  ===========  ===============================  =========================  =================================
 
@@ -248,8 +251,8 @@ A RESET write in state 0 is ignored, since state 1 follows anyway. The clock mon
 sees the bunch clock divided by eight, an edge every 100 ns, and counts it as lost after
 LOSS_TIME oscillator cycles without an edge (500 ns by default, four missing edges). The
 synchronized edges come three to five oscillator cycles apart, so a LOSS_TIME below 5
-counts a running clock as lost. The clock counts as present again once it has run
-without such a gap for RETURN_TIME.
+would count a running clock as lost, and a write of a smaller value stores 5. The clock
+counts as present again once it has run without such a gap for RETURN_TIME.
 
 The output pins are static from state 1 until the serializers are released in state 5,
 because the edge clock is stopped and the gearboxes are held in reset. From state 5 the
@@ -381,9 +384,11 @@ probes have no reset and run whenever their clocks do, and a position belongs to
 crossing numbering from the first frame after the start.
 
 The host keeps the figure at the end of timing-in by writing PHASE_SEEN, which takes the
-positions of the running lock. Until then the first lock on the bunch clock after the
-oscillator domain leaves reset keeps a provisional figure. Every later lock on the bunch
-clock is checked in state 12, 64 oscillator cycles after the start, and passes when:
+positions of the running lock. The write is taken only in state 15 on the bunch clock,
+since in any other state the positions belong to no running lock. Until then the first
+lock on the bunch clock after the oscillator domain leaves reset keeps a provisional
+figure. Every later lock on the bunch clock is checked in state 12, 64 oscillator cycles
+after the start, and passes when:
 
 - the link position is within one of its figure;
 - the array position is within one of its figure;
