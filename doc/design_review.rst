@@ -326,7 +326,8 @@ Each row names a check that fails on the design before the fix.
      - A PHASE_SEEN write in the cycle in which a check keeps a figure had no stated
        outcome.
      - Low
-     - The write wins, in ``interface.rst`` (Requests that meet).
+     - The write won, in ``interface.rst`` (Requests that meet), until row N14 made
+       the two unable to meet.
      - Not covered by a test in that exact cycle.
    * - N6
      - Every IDDRX2F and ODDRX2F left reset with its edge clock running, so its word
@@ -375,3 +376,58 @@ Each row names a check that fails on the design before the fix.
        write addresses are at -5 ps on run M2.
      - ``flow/hold_check.py`` on the routed SDF, which fails on the runs before the
        fix and on the head layer's RAMs of run M2 (``runs/full-7.md``).
+   * - N10
+     - After SYSRESET* the LOAD sequence number restarts at 0 while the array
+       domain's load done number keeps its old value, say 3. The first configuration
+       copy then runs a load that nobody requested, from staging (source 0) into
+       bank 0, which may be the bank in use. Found by reading the RTL.
+     - High
+     - The load done number has a reset of its own, ``rst_board_a``: the
+       oscillator-domain reset, which only power-up and SYSRESET* give, asserted at
+       once in the array domain and released through ``reset_sync`` on ``clk_a``.
+       The assertion needs no clock, so it works while the PLLs are held in reset,
+       and the release comes long before ``rst_a``, which waits for a lock. Array
+       resets (relock, RESET bit 2) still keep the number. A clear sent through the
+       configuration copy instead would need a running array clock and a compare in
+       the array domain, while this adds only the reset pin of four flops.
+     - ``sim/unit/ctrl`` test ``tb_host`` (SYSRESET* load number). Not yet run
+       against this fix.
+   * - N11
+     - A BANK write that swaps while a load into the other bank is busy puts that
+       bank in use at once, so candidates are computed with a mix of old and new
+       words until the load ends. Found by reading the RTL.
+     - Medium
+     - The array domain changes its bank only while no load is busy (ARRAY_STAT
+       bit 6 clear). A swap written during a load waits for it and is stamped on
+       the candidates from the next crossing boundary after it. The only logic added
+       is one term in the enable of the bank register.
+     - ``sim/unit/ctrl`` test ``tb_host`` (BANK during load). Not yet run against
+       this fix.
+   * - N12
+     - A PHASE write of 1 keeps divider phase 1 on the left side, which puts a
+       link-clock edge on the falling edge of ``c40_l``, where the start and the
+       crossing mark are captured. Found by reading the RTL.
+     - Medium
+     - The register file takes no write to PHASE, so it stays 0, the only phase
+       for operation (``clocks.rst``).
+     - ``sim/unit/ctrl`` test ``tb_host`` (PHASE write). Not yet run against this
+       fix.
+   * - N13
+     - A LOSS_TIME of 4 or less is shorter than the gap between two synchronized
+       edges of the divided bunch clock (three to five oscillator cycles), so a
+       running clock counts as lost and the board resumes without end. Found by
+       reading the RTL.
+     - Medium
+     - A write of a value below 5 stores 5.
+     - ``sim/unit/ctrl`` test ``tb_host`` (LOSS_TIME write). Not yet run against
+       this fix.
+   * - N14
+     - A PHASE_SEEN write was taken in any state, also on the oscillator, where the
+       probes sample a missing clock. The figure it keeps can then fail every later
+       check, and the board relocks without end. Found by reading the RTL.
+     - Medium
+     - The sequencer takes the write only in state 15 with the bunch clock as
+       reference and drops it in every other state. The check that keeps a
+       provisional figure runs in state 12, so the two can no longer meet.
+     - ``sim/unit/ctrl`` test ``tb_host`` (PHASE_SEEN write). Not yet run against
+       this fix.
