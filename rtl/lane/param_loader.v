@@ -4,12 +4,15 @@
 // param_map.hex and writes each assembled field into one bank of both lanes, or of its own
 // threshold and calibration registers. The done sequence is published only once the last
 // write has landed in the lanes' LUT RAMs. A reset aborts a load, which then runs again;
-// loaded parameters and the done sequence survive it.
+// loaded parameters and the done sequence survive it. Only the board reset (power-up and
+// SYSRESET*) clears the done sequence, together with the command's sequence number. A swap
+// waits while a load is busy, so a bank is never put in use half loaded.
 module param_loader #(
     parameter MAP = "rtl/lane/param_map.hex"
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        rst_board,
     input  wire        xlast,
 
     // configuration
@@ -49,8 +52,6 @@ module param_loader #(
     // A lane write passes its port register and its group's copy before the LUT RAM.
     localparam LANE_WRITE_STAGES = 2;
 
-    initial load_done_seq = 4'd0;
-
     // Swap done: the active bank unchanged for eight crossing boundaries
     reg [3:0] stable;
 
@@ -58,7 +59,7 @@ module param_loader #(
         if (rst) begin
             bank   <= 1'b0;
             stable <= 4'd0;
-        end else if (active_bank != bank) begin
+        end else if (active_bank != bank && !load_busy) begin
             bank   <= active_bank;
             stable <= 4'd0;
         end else if (xlast && stable != SWAP_CROSSINGS) begin
@@ -127,8 +128,10 @@ module param_loader #(
         else
             done_delay <= {done_delay[LANE_WRITE_STAGES-2:0], done};
 
-    always @(posedge clk)
-        if (state == RUN && landed)
+    always @(posedge clk or posedge rst_board)
+        if (rst_board)
+            load_done_seq <= 4'd0;
+        else if (state == RUN && landed)
             load_done_seq <= seq;
 
     assign load_busy = state != IDLE;
