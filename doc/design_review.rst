@@ -390,8 +390,10 @@ Each row names a check that fails on the design before the fix.
        resets (relock, RESET bit 2) still keep the number. A clear sent through the
        configuration copy instead would need a running array clock and a compare in
        the array domain, while this adds only the reset pin of four flops.
-     - ``sim/unit/ctrl`` test ``tb_host`` (SYSRESET* load number). Not yet run
-       against this fix.
+     - ``make -C sim/unit/ctrl outcomes`` (``tb_host`` with the design's loader):
+       SYSRESET* with done number 3 and no preset, then with done number 1 and a
+       preset, and an array reset alone. Failed on 069fbdb (one and two loads
+       started), passes with the fix.
    * - N11
      - A BANK write that swaps while a load into the other bank is busy puts that
        bank in use at once, so candidates are computed with a mix of old and new
@@ -401,8 +403,8 @@ Each row names a check that fails on the design before the fix.
        bit 6 clear). A swap written during a load waits for it and is stamped on
        the candidates from the next crossing boundary after it. The only logic added
        is one term in the enable of the bank register.
-     - ``sim/unit/ctrl`` test ``tb_host`` (BANK during load). Not yet run against
-       this fix.
+     - ``make -C sim/unit/ctrl outcomes``: a swap written during a load. Failed on
+       069fbdb (bank changed during the load), passes with the fix.
    * - N12
      - A PHASE write of 1 keeps divider phase 1 on the left side, which puts a
        link-clock edge on the falling edge of ``c40_l``, where the start and the
@@ -410,8 +412,8 @@ Each row names a check that fails on the design before the fix.
      - Medium
      - The register file takes no write to PHASE, so it stays 0, the only phase
        for operation (``clocks.rst``).
-     - ``sim/unit/ctrl`` test ``tb_host`` (PHASE write). Not yet run against this
-       fix.
+     - ``make -C sim/unit/ctrl outcomes``: PHASE written 1, 2 and 3, then a relock.
+       Failed on 069fbdb (read back 1, 2, 3), passes with the fix.
    * - N13
      - A LOSS_TIME of 4 or less is shorter than the gap between two synchronized
        edges of the divided bunch clock (three to five oscillator cycles), so a
@@ -419,8 +421,8 @@ Each row names a check that fails on the design before the fix.
        reading the RTL.
      - Medium
      - A write of a value below 5 stores 5.
-     - ``sim/unit/ctrl`` test ``tb_host`` (LOSS_TIME write). Not yet run against
-       this fix.
+     - ``make -C sim/unit/ctrl outcomes``: LOSS_TIME written 4 down to 0. Failed on
+       069fbdb (read back 4, a loss counted at 3), passes with the fix.
    * - N14
      - A PHASE_SEEN write was taken in any state, also on the oscillator, where the
        probes sample a missing clock. The figure it keeps can then fail every later
@@ -429,5 +431,7 @@ Each row names a check that fails on the design before the fix.
      - The sequencer takes the write only in state 15 with the bunch clock as
        reference and drops it in every other state. The check that keeps a
        provisional figure runs in state 12, so the two can no longer meet.
-     - ``sim/unit/ctrl`` test ``tb_host`` (PHASE_SEEN write). Not yet run against
-       this fix.
+     - ``make -C sim/unit/ctrl outcomes``: writes during a relock, in holdover and
+       in state 15 on the bunch clock. Failed on 069fbdb (the first two taken),
+       passes with the fix. State 15 on the oscillator is never reached, so the
+       holdover write stands for it.

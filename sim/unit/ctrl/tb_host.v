@@ -282,8 +282,13 @@ module tb_host;
         param_data <= param_q;
     end
 
+    // the board reset of the loader's done number, as tau_top makes it
+    wire rst_board_a;
+
+    reset_sync u_rst_board_a (.clk(clk_a), .arst(rst_osc), .rst(rst_board_a));
+
     param_loader #(.MAP("../../../rtl/lane/param_map.hex")) u_loader (
-        .clk(clk_a), .rst(rst_a), .xlast(load_a), .cfg_valid(cfg_valid_a),
+        .clk(clk_a), .rst(rst_a), .rst_board(rst_board_a), .xlast(load_a), .cfg_valid(cfg_valid_a),
         .active_bank(cfg_a[882]), .load_seq(cfg_a[886:883]), .load_bank(cfg_a[887]),
         .load_source(cfg_a[890:888]), .rd_source(), .rd_addr(param_addr), .rd_data(param_data),
         .pw_en(pw_en), .pw_field(pw_field), .pw_bank(pw_bank), .pw_step(pw_step), .pw_data(pw_data),

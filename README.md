@@ -108,7 +108,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Unit sizes | in LUT sites after synthesis (commit fc2802e), the seed stage takes 9,039 against the 4,000 estimated, the receivers, rings and demultiplexer 13,974 against 9,000, and the two lanes 22,930 against 22,000; the host (2,734), playback and spy (857), readout (1,180) and calibration (701) are below their estimates. Not measured again on this round's RTL |
 | Training time | all 18 links of a side align 81.8 us after configuration, since one controller per side serves them in turn |
 | RO_STAT busy bit | set in 29.3% of reads in the long run against 25.9% from the data-available flag; the interval the bit covers is not specified, so it is not judged |
-| Register faults found by reading the RTL (N10 to N14) | fixed in the RTL: SYSRESET* clears the load done number with the LOAD number, a swap waits for a busy load, PHASE stays 0, a LOSS_TIME write below 5 stores 5, and PHASE_SEEN takes a write only in state 15 on the bunch clock. No test checks them yet, so none has been seen to fail on the design before the fix (`doc/design_review.rst`, N10 to N14) |
+| Register faults found by reading the RTL (N10 to N14) | fixed: SYSRESET* clears the load done number with the LOAD number, a swap waits for a busy load, PHASE stays 0, a LOSS_TIME write below 5 stores 5, and PHASE_SEEN takes a write only in state 15 on the bunch clock. `make -C sim/unit/ctrl outcomes` (tb_host with the design's parameter loader) failed 13 checks on commit 069fbdb, at least one for each fault, and passes on the fix (`runs/register-outcomes.md`). PHASE_SEEN in state 15 on the oscillator is not tested, because the sequencer never reaches state 15 there; the writes in holdover (state 6) stand for it. On a board without a preset, a host that swaps to a bank while loading it now sends frames with the other bank's parameters until the load ends |
 | Timing-in near the orbit wrap | the link offsets of timing-in step 2 use the sender's count modulo 128, and 3,564 is not a multiple of 128, so a spy recording that straddles the orbit wrap gives wrong offsets unless the host picks its entries by SPY_BCN as step 4 does |
 | Planted fault P4 | equivalent: dropping `-nodsp` changes nothing because no product is left for yosys to map (`ci/equivalent.txt`) |
 | Pile-up subtraction | not started; it belongs to a later release |

@@ -55,5 +55,12 @@ oscillator domain's reset through a reference that only a testbench can make, so
 real fix will need its own connection in `tb_host`, which wires the loader by hand as
 `tau_top` does.
 
-The run is the listed miss `unit-ctrl-outcomes` in `flow/run_tests.py` until the RTL is
-fixed. `make -C sim/unit/ctrl run` still passes on 069fbdb (24 s).
+`make -C sim/unit/ctrl run` still passes on 069fbdb (24 s).
+
+## On the fix
+
+With the fixes of rows N10 to N14 merged and `tb_host` given the loader's board reset
+(`rst_board`, made from `rst_osc` by `reset_sync` on `clk_a` as in `tau_top`), the
+outcomes run passes (`PASS tb_host outcomes`, 11 s): SYSRESET* with a preset starts one
+load (the preset copy, 159 bank writes) and without one none. `unit-ctrl-outcomes` is
+now an ordinary step of `flow/run_tests.py`.
