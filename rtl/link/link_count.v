@@ -13,11 +13,14 @@ module link_count #(
     localparam integer GROUPS = (N + GROUP - 1) / GROUP;
 
     // The flags are taken at the end of the slot, counted in groups of six a cycle
-    // later and added to the total in the cycle after that. The 36 flags come from
-    // rings all over the die, so a one-cycle count does not fit. A slot is at least
-    // two cycles long, so the groups are read before the next slot's flags reach them.
+    // later, the groups summed in the next cycle and added to the total in the one
+    // after that. The 36 flags come from rings all over the die and the counter sits
+    // in a crowded corner, so neither the count nor the group sum shares a cycle with
+    // the saturating add. A slot is at least two cycles long, so every stage is read
+    // before the next slot's flags reach it.
     reg [N-1:0] taken;
     reg         pending;
+    reg         summing;
     reg         adding;
 
     reg [3*GROUPS-1:0] part;
@@ -40,22 +43,28 @@ module link_count #(
             raised = raised + {13'd0, part[3*j +: 3]};
     end
 
-    wire [16:0] sum = {1'b0, count} + {1'b0, raised};
+    reg  [15:0] raised_q;
+    wire [16:0] sum = {1'b0, count} + {1'b0, raised_q};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             taken   <= {N{1'b0}};
-            pending <= 1'b0;
-            adding  <= 1'b0;
-            part    <= {3*GROUPS{1'b0}};
-            count   <= 16'd0;
+            pending  <= 1'b0;
+            summing  <= 1'b0;
+            adding   <= 1'b0;
+            part     <= {3*GROUPS{1'b0}};
+            raised_q <= 16'd0;
+            count    <= 16'd0;
         end else begin
             pending <= xlast;
-            adding  <= pending;
+            summing <= pending;
+            adding  <= summing;
             if (xlast)
                 taken <= flags;
             if (pending)
                 part <= part_next;
+            if (summing)
+                raised_q <= raised;
             if (adding)
                 count <= sum[16] ? 16'hFFFF : sum[15:0];
         end

@@ -168,7 +168,7 @@ module tb_link_count;
 
         // Resets with a slot in each step of the count, and after it
         for (k = 0; k < 8; k = k + 1)
-            for (stage = 1; stage <= 4; stage = stage + 1) begin
+            for (stage = 1; stage <= 5; stage = stage + 1) begin
                 traffic(50);
                 ones = 36;
                 slots(1);
@@ -261,10 +261,10 @@ module link_count_check #(
 
     // Reference
     // A slot is taken at the edge that ends its xlast cycle and must be in count from
-    // the third cycle after that one, which begins two edges after the take. newest
-    // and older are the takes at the last edge and at the one before, so count may
-    // hold either settled or settled with them.
-    integer settled = 0, newest = 0, older = 0, raised, b;
+    // the fourth cycle after that one, which begins three edges after the take. newest,
+    // older and oldest are the takes at the last three edges, so count may hold either
+    // settled or settled with them.
+    integer settled = 0, newest = 0, older = 0, oldest = 0, raised, b;
     reg     in_reset = 1'b0;
 
     integer takes = 0, full_takes = 0, ignored = 0, exact_top = 0, over_top = 0;
@@ -274,7 +274,7 @@ module link_count_check #(
         if (rst) begin
             if (!in_reset) begin
                 resets = resets + 1;
-                if (newest + older != 0)
+                if (newest + older + oldest != 0)
                     in_flight = in_flight + 1;
                 if (count === 16'hFFFF)
                     top_resets = top_resets + 1;
@@ -283,16 +283,18 @@ module link_count_check #(
             settled  = 0;
             newest   = 0;
             older    = 0;
+            oldest   = 0;
         end else begin
-            if (older != 0) begin
+            if (oldest != 0) begin
                 if (settled == 65535)
                     at_top = at_top + 1;
-                else if (settled + older == 65535)
+                else if (settled + oldest == 65535)
                     exact_top = exact_top + 1;
-                else if (settled + older > 65535)
+                else if (settled + oldest > 65535)
                     over_top = over_top + 1;
             end
-            settled = saturate(settled + older);
+            settled = saturate(settled + oldest);
+            oldest  = older;
             older   = newest;
 
             raised = 0;
@@ -319,7 +321,7 @@ module link_count_check #(
 
     always @(negedge clk) begin
         checks  = checks + 1;
-        allowed = saturate(settled + newest + older);
+        allowed = saturate(settled + newest + older + oldest);
         if (count === 16'hFFFF)
             top_checks = top_checks + 1;
         if ((count !== settled[15:0] && count !== allowed[15:0]) ||
