@@ -83,7 +83,8 @@ module slice_buffer #(
                      S_TAKE   = 3'd1,
                      S_CHECK  = 3'd2,
                      S_COPY   = 3'd3,
-                     S_STATUS = 3'd4;
+                     S_STATUS = 3'd4,
+                     S_FILL   = 3'd5;
 
     reg [2:0]  state;
     reg [11:0] first;
@@ -117,9 +118,12 @@ module slice_buffer #(
     wire go         = state == S_CHECK && checked && arun && !future && room;
     wire last_slice = slice == count - 3'd1;
 
-    // The next slice is read while the last entry of the current one is written
+    // The block RAMs' outputs are registered in the fabric before the entry pick,
+    // because their clock-to-output time and the wire to the pick's four RAMs do not
+    // fit in one cycle. The next slice is therefore read two entries before the last
+    // of the current one is written, and the copy waits a cycle for the first.
     wire       rd_en   = (go && !too_old && !unrecorded) ||
-                         (state == S_COPY && part == 2'd3 && !last_slice);
+                         (state == S_COPY && part == 2'd2 && !last_slice);
     wire [2:0] rd_next = state == S_COPY ? slice + 3'd1 : 3'd0;
     wire [8:0] rd_addr = first[8:0] + {6'd0, rd_next};
 
@@ -129,9 +133,17 @@ module slice_buffer #(
             frames_q <= frames[rd_addr];
         end
 
+    reg [359:0] words_r;
+    reg [40:0]  frames_r;
+
+    always @(posedge clk) begin
+        words_r  <= words_q;
+        frames_r <= frames_q;
+    end
+
     assign req_take = state == S_IDLE && !req_empty && arun;
 
-    wire [399:0] slice_bits = {frames_q[39:0], words_q};
+    wire [399:0] slice_bits = {frames_r[39:0], words_r};
 
     always @(posedge clk or posedge copy_rst)
         if (copy_rst) begin
@@ -172,14 +184,17 @@ module slice_buffer #(
                             slice <= 3'd0;
                             part  <= 2'd0;
                             tag   <= 1'b0;
-                            state <= S_COPY;
+                            state <= S_FILL;
                         end
                     end
+
+                S_FILL:
+                    state <= S_COPY;
 
                 S_COPY: begin
                     data_we    <= 1'b1;
                     data_entry <= slice_bits[100 * part +: 100];
-                    tag        <= tag | frames_q[40];
+                    tag        <= tag | frames_r[40];
                     part       <= part + 2'd1;
                     if (part == 2'd3) begin
                         if (last_slice)
