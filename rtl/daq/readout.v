@@ -79,7 +79,7 @@ module readout #(
     wire [99:0] data_rentry;
     wire [9:0]  data_rlevel;
 
-    readout_fifo #(.WIDTH(100), .DEPTH_LOG2(9)) u_data (
+    readout_fifo #(.WIDTH(100), .DEPTH_LOG2(9), .LEVEL_REG(1)) u_data (
         .wr_clk   (clk_a),
         .wr_rst   (clear_a),
         .wr_en    (data_we),

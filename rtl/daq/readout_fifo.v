@@ -5,7 +5,8 @@
 // the owner keeps both sides idle until both have been released.
 module readout_fifo #(
     parameter WIDTH      = 20,
-    parameter DEPTH_LOG2 = 11
+    parameter DEPTH_LOG2 = 11,
+    parameter LEVEL_REG  = 0
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -49,12 +50,18 @@ module readout_fifo #(
     (* ASYNC_REG = "TRUE" *) reg [A:0] wr_gray_meta;
     (* ASYNC_REG = "TRUE" *) reg [A:0] wr_gray_sync;
 
+    // With LEVEL_REG set, the write side's Gray decode gets a cycle of its own before
+    // the level's subtraction. The extra cycle only makes the level larger than the true
+    // one for longer.
+    reg  [A:0] rd_sync_bin;
+    wire [A:0] rd_seen = LEVEL_REG ? rd_sync_bin : from_gray(rd_gray_sync);
+
     // Write side
 
     wire          wr_take = wr_en && !wr_full;
     wire [A:0]    wr_next = wr_bin + 1'b1;
 
-    assign wr_level = wr_bin - from_gray(rd_gray_sync);
+    assign wr_level = wr_bin - rd_seen;
     assign wr_full  = wr_level[A];
 
     always @(posedge wr_clk or posedge wr_rst)
@@ -63,9 +70,11 @@ module readout_fifo #(
             wr_gray      <= {(A + 1){1'b0}};
             rd_gray_meta <= {(A + 1){1'b0}};
             rd_gray_sync <= {(A + 1){1'b0}};
+            rd_sync_bin  <= {(A + 1){1'b0}};
         end else begin
             rd_gray_meta <= rd_gray;
             rd_gray_sync <= rd_gray_meta;
+            rd_sync_bin  <= from_gray(rd_gray_sync);
             if (wr_take) begin
                 wr_bin  <= wr_next;
                 wr_gray <= to_gray(wr_next);

@@ -97,22 +97,27 @@ module slice_buffer #(
     reg [40:0]  frames_q;
 
     // Request classification, registered. A flag can be one cycle old, which only
-    // delays a copy: the age grows, and the FIFOs fill only through the engine.
+    // delays a copy: the age grows, and the FIFOs fill only through the engine. The data
+    // FIFO's level is registered once more and compared with a limit set at S_TAKE. The
+    // level is then two cycles old at the check, which still counts the last write of
+    // the previous copy, because S_STATUS, S_IDLE and S_TAKE lie between the two.
     wire [11:0] age       = xnum - first;
     wire [11:0] ready_age = {9'd0, count} + FRAME_DELAY;
-    wire [10:0] entries   = {6'd0, count, 2'd0};
 
-    reg future;
-    reg too_old;
-    reg unrecorded;
-    reg room;
-    reg checked;
+    reg        future;
+    reg        too_old;
+    reg        unrecorded;
+    reg        room;
+    reg        checked;
+    reg [9:0]  level;
+    reg [10:0] limit;
 
     always @(posedge clk) begin
         future     <= age[11] || age < ready_age;
         too_old    <= age > MAX_AGE;
         unrecorded <= age > {2'b00, recorded};
-        room       <= {1'b0, data_level} + entries <= DATA_DEPTH && !status_full;
+        level      <= data_level;
+        room       <= {1'b0, level} <= limit && !status_full;
     end
 
     wire go         = state == S_CHECK && checked && arun && !future && room;
@@ -150,6 +155,7 @@ module slice_buffer #(
             state        <= S_IDLE;
             first        <= 12'd0;
             count        <= 3'd0;
+            limit        <= 11'd0;
             slice        <= 3'd0;
             part         <= 2'd0;
             tag          <= 1'b0;
@@ -171,6 +177,7 @@ module slice_buffer #(
                 S_TAKE: begin
                     first <= req_data[11:0];
                     count <= req_data[14:12];
+                    limit <= DATA_DEPTH - {6'd0, req_data[14:12], 2'd0};
                     state <= S_CHECK;
                 end
 

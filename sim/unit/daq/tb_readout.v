@@ -249,6 +249,13 @@ module tb_readout;
     always @(posedge clk_a)
         arun_seen <= arun;
 
+    // The copy engine's room check must keep every entry write off a full data FIFO
+    always @(posedge clk_a)
+        if (dut.u_data.wr_en && dut.u_data.wr_full) begin
+            $display("FAIL: data entry written into a full FIFO at tick %0d", tick);
+            errors = errors + 1;
+        end
+
     // Nothing is checked before the first clock edge, which applies the resets
     always @(posedge clk_b) if (tick >= 0) begin
         if (rst_b && !rst_b_seen)
