@@ -443,12 +443,14 @@ module lane #(
     // write bus of the head weights and biases
     wire [4:0]  head_wr_en;
     wire        head_bias_wr_en;
+    wire [1:0]  head_wr_addr_q;
     wire [1:0]  head_wr_addr;
     wire [31:0] head_wr_data;
 
     copy_reg #(.W(40)) u_head_write (
         .clk(clk), .d({hit[HEAD_B], hit[HEAD_W +: 5], port_addr, port_data}),
-        .q({head_bias_wr_en, head_wr_en, head_wr_addr, head_wr_data}));
+        .q({head_bias_wr_en, head_wr_en, head_wr_addr_q, head_wr_data}));
+    hold_delay u_head_hold (.d(head_wr_addr_q), .q(head_wr_addr));
 
     wire [11:0] head_w [0:4];
     wire [5:0]  head_in_id [0:4];

@@ -1,6 +1,8 @@
 // The one position of the seed group {0, 1, 3, 4} that beats the other three under the
 // local-maximum tie rule. The four are mutual neighbours, so only this one can be the
-// group's local maximum.
+// group's local maximum. The hierarchy is kept so that each window row gets a copy of
+// its own.
+(* keep_hierarchy *)
 module group_winner (
     input  wire [5:0] later_ge,
     output wire [3:0] winner

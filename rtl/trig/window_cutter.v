@@ -3,8 +3,9 @@
 // into four groups of mutual neighbours, {0, 1, 3, 4}, {2, 5}, {6, 7} and {8}, and each
 // group holds at most one local maximum. In the ranking cycle the window of each of the
 // first three groups is cut at that group's winner, which needs only the neighbour
-// compares, and each seed's group and shift are registered. In the last cycle each seed
-// picks one of the four group windows, and the windows load at the end of the slot.
+// compares, and each seed's group and the group shifts are registered. In the last
+// cycle each seed picks one of the four group windows and its shift, and the windows
+// load at the end of the slot.
 module window_cutter (
     input  wire              clk,
     input  wire              rst,
@@ -145,37 +146,54 @@ module window_cutter (
         overflow <= overflow_now;
     end
 
-    // Seed shifts. A seed is its group's winner, so the shift at the seed's own position
-    // is the shift of the group window that it picks. The shift is registered here and
-    // again in every slice, so that the last cycle holds only the pick and the conversion.
-    wire [2*3-1:0] sh_now;
-    reg  [2*3-1:0] sh;
+    // Seed shifts. A seed is its group's winner, so its shift is the shift of the group
+    // window that it picks. Each row takes the four group shifts at its own copy of the
+    // winners, and the pick between them waits for the last cycle, beside the pick of
+    // the codes, so the ranking cycle ends at the picks.
+    wire [4*4*3-1:0] group_sh;
+
+    generate
+        for (r = 0; r < 4; r = r + 1) begin : row_shift
+            wire [3:0] win4 = winner[4*r +: 4];
+            wire       win2 = pair_winner[2*r];
+            wire       win6 = pair_winner[2*r+1];
+
+            assign group_sh[12*r +: 3] = ({3{win4[0]}} & shift[0 +: 3]) | ({3{win4[1]}} & shift[3 +: 3]) |
+                                         ({3{win4[2]}} & shift[9 +: 3]) | ({3{win4[3]}} & shift[12 +: 3]);
+            assign group_sh[12*r+3 +: 3] = win2 ? shift[6 +: 3] : shift[15 +: 3];
+            assign group_sh[12*r+6 +: 3] = win6 ? shift[18 +: 3] : shift[21 +: 3];
+            assign group_sh[12*r+9 +: 3] = shift[24 +: 3];
+        end
+    endgenerate
+
+    reg [4*3-1:0] group_sh_q;
+
+    always @(posedge clk)
+        group_sh_q <= group_sh[0 +: 12];
+
+    wire [2*3-1:0] sh;
     wire [2*4-1:0] pos;
 
     generate
         for (w = 0; w < 2; w = w + 1) begin : field
-            wire [8:0] seed_now = (w == 0) ? first : second;
-            wire [8:0] seed     = seed_q[9*w +: 9];
-            reg  [2:0] value;
+            wire [8:0] seed = seed_q[9*w +: 9];
+            wire       in0  = seed[0] | seed[1] | seed[3] | seed[4];
+            wire       in1  = seed[2] | seed[5];
+            wire       in2  = seed[6] | seed[7];
             reg  [3:0] code;
             integer n;
 
             always @* begin
-                value = 3'd0;
-                code  = 4'd0;
-                for (n = 0; n < 9; n = n + 1) begin
-                    value = value | ({3{seed_now[n]}} & shift[3*n +: 3]);
-                    code  = code | ({4{seed[n]}} & n[3:0]);
-                end
+                code = 4'd0;
+                for (n = 0; n < 9; n = n + 1)
+                    code = code | ({4{seed[n]}} & n[3:0]);
             end
 
-            assign sh_now[3*w +: 3] = value;
-            assign pos[4*w +: 4]    = code;
+            assign sh[3*w +: 3] = ({3{in0}} & group_sh_q[0 +: 3]) | ({3{in1}} & group_sh_q[3 +: 3]) |
+                                  ({3{in2}} & group_sh_q[6 +: 3]) | ({3{seed[8]}} & group_sh_q[9 +: 3]);
+            assign pos[4*w +: 4] = code;
         end
     endgenerate
-
-    always @(posedge clk)
-        sh <= sh_now;
 
     // Stage 5: pick and convert, one slice per window row
     wire [2*192-1:0] x;
@@ -197,7 +215,7 @@ module window_cutter (
                     .rst       (rst),
                     .xlast     (xlast),
                     .seed      ((w == 0) ? first : second),
-                    .sh_now    (sh_now[3*w +: 3]),
+                    .group_sh  (group_sh[12*r +: 12]),
                     .group     (rows),
                     .last      ({held[8*(36+6*(r+2)+2) +: 4*8], held[8*(6*(r+2)+2) +: 4*8]}),
                     .last_kept ({held_kept[36+6*(r+2)+2 +: 4], held_kept[6*(r+2)+2 +: 4]}),

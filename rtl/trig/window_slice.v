@@ -1,8 +1,8 @@
 // One row of a seed's window, both layers, picked from the four group windows in the
 // last cycle and converted to six-bit inputs. The windows of the groups {0, 1, 3, 4},
 // {2, 5} and {6, 7} arrive cut at their winners, and the window of position 8 is read
-// from the held codes. The seed's group and shift are registered in the slice, so the
-// last cycle holds only the pick and the conversion. The cutter builds eight of these,
+// from the held codes. The seed's group and the group shifts are registered in the
+// slice, so the last cycle holds only the two picks and the conversion. The cutter builds eight of these,
 // each with its own copy of the pick and shift registers so that a select bit drives a
 // few dozen cells, and the hierarchy is kept so that synthesis leaves the copies apart.
 (* keep_hierarchy *)
@@ -11,9 +11,10 @@ module window_slice (
     input  wire                 rst,
     input  wire                 xlast,
 
-    // ranking cycle: the seed's position, one-hot, and its shift
+    // ranking cycle: the seed's position, one-hot, and the shift of each group window,
+    // groups {0, 1, 3, 4}, {2, 5}, {6, 7} and 8 at 3 g
     input  wire [8:0]           seed,
-    input  wire [2:0]           sh_now,
+    input  wire [4*3-1:0]       group_sh,
 
     // last cycle: group window g, layer l, column c at 8 (8 g + 4 l + c), and the held
     // codes of position 8's window with their kept flags, layer l, column c at 4 l + c
@@ -44,18 +45,21 @@ module window_slice (
         end
     endfunction
 
-    // The seed's group and shift, in local registers. A seed in no group (an empty
-    // window) picks nothing and gives zero codes.
-    reg       pick0, pick1, pick8, upper;
-    reg [2:0] sh;
+    // The seed's group and the group shifts, in local registers. A seed in no group (an
+    // empty window) picks nothing and gives zero codes.
+    reg           pick0, pick1, pick8, upper;
+    reg [4*3-1:0] shifts;
 
     always @(posedge clk) begin
-        pick0 <= seed[0] | seed[1] | seed[3] | seed[4];
-        pick1 <= seed[2] | seed[5];
-        pick8 <= seed[8];
-        upper <= seed[6] | seed[7] | seed[8];
-        sh    <= sh_now;
+        pick0  <= seed[0] | seed[1] | seed[3] | seed[4];
+        pick1  <= seed[2] | seed[5];
+        pick8  <= seed[8];
+        upper  <= seed[6] | seed[7] | seed[8];
+        shifts <= group_sh;
     end
+
+    wire [2:0] sh = ({3{pick0}} & shifts[0 +: 3]) | ({3{pick1}} & shifts[3 +: 3]) |
+                    ({3{upper & ~pick8}} & shifts[6 +: 3]) | ({3{pick8}} & shifts[9 +: 3]);
 
     // Stage 5: pick and convert. Each code bit is one PFUMX, whose two LUTs take the
     // groups {0, 1, 3, 4} and {2, 5} on one side and {6, 7} and 8 on the other, so that
