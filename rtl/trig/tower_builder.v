@@ -40,7 +40,9 @@ module tower_builder (
             wire [7:0]  tower_code = code_q[8*t +: 8];
             wire [7:0]  cut_code   = code_cut[8*t +: 8];
             wire [11:0] value      = {6'd0, tower_code[5:0]} << {tower_code[7:6], 1'b0};
+            /* verilator lint_off UNUSEDSIGNAL */
             wire [11:0] cut_value  = {6'd0, cut_code[5:0]} << {cut_code[7:6], 1'b0};
+            /* verilator lint_on UNUSEDSIGNAL */
 
             assign linear[12*t +: 12]    = value;
             assign kept[t]               = ~(thr[12*t +: 12] >= value);
