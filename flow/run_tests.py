@@ -19,19 +19,22 @@ def unit_steps():
     return steps
 
 
+# Steps start in list order as slots free up, so the long ones go first: the planted
+# faults and the testbench each build the whole board in Verilator, and synthesis is
+# followed by the pack.
 def ci_steps():
     return [
-        ("lint", ["make", "-s", "lint"], []),
-        ("model-test", ["make", "-s", "model-test"], []),
-        ("constraints", ["make", "-s", "constraints"], []),
-        ("cells", ["make", "-s", "-C", "sim/tb", "cells"], []),
-        ("icarus-elab", ["make", "-s", "-C", "sim/tb", "fourstate-elab"], []),
-        ("vectors-fresh", [sys.executable, "model/gen_vectors.py", "--check"], []),
-        *unit_steps(),
+        ("plant", [sys.executable, "ci/plant.py", "check"], []),
         ("tb", ["make", "-s", "-C", "sim/tb", "run"], []),
         ("synth", ["make", "-s", "synth-check"], []),
         ("device-pack", ["make", "-s", "device-pack"], ["synth"]),
-        ("plant", [sys.executable, "ci/plant.py", "check"], []),
+        *unit_steps(),
+        ("cells", ["make", "-s", "-C", "sim/tb", "cells"], []),
+        ("lint", ["make", "-s", "lint"], []),
+        ("icarus-elab", ["make", "-s", "-C", "sim/tb", "fourstate-elab"], []),
+        ("model-test", ["make", "-s", "model-test"], []),
+        ("constraints", ["make", "-s", "constraints"], []),
+        ("vectors-fresh", [sys.executable, "model/gen_vectors.py", "--check"], []),
     ]
 
 
