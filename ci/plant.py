@@ -32,7 +32,7 @@ OPERATORS = {
 }
 
 CHECKS = {
-    "tb": ["make", "-s", "tb"],
+    "tb": ["make", "-s", "tb", "STOP=1"],
     "lint": ["make", "-s", "lint"],
     "synth-check": ["make", "-s", "synth-check"],
     "constraints": ["make", "-s", "constraints"],

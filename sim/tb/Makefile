@@ -12,6 +12,7 @@
 # The RTL comes from the file list FILES (paths from the repository root, # or // comments).
 # The cell models come from sim/cells/cells.f and yosys's own cells_sim.v, where they lie.
 
+SHELL   := /bin/bash
 ROOT    := $(abspath ../..)
 BUILD   ?= $(ROOT)/build/tb
 FILES   ?= $(ROOT)/rtl/files.f
@@ -98,13 +99,29 @@ SHORT = \
 # Scenarios that fail on the design as it stands, each a listed miss in the README
 KNOWN =
 
-# The sets run side by side, each with its own log in build/tb/logs
+# The sets run side by side, each with its own log in build/tb/logs. With STOP=1 the
+# other sets are ended at the first FAIL line or failing set, which is all that a planted
+# fault needs. A FAIL line always leaves a failing exit status.
+STOP ?= 0
+
 run: $(BIN)
 	@test -n "$(CASES)" || { echo "no cases (CASEDIR $(CASEDIR))"; exit 1; }
 	@mkdir -p $(BUILD)/logs
-	@i=0; for set in $(SHORT); do i=$$((i + 1)); \
-		( cd $(ROOT) && $(BIN) $(RING) $(ARGS) $$set > $(BUILD)/logs/run$$i.log 2>&1; echo $$? > $(BUILD)/logs/run$$i.rc ) & \
-	done; wait; \
+	@cd $(ROOT); declare -A index; i=0; \
+	for set in $(SHORT); do i=$$((i + 1)); \
+		echo running > $(BUILD)/logs/run$$i.rc; \
+		$(BIN) $(RING) $(ARGS) $$set > $(BUILD)/logs/run$$i.log 2>&1 & index[$$!]=$$i; \
+	done; \
+	watch=; if [ "$(STOP)" = 1 ]; then \
+		( until grep -qs '^FAIL' $(BUILD)/logs/run*.log; do sleep 2; done ) & watch=$$!; \
+	fi; \
+	while [ $${#index[@]} -gt 0 ]; do \
+		wait -n -p pid; rc=$$?; \
+		if [ "$$pid" = "$$watch" ]; then watch=; rc=1; \
+		else echo $$rc > $(BUILD)/logs/run$${index[$$pid]}.rc; unset "index[$$pid]"; fi; \
+		if [ $$rc != 0 ] && [ "$(STOP)" = 1 ] && [ $${#index[@]} -gt 0 ]; then kill $${!index[@]} 2> /dev/null; fi; \
+	done; \
+	if [ -n "$$watch" ]; then kill $$watch; fi; \
 	status=0; i=0; for set in $(SHORT); do i=$$((i + 1)); \
 		echo "$$(tail -1 $(BUILD)/logs/run$$i.log)   $$set"; grep '^FAIL' $(BUILD)/logs/run$$i.log | head -5; \
 		test "$$(cat $(BUILD)/logs/run$$i.rc)" = 0 || status=1; \
