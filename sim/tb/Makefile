@@ -49,7 +49,7 @@ HEADERS := harness.h board.h registers.h
 VFLAGS := --cc --exe -O3 --x-assign $(XMODE) --x-initial $(XMODE) \
           --top-module tb_top --pins-inout-enables -DECP5_CELLS_DPI \
           -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MULTIDRIVEN \
-          -CFLAGS "-O2 -std=c++17 -I$(CURDIR)" -o Vtb_top
+          -CFLAGS "-std=c++17 -I$(CURDIR)" -o Vtb_top
 ifneq ($(THREADS),1)
 VFLAGS += --threads $(THREADS)
 endif
@@ -74,13 +74,18 @@ $(OBJ)/Vtb_top.mk: tb_top.v Makefile $(CELLS) $(wildcard $(FILES)) $(RTL)
 		$(YOSYS_ECP5)/cells_sim.v $(YOSYS_ECP5)/cells_ff.vh $(YOSYS_ECP5)/cells_io.vh $(CURDIR)/tb_top.v \
 		$(addprefix $(CURDIR)/,$(SOURCES)) > $(OBJ)/verilate.log 2>&1 || { tail -40 $(OBJ)/verilate.log; exit 1; }
 
+# The optimization level is set here and not in CFLAGS, which comes after OPT_SLOW and
+# would override it. The __Slow files hold the initial and settle code, about half of
+# the C++, and compile about three times faster at -O1.
+OPT := OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2
+
 $(BIN): $(OBJ)/Vtb_top.mk $(SOURCES) $(HEADERS)
-	$(MAKE) -s -C $(OBJ) -f Vtb_top.mk -j $(JOBS) OPT_FAST=-O2 OPT_SLOW=-O1 Vtb_top > $(OBJ)/build.log 2>&1 \
+	$(MAKE) -s -C $(OBJ) -f Vtb_top.mk -j $(JOBS) $(OPT) Vtb_top > $(OBJ)/build.log 2>&1 \
 		|| { grep -m 20 -B2 -A8 error $(OBJ)/build.log; exit 1; }
 
 # The testbench's own sources again, on the model already verilated
 relink:
-	$(MAKE) -s -C $(OBJ) -f Vtb_top.mk -j $(JOBS) OPT_FAST=-O2 OPT_SLOW=-O1 Vtb_top > $(OBJ)/build.log 2>&1 \
+	$(MAKE) -s -C $(OBJ) -f Vtb_top.mk -j $(JOBS) $(OPT) Vtb_top > $(OBJ)/build.log 2>&1 \
 		|| { grep -m 20 -B2 -A8 error $(OBJ)/build.log; exit 1; }
 
 # Short set: every case in one run, then each scenario on one case
