@@ -31,8 +31,11 @@ OPERATORS = {
     "drop-option": [(r" -nodsp", ""), (r" --lpf \S+", "")],
 }
 
+# A testbench check builds the whole board in Verilator. Each copy compiles with four
+# jobs, so that the main testbench build, on the critical path of make test, keeps most
+# of the machine.
 CHECKS = {
-    "tb": ["make", "-s", "tb", "STOP=1"],
+    "tb": ["make", "-s", "tb", "STOP=1", "JOBS=4"],
     "lint": ["make", "-s", "lint"],
     "synth-check": ["make", "-s", "synth-check"],
     "constraints": ["make", "-s", "constraints"],
