@@ -46,11 +46,12 @@ Placement, routing, the crossing report and the bitstream are full-size runs of
 `make release`. It uses the machine's Yosys, nextpnr-ecp5, ecppack with the Trellis
 database, Verilator, Icarus Verilog and Python with NumPy; `.ci/run` installs pytest.
 A run of `.ci/run` on a fresh clone with an empty HOME passed every step (15 passed,
-0 failed) in 39 minutes on commit 392dfed, on this machine with five place-and-route
-runs and other simulations beside it; the listed miss `unit-link-drift` (below) failed
-as listed. Later commits change only documents and run records. On an idle machine an
-earlier, shorter set of steps took 12 minutes (commit afb8d34), so the twenty-minute aim
-is not shown for the present set.
+0 failed) in 38 minutes on commit 57d8e4e, at a load of 70 falling to 17 on the 15 cores
+(four place-and-route jobs, other simulations and a second run of `make test`); the
+listed miss `unit-link-drift` (below) failed as listed. The same machine took 58 minutes
+for `make test` on commit 069fbdb, before the changes in `runs/ci-time.md`. On an idle
+machine an earlier, shorter set of steps took 12 minutes (commit afb8d34), so the
+twenty-minute aim is not shown for the present set.
 
 ## Status
 

@@ -13,6 +13,7 @@ design).
 
 ```
 make -C sim/tb run                              the short set that CI runs
+make -C sim/tb run STOP=1                       the same, ended at the first failure
 make -C sim/tb cases CASES="tau jet" ARGS="--scenario r1 --phases 7"
 make -C sim/tb long                             the model's long cases
 make -C sim/tb rate                             the long run at rate (below)
