@@ -27,19 +27,22 @@ def unit_steps():
     return steps
 
 
+# Steps start in list order as slots free up, so the long ones go first: the planted
+# faults and the testbench each build the whole board in Verilator, and synthesis is
+# followed by the pack.
 def ci_steps():
     return [
-        Step("lint", ["make", "-s", "lint"]),
-        Step("model-test", ["make", "-s", "model-test"]),
-        Step("constraints", ["make", "-s", "constraints"]),
-        Step("cells", ["make", "-s", "-C", "sim/tb", "cells"]),
-        Step("icarus-elab", ["make", "-s", "-C", "sim/tb", "fourstate-elab"]),
-        Step("vectors-fresh", [sys.executable, "model/gen_vectors.py", "--check"]),
-        *unit_steps(),
+        Step("plant", [sys.executable, "ci/plant.py", "check"]),
         Step("tb", ["make", "-s", "-C", "sim/tb", "run"]),
         Step("synth", ["make", "-s", "synth-check"]),
         Step("device-pack", ["make", "-s", "device-pack"], ["synth"]),
-        Step("plant", [sys.executable, "ci/plant.py", "check"]),
+        *unit_steps(),
+        Step("cells", ["make", "-s", "-C", "sim/tb", "cells"]),
+        Step("lint", ["make", "-s", "lint"]),
+        Step("icarus-elab", ["make", "-s", "-C", "sim/tb", "fourstate-elab"]),
+        Step("model-test", ["make", "-s", "model-test"]),
+        Step("constraints", ["make", "-s", "constraints"]),
+        Step("vectors-fresh", [sys.executable, "model/gen_vectors.py", "--check"]),
     ]
 
 

@@ -1,6 +1,7 @@
 # Top-level testbench of tau_top: build with Verilator and run
 #
 #   make -C sim/tb run                         the short set that CI runs
+#   make -C sim/tb run STOP=1                  the same, ended at the first failure
 #   make -C sim/tb cases CASES="tau jet" ARGS="--scenario r1 --phases 7"
 #   make -C sim/tb long                        the model's long cases, outside CI
 #   make -C sim/tb rate                        the long run at rate, outside CI
@@ -12,6 +13,7 @@
 # The RTL comes from the file list FILES (paths from the repository root, # or // comments).
 # The cell models come from sim/cells/cells.f and yosys's own cells_sim.v, where they lie.
 
+SHELL   := /bin/bash
 ROOT    := $(abspath ../..)
 BUILD   ?= $(ROOT)/build/tb
 FILES   ?= $(ROOT)/rtl/files.f
@@ -48,7 +50,7 @@ HEADERS := harness.h board.h registers.h
 VFLAGS := --cc --exe -O3 --x-assign $(XMODE) --x-initial $(XMODE) \
           --top-module tb_top --pins-inout-enables -DECP5_CELLS_DPI \
           -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MULTIDRIVEN \
-          -CFLAGS "-O2 -std=c++17 -I$(CURDIR)" -o Vtb_top
+          -CFLAGS "-std=c++17 -I$(CURDIR)" -o Vtb_top
 ifneq ($(THREADS),1)
 VFLAGS += --threads $(THREADS)
 endif
@@ -73,13 +75,18 @@ $(OBJ)/Vtb_top.mk: tb_top.v Makefile $(CELLS) $(wildcard $(FILES)) $(RTL)
 		$(YOSYS_ECP5)/cells_sim.v $(YOSYS_ECP5)/cells_ff.vh $(YOSYS_ECP5)/cells_io.vh $(CURDIR)/tb_top.v \
 		$(addprefix $(CURDIR)/,$(SOURCES)) > $(OBJ)/verilate.log 2>&1 || { tail -40 $(OBJ)/verilate.log; exit 1; }
 
+# The optimization level is set here and not in CFLAGS, which comes after OPT_SLOW and
+# would override it. The __Slow files hold the initial and settle code, about half of
+# the C++, and compile about three times faster at -O1.
+OPT := OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2
+
 $(BIN): $(OBJ)/Vtb_top.mk $(SOURCES) $(HEADERS)
-	$(MAKE) -s -C $(OBJ) -f Vtb_top.mk -j $(JOBS) OPT_FAST=-O2 OPT_SLOW=-O1 Vtb_top > $(OBJ)/build.log 2>&1 \
+	$(MAKE) -s -C $(OBJ) -f Vtb_top.mk -j $(JOBS) $(OPT) Vtb_top > $(OBJ)/build.log 2>&1 \
 		|| { grep -m 20 -B2 -A8 error $(OBJ)/build.log; exit 1; }
 
 # The testbench's own sources again, on the model already verilated
 relink:
-	$(MAKE) -s -C $(OBJ) -f Vtb_top.mk -j $(JOBS) OPT_FAST=-O2 OPT_SLOW=-O1 Vtb_top > $(OBJ)/build.log 2>&1 \
+	$(MAKE) -s -C $(OBJ) -f Vtb_top.mk -j $(JOBS) $(OPT) Vtb_top > $(OBJ)/build.log 2>&1 \
 		|| { grep -m 20 -B2 -A8 error $(OBJ)/build.log; exit 1; }
 
 # Short set: every case in one run, then each scenario on one case
@@ -98,16 +105,35 @@ SHORT = \
 # Scenarios that fail on the design as it stands, each a listed miss in the README
 KNOWN =
 
-# The sets run side by side, RUN_JOBS at a time, each with its own log in build/tb/logs
+# The sets run side by side, RUN_JOBS at a time, each with its own log in build/tb/logs.
+# With STOP=1 the running sets are ended and no more are started at the first FAIL line
+# or failing set, which is all that a planted fault needs. A FAIL line always leaves a
+# failing exit status.
 RUN_JOBS ?= 10
+STOP ?= 0
 
 run: $(BIN)
 	@test -n "$(CASES)" || { echo "no cases (CASEDIR $(CASEDIR))"; exit 1; }
 	@mkdir -p $(BUILD)/logs
-	@i=0; for set in $(SHORT); do i=$$((i + 1)); \
-		( cd $(ROOT) && $(BIN) $(RING) $(ARGS) $$set > $(BUILD)/logs/run$$i.log 2>&1; echo $$? > $(BUILD)/logs/run$$i.rc ) & \
-		test $$((i % $(RUN_JOBS))) != 0 || wait; \
-	done; wait; \
+	@cd $(ROOT); rm -f $(BUILD)/logs/run*.log $(BUILD)/logs/run*.rc; \
+	declare -A index; i=0; stopped=0; watch=; \
+	if [ "$(STOP)" = 1 ]; then \
+		( until grep -qs '^FAIL' $(BUILD)/logs/run*.log; do sleep 2; done ) & watch=$$!; \
+	fi; \
+	reap() { wait -n -p pid; rc=$$?; \
+		if [ "$$pid" = "$$watch" ]; then watch=; rc=1; \
+		else echo $$rc > $(BUILD)/logs/run$${index[$$pid]}.rc; unset "index[$$pid]"; fi; \
+		if [ $$rc != 0 ] && [ "$(STOP)" = 1 ]; then stopped=1; \
+			if [ $${#index[@]} -gt 0 ]; then kill $${!index[@]} 2> /dev/null; fi; fi; }; \
+	for set in $(SHORT); do i=$$((i + 1)); \
+		while [ $${#index[@]} -ge $(RUN_JOBS) ]; do reap; done; \
+		if [ $$stopped = 1 ]; then echo "not run after a failure" > $(BUILD)/logs/run$$i.log; \
+			echo stopped > $(BUILD)/logs/run$$i.rc; continue; fi; \
+		echo running > $(BUILD)/logs/run$$i.rc; \
+		$(BIN) $(RING) $(ARGS) $$set > $(BUILD)/logs/run$$i.log 2>&1 & index[$$!]=$$i; \
+	done; \
+	while [ $${#index[@]} -gt 0 ]; do reap; done; \
+	if [ -n "$$watch" ]; then kill $$watch; fi; \
 	status=0; i=0; for set in $(SHORT); do i=$$((i + 1)); \
 		echo "$$(tail -1 $(BUILD)/logs/run$$i.log)   $$set"; grep '^FAIL' $(BUILD)/logs/run$$i.log | head -5; \
 		test "$$(cat $(BUILD)/logs/run$$i.rc)" = 0 || status=1; \
