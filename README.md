@@ -83,7 +83,7 @@ Figures are from the runs named, on the RTL of the commit given with each.
 | Host acknowledge | 170 ns on writes and at most 246 ns on reads, against 200 and 275 ns | `sim/unit/ctrl`, `tb_host`; `rate` |
 | L1A and BCR in their I/O cells, readout launched from I/O cells | input registers on the falling edge at the L1A and BCR pads, 22 ODDRX1F cells on one clock branch at the readout pads, checked on the whole routed design (runs M1 and M2); setup 4.05 and hold 9.15 ns for L1A and BCR, setup 8.15 and hold 9.15 ns at the serializer, on assumed external figures (`doc/timing.rst`) | `flow/check_io_cells.py` on runs M1 and M2 of `runs/full-7.md` and on the I/O-only runs of `runs/io-cells.md` |
 | Clock crossings in the routed design | every one of 2,705 crossing paths in 23 clock pairs within its pair's bound, each pair listed (2,726 on M1) | `flow/crossings.py`, run M2 of `runs/full-7.md`, commit d8c1c17 |
-| Planted faults | P2, P3, P5 and P6 caught; P4 shown equivalent (synthesis unchanged without `-nodsp`) | `ci/plant.py check` |
+| Planted faults | P2 to P6 caught. P4 (synthesis without `-nodsp`) is caught by the multiplier budget, because the sequencer's phase check holds two constant products that yosys then maps to MULT18X18D (148 against 146, run of `runs/ci-time.md`) | `ci/plant.py check` |
 | Synthesis budget check seen failing | a 6x6 product synthesized without `-nodsp` gives one MULT18X18D and fails the exact count of 146 | `flow/check_synth.py` |
 | Pinout frozen, every I/O cell on its pin | 125 port bits, 40 gearing cells, four seeds | `runs/iofreeze.md` |
 | Resources after synthesis | 55,834 LUT sites (66%), 146 MULT18X18D, 95 block RAMs, 32,018 flip-flops, commit d8c1c17 | `make synth-check`, commit d8c1c17 |
@@ -111,5 +111,4 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | RO_STAT busy bit | set in 29.3% of reads in the long run against 25.9% from the data-available flag; the interval the bit covers is not specified, so it is not judged |
 | Register faults found by reading the RTL (N10 to N14) | fixed: SYSRESET* clears the load done number with the LOAD number, a swap waits for a busy load, PHASE stays 0, a LOSS_TIME write below 5 stores 5, and PHASE_SEEN takes a write only in state 15 on the bunch clock. `make -C sim/unit/ctrl outcomes` (tb_host with the design's parameter loader) failed 13 checks on commit 069fbdb, at least one for each fault, and passes on the fix (`runs/register-outcomes.md`). PHASE_SEEN in state 15 on the oscillator is not tested, because the sequencer never reaches state 15 there; the writes in holdover (state 6) stand for it. On a board without a preset, a host that swaps to a bank while loading it now sends frames with the other bank's parameters until the load ends |
 | Timing-in near the orbit wrap | the link offsets of timing-in step 2 use the sender's count modulo 128, and 3,564 is not a multiple of 128, so a spy recording that straddles the orbit wrap gives wrong offsets unless the host picks its entries by SPY_BCN as step 4 does |
-| Planted fault P4 | equivalent: dropping `-nodsp` changes nothing because no product is left for yosys to map (`ci/equivalent.txt`) |
 | Pile-up subtraction | not started; it belongs to a later release |
