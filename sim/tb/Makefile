@@ -155,7 +155,8 @@ LONGDIR := $(ROOT)/build/model/cases-long
 
 long: $(BIN)
 	test -f $(LONGDIR)/index.txt || (cd $(ROOT) && $(PYTHON) model/gen_vectors.py --long)
-	cd $(ROOT) && $(BIN) $(RING) $(ARGS) --scenario sequence $(addprefix $(LONGDIR)/,$(shell awk '!/^\#/ && NF {print $$1}' $(LONGDIR)/index.txt 2>/dev/null))
+	cd $(ROOT) && $(BIN) $(RING) $(ARGS) --scenario sequence \
+	  $$(awk '!/^#/ && NF {print "$(LONGDIR)/" $$1}' $(LONGDIR)/index.txt)
 
 # Long run at rate: the case (about 30 MB) is written into the build folder by the model and
 # not kept in the repository
