@@ -78,7 +78,6 @@ Figures are from the runs named, on the RTL of the commit given with each.
 | Preset table over crate and slot | a mapped address loads its set, an unmapped one loads none, sets SEQ bit 8 and sends idle frames until the host loads and swaps in a set, and a changed address takes effect at the next SYSRESET* (781 checks, 0 failed) | `presets`, commit fd62892; `sim/unit/ctrl` `tb_host` |
 | Gearing start with the edge clock stopped | the short set passes on gearbox models that start at an unknown word phase when released with the edge clock running (without the sequence, `r1` fails 39 checks and the output pairs come up two bits apart) | short set, commit fd62892; `runs/gearing-start.md` |
 | Reference switch | a LUT replaces the DCSC; the testbench gives it a runt pulse at every switch and fails a run that switches with a PLL out of reset; every switch of `clockloss` and `glitch` is made under PLL reset | `runs/gearing-start.md` |
-| Long run at rate | 211,794 crossings, 520 random accepts at 101 kHz and a burst of 48: every output frame and event bit-exact, 32 header-only events past the full queue, busy 25.9% against the specification's 26% (211,930 checks, 0 failed) | `make -C sim/tb rate`, commit 1e3fb0d; `runs/rate-1.md` |
 | Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20), identical in every pass | short set, commit fd62892 |
 | Host acknowledge | 170 ns on writes and at most 246 ns on reads, against 200 and 275 ns | `sim/unit/ctrl`, `tb_host`; `rate` |
 | L1A and BCR in their I/O cells, readout launched from I/O cells | input registers on the falling edge at the L1A and BCR pads, 22 ODDRX1F cells on one clock branch at the readout pads, checked on the whole routed design (runs M1 and M2); setup 4.05 and hold 9.15 ns for L1A and BCR, setup 8.15 and hold 9.15 ns at the serializer, on assumed external figures (`doc/timing.rst`) | `flow/check_io_cells.py` on runs M1 and M2 of `runs/full-7.md` and on the I/O-only runs of `runs/io-cells.md` |
@@ -103,6 +102,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. On run M2 (commit d8c1c17) four write addresses of lane 1's head-layer weight RAMs are at -5 ps, because that write bus was not given the LUTs that now delay the convolution, dense and bias write addresses and the link sweeps'; every other endpoint has at least +94 ps. Run M1 had 8 such endpoints in the link sweeps and none in the array clock, and def8169 had 12 in the lanes' dense layer |
 | Relock check | `relock` passes under an assumption about the device: the testbench's PLL model lets a repeated lock land at the moved or at the earlier phase, each half the time. A PLL that always came back at the moved phase would keep the board relocking with idle outputs, since no retry limit is set. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing, and the check holds the phase between the PLLs only to about 14 ns of its timed-in value (`doc/clocks.rst`, Relock check; `doc/design_review.rst`, N5b, N5c and N5e) |
 | Link tracking over a whole side | frames are passed only from the eye centre, and edge measurements write theirs invalid (about 40 frames each). The drift followed is 0.125 ps/us, 1.25 times the assumed 0.1 ps/us; one receiver drifted over the whole line and back at that rate passed no changed frame unflagged (`runs/tracking.md`). The side drift test (`make -C sim/unit/link drift`, all 18 links) is the listed miss `unit-link-drift`: at the real rate it takes hours in Icarus, and run 200 times faster 172 frames reach the rings changed and unflagged, with 38 losses of alignment; 50 times faster none does, but 45 links lose alignment. Whether the side passes at the real rate is not known (`runs/link-drift.md`) |
+| Long run at rate | fails since the centred tracking: 152 of 211,933 checks, 148 output crossings and 3 events, all near case line 206,000, about 224,000 crossings after the links aligned, when every receiver's first edge measurement falls due and writes its frames invalid, which the model does not do (cause taken from the timing and the headers, not traced). It passed on commit 1e3fb0d, before that change (211,930 checks, `runs/rate-1.md`), and the failure is identical on fd62892 and bc20c55. Busy fraction 25.9% against the specification's 26% (`runs/rate-2.md`) |
 | Idle frames before traffic (N8) | the output frames now stay idle until the sequencer enables traffic; no scenario checks the frames between a start and the traffic enable, so no test failed on the fault |
 | Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings, and ARRIVAL_LAG's reset value of 1 numbers the data one crossing late on the testbench's cabling |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency and the ODDRX1F's are taken from the simulation models. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. The gearbox resets come straight from the sequencer, unretimed, and no timing report covers that path |
