@@ -202,20 +202,37 @@ module seed_finder (
 
     // Winner of the group {0, 1, 3, 4}: pairs 0-1, 0-3, 0-4, 1-3, 1-4 and 3-4. Winners of
     // the pairs {2, 5} and {6, 7}: bit 0 is set when 2 beats 5, bit 1 when 6 beats 7. Both
-    // come in four copies for the window cutter's rows. The copies are kept apart in
-    // synthesis and take the compares' own registers, so the wire to each row falls in
-    // the ranking cycle and not in the compare cycle.
-    wire [5:0] group_ge = {later_ge[4*3+0], later_ge[4*1+2], later_ge[4*1+1],
-                           later_ge[4*0+3], later_ge[4*0+2], later_ge[4*0+0]};
+    // come in four copies for the window cutter's rows, and copies 1 to 3 have their own
+    // registers.
+    wire [5:0] group_now = {later_now[4*3+0], later_now[4*1+2], later_now[4*1+1],
+                            later_now[4*0+3], later_now[4*0+2], later_now[4*0+0]};
+    wire [1:0] pair_now  = {later_now[4*6+0], later_now[4*2+2]};
+
+    group_winner u_winner (
+        .later_ge ({later_ge[4*3+0], later_ge[4*1+2], later_ge[4*1+1],
+                    later_ge[4*0+3], later_ge[4*0+2], later_ge[4*0+0]}),
+        .winner   (winner[0 +: 4])
+    );
+
+    assign pair_winner[0 +: 2] = ~{later_ge[4*6+0], later_ge[4*2+2]};
 
     generate
-        for (k = 0; k < 4; k = k + 1) begin : winner_copy
+        for (k = 1; k < 4; k = k + 1) begin : winner_copy
+            wire [5:0] pairs;
+            wire [1:0] pair_ge;
+
+            copy_reg #(.W(8)) u_pairs (
+                .clk (clk),
+                .d   ({pair_now, group_now}),
+                .q   ({pair_ge, pairs})
+            );
+
             group_winner u_winner (
-                .later_ge (group_ge),
+                .later_ge (pairs),
                 .winner   (winner[4*k +: 4])
             );
 
-            assign pair_winner[2*k +: 2] = ~{later_ge[4*6+0], later_ge[4*2+2]};
+            assign pair_winner[2*k +: 2] = ~pair_ge;
         end
     endgenerate
 

@@ -20,40 +20,27 @@ module tower_builder (
 
     genvar t;
 
-    // Input registers. The layer sums and the window cutter each get their own copy of
-    // the codes, so that neither pulls the other's copy across the die. Only the kept
-    // flags pass from one side to the other.
-    reg  [72*8-1:0] code_q;
-    wire [72*8-1:0] code_cut;
+    // Input register
+    reg [72*8-1:0] code_q;
 
     always @(posedge clk)
         code_q <= code;
 
-    copy_reg #(.W(72*8)) u_cut_copy (
-        .clk (clk),
-        .d   (code),
-        .q   (code_cut)
-    );
-
     generate
         for (t = 0; t < 72; t = t + 1) begin : tower
             wire [7:0]  tower_code = code_q[8*t +: 8];
-            wire [7:0]  cut_code   = code_cut[8*t +: 8];
             wire [11:0] value      = {6'd0, tower_code[5:0]} << {tower_code[7:6], 1'b0};
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [11:0] cut_value  = {6'd0, cut_code[5:0]} << {cut_code[7:6], 1'b0};
-            /* verilator lint_on UNUSEDSIGNAL */
 
             assign linear[12*t +: 12]    = value;
             assign kept[t]               = ~(thr[12*t +: 12] >= value);
-            assign energy_high[6*t +: 6] = kept[t] ? cut_value[11:6] : 6'd0;
+            assign energy_high[6*t +: 6] = kept[t] ? value[11:6] : 6'd0;
 
             // The threshold compare ends on one flag per tower. Clearing the held code
             // here instead put the compare on the synchronous reset of eight flip-flops
             // that sit wherever the window cutter reads them.
             always @(posedge clk)
                 if (xlast) begin
-                    held[8*t +: 8] <= cut_code;
+                    held[8*t +: 8] <= tower_code;
                     held_kept[t]   <= kept[t];
                 end
         end
