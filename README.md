@@ -52,13 +52,12 @@ then writes the four seeds' figures as one table (`build/release/table.md`). The
 simulations share three of the seven default jobs beside the four routes. The flow uses
 the machine's Yosys, nextpnr-ecp5, ecppack with the Trellis database, Verilator, Icarus
 Verilog and Python with NumPy; `.ci/run` installs pytest.
-A run of `.ci/run` on a fresh clone with an empty HOME passed every step (15 passed,
-0 failed) in 38 minutes on commit 57d8e4e, at a load of 70 falling to 17 on the 15 cores
-(four place-and-route jobs, other simulations and a second run of `make test`); the
-listed miss `unit-link-drift` (below) failed as listed. The same machine took 58 minutes
-for `make test` on commit 069fbdb, before the changes in `runs/ci-time.md`. On an idle
-machine an earlier, shorter set of steps took 12 minutes (commit afb8d34), so the
-twenty-minute aim is not shown for the present set.
+A run of `.ci/run` on a fresh clone of commit a1d0d3b with an empty HOME passed every
+step (16 passed, 0 failed) in 22.9 minutes (1,370 s) at a load of 10 to 30 on the 15
+cores, beside the release run's synthesis and routes; the listed miss `unit-link-drift`
+(below) failed as listed. The planted faults (1,370 s) and the short set (1,271 s) are
+the longest steps. Before the changes of `runs/ci-time.md` the same machine took 58
+minutes for `make test` on commit 069fbdb.
 
 ## Status
 
