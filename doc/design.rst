@@ -65,43 +65,44 @@ Slice buffer
 Resources by unit
 -----------------
 
-The table gives what the synthesis of commit 069fbdb takes per unit, next to the
-specification's estimates (``make synth``, then ``make unit-sizes``). LUT sites count a
-LUT4 as one, a CCU2C as two and a 16x4 LUT RAM as six, as in ``flow/budget.txt``, and
-the 55,834 sites are 23,970 LUT4, 13,364 CCU2C and 856 LUT RAMs. RAMs are DP16KD block
-RAMs and multipliers are MULT18X18D. The design also has 32,018 flip-flops.
+The table gives what the synthesis of commit a1d0d3b takes per unit, next to the
+specification's estimates (``make synth``, then ``make unit-sizes``, in the release run
+of ``runs/release-1.md``). LUT sites count a LUT4 as one, a CCU2C as two and a 16x4 LUT
+RAM as six, as in ``flow/budget.txt``, and the 56,088 sites are 24,206 LUT4, 13,373
+CCU2C and 856 LUT RAMs. RAMs are DP16KD block RAMs and multipliers are MULT18X18D. The
+design also has 32,553 flip-flops.
 
 =========================================  =========  ========  ====  ========  ===========  ========
 Unit                                       LUT sites  Estimate  RAMs  Estimate  Multipliers  Estimate
 =========================================  =========  ========  ====  ========  ===========  ========
-Link receiver, training, demultiplexing    14,905     9,000     0     0         0            0
-Playback and spy memory                    908        3,000     76    76        0            0
-Tower builder, seed finder                 9,025      4,000     0     8         0            0
-Network lane, both heads                   25,472     22,000    4     16        144          96
-Calibration, energy code, output framing   806        2,500     0     4         2            4
-Accept pipeline, readout                   1,219      3,500     15    16        0            0
-Timing, clock loss, reset                  848        800       0     0         0            0
-Host bus, registers, counters              2,382      3,000     0     2         0            0
-No unit in the cell name                   269                  0               0
-Total                                      55,834     47,800    95    122       146          100
+Link receiver, training, demultiplexing    14,861     9,000     0     0         0            0
+Playback and spy memory                    873        3,000     76    76        0            0
+Tower builder, seed finder                 9,292      4,000     0     8         0            0
+Network lane, both heads                   25,478     22,000    4     16        144          96
+Calibration, energy code, output framing   805        2,500     0     4         2            4
+Accept pipeline, readout                   1,225      3,500     15    16        0            0
+Timing, clock loss, reset                  918        800       0     0         0            0
+Host bus, registers, counters              2,327      3,000     0     2         0            0
+No unit in the cell name                   309                  0               0
+Total                                      56,088     47,800    95    122       146          100
 =========================================  =========  ========  ====  ========  ===========  ========
 
 A cell is given to a unit by the instance path at the start of its name. The parameter
 store and loader are counted with the lanes, and the sequencer, the clock monitor, the
 reset synchronizers and the phase probes with the timing unit. Yosys names a mapped cell
 after one of its nets, so a cell at the edge of a unit can land in its neighbour, and
-269 sites are named after top-level nets (the spy's crossing compare, the VME write
+309 sites are named after top-level nets (the spy's crossing compare, the VME write
 decode, the LED counters) and have no unit. The rules are in ``flow/unit_sizes.py``.
 
-The design is 8,034 sites (17%) over the estimates in all and takes 67% of the
+The design is 8,288 sites (17%) over the estimates in all and takes 67% of the
 device's 83,640 LUTs, inside the 75% ceiling of ``flow/budget.txt``. Three units carry
-the excess. The receivers take 9,450 sites, their delay sweeps 2,392, the
-demultiplexer 1,553 and the alignment rings 1,412. The seed stage's window cutter takes
-4,414, the seed finder 3,459 and the tower builder 1,152. The lanes hold their weights
-in 582 LUT RAMs (3,492 sites) rather than block RAMs, which is why they use 4 block
-RAMs (the parameter store's) against 16, and each has 72 multipliers instantiated by hand
-against the 48 of the estimate. Playback, calibration, readout and the host come in
-under their estimates.
+the excess. On the synthesis of commit 069fbdb, which had 254 sites fewer, the receivers
+took 9,450 sites, their delay sweeps 2,392, the demultiplexer 1,553 and the alignment
+rings 1,412, and the seed stage's window cutter 4,414, the seed finder 3,459 and the
+tower builder 1,152. The lanes hold their weights in 582 LUT RAMs (3,492 sites) rather
+than block RAMs, which is why they use 4 block RAMs (the parameter store's) against 16,
+and each has 72 multipliers instantiated by hand against the 48 of the estimate.
+Playback, calibration, readout and the host come in under their estimates.
 
 Ring offsets
 ------------
