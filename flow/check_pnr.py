@@ -34,6 +34,14 @@ def main():
     required = set(filter(None, args.clocks.split(",")))
     allowed = required | set(filter(None, args.derived.split(",")))
 
+    # nextpnr's own verdict after routing, the last line for each clock. It can fail a
+    # clock whose achieved figure in the report equals the constraint, because the
+    # report rounds the frequency and nextpnr does not.
+    verdict = {}
+    for net, result in re.findall(r"Max frequency for clock +'([^']+)': [\d.]+ MHz \((PASS|FAIL) at",
+                                  log):
+        verdict[net] = result
+
     lines = []
     failed = 0
     seen = set()
@@ -43,8 +51,11 @@ def main():
         if name not in allowed:
             failed += 1
             lines.append(f"FAIL {net}: a clock that the run should not have")
+        if net not in verdict:
+            failed += 1
+            lines.append(f"FAIL {net}: no frequency line in the log")
         achieved, target = entry["achieved"], entry["constraint"]
-        ok = achieved >= target
+        ok = achieved >= target and verdict.get(net) == "PASS"
         if ok:
             label = "met "
         elif args.timing_advisory:
