@@ -102,8 +102,9 @@ def clocks_part(folder, row):
         if name == "clock":
             net = match.group(2).replace("$glbnet$", "")
             achieved, target = float(match.group(3)), float(match.group(4))
-            figures[net] = (achieved, target)
-            if achieved < target:
+            met = match.group(1) == "met "
+            figures[net] = (achieved, target, met)
+            if not met:
                 faults.append(f"{net} missed")
         elif name == "unreported":
             unreported.add(match.group(1))
@@ -112,8 +113,8 @@ def clocks_part(folder, row):
             faults.append(match.group(0))
     for net in CLOCKS:
         if net in figures:
-            achieved, target = figures[net]
-            row[net] = f"{achieved:.1f}" if achieved >= target else f"{achieved:.1f} miss"
+            achieved, target, met = figures[net]
+            row[net] = f"{achieved:.1f}" if met else f"{achieved:.1f} miss"
         elif net in unreported:
             row[net] = "not reported"
         else:
