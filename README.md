@@ -59,6 +59,37 @@ cores, beside the release run's synthesis and routes; the listed miss `unit-link
 the longest steps. Before the changes of `runs/ci-time.md` the same machine took 58
 minutes for `make test` on commit 069fbdb.
 
+## Release 1.0
+
+Release 1.0 is commit a1d0d3b. `make release` ran once on a fresh clone of it with no
+build folder, on 23 December 2026 (`runs/release-1.md`, placement picture
+`runs/release-1.png`). Every figure below is from that run, except the CI time.
+
+| Target | Figure in the release run | Met |
+|---|---|---|
+| Array clock, 100 MHz | 100.2, 99.1, 99.8 and 102.8 MHz on seeds 3, 1, 2 and 4 | seeds 3 and 4 |
+| Link clocks, 120 MHz | clk_ll 123.5 to 131.0 MHz; clk_lr 133.3, 126.0 and 129.3 MHz on seeds 3, 1 and 2, and exactly its constraint on seed 4, which nextpnr fails | clk_ll on all four, clk_lr on three |
+| Bunch and oscillator clocks, 40 MHz | 79.1 to 88.0 and 60.7 to 63.3 MHz | all four seeds |
+| Edge clocks, 240 MHz | they drive only the 40 gearing cells, and nextpnr times no register path on them | not timed |
+| Every clock on seed 3 and on one other seed | seed 3 only | no |
+| Hold, 300 ps skew assumed | no endpoint below zero on seeds 3, 1 and 4 (worst +63 ps); one block-RAM data input at -72 ps on seed 2 | seeds 3, 1 and 4 |
+| Clock crossings | 2,707 paths in 23 clock pairs, none over its bound (seed 3) | yes |
+| Pins, I/O cells, trigger capture and readout launch | `check_io.py` and `check_io_cells.py` pass on all four seeds | yes |
+| Bitstream | ecppack wrote 1,433,151 bytes from seed 3 | yes |
+| Line coverage, at least 90% over the short set | 91.9% (2,267 of 2,467 RTL lines), with the short set passing in the coverage build | yes |
+| Netlist smoke test | still running in the release run when this table was written | not yet known |
+| Four-state run | 127,152 checks, 0 failed | yes |
+| Long runs | four long cases, 20,289 checks, 0 failed, latency 19 in every pass | yes |
+| Long run at rate | 211,781 checks passed, 152 failed (`runs/rate-2.md`) | no |
+| Resources | 56,088 LUT sites (67%), 146 MULT18X18D, 95 block RAMs, 32,553 flip-flops | within budget |
+| CI on a clean checkout, near 20 minutes | 22.9 minutes on a1d0d3b, beside the release run | near |
+
+The known issues of this release are the rows of the Open table below, each with its
+reason. The array clock and the sign-off rule stay listed after three attempts: the
+fixes of `runs/full-5.md`, the six-cycle seed stage of `runs/full-6.md` and
+`runs/full-7.md`, and the changes of `runs/full-8.md`, which took the array clock from
+87.2 MHz (M2) to 100.2 MHz on seed 3.
+
 ## Status
 
 Figures are from the runs named, on the RTL of the commit given with each.
@@ -80,11 +111,11 @@ Figures are from the runs named, on the RTL of the commit given with each.
 | Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20), identical in every pass | short set, commit fd62892 |
 | Host acknowledge | 170 ns on writes and at most 246 ns on reads, against 200 and 275 ns | `sim/unit/ctrl`, `tb_host`; `rate` |
 | L1A and BCR in their I/O cells, readout launched from I/O cells | input registers on the falling edge at the L1A and BCR pads, 22 ODDRX1F cells on one clock branch at the readout pads, checked on the whole routed design (runs M1 and M2); setup 4.05 and hold 9.15 ns for L1A and BCR, setup 8.15 and hold 9.15 ns at the serializer, on assumed external figures (`doc/timing.rst`) | `flow/check_io_cells.py` on runs M1 and M2 of `runs/full-7.md` and on the I/O-only runs of `runs/io-cells.md` |
-| Clock crossings in the routed design | every one of 2,705 crossing paths in 23 clock pairs within its pair's bound, each pair listed (2,726 on M1) | `flow/crossings.py`, run M2 of `runs/full-7.md`, commit d8c1c17 |
+| Clock crossings in the routed design | every one of 2,707 crossing paths in 23 clock pairs within its pair's bound, each pair listed | `flow/crossings.py`, seed 3 of the release run, commit a1d0d3b |
 | Planted faults | P2 to P6 caught. P4 (synthesis without `-nodsp`) is caught by the multiplier budget, because the sequencer's phase check holds two constant products that yosys then maps to MULT18X18D (148 against 146, run of `runs/ci-time.md`) | `ci/plant.py check` |
 | Synthesis budget check seen failing | a 6x6 product synthesized without `-nodsp` gives one MULT18X18D and fails the exact count of 146 | `flow/check_synth.py` |
 | Pinout frozen, every I/O cell on its pin | 125 port bits, 40 gearing cells, four seeds | `runs/iofreeze.md` |
-| Resources after synthesis | 55,834 LUT sites (66%), 146 MULT18X18D, 95 block RAMs, 32,018 flip-flops, commit d8c1c17 | `make synth-check`, commit d8c1c17 |
+| Resources after synthesis | 56,088 LUT sites (67%), 146 MULT18X18D, 95 block RAMs, 32,553 flip-flops | `make synth-check`, release run, commit a1d0d3b |
 | One lane alone at 133 MHz, in its half of the die | 142.4 to 147.4 MHz on four seeds, 12,669 LUTs packed | `runs/lane-ooc.md` |
 | Tau identification (model) | 0.967 efficiency at 90% jet rejection | `runs/model-figures.md` |
 | Energy resolution (model) | 5.6% core width, bias within 0.6% | `runs/model-figures.md` |
@@ -95,17 +126,18 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Full-design timing | not met for the array clock: 87.17 MHz on seed 3 against 100 (run M2 of `runs/full-7.md`, commit d8c1c17), where def8169 reached 95.39 MHz on the same seed, so the interface and recovery work cost about 8 MHz. 19 of 50,654 endpoints miss: 16 from the ranking into the window cutter and 2 in the seed stage (up to 10.52 ns), and the slice buffer's room check (11.47 ns). The link clocks pass (125.1 and 134.0 MHz against 120), and so do the bunch and oscillator clocks (85.4 and 63.4 MHz against 40). Seed 2 of the same commit was still routing when this round closed, and seeds 1 and 4 were not run. Router2 diverges on this design, so router1 is used (`runs/full-4.md`) |
-| Seed stage alone | 104.8 to 109.4 MHz out of context on three seeds against 133 (`runs/full-6.md`); the worst stage is the 2x2 sums and their compares, three carry chains in one cycle. A six-cycle seed stage reached 125.8 to 137.2 MHz alone and passed every test, but it has no routed figure in the full design and was not taken (`runs/full-6.md`) |
-| Release runs | `make release` was not run from a clean checkout, so no release has been made. Coverage (91.6%, commit fc2802e), the netlist smoke test (fc2802e) and the four-state run (0797846) passed on older RTL and were not repeated on this round's |
-| Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. On run M2 (commit d8c1c17) four write addresses of lane 1's head-layer weight RAMs are at -5 ps, because that write bus was not given the LUTs that now delay the convolution, dense and bias write addresses and the link sweeps'; every other endpoint has at least +94 ps. Run M1 had 8 such endpoints in the link sweeps and none in the array clock, and def8169 had 12 in the lanes' dense layer |
+| Full-design timing | met on the committed seed 3 only. In the release run of commit a1d0d3b (`runs/release-1.md`) the array clock reaches 100.2, 99.1, 99.8 and 102.8 MHz on seeds 3, 1, 2 and 4, and clk_lr on seed 4 lands exactly on its constraint, which nextpnr counts as a miss, so the rule of seed 3 and one other seed is not met. The array clock's worst paths are all in the seed stage (entry, compare and winner-copy cycles, within 0.3 ns of the period) and the spy's write enable. Router2 diverges on this design, so router1 is used (`runs/full-4.md`) |
+| Seed stage alone | 104.8 to 109.4 MHz out of context on three seeds against 133 (`runs/full-6.md`), 105.7 MHz estimated after placement on this round's netlist (786ad91); the stages that limit it are the layer sums with their threshold compares and the 2x2 sums with their compares, each two or three carry chains and the wire between them. A six-cycle seed stage reached 125.8 to 137.2 MHz alone but did not finish routing in the full design (`runs/full-6.md`, `runs/full-7.md`), and a copy of the codes for the window cutter (`runs/full-8.md`) was taken back |
+| Full-design floorplan | `flow/floorplan.py` places the lanes' multipliers and LUT RAMs and the link timebases' capture flip-flops (`doc/floorplan.rst`); the seed path, the window cutter and the lanes' input registers are placed freely, because boxes for them failed the static placer's legalisation or split carry chains (`runs/full-6.md`) |
+| Release | release 1.0 is commit a1d0d3b (below). Its release run meets every target of the release except those listed in the release section |
+| Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. In the release run seeds 3, 1 and 4 have no endpoint below zero (worst +63 ps); seed 2 has one block-RAM data input of the readout's data FIFO at -72 ps, because block-RAM data inputs get no hold LUT (`runs/release-1.md`) |
 | Relock check | `relock` passes under an assumption about the device: the testbench's PLL model lets a repeated lock land at the moved or at the earlier phase, each half the time. A PLL that always came back at the moved phase would keep the board relocking with idle outputs, since no retry limit is set. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing, and the check holds the phase between the PLLs only to about 14 ns of its timed-in value (`doc/clocks.rst`, Relock check; `doc/design_review.rst`, N5b, N5c and N5e) |
 | Link tracking over a whole side | frames are passed only from the eye centre, and edge measurements write theirs invalid (about 40 frames each). The drift followed is 0.125 ps/us, 1.25 times the assumed 0.1 ps/us; one receiver drifted over the whole line and back at that rate passed no changed frame unflagged (`runs/tracking.md`). The side drift test (`make -C sim/unit/link drift`, all 18 links) is the listed miss `unit-link-drift`: at the real rate it takes hours in Icarus, and run 200 times faster 172 frames reach the rings changed and unflagged, with 38 losses of alignment; 50 times faster none does, but 45 links lose alignment. Whether the side passes at the real rate is not known (`runs/link-drift.md`) |
 | Long run at rate | fails since the centred tracking: 152 of 211,933 checks, 148 output crossings and 3 events, all near case line 206,000, about 224,000 crossings after the links aligned, when every receiver's first edge measurement falls due and writes its frames invalid, which the model does not do (cause taken from the timing and the headers, not traced). It passed on commit 1e3fb0d, before that change (211,930 checks, `runs/rate-1.md`), and the failure is identical on fd62892 and bc20c55. Busy fraction 25.9% against the specification's 26% (`runs/rate-2.md`) |
 | Idle frames before traffic (N8) | the output frames now stay idle until the sequencer enables traffic; no scenario checks the frames between a start and the traffic enable, so no test failed on the fault |
 | Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings, and ARRIVAL_LAG's reset value of 1 numbers the data one crossing late on the testbench's cabling |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency and the ODDRX1F's are taken from the simulation models. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. The gearbox resets come straight from the sequencer, unretimed, and no timing report covers that path |
-| Unit sizes | in LUT sites after synthesis (commit fc2802e), the seed stage takes 9,039 against the 4,000 estimated, the receivers, rings and demultiplexer 13,974 against 9,000, and the two lanes 22,930 against 22,000; the host (2,734), playback and spy (857), readout (1,180) and calibration (701) are below their estimates. Not measured again on this round's RTL |
+| Unit sizes | the release synthesis (a1d0d3b) takes 56,088 LUT sites against the 47,800 estimated; the receivers with training and demultiplexing take 14,861 against 9,000, the tower builder and seed finder 9,292 against 4,000 and the lanes 25,478 against 22,000, while playback, calibration, readout and the host come in under their estimates (`doc/design.rst`, Resources by unit) |
 | Training time | all 18 links of a side align 81.8 us after configuration, since one controller per side serves them in turn |
 | RO_STAT busy bit | set in 29.3% of reads in the long run against 25.9% from the data-available flag; the interval the bit covers is not specified, so it is not judged |
 | Register faults found by reading the RTL (N10 to N14) | fixed: SYSRESET* clears the load done number with the LOAD number, a swap waits for a busy load, PHASE stays 0, a LOSS_TIME write below 5 stores 5, and PHASE_SEEN takes a write only in state 15 on the bunch clock. `make -C sim/unit/ctrl outcomes` (tb_host with the design's parameter loader) failed 13 checks on commit 069fbdb, at least one for each fault, and passes on the fix (`runs/register-outcomes.md`). PHASE_SEEN in state 15 on the oscillator is not tested, because the sequencer never reaches state 15 there; the writes in holdover (state 6) stand for it. On a board without a preset, a host that swaps to a bank while loading it now sends frames with the other bank's parameters until the load ends |
