@@ -77,7 +77,7 @@ build folder, on 23 December 2026 (`runs/release-1.md`, placement picture
 | Pins, I/O cells, trigger capture and readout launch | `check_io.py` and `check_io_cells.py` pass on all four seeds | yes |
 | Bitstream | ecppack wrote 1,433,151 bytes from seed 3 | yes |
 | Line coverage, at least 90% over the short set | 91.9% (2,267 of 2,467 RTL lines), with the short set passing in the coverage build | yes |
-| Netlist smoke test | still running in the release run when this table was written | not yet known |
+| Netlist smoke test | the tau case bit-exact on the synthesized netlist, 173 checks, 0 failed, latency 19 | yes |
 | Four-state run | 127,152 checks, 0 failed | yes |
 | Long runs | four long cases, 20,289 checks, 0 failed, latency 19 in every pass | yes |
 | Long run at rate | 211,781 checks passed, 152 failed (`runs/rate-2.md`) | no |

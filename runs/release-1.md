@@ -2,8 +2,11 @@
 
 `make release` was run once on commit a1d0d3b, from a fresh clone with no build folder
 (`/var/cache/harnosand-tau/release/r2`), started at 04:06 UTC on 23 December 2026 on
-this machine (15 cores). A CI run of `.ci/run` on another fresh clone of the same commit
-ran beside it for its first 23 minutes.
+this machine (15 cores), and ended at 06:42 after 9,393 s with 23 steps passed and 4
+failed: tb-rate, the clock steps of seeds 1 and 2 and the hold step of seed 2. A CI run
+of `.ci/run` on another fresh clone of the same commit ran beside it for its first 23
+minutes. The routes took 2,810 to 3,764 s each, side by side, and the simulations
+shared three cores, so coverage and the netlist smoke test ran last.
 
 ## Place and route
 
@@ -65,7 +68,7 @@ falling edge and the readout in 22 ODDRX1F cells, and ecppack wrote the bitstrea
 | tb-rate | fails, 211,781 passed and 152 failed, as in `runs/rate-2.md` | 494 |
 | four-state | Icarus run with X propagation, 127,152 checks, 0 failed | 630 |
 | coverage | 91.9% of 2,467 RTL lines over the short set, every set passing (largest uncovered blocks: initialisation functions of the lane multipliers and adder tree, the readout's settle and stop branches, the counter-clear reads of the register file) | 4650 |
-| netlist-smoke | still running when this record was written | |
+| netlist-smoke | the tau case on the synthesized netlist, 173 checks, 0 failed, latency 19 | 2593 |
 
 The placement picture of seed 3 is `release-1.png` (lanes red and orange, seed path
 purple, left and right receivers blue and green, rings light blue, demultiplexer cyan,
