@@ -127,7 +127,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Item | State and reason |
 |---|---|
 | Full-design timing | met on the committed seed 3 only. In the release run of commit a1d0d3b (`runs/release-1.md`) the array clock reaches 100.2, 99.1, 99.8 and 102.8 MHz on seeds 3, 1, 2 and 4, and clk_lr on seed 4 lands exactly on its constraint, which nextpnr counts as a miss, so the rule of seed 3 and one other seed is not met. The array clock's worst paths are all in the seed stage (entry, compare and winner-copy cycles, within 0.3 ns of the period) and the spy's write enable. Router2 diverges on this design, so router1 is used (`runs/full-4.md`) |
-| Seed stage alone | 104.8 to 109.4 MHz out of context on three seeds against 133 (`runs/full-6.md`), 105.7 MHz estimated after placement on this round's netlist (786ad91); the stages that limit it are the layer sums with their threshold compares and the 2x2 sums with their compares, each two or three carry chains and the wire between them. A six-cycle seed stage reached 125.8 to 137.2 MHz alone but did not finish routing in the full design (`runs/full-6.md`, `runs/full-7.md`), and a copy of the codes for the window cutter (`runs/full-8.md`) was taken back |
+| Seed stage alone | 104.8 to 109.4 MHz out of context on three seeds against 133 (`runs/full-6.md`), 114.5 MHz routed alone on seed 1 of this round's netlist 786ad91, which still had the code copy and the winner copies taken back before the release (not rerun on a1d0d3b); the stages that limit it are the layer sums with their threshold compares and the 2x2 sums with their compares, each two or three carry chains and the wire between them. A six-cycle seed stage reached 125.8 to 137.2 MHz alone but did not finish routing in the full design (`runs/full-6.md`, `runs/full-7.md`), and a copy of the codes for the window cutter (`runs/full-8.md`) was taken back |
 | Full-design floorplan | `flow/floorplan.py` places the lanes' multipliers and LUT RAMs and the link timebases' capture flip-flops (`doc/floorplan.rst`); the seed path, the window cutter and the lanes' input registers are placed freely, because boxes for them failed the static placer's legalisation or split carry chains (`runs/full-6.md`) |
 | Release | release 1.0 is commit a1d0d3b (below). Its release run meets every target of the release except those listed in the release section |
 | Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. In the release run seeds 3, 1 and 4 have no endpoint below zero (worst +63 ps); seed 2 has one block-RAM data input of the readout's data FIFO at -72 ps, because block-RAM data inputs get no hold LUT (`runs/release-1.md`) |

@@ -77,5 +77,5 @@ readout brown, playback and spy ochre, host grey).
 ## Not run or not met
 
 The array clock meets 100 MHz on two seeds of four, and only seed 3 meets every clock.
-The seed stage alone was not run out of context again on this commit. No floorplan
+The seed stage alone was not run out of context on this commit; on 786ad91 it reached 114.5 MHz against 133. No floorplan
 places the seed path, the window cutter or the lanes' input registers.
