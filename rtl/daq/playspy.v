@@ -58,6 +58,26 @@ module playspy #(
     wire [11:0] next_crossing       = xnum + 12'd1;
     wire [11:0] crossing_after_next = xnum + 12'd2;
 
+    // Start matches
+    // They are registered in every cycle and read only in the last cycle of a slot.
+    // xnum and start_crossing change only at slot ends and a slot has two cycles or
+    // more, so the match of the cycle before is the slot's own. This keeps the
+    // incrementers off the paths into the sequencers and the memory write enables.
+    reg play_match;
+    reg spy_match;
+
+    always @(posedge clk_a) begin
+        play_match <= crossing_after_next == start_crossing;
+        spy_match  <= next_crossing == start_crossing;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk_a)
+        if (arun && xlast && (play_match != (crossing_after_next == start_crossing) ||
+                               spy_match != (next_crossing == start_crossing)))
+            $error("playspy: start match of another crossing in a slot's last cycle");
+`endif
+
     // Playback sequencing, one slot ahead of the output
     reg [1:0]   play_mode_seen;
     reg         play_armed;
@@ -70,7 +90,7 @@ module playspy #(
 
     wire play_changed   = play_mode != play_mode_seen;
     wire play_armed_now = play_changed ? play_mode != 2'd0 : play_armed;
-    wire play_starting  = play_armed_now && crossing_after_next == start_crossing;
+    wire play_starting  = play_armed_now && play_match;
 
     always @(posedge clk_a or posedge rst_a)
         if (rst_a) begin
@@ -121,7 +141,7 @@ module playspy #(
 
     wire spy_changed   = spy_mode != spy_mode_seen;
     wire spy_armed_now = spy_changed ? spy_mode != 2'd0 : spy_armed;
-    wire spy_starting  = spy_armed_now && next_crossing == start_crossing;
+    wire spy_starting  = spy_armed_now && spy_match;
 
     always @(posedge clk_a or posedge rst_a)
         if (rst_a) begin
