@@ -81,9 +81,18 @@ module readout_fifo #(
             end
         end
 
+    // Write data and address through hold LUTs. Their registers can sit next to the
+    // block RAM, and a direct route then reaches it before its hold time with the clock
+    // skew that the hold check assumes.
+    wire [WIDTH-1:0] wr_data_held;
+    wire [A-1:0]     wr_addr_held;
+
+    hold_delay #(.W(WIDTH)) u_hold_data (.d(wr_data), .q(wr_data_held));
+    hold_delay #(.W(A)) u_hold_addr (.d(wr_bin[A-1:0]), .q(wr_addr_held));
+
     always @(posedge wr_clk)
         if (wr_take)
-            mem[wr_bin[A-1:0]] <= wr_data;
+            mem[wr_addr_held] <= wr_data_held;
 
     // Read side
     wire          rd_take = rd_en && !rd_empty;

@@ -4,13 +4,15 @@ ROOT   := $(abspath ../../..)
 BUILD  := $(ROOT)/build/daq
 PYTHON ?= python3
 
-COMMON  := $(ROOT)/rtl/common/reset_sync.v $(ROOT)/rtl/common/sync_bit.v
+COMMON  := $(ROOT)/rtl/common/reset_sync.v $(ROOT)/rtl/common/sync_bit.v $(ROOT)/rtl/common/hold_delay.v \
+           $(ROOT)/sim/unit/lane/ecp5_logic.v
 READOUT := $(ROOT)/rtl/daq/readout.v $(ROOT)/rtl/daq/readout_event.v \
            $(ROOT)/rtl/daq/slice_buffer.v $(ROOT)/rtl/daq/readout_fifo.v $(COMMON)
 PLAYSPY := $(ROOT)/rtl/daq/playspy.v
 COPY    := $(ROOT)/rtl/common/copy_reg.v $(ROOT)/rtl/common/copy_hold.v
 
-VERILATOR := verilator --binary --timing -j 4 -O2 --x-assign unique --x-initial unique
+ECP5      := $(shell yosys-config --datdir)/ecp5
+VERILATOR := verilator -I$(ECP5) -Wno-SPECIFYIGN $(ROOT)/flow/lint.vlt --binary --timing -j 4 -O2 --x-assign unique --x-initial unique
 
 # registers without a reset start random; SEED picks the values
 SEED    ?= 1
@@ -22,7 +24,7 @@ run: lint readout readout-fails playspy playspy-fails
 	@echo "daq unit tests: all passed"
 
 lint:
-	verilator --lint-only -Wall --top-module readout $(READOUT)
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -I$(ECP5) --top-module readout $(ROOT)/flow/lint.vlt $(READOUT)
 	verilator --lint-only -Wall --top-module playspy $(PLAYSPY) $(COPY)
 
 # readout against the model's event format
@@ -71,7 +73,7 @@ playspy-fails: $(BUILD)/playspy/Vtb_playspy
 
 icarus: $(READOUT) $(PLAYSPY) $(COPY)
 	@mkdir -p $(BUILD)/icarus
-	iverilog -g2012 -o $(BUILD)/icarus/tb_readout.vvp -s tb_readout tb_readout.v $(READOUT)
+	iverilog -g2012 -I$(ECP5) -o $(BUILD)/icarus/tb_readout.vvp -s tb_readout tb_readout.v $(READOUT)
 	iverilog -g2012 -o $(BUILD)/icarus/tb_playspy.vvp -s tb_playspy tb_playspy.v $(PLAYSPY) $(COPY)
 	$(PYTHON) readout_case.py schedule $(BUILD)/icarus
 	vvp -n $(BUILD)/icarus/tb_readout.vvp +dir=$(BUILD)/icarus | tee $(BUILD)/icarus/readout.log
