@@ -1,8 +1,6 @@
 // The one position of the seed group {0, 1, 3, 4} that beats the other three under the
 // local-maximum tie rule. The four are mutual neighbours, so only this one can be the
-// group's local maximum. The hierarchy is kept so that each window row gets a copy of
-// its own.
-(* keep_hierarchy *)
+// group's local maximum.
 module group_winner (
     input  wire [5:0] later_ge,
     output wire [3:0] winner

@@ -2,9 +2,10 @@
 // last cycle and converted to six-bit inputs. The windows of the groups {0, 1, 3, 4},
 // {2, 5} and {6, 7} arrive cut at their winners, and the window of position 8 is read
 // from the held codes. The seed's group and the group shifts are registered in the
-// slice, so the last cycle holds only the two picks and the conversion. The cutter builds eight of these,
-// each with its own copy of the pick and shift registers so that a select bit drives a
-// few dozen cells, and the hierarchy is kept so that synthesis leaves the copies apart.
+// slice, so the last cycle holds only the two picks and the conversion. The cutter
+// builds eight of these, each with its own copy of the pick and shift registers so that
+// a select bit drives a few dozen cells, and the hierarchy is kept so that synthesis
+// leaves the copies apart.
 (* keep_hierarchy *)
 module window_slice (
     input  wire                 clk,
