@@ -139,6 +139,11 @@ Towers that were not kept are cleared inside the carry chains of the layer sums,
 the shift ORs and when a window is cut, so the held codes themselves are raw and carry
 a kept flag each.
 
+Every compare of the stage (tower thresholds, neighbours, ranks and the seed threshold)
+is one carry chain built from CCU2C cells in ``seed_compare.v``, whose last half gives
+the result as its sum. The result then goes straight to a flip-flop or to the chain of
+a layer sum, without the feed-out cell and LUT that yosys puts after its own compares.
+
 Link training
 -------------
 

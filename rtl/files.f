@@ -31,6 +31,7 @@ rtl/trig/group_winner.v
 rtl/trig/out_ring.v
 rtl/trig/out_tx.v
 rtl/trig/seed_add.v
+rtl/trig/seed_compare.v
 rtl/trig/seed_finder.v
 rtl/trig/seed_path.v
 rtl/trig/slot_delay.v

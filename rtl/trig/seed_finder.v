@@ -4,8 +4,7 @@
 // every compare take the cycle after that. The ranks, and the winners of the groups
 // that the window cutter cuts ahead, are worked out in the next cycle and left
 // combinational, because the cutter registers what it needs at its end. Every compare
-// is built as a >= since that is the bare carry out of its chain, and a > b is written
-// as ~(b >= a).
+// is a seed_compare chain, whose result needs no LUT before its flip-flop.
 module seed_finder (
     input  wire              clk,
     input  wire [72*12-1:0]  linear,
@@ -85,14 +84,26 @@ module seed_finder (
             localparam integer SJ = p % 3 + 1;
             wire [14:0] own = sum2x2[15*(5*SI+SJ) +: 15];
 
+            wire own_above;
+
+            seed_compare #(.W(15), .STRICT(1)) u_above (
+                .a      (own),
+                .b      (seed_thr),
+                .result (own_above)
+            );
+
             always @(posedge clk)
-                above[p] <= ~(seed_thr >= own);
+                above[p] <= own_above;
 
             for (k = 4; k < 8; k = k + 1) begin : later
                 localparam integer NI = SI + (k == 4 ? 0 : 1);
                 localparam integer NJ = SJ + (k == 4 ? 1 : k - 6);
 
-                assign later_now[4*p+k-4] = sum2x2[15*(5*NI+NJ) +: 15] >= own;
+                seed_compare #(.W(15), .STRICT(0)) u_compare (
+                    .a      (sum2x2[15*(5*NI+NJ) +: 15]),
+                    .b      (own),
+                    .result (later_now[4*p+k-4])
+                );
 
                 always @(posedge clk)
                     later_ge[4*p+k-4] <= later_now[4*p+k-4];
@@ -107,10 +118,17 @@ module seed_finder (
                     // the neighbour is seed 3 (NI-1) + NJ-1, and we are its later neighbour 7-k
                     assign win[8*p+k] = later_ge[4*(3*(NI-1)+NJ-1)+3-k];
                 end else begin : halo
-                    reg own_ge;
+                    wire own_ge_now;
+                    reg  own_ge;
+
+                    seed_compare #(.W(15), .STRICT(0)) u_compare (
+                        .a      (own),
+                        .b      (sum2x2[15*(5*NI+NJ) +: 15]),
+                        .result (own_ge_now)
+                    );
 
                     always @(posedge clk)
-                        own_ge <= own >= sum2x2[15*(5*NI+NJ) +: 15];
+                        own_ge <= own_ge_now;
 
                     assign win[8*p+k] = own_ge;
                 end
@@ -154,9 +172,16 @@ module seed_finder (
         for (p = 0; p < 9; p = p + 1) begin : rank_lo
             for (q = p + 1; q < 9; q = q + 1) begin : rank_hi
                 if (rival(p, q)) begin : pair
+                    wire ge_now;
+
+                    seed_compare #(.W(15), .STRICT(0)) u_compare (
+                        .a      (sum2x2[15*(5*(p/3+1)+p%3+1) +: 15]),
+                        .b      (sum2x2[15*(5*(q/3+1)+q%3+1) +: 15]),
+                        .result (ge_now)
+                    );
+
                     always @(posedge clk)
-                        rank_ge[rival_index(p, q)] <=
-                            sum2x2[15*(5*(p/3+1)+p%3+1) +: 15] >= sum2x2[15*(5*(q/3+1)+q%3+1) +: 15];
+                        rank_ge[rival_index(p, q)] <= ge_now;
                 end
             end
         end

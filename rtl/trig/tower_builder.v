@@ -31,8 +31,13 @@ module tower_builder (
             wire [7:0]  tower_code = code_q[8*t +: 8];
             wire [11:0] value      = {6'd0, tower_code[5:0]} << {tower_code[7:6], 1'b0};
 
+            seed_compare #(.W(12), .STRICT(1)) u_kept (
+                .a      (value),
+                .b      (thr[12*t +: 12]),
+                .result (kept[t])
+            );
+
             assign linear[12*t +: 12]    = value;
-            assign kept[t]               = ~(thr[12*t +: 12] >= value);
             assign energy_high[6*t +: 6] = kept[t] ? value[11:6] : 6'd0;
 
             // The threshold compare ends on one flag per tower. Clearing the held code

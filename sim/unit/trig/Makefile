@@ -12,7 +12,7 @@ BB     := $(ECP5)/cells_bb.v
 CELLS_SIM := $(ECP5)/cells_sim.v
 SEED_IVL  := $(IVL) -DNO_INCLUDES -I$(ECP5)
 
-SEED_RTL  := $(ROOT)/rtl/common/copy_reg.v $(addprefix $(RTL)/,seed_path.v tower_builder.v seed_finder.v seed_add.v \
+SEED_RTL  := $(ROOT)/rtl/common/copy_reg.v $(addprefix $(RTL)/,seed_path.v tower_builder.v seed_finder.v seed_add.v seed_compare.v \
              group_winner.v window_cutter.v window_slice.v)
 CALIB_RTL := $(RTL)/calib_frame.v $(RTL)/cal_mult.v $(CELLS)/MULT18X18D.v
 OUT_RTL   := $(RTL)/array_timebase.v $(RTL)/out_ring.v $(RTL)/out_tx.v \
