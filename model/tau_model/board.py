@@ -13,6 +13,7 @@ from .seeds import find_seeds, sums2x2
 
 NTOWERS = 72
 ORBIT = 3564
+RING_ERROR = 1 << 3  # trailer flag 11
 PRESET_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "params")
 
 
@@ -37,8 +38,8 @@ def encode_links(codes):
     return mux_encode(codes[:, LINK_A], codes[:, LINK_B])
 
 
-def decode_links(words):
-    A, B, bad = mux_decode(words)
+def decode_links(words, ok=None):
+    A, B, bad = mux_decode(words, ok)
     codes = np.zeros((A.shape[0], NTOWERS), dtype=np.int64)
     codes[:, LINK_A] = A
     codes[:, LINK_B] = B
@@ -66,17 +67,19 @@ class Board:
     def process(self, codes):
         return self.process_words(encode_links(codes))
 
-    def process_words(self, link_words):
-        """Everything the board computes for a sequence of link words (ncross, 36)."""
+    def process_words(self, link_words, ok=None):
+        """Everything the board computes for a sequence of link words (ncross, 36). ok, of
+        the same shape, clears the frames that the receivers wrote invalid."""
         link_words = np.asarray(link_words, dtype=np.int64)
         ncross = link_words.shape[0]
-        codes, parity_errors = decode_links(link_words)
+        ok = np.ones(link_words.shape, dtype=bool) if ok is None else np.asarray(ok, dtype=bool)
+        codes, parity_errors = decode_links(link_words, ok)
         energy = decode_energy(codes)
         energy = np.where(energy > self.tower_thresholds, energy, 0)
         towers = energy.reshape(ncross, 2, 6, 6)
 
         r = SimpleNamespace(
-            link_words=link_words, codes=codes, parity_errors=parity_errors, energy=energy,
+            link_words=link_words, ok=ok, codes=codes, parity_errors=parity_errors, energy=energy,
             sums=np.zeros((ncross, 5, 5), dtype=np.int64), seeds=[],
             overflow=np.zeros(ncross, dtype=bool),
             valid=np.zeros((ncross, 2), dtype=bool), pos=np.zeros((ncross, 2), dtype=np.int64),
@@ -124,12 +127,15 @@ class Board:
         return list(range(first, first + self.slice_count))
 
     def readout(self, result, accepts):
-        """One event (list of 20-bit frames) per accepted crossing, L1ID from 0."""
+        """One event (list of 20-bit frames) per accepted crossing, L1ID from 0. A slice
+        holds a zero word for every frame written invalid and flags the event."""
         events = []
         for l1id, crossing in enumerate(accepts):
             crossings = self.slice_crossings(crossing)
             if crossings[0] < 0 or crossings[-1] >= len(result.link_words):
                 raise ValueError(f"slices of accept {crossing} fall outside the sequence")
-            slices = [(result.link_words[k], result.out_words[k]) for k in crossings]
-            events.append(readout_event(self.bcn(crossing), l1id, slices))
+            slices = [(np.where(result.ok[k], result.link_words[k], 0), result.out_words[k])
+                      for k in crossings]
+            errors = 0 if result.ok[crossings].all() else RING_ERROR
+            events.append(readout_event(self.bcn(crossing), l1id, slices, errors))
         return events

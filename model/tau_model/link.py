@@ -53,13 +53,16 @@ def mux_encode(A, B):
     return words
 
 
-def mux_decode(words):
+def mux_decode(words, ok=None):
     """Towers (A, B) of every crossing and the parity error of every word. The B of the
-    last crossing needs the next word, so it is taken as zero when that word is missing."""
+    last crossing needs the next word, so it is taken as zero when that word is missing.
+    A word without ok (a frame the receiver wrote invalid) decodes as a word with a parity
+    error does, but is not counted as one."""
     words = np.asarray(words, dtype=np.int64)
-    bad = parity(words & 0x1FF) != (words >> 9) & 1
-    code = np.where(bad, 0, words & 0xFF)
-    flag = np.where(bad, 0, (words >> 8) & 1)
+    ok = np.ones(words.shape, dtype=bool) if ok is None else np.asarray(ok, dtype=bool)
+    bad = ok & (parity(words & 0x1FF) != (words >> 9) & 1)
+    code = np.where(bad | ~ok, 0, words & 0xFF)
+    flag = np.where(bad | ~ok, 0, (words >> 8) & 1)
     A = np.zeros(words.shape, dtype=np.int64)
     B = np.zeros(words.shape, dtype=np.int64)
     context = np.zeros(words.shape[1:], dtype=bool)

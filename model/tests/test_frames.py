@@ -133,3 +133,25 @@ def test_board_readout_slices():
             out_words = [int(w) for w in result.out_words[n]]
             assert event[2 + 20 * k:22 + 20 * k] == plain_slice([int(w) for w in words[n]], out_words)
         assert event[-1] == 0b0101 << 16 | 103
+
+
+def test_board_readout_dropped_frames():
+    # a frame written invalid reads out as a zero word and sets error flag 11 in every
+    # event with that crossing among its slices
+    rng = np.random.default_rng(9)
+    ncross = 14
+    codes = rng.integers(1, 256, (2, 36, ncross)) * (rng.random((2, 36, ncross)) < 0.3)
+    words = np.array([mux_words(peak_rule(list(codes[0, n])), peak_rule(list(codes[1, n])))
+                      for n in range(36)]).T
+    ok = np.ones(words.shape, dtype=bool)
+    ok[7, 5] = False
+    board = Board(params=ParameterSet(), slice_count=5, slice_offset=2, first_bcn=3560)
+    result = board.process_words(words, ok)
+    events = board.readout(result, [2, 6, 11])
+    flagged = [bool(int(event[0]) >> 12 & 1) for event in events]
+    assert flagged == [False, True, False]
+    event = [int(f) for f in events[1]]
+    assert event[-1] == 0b0101 << 16 | 0x08 << 8 | 103
+    assert event[2 + 20 * 3 + 2] == int(words[7, 4]) & 0x3FF
+    plain = board.process_words(words)
+    assert [int(f) for f in board.readout(plain, [2, 11])[0]] == [int(f) for f in events[0]]

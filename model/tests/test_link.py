@@ -149,3 +149,14 @@ def test_link_towers(link, tower_a, tower_b):
 def test_links_cover_every_tower_once():
     seen = [tuple(t) for n in range(36) for t in link_towers(n)]
     assert sorted(seen) == [(l, i, j) for l in range(2) for i in range(6) for j in range(6)]
+
+
+@pytest.mark.parametrize("name", PARITY_CASES)
+def test_frame_without_ok_decodes_as_parity_error(name):
+    (A, B), index, bit, (expect_a, expect_b) = PARITY_CASES[name]
+    words = np.array(mux_words(A, B))
+    ok = np.array([n != index for n in range(3)])
+    decoded_a, decoded_b, bad = mux_decode(words, ok)
+    assert list(decoded_a) == expect_a
+    assert list(decoded_b) == expect_b
+    assert not bad.any()

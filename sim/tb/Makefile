@@ -44,8 +44,10 @@ CELLS   := $(call listed,$(ROOT)/sim/cells/cells.f)
 VARIANT := $(XMODE)$(if $(filter-out 1,$(THREADS)),_t$(THREADS))$(if $(filter 1,$(TRACE)),_trace)$(if $(filter 1,$(COVER)),_cover)$(if $(TOP_PARAMS),_$(shell echo '$(TOP_PARAMS)' | md5sum | cut -c1-6))
 OBJ     := $(BUILD)/obj_$(VARIANT)
 BIN     := $(OBJ)/Vtb_top
-SOURCES := tb_main.cpp board.cpp streams.cpp cells.cpp
-HEADERS := harness.h board.h registers.h
+SOURCES := tb_main.cpp board.cpp streams.cpp cells.cpp watch.cpp
+HEADERS := harness.h board.h registers.h watch.h
+# Watchers bound into the receivers, controllers and rings (RTL only, the netlist has none)
+WATCH   ?= $(CURDIR)/link_watch.v
 
 VFLAGS := --cc --exe -O3 --x-assign $(XMODE) --x-initial $(XMODE) \
           --top-module tb_top --pins-inout-enables -DECP5_CELLS_DPI \
@@ -68,11 +70,11 @@ build: $(BIN)
 # Verilator runs from the repository root with every file named, so a list with # comments
 # works as well as one with //. The model is verilated only when the Verilog changes, and
 # the testbench's own sources are compiled by the generated makefile.
-$(OBJ)/Vtb_top.mk: tb_top.v Makefile $(CELLS) $(wildcard $(FILES)) $(RTL)
+$(OBJ)/Vtb_top.mk: tb_top.v Makefile $(CELLS) $(wildcard $(FILES)) $(RTL) $(WATCH)
 	@test -f $(FILES) || { echo "no RTL file list $(FILES)"; exit 1; }
 	@mkdir -p $(OBJ)
 	cd $(ROOT) && verilator $(VFLAGS) $(PARAM_DEFINE) -DNO_INCLUDES --Mdir $(OBJ) -I$(YOSYS_ECP5) $(RTL) $(CELLS) \
-		$(YOSYS_ECP5)/cells_sim.v $(YOSYS_ECP5)/cells_ff.vh $(YOSYS_ECP5)/cells_io.vh $(CURDIR)/tb_top.v \
+		$(YOSYS_ECP5)/cells_sim.v $(YOSYS_ECP5)/cells_ff.vh $(YOSYS_ECP5)/cells_io.vh $(CURDIR)/tb_top.v $(WATCH) \
 		$(addprefix $(CURDIR)/,$(SOURCES)) > $(OBJ)/verilate.log 2>&1 || { tail -40 $(OBJ)/verilate.log; exit 1; }
 
 # The optimization level is set here and not in CFLAGS, which comes after OPT_SLOW and
@@ -165,10 +167,13 @@ RATEDIR := $(ROOT)/build/model/cases-rate
 $(RATEDIR)/index.txt: $(ROOT)/model/gen_vectors.py
 	cd $(ROOT) && $(PYTHON) model/gen_vectors.py --rate
 
+# The testbench writes the frames that the receivers wrote invalid during measurements into
+# $(BUILD)/rate and has model/drop_frames.py recompute the expectation with them dropped.
 rate: $(BIN) $(RATEDIR)/index.txt
 	@mkdir -p $(BUILD)/logs
+	rm -rf $(BUILD)/rate && mkdir -p $(BUILD)/rate
 	cd $(ROOT) && /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/rate.time $(BIN) $(RING) $(ARGS) --scenario rate \
-		$(RATEDIR)/rate > $(BUILD)/logs/rate.log 2>&1; status=$$?; grep -v '^  *[0-9.]* us ' $(BUILD)/logs/rate.log | tail -25; \
+		--drops $(BUILD)/rate $(RATEDIR)/rate > $(BUILD)/logs/rate.log 2>&1; status=$$?; grep -v '^  *[0-9.]* us ' $(BUILD)/logs/rate.log | tail -25; \
 		echo "run time $$(tail -1 $(BUILD)/logs/rate.time)"; exit $$status
 
 # Coverage: the short set on a build with line coverage, then the share of RTL lines hit. The
@@ -211,7 +216,7 @@ $(NETDIR)/files.f: $(NETDIR)/tau_top_syn.v
 
 netlist: $(NETDIR)/files.f
 	@command -v verilator > /dev/null || { echo "verilator not found"; exit 1; }
-	$(MAKE) build FILES=$(NETDIR)/files.f BUILD=$(NETDIR) TOP_PARAMS=
+	$(MAKE) build FILES=$(NETDIR)/files.f BUILD=$(NETDIR) TOP_PARAMS= WATCH=
 	@grep -q "MODDUP.*cells_sim.v.*'DP16KD'" $(NETDIR)/obj_$(XMODE)/verilate.log \
 		|| { echo "DP16KD model not taken ahead of cells_sim.v"; exit 1; }
 	@test -f $(CASEDIR)/$(NETCASE)/expect_frames.txt || { echo "no case $(CASEDIR)/$(NETCASE)"; exit 1; }

@@ -1,12 +1,15 @@
 // Top-level testbench of tau_top: cases, scenarios and checks
 #include <algorithm>
+#include <cctype>
 #include <cstdio>
 #include <cstdlib>
 #include <fstream>
+#include <set>
 #include <sstream>
 
 #include "board.h"
 #include "registers.h"
+#include "watch.h"
 
 Verdict verdict;
 
@@ -31,6 +34,7 @@ static const TimingConstants timing;
 
 struct CaseData {
     std::string name;
+    std::string dir;
     std::map<std::string, long> config;
     std::vector<std::pair<int, int>> thresholds;
     std::vector<uint16_t> params;
@@ -69,6 +73,7 @@ static bool parse_hex_row(const std::string& line, size_t count, std::vector<lon
 
 static bool load_case(const std::string& dir, CaseData& c) {
     c.name = dir.substr(dir.find_last_of('/') + 1);
+    c.dir = dir;
     std::vector<std::string> lines;
     bool ok = read_lines(dir + "/config.txt", lines, true);
     for (const std::string& line : lines) {
@@ -207,6 +212,9 @@ struct Options {
     int return_time_us = 20;
     bool find_lag = false;
     bool rate = false;
+    std::string drops;  // rate: folder for the dropped frames and the model's new expectation
+    std::vector<std::pair<int, int>> extra_drops;  // rate: frames the model drops as well
+    int window_extra = 0;  // rate: crossings added to every measurement window
 };
 
 // Preset set that the geographic address selects, -1 for none
@@ -258,6 +266,12 @@ static void usage() {
         "  --idle-after-us X   idle frames required from this long into a loss (default 1250)\n"
         "  --ready-us X        time the board gets to become ready (default 6000)\n"
         "  --max-ms X          simulated time after which a run stops and fails (default 50)\n"
+        "  --drops DIR         rate: folder for the list of frames written invalid and for the\n"
+        "                      model's expectation with them dropped (required by rate)\n"
+        "  --drop-also C:L     rate: the model drops the frame of case line C on link L as well,\n"
+        "                      to see the comparison fail\n"
+        "  --window-extra N    rate: measurement windows taken N crossings longer, to see the\n"
+        "                      window check fail\n"
         "  --trace FILE        FST trace (build with TRACE=1)\n"
         "  --coverage PREFIX   line coverage data, one file per run (build with COVER=1)\n"
         "  --verbose\n");
@@ -325,6 +339,18 @@ static bool parse_options(int argc, char** argv, Options& o) {
             o.board.time_limit = ns(1e6 * std::atof(value().c_str()));
         else if (a == "--ready-us")
             o.ready_us = std::atof(value().c_str());
+        else if (a == "--drops")
+            o.drops = value();
+        else if (a == "--drop-also") {
+            std::string v = value();
+            size_t colon = v.find(':');
+            if (colon == std::string::npos) {
+                std::printf("--drop-also needs LINE:LINK\n");
+                return false;
+            }
+            o.extra_drops.push_back({std::atoi(v.c_str()), std::atoi(v.substr(colon + 1).c_str())});
+        } else if (a == "--window-extra")
+            o.window_extra = std::atoi(value().c_str());
         else if (a == "--coverage")
             o.board.coverage = value();
         else if (a == "--trace")
@@ -390,6 +416,7 @@ private:
     int64_t not_before = 0;
     int64_t xnum_offset = 0;  // rough xnum of harness crossing k is k + xnum_offset
     std::vector<std::pair<Tick, uint16_t>> ro_stat;  // RO_STAT read during a rate pass
+    CaseData remodelled;  // a rate pass's case with the expectation for its dropped frames
     RunResult result;
 
     // The preset comes with the geographic address, so a case on a preset needs no LOAD.
@@ -445,6 +472,8 @@ private:
     bool pass();
     void sample_busy(Tick stop);
     void check_rate(size_t from, int64_t first);
+    bool check_measurements(int64_t first, std::vector<std::pair<int, int>>& drops);
+    bool remodel(const std::vector<std::pair<int, int>>& drops);
     bool disturb(const Step& step);
     void background_traffic(bool on);
     void check_outputs(int64_t first, int64_t marker);
@@ -1076,17 +1105,33 @@ bool Run::pass() {
 
     int64_t end = first + (int64_t)kase->links.size() + 60 + 110 * std::min((int64_t)kase->accepts.size(), (int64_t)48) +
                   latency;
-    if (options.rate)
+    if (options.rate) {
+        watch.clear();
+        watch.clock = &board.now;
+        watch.recording = true;
         sample_busy(board.crossing_start(end));
-    else
+        watch.recording = false;
+    } else {
         board.run_until(board.crossing_start(end));
+    }
     if (board.halted)
         return false;
+    const CaseData* own = kase;
+    if (options.rate) {
+        // The outputs are compared even when the window check fails, so that a run shows
+        // everything that differs. A model that cannot run ends the pass as failed.
+        std::vector<std::pair<int, int>> drops;
+        check_measurements(first, drops);
+        if (!remodel(drops))
+            return false;
+        kase = &remodelled;
+    }
     check_outputs(first, marker);
     if (options.rate)
         check_rate(readout_from, first);
     else
         check_readout(readout_from);
+    kase = own;
     accepts_sent += kase->accepts.size();
     board.links.words.clear();
     return true;
@@ -1205,6 +1250,278 @@ void Run::check_rate(size_t from, int64_t first) {
                   where().c_str(), 100 * fraction, (long long)crossings, 100 * bit, (long long)reads);
     std::printf("  %s\n  %s: largest accept queue level read %d\n", text, where().c_str(), queue);
     verdict.check(std::fabs(fraction - 0.26) <= 0.02, text);
+}
+
+// Measurements of a rate pass. A receiver writes every frame invalid from the crossing in
+// which it first sees probe_armed until four crossings after it falls, that is in crossings
+// F to L + 3 of its own count for a measurement seen in crossings F to L (doc/units.rst,
+// Link training). Each window must match the side's controller holding that receiver in a
+// measurement a crossing earlier, every write in it must be invalid and every invalid write
+// must lie in one, the line may move only inside it, and the receiver must stay aligned. The
+// rings must then present every case line once, with the case's own word on every link
+// except the frames written invalid, whose runs must match the receiver's windows one for
+// one. Those frames are returned for the model to drop.
+bool Run::check_measurements(int64_t first, std::vector<std::pair<int, int>>& drops) {
+    int bad = 0;
+    auto fail = [&](const std::string& what) {
+        bad++;
+        verdict.fail(where() + ": " + what);
+    };
+    auto index_after = [](const std::string& name, const std::string& key) {
+        size_t at = name.find(key);
+        if (at == std::string::npos)
+            return -1;
+        at += key.size();
+        while (at < name.size() && !std::isdigit((unsigned char)name[at]))
+            at++;
+        return at < name.size() ? std::atoi(name.c_str() + at) : -1;
+    };
+    auto parent = [](const std::string& name, int levels) {
+        std::string p = name;
+        for (int i = 0; i < levels && p.find('.') != std::string::npos; i++)
+            p = p.substr(0, p.find_last_of('.'));
+        return p;
+    };
+
+    // Receivers by link, and their sides' controllers
+    std::array<int, LINKS> receiver_of;
+    receiver_of.fill(-1);
+    std::array<int, LINKS> sweep_of, slot_of;
+    for (size_t r = 0; r < watch.receivers.size(); r++) {
+        std::string rx = parent(watch.receivers[r].name, 1);
+        int link = -1;
+        for (const auto& cell : registry.cells)
+            if (cell.kind == 1 && cell.name == rx + ".u_delay")
+                link = cell.link;
+        if (link < 0 || receiver_of[link] >= 0) {
+            fail("receiver " + rx + " has no link of its own");
+            continue;
+        }
+        receiver_of[link] = (int)r;
+        slot_of[link] = index_after(rx, "g_rx");
+        sweep_of[link] = -1;
+        for (size_t s = 0; s < watch.sweeps.size(); s++)
+            if (rx.rfind(parent(watch.sweeps[s].name, 2) + ".", 0) == 0)
+                sweep_of[link] = (int)s;
+        if (slot_of[link] < 0 || sweep_of[link] < 0)
+            fail("receiver " + rx + " has no controller");
+    }
+    if (bad)
+        return false;
+
+    // Each receiver's windows against its writes and its controller, with the line's taps
+    // around each window kept in windows.txt
+    std::ostringstream table;
+    table << "# link, first and last crossing with probe_armed (receiver count), tap before, lowest and "
+             "highest tap in the window, tap at its last crossing\n";
+    int windows = 0, invalid = 0;
+    std::array<std::vector<std::pair<int, int>>, LINKS> runs;  // invalid writes: first crossing, count
+    for (int link = 0; link < LINKS; link++) {
+        const auto& writes = watch.receivers[receiver_of[link]].writes;
+        std::string name = "link " + std::to_string(link);
+        std::vector<std::pair<int, int>> seen;  // first and last crossing with probe_armed
+        std::set<int> invalid_at;
+        int tap = writes.empty() ? -1 : writes[0].tap, moved_outside = 0, lost = 0;
+        for (const auto& w : writes) {
+            if (w.armed) {
+                if (!seen.empty() && seen.back().second + 1 == w.crossing)
+                    seen.back().second = w.crossing;
+                else
+                    seen.push_back({w.crossing, w.crossing});
+            }
+            if (!w.valid)
+                invalid_at.insert(w.crossing);
+            lost += w.mode != 5 && w.mode != 6;
+            if (w.tap != tap && !(w.armed))
+                moved_outside++;
+            tap = w.tap;
+        }
+        for (const auto& w : seen) {
+            int before = -1, low = 127, high = 0, after = -1;
+            for (const auto& x : writes) {
+                if (x.crossing < w.first)
+                    before = x.tap;
+                else if (x.crossing <= w.second) {
+                    low = std::min(low, x.tap);
+                    high = std::max(high, x.tap);
+                    after = x.tap;
+                }
+            }
+            table << link << " " << w.first << " " << w.second << " " << before << " " << low << " " << high << " "
+                  << after << "\n";
+        }
+        if (lost)
+            fail(name + ": receiver out of tracking in " + std::to_string(lost) + " reported writes");
+        if (moved_outside)
+            fail(name + ": delay line moved in " + std::to_string(moved_outside) + " crossings outside a measurement");
+
+        std::set<int> window_at;
+        for (const auto& w : seen)
+            for (int c = w.first; c <= w.second + 3 + options.window_extra; c++)
+                window_at.insert(c);
+        int outside = 0, missing = 0;
+        for (int c : invalid_at)
+            outside += !window_at.count(c);
+        for (int c : window_at)
+            missing += !invalid_at.count(c);
+        if (outside || missing) {
+            char text[200];
+            std::snprintf(text, sizeof text,
+                          "%s: %d invalid frames outside the %zu measurement windows, %d frames in them not invalid",
+                          name.c_str(), outside, seen.size(), missing);
+            fail(text);
+        }
+
+        // The controller's measurement crossings, one later in the receiver's count, must
+        // be exactly those in which the receiver sees probe_armed.
+        std::set<int> probed;
+        for (const auto& p : watch.sweeps[sweep_of[link]].probes) {
+            if (p.served < 0)
+                fail(name + ": controller in a measurement with " + (p.served == -1 ? "no" : "more than one") +
+                     " receiver selected in crossing " + std::to_string(p.crossing));
+            else if (p.served == slot_of[link])
+                probed.insert(p.crossing + 1);
+        }
+        std::set<int> armed_at;
+        for (const auto& w : seen)
+            for (int c = w.first; c <= w.second; c++)
+                armed_at.insert(c);
+        if (probed != armed_at)
+            fail(name + ": probe_armed seen in " + std::to_string(armed_at.size()) + " crossings from " +
+                 std::to_string(armed_at.empty() ? -1 : *armed_at.begin()) + ", the controller measures it in " +
+                 std::to_string(probed.size()) + " from " + std::to_string(probed.empty() ? -1 : *probed.begin()));
+
+        for (int c : invalid_at)
+            if (!runs[link].empty() && runs[link].back().first + runs[link].back().second == c)
+                runs[link].back().second++;
+            else
+                runs[link].push_back({c, 1});
+        windows += (int)seen.size();
+        invalid += (int)invalid_at.size();
+    }
+
+    // Slots presented by the rings, by case line. The pass also holds crossings around the
+    // case, whose words the harness sends as well. A frame dropped there must carry a zero
+    // word, as must the crossing before it, so that no tower is lost.
+    const int64_t lines = (int64_t)kase->links.size();
+    const int first_bcn = (int)kase->config.at("first_bcn");
+    std::vector<int> presented(lines, 0);
+    std::array<std::vector<int>, LINKS> dropped;
+    int word_wrong = 0, tag_errors = 0, far = 0, dropped_data = 0;
+    for (const auto& slot : watch.slots) {
+        int64_t near = board.crossing_at(slot.time) - first;
+        int carried = (int)floor_mod(slot.bcn - slot.lag, ORBIT);
+        int64_t back = floor_mod(near - (carried - first_bcn), ORBIT);
+        int64_t c = near - back;
+        if (back > 64) {
+            far++;
+            continue;
+        }
+        bool inside = c >= 0 && c < lines;
+        if (inside)
+            presented[c]++;
+        for (int n = 0; n < LINKS; n++) {
+            bool ok = (slot.ok >> n) & 1, tag_error = (slot.tag_error >> n) & 1;
+            int sent = board.links.word(n, first + c) & 0x3FF;
+            tag_errors += tag_error;
+            if (ok)
+                word_wrong += slot.word[n] != sent;
+            else if (!tag_error) {
+                dropped[n].push_back((int)c);
+                if (inside)
+                    drops.push_back({(int)c, n});
+                else
+                    dropped_data += sent != 0 || (board.links.word(n, first + c - 1) & 0x3FF) != 0;
+            }
+        }
+    }
+    int lines_wrong = 0;
+    for (int64_t c = 0; c < lines; c++)
+        lines_wrong += presented[c] != 1;
+    if (far || lines_wrong)
+        fail(std::to_string(lines_wrong) + " case lines not presented exactly once by the rings, " +
+             std::to_string(far) + " slots far from their crossing");
+    if (word_wrong || tag_errors || dropped_data)
+        fail(std::to_string(word_wrong) + " ring words differ from the words sent, " + std::to_string(tag_errors) +
+             " tag errors, " + std::to_string(dropped_data) + " frames with data dropped outside the case");
+
+    // Ring runs against the receiver's runs, with one fixed distance per link
+    int runs_wrong = 0;
+    for (int n = 0; n < LINKS; n++) {
+        std::vector<std::pair<int, int>> ring_runs;
+        for (int c : dropped[n])
+            if (!ring_runs.empty() && ring_runs.back().first + ring_runs.back().second == c)
+                ring_runs.back().second++;
+            else
+                ring_runs.push_back({c, 1});
+        bool same = ring_runs.size() == runs[n].size();
+        for (size_t i = 0; same && i < ring_runs.size(); i++)
+            same = ring_runs[i].second == runs[n][i].second &&
+                   runs[n][i].first - ring_runs[i].first == runs[n][0].first - ring_runs[0].first;
+        if (!same)
+            runs_wrong++;
+        if (!same && runs_wrong <= 5)
+            fail("link " + std::to_string(n) + ": " + std::to_string(ring_runs.size()) + " runs of frames dropped at the ring, " +
+                 std::to_string(runs[n].size()) + " runs written invalid by the receiver, or at other distances");
+    }
+    std::sort(drops.begin(), drops.end());
+    std::printf("  %s: %d measurements, %d frames written invalid, %zu of them in case lines, %zu ring slots watched\n",
+                where().c_str(), windows, invalid, drops.size(), watch.slots.size());
+    if (!options.drops.empty()) {
+        std::ofstream file(options.drops + "/windows.txt");
+        file << table.str();
+        if (!file)
+            fail("cannot write " + options.drops + "/windows.txt");
+    }
+    verdict.check(bad == 0, where() + ": frames written invalid exactly in the measurement windows");
+    return bad == 0;
+}
+
+// Expectation of the case with the dropped frames, from the model
+bool Run::remodel(const std::vector<std::pair<int, int>>& drops) {
+    if (options.drops.empty()) {
+        verdict.fail(where() + ": no --drops folder for the model's expectation");
+        return false;
+    }
+    std::string list = options.drops + "/drops.txt", out = options.drops + "/expect";
+    std::ofstream file(list);
+    file << "# case line, link: frames written invalid in " << kase->name << " " << plan.label << "\n";
+    for (const auto& d : drops)
+        file << d.first << " " << d.second << "\n";
+    for (const auto& d : options.extra_drops)
+        file << d.first << " " << d.second << "\n";
+    file.close();
+    if (!file) {
+        verdict.fail(where() + ": cannot write " + list);
+        return false;
+    }
+    std::string command = "python3 model/drop_frames.py " + kase->dir + " " + list + " " + out;
+    std::fflush(stdout);
+    int status = std::system(command.c_str());
+    remodelled = *kase;
+    remodelled.frames.clear();
+    remodelled.readout.clear();
+    std::vector<std::string> lines;
+    bool read = status == 0 && read_lines(out + "/expect_frames.txt", lines, true);
+    std::vector<long> values;
+    for (const std::string& line : lines) {
+        if (!parse_hex_row(line, PAIRS, values)) {
+            read = false;
+            break;
+        }
+        std::array<uint16_t, PAIRS> row;
+        for (int p = 0; p < PAIRS; p++)
+            row[p] = (uint16_t)values[p];
+        remodelled.frames.push_back(row);
+    }
+    lines.clear();
+    read = read && read_lines(out + "/expect_readout.txt", lines, true);
+    for (const std::string& line : lines)
+        remodelled.readout.push_back((int)std::strtol(line.c_str(), nullptr, 16));
+    read = read && remodelled.frames.size() == kase->frames.size() && !remodelled.readout.empty();
+    verdict.check(read, where() + ": the model's expectation with " + std::to_string(drops.size()) +
+                            " dropped frames (" + command + ")");
+    return read;
 }
 
 // While a disturbance is on, the links carry the last case's crossings over and over

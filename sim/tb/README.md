@@ -127,6 +127,30 @@ share of crossings with `ro_dav` high, and must be within 2 points of the specif
 26%. RO_STAT is read about once a microsecond throughout, and the share of reads with the
 busy bit and the largest queue level are reported.
 
+About 224,000 crossings after the links align, every receiver's first edge measurement
+falls due (`doc/timing.rst`), and in the case this happens near line 206,000. A receiver
+writes every frame invalid from the crossing in which it first sees `probe_armed` until
+four crossings after it falls (`doc/units.rst`, Link training), so those towers count as
+zero and the events that read them carry error flag 11. The run therefore watches the
+receivers, their controllers and the rings through `link_watch.v`, which is bound into
+the RTL build (not the netlist's), and checks the following after the pass:
+
+* A receiver that sees `probe_armed` in its crossings F to L writes invalid frames in
+  exactly F to L + 3, and in no other crossing. Its controller holds it in a measurement
+  in crossings F - 1 to L - 1 of the receiver's count, its delay line moves only in F to
+  L, and it stays aligned.
+* The rings present every case line once, with the word sent on every link, except for
+  the frames written invalid. Those form the same runs as the receiver's invalid writes,
+  at one fixed distance per link, and outside the case they carry only zero words.
+
+The frames dropped in case lines go to `build/tb/rate/drops.txt` (the windows, with the
+line's taps, to `windows.txt`). `model/drop_frames.py` then works out the outputs and events
+with those frames dropped (a dropped word decodes like a word with a parity error, reads
+out as zero and sets flag 11 of every event that reads it), and checks that nothing changes
+away from them. The output frames and the readout are compared with that expectation. A
+model that cannot run fails the pass. `--drop-also LINE:LINK` gives the model one more
+frame to drop and `--window-extra N` lengthens every window, each to see its check fail.
+
 ## Models behind the pins
 
 Time runs on a grid of 25 ns / 24,000 (about 1.04 ps). The 40, 100, 120 and 240 MHz edges,
