@@ -1306,6 +1306,9 @@ bool Run::check_measurements(int64_t first, std::vector<std::pair<int, int>>& dr
         if (slot_of[link] < 0 || sweep_of[link] < 0)
             fail("receiver " + rx + " has no controller");
     }
+    for (int link = 0; link < LINKS; link++)
+        if (receiver_of[link] < 0)
+            fail("link " + std::to_string(link) + " has no watched receiver (watchers not bound?)");
     if (bad)
         return false;
 
