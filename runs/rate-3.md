@@ -73,6 +73,8 @@ run time 343.05 s, 1475984 kB
 | Run time | 231 s | 343 s |
 | Largest resident size | 253 MB | 1,476 MB |
 
+The run was repeated on commit 7a7d165, which only adds a check that every link has a
+watched receiver, with the same figures, the same dropped frames and a run time of 302 s.
 The 211,930 checks of `rate-1.md` pass, and the two new ones are the window check and the
 model's expectation. The resident size
 after the change is that of `model/drop_frames.py`, which holds every intermediate of the
@@ -85,6 +87,11 @@ The same run with `--drop-also 303:6 --window-extra 1` (one more frame for the m
 drop, a word of accept 0's slices, and every window one crossing longer) gave 211,930
 passed and 19 failed. The window check failed on all 16 measured links (one frame not
 invalid per window), and event 0 differed (header `aa12f` against `ab12f`).
+
+The scenario was also run on the short `readout_five` case (no measurement falls due
+there). With a `--drops` folder that does not exist it failed on the files it could not
+write, and with `--drop-also 99999:0` `model/drop_frames.py` refused the frame and the run
+failed on the model's expectation, in both cases with `run completes` failed as well.
 
 ## Not checked
 
