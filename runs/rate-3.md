@@ -13,8 +13,8 @@ the receiver sees `probe_armed`, the crossings in which the side's controller ho
 receiver in a measurement, and what every ring presents to the array in each slot.
 
 In the pass, 38 measurements were made on 16 links, from receiver crossing 224,400 on,
-which is when the first measurements fall due. Every receiver wrote invalid frames in exactly the
-crossings F to L + 3 of its own count, where F to L are the crossings in which it saw
+which is when the first measurements fall due. Every receiver wrote invalid frames in
+exactly the crossings F to L + 3 of its own count, where F to L are the crossings in which it saw
 `probe_armed` (72 to 83 crossings per window), and in no other crossing. Its controller
 held it in a measurement in F - 1 to L - 1, the delay line moved only inside F to L, and
 no receiver left tracking. That is the rule of `doc/units.rst` (Link training). Of the
@@ -32,7 +32,7 @@ a link not `ok`.
 Links 6 and 17 were measured at every visit for about 1,700 crossings (12 and 9
 windows), and links 22 and 33 two or three times. These receivers keep `HALF_EYE` (36) as
 their half eye, from a training run open at an end of the line, while the testbench's eye
-reaches more than 44 taps from the centre on both sides. On link 6 a measurement going
+reaches at least 44 taps from the centre on both sides. On link 6 a measurement going
 up from tap 36 reached tap 80 without an error, so the centre went to 44 and the
 receiver stayed due. The next one, going down, reached tap 0 without an error and put
 the centre back at 36, and so on until an edge was met (link 6 ended at 42 and link 17 at
@@ -76,10 +76,10 @@ run time 343.05 s, 1475984 kB
 The run was repeated on commit 7a7d165, which only adds a check that every link has a
 watched receiver, with the same figures, the same dropped frames and a run time of 302 s.
 The 211,930 checks of `rate-1.md` pass, and the two new ones are the window check and the
-model's expectation. The resident size
-after the change is that of `model/drop_frames.py`, which holds every intermediate of the
-211,794 crossings and takes 103 s of the run. The short set passes with the watchers bound, with the same counts as
-before.
+model's expectation. The resident size after the change is that of
+`model/drop_frames.py`, which holds every intermediate of the 211,794 crossings and takes
+103 s of the run. The short set passes with the watchers bound (commit a302f16), with
+the same counts as before.
 
 ## Checks seen failing
 
