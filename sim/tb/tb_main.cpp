@@ -1224,7 +1224,10 @@ void Run::check_rate(size_t from, int64_t first) {
     int latency = (int)kase->config.at("accept_latency");
     auto sampled = [&](size_t e) { return board.crossing_start(first + kase->accepts[e] + tag_shift + latency); };
     std::vector<std::pair<Tick, Tick>> spans;
-    if (burst_first > 0)
+    // A case without a burst is measured up to its last accept's event
+    if (burst_first >= kase->accepts.size() && burst_first > 0)
+        spans.push_back({sampled(0), sampled(kase->accepts.size() - 1) + 103 * CROSSING});
+    else if (burst_first > 0)
         spans.push_back({sampled(0), sampled(burst_first)});
     if (burst_end < kase->accepts.size())
         spans.push_back({sampled(burst_end), sampled(kase->accepts.size() - 1) + 103 * CROSSING});
