@@ -74,7 +74,8 @@ run time 343.05 s, 1475984 kB
 | Largest resident size | 253 MB | 1,476 MB |
 
 The run was repeated on commit 7a7d165, which only adds a check that every link has a
-watched receiver, with the same figures, the same dropped frames and a run time of 302 s.
+watched receiver, and on 8ab8c89 (below), with the same figures, the same dropped frames
+and run times of 302 and 312 s.
 The 211,930 checks of `rate-1.md` pass, and the two new ones are the window check and the
 model's expectation. The resident size after the change is that of
 `model/drop_frames.py`, which holds every intermediate of the 211,794 crossings and takes
@@ -91,7 +92,12 @@ invalid per window), and event 0 differed (header `aa12f` against `ab12f`).
 The scenario was also run on the short `readout_five` case (no measurement falls due
 there). With a `--drops` folder that does not exist it failed on the files it could not
 write, and with `--drop-also 99999:0` `model/drop_frames.py` refused the frame and the run
-failed on the model's expectation, in both cases with `run completes` failed as well.
+failed on the model's expectation, in both cases with `run completes` failed as well. A
+build without the watchers (`WATCH=`) failed on all 36 links for want of a watched
+receiver. That run also showed that the busy fraction of a case without a burst was
+measured up to an accept past the end of the list ("0.0% of 1936485471 crossings"). It
+is now measured up to the last event (82.8% of 145 crossings on `readout_five`, which
+fails the 26% check as a case not at rate should), and the rate case is not affected.
 
 ## Not checked
 
