@@ -79,7 +79,7 @@ and run times of 302 and 312 s.
 The 211,930 checks of `rate-1.md` pass, and the two new ones are the window check and the
 model's expectation. The resident size after the change is that of
 `model/drop_frames.py`, which holds every intermediate of the 211,794 crossings and takes
-103 s of the run. The short set passes with the watchers bound (commit a302f16), with
+103 s of the run. The short set passes with the watchers bound (commits a302f16 and 8ab8c89), with
 the same counts as before.
 
 ## Checks seen failing
