@@ -117,6 +117,7 @@ Figures are from the runs named, on the RTL of the commit given with each.
 | Pinout frozen, every I/O cell on its pin | 125 port bits, 40 gearing cells, four seeds | `runs/iofreeze.md` |
 | Resources after synthesis | 56,088 LUT sites (67%), 146 MULT18X18D, 95 block RAMs, 32,553 flip-flops | `make synth-check`, release run, commit a1d0d3b |
 | One lane alone at 133 MHz, in its half of the die | 142.4 to 147.4 MHz on four seeds, 12,669 LUTs packed | `runs/lane-ooc.md` |
+| Long run at rate | 211,932 checks, 0 failed, on the 211,794 crossings and 520 accepts of `model/gen_vectors.py --rate`. The 1,760 frames that 38 edge measurements wrote invalid are dropped from the model's expectation, and each measurement's window of invalid frames is checked against the specification's rule (crossings F to L + 3). Busy fraction 25.9% against the specification's 26% | `make -C sim/tb rate`, commit 8ab8c89; `runs/rate-3.md` |
 | Tau identification (model) | 0.967 efficiency at 90% jet rejection | `runs/model-figures.md` |
 | Energy resolution (model) | 5.6% core width, bias within 0.6% | `runs/model-figures.md` |
 
@@ -132,8 +133,8 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Release | release 1.0 is commit a1d0d3b (below). Its release run meets every target of the release except those listed in the release section |
 | Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. In the release run seeds 3, 1 and 4 have no endpoint below zero (worst +63 ps); seed 2 has one block-RAM data input of the readout's data FIFO at -72 ps, because block-RAM data inputs get no hold LUT (`runs/release-1.md`) |
 | Relock check | `relock` passes under an assumption about the device: the testbench's PLL model lets a repeated lock land at the moved or at the earlier phase, each half the time. A PLL that always came back at the moved phase would keep the board relocking with idle outputs, since no retry limit is set. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing, and the check holds the phase between the PLLs only to about 14 ns of its timed-in value (`doc/clocks.rst`, Relock check; `doc/design_review.rst`, N5b, N5c and N5e) |
-| Link tracking over a whole side | frames are passed only from the eye centre, and edge measurements write theirs invalid (about 40 frames each). The drift followed is 0.125 ps/us, 1.25 times the assumed 0.1 ps/us; one receiver drifted over the whole line and back at that rate passed no changed frame unflagged (`runs/tracking.md`). The side drift test (`make -C sim/unit/link drift`, all 18 links) is the listed miss `unit-link-drift`: at the real rate it takes hours in Icarus, and run 200 times faster 172 frames reach the rings changed and unflagged, with 38 losses of alignment; 50 times faster none does, but 45 links lose alignment. Whether the side passes at the real rate is not known (`runs/link-drift.md`) |
-| Long run at rate | fails since the centred tracking: 152 of 211,933 checks, 148 output crossings and 3 events, all near case line 206,000, about 224,000 crossings after the links aligned, when every receiver's first edge measurement falls due and writes its frames invalid, which the model does not do (cause taken from the timing and the headers, not traced). It passed on commit 1e3fb0d, before that change (211,930 checks, `runs/rate-1.md`), and the failure is identical on fd62892 and bc20c55. Busy fraction 25.9% against the specification's 26% (`runs/rate-2.md`) |
+| Link tracking over a whole side | frames are passed only from the eye centre, and edge measurements write theirs invalid (about 40 frames each). The drift followed is 0.125 ps/us, 1.25 times the assumed 0.1 ps/us; one receiver drifted over the whole line and back at that rate passed no changed frame unflagged (`runs/tracking.md`). The side drift test (`make -C sim/unit/link drift`, all 18 links) is the listed miss `unit-link-drift`: at the real rate it takes hours in Icarus, and run 200 times faster 172 frames reach the rings changed and unflagged, with 38 losses of alignment; 50 times faster none does, but 45 links lose alignment. Whether the side passes at the real rate is not known (`runs/link-drift.md`). In the rate run a measurement wrote 75 to 86 frames invalid, and links 6 and 17 were measured at every visit for about 1,700 crossings: their half eye stayed at HALF_EYE (36) from a training run that ended open at a line end, while the eye reached 44 taps or more, so each measurement met no edge and the next was due at once, and link 6 lost about 60% of its frames in that stretch (`runs/rate-3.md`) |
+| Error flag 11 | `doc/formats.rst` gives flag 11 as a ring tag error, but the slice buffer also sets it for a link without `ok`, which includes frames written invalid by a measurement. The model follows the RTL; the specification's wording was not changed |
 | Idle frames before traffic (N8) | the output frames now stay idle until the sequencer enables traffic; no scenario checks the frames between a start and the traffic enable, so no test failed on the fault |
 | Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings, and ARRIVAL_LAG's reset value of 1 numbers the data one crossing late on the testbench's cabling |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency and the ODDRX1F's are taken from the simulation models. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. The gearbox resets come straight from the sequencer, unretimed, and no timing report covers that path |
