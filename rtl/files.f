@@ -1,5 +1,6 @@
 // Design sources of tau_top, in compile order
 rtl/common/cfg_sync.v
+rtl/common/copy_clear.v
 rtl/common/copy_hold.v
 rtl/common/copy_reg.v
 rtl/common/hold_delay.v

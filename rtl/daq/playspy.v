@@ -125,8 +125,22 @@ module playspy #(
         if (xlast)
             play_word <= play_read;
 
-    assign out_word = play_on ? play_word : link_word;
-    assign out_ok   = play_on ? {36{1'b1}} : link_ok;
+    // Output select, one copy of play_on per group of six links, because a single flop
+    // drove about 450 select inputs spread over the demultiplexer. The copies take the
+    // flop's reset and next value, so they equal it in every cycle.
+    wire play_on_next = !arun ? 1'b0 : xlast ? play_next_on && play_mode != 2'd0 : play_on;
+
+    genvar s;
+    generate
+        for (s = 0; s < 6; s = s + 1) begin : g_select
+            wire select;
+
+            copy_clear u_play_on (.clk(clk_a), .clr(rst_a), .d(play_on_next), .q(select));
+
+            assign out_word[60*s +: 60] = select ? play_word[60*s +: 60] : link_word[60*s +: 60];
+            assign out_ok[6*s +: 6]     = select ? 6'b111111 : link_ok[6*s +: 6];
+        end
+    endgenerate
 
     // Spy sequencing, for the current slot
     reg [1:0]  spy_mode_seen;

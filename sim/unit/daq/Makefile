@@ -9,7 +9,7 @@ COMMON  := $(ROOT)/rtl/common/reset_sync.v $(ROOT)/rtl/common/sync_bit.v $(ROOT)
 READOUT := $(ROOT)/rtl/daq/readout.v $(ROOT)/rtl/daq/readout_event.v \
            $(ROOT)/rtl/daq/slice_buffer.v $(ROOT)/rtl/daq/readout_fifo.v $(COMMON)
 PLAYSPY := $(ROOT)/rtl/daq/playspy.v
-COPY    := $(ROOT)/rtl/common/copy_reg.v $(ROOT)/rtl/common/copy_hold.v
+COPY    := $(ROOT)/rtl/common/copy_reg.v $(ROOT)/rtl/common/copy_hold.v $(ROOT)/rtl/common/copy_clear.v
 
 ECP5      := $(shell yosys-config --datdir)/ecp5
 VERILATOR := verilator -I$(ECP5) -Wno-SPECIFYIGN $(ROOT)/flow/lint.vlt --binary --timing -j 4 -O2 --x-assign unique --x-initial unique
