@@ -435,3 +435,12 @@ Each row names a check that fails on the design before the fix.
        in state 15 on the bunch clock. Failed on 069fbdb (the first two taken),
        passes with the fix. State 15 on the oscillator is never reached, so the
        holdover write stands for it.
+   * - N15
+     - A register beside a block RAM reached one of its data inputs 456 ps after the
+       clock, against 228 ps of hold and the assumed 300 ps of skew (-72 ps on the
+       readout's data FIFO, seed 2 of the release 1.0 run). Block-RAM data inputs had no
+       hold LUT.
+     - Medium
+     - The write data and write address of the readout FIFOs pass a LUT of their own
+       (``hold_delay.v``), as the LUT RAMs' write addresses do since N9.
+     - ``flow/hold_check.py`` on every seed of the next release run.
