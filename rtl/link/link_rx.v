@@ -126,13 +126,12 @@ module link_rx #(
     wire [3:0] xnum_here;
     wire       run_here;
     wire       enable_here;
-    wire [3:0] boundary_here;
     wire [1:0] offset_here;
 
-    copy_reg #(.W(14)) u_copy (
+    copy_reg #(.W(10)) u_copy (
         .clk (clk),
-        .d   ({(lcyc == 2'd2) ? 2'd0 : lcyc + 2'd1, xnum_low, run, enable, boundary, offset}),
-        .q   ({lcyc_here, xnum_here, run_here, enable_here, boundary_here, offset_here})
+        .d   ({(lcyc == 2'd2) ? 2'd0 : lcyc + 2'd1, xnum_low, run, enable, offset}),
+        .q   ({lcyc_here, xnum_here, run_here, enable_here, offset_here})
     );
 
     // Sample stream
@@ -397,13 +396,22 @@ module link_rx #(
     assign wdata = {valid_ahead_q, tag, word_ahead_q};
 
     // Crossing boundary and guard band
-    wire [3:0] boundary_used = (boundary_here > 4'd11) ? 4'd11 : boundary_here;
-    wire [5:0] distance      = {1'b0, start_bit} - {2'b00, boundary_used};
+    // The band is registered from the next start bit and the boundary input, so it
+    // follows start_bit in the same cycle. Worked out from start_bit, the subtraction
+    // sat in front of the host's status word select and limited the link clock.
+    wire [4:0] start_next    = (command && mode == command_expect && command_start) ?
+                               new_start : start_bit;
+    wire [3:0] boundary_used = (boundary > 4'd11) ? 4'd11 : boundary;
+    wire [5:0] distance      = {1'b0, start_next} - {2'b00, boundary_used};
+    reg        in_band;
+
+    always @(posedge clk)
+        in_band <= distance < 6'd4 || distance > 6'd11;
 
     // Status
     assign aligned  = delivering;
     assign training = mode == M_WAIT || mode == M_SCAN || mode == M_TRAIN;
-    assign guard    = delivering && (distance < 6'd4 || distance > 6'd11);
+    assign guard    = delivering && in_band;
     assign arrival  = position;
     assign tap      = tap_now;
 
