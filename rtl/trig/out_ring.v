@@ -81,7 +81,20 @@ module out_ring #(
 
     localparam [3:0] AHEAD = 4'd1 - READ_OFFSET[3:0];
 
-    wire [3:0]  want    = ltag + AHEAD;
+    // The wanted tag is registered in every cycle, which takes the wire from the
+    // timebase out of the ring read. The tag changes only at the end of link cycle 2, so
+    // in cycle 1 the register holds the tag of that cycle.
+    reg [3:0] want;
+
+    always @(posedge clk_l)
+        want <= ltag + AHEAD;
+
+`ifndef SYNTHESIS
+    always @(posedge clk_l)
+        if (lrun && arun_l && lcyc == 2'd1 && want != ltag + AHEAD)
+            $error("out_ring: read tag registered from another crossing");
+`endif
+
     wire [44:0] slot    = ring[{want[0], want[2:0]}];
     wire        written = slot[44];
     wire        match   = slot[43:40] == want;

@@ -77,7 +77,8 @@ out: $(OUT)/out_path_tb
 	  vvp -n $(OUT)/out_path_tb +ea=$$1 +el=$$2 +shared=$$3 > $(OUT)/out_run.log 2>&1; \
 	  status=$$?; cat $(OUT)/out_run.log >> $(OUT)/out.log; \
 	  grep -E "ns: |passed|start bit" $(OUT)/out_run.log; \
-	  if [ $$status -ne 0 ] || ! grep -q "[1-9][0-9]* passed, 0 failed" $(OUT)/out_run.log; then \
+	  if [ $$status -ne 0 ] || grep -q "^ERROR" $(OUT)/out_run.log || \
+	     ! grep -q "[1-9][0-9]* passed, 0 failed" $(OUT)/out_run.log; then \
 	    echo "out: FAIL at $$phase"; exit 1; fi; \
 	done
 	@test $$(grep -c "start bit leaves 16.67 ns" $(OUT)/out.log) -eq $(words $(PHASES)) || \
@@ -89,7 +90,8 @@ delay: $(OUT)/slot_delay_tb
 
 # Each testbench must fail on a bad input: one corrupted expected window, one corrupted
 # expected frame, a ring read one crossing late, window bank copies left out of the
-# reset, slices that ignore the tower thresholds, and layer sums that ignore them.
+# reset, slices that ignore the tower thresholds, layer sums that ignore them, and a
+# ring read tag registered from the crossing before.
 negative: $(OUT)/seed_path_tb $(OUT)/calib_frame_tb $(OUT)/seed/count.txt $(OUT)/calib/count.txt
 	rm -rf $(OUT)/bad_seed $(OUT)/bad_calib
 	cp -r $(OUT)/seed $(OUT)/bad_seed
@@ -124,6 +126,12 @@ negative: $(OUT)/seed_path_tb $(OUT)/calib_frame_tb $(OUT)/seed/count.txt $(OUT)
 	  $(OUT)/bad_rtl/seed_add.v $(CELLS_SIM)
 	! vvp -n $(OUT)/bad_sum_tb +dir=$(OUT)/seed +n=$$(cat $(OUT)/seed/count.txt) > $(OUT)/bad_sum.log 2>&1
 	grep -q "seed_path_tb: [0-9]* passed, [1-9][0-9]* failed" $(OUT)/bad_sum.log
+	sed 's/        want <= ltag + AHEAD;/        if (lcyc[0]) want <= ltag + AHEAD;/' $(RTL)/out_ring.v \
+	  > $(OUT)/bad_rtl/out_ring.v
+	! cmp -s $(RTL)/out_ring.v $(OUT)/bad_rtl/out_ring.v
+	$(IVL) -o $(OUT)/bad_tag_tb out_path_tb.v $(filter-out %/out_ring.v,$(OUT_RTL)) $(OUT)/bad_rtl/out_ring.v
+	vvp -n $(OUT)/bad_tag_tb > $(OUT)/bad_tag.log 2>&1 || true
+	grep -q "^ERROR: .*read tag registered from another crossing" $(OUT)/bad_tag.log
 	@echo "negative: every testbench failed on its bad input"
 
 # Out-of-context place and route at 133 MHz, a third above the array clock. This takes

@@ -133,7 +133,8 @@ module out_path_tb;
     wire [39:0] frame_a = arun ? frame_of(xnum) : 40'd0;
 
     // Link-domain stand-in: link cycle and crossing count
-    // The link clock edge k begins link cycle k mod 3 of crossing k / 3 - 4.
+    // The link clock edge k begins link cycle k mod 3 of crossing k / 3 - 4. Like the
+    // timebase, the count changes only where a crossing begins, so a shift applies there.
     reg         rst_l = 1'b1;
     reg         rst_tx = 1'b1;
     reg  [1:0]  lcyc = 2'd0;
@@ -143,8 +144,9 @@ module out_path_tb;
     integer     kl = 0;
 
     always @(posedge clk_l) begin
-        lcyc  <= kl % 3;
-        lxnum <= kl / 3 - 4 + lx_shift;
+        lcyc <= kl % 3;
+        if (kl % 3 == 0)
+            lxnum <= kl / 3 - 4 + lx_shift;
         kl = kl + 1;
     end
 
