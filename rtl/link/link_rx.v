@@ -396,13 +396,11 @@ module link_rx #(
     assign wdata = {valid_ahead_q, tag, word_ahead_q};
 
     // Crossing boundary and guard band
-    // The band is registered from the next start bit and the boundary input, so it
-    // follows start_bit in the same cycle. Worked out from start_bit, the subtraction
-    // sat in front of the host's status word select and limited the link clock.
-    wire [4:0] start_next    = (command && mode == command_expect && command_start) ?
-                               new_start : start_bit;
+    // The band is registered, so the guard flag follows a new start bit one cycle late.
+    // Worked out in the same cycle, the subtraction sat behind the controller's command
+    // decode or in front of the host's status word select and limited the link clock.
     wire [3:0] boundary_used = (boundary > 4'd11) ? 4'd11 : boundary;
-    wire [5:0] distance      = {1'b0, start_next} - {2'b00, boundary_used};
+    wire [5:0] distance      = {1'b0, start_bit} - {2'b00, boundary_used};
     reg        in_band;
 
     always @(posedge clk)
