@@ -37,6 +37,7 @@ while the same RTL without it routed normally.
 | O0 | seed stage alone, release RTL (6df64fb), seed 1, `make -C sim/unit/trig ooc-seed` | 110.4 | | | | | routed, target 133 |
 | O1 | seed stage alone with `seed_compare.v`, seed 1 | 118.1 | | | | | routed, target 133 |
 | O2 | O1 with the PFUMX decode | | | | | | router1 stalled at 28,656 arcs, stopped |
+| O3 | seed stage alone on f0a1b47, seeds 1 to 4 | 120.6, 121.2, 121.0, 121.5 | | | | | routed, target 133 |
 | F2 | b909eca (compares, spy start, hold LUTs), seed 2 | 96.6 | 132.9 | 123.1 | 86.7 | 52.5 | routed; hold clean (worst +63 ps) |
 | F3 | b909eca, seed 3 | 101.9 | 132.3 | 122.0 | 87.0 | 57.7 | every clock met; hold clean (worst +63 ps) |
 | F4 | b909eca, seed 4 | 106.0 | 126.8 | 119.9 | 80.1 | 56.6 | clk_lr missed; hold clean (worst +94 ps) |
