@@ -65,36 +65,36 @@ Slice buffer
 Resources by unit
 -----------------
 
-The table gives what the synthesis of commit a1d0d3b takes per unit, next to the
+The table gives what the synthesis of commit db62522 takes per unit, next to the
 specification's estimates (``make synth``, then ``make unit-sizes``, in the release run
-of ``runs/release-1.md``). LUT sites count a LUT4 as one, a CCU2C as two and a 16x4 LUT
-RAM as six, as in ``flow/budget.txt``, and the 56,088 sites are 24,206 LUT4, 13,373
+of ``runs/release-4.md``). LUT sites count a LUT4 as one, a CCU2C as two and a 16x4 LUT
+RAM as six, as in ``flow/budget.txt``, and the 56,465 sites are 24,131 LUT4, 13,599
 CCU2C and 856 LUT RAMs. RAMs are DP16KD block RAMs and multipliers are MULT18X18D. The
-design also has 32,553 flip-flops.
+design also has 32,457 flip-flops.
 
 =========================================  =========  ========  ====  ========  ===========  ========
 Unit                                       LUT sites  Estimate  RAMs  Estimate  Multipliers  Estimate
 =========================================  =========  ========  ====  ========  ===========  ========
-Link receiver, training, demultiplexing    14,861     9,000     0     0         0            0
-Playback and spy memory                    873        3,000     76    76        0            0
-Tower builder, seed finder                 9,292      4,000     0     8         0            0
-Network lane, both heads                   25,478     22,000    4     16        144          96
-Calibration, energy code, output framing   805        2,500     0     4         2            4
-Accept pipeline, readout                   1,225      3,500     15    16        0            0
-Timing, clock loss, reset                  918        800       0     0         0            0
-Host bus, registers, counters              2,327      3,000     0     2         0            0
-No unit in the cell name                   309                  0               0
-Total                                      56,088     47,800    95    122       146          100
+Link receiver, training, demultiplexing    14,802     9,000     0     0         0            0
+Playback and spy memory                    922        3,000     76    76        0            0
+Tower builder, seed finder                 9,604      4,000     0     8         0            0
+Network lane, both heads                   25,477     22,000    4     16        144          96
+Calibration, energy code, output framing   807        2,500     0     4         2            4
+Accept pipeline, readout                   1,360      3,500     15    16        0            0
+Timing, clock loss, reset                  960        800       0     0         0            0
+Host bus, registers, counters              2,283      3,000     0     2         0            0
+No unit in the cell name                   250                  0               0
+Total                                      56,465     47,800    95    122       146          100
 =========================================  =========  ========  ====  ========  ===========  ========
 
 A cell is given to a unit by the instance path at the start of its name. The parameter
 store and loader are counted with the lanes, and the sequencer, the clock monitor, the
 reset synchronizers and the phase probes with the timing unit. Yosys names a mapped cell
 after one of its nets, so a cell at the edge of a unit can land in its neighbour, and
-309 sites are named after top-level nets (the spy's crossing compare, the VME write
-decode, the LED counters) and have no unit. The rules are in ``flow/unit_sizes.py``.
+250 sites are named after top-level nets and have no unit (164 of them from Yosys's
+own LUT mapping, 36 from the array timebase, 20 from the host's top level). The rules are in ``flow/unit_sizes.py``.
 
-The design is 8,288 sites (17%) over the estimates in all and takes 67% of the
+The design is 8,665 sites (18%) over the estimates in all and takes 68% of the
 device's 83,640 LUTs, inside the 75% ceiling of ``flow/budget.txt``. Three units carry
 the excess. On the synthesis of commit 069fbdb, which had 254 sites fewer, the receivers
 took 9,450 sites, their delay sweeps 2,392, the demultiplexer 1,553 and the alignment

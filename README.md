@@ -52,43 +52,44 @@ then writes the four seeds' figures as one table (`build/release/table.md`). The
 simulations share three of the seven default jobs beside the four routes. The flow uses
 the machine's Yosys, nextpnr-ecp5, ecppack with the Trellis database, Verilator, Icarus
 Verilog and Python with NumPy; `.ci/run` installs pytest.
-A run of `.ci/run` on a fresh clone of commit a1d0d3b with an empty HOME passed every
-step (16 passed, 0 failed) in 22.9 minutes (1,370 s) at a load of 10 to 30 on the 15
-cores, beside the release run's synthesis and routes; the listed miss `unit-link-drift`
-(below) failed as listed. The planted faults (1,370 s) and the short set (1,271 s) are
-the longest steps. Before the changes of `runs/ci-time.md` the same machine took 58
-minutes for `make test` on commit 069fbdb.
+A run of `.ci/run` on a fresh clone of commit db62522 with an empty HOME passed every
+step (16 passed, 0 failed) in 9.4 minutes (565 s) on the 15 cores, beside the release
+run's synthesis and routes; the listed miss `unit-link-drift` (below) failed as listed.
+The planted faults (565 s) and the short set (534 s) are the longest steps.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit a1d0d3b. `make release` ran once on a fresh clone of it with no
-build folder, on 23 December 2026 (`runs/release-1.md`, placement picture
-`runs/release-1.png`). Every figure below is from that run, except the CI time.
+Release 1.1 is commit db62522. `make release` ran once on a fresh clone of it with no
+build folder, on 23 December 2026 (`runs/release-4.md`, placement picture
+`runs/release-4.png`). Every figure below is from that run, except the CI time.
+Release 1.0 was commit a1d0d3b (`runs/release-1.md`). The release runs of f0a1b47 and
+8604ee0 between them (`runs/release-2.md`, `runs/release-3.md`) each found one link-clock
+path, and db62522 takes both out.
 
 | Target | Figure in the release run | Met |
 |---|---|---|
-| Array clock, 100 MHz | 100.2, 99.1, 99.8 and 102.8 MHz on seeds 3, 1, 2 and 4 | seeds 3 and 4 |
-| Link clocks, 120 MHz | clk_ll 123.5 to 131.0 MHz; clk_lr 133.3, 126.0 and 129.3 MHz on seeds 3, 1 and 2, and exactly its constraint on seed 4, which nextpnr fails | clk_ll on all four, clk_lr on three |
-| Bunch and oscillator clocks, 40 MHz | 79.1 to 88.0 and 60.7 to 63.3 MHz | all four seeds |
+| Array clock, 100 MHz | 100.3, 107.5 and 106.3 MHz on seeds 3, 2 and 4; seed 1 was still in placement when this was written (below) | seeds 3, 2 and 4 |
+| Link clocks, 120 MHz | clk_ll 133.4, 137.0 and 133.1 MHz, clk_lr 139.3, 142.5 and 144.4 MHz on seeds 3, 2 and 4; seed 1 was still in placement | seeds 3, 2 and 4 |
+| Bunch and oscillator clocks, 40 MHz | 81.3 to 82.3 and 55.6 to 61.4 MHz on seeds 3, 2 and 4 | seeds 3, 2 and 4 |
 | Edge clocks, 240 MHz | they drive only the 40 gearing cells, and nextpnr times no register path on them | not timed |
-| Every clock on seed 3 and on one other seed | seed 3 only | no |
-| Hold, 300 ps skew assumed | no endpoint below zero on seeds 3, 1 and 4 (worst +63 ps); one block-RAM data input at -72 ps on seed 2 | seeds 3, 1 and 4 |
+| Every clock on seed 3 and on one other seed | seeds 3, 2 and 4 | yes |
+| Hold, 300 ps skew assumed | no endpoint below zero on seeds 3, 2 and 4 (worst +63 ps) | yes |
 | Clock crossings | 2,707 paths in 23 clock pairs, none over its bound (seed 3) | yes |
-| Pins, I/O cells, trigger capture and readout launch | `check_io.py` and `check_io_cells.py` pass on all four seeds | yes |
-| Bitstream | ecppack wrote 1,433,151 bytes from seed 3 | yes |
-| Line coverage, at least 90% over the short set | 91.9% (2,267 of 2,467 RTL lines), with the short set passing in the coverage build | yes |
+| Pins, I/O cells, trigger capture and readout launch | `check_io.py` and `check_io_cells.py` pass on seeds 3, 2 and 4 | yes |
+| Bitstream | ecppack wrote 1,435,562 bytes from seed 3 | yes |
+| Line coverage, at least 90% over the short set | 91.9% (2,284 of 2,484 RTL lines), with the short set passing in the coverage build | yes |
 | Netlist smoke test | the tau case bit-exact on the synthesized netlist, 173 checks, 0 failed, latency 19 | yes |
 | Four-state run | 127,152 checks, 0 failed | yes |
 | Long runs | four long cases, 20,289 checks, 0 failed, latency 19 in every pass | yes |
-| Long run at rate | 211,781 checks passed, 152 failed (`runs/rate-2.md`) | no |
-| Resources | 56,088 LUT sites (67%), 146 MULT18X18D, 95 block RAMs, 32,553 flip-flops | within budget |
-| CI on a clean checkout, near 20 minutes | 22.9 minutes on a1d0d3b, beside the release run | near |
+| Long run at rate | 211,932 checks, 0 failed, latency 19 | yes |
+| Resources | 56,465 LUT sites (68%), 146 MULT18X18D, 95 block RAMs, 32,457 flip-flops | within budget |
+| CI on a clean checkout, near 20 minutes | 9.4 minutes on db62522, beside the release run | yes |
 
 The known issues of this release are the rows of the Open table below, each with its
-reason. The array clock and the sign-off rule stay listed after three attempts: the
-fixes of `runs/full-5.md`, the six-cycle seed stage of `runs/full-6.md` and
-`runs/full-7.md`, and the changes of `runs/full-8.md`, which took the array clock from
-87.2 MHz (M2) to 100.2 MHz on seed 3.
+reason. The seed stage's out-of-context aim of 133 MHz stays listed after three
+attempts (the six-cycle seed stage of `runs/full-6.md` and `runs/full-7.md`, the
+changes of `runs/full-8.md`, and the compare chains of `runs/full-9.md`), and so does the
+floorplan of the seed path. The array clock has 0.3% of margin on seed 3.
 
 ## Status
 
@@ -111,13 +112,14 @@ Figures are from the runs named, on the RTL of the commit given with each.
 | Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20), identical in every pass | short set, commit fd62892 |
 | Host acknowledge | 170 ns on writes and at most 246 ns on reads, against 200 and 275 ns | `sim/unit/ctrl`, `tb_host`; `rate` |
 | L1A and BCR in their I/O cells, readout launched from I/O cells | input registers on the falling edge at the L1A and BCR pads, 22 ODDRX1F cells on one clock branch at the readout pads, checked on the whole routed design (runs M1 and M2); setup 4.05 and hold 9.15 ns for L1A and BCR, setup 8.15 and hold 9.15 ns at the serializer, on assumed external figures (`doc/timing.rst`) | `flow/check_io_cells.py` on runs M1 and M2 of `runs/full-7.md` and on the I/O-only runs of `runs/io-cells.md` |
-| Clock crossings in the routed design | every one of 2,707 crossing paths in 23 clock pairs within its pair's bound, each pair listed | `flow/crossings.py`, seed 3 of the release run, commit a1d0d3b |
+| Full-design timing | every clock and hold met on seeds 3, 2 and 4 with the `make pnr` settings (router1): clk_a 100.3 to 107.5 MHz, clk_ll 133.1 to 137.0, clk_lr 139.3 to 144.4, clk_b above 81 and clk_o above 55 MHz; seed 1 had not left the static placer's legalisation after two hours. The array clock keeps 29 ps on seed 3, on the calibration multiplier into the energy code register. Router2 diverges on this design (`runs/full-4.md`) | release run, commit db62522; `runs/release-4.md` |
+| Clock crossings in the routed design | every one of 2,707 crossing paths in 23 clock pairs within its pair's bound, each pair listed | `flow/crossings.py`, seed 3 of the release run, commit db62522 |
 | Planted faults | P2 to P6 caught. P4 (synthesis without `-nodsp`) is caught by the multiplier budget, because the sequencer's phase check holds two constant products that yosys then maps to MULT18X18D (148 against 146, run of `runs/ci-time.md`) | `ci/plant.py check` |
 | Synthesis budget check seen failing | a 6x6 product synthesized without `-nodsp` gives one MULT18X18D and fails the exact count of 146 | `flow/check_synth.py` |
 | Pinout frozen, every I/O cell on its pin | 125 port bits, 40 gearing cells, four seeds | `runs/iofreeze.md` |
-| Resources after synthesis | 56,088 LUT sites (67%), 146 MULT18X18D, 95 block RAMs, 32,553 flip-flops | `make synth-check`, release run, commit a1d0d3b |
+| Resources after synthesis | 56,465 LUT sites (68%), 146 MULT18X18D, 95 block RAMs, 32,457 flip-flops | `make synth-check`, release run, commit db62522 |
 | One lane alone at 133 MHz, in its half of the die | 142.4 to 147.4 MHz on four seeds, 12,669 LUTs packed | `runs/lane-ooc.md` |
-| Long run at rate | 211,932 checks, 0 failed, on the 211,794 crossings and 520 accepts of `model/gen_vectors.py --rate`. The 1,760 frames that 38 edge measurements wrote invalid are dropped from the model's expectation, and each measurement's window of invalid frames is checked against the specification's rule (crossings F to L + 3). Busy fraction 25.9% against the specification's 26% | `make -C sim/tb rate`, commit 8ab8c89; `runs/rate-3.md` |
+| Long run at rate | 211,932 checks, 0 failed, on the 211,794 crossings and 520 accepts of `model/gen_vectors.py --rate`. The 1,760 frames that 38 edge measurements wrote invalid are dropped from the model's expectation, and each measurement's window of invalid frames is checked against the specification's rule (crossings F to L + 3). Busy fraction 25.9% against the specification's 26% | `make -C sim/tb rate`, commit 8ab8c89 (`runs/rate-3.md`), and the release run of db62522 |
 | Tau identification (model) | 0.967 efficiency at 90% jet rejection | `runs/model-figures.md` |
 | Energy resolution (model) | 5.6% core width, bias within 0.6% | `runs/model-figures.md` |
 
@@ -127,18 +129,18 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Full-design timing | met on the committed seed 3 only. In the release run of commit a1d0d3b (`runs/release-1.md`) the array clock reaches 100.2, 99.1, 99.8 and 102.8 MHz on seeds 3, 1, 2 and 4, and clk_lr on seed 4 lands exactly on its constraint, which nextpnr counts as a miss, so the rule of seed 3 and one other seed is not met. The array clock's worst paths are all in the seed stage (entry, compare and winner-copy cycles, within 0.3 ns of the period) and the spy's write enable. Router2 diverges on this design, so router1 is used (`runs/full-4.md`) |
-| Seed stage alone | 104.8 to 109.4 MHz out of context on three seeds against 133 (`runs/full-6.md`), 114.5 MHz routed alone on seed 1 of this round's netlist 786ad91, which still had the code copy and the winner copies taken back before the release (not rerun on a1d0d3b); the stages that limit it are the layer sums with their threshold compares and the 2x2 sums with their compares, each two or three carry chains and the wire between them. A six-cycle seed stage reached 125.8 to 137.2 MHz alone but did not finish routing in the full design (`runs/full-6.md`, `runs/full-7.md`), and a copy of the codes for the window cutter (`runs/full-8.md`) was taken back |
+| Seed stage alone | 120.6 to 121.5 MHz out of context on four seeds of f0a1b47, whose seed path is that of db62522, against 133 (`runs/full-9.md`). The cycle that limits it is the 2x2 sum, three carry chains in a row (phi pair, 2x2 sum and its compare) with the wire between them. The compare chains of `seed_compare.v` took it from 110.4 MHz; a six-cycle seed stage reached 125.8 to 137.2 MHz alone but did not finish routing in the full design (`runs/full-6.md`, `runs/full-7.md`), and a decode with a PFUMX stalled router1 (`runs/full-9.md`). The full design meets 100 MHz without it |
 | Full-design floorplan | `flow/floorplan.py` places the lanes' multipliers and LUT RAMs and the link timebases' capture flip-flops (`doc/floorplan.rst`); the seed path, the window cutter and the lanes' input registers are placed freely, because boxes for them failed the static placer's legalisation or split carry chains (`runs/full-6.md`) |
-| Release | release 1.0 is commit a1d0d3b (below). Its release run meets every target of the release except those listed in the release section |
-| Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. In the release run seeds 3, 1 and 4 have no endpoint below zero (worst +63 ps); seed 2 has one block-RAM data input of the readout's data FIFO at -72 ps, because block-RAM data inputs get no hold LUT (`runs/release-1.md`) |
+| Release | release 1.1 is commit db62522 (above). Its release run meets every target of the release except those listed in the release section |
+| Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. In the release run of db62522 no endpoint of seeds 3, 2 and 4 is below zero (worst +63 ps). The skew figure is an assumption, not device data |
 | Relock check | `relock` passes under an assumption about the device: the testbench's PLL model lets a repeated lock land at the moved or at the earlier phase, each half the time. A PLL that always came back at the moved phase would keep the board relocking with idle outputs, since no retry limit is set. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing, and the check holds the phase between the PLLs only to about 14 ns of its timed-in value (`doc/clocks.rst`, Relock check; `doc/design_review.rst`, N5b, N5c and N5e) |
 | Link tracking over a whole side | frames are passed only from the eye centre, and edge measurements write theirs invalid (about 40 frames each). The drift followed is 0.125 ps/us, 1.25 times the assumed 0.1 ps/us; one receiver drifted over the whole line and back at that rate passed no changed frame unflagged (`runs/tracking.md`). The side drift test (`make -C sim/unit/link drift`, all 18 links) is the listed miss `unit-link-drift`: at the real rate it takes hours in Icarus, and run 200 times faster 172 frames reach the rings changed and unflagged, with 38 losses of alignment; 50 times faster none does, but 45 links lose alignment. Whether the side passes at the real rate is not known (`runs/link-drift.md`). In the rate run a measurement wrote 75 to 86 frames invalid, and links 6 and 17 were measured at every visit for about 1,700 crossings: their half eye stayed at HALF_EYE (36) from a training run that ended open at a line end, while the eye reached 44 taps or more, so each measurement met no edge and the next was due at once, and link 6 lost about 60% of its frames in that stretch (`runs/rate-3.md`) |
 | Error flag 11 | `doc/formats.rst` gives flag 11 as a ring tag error, but the slice buffer also sets it for a link without `ok`, which includes frames written invalid by a measurement. The model follows the RTL; the specification's wording was not changed |
+| Guard flag timing | each receiver's guard band is registered, so LINK_STAT bit 2 follows a new start bit one link cycle late. The host is the only reader. No testbench checks the flag's exact cycle: a copy that raised it a further cycle late passed the link unit tests |
 | Idle frames before traffic (N8) | the output frames now stay idle until the sequencer enables traffic; no scenario checks the frames between a start and the traffic enable, so no test failed on the fault |
 | Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings, and ARRIVAL_LAG's reset value of 1 numbers the data one crossing late on the testbench's cabling |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency and the ODDRX1F's are taken from the simulation models. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. The gearbox resets come straight from the sequencer, unretimed, and no timing report covers that path |
-| Unit sizes | the release synthesis (a1d0d3b) takes 56,088 LUT sites against the 47,800 estimated; the receivers with training and demultiplexing take 14,861 against 9,000, the tower builder and seed finder 9,292 against 4,000 and the lanes 25,478 against 22,000, while playback, calibration, readout and the host come in under their estimates (`doc/design.rst`, Resources by unit) |
+| Unit sizes | the release synthesis (db62522) takes 56,465 LUT sites against the 47,800 estimated; the receivers with training and demultiplexing take 14,802 against 9,000, the tower builder and seed finder 9,604 against 4,000 and the lanes 25,477 against 22,000, while playback, calibration, readout and the host come in under their estimates (`doc/design.rst`, Resources by unit) |
 | Training time | all 18 links of a side align 81.8 us after configuration, since one controller per side serves them in turn |
 | RO_STAT busy bit | set in 29.3% of reads in the long run against 25.9% from the data-available flag; the interval the bit covers is not specified, so it is not judged |
 | Register faults found by reading the RTL (N10 to N14) | fixed: SYSRESET* clears the load done number with the LOAD number, a swap waits for a busy load, PHASE stays 0, a LOSS_TIME write below 5 stores 5, and PHASE_SEEN takes a write only in state 15 on the bunch clock. `make -C sim/unit/ctrl outcomes` (tb_host with the design's parameter loader) failed 13 checks on commit 069fbdb, at least one for each fault, and passes on the fix (`runs/register-outcomes.md`). PHASE_SEEN in state 15 on the oscillator is not tested, because the sequencer never reaches state 15 there; the writes in holdover (state 6) stand for it. On a board without a preset, a host that swaps to a bank while loading it now sends frames with the other bank's parameters until the load ends |
