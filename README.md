@@ -68,8 +68,8 @@ path, and db62522 takes both out.
 
 | Target | Figure in the release run | Met |
 |---|---|---|
-| Array clock, 100 MHz | 100.3, 107.5 and 106.3 MHz on seeds 3, 2 and 4; seed 1 was still in placement when this was written (below) | seeds 3, 2 and 4 |
-| Link clocks, 120 MHz | clk_ll 133.4, 137.0 and 133.1 MHz, clk_lr 139.3, 142.5 and 144.4 MHz on seeds 3, 2 and 4; seed 1 was still in placement | seeds 3, 2 and 4 |
+| Array clock, 100 MHz | 100.3, 107.5 and 106.3 MHz on seeds 3, 2 and 4; seed 1 never left the static placer's legalisation and was ended by the flow's three-hour limit | seeds 3, 2 and 4 |
+| Link clocks, 120 MHz | clk_ll 133.4, 137.0 and 133.1 MHz, clk_lr 139.3, 142.5 and 144.4 MHz on seeds 3, 2 and 4; none on seed 1 | seeds 3, 2 and 4 |
 | Bunch and oscillator clocks, 40 MHz | 81.3 to 82.3 and 55.6 to 61.4 MHz on seeds 3, 2 and 4 | seeds 3, 2 and 4 |
 | Edge clocks, 240 MHz | they drive only the 40 gearing cells, and nextpnr times no register path on them | not timed |
 | Every clock on seed 3 and on one other seed | seeds 3, 2 and 4 | yes |
@@ -89,7 +89,9 @@ The known issues of this release are the rows of the Open table below, each with
 reason. The seed stage's out-of-context aim of 133 MHz stays listed after three
 attempts (the six-cycle seed stage of `runs/full-6.md` and `runs/full-7.md`, the
 changes of `runs/full-8.md`, and the compare chains of `runs/full-9.md`), and so does the
-floorplan of the seed path. The array clock has 0.3% of margin on seed 3.
+floorplan of the seed path. The array clock has 0.3% of margin on seed 3. The run
+counts 22 steps passed and 5 failed, all five because of seed 1: its route, its three checks and
+the table of all four seeds.
 
 ## Status
 
@@ -112,7 +114,7 @@ Figures are from the runs named, on the RTL of the commit given with each.
 | Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20), identical in every pass | short set, commit fd62892 |
 | Host acknowledge | 170 ns on writes and at most 246 ns on reads, against 200 and 275 ns | `sim/unit/ctrl`, `tb_host`; `rate` |
 | L1A and BCR in their I/O cells, readout launched from I/O cells | input registers on the falling edge at the L1A and BCR pads, 22 ODDRX1F cells on one clock branch at the readout pads, checked on the whole routed design (runs M1 and M2); setup 4.05 and hold 9.15 ns for L1A and BCR, setup 8.15 and hold 9.15 ns at the serializer, on assumed external figures (`doc/timing.rst`) | `flow/check_io_cells.py` on runs M1 and M2 of `runs/full-7.md` and on the I/O-only runs of `runs/io-cells.md` |
-| Full-design timing | every clock and hold met on seeds 3, 2 and 4 with the `make pnr` settings (router1): clk_a 100.3 to 107.5 MHz, clk_ll 133.1 to 137.0, clk_lr 139.3 to 144.4, clk_b above 81 and clk_o above 55 MHz; seed 1 had not left the static placer's legalisation after two hours. The array clock keeps 29 ps on seed 3, on the calibration multiplier into the energy code register. Router2 diverges on this design (`runs/full-4.md`) | release run, commit db62522; `runs/release-4.md` |
+| Full-design timing | every clock and hold met on seeds 3, 2 and 4 with the `make pnr` settings (router1): clk_a 100.3 to 107.5 MHz, clk_ll 133.1 to 137.0, clk_lr 139.3 to 144.4, clk_b above 81 and clk_o above 55 MHz; seed 1 never left the static placer's legalisation and was ended by the flow's three-hour limit. The array clock keeps 29 ps on seed 3, on the calibration multiplier into the energy code register. Router2 diverges on this design (`runs/full-4.md`) | release run, commit db62522; `runs/release-4.md` |
 | Clock crossings in the routed design | every one of 2,707 crossing paths in 23 clock pairs within its pair's bound, each pair listed | `flow/crossings.py`, seed 3 of the release run, commit db62522 |
 | Planted faults | P2 to P6 caught. P4 (synthesis without `-nodsp`) is caught by the multiplier budget, because the sequencer's phase check holds two constant products that yosys then maps to MULT18X18D (148 against 146, run of `runs/ci-time.md`) | `ci/plant.py check` |
 | Synthesis budget check seen failing | a 6x6 product synthesized without `-nodsp` gives one MULT18X18D and fails the exact count of 146 | `flow/check_synth.py` |
@@ -131,6 +133,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 |---|---|
 | Seed stage alone | 120.6 to 121.5 MHz out of context on four seeds of f0a1b47, whose seed path is that of db62522, against 133 (`runs/full-9.md`). The cycle that limits it is the 2x2 sum, three carry chains in a row (phi pair, 2x2 sum and its compare) with the wire between them. The compare chains of `seed_compare.v` took it from 110.4 MHz; a six-cycle seed stage reached 125.8 to 137.2 MHz alone but did not finish routing in the full design (`runs/full-6.md`, `runs/full-7.md`), and a decode with a PFUMX stalled router1 (`runs/full-9.md`). The full design meets 100 MHz without it |
 | Full-design floorplan | `flow/floorplan.py` places the lanes' multipliers and LUT RAMs and the link timebases' capture flip-flops (`doc/floorplan.rst`); the seed path, the window cutter and the lanes' input registers are placed freely, because boxes for them failed the static placer's legalisation or split carry chains (`runs/full-6.md`) |
+| Static placer on seed 1 | in the release run of db62522 seed 1 entered the static placer's strict legalisation and had not left it when the flow's three-hour limit ended it, so that seed has no figures (`runs/release-4.md`). The placer has no limit of its own there; seeds 2 to 4 of the same netlist passed the step with the same overlap. The cause inside the legaliser was not looked into |
 | Release | release 1.1 is commit db62522 (above). Its release run meets every target of the release except those listed in the release section |
 | Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. In the release run of db62522 no endpoint of seeds 3, 2 and 4 is below zero (worst +63 ps). The skew figure is an assumption, not device data |
 | Relock check | `relock` passes under an assumption about the device: the testbench's PLL model lets a repeated lock land at the moved or at the earlier phase, each half the time. A PLL that always came back at the moved phase would keep the board relocking with idle outputs, since no retry limit is set. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing, and the check holds the phase between the PLLs only to about 14 ns of its timed-in value (`doc/clocks.rst`, Relock check; `doc/design_review.rst`, N5b, N5c and N5e) |

@@ -1,11 +1,16 @@
 # Release 1.1 run
 
 `make release` was run once on commit db62522, from a fresh clone with no build folder,
-started at 13:30 UTC on 23 December 2026 on this machine (15 cores). Every step but
-seed 1 had passed by 15:19. Seed 1 was then still in the static placer's strict
-legalisation, which it had entered before 15:19 and had not left at 15:45. A CI run of
-`.ci/run` on another fresh clone of the same commit ran beside it and passed in 565 s.
-The three finished routes took 2,365 to 3,622 s of routing each, side by side with the
+started at 13:30 UTC on 23 December 2026 on this machine (15 cores). It ended at 16:36
+after 11,180 s with 22 steps passed and 5 failed: the route of seed 1, its three checks,
+which were skipped and count as failed, and the release table, which fails on a missing
+seed. Seed 1
+entered the static placer's strict legalisation of 37,515 cells before 15:19 and never
+left it, and the flow's three-hour limit ended it (`route-seed1 fail 10801 s`). The
+other three seeds reached that step after about 560 placer iterations with the same
+overlap (about 10% of the LUTs) and went on to route. A CI run of `.ci/run` on
+another fresh clone of the same commit ran beside it and passed in 565 s. The three
+finished routes took 2,365 to 3,622 s of routing each, side by side with the
 simulations.
 
 Against the run of f0a1b47 (`release-2.md`) this commit registers the output ring's
@@ -15,11 +20,12 @@ read tag (8604ee0) and computes each receiver's guard band from the start bit it
 ## Place and route
 
 Every seed used the settings of `make pnr` (static placer, router1, every clock
-constrained, no allow-fail option). The table is `flow/release_table.py` on the reports of the three finished seeds.
+constrained, no allow-fail option). The table is the run's `build/release/table.md`.
 
 | Seed | clk_a (100 MHz) | clk_ll (120 MHz) | clk_lr (120 MHz) | clk_b (40 MHz) | clk_o (40 MHz) | Clocks | Hold worst (ps) | Hold < 0 | I/O pins | I/O cells | Route (s) |
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | 3 | 100.3 | 133.4 | 139.3 | 81.3 | 56.6 | pass | 94 (clk_a) | 0 | pass | pass | 3622 |
+| 1 | missing | missing | missing | missing | missing | missing | missing | missing | missing | missing | missing |
 | 2 | 107.5 | 137.0 | 142.5 | 81.8 | 61.4 | pass | 63 (u_clocks.osc_buffer) | 0 | pass | pass | 2730 |
 | 4 | 106.3 | 133.1 | 144.4 | 82.3 | 55.6 | pass | 94 (clk_a) | 0 | pass | pass | 2365 |
 
@@ -69,4 +75,6 @@ light blue, demultiplexer cyan, readout brown, playback and spy ochre, host grey
 The seed stage alone reaches 120.6 to 121.5 MHz out of context on four seeds of
 f0a1b47, whose seed path is that of this commit, against its aim of 133 MHz
 (`full-9.md`). No floorplan places the seed path, the window cutter or the lanes' input
-registers. The guard flag's exact cycle is not checked by any testbench.
+registers. The guard flag's exact cycle is not checked by any testbench. Seed 1 gave no
+placement, so it has no figures. The static placer's legalisation has no limit of its
+own, and the only bound on it is the flow's three-hour limit per route.
