@@ -92,7 +92,8 @@ store and loader are counted with the lanes, and the sequencer, the clock monito
 reset synchronizers and the phase probes with the timing unit. Yosys names a mapped cell
 after one of its nets, so a cell at the edge of a unit can land in its neighbour, and
 250 sites are named after top-level nets and have no unit (164 of them from Yosys's
-own LUT mapping, 36 from the array timebase, 20 from the host's top level). The rules are in ``flow/unit_sizes.py``.
+own LUT mapping, 36 from the array timebase, 20 from the host's top level). The rules
+are in ``flow/unit_sizes.py``.
 
 The design is 8,665 sites (18%) over the estimates in all and takes 68% of the
 device's 83,640 LUTs, inside the 75% ceiling of ``flow/budget.txt``. Three units carry
