@@ -37,7 +37,7 @@ multiplies by 1, 4, 16 or 64 and the largest value is 63 x 64 = 4,032, which fit
 12 bits. One count of ``E`` is 250 MeV.
 The tower builder keeps an energy only when it is greater than
 its tower's threshold (a register per tower, default 0), and sets it to zero
-otherwise.
+otherwise. The threshold applies to the code after the pile-up subtraction.
 
 The same code carries the calibrated candidate energy on the output. A linear value
 ``E`` (0 to 4,095) is encoded by truncation:
@@ -103,6 +103,49 @@ yes       clear    ``c``    ``B(n-1) = 0``, ``A(n) = 0``, ``B(n) = c``
 "Context" is yes when ``w(n-1)`` was decoded as a non-zero A word. The table over
 ``A(n)``, ``B(n)``, ``A(n+1)`` and ``B(n+1)`` that the model generates in full is
 in the model's unit tests.
+
+Pile-up subtraction
+-------------------
+
+Soft pile-up deposits lift many towers of a crossing by a few counts. The tower
+builder takes a pedestal off the mantissa of every scale-0 code, and the pedestal
+depends on the tower's layer and eta row and on the pile-up level of its crossing.
+The subtraction works on the code and gives a code, so every later stage keeps its
+formats.
+
+The level ``c(n)`` of crossing ``n`` is the number of links whose word ``w(n)`` is
+usable (written valid by its receiver and with good parity) and whose code field,
+bits 7 to 0 of the word, is greater than ``PU_LEVEL``. The level register is 6 bits
+wide and is compared with the 8-bit field as an unsigned number, so every word of
+scale 1 to 3 counts. The level is 0 to 36. It is taken from the words as received,
+before the paired-tower decode, so a word that carries ``B(n-1)`` under rule 2
+counts for crossing ``n``. The level can therefore be recomputed from the readout
+slices.
+
+The bin ``b(n)`` is the number of the seven edges ``PU_EDGE1`` to ``PU_EDGE7``
+(6 bits each) for which ``c(n) >= PU_EDGEe``, 0 to 7. The edges are normally
+ascending, but any values are legal because the bin is a count.
+
+The pedestal table ``ped[b][l][i]`` is part of the parameter set. It holds 4-bit
+unsigned pedestals for 8 bins, 2 layers and 6 rows. Each decoded tower code
+``{s, m}`` of crossing ``n`` (towers ``A(n)`` and ``B(n)`` above) is changed as
+follows, with ``P = ped[b(n)][l][i]``:
+
+- for ``s = 0``, ``m' = m - P``, and for ``s`` from 1 to 3, ``m' = m``
+- if ``m' <= 0`` the tower becomes the zero code, and otherwise its code is
+  ``{s, m'}``.
+
+The tower threshold, the 2x2 sums, the local-maximum test, the window and the
+network all see the subtracted codes. For example, with ``P = 3`` the code 0x0A
+(10 counts) becomes 0x07, the code 0x03 becomes zero, and the code 0x45 (scale 1,
+20 counts) is kept as it is.
+
+Bit 0 of ``PILEUP`` enables the subtraction (set at reset). With it clear ``P`` is
+0, and a table of zeros has the same effect. Either way the board gives release
+1.1's results bit for bit. The active bank and the enable are sampled once per
+crossing together with the pedestal read. The sampled bank addresses the
+pedestals and is also the candidate's bank stamp, which selects the network and
+the calibration, so a crossing is never mixed across banks or enable settings.
 
 Seeds
 -----
@@ -181,7 +224,7 @@ The energy is restored to the input scale, calibrated for the seed's eta row
 Parameter set
 -------------
 
-A parameter set is 336 16-bit words, held in the host's staging memory, in the
+A parameter set is 360 16-bit words, held in the host's staging memory, in the
 presets and in the model's weights file in this order. Weights and biases are two's
 complement words, and a weight outside -32 to 31 is loaded as its low 6 bits.
 
@@ -199,7 +242,14 @@ Word          Content
 326 to 328    ``thr[q]``
 329 to 331    ``cal[eta]``, unsigned, low 12 bits used
 332 to 335    zero
+336 to 359    ``ped[b][l][i]``, four 4-bit pedestals a word, every bit used
 ============  ===============================================================
+
+The pedestals of bin ``b`` fill words ``336 + 3 b`` to ``338 + 3 b``. With
+``x = 6 l + i`` (0 to 11), pedestal ``x`` sits in word ``336 + 3 b + x / 4`` at
+bits ``4 q + 3`` to ``4 q``, where ``q = x mod 4``. For example, ``ped[2][1][4]``
+has ``x = 10`` and is bits 11 to 8 of word 344. A set written for release 1.1
+(336 words) is the same set with 24 zero words added.
 
 Output frame
 ------------

@@ -22,16 +22,19 @@ def load_board(case):
     for row in read_rows(os.path.join(case, "config.txt")):
         if row[0] == "tower_threshold":
             thresholds[int(row[1])] = int(row[2])
+        elif row[0] == "pileup_edges":
+            config[row[0]] = [int(value) for value in row[1:]]
         else:
             config[row[0]] = int(row[1])
     params = None
     params_path = os.path.join(case, "params.txt")
     if os.path.isfile(params_path):
         params = ParameterSet.from_words([int(row[0], 16) for row in read_rows(params_path)])
+    pileup = {key: config[key] for key in ("pileup_enable", "pileup_level", "pileup_edges") if key in config}
     return Board(params=params, preset=config["preset"], tower_thresholds=thresholds,
                  seed_threshold=config["seed_threshold"], slice_count=config["slice_count"],
                  slice_offset=config["slice_offset"], accept_latency=config["accept_latency"],
-                 first_bcn=config["first_bcn"])
+                 first_bcn=config["first_bcn"], **pileup)
 
 
 def main():

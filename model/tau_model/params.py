@@ -1,7 +1,8 @@
-"""Network parameter set and its 336-word form."""
+"""Network parameter set with its pedestal table, and its 360-word form."""
 import numpy as np
 
-NWORDS = 336
+NWORDS = 360
+NETWORK_WORDS = 336
 
 # name, shape, first word, bits, signed
 LAYOUT = (
@@ -17,6 +18,13 @@ LAYOUT = (
     ("cal", (3,), 329, 12, False),
 )
 
+# Pedestals ped[b][l][i] are packed four to a word, three words per bin: word
+# PEDESTAL_FIRST + 3 b + k holds index x = 6 l + i = 4 k + q in bits 4q+3 to 4q.
+PEDESTAL_FIRST = 336
+PEDESTAL_SHAPE = (8, 2, 6)
+PEDESTAL_BITS = 4
+PEDESTAL_MAX = (1 << PEDESTAL_BITS) - 1
+
 
 def _field(words, bits, signed):
     value = np.asarray(words, dtype=np.int64) & ((1 << bits) - 1)
@@ -25,13 +33,47 @@ def _field(words, bits, signed):
     return value
 
 
+def pedestal_place(b, l, i):
+    """Word and lowest bit of pedestal ped[b][l][i]."""
+    x = 6 * l + i
+    return PEDESTAL_FIRST + 3 * b + x // 4, 4 * (x % 4)
+
+
+def unpack_pedestals(words):
+    ped = np.zeros(PEDESTAL_SHAPE, dtype=np.int64)
+    for b, l, i in np.ndindex(*PEDESTAL_SHAPE):
+        word, low = pedestal_place(b, l, i)
+        ped[b, l, i] = (int(words[word]) >> low) & PEDESTAL_MAX
+    return ped
+
+
+def pack_pedestals(ped):
+    words = np.zeros(NWORDS - PEDESTAL_FIRST, dtype=np.int64)
+    for b, l, i in np.ndindex(*PEDESTAL_SHAPE):
+        word, low = pedestal_place(b, l, i)
+        words[word - PEDESTAL_FIRST] |= int(ped[b, l, i]) << low
+    return words
+
+
+def padded(words):
+    """A release 1.1 set, 336 words or already padded, as 360 words with zero pedestals."""
+    words = [int(w) for w in words]
+    if len(words) == NWORDS and not any(words[NETWORK_WORDS:]):
+        return words
+    if len(words) != NETWORK_WORDS:
+        raise ValueError(f"a release 1.1 set has {NETWORK_WORDS} words and no pedestals")
+    return words + [0] * (NWORDS - NETWORK_WORDS)
+
+
 class ParameterSet:
-    def __init__(self, **arrays):
+    def __init__(self, ped=None, **arrays):
         for name, shape, _, _, _ in LAYOUT:
             value = np.asarray(arrays.pop(name, np.zeros(shape)), dtype=np.int64)
             setattr(self, name, value.reshape(shape).copy())
         if arrays:
             raise TypeError(f"unknown parameters {sorted(arrays)}")
+        self.ped = (np.zeros(PEDESTAL_SHAPE, dtype=np.int64) if ped is None
+                    else np.asarray(ped, dtype=np.int64).reshape(PEDESTAL_SHAPE).copy())
 
     @classmethod
     def from_words(cls, words):
@@ -42,7 +84,7 @@ class ParameterSet:
         for name, shape, first, bits, signed in LAYOUT:
             size = int(np.prod(shape, dtype=np.int64))
             arrays[name] = _field(words[first:first + size], bits, signed).reshape(shape)
-        return cls(**arrays)
+        return cls(ped=unpack_pedestals(words), **arrays)
 
     def to_words(self):
         words = np.zeros(NWORDS, dtype=np.int64)
@@ -52,6 +94,9 @@ class ParameterSet:
             if value.min(initial=0) < low or value.max(initial=0) > high:
                 raise ValueError(f"{name} does not fit {bits} bits")
             words[first:first + value.size] = value & 0xFFFF
+        if self.ped.min() < 0 or self.ped.max() > PEDESTAL_MAX:
+            raise ValueError(f"ped does not fit {PEDESTAL_BITS} bits")
+        words[PEDESTAL_FIRST:] = pack_pedestals(self.ped)
         return [int(w) for w in words]
 
     @classmethod
@@ -62,7 +107,7 @@ class ParameterSet:
         save(self, path, header)
 
     def copy(self):
-        return ParameterSet(**{name: getattr(self, name) for name, *_ in LAYOUT})
+        return ParameterSet(ped=self.ped, **{name: getattr(self, name) for name, *_ in LAYOUT})
 
     def __eq__(self, other):
         return isinstance(other, ParameterSet) and self.to_words() == other.to_words()

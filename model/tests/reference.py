@@ -73,3 +73,23 @@ def encode_code(energy):
 
 def payload_words(payload):
     return [link_word(payload >> 9 * p & 0xFF, payload >> (9 * p + 8) & 1) for p in range(4)]
+
+
+def pileup_level(words, word_level, ok=None):
+    """Words of one crossing with good parity and a code above the 6-bit word level."""
+    count = 0
+    for n, word in enumerate(words):
+        usable = (ok is None or ok[n]) and parity_bit(word, 10) == 0
+        count += usable and (word & 0xFF) > (word_level & 63)
+    return count
+
+
+def pileup_bin(count, edges):
+    return sum(count >= (edge & 63) for edge in edges)
+
+
+def subtract_code(code, pedestal):
+    scale, mantissa = code >> 6 & 3, code & 63
+    if scale == 0:
+        mantissa -= pedestal
+    return scale << 6 | mantissa if mantissa > 0 else 0

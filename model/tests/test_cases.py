@@ -16,9 +16,11 @@ def case_names():
 
 
 CASES = case_names()
-FILES = {"config.txt", "links.txt", "expect_frames.txt", "accepts.txt", "expect_readout.txt"}
+FILES = {"config.txt", "links.txt", "expect_frames.txt", "accepts.txt", "expect_readout.txt",
+         "params.txt"}
+ALT_FILES = ({"params_alt.txt", "expect_frames_alt.txt"}, {"expect_frames_alt.txt"})
 CONFIG_KEYS = {"preset": 3, "first_bcn": 3563, "seed_threshold": 32767, "slice_count": 5,
-               "slice_offset": 4, "accept_latency": 255}
+               "slice_offset": 4, "accept_latency": 255, "pileup_enable": 1, "pileup_level": 63}
 ORBIT = 3564
 
 # the one case that carries single-bit errors on purpose
@@ -53,11 +55,15 @@ def config(case):
             tower, value = int(tokens[1]), int(tokens[2])
             assert tower < 72 and 0 < value < 4096 and tower not in thresholds, line
             thresholds[tower] = value
+        elif tokens[0] == "pileup_edges":
+            assert len(tokens) == 8 and tokens[0] not in values, line
+            values[tokens[0]] = [int(t) for t in tokens[1:]]
+            assert all(e < 64 for e in values[tokens[0]]), line
         else:
             assert len(tokens) == 2 and tokens[0] in CONFIG_KEYS and tokens[0] not in values, line
             values[tokens[0]] = int(tokens[1])
             assert values[tokens[0]] <= CONFIG_KEYS[tokens[0]], line
-    assert set(values) == set(CONFIG_KEYS)
+    assert set(values) == set(CONFIG_KEYS) | {"pileup_edges"}
     assert 1 <= values["slice_count"] and values["slice_offset"] < values["slice_count"]
     return values, thresholds
 
@@ -75,7 +81,7 @@ def test_cases_present():
 @pytest.mark.parametrize("case", CASES)
 def test_file_set(case):
     files = set(os.listdir(os.path.join(CASES_DIR, case)))
-    assert files in (FILES, FILES | {"params.txt"})
+    assert files == FILES or any(files == FILES | alt for alt in ALT_FILES)
 
 
 @pytest.mark.parametrize("case", CASES)
@@ -85,9 +91,9 @@ def test_config(case):
 
 @pytest.mark.parametrize("case", CASES)
 def test_params_file(case):
-    if not os.path.exists(os.path.join(CASES_DIR, case, "params.txt")):
-        return
-    assert len(hex_rows(case, "params.txt", 1, 4)) == 336
+    for name in ("params.txt", "params_alt.txt"):
+        if name == "params.txt" or os.path.exists(os.path.join(CASES_DIR, case, name)):
+            assert len(hex_rows(case, name, 1, 4)) == 360
 
 
 @pytest.mark.parametrize("case", CASES)
@@ -96,12 +102,16 @@ def test_links_and_frames(case):
     frames = hex_rows(case, "expect_frames.txt", 4, 3)
     assert len(links) > 0 and len(frames) == len(links)
     assert all(word < 1024 for row in links + frames for word in row)
+    if os.path.exists(os.path.join(CASES_DIR, case, "expect_frames_alt.txt")):
+        assert len(hex_rows(case, "expect_frames_alt.txt", 4, 3)) == len(links)
 
 
 @pytest.mark.parametrize("case", CASES)
 def test_output_words(case):
     first_bcn = config(case)[0]["first_bcn"]
-    for n, words in enumerate(hex_rows(case, "expect_frames.txt", 4, 3)):
+    names = [name for name in ("expect_frames.txt", "expect_frames_alt.txt")
+             if os.path.exists(os.path.join(CASES_DIR, case, name))]
+    for n, words in ((n, words) for name in names for n, words in enumerate(hex_rows(case, name, 4, 3))):
         assert all(parity_bit(w, 10) == 0 for w in words)
         payload = sum((w & 0x1FF) << 9 * p for p, w in enumerate(words))
         for c in range(2):

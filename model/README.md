@@ -11,9 +11,10 @@ exact integer arithmetic.
 | `link.py` | parity, link words, paired-tower multiplexing (`mux_encode`, `mux_decode`), wire framing, link-to-tower map |
 | `seeds.py` | 2x2 sums, local-maximum test, top-two sort and overflow |
 | `network.py` | window cut, normalization, the integer network, ID bits and calibration |
-| `params.py` | `ParameterSet` and its 336-word form |
+| `params.py` | `ParameterSet` with its pedestal table, and its 360-word form |
+| `pileup.py` | pile-up level, bin and the pedestal subtraction on tower codes, and the register defaults |
 | `frames.py` | output payload and words, idle frames, readout events |
-| `board.py` | `Board`, which runs a whole sequence and keeps every intermediate |
+| `board.py` | `Board`, which runs a whole sequence on two banks and keeps every intermediate, the level, bin, bank and enable of each crossing among them |
 | `events.py` | tau, jet, noise and pile-up generator with truth |
 | `dataset.py` | leading-candidate windows with truth, for training and figures |
 
@@ -21,7 +22,8 @@ The scripts are run from the repository root.
 
 | Command | Result |
 |---|---|
-| `python3 model/train.py` | `model/params/preset0.hex` to `preset3.hex` and `rtl/lane/presets.hex`, in about a minute on one core |
+| `python3 model/train.py` | `model/params/preset0.hex` to `preset3.hex`, `rtl/lane/presets.hex` and `rtl/trig/pileup_defaults.vh`, in about a minute on one core |
+| `python3 model/train.py --pileup-defaults-only` | `rtl/trig/pileup_defaults.vh` alone, from the defaults in `pileup.py` |
 | `python3 model/figures.py` | `runs/model-figures.md` |
 | `python3 model/gen_vectors.py` | the CI cases in `tests/cases/` |
 | `python3 model/gen_vectors.py --check` | fails when `tests/cases/` differs from what the script writes |
@@ -65,4 +67,6 @@ the table in `doc/interface.rst`).
 | `expect_frames.txt` | Line `n` is the output for the towers of input crossing `n`, so the testbench applies the board's fixed latency. |
 | Edges of a case | Links send zero words before crossing 0 and after the last crossing, and every case ends with an empty crossing, so no tower B is left in flight. |
 | Accept number | L1ID starts from 0 in every case. |
+| Release 1.1 cases | Every case that release 1.1 had carries its release 1.1 parameter set in `params.txt` (the fixed files in `model/params/release-1.1/`, or its own words, with 24 zero pedestal words added) and `pileup_enable 0`, so its expected frames and readout are release 1.1's. |
+| Pile-up settings of a case | `config.txt` always gives `pileup_enable`, `pileup_level` and `pileup_edges` (seven values), even where the subtraction is off. |
 | Comment lines | Every file under `tests/cases/` begins with one line starting with `#` that says it is generated. Readers skip such lines. `rtl/lane/presets.hex` uses `//` instead, which `$readmemh` accepts. |
