@@ -14,7 +14,7 @@ from tau_model.codes import decode_energy, encode_energy
 from tau_model.events import EventGenerator, enforce_peak_rule
 from tau_model.link import LINK_A, LINK_B
 from tau_model.params import NETWORK_WORDS, ParameterSet, padded, read_words
-from tau_model.pileup import PU_EDGES_DEFAULT, PU_LEVEL_DEFAULT
+from tau_model.pileup import PU_EDGES_DEFAULT, PU_LEVEL_DEFAULT, level
 from tau_model.seeds import local_maxima, sums2x2
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -29,14 +29,16 @@ def release_preset(index):
 
 
 class Case:
-    """A case on its own parameter set (raw_params, 360 words). A release 1.1 case gives
-    release_params instead, its release 1.1 words, and runs with the subtraction off."""
+    """A case on its own parameter set (raw_params, 360 words) or on its preset. A release
+    1.1 case gives release_params instead, its release 1.1 words, and runs with the
+    subtraction off. alt_params (bank B) or alt_enable give the second expectation."""
 
     def __init__(self, name, about, codes=None, words=None, accepts=(), raw_params=None,
-                 release_params=None, **config):
+                 release_params=None, alt_params=None, alt_enable=None, **config):
         self.name, self.about = name, about
         self.words = encode_links(codes) if words is None else np.asarray(words)
         self.accepts = list(accepts)
+        self.alt_params, self.alt_enable = alt_params, alt_enable
         self.config = dict(preset=0, first_bcn=0, seed_threshold=0, slice_count=1,
                            slice_offset=0, accept_latency=48, pileup_enable=1,
                            pileup_level=PU_LEVEL_DEFAULT, pileup_edges=PU_EDGES_DEFAULT)
@@ -47,14 +49,24 @@ class Case:
             raw_params = padded(release_params)
         self.raw_params = raw_params
 
-    def board(self):
+    def board(self, enable=None):
         params = None if self.raw_params is None else ParameterSet.from_words(self.raw_params)
+        params_alt = None if self.alt_params is None else ParameterSet.from_words(self.alt_params)
         c = self.config
         return Board(params=params, preset=c["preset"], tower_thresholds=self.thresholds,
                      seed_threshold=c["seed_threshold"], slice_count=c["slice_count"],
                      slice_offset=c["slice_offset"], accept_latency=c["accept_latency"],
-                     first_bcn=c["first_bcn"], pileup_enable=c["pileup_enable"],
+                     first_bcn=c["first_bcn"], params_alt=params_alt,
+                     pileup_enable=c["pileup_enable"] if enable is None else enable,
                      pileup_level=c["pileup_level"], pileup_edges=c["pileup_edges"])
+
+    def alternative(self):
+        """Output words under the second setting: bank B, or the other enable."""
+        if self.alt_params is not None:
+            return self.board().process_words(self.words, bank=1).out_words
+        if self.alt_enable is not None:
+            return self.board(self.alt_enable).process_words(self.words).out_words
+        return None
 
     def config_lines(self):
         lines = []
@@ -78,6 +90,11 @@ class Case:
         }
         if self.raw_params is not None:
             files["params.txt"] = [f"{w & 0xFFFF:04x}" for w in self.raw_params]
+        if self.alt_params is not None:
+            files["params_alt.txt"] = [f"{w & 0xFFFF:04x}" for w in self.alt_params]
+        alternative = self.alternative()
+        if alternative is not None:
+            files["expect_frames_alt.txt"] = [" ".join(f"{w:03x}" for w in row) for row in alternative]
         for name, lines in files.items():
             with open(os.path.join(path, name), "w") as f:
                 f.write("\n".join([f"{NOTICE}, case {self.name}"] + lines) + "\n")
@@ -243,6 +260,109 @@ def parity_words(codes, rng, count=24):
     return words
 
 
+# pile-up subtraction
+def preset_words(index):
+    return read_words(os.path.join(ROOT, "model", "params", f"preset{index}.hex"))
+
+
+def distinct_table():
+    """A pedestal of its own (mod 16) at every bin, layer and row."""
+    b, l, i = np.meshgrid(np.arange(8), np.arange(2), np.arange(6), indexing="ij")
+    return (3 * b + 7 * l + i + 1) % 16
+
+
+def with_table(words, table):
+    params = ParameterSet.from_words(words)
+    params.ped[:] = table
+    return params.to_words()
+
+
+def level_crossing(rng, target, row, word_level):
+    """Codes of one crossing at the given level, with a 2x2 cluster at seed column 2 and
+    seed row `row` in both layers (one layer for a level below 4). Other counted links
+    carry a code above the word level (mostly scale 0, some small scale-1 codes), the
+    rest a code at or below it, as tower A or tower B at random."""
+    crossing = np.zeros(NTOWERS, dtype=np.int64)
+    cluster = [18 * l + 3 * r + 1 for l in ((0, 1) if target >= 4 else (0,)) for r in (row, row + 1)]
+    for link in cluster:
+        crossing[LINK_A[link]], crossing[LINK_B[link]] = rng.integers(8, 33, 2)
+    others = np.array([n for n in rng.permutation(36) if n not in cluster])
+    counted = others[:target - len(cluster)]
+    for link in others:
+        if link in counted:
+            code = rng.integers(word_level + 1, 41) if rng.random() < 0.85 else rng.integers(0x41, 0x50)
+        else:
+            code = rng.choice([0, word_level, rng.integers(0, word_level + 1)])
+        crossing[LINK_B[link] if rng.random() < 0.4 else LINK_A[link]] = code
+    return crossing
+
+
+def pedestals_seen(codes, params, word_level, edges):
+    """Pedestals of the crossing's bin whose change by one alters its output words."""
+    words = encode_links(finish(codes[None]))
+    base = Board(params=params, pileup_level=word_level, pileup_edges=edges).process_words(words)
+    b = int(base.bin[0])
+    seen = 0
+    for l, i in np.ndindex(2, 6):
+        changed = params.copy()
+        changed.ped[b, l, i] += 1 if changed.ped[b, l, i] < 15 else -1
+        result = Board(params=changed, pileup_level=word_level, pileup_edges=edges).process_words(words)
+        seen += bool((result.out_words[0] != base.out_words[0]).any())
+    return seen
+
+
+def level_crossings(rng, params, word_level, edges, tries=16):
+    """One crossing for every level at an edge and one below it, each followed by an
+    empty crossing. The cluster sits alternately at seed row 1 and 3, so that the two
+    crossings of a bin span all rows, and of a few random crossings per level the one
+    whose output shows the most pedestals of its bin is kept."""
+    targets = sorted({v for e in edges for v in (e - 1, e) if 0 <= v <= 36})
+    codes, seen = [], []
+    for k, target in enumerate(targets):
+        row = 1 if k % 2 else 3
+        choices = [level_crossing(rng, target, row, word_level) for _ in range(tries)]
+        counts = [pedestals_seen(c, params, word_level, edges) for c in choices]
+        codes += [choices[int(np.argmax(counts))], np.zeros(NTOWERS, dtype=np.int64)]
+        seen.append(max(counts))
+    codes = finish(np.array(codes))
+    if (level(encode_links(codes), None, word_level)[:2 * len(targets):2] != targets).any():
+        raise AssertionError("the level crossings miss their levels")
+    return codes, targets, seen
+
+
+def pileup_cases():
+    rng = np.random.default_rng(31)
+    cases = [Case("pileup_high", "taus and jets on twelve soft deposits per crossing, subtraction "
+                  "on, preset 0 from the geographic address, three accepts of three slices",
+                  events_case(EventGenerator(32, pileup=12.0), 40, 0.4, 0.4),
+                  accepts=[6, 19, 33], slice_count=3, slice_offset=1)]
+
+    word_level, edges = 5, (3, 6, 10, 15, 21, 28, 36)
+    words = with_table(preset_words(0), distinct_table())
+    codes, targets, seen = level_crossings(rng, ParameterSet.from_words(words), word_level, edges)
+    cases.append(Case("pileup_edges", f"levels {', '.join(map(str, targets))} on every other "
+                      f"crossing, word level {word_level}, edges {' '.join(map(str, edges))}, a "
+                      "pedestal table with a value per bin, layer and row; a change of one in "
+                      f"{', '.join(map(str, seen))} of the 12 pedestals of the crossing's bin "
+                      "alters its frame",
+                      codes, raw_params=words,
+                      pileup_level=word_level, pileup_edges=edges))
+
+    cases.append(Case("pileup_toggle", "taus and jets on ten soft deposits per crossing; "
+                      "expect_frames_alt.txt holds the frames with the subtraction off",
+                      events_case(EventGenerator(33, pileup=10.0), 40, 0.4, 0.4),
+                      raw_params=with_table(preset_words(0), distinct_table()), alt_enable=0))
+
+    release_network = padded(release_preset(2))
+    cases.append(Case("pileup_swap", "taus and jets on eight soft deposits per crossing; bank A "
+                      "holds preset 1, bank B (params_alt.txt) release 1.1's network of preset 2 with "
+                      "another table, and expect_frames_alt.txt the frames on bank B",
+                      events_case(EventGenerator(34, region=1, pileup=8.0), 40, 0.4, 0.4),
+                      raw_params=preset_words(1), preset=1,
+                      alt_params=with_table(release_network, 15 - distinct_table())))
+    return cases
+
+
 def ci_cases():
     rng = np.random.default_rng(7)
     cases = [
@@ -281,7 +401,7 @@ def ci_cases():
                               events_case(EventGenerator(18), 30, 0.4, 0.3),
                               accepts=[0, 1, 2, 3, 17, 29], slice_count=1, slice_offset=0,
                               first_bcn=100))
-    return cases
+    return cases + pileup_cases()
 
 
 def long_cases(crossings):
@@ -329,7 +449,9 @@ def write_all(cases, folder):
     os.makedirs(folder, exist_ok=True)
     lines = [NOTICE,
              "# case crossings accepts: description",
-             "# Line n of expect_frames.txt is the output for the towers of input crossing n."]
+             "# Line n of expect_frames.txt is the output for the towers of input crossing n.",
+             "# expect_frames_alt.txt holds the frames under a case's second setting: bank B",
+             "# (params_alt.txt) where the case has one, and otherwise the other subtraction enable."]
     for case in cases:
         case.write(folder)
         lines.append(f"{case.name} {len(case.words)} {len(case.accepts)}: {case.about}")

@@ -31,23 +31,27 @@ def response(region, row):
 
 class EventGenerator:
     """Fixed-seed generator. pileup is the mean number of soft deposits per crossing
-    (Poisson, exponential energies of mean 2 GeV) and noise the Gaussian sigma of every
-    tower in counts."""
+    (Poisson, exponential energies of mean 2 GeV), or a (low, high) range from which each
+    crossing draws its mean uniformly, and noise the Gaussian sigma of every tower in
+    counts."""
 
     def __init__(self, seed, region=0, pileup=2.0, noise=0.6):
         self.rng = np.random.default_rng(seed)
         self.region = region
         self.pileup = pileup
         self.noise = noise
+        self.last_mean = pileup
 
     # deposits
-    def shower(self, towers, layer, row, col, energy, width):
-        """Spread one particle's energy over the towers; what falls outside is lost."""
+    def shower(self, towers, layer, row, col, energy, width, copy=None):
+        """Spread one particle's energy over the towers, and over copy too when given;
+        what falls outside is lost."""
         rows = row + self.rng.normal(0.0, width, SPOTS)
         cols = col + self.rng.normal(0.0, width, SPOTS)
         r, c = np.floor(rows).astype(int), np.floor(cols).astype(int)
         inside = (r >= 0) & (r < 6) & (c >= 0) & (c < 6)
-        np.add.at(towers[layer], (r[inside], c[inside]), energy / SPOTS)
+        for target in (towers,) if copy is None else (towers, copy):
+            np.add.at(target[layer], (r[inside], c[inside]), energy / SPOTS)
 
     def hadron(self, towers, row, col, energy):
         em_share = self.rng.uniform(0.0, 0.4)
@@ -78,26 +82,36 @@ class EventGenerator:
                 self.hadron(towers, r, c, e)
         return Truth("jet", energy, row, col)
 
-    def add_pileup(self, towers):
-        for _ in range(self.rng.poisson(self.pileup)):
+    def add_pileup(self, towers, copy=None):
+        mean = self.pileup
+        if isinstance(mean, (tuple, list)):
+            mean = self.rng.uniform(*mean)
+        self.last_mean = mean
+        for _ in range(self.rng.poisson(mean)):
             energy = self.rng.exponential(2.0 * GEV)
             row, col = self.rng.uniform(0, 6, 2)
-            self.shower(towers, int(self.rng.integers(2)), row, col, energy, 0.3)
+            self.shower(towers, int(self.rng.integers(2)), row, col, energy, 0.3, copy)
 
     # one crossing
-    def digitize(self, towers):
+    def digitize(self, towers, soft=None):
+        """Codes of the towers, and with soft given also the codes that the soft part
+        alone gives under the same noise."""
         rows = np.arange(6)[None, :, None] + 0.5
-        towers = towers * response(self.region, rows)
-        towers = towers + self.rng.normal(0.0, self.noise, towers.shape)
-        counts = np.floor(np.maximum(towers, 0.0)).astype(np.int64)
-        return encode_energy(counts).reshape(72)
+        noise = self.rng.normal(0.0, self.noise, towers.shape)
+
+        def codes(deposit):
+            counts = np.floor(np.maximum(deposit * response(self.region, rows) + noise, 0.0))
+            return encode_energy(counts.astype(np.int64)).reshape(72)
+
+        return codes(towers) if soft is None else (codes(towers), codes(soft))
 
     def energy_draw(self, low, high):
         return float(np.exp(self.rng.uniform(np.log(low * GEV), np.log(high * GEV))))
 
-    def crossing(self, kinds=(), energies=None, positions=None, low=15.0, high=200.0):
+    def crossing(self, kinds=(), energies=None, positions=None, low=15.0, high=200.0, soft=False):
         """Tower codes (72,) and truths for one crossing holding the given objects
-        ("tau" or "jet"), on top of pile-up and noise."""
+        ("tau" or "jet"), on top of pile-up and noise. With soft set, the codes are a pair,
+        the crossing and its pile-up and noise alone."""
         towers = np.zeros((2, 6, 6))
         truths = []
         for k, kind in enumerate(kinds):
@@ -105,6 +119,10 @@ class EventGenerator:
             row, col = positions[k] if positions is not None else self.rng.uniform(1.5, 4.5, 2)
             add = self.add_tau if kind == "tau" else self.add_jet
             truths.append(add(towers, energy, row, col))
+        if soft:
+            pileup = np.zeros((2, 6, 6))
+            self.add_pileup(towers, pileup)
+            return self.digitize(towers, pileup), truths
         self.add_pileup(towers)
         return self.digitize(towers), truths
 

@@ -16,9 +16,9 @@ def case_names():
 
 
 CASES = case_names()
-FILES = {"config.txt", "links.txt", "expect_frames.txt", "accepts.txt", "expect_readout.txt",
-         "params.txt"}
-ALT_FILES = ({"params_alt.txt", "expect_frames_alt.txt"}, {"expect_frames_alt.txt"})
+FILES = {"config.txt", "links.txt", "expect_frames.txt", "accepts.txt", "expect_readout.txt"}
+EXTRA_FILES = ({"params.txt"}, {"params.txt", "params_alt.txt", "expect_frames_alt.txt"},
+               {"params.txt", "expect_frames_alt.txt"})
 CONFIG_KEYS = {"preset": 3, "first_bcn": 3563, "seed_threshold": 32767, "slice_count": 5,
                "slice_offset": 4, "accept_latency": 255, "pileup_enable": 1, "pileup_level": 63}
 ORBIT = 3564
@@ -81,7 +81,9 @@ def test_cases_present():
 @pytest.mark.parametrize("case", CASES)
 def test_file_set(case):
     files = set(os.listdir(os.path.join(CASES_DIR, case)))
-    assert files == FILES or any(files == FILES | alt for alt in ALT_FILES)
+    assert files == FILES or any(files == FILES | extra for extra in EXTRA_FILES)
+    if config(case)[0]["pileup_enable"] == 0 and "expect_frames_alt.txt" not in files:
+        assert "params.txt" in files
 
 
 @pytest.mark.parametrize("case", CASES)
@@ -92,7 +94,7 @@ def test_config(case):
 @pytest.mark.parametrize("case", CASES)
 def test_params_file(case):
     for name in ("params.txt", "params_alt.txt"):
-        if name == "params.txt" or os.path.exists(os.path.join(CASES_DIR, case, name)):
+        if os.path.exists(os.path.join(CASES_DIR, case, name)):
             assert len(hex_rows(case, name, 1, 4)) == 360
 
 
@@ -194,3 +196,13 @@ def test_index():
     for case, (ncross, naccepts) in listed.items():
         assert len(read(case, "links.txt")) == ncross
         assert len(accepts(case)) == naccepts
+
+
+@pytest.mark.parametrize("case", CASES)
+def test_alternative_differs(case):
+    # the second expectation must tell the two settings apart on many crossings
+    if not os.path.exists(os.path.join(CASES_DIR, case, "expect_frames_alt.txt")):
+        return
+    frames = hex_rows(case, "expect_frames.txt", 4, 3)
+    alternative = hex_rows(case, "expect_frames_alt.txt", 4, 3)
+    assert sum(a != b for a, b in zip(frames, alternative)) >= len(frames) // 4
