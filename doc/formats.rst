@@ -140,9 +140,19 @@ network all see the subtracted codes. For example, with ``P = 3`` the code 0x0A
 (10 counts) becomes 0x07, the code 0x03 becomes zero, and the code 0x45 (scale 1,
 20 counts) is kept as it is.
 
+The model chose the register defaults and the preset tables from its figures
+(``runs/pileup-model.md``). The word level is 1, so that words of a single count,
+which noise alone gives, stay out of the level. The default edges are 7, 8, 9, 11,
+12, 14 and 17, which split the level of single taus and jets with pile-up means
+from 1 to 10 deposits per crossing into eight bins of about equal size. The
+pedestal of a preset's table is the mean energy that pile-up and noise alone leave
+in the scale-0 towers of the crossings of its bin, layer and row, rounded to 4
+bits. In the model's events this is 0 or 1, and the wider field leaves room for
+stronger pile-up.
+
 Bit 0 of ``PILEUP`` enables the subtraction (set at reset). With it clear ``P`` is
 0, and a table of zeros has the same effect. Either way the board gives release
-1.1's results bit for bit. The active bank and the enable are sampled once per
+1.1's results bit for bit on the same network words. The active bank and the enable are sampled once per
 crossing together with the pedestal read. The sampled bank addresses the
 pedestals and is also the candidate's bank stamp, which selects the network and
 the calibration, so a crossing is never mixed across banks or enable settings.
