@@ -4,9 +4,9 @@ import numpy as np
 import pytest
 
 from reference import link_word, mux_words, peak_rule, pileup_bin, pileup_level, subtract_code
-from tau_model.board import Board, encode_links
+from tau_model.board import Board
 from tau_model.params import ParameterSet, read_words
-from tau_model.pileup import level, level_bin, subtract
+from tau_model.pileup import PU_EDGES_DEFAULT, PU_LEVEL_DEFAULT, level, level_bin, subtract
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tests", "cases")
 
@@ -210,7 +210,6 @@ def test_board_settings_checked():
 
 def test_register_defaults_file():
     # the generated include holds the model's defaults
-    from tau_model.pileup import PU_EDGES_DEFAULT, PU_LEVEL_DEFAULT
     path = os.path.join(os.path.dirname(CASES_DIR), "..", "rtl", "trig", "pileup_defaults.vh")
     values = {}
     for line in open(path):
