@@ -83,17 +83,47 @@ for region in sorted(placed):
 # Each side's c40 captures sit beside their retiming flops in the link clock, which
 # take them with 4.2 ns either side of the edge. nextpnr times the two clocks as
 # unrelated, so only the placement keeps that path short.
-CAPTURE = ("crossing_t", "start_c40", "crossing_1", "start_1", "crossing_2", "start_2")
-BOXES = {"u_left.u_timebase.": (6, 72, 8, 74), "u_right.u_timebase.": (117, 72, 119, 74)}
+#
+# The flops are bound to sites in two tiles side by side instead of a 3 x 3 box. All
+# flip-flops of a tile share one clock and one LSR, and the static placer's legaliser
+# places single flops last and retries without end when no tile of their region can
+# take them. On seed 1 every tile of the left box already held receiver flops with
+# their own reset (runs/placer-stall.md). A LUT packed with its flop (crossing_t's
+# inverter) is bound in the same LC, and the region keeps a flop in its two tiles
+# should legalisation push it out.
+C40 = ("crossing_t", "start_c40")
+LINK = ("crossing_1", "crossing_2", "start_1", "start_2")
+TILES = {"u_left.u_timebase.": ((7, 73), (8, 73)), "u_right.u_timebase.": ((118, 73), (117, 73))}
+
+
+def driving_lut(cell):
+    try:
+        net = cell.ports["DI"].net
+    except KeyError:
+        return None
+    if net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_COMB":
+        return None
+    if len(list(net.users)) != 1:
+        return None
+    return net.driver.cell.name
+
+
 captured = 0
-for prefix, (x0, y0, x1, y1) in BOXES.items():
-    ctx.createRectangularRegion(prefix + "capture", x0, y0, x1, y1)
-    for name, cell in ctx.cells:
-        if cell.type != "TRELLIS_FF" or not name.startswith(prefix):
-            continue
-        if any(name.startswith(prefix + flop + "_TRELLIS_FF") for flop in CAPTURE):
+for prefix, tiles in TILES.items():
+    x0, x1 = sorted(tile[0] for tile in tiles)
+    ctx.createRectangularRegion(prefix + "capture", x0, tiles[0][1], x1, tiles[0][1])
+    for (x, y), flops in zip(tiles, (C40, LINK)):
+        for lc, flop in enumerate(flops):
+            name = f"{prefix}{flop}_TRELLIS_FF_Q"
+            try:
+                cell = ctx.cells[name]
+            except KeyError:
+                raise RuntimeError(f"floorplan: timebase capture flop {name} not found")
+            site = f"X{x}/Y{y}/SLICE{'ABCD'[lc // 2]}"
+            cell.setAttr("BEL", f"{site}.FF{lc % 2}")
             ctx.constrainCellToRegion(name, prefix + "capture")
+            lut = driving_lut(cell)
+            if lut is not None:
+                ctx.cells[lut].setAttr("BEL", f"{site}.K{lc % 2}")
             captured += 1
-if captured != 2 * len(CAPTURE):
-    raise RuntimeError(f"floorplan: {captured} timebase capture flops found, expected {2 * len(CAPTURE)}")
-print(f"floorplan: {captured} timebase capture flops beside their retiming flops")
+print(f"floorplan: {captured} timebase capture flops bound beside their retiming flops")
