@@ -90,16 +90,23 @@ PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 PNR_CLOCKS = clk_a,clk_ll,clk_lr,clk_o,clk_b --derived c40_l,c40_a
 PNR_TIMEOUT ?= 10800
 
+# The static placer's strict legalisation has no limit of its own and prints nothing
+# until it ends. flow/pnr_watch.py stops a run that stays in it for PNR_STALL minutes;
+# the seeds that place leave it within a minute (runs/placer-stall.md).
+PNR_STALL ?= 10
+PNR_WATCH = $(PYTHON) flow/pnr_watch.py --stall-minutes $(PNR_STALL)
+
 pnr: synth
 	@mkdir -p $(PNR_DIR)
 	$(STAGE) pnr-seed$(SEED) --in $(BUILD)/synth/tau_top.json $(LPF) flow/lane/chain_ends.py \
 	  flow/floorplan.py --tool nextpnr-ecp5 \
 	  --out $(PNR_DIR)/report.json $(PNR_DIR)/tau_top.config $(PNR_DIR)/tau_top.sdf -- \
-	  bash -c 'timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/tau_top.json --lpf $(LPF) \
+	  bash -c '$(PNR_WATCH) --log $(PNR_DIR)/nextpnr.log -- \
+	    timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/tau_top.json --lpf $(LPF) \
 	    --placer static --router router1 --seed $(SEED) \
 	    --pre-pack flow/lane/chain_ends.py --pre-place flow/floorplan.py \
 	    --textcfg $(PNR_DIR)/tau_top.config --report $(PNR_DIR)/report.json \
-	    --sdf $(PNR_DIR)/tau_top.sdf --write $(PNR_DIR)/routed.json > $(PNR_DIR)/nextpnr.log 2>&1; \
+	    --sdf $(PNR_DIR)/tau_top.sdf --write $(PNR_DIR)/routed.json; \
 	    grep -q "Program finished normally" $(PNR_DIR)/nextpnr.log'
 
 pnr-check: pnr
@@ -153,9 +160,10 @@ PROBE_CLOCKS = --clock clk_a=100 --clock clk_ll=120 --clock clk_lr=120 --clock c
 
 place-report: synth
 	@mkdir -p $(PROBE_DIR)
-	PLACE_DUMP=$(PROBE_DIR)/dump.json nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/tau_top.json \
+	PLACE_DUMP=$(PROBE_DIR)/dump.json $(PNR_WATCH) --log $(PROBE_DIR)/nextpnr.log -- \
+	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/tau_top.json \
 	  --lpf $(LPF) --placer static --seed $(SEED) --pre-pack flow/lane/chain_ends.py \
-	  --pre-place flow/floorplan.py --pre-route flow/place_dump.py > $(PROBE_DIR)/nextpnr.log 2>&1
+	  --pre-place flow/floorplan.py --pre-route flow/place_dump.py
 	$(PYTHON) flow/place_timing.py $(PROBE_DIR)/dump.json $(PROBE_CLOCKS) > $(PROBE_DIR)/timing.txt
 	grep -A2 '^==' $(PROBE_DIR)/timing.txt
 
