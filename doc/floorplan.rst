@@ -4,8 +4,8 @@ Floorplan
 The floorplan is ``flow/floorplan.py``, a script that nextpnr-ecp5 runs after packing and
 before placement (``--pre-place``). It binds the two network lanes' 144 multipliers to
 fixed sites, keeps the lanes' LUT RAMs in their own halves of the die, sends every other
-multiplier to the left half, and holds the link timebases' capture flip-flops beside
-their retiming flip-flops. Everything else, the receivers' fabric logic and the seed
+multiplier to the left half, and binds the link timebases' capture flip-flops to sites
+beside their retiming flip-flops. Everything else, the receivers' fabric logic and the seed
 path included, is placed freely by the static placer.
 
 Coordinates are nextpnr's tile grid, x 0 to 126 from left to right and y 0 to 95 from
@@ -57,10 +57,34 @@ pinout, so the left receivers start at bank 6 and the right ones at bank 3. Thei
 fabric logic is not boxed and follows those cells to the lower corners of the die. The
 only cells that the script places there belong to each side's ``link_timebase``: the two
 flip-flops on the link PLL's 40 MHz output (``crossing_t``, ``start_c40``) and the four
-link-clock flip-flops that retime them go into a 3 x 3 box (x 6 to 8 on the left, x 117
-to 119 on the right, y 72 to 74). The retiming takes them with 4.2 ns either side of the
-link clock's edge, and nextpnr times the two clocks as unrelated, so only the placement
-keeps that path short.
+link-clock flip-flops that retime them. The retiming takes them with 4.2 ns either side
+of the link clock's edge, and nextpnr times the two clocks as unrelated, so only the
+placement keeps that path short.
+
+These six flip-flops are bound to sites in two tiles side by side:
+
+=====  ==============================  ==========================================
+Side   40 MHz captures (slice A)       link-clock retiming (slices A and B)
+=====  ==============================  ==========================================
+left   x 7, y 73                       x 8, y 73
+right  x 118, y 73                     x 117, y 73
+=====  ==============================  ==========================================
+
+``crossing_t`` is packed with the LUT that inverts it, and that LUT is bound in the same
+LC. A region of the two tiles keeps a flip-flop there should the legaliser push it out.
+
+They used to go into a 3 x 3 box (x 6 to 8 and 117 to 119, y 72 to 74), and that box is
+why seed 1 of release 1.1 never finished placing (``runs/placer-stall.md``). In nextpnr
+all flip-flops of a tile must share one clock and one LSR. The capture flops
+have no reset, while the receivers around the box reset each link on its own
+(``rst_here``), and the static placer's strict legaliser takes single flip-flops last,
+after the LUT and flip-flop pairs. On seed 1 the receivers' pairs had taken every tile
+of the left box by then, so the link-clock captures had no legal site in their region,
+and the legaliser, which has no limit of its own, retried them without end. Bound
+sites are taken before placement starts, so the legaliser keeps every other clock and
+LSR out of these four tiles. Any small region whose tiles other logic can fill carries
+the same risk. The lanes' regions are whole halves of the die and hold LUT RAMs, which
+the legaliser places early because it takes the largest groups of cells first.
 
 The seed path is not constrained either. It lands between the lanes' convolution units,
 where its windows are read (purple in the picture below). A floorplan that also boxed
@@ -74,13 +98,22 @@ Use in the flow
 flow/lane/chain_ends.py --pre-place flow/floorplan.py``, so every seed of ``make
 release`` is placed with the same floorplan. The script is an input of the route stage,
 and a change to it routes every seed again. Its lines in ``nextpnr.log`` show what was
-placed. On run M2 of ``runs/full-7.md``::
+placed. On seed 1 of ``runs/placer-stall.md``::
 
    floorplan: 144 lane multipliers bound to sites
    floorplan: 2 cells in region other_dsp
    floorplan: 1455 cells in region u_lane0
    floorplan: 1455 cells in region u_lane1
-   floorplan: 12 timebase capture flops beside their retiming flops
+   floorplan: 12 timebase capture flops bound beside their retiming flops
+
+Both targets run nextpnr under ``flow/pnr_watch.py``. nextpnr prints nothing while it
+legalises, and a floorplan that leaves a cell no legal site keeps it there for good, so
+the script stops the run when one strict legalisation has lasted ``PNR_STALL`` minutes
+(10 by default) and ends ``nextpnr.log`` with::
+
+   pnr_watch: FAIL the static placer's strict legalisation (Strict legalising 37515 cells) made no progress for 10 min, nextpnr stopped after 920 s
+
+The seeds that place leave each legalisation within 10 s.
 
 The lane runs out of context use their own script, ``flow/lane/floorplan.py``
 (``runs/lane-ooc.md``).
