@@ -23,6 +23,7 @@ def unit_steps():
         name = os.path.basename(os.path.dirname(makefile))
         steps.append(Step(f"unit-{name}", ["make", "-s", "-C", os.path.dirname(makefile), "run"]))
     steps.append(Step("unit-link-drift", ["make", "-s", "-C", "sim/unit/link", "drift"]))
+    steps.append(Step("unit-link-lineend", ["make", "-s", "-C", "sim/unit/link", "tb_link_lineend"]))
     steps.append(Step("unit-ctrl-outcomes", ["make", "-s", "-C", "sim/unit/ctrl", "outcomes"]))
     return steps
 
@@ -97,7 +98,7 @@ def release_steps():
 # CI steps that fail on the design as it stands. They run and are reported, and each is
 # a listed miss in the README; one that starts to pass is reported so that the list can
 # be shortened. A release has no listed misses: it requires every step.
-KNOWN_MISSES = {"unit-link-drift"}
+KNOWN_MISSES = {"unit-link-drift", "unit-link-lineend"}
 
 
 def run(steps, jobs, only, known, pools=None):

@@ -23,9 +23,10 @@ rx_down_ARGS := +phase=3100 +drift_down $(GEARING)
 rx_odd_ARGS  := +phase=9500 +release_odd $(GEARING)
 rx_late_ARGS := +phase=17000 +release_odd +drift_down $(GEARING)
 tb_link_side_ARGS := $(GEARING)
+tb_link_lineend_ARGS := $(GEARING)
 
 .PHONY: run lint ooc ooc-rings clean tb_ring tb_ring_tag tb_demux tb_link_side tb_link_count drift \
-        $(RX_RUNS)
+        tb_link_lineend $(RX_RUNS)
 
 run: lint tb_demux tb_ring tb_ring_tag tb_link_count $(RX_RUNS) tb_link_side
 
@@ -49,7 +50,7 @@ $(OUT)/tb_link_count.vvp: tb_link_count.v $(COUNT_RTL)
 	@mkdir -p $(OUT)
 	$(IVL) -o $@ -s tb_link_count $< $(COUNT_RTL)
 
-tb_ring tb_ring_tag tb_demux tb_link_side tb_link_count: %: $(OUT)/%.vvp
+tb_ring tb_ring_tag tb_demux tb_link_side tb_link_count tb_link_lineend: %: $(OUT)/%.vvp
 	vvp -n $< $($@_ARGS) > $(OUT)/$@.log 2>&1; status=$$?; \
 	  tail -n 3 $(OUT)/$@.log; \
 	  test $$status -eq 0 && grep -q "^PASS $@" $(OUT)/$@.log
