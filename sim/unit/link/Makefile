@@ -24,11 +24,12 @@ rx_odd_ARGS  := +phase=9500 +release_odd $(GEARING)
 rx_late_ARGS := +phase=17000 +release_odd +drift_down $(GEARING)
 tb_link_side_ARGS := $(GEARING)
 tb_link_lineend_ARGS := $(GEARING)
+tb_link_guard_ARGS := $(GEARING)
 
 .PHONY: run lint ooc ooc-rings clean tb_ring tb_ring_tag tb_demux tb_link_side tb_link_count drift \
-        tb_link_lineend $(RX_RUNS)
+        tb_link_lineend tb_link_guard $(RX_RUNS)
 
-run: lint tb_demux tb_ring tb_ring_tag tb_link_count $(RX_RUNS) tb_link_side
+run: lint tb_demux tb_ring tb_ring_tag tb_link_count $(RX_RUNS) tb_link_side tb_link_guard
 
 lint:
 	@for top in link_rx link_sweep link_timebase link_side link_ring demux link_count; do \
@@ -50,7 +51,14 @@ $(OUT)/tb_link_count.vvp: tb_link_count.v $(COUNT_RTL)
 	@mkdir -p $(OUT)
 	$(IVL) -o $@ -s tb_link_count $< $(COUNT_RTL)
 
-tb_ring tb_ring_tag tb_demux tb_link_side tb_link_count tb_link_lineend: %: $(OUT)/%.vvp
+# The guard bench takes its receiver from GUARD_RX, so that it can run on a changed copy
+GUARD_RX ?= $(ROOT)/rtl/link/link_rx.v
+
+$(OUT)/tb_link_guard.vvp: tb_link_guard.v $(RTL) $(GUARD_RX) $(CELLS)
+	@mkdir -p $(OUT)
+	$(IVL) -o $@ -s tb_link_guard $< $(filter-out %/link_rx.v,$(RTL)) $(GUARD_RX) $(CELLS)
+
+tb_ring tb_ring_tag tb_demux tb_link_side tb_link_count tb_link_lineend tb_link_guard: %: $(OUT)/%.vvp
 	vvp -n $< $($@_ARGS) > $(OUT)/$@.log 2>&1; status=$$?; \
 	  tail -n 3 $(OUT)/$@.log; \
 	  test $$status -eq 0 && grep -q "^PASS $@" $(OUT)/$@.log
