@@ -98,7 +98,7 @@ def release_steps():
 # CI steps that fail on the design as it stands. They run and are reported, and each is
 # a listed miss in the README; one that starts to pass is reported so that the list can
 # be shortened. A release has no listed misses: it requires every step.
-KNOWN_MISSES = {"unit-link-drift", "unit-link-lineend"}
+KNOWN_MISSES = {"unit-link-drift"}
 
 
 def run(steps, jobs, only, known, pools=None):

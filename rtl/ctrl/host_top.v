@@ -44,7 +44,7 @@ module host_top #(
     output wire         rst_ll,
     input  wire         load_ll,
     input  wire         div_phase_l,
-    output wire [130:0] cfg_ll,
+    output wire [160:0] cfg_ll,
     output wire         cfg_valid_ll,
     input  wire [540:0] stat_ll,
 
@@ -54,7 +54,7 @@ module host_top #(
     output wire         rst_tx,
     input  wire         load_lr,
     input  wire         div_phase_r,
-    output wire [130:0] cfg_lr,
+    output wire [160:0] cfg_lr,
     output wire         cfg_valid_lr,
     input  wire [540:0] stat_lr,
 
@@ -343,6 +343,17 @@ module host_top #(
     assign mem_addr = vme_a[16:1];
 
     // Settings, held once here and copied whole into each fast domain
+
+    // The link sides count their crossing window in the data's crossing numbers, so they
+    // keep their own copy of ARRIVAL_LAG, written together with the array's.
+    reg [5:0] arrival_lag;
+
+    always @(posedge clk_osc or posedge rst_osc)
+        if (rst_osc)
+            arrival_lag <= 6'd1;
+        else if (set_we[2] && set_offset == 8'h07)
+            arrival_lag <= set_data[5:0];
+
     link_settings u_set_ll (
         .clk         (clk_osc),
         .rst         (rst_osc),
@@ -352,6 +363,7 @@ module host_top #(
         .rd_offset   (set_offset),
         .rd_data     (set_rd_ll),
         .seq_retrain (retrain),
+        .arrival_lag (arrival_lag),
         .waiting     (set_wait[0]),
         .clk_f       (clk_ll),
         .rst_f       (rst_ll),
@@ -369,6 +381,7 @@ module host_top #(
         .rd_offset   (set_offset),
         .rd_data     (set_rd_lr),
         .seq_retrain (retrain),
+        .arrival_lag (arrival_lag),
         .waiting     (set_wait[1]),
         .clk_f       (clk_lr),
         .rst_f       (rst_lr),

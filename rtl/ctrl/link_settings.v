@@ -1,9 +1,11 @@
-// Settings of one link side (LINK and SIDE registers), held once in the oscillator
-// domain and copied whole into the link domain through cfg_sync.
+// Settings of one link side (LINK, SIDE and window registers), held once in the
+// oscillator domain and copied whole into the link domain through cfg_sync, with the
+// array's arrival lag that the window is counted in.
 // A host write goes into a one-entry buffer and is applied when no copy is in flight,
-// together with a retrain request from the sequencer that had to wait as well. Every
-// change launches a new copy. While a write waits, waiting is high and the register
-// file treats the side as down, which only happens when the link clock has stopped.
+// together with a retrain request from the sequencer or a new arrival lag that had to
+// wait as well. Every change launches a new copy. While a write waits, waiting is high
+// and the register file treats the side as down, which only happens when the link clock
+// has stopped.
 module link_settings (
     input  wire         clk,
     input  wire         rst,
@@ -15,13 +17,14 @@ module link_settings (
     input  wire [7:0]   rd_offset,
     output reg  [15:0]  rd_data,
     input  wire         seq_retrain,
+    input  wire [5:0]   arrival_lag,
     output wire         waiting,
 
     // link domain
     input  wire         clk_f,
     input  wire         rst_f,
     input  wire         load_f,
-    output wire [130:0] cfg_f,
+    output wire [160:0] cfg_f,
     output wire         cfg_valid_f
 );
 
@@ -30,9 +33,11 @@ module link_settings (
     reg [7:0]  pend_offset;
     reg [15:0] pend_data;
     reg        retrain_wait;
+    reg  [5:0] lag_sent;
 
     wire busy;
-    wire apply = (pend || retrain_wait) && !busy;
+    wire lag_moved = arrival_lag != lag_sent;
+    wire apply     = (pend || retrain_wait || lag_moved) && !busy;
 
     // A host retrain and a sequencer retrain in the same cycle count once
     wire host_retrain = wr_en && wr_offset == 8'h20 && wr_data[15];
@@ -61,24 +66,34 @@ module link_settings (
 
     assign waiting = pend;
 
-    wire unused_data = &{1'b0, pend_data[14:7]};
+    wire unused_data = &{1'b0, pend_data[14:12]};
 
     // Settings
     reg [125:0] links;
     reg [3:0]   retrain;
     reg         auto_train;
+    reg [11:0]  window_start;
+    reg [11:0]  window_length;
 
     wire side_write = pend && pend_offset == 8'h20;
     wire [3:0] retrain_add = {3'd0, retrain_wait} + {3'd0, side_write && pend_data[15]};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            retrain    <= 4'd0;
-            auto_train <= 1'b1;
+            retrain       <= 4'd0;
+            auto_train    <= 1'b1;
+            window_start  <= 12'd3445;
+            window_length <= 12'd119;
+            lag_sent      <= 6'd1;
         end else if (apply) begin
             if (side_write)
                 auto_train <= pend_data[4];
-            retrain <= retrain + retrain_add;
+            if (pend && pend_offset == 8'h21)
+                window_start <= pend_data[11:0];
+            if (pend && pend_offset == 8'h22)
+                window_length <= pend_data[11:0];
+            retrain  <= retrain + retrain_add;
+            lag_sent <= arrival_lag;
         end
 
     genvar n;
@@ -101,13 +116,17 @@ module link_settings (
             rd_data = {9'd0, links[7 * link_index +: 7]};
         else if (rd_offset == 8'h20)
             rd_data = {11'd0, auto_train, retrain};
+        else if (rd_offset == 8'h21)
+            rd_data = {4'd0, window_start};
+        else if (rd_offset == 8'h22)
+            rd_data = {4'd0, window_length};
     end
 
     // Crossing
-    cfg_sync #(.W(131)) u_sync (
+    cfg_sync #(.W(161)) u_sync (
         .clk_o  (clk),
         .rst_o  (rst),
-        .cfg_o  ({auto_train, retrain, links}),
+        .cfg_o  ({lag_sent, window_length, window_start, auto_train, retrain, links}),
         .send_o (apply),
         .busy_o (busy),
         .clk_f  (clk_f),

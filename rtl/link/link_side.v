@@ -1,7 +1,7 @@
 // One side's 18 receivers, their shared training controller and the side's link
-// timebase, with the configuration and status vectors. Link i of the side uses configuration bits 7i
-// to 7i+6 (enable, boundary, offset) and status bits 30i to 30i+29, and the side's own
-// fields follow.
+// timebase, with the configuration and status vectors. Link i of the side uses
+// configuration bits 7i to 7i+6 (enable, boundary, offset) and status bits 30i to
+// 30i+29, and the side's own fields follow.
 module link_side (
     input  wire         clk,
     input  wire         rst,
@@ -12,11 +12,12 @@ module link_side (
     // start from the bunch domain
     input  wire         start_t,
     input  wire [11:0]  start_xcnt,
+    input  wire [11:0]  start_bcn,
 
     input  wire [17:0]  pin,
 
     // configuration, link domain
-    input  wire [130:0] cfg,
+    input  wire [160:0] cfg,
     input  wire         cfg_valid,
 
     // ring writes, link domain
@@ -34,23 +35,31 @@ module link_side (
     output wire         div_phase
 );
 
+    wire [11:0] bcn;
+
     link_timebase u_timebase (
         .clk        (clk),
         .rst        (rst),
         .c40        (c40),
         .start_t    (start_t),
         .start_xcnt (start_xcnt),
+        .start_bcn  (start_bcn),
         .xnum       (xnum),
+        .bcn        (bcn),
         .lcyc       (lcyc),
         .run        (run),
         .div_phase  (div_phase)
     );
 
-    wire [3:0] retrain    = cfg[129:126];
-    wire       auto_train = cfg[130];
+    wire [3:0]  retrain       = cfg[129:126];
+    wire        auto_train    = cfg[130];
+    wire [11:0] window_start  = cfg[142:131];
+    wire [11:0] window_length = cfg[154:143];
+    wire [5:0]  arrival_lag   = cfg[160:155];
 
     // Shared training and tracking
     wire [71:0] boundary;
+    wire [35:0] offset;
     wire [53:0] link_mode;
     wire [17:0] link_violation, link_clean;
     wire [17:0] selected, command;
@@ -77,7 +86,12 @@ module link_side (
         .xnum_low         (xnum[3:0]),
         .lcyc             (lcyc),
         .run              (run),
+        .bcn              (bcn),
         .boundary         (boundary),
+        .offset           (offset),
+        .window_start     (window_start),
+        .window_length    (window_length),
+        .arrival_lag      (arrival_lag),
         .retrain_value    (retrain),
         .auto_value       (auto_train),
         .link_mode        (link_mode),
@@ -106,6 +120,7 @@ module link_side (
     generate
         for (i = 0; i < 18; i = i + 1) begin : g_rx
             assign boundary[4*i +: 4] = cfg[7*i+1 +: 4];
+            assign offset[2*i +: 2]   = cfg[7*i+5 +: 2];
 
             link_rx u_rx (
                 .clk              (clk),

@@ -4,9 +4,12 @@
 // a time: it moves the delay to the centre of the eye, finds the frame by bit slip,
 // and later takes each aligned receiver in turn for a measurement of one eye edge,
 // when enough drift time has passed since its last one, or a wrap of the line by one
-// bit time. The receiver writes no valid frame while a measurement has its line off
-// the centre. Per-receiver state between visits is held in a small RAM. The control acts once per crossing, in link cycle 1, on a plan that it
-// works out in cycle 0, so that its own cycle has little left to do.
+// bit time. With a crossing window set, measurements and wraps start only where they
+// end inside it, and the receivers take one window each in a fixed round robin. The
+// receiver writes no valid frame while a measurement has its line off the centre.
+// Per-receiver state between visits is held in a small RAM. The control acts once per
+// crossing, in link cycle 1, on a plan that it works out in cycle 0, so that its own
+// cycle has little left to do.
 module link_sweep #(
     parameter integer N            = 18,
     parameter integer SCAN_FRAMES  = 8,    // frames checked at each tap
@@ -16,7 +19,12 @@ module link_sweep #(
     parameter integer HALF_EYE     = 36,   // taps from a lone eye edge to the centre
     parameter integer MEASURE_MARGIN = 8,  // taps of the half eye left when a measurement is due
     parameter integer DRIFT_TICK   = 8000, // crossings per tap of the fastest drift followed
-    parameter integer WRAP_MARGIN  = 22    // taps from a line end that start a wrap
+    parameter integer WRAP_MARGIN  = 22,   // taps from a line end that start a wrap
+    parameter integer HALF_LIMIT   = 52,   // largest half eye a measurement without an edge sets
+    parameter integer PROBE_EXTRA  = 14,   // crossings of a measurement's frames beyond 2 h
+    parameter integer WRAP_RUN     = 106,  // crossings of a wrap's frames, 104 and a spare
+    parameter integer WINDOW_LEAD  = 6,    // crossings before the window that its turn is taken up
+    parameter integer EARLY_SPAN   = 12    // crossings before the window that a turn waits
 ) (
     input  wire           clk,
     input  wire           rst,
@@ -25,9 +33,14 @@ module link_sweep #(
     input  wire [3:0]     xnum_low,
     input  wire [1:0]     lcyc,
     input  wire           run,
+    input  wire [11:0]    bcn,
 
     // configuration
     input  wire [4*N-1:0] boundary,
+    input  wire [2*N-1:0] offset,
+    input  wire [11:0]    window_start,
+    input  wire [11:0]    window_length,
+    input  wire [5:0]     arrival_lag,
     input  wire [3:0]     retrain_value,
     input  wire           auto_value,
 
@@ -65,6 +78,7 @@ module link_sweep #(
 
     localparam [6:0] HALF       = HALF_EYE[6:0];
     localparam [6:0] MARGIN     = MEASURE_MARGIN[6:0];
+    localparam [6:0] HALF_TOP   = HALF_LIMIT[6:0];
     localparam [13:0] TICK_LAST = TICK_LAST_N[13:0];
     localparam [6:0] WRAP_LOW   = WRAP_MARGIN[6:0];
     localparam [6:0] WRAP_HIGH  = WRAP_HIGH_N[6:0];
@@ -93,10 +107,12 @@ module link_sweep #(
     wire       run_here;
     reg  [3:0] retrain_last;
     reg        act;
+    reg        windowed;
 
+    // In window mode a measurement starts in any crossing, not only where xnum ends in 15
     copy_reg #(.W(4)) u_copy (
         .clk (clk),
-        .d   ({(lcyc == 2'd2) ? 2'd0 : lcyc + 2'd1, xnum_low == 4'd15, run}),
+        .d   ({(lcyc == 2'd2) ? 2'd0 : lcyc + 2'd1, xnum_low == 4'd15 || windowed, run}),
         .q   ({lcyc_here, probe_tick, run_here})
     );
 
@@ -136,13 +152,13 @@ module link_sweep #(
     // During the sweep each receiver reports, for every tap, whether the stop-to-start
     // edge sat at one bit position in every frame. The finder serves one report per
     // cycle, keeps each receiver's longest clean run in a small RAM, and after tap 127
-    // gives the moves to the eye centre as
-    // {fail, taps down to the run's end, taps further down to the centre, half eye}.
+    // gives the moves to the eye centre as {open at a line end, fail, taps down to the
+    // run's end, taps further down to the centre, half eye}.
     wire [N-1:0] report;
     wire         report_now;
     wire [N-1:0] report_clean = link_clean;
     reg          loaded;
-    reg  [20:0]  result;
+    reg  [21:0]  result;
     reg  [4:0]   result_index;
     reg  [N-1:0] result_hot;
 
@@ -291,7 +307,7 @@ module link_sweep #(
             closing_index     <= 5'd0;
             finishing         <= 1'b0;
             loaded            <= 1'b0;
-            result            <= 21'd0;
+            result            <= 22'd0;
             result_index      <= 5'd0;
             result_hot        <= {N{1'b0}};
         end else begin
@@ -325,7 +341,8 @@ module link_sweep #(
             if (finishing) begin
                 result_index <= closing_index;
                 result_hot   <= {{(N-1){1'b0}}, 1'b1} << closing_index;
-                result       <= {closing_len < MIN_RUN, ~closing_end, to_centre, half_eye};
+                result       <= {!(closing_low && closing_high), closing_len < MIN_RUN,
+                                 ~closing_end, to_centre, half_eye};
             end
         end
 
@@ -344,6 +361,7 @@ module link_sweep #(
     reg          sel_scan_ready;
     reg          sel_violation;
     reg  [3:0]   sel_boundary;
+    reg  [1:0]   sel_offset;
     reg          any_scan;
     reg          join_sweep;
     reg          sel_track;
@@ -354,6 +372,7 @@ module link_sweep #(
     reg  [2:0]   mode_picked;
     reg          violation_picked;
     reg  [3:0]   boundary_picked;
+    reg  [1:0]   offset_picked;
     reg          ready_picked;
 
     integer k;
@@ -361,6 +380,7 @@ module link_sweep #(
         mode_picked      = 3'd0;
         violation_picked = 1'b0;
         boundary_picked  = 4'd0;
+        offset_picked    = 2'd0;
         ready_picked     = 1'b0;
         for (k = 0; k < N; k = k + 1) begin
             scan_vector[k]   = link_mode[3*k +: 3] == M_SCAN;
@@ -370,6 +390,7 @@ module link_sweep #(
             boundary_picked  = boundary_picked |
                                (((boundary[4*k +: 4] > 4'd11) ? 4'd11 : boundary[4*k +: 4]) &
                                 {4{current_hot[k]}});
+            offset_picked    = offset_picked | (offset[2*k +: 2] & {2{current_hot[k]}});
             ready_picked     = ready_picked | (ready[k] & current_hot[k]);
         end
     end
@@ -381,6 +402,7 @@ module link_sweep #(
         sel_scan_ready <= mode_picked == M_SCAN && ready_picked;
         sel_violation  <= violation_picked;
         sel_boundary   <= boundary_picked;
+        sel_offset     <= offset_picked;
         any_scan       <= |scan_vector;
         join_sweep     <= |wait_vector && !(|scan_vector);
         sel_track      <= mode_picked == M_TRACK;
@@ -389,15 +411,15 @@ module link_sweep #(
     end
 
     // Per-receiver RAMs: the finder's result, and the state kept between visits as
-    // {probe_up, half eye, tick of the last fix, slip position, start bit, tap}
-    reg [20:0] results [0:31];
-    reg [30:0] visits  [0:31];
-    reg [20:0] result_now;
-    reg [30:0] visit_now;
+    // {eye open, probe_up, half eye, tick of the last fix, slip position, start bit, tap}
+    reg [21:0] results [0:31];
+    reg [31:0] visits  [0:31];
+    reg [21:0] result_now;
+    reg [31:0] visit_now;
 
     reg        visit_write;
     reg [4:0]  visit_index;
-    reg [30:0] visit_data;
+    reg [31:0] visit_data;
 
     wire [4:0] result_address, visit_address;
     hold_delay #(.W(5)) u_hold_results (.d(result_index), .q(result_address));
@@ -422,6 +444,7 @@ module link_sweep #(
     reg [7:0] fix;
     reg       due;
     reg       met;
+    reg       eye_open;
     reg [6:0] centre_steps;
     reg [3:0] position;
     reg [4:0] start_bit;
@@ -464,6 +487,118 @@ module link_sweep #(
                 tick_count <= tick_count + 14'd1;
         end
 
+    // Crossing window
+    // Places count from the window's first crossing in the crossing numbers that the data
+    // carry: a frame that a receiver with link offset o writes in link crossing w carries
+    // crossing bcn(w) - o - arrival_lag. A start planned for crossing c first writes
+    // invalid in c + 1, so the flags of crossing c are for that frame. Every step below
+    // is one register, the flags are taken at the end of cycle 2 of c - 1, and so they
+    // come from the bcn of crossing c - 2, three crossings before the frame.
+    localparam [11:0] ORBIT        = 12'd3564;
+    localparam [11:0] LENGTH_TOP   = 12'd3500;
+    localparam integer LEAD_N      = WINDOW_LEAD;
+    localparam integer EARLY_N     = 3564 - EARLY_SPAN;
+    localparam integer SOON_N      = 3564 - WINDOW_LEAD;
+    localparam [11:0] EARLY_FROM   = EARLY_N[11:0];
+    localparam [11:0] SOON_FROM    = SOON_N[11:0];
+    localparam [12:0] LEAD         = LEAD_N[12:0];
+    localparam [12:0] PROBE_OVER   = PROBE_EXTRA[12:0];
+    localparam [12:0] WRAP_OVER    = WRAP_RUN[12:0];
+
+    // Window settings, held still for the few cycles these take to settle
+    reg  [11:0] start_used;
+    reg  [11:0] length_used;
+    reg  [12:0] delay_sum;
+    reg  [11:0] delay;
+    reg  [11:0] delay_back;
+    reg  [12:0] lead_limit;
+    reg  [12:0] probe_base;
+    reg  [12:0] wrap_limit;
+
+    always @(posedge clk) begin
+        windowed    <= window_length != 12'd0;
+        start_used  <= (window_start >= ORBIT) ? window_start - ORBIT : window_start;
+        length_used <= (window_length > LENGTH_TOP) ? LENGTH_TOP : window_length;
+        delay_sum   <= {7'd0, arrival_lag} + {1'b0, start_used};
+        delay       <= (delay_sum >= {1'b0, ORBIT}) ? delay_sum[11:0] - ORBIT : delay_sum[11:0];
+        delay_back  <= ORBIT - delay;
+        lead_limit  <= {1'b0, length_used} - LEAD;
+        probe_base  <= {1'b0, length_used} - PROBE_OVER;
+        wrap_limit  <= {1'b0, length_used} - WRAP_OVER;
+    end
+
+    // A write of any of them holds every start for four crossings
+    reg [65:0] settings_seen;
+    reg        settings_moved;
+    reg [2:0]  settle;
+
+    always @(posedge clk) begin
+        settings_seen  <= {window_start, window_length, arrival_lag, offset};
+        settings_moved <= settings_seen != {window_start, window_length, arrival_lag, offset};
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            settle <= 3'd4;
+        else if (settings_moved)
+            settle <= 3'd4;
+        else if (act && settle != 3'd0)
+            settle <= settle - 3'd1;
+
+    // Place of the served receiver's next frame
+    reg  [11:0] bcn_ahead;
+    reg  [11:0] window_place;
+    reg  [11:0] place;
+    reg         soon;
+    reg  [12:0] probe_limit;
+    reg         probe_fits;
+    reg         wrap_fits;
+    reg         early;
+
+    wire [12:0] behind  = {1'b0, bcn_ahead} - {1'b0, delay};
+    wire [11:0] ahead   = bcn_ahead + delay_back;
+    wire [12:0] shifted = {1'b0, window_place} - {11'd0, sel_offset};
+
+    always @(posedge clk) begin
+        bcn_ahead    <= (bcn >= ORBIT - 12'd3) ? bcn - (ORBIT - 12'd3) : bcn + 12'd3;
+        window_place <= behind[12] ? ahead : behind[11:0];
+        place        <= shifted[12] ? shifted[11:0] + ORBIT : shifted[11:0];
+        soon         <= window_place >= SOON_FROM ||
+                        !lead_limit[12] && window_place < lead_limit[11:0];
+        probe_limit  <= probe_base - {6'd0, visit_now[29:24], 1'b0};
+        probe_fits   <= !probe_limit[12] && place <= probe_limit[11:0];
+        wrap_fits    <= !wrap_limit[12] && place <= wrap_limit[11:0];
+        early        <= place >= EARLY_FROM;
+    end
+
+    // Flags of the crossing, still from cycle 0 to cycle 2
+    reg window_soon;
+    reg window_probe;
+    reg window_wrap;
+    reg window_early;
+
+    always @(posedge clk)
+        if (lcyc_here == 2'd2) begin
+            window_soon  <= soon;
+            window_probe <= probe_fits && settle == 3'd0;
+            window_wrap  <= wrap_fits && settle == 3'd0;
+            window_early <= early || settle != 3'd0;
+        end
+
+    // Round robin
+    // The turn moves on in the control's cycle of the first crossing in which the window
+    // is near, and is used from the next one. The turn's receiver is taken up once in
+    // each window, whatever the control finds it doing.
+    reg  [4:0]   turn;
+    reg  [N-1:0] turn_hot;
+    reg          turn_done;
+    reg          turn_here;
+    reg          window_seen;
+    wire         window_on = window_soon && window_seen;
+
+    always @(posedge clk)
+        turn_here <= |(current_hot & turn_hot);
+
     // Measurement of a tracking receiver
     // It is due once the drift allowed since the last fix may have left only
     // MEASURE_MARGIN taps of the half eye. It goes out by up to MEASURE_MARGIN taps
@@ -475,6 +610,7 @@ module link_sweep #(
     // side is settled in cycle 2, ahead of the plan.
     wire [6:0] excursion  = {1'b0, half} + MARGIN;
     wire [5:0] due_after  = (half > MARGIN[5:0]) ? half - MARGIN[5:0] : 6'd0;
+    wire [5:0] half_reached = (excursion > HALF_TOP) ? HALF_TOP[5:0] : excursion[5:0];
     wire [6:0] back_room  = probe_up ? tap_now : 7'd127 - tap_now;
     wire [6:0] back_edge  = {1'b0, half} + 7'd2;
     wire       back_short = back_room < back_edge;
@@ -565,9 +701,15 @@ module link_sweep #(
     wire s_wrap    = serve && state[S_WRAP] && line_done;
     wire s_verify  = serve && state[S_VERIFY] && !settling;
     wire judge_end = (s_align || s_verify) && count_align_end;
-    wire track_idle = s_track && !to_wrap && !due;
+    wire track_wrap_go  = s_track && to_wrap && (!windowed || window_wrap);
+    wire track_probe_go = s_track && !to_wrap && (windowed ? window_probe : due);
+    wire track_idle     = s_track && (windowed ? !window_early && !(to_wrap ? window_wrap : window_probe)
+                                               : !to_wrap && !due);
 
     reg       plan_free;
+    reg       plan_track_allowed;
+    reg       plan_jump;
+    reg       plan_turn_visit;
     reg       plan_serving;
     reg       plan_scan_step;
     reg       plan_scan_report;
@@ -604,6 +746,9 @@ module link_sweep #(
 
     always @(posedge clk) begin
         plan_free                  <= starting && (state[S_FREE] || !running);
+        plan_track_allowed         <= !windowed || turn_here && window_on && !turn_done;
+        plan_jump                  <= windowed && window_on && !turn_done && !turn_here;
+        plan_turn_visit            <= windowed && window_on && turn_here;
         plan_serving               <= serve && !state[S_FREE] && !state[S_SCAN];
 
         // sweep: one window of frames per tap
@@ -621,8 +766,8 @@ module link_sweep #(
         plan_wrap_end              <= s_wrap && count_wait_end;
 
         // tracking and the probe
-        plan_track_wrap            <= s_track && to_wrap;
-        plan_track_probe           <= s_track && !to_wrap && due;
+        plan_track_wrap            <= track_wrap_go;
+        plan_track_probe           <= track_probe_go;
         plan_probing               <= s_out || s_dwell;
         plan_out_end               <= s_out && line_done;
         plan_dwell_end             <= s_dwell && count_dwell_end;
@@ -630,7 +775,7 @@ module link_sweep #(
 
         // count: cleared or stepped, whatever the frame check, or only on one outcome
         plan_count_clear           <= s_seek && (!seek_second || count_wait_end) ||
-                                      s_track && to_wrap || s_wrap && count_wait_end;
+                                      track_wrap_go || s_wrap && count_wait_end;
         plan_count_clear_clean     <= s_out && line_done;
         plan_count_step            <= s_seek && seek_second && !count_wait_end ||
                                       s_wrap && !count_wait_end;
@@ -639,7 +784,7 @@ module link_sweep #(
 
         // orders to the receiver and its hand-back
         plan_order                 <= s_seek && seek_second && count_wait_end ||
-                                      s_track && to_wrap || s_back && line_done;
+                                      track_wrap_go || s_back && line_done;
         plan_order_violation       <= s_align || s_verify;
         plan_order_clean           <= judge_end;
         plan_hand_back_violation   <= s_align && last_try || s_verify ||
@@ -654,7 +799,7 @@ module link_sweep #(
                                       state[S_TRACK] && !to_wrap ? M_PROBE : M_TRAIN;
 
         // moves: the next leg of the line and its direction
-        plan_owed_load             <= s_seek && !seek_second || s_track && to_wrap;
+        plan_owed_load             <= s_seek && !seek_second || track_wrap_go;
         plan_owed_load_clean       <= s_out && line_done || s_dwell && count_dwell_end;
         plan_owed                  <= state[S_SCAN]  ? 7'd1 :
                                       state[S_SEEK]  ? centre_steps :
@@ -687,8 +832,9 @@ module link_sweep #(
     wire free_seek   = plan_free && sel_scan_ready && !result_now[20];
     wire free_claim  = plan_free && sel_scan_ready;
     wire free_sweep  = plan_free && !sel_scan_ready && join_sweep;
-    wire free_track  = plan_free && !sel_scan_ready && sel_track && sweep_idle;
-    wire free_skip   = plan_free && !sel_scan_ready && !join_sweep && !(sel_track && sweep_idle);
+    wire free_track  = plan_free && !sel_scan_ready && sel_track && sweep_idle && plan_track_allowed;
+    wire free_skip   = plan_free && !sel_scan_ready && !join_sweep &&
+                       !(sel_track && sweep_idle && plan_track_allowed);
 
     wire scan_step   = any_scan && plan_scan_step;
     wire scan_report = any_scan && plan_scan_report;
@@ -763,7 +909,10 @@ module link_sweep #(
             link_expect    <= M_IDLE;
             visit_write    <= 1'b0;
         end else begin
-            if (advance) begin
+            if (advance && plan_jump) begin
+                current     <= turn;
+                current_hot <= turn_hot;
+            end else if (advance) begin
                 current     <= next_current;
                 current_hot <= (current_hot << 1) | (current_hot >> LAST_N);
             end
@@ -783,9 +932,18 @@ module link_sweep #(
             visit_write <= hand_back;
         end
 
+    // On a receiver whose eye was open at a line end in training, a measurement that
+    // met no edge is a fix as well, and keeps the distance it reached as the half eye,
+    // up to HALF_LIMIT. Otherwise such a receiver, whose eye is wider than HALF_EYE,
+    // stays due at every visit. On a closed eye the same result means that the eye has
+    // moved, and the receiver stays due so that the other side is measured next.
+    wire keep_reach = state[S_BACK] && !met && eye_open;
+
     always @(posedge clk) begin
         visit_index <= current;
-        visit_data  <= {state[S_BACK] ? ~probe_up : probe_up, half, fix,
+        visit_data  <= {eye_open, state[S_BACK] ? ~probe_up : probe_up,
+                        keep_reach ? half_reached : half,
+                        keep_reach ? epoch : fix,
                         state[S_WRAP] ? plan_position : position,
                         state[S_WRAP] || state[S_ALIGN] && clean_now ? start_new : start_bit,
                         tap_now};
@@ -801,6 +959,23 @@ module link_sweep #(
             ready <= ready_loaded & ~current_hot;
         else
             ready <= ready_loaded;
+
+    // Turn of the round robin
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            turn        <= LAST;
+            turn_hot    <= {1'b1, {(N-1){1'b0}}};
+            turn_done   <= 1'b0;
+            window_seen <= 1'b0;
+        end else if (act && running) begin
+            window_seen <= window_soon;
+            if (window_soon && !window_seen) begin
+                turn      <= (turn == LAST) ? 5'd0 : turn + 5'd1;
+                turn_hot  <= (turn_hot << 1) | (turn_hot >> LAST_N);
+                turn_done <= 1'b0;
+            end else if (plan_free && plan_turn_visit)
+                turn_done <= 1'b1;
+        end
 
     // Slip position, start bit and their writes to the receiver
     // The frame after a slip may mix both positions and is not judged.
@@ -892,6 +1067,7 @@ module link_sweep #(
         if (rst) begin
             probe_up     <= 1'b0;
             half         <= HALF[5:0];
+            eye_open     <= 1'b0;
             fix          <= 8'd0;
             met          <= 1'b0;
             centre_steps <= 7'd0;
@@ -904,24 +1080,22 @@ module link_sweep #(
             if (free_seek) begin
                 probe_up     <= 1'b0;
                 half         <= result_now[5:0];
+                eye_open     <= result_now[21];
                 centre_steps <= result_now[12:6];
                 seek_second  <= 1'b0;
             end else if (free_track) begin
                 probe_up <= visit_now[30];
+                eye_open <= visit_now[31];
                 half     <= visit_now[29:24];
             end else if (back_end || side_swap)
                 probe_up <= ~probe_up;
 
             // The sweep has just measured the eye, or an edge was met where the line had
-            // room to put the centre its half eye away from it. A measurement that met
-            // no edge leaves the receiver due, with its age held so that the tick count
-            // cannot wrap past it.
+            // room to put the centre its half eye away from it
             if (free_seek || probe_hit && !back_short)
                 fix <= epoch;
             else if (free_track)
                 fix <= visit_now[23:16];
-            else if (back_end && !met)
-                fix <= epoch - {2'b00, due_after};
 
             if (track_probe)
                 met <= 1'b0;

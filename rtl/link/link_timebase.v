@@ -1,7 +1,7 @@
 // Link-domain timebase of one side: link cycle and crossing number, locked to the
 // link PLL's 40 MHz phase. A toggle on every falling edge of c40 marks each crossing in
 // the link clock, which keeps lcyc in step, and the bunch domain's start toggle, caught
-// on the same edge, loads xnum. The divider phase is measured against c40 as well.
+// on the same edge, loads xnum and bcn. The divider phase is measured against c40 as well.
 // The hierarchy is kept because synthesis otherwise merges the two sides' start
 // captures into one flop, which then lies far from one side's retiming flop.
 (* keep_hierarchy *)
@@ -13,8 +13,10 @@ module link_timebase (
     // start from the bunch domain
     input  wire        start_t,
     input  wire [11:0] start_xcnt,
+    input  wire [11:0] start_bcn,
 
     output reg  [11:0] xnum,
+    output reg  [11:0] bcn,
     output reg  [1:0]  lcyc,
     output wire        run,
     output reg         div_phase
@@ -70,21 +72,27 @@ module link_timebase (
     // sends the real start after the release.
     reg started;
 
+    localparam [11:0] BCN_LAST = 12'd3563;
+
     initial begin
         xnum = 12'd0;
+        bcn  = 12'd0;
         lcyc = 2'd0;
     end
 
     wire phase_ok = crossing_mark == (lcyc == 2'd2);
 
-    // start_xcnt changed with the launching edge, more than half a crossing before the
-    // start mark, and is taken here without a synchronizer.
+    // start_xcnt and start_bcn changed with the launching edge, more than half a
+    // crossing before the start mark, and are taken here without a synchronizer.
     always @(posedge clk) begin
         lcyc <= (crossing_mark || lcyc == 2'd2) ? 2'd0 : lcyc + 2'd1;
-        if (start_mark)
+        if (start_mark) begin
             xnum <= start_xcnt + 12'd1;
-        else if (lcyc == 2'd2)
+            bcn  <= (start_bcn == BCN_LAST) ? 12'd0 : start_bcn + 12'd1;
+        end else if (lcyc == 2'd2) begin
             xnum <= xnum + 12'd1;
+            bcn  <= (bcn == BCN_LAST) ? 12'd0 : bcn + 12'd1;
+        end
     end
 
     always @(posedge clk or posedge rst)

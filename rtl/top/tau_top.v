@@ -76,7 +76,7 @@ module tau_top (
     // Host bus, registers and sequencer
 
     wire         rst_osc, rst_ll, rst_lr, rst_tx, rst_a, rst_b;
-    wire [130:0] cfg_ll, cfg_lr;
+    wire [160:0] cfg_ll, cfg_lr;
     wire [913:0] cfg_a;
     wire [14:0]  cfg_b;
     wire         cfg_valid_ll, cfg_valid_lr, cfg_valid_a;
@@ -239,6 +239,7 @@ module tau_top (
         .c40        (c40_l),
         .start_t    (b_start_t),
         .start_xcnt (start_xcnt),
+        .start_bcn  (start_bcn),
         .pin        (lnk_l),
         .cfg        (cfg_ll),
         .cfg_valid  (cfg_valid_ll),
@@ -260,6 +261,7 @@ module tau_top (
         .c40        (c40_l),
         .start_t    (b_start_t),
         .start_xcnt (start_xcnt),
+        .start_bcn  (start_bcn),
         .pin        (lnk_r),
         .cfg        (cfg_lr),
         .cfg_valid  (cfg_valid_lr),

@@ -56,7 +56,7 @@ module tb_host;
 
     // Domain ends
     wire         rst_osc, rst_ll, rst_lr, rst_tx, rst_a, rst_b;
-    wire [130:0] cfg_ll, cfg_lr;
+    wire [160:0] cfg_ll, cfg_lr;
     wire [913:0] cfg_a;
     wire [14:0]  cfg_b;
     wire         cfg_valid_ll, cfg_valid_lr, cfg_valid_a, cfg_valid_b;
@@ -415,7 +415,7 @@ module tb_host;
     integer     spacing_min = 1000;
     integer     last_write = -1000;
     integer     osc_cycle = 0;
-    reg [130:0] ll_before, lr_before;
+    reg [160:0] ll_before, lr_before;
     reg [913:0] a_before;
     reg [14:0]  b_before;
     reg [3:0]   flight_before;

@@ -23,13 +23,14 @@ rx_down_ARGS := +phase=3100 +drift_down $(GEARING)
 rx_odd_ARGS  := +phase=9500 +release_odd $(GEARING)
 rx_late_ARGS := +phase=17000 +release_odd +drift_down $(GEARING)
 tb_link_side_ARGS := $(GEARING)
+tb_link_window_ARGS := +window $(GEARING)
 tb_link_lineend_ARGS := $(GEARING)
 tb_link_guard_ARGS := $(GEARING)
 
 .PHONY: run lint ooc ooc-rings clean tb_ring tb_ring_tag tb_demux tb_link_side tb_link_count drift \
-        tb_link_lineend tb_link_guard $(RX_RUNS)
+        tb_link_lineend tb_link_guard tb_link_window $(RX_RUNS)
 
-run: lint tb_demux tb_ring tb_ring_tag tb_link_count $(RX_RUNS) tb_link_side tb_link_guard
+run: lint tb_demux tb_ring tb_ring_tag tb_link_count $(RX_RUNS) tb_link_side tb_link_window tb_link_guard
 
 lint:
 	@for top in link_rx link_sweep link_timebase link_side link_ring demux link_count; do \
@@ -62,6 +63,12 @@ tb_ring tb_ring_tag tb_demux tb_link_side tb_link_count tb_link_lineend tb_link_
 	vvp -n $< $($@_ARGS) > $(OUT)/$@.log 2>&1; status=$$?; \
 	  tail -n 3 $(OUT)/$@.log; \
 	  test $$status -eq 0 && grep -q "^PASS $@" $(OUT)/$@.log
+
+# The side bench again, in window mode
+tb_link_window: $(OUT)/tb_link_side.vvp
+	vvp -n $< $($@_ARGS) $(WINDOW_ARGS) > $(OUT)/$@.log 2>&1; status=$$?; \
+	  tail -n 6 $(OUT)/$@.log; \
+	  test $$status -eq 0 && grep -q "^PASS tb_link_side" $(OUT)/$@.log
 
 $(RX_RUNS): $(OUT)/tb_link_rx.vvp
 	vvp -n $< $($@_ARGS) > $(OUT)/$@.log 2>&1; status=$$?; \

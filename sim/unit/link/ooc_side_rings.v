@@ -10,7 +10,7 @@ module ooc_side_rings (
     input  wire [11:0]  start_xcnt,
     input  wire [11:0]  start_bcn,
     input  wire [17:0]  pin,
-    input  wire [130:0] cfg,
+    input  wire [160:0] cfg,
     input  wire         cfg_valid,
     output wire [540:0] status,
 
@@ -37,6 +37,7 @@ module ooc_side_rings (
         .c40        (c40),
         .start_t    (start_t),
         .start_xcnt (start_xcnt),
+        .start_bcn  (start_bcn),
         .pin        (pin),
         .cfg        (cfg),
         .cfg_valid  (cfg_valid),

@@ -46,10 +46,11 @@ module tb_link_drift;
     end
 
     // Device under test
-    // Link i has boundary i mod 12 and offset i mod 3, auto-train on.
+    // Link i has boundary i mod 12 and offset i mod 3, auto-train on. The crossing window
+    // stays off, because a scaled drift rate cannot wait whole orbits between measurements.
     reg          rst = 1'b0;
     initial #1 rst = 1'b1;
-    reg  [130:0] cfg = 131'd0;
+    reg  [160:0] cfg = 161'd0;
     reg          cfg_valid = 1'b0;
     reg  [17:0]  pin = 18'd0;
     wire [17:0]  ring_we;
@@ -62,7 +63,7 @@ module tb_link_drift;
 
     link_side dut (
         .clk(clk), .rst(rst), .eclk(eclk), .gear_rst(gear_rst), .c40(c40),
-        .start_t(start_t), .start_xcnt(start_xcnt), .pin(pin),
+        .start_t(start_t), .start_xcnt(start_xcnt), .start_bcn(12'd0), .pin(pin),
         .cfg(cfg), .cfg_valid(cfg_valid),
         .ring_we(ring_we), .ring_waddr(ring_waddr), .ring_wdata(ring_wdata),
         .status(status), .xnum(xnum), .lcyc(lcyc), .run(run), .div_phase(div_phase)

@@ -67,9 +67,12 @@ module tb_link_rx;
     wire [6:0]  tap;
     wire [15:0] link_errors;
 
+    wire [11:0] bcn;
+
     link_timebase u_timebase (
         .clk(clk), .rst(rst), .c40(c40), .start_t(start_t), .start_xcnt(start_xcnt),
-        .xnum(xnum), .lcyc(lcyc), .run(run), .div_phase(div_phase)
+        .start_bcn(12'd0), .xnum(xnum), .bcn(bcn), .lcyc(lcyc), .run(run),
+        .div_phase(div_phase)
     );
 
     // The side's controller serving this one receiver
@@ -81,10 +84,11 @@ module tb_link_rx;
     wire        line_move, line_direction, probe_armed, verify_count;
 
     // The bench drifts faster than the design follows, so its drift tick is 64 times
-    // shorter (8 ps/us followed)
+    // shorter (8 ps/us followed), and it runs without a crossing window
     link_sweep #(.N(1), .DRIFT_TICK(125)) u_sweep (
-        .clk(clk), .rst(rst), .xnum_low(xnum[3:0]), .lcyc(lcyc), .run(run),
-        .boundary(boundary), .retrain_value(retrain), .auto_value(auto_train),
+        .clk(clk), .rst(rst), .xnum_low(xnum[3:0]), .lcyc(lcyc), .run(run), .bcn(bcn),
+        .boundary(boundary), .offset(offset), .window_start(12'd0), .window_length(12'd0),
+        .arrival_lag(6'd0), .retrain_value(retrain), .auto_value(auto_train),
         .link_mode(link_mode), .link_violation(link_violation), .link_clean(link_clean),
         .retrain(retrain_pulse), .auto_train(auto_pulse), .selected(selected),
         .command(command), .command_expect(command_expect), .command_mode(command_mode),

@@ -1,5 +1,7 @@
 // Side testbench: 18 links with their own phases, boundaries and offsets through the
-// configuration vector, checked at the ring writes and in the status vector
+// configuration vector, checked at the ring writes and in the status vector. With
+// +window the side runs with a crossing window and the bench checks where and for whom
+// frames are written invalid.
 `timescale 1ps / 1fs
 
 module tb_link_side;
@@ -31,14 +33,37 @@ module tb_link_side;
     reg [11:0] xcnt = 12'hFFF;
     reg        start_t = 1'b0;
     reg [11:0] start_xcnt = 12'd0;
+    reg [11:0] start_bcn = 12'd0;
     reg        start_req = 1'b0;
+
+    // Bunch-crossing number. In window mode the bench shortens every orbit to a few
+    // hundred crossings: some crossings after the window it moves bcn back to shortly
+    // before the window and starts the timebase again, as a BCR out of place does.
+    reg [11:0] bcn_b = 12'd0;
+    reg [11:0] bcn_new;
+    reg [11:0] bcn_at [0:4095];
+    reg        jumps = 1'b0;
+    reg [11:0] jump_from = 12'd0;
+    reg [11:0] jump_to = 12'd0;
+    integer    orbit = 0;
+    integer    last_jump = -100;
 
     always @(posedge c40) begin
         xcount = xcount + 1;
         xcnt <= xcnt + 12'd1;
+        bcn_new = (bcn_b == 12'd3563) ? 12'd0 : bcn_b + 12'd1;
+        if (jumps && bcn_b == jump_from) begin
+            bcn_new   = jump_to;
+            start_req = 1'b1;
+            orbit     = orbit + 1;
+            last_jump = xcount;
+        end
+        bcn_b <= bcn_new;
+        bcn_at[(xcnt + 12'd1) % 4096] = bcn_new;
         if (start_req && xcnt[0]) begin
             start_t    <= ~start_t;
             start_xcnt <= xcnt + 12'd1;
+            start_bcn  <= bcn_new;
             start_req  <= 1'b0;
         end
     end
@@ -46,7 +71,7 @@ module tb_link_side;
     // Configuration: link i has boundary i mod 12 and offset i mod 3
     reg          rst = 1'b0;
     initial #1 rst = 1'b1;
-    reg  [130:0] cfg = 131'd0;
+    reg  [160:0] cfg = 161'd0;
     reg          cfg_valid = 1'b0;
     reg  [17:0]  pin = 18'd0;
     reg  [17:0]  mute = 18'd0;
@@ -60,7 +85,7 @@ module tb_link_side;
 
     link_side dut (
         .clk(clk), .rst(rst), .eclk(eclk), .gear_rst(gear_rst), .c40(c40),
-        .start_t(start_t), .start_xcnt(start_xcnt), .pin(pin),
+        .start_t(start_t), .start_xcnt(start_xcnt), .start_bcn(start_bcn), .pin(pin),
         .cfg(cfg), .cfg_valid(cfg_valid),
         .ring_we(ring_we), .ring_waddr(ring_waddr), .ring_wdata(ring_wdata),
         .status(status), .xnum(xnum), .lcyc(lcyc), .run(run), .div_phase(div_phase)
@@ -139,8 +164,59 @@ module tb_link_side;
     integer i, w, xabs, expect_u, tap_i, arrival_i, k_s, model_arrival, model_window;
     integer compared = 0;
 
+    // Window mode: the window straddles the orbit's end, and the arrival lag is 3. The
+    // checker's lag and round robin step can be changed to see its checks fail.
+    localparam integer WINDOW_START = 3520;
+    localparam integer WINDOW_LEN   = 119;
+    localparam integer LAG          = 3;
+
+    reg     window_mode = 1'b0;
+    integer check_lag = LAG;
+    integer check_step = 1;
+    integer measured [0:255];
+    integer invalid_in = 0, invalid_out = 0, bcn_checked = 0;
+    integer place_low = 4096, place_high = -1;
+    integer data_bcn, place;
+
+    // A known link in training is in a wrap, the only training a window may start
+    integer wraps = 0, m;
+    reg [17:0] wrapping = 18'd0;
+
+    always @(posedge clk)
+        for (m = 0; m < 18; m = m + 1) begin
+            if (window_mode && known[m] && status[30*m+1] && !wrapping[m])
+                wraps = wraps + 1;
+            wrapping[m] = known[m] && status[30*m+1];
+        end
+
+    always @(posedge clk)
+        if (window_mode && run && ring_we != 18'd0 && xcount - last_jump > 8) begin
+            bcn_checked = bcn_checked + 1;
+            if (dut.bcn != bcn_at[xnum] && errors < 5)
+                $display("link bcn %0d, bunch count %0d", dut.bcn, bcn_at[xnum]);
+            check(dut.bcn == bcn_at[xnum], "link bcn follows the bunch count");
+        end
+
     always @(posedge clk) begin
         xabs = xcount + (((xnum - xcount) % 4096 + 4096 + 2048) % 4096 - 2048);
+        for (i = 0; i < 18; i = i + 1)
+            if (window_mode && ring_we[i] && !ring_wdata[15*i + 14] && known[i]) begin
+                data_bcn = (dut.bcn - i % 3 - check_lag + 2 * 3564) % 3564;
+                place    = (data_bcn - WINDOW_START + 3564) % 3564;
+                if (place < place_low)
+                    place_low = place;
+                if (place > place_high)
+                    place_high = place;
+                if (place < WINDOW_LEN)
+                    invalid_in = invalid_in + 1;
+                else begin
+                    invalid_out = invalid_out + 1;
+                    if (invalid_out < 10)
+                        $display("link %0d writes crossing %0d invalid, outside the window", i, data_bcn);
+                end
+                if (orbit < 256)
+                    measured[orbit] = (measured[orbit] == -1 || measured[orbit] == i) ? i : -2;
+            end
         for (i = 0; i < 18; i = i + 1)
             if (ring_we[i] && ring_wdata[15*i + 14] && known[i]) begin
                 expect_u = xabs - 2 - shift[i];
@@ -178,8 +254,24 @@ module tb_link_side;
 
     integer all_aligned, n;
     reg     disabled = 1'b0;
+    integer first_orbit, k, turns_kept, orbits_used;
 
     initial begin
+        for (k = 0; k < 256; k = k + 1)
+            measured[k] = -1;
+        if ($test$plusargs("window")) begin
+            window_mode = 1'b1;
+            jumps       = 1'b1;
+            jump_from   = (WINDOW_START + WINDOW_LEN + 21) % 3564;
+            jump_to     = WINDOW_START - 150;
+            cfg[142:131] = WINDOW_START;
+            cfg[154:143] = WINDOW_LEN;
+            cfg[160:155] = LAG;
+            if ($value$plusargs("check_lag=%d", check_lag))
+                $display("checker takes an arrival lag of %0d", check_lag);
+            if ($value$plusargs("check_step=%d", check_step))
+                $display("checker takes a round robin step of %0d", check_step);
+        end
         for (i = 0; i < 18; i = i + 1) begin
             known[i] = 1'b0;
             cfg[7*i]       = 1'b1;
@@ -230,6 +322,52 @@ module tb_link_side;
                 $display("link %0d not aligned: training %0d, tap %0d", i, status[30*i+1],
                          status[30*i+7 +: 7]);
         acquire_all;
+
+        // Window mode: one receiver per window in a fixed order, whether due or not,
+        // over 24 whole orbits after every link is aligned. Link 17's eye moves by
+        // 600 ps towards the top of the line first, so that its measurement in the 5th
+        // window takes its centre within WRAP_MARGIN of the end and its next turn wraps.
+        if (window_mode) begin
+            first_orbit = orbit + 1;
+            for (k = 0; k < 1200; k = k + 1) begin
+                @(posedge c40);
+                phase[17] = phase[17] - 0.5;
+            end
+            while (orbit < first_orbit + 24)
+                @(posedge c40);
+            turns_kept = 0;
+            orbits_used = 0;
+            for (k = first_orbit; k < first_orbit + 24; k = k + 1) begin
+                if (measured[k] >= 0)
+                    orbits_used = orbits_used + 1;
+                if (k > first_orbit && measured[k] >= 0 && measured[k - 1] >= 0 &&
+                    measured[k] == (measured[k - 1] + check_step) % 18)
+                    turns_kept = turns_kept + 1;
+            end
+            $display("window mode: %0d of 24 orbits with one measured link, %0d of 23 turns in order, %0d wraps",
+                     orbits_used, turns_kept, wraps);
+            for (k = 0; k < 18; k = k + 1)
+                $write("%0d ", status[30*k + 7 +: 7]);
+            $write("taps\n");
+            $display("window mode: %0d frames written invalid inside the window, %0d outside, places %0d to %0d, %0d link bcn checks",
+                     invalid_in, invalid_out, place_low, place_high, bcn_checked);
+            for (k = first_orbit; k < first_orbit + 24; k = k + 1)
+                $write("%0d ", measured[k]);
+            $write("\n");
+            check(orbits_used == 24, "one measured link in every window");
+            check(turns_kept == 23, "links measured in a fixed round robin");
+            check(wraps > 0, "a wrap in its window");
+            check(invalid_in > 0, "measurements made in the window");
+            check(invalid_out == 0, "frames written invalid only inside the window");
+            $display("%0d frames compared", compared);
+            $display("%0d checks", checks);
+            if (errors == 0)
+                $display("PASS tb_link_side");
+            else
+                $display("FAIL tb_link_side: %0d errors", errors);
+            $finish;
+        end
+
         repeat (400) @(posedge c40);
 
         // One link loses its stream and trains again by itself, alone in the sweep, while
