@@ -189,22 +189,74 @@ Links (``ll`` at 0x100, ``lr`` at 0x200)
 Offsets are from the block base. Link ``n`` is 0 to 17 on its side (link ``n`` of the
 right side is link ``18 + n`` of ``formats.rst``).
 
-================  ==========  ======  =======  ==========================================
-Offset            Name        Access  Reset    Bits
-================  ==========  ======  =======  ==========================================
-0x00 + n          LINK        RW      0x0001   0 enable, 4:1 boundary, 6:5 crossing offset
-0x20              SIDE        RW      0x0010   3:0 retrain count (read only), 4 auto-train.
-                                               Every write sets auto-train from bit 4, and
-                                               bit 15 high also retrains the side.
-0x40 + 2n         LINK_STAT   R       status   0 aligned, 1 training, 2 guard, 6:3 arrival
-                                               bit, 13:7 delay tap
-0x41 + 2n         LINK_ERR    R       status   error count
-0x64              SIDE_STAT   R       status   0 divider phase
-================  ==========  ======  =======  ==========================================
+==========  ============  ======  =======  ==========================================
+Offset      Name          Access  Reset    Bits
+==========  ============  ======  =======  ==========================================
+0x00 + n    LINK          RW      0x0001   0 enable, 4:1 boundary, 6:5 crossing offset
+0x20        SIDE          RW      0x0010   3:0 retrain count (read only), 4 auto-train.
+                                           Every write sets auto-train from bit 4, and
+                                           bit 15 high also retrains the side.
+0x21        WINDOW_START  RW      3445     11:0 first crossing of the measurement
+                                           window, in the crossing numbers that the
+                                           data carry
+0x22        WINDOW_LEN    RW      119      11:0 length of the window in crossings, 0 for
+                                           no window
+0x40 + 2n   LINK_STAT     R       status   0 aligned, 1 training, 2 guard, 6:3 arrival
+                                           bit, 13:7 delay tap
+0x41 + 2n   LINK_ERR      R       status   error count
+0x64        SIDE_STAT     R       status   0 divider phase
+==========  ============  ======  =======  ==========================================
 
 The retrain count is a command value. It steps by one for each retrain request, from
 the host or from the sequencer at the end of every resume, and the side retrains
 whenever the value it receives changes.
+
+Edge measurements and wraps of tracking receivers start only where every frame that
+they write invalid belongs to a crossing from WINDOW_START to WINDOW_START +
+WINDOW_LEN - 1 (modulo 3,564), counted as the slice buffer counts them, after the
+link's crossing offset and ARRIVAL_LAG. The reset values give the orbit's last 119
+crossings, 3,445 to 3,563. Each side then measures one receiver per window, in the
+order 0 to 17, whether it is due or not. A measurement needs ``2h + 14`` crossings of
+the window and a wrap 106, with ``h`` the receiver's half eye, so a window shorter than
+118 crossings can leave receivers with a wide eye unmeasured, and one shorter than 106
+stops the wraps (``units.rst``, Crossing window). Training is not held to the window.
+A start above 3,563 acts as that value less 3,564, and a length above 3,500 as 3,500.
+WINDOW_LEN 0 gives release 1.1's schedule, in which a receiver is measured in any
+crossing once it is due. Both sides use the value of ARRIVAL_LAG (0x307), which the
+host writes once for the board.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Outcome
+   * - WINDOW_START, WINDOW_LEN, ARRIVAL_LAG or a link's crossing offset written while a
+       measurement or wrap runs
+     - The running one ends as it started, and its frames may fall outside the new
+       window. The new values reach the side with its next settings copy, and no
+       measurement or wrap starts in the four crossings after they arrive. A window
+       moved so that it comes near again in the same orbit moves the round robin on by
+       one more receiver.
+   * - BCR that does not fall at the wrap, or any other new start of the timebase, while
+       a measurement or wrap runs
+     - The link sides take the new ``bcn`` with the start. The running measurement ends
+       as it started, and its remaining frames are counted in the new numbers, so they
+       may fall outside the window.
+   * - Window that passes the orbit's end (WINDOW_START + WINDOW_LEN above 3,564)
+     - It goes on from crossing 0 of the next orbit. A measurement may start at its end
+       and finish after the wrap, as long as its last frame is inside the window.
+   * - Orbit wrap inside a measurement's frames
+     - No effect. Places in the window are counted modulo 3,564.
+   * - Clock loss, lock loss, RESET of a link domain or its relock while a measurement or
+       wrap runs
+     - The side's receivers and controller are reset with the domain, the measurement
+       is abandoned, every link trains again (its frames invalid in any crossing until
+       it is aligned), and the round robin starts again with receiver 0.
+   * - Retrain (SIDE bit 15 or the sequencer's) while a measurement or wrap runs
+     - The receiver goes to the sweep at once, and the measurement ends there.
+   * - Receiver whose turn comes while it trains, is lost, or whose run no longer fits
+     - It is passed over until its next turn, 18 windows later.
 
 LINK_STAT, LINK_ERR and SIDE_STAT are brought over from the link domain one register
 at a time, in a loop over the 37 registers of the side. Each register is consistent

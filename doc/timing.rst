@@ -70,7 +70,10 @@ alternating between visits unless the line has no room on that side, by up to
 centre ``h`` taps back from the tap it has reached, which is a new fix. If it reaches
 ``h + 8`` without an error, the eye has moved away from that side, the centre goes
 ``h`` taps back (8 taps towards that side) and the receiver is measured again, on the
-other side, at its next visit. For example, a 79-tap eye (``h`` = 39) is measured every
+other side, at its next visit. That holds for an eye that training found closed on both
+sides. A receiver whose training run was open at an end of the line only has
+``HALF_EYE`` as its ``h``, and there the same result is a fix that raises ``h`` to
+``h + 8`` (at most 52), so that a wide eye is not measured at every visit. For example, a 79-tap eye (``h`` = 39) is measured every
 6.2 ms, and a measurement that meets the edge 30 taps out moves the centre 9 taps
 back towards the other side.
 
@@ -127,6 +130,49 @@ Two things are not covered by a positive margin.
   jitter allowance leaves no margin at the centre. The eye figures above are
   assumptions and must be confirmed on the first board before the tracking settings
   are trusted.
+
+Measurements in a crossing window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the crossing window set (``interface.rst``, the default), each side measures one
+receiver per orbit in a fixed order, whether it is due or not, so every receiver is
+measured once every 18 orbits, 18 x 3,564 x 25 ns = 1.604 ms. At the followed drift of
+0.125 ps/us the eye moves by 200 ps in that time, 8.0 taps of 25 ps. For the 35-tap
+eye above (``h`` = 17) the edge on the measured side is then at most 25 taps out, which
+is the measurement's reach of ``h + 8``, so every measurement meets it and is a fix,
+and the centre is never nearer than 17 - 8 = 9 taps to an edge. The round robin does
+not wait for receivers to fall due, so this holds from the first window after a
+retrain, when all 18 receivers of a side would otherwise fall due together and queue
+for up to 17 orbits.
+
+================================================  ============  ===========================
+Figure                                            Value         Margin
+================================================  ============  ===========================
+Interval between measurements of one receiver     1.604 ms      18 orbits
+Drift in that interval at 0.125 ps/us             200 ps,       against a reach of
+                                                  8 taps        ``h + 8``
+Centre to the nearer edge before a measurement    9 taps        1 tap more than
+(35-tap eye)                                                    ``MEASURE_MARGIN``
+Frames written invalid per measurement            46 to 48      all inside the window
+                                                  (``h`` = 17)
+Longest measurement in the default window         ``h`` = 52    118 of 119 crossings
+Wrap                                              103 to 104    fits from the window's
+                                                  frames        first 14 crossings
+================================================  ============  ===========================
+
+``tb_link_window`` runs one side in window mode with eyes of 72 to 82 taps and orbits shortened
+to 291 crossings: every one of 24 windows measured the next receiver in turn, the
+measurements wrote 79 to 92 frames invalid each, a wrap's frames took places 0 to 102
+of its window, and none fell outside the window. A checker that counted with an
+arrival lag one crossing too long found 25 frames outside it, at the start of the
+windows, because the controller starts a turn in the window's first crossing.
+
+A wrap takes its receiver's turn. Its next measurement then comes 36 orbits (3.2 ms,
+16 taps at the followed drift) after the one before, which leaves the 35-tap eye 1 tap
+at the centre and may put the edge out of the measurement's reach. At the followed
+drift a receiver wraps once every 83 taps, about 186 orbits, so under drift at that
+limit this happens at about every tenth turn. A turn lost to training or to a retrain
+gives the same interval. Neither case is covered by a positive margin of 8 taps.
 
 Crossing assignment
 ~~~~~~~~~~~~~~~~~~~

@@ -191,6 +191,50 @@ registers to its write, two to three crossings. Only framing errors at the centr
 count towards the four in a row that lose the link, while the error count
 (``LINK_ERR``) also takes the frames with errors that a measurement meets at an edge.
 
+Crossing window
+~~~~~~~~~~~~~~~
+
+With WINDOW_LEN above 0 (``interface.rst``) the controller starts measurements and
+wraps only where every frame they write invalid belongs to a crossing of the window.
+The window is counted in the crossing numbers that the data carry, as the slice buffer
+counts them, so a frame that a receiver with crossing offset ``o`` writes in link
+crossing ``w`` belongs to crossing ``bcn(w) - o - ARRIVAL_LAG`` (modulo 3,564). For
+this the link timebase keeps its own ``bcn``, loaded by the start as the array's is,
+and each side gets a copy of ARRIVAL_LAG with its settings.
+
+A start in link crossing ``c`` writes invalid from crossing ``c + 1`` on, for at most
+``2h + 14`` crossings for a measurement (out to ``h + 8``, back by ``h + 2`` after an
+edge met at the far end, and the four crossings after ``probe_armed`` falls) and at
+most 104 for a wrap (83 taps, the settling, 16 frames checked and the four crossings). The
+controller starts a measurement only if the place of the frame of ``c + 1`` in the
+window, plus ``2h + 14``, is at most the window's length, and a wrap only if that
+place plus 106 is. For example, with the default window (3,445 to 3,563, 119
+crossings), ARRIVAL_LAG 3 and offset 1, a receiver with ``h`` = 36 can start in link
+crossings whose ``bcn`` is 3,448 to 3,481, and one with ``h`` = 52 only at 3,448 and
+3,449.
+Its flags for crossing ``c`` are worked out in a pipeline from the ``bcn`` of crossing
+``c - 2`` and the served receiver's offset and half eye. For four crossings after any
+change of the window, ARRIVAL_LAG or a link offset no start is made, because the
+pipeline is then settling.
+
+In window mode the side measures its receivers in a fixed round robin, one per window.
+The turn moves on to the next receiver when the window comes within six crossings,
+and the controller then goes straight to that receiver. If it is tracking, it is
+measured whether or not it is due, or wrapped if its tap is near an end. It waits in
+the controller for up to 12 crossings for the window to begin, and if its run no
+longer fits it is handed back and its turn is lost. Receivers in training are served
+as before, in any crossing, since their frames are invalid anyway, and they take
+precedence, so a turn can be lost to them as well. After a reset the first window
+belongs to receiver 0.
+
+A measurement that meets no edge is a fix on a receiver whose training run was open
+at a line end: its half eye becomes the distance it reached, ``h + 8``, up to
+``HALF_LIMIT`` (52, so that ``2h + 14`` still fits the default window). A receiver
+trained on a closed eye keeps its half eye and stays due, because on a closed eye
+that result means the eye has moved and the other side must be measured next.
+Without a window (WINDOW_LEN 0) the controller works as in release 1.1 apart from
+this rule.
+
 The plan relies on the timebase's count of link cycles: the control's cycle always
 comes two cycles after a cycle 2, because ``lcyc`` only restarts early when the link
 clock slips, and the timebase stops then. ``tb_link_rx`` checks the cycle of every
@@ -343,7 +387,7 @@ fields are concatenated in this order, first field in the low bits.
 Domain            Configuration (oscillator to fast domain)
 ================  =====================================================================
 ``ll``, ``lr``    per link (18): enable 1, boundary 4, offset 2; per side: retrain 4,
-                  auto-train 1
+                  auto-train 1, window start 12, window length 12, arrival lag 6
 ``a``             ring read offset 3, seed threshold 15, tower thresholds ``[72 x 12]``,
                   active bank 1, load command 8 (sequence 4, target bank 1, source 3:
                   0 staging, 4 to 7 preset 0 to 3), playback mode 2, spy mode 2,
