@@ -66,8 +66,40 @@ bounds can be met and is not the design's fix.
 The test is the listed miss `unit-link-lineend` in `flow/run_tests.py` until the design
 passes it.
 
+## Result on the crossing window design
+
+The bench was run again on commits 1540378 (window, round robin and the no-edge rule for
+receivers trained against a line end) and ef4f280 (their documents), picked onto this
+record's commit in a separate checkout. It passes with the same figures as the copy above.
+The bench connects only the ports of release 1.1, so there `start_bcn` is left open and
+the added configuration bits read as zero, which is WINDOW_LEN 0.
+
+```
+link 0: 5 measurements (at most 8), smallest gap 4480 crossings (least 3375), 0 gaps short
+link 0: 23542 frames correct, 458 invalid while aligned (at most 616), 0 invalid otherwise, 0 parity errors, 0 changed without a flag, 0 losses
+link 1: 5 measurements (at most 8), smallest gap 4496 crossings (least 3375), 0 gaps short
+link 1: 23541 frames correct, 459 invalid while aligned (at most 618), 0 invalid otherwise, 0 parity errors, 0 changed without a flag, 0 losses
+PASS tb_link_lineend
+```
+
+A copy of the bench changed for one run only (not committed) drove the default window
+(3445, 119), ARRIVAL_LAG 1 and `start_bcn` from the bench's orbit count. Each link was
+then measured once in the 24,000 crossings, with 84 frames written invalid and 23,916
+correct. That copy does not check where in the orbit the invalid frames fall, and the
+bounds of the bench are those of the schedule without a window.
+
+| Figure (link 0 / link 1) | ac1fedc | 1540378, no window | 1540378, default window |
+|---|---|---|---|
+| Measurements in 24,000 crossings | 103 / 101 | 5 / 5 | 1 / 1 |
+| Frames written invalid while aligned | 8,602 / 8,484 | 458 / 459 | 84 / 84 |
+| Frames correct | 15,398 / 15,516 | 23,542 / 23,541 | 23,916 / 23,916 |
+| Result | fails 6 checks | passes | passes (window not checked) |
+
+`tb_link_guard` passes on the same commits with the figures it has on ac1fedc.
+
 ## Not checked
 
-The crossing window of the specification's link block is not exercised: the bench runs
-without one. Only the nominal tap step, one jitter figure and one seed were run, and the
-drift tick is 64 times shorter than the design's.
+The committed bench runs without a crossing window, and the placement of a line-end
+receiver's measurements inside the window is left to the window's own tests. Only the
+nominal tap step, one jitter figure and one seed were run, and the drift tick is 64 times
+shorter than the design's.
