@@ -321,9 +321,18 @@ Error flag    Meaning
 8             no slices: the accept queue or the data buffer was full
 9             data path not running (clock lost, relock or reset)
 10            event cut short by a reset and padded with zero frames
-11            ring tag error in one of the event's slices
+11            a link word missing from one of the event's slices
 12 to 15      zero
 ============  ==========================================================
+
+Flag 11 is set when, in the crossing of any slice of the event, at least one of the
+36 links gave no usable word, and that word reads as zero in the slice. A word is
+unusable when its ring slot holds another crossing's tag or a frame that the receiver
+wrote invalid. A receiver writes its frame invalid while the link is disabled or not
+aligned, when the start or stop bit is wrong, and from the start of an edge measurement
+until four crossings after its end (``units.rst``, Link training). A parity error does
+not set the flag, because the word is still read out as received, and neither do the
+output pairs. While playback runs every link word counts as usable.
 
 The accept queue holds 16 accepts. An accept that finds it full is only counted and
 enters the queue as a header-only event once there is room, so its crossing number is

@@ -208,9 +208,6 @@ These are the testbench's readings where the documents leave room:
 * The accept number restarts only with a reset of the bunch domain, a clock loss included.
 * A header-only event keeps the `bcn` of its accepted crossing in header 0, as every event
   does in `doc/formats.rst`; the design at present gives 0 for accepts past a full queue.
-* A frame written invalid sets error flag 11 of every event that reads its slice, as the
-  slice buffer does for any link without `ok`. `doc/formats.rst` names the flag a ring tag
-  error only.
 * PLL LOCK falls 2 us after the reference stops (`--pll-unlock-us`), after the clock
   monitor's 500 ns. With a faster fall the sequencer treats a clock loss as a lock loss
   first and reaches the oscillator one resume later.
