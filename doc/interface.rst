@@ -329,6 +329,22 @@ Word     Name          Access  Reset  Bits
 0x416    BCR_ERR       R       0      BCRs that did not fall where ``bcn`` wraps
 =======  ============  ======  =====  =======================================================
 
+The busy bit of RO_STAT is set while the readout has work: an accept waiting in the
+queue or past a full queue, or an event being built or sent. An accept that counts in
+crossing ``j`` (``l1a`` above) sets it from the start of crossing ``j + 2``, and it
+clears at the start of the crossing in which the trailer of the last waiting event is
+on ``ro_d``. It is set for longer than ``ro_dav`` is high, because it also covers each
+accept's wait for its slices, which must have left the framing and been copied into
+the data FIFO before the header goes out. It is already clear while the trailer is on
+the pins, because the launch cells put every frame out one crossing after the event
+builder makes it.
+
+A read of RO_STAT gives both fields as they stood at one instant from 225 ns before
+DS0* falls to 75 ns after. The slave passes the read to the register file 75 to 125
+ns after DS0* falls, ``stat_sync`` brings the readout's status over every 100 to 175
+ns, and a copy is 50 to 125 ns old when it lands. These figures include one cycle of
+resolution for each of the three synchronizers.
+
 Memory windows
 ~~~~~~~~~~~~~~
 

@@ -215,6 +215,7 @@ struct Options {
     std::string drops;  // rate: folder for the dropped frames and the model's new expectation
     std::vector<std::pair<int, int>> extra_drops;  // rate: frames the model drops as well
     int window_extra = 0;  // rate: crossings added to every measurement window
+    int busy_shift = 0;    // rate: crossings by which the busy bit's prediction is moved
 };
 
 // Preset set that the geographic address selects, -1 for none
@@ -272,6 +273,8 @@ static void usage() {
         "                      to see the comparison fail\n"
         "  --window-extra N    rate: measurement windows taken N crossings longer, to see the\n"
         "                      window check fail\n"
+        "  --busy-shift N      rate: the RO_STAT busy bit predicted N crossings later, to see\n"
+        "                      its check fail\n"
         "  --trace FILE        FST trace (build with TRACE=1)\n"
         "  --coverage PREFIX   line coverage data, one file per run (build with COVER=1)\n"
         "  --verbose\n");
@@ -351,6 +354,8 @@ static bool parse_options(int argc, char** argv, Options& o) {
             o.extra_drops.push_back({std::atoi(v.c_str()), std::atoi(v.substr(colon + 1).c_str())});
         } else if (a == "--window-extra")
             o.window_extra = std::atoi(value().c_str());
+        else if (a == "--busy-shift")
+            o.busy_shift = std::atoi(value().c_str());
         else if (a == "--coverage")
             o.board.coverage = value();
         else if (a == "--trace")
@@ -415,7 +420,7 @@ private:
     size_t accepts_sent = 0;
     int64_t not_before = 0;
     int64_t xnum_offset = 0;  // rough xnum of harness crossing k is k + xnum_offset
-    std::vector<std::pair<Tick, uint16_t>> ro_stat;  // RO_STAT read during a rate pass
+    std::vector<std::pair<Tick, uint16_t>> ro_stat;  // RO_STAT read during a rate pass, at DS0* falling
     CaseData remodelled;  // a rate pass's case with the expectation for its dropped frames
     RunResult result;
 
@@ -472,6 +477,7 @@ private:
     bool pass();
     void sample_busy(Tick stop);
     void check_rate(size_t from, int64_t first);
+    void check_busy_bit(size_t from, int64_t first);
     bool check_measurements(int64_t first, std::vector<std::pair<int, int>>& drops);
     bool remodel(const std::vector<std::pair<int, int>>& drops);
     bool disturb(const Step& step);
@@ -1127,9 +1133,10 @@ bool Run::pass() {
         kase = &remodelled;
     }
     check_outputs(first, marker);
-    if (options.rate)
+    if (options.rate) {
         check_rate(readout_from, first);
-    else
+        check_busy_bit(readout_from, first);
+    } else
         check_readout(readout_from);
     kase = own;
     accepts_sent += kase->accepts.size();
@@ -1143,7 +1150,7 @@ void Run::sample_busy(Tick stop) {
         uint16_t value = 0;
         if (!read(reg::RO_STAT, value))
             return;
-        ro_stat.push_back({board.now, value});
+        ro_stat.push_back({board.vme.strobe_time, value});
         board.run_until(std::min(stop, board.now + ns(1000)));
     }
 }
@@ -1153,8 +1160,8 @@ void Run::sample_busy(Tick stop) {
 // burst an event may instead be header-only with flag 8, except for the first 16, which the
 // accept queue holds. Such an event carries the accepted crossing's bcn, or 0 where the
 // accept found the queue full. The busy fraction outside the burst, from the data-available flag, is
-// then compared with the specification's 26%. The share of RO_STAT reads with the busy bit
-// is only reported, because the specification does not say which interval the bit covers.
+// then compared with the specification's 26%, and the share of RO_STAT reads with the busy bit
+// is reported beside it (check_busy_bit judges every read).
 void Run::check_rate(size_t from, int64_t first) {
     auto split = [](const std::vector<int>& frames, std::vector<std::pair<size_t, size_t>>& events) {
         for (size_t i = 0; i < frames.size();) {
@@ -1253,6 +1260,79 @@ void Run::check_rate(size_t from, int64_t first) {
                   where().c_str(), 100 * fraction, (long long)crossings, 100 * bit, (long long)reads);
     std::printf("  %s\n  %s: largest accept queue level read %d\n", text, where().c_str(), queue);
     verdict.check(std::fabs(fraction - 0.26) <= 0.02, text);
+}
+
+// RO_STAT bit 5 against the readout lines (doc/interface.rst, Readout). An accept that counts
+// in crossing j sets the bit from the start of crossing j + 2, and the bit clears at the start
+// of the crossing in which the trailer of the last event waiting is on ro_d. A read shows the
+// bit as it stood at some instant from 225 ns before DS0* falls to 75 ns after, so a read is
+// judged only where the prediction holds still over that span.
+void Run::check_busy_bit(size_t from, int64_t first) {
+    const Tick before = ns(225), after = ns(75);
+    int latency = (int)kase->config.at("accept_latency");
+    std::vector<int64_t> accepts;
+    for (int c : kase->accepts)
+        accepts.push_back(first + c + tag_shift + latency + timing.l1a_extra);
+    std::sort(accepts.begin(), accepts.end());
+
+    // Trailers on the lines, one per event
+    std::vector<Tick> trailers;
+    for (size_t i = from; i < board.readout.size();) {
+        if ((board.readout[i].frame >> 16) != 0xA)
+            break;
+        size_t last = i + 2 + 20 * ((board.readout[i].frame >> 13) & 7);
+        if (last >= board.readout.size())
+            break;
+        trailers.push_back(board.readout[last].time);
+        i = last + 1;
+    }
+    if (trailers.size() != accepts.size()) {
+        verdict.fail(where() + ": busy bit not judged, " + std::to_string(trailers.size()) + " trailers for " +
+                     std::to_string(accepts.size()) + " accepts");
+        return;
+    }
+
+    // Busy spans, merged where an accept comes before the previous span ends
+    Tick shift = options.busy_shift * CROSSING;
+    std::vector<std::pair<Tick, Tick>> spans;
+    for (size_t e = 0; e < accepts.size(); e++) {
+        Tick begin = board.crossing_start(accepts[e] + 2) + shift;
+        Tick end = board.crossing_start(board.crossing_at(trailers[e])) + shift;
+        if (!spans.empty() && begin <= spans.back().second)
+            spans.back().second = std::max(spans.back().second, end);
+        else
+            spans.push_back({begin, end});
+    }
+
+    // 1 or 0 where the bit holds over [t0, t1), -1 where it changes
+    auto predicted = [&](Tick t0, Tick t1) {
+        auto it = std::upper_bound(spans.begin(), spans.end(), std::make_pair(t0, NEVER));
+        bool in = it != spans.begin() && t0 < std::prev(it)->second;
+        if (in)
+            return t1 <= std::prev(it)->second ? 1 : -1;
+        return (it == spans.end() || t1 <= it->first) ? 0 : -1;
+    };
+    int judged = 0, open = 0, wrong = 0;
+    for (const auto& sample : ro_stat) {
+        int want = predicted(sample.first - before, sample.first + after);
+        if (want < 0) {
+            open++;
+            continue;
+        }
+        judged++;
+        int bit = (sample.second >> 5) & 1;
+        if (bit != want && wrong++ < 5) {
+            char text[160];
+            std::snprintf(text, sizeof text, "%s: RO_STAT read at %.3f us gives busy %d, the readout lines give %d",
+                          where().c_str(), to_ns(sample.first) / 1000, bit, want);
+            verdict.fail(text);
+        }
+    }
+    char text[200];
+    std::snprintf(text, sizeof text, "%s: RO_STAT busy bit as predicted in %d of %d reads (%d reads at a change not judged)",
+                  where().c_str(), judged - wrong, judged, open);
+    std::printf("  %s\n", text);
+    verdict.check(wrong == 0 && judged > 0, text);
 }
 
 // Measurements of a rate pass. A receiver writes every frame invalid from the crossing in

@@ -122,6 +122,7 @@ Figures are from the runs named, on the RTL of the commit given with each.
 | Resources after synthesis | 56,465 LUT sites (68%), 146 MULT18X18D, 95 block RAMs, 32,457 flip-flops | `make synth-check`, release run, commit db62522 |
 | One lane alone at 133 MHz, in its half of the die | 142.4 to 147.4 MHz on four seeds, 12,669 LUTs packed | `runs/lane-ooc.md` |
 | Long run at rate | 211,932 checks, 0 failed, on the 211,794 crossings and 520 accepts of `model/gen_vectors.py --rate`. The 1,760 frames that 38 edge measurements wrote invalid are dropped from the model's expectation, and each measurement's window of invalid frames is checked against the specification's rule (crossings F to L + 3). Busy fraction 25.9% against the specification's 26% | `make -C sim/tb rate`, commit 8ab8c89 (`runs/rate-3.md`), and the release run of db62522 |
+| RO_STAT busy bit | every read of the long run at rate agrees with the interval of `doc/interface.rst` (Readout), predicted from the accepts sent and the trailers on the readout lines: 3,593 reads judged, 0 wrong, 153 reads at a change not judged. The bit is set in 29.5% of reads against 25.9% of crossings with `ro_dav` high, because it also covers each accept's wait for its slices. With the prediction moved 4 crossings later or 8 earlier (`--busy-shift`) the check fails on 7 and 8 reads; 4 earlier still passes, since the read's span of 300 ns absorbs it | `make -C sim/tb rate` on the RTL of ac1fedc |
 | Tau identification (model) | 0.967 efficiency at 90% jet rejection | `runs/model-figures.md` |
 | Energy resolution (model) | 5.6% core width, bias within 0.6% | `runs/model-figures.md` |
 
@@ -144,7 +145,6 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency and the ODDRX1F's are taken from the simulation models. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. The gearbox resets come straight from the sequencer, unretimed, and no timing report covers that path |
 | Unit sizes | the release synthesis (db62522) takes 56,465 LUT sites against the 47,800 estimated; the receivers with training and demultiplexing take 14,802 against 9,000, the tower builder and seed finder 9,604 against 4,000 and the lanes 25,477 against 22,000, while playback, calibration, readout and the host come in under their estimates (`doc/design.rst`, Resources by unit) |
 | Training time | all 18 links of a side align 81.8 us after configuration, since one controller per side serves them in turn |
-| RO_STAT busy bit | set in 29.3% of reads in the long run against 25.9% from the data-available flag; the interval the bit covers is not specified, so it is not judged |
 | Register faults found by reading the RTL (N10 to N14) | fixed: SYSRESET* clears the load done number with the LOAD number, a swap waits for a busy load, PHASE stays 0, a LOSS_TIME write below 5 stores 5, and PHASE_SEEN takes a write only in state 15 on the bunch clock. `make -C sim/unit/ctrl outcomes` (tb_host with the design's parameter loader) failed 13 checks on commit 069fbdb, at least one for each fault, and passes on the fix (`runs/register-outcomes.md`). PHASE_SEEN in state 15 on the oscillator is not tested, because the sequencer never reaches state 15 there; the writes in holdover (state 6) stand for it. On a board without a preset, a host that swaps to a bank while loading it now sends frames with the other bank's parameters until the load ends |
 | Timing-in near the orbit wrap | the link offsets of timing-in step 2 use the sender's count modulo 128, and 3,564 is not a multiple of 128, so a spy recording that straddles the orbit wrap gives wrong offsets unless the host picks its entries by SPY_BCN as step 4 does |
 | Pile-up subtraction | not started; it belongs to a later release |

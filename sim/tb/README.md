@@ -125,7 +125,11 @@ header-only event with error flag 8 and the accepted crossing's `bcn`. The ACCEP
 and HEADER_ONLY counters must agree. The readout busy fraction outside the burst is the
 share of crossings with `ro_dav` high, and must be within 2 points of the specification's
 26%. RO_STAT is read about once a microsecond throughout, and the share of reads with the
-busy bit and the largest queue level are reported.
+busy bit and the largest queue level are reported. Every read's busy bit is also compared
+with the interval of `doc/interface.rst` (Readout), worked out from the crossings of the
+accepts sent and the trailers seen on the readout lines, and a read whose span of 225 ns
+before DS0* falls to 75 ns after holds a change of the bit is not judged. `--busy-shift N`
+moves that prediction by N crossings to see the check fail.
 
 About 224,000 crossings after the links align, every receiver's first edge measurement
 falls due (`doc/timing.rst`), and in the case this happens near line 206,000. A receiver
