@@ -211,6 +211,7 @@ struct Options {
     bool boundary_edge = false;
     int return_time_us = 20;
     bool find_lag = false;
+    bool spy_wrap = false;  // the offsets' recording is started so that its entry 200 straddles the orbit wrap
     bool rate = false;
     std::string drops;  // rate: folder for the dropped frames and the model's new expectation
     std::vector<std::pair<int, int>> extra_drops;  // rate: frames the model drops as well
@@ -242,7 +243,8 @@ static void usage() {
         "                      both divider start edges),\n"
         "                      lag (arrival lags of 0 to 3 crossings, ARRIVAL_LAG set at\n"
         "                      timing-in), presets (mapped, unmapped and changed geographic\n"
-        "                      addresses), rate (one long case with the readout measured)\n"
+        "                      addresses), rate (one long case with the readout measured),\n"
+        "                      wrap (r3's skews with the offsets' recording at the orbit wrap)\n"
         "  --phases N          phase steps per crossing for r1 (default 10)\n"
         "  --seed N            random seed (default 1)\n"
         "  --expect-latency N  pin-to-pin latency that every pass must show\n"
@@ -469,6 +471,7 @@ private:
     bool host_load(const Step& step);
     bool retrain();
     bool spy_capture(int start_x, std::array<int, LINKS>& entry, double limit_us);
+    bool spy_at_wrap(std::array<int, LINKS>& entry);
     bool lag_readings(std::vector<int>& late, int& bits_wrong);
     bool set_arrival_lag();
     bool timing_in();
@@ -781,6 +784,51 @@ bool Run::lag_readings(std::vector<int>& late, int& bits_wrong) {
     return true;
 }
 
+// Entry 200 of a recording, or entry 456 when the board numbers entry 200 within 128 crossings
+// of the orbit wrap
+static int entry_away_from_wrap(uint16_t spy_bcn) {
+    int number = (int)floor_mod((spy_bcn & 0xFFF) + 200, ORBIT);
+    return number >= 128 && number <= ORBIT - 129 ? 200 : 456;
+}
+
+// Recording at the wrap. The first recording gives the board's number of its entry 0 and how
+// many crossings the newest link's count lies behind the board's number, away from the wrap.
+// A second recording is then started where its entry 200 holds crossing 0 on the newest links
+// and 3,563 on those one crossing older, and both are checked before its offsets are used.
+bool Run::spy_at_wrap(std::array<int, LINKS>& entry) {
+    uint16_t first = 0;
+    if (!read(reg::SPY_BCN, first))
+        return false;
+    int e = entry_away_from_wrap(first);
+    std::array<int, LINKS> count;
+    int newest = -1000;
+    for (int n = 0; n < LINKS; n++) {
+        uint16_t word = 0;
+        if (!read(reg::SPY(n, e), word))
+            return false;
+        count[n] = (word & 0xFF) - 1;
+        newest = std::max(newest, (int)floor_mod(count[n] - count[0] + 64, 128) - 64);
+    }
+    int late = (int)floor_mod(floor_mod((first & 0xFFF) + e, ORBIT) - (count[0] + newest) + 64, 128) - 64;
+
+    // Crossings from the first recording's start (xnum 0) to the second's, at least 300 on
+    // from now by the rough xnum
+    int64_t elapsed = floor_mod(board.crossing() + xnum_offset, 4096) + 300;
+    int64_t delta = elapsed + floor_mod(late - (first & 0xFFF) - 200 - elapsed, ORBIT);
+    uint16_t second = 0;
+    bool ok = spy_capture((int)floor_mod(delta, 4096), entry, 200) && read(reg::SPY_BCN, second);
+    bool zero = false, wrapped = false;
+    for (int n = 0; n < LINKS; n++) {
+        zero = zero || entry[n] == make_word(1);
+        wrapped = wrapped || entry[n] == make_word(1 + (ORBIT - 1) % 128);
+    }
+    char text[160];
+    std::snprintf(text, sizeof text, "%s: entry 200 of the offsets' recording straddles the orbit wrap (SPY_BCN %d, expected %d)",
+                  where().c_str(), second & 0xFFF, (int)floor_mod((first & 0xFFF) + delta, ORBIT));
+    verdict.check(ok && (second & 0xFFF) == floor_mod((first & 0xFFF) + delta, ORBIT) && zero && wrapped, text);
+    return ok;
+}
+
 // ARRIVAL_LAG becomes its value plus the lateness of the first entry away from the wrap, and
 // a third recording must show none on any entry. Lag L of the scenario must give L.
 bool Run::set_arrival_lag() {
@@ -854,7 +902,8 @@ bool Run::timing_in() {
         board.links.pattern = [](int, int64_t crossing) { return make_word((uint64_t)floor_mod(crossing, 255) + 1); };
     std::array<int, LINKS> entry;
     ok = write(reg::RING_OFFSET, 7) && board.run_crossings(40) &&
-         spy_capture(0, entry, 1000.0 * (4096 + 2 * reg::SPY_ENTRIES) * 25 / 1e6 + 20);
+         spy_capture(0, entry, 1000.0 * (4096 + 2 * reg::SPY_ENTRIES) * 25 / 1e6 + 20) &&
+         (!options.spy_wrap || spy_at_wrap(entry));
     if (!ok) {
         board.links.pattern = nullptr;
         return false;
@@ -1959,6 +2008,13 @@ int main(int argc, char** argv) {
                     record(Run(options, addressed, steps).execute());
                 }
                 break;
+            } else if (sc == "wrap") {
+                // Timing-in with the crossing count of interface.rst on r3's skews, the
+                // offsets taken from a recording whose entry 200 straddles the orbit wrap
+                Options wrap = options;
+                wrap.find_lag = wrap.spy_wrap = true;
+                LinkPlan skew = random_plan(options.board.seed ^ 0x33, "skew, recording at the wrap", 2 * CROSSING);
+                record(Run(wrap, skew, {{"pass", &c}}).execute());
             } else if (sc == "rate") {
                 Options rate = options;
                 rate.rate = true;

@@ -60,6 +60,7 @@ is used. Objects go to `build/tb/`.
 | `lag` | four runs with arrival lags of 0 to 3 crossings (below), each timed in with ARRIVAL_LAG, then the case judged against the bunch crossings that the frames carry |
 | `presets` | three runs on the first case's preset: a mapped address whose slot is not the preset mod 4; an unmapped address, where SEQ bit 8 must be set and the outputs idle (also after a swap to a bank never loaded, and after the host's LOAD from staging until its swap), then the case, an array reset and the case again; and an address changed at SYSRESET* from mapped to unmapped to mapped on the last case's preset |
 | `rate` | one long case with a readout check per event and the readout busy fraction measured (below) |
+| `wrap` | `r3`'s cable skews with timing-in on the crossing count of `doc/interface.rst`, whose offsets' recording is started so that in entry 200 the newest links carry bunch crossing 0 and the links one crossing older 3,563 (below) |
 
 Every pass of a case must give bit-exact output frames and readout, and the same pin-to-pin
 latency as every other pass in the invocation. `--expect-latency N` also pins it across
@@ -109,6 +110,12 @@ within 128 crossings of the wrap), whose output frames must carry the count's lo
 bits, the marker must come out with the known crossing, and the passes expect the known
 crossings (outputs, accepts and readout) rather than what the marker reports. Every lag
 must give the same latency.
+
+In `wrap` a first recording gives SPY_BCN and, at an entry away from the wrap, how far the
+newest link's count lies behind the board's number. A second recording is then started at the
+`START_X` that puts crossing 0 of the newest links at its entry 200, and the run fails unless
+its SPY_BCN is the one planned and entry 200 holds both code 1 and code 108. Timing-in then
+goes on from that recording.
 
 ## Long run at rate
 
