@@ -517,9 +517,11 @@ The steps are:
 1. Boundaries. Each link's boundary is set six bits away from the arrival bit in
    its LINK_STAT, and both sides are retrained.
 2. Offsets. With RING_OFFSET at 7 and every crossing offset 0, one spy recording is
-   taken. A link whose entry shows an older count than the newest link gets the
-   difference as its offset, so that every link tags each crossing alike. An offset
-   above 2 is outside the skew that the rings hold (``design.rst``).
+   taken. The host reads all 36 links in one entry ``e`` whose number ``n = (SPY_BCN
+   + e) mod 3564`` lies between 128 and 3,435, as in step 4. A link whose entry shows
+   an older count than the newest link gets the difference, taken modulo 128 as -64 to
+   63, as its offset, so that every link tags each crossing alike. An offset above 2 is
+   outside the skew that the rings hold (``design.rst``).
 3. Read offset. RING_OFFSET is set to 4 plus the largest offset, and a second
    recording must show one code on all 36 links in every entry.
 4. Arrival lag. The host picks an entry ``e`` whose number ``n = (SPY_BCN + e) mod
@@ -536,6 +538,15 @@ The steps are:
 6. Phase figure. A write to PHASE_SEEN keeps the PLL phases of the running lock as
    the figure that the relock check compares every later lock with (``clocks.rst``,
    Relock check). It is written only while the board runs on the bunch clock.
+
+The entry of step 2 must lie away from the wrap because 3,564 is not a multiple of
+128. The count steps from 108 (crossing 3,563) to 1 (crossing 0), so two links that
+straddle the wrap differ by 20 counts more than by crossings. A recording with
+SPY_BCN = 3,400, say, numbers entry 200 as 36. If one link shows code 1 there and
+another code 108, the older link would get offset 21 instead of 1. The host reads entry
+456 instead, numbered 292. Within 128 crossings of the board's number the links carry
+no wrap as long as the cabling is within the range of ARRIVAL_LAG, and any 256
+consecutive entries hold such an entry.
 
 For example, with ARRIVAL_LAG at its reset value 1, a recording might give SPY_BCN
 = 1,200 and the code 42 in entry 10. The board numbers that entry 1,210, the links

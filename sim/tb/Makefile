@@ -102,7 +102,8 @@ SHORT = \
 	"--scenario relock-fixed $(CASEDIR)/jet" \
 	"--scenario lag $(CASEDIR)/readout_five" \
 	"--scenario presets $(CASEDIR)/tau $(CASEDIR)/jet" \
-	"--scenario relock $(CASEDIR)/jet"
+	"--scenario relock $(CASEDIR)/jet" \
+	"--scenario wrap --seed 7 $(CASEDIR)/tau"
 
 # Scenarios that fail on the design as it stands, each a listed miss in the README
 KNOWN =

@@ -472,6 +472,7 @@ private:
     bool retrain();
     bool spy_capture(int start_x, std::array<int, LINKS>& entry, double limit_us);
     bool spy_at_wrap(std::array<int, LINKS>& entry);
+    bool offsets_entry(std::array<int, LINKS>& entry);
     bool lag_readings(std::vector<int>& late, int& bits_wrong);
     bool set_arrival_lag();
     bool timing_in();
@@ -758,6 +759,13 @@ bool Run::spy_capture(int start_x, std::array<int, LINKS>& entry, double limit_u
 // on the cabling of the other scenarios, whatever the cable delay.
 static const int LAG_ONE_SHIFT = 1;
 
+// Entry 200 of a recording, or entry 456 when the board numbers entry 200 within 128 crossings
+// of the orbit wrap
+static int entry_away_from_wrap(uint16_t spy_bcn) {
+    int number = (int)floor_mod((spy_bcn & 0xFFF) + 200, ORBIT);
+    return number >= 128 && number <= ORBIT - 129 ? 200 : 456;
+}
+
 // Arrival lag readings from one spy recording (interface.rst, timing-in steps 4 and 5). The
 // board numbers the data of entry e as SPY_BCN + e, and the links' code c carries b mod 128 as
 // c - 1. Each of 16 entries away from the orbit wrap gives the board's lateness, read as -64
@@ -769,7 +777,7 @@ bool Run::lag_readings(std::vector<int>& late, int& bits_wrong) {
         return false;
     auto number = [&](int e) { return (int)floor_mod((first & 0xFFF) + e, ORBIT); };
     auto away = [&](int e) { return number(e) >= 128 && number(e) <= ORBIT - 129; };
-    int start = away(200) ? 200 : 456;
+    int start = entry_away_from_wrap(first);
     late.clear();
     bits_wrong = 0;
     for (int e = start; e < start + 16; e++) {
@@ -784,11 +792,22 @@ bool Run::lag_readings(std::vector<int>& late, int& bits_wrong) {
     return true;
 }
 
-// Entry 200 of a recording, or entry 456 when the board numbers entry 200 within 128 crossings
-// of the orbit wrap
-static int entry_away_from_wrap(uint16_t spy_bcn) {
-    int number = (int)floor_mod((spy_bcn & 0xFFF) + 200, ORBIT);
-    return number >= 128 && number <= ORBIT - 129 ? 200 : 456;
+// Timing-in step 2 takes its offsets from an entry away from the wrap. The count is b mod 128
+// and 3,564 is not a multiple of 128, so two links that straddle the wrap would differ by 20
+// crossings too many.
+bool Run::offsets_entry(std::array<int, LINKS>& entry) {
+    uint16_t first = 0;
+    if (!read(reg::SPY_BCN, first))
+        return false;
+    int e = entry_away_from_wrap(first);
+    for (int n = 0; n < LINKS && e != 200; n++) {
+        uint16_t word = 0;
+        if (!read(reg::SPY(n, e), word))
+            return false;
+        entry[n] = word & 0x3FF;
+    }
+    progress("offsets from spy entry " + std::to_string(e));
+    return true;
 }
 
 // Recording at the wrap. The first recording gives the board's number of its entry 0 and how
@@ -903,7 +922,7 @@ bool Run::timing_in() {
     std::array<int, LINKS> entry;
     ok = write(reg::RING_OFFSET, 7) && board.run_crossings(40) &&
          spy_capture(0, entry, 1000.0 * (4096 + 2 * reg::SPY_ENTRIES) * 25 / 1e6 + 20) &&
-         (!options.spy_wrap || spy_at_wrap(entry));
+         (!options.spy_wrap || spy_at_wrap(entry)) && offsets_entry(entry);
     if (!ok) {
         board.links.pattern = nullptr;
         return false;

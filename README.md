@@ -111,6 +111,7 @@ Figures are from the runs named, on the RTL of the commit given with each.
 | Preset table over crate and slot | a mapped address loads its set, an unmapped one loads none, sets SEQ bit 8 and sends idle frames until the host loads and swaps in a set, and a changed address takes effect at the next SYSRESET* (781 checks, 0 failed) | `presets`, commit fd62892; `sim/unit/ctrl` `tb_host` |
 | Gearing start with the edge clock stopped | the short set passes on gearbox models that start at an unknown word phase when released with the edge clock running (without the sequence, `r1` fails 39 checks and the output pairs come up two bits apart) | short set, commit fd62892; `runs/gearing-start.md` |
 | Reference switch | a LUT replaces the DCSC; the testbench gives it a runt pulse at every switch and fails a run that switches with a PLL out of reset; every switch of `clockloss` and `glitch` is made under PLL reset | `runs/gearing-start.md` |
+| Timing-in near the orbit wrap | step 2 of timing-in reads its offsets at an entry that the board numbers 128 to 3,435, as step 4 does. The `wrap` scenario starts that recording so that entry 200 holds crossing 0 on the newest links and 3,563 on the older ones: 180 checks, 0 failed, where reading entry 200 gave 30 links offsets of 21 and 22 (45 passed, 32 failed); `r3` and `lag` pass as before (173 and 794 checks) | `wrap`, `r3`, `lag` on the RTL of ac1fedc |
 | Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20), identical in every pass | short set, commit fd62892 |
 | Host acknowledge | 170 ns on writes and at most 246 ns on reads, against 200 and 275 ns | `sim/unit/ctrl`, `tb_host`; `rate` |
 | L1A and BCR in their I/O cells, readout launched from I/O cells | input registers on the falling edge at the L1A and BCR pads, 22 ODDRX1F cells on one clock branch at the readout pads, checked on the whole routed design (runs M1 and M2); setup 4.05 and hold 9.15 ns for L1A and BCR, setup 8.15 and hold 9.15 ns at the serializer, on assumed external figures (`doc/timing.rst`) | `flow/check_io_cells.py` on runs M1 and M2 of `runs/full-7.md` and on the I/O-only runs of `runs/io-cells.md` |
@@ -146,5 +147,4 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Unit sizes | the release synthesis (db62522) takes 56,465 LUT sites against the 47,800 estimated; the receivers with training and demultiplexing take 14,802 against 9,000, the tower builder and seed finder 9,604 against 4,000 and the lanes 25,477 against 22,000, while playback, calibration, readout and the host come in under their estimates (`doc/design.rst`, Resources by unit) |
 | Training time | all 18 links of a side align 81.8 us after configuration, since one controller per side serves them in turn |
 | Register faults found by reading the RTL (N10 to N14) | fixed: SYSRESET* clears the load done number with the LOAD number, a swap waits for a busy load, PHASE stays 0, a LOSS_TIME write below 5 stores 5, and PHASE_SEEN takes a write only in state 15 on the bunch clock. `make -C sim/unit/ctrl outcomes` (tb_host with the design's parameter loader) failed 13 checks on commit 069fbdb, at least one for each fault, and passes on the fix (`runs/register-outcomes.md`). PHASE_SEEN in state 15 on the oscillator is not tested, because the sequencer never reaches state 15 there; the writes in holdover (state 6) stand for it. On a board without a preset, a host that swaps to a bank while loading it now sends frames with the other bank's parameters until the load ends |
-| Timing-in near the orbit wrap | the link offsets of timing-in step 2 use the sender's count modulo 128, and 3,564 is not a multiple of 128, so a spy recording that straddles the orbit wrap gives wrong offsets unless the host picks its entries by SPY_BCN as step 4 does |
 | Pile-up subtraction | not started; it belongs to a later release |

@@ -83,7 +83,8 @@ invocations.
    the link sees the bunch-clock edge, found from the arrival bits and the known pin timing,
    so that a frame belongs to the crossing in which it reaches its pin. With boundaries tied
    to the arrival bit, the crossing a frame falls into steps by one somewhere in a phase sweep. With RING_OFFSET at 7, every link carries a crossing count (codes 1 to 255) and
-   the spy memory takes one crossing of all 36 links. A link that shows an older count gets
+   the spy memory takes one crossing of all 36 links, read at entry 200, or at entry 456 when
+   the board numbers entry 200 within 128 crossings of the orbit wrap. A link that shows an older count gets
    a larger offset, so that all links tag each crossing alike. RING_OFFSET is then brought
    down to the smallest value at which the spy still sees every link (`--ring-offset` fixes
    it instead), and the value must be the same in every run of an invocation.
