@@ -244,7 +244,8 @@ Either LOCK low in states 4 to 15                   1, same reference           
 A wait in states 3, 4, 7, 8, 10, 11, 12 or 13 that  1, same reference               TIMEOUTS
 lasts 50 ms
 RESET written with any bit set, in states 1 to 15   1, same reference               none
-Phase check failed in state 12                      1, same reference               PHASE_RETRIES
+Phase check failed in state 12                      1, same reference               PHASE_RETRIES,
+                                                                                    PHASE_LIMIT 15:8
 ==================================================  ==============================  ==================
 
 A RESET write in state 0 is ignored, since state 1 follows anyway. The clock monitor
@@ -397,8 +398,9 @@ after the start, and passes when:
 One step either way is allowed because a sample that falls on the edge can go either
 way, and the third rule bounds the phase between the PLLs, which the ring read offset
 relies on. A failing check counts in PHASE_RETRIES and goes to state 1 with the bunch
-clock as reference, and the board relocks until a check passes. Locks on the oscillator
-are not checked, since the probes then sample a missing clock and the frames are idle.
+clock as reference, and the board relocks until a check passes (below). Locks on the
+oscillator are not checked, since the probes then sample a missing clock and the frames
+are idle.
 
 For example, a board timed in with the link PLL 0.15 ns behind the bunch clock and the
 array probe at 2 reads PHASE_SEEN 0xAA22 (figure 2 and 2, taken by the host, last check 2
@@ -434,7 +436,39 @@ that the third rule names. These cases are left open:
 - A board timed in with the PLLs far apart can pass a lock at which the latest link is
   read before it is written, since the ring derivation leaves about 5 ns.
 - The array position keeps the even and odd variant, which uses one step of its window.
-- The board retries without limit. A PLL that came back at the same wrong phase at every
-  lock would keep the board relocking with no candidates on the outputs, which
-  PHASE_RETRIES shows. We chose this over resuming at a phase that gives wrong
-  candidates.
+
+When the phase does not come back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The board relocks without limit, and its outputs send idle frames all the while. A PLL
+that came back at the same wrong phase at every lock would therefore keep the board
+from sending candidates, but never make it send wrong ones. We chose this over resuming
+at a phase that gives wrong candidates, because the merger cannot tell those apart.
+
+The host sees the relocks in these registers:
+
+=============================  ============================================================
+Register                       Shows
+=============================  ============================================================
+RELOCKS                        every completed lock, passing or not
+PHASE_RETRIES                  every failed check
+PHASE_LIMIT bits 15:8          failed checks since the last check that passed, cleared by
+                               the next one that passes
+SEQ bit 9                      phase not recovered: the count in PHASE_LIMIT bits 15:8 has
+                               reached the limit in bits 7:0
+PHASE_SEEN                     the positions of the latest check and the figure
+=============================  ============================================================
+
+The limit is 16 after reset, which at the defaults is about 18 ms of relocking, since
+each try takes the PLL reset of 1 ms and LOCK_TIME. SEQ bit 9 changes nothing in the
+sequence. It stays set until a check passes, and the board then resumes by itself. A
+clock loss in the meantime does not clear the count, since only a passing check does.
+
+A board whose bit stays set needs the host. The figure is kept in the oscillator
+domain, so only SYSRESET* or power-up drops it. The next lock then keeps a
+provisional figure and passes, and the host must time the board in again
+(``interface.rst``, Timing-in), because the boundaries and offsets of the old timing-in
+belong to the old link PLL phase. ``tb_host`` in ``sim/unit/ctrl`` fails three checks in
+a row with the limit at 3, and checks that the bit is clear after two, set after the
+third, still set with the board relocking after the fourth, and clear again once a check
+passes.

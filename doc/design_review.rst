@@ -179,7 +179,7 @@ These faults were found after the first two reviews, in the design as built or i
 later change. Changes to the architecture (the arrival lag, row N3, and the relock
 check, row N5) were reviewed in the same way before their RTL was written, and the
 review's findings are rows of their own. Unlike the rows above, not every fault found
-there is fixed: rows N5b, N5c and the retry limit of N5e stay open with their reasons.
+there is fixed: rows N5b, N5c and N5e stay open with their reasons.
 Each row names a check that fails on the design before the fix.
 
 .. list-table::
@@ -319,9 +319,12 @@ Each row names a check that fails on the design before the fix.
      - An array lock in the other variant with a CLKOP one VCO period off fails the
        check for good, and nothing limits the retries.
      - Medium
-     - None. The variant is left in the position, and the board retries without
-       limit, so the outputs stay idle rather than send wrong candidates.
-     - Not covered.
+     - Partly. The variant is left in the position, and the board retries without
+       limit, so the outputs stay idle rather than send wrong candidates. After
+       PHASE_LIMIT failed checks in a row (16 by default) SEQ bit 9 tells the host,
+       whose way out is SYSRESET* and a new timing-in (``clocks.rst``).
+     - ``tb_host`` (three failed checks with the limit at 3 set the bit, a passing
+       check clears it). The failing lock itself is not covered.
    * - N5f
      - A PHASE_SEEN write in the cycle in which a check keeps a figure had no stated
        outcome.

@@ -139,7 +139,8 @@ Word     Name          Access  Reset     Bits
 0x004    SEQ           R       0x0020    3:0 sequencer state (``clocks.rst``), 5 reference is the
                                          oscillator, 6 traffic enabled, 7 preset loaded
                                          since power-up, 8 no preset for this geographic
-                                         address (reset 0x0120 then)
+                                         address (reset 0x0120 then), 9 phase not
+                                         recovered (``clocks.rst``, Relock check)
 0x005    DOMAINS       R       0x000F    0 ``ll`` down, 1 ``lr`` down, 2 ``a`` down,
                                          3 ``b`` down, 4 every domain holds a valid
                                          configuration, 5 bunch clock present, 6 link PLL
@@ -167,6 +168,10 @@ Word     Name          Access  Reset     Bits
                                          clock as reference takes the running lock's
                                          positions as the figure. A write in any other
                                          state is ignored.
+0x019    PHASE_LIMIT   RW      16        7:0 failed phase checks in a row that set SEQ
+                                         bit 9 (0 acts as 1), 15:8 failed checks since
+                                         the last that passed (read only, saturates at
+                                         255)
 0x020    LOSS_TIME     RW      20        7:0 oscillator cycles without a bunch-clock edge
                                          before the clock counts as lost
 0x021    RETURN_TIME   RW      1000      15:0 microseconds of clean bunch clock before it
@@ -417,6 +422,8 @@ Requests that meet
    * - PHASE_SEEN written while a check keeps a provisional figure
      - Cannot meet, because the check runs in state 12 and the write is taken only in
        state 15.
+   * - PHASE_LIMIT written with a limit at or below the failed checks already counted
+     - SEQ bit 9 is set from the next cycle. A limit above the count clears it.
    * - LOAD into either bank while swap done is clear
      - The load waits until swap done is set, so it never writes a bank that candidates
        in flight still use.

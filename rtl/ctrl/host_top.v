@@ -189,6 +189,8 @@ module host_top #(
     wire        ev_loss, ev_relock, ev_unlock, ev_retry, ev_timeout;
     wire        ev_phase_retry, phase_take;
     wire [15:0] phase_seen;
+    wire [7:0]  phase_limit, phase_fails;
+    wire        phase_fault;
 
     sequencer #(
         .TICK         (TICK),
@@ -217,6 +219,7 @@ module host_top #(
         .phase_take   (phase_take),
         .lock_time    (lock_time),
         .phase_want   (phase_want),
+        .phase_limit  (phase_limit),
         .reset_cmd    (reset_cmd),
         .dcsc_sel     (dcsc_sel),
         .dcsc_modesel (dcsc_modesel),
@@ -246,7 +249,9 @@ module host_top #(
         .ev_retry     (ev_retry),
         .ev_timeout   (ev_timeout),
         .ev_phase_retry (ev_phase_retry),
-        .phase_seen   (phase_seen)
+        .phase_seen   (phase_seen),
+        .phase_fails  (phase_fails),
+        .phase_fault  (phase_fault)
     );
 
     // Domain resets
@@ -319,6 +324,8 @@ module host_top #(
         .ev_bus_timeout  (ev_bus_timeout),
         .ev_phase_retry  (ev_phase_retry),
         .phase_seen      (phase_seen),
+        .phase_fails     (phase_fails),
+        .phase_fault     (phase_fault),
         .phase_take    (phase_take),
         .load_done       (load_done),
         .reset_cmd       (reset_cmd),
@@ -326,6 +333,7 @@ module host_top #(
         .return_time     (return_time),
         .lock_time       (lock_time),
         .phase_want      (phase_want),
+        .phase_limit     (phase_limit),
         .alarm           (alarm),
         .stg_addr        (stg_addr),
         .stg_we          (stg_we),

@@ -11,7 +11,8 @@ module regfile #(
     parameter [15:0] VERSION     = 16'h0100,
     parameter [7:0]  LOSS_TIME   = 8'd20,
     parameter [15:0] RETURN_TIME = 16'd1000,
-    parameter [15:0] LOCK_TIME   = 16'd100
+    parameter [15:0] LOCK_TIME   = 16'd100,
+    parameter [7:0]  PHASE_LIMIT = 8'd16
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -66,6 +67,8 @@ module regfile #(
     input  wire         ev_bus_timeout,
     input  wire         ev_phase_retry,
     input  wire [15:0]  phase_seen,
+    input  wire [7:0]   phase_fails,
+    input  wire         phase_fault,
     output reg          phase_take,
     output wire         load_done,
     output reg  [3:0]   reset_cmd,
@@ -73,6 +76,7 @@ module regfile #(
     output reg  [15:0]  return_time,
     output reg  [15:0]  lock_time,
     output reg  [1:0]   phase_want,
+    output reg  [7:0]   phase_limit,
     output wire         alarm,
 
     // memory windows
@@ -145,6 +149,7 @@ module regfile #(
             return_time <= RETURN_TIME;
             lock_time   <= LOCK_TIME;
             phase_want  <= 2'd0;
+            phase_limit <= PHASE_LIMIT;
             reset_cmd   <= 4'd0;
             phase_take <= 1'b0;
         end else begin
@@ -154,6 +159,7 @@ module regfile #(
                 case (offset)
                     8'h03: scratch     <= bus_wdata;
                     8'h07: reset_cmd   <= bus_wdata[3:0];
+                    8'h19: phase_limit <= bus_wdata[7:0];
                     8'h20: loss_time   <= bus_wdata[7:0] < 8'd5 ? 8'd5 : bus_wdata[7:0];
                     8'h21: return_time <= bus_wdata;
                     8'h22: lock_time   <= bus_wdata;
@@ -257,7 +263,7 @@ module regfile #(
                         8'h01: reg_data = VERSION;
                         8'h02: reg_data = {7'd0, ga_crate, ga_slot};
                         8'h03: reg_data = scratch;
-                        8'h04: reg_data = {7'd0, preset_missing, preset_done, traffic_en, ref_osc, 1'b0, seq_state};
+                        8'h04: reg_data = {6'd0, phase_fault, preset_missing, preset_done, traffic_en, ref_osc, 1'b0, seq_state};
                         8'h05: reg_data = {4'd0, clock_seen, seen, down};
                         8'h06: reg_data = {8'd0, sticky};
                         8'h10: reg_data = dropped;
@@ -269,6 +275,7 @@ module regfile #(
                         8'h16: reg_data = bus_timeouts;
                         8'h17: reg_data = phase_retries;
                         8'h18: reg_data = phase_seen;
+                        8'h19: reg_data = {phase_fails, phase_limit};
                         8'h20: reg_data = {8'd0, loss_time};
                         8'h21: reg_data = return_time;
                         8'h22: reg_data = lock_time;

@@ -38,6 +38,7 @@ module sequencer #(
     // settings
     input  wire [15:0] lock_time,
     input  wire [1:0]  phase_want,
+    input  wire [7:0]  phase_limit,
     input  wire [3:0]  reset_cmd,
 
     // clocking primitives
@@ -73,7 +74,9 @@ module sequencer #(
     output reg         ev_retry,
     output reg         ev_timeout,
     output reg         ev_phase_retry,
-    output wire [15:0] phase_seen
+    output wire [15:0] phase_seen,
+    output reg  [7:0]  phase_fails,
+    output wire        phase_fault
 );
 
     localparam [3:0] S_POR       = 4'd0,
@@ -151,6 +154,10 @@ module sequencer #(
     wire phase_bad = figure_kept && !(near_l && near_a && near_both);
 
     assign phase_seen = {figure_kept, figure_a, figure_host, figure_l, 1'b0, checked_a, 1'b0, checked_l};
+
+    // The board goes on relocking after the limit. The flag only tells the host that
+    // the PLLs have not come back to the figure for phase_limit checks in a row.
+    assign phase_fault = phase_fails != 8'd0 && phase_fails >= phase_limit;
 
     // Microsecond tick
     reg [7:0] prescale;
@@ -274,6 +281,7 @@ module sequencer #(
             ev_retry     <= 1'b0;
             ev_timeout   <= 1'b0;
             ev_phase_retry <= 1'b0;
+            phase_fails  <= 8'd0;
             figure_kept  <= 1'b0;
             figure_host  <= 1'b0;
             figure_l     <= 3'd0;
@@ -299,6 +307,12 @@ module sequencer #(
             if (state == S_CONFIG && state_next != S_CONFIG && !ref_osc) begin
                 checked_l <= position_l;
                 checked_a <= position_a;
+            end
+            if (phase_fail && !loss && !unlocked && !timeout) begin
+                if (phase_fails != 8'hFF)
+                    phase_fails <= phase_fails + 8'd1;
+            end else if (state == S_CONFIG && state_next == S_PRESET && !ref_osc) begin
+                phase_fails <= 8'd0;
             end
             if (phase_take && state == S_RUN && !ref_osc) begin
                 figure_kept <= 1'b1;

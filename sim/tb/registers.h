@@ -7,7 +7,8 @@
 namespace reg {
 const uint32_t ID = 0x000;
 const uint32_t SEQ = 0x004;          // 3:0 state, 5 reference is the oscillator, 6 traffic enabled,
-                                     // 7 preset loaded, 8 no preset for the geographic address
+                                     // 7 preset loaded, 8 no preset for the geographic address,
+                                     // 9 phase not recovered
 const uint32_t DOMAINS = 0x005;      // 3:0 ll, lr, a, b down
 const uint32_t STICKY = 0x006;
 const uint32_t RESET = 0x007;        // 0 ll, 1 lr, 2 a, 3 b
@@ -15,6 +16,7 @@ const uint32_t LOSSES = 0x011;
 const uint32_t RELOCKS = 0x012;
 const uint32_t PHASE_RETRIES = 0x017;
 const uint32_t PHASE_SEEN = 0x018;
+const uint32_t PHASE_LIMIT = 0x019;  // 7:0 limit, 15:8 failed checks since the last that passed
 const uint32_t LOSS_TIME = 0x020;
 const uint32_t RETURN_TIME = 0x021;  // microseconds
 const uint32_t LOCK_TIME = 0x022;    // microseconds

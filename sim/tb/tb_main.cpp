@@ -485,6 +485,7 @@ private:
     bool check_measurements(int64_t first, std::vector<std::pair<int, int>>& drops);
     bool remodel(const std::vector<std::pair<int, int>>& drops);
     bool disturb(const Step& step);
+    void check_phase_report();
     void background_traffic(bool on);
     void check_outputs(int64_t first, int64_t marker);
     void check_readout(size_t from);
@@ -1764,12 +1765,25 @@ bool Run::disturb(const Step& step) {
     progress("waiting for the board to resume after " + step.kind);
     if (!wait_ready())
         return false;
+    if (!step.pll_errors.empty())
+        check_phase_report();
     background_traffic(false);
 
     // The next pass waits for an orbit signal after the return, so that the bunch number is
     // right again
     not_before = orbit_start + (floor_div(board.crossing() - orbit_start, ORBIT) + 1) * ORBIT + 40;
     return true;
+}
+
+// A board that runs again after a relock has passed its last phase check, so SEQ bit 9 is clear
+// and PHASE_LIMIT counts no failed check, whatever PHASE_RETRIES has counted on the way
+void Run::check_phase_report() {
+    uint16_t seq = 0, limit = 0, retries = 0;
+    bool ok = read(reg::SEQ, seq) && read(reg::PHASE_LIMIT, limit) && read(reg::PHASE_RETRIES, retries);
+    char text[160];
+    std::snprintf(text, sizeof text, "%s: running after the relock with SEQ %04x and PHASE_LIMIT %04x (%d phase retries so far)",
+                  where().c_str(), seq, limit, retries);
+    verdict.check(ok && !(seq & 0x200) && limit == 0x0010, text);
 }
 
 void Run::check_bus() {

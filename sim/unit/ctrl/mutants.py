@@ -43,6 +43,9 @@ FAULTS = [
      "wire apply = pend || preset_wait;", "tb_host"),
     ("ctrl/link_settings.v", "if (seq_retrain && !host_retrain)", "if (1'b0)", "tb_host"),
     ("ctrl/regfile.v", "wire [3:0] dom_down = down | set_wait;", "wire [3:0] dom_down = down;", "tb_host"),
+    ("ctrl/sequencer.v", "assign phase_fault = phase_fails != 8'd0 && phase_fails >= phase_limit;",
+     "assign phase_fault = phase_fails > phase_limit;", "tb_host"),
+    ("ctrl/sequencer.v", "                phase_fails <= 8'd0;\n            end", "            end", "tb_host"),
 ]
 
 

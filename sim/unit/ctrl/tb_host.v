@@ -639,6 +639,7 @@ module tb_host;
     // The PHASE, LOSS_TIME, PHASE_SEEN, BANK and LOAD outcomes that the interface
     // specifies, run with the design's parameter loader in place of the model (+outcomes).
     reg [15:0] state_writes = 0;
+    reg [15:0] seq_word;
 
     always @(posedge clk_osc)
         if (!rst_osc && dut.u_regs.bus_we && dut.u_regs.bus_addr == 18'h018)
@@ -1133,6 +1134,32 @@ module tb_host;
         wait_state(S_RUN, 1000);
         rd_expect(18'h017, 16'd4);
         rd_expect(18'h018, 16'hDE56);
+
+        // Phase not recovered
+        // With the limit at 3 the board keeps relocking after the third failed check in
+        // a row and sets SEQ bit 9, which the next passing check clears.
+        rd_expect(18'h019, 16'h0010);
+        wr(18'h019, 16'h0003);
+        rd_expect(18'h019, 16'h0003);
+        probe_l = 3'b011;
+        wr(18'h007, 16'h0001);
+        for (i = 0; i < 40000 && dut.u_regs.phase_retries != 16'd6; i = i + 1) @(posedge clk_osc);
+        check(dut.u_regs.phase_retries == 16'd6 && !dut.u_seq.phase_fault, "no fault after two failed checks");
+        rd_expect(18'h019, 16'h0203);
+        for (i = 0; i < 40000 && dut.u_regs.phase_retries != 16'd7; i = i + 1) @(posedge clk_osc);
+        check(dut.u_regs.phase_retries == 16'd7 && dut.u_seq.phase_fault, "fault after three failed checks");
+        read_word(18'h004, seq_word);
+        check(seq_word[9], "SEQ bit 9 set after three failed checks");
+        rd_expect(18'h019, 16'h0303);
+        for (i = 0; i < 40000 && dut.u_regs.phase_retries != 16'd8; i = i + 1) @(posedge clk_osc);
+        check(dut.u_regs.phase_retries == 16'd8 && dut.u_seq.phase_fault, "still relocking past the limit");
+        check(!traffic_a && !traffic_b && dut.u_seq.state <= S_LOCK, "traffic off past the limit");
+        probe_l = 3'b101;
+        wait_state(S_RUN, 1000);
+        read_word(18'h004, seq_word);
+        check(!seq_word[9] && !dut.u_seq.phase_fault, "SEQ bit 9 cleared by a passing check");
+        rd_expect(18'h019, 16'h0003);
+        rd_expect(18'h017, 16'd8);
 
         // Another slot's cycles are ignored
         vme_other({5'd10, 18'h000});

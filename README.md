@@ -111,7 +111,7 @@ Figures are from the runs named, on the RTL of the commit given with each.
 | Preset table over crate and slot | a mapped address loads its set, an unmapped one loads none, sets SEQ bit 8 and sends idle frames until the host loads and swaps in a set, and a changed address takes effect at the next SYSRESET* (781 checks, 0 failed) | `presets`, commit fd62892; `sim/unit/ctrl` `tb_host` |
 | Gearing start with the edge clock stopped | the short set passes on gearbox models that start at an unknown word phase when released with the edge clock running (without the sequence, `r1` fails 39 checks and the output pairs come up two bits apart) | short set, commit fd62892; `runs/gearing-start.md` |
 | Reference switch | a LUT replaces the DCSC; the testbench gives it a runt pulse at every switch and fails a run that switches with a PLL out of reset; every switch of `clockloss` and `glitch` is made under PLL reset | `runs/gearing-start.md` |
-| Timing-in near the orbit wrap | step 2 of timing-in reads its offsets at an entry that the board numbers 128 to 3,435, as step 4 does. The `wrap` scenario starts that recording so that entry 200 holds crossing 0 on the newest links and 3,563 on the older ones: 180 checks, 0 failed, where reading entry 200 gave 30 links offsets of 21 and 22 (45 passed, 32 failed); `r3` and `lag` pass as before (173 and 794 checks) | `wrap`, `r3`, `lag` on the RTL of ac1fedc |
+| Timing-in near the orbit wrap | step 2 of timing-in reads its offsets at an entry that the board numbers 128 to 3,435, as step 4 does. The `wrap` scenario starts that recording so that entry 200 holds crossing 0 on the newest links and 3,563 on the older ones: 180 checks, 0 failed, where reading entry 200 gave 30 links offsets of 21 and 22 (45 passed, 32 failed); `r3` and `lag` pass as before (173 and 794 checks) | `wrap`, `r3`, `lag` on the RTL of ac1fedc (`runs/host-checks.md`) |
 | Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20), identical in every pass | short set, commit fd62892 |
 | Host acknowledge | 170 ns on writes and at most 246 ns on reads, against 200 and 275 ns | `sim/unit/ctrl`, `tb_host`; `rate` |
 | L1A and BCR in their I/O cells, readout launched from I/O cells | input registers on the falling edge at the L1A and BCR pads, 22 ODDRX1F cells on one clock branch at the readout pads, checked on the whole routed design (runs M1 and M2); setup 4.05 and hold 9.15 ns for L1A and BCR, setup 8.15 and hold 9.15 ns at the serializer, on assumed external figures (`doc/timing.rst`) | `flow/check_io_cells.py` on runs M1 and M2 of `runs/full-7.md` and on the I/O-only runs of `runs/io-cells.md` |
@@ -123,7 +123,7 @@ Figures are from the runs named, on the RTL of the commit given with each.
 | Resources after synthesis | 56,465 LUT sites (68%), 146 MULT18X18D, 95 block RAMs, 32,457 flip-flops | `make synth-check`, release run, commit db62522 |
 | One lane alone at 133 MHz, in its half of the die | 142.4 to 147.4 MHz on four seeds, 12,669 LUTs packed | `runs/lane-ooc.md` |
 | Long run at rate | 211,932 checks, 0 failed, on the 211,794 crossings and 520 accepts of `model/gen_vectors.py --rate`. The 1,760 frames that 38 edge measurements wrote invalid are dropped from the model's expectation, and each measurement's window of invalid frames is checked against the specification's rule (crossings F to L + 3). Busy fraction 25.9% against the specification's 26% | `make -C sim/tb rate`, commit 8ab8c89 (`runs/rate-3.md`), and the release run of db62522 |
-| RO_STAT busy bit | every read of the long run at rate agrees with the interval of `doc/interface.rst` (Readout), predicted from the accepts sent and the trailers on the readout lines: 3,593 reads judged, 0 wrong, 153 reads at a change not judged. The bit is set in 29.5% of reads against 25.9% of crossings with `ro_dav` high, because it also covers each accept's wait for its slices. With the prediction moved 4 crossings later or 8 earlier (`--busy-shift`) the check fails on 7 and 8 reads; 4 earlier still passes, since the read's span of 300 ns absorbs it | `make -C sim/tb rate` on the RTL of ac1fedc |
+| RO_STAT busy bit | every read of the long run at rate agrees with the interval of `doc/interface.rst` (Readout), predicted from the accepts sent and the trailers on the readout lines: 3,593 reads judged, 0 wrong, 153 reads at a change not judged. The bit is set in 29.5% of reads against 25.9% of crossings with `ro_dav` high, because it also covers each accept's wait for its slices. With the prediction moved 4 crossings later or 8 earlier (`--busy-shift`) the check fails on 7 and 8 reads; 4 earlier still passes, since the read's span of 300 ns absorbs it | `make -C sim/tb rate` on the RTL of ac1fedc (`runs/host-checks.md`) |
 | Tau identification (model) | 0.967 efficiency at 90% jet rejection | `runs/model-figures.md` |
 | Energy resolution (model) | 5.6% core width, bias within 0.6% | `runs/model-figures.md` |
 
@@ -138,7 +138,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Static placer on seed 1 | in the release run of db62522 seed 1 entered the static placer's strict legalisation and had not left it when the flow's three-hour limit ended it, so that seed has no figures (`runs/release-4.md`). The placer has no limit of its own there; seeds 2 to 4 of the same netlist passed the step with the same overlap. The cause inside the legaliser was not looked into |
 | Release | release 1.1 is commit db62522 (above). Its release run meets every target of the release except those listed in the release section |
 | Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. In the release run of db62522 no endpoint of seeds 3, 2 and 4 is below zero (worst +63 ps). The skew figure is an assumption, not device data |
-| Relock check | `relock` passes under an assumption about the device: the testbench's PLL model lets a repeated lock land at the moved or at the earlier phase, each half the time. A PLL that always came back at the moved phase would keep the board relocking with idle outputs, since no retry limit is set. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing, and the check holds the phase between the PLLs only to about 14 ns of its timed-in value (`doc/clocks.rst`, Relock check; `doc/design_review.rst`, N5b, N5c and N5e) |
+| Relock check | `relock` passes under an assumption about the device: the testbench's PLL model lets a repeated lock land at the moved or at the earlier phase, each half the time. A PLL that always came back at the moved phase would keep the board relocking with idle outputs for good: the board retries without limit, and after PHASE_LIMIT failed checks in a row (16 by default, about 18 ms) it sets SEQ bit 9, whose way out is SYSRESET* and a new timing-in (`doc/clocks.rst`, When the phase does not come back; `runs/host-checks.md`). The flag has not been seen set in the top-level testbench, whose PLL model always comes back in time. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing, and the check holds the phase between the PLLs only to about 14 ns of its timed-in value (`doc/clocks.rst`, Relock check; `doc/design_review.rst`, N5b, N5c and N5e) |
 | Link tracking over a whole side | frames are passed only from the eye centre, and edge measurements write theirs invalid (about 40 frames each). The drift followed is 0.125 ps/us, 1.25 times the assumed 0.1 ps/us; one receiver drifted over the whole line and back at that rate passed no changed frame unflagged (`runs/tracking.md`). The side drift test (`make -C sim/unit/link drift`, all 18 links) is the listed miss `unit-link-drift`: at the real rate it takes hours in Icarus, and run 200 times faster 172 frames reach the rings changed and unflagged, with 38 losses of alignment; 50 times faster none does, but 45 links lose alignment. Whether the side passes at the real rate is not known (`runs/link-drift.md`). In the rate run a measurement wrote 75 to 86 frames invalid, and links 6 and 17 were measured at every visit for about 1,700 crossings: their half eye stayed at HALF_EYE (36) from a training run that ended open at a line end, while the eye reached 44 taps or more, so each measurement met no edge and the next was due at once, and link 6 lost about 60% of its frames in that stretch (`runs/rate-3.md`). `make -C sim/unit/link tb_link_lineend` reproduces this on two receivers trained against either end of the line, which are measured 101 and 103 times in 24,000 crossings against at most 8, and is the listed miss `unit-link-lineend` (`runs/link-lineend.md`) |
 | Guard flag timing | each receiver's guard band is registered, so LINK_STAT bit 2 follows a new start bit one link cycle late. The host is the only reader. `tb_link_guard` (in `make -C sim/unit/link run`) checks the flag in every aligned link cycle across trainings that move the start bit into and out of the band; copies that raise it a cycle later or in the same cycle fail it. A start bit that changes while the receiver is not aligned (a wrap) cannot be told apart by the flag, and a boundary written while the link is aligned, without a retrain, was not run |
 | Idle frames before traffic (N8) | the output frames now stay idle until the sequencer enables traffic; no scenario checks the frames between a start and the traffic enable, so no test failed on the fault |

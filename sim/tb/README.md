@@ -54,7 +54,7 @@ is used. Objects go to `build/tb/`.
 | `clockloss` | the bunch clock is lost for 1.5 ms and then 0.5 ms, with the host bus read during the loss, idle frames required from 1.25 ms into the longer one, and the case after each |
 | `glitch` | a runt pulse, then a missing pulse on the bunch clock, each followed by the case |
 | `resets` | each domain reset alone in mid-traffic through the RESET register, reads of the domain during its reset and just after, then the case |
-| `relock` | five relocks, each taking new PLL phase errors spread over +-12 ns (so a PLL's phase against the bunch clock moves by up to 23 ns at a relock) with the dividers starting on alternate edges, each followed by the case; the board relocks again where its phase check fails, and each repeated lock finds a PLL at its moved or its earlier error, at random (below) |
+| `relock` | five relocks, each taking new PLL phase errors spread over +-12 ns (so a PLL's phase against the bunch clock moves by up to 23 ns at a relock) with the dividers starting on alternate edges, each followed by the case; the board relocks again where its phase check fails, and each repeated lock finds a PLL at its moved or its earlier error, at random (below); once the board runs again SEQ bit 9 must be clear and PHASE_LIMIT must count no failed check |
 | `relock-fixed` | two runs at PLL phase errors fixed from power-up, with the array PLL 11.5 ns before and then after the link PLL (kept within +-11.5 ns of the bunch clock), and five relocks in all, each moving the errors by 0.2 ns and followed by the case; the dividers start on alternate edges, and the link PLL's error comes from `--pll-error` |
 | `swap`, `sequence` | the cases one after another in one run, each with its settings; a preset or parameter set is loaded into the shadow bank and swapped in |
 | `lag` | four runs with arrival lags of 0 to 3 crossings (below), each timed in with ARRIVAL_LAG, then the case judged against the bunch crossings that the frames carry |
