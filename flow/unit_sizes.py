@@ -25,10 +25,13 @@ UNITS = [
 UNNAMED = "No unit in the cell name"
 
 # Instance path of a cell name to its unit; the first match wins. The parameter store and
-# loader go with the lanes, whose weights they hold.
+# loader go with the lanes, whose weights they hold. The pile-up level and the pedestal
+# subtraction belong to the tower builder, also where the subtraction sits inside the
+# demultiplexer.
 RULES = [
     (r"u_host\.(u_monitor|u_seq|u_rst_\w+|u_traffic_\w+)\.", "Timing, clock loss, reset"),
     (r"(u_clocks|u_bunch|u_atime|u_probe_[la])\.", "Timing, clock loss, reset"),
+    (r"(u_pileup|u_xlast_pileup|u_demux\.g_link\[\d+\]\.u_pileup)\.", "Tower builder, seed finder"),
     (r"(u_left|u_right|g_ring\[\d+\]\.u_ring|u_demux|u_xlast_(left|right|demux)|u_xnum_(left|right))\.",
      "Link receiver, training, demultiplexing"),
     (r"(u_playspy|u_xlast_spy)\.", "Playback and spy memory"),

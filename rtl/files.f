@@ -31,12 +31,16 @@ rtl/trig/calib_frame.v
 rtl/trig/group_winner.v
 rtl/trig/out_ring.v
 rtl/trig/out_tx.v
+rtl/trig/pileup_hits.v
+rtl/trig/pileup_level.v
+rtl/trig/pileup_subtract.v
 rtl/trig/seed_add.v
 rtl/trig/seed_compare.v
 rtl/trig/seed_finder.v
 rtl/trig/seed_path.v
 rtl/trig/slot_delay.v
 rtl/trig/tower_builder.v
+rtl/trig/tower_compare.v
 rtl/trig/window_cutter.v
 rtl/trig/window_slice.v
 rtl/lane/lane.v

@@ -15,6 +15,7 @@ HEAD_W = 79     # + i, neuron 5 step + i
 HEAD_B = 84
 THR = 85        # + q
 CAL = 88        # + eta
+PED = 96        # + 4 b + k, pedestal word 3 b + k
 
 
 def wc(k, l, dr, dc):
@@ -48,6 +49,9 @@ def entries():
             n = 5 * step + i
             out.append((HEAD_W + i, step, [(315 + n, False), (304 + n, False)]))
     out.append((HEAD_B, 0, [(325, True), (314, True)]))
+    for b in range(8):
+        for k in range(3):
+            out.append((PED + 4 * b + k, 0, [(336 + 3 * b + k, True)]))
     # Thresholds and calibration go last: the calibration unit may still use the
     # target bank's copies for a few crossings after swap done.
     for q in range(3):
@@ -68,8 +72,8 @@ def words():
             last = number == len(parts) - 1
             rom.append(wide << 18 | last << 17 | step << 16 | field << 9 | word)
     used = sorted(w & 0x1FF for w in rom)
-    if used != list(range(332)):
-        sys.exit("gen_param_map: words 0 to 331 must each be read exactly once")
+    if used != list(range(332)) + list(range(336, 360)):
+        sys.exit("gen_param_map: words 0 to 331 and 336 to 359 must each be read exactly once")
     rom.append(1 << 19)
     rom += [0] * (DEPTH - len(rom))
     return rom

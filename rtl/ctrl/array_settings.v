@@ -1,4 +1,4 @@
-// Array settings (RING_OFFSET to START_X and TOWER_THR), held once in the oscillator
+// Array settings (RING_OFFSET to PU_EDGE7 and TOWER_THR), held once in the oscillator
 // domain and copied whole into the array domain through cfg_sync.
 // A host write goes into a one-entry buffer and is applied when no copy is in flight,
 // as is the sequencer's preset load. Every LOAD command takes the next sequence number
@@ -6,7 +6,10 @@
 // file treats the array domain as down, which only happens when the array clock has
 // stopped.
 module array_settings #(
-    parameter [2:0] RING_OFFSET = 3'd6
+    parameter [2:0]  RING_OFFSET = 3'd6,
+    // the board's pile-up defaults come from rtl/trig/pileup_defaults.vh through tau_top
+    parameter [5:0]  PU_LEVEL    = 6'd0,
+    parameter [41:0] PU_EDGES    = 42'd0
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -28,7 +31,7 @@ module array_settings #(
     input  wire         clk_f,
     input  wire         rst_f,
     input  wire         load_f,
-    output wire [913:0] cfg_f,
+    output wire [962:0] cfg_f,
     output wire         cfg_valid_f
 );
 
@@ -78,6 +81,9 @@ module array_settings #(
     reg [1:0]   spy_mode;
     reg [11:0]  start_crossing;
     reg [5:0]   arrival_lag;
+    reg         pileup_enable;
+    reg [5:0]   pileup_level;
+    reg [41:0]  pileup_edges;
 
     // Host set in use
     // Without a preset the frames stay idle until the host has swapped in a bank that
@@ -111,6 +117,9 @@ module array_settings #(
             spy_mode       <= 2'd0;
             start_crossing <= 12'd0;
             arrival_lag    <= 6'd1;
+            pileup_enable  <= 1'b1;
+            pileup_level   <= PU_LEVEL;
+            pileup_edges   <= PU_EDGES;
         end else begin
             if (write)
                 case (pend_offset)
@@ -121,6 +130,12 @@ module array_settings #(
                     8'h05: spy_mode       <= pend_data[1:0];
                     8'h06: start_crossing <= pend_data[11:0];
                     8'h07: arrival_lag    <= pend_data[5:0];
+                    8'h08: pileup_enable  <= pend_data[0];
+                    8'h09: pileup_level   <= pend_data[5:0];
+                    8'h0A: pileup_edges[11:0]  <= {pend_data[13:8], pend_data[5:0]};
+                    8'h0B: pileup_edges[23:12] <= {pend_data[13:8], pend_data[5:0]};
+                    8'h0C: pileup_edges[35:24] <= {pend_data[13:8], pend_data[5:0]};
+                    8'h0D: pileup_edges[41:36] <= pend_data[5:0];
                     default: ;
                 endcase
 
@@ -166,15 +181,21 @@ module array_settings #(
                 8'h05: rd_data = {14'd0, spy_mode};
                 8'h06: rd_data = {4'd0, start_crossing};
                 8'h07: rd_data = {10'd0, arrival_lag};
+                8'h08: rd_data = {15'd0, pileup_enable};
+                8'h09: rd_data = {10'd0, pileup_level};
+                8'h0A: rd_data = {2'd0, pileup_edges[11:6], 2'd0, pileup_edges[5:0]};
+                8'h0B: rd_data = {2'd0, pileup_edges[23:18], 2'd0, pileup_edges[17:12]};
+                8'h0C: rd_data = {2'd0, pileup_edges[35:30], 2'd0, pileup_edges[29:24]};
+                8'h0D: rd_data = {10'd0, pileup_edges[41:36]};
                 default: ;
             endcase
     end
 
     // Crossing
-    cfg_sync #(.W(914)) u_sync (
+    cfg_sync #(.W(963)) u_sync (
         .clk_o  (clk),
         .rst_o  (rst),
-        .cfg_o  ({arrival_lag, set_missing,
+        .cfg_o  ({pileup_edges, pileup_level, pileup_enable, arrival_lag, set_missing,
                   start_crossing, spy_mode, playback_mode, load_source, load_bank, load_number,
                   active_bank, tower_threshold, seed_threshold, ring_offset}),
         .send_o (apply),

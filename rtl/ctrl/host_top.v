@@ -5,7 +5,10 @@ module host_top #(
     parameter TICK         = 40,
     parameter PLL_RESET_US = 1000,
     parameter TIMEOUT_US   = 50000,
-    parameter POR_CYCLES   = 255
+    parameter POR_CYCLES   = 255,
+    // pile-up level and bin edges 1 to 7 at 6 (e - 1) after SYSRESET*
+    parameter [5:0]  PU_LEVEL = 6'd0,
+    parameter [41:0] PU_EDGES = 42'd0
 ) (
     // oscillator domain
     input  wire         clk_osc,
@@ -62,9 +65,9 @@ module host_top #(
     input  wire         clk_a,
     output wire         rst_a,
     input  wire         load_a,
-    output wire [913:0] cfg_a,
+    output wire [962:0] cfg_a,
     output wire         cfg_valid_a,
-    input  wire [68:0]  stat_a,
+    input  wire [77:0]  stat_a,
     output wire         traffic_a,
 
     // bunch domain
@@ -273,7 +276,7 @@ module host_top #(
     wire [3:0]   load_seq;
     wire         load_waiting;
     wire [15:0]  link_stat_l, link_stat_r;
-    wire [68:0]  stat_a_o;
+    wire [77:0]  stat_a_o;
     wire [61:0]  stat_b_o;
     wire [15:0]  bcr_errors_o;
     wire         stat_fresh_a;
@@ -398,7 +401,10 @@ module host_top #(
         .cfg_valid_f (cfg_valid_lr)
     );
 
-    array_settings u_set_a (
+    array_settings #(
+        .PU_LEVEL (PU_LEVEL),
+        .PU_EDGES (PU_EDGES)
+    ) u_set_a (
         .clk             (clk_osc),
         .rst             (rst_osc),
         .preset          (preset_set),
@@ -462,7 +468,7 @@ module host_top #(
     // Other status crossings
     wire unused_fresh_b, unused_fresh_bcr;
 
-    stat_sync #(.W(69)) u_stat_a (
+    stat_sync #(.W(78)) u_stat_a (
         .clk_f (clk_a),   .rst_f (rst_a),   .stat_f (stat_a),
         .clk_o (clk_osc), .rst_o (rst_osc), .stat_o (stat_a_o), .stat_fresh_o (stat_fresh_a)
     );

@@ -45,7 +45,7 @@ module regfile #(
     // status
     input  wire [15:0]  link_stat_l,
     input  wire [15:0]  link_stat_r,
-    input  wire [68:0]  stat_a,
+    input  wire [77:0]  stat_a,
     input  wire         stat_fresh_a,
     input  wire [61:0]  stat_b,
     input  wire [15:0]  bcr_errors,
@@ -296,6 +296,7 @@ module regfile #(
                         8'h12: reg_data = {7'd0, stat_a[56:55], stat_a[38:32]};
                         8'h13: reg_data = stat_a[54:39];
                         8'h14: reg_data = {4'd0, stat_a[68:57]};
+                        8'h15: reg_data = {5'd0, stat_a[77:75], 2'd0, stat_a[74:69]};
                         default: reg_data = set_rd_a;
                     endcase
 

@@ -1,8 +1,8 @@
 // Parameter loader. A command runs when its sequence number differs from the last one
 // completed, and only once swap done is set, so no candidate stamped with the bank it
-// writes can still be in flight. It reads the 332 words of the set in the order of
-// param_map.hex and writes each assembled field into one bank of both lanes, or of its own
-// threshold and calibration registers. The done sequence is published only once the last
+// writes can still be in flight. It reads the 356 used words of the set in the order of
+// param_map.hex and writes each assembled field into one bank of both lanes, of its own
+// threshold and calibration registers, or of the pile-up pedestal tables. The done sequence is published only once the last
 // write has landed in the lanes' LUT RAMs. A reset aborts a load, which then runs again;
 // loaded parameters and the done sequence survive it. Only the board reset (power-up and
 // SYSRESET*) clears the done sequence, together with the command's sequence number. A swap
@@ -38,6 +38,13 @@ module param_loader #(
     output wire [95:0] thr_flat,
     output wire [71:0] cal_flat,
 
+    // pedestal word 3 bin + group of a bank
+    output reg         ped_we,
+    output reg         ped_bank,
+    output reg  [2:0]  ped_bin,
+    output reg  [1:0]  ped_group,
+    output reg  [15:0] ped_data,
+
     // status
     output reg  [3:0]  load_done_seq,
     output wire        load_busy,
@@ -47,12 +54,18 @@ module param_loader #(
 
     localparam [6:0] FIELD_THR = 7'd85;
     localparam [6:0] FIELD_CAL = 7'd88;
-    localparam SWAP_CROSSINGS = 4'd8;
+    // pedestal fields are 96 + 4 bin + group
+    localparam [1:0] FIELD_PED = 2'b11;
+
+    // The pile-up unit samples the bank two crossing boundaries before the window
+    // cutter stamps it, and the stamp is in use for eight more: six in the lane and two
+    // in the calibration.
+    localparam SWAP_CROSSINGS = 4'd10;
 
     // A lane write passes its port register and its group's copy before the LUT RAM.
     localparam LANE_WRITE_STAGES = 2;
 
-    // Swap done: the active bank unchanged for eight crossing boundaries
+    // Swap done: the active bank unchanged for ten crossing boundaries
     reg [3:0] stable;
 
     always @(posedge clk or posedge rst)
@@ -234,6 +247,20 @@ module param_loader #(
 
     always @(posedge clk)
         thr_cal_data <= assembled[15:0];
+
+    // Pedestal words, one word a write
+    always @(posedge clk or posedge rst)
+        if (rst)
+            ped_we <= 1'b0;
+        else
+            ped_we <= word_valid && last && field[6:5] == FIELD_PED;
+
+    always @(posedge clk) begin
+        ped_bank  <= target;
+        ped_bin   <= field[4:2];
+        ped_group <= field[1:0];
+        ped_data  <= assembled[15:0];
+    end
 
     reg [15:0] thr [0:5];
     reg [11:0] cal [0:5];

@@ -4,7 +4,9 @@
 // held crossing, so the codes in slot k belong to the crossing of the word of slot k-1.
 // They are decoded from the held registers and the current words, which both change
 // only at the end of a slot, so the codes hold for the whole slot. Tower A of link n is
-// tower 2n and tower B is 2n+1.
+// tower 2n and tower B is 2n+1. The held word and the current word each lose the
+// held crossing's pedestal on their way to the tower select, while the decode itself
+// works on the raw codes.
 module demux (
     input  wire         clk_a,
     input  wire         rst_a,
@@ -14,7 +16,11 @@ module demux (
     input  wire [359:0] word,
     input  wire [35:0]  ok,
 
+    // pedestals of the held crossing, x = 6 l + i at 4 x
+    input  wire [47:0]  pedestal,
+
     output wire [575:0] code,
+    output wire [71:0]  below,
     output wire [15:0]  parity_errors
 );
 
@@ -54,11 +60,29 @@ module demux (
             wire       take_held = ~a_word & b_alone;
             wire       new_b     = usable[n] & new_flag;
 
-            wire [7:0] tower_a = {8{take_new}} & held_code[8*n +: 8];
-            wire [7:0] tower_b = ({8{take_new & new_b}} & new_code) |
-                                 ({8{take_held}} & held_code[8*n +: 8]);
+            // Both towers of a link share one layer and eta row, so one pedestal
+            wire [11:0] value;
+            wire [1:0]  value_below;
+
+            pileup_subtract #(.N(2)) u_pileup (
+                .code     ({new_code, held_code[8*n +: 8]}),
+                .pedestal (pedestal[4*(n/3) +: 4]),
+                .value    (value),
+                .below    (value_below)
+            );
+
+            wire [7:0] held_value = {held_code[8*n+6 +: 2], value[0 +: 6]};
+            wire [7:0] new_value  = {new_code[7:6], value[6 +: 6]};
+
+            wire [7:0] tower_a = {8{take_new}} & held_value;
+            wire [7:0] tower_b = ({8{take_new & new_b}} & new_value) |
+                                 ({8{take_held}} & held_value);
 
             assign code[16*n +: 16] = {tower_b, tower_a};
+
+            // A below flag beside a zero code is harmless, since a zero is never kept
+            assign below[2*n]   = value_below[0];
+            assign below[2*n+1] = take_new & new_b ? value_below[1] : value_below[0];
 
             always @(posedge clk_a or posedge rst_a)
                 if (rst_a) begin

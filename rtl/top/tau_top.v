@@ -41,6 +41,12 @@ module tau_top (
     // Crossings from the playback and spy output to the output frame
     localparam       FRAME_DELAY = 11;
 
+    // Pile-up level and bin edges after SYSRESET*
+    `include "rtl/trig/pileup_defaults.vh"
+
+    localparam [41:0] PU_EDGES = {PU_EDGE7_DEFAULT, PU_EDGE6_DEFAULT, PU_EDGE5_DEFAULT, PU_EDGE4_DEFAULT,
+                                  PU_EDGE3_DEFAULT, PU_EDGE2_DEFAULT, PU_EDGE1_DEFAULT};
+
     // Clocks
 
     wire clk_b, clk_o, eclk_l, eclk_r, clk_ll, clk_lr, clk_a, c40_l, c40_a;
@@ -77,14 +83,14 @@ module tau_top (
 
     wire         rst_osc, rst_ll, rst_lr, rst_tx, rst_a, rst_b;
     wire [160:0] cfg_ll, cfg_lr;
-    wire [913:0] cfg_a;
+    wire [962:0] cfg_a;
     wire [14:0]  cfg_b;
     wire         cfg_valid_ll, cfg_valid_lr, cfg_valid_a;
     wire [540:0] stat_ll, stat_lr;
-    wire [68:0]  stat_a;
+    wire [77:0]  stat_a;
     wire [61:0]  stat_b;
     wire         div_phase_l, div_phase_r;
-    wire         xlast_cfg, xlast_spy, xlast_demux, xlast_seeds, xlast_readout;
+    wire         xlast_cfg, xlast_spy, xlast_demux, xlast_pileup, xlast_seeds, xlast_readout;
     wire [1:0]   xlast_rings;
 
     wire         b_run, b_start_t, b_start_done, b_restart, b_clk_div;
@@ -105,7 +111,10 @@ module tau_top (
     wire         xlast, traffic_a;
     wire [2:0]   phase_probe_l, phase_probe_a;
 
-    host_top u_host (
+    host_top #(
+        .PU_LEVEL (PU_LEVEL_DEFAULT),
+        .PU_EDGES (PU_EDGES)
+    ) u_host (
         .clk_osc        (clk_o),
         .rst_osc        (rst_osc),
         .ga_slot        (ga_slot),
@@ -334,6 +343,9 @@ module tau_top (
     wire [11:0]  start_crossing = cfg_a[906:895];
     wire         set_missing    = cfg_a[907];
     wire [5:0]   arrival_lag    = cfg_a[913:908];
+    wire         pileup_enable  = cfg_a[914];
+    wire [5:0]   pileup_level   = cfg_a[920:915];
+    wire [41:0]  pileup_edges   = cfg_a[962:921];
 
     // Crossings from the bunch crossing of a word to the ring slot that presents it.
     // The lag runs to the crossing of the ring write, which comes two crossings after
@@ -359,6 +371,7 @@ module tau_top (
     copy_reg u_xlast_cfg (.clk(clk_a), .d(xlast_next), .q(xlast_cfg));
     copy_reg u_xlast_spy (.clk(clk_a), .d(xlast_next), .q(xlast_spy));
     copy_reg u_xlast_demux (.clk(clk_a), .d(xlast_next), .q(xlast_demux));
+    copy_reg u_xlast_pileup (.clk(clk_a), .d(xlast_next), .q(xlast_pileup));
     copy_reg u_xlast_seeds (.clk(clk_a), .d(xlast_next), .q(xlast_seeds));
     copy_reg u_xlast_readout (.clk(clk_a), .d(xlast_next), .q(xlast_readout));
     copy_reg u_xlast_left (.clk(clk_a), .d(xlast_next), .q(xlast_rings[0]));
@@ -438,6 +451,8 @@ module tau_top (
     // Demultiplexer
 
     wire [575:0] code;
+    wire [71:0]  below;
+    wire [47:0]  pedestal;
     wire [15:0]  parity_errors;
 
     demux u_demux (
@@ -447,13 +462,46 @@ module tau_top (
         .xlast         (xlast_demux),
         .word          (word),
         .ok            (word_ok),
+        .pedestal      (pedestal),
         .code          (code),
+        .below         (below),
         .parity_errors (parity_errors)
+    );
+
+    // Pile-up level and pedestals, for the crossing that the demultiplexer gives next
+
+    wire         bank;
+    wire         crossing_bank;
+    wire [5:0]   crossing_level;
+    wire [2:0]   crossing_bin;
+    wire         ped_we, ped_bank;
+    wire [2:0]   ped_bin;
+    wire [1:0]   ped_group;
+    wire [15:0]  ped_data;
+
+    pileup_level u_pileup (
+        .clk            (clk_a),
+        .rst            (rst_a),
+        .xlast          (xlast_pileup),
+        .word           (word),
+        .ok             (word_ok),
+        .enable         (pileup_enable),
+        .level          (pileup_level),
+        .edges          (pileup_edges),
+        .bank           (bank),
+        .ped_we         (ped_we),
+        .ped_bank       (ped_bank),
+        .ped_bin        (ped_bin),
+        .ped_group      (ped_group),
+        .ped_data       (ped_data),
+        .pedestal       (pedestal),
+        .crossing_bank  (crossing_bank),
+        .crossing_level (crossing_level),
+        .crossing_bin   (crossing_bin)
     );
 
     // Seeds and windows
 
-    wire         bank;
     wire         win0_valid, win1_valid, win_overflow;
     wire [3:0]   win0_bank, win1_bank;
     wire [3:0]   win0_pos, win1_pos;
@@ -466,8 +514,9 @@ module tau_top (
         .xlast        (xlast_seeds),
         .tower_thr    (tower_thr),
         .seed_thr     (seed_thr),
-        .bank         (bank),
         .code         (code),
+        .below        (below),
+        .bank         (crossing_bank),
         .win0_valid   (win0_valid),
         .win0_pos     (win0_pos),
         .win0_bank    (win0_bank),
@@ -534,6 +583,11 @@ module tau_top (
         .pw_data       (pw_data),
         .thr_flat      (thr_flat),
         .cal_flat      (cal_flat),
+        .ped_we        (ped_we),
+        .ped_bank      (ped_bank),
+        .ped_bin       (ped_bin),
+        .ped_group     (ped_group),
+        .ped_data      (ped_data),
         .load_done_seq (load_done_seq),
         .load_busy     (load_busy),
         .swap_done     (swap_done),
@@ -748,7 +802,7 @@ module tau_top (
         else if (xlast_spy && arun && spy_mode != 2'd0 && !spy_done && xnum_a == start_crossing)
             spy_bcn <= spy_bcn_now;
 
-    assign stat_a = {spy_bcn, arun, spy_done, overflows, load_busy, load_done_seq, bank, swap_done,
+    assign stat_a = {crossing_bin, crossing_level, spy_bcn, arun, spy_done, overflows, load_busy, load_done_seq, bank, swap_done,
                      parity_errors, tag_errors};
 
 endmodule

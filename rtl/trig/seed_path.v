@@ -4,6 +4,8 @@
 // codes and their kept flags load from its last. Two slots always hold five cycles. The
 // entry register, the layer sums, the compares and the ranks take four, and the window
 // registers load in the fifth, at the end of slot k+1, with exactly the data of slot k.
+// The bank comes with the codes, as sampled for their crossing's pedestals, and is
+// carried to the windows' bank stamps.
 module seed_path (
     input  wire              clk,
     input  wire              rst,
@@ -12,10 +14,11 @@ module seed_path (
     // configuration
     input  wire [72*12-1:0]  tower_thr,
     input  wire [14:0]       seed_thr,
-    input  wire              bank,
 
-    // codes from the demultiplexer, slot k
+    // codes, below flags and bank of one crossing, slot k
     input  wire [72*8-1:0]   code,
+    input  wire [71:0]       below,
+    input  wire              bank,
 
     // windows, slot k+2
     output wire              win0_valid,
@@ -42,6 +45,7 @@ module seed_path (
         .clk         (clk),
         .xlast       (xlast),
         .code        (code),
+        .below       (below),
         .thr         (tower_thr),
         .linear      (linear),
         .kept        (kept),
@@ -69,6 +73,15 @@ module seed_path (
         .pair_winner (pair_winner)
     );
 
+    // Bank of the crossing, for the stamps at the end of slot k+1
+    reg bank_held;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            bank_held <= 1'b0;
+        else if (xlast)
+            bank_held <= bank;
+
     // Stages 2 to 5
     window_cutter u_windows (
         .clk          (clk),
@@ -82,7 +95,7 @@ module seed_path (
         .maxima       (maxima),
         .winner       (winner),
         .pair_winner  (pair_winner),
-        .bank         (bank),
+        .bank         (bank_held),
         .win0_valid   (win0_valid),
         .win0_pos     (win0_pos),
         .win0_bank    (win0_bank),

@@ -1,4 +1,5 @@
-// Tower energies from 6+2 codes, each kept only above its own threshold. The codes
+// Tower energies from 6+2 codes, each kept only above its own threshold and only when
+// the pedestal subtraction left it at or above zero. The codes and their below flags
 // are registered on entry, so the path from the rings through the demultiplexer ends
 // here, and the energies are left combinational for the layer sums and the shift ORs
 // of the next stage. The layer sums clear the towers that were not kept inside their
@@ -10,6 +11,7 @@ module tower_builder (
     input  wire              clk,
     input  wire              xlast,
     input  wire [72*8-1:0]   code,
+    input  wire [71:0]       below,
     input  wire [72*12-1:0]  thr,
     output wire [72*12-1:0]  linear,
     output wire [71:0]       kept,
@@ -22,19 +24,23 @@ module tower_builder (
 
     // Input register
     reg [72*8-1:0] code_q;
+    reg [71:0]     below_q;
 
-    always @(posedge clk)
-        code_q <= code;
+    always @(posedge clk) begin
+        code_q  <= code;
+        below_q <= below;
+    end
 
     generate
         for (t = 0; t < 72; t = t + 1) begin : tower
             wire [7:0]  tower_code = code_q[8*t +: 8];
             wire [11:0] value      = {6'd0, tower_code[5:0]} << {tower_code[7:6], 1'b0};
 
-            seed_compare #(.W(12), .STRICT(1)) u_kept (
-                .a      (value),
-                .b      (thr[12*t +: 12]),
-                .result (kept[t])
+            tower_compare #(.W(12)) u_kept (
+                .value (value),
+                .thr   (thr[12*t +: 12]),
+                .below (below_q[t]),
+                .kept  (kept[t])
             );
 
             assign linear[12*t +: 12]    = value;

@@ -57,7 +57,7 @@ module tb_host;
     // Domain ends
     wire         rst_osc, rst_ll, rst_lr, rst_tx, rst_a, rst_b;
     wire [160:0] cfg_ll, cfg_lr;
-    wire [913:0] cfg_a;
+    wire [962:0] cfg_a;
     wire [14:0]  cfg_b;
     wire         cfg_valid_ll, cfg_valid_lr, cfg_valid_a, cfg_valid_b;
     reg  [540:0] stat_ll, stat_lr;
@@ -416,7 +416,7 @@ module tb_host;
     integer     last_write = -1000;
     integer     osc_cycle = 0;
     reg [160:0] ll_before, lr_before;
-    reg [913:0] a_before;
+    reg [962:0] a_before;
     reg [14:0]  b_before;
     reg [3:0]   flight_before;
 

@@ -3,7 +3,7 @@ ROOT  := ../../..
 BUILD ?= build/link
 OUT   := $(ROOT)/$(BUILD)/sim
 RTL   := $(addprefix $(ROOT)/rtl/common/,sync_bit.v copy_reg.v reset_sync.v hold_delay.v) \
-         $(wildcard $(ROOT)/rtl/link/*.v)
+         $(wildcard $(ROOT)/rtl/link/*.v) $(ROOT)/rtl/trig/pileup_subtract.v
 TIME  := $(ROOT)/rtl/trig/array_timebase.v
 ECP5  := $(shell yosys-config --datdir)/ecp5
 CELLS := $(addprefix $(ROOT)/sim/cells/,DELAYF.v IDDRX2F.v CLKDIVF.v ECLKSYNCB.v) \

@@ -1,5 +1,6 @@
 // Demultiplexer testbench: every multiplexing case on every link, parity errors and
-// words without ok, against an encoder and a decoder written from the format tables
+// words without ok, against an encoder and a decoder written from the format tables,
+// with pedestals subtracted from the decoded towers
 `timescale 1ns / 1ps
 
 module tb_demux;
@@ -25,6 +26,7 @@ module tb_demux;
     reg       sent_ok [0:CROSSINGS-1][0:35];
     reg [7:0] want_a  [0:CROSSINGS-1][0:35];
     reg [7:0] want_b  [0:CROSSINGS-1][0:35];
+    reg [3:0] ped     [0:CROSSINGS-1][0:11];
     integer   parity_planted = 0;
 
     integer seed = 11;
@@ -114,6 +116,36 @@ module tb_demux;
         end
     endtask
 
+    // Pedestals: none in every third crossing, otherwise any value per layer and row
+    task make_pedestals;
+        integer x;
+        begin
+            for (n = 0; n < CROSSINGS; n = n + 1)
+                for (x = 0; x < 12; x = x + 1)
+                    ped[n][x] = (n % 3 == 0) ? 4'd0 : $random(seed) & 4'hF;
+        end
+    endtask
+
+    // A tower after its pedestal, as the tower builder sees it: zero when the
+    // subtraction leaves nothing, whatever the code beside the flag
+    function [7:0] effective;
+        input [7:0] c;
+        input       below;
+        begin
+            effective = (below || c[5:0] == 6'd0) ? 8'd0 : c;
+        end
+    endfunction
+
+    function [8:0] subtract;
+        input [7:0] c;
+        input [3:0] p;
+        reg   [6:0] m;
+        begin
+            m = {1'b0, c[5:0]} - {3'd0, (c[7:6] == 2'd0) ? p : 4'd0};
+            subtract = {m[6], c[7:6], m[5:0]};
+        end
+    endfunction
+
     // Decoder from the format's table, on the words as received
     task decode;
         reg       was_a, usable, flag, next_usable, next_flag;
@@ -147,12 +179,15 @@ module tb_demux;
     // Device under test
     reg  [359:0] word = 360'd0;
     reg  [35:0]  ok = 36'd0;
+    reg  [47:0]  pedestal = 48'd0;
     wire [575:0] code;
+    wire [71:0]  below;
     wire [15:0]  parity_errors;
 
     demux dut (
         .clk_a(clk), .rst_a(rst), .arun(arun), .xlast(xlast),
-        .word(word), .ok(ok), .code(code), .parity_errors(parity_errors)
+        .word(word), .ok(ok), .pedestal(pedestal), .code(code), .below(below),
+        .parity_errors(parity_errors)
     );
 
     integer errors = 0, checks = 0;
@@ -171,31 +206,49 @@ module tb_demux;
     endtask
 
     // Words change at the edge that ends a slot, as the ring outputs do. The codes in
-    // slot j + 1 are the towers of the word presented in slot j.
+    // slot j + 1 are the towers of the word presented in slot j, and the pedestals of
+    // crossing j come with them.
     integer slot = -1;
-    integer crossing, lossless = 0;
+    integer crossing, lossless = 0, subtracted = 0, cleared = 0;
     reg [575:0] code_at_start;
+    reg [71:0]  below_at_start;
+    reg [8:0]   sub_a, sub_b;
 
     always @(posedge clk)
         if (arun) begin
             if (slot >= 1 && slot < CROSSINGS) begin
-                if (aph == 3'd0 || aph == 3'd3)
-                    code_at_start = code;
-                else
-                    check(code == code_at_start, "codes hold for the whole slot");
+                if (aph == 3'd0 || aph == 3'd3) begin
+                    code_at_start  = code;
+                    below_at_start = below;
+                end else
+                    check(code == code_at_start && below == below_at_start, "codes hold for the whole slot");
                 if (xlast) begin
                     crossing = slot - 1;
                     for (l = 0; l < 36; l = l + 1) begin
-                        check(code[16*l +: 8] == want_a[crossing][l], "tower A");
-                        check(code[16*l + 8 +: 8] == want_b[crossing][l], "tower B");
-                        if (code[16*l +: 8] == tower_a[crossing][l] &&
-                            code[16*l + 8 +: 8] == tower_b[crossing][l])
-                            lossless = lossless + 1;
+                        sub_a = subtract(want_a[crossing][l], ped[crossing][l / 3]);
+                        sub_b = subtract(want_b[crossing][l], ped[crossing][l / 3]);
+                        check(effective(code[16*l +: 8], below[2*l]) == effective(sub_a[7:0], sub_a[8]),
+                              "tower A");
+                        check(effective(code[16*l + 8 +: 8], below[2*l+1]) == effective(sub_b[7:0], sub_b[8]),
+                              "tower B");
+                        if (ped[crossing][l / 3] == 4'd0) begin
+                            check(code[16*l +: 16] == {want_b[crossing][l], want_a[crossing][l]} &&
+                                  below[2*l +: 2] == 2'd0, "towers without a pedestal");
+                            if (code[16*l +: 8] == tower_a[crossing][l] &&
+                                code[16*l + 8 +: 8] == tower_b[crossing][l])
+                                lossless = lossless + 1;
+                        end
+                        if (want_a[crossing][l] != 8'd0 && want_a[crossing][l] != sub_a[7:0])
+                            subtracted = subtracted + 1;
+                        if (want_a[crossing][l] != 8'd0 && sub_a[8])
+                            cleared = cleared + 1;
                     end
                 end
             end
             if (xlast) begin
                 slot = slot + 1;
+                for (l = 0; l < 12; l = l + 1)
+                    pedestal[4*l +: 4] <= (slot >= 1 && slot <= CROSSINGS) ? ped[slot-1][l] : 4'd0;
                 for (l = 0; l < 36; l = l + 1) begin
                     word[10*l +: 10] <= (slot < CROSSINGS) ? sent[slot][l] : 10'd0;
                     ok[l]            <= (slot < CROSSINGS) ? sent_ok[slot][l] : 1'b0;
@@ -207,6 +260,7 @@ module tb_demux;
 
     initial begin
         make_towers;
+        make_pedestals;
         encode;
 
         // the decoder gives back every tower while nothing is spoiled
@@ -230,7 +284,9 @@ module tb_demux;
 
         wait (slot == CROSSINGS + 1);
         repeat (4) @(posedge clk);
-        $display("%0d tower pairs decoded equal to the towers sent", lossless);
+        $display("%0d tower pairs decoded equal to the towers sent without a pedestal", lossless);
+        $display("%0d A towers changed by their pedestal, %0d of them below it", subtracted, cleared);
+        check(subtracted > 1000 && cleared > 100, "pedestals changed towers and cleared some");
         $display("parity errors counted %0d, planted %0d", parity_errors, parity_planted);
         check(parity_errors == parity_planted, "parity errors counted");
 

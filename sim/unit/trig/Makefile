@@ -12,8 +12,9 @@ BB     := $(ECP5)/cells_bb.v
 CELLS_SIM := $(ECP5)/cells_sim.v
 SEED_IVL  := $(IVL) -DNO_INCLUDES -I$(ECP5)
 
-SEED_RTL  := $(ROOT)/rtl/common/copy_reg.v $(addprefix $(RTL)/,seed_path.v tower_builder.v seed_finder.v seed_add.v seed_compare.v \
-             group_winner.v window_cutter.v window_slice.v)
+SEED_RTL  := $(ROOT)/rtl/common/copy_reg.v $(addprefix $(RTL)/,seed_path.v tower_builder.v tower_compare.v seed_finder.v \
+             seed_add.v seed_compare.v group_winner.v window_cutter.v window_slice.v)
+PILEUP_RTL := $(addprefix $(RTL)/,pileup_level.v pileup_hits.v pileup_subtract.v)
 CALIB_RTL := $(RTL)/calib_frame.v $(RTL)/cal_mult.v $(CELLS)/MULT18X18D.v
 OUT_RTL   := $(RTL)/array_timebase.v $(RTL)/out_ring.v $(RTL)/out_tx.v \
              $(ROOT)/rtl/common/sync_bit.v $(CELLS)/ODDRX2F.v
@@ -22,15 +23,17 @@ OUT_RTL   := $(RTL)/array_timebase.v $(RTL)/out_ring.v $(RTL)/out_tx.v \
 PHASES := 0:0:0 0:0:1 -12000:-12000:0 -12000:12000:1 12000:-12000:0 12000:12000:1 \
           -12000:0:1 12000:0:0 7300:-3100:1 -4900:8800:0 2500:-9600:1 -9100:4400:0
 
-.PHONY: run lint seed calib out delay negative ooc ooc-seed ooc-demux ooc-calib clean
+.PHONY: run lint seed pileup calib out delay negative ooc ooc-seed ooc-demux ooc-calib clean
 
-run: lint seed calib out delay negative
+run: lint seed pileup calib out delay negative
 	@echo "trig unit tests: all passed"
 
 lint:
 	@test -s "$(BB)" || { echo "lint: yosys ECP5 cell library not found"; exit 1; }
 	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-MODDUP --top-module seed_path -I$(ECP5) lint.vlt \
 	  $(CELLS_SIM) $(SEED_RTL)
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-MODDUP --top-module pileup_level -I$(ECP5) lint.vlt \
+	  $(CELLS_SIM) $(PILEUP_RTL) $(RTL)/seed_compare.v
 	verilator --lint-only -Wall --top-module calib_frame lint.vlt $(BB) $(RTL)/calib_frame.v $(RTL)/cal_mult.v
 	verilator --lint-only -Wall --top-module out_tx lint.vlt $(BB) $(RTL)/out_tx.v
 	verilator --lint-only -Wall --top-module out_ring $(RTL)/out_ring.v $(ROOT)/rtl/common/sync_bit.v
@@ -42,10 +45,20 @@ MODEL := $(wildcard $(ROOT)/model/tau_model/*.py)
 $(OUT)/seed/count.txt: gen_vectors.py $(MODEL)
 	$(PYTHON) gen_vectors.py seed $(OUT)/seed
 
+$(OUT)/pileup/count.txt: gen_vectors.py $(MODEL)
+	$(PYTHON) gen_vectors.py pileup $(OUT)/pileup
+
 $(OUT)/calib/count.txt: gen_vectors.py $(MODEL)
 	$(PYTHON) gen_vectors.py calib $(OUT)/calib
 
 $(OUT)/seed_path_tb: seed_path_tb.v $(SEED_RTL)
+	@mkdir -p $(OUT)
+	$(SEED_IVL) -o $@ $^ $(CELLS_SIM)
+
+# the demultiplexer with the pile-up level, as tau_top connects them
+PILEUP_TB_RTL := $(ROOT)/rtl/link/demux.v $(ROOT)/rtl/link/link_count.v $(PILEUP_RTL) $(RTL)/seed_compare.v
+
+$(OUT)/pileup_tb: pileup_tb.v $(PILEUP_TB_RTL)
 	@mkdir -p $(OUT)
 	$(SEED_IVL) -o $@ $^ $(CELLS_SIM)
 
@@ -65,6 +78,11 @@ seed: $(OUT)/seed_path_tb $(OUT)/seed/count.txt
 	cat $(OUT)/seed/coverage.txt
 	vvp -n $(OUT)/seed_path_tb +dir=$(OUT)/seed +n=$$(cat $(OUT)/seed/count.txt) | tee $(OUT)/seed.log
 	grep -q "seed_path_tb: [1-9][0-9]* passed, 0 failed" $(OUT)/seed.log
+
+pileup: $(OUT)/pileup_tb $(OUT)/pileup/count.txt
+	cat $(OUT)/pileup/coverage.txt
+	vvp -n $(OUT)/pileup_tb +dir=$(OUT)/pileup +n=$$(cat $(OUT)/pileup/count.txt) | tee $(OUT)/pileup.log
+	grep -q "pileup_tb: [1-9][0-9]* passed, 0 failed" $(OUT)/pileup.log
 
 calib: $(OUT)/calib_frame_tb $(OUT)/calib/count.txt
 	vvp -n $(OUT)/calib_frame_tb +dir=$(OUT)/calib +n=$$(cat $(OUT)/calib/count.txt) | tee $(OUT)/calib.log
@@ -90,9 +108,11 @@ delay: $(OUT)/slot_delay_tb
 
 # Each testbench must fail on a bad input: one corrupted expected window, one corrupted
 # expected frame, a ring read one crossing late, window bank copies left out of the
-# reset, slices that ignore the tower thresholds, layer sums that ignore them, and a
-# ring read tag registered from the crossing before.
-negative: $(OUT)/seed_path_tb $(OUT)/calib_frame_tb $(OUT)/seed/count.txt $(OUT)/calib/count.txt
+# reset, slices that ignore the tower thresholds, layer sums that ignore them, a ring
+# read tag registered from the crossing before, a kept compare that ignores the below
+# flag, and bin edges compared with > instead of >=.
+negative: $(OUT)/seed_path_tb $(OUT)/calib_frame_tb $(OUT)/seed/count.txt $(OUT)/calib/count.txt \
+          $(OUT)/pileup/count.txt
 	rm -rf $(OUT)/bad_seed $(OUT)/bad_calib
 	cp -r $(OUT)/seed $(OUT)/bad_seed
 	cp -r $(OUT)/calib $(OUT)/bad_calib
@@ -132,6 +152,20 @@ negative: $(OUT)/seed_path_tb $(OUT)/calib_frame_tb $(OUT)/seed/count.txt $(OUT)
 	$(IVL) -o $(OUT)/bad_tag_tb out_path_tb.v $(filter-out %/out_ring.v,$(OUT_RTL)) $(OUT)/bad_rtl/out_ring.v
 	vvp -n $(OUT)/bad_tag_tb > $(OUT)/bad_tag.log 2>&1 || true
 	grep -q "^ERROR: .*read tag registered from another crossing" $(OUT)/bad_tag.log
+	sed "s/localparam \[15:0\]  TOP   = 16'hE1E1;/localparam [15:0]  TOP   = 16'hA5A5;/" $(RTL)/tower_compare.v \
+	  > $(OUT)/bad_rtl/tower_compare.v
+	! cmp -s $(RTL)/tower_compare.v $(OUT)/bad_rtl/tower_compare.v
+	$(SEED_IVL) -o $(OUT)/bad_below_tb seed_path_tb.v $(filter-out %/tower_compare.v,$(SEED_RTL)) \
+	  $(OUT)/bad_rtl/tower_compare.v $(CELLS_SIM)
+	! vvp -n $(OUT)/bad_below_tb +dir=$(OUT)/seed +n=$$(cat $(OUT)/seed/count.txt) > $(OUT)/bad_below.log 2>&1
+	grep -q "seed_path_tb: [0-9]* passed, [1-9][0-9]* failed" $(OUT)/bad_below.log
+	sed 's/seed_compare #(.W(6), .STRICT(0)) u_compare/seed_compare #(.W(6), .STRICT(1)) u_compare/' \
+	  $(RTL)/pileup_level.v > $(OUT)/bad_rtl/pileup_level.v
+	! cmp -s $(RTL)/pileup_level.v $(OUT)/bad_rtl/pileup_level.v
+	$(SEED_IVL) -o $(OUT)/bad_edge_tb pileup_tb.v $(filter-out %/pileup_level.v,$(PILEUP_TB_RTL)) \
+	  $(OUT)/bad_rtl/pileup_level.v $(CELLS_SIM)
+	! vvp -n $(OUT)/bad_edge_tb +dir=$(OUT)/pileup +n=$$(cat $(OUT)/pileup/count.txt) > $(OUT)/bad_edge.log 2>&1
+	grep -q "pileup_tb: [0-9]* passed, [1-9][0-9]* failed" $(OUT)/bad_edge.log
 	@echo "negative: every testbench failed on its bad input"
 
 # Out-of-context place and route at 133 MHz, a third above the array clock. This takes
@@ -145,6 +179,9 @@ PNR     := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --fr
 # limited by the cycle of 2x2 sums and compares. The placer's default timing weight
 # leaves it further short.
 PNR_SEED := $(PNR) --placer-heap-timingweight 40 --tmg-ripup
+# The seed path with the demultiplexer and the pile-up level is placed and routed as the
+# full design is (make pnr)
+PNR_FULL := $(PNR) --placer static --router router1
 
 ooc: ooc-seed ooc-demux ooc-calib
 
@@ -157,14 +194,16 @@ ooc-seed:
 	  > $(OOC)/seed_path.nextpnr.log 2>&1
 	$(PYTHON) ooc_check.py $(OOC)/seed_path.report.json --mhz $(OOC_MHZ) --dsp 0
 
-# The seed path behind the demultiplexer, with registers standing in for the ring words
+# The seed path behind the demultiplexer and the pile-up level, with registers standing
+# in for the ring words, the configuration and the loader
 ooc-demux:
 	@mkdir -p $(OOC)
 	rm -f $(OOC)/seed_demux.json $(OOC)/seed_demux.report.json
 	yosys -q -l $(OOC)/seed_demux.yosys.log -p "read_verilog -DSYNTHESIS seed_demux_ooc.v \
-	  $(ROOT)/rtl/link/demux.v $(ROOT)/rtl/link/link_count.v $(SEED_RTL); \
-	  synth_ecp5 -nodsp -nowidelut -top seed_demux_ooc -json $(OOC)/seed_demux.json"
-	-$(PNR_SEED) --json $(OOC)/seed_demux.json --report $(OOC)/seed_demux.report.json \
+	  $(ROOT)/rtl/link/demux.v $(ROOT)/rtl/link/link_count.v $(SEED_RTL) $(PILEUP_RTL); \
+	  synth_ecp5 -nodsp -nowidelut -top seed_demux_ooc -json $(OOC)/seed_demux.json; \
+	  tee -q -o $(OOC)/seed_demux.stat stat"
+	-$(PNR_FULL) --json $(OOC)/seed_demux.json --report $(OOC)/seed_demux.report.json \
 	  > $(OOC)/seed_demux.nextpnr.log 2>&1
 	$(PYTHON) ooc_check.py $(OOC)/seed_demux.report.json --mhz $(OOC_MHZ) --dsp 0
 

@@ -9,7 +9,9 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from tau_model import codes, frames, network, seeds  # noqa: E402
+from tau_model import codes, frames, network, pileup, seeds  # noqa: E402
+from tau_model.board import decode_links, encode_links  # noqa: E402
+from tau_model.params import pack_pedestals  # noqa: E402
 from tau_model.events import EventGenerator  # noqa: E402
 from tau_model.params import ParameterSet  # noqa: E402
 
@@ -35,9 +37,9 @@ def pack(fields):
 
 # Seed path
 
-def energy_of(code_row, thresholds):
+def energy_of(code_row, thresholds, below=0):
     e = codes.decode_energy(np.asarray(code_row, dtype=np.int64))
-    return np.where(e > thresholds, e, 0).reshape(2, 6, 6)
+    return np.where((e > thresholds) & (np.asarray(below) == 0), e, 0).reshape(2, 6, 6)
 
 
 def to_codes(energy):
@@ -51,11 +53,12 @@ def to_codes(energy):
 
 class SeedCase:
     def __init__(self):
-        self.rows = []  # (codes, tower thresholds, seed threshold)
+        self.rows = []  # (codes, tower thresholds, seed threshold, below flags)
 
-    def add(self, code_row, tower_thr=None, seed_thr=0):
+    def add(self, code_row, tower_thr=None, seed_thr=0, below=None):
         tower_thr = np.zeros(72, dtype=np.int64) if tower_thr is None else tower_thr
-        self.rows.append((np.asarray(code_row, dtype=np.int64), np.asarray(tower_thr), int(seed_thr)))
+        below = np.zeros(72, dtype=np.int64) if below is None else np.asarray(below, dtype=np.int64)
+        self.rows.append((np.asarray(code_row, dtype=np.int64), np.asarray(tower_thr), int(seed_thr), below))
 
 
 def random_codes(rng, occupancy, max_scale=3):
@@ -158,6 +161,16 @@ def seed_cases(rng):
         thr = int(rng.choice(core)) - int(rng.integers(0, 2))
         case.add(code_row, seed_thr=max(0, min(thr, 32767)))
         case.add(np.roll(code_row, 7), seed_thr=max(0, min(thr, 32767)))
+
+    # towers below their pedestal: the demultiplexer flags only scale-0 codes, whose
+    # mantissa is then what the subtraction left, so any value
+    for _ in range(300):
+        code_row = random_codes(rng, rng.uniform(0.2, 0.9), max_scale=int(rng.integers(0, 4)))
+        below = ((code_row >> 6) == 0) & (rng.random(72) < rng.uniform(0.1, 0.8))
+        thr = None
+        if rng.random() < 0.3:
+            thr = rng.integers(0, 40, 72)
+        case.add(code_row, tower_thr=thr, below=below)
     return case
 
 
@@ -167,8 +180,8 @@ def seed_expect(case):
     def count(name):
         coverage[name] = coverage.get(name, 0) + 1
 
-    for code_row, tower_thr, seed_thr in case.rows:
-        E = energy_of(code_row, tower_thr)
+    for code_row, tower_thr, seed_thr, below in case.rows:
+        E = energy_of(code_row, tower_thr, below)
         found, overflow = seeds.find_seeds(E, seed_thr)
         S = seeds.sums2x2(E)
         fields = [(int(overflow), 1)]
@@ -218,13 +231,16 @@ def seed_expect(case):
             count("tower at its threshold")
         if np.any(e_raw == tower_thr + 1):
             count("tower one above its threshold")
+        if np.any((below != 0) & (e_raw > tower_thr)):
+            count("tower above its threshold but below its pedestal")
     return expect, coverage
 
 
 SEED_NEEDS = ([f"equal neighbour {k}" for k in range(8)] + [f"shift {s}" for s in range(7)] +
               ["plateau with a maximum", "equal top-two sums", "equal sums at the top-two cut",
                "overflow", "four maxima", "tower at its threshold", "tower one above its threshold",
-               "sum at seed threshold", "sum one above seed threshold"] +
+               "sum at seed threshold", "sum one above seed threshold",
+               "tower above its threshold but below its pedestal"] +
               [f"first at {p}" for p in range(9)] +
               # position 4 neighbours every other seed, so it is never second
               [f"second at {p}" for p in range(9) if p != 4] +
@@ -246,13 +262,16 @@ def write_seed(folder, rng):
         if a[2] != b[2] or not np.array_equal(a[1], b[1]):
             check[k] = 0
     with open(os.path.join(folder, "codes.hex"), "w") as f:
-        for code_row, _, _ in case.rows:
+        for code_row, _, _, _ in case.rows:
             f.write(hexline(pack((int(c), 8) for c in reversed(code_row)), 576) + "\n")
+    with open(os.path.join(folder, "below.hex"), "w") as f:
+        for _, _, _, below in case.rows:
+            f.write(hexline(pack((int(v), 1) for v in reversed(below)), 72) + "\n")
     with open(os.path.join(folder, "tower_thr.hex"), "w") as f:
-        for _, thr, _ in case.rows:
+        for _, thr, _, _ in case.rows:
             f.write(hexline(pack((int(v), 12) for v in reversed(thr)), 864) + "\n")
     with open(os.path.join(folder, "misc.hex"), "w") as f:
-        for k, (_, _, seed_thr) in enumerate(case.rows):
+        for k, (_, _, seed_thr, _) in enumerate(case.rows):
             f.write(hexline(pack([(check[k], 1), (bank[k], 1), (seed_thr, 15)]), 17) + "\n")
     with open(os.path.join(folder, "expect.hex"), "w") as f:
         for word in expect:
@@ -360,6 +379,83 @@ def write_calib(folder, rng):
     return n
 
 
+# Demultiplexer and pile-up level
+
+def pileup_rows(rng, n):
+    """Words, ok flags and per-crossing settings (level, edges, enable, bank)."""
+    towers = np.zeros((n, 72), dtype=np.int64)
+    for k in range(n):
+        occupancy = rng.choice([0.02, 0.1, 0.3, 0.6])
+        max_scale = int(rng.choice([0, 0, 1, 3]))
+        towers[k] = random_codes(rng, occupancy, max_scale)
+    # the upstream peak finder never sends a tower twice running
+    for k in range(1, n):
+        towers[k][towers[k - 1] != 0] = 0
+    words = encode_links(towers)
+    ok = np.ones(words.shape, dtype=bool)
+    spoil = rng.random(words.shape) < 0.01
+    words[spoil] ^= 1 << rng.integers(0, 10, words.shape)[spoil]
+    ok[rng.random(words.shape) < 0.01] = False
+    settings = []
+    for k in range(n):
+        if k % 60 == 0:
+            word_level = int(rng.integers(0, 64)) if rng.random() < 0.3 else int(rng.integers(0, 6))
+            edges = sorted(rng.integers(0, 37, 7)) if rng.random() < 0.7 else list(rng.integers(0, 64, 7))
+            if rng.random() < 0.2:
+                edges = [0] * 7 if rng.random() < 0.5 else [63] * 7
+        enable = int(rng.random() < 0.8)
+        bank = int(rng.integers(0, 2))
+        settings.append((word_level, [int(e) for e in edges], enable, bank))
+    return words, ok, settings
+
+
+def write_pileup(folder, rng):
+    n = 1500
+    words, ok, settings = pileup_rows(rng, n + 1)
+    tables = rng.integers(0, 16, (2, 8, 2, 6))
+    tables[0, 0] = 0
+    tables[1, 7] = 15
+    raw, _ = decode_links(words, ok)
+    with open(os.path.join(folder, "table.hex"), "w") as f:
+        for bank in range(2):
+            for w, value in enumerate(pack_pedestals(tables[bank])):
+                f.write(hexline(pack([(bank, 1), (w // 3, 3), (w % 3, 2), (int(value), 16)]), 22) + "\n")
+    with open(os.path.join(folder, "words.hex"), "w") as f:
+        for k in range(n):
+            word_level, edges, enable, bank = settings[k]
+            fields = [(bank, 1), (enable, 1), (word_level, 6)] + [(e, 6) for e in reversed(edges)]
+            fields += [(int(v), 1) for v in reversed(ok[k])] + [(int(v), 10) for v in reversed(words[k])]
+            f.write(hexline(pack(fields), 8 + 42 + 36 + 360) + "\n")
+    coverage = {}
+    with open(os.path.join(folder, "expect.hex"), "w") as f:
+        for k in range(n):
+            word_level, edges, enable, bank = settings[k]
+            count = int(pileup.level(words[k], ok[k], word_level))
+            b = int(pileup.level_bin(count, edges))
+            ped = tables[bank][b] if enable else np.zeros((2, 6), dtype=np.int64)
+            flat = ped[pileup.TOWER_LAYER, pileup.TOWER_ROW]
+            sub = pileup.subtract(raw[k], flat)
+            for name, hit in (("bin 0", b == 0), ("bin 7", b == 7), ("middle bin", 0 < b < 7),
+                              ("level at an edge", count in edges), ("level one below an edge", count + 1 in edges),
+                              ("subtraction off", not enable),
+                              ("tower cleared", np.any((raw[k] != 0) & (sub == 0))),
+                              ("tower reduced", np.any((sub != 0) & (sub != raw[k]))),
+                              ("scale above 0 kept", np.any((raw[k] >> 6 != 0) & (flat > 0)))):
+                coverage[name] = coverage.get(name, 0) + int(bool(hit))
+            fields = [(bank, 1), (b, 3), (count, 6)] + [(int(v), 4) for v in reversed(ped.reshape(12))]
+            fields += [(int(v), 8) for v in reversed(sub)]
+            f.write(hexline(pack(fields), 10 + 48 + 576) + "\n")
+    missing = [name for name, hits in coverage.items() if hits < 3]
+    if missing or len(coverage) < 9:
+        sys.exit(f"gen_vectors: pile-up cases do not cover {missing}")
+    with open(os.path.join(folder, "count.txt"), "w") as f:
+        f.write(f"{n}\n")
+    with open(os.path.join(folder, "coverage.txt"), "w") as f:
+        for name, hits in coverage.items():
+            f.write(f"{name}: {hits}\n")
+    return n
+
+
 def corrupt(path, every):
     """Flip the lowest bit of every so many expected words, for the negative runs."""
     with open(path) as f:
@@ -373,9 +469,11 @@ def corrupt(path, every):
 
 def main():
     ap = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    ap.add_argument("kind", choices=["seed", "calib", "corrupt"],
+    ap.add_argument("kind", choices=["seed", "calib", "pileup", "corrupt"],
                     help="seed: codes, thresholds and expected windows of seed_path; "
                          "calib: lane results, parameters and expected frames of calib_frame; "
+                         "pileup: link words, settings and expected towers, level and bin of the "
+                         "demultiplexer with the pile-up level; "
                          "corrupt: spoil an expected file for a negative run")
     ap.add_argument("folder", help="output folder, or the file to corrupt")
     ap.add_argument("--seed", type=int, default=1)
@@ -386,7 +484,7 @@ def main():
         return
     os.makedirs(args.folder, exist_ok=True)
     rng = np.random.default_rng(args.seed)
-    n = (write_seed if args.kind == "seed" else write_calib)(args.folder, rng)
+    n = {"seed": write_seed, "calib": write_calib, "pileup": write_pileup}[args.kind](args.folder, rng)
     print(f"{args.kind}: {n} crossings in {args.folder}")
 
 

@@ -6,6 +6,7 @@ module seed_path_tb;
     parameter MAXN = 4096;
 
     reg [575:0] codes     [0:MAXN-1];
+    reg [71:0]  belows    [0:MAXN-1];
     reg [863:0] tower_thr [0:MAXN-1];
     reg [16:0]  misc      [0:MAXN-1];
     reg [400:0] expected    [0:MAXN-1];
@@ -29,6 +30,7 @@ module seed_path_tb;
     // Per-crossing inputs, changed at the end of a slot
     integer slot = -1;
     reg [575:0] code_in = 576'd0;
+    reg [71:0]  below_in = 72'd0;
     reg [863:0] thr_in = 864'd0;
     reg [14:0]  seed_thr_in = 15'd0;
     reg         bank_in = 1'b0;
@@ -38,12 +40,14 @@ module seed_path_tb;
             slot <= slot + 1;
             if (slot + 1 < n_cross) begin
                 code_in     <= codes[slot+1];
+                below_in    <= belows[slot+1];
                 thr_in      <= tower_thr[slot+1];
                 seed_thr_in <= misc[slot+1][14:0];
                 bank_in     <= misc[slot+1][15];
             end else begin
-                code_in <= 576'd0;
-                bank_in <= 1'b0;
+                code_in  <= 576'd0;
+                below_in <= 72'd0;
+                bank_in  <= 1'b0;
             end
         end
 
@@ -59,8 +63,9 @@ module seed_path_tb;
         .xlast        (xlast),
         .tower_thr    (thr_in),
         .seed_thr     (seed_thr_in),
-        .bank         (bank_in),
         .code         (code_in),
+        .below        (below_in),
+        .bank         (bank_in),
         .win0_valid   (win0_valid),
         .win0_pos     (win0_pos),
         .win0_bank    (win0_bank),
@@ -76,8 +81,8 @@ module seed_path_tb;
 
     // Checks
     // The windows of crossing k are due in slot k+2 and must hold for the whole slot.
-    // The bank is the one active at the end of slot k+1, in all four copies of each
-    // window's stamp.
+    // The bank is the one given with the codes of crossing k, in all four copies of
+    // each window's stamp.
     wire [400:0] got = {win_overflow, win0_valid, win0_pos, win0_sh, win0_x,
                         win1_valid, win1_pos, win1_sh, win1_x};
     wire [1:0]   got_bank = {win0_bank[0], win1_bank[0]};
@@ -115,7 +120,7 @@ module seed_path_tb;
                 if (misc[k][16]) begin
                     if (got === expected[k] &&
                         (got_bank & {win0_valid, win1_valid}) ===
-                        ({2{misc[k+1][15]}} & {win0_valid, win1_valid})) begin
+                        ({2{misc[k][15]}} & {win0_valid, win1_valid})) begin
                         passed = passed + 1;
                     end else begin
                         failed = failed + 1;
@@ -142,6 +147,7 @@ module seed_path_tb;
             $fatal(1);
         end
         $readmemh({dir, "/codes.hex"}, codes, 0, n_cross - 1);
+        $readmemh({dir, "/below.hex"}, belows, 0, n_cross - 1);
         $readmemh({dir, "/tower_thr.hex"}, tower_thr, 0, n_cross - 1);
         $readmemh({dir, "/misc.hex"}, misc, 0, n_cross - 1);
         $readmemh({dir, "/expect.hex"}, expected, 0, n_cross - 1);

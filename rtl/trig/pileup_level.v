@@ -1,0 +1,170 @@
+// Pile-up level, bin and pedestals of each crossing. The level is the number of usable
+// words of the crossing whose code is above PU_LEVEL, counted in the slot that presents
+// the words, and the bin is the number of edges that the level reaches. The bin and the
+// active bank address twelve 16x4 LUT RAMs, one per layer and eta row, and the pedestals,
+// the bank and the enable are registered at the end of the slot, so they hold for the
+// slot in which the demultiplexer gives that crossing's towers.
+module pileup_level (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         xlast,
+
+    // words of the current slot, before the paired-tower decode
+    input  wire [359:0] word,
+    input  wire [35:0]  ok,
+
+    // configuration
+    input  wire         enable,
+    input  wire [5:0]   level,
+    input  wire [41:0]  edges,
+    input  wire         bank,
+
+    // pedestal word 3 b + k of a bank: pedestals 4 k to 4 k + 3 of bin b
+    input  wire         ped_we,
+    input  wire         ped_bank,
+    input  wire [2:0]   ped_bin,
+    input  wire [1:0]   ped_group,
+    input  wire [15:0]  ped_data,
+
+    // the crossing of the next slot: pedestal x = 6 l + i at 4 x, 0 with the enable off
+    output reg  [47:0]  pedestal,
+    output reg          crossing_bank,
+    output reg  [5:0]   crossing_level,
+    output reg  [2:0]   crossing_bin
+);
+
+    genvar n, e, x;
+
+    // Cycle 1: level compares, parity, and counts of four links. The compare chains
+    // take ok, and the parity joins in the first LUT of the count, so that it runs
+    // beside the chains and not in front of them.
+    wire [35:0] above;
+    wire [35:0] good;
+
+    generate
+        for (n = 0; n < 36; n = n + 2) begin : compare
+            pileup_hits #(.N(2)) u_hits (
+                .code  ({word[10*(n+1) +: 8], word[10*n +: 8]}),
+                .ok    (ok[n +: 2]),
+                .level (level),
+                .hit   (above[n +: 2])
+            );
+        end
+
+        for (n = 0; n < 36; n = n + 1) begin : parity_check
+            assign good[n] = ~^word[10*n +: 10];
+        end
+    endgenerate
+
+    wire [35:0] hit = above & good;
+    wire [9*3-1:0] quad_now;
+
+    generate
+        for (n = 0; n < 9; n = n + 1) begin : quad_count
+            wire [1:0] low  = {hit[4*n] & hit[4*n+1], hit[4*n] ^ hit[4*n+1]};
+            wire [1:0] high = {hit[4*n+2] & hit[4*n+3], hit[4*n+2] ^ hit[4*n+3]};
+            wire       half = low[0] & high[0];
+
+            assign quad_now[3*n +: 3] = {low[1] & high[1] | (low[1] ^ high[1]) & half,
+                                         low[1] ^ high[1] ^ half,
+                                         low[0] ^ high[0]};
+        end
+    endgenerate
+
+    reg [9*3-1:0] quad;
+
+    always @(posedge clk)
+        quad <= quad_now;
+
+    // Cycle 2, the slot's last: count, bin, pedestal read and the crossing's registers.
+    // Each group of three quads is summed through a carry-save stage and one chain, and
+    // the three group sums the same way.
+    function [5:0] add3;
+        input [5:0] a, b, c;
+        reg   [5:0] sum;
+        reg   [4:0] carry;
+        begin
+            sum   = a ^ b ^ c;
+            carry = (a[4:0] & b[4:0]) | (a[4:0] & c[4:0]) | (b[4:0] & c[4:0]);
+            add3  = sum + {carry, 1'b0};
+        end
+    endfunction
+
+    wire [3*6-1:0] group;
+
+    generate
+        for (n = 0; n < 3; n = n + 1) begin : groups
+            assign group[6*n +: 6] = add3({3'd0, quad[9*n +: 3]}, {3'd0, quad[9*n+3 +: 3]},
+                                          {3'd0, quad[9*n+6 +: 3]});
+        end
+    endgenerate
+
+    wire [5:0] count = add3(group[0 +: 6], group[6 +: 6], group[12 +: 6]);
+
+    wire [6:0] reached;
+
+    generate
+        for (e = 0; e < 7; e = e + 1) begin : edge_compare
+            seed_compare #(.W(6), .STRICT(0)) u_compare (
+                .a      (count),
+                .b      (edges[6*e +: 6]),
+                .result (reached[e])
+            );
+        end
+    endgenerate
+
+    // Seven reached flags counted with four full adders
+    wire ones_low  = reached[0] ^ reached[1] ^ reached[2];
+    wire twos_low  = (reached[0] & reached[1]) | (reached[0] & reached[2]) | (reached[1] & reached[2]);
+    wire ones_high = reached[3] ^ reached[4] ^ reached[5];
+    wire twos_high = (reached[3] & reached[4]) | (reached[3] & reached[5]) | (reached[4] & reached[5]);
+    wire twos_odd  = (ones_low & ones_high) | (ones_low & reached[6]) | (ones_high & reached[6]);
+
+    wire [2:0] bin = {(twos_low & twos_high) | (twos_low & twos_odd) | (twos_high & twos_odd),
+                      twos_low ^ twos_high ^ twos_odd,
+                      ones_low ^ ones_high ^ reached[6]};
+
+    // Pedestal RAMs, address {bank, bin}
+    wire [47:0] read;
+    wire [2:0]  group_we = {ped_we && ped_group == 2'd2, ped_we && ped_group == 2'd1,
+                            ped_we && ped_group == 2'd0};
+
+    generate
+        for (x = 0; x < 12; x = x + 1) begin : table_ram
+            reg [3:0] mem [0:15];
+
+            integer i;
+            initial
+                for (i = 0; i < 16; i = i + 1)
+                    mem[i] = 4'd0;
+
+            always @(posedge clk)
+                if (group_we[x/4])
+                    mem[{ped_bank, ped_bin}] <= ped_data[4*(x%4) +: 4];
+
+            assign read[4*x +: 4] = mem[{bank, bin}];
+        end
+    endgenerate
+
+    // The pedestals clear synchronously, so that the enable joins the reset on the
+    // flip-flops' own clear input and costs no LUT per bit
+    wire clear = rst || xlast && !enable;
+
+    always @(posedge clk)
+        if (clear)
+            pedestal <= 48'd0;
+        else if (xlast)
+            pedestal <= read;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            crossing_bank  <= 1'b0;
+            crossing_level <= 6'd0;
+            crossing_bin   <= 3'd0;
+        end else if (xlast) begin
+            crossing_bank  <= bank;
+            crossing_level <= count;
+            crossing_bin   <= bin;
+        end
+
+endmodule
