@@ -18,8 +18,11 @@ a crossing and writes it, retimed to a fixed link cycle, into its eight-slot rin
 array domain (100 MHz, five cycles per two crossings) reads all 36 rings at one
 crossing offset, so every link's frame of one crossing comes out in the same slot.
 Playback can replace the ring words, and spy records them. The demultiplexer gives 72
-tower codes one crossing later, the seed stage turns them into two normalized windows
-two crossings after that, and each window goes through its own network lane in six
+tower codes one crossing later, after taking off the pedestals that the pile-up level
+unit (``pileup_level``, with the compare chains of ``pileup_hits``) chose from the
+crossing's own words, on one chain per link (``pileup_subtract``). The seed stage, whose
+kept compare takes a tower's below flag (``tower_compare``), turns them into two
+normalized windows two crossings after that, and each window goes through its own network lane in six
 crossings. Calibration and framing take two crossings, and the output ring hands the
 frame to the right link domain, whose four ODDRX2F send it three crossings later.
 

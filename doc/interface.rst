@@ -300,10 +300,25 @@ Word          Name         Access  Reset  Bits
                                           sequence number, 6 load busy, 7 spy done,
                                           8 timebase running
 0x313         OVERFLOW     R       0      crossings with more than two seeds
+0x308         PILEUP       RW      1      0 pile-up subtraction enable
+0x309         PU_LEVEL     RW      model  5:0 word level: a usable word counts towards
+                                          the crossing's level when its code is above it
+0x30A         PU_EDGE12    RW      model  5:0 edge 1, 13:8 edge 2
+0x30B         PU_EDGE34    RW      model  5:0 edge 3, 13:8 edge 4
+0x30C         PU_EDGE56    RW      model  5:0 edge 5, 13:8 edge 6
+0x30D         PU_EDGE7     RW      model  5:0 edge 7
 0x314         SPY_BCN      R       0      11:0 bunch crossing that the board gives the
                                           data of spy entry 0 of the latest recording
+0x315         PU_STAT      R       0      5:0 level and 10:8 bin of the latest crossing
 0x380 + t     TOWER_THR    RW      0      11:0 threshold of tower ``t`` (0 to 71)
 ============  ===========  ======  =====  ==================================================
+
+The reset values marked "model" are written by the model into
+``rtl/trig/pileup_defaults.vh`` (``formats.rst`` gives them). The bin of a crossing is
+the number of edges that its level reaches, whatever order the edges are in. Level and
+bin in PU_STAT always belong to one crossing, since they are registered together and
+``stat_sync`` copies the status vector whole, but a read gives some crossing of the
+last few hundred nanoseconds, not a chosen one.
 
 Every write of LOAD is a new command: the register file gives it the next sequence
 number, and the array domain runs a load whenever the number it receives differs from
@@ -359,7 +374,7 @@ has no wait state, so memory accesses take the same two cycles as registers.
 =================  ==================  ==========================================================
 Window             Word address        Contents
 =================  ==================  ==========================================================
-Staging            0x01000 + w         parameter word ``w`` (0 to 335 used, ``formats.rst``),
+Staging            0x01000 + w         parameter word ``w`` (0 to 359 used, ``formats.rst``),
                                        read and written by the host, copied into a bank by a
                                        LOAD with source 0
 Playback           0x10000 + 1024 u    bits 9:0 are ``d9`` to ``d0`` of link ``u`` (0 to 35) at
@@ -433,7 +448,27 @@ Requests that meet
    * - LOAD into the active bank with swap done set
      - Carried out at once. Candidates processed during the load may see old and new
        words, so while traffic runs parameters are changed by loading the shadow bank
-       and swapping.
+       and swapping. This holds for the pedestal table too: the loader writes it one
+       word (four pedestals of one bin) at a time, and a crossing reads its twelve
+       pedestals in one cycle, so it can take some from the old table and some from the
+       new one.
+   * - Swap (BANK written with the other bank) while traffic runs
+     - The bank is sampled once per crossing, at the end of the slot in which the
+       crossing's words arrive, together with its pedestals. That crossing's pedestals,
+       network weights, thresholds and calibration all come from the sampled bank, so
+       no crossing mixes banks whatever the array cycle of the write. Swap done is set
+       once the bank has stayed unchanged for ten crossing boundaries, two for the
+       pedestal sample ahead of the bank stamp and eight for the lane and calibration.
+   * - PILEUP bit 0 changed while traffic runs
+     - The enable is sampled with the bank, so every crossing is wholly subtracted or
+       wholly not. The change takes effect from the first crossing boundary after it
+       reaches the array domain.
+   * - PU_LEVEL changed while traffic runs
+     - The array settings change only at a crossing boundary, so the new level counts
+       from the first whole crossing after it reaches the array domain.
+   * - PU_EDGE12 to PU_EDGE7 changed while traffic runs
+     - The bin table follows the new edges within 64 array cycles (about 26
+       crossings). Meanwhile each crossing's bin comes from the old or the new edges.
    * - LOAD written again before the previous one started
      - The array domain sees only the latest number. The skipped command is never run
        and the load done number jumps to the latest.

@@ -86,12 +86,16 @@ link domain         boundary (4), offset (2), enable,       ``waddr`` (3), ``wda
 ring                read offset (3, array domain)           error, per crossing
 ``playspy``         36 words and ``ok`` flags, output       36 words and ``ok`` flags
 array               frame, host memory ports                (played back or live)
-``demux``           36 words and ``ok`` flags               ``code [72 x 8]``,
-array                                                       parity errors, one crossing
-                                                            later
-``seed_path``       ``code [72 x 8]``, tower thresholds     ``win0``, ``win1``,
-array               ``[72 x 12]``, seed threshold (15),     overflow, two crossings
-                    active bank                             later
+``demux``           36 words and ``ok`` flags, the held     ``code [72 x 8]``, ``below``
+array               crossing's pedestals ``[12 x 4]``       ``[72]``, parity errors, one
+                                                            crossing later
+``pileup_level``    36 words and ``ok`` flags, PILEUP,      pedestals ``[12 x 4]``, bank,
+array               PU_LEVEL, edges, active bank,           level and bin of the
+                    pedestal writes                         crossing, at its slot's end
+``seed_path``       ``code [72 x 8]``, ``below [72]``,      ``win0``, ``win1``,
+array               bank of the codes' crossing, tower      overflow, two crossings
+                    thresholds ``[72 x 12]``, seed          later
+                    threshold (15)
 ``lane`` (2)        ``win`` (valid, pos 4, bank in 4        ``res`` (valid, pos 4, bank,
                     copies, sh 3, ``x [32 x 6]``)           sh 3, ``yid`` 18, ``ye`` 18)
 ``calib_frame``     ``res0``, ``res1``, overflow,           ``frame`` (40), ``fvalid``
@@ -137,12 +141,52 @@ window. An empty candidate takes none, which gives zero codes, ``sh`` 0 and ``x`
 
 Towers that were not kept are cleared inside the carry chains of the layer sums, in
 the shift ORs and when a window is cut, so the held codes themselves are raw and carry
-a kept flag each.
+a kept flag each. A tower that its pedestal took below zero arrives with its ``below``
+flag set and is simply not kept (see below).
 
 Every compare of the stage (tower thresholds, neighbours, ranks and the seed threshold)
 is one carry chain built from CCU2C cells in ``seed_compare.v``, whose last half gives
 the result as its sum. The result then goes straight to a flip-flop or to the chain of
 a layer sum, without the feed-out cell and LUT that yosys puts after its own compares.
+
+Pile-up subtraction
+~~~~~~~~~~~~~~~~~~~
+
+The pedestals of crossing ``n`` must be in place when the demultiplexer gives that
+crossing's towers, one slot after its words. ``pileup_level`` therefore works in the
+slot that presents the words (slot ``k``), which has two or three cycles, and every
+step runs in every cycle on words that hold for the whole slot:
+
+=====  ===============================================================================
+Cycle  Work
+=====  ===============================================================================
+1      per link, the code compared with PU_LEVEL on one carry chain and the parity
+       checked beside it, then the hits counted in groups of four links, registered
+2      the nine group counts summed to the level, the bin read from a 64-entry table
+       at the level, the twelve pedestals read from their LUT RAMs at ``{bank, bin}``
+=====  ===============================================================================
+
+At the end of the slot the pedestals, the bank and the level and bin (for PU_STAT) are
+registered, the pedestals as zero when PILEUP bit 0 is clear, so bank and enable are
+sampled once per crossing. A three-cycle slot repeats cycle 1 on the same words. The
+bin table holds the bin of every level from 0 to 63 and is rewritten from the edges
+one entry per cycle, so the edge compares stay out of the slot and a change of the
+edges is complete 64 cycles after it reaches the array domain.
+
+In slot ``k+1`` the demultiplexer subtracts the pedestal of each link's layer and eta
+row from the held word and from the new word, each on its own part of one carry chain
+per link, before it selects towers A and B, while the decode of the pairing still
+works on the raw codes. The chain adds ``~m`` and the pedestal gated by ``s == 0``, so
+the inverted sum is ``m - P`` and its carry out is the ``below`` flag. The code goes
+into the tower builder's entry register with its flag, and the flag raises the top bit
+of the tower's threshold in the kept compare's last half, so a tower below its
+pedestal is never kept and every unit after it clears it as it clears any tower that
+is not kept. A tower that ends at ``m' = 0`` has the value 0 and is not kept either.
+Layer sums, compares and windows are unchanged.
+
+The bank sampled with the pedestals travels with the codes and is registered at the
+end of slot ``k+1``, where the window cutter takes it for the bank stamp, so a
+crossing is subtracted, run and calibrated on one bank.
 
 Link training
 -------------
@@ -264,7 +308,9 @@ Total                                                             20
 The lane was planned at five crossings (12 array cycles). Its stages take two cycles
 per candidate, one per step, which gives 15 cycles and a sixth crossing, so the total
 sits exactly at the specification's limit of 20 with no reserve. The measured figures
-are in ``design.rst``.
+are in ``design.rst``. The pile-up subtraction adds no step, because its level is
+counted in the slot in which the demultiplexer already holds the words and the
+subtraction sits in the demultiplexer's own slot.
 
 A link's crossing offset is subtracted from its arrival crossing to give the
 frame's tag. A link with a long cable, whose frames arrive late, gets the larger
@@ -392,7 +438,7 @@ Domain            Configuration (oscillator to fast domain)
                   active bank 1, load command 8 (sequence 4, target bank 1, source 3:
                   0 staging, 4 to 7 preset 0 to 3), playback mode 2, spy mode 2,
                   playback and spy start crossing 12, no parameter set 1,
-                  arrival lag 6
+                  arrival lag 6, pile-up enable 1, word level 6, edges 1 to 7 (6 each)
 ``b``             readout enable 1, accept latency 8, slice count 3, slice offset 3
 ================  =====================================================================
 
@@ -403,7 +449,7 @@ Domain            Status (fast domain to oscillator)
                   tap 7, error count 16; per side: divider phase 1
 ``a``             tag errors 16, parity errors 16, swap done 1, active bank 1, load done
                   sequence 4, load busy 1, overflow count 16, spy done 1, timebase
-                  running 1, bunch crossing of spy entry 0 12
+                  running 1, bunch crossing of spy entry 0 12, level 6, bin 3
 ``b``             accepts 20, events 20, header-only events 16, queue level 5, readout
                   busy 1
 ================  =====================================================================

@@ -101,12 +101,22 @@ module pileup_level (
 
     wire [5:0] count = add3(group[0 +: 6], group[6 +: 6], group[12 +: 6]);
 
+    // Bin of every level, from a 64-entry table that a sweep rewrites from the edges one
+    // entry a cycle, so that the edge compares stay off the slot's path. A change of the
+    // edges is in the whole table 64 cycles after it arrives.
+    reg  [5:0] sweep;
     wire [6:0] reached;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            sweep <= 6'd0;
+        else
+            sweep <= sweep + 6'd1;
 
     generate
         for (e = 0; e < 7; e = e + 1) begin : edge_compare
             seed_compare #(.W(6), .STRICT(0)) u_compare (
-                .a      (count),
+                .a      (sweep),
                 .b      (edges[6*e +: 6]),
                 .result (reached[e])
             );
@@ -120,9 +130,27 @@ module pileup_level (
     wire twos_high = (reached[3] & reached[4]) | (reached[3] & reached[5]) | (reached[4] & reached[5]);
     wire twos_odd  = (ones_low & ones_high) | (ones_low & reached[6]) | (ones_high & reached[6]);
 
-    wire [2:0] bin = {(twos_low & twos_high) | (twos_low & twos_odd) | (twos_high & twos_odd),
-                      twos_low ^ twos_high ^ twos_odd,
-                      ones_low ^ ones_high ^ reached[6]};
+    reg [5:0] entry_level;
+    reg [2:0] entry_bin;
+
+    always @(posedge clk) begin
+        entry_level <= sweep;
+        entry_bin   <= {(twos_low & twos_high) | (twos_low & twos_odd) | (twos_high & twos_odd),
+                        twos_low ^ twos_high ^ twos_odd,
+                        ones_low ^ ones_high ^ reached[6]};
+    end
+
+    reg [2:0] bin_of [0:63];
+
+    integer i;
+    initial
+        for (i = 0; i < 64; i = i + 1)
+            bin_of[i] = 3'd0;
+
+    always @(posedge clk)
+        bin_of[entry_level] <= entry_bin;
+
+    wire [2:0] bin = bin_of[count];
 
     // Pedestal RAMs, address {bank, bin}
     wire [47:0] read;
@@ -133,7 +161,6 @@ module pileup_level (
         for (x = 0; x < 12; x = x + 1) begin : table_ram
             reg [3:0] mem [0:15];
 
-            integer i;
             initial
                 for (i = 0; i < 16; i = i + 1)
                     mem[i] = 4'd0;

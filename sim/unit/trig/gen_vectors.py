@@ -410,7 +410,7 @@ def pileup_rows(rng, n):
 
 
 def write_pileup(folder, rng):
-    n = 1500
+    n = 2000
     words, ok, settings = pileup_rows(rng, n + 1)
     tables = rng.integers(0, 16, (2, 8, 2, 6))
     tables[0, 0] = 0
@@ -426,10 +426,16 @@ def write_pileup(folder, rng):
             fields = [(bank, 1), (enable, 1), (word_level, 6)] + [(e, 6) for e in reversed(edges)]
             fields += [(int(v), 1) for v in reversed(ok[k])] + [(int(v), 10) for v in reversed(words[k])]
             f.write(hexline(pack(fields), 8 + 42 + 36 + 360) + "\n")
+    # the bin table follows new edges within 64 array cycles, 26 crossings, also the
+    # first edges after the testbench's zeros
+    settled = 27
     coverage = {}
     with open(os.path.join(folder, "expect.hex"), "w") as f:
         for k in range(n):
             word_level, edges, enable, bank = settings[k]
+            if k > 0 and edges != settings[k - 1][1]:
+                settled = k + 27
+            checked = int(k >= settled)
             count = int(pileup.level(words[k], ok[k], word_level))
             b = int(pileup.level_bin(count, edges))
             ped = tables[bank][b] if enable else np.zeros((2, 6), dtype=np.int64)
@@ -442,9 +448,9 @@ def write_pileup(folder, rng):
                               ("tower reduced", np.any((sub != 0) & (sub != raw[k]))),
                               ("scale above 0 kept", np.any((raw[k] >> 6 != 0) & (flat > 0)))):
                 coverage[name] = coverage.get(name, 0) + int(bool(hit))
-            fields = [(bank, 1), (b, 3), (count, 6)] + [(int(v), 4) for v in reversed(ped.reshape(12))]
-            fields += [(int(v), 8) for v in reversed(sub)]
-            f.write(hexline(pack(fields), 10 + 48 + 576) + "\n")
+            fields = [(checked, 1), (bank, 1), (b, 3), (count, 6)]
+            fields += [(int(v), 4) for v in reversed(ped.reshape(12))] + [(int(v), 8) for v in reversed(sub)]
+            f.write(hexline(pack(fields), 11 + 48 + 576) + "\n")
     missing = [name for name, hits in coverage.items() if hits < 3]
     if missing or len(coverage) < 9:
         sys.exit(f"gen_vectors: pile-up cases do not cover {missing}")
