@@ -78,28 +78,46 @@ module pileup_level (
 
     // Cycle 2, the slot's last: count, bin, pedestal read and the crossing's registers.
     // Each group of three quads is summed through a carry-save stage and one chain, and
-    // the three group sums the same way.
-    function [5:0] add3;
-        input [5:0] a, b, c;
-        reg   [5:0] sum;
-        reg   [4:0] carry;
-        begin
-            sum   = a ^ b ^ c;
-            carry = (a[4:0] & b[4:0]) | (a[4:0] & c[4:0]) | (b[4:0] & c[4:0]);
-            add3  = sum + {carry, 1'b0};
-        end
-    endfunction
-
+    // the three group sums the same way. The carry-save stages are LUT4 cells, because
+    // synthesis otherwise merges them into the chains' inputs three LUTs deep.
     wire [3*6-1:0] group;
+    wire [5:0]     count;
 
     generate
-        for (n = 0; n < 3; n = n + 1) begin : groups
-            assign group[6*n +: 6] = add3({3'd0, quad[9*n +: 3]}, {3'd0, quad[9*n+3 +: 3]},
-                                          {3'd0, quad[9*n+6 +: 3]});
+        for (n = 0; n < 4; n = n + 1) begin : sum_stage
+            // the quads fill three bits and the group sums four
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [5:0] a, b, c;
+            wire [5:0] ones, twos;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            if (n < 3) begin : group_inputs
+                assign a = {3'd0, quad[9*n +: 3]};
+                assign b = {3'd0, quad[9*n+3 +: 3]};
+                assign c = {3'd0, quad[9*n+6 +: 3]};
+            end else begin : count_inputs
+                assign a = group[0 +: 6];
+                assign b = group[6 +: 6];
+                assign c = group[12 +: 6];
+            end
+
+            for (e = 0; e < 6; e = e + 1) begin : bit_stage
+                if ((n < 3 && e < 3) || (n == 3 && e < 4)) begin : used
+                    LUT4 #(.INIT(16'h9696)) u_ones (.A(a[e]), .B(b[e]), .C(c[e]), .D(a[e]), .Z(ones[e]));
+                    LUT4 #(.INIT(16'hE8E8)) u_twos (.A(a[e]), .B(b[e]), .C(c[e]), .D(a[e]), .Z(twos[e]));
+                end else begin : empty
+                    assign ones[e] = 1'b0;
+                    assign twos[e] = 1'b0;
+                end
+            end
+
+            if (n < 3) begin : group_sum
+                assign group[6*n +: 6] = ones + {twos[4:0], 1'b0};
+            end else begin : count_sum
+                assign count = ones + {twos[4:0], 1'b0};
+            end
         end
     endgenerate
-
-    wire [5:0] count = add3(group[0 +: 6], group[6 +: 6], group[12 +: 6]);
 
     // Bin of every level, from a 64-entry table that a sweep rewrites from the edges one
     // entry a cycle, so that the edge compares stay off the slot's path. A change of the

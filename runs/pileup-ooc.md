@@ -17,6 +17,7 @@ run on release 1.1's RTL (ac1fedc, its own `seed_demux_ooc.v`) is the reference.
 | P1 | first version: level counted over 36 hits and binned in the slot's two cycles, parity in front of the compares (not committed) | 13,131 | | 5,299 | 68.5 |
 | P2 | c611318: parity beside the compare chains, counts of four links registered | 13,132 | | 5,320 | 67.6 |
 | P3 | P2 with the bin from a 64-entry table rewritten from the edges | 13,181 | 11,959 | 5,335 | 80.1 |
+| P4 | P3 with the carry-save stages of the count as LUT4 cells | 13,161 | 11,939 | 5,335 | 88.3 |
 
 LUT sites count a LUT4 as one, a CCU2C as two and a 16x4 LUT RAM as six. P3 adds 1,228
 sites to R0 (7,153 LUT4, 2,355 CCU2C and 16 LUT RAMs against 6,989, 1,871 and none), of
@@ -38,7 +39,9 @@ the level count: the parity of a word, its compare chain and a tree of adders ov
 registered counts, the seven edge compares, their count and the pedestal read in the
 slot's last cycle (P2, 14.8 ns, 11.1 ns routing). P3 moves the edge compares out of the
 slot into a table that a sweep rewrites, and the last cycle becomes the sum, the table
-read and the pedestal read:
+read and the pedestal read (P3 below). P4 keeps synthesis from folding the carry-save
+stages into the chains' inputs and gains 1.2 ns, and its path is the same one (11.33
+ns, 9.00 ns of it routing):
 
 ```
   0.46  u_pileup.quad (count of four links, registered)
@@ -59,8 +62,12 @@ compare, a 36-input count, the bin and the pedestal read, and the words come fro
 over the die. The size is also over the allowance by about 270 to 320 sites, with the
 36 pairs of subtraction chains alone taking 576.
 
-Neither target is met. Still open, and not tried: a count built from hand-placed LUTs
+Neither target is met; P4 is the best figure, 88.3 MHz and 1,208 sites over R0. Still
+open, and not tried: a count built from hand-placed LUTs
 so that synthesis cannot deepen the carry-save stage, the pedestal read moved into the
 demultiplexer's slot behind a registered bin, and a floorplan region for the level
-unit. The seed stage alone (`ooc-seed`) on the new RTL was started after these runs and
-is not recorded here.
+unit.
+
+The seed stage alone (`make -C sim/unit/trig ooc-seed`, heap placer as in `full-9.md`,
+seed 1) reaches 115.0 MHz on the RTL of P4, where the kept compare takes the below flag
+and the bank is registered once more; `full-9.md` gives 120.6 MHz on seed 1 of f0a1b47.
