@@ -70,4 +70,12 @@ unit.
 
 The seed stage alone (`make -C sim/unit/trig ooc-seed`, heap placer as in `full-9.md`,
 seed 1) reaches 115.0 MHz on the RTL of P4, where the kept compare takes the below flag
-and the bank is registered once more; `full-9.md` gives 120.6 MHz on seed 1 of f0a1b47.
+and the bank is registered once more, and 120.6 MHz on release 1.1's RTL in the same
+run. Both are limited by the same cycle, which the subtraction does not touch: from the
+layer sums through a phi pair, a 2x2 sum and a compare (8.70 ns against 8.29 ns, the
+paths ending at the seed threshold flag and at a winner copy). With one seed each, the
+difference is within what placement alone moves.
+
+The top-level short set (`make -C sim/tb run`, with the testbench of the pile-up
+release and the model's cases) passes on the RTL of P4: every scenario, including
+pileup-toggle (1,250 checks), pileup-swap (1,251) and presets on pileup_high (800).
