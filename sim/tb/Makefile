@@ -46,8 +46,9 @@ OBJ     := $(BUILD)/obj_$(VARIANT)
 BIN     := $(OBJ)/Vtb_top
 SOURCES := tb_main.cpp board.cpp streams.cpp cells.cpp watch.cpp
 HEADERS := harness.h board.h registers.h watch.h
-# Watchers bound into the receivers, controllers and rings (RTL only, the netlist has none)
-WATCH   ?= $(CURDIR)/link_watch.v
+# Watchers bound into the receivers, controllers, rings and settings copies (RTL only, the
+# netlist has none)
+WATCH   ?= $(CURDIR)/link_watch.v $(CURDIR)/cfg_watch.v
 
 VFLAGS := --cc --exe -O3 --x-assign $(XMODE) --x-initial $(XMODE) \
           --top-module tb_top --pins-inout-enables -DECP5_CELLS_DPI \
@@ -101,9 +102,11 @@ SHORT = \
 	"--scenario glitch $(CASEDIR)/pileup" \
 	"--scenario relock-fixed $(CASEDIR)/jet" \
 	"--scenario lag $(CASEDIR)/readout_five" \
-	"--scenario presets $(CASEDIR)/tau $(CASEDIR)/jet" \
+	"--scenario presets $(CASEDIR)/pileup_high" \
 	"--scenario relock $(CASEDIR)/jet" \
-	"--scenario wrap --seed 7 $(CASEDIR)/tau"
+	"--scenario wrap --seed 7 $(CASEDIR)/tau" \
+	"--scenario pileup-toggle $(CASEDIR)/pileup_toggle" \
+	"--scenario pileup-swap $(CASEDIR)/pileup_swap"
 
 # Scenarios that fail on the design as it stands, each a listed miss in the README
 KNOWN =

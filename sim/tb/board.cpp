@@ -391,6 +391,18 @@ bool Board::vme_write(uint32_t address, uint16_t data) {
     return !vme.timed_out && !halted;
 }
 
+// DS0* falls exactly at the strobe time, which lies beyond the setup time from now
+bool Board::vme_write_at(Tick strobe, uint32_t address, uint16_t data) {
+    run_until(strobe - vme.setup);
+    vme_start(true, address, data);
+    vme.next = std::max(strobe, now + 1);
+    while (!vme.done && !halted)
+        step();
+    if (vme.timed_out)
+        verdict.fail("bus timeout writing word " + std::to_string(address));
+    return !vme.timed_out && !halted;
+}
+
 bool Board::vme_read(uint32_t address, uint16_t& data) {
     vme_start(false, address, 0);
     while (!vme.done && !halted)

@@ -66,6 +66,7 @@ public:
     Tick crossing_start(int64_t k) const { return bunch.phase + k * CROSSING; }
 
     bool vme_write(uint32_t address, uint16_t data);
+    bool vme_write_at(Tick strobe, uint32_t address, uint16_t data);
     bool vme_read(uint32_t address, uint16_t& data);
     void describe_cells() const;
 

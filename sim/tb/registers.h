@@ -34,6 +34,10 @@ const uint32_t LOAD = 0x303;         // write 4 target bank, 7:5 source; read 3:
 const uint32_t SPY_MODE = 0x305;
 const uint32_t START_X = 0x306;
 const uint32_t ARRIVAL_LAG = 0x307;  // 5:0, reset 1
+const uint32_t PILEUP = 0x308;       // 0 subtraction enable, reset 1
+const uint32_t PU_LEVEL = 0x309;     // 5:0 word level
+inline uint32_t PU_EDGES(int pair) { return 0x30A + pair; }  // edges 2p+1 in 5:0 and 2p+2 in 13:8
+const uint32_t PU_STAT = 0x315;      // 5:0 level, 10:8 bin of the latest crossing
 const uint32_t TAG_ERR = 0x310;
 const uint32_t SPY_BCN = 0x314;      // 11:0 bunch crossing of spy entry 0
 const uint32_t PARITY_ERR = 0x311;
@@ -52,6 +56,7 @@ const uint32_t RO_STAT = 0x415;      // 4:0 queue level, 5 busy
 const uint32_t BCR_ERR = 0x416;
 
 inline uint32_t STAGING(int word) { return 0x01000 + word; }
+const size_t PARAM_WORDS = 360;
 inline uint32_t SPY(int unit, int entry) { return 0x20000 + 1024 * unit + entry; }
 
 const uint16_t ID_VALUE = 0x7A55;

@@ -37,9 +37,12 @@ struct CaseData {
     std::string dir;
     std::map<std::string, long> config;
     std::vector<std::pair<int, int>> thresholds;
+    std::vector<int> pileup_edges;
     std::vector<uint16_t> params;
+    std::vector<uint16_t> params_alt;  // the other bank's set
     std::vector<std::array<uint16_t, LINKS>> links;
     std::vector<std::array<uint16_t, PAIRS>> frames;
+    std::vector<std::array<uint16_t, PAIRS>> frames_alt;  // under the other enable or bank
     std::vector<int> accepts;
     std::vector<int> readout;
 };
@@ -84,6 +87,12 @@ static bool load_case(const std::string& dir, CaseData& c) {
         if (key == "tower_threshold") {
             row >> b;
             c.thresholds.push_back({(int)a, (int)b});
+        } else if (key == "pileup_edges") {
+            c.pileup_edges = {(int)a};
+            for (int e = 1; e < 7 && row >> b; e++)
+                c.pileup_edges.push_back((int)b);
+            if (c.pileup_edges.size() != 7)
+                row.setstate(std::ios::failbit);
         } else {
             c.config[key] = a;
         }
@@ -112,21 +121,28 @@ static bool load_case(const std::string& dir, CaseData& c) {
             row[n] = (uint16_t)values[n];
         c.links.push_back(row);
     }
-    lines.clear();
-    ok &= read_lines(dir + "/expect_frames.txt", lines, true);
-    for (const std::string& line : lines) {
-        if (!parse_hex_row(line, PAIRS, values)) {
-            verdict.fail(dir + "/expect_frames.txt: bad line \"" + line + "\"");
-            return false;
+    for (const char* name : {"expect_frames.txt", "expect_frames_alt.txt"}) {
+        bool alt = name[13] == '_';
+        auto& frames = alt ? c.frames_alt : c.frames;
+        lines.clear();
+        if (!read_lines(dir + "/" + name, lines, !alt)) {
+            ok &= alt;
+            continue;
         }
-        std::array<uint16_t, PAIRS> row;
-        for (int p = 0; p < PAIRS; p++)
-            row[p] = (uint16_t)values[p];
-        c.frames.push_back(row);
-    }
-    if (c.frames.size() != c.links.size()) {
-        verdict.fail(dir + ": expect_frames.txt and links.txt differ in length");
-        ok = false;
+        for (const std::string& line : lines) {
+            if (!parse_hex_row(line, PAIRS, values)) {
+                verdict.fail(dir + "/" + name + ": bad line \"" + line + "\"");
+                return false;
+            }
+            std::array<uint16_t, PAIRS> row;
+            for (int p = 0; p < PAIRS; p++)
+                row[p] = (uint16_t)values[p];
+            frames.push_back(row);
+        }
+        if (frames.size() != c.links.size()) {
+            verdict.fail(dir + ": " + name + " and links.txt differ in length");
+            ok = false;
+        }
     }
     lines.clear();
     ok &= read_lines(dir + "/accepts.txt", lines, true);
@@ -136,12 +152,15 @@ static bool load_case(const std::string& dir, CaseData& c) {
     ok &= read_lines(dir + "/expect_readout.txt", lines, true);
     for (const std::string& line : lines)
         c.readout.push_back((int)std::strtol(line.c_str(), nullptr, 16));
-    lines.clear();
-    if (read_lines(dir + "/params.txt", lines, false)) {
+    for (const char* name : {"params.txt", "params_alt.txt"}) {
+        auto& words = name[6] == '_' ? c.params_alt : c.params;
+        lines.clear();
+        if (!read_lines(dir + "/" + name, lines, false))
+            continue;
         for (const std::string& line : lines)
-            c.params.push_back((uint16_t)std::strtol(line.c_str(), nullptr, 16));
-        if (c.params.size() != 336) {
-            verdict.fail(dir + "/params.txt does not hold 336 words");
+            words.push_back((uint16_t)std::strtol(line.c_str(), nullptr, 16));
+        if (words.size() != reg::PARAM_WORDS) {
+            verdict.fail(dir + "/" + name + " does not hold " + std::to_string(reg::PARAM_WORDS) + " words");
             ok = false;
         }
     }
@@ -226,6 +245,109 @@ static int preset_of(int crate, int slot) {
     return crate / 2;
 }
 
+// Pile-up settings: enable, word level and the seven bin edges
+struct Pileup {
+    int enable = 1;
+    int level = 0;
+    std::array<int, 7> edges{};
+    bool operator==(const Pileup& o) const { return enable == o.enable && level == o.level && edges == o.edges; }
+    std::string text() const {
+        std::string t = "enable " + std::to_string(enable) + ", level " + std::to_string(level) + ", edges";
+        for (int e : edges)
+            t += " " + std::to_string(e);
+        return t;
+    }
+    // Level and bin that PU_STAT must give for a crossing with `count` words above the level
+    int status(int count) const {
+        int bin = 0;
+        for (int e : edges)
+            bin += count >= e;
+        return bin << 8 | count;
+    }
+};
+
+// A number as Verilog writes it: 12, 6'd12, 6'h0c, 6'b001100
+static bool verilog_number(const std::string& text, int& value) {
+    std::string t;
+    for (char ch : text)
+        if (!std::isspace((unsigned char)ch) && ch != '_')
+            t += ch;
+    int base = 10;
+    size_t tick = t.find('\'');
+    if (tick != std::string::npos) {
+        size_t at = tick + 1;
+        if (at < t.size() && std::tolower((unsigned char)t[at]) == 's')
+            at++;
+        char letter = at < t.size() ? (char)std::tolower((unsigned char)t[at]) : ' ';
+        base = letter == 'd' ? 10 : letter == 'h' ? 16 : letter == 'b' ? 2 : letter == 'o' ? 8 : 0;
+        t = t.substr(std::min(at + 1, t.size()));
+    }
+    if (!base || t.empty())
+        return false;
+    char* end;
+    value = (int)std::strtol(t.c_str(), &end, base);
+    return !*end;
+}
+
+// Reset values of the pile-up registers: enable 1, and the level and edges of the model's
+// generated include. Read once; a missing file or value fails the runs that need it.
+static const Pileup* pileup_reset() {
+    static bool read = false;
+    static bool found = false;
+    static Pileup reset;
+    if (read)
+        return found ? &reset : nullptr;
+    read = true;
+    const std::string path = "rtl/trig/pileup_defaults.vh";
+    std::ifstream in(path);
+    std::string line;
+    int seen = 0;
+    while (in && std::getline(in, line)) {
+        line = line.substr(0, line.find("//"));
+        size_t equals = line.find('='), semicolon = line.find(';');
+        if (line.find("localparam") == std::string::npos || equals == std::string::npos ||
+            semicolon == std::string::npos)
+            continue;
+        std::string left = line.substr(0, equals);
+        while (!left.empty() && std::isspace((unsigned char)left.back()))
+            left.pop_back();
+        size_t cut = left.find_last_not_of("ABCDEFGHIJKLMNOPQRSTUVWXYZabcdefghijklmnopqrstuvwxyz0123456789_");
+        std::string name = left.substr(cut == std::string::npos ? 0 : cut + 1);
+        int value = 0;
+        if (!verilog_number(line.substr(equals + 1, semicolon - equals - 1), value)) {
+            verdict.fail(path + ": cannot read the value of \"" + line + "\"");
+            return nullptr;
+        }
+        if (name == "PU_LEVEL_DEFAULT") {
+            reset.level = value;
+            seen |= 1;
+        }
+        for (int e = 1; e <= 7; e++)
+            if (name == "PU_EDGE" + std::to_string(e) + "_DEFAULT") {
+                reset.edges[e - 1] = value;
+                seen |= 1 << e;
+            }
+    }
+    if (seen != 0xFF) {
+        verdict.fail("cannot read the pile-up level and the seven edge defaults from " + path);
+        return nullptr;
+    }
+    found = true;
+    return &reset;
+}
+
+// The settings a case runs on: its own keys, and the reset values for the rest
+static Pileup case_pileup(const CaseData& c, const Pileup& reset) {
+    Pileup p = reset;
+    if (c.config.count("pileup_enable"))
+        p.enable = (int)c.config.at("pileup_enable") & 1;
+    if (c.config.count("pileup_level"))
+        p.level = (int)c.config.at("pileup_level");
+    for (size_t e = 0; e < c.pileup_edges.size() && e < 7; e++)
+        p.edges[e] = c.pileup_edges[e];
+    return p;
+}
+
 static void usage() {
     std::printf(
         "usage: Vtb_top [options] CASE_DIR...\n"
@@ -244,7 +366,11 @@ static void usage() {
         "                      lag (arrival lags of 0 to 3 crossings, ARRIVAL_LAG set at\n"
         "                      timing-in), presets (mapped, unmapped and changed geographic\n"
         "                      addresses), rate (one long case with the readout measured),\n"
-        "                      wrap (r3's skews with the offsets' recording at the orbit wrap)\n"
+        "                      wrap (r3's skews with the offsets' recording at the orbit wrap),\n"
+        "                      pileup-toggle (PU_STAT on steady words, then the subtraction\n"
+        "                      enable written in mid-traffic at every array cycle phase),\n"
+        "                      pileup-swap (the bank swapped in mid-traffic at every phase,\n"
+        "                      between params.txt and params_alt.txt)\n"
         "  --phases N          phase steps per crossing for r1 (default 10)\n"
         "  --seed N            random seed (default 1)\n"
         "  --expect-latency N  pin-to-pin latency that every pass must show\n"
@@ -385,7 +511,7 @@ struct LinkPlan {
 };
 
 struct Step {
-    std::string kind;  // pass, clockloss, runt, missing, reset
+    std::string kind;  // pass, clockloss, runt, missing, reset, levels, toggles, swaps
     const CaseData* kase = nullptr;
     Tick length = 0;
     int domain = 0;
@@ -424,7 +550,27 @@ private:
     int64_t xnum_offset = 0;  // rough xnum of harness crossing k is k + xnum_offset
     std::vector<std::pair<Tick, uint16_t>> ro_stat;  // RO_STAT read during a rate pass, at DS0* falling
     CaseData remodelled;  // a rate pass's case with the expectation for its dropped frames
+    CaseData mixed;       // a pass's case with the frames of the setting each line ran on
     RunResult result;
+    Pileup pileup;        // pile-up settings of the case
+    bool on_alt = false;  // running on the other enable or bank (expect_frames_alt.txt)
+    int main_bank = 0, alt_bank = 1;
+    int swaps_seen_clear = 0;
+    const CaseData* mixed_source = nullptr;
+
+    // A host write in the middle of a pass that flips the case between its two expectations.
+    // It is steered to land at one phase of the array cycle pattern.
+    struct Change {
+        int target = -1;  // phase 0 to 4, -1 for a pass without a write
+        bool swap = false;
+        uint32_t address = 0;
+        uint16_t data = 0;
+        Tick strobe = -1;  // DS0* of the write
+        int phase = -1;    // where it landed
+        int line = -1;     // first case line on the new setting
+        Tick read_delay = 0;  // swap: from the write to the first read of ARRAY_STAT
+        std::vector<std::pair<Tick, uint16_t>> status;  // ARRAY_STAT after a swap, by DS0*
+    } change;
 
     // The preset comes with the geographic address, so a case on a preset needs no LOAD.
     // Slot 8 + preset is one that the older rule (ga_slot mod 4) maps alike.
@@ -478,7 +624,18 @@ private:
     bool timing_in();
     bool marker_shift(int64_t& shift);
     bool calibrate();
-    bool pass();
+    bool pass(bool* skipped = nullptr);
+    bool read_pileup(Pileup& p);
+    bool check_pileup_reset();
+    bool write_pileup(const CaseData& c, bool first);
+    Tick strobe_time(Tick after, int parity) const;
+    const LinkWatch::Copy* array_copy(Tick strobe) const;
+    bool probe_landing(int parity, int& phase, Tick& delay);
+    bool level_check();
+    bool change_passes(const Step& step);
+    void resolve_change(int64_t first, const std::function<std::array<int, PAIRS>(int64_t)>& got);
+    void finish_change();
+    void patch_readout(CaseData& c);
     void sample_busy(Tick stop);
     void check_rate(size_t from, int64_t first);
     void check_busy_bit(size_t from, int64_t first);
@@ -575,7 +732,7 @@ bool Run::power_up(const Step* address) {
         return false;
     if (options.return_time_us > 0 && !write(reg::RETURN_TIME, (uint16_t)options.return_time_us))
         return false;
-    return wait_ready();
+    return wait_ready() && check_pileup_reset();
 }
 
 // Ready: sequencer running with traffic enabled, every domain up, every link aligned and trained
@@ -609,7 +766,59 @@ bool Run::write_settings(const CaseData& c, bool first) {
     ok = ok && write(reg::SLICES, (uint16_t)c.config.at("slice_count"));
     ok = ok && write(reg::SLICE_OFF, (uint16_t)c.config.at("slice_offset"));
     ok = ok && write(reg::LATENCY, (uint16_t)c.config.at("accept_latency"));
-    return ok && write(reg::RO_ENABLE, 1);
+    return ok && write_pileup(c, first) && write(reg::RO_ENABLE, 1);
+}
+
+bool Run::read_pileup(Pileup& p) {
+    uint16_t words[6] = {0, 0, 0, 0, 0, 0};
+    bool ok = read(reg::PILEUP, words[0]) && read(reg::PU_LEVEL, words[1]);
+    for (int k = 0; k < 4 && ok; k++)
+        ok = read(reg::PU_EDGES(k), words[2 + k]);
+    p.enable = words[0] & 1;
+    p.level = words[1] & 63;
+    for (int e = 0; e < 7; e++)
+        p.edges[e] = (words[2 + e / 2] >> (8 * (e % 2))) & 63;
+    return ok;
+}
+
+// After power-up and SYSRESET*: the pile-up registers hold their reset values, the enable set
+// and the level and edges of rtl/trig/pileup_defaults.vh
+bool Run::check_pileup_reset() {
+    const Pileup* reset = pileup_reset();
+    Pileup got;
+    uint16_t status = 0;
+    bool ok = reset && read_pileup(got) && read(reg::PU_STAT, status);
+    verdict.check(ok && got == *reset, where() + ": pile-up registers read " + got.text() + " after the start, reset " +
+                                           (reset ? reset->text() : "unknown"));
+    char text[40];
+    std::snprintf(text, sizeof text, "%04x", status);
+    verdict.check(ok && (status & ~0x073F) == 0 && (status & 63) <= LINKS,
+                  where() + ": PU_STAT reads " + text + ", a level of 0 to 36 and a bin");
+    if (reset)
+        pileup = *reset;
+    return ok;
+}
+
+// A case's pile-up keys. The first case after a start leaves the registers it has no key
+// for at their reset values; a later one writes the reset values back.
+bool Run::write_pileup(const CaseData& c, bool first) {
+    const Pileup* reset = pileup_reset();
+    if (!reset)
+        return false;
+    Pileup want = case_pileup(c, *reset);
+    bool ok = true;
+    if (!first || c.config.count("pileup_enable"))
+        ok = write(reg::PILEUP, (uint16_t)want.enable);
+    if (!first || c.config.count("pileup_level"))
+        ok = ok && write(reg::PU_LEVEL, (uint16_t)want.level);
+    if (!first || !c.pileup_edges.empty())
+        for (int k = 0; k < 4 && ok; k++)
+            ok = write(reg::PU_EDGES(k), (uint16_t)(want.edges[2 * k] | (k < 3 ? want.edges[2 * k + 1] << 8 : 0)));
+    Pileup got;
+    ok = ok && read_pileup(got);
+    verdict.check(ok && got == want, where() + ": pile-up settings read back " + got.text() + ", for " + want.text());
+    pileup = want;
+    return ok;
 }
 
 // A parameter set (staging, source 0) or a preset (source 4 to 7) into the shadow bank
@@ -639,23 +848,35 @@ bool Run::swap_in(int shadow) {
 
 bool Run::configure(const CaseData& c, bool first) {
     kase = &c;
+    on_alt = false;
     if (!write_settings(c, first))
         return false;
 
     uint16_t value = 0;
     int preset = (int)c.config.at("preset");
+    bool ok;
     if (first && c.params.empty()) {
-        bool ok = read(reg::SEQ, value);
+        ok = read(reg::SEQ, value);
         char text[40];
         std::snprintf(text, sizeof text, " (SEQ reads %04x)", value);
         verdict.check(ok && (value & 0x180) == 0x80, where() + ": preset " + std::to_string(preset) +
                                                          " loaded at power-up, no unmapped address" + text);
-        return ok;
+    } else {
+        // Own parameter set (or another preset) into the shadow bank, then a swap
+        int shadow = 0;
+        ok = load_shadow(c.params, c.params.empty() ? 4 + preset : 0, shadow) && swap_in(shadow);
     }
+    if (!ok || c.params_alt.empty())
+        return ok;
 
-    // Own parameter set (or another preset) into the shadow bank, then a swap
-    int shadow = 0;
-    return load_shadow(c.params, c.params.empty() ? 4 + preset : 0, shadow) && swap_in(shadow);
+    // The case's second set into the bank not in use
+    ok = read(reg::ARRAY_STAT, value);
+    main_bank = (value >> 1) & 1;
+    ok = ok && load_shadow(c.params_alt, 0, alt_bank);
+    verdict.check(ok && alt_bank != main_bank, where() + ": params_alt.txt loaded into bank " +
+                                                   std::to_string(alt_bank) + ", the case runs on bank " +
+                                                   std::to_string(main_bank));
+    return ok;
 }
 
 // Every output frame over the next crossings must be idle
@@ -698,8 +919,8 @@ bool Run::host_load(const Step& step) {
         if (read_lines(file, lines, true))
             for (const std::string& line : lines)
                 words.push_back((uint16_t)std::strtol(line.c_str(), nullptr, 16));
-        if (words.size() != 336) {
-            verdict.fail(file + " does not hold 336 words");
+        if (words.size() != reg::PARAM_WORDS) {
+            verdict.fail(file + " does not hold " + std::to_string(reg::PARAM_WORDS) + " words");
             ok = false;
         }
         // A swap to a bank that was never loaded leaves the outputs idle
@@ -1092,6 +1313,15 @@ void Run::check_outputs(int64_t first, int64_t marker) {
                                          " frames other than idle before the data path runs");
     }
 
+    if (change.strobe >= 0 && kase == &mixed)
+        resolve_change(first, [&](int64_t s) {
+            int64_t pin = INT64_MAX;
+            for (int n = 0; n < LINKS; n++)
+                pin = std::min(pin, board.links.pin_crossing(n, s));
+            auto it = seen.find(pin + latency);
+            return it == seen.end() ? std::array<int, PAIRS>{-1, -1, -1, -1} : it->second;
+        });
+
     // Every crossing from the marker on: empty, the case's own frames, empty again
     int mismatches = 0;
     int64_t last = first + (int64_t)kase->frames.size() + 20;
@@ -1163,10 +1393,35 @@ void Run::check_readout(size_t from) {
 
 // One pass of the case: the first crossing is the first one whose tag carries the case's first
 // bunch number, at least 60 crossings ahead, and the latency marker goes 30 crossings before it.
-bool Run::pass() {
-    int64_t first = std::max(board.crossing() + 60, not_before + 30);
+//
+// A pass with a change first probes where writes land, ahead of the marker. When neither
+// oscillator cycle parity lands at the target phase, it is skipped, and the next try comes an
+// orbit later, when the oscillator has moved against the array clock.
+bool Run::pass(bool* skipped) {
+    bool changing = change.target >= 0;
+    int64_t first = std::max(board.crossing() + (changing ? 200 : 60), not_before + 30);
     while (bcn_of(first + tag_shift) != kase->config.at("first_bcn"))
         first++;
+    int parity = -1;
+    Tick delay = 0;
+    if (changing) {
+        board.run_until(board.crossing_start(first - 180));
+        for (int p = 0; p < 2 && parity < 0; p++) {
+            int phase = -1;
+            Tick d = 0;
+            if (!probe_landing(p, phase, d))
+                return false;
+            if (phase == change.target) {
+                parity = p;
+                delay = d;
+            }
+        }
+        if (parity < 0) {
+            *skipped = true;
+            not_before = first - 29;
+            return true;
+        }
+    }
     board.run_until(board.crossing_start(first - 50));
     progress("pass of " + kase->name);
     int64_t marker = first - 30;
@@ -1180,6 +1435,24 @@ bool Run::pass() {
 
     int64_t end = first + (int64_t)kase->links.size() + 60 + 110 * std::min((int64_t)kase->accepts.size(), (int64_t)48) +
                   latency;
+    if (changing) {
+        // The write lands as the middle of the case reaches the seed stage, about five
+        // crossings after its earliest link's pin
+        int64_t middle = first + (int64_t)kase->links.size() / 2, pin = INT64_MAX;
+        for (int n = 0; n < LINKS; n++)
+            pin = std::min(pin, board.links.pin_crossing(n, middle));
+        change.strobe = strobe_time(board.crossing_start(pin + 5) - delay, parity);
+        if (!board.vme_write_at(change.strobe, change.address, change.data))
+            return false;
+        if (change.swap)
+            board.run_until(board.now + change.read_delay);
+        for (Tick stop = board.now + ns(2000); change.swap && board.now < stop;) {
+            uint16_t value = 0;
+            if (!read(reg::ARRAY_STAT, value))
+                return false;
+            change.status.push_back({board.vme.strobe_time, value});
+        }
+    }
     if (options.rate) {
         watch.clear();
         watch.clock = &board.now;
@@ -1200,16 +1473,296 @@ bool Run::pass() {
         if (!remodel(drops))
             return false;
         kase = &remodelled;
+    } else if (!kase->frames_alt.empty()) {
+        mixed = *kase;
+        mixed_source = own;
+        if (on_alt)
+            mixed.frames = own->frames_alt;
+        kase = &mixed;
     }
     check_outputs(first, marker);
+    if (kase == &mixed)
+        patch_readout(mixed);
     if (options.rate) {
         check_rate(readout_from, first);
         check_busy_bit(readout_from, first);
     } else
         check_readout(readout_from);
     kase = own;
+    if (changing)
+        finish_change();
     accepts_sent += kase->accepts.size();
     board.links.words.clear();
+    return true;
+}
+
+// The readout of a case with every slice's output words taken from the frames the pass
+// expects for its crossing
+void Run::patch_readout(CaseData& c) {
+    int lines = (int)c.frames.size(), first_bcn = (int)c.config.at("first_bcn");
+    int offset = (int)c.config.at("slice_offset");
+    for (size_t i = 0; i + 2 < c.readout.size();) {
+        int head = c.readout[i];
+        if ((head >> 16) != 0xA)
+            break;
+        int slices = (head >> 13) & 7;
+        int accepted = (int)floor_mod((head & 0xFFF) - first_bcn, ORBIT);
+        for (int k = 0; k < slices; k++) {
+            int line = accepted - std::min(offset, slices - 1) + k;
+            size_t at = i + 2 + 20 * k;
+            if (line < 0 || line >= lines || at + 19 >= c.readout.size())
+                continue;
+            const auto& f = c.frames[line];
+            c.readout[at + 18] = f[1] << 10 | f[0];
+            c.readout[at + 19] = f[3] << 10 | f[2];
+        }
+        i += 3 + 20 * slices;
+    }
+}
+
+// DS0* a quarter cycle after an oscillator edge, in a cycle of the given parity. Writes whose
+// strobes lie an even number of cycles apart (50 ns, five array cycles) land at the same phase
+// of the array cycle pattern, give or take the oscillator's slow drift.
+Tick Run::strobe_time(Tick after, int parity) const {
+    const Oscillator& osc = board.osc;
+    double period = 2 * osc.half_period;
+    int64_t m = (int64_t)std::ceil((after - osc.phase - osc.half_period / 2) / period);
+    if (floor_mod(m, 2) != parity)
+        m++;
+    return std::llround(osc.phase + m * period + osc.half_period / 2);
+}
+
+// The first copy of the array settings that arrived after a strobe
+const LinkWatch::Copy* Run::array_copy(Tick strobe) const {
+    const LinkWatch::Settings* settings = watch.settings_named(".u_set_a.");
+    if (!settings)
+        return nullptr;
+    for (const auto& copy : settings->copies)
+        if (copy.arrived >= strobe)
+            return &copy;
+    return nullptr;
+}
+
+// A write of the seed threshold with the value it holds, to see where a write of this parity
+// lands now
+bool Run::probe_landing(int parity, int& phase, Tick& delay) {
+    Tick strobe = strobe_time(board.now + board.vme.setup + ns(20), parity);
+    if (!board.vme_write_at(strobe, reg::SEED_THR, (uint16_t)kase->config.at("seed_threshold")))
+        return false;
+    board.run_until(board.now + ns(500));
+    const LinkWatch::Copy* copy = array_copy(strobe);
+    if (!copy) {
+        verdict.fail(where() + ": a write of the seed threshold never reached the array settings copy "
+                               "(is cfg_watch.v bound?)");
+        return false;
+    }
+    phase = copy->phase;
+    delay = copy->arrived - strobe;
+    return true;
+}
+
+// A pass with a host write in its middle: each case line must give the frames of the old or
+// of the new setting, the old up to one line and the new from there on. That line must be
+// one that reaches the seed stage after the write, and the last on the old setting one that
+// reaches it no later than 1 us after, the time that the specification gives a setting to
+// arrive. The frames of the pass then follow that line.
+void Run::resolve_change(int64_t first, const std::function<std::array<int, PAIRS>(int64_t)>& got) {
+    const CaseData& own = *mixed_source;
+    const auto& before = on_alt ? own.frames_alt : own.frames;
+    const auto& after = on_alt ? own.frames : own.frames_alt;
+    int lines = (int)before.size(), last_old = -1, first_new = lines, late_old = 0, alike = 0;
+    for (int c = 0; c < lines; c++) {
+        std::array<int, PAIRS> g = got(first + c);
+        bool old_frame = true, new_frame = true;
+        for (int p = 0; p < PAIRS; p++) {
+            old_frame &= g[p] == before[c][p];
+            new_frame &= g[p] == after[c][p];
+        }
+        alike += old_frame && new_frame;
+        if (old_frame && !new_frame) {
+            last_old = c;
+            late_old += first_new < lines;
+        } else if (new_frame && !old_frame)
+            first_new = std::min(first_new, c);
+    }
+    auto pin = [&](int c, bool latest) {
+        int64_t k = latest ? INT64_MIN : INT64_MAX;
+        for (int n = 0; n < LINKS; n++)
+            k = latest ? std::max(k, board.links.pin_crossing(n, first + c))
+                       : std::min(k, board.links.pin_crossing(n, first + c));
+        return k;
+    };
+    char what[120];
+    std::snprintf(what, sizeof what, "%s: %s written at %.3f us", where().c_str(),
+                  change.swap ? "bank swap" : "enable", to_ns(change.strobe) / 1000);
+    verdict.check(last_old >= 0 && first_new < lines, std::string(what) + ": case lines on the old setting (last " +
+                                                          std::to_string(last_old) + ") and on the new (first " +
+                                                          std::to_string(first_new) + ")");
+    verdict.check(late_old == 0, std::string(what) + ": " + std::to_string(late_old) +
+                                     " lines on the old setting after the first on the new");
+    verdict.check(first_new == lines || board.crossing_start(pin(first_new, true) + 7) >= change.strobe,
+                  std::string(what) + ": the first line on the new setting reaches the seed stage after the write");
+    verdict.check(last_old < 0 || board.crossing_start(pin(last_old, false) + 4) <= change.strobe + ns(1000),
+                  std::string(what) + ": the last line on the old setting reaches the seed stage within 1 us");
+    change.line = first_new < lines ? first_new : last_old + 1;
+    for (int c = 0; c < lines; c++)
+        mixed.frames[c] = c < change.line ? before[c] : after[c];
+    std::printf("  %s: new setting from case line %d (old up to %d, %d of %d lines alike on both)\n", what,
+                change.line, last_old, alike, lines);
+}
+
+// Where the write landed, and the registers after it. After a swap, swap done (ARRAY_STAT
+// bit 0) and the bank in use (bit 1) must go from the old bank done, through clear, to the new
+// bank done, and be done on the new bank 2 us after the write. A read can miss the clear
+// interval, so the scenario requires it seen in one swap at least; the first read after each
+// swap comes a little later than after the one before.
+void Run::finish_change() {
+    const LinkWatch::Copy* copy = array_copy(change.strobe);
+    change.phase = copy ? copy->phase : -1;
+    char text[200];
+    std::snprintf(text, sizeof text, "%s: the write reaches the array settings at phase %d, %.0f ns after DS0*, and is "
+                  "taken at phase %d", where().c_str(), change.phase, copy ? to_ns(copy->arrived - change.strobe) : -1.0,
+                  copy ? copy->taken_phase : -1);
+    verdict.check(copy && change.phase >= 0 && copy->taken >= 0, text);
+    std::printf("  %s\n", text);
+
+    uint16_t value = 0;
+    if (change.swap) {
+        int new_bank = change.data & 1, rank = 0, disorder = 0, clear = 0;
+        std::string reads;
+        for (const auto& read : change.status) {
+            bool done = read.second & 1, dead = read.second == reg::DEAD;
+            int now = dead ? 3 : !done ? 1 : ((read.second >> 1) & 1) == new_bank ? 2 : 0;
+            disorder += now < rank || dead;
+            rank = std::max(rank, now);
+            clear += now == 1;
+            std::snprintf(text, sizeof text, " %.0f:%x", to_ns(read.first - change.strobe), read.second & 3);
+            reads += text;
+        }
+        bool ends_done = !change.status.empty() && rank == 2;
+        std::snprintf(text, sizeof text, "%s: ARRAY_STAT after the swap to bank %d (ns after the write, bits 1:0):",
+                      where().c_str(), new_bank);
+        std::printf("  %s%s, %s\n", text, reads.c_str(), clear ? "swap done seen clear" : "swap done never read clear");
+        verdict.check(!disorder && ends_done, std::string(text) + reads + ": old bank done, then clear, then new bank done");
+        swaps_seen_clear += clear > 0;
+    } else {
+        verdict.check(read(reg::PILEUP, value) && (value & 1) == (change.data & 1),
+                      where() + ": PILEUP reads back " + std::to_string(value & 1));
+    }
+    on_alt = !on_alt;
+}
+
+// PU_STAT against steady link words. For each count in 0, 36 and every edge and one below
+// it, that many links carry codes above the word level (just above, or with scale bits that
+// a 6-bit level never reaches, with and without the multiplexing flag), and the others carry
+// the level itself, half of it or a code above it with a parity error.
+bool Run::level_check() {
+    Pileup p;
+    if (!read_pileup(p))
+        return false;
+    std::set<int> counts = {0, LINKS};
+    for (int e : p.edges)
+        for (int c : {e - 1, e})
+            if (c >= 0 && c <= LINKS)
+                counts.insert(c);
+    std::array<int, LINKS> order;
+    for (int n = 0; n < LINKS; n++)
+        order[n] = n;
+    for (int n = LINKS - 1; n > 0; n--)
+        std::swap(order[n], order[mix_hash(options.board.seed, n, 0x9u) % (uint64_t)(n + 1)]);
+    const int above[] = {p.level + 1, 0x40, 0x80 | p.level, 0xFF};
+    const int below[] = {p.level, p.level / 2};
+    int wrong = 0;
+    for (int count : counts) {
+        std::array<int, LINKS> words;
+        for (int r = 0; r < LINKS; r++) {
+            int& word = words[order[r]];
+            if (r < count)
+                word = make_word((r & 1) << 8 | above[r % 4]);
+            else
+                word = r % 3 == 2 ? make_word(0xFF) ^ 0x200 : make_word(below[r % 3]);
+        }
+        board.links.pattern = [words](int link, int64_t) { return words[link]; };
+        uint16_t value = 0;
+        if (!board.run_crossings(40) || !read(reg::PU_STAT, value))
+            return false;
+        if ((value & 0x073F) != p.status(count) && wrong++ < 5) {
+            char text[160];
+            std::snprintf(text, sizeof text, "%s: PU_STAT reads %04x with %d links above level %d, expected %04x",
+                          where().c_str(), value, count, p.level, p.status(count));
+            verdict.fail(text);
+        }
+    }
+    board.links.pattern = nullptr;
+    board.run_crossings(40);
+    verdict.check(wrong == 0, where() + ": PU_STAT gives level and bin for " + std::to_string(counts.size()) +
+                                  " steady link patterns (" + std::to_string(wrong) + " wrong), " + p.text());
+    return true;
+}
+
+// Passes of the case, each with a write in its middle that flips between the case's two
+// expectations, the enable (toggles) or the bank (swaps). The writes are steered to land at
+// each phase of the array cycle pattern going each way, the lowest phase not yet covered in
+// the direction of the next write first.
+bool Run::change_passes(const Step& step) {
+    bool swap = step.kind == "swaps";
+    if (kase->frames_alt.empty() || (swap && kase->params_alt.empty())) {
+        verdict.fail(where() + ": " + step.kind + " need expect_frames_alt.txt" + (swap ? " and params_alt.txt" : ""));
+        return false;
+    }
+    if (!watch.settings_named(".u_set_a.")) {
+        verdict.fail(where() + ": no watcher on the array settings copy (cfg_watch.v not bound)");
+        return false;
+    }
+    std::set<std::pair<int, int>> landed;
+    std::string order;
+    int writes = 0;
+    while (landed.size() < 10 && writes < 30) {
+        int direction = on_alt, target = -1;
+        for (int p = 0; p < 5 && target < 0; p++)
+            if (!landed.count({p, direction}))
+                target = p;
+        if (target < 0)
+            target = writes % 5;
+        change = Change();
+        change.target = target;
+        change.swap = swap;
+        change.address = swap ? reg::BANK : reg::PILEUP;
+        change.read_delay = ns(80 * (writes % 5));
+        change.data = (uint16_t)(swap ? (on_alt ? main_bank : alt_bank) : (on_alt ? pileup.enable : !pileup.enable));
+        bool skipped = true;
+        for (int orbits = 0; skipped; orbits++) {
+            if (orbits == 24) {
+                verdict.fail(where() + ": no write lands at phase " + std::to_string(target) + " in 24 orbits");
+                change = Change();
+                return false;
+            }
+            skipped = false;
+            if (!pass(&skipped)) {
+                change = Change();
+                return false;
+            }
+        }
+        pass_number++;
+        writes++;
+        if (change.phase >= 0)
+            landed.insert({change.phase, direction});
+        order += " " + std::to_string(change.phase) + (direction ? "b" : "a");
+    }
+    change = Change();
+    std::string missing;
+    for (int d = 0; d < 2; d++)
+        for (int p = 0; p < 5; p++)
+            if (!landed.count({p, d}))
+                missing += " " + std::to_string(p) + (d ? "b" : "a");
+    std::printf("  %s: %d writes landed at phases%s (a from the case's own setting, b back to it)\n", where().c_str(),
+                writes, order.c_str());
+    verdict.check(missing.empty(), where() + ": writes landed at every phase both ways" +
+                                       (missing.empty() ? std::string() : ", missing" + missing));
+    if (swap)
+        verdict.check(swaps_seen_clear > 0, where() + ": swap done read clear after " +
+                                                std::to_string(swaps_seen_clear) + " of " + std::to_string(writes) +
+                                                " swaps, at least one needed");
     return true;
 }
 
@@ -1819,6 +2372,7 @@ RunResult Run::execute() {
         board.out[p].plausible = plausible_word;
     board.vme.write_limit = ns(timing.write_ack_ns);
     board.vme.read_limit = ns(timing.read_ack_ns);
+    watch.clock = &board.now;
     board.start();
     progress("power-up");
     if (board.halted || !power_up())
@@ -1842,6 +2396,16 @@ RunResult Run::execute() {
         if (step.kind == "unmapped") {
             if (!host_load(step))
                 return result;
+            continue;
+        }
+        if (step.kind == "levels" || step.kind == "toggles" || step.kind == "swaps") {
+            if (!kase || !timed_in) {
+                verdict.fail("step " + step.kind + " needs a pass of its case ahead of it");
+                return result;
+            }
+            if (!(step.kind == "levels" ? level_check() : change_passes(step)))
+                return result;
+            passes = pass_number;
             continue;
         }
         if (step.kind != "pass") {
@@ -2016,6 +2580,10 @@ int main(int argc, char** argv) {
                 // set loaded by the host, and the address changed at SYSRESET* from mapped to
                 // unmapped and to mapped again. The second case, if given, is the last one's.
                 const CaseData& next = cases.back();
+                if (!c.params.empty() || !next.params.empty()) {
+                    verdict.fail("the presets scenario needs cases on their presets, without params.txt");
+                    break;
+                }
                 int preset = (int)c.config.at("preset") % 4, other = (int)next.config.at("preset") % 4;
                 auto address = [](int crate, int slot) {
                     Step step{"address"};
@@ -2048,6 +2616,10 @@ int main(int argc, char** argv) {
                 wrap.find_lag = wrap.spy_wrap = true;
                 LinkPlan skew = random_plan(options.board.seed ^ 0x33, "skew, recording at the wrap", 2 * CROSSING);
                 record(Run(wrap, skew, {{"pass", &c}}).execute());
+            } else if (sc == "pileup-toggle") {
+                record(Run(options, plan, {{"pass", &c}, {"levels"}, {"toggles"}, {"pass", &c}}).execute());
+            } else if (sc == "pileup-swap") {
+                record(Run(options, plan, {{"pass", &c}, {"swaps"}, {"pass", &c}}).execute());
             } else if (sc == "rate") {
                 Options rate = options;
                 rate.rate = true;

@@ -41,3 +41,33 @@ extern "C" void watch_ring_slot(int bcn, int lag, const svBitVecVal* ok, const s
     }
     watch.slots.push_back(slot);
 }
+
+// A new board of the same design attaches under the same names, and starts afresh
+extern "C" int watch_cfg_attach() {
+    std::string name = svGetNameFromScope(svGetScope());
+    for (size_t i = 0; i < watch.settings.size(); i++)
+        if (watch.settings[i].name == name) {
+            watch.settings[i].copies.clear();
+            return (int)i + 1;
+        }
+    watch.settings.push_back({name, {}});
+    return (int)watch.settings.size();
+}
+
+// The copies are kept at all times, because the scenarios that steer host writes look them up
+// outside the recording of a rate pass
+extern "C" void watch_cfg_event(int handle, int taken, int cycle, int previous) {
+    if (handle <= 0 || handle > (int)watch.settings.size())
+        return;
+    int phase = previous == 3 ? 3 + cycle : previous == 2 ? cycle : -1;
+    if (phase > 4)
+        phase = -1;
+    Tick now = watch.clock ? *watch.clock : 0;
+    auto& copies = watch.settings[handle - 1].copies;
+    if (!taken)
+        copies.push_back({now, phase, -1, -1});
+    else if (!copies.empty() && copies.back().taken < 0) {
+        copies.back().taken = now;
+        copies.back().taken_phase = phase;
+    }
+}

@@ -18,11 +18,24 @@ struct LinkWatch {
         std::array<uint16_t, LINKS> word;
     };
 
+    // Copies of one cfg_sync into its fast domain: the phase of the array cycle pattern (0 to
+    // 4, -1 before the slots are known) in which each arrives and in which it is taken
+    struct Copy { Tick arrived; int phase; Tick taken; int taken_phase; };
+    struct Settings { std::string name; std::vector<Copy> copies; };
+
     bool recording = false;
     const Tick* clock = nullptr;
     std::vector<Receiver> receivers;
     std::vector<Sweep> sweeps;
     std::vector<Slot> slots;
+    std::vector<Settings> settings;
+
+    const Settings* settings_named(const std::string& part) const {
+        for (const auto& s : settings)
+            if (s.name.find(part) != std::string::npos)
+                return &s;
+        return nullptr;
+    }
 
     void clear() {
         for (auto& r : receivers)

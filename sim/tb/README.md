@@ -58,7 +58,9 @@ is used. Objects go to `build/tb/`.
 | `relock-fixed` | two runs at PLL phase errors fixed from power-up, with the array PLL 11.5 ns before and then after the link PLL (kept within +-11.5 ns of the bunch clock), and five relocks in all, each moving the errors by 0.2 ns and followed by the case; the dividers start on alternate edges, and the link PLL's error comes from `--pll-error` |
 | `swap`, `sequence` | the cases one after another in one run, each with its settings; a preset or parameter set is loaded into the shadow bank and swapped in |
 | `lag` | four runs with arrival lags of 0 to 3 crossings (below), each timed in with ARRIVAL_LAG, then the case judged against the bunch crossings that the frames carry |
-| `presets` | three runs on the first case's preset: a mapped address whose slot is not the preset mod 4; an unmapped address, where SEQ bit 8 must be set and the outputs idle (also after a swap to a bank never loaded, and after the host's LOAD from staging until its swap), then the case, an array reset and the case again; and an address changed at SYSRESET* from mapped to unmapped to mapped on the last case's preset |
+| `presets` | three runs on the first case's preset: a mapped address whose slot is not the preset mod 4; an unmapped address, where SEQ bit 8 must be set and the outputs idle (also after a swap to a bank never loaded, and after the host's LOAD from staging until its swap), then the case, an array reset and the case again; and an address changed at SYSRESET* from mapped to unmapped to mapped on the last case's preset. The cases must run on their presets (no `params.txt`); CI runs it on `pileup_high`, whose subtraction is on, so a pass shows that the preset brought its pedestal table |
+| `pileup-toggle` | PU_STAT against steady link words (below), then passes of the case, each with a PILEUP write in its middle that flips the subtraction enable, until writes have landed at every array cycle phase (0 to 4) in both directions, and a last pass (run it on `pileup_toggle`) |
+| `pileup-swap` | the same with BANK writes that swap between the case's `params.txt` and `params_alt.txt` (run it on `pileup_swap`), with ARRAY_STAT read after every swap |
 | `rate` | one long case with a readout check per event and the readout busy fraction measured (below) |
 | `wrap` | `r3`'s cable skews with timing-in on the crossing count of `doc/interface.rst`, whose offsets' recording is started so that in entry 200 the newest links carry bunch crossing 0 and the links one crossing older 3,563 (below) |
 
@@ -76,8 +78,12 @@ invocations.
 3. The case's settings are written. A case on a preset runs at crate 2 x preset + 1, slot 8 +
    preset, which the preset table maps to that preset (slot mod 4 is the same preset), so the
    preset comes with the power-up. A case with `params.txt`, or a
-   later case of a sequence, goes through the staging memory or a preset LOAD into the
-   shadow bank and a swap.
+   later case of a sequence, goes through the staging memory (360 words) or a preset LOAD
+   into the shadow bank and a swap. A case's `params_alt.txt` is then loaded into the other
+   bank. The pile-up keys `pileup_enable`, `pileup_level` and `pileup_edges` go to PILEUP,
+   PU_LEVEL and PU_EDGE12 to PU_EDGE7 and are read back. The first case after a start
+   leaves a register that it has no key for at its reset value, and a later case writes the
+   reset value.
 4. Timing-in. Each link's boundary is set six bits away from its arrival bit and both sides
    retrain. In `r1` (or with `--boundary edge`) every boundary goes instead on the bit at which
    the link sees the bunch-clock edge, found from the arrival bits and the known pin timing,
@@ -94,6 +100,51 @@ invocations.
 6. Each pass starts where the tag of its first crossing has the case's `first_bcn`, with
    the marker 30 crossings before it and empty crossings around it. Accepts are sent at
    their crossing plus the accept latency.
+
+## Starts and pile-up registers
+
+After power-up and after every SYSRESET*, once the board is ready, PILEUP must read 1 and
+PU_LEVEL and the edges the defaults in `rtl/trig/pileup_defaults.vh`, and PU_STAT a level of
+0 to 36 with its other bits clear. A run without that file fails.
+
+## Writes in mid-traffic
+
+`pileup-toggle` and `pileup-swap` steer each PILEUP or BANK write to a chosen phase of the
+array cycle pattern. `cfg_watch.v`, bound into every `cfg_sync`, reports where each copy of
+the array settings arrives in the array domain: the first cycle in which the synchronized
+request differs from the last one taken, with its phase worked out from the slot ends
+(`load_f` ends slots of three and two cycles, phases 0 to 2 and 3 to 4). DS0* of every
+steered write falls a quarter of an oscillator cycle after an oscillator edge, so two writes
+whose strobes lie an even number of cycles apart (50 ns, five array cycles) land at the same
+phase, give or take the oscillator's drift of 50 ppm against the bunch clock. Ahead of each
+pass two probe writes (SEED_THR with its own value), one on each parity of oscillator cycle,
+show where a write lands. If neither lands at the target phase the pass is put off by an
+orbit, in which the oscillator moves by about 4.5 ns against the array clock, for up to 24
+orbits. The write itself goes where the middle of the case reaches the seed stage. Each
+write takes the lowest phase not yet covered in its direction, and the writes go on until
+every phase has been covered in both directions (at most 30).
+
+Every case line of such a pass must give the frame of `expect_frames.txt` or of
+`expect_frames_alt.txt` (the other enable, or bank B) for its crossing, never a frame that
+is neither. Lines run on the old setting up to one line and on the new one from there, with
+one change per write. The first line on the new setting must reach the seed stage after
+DS0* of the write (pin crossing of its latest link plus 7), and the last line on the old
+one no later than 1 us after it (pin crossing of its earliest link plus 4), the time that
+`doc/interface.rst` gives a setting to reach a fast domain. Lines alike on both settings
+count for either. The readout is the case's, with the output words of each slice taken
+from the frame its crossing ran on.
+
+After a swap, ARRAY_STAT is read for 2 us, starting 0 to 320 ns after the write (80 ns later
+at each write, five steps). Swap done and the bank in use must go from the old bank done,
+through swap done clear, to the new bank done, and end there. A single read can miss the
+interval in which swap done is clear, so the scenario requires it read clear after one swap
+at least. After a toggle, PILEUP must read back what was written.
+
+PU_STAT is checked in `pileup-toggle` on steady words: for a count of 0, 36 and every edge
+and one below it, that many links carry codes above PU_LEVEL (level + 1, 0x40, 0x80 + level
+or 0xFF, half of them with the multiplexing flag set) and the others the level itself, half
+of it, or 0xFF with a parity error. After 40 crossings PU_STAT must give the count and its
+bin.
 
 ## Arrival lag
 
@@ -220,6 +271,10 @@ These are the testbench's readings where the documents leave room:
 * The accept number restarts only with a reset of the bunch domain, a clock loss included.
 * A header-only event keeps the `bcn` of its accepted crossing in header 0, as every event
   does in `doc/formats.rst`; the design at present gives 0 for accepts past a full queue.
+* PU_STAT is read only on steady link words, because its crossing cannot be told from a
+  host read.
+* A write lands at a phase of the array cycle pattern where the array domain first sees its
+  copy's request. The setting itself changes at the next slot end, when the copy is taken.
 * PLL LOCK falls 2 us after the reference stops (`--pll-unlock-us`), after the clock
   monitor's 500 ns. With a faster fall the sequencer treats a clock loss as a lock loss
   first and reaches the oscillator one resume later.
