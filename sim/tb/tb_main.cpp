@@ -552,6 +552,7 @@ private:
     CaseData remodelled;  // a rate pass's case with the expectation for its dropped frames
     CaseData mixed;       // a pass's case with the frames of the setting each line ran on
     RunResult result;
+    Tick idle_from = -1;  // a start whose frames must stay idle until traffic is enabled
     Pileup pileup;        // pile-up settings of the case
     bool on_alt = false;  // running on the other enable or bank (expect_frames_alt.txt)
     int main_bank = 0, alt_bank = 1;
@@ -628,6 +629,7 @@ private:
     bool read_pileup(Pileup& p);
     bool check_pileup_reset();
     bool write_pileup(const CaseData& c, bool first);
+    void check_idle_start(Tick until);
     Tick strobe_time(Tick after, int parity) const;
     const LinkWatch::Copy* array_copy(Tick strobe) const;
     bool probe_landing(int parity, int& phase, Tick& delay);
@@ -732,16 +734,24 @@ bool Run::power_up(const Step* address) {
         return false;
     if (options.return_time_us > 0 && !write(reg::RETURN_TIME, (uint16_t)options.return_time_us))
         return false;
+    idle_from = released;
     return wait_ready() && check_pileup_reset();
 }
 
 // Ready: sequencer running with traffic enabled, every domain up, every link aligned and trained
 bool Run::wait_ready() {
     uint16_t value = 0;
-    Tick start = board.now;
-    if (!poll(reg::SEQ, value, [](uint16_t v) { return (v & 15) == reg::STATE_RUNNING && (v & 64); },
-              options.ready_us, "the board becomes ready"))
+    Tick start = board.now, disabled = -1;
+    auto running = [&](uint16_t v) {
+        if (!(v & 64))
+            disabled = board.vme.strobe_time;
+        return (v & 15) == reg::STATE_RUNNING && (v & 64);
+    };
+    if (!poll(reg::SEQ, value, running, options.ready_us, "the board becomes ready"))
         return false;
+    if (idle_from >= 0)
+        check_idle_start(disabled);
+    idle_from = -1;
     double left = options.ready_us - to_ns(board.now - start) / 1000;
     if (!poll(reg::DOMAINS, value, [](uint16_t v) { return (v & 15) == 0; }, std::max(left, 10.0),
               "every domain comes up"))
@@ -819,6 +829,36 @@ bool Run::write_pileup(const CaseData& c, bool first) {
     verdict.check(ok && got == want, where() + ": pile-up settings read back " + got.text() + ", for " + want.text());
     pileup = want;
     return ok;
+}
+
+// Every frame from a start (power-up, or the return of the bunch clock) up to the last read
+// of SEQ that showed traffic disabled must be an idle frame
+void Run::check_idle_start(Tick until) {
+    if (until < idle_from) {
+        verdict.fail(where() + ": SEQ never read with traffic disabled after the start, so the frames before "
+                               "the enable are not known to be idle");
+        return;
+    }
+    int idle = 0, other = 0, framing = 0;
+    for (int p = 0; p < PAIRS; p++)
+        for (const OutFrame& f : board.out[p].frames) {
+            if (f.start < idle_from || f.start >= until)
+                continue;
+            if (f.ok && f.word == idle_words[p]) {
+                idle++;
+                continue;
+            }
+            (f.ok ? other : framing)++;
+            if (other + framing <= 4)
+                std::printf("  pair %d frame at %.3f us, before traffic is enabled: %s %03x\n", p,
+                            to_ns(f.start) / 1000, f.ok ? "word" : "bad framing", f.word & 0x3FF);
+        }
+    char text[200];
+    std::snprintf(text, sizeof text, "%s: %d idle frames, %d others and %d badly framed from %.3f to %.3f us, "
+                  "before traffic is enabled", where().c_str(), idle, other, framing, to_ns(idle_from) / 1000,
+                  to_ns(until) / 1000);
+    verdict.check(idle > 0 && other == 0 && framing == 0, text);
+    std::printf("  %s\n", text);
 }
 
 // A parameter set (staging, source 0) or a preset (source 4 to 7) into the shadow bank
@@ -2316,6 +2356,8 @@ bool Run::disturb(const Step& step) {
         return false;
     }
     progress("waiting for the board to resume after " + step.kind);
+    if (step.kind == "clockloss")
+        idle_from = start + step.length;
     if (!wait_ready())
         return false;
     if (!step.pll_errors.empty())

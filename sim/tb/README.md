@@ -107,6 +107,13 @@ After power-up and after every SYSRESET*, once the board is ready, PILEUP must r
 PU_LEVEL and the edges the defaults in `rtl/trig/pileup_defaults.vh`, and PU_STAT a level of
 0 to 36 with its other bits clear. A run without that file fails.
 
+From SYSRESET* rising, and from the return of the bunch clock after a loss, every output
+frame up to the last read of SEQ that shows traffic disabled (bit 6 clear) must be an idle
+frame with good framing. SEQ is read every 2 us while the testbench waits, and a start
+after which SEQ is never read with traffic disabled fails, so the check cannot pass
+unseen. The older check, idle frames before the data path first runs, only looks at
+frames before the first non-idle one and does not see data frames sent before the enable.
+
 ## Writes in mid-traffic
 
 `pileup-toggle` and `pileup-swap` steer each PILEUP or BANK write to a chosen phase of the
