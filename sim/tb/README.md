@@ -141,11 +141,17 @@ one no later than 1 us after it (pin crossing of its earliest link plus 4), the 
 count for either. The readout is the case's, with the output words of each slice taken
 from the frame its crossing ran on.
 
-After a swap, ARRAY_STAT is read for 2 us, starting 0 to 320 ns after the write (80 ns later
-at each write, five steps). Swap done and the bank in use must go from the old bank done,
+After a swap, ARRAY_STAT is read for 2 us, the first read 0 to 320 ns after the write has
+ended (80 ns later at each write, in five steps), which puts its DS0* 370 to 700 ns after
+that of the write. Swap done and the bank in use must go from the old bank done,
 through swap done clear, to the new bank done, and end there. A single read can miss the
 interval in which swap done is clear, so the scenario requires it read clear after one swap
 at least. After a toggle, PILEUP must read back what was written.
+
+Both scenarios were seen to fail. On the release 1.1 RTL, which has no subtraction, every
+pass fails on its frames. On a copy of `tau_top.v` whose window stamps take the live bank
+in place of the bank sampled with the pedestals, `pileup-swap` fails on exactly one case
+line per swap, in all ten, with a frame that is neither bank's.
 
 PU_STAT is checked in `pileup-toggle` on steady words: for a count of 0, 36 and every edge
 and one below it, that many links carry codes above PU_LEVEL (level + 1, 0x40, 0x80 + level
