@@ -92,17 +92,19 @@ frequencies are the placer's estimates, which ran 8 to 17 MHz below the routed f
 Every capture flop stayed on its bound site in all four seeds, and no tile of any seed
 holds two clock and LSR pairs.
 
-## Seeds 1 and 3 routed
+## Routed
 
-Seeds 1 and 3 were then routed with the full `make pnr` command line (router1, under
+The four seeds were then routed with the full `make pnr` command line (router1, under
 `pnr_watch.py`) on the same netlist, two at a time, and checked with the release's own
 scripts: `check_pnr.py`, `hold_check.py`, `crossings.py`, `iofreeze/check_io.py` and
-`check_io_cells.py`. Every check passed on both.
+`check_io_cells.py`. Every check passed on every seed.
 
 | Seed | clk_a (100) | clk_ll (120) | clk_lr (120) | clk_b (40) | clk_o (40) | Hold worst | c40_l to clk_ll, clk_lr (bound 3.0 ns) | Crossings | Route (s) |
 |---|---|---|---|---|---|---|---|---|---|
 | 1 | 106.9 | 130.8 | 140.0 | 75.0 | 58.4 | +94 ps | 1.58, 1.05 ns | 2,707 paths in 23 pairs, none over | 2,188 |
+| 2 | 108.7 | 139.0 | 134.7 | 86.0 | 57.4 | +94 ps | 1.06, 1.06 ns | 2,707 paths in 23 pairs, none over | 2,331 |
 | 3 | 106.3 | 134.3 | 135.8 | 83.8 | 57.3 | +63 ps | 1.11, 1.06 ns | 2,707 paths in 23 pairs, none over | 2,122 |
+| 4 | 107.7 | 140.7 | 134.3 | 83.6 | 57.9 | +94 ps | 1.08, 1.05 ns | 2,707 paths in 23 pairs, none over | 2,141 |
 | 3, release run (box) | 100.3 | 133.4 | 139.3 | 81.3 | 56.6 | +94 ps | | 2,707 paths in 23 pairs, none over | 3,622 |
 
 ```
@@ -111,17 +113,16 @@ Info: Max frequency for clock  '$glbnet$clk_a': 106.94 MHz (PASS at 100.00 MHz)
 crossings: 23 clock pairs, 2707 paths, 0 pair(s) failing
 ```
 
-Seed 1 now has figures and meets every clock and hold. The gain on seed 3's array
-clock is one placement against another and says nothing about the binding itself.
+Seed 1 now has figures, and all four seeds meet every clock and hold. The array clock's
+gain over the release run is one placement against another and says nothing about the
+binding itself.
 
 ## Not checked
 
-Seeds 2 and 4 were placed but not routed here, and no bitstream was packed. Seeds 3
-and 4 with the old box and bc20c55's stalled seeds were not run again. `make pnr`
-itself was not run, because its synthesis stage would have run again; the commands
-were those of the target. The two
-later looks at the stalled run show the same cell being retried but cannot show that
-the legaliser never got any further later on; the watchdog does not look inside the
-legaliser either, it only limits the time. Other phases of nextpnr that go quiet (the
-refinement placer, routing) are not watched. The gdb look is a diagnostic and is not
-part of the flow.
+No bitstream was packed. Seeds 3 and 4 with the old box and bc20c55's stalled seeds were
+not run again. `make pnr` itself was not run, because its synthesis stage would have run
+again; the commands were those of the target. The two later looks at the stalled run
+show the same cell being retried but cannot show that the legaliser never got any
+further later on; the watchdog does not look inside the legaliser either, it only limits
+the time. Other phases of nextpnr that go quiet (the refinement placer, routing) are not
+watched. The gdb look is a diagnostic and is not part of the flow.
