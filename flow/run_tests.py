@@ -91,6 +91,8 @@ def release_steps():
         Step("coverage", sim + ["coverage"], cores=SIM_CORES, pool="sim"),
         Step("netlist-smoke", sim + ["netlist"], ["synth"], cores=SIM_CORES, pool="sim"),
         Step("four-state", ["make", "-s", "-C", "sim/tb", "fourstate"], pool="sim"),
+        Step("link-drift", ["make", "-s", "-C", "sim/drift", "release"], pool="sim"),
+        Step("link-drift-mutant", ["make", "-s", "-C", "sim/drift", "mutant"], pool="sim"),
     ]
     return steps
 

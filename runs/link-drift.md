@@ -67,3 +67,146 @@ leaves the side less time per link than the real rate does. At 50 times no frame
 reached a ring changed without a flag, but links still lost alignment and retrained. A
 run at 20 times was started and stopped unfinished to free the machine. The test stays
 the listed miss `unit-link-drift`; whether the side passes at the real rate is not known.
+
+## Why frames pass unflagged at 200 times
+
+We ran `make -C sim/unit/link drift` again on ac1fedc (200 times, `DRIFT_TICK` 40) with a
+copy of the bench that logs, for every frame passed changed, the receiver's mode and
+quarantine count, its tap, the distance of its sample from the nearest bit edge, the age
+of its last fix in the controller's visit RAM and the controller's state. The copy is not
+kept. It gives the recorded figures again: 172 frames unflagged, 382 with parity errors
+and 38 losses of alignment, all 38 of them true losses (tracking to `M_LOST`), none a
+wrap.
+
+All 172 frames come from receivers in plain tracking (`M_TRACK`), not held in a
+measurement by the controller and with the quarantine count at 0. Each sample lay 0 to
+25 ps from a bit edge, so every bit whose neighbour differs was taken from either side at
+random. 144 frames carry two wrong data bits, 26 carry four and 2 carry six, with start
+and stop bits right, so parity and the framing check pass them. The first ones:
+
+```
+UNFL x=4805 link 12 frame 4801 got 1ba sent 1da bits 2 mode 5 tap 43 dist 9.4 ps age 34 half 36 quar 0 current 10 probe 1 sel 0
+UNFL x=4810 link 12 frame 4806 got 183 sent 0c3 bits 2 mode 5 tap 43 dist 6.2 ps age 34 half 36 quar 0 current 10 probe 1 sel 0
+UNFL x=4811 link 12 frame 4807 got 219 sent 158 bits 4 mode 5 tap 43 dist 5.6 ps age 34 half 36 quar 0 current 10 probe 1 sel 0
+MODE x=4835 link 12 5->1 tap 43 dist 9.4 age 35 half 36 current 10
+```
+
+The sample got there because the measurements came late. The controller measures one
+receiver at a time, and a measurement takes 76 to 83 crossings (one tap per crossing out
+to `h + 8` and back by `h`), so the measurements of one round start 64 to 96 crossings
+apart and a round of 18 takes about 1,570 crossings. Scaling divides `DRIFT_TICK` by 200
+but leaves this alone, so a round lasts 39 ticks, that is 39 taps of drift, while a
+receiver falls due after `h - 8` (28 to 33) ticks and its edge reaches the centre after
+`h` (36 to 41). All 18 were trained together and fall due together (design review D2),
+so the later ones in each round meet the edge first. Link 12 above was fixed at crossing
+3,468, fell due at 4,588 and was still waiting at 4,805, while the controller measured
+link 10. Its first changed frame came at an age of 34 ticks against its half eye of 36,
+and four framing errors in a row lost it 30 crossings later.
+
+Each loss then stops the tracking of the whole side. The lost receiver's sweep takes the
+controller for 1,536 crossings (38 ticks at this speed), and no other receiver is
+measured meanwhile, so one loss leads to the next, 38 in all. A receiver retrained in
+this state also starts off centre, because its eye moved about 38 taps during its own
+sweep: 21 of the 172 frames came from receivers that were not yet due.
+
+At the real rate none of this applies. A round of 18 measurements is 0.2 ticks and a
+sweep 0.2 taps of drift, so the 200-times failure is one of the scaling, not of the
+tracking. The run below checks the real rate directly.
+
+What the design cannot ensure is the other half of the failure. A receiver whose sample
+reaches an eye edge passes every frame with an even number of wrong data bits until four
+framing errors in a row lose it, because the parity bit is its only check between the
+centre and a loss. A drift that outruns the measurements therefore always ends with some
+frames passed changed, and the tracking has no way to turn that into flagged frames. It
+could be narrowed by treating the first parity or framing error in tracking as a sign of
+the edge (frames written invalid from then on and a measurement called at once), but
+frames with two errors that come before the first single error would still pass.
+
+## The drift at the real rate in Verilator
+
+`make -C sim/drift run` builds both `link_side` instances with their 36 receivers and
+two controllers (`sim/drift/drift_top.v`) and drives them from C++ (`drift_main.cpp`) on
+the edge clock, sampling each pin at every edge through the DELAYF tap that the cell
+reports. Every bit transition moves early by 600 ps after a single bit and late by 600 ps
+after a longer run, plus 12 ps rms jitter, which leaves the budgeted 883 ps (35-tap) eye
+at the flop. The links are trained, their boundaries set six bits from the arrival bit,
+retrained, and the frame shift of each is taken. Then a third retrain starts the drift:
+even links later and odd links earlier, 3.2 ns and back at 0.125 ps/us (51.2 ms, 2.05
+million crossings). The frame shift found before is kept for the whole run, so a frame of
+the wrong crossing counts as changed as well. The crossing window is not in the present
+RTL, so this is window length 0. A seed moves every link by 611 ps and draws the jitter.
+
+The run fails on any frame passed changed without a flag, any loss of alignment, a link
+that is not measured or not aligned again after the retrain, or a time-out, and only its
+report's pass line passes it. It takes about 2 minutes per seed on one core.
+
+| Seed | Measurements | Wraps | Losses | Unflagged | Smallest margin (ps) | Result |
+|---|---|---|---|---|---|---|
+| 1 | 1,961 | 106 | 0 | 0 | 85.8 | pass |
+| 2 | 1,936 | 104 | 2 | 249 | 5.8 | fail |
+| 3 | 1,921 | 109 | 1 | 148 | 6.7 | fail |
+
+The margin is the least distance, over every crossing in tracking, from the live sample to
+the eye edge. On seed 1 it is 86 to 141 ps per link, about 3.4 to 5.6 taps, against
+the 8 taps that `doc/timing.rst` expects when a measurement falls due. The centre is put
+back from the tap at which errors start, which is not the edge itself, and that takes the
+rest.
+
+Every failure comes from one receiver trained against a line end. On seed 2 link 15's
+sweep ended its longest run at tap 33 with tap 0 clean, so the run counts as open at the
+line end and the receiver keeps `HALF_EYE` (36) as its half eye. Its true half eye is 17,
+since its eye ran from about tap -1 to 35, and the sweep took this run over the whole
+copy of the eye one bit time up. With `h` = 36 its first measurement is due after 28 ticks (5.6 ms), but
+the edge reaches the centre after about 17. Link 30 ended its run at tap 127 the same
+way, and link 10 on seed 3.
+
+```
+   203.767 us  crossing 8152  link 15: sweep passed: run ends at tap 33, centre at 17, half eye 36
+   247.650 us  crossing 9908  link 15: wrap
+   250.225 us  crossing 10011  link 15: tracking at tap 100, margin 433.5 ps
+  3631.892 us  crossing 145277  link 15: lost alignment
+```
+
+Between its wrap and its loss link 15 is never measured. Its first changed frame passed
+at crossing 141,085, and 88 more followed before the loss 4,200 crossings later. At the budgeted eye a run that is
+open at a line end therefore needs a half eye from its own length (here 17), or a first
+measurement at once, and the release-1.1 choice of `HALF_EYE` only suits eyes of 72 taps
+or more. The receiver RTL is not changed here.
+
+## Speed-ups
+
+The same harness runs the drift `S` times faster with `DRIFT_TICK` divided by `S`
+(`make -C sim/drift speedups`, seed 1, the whole line and back).
+
+| Speed-up | Drift (ps/us) | Measurements | Unflagged | Losses | Smallest margin (ps) | Result |
+|---|---|---|---|---|---|---|
+| 1 | 0.125 | 1,961 | 0 | 0 | 85.8 | pass |
+| 2 | 0.25 | 1,972 | 0 | 0 | 93.4 | pass |
+| 4 | 0.5 | 1,965 | 0 | 0 | 100.4 | pass |
+| 8 | 1 | 1,958 | 0 | 0 | 87.5 | pass |
+| 16 | 2 | 1,934 | 0 | 0 | 92.3 | pass |
+| 32 | 4 | 952 | 3,367 | 161 | -19.8 | fail |
+| 64 | 8 | 19 | 2,821 | 273 | -26.1 | fail |
+| 200 | 25 | 0 | 192 | 92 | -44.8 | fail |
+
+Sixteen times is the highest factor that passes. At 32 times a round of measurements
+(about 1,600 crossings) is 6.4 ticks, which with the centring error uses up the 8 taps left
+at the due time. The Icarus test's factor of 200 is far past this, so it cannot pass on
+any tracking that measures one receiver at a time, and it stays the listed miss
+`unit-link-drift`. Seeds 2 and 3 were not run faster, since they fail at the real rate.
+
+## Release step
+
+`make -C sim/drift release` runs seeds 1 to 3 at the real rate, each to the end, and fails
+if any of them fails. `make release` runs it as `link-drift`, and with it
+`link-drift-mutant`: `make -C sim/drift mutant` builds a copy of `link_rx.v` whose ring
+write ignores the quarantine, so the frames of a measurement reach the ring valid, and a
+run to 300 ps on it must fail with frames passed changed. It does, with 32 such frames in
+100,000 crossings (8 s). On ac1fedc `link-drift` fails on seeds 2 and 3 as above.
+
+## Not checked
+
+Only the nominal tap of 25 ps was simulated, and the eye is a model: a fixed closure by run
+length and Gaussian jitter, not a measured channel. Both sides share one edge clock and
+one timebase. The window of edge measurements is not in this RTL, so its default (3445,
+119) has not been run yet.
