@@ -92,9 +92,9 @@ MODE x=4835 link 12 5->1 tap 43 dist 9.4 age 35 half 36 current 10
 ```
 
 The sample got there because the measurements came late. The controller measures one
-receiver at a time, and a measurement takes 76 to 83 crossings (one tap per crossing out
-to `h + 8` and back by `h`), so the measurements of one round start 64 to 96 crossings
-apart and a round of 18 takes about 1,570 crossings. Scaling divides `DRIFT_TICK` by 200
+receiver at a time, and a measurement takes 51 to 91 crossings (one tap per crossing out
+to `h + 8` or to the edge, and back), so the measurements of one round start 64 to 96
+crossings apart and a round of 18 takes about 1,570 crossings. Scaling divides `DRIFT_TICK` by 200
 but leaves this alone, so a round lasts 39 ticks, that is 39 taps of drift, while a
 receiver falls due after `h - 8` (28 to 33) ticks and its edge reaches the centre after
 `h` (36 to 41). All 18 were trained together and fall due together (design review D2),
@@ -138,13 +138,17 @@ RTL, so this is window length 0. A seed moves every link by 611 ps and draws the
 
 The run fails on any frame passed changed without a flag, any loss of alignment, a link
 that is not measured or not aligned again after the retrain, or a time-out, and only its
-report's pass line passes it. It takes about 2 minutes per seed on one core.
+report's pass line passes it. It takes about 2 minutes per seed on one core. The table is from ac1fedc's RTL with the
+harness of 439deaa. The last two rows take the Icarus test's eye instead (`--eye 2083`,
+no closure, 12 ps rms jitter), in which the sweeps found half eyes of 36 to 41 taps.
 
 | Seed | Measurements | Wraps | Losses | Unflagged | Smallest margin (ps) | Result |
 |---|---|---|---|---|---|---|
 | 1 | 1,961 | 106 | 0 | 0 | 85.8 | pass |
 | 2 | 1,936 | 104 | 2 | 249 | 5.8 | fail |
 | 3 | 1,921 | 109 | 1 | 148 | 6.7 | fail |
+| 1, jitter only (79-tap eye) | 648 | 97 | 0 | 0 | 127.0 | pass |
+| 2, jitter only (79-tap eye) | 642 | 99 | 0 | 0 | 134.4 | pass |
 
 The margin is the least distance, over every crossing in tracking, from the live sample to
 the eye edge. On seed 1 it is 86 to 141 ps per link, about 3.4 to 5.6 taps, against
