@@ -22,7 +22,8 @@ TAG      ?= s$(SPEEDUP)
 
 SWEEP := $(ROOT)/rtl/link/link_sweep.v
 RTL   := $(addprefix $(ROOT)/rtl/common/,sync_bit.v copy_reg.v reset_sync.v hold_delay.v) \
-         $(filter-out $(ROOT)/rtl/link/link_rx.v $(SWEEP),$(wildcard $(ROOT)/rtl/link/link_*.v)) $(RX)
+         $(filter-out $(ROOT)/rtl/link/link_rx.v $(ROOT)/rtl/link/link_sweep.v,$(wildcard $(ROOT)/rtl/link/link_*.v)) \
+         $(RX)
 CELLS := $(ROOT)/sim/cells/DELAYF.v $(ROOT)/sim/cells/IDDRX2F.v $(ROOT)/sim/unit/lane/ecp5_logic.v
 
 OBJ := $(BUILD)/obj_$(TAG)

@@ -175,7 +175,18 @@ Between its wrap and its loss link 15 is never measured. Its first changed frame
 at crossing 141,085, and 88 more followed before the loss 4,200 crossings later. At the budgeted eye a run that is
 open at a line end therefore needs a half eye from its own length (here 17), or a first
 measurement at once, and the release-1.1 choice of `HALF_EYE` only suits eyes of 72 taps
-or more. The receiver RTL is not changed here.
+or more. The receiver RTL is not changed here. A copy of `link_sweep.v` in the build
+folder that keeps half the run's length as the half eye of every run, open or closed, was
+run on the two failing seeds (`make -C sim/drift run SWEEP=<copy> TAG=halfeye`):
+
+| Seed | Measurements | Wraps | Losses | Unflagged | Smallest margin (ps) | Result |
+|---|---|---|---|---|---|---|
+| 2, half eye from the run | 1,945 | 108 | 0 | 0 | 84.4 | pass |
+| 3, half eye from the run | 1,930 | 109 | 0 | 0 | 92.0 | pass |
+
+That copy measures a receiver with a wide eye against a line end far more often than
+needed. A measurement that meets no edge and keeps the distance it reached as the half
+eye would lift such a half eye again after the first visit.
 
 ## Speed-ups
 
