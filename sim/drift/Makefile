@@ -26,6 +26,9 @@ RTL   := $(addprefix $(ROOT)/rtl/common/,sync_bit.v copy_reg.v reset_sync.v hold
          $(RX)
 CELLS := $(ROOT)/sim/cells/DELAYF.v $(ROOT)/sim/cells/IDDRX2F.v $(ROOT)/sim/unit/lane/ecp5_logic.v
 
+# The crossing window and the arrival lag come with the timebase's start_bcn
+WINDOW := $(shell grep -q start_bcn $(ROOT)/rtl/link/link_side.v && echo -DLINK_WINDOW)
+
 OBJ := $(BUILD)/obj_$(TAG)
 BIN := $(OBJ)/Vdrift_top
 
@@ -46,7 +49,7 @@ $(OBJ)/link_sweep.v: $(SWEEP) Makefile
 
 $(BIN): drift_top.v drift_main.cpp Makefile $(RTL) $(CELLS) $(OBJ)/link_sweep.v
 	@mkdir -p $(OBJ)
-	verilator $(VFLAGS) -CFLAGS -DDRIFT_TICK=$(TICK) --Mdir $(OBJ) \
+	verilator $(VFLAGS) $(WINDOW) -CFLAGS "-DDRIFT_TICK=$(TICK) $(WINDOW)" --Mdir $(OBJ) \
 	  $(RTL) $(OBJ)/link_sweep.v $(CELLS) $(CURDIR)/drift_top.v $(CURDIR)/drift_main.cpp \
 	  > $(OBJ)/verilate.log 2>&1 || { tail -30 $(OBJ)/verilate.log; exit 1; }
 	$(MAKE) -s -C $(OBJ) -f Vdrift_top.mk OPT_FAST=-O2 OPT_SLOW=-O1 > $(OBJ)/compile.log 2>&1 || \

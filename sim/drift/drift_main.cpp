@@ -21,6 +21,14 @@ static const double CROSSING = 25000.0;        // ps
 static const double BIT = CROSSING / 12.0;
 static const double TAP = 25.0;                // ps per DELAYF tap, as the cell model
 static const int EDGES = 12;                   // edge-clock edges per crossing
+static const int ORBIT = 3564;
+
+// Configuration bits per side, with the crossing window and arrival lag where the RTL has them
+#ifdef LINK_WINDOW
+static const int CFG = 161;
+#else
+static const int CFG = 131;
+#endif
 
 // Receiver modes, as in link_rx
 enum { M_IDLE = 0, M_LOST = 1, M_WAIT = 2, M_SCAN = 3, M_TRAIN = 4, M_TRACK = 5, M_PROBE = 6 };
@@ -73,6 +81,9 @@ struct Settings {
     double jitter = 12.0;         // ps rms
     uint64_t seed = 1;
     long tail = 4000;             // crossings after the drift
+    int window_start = 3445;
+    int window_length = 119;
+    int lag = 1;
     double timeout = 3600.0;      // s of wall time
     const char* report = nullptr;
     bool verbose = false;
@@ -262,7 +273,7 @@ struct Harness {
     }
 
     void set_link(int n, int boundary, int offset) {
-        int base = n < SIDE ? 7 * n : 131 + 7 * (n - SIDE);
+        int base = n < SIDE ? 7 * n : CFG + 7 * (n - SIDE);
         set_cfg(base, 1, 1);
         set_cfg(base + 1, 4, boundary);
         set_cfg(base + 5, 2, offset);
@@ -270,8 +281,13 @@ struct Harness {
 
     void set_side(int retrain, int auto_train) {
         for (int side = 0; side < 2; side++) {
-            set_cfg(131 * side + 126, 4, retrain);
-            set_cfg(131 * side + 130, 1, auto_train);
+            set_cfg(CFG * side + 126, 4, retrain);
+            set_cfg(CFG * side + 130, 1, auto_train);
+#ifdef LINK_WINDOW
+            set_cfg(CFG * side + 131, 12, set.window_start);
+            set_cfg(CFG * side + 143, 12, set.window_length);
+            set_cfg(CFG * side + 155, 6, set.lag);
+#endif
         }
     }
 
@@ -306,6 +322,9 @@ struct Harness {
                 start_toggle ^= 1;
                 top->start_t = start_toggle;
                 top->start_xcnt = (uint32_t)((xcnt + 1) & 0xFFF);
+#ifdef LINK_WINDOW
+                top->start_bcn = (uint32_t)((xcnt + 1) % ORBIT);
+#endif
                 start_pending = false;
             }
         }
@@ -479,7 +498,8 @@ struct Harness {
 
 static void usage() {
     std::puts("drift [--rate PS_PER_US] [--speedup N] [--extent PS] [--back | --no-back] [--eye PS] [--jitter PS_RMS]\n"
-              "      [--seed N] [--tail CROSSINGS] [--timeout S] [--report FILE] [--verbose]");
+              "      [--seed N] [--tail CROSSINGS] [--window-start N] [--window-length N] [--lag N]\n"
+              "      [--timeout S] [--report FILE] [--verbose]");
 }
 
 int main(int argc, char** argv) {
@@ -502,6 +522,9 @@ int main(int argc, char** argv) {
         else if (a == "--jitter") set.jitter = std::atof(value());
         else if (a == "--seed") set.seed = std::strtoull(value(), nullptr, 10);
         else if (a == "--tail") set.tail = std::atol(value());
+        else if (a == "--window-start") set.window_start = std::atoi(value());
+        else if (a == "--window-length") set.window_length = std::atoi(value());
+        else if (a == "--lag") set.lag = std::atoi(value());
         else if (a == "--timeout") set.timeout = std::atof(value());
         else if (a == "--report") set.report = value();
         else if (a == "--verbose") set.verbose = true;
@@ -564,9 +587,14 @@ int main(int argc, char** argv) {
     // Drift from a retrain
     double speed = set.rate * set.speedup;
     long drift_crossings = (long)std::ceil(set.extent * (set.back ? 2.0 : 1.0) / speed * 1e6 / CROSSING);
+    std::string window = "no crossing window in this RTL";
+#ifdef LINK_WINDOW
+    window = "window " + std::to_string(set.window_start) + " length " + std::to_string(set.window_length) +
+             ", arrival lag " + std::to_string(set.lag);
+#endif
     std::printf("drift %.4f ps/us (%d x %.4f) over %.0f ps%s, %ld crossings; eye %.0f ps, jitter %.1f ps rms; "
-                "DRIFT_TICK %d\n", speed, set.speedup, set.rate, set.extent, set.back ? " and back" : "",
-                drift_crossings, set.eye, set.jitter, DRIFT_TICK);
+                "DRIFT_TICK %d; %s\n", speed, set.speedup, set.rate, set.extent, set.back ? " and back" : "",
+                drift_crossings, set.eye, set.jitter, DRIFT_TICK, window.c_str());
     std::fflush(stdout);
     long counted = 0;
     if (ok) {
@@ -657,9 +685,9 @@ int main(int argc, char** argv) {
             std::fprintf(stderr, "cannot write %s\n", set.report);
             return 1;
         }
-        std::fprintf(f, "speed-up %d, drift %.4f ps/us over %.0f ps%s, eye %.0f ps, jitter %.1f ps rms, seed %llu\n",
+        std::fprintf(f, "speed-up %d, drift %.4f ps/us over %.0f ps%s, eye %.0f ps, jitter %.1f ps rms, seed %llu, %s\n",
                      set.speedup, speed, set.extent, set.back ? " and back" : "", set.eye, set.jitter,
-                     (unsigned long long)set.seed);
+                     (unsigned long long)set.seed, window.c_str());
         std::fputs(table.c_str(), f);
         std::fputs(summary.c_str(), f);
         std::fputs(verdict.c_str(), f);

@@ -8,9 +8,14 @@ module drift_top (
 
     input  wire          start_t,
     input  wire [11:0]   start_xcnt,
+`ifdef LINK_WINDOW
+    input  wire [11:0]   start_bcn,
+    input  wire [321:0]  cfg,
+`else
+    input  wire [261:0]  cfg,
+`endif
 
     input  wire [35:0]   pin,
-    input  wire [261:0]  cfg,
     input  wire          cfg_valid,
 
     output wire [35:0]   ring_we,
@@ -27,7 +32,13 @@ module drift_top (
 );
 
     // Sides
-    // Left is links 0 to 17 and right 18 to 35, each with its own 131 configuration bits
+    // Left is links 0 to 17 and right 18 to 35, each with its own configuration bits: 131,
+    // or 161 with the crossing window and the arrival lag
+`ifdef LINK_WINDOW
+    localparam integer CFG = 161;
+`else
+    localparam integer CFG = 131;
+`endif
     wire [53:0]  waddr_left, waddr_right;
     wire [11:0]  xnum_right;
     wire [1:0]   lcyc_right;
@@ -40,8 +51,11 @@ module drift_top (
         .c40        (c40),
         .start_t    (start_t),
         .start_xcnt (start_xcnt),
+`ifdef LINK_WINDOW
+        .start_bcn  (start_bcn),
+`endif
         .pin        (pin[17:0]),
-        .cfg        (cfg[130:0]),
+        .cfg        (cfg[CFG-1:0]),
         .cfg_valid  (cfg_valid),
         .ring_we    (ring_we[17:0]),
         .ring_waddr (waddr_left),
@@ -61,8 +75,11 @@ module drift_top (
         .c40        (c40),
         .start_t    (start_t),
         .start_xcnt (start_xcnt),
+`ifdef LINK_WINDOW
+        .start_bcn  (start_bcn),
+`endif
         .pin        (pin[35:18]),
-        .cfg        (cfg[261:131]),
+        .cfg        (cfg[2*CFG-1:CFG]),
         .cfg_valid  (cfg_valid),
         .ring_we    (ring_we[35:18]),
         .ring_waddr (waddr_right),
@@ -80,7 +97,7 @@ module drift_top (
                         u_left.selected & {18{u_left.probe_armed}}};
 
     // Sweep results as each controller stores them: {stored, receiver, fail, moves, half eye}
-    assign eye_found = {u_right.u_sweep.loaded, u_right.u_sweep.result_index, u_right.u_sweep.result,
-                        u_left.u_sweep.loaded, u_left.u_sweep.result_index, u_left.u_sweep.result};
+    assign eye_found = {u_right.u_sweep.loaded, u_right.u_sweep.result_index, u_right.u_sweep.result[20:0],
+                        u_left.u_sweep.loaded, u_left.u_sweep.result_index, u_left.u_sweep.result[20:0]};
 
 endmodule
