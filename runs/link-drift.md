@@ -188,6 +188,52 @@ That copy measures a receiver with a wide eye against a line end far more often 
 needed. A measurement that meets no edge and keeps the distance it reached as the half
 eye would lift such a half eye again after the first visit.
 
+## With the crossing window
+
+The window RTL (commits 1540378 and ef4f280, with the two link tests before them) was
+run with this harness on a scratch copy of 6f801c9, at its defaults (window 3445, 119
+crossings, arrival lag 1) and with window length 0.
+
+| Seed | Window | Measurements | Wraps | Losses | Unflagged | Smallest margin (ps) | Result |
+|---|---|---|---|---|---|---|---|
+| 1 | 3445, 119 | 1,006 | 100 | 105 | 15,706 | -434.8 | fail |
+| 2 | 3445, 119 | 1,001 | 99 | 99 | 16,989 | -439.8 | fail |
+| 3 | 3445, 119 | 1,014 | 96 | 91 | 14,179 | -392.4 | fail |
+| 1 | length 0 | 1,961 | 106 | 0 | 0 | 85.8 | pass |
+| 2 | length 0 | 1,936 | 104 | 2 | 249 | 5.8 | fail |
+| 3 | length 0 | 1,921 | 109 | 1 | 148 | 6.7 | fail |
+
+With length 0 every figure is the same as on ac1fedc, so the new rule for a measurement
+that meets no edge does not reach the line-end receivers above: their first measurement
+still comes 28 ticks after training.
+
+With the window each side measures one receiver per orbit, so a receiver is measured every
+18 orbits (64,152 crossings, 8 ticks), as planned. Every loss comes from a receiver that
+went a whole extra round without a fix. Of the 105 losses on seed 1, 67 follow a wrap: the
+wrap takes the receiver's turn in the round robin, is no fix, and lands with the drift of
+the round before still in it. Link 17 shows it:
+
+```
+  3205.425 us  crossing 128219  link 17: measured from tap 104 out to 92, back at 111, margin 386.2 ps
+  4808.450 us  crossing 192340  link 17: wrap
+  4811.025 us  crossing 192443  link 17: tracking at tap 28, margin 193.9 ps
+  6297.242 us  crossing 251891  link 17: lost alignment
+```
+
+Its next turn would have come at crossing 256,500, 16 ticks after its last fix, against a
+half eye of 17 taps. The other 38 follow a turn lost to the controller: while it retrains
+a lost receiver (a sweep of 1,536 crossings, then the seek and bit slip), the window of the
+receiver whose turn it is passes without a measurement. On the right side link 23 was lost
+at crossing 206,431 and retrained through the window of link 21's turn. Link 21, last
+measured at 142,472, was lost at 268,843, just ahead of its next turn at 270,785. So each
+loss sets up the next, and the side ends with about 100 of them.
+
+The planned 8 taps between fixes therefore hold only while no turn is lost. A round robin
+that gives a turn lost to a wrap or a busy controller to the same receiver in the next
+window would bound the gap at 19 orbits instead of 36. The rest of the 8-tap margin is
+also thinner than planned, since a measurement puts the centre 2 to 4 taps off (the
+smallest margins of 86 to 141 ps per link above).
+
 ## Speed-ups
 
 The same harness runs the drift `S` times faster with `DRIFT_TICK` divided by `S`
@@ -223,5 +269,7 @@ run to 300 ps on it must fail with frames passed changed. It does, with 32 such 
 
 Only the nominal tap of 25 ps was simulated, and the eye is a model: a fixed closure by run
 length and Gaussian jitter, not a measured channel. Both sides share one edge clock and
-one timebase. The window of edge measurements is not in this RTL, so its default (3445,
-119) has not been run yet.
+one timebase. The speed-ups were run without the window only. With the window a faster
+drift cannot pass by construction, because the rounds are counted in orbits and the
+orbit is not scaled. No fix of the three causes above was run, except the copy of the
+controller for the line-end half eye.
