@@ -208,7 +208,7 @@ that meets no edge does not reach the line-end receivers above: their first meas
 still comes 28 ticks after training.
 
 With the window each side measures one receiver per orbit, so a receiver is measured every
-18 orbits (64,152 crossings, 8 ticks), as planned. Every loss comes from a receiver that
+18 orbits (64,152 crossings, 8 ticks), as planned. The losses come from receivers that
 went a whole extra round without a fix. Of the 105 losses on seed 1, 67 follow a wrap: the
 wrap takes the receiver's turn in the round robin, is no fix, and lands with the drift of
 the round before still in it. Link 17 shows it:
@@ -221,12 +221,16 @@ the round before still in it. Link 17 shows it:
 ```
 
 Its next turn would have come at crossing 256,500, 16 ticks after its last fix, against a
-half eye of 17 taps. The other 38 follow a turn lost to the controller: while it retrains
-a lost receiver (a sweep of 1,536 crossings, then the seek and bit slip), the window of the
-receiver whose turn it is passes without a measurement. On the right side link 23 was lost
-at crossing 206,431 and retrained through the window of link 21's turn. Link 21, last
-measured at 142,472, was lost at 268,843, just ahead of its next turn at 270,785. So each
-loss sets up the next, and the side ends with about 100 of them.
+half eye of 17 taps. The other 38 follow a measurement. In 30 of them the loss came more
+than a round after that measurement, so a turn had passed without one. In the case we
+traced the turn was lost to the controller: while it retrains a lost receiver (a sweep of
+1,536 crossings, then the seek and bit slip), the window of the receiver whose turn it is
+passes unused. On the right side link 23 was lost at crossing 206,431 and retrained
+through the window of link 21's turn. Link 21, last measured at 142,472, was lost at
+268,843, just ahead of its next turn at 270,785. In the last 8 the measurement itself came
+with the sample already past the edge (margins of -358 to -435 ps, and 6.9 ps once), and
+the link was lost 6 to 349 crossings later. So each loss sets up the next, and the side
+ends with about 100 of them.
 
 The planned 8 taps between fixes therefore hold only while no turn is lost. A round robin
 that gives a turn lost to a wrap or a busy controller to the same receiver in the next
