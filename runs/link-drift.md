@@ -267,7 +267,9 @@ if any of them fails. `make release` runs it as `link-drift`, and with it
 `link-drift-mutant`: `make -C sim/drift mutant` builds a copy of `link_rx.v` whose ring
 write ignores the quarantine, so the frames of a measurement reach the ring valid, and a
 run to 300 ps on it must fail with frames passed changed. It does, with 32 such frames in
-100,000 crossings (8 s). On ac1fedc `link-drift` fails on seeds 2 and 3 as above.
+100,000 crossings (8 s). `flow/run_tests.py release --only link-drift link-drift-mutant`
+on 6f801c9 took 308 s: `link-drift` failed on seeds 2 and 3 as above and
+`link-drift-mutant` passed.
 
 ## Not checked
 
