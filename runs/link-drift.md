@@ -191,7 +191,7 @@ eye would lift such a half eye again after the first visit.
 ## With the crossing window
 
 The window RTL (commits 1540378 and ef4f280, with the two link tests before them) was
-run with this harness on a scratch copy of 6f801c9, at its defaults (window 3445, 119
+run with this harness on a copy of 6f801c9 that has them applied, at its defaults (window 3445, 119
 crossings, arrival lag 1) and with window length 0.
 
 | Seed | Window | Measurements | Wraps | Losses | Unflagged | Smallest margin (ps) | Result |
