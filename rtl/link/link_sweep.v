@@ -285,8 +285,19 @@ module link_sweep #(
         else
             to_centre = 7'd63;
 
-    // Half eye kept for the measurements, HALF_EYE for a run open at a line end
-    wire [5:0] half_eye = (closing_low && closing_high) ? closing_len[6:1] : HALF[5:0];
+    // Half eye kept for the measurements
+    // A run open at a line end only shows its closed edge, and the eye may end just past
+    // the line end. Its half eye is the distance from the centre to the nearer of the
+    // closed edge and the line end, so that the first measurement falls due before
+    // either can reach the centre. A short open run is centred on its middle like a
+    // closed one and is then measured like one, because at the budgeted eye a
+    // measurement without an edge means that the eye moved, not that it is wider.
+    wire [5:0] closing_less = closing_len[6:1] - {5'd0, !closing_len[0]};
+    wire       closing_long = closing_len > HALF;
+    wire [5:0] open_half    = !closing_long ? closing_less :
+                              (closing_excess < HALF) ? closing_excess[5:0] : HALF[5:0];
+    wire [5:0] half_eye     = (closing_low && closing_high) ? closing_len[6:1] : open_half;
+    wire       eye_wide     = !(closing_low && closing_high) && closing_long;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -341,7 +352,7 @@ module link_sweep #(
             if (finishing) begin
                 result_index <= closing_index;
                 result_hot   <= {{(N-1){1'b0}}, 1'b1} << closing_index;
-                result       <= {!(closing_low && closing_high), closing_len < MIN_RUN,
+                result       <= {eye_wide, closing_len < MIN_RUN,
                                  ~closing_end, to_centre, half_eye};
             end
         end
@@ -573,6 +584,7 @@ module link_sweep #(
 
     // Flags of the crossing, still from cycle 0 to cycle 2
     reg window_soon;
+    reg window_never;
     reg window_probe;
     reg window_wrap;
     reg window_early;
@@ -580,6 +592,7 @@ module link_sweep #(
     always @(posedge clk)
         if (lcyc_here == 2'd2) begin
             window_soon  <= soon;
+            window_never <= probe_limit[12];
             window_probe <= probe_fits && settle == 3'd0;
             window_wrap  <= wrap_fits && settle == 3'd0;
             window_early <= early || settle != 3'd0;
@@ -588,10 +601,14 @@ module link_sweep #(
     // Round robin
     // The turn moves on in the control's cycle of the first crossing in which the window
     // is near, and is used from the next one. The turn's receiver is taken up once in
-    // each window, whatever the control finds it doing.
+    // each window, whatever the control finds it doing. The turn only moves on once its
+    // receiver was measured, or found out of tracking, since a retrain fixes it anyway.
+    // A window lost to a wrap, a refused start or a busy control goes to the same
+    // receiver again.
     reg  [4:0]   turn;
     reg  [N-1:0] turn_hot;
     reg          turn_done;
+    reg          turn_served;
     reg          turn_here;
     reg          window_seen;
     wire         window_on = window_soon && window_seen;
@@ -961,20 +978,31 @@ module link_sweep #(
             ready <= ready_loaded;
 
     // Turn of the round robin
+    // A measurement that cannot fit even from the window's first crossing serves the
+    // turn as well, so that a short window does not hold the round robin for good.
     always @(posedge clk or posedge rst)
         if (rst) begin
             turn        <= LAST;
             turn_hot    <= {1'b1, {(N-1){1'b0}}};
             turn_done   <= 1'b0;
+            turn_served <= 1'b1;
             window_seen <= 1'b0;
         end else if (act && running) begin
             window_seen <= window_soon;
             if (window_soon && !window_seen) begin
-                turn      <= (turn == LAST) ? 5'd0 : turn + 5'd1;
-                turn_hot  <= (turn_hot << 1) | (turn_hot >> LAST_N);
-                turn_done <= 1'b0;
-            end else if (plan_free && plan_turn_visit)
-                turn_done <= 1'b1;
+                if (turn_served) begin
+                    turn     <= (turn == LAST) ? 5'd0 : turn + 5'd1;
+                    turn_hot <= (turn_hot << 1) | (turn_hot >> LAST_N);
+                end
+                turn_done   <= 1'b0;
+                turn_served <= 1'b0;
+            end else begin
+                if (plan_free && plan_turn_visit)
+                    turn_done <= 1'b1;
+                if (track_probe || plan_free && plan_turn_visit && !sel_track ||
+                    state[S_TRACK] && window_never)
+                    turn_served <= 1'b1;
+            end
         end
 
     // Slip position, start bit and their writes to the receiver
