@@ -221,7 +221,8 @@ they write invalid belongs to a crossing from WINDOW_START to WINDOW_START +
 WINDOW_LEN - 1 (modulo 3,564), counted as the slice buffer counts them, after the
 link's crossing offset and ARRIVAL_LAG. The reset values give the orbit's last 119
 crossings, 3,445 to 3,563. Each side then measures one receiver per window, in the
-order 0 to 17, whether it is due or not. A measurement needs ``2h + 14`` crossings of
+order 0 to 17, whether it is due or not. The turn only passes to the next receiver
+once its own receiver has been measured, or found out of tracking. A measurement needs ``2h + 14`` crossings of
 the window and a wrap 106, with ``h`` the receiver's half eye, so a window shorter than
 118 crossings can leave receivers with a wide eye unmeasured, and one shorter than 106
 stops the wraps (``units.rst``, Crossing window). Training is not held to the window.
@@ -241,8 +242,8 @@ host writes once for the board.
      - The running one ends as it started, and its frames may fall outside the new
        window. The new values reach the side with its next settings copy, and no
        measurement or wrap starts in the four crossings after they arrive. A window
-       moved so that it comes near again in the same orbit moves the round robin on by
-       one more receiver.
+       moved so that it comes near again in the same orbit counts as a new window, and
+       its turn goes to the next receiver only if the last one was measured.
    * - BCR that does not fall at the wrap, or any other new start of the timebase, while
        a measurement or wrap runs
      - The link sides take the new ``bcn`` with the start. The running measurement ends
@@ -260,8 +261,15 @@ host writes once for the board.
        it is aligned), and the round robin starts again with receiver 0.
    * - Retrain (SIDE bit 15 or the sequencer's) while a measurement or wrap runs
      - The receiver goes to the sweep at once, and the measurement ends there.
-   * - Receiver whose turn comes while it trains, is lost, or whose run no longer fits
-     - It is passed over until its next turn, 18 windows later.
+   * - Receiver whose turn comes while it trains or is lost
+     - It is passed over until its next turn, since its training is a fresh fix.
+   * - Tracking receiver whose turn ends without a measurement (a wrap, a start that
+       no longer fits the window, or a controller busy training another receiver)
+     - The next window goes to the same receiver, and every later turn comes one
+       window later.
+   * - Tracking receiver whose measurement cannot fit even from the window's first
+       crossing (``2h + 14`` above WINDOW_LEN)
+     - It is passed over, so that a short window does not hold the round robin.
 
 LINK_STAT, LINK_ERR and SIDE_STAT are brought over from the link domain one register
 at a time, in a loop over the 37 registers of the side. Each register is consistent

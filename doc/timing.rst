@@ -52,7 +52,8 @@ because the delay line is not compensated for process, voltage and temperature.
 
 The tracking works as follows. A sweep of all 128 taps finds the longest clean run,
 the receiver is set to its centre, and the half eye ``h`` is kept for it (half the run,
-or ``HALF_EYE`` of 36 taps for a run that is open at an end of the line). The live
+and for a run open at an end of the line the distance from the centre to the nearer of
+its closed edge and that line end). The live
 sample then stays at the centre. An edge of the eye can only be found by sampling on
 it, and frames sampled there can carry two bit errors that parity does not see, so a
 receiver writes every frame invalid from the crossing in which its line leaves the
@@ -71,11 +72,23 @@ centre ``h`` taps back from the tap it has reached, which is a new fix. If it re
 ``h + 8`` without an error, the eye has moved away from that side, the centre goes
 ``h`` taps back (8 taps towards that side) and the receiver is measured again, on the
 other side, at its next visit. That holds for an eye that training found closed on both
-sides. A receiver whose training run was open at an end of the line only has
-``HALF_EYE`` as its ``h``, and there the same result is a fix that raises ``h`` to
-``h + 8`` (at most 52), so that a wide eye is not measured at every visit. For example, a 79-tap eye (``h`` = 39) is measured every
-6.2 ms, and a measurement that meets the edge 30 taps out moves the centre 9 taps
-back towards the other side.
+sides, and for a short run open at a line end.
+
+A run open at a line end only shows one edge. If it is no longer than ``HALF_EYE`` (36
+taps), the centre goes to its middle, as for a closed run, and ``h`` is the distance
+from the centre to the closed edge, about half the run. For example, the drift harness
+trained a 35-tap eye whose run ended at tap 33 with tap 0 clean, and the receiver got
+its centre at tap 17 and ``h`` = 16, so its first measurement falls due after 8 ticks,
+while the closed edge needs about 17 ticks to reach the centre. A longer open run puts
+the centre ``HALF_EYE`` from its closed edge, and ``h`` is then the smaller of 36 and
+the centre's distance to the line end, because the eye is only known to reach that far.
+There a measurement without an error is a fix that raises ``h`` to ``h + 8`` (at most
+52), so that a wide eye is not measured at every visit. For example, a 79-tap eye
+(``h`` = 39) is measured every 6.2 ms, and a measurement that meets the edge 30 taps
+out moves the centre 9 taps back towards the other side. The same raise on a short
+open run would be wrong at the budgeted eye: a measurement at the due time that goes
+out in the direction of the drift finds the edge ``h - 8`` taps further out, beyond its
+reach, and each raise of ``h`` would put the next measurement later still.
 
 The figures below follow from ``link_sweep`` and the 35-tap eye above (``h`` = 17).
 
@@ -135,24 +148,45 @@ Measurements in a crossing window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the crossing window set (``interface.rst``, the default), each side measures one
-receiver per orbit in a fixed order, whether it is due or not, so every receiver is
-measured once every 18 orbits, 18 x 3,564 x 25 ns = 1.604 ms. At the followed drift of
-0.125 ps/us the eye moves by 200 ps in that time, 8.0 taps of 25 ps. For the 35-tap
-eye above (``h`` = 17) the edge on the measured side is then at most 25 taps out, which
-is the measurement's reach of ``h + 8``, so every measurement meets it and is a fix,
-and the centre is never nearer than 17 - 8 = 9 taps to an edge. The round robin does
-not wait for receivers to fall due, so this holds from the first window after a
-retrain, when all 18 receivers of a side would otherwise fall due together and queue
-for up to 17 orbits.
+receiver per orbit in a fixed order, whether it is due or not. The turn passes to the
+next receiver only after its own receiver was measured, or was found out of tracking
+(its training is a fix). A window without a measurement of the turn's receiver, taken
+by a wrap, by a start that no longer fits or by the controller training another
+receiver, goes to the same receiver again. Every receiver is then measured once every
+``18 + k`` orbits, where ``k`` is the number of windows of its round that went without a
+measurement. One orbit is 3,564 x 25 ns = 89.1 us, in which the followed drift of
+0.125 ps/us moves the eye by 11.1 ps, 0.45 taps of 25 ps.
+
+At ``k`` = 0 the interval is 1.604 ms and the drift 8.0 taps. For the 35-tap eye above
+(``h`` = 17) the edge on the measured side is then at most 25 taps out, which is the
+measurement's reach of ``h + 8``, and the centre keeps 17 - 8 = 9 taps to the nearer
+edge less its centring error. A fix puts the centre 2 to 6 taps off the middle of the
+eye, because it is set back from the tap at which errors are acted on, not from the
+edge, so about 3 to 7 taps remain. Each window of the round lost adds 0.45 taps.
+
+Wraps are the main cause of lost windows. A receiver wraps once every 83 taps of drift,
+about 186 orbits, so a side makes 18 wraps in that time, on average 1.7 in a round of
+18 orbits. Receivers with taps close together wrap in the same round, though, and the
+drift harness saw rounds of up to 23 orbits (10.2 taps) in which the smallest margin
+from a tracking sample to the eye edge was 43 ps, 1.7 taps. A retrain takes the
+controller for a sweep (1,536 crossings) and the seek and slip after it, which is one
+window, and more if several receivers retrain one after another. With a centring error
+of 6 taps the margin is used up at 17 - 6 = 11 taps of drift, 25 orbits, so a receiver
+is covered as long as at most 7 of the windows in its round are lost. A round in which
+more of a side's receivers wrap or retrain is not covered, which needs most of them
+within 3 taps of each other modulo one bit time (83 taps).
 
 ================================================  ============  ===========================
 Figure                                            Value         Margin
 ================================================  ============  ===========================
-Interval between measurements of one receiver     1.604 ms      18 orbits
+Interval between measurements of one receiver     1.604 ms      18 orbits, plus one per
+                                                                window lost in the round
 Drift in that interval at 0.125 ps/us             200 ps,       against a reach of
                                                   8 taps        ``h + 8``
-Centre to the nearer edge before a measurement    9 taps        1 tap more than
-(35-tap eye)                                                    ``MEASURE_MARGIN``
+Centre to the nearer edge before a measurement    9 taps        less the centring error
+(35-tap eye, no window lost)                                    of 2 to 6 taps
+Drift per window lost                             0.45 taps     up to 7 lost windows in a
+                                                                round
 Frames written invalid per measurement            46 to 48      all inside the window
                                                   (``h`` = 17)
 Longest measurement in the default window         ``h`` = 52    118 of 119 crossings
@@ -160,19 +194,18 @@ Wrap                                              103 to 104    fits from the wi
                                                   frames        first 14 crossings
 ================================================  ============  ===========================
 
-``tb_link_window`` runs one side in window mode with eyes of 72 to 82 taps and orbits shortened
-to 291 crossings: every one of 24 windows measured the next receiver in turn, the
-measurements wrote 79 to 92 frames invalid each, a wrap's frames took places 0 to 102
-of its window, and none fell outside the window. A checker that counted with an
-arrival lag one crossing too long found 25 frames outside it, at the start of the
-windows, because the controller starts a turn in the window's first crossing.
+``tb_link_window`` runs one side in window mode with eyes of 72 to 82 taps and orbits
+shortened to 291 crossings. Every one of 36 windows measured or wrapped one receiver,
+the turns went in order, and the window after link 17's wrap went to link 17 again.
+The 3,128 frames written invalid took places 0 to 102 of their windows, and none fell
+outside them. A checker that counted with an arrival lag one crossing too long found 25
+frames outside, at the start of the windows, because the controller starts a turn in
+the window's first crossing. On the controller before the turn was kept, the check of
+the window after a wrap fails.
 
-A wrap takes its receiver's turn. Its next measurement then comes 36 orbits (3.2 ms,
-16 taps at the followed drift) after the one before, which leaves the 35-tap eye 1 tap
-at the centre and may put the edge out of the measurement's reach. At the followed
-drift a receiver wraps once every 83 taps, about 186 orbits, so under drift at that
-limit this happens at about every tenth turn. A turn lost to training or to a retrain
-gives the same interval. Neither case is covered by a positive margin of 8 taps.
+The side drift harness (``sim/drift``, both sides, the 35-tap eye, 3.2 ns and back at
+0.125 ps/us) passes seeds 1 to 3 with the default window and with WINDOW_LEN 0, with
+no frame passed changed and no loss of alignment (``runs/link-drift.md``).
 
 Crossing assignment
 ~~~~~~~~~~~~~~~~~~~

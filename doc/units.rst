@@ -262,22 +262,33 @@ change of the window, ARRIVAL_LAG or a link offset no start is made, because the
 pipeline is then settling.
 
 In window mode the side measures its receivers in a fixed round robin, one per window.
-The turn moves on to the next receiver when the window comes within six crossings,
-and the controller then goes straight to that receiver. If it is tracking, it is
-measured whether or not it is due, or wrapped if its tap is near an end. It waits in
-the controller for up to 12 crossings for the window to begin, and if its run no
-longer fits it is handed back and its turn is lost. Receivers in training are served
-as before, in any crossing, since their frames are invalid anyway, and they take
-precedence, so a turn can be lost to them as well. After a reset the first window
-belongs to receiver 0.
+When the window comes within six crossings the turn either stays or moves on to the
+next receiver, and the controller then goes straight to the turn's receiver. If it is
+tracking, it is measured whether or not it is due, or wrapped if its tap is near an
+end. It waits in the controller for up to 12 crossings for the window to begin, and if
+its run no longer fits it is handed back. Receivers in training are served as before,
+in any crossing, since their frames are invalid anyway, and they take precedence.
+After a reset the first window belongs to receiver 0.
 
-A measurement that meets no edge is a fix on a receiver whose training run was open
-at a line end: its half eye becomes the distance it reached, ``h + 8``, up to
-``HALF_LIMIT`` (52, so that ``2h + 14`` still fits the default window). A receiver
-trained on a closed eye keeps its half eye and stays due, because on a closed eye
-that result means the eye has moved and the other side must be measured next.
-Without a window (WINDOW_LEN 0) the controller works as in release 1.1 apart from
-this rule.
+The turn moves on only once the controller has started a measurement of the turn's
+receiver, or has found it out of tracking, since a receiver in training gets a fresh
+fix from its sweep. A turn taken by a wrap, by a start that no longer fits, by the
+controller training another receiver or by a stopped timebase stays with the same
+receiver for the next window. Otherwise the wrapped receiver would go a whole extra
+round without a fix, 16 taps of drift against the budgeted half eye of 17. A receiver
+whose measurement cannot fit even from the window's first crossing (``2h + 14`` above
+WINDOW_LEN) is passed over, so that a short window does not hold the round robin on
+it.
+
+A run open at a line end is kept with the half eye of the nearer of its closed edge
+and the line end, seen from the centre (``timing.rst``). If the run is longer than
+``HALF_EYE``, a measurement of such a receiver that meets no edge is a fix, and its
+half eye becomes the distance it reached, ``h + 8``, up to ``HALF_LIMIT`` (52, so that
+``2h + 14`` still fits the default window). Every other receiver keeps its half eye and
+stays due after such a measurement, because on an eye of known width that result means
+the eye has moved and the other side must be measured next. Without a window
+(WINDOW_LEN 0) the controller works as in release 1.1 apart from these two rules for
+runs open at a line end.
 
 The plan relies on the timebase's count of link cycles: the control's cycle always
 comes two cycles after a cycle 2, because ``lcyc`` only restarts early when the link

@@ -949,11 +949,12 @@ module link_sweep #(
             visit_write <= hand_back;
         end
 
-    // On a receiver whose eye was open at a line end in training, a measurement that
-    // met no edge is a fix as well, and keeps the distance it reached as the half eye,
-    // up to HALF_LIMIT. Otherwise such a receiver, whose eye is wider than HALF_EYE,
-    // stays due at every visit. On a closed eye the same result means that the eye has
-    // moved, and the receiver stays due so that the other side is measured next.
+    // On a receiver whose training run was open at a line end and longer than HALF_EYE,
+    // a measurement that met no edge is a fix as well, and keeps the distance it reached
+    // as the half eye, up to HALF_LIMIT. Otherwise such a receiver, whose eye is wider
+    // than the run, stays due at every visit. On any other eye the same result means
+    // that the eye has moved, and the receiver stays due so that the other side is
+    // measured next.
     wire keep_reach = state[S_BACK] && !met && eye_open;
 
     always @(posedge clk) begin

@@ -245,9 +245,13 @@ module tb_link_lineend;
     integer tap_prev [0:LINKS-1];
     integer tap_now, distance, gap;
 
-    // A new start comes at least HALF_EYE - MEASURE_MARGIN ticks after the previous one,
-    // less one tick for where the fix falls within its tick
-    localparam integer GAP_LEAST = (HALF_EYE - MEASURE_MARGIN - 1) * TICK;
+    // Least half eye and start-to-start gap of each link
+    // A run open at a line end starts with the half eye of the nearer of its closed edge
+    // and the line end, seen from the centre, and a measurement without an edge only
+    // raises it. A new start then comes at least h - MEASURE_MARGIN ticks after the
+    // previous one, less one tick for where the fix falls within its tick.
+    integer half_least [0:LINKS-1];
+    integer gap_least [0:LINKS-1];
 
     always @(posedge c40)
         for (i = 0; i < LINKS; i = i + 1) begin
@@ -268,7 +272,7 @@ module tb_link_lineend;
                     gap = xcount - started[i];
                     if (gap < smallest_gap[i])
                         smallest_gap[i] = gap;
-                    if (gap < GAP_LEAST)
+                    if (gap < gap_least[i])
                         short_gaps[i] = short_gaps[i] + 1;
                 end
                 measurements[i] = measurements[i] + 1;
@@ -308,6 +312,8 @@ module tb_link_lineend;
             frame_allowance[i] = 0;
             losses[i] = 0;
             tap_prev[i] = 0;
+            half_least[i] = HALF_EYE;
+            gap_least[i] = 0;
             cfg[7*i] = 1'b1;
         end
         cfg[129:126] = 4'd1;
@@ -354,6 +360,15 @@ module tb_link_lineend;
                      status[30*link + 7 +: 7], lower_edge(link, status[30*link + 7 +: 7]),
                      lower_edge(link, status[30*link + 7 +: 7]) + BIT / 25.0);
         end
+        for (link = 0; link < LINKS; link = link + 1) begin
+            tap_i = status[30*link + 7 +: 7];
+            distance = (link == 0) ? tap_i : 127 - tap_i;
+            half_least[link] = (distance < HALF_EYE) ? distance : HALF_EYE;
+            gap_least[link] = (half_least[link] > MEASURE_MARGIN) ?
+                              (half_least[link] - MEASURE_MARGIN - 1) * TICK : 0;
+            $display("link %0d: half eye at least %0d, starts at least %0d crossings apart",
+                     link, half_least[link], gap_least[link]);
+        end
         check(lower_edge(0, status[7 +: 7]) < 0.0, "link 0 trained with its lower edge below tap 0");
         check(lower_edge(1, status[37 +: 7]) + BIT / 25.0 > 127.0,
               "link 1 trained with its upper edge above tap 127");
@@ -390,11 +405,11 @@ module tb_link_lineend;
         // Bounds
         // Frames keep flowing if no more than the allowed measurements each take the run
         // of a half eye of 52, reached after two measurements without an edge.
-        allowed = 1 + STRETCH / GAP_LEAST;
         for (link = 0; link < LINKS; link = link + 1) begin
+            allowed = (gap_least[link] > 0) ? 1 + STRETCH / gap_least[link] : STRETCH;
             $display("link %0d: %0d measurements (at most %0d), smallest gap %0d crossings (least %0d), %0d gaps short",
                      link, measurements[link], allowed,
-                     (measurements[link] > 1) ? smallest_gap[link] : 0, GAP_LEAST,
+                     (measurements[link] > 1) ? smallest_gap[link] : 0, gap_least[link],
                      short_gaps[link]);
             $display("link %0d: %0d frames correct, %0d invalid while aligned (at most %0d), %0d invalid otherwise, %0d parity errors, %0d changed without a flag, %0d losses",
                      link, valid_frames[link], invalid_aligned[link],

@@ -181,11 +181,14 @@ module tb_link_side;
     // A known link in training is in a wrap, the only training a window may start
     integer wraps = 0, m;
     reg [17:0] wrapping = 18'd0;
+    reg [255:0] wrap_orbit = 256'd0;
 
     always @(posedge clk)
         for (m = 0; m < 18; m = m + 1) begin
-            if (window_mode && known[m] && status[30*m+1] && !wrapping[m])
+            if (window_mode && known[m] && status[30*m+1] && !wrapping[m]) begin
                 wraps = wraps + 1;
+                wrap_orbit[orbit] = 1'b1;
+            end
             wrapping[m] = known[m] && status[30*m+1];
         end
 
@@ -254,7 +257,8 @@ module tb_link_side;
 
     integer all_aligned, n;
     reg     disabled = 1'b0;
-    integer first_orbit, k, turns_kept, orbits_used;
+    integer first_orbit, k, turns_kept, turns_again, orbits_used;
+    localparam integer ORBITS = 36;
 
     initial begin
         for (k = 0; k < 256; k = k + 1)
@@ -324,39 +328,46 @@ module tb_link_side;
         acquire_all;
 
         // Window mode: one receiver per window in a fixed order, whether due or not,
-        // over 24 whole orbits after every link is aligned. Link 17's eye moves by
-        // 600 ps towards the top of the line first, so that its measurement in the 5th
-        // window takes its centre within WRAP_MARGIN of the end and its next turn wraps.
+        // over 36 whole orbits after every link is aligned. Link 17's eye moves by
+        // 600 ps towards the top of the line first, so that its first measurement takes
+        // its centre within WRAP_MARGIN of the end and its next turn, 18 windows later,
+        // wraps. A wrap is no measurement, so the window after it goes to the same link.
         if (window_mode) begin
             first_orbit = orbit + 1;
             for (k = 0; k < 1200; k = k + 1) begin
                 @(posedge c40);
                 phase[17] = phase[17] - 0.5;
             end
-            while (orbit < first_orbit + 24)
+            while (orbit < first_orbit + ORBITS)
                 @(posedge c40);
             turns_kept = 0;
+            turns_again = 0;
             orbits_used = 0;
-            for (k = first_orbit; k < first_orbit + 24; k = k + 1) begin
+            for (k = first_orbit; k < first_orbit + ORBITS; k = k + 1) begin
                 if (measured[k] >= 0)
                     orbits_used = orbits_used + 1;
-                if (k > first_orbit && measured[k] >= 0 && measured[k - 1] >= 0 &&
-                    measured[k] == (measured[k - 1] + check_step) % 18)
-                    turns_kept = turns_kept + 1;
+                if (k > first_orbit && measured[k] >= 0 && measured[k - 1] >= 0) begin
+                    if (wrap_orbit[k - 1] && measured[k] == measured[k - 1])
+                        turns_again = turns_again + 1;
+                    if (wrap_orbit[k - 1] ? measured[k] == measured[k - 1] :
+                                            measured[k] == (measured[k - 1] + check_step) % 18)
+                        turns_kept = turns_kept + 1;
+                end
             end
-            $display("window mode: %0d of 24 orbits with one measured link, %0d of 23 turns in order, %0d wraps",
-                     orbits_used, turns_kept, wraps);
+            $display("window mode: %0d of %0d orbits with one measured link, %0d of %0d turns in order, %0d wraps, %0d turns given again after a wrap",
+                     orbits_used, ORBITS, turns_kept, ORBITS - 1, wraps, turns_again);
             for (k = 0; k < 18; k = k + 1)
                 $write("%0d ", status[30*k + 7 +: 7]);
             $write("taps\n");
             $display("window mode: %0d frames written invalid inside the window, %0d outside, places %0d to %0d, %0d link bcn checks",
                      invalid_in, invalid_out, place_low, place_high, bcn_checked);
-            for (k = first_orbit; k < first_orbit + 24; k = k + 1)
+            for (k = first_orbit; k < first_orbit + ORBITS; k = k + 1)
                 $write("%0d ", measured[k]);
             $write("\n");
-            check(orbits_used == 24, "one measured link in every window");
-            check(turns_kept == 23, "links measured in a fixed round robin");
+            check(orbits_used == ORBITS, "one measured link in every window");
+            check(turns_kept == ORBITS - 1, "links measured in a fixed round robin");
             check(wraps > 0, "a wrap in its window");
+            check(turns_again > 0, "the turn after a wrap to the same link");
             check(invalid_in > 0, "measurements made in the window");
             check(invalid_out == 0, "frames written invalid only inside the window");
             $display("%0d frames compared", compared);

@@ -238,6 +238,76 @@ window would bound the gap at 19 orbits instead of 36. The rest of the 8-tap mar
 also thinner than planned, since a measurement puts the centre 2 to 4 taps off (the
 smallest margins of 86 to 141 ps per link above).
 
+## Turns kept until a measurement, and the half eye of open runs
+
+Two changes to `link_sweep.v` (64ee0a4) take out all three causes above.
+
+The round robin moves on only after the controller has started a measurement of the
+turn's receiver, or found it out of tracking (its retrain is a fix). A window taken by a
+wrap, by a start that no longer fits, by a retrain of another receiver or by a stopped
+timebase now goes to the same receiver again, so the interval between two measurements
+of a receiver is 18 orbits plus the windows its round lost, instead of a whole extra
+round. Only a receiver whose measurement could not fit even from the window's first
+crossing is passed over, so that a short window cannot hold the turn for good.
+
+A training run open at a line end now gets the half eye of the nearer of its closed edge
+and the line end, seen from the centre, which is half the run for a run of up to
+`HALF_EYE` taps. A first version kept the rule that a measurement meeting no edge raises
+such a half eye to its reach. It passed seeds 1 and 3 with the window, but seed 2 failed
+on link 15 again, both with and without the window. Its half eye of 16 brought the first
+measurement after 8 ticks, but that measurement went out in the direction of the drift,
+where the edge had moved 8 taps out, beyond its reach, so the half eye went up to 24 and
+then to 32 while the true one is 17:
+
+```
+   203.767 us  crossing 8152  link 15: sweep passed: run ends at tap 33, centre at 17, half eye 16
+  1806.975 us  crossing 72281  link 15: measured from tap 100 out to 124, back at 108, margin 438.9 ps
+  5005.775 us  crossing 200233  link 15: measured from tap 25 out to 57, back at 33, margin 247.4 ps
+  6926.717 us  crossing 277070  link 15: lost alignment
+```
+
+At the budgeted eye a measurement without an edge means that the eye moved, so only a
+run longer than `HALF_EYE`, whose eye must be wider than the run, keeps the raise. A
+shorter open run is measured like a closed one, and stays due after a measurement that
+meets no edge. With that, every run passes:
+
+| Seed | Window | Measurements | Wraps | Losses | Unflagged | Smallest margin (ps) | Result |
+|---|---|---|---|---|---|---|---|
+| 1 | 3445, 119 | 1,051 | 99 | 0 | 0 | 42.8 | pass |
+| 2 | 3445, 119 | 1,046 | 104 | 0 | 0 | 74.4 | pass |
+| 3 | 3445, 119 | 1,046 | 104 | 0 | 0 | 65.3 | pass |
+| 1 | length 0 | 1,961 | 106 | 0 | 0 | 85.8 | pass |
+| 2 | length 0 | 1,964 | 112 | 0 | 0 | 82.9 | pass |
+| 3 | length 0 | 1,943 | 109 | 0 | 0 | 73.9 | pass |
+
+Before and after, in frames passed changed without a flag and losses of alignment:
+
+| Seed | Window, before | Window, first version | Window, 64ee0a4 | Length 0, before | Length 0, first version | Length 0, 64ee0a4 |
+|---|---|---|---|---|---|---|
+| 1 | 15,706, 105 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| 2 | 16,989, 99 | 145, 1 | 0, 0 | 249, 2 | 288, 2 | 0, 0 |
+| 3 | 14,179, 91 | 0, 0 | 0, 0 | 148, 1 | 167, 1 | 0, 0 |
+
+Link 15 of seed 2 now gets its half eye of 16, is measured 8 ticks after training,
+and from then on meets an edge on one side or the other at every measurement. With no
+loss left, the 8 losses that came with the sample already past the edge did not recur,
+and the smallest margin of every run is positive, so they were not traced further. Each
+run takes 108 to 129 s on one core.
+
+With the window, the intervals between two fixes of one receiver (measurements and
+sweeps, from the verbose logs of the three seeds) were 18 orbits at the least and 23 at
+the most, for example on seed 1 (after the first round):
+
+| Orbits | 18 | 19 | 20 | 21 | 22 | 23 |
+|---|---|---|---|---|---|---|
+| Intervals | 280 | 253 | 184 | 150 | 127 | 27 |
+
+Nearly all of the lost windows are wraps (about 50 per side in 576 orbits). Receivers
+whose taps are close together wrap in the same round, so a round takes up to 5 extra
+orbits, 2.2 taps of drift, and seed 1's smallest margin of 42.8 ps (1.7 taps) came in
+such a round. `doc/timing.rst` has the arithmetic: with a centring error of up to 6
+taps a receiver keeps a positive margin while at most 7 windows of its round are lost.
+
 ## Speed-ups
 
 The same harness runs the drift `S` times faster with `DRIFT_TICK` divided by `S`
@@ -274,8 +344,9 @@ on 6f801c9 took 308 s: `link-drift` failed on seeds 2 and 3 as above and
 ## Not checked
 
 Only the nominal tap of 25 ps was simulated, and the eye is a model: a fixed closure by run
-length and Gaussian jitter, not a measured channel. Both sides share one edge clock and
+length and Gaussian jitter, not a measured channel. A round with more than 7 lost windows
+(most of a side's receivers wrapping or retraining together) was not made to happen, and
+the bound in `doc/timing.rst` says it is not covered. Both sides share one edge clock and
 one timebase. The speed-ups were run without the window only. With the window a faster
 drift cannot pass by construction, because the rounds are counted in orbits and the
-orbit is not scaled. No fix of the three causes above was run, except the copy of the
-controller for the line-end half eye.
+orbit is not scaled.

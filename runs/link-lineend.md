@@ -63,8 +63,27 @@ bounds can be met and is not the design's fix.
 | Frames written invalid while aligned | 8,602 / 8,484 | 458 / 459 |
 | Frames correct of 24,000 | 15,398 / 15,516 | 23,542 / 23,541 |
 
-The test is the listed miss `unit-link-lineend` in `flow/run_tests.py` until the design
-passes it.
+## Bounds from the half eye of an open run
+
+The controller now gives a run open at a line end the half eye of the nearer of its
+closed edge and the line end, seen from the centre, instead of `HALF_EYE` (`doc/timing.rst`).
+So the least half eye is no longer 36 for every such receiver, and the bench works it
+out per link from the centre tap that training gave: `min(36, tap)` for link 0, open at
+tap 0, and `min(36, 127 - tap)` for link 1. The gap bound and the number of measurements
+allowed follow from it as before. Both centres (40 and 87) are more than 36 taps from
+their line ends, so the figures of the table above stand:
+
+```
+link 0: half eye at least 36, starts at least 3375 crossings apart
+link 0: 5 measurements (at most 8), smallest gap 4480 crossings (least 3375), 0 gaps short
+link 1: 5 measurements (at most 8), smallest gap 4496 crossings (least 3375), 0 gaps short
+PASS tb_link_lineend
+```
+
+The changed bench still fails on the `rtl/link` of ac1fedc (release 1.1), taken into the
+build folder with `git archive` and compiled with the same command as the Makefile's,
+with the same 103 and 101 measurements, 102 and 100 gaps short and 6 checks failed. It
+passes on 64ee0a4 and later in `make -C sim/unit/link tb_link_lineend` (73 s).
 
 ## Result on the crossing window design
 
@@ -99,7 +118,9 @@ bounds of the bench are those of the schedule without a window.
 
 ## Not checked
 
-The committed bench runs without a crossing window, and the placement of a line-end
-receiver's measurements inside the window is left to the window's own tests. Only the
-nominal tap step, one jitter figure and one seed were run, and the drift tick is 64 times
-shorter than the design's.
+The crossing window of the specification's link block is not exercised: the bench runs
+without one. No receiver of the bench has a short open run or a centre nearer than 36
+taps to its line end, so those two cases of the half eye are covered only by the side
+drift harness (`runs/link-drift.md`). The placement of a line-end receiver's
+measurements inside the window is left to the window's own tests. Only the nominal tap
+step, one jitter figure and one seed were run, and the drift tick is 64 times shorter than the design's.
