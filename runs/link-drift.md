@@ -341,6 +341,20 @@ run to 300 ps on it must fail with frames passed changed. It does, with 32 such 
 on 6f801c9 took 308 s: `link-drift` failed on seeds 2 and 3 as above and
 `link-drift-mutant` passed.
 
+On bf04290 `make -C sim/drift release` passes seeds 1 to 3 (109, 125 and 204 s, the
+last while other jobs shared the machine), and so does `make -C sim/drift release
+TAG=len0 ARGS="--window-length 0"` (121, 159 and 173 s), with the figures of the table
+above. `make -C sim/drift mutant` still fails the mutant as it must, now with 37 frames
+passed changed. The window bench `tb_link_window` now also checks that the window after a wrap
+goes to the wrapped link. On the controller of fa55e86 it fails two checks, since the
+turn moved on from link 17 after its wrap:
+
+```
+window mode: 36 of 36 orbits with one measured link, 34 of 35 turns in order, 1 wraps, 0 turns given again after a wrap
+FAIL links measured in a fixed round robin
+FAIL the turn after a wrap to the same link
+```
+
 ## Not checked
 
 Only the nominal tap of 25 ps was simulated, and the eye is a model: a fixed closure by run
