@@ -236,6 +236,7 @@ struct Options {
     std::vector<std::pair<int, int>> extra_drops;  // rate: frames the model drops as well
     int window_extra = 0;  // rate: crossings added to every measurement window
     int busy_shift = 0;    // rate: crossings by which the busy bit's prediction is moved
+    int window_start = 3445, window_len = 119;  // rate: crossing window checked, the registers' reset values
 };
 
 // Preset set that the geographic address selects, -1 for none
@@ -403,6 +404,8 @@ static void usage() {
         "                      window check fail\n"
         "  --busy-shift N      rate: the RO_STAT busy bit predicted N crossings later, to see\n"
         "                      its check fail\n"
+        "  --crossing-window S:L  rate: the crossing window that no invalid frame may leave\n"
+        "                      (default 3445:119, the reset values), to see that check fail\n"
         "  --trace FILE        FST trace (build with TRACE=1)\n"
         "  --coverage PREFIX   line coverage data, one file per run (build with COVER=1)\n"
         "  --verbose\n");
@@ -484,6 +487,15 @@ static bool parse_options(int argc, char** argv, Options& o) {
             o.window_extra = std::atoi(value().c_str());
         else if (a == "--busy-shift")
             o.busy_shift = std::atoi(value().c_str());
+        else if (a == "--crossing-window") {
+            std::string v = value();
+            o.window_start = std::atoi(v.c_str());
+            o.window_len = v.find(':') == std::string::npos ? -1 : std::atoi(v.c_str() + v.find(':') + 1);
+            if (o.window_start < 0 || o.window_start >= ORBIT || o.window_len <= 0) {
+                std::printf("--crossing-window takes START:LENGTH, not %s\n", v.c_str());
+                return false;
+            }
+        }
         else if (a == "--coverage")
             o.board.coverage = value();
         else if (a == "--trace")
@@ -2064,6 +2076,10 @@ bool Run::check_measurements(int64_t first, std::vector<std::pair<int, int>>& dr
              "highest tap in the window, tap at its last crossing\n";
     int windows = 0, invalid = 0;
     std::array<std::vector<std::pair<int, int>>, LINKS> runs;  // invalid writes: first crossing, count
+    // A measurement that the recording joined in its course has no start in it. Its
+    // crossings are left out of the controller compare, and its runs out of the ring compare.
+    std::array<int, LINKS> joined;
+    joined.fill(-1);
     for (int link = 0; link < LINKS; link++) {
         const auto& writes = watch.receivers[receiver_of[link]].writes;
         std::string name = "link " + std::to_string(link);
@@ -2134,6 +2150,13 @@ bool Run::check_measurements(int64_t first, std::vector<std::pair<int, int>>& dr
         for (const auto& w : seen)
             for (int c = w.first; c <= w.second; c++)
                 armed_at.insert(c);
+        if (!seen.empty() && !writes.empty() && writes[0].armed && seen[0].first == writes[0].crossing) {
+            joined[link] = seen[0].second;
+            for (auto it = probed.begin(); it != probed.end();)
+                it = *it <= joined[link] + 1 ? probed.erase(it) : std::next(it);
+            for (auto it = armed_at.begin(); it != armed_at.end();)
+                it = *it <= joined[link] + 1 ? armed_at.erase(it) : std::next(it);
+        }
         if (probed != armed_at)
             fail(name + ": probe_armed seen in " + std::to_string(armed_at.size()) + " crossings from " +
                  std::to_string(armed_at.empty() ? -1 : *armed_at.begin()) + ", the controller measures it in " +
@@ -2156,9 +2179,12 @@ bool Run::check_measurements(int64_t first, std::vector<std::pair<int, int>>& dr
     std::vector<int> presented(lines, 0);
     std::array<std::vector<int>, LINKS> dropped;
     int word_wrong = 0, tag_errors = 0, far = 0, dropped_data = 0;
+    int outside_window = 0;
+    std::array<int, LINKS> dropped_all{};
     for (const auto& slot : watch.slots) {
         int64_t near = board.crossing_at(slot.time) - first;
         int carried = (int)floor_mod(slot.bcn - slot.lag, ORBIT);
+        bool in_window = floor_mod(carried - options.window_start, ORBIT) < options.window_len;
         int64_t back = floor_mod(near - (carried - first_bcn), ORBIT);
         int64_t c = near - back;
         if (back > 64) {
@@ -2175,6 +2201,8 @@ bool Run::check_measurements(int64_t first, std::vector<std::pair<int, int>>& dr
             if (ok)
                 word_wrong += slot.word[n] != sent;
             else if (!tag_error) {
+                dropped_all[n]++;
+                outside_window += !in_window;
                 dropped[n].push_back((int)c);
                 if (inside)
                     drops.push_back({(int)c, n});
@@ -2186,6 +2214,20 @@ bool Run::check_measurements(int64_t first, std::vector<std::pair<int, int>>& dr
     int lines_wrong = 0;
     for (int64_t c = 0; c < lines; c++)
         lines_wrong += presented[c] != 1;
+
+    // The crossing window, by default at the registers' reset values (interface.rst): no
+    // frame of a crossing outside it may be written invalid. The frames per link and orbit are counted over the
+    // slots watched.
+    double orbits = (double)watch.slots.size() / ORBIT;
+    std::printf("  %s: %d frames written invalid outside the window %d to %d, over %.1f orbits\n", where().c_str(),
+                outside_window, options.window_start,
+                (int)floor_mod(options.window_start + options.window_len - 1, ORBIT), orbits);
+    std::printf("  %s: invalid frames per orbit by link:", where().c_str());
+    for (int n = 0; n < LINKS; n++)
+        std::printf(" %.1f", dropped_all[n] / orbits);
+    std::printf("\n");
+    if (outside_window)
+        fail(std::to_string(outside_window) + " frames written invalid outside the crossing window");
     if (far || lines_wrong)
         fail(std::to_string(lines_wrong) + " case lines not presented exactly once by the rings, " +
              std::to_string(far) + " slots far from their crossing");
@@ -2202,6 +2244,10 @@ bool Run::check_measurements(int64_t first, std::vector<std::pair<int, int>>& dr
                 ring_runs.back().second++;
             else
                 ring_runs.push_back({c, 1});
+        if (joined[n] >= 0 && !ring_runs.empty() && !runs[n].empty()) {
+            ring_runs.erase(ring_runs.begin());
+            runs[n].erase(runs[n].begin());
+        }
         bool same = ring_runs.size() == runs[n].size();
         for (size_t i = 0; same && i < ring_runs.size(); i++)
             same = ring_runs[i].second == runs[n][i].second &&
@@ -2663,9 +2709,19 @@ int main(int argc, char** argv) {
             } else if (sc == "pileup-swap") {
                 record(Run(options, plan, {{"pass", &c}, {"swaps"}, {"pass", &c}}).execute());
             } else if (sc == "rate") {
+                // Cables two crossings longer than in the other scenarios, so that timing-in
+                // sets ARRIVAL_LAG 3 and the link sides count their window across it
                 Options rate = options;
                 rate.rate = true;
-                record(Run(rate, plan, {{"pass", &c}}).execute());
+                rate.find_lag = true;
+                LinkPlan cabled = plan;
+                for (Tick& base : cabled.base)
+                    base += 2 * CROSSING;
+                cabled.label = "lag 3, " + plan.label;
+                size_t found = arrival_lags.size();
+                record(Run(rate, cabled, {{"pass", &c}}).execute());
+                verdict.check(arrival_lags.size() == found + 1 && arrival_lags.back() == 3,
+                              cabled.label + ": timing-in finds ARRIVAL_LAG 3");
             } else if (sc == "resets") {
                 std::vector<Step> steps = {{"pass", &c}};
                 for (int d = 0; d < 4; d++) {

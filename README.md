@@ -139,7 +139,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Release | release 1.1 is commit db62522 (above). Its release run meets every target of the release except those listed in the release section |
 | Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. In the release run of db62522 no endpoint of seeds 3, 2 and 4 is below zero (worst +63 ps). The skew figure is an assumption, not device data |
 | Relock check | `relock` passes under an assumption about the device: the testbench's PLL model lets a repeated lock land at the moved or at the earlier phase, each half the time. A PLL that always came back at the moved phase would keep the board relocking with idle outputs for good: the board retries without limit, and after PHASE_LIMIT failed checks in a row (16 by default, about 18 ms) it sets SEQ bit 9, whose way out is SYSRESET* and a new timing-in (`doc/clocks.rst`, When the phase does not come back; `runs/host-checks.md`). The flag has not been seen set in the top-level testbench, whose PLL model always comes back in time. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing, and the check holds the phase between the PLLs only to about 14 ns of its timed-in value (`doc/clocks.rst`, Relock check; `doc/design_review.rst`, N5b, N5c and N5e) |
-| Link tracking over a whole side | frames are passed only from the eye centre, and edge measurements write theirs invalid (about 40 frames each). The drift followed is 0.125 ps/us, 1.25 times the assumed 0.1 ps/us; one receiver drifted over the whole line and back at that rate passed no changed frame unflagged (`runs/tracking.md`). The side drift test (`make -C sim/unit/link drift`, all 18 links) is the listed miss `unit-link-drift`: at the real rate it takes hours in Icarus, and run 200 times faster 172 frames reach the rings changed and unflagged, with 38 losses of alignment; 50 times faster none does, but 45 links lose alignment. Whether the side passes at the real rate is not known (`runs/link-drift.md`). In the rate run a measurement wrote 75 to 86 frames invalid, and links 6 and 17 were measured at every visit for about 1,700 crossings: their half eye stayed at HALF_EYE (36) from a training run that ended open at a line end, while the eye reached 44 taps or more, so each measurement met no edge and the next was due at once, and link 6 lost about 60% of its frames in that stretch (`runs/rate-3.md`). `make -C sim/unit/link tb_link_lineend` reproduces this on two receivers trained against either end of the line, which are measured 101 and 103 times in 24,000 crossings against at most 8, and is the listed miss `unit-link-lineend` (`runs/link-lineend.md`) |
+| Link tracking over a whole side | frames are passed only from the eye centre, and edge measurements write theirs invalid (about 40 frames each). The drift followed is 0.125 ps/us, 1.25 times the assumed 0.1 ps/us; one receiver drifted over the whole line and back at that rate passed no changed frame unflagged (`runs/tracking.md`). The side drift test (`make -C sim/unit/link drift`, all 18 links) is the listed miss `unit-link-drift`: at the real rate it takes hours in Icarus, and run 200 times faster 172 frames reach the rings changed and unflagged, with 38 losses of alignment; 50 times faster none does, but 45 links lose alignment. Whether the side passes at the real rate is not known (`runs/link-drift.md`). In the rate run a measurement wrote 75 to 86 frames invalid, and links 6 and 17 were measured at every visit for about 1,700 crossings: their half eye stayed at HALF_EYE (36) from a training run that ended open at a line end, while the eye reached 44 taps or more, so each measurement met no edge and the next was due at once, and link 6 lost about 60% of its frames in that stretch (`runs/rate-3.md`). `make -C sim/unit/link tb_link_lineend` reproduces this on two receivers trained against either end of the line, which were measured 101 and 103 times in 24,000 crossings against at most 8 (`runs/link-lineend.md`). It passes since a measurement that meets no edge on a receiver trained open at a line end is a fix that keeps the distance it reached as the half eye (5 measurements per link) |
 | Guard flag timing | each receiver's guard band is registered, so LINK_STAT bit 2 follows a new start bit one link cycle late. The host is the only reader. `tb_link_guard` (in `make -C sim/unit/link run`) checks the flag in every aligned link cycle across trainings that move the start bit into and out of the band; copies that raise it a cycle later or in the same cycle fail it. A start bit that changes while the receiver is not aligned (a wrap) cannot be told apart by the flag, and a boundary written while the link is aligned, without a retrain, was not run |
 | Idle frames before traffic (N8) | the output frames now stay idle until the sequencer enables traffic; no scenario checks the frames between a start and the traffic enable, so no test failed on the fault |
 | Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings, and ARRIVAL_LAG's reset value of 1 numbers the data one crossing late on the testbench's cabling |
