@@ -83,7 +83,14 @@ as well.
 
 The release 1.1 figure comes from the same commands run on that commit's `rtl/link` and
 `rtl/common`. Both sides stay above the 120 MHz link clock, and the window logic adds
-about 580 LUT sites and 270 flip-flops per side.
+about 580 LUT sites and 270 flip-flops per side. `make synth-check` of the whole design
+passes on 90ecd4b with 57,519 LUT sites, 146 MULT18X18D, 95 block RAMs and 33,137
+flip-flops, against 56,465 LUT sites and 32,457 flip-flops in the release 1.1 synthesis.
+No place and route of the whole design was run.
+
+On the same RTL the top-level short set passed with the counts of release 1.1 (1,269
+checks in `sequence`, 777 in `r1`, 643 in `relock` and so on, `RUN_JOBS=1`), and `make -C
+sim/unit/link run`, which now includes `tb_link_window`, passed.
 
 ## Not checked
 
