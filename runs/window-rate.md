@@ -14,7 +14,8 @@ ring watcher's slots give each frame written invalid with the crossing that its 
 such frame outside the window, and the run prints the invalid frames per link and orbit.
 The stream phases are those of `rate-3.md`, where links 6 and 17 trained open at a line
 end. They still do: their first measurements here went down to taps 1 and 0 without an
-edge (`build/tb/rate/windows.txt`), after which link 17's half eye was 44.
+edge (`build/tb/rate/windows.txt`), and link 17's next one went 51 taps out, about the
+reach that a half eye raised to 44 gives.
 
 The first run failed 4 checks on links 5 and 23, and the testbench was changed. The
 recording of the pass began while both were in a measurement, because measurements now
@@ -42,7 +43,7 @@ run time 217.84 s, 1476228 kB
 | Measurements | 38 on 16 links | 122 on all 36 links, one per side and orbit |
 | Frames written invalid | 3,160 | 10,446 |
 | Invalid frames outside the window | not counted, measurements ran in any crossing | 0 |
-| Invalid frames per link and orbit | up to about 40 per orbit on links 6 and 17 in their stretch | 3.9 to 6.1 |
+| Invalid frames per link and orbit | not counted; links 6 and 17 lost about 60% of their frames for 1,700 crossings | 3.9 to 6.1 |
 | Links measured at every visit | 6 and 17, for about 1,700 crossings | none |
 | Checks | 211,932 passed, 0 failed | 211,939 passed, 0 failed |
 
