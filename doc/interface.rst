@@ -456,17 +456,26 @@ Requests that meet
    * - LOAD into the active bank with swap done set
      - Carried out at once. Candidates processed during the load may see old and new
        words, so while traffic runs parameters are changed by loading the shadow bank
-       and swapping. This holds for the pedestal table too: the loader writes it one
-       word (four pedestals of one bin) at a time, and a crossing reads its twelve
-       pedestals in one cycle, so it can take some from the old table and some from the
-       new one.
+       and swapping. This holds for the pedestal table too. The loader writes it one
+       word (four pedestals of one bin) at a time, so a crossing can take some of its
+       twelve pedestals from the old table and some from the new one. A crossing's
+       pedestals are read through the whole slot in which the demultiplexer gives its
+       towers (the slot after the one that brought its words), and a write is read from
+       the next array cycle on. A write that lands before that slot reaches the
+       crossing in full and one that lands after it misses the crossing. One that lands
+       inside it can give the crossing's seed search, which takes the codes of the
+       slot's first cycle, the old pedestals and its windows, cut from the codes held at
+       the slot's end, the new ones.
    * - Swap (BANK written with the other bank) while traffic runs
      - The bank is sampled once per crossing, at the end of the slot in which the
-       crossing's words arrive, together with its pedestals. That crossing's pedestals,
-       network weights, thresholds and calibration all come from the sampled bank, so
-       no crossing mixes banks whatever the array cycle of the write. Swap done is set
-       once the bank has stayed unchanged for ten crossing boundaries, two for the
-       pedestal sample ahead of the bank stamp and eight for the lane and calibration.
+       crossing's words arrive, together with its bin and the enable, and the
+       crossing's pedestals are read at the sampled bank through the next slot. That
+       crossing's pedestals, network weights, thresholds and calibration all come from
+       the sampled bank, so no crossing mixes banks whatever the array cycle of the
+       write. Swap done is set once the bank has stayed unchanged for ten crossing
+       boundaries, two for the bank sample and its second register ahead of the bank
+       stamp and eight for the lane and calibration. The old bank's pedestals are last
+       read in the slot that ends at the first of these boundaries.
    * - PILEUP bit 0 changed while traffic runs
      - The enable is sampled with the bank, so every crossing is wholly subtracted or
        wholly not. The change takes effect from the first crossing boundary after it

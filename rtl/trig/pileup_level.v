@@ -1,9 +1,9 @@
 // Pile-up level, bin and pedestals of each crossing. The level is the number of usable
 // words of the crossing whose code is above PU_LEVEL, counted in the slot that presents
-// the words, and the bin is the number of edges that the level reaches. The bin and the
-// active bank address twelve 16x4 LUT RAMs, one per layer and eta row, and the pedestals,
-// the bank and the enable are registered at the end of the slot, so they hold for the
-// slot in which the demultiplexer gives that crossing's towers.
+// the words, and the bin is the number of edges that the level reaches. Bin, bank and
+// enable are registered at the end of that slot, and through the next slot, in which
+// the demultiplexer gives the crossing's towers, they address twelve 16x4 LUT RAMs (one
+// per layer and eta row) whose reads go straight to the subtraction chains.
 module pileup_level (
     input  wire         clk,
     input  wire         rst,
@@ -27,7 +27,7 @@ module pileup_level (
     input  wire [15:0]  ped_data,
 
     // the crossing of the next slot: pedestal x = 6 l + i at 4 x, 0 with the enable off
-    output reg  [47:0]  pedestal,
+    output wire [47:0]  pedestal,
     output reg          crossing_bank,
     output reg  [5:0]   crossing_level,
     output reg  [2:0]   crossing_bin
@@ -76,7 +76,7 @@ module pileup_level (
     always @(posedge clk)
         quad <= quad_now;
 
-    // Cycle 2, the slot's last: count, bin, pedestal read and the crossing's registers.
+    // Cycle 2, the slot's last: count, bin and the crossing's registers.
     // Each group of three quads is summed through a carry-save stage and one chain, and
     // the three group sums the same way. The carry-save stages are LUT4 cells, because
     // synthesis otherwise merges them into the chains' inputs three LUTs deep.
@@ -170,7 +170,24 @@ module pileup_level (
 
     wire [2:0] bin = bin_of[count];
 
-    // Pedestal RAMs, address {bank, bin}
+    // Crossing registers, loaded at the slot's end
+    reg crossing_enable;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            crossing_enable <= 1'b0;
+            crossing_bank   <= 1'b0;
+            crossing_level  <= 6'd0;
+            crossing_bin    <= 3'd0;
+        end else if (xlast) begin
+            crossing_enable <= enable;
+            crossing_bank   <= bank;
+            crossing_level  <= count;
+            crossing_bin    <= bin;
+        end
+
+    // Pedestal RAMs, read through the next slot at the crossing's {bank, bin}. A table
+    // write that lands in that slot can change the read while the slot is in progress.
     wire [47:0] read;
     wire [2:0]  group_we = {ped_we && ped_group == 2'd2, ped_we && ped_group == 2'd1,
                             ped_we && ped_group == 2'd0};
@@ -187,29 +204,10 @@ module pileup_level (
                 if (group_we[x/4])
                     mem[{ped_bank, ped_bin}] <= ped_data[4*(x%4) +: 4];
 
-            assign read[4*x +: 4] = mem[{bank, bin}];
+            assign read[4*x +: 4] = mem[{crossing_bank, crossing_bin}];
         end
     endgenerate
 
-    // The pedestals clear synchronously, so that the enable joins the reset on the
-    // flip-flops' own clear input and costs no LUT per bit
-    wire clear = rst || xlast && !enable;
-
-    always @(posedge clk)
-        if (clear)
-            pedestal <= 48'd0;
-        else if (xlast)
-            pedestal <= read;
-
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            crossing_bank  <= 1'b0;
-            crossing_level <= 6'd0;
-            crossing_bin   <= 3'd0;
-        end else if (xlast) begin
-            crossing_bank  <= bank;
-            crossing_level <= count;
-            crossing_bin   <= bin;
-        end
+    assign pedestal = read & {48{crossing_enable}};
 
 endmodule
