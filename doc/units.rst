@@ -89,9 +89,10 @@ array               frame, host memory ports                (played back or live
 ``demux``           36 words and ``ok`` flags, the held     ``code [72 x 8]``, ``below``
 array               crossing's pedestals ``[12 x 4]``       ``[72]``, parity errors, one
                                                             crossing later
-``pileup_level``    36 words and ``ok`` flags, PILEUP,      pedestals ``[12 x 4]``, bank,
-array               PU_LEVEL, edges, active bank,           level and bin of the
-                    pedestal writes                         crossing, at its slot's end
+``pileup_level``    36 words and ``ok`` flags, PILEUP,      bank, level and bin of the
+array               PU_LEVEL, edges, active bank,           crossing at its slot's end,
+                    pedestal writes                         its pedestals ``[12 x 4]``
+                                                            through the next slot
 ``seed_path``       ``code [72 x 8]``, ``below [72]``,      ``win0``, ``win1``,
 array               bank of the codes' crossing, tower      overflow, two crossings
                     thresholds ``[72 x 12]``, seed          later
@@ -153,25 +154,31 @@ Pile-up subtraction
 ~~~~~~~~~~~~~~~~~~~
 
 The pedestals of crossing ``n`` must be in place when the demultiplexer gives that
-crossing's towers, one slot after its words. ``pileup_level`` therefore works in the
-slot that presents the words (slot ``k``), which has two or three cycles, and every
-step runs in every cycle on words that hold for the whole slot:
+crossing's towers, one slot after its words. ``pileup_level`` therefore finds the bin
+in the slot that presents the words (slot ``k``), which has two or three cycles, and
+every step runs in every cycle on words that hold for the whole slot:
 
 =====  ===============================================================================
 Cycle  Work
 =====  ===============================================================================
 1      per link, the code compared with PU_LEVEL on one carry chain and the parity
-       checked beside it, then the hits counted in groups of four links, registered
-2      the nine group counts summed to the level, the bin read from a 64-entry table
-       at the level, the twelve pedestals read from their LUT RAMs at ``{bank, bin}``
+       checked beside it, then the hits counted in groups of four links and those
+       counts summed over three groups of twelve links, registered
+2      the three group sums added to the level, the bin read from a 64-entry table at
+       the level
 =====  ===============================================================================
 
-At the end of the slot the pedestals, the bank and the level and bin (for PU_STAT) are
-registered, the pedestals as zero when PILEUP bit 0 is clear, so bank and enable are
-sampled once per crossing. A three-cycle slot repeats cycle 1 on the same words. The
-bin table holds the bin of every level from 0 to 63 and is rewritten from the edges
-one entry per cycle, so the edge compares stay out of the slot and a change of the
-edges is complete 64 cycles after it reaches the array domain.
+At the end of the slot the bin, the bank, the enable and the level (for PU_STAT) are
+registered, so bank and enable are sampled once per crossing. A three-cycle slot
+repeats cycle 1 on the same words. Through slot ``k+1`` the twelve pedestal LUT RAMs
+are read at the registered ``{bank, bin}``, and the reads, forced to zero when the
+registered enable is clear, go straight to the subtraction chains of the
+demultiplexer. The pedestal read therefore sits in front of the chains in slot
+``k+1`` rather than at the end of slot ``k``, beside the ring words' own longer path
+into the same chains. The bin table holds the bin of every level from 0 to 63 and is
+rewritten from the edges one entry per cycle, so the edge compares stay out of the
+slot and a change of the edges is complete 64 cycles after it reaches the array
+domain.
 
 In slot ``k+1`` the demultiplexer subtracts the pedestal of each link's layer and eta
 row from the held word and from the new word, each on its own part of one carry chain
@@ -184,7 +191,7 @@ pedestal is never kept and every unit after it clears it as it clears any tower 
 is not kept. A tower that ends at ``m' = 0`` has the value 0 and is not kept either.
 Layer sums, compares and windows are unchanged.
 
-The bank sampled with the pedestals travels with the codes and is registered at the
+The bank that addressed the pedestals travels with the codes and is registered at the
 end of slot ``k+1``, where the window cutter takes it for the bank stamp, so a
 crossing is subtracted, run and calibrated on one bank.
 

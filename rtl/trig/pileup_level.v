@@ -35,9 +35,9 @@ module pileup_level (
 
     genvar n, e, x;
 
-    // Cycle 1: level compares, parity, and counts of four links. The compare chains
-    // take ok, and the parity joins in the first LUT of the count, so that it runs
-    // beside the chains and not in front of them.
+    // Cycle 1: level compares, parity, counts of four links and their sums over three
+    // groups of twelve. The compare chains take ok, and the parity joins in the first
+    // LUT of the count, so that it runs beside the chains and not in front of them.
     wire [35:0] above;
     wire [35:0] good;
 
@@ -57,7 +57,7 @@ module pileup_level (
     endgenerate
 
     wire [35:0] hit = above & good;
-    wire [9*3-1:0] quad_now;
+    wire [9*3-1:0] quad;
 
     generate
         for (n = 0; n < 9; n = n + 1) begin : quad_count
@@ -65,22 +65,20 @@ module pileup_level (
             wire [1:0] high = {hit[4*n+2] & hit[4*n+3], hit[4*n+2] ^ hit[4*n+3]};
             wire       half = low[0] & high[0];
 
-            assign quad_now[3*n +: 3] = {low[1] & high[1] | (low[1] ^ high[1]) & half,
-                                         low[1] ^ high[1] ^ half,
-                                         low[0] ^ high[0]};
+            assign quad[3*n +: 3] = {low[1] & high[1] | (low[1] ^ high[1]) & half,
+                                     low[1] ^ high[1] ^ half,
+                                     low[0] ^ high[0]};
         end
     endgenerate
 
-    reg [9*3-1:0] quad;
-
-    always @(posedge clk)
-        quad <= quad_now;
-
-    // Cycle 2, the slot's last: count, bin and the crossing's registers.
     // Each group of three quads is summed through a carry-save stage and one chain, and
-    // the three group sums the same way. The carry-save stages are LUT4 cells, because
-    // synthesis otherwise merges them into the chains' inputs three LUTs deep.
+    // in cycle 2, the slot's last, the three registered group sums the same way. The
+    // carry-save stages are LUT4 cells, because synthesis otherwise merges them into the
+    // chains' inputs three LUTs deep.
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [3*6-1:0] group;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [3*4-1:0] group_count;
     wire [5:0]     count;
 
     generate
@@ -96,9 +94,9 @@ module pileup_level (
                 assign b = {3'd0, quad[9*n+3 +: 3]};
                 assign c = {3'd0, quad[9*n+6 +: 3]};
             end else begin : count_inputs
-                assign a = group[0 +: 6];
-                assign b = group[6 +: 6];
-                assign c = group[12 +: 6];
+                assign a = {2'd0, group_count[0 +: 4]};
+                assign b = {2'd0, group_count[4 +: 4]};
+                assign c = {2'd0, group_count[8 +: 4]};
             end
 
             for (e = 0; e < 6; e = e + 1) begin : bit_stage
@@ -118,6 +116,9 @@ module pileup_level (
             end
         end
     endgenerate
+
+    always @(posedge clk)
+        group_count <= {group[12 +: 4], group[6 +: 4], group[0 +: 4]};
 
     // Bin of every level, from a 64-entry table that a sweep rewrites from the edges one
     // entry a cycle, so that the edge compares stay off the slot's path. A change of the

@@ -11,13 +11,15 @@ run on release 1.1's RTL (ac1fedc, its own `seed_demux_ooc.v`) is the reference.
 
 ## Runs
 
-| Run | RTL | Comb. cells (nextpnr) | LUT sites (yosys) | Flip-flops | clk (MHz) |
-|---|---|---|---|---|---|
-| R0 | release 1.1 (ac1fedc) | 11,701 | 10,731 | 5,090 | 111.5 |
-| P1 | first version: level counted over 36 hits and binned in the slot's two cycles, parity in front of the compares (not committed) | 13,131 | | 5,299 | 68.5 |
-| P2 | c611318: parity beside the compare chains, counts of four links registered | 13,132 | | 5,320 | 67.6 |
-| P3 | P2 with the bin from a 64-entry table rewritten from the edges | 13,181 | 11,959 | 5,335 | 80.1 |
-| P4 | P3 with the carry-save stages of the count as LUT4 cells | 13,161 | 11,939 | 5,335 | 88.3 |
+| Run | RTL | Comb. cells (nextpnr) | LUT sites (yosys) | Flip-flops | clk, seed 1 (MHz) | clk, seed 2 (MHz) |
+|---|---|---|---|---|---|---|
+| R0 | release 1.1 (ac1fedc) | 11,701 | 10,731 | 5,090 | 111.5 | |
+| P1 | first version: level counted over 36 hits and binned in the slot's two cycles, parity in front of the compares (not committed) | 13,131 | | 5,299 | 68.5 | |
+| P2 | c611318: parity beside the compare chains, counts of four links registered | 13,132 | | 5,320 | 67.6 | |
+| P3 | P2 with the bin from a 64-entry table rewritten from the edges | 13,181 | 11,959 | 5,335 | 80.1 | |
+| P4 | P3 with the carry-save stages of the count as LUT4 cells | 13,161 | 11,939 | 5,335 | 88.3 | 83.0 |
+| P5 | P4 with bin, bank and enable registered at the slot's end and the pedestal RAMs read from them in the next slot | 13,213 | 11,991 | 5,288 | 97.5 | 91.7 |
+| P6 | P5 with the three group sums of the count registered in the first cycle | 13,215 | 11,993 | 5,273 | 93.8 | 103.1 |
 
 LUT sites count a LUT4 as one, a CCU2C as two and a 16x4 LUT RAM as six. P3 adds 1,228
 sites to R0 (7,153 LUT4, 2,355 CCU2C and 16 LUT RAMs against 6,989, 1,871 and none), of
@@ -62,11 +64,62 @@ compare, a 36-input count, the bin and the pedestal read, and the words come fro
 over the die. The size is also over the allowance by about 270 to 320 sites, with the
 36 pairs of subtraction chains alone taking 576.
 
-Neither target is met; P4 is the best figure, 88.3 MHz and 1,208 sites over R0. Still
-open, and not tried: a count built from hand-placed LUTs
-so that synthesis cannot deepen the carry-save stage, the pedestal read moved into the
-demultiplexer's slot behind a registered bin, and a floorplan region for the level
-unit.
+Neither target is met after P4, the best figure then being 88.3 MHz at 1,208 sites
+over R0. P5 and P6 below take the pedestal read out of the slot.
+
+## Pedestal read behind a registered bin (P5, P6)
+
+P4 registered the twelve pedestals at the end of slot `k`, so the slot's last cycle
+carried the count, the bin table, its 4:1 select and the pedestal RAM read. P5
+registers the bin, the bank and the enable there instead and reads the pedestal RAMs
+asynchronously from them through slot `k+1`, with the enable applied as an AND after
+the read, straight into the subtraction chains. The bank that addresses the RAMs is
+the same register that goes on to the bank stamp. The slot's last cycle then ends at
+the bin register, and on seed 1 it is still the limit (10.26 ns, 8.14 ns of it
+routing):
+
+```
+  0.46  u_pileup.quad (count of four links, registered)
+  3.76  group sum of three quads (carry-save LUT4 and two LUTs)
+  6.76  carry-save LUT4 and chain to the level
+  7.93  bin_of table read
+ 10.26  4:1 select, crossing_bin register
+```
+
+P6 moves the three group sums into the first cycle, so the last cycle starts from
+three registered 4-bit sums. The two seeds now disagree on which cycle limits. On
+seed 2 it is the last cycle (9.70 ns, from the registered group sums through the
+carry-save stage, the level chain and the bin table), on seed 1 the first (10.66 ns,
+8.00 ns routing):
+
+```
+  0.46  level_q (PU_LEVEL stand-in)
+  3.80  compare chain of a link pair
+  6.77  count of four links (two LUTs)
+  8.77  carry-save LUT4 of the group
+ 10.54  group sum (two LUTs)
+ 10.66  group_count register
+```
+
+P4 was also run on seed 2 for this comparison and reaches 83.0 MHz there, limited
+by the same path as on seed 1 (12.05 ns, ending at a pedestal register).
+
+In neither P5 nor P6 is a path from the bin register through a pedestal RAM into the
+subtraction chains the worst one. The report gives only the worst path of the clock,
+so we know only that the pedestal path is shorter than 9.70 ns on seed 2 and 10.66 ns
+on seed 1, not its own figure. The enable adds 48 LUTs after the RAMs, and the sites
+grow by 54 against P4.
+
+P6 is kept. Its worse seed (93.8 MHz) is above P5's (91.7 MHz) and P4's (83.0 MHz),
+so the 100 MHz of the array clock is still not reached out of context. Both of its
+limiting paths are mostly routing between cells that the placer spread across 20 to
+30 rows. Neither the 133 MHz aim of this run nor the 960-site allowance is met (P6 is
+1,262 sites over R0). Still open, and not tried: a count built from hand-placed LUTs,
+a floorplan region for the level unit, and the bin table read moved into slot `k+1`
+in front of the pedestal RAMs. `make lint`, `make -C sim/unit/trig run` with its
+negative step and the link unit's `tb_demux` pass on P5 and on P6. No testbench
+writes a pedestal while a crossing reads it, so the outcome of such a write that
+`interface.rst` gives is derived from the RTL, not simulated.
 
 The seed stage alone (`make -C sim/unit/trig ooc-seed`, heap placer as in `full-9.md`,
 seed 1) reaches 115.0 MHz on the RTL of P4, where the kept compare takes the below flag
