@@ -132,3 +132,6 @@ difference is within what placement alone moves.
 The top-level short set (`make -C sim/tb run`, with the testbench of the pile-up
 release and the model's cases) passes on the RTL of P4: every scenario, including
 pileup-toggle (1,250 checks), pileup-swap (1,251) and presets on pileup_high (800).
+It passes on the RTL of P6 as well, with the same testbench and cases (every one of the
+twelve sets, among them pileup-toggle with 1,250 checks, pileup-swap with 1,251 and
+presets on pileup_high with 800).
