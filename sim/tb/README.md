@@ -148,6 +148,10 @@ through swap done clear, to the new bank done, and end there. A single read can 
 interval in which swap done is clear, so the scenario requires it read clear after one swap
 at least. After a toggle, PILEUP must read back what was written.
 
+On the RTL with the subtraction (commit 807cece) each scenario takes about 2.5 minutes and
+4.3 ms of simulated time, and every write lands where the middle of the case (line 21 or 22
+of 41) reaches the seed stage.
+
 Both scenarios were seen to fail. On the release 1.1 RTL, which has no subtraction, every
 pass fails on its frames. On a copy of `tau_top.v` whose window stamps take the live bank
 in place of the bank sampled with the pedestals, `pileup-swap` fails on exactly one case
