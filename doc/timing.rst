@@ -160,18 +160,19 @@ measurement. One orbit is 3,564 x 25 ns = 89.1 us, in which the followed drift o
 At ``k`` = 0 the interval is 1.604 ms and the drift 8.0 taps. For the 35-tap eye above
 (``h`` = 17) the edge on the measured side is then at most 25 taps out, which is the
 measurement's reach of ``h + 8``, and the centre keeps 17 - 8 = 9 taps to the nearer
-edge less its centring error. A fix puts the centre 2 to 6 taps off the middle of the
-eye, because it is set back from the tap at which errors are acted on, not from the
-edge, so about 3 to 7 taps remain. Each window of the round lost adds 0.45 taps.
+edge less its centring error. A fix leaves the centre up to about 5 taps off the middle
+of the eye, because it is set back from the tap at which errors are acted on, not from
+the edge (this follows from the smallest margins of the drift harness below), so about
+4 taps remain. Each window of the round lost takes 0.45 taps more.
 
 Wraps are the main cause of lost windows. A receiver wraps once every 83 taps of drift,
 about 186 orbits, so a side makes 18 wraps in that time, on average 1.7 in a round of
 18 orbits. Receivers with taps close together wrap in the same round, though, and the
-drift harness saw rounds of up to 23 orbits (10.2 taps) in which the smallest margin
-from a tracking sample to the eye edge was 43 ps, 1.7 taps. A retrain takes the
+drift harness saw rounds of up to 23 orbits (10.2 taps), and a smallest margin from a
+tracking sample to the eye edge of 43 ps (1.7 taps) over its whole run. A retrain takes the
 controller for a sweep (1,536 crossings) and the seek and slip after it, which is one
-window, and more if several receivers retrain one after another. With a centring error
-of 6 taps the margin is used up at 17 - 6 = 11 taps of drift, 25 orbits, so a receiver
+window, and more if several receivers retrain one after another. Taking the centring
+error as 6 taps, the margin is used up at 17 - 6 = 11 taps of drift, 25 orbits, so a receiver
 is covered as long as at most 7 of the windows in its round are lost. A round in which
 more of a side's receivers wrap or retrain is not covered, which needs most of them
 within 3 taps of each other modulo one bit time (83 taps).
@@ -184,7 +185,7 @@ Interval between measurements of one receiver     1.604 ms      18 orbits, plus 
 Drift in that interval at 0.125 ps/us             200 ps,       against a reach of
                                                   8 taps        ``h + 8``
 Centre to the nearer edge before a measurement    9 taps        less the centring error
-(35-tap eye, no window lost)                                    of 2 to 6 taps
+(35-tap eye, no window lost)                                    of up to 6 taps
 Drift per window lost                             0.45 taps     up to 7 lost windows in a
                                                                 round
 Frames written invalid per measurement            46 to 48      all inside the window

@@ -304,8 +304,9 @@ the most, for example on seed 1 (after the first round):
 
 Nearly all of the lost windows are wraps (about 50 per side in 576 orbits). Receivers
 whose taps are close together wrap in the same round, so a round takes up to 5 extra
-orbits, 2.2 taps of drift, and seed 1's smallest margin of 42.8 ps (1.7 taps) came in
-such a round. `doc/timing.rst` has the arithmetic: with a centring error of up to 6
+orbits, 2.2 taps of drift. Seed 1's smallest margin of 42.8 ps (1.7 taps) is the
+least of all six runs. We did not check in which round it came. `doc/timing.rst` has
+the arithmetic: with a centring error of up to 6
 taps a receiver keeps a positive margin while at most 7 windows of its round are lost.
 
 ## Speed-ups
