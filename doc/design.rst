@@ -68,37 +68,49 @@ Slice buffer
 Resources by unit
 -----------------
 
-The table gives what the synthesis of commit db62522 takes per unit, next to the
+The table gives what the synthesis of commit b53ef6e takes per unit, next to the
 specification's estimates (``make synth``, then ``make unit-sizes``, in the release run
-of ``runs/release-4.md``). LUT sites count a LUT4 as one, a CCU2C as two and a 16x4 LUT
-RAM as six, as in ``flow/budget.txt``, and the 56,465 sites are 24,131 LUT4, 13,599
-CCU2C and 856 LUT RAMs. RAMs are DP16KD block RAMs and multipliers are MULT18X18D. The
-design also has 32,457 flip-flops.
+of ``runs/release-5.md``). LUT sites count a LUT4 as one, a CCU2C as two and a 16x4 LUT
+RAM as six, as in ``flow/budget.txt``, and the 58,987 sites are 25,059 LUT4, 14,351
+CCU2C and 871 LUT RAMs. RAMs are DP16KD block RAMs and multipliers are MULT18X18D. The
+design also has 33,391 flip-flops.
 
 =========================================  =========  ========  ====  ========  ===========  ========
 Unit                                       LUT sites  Estimate  RAMs  Estimate  Multipliers  Estimate
 =========================================  =========  ========  ====  ========  ===========  ========
-Link receiver, training, demultiplexing    14,802     9,000     0     0         0            0
-Playback and spy memory                    922        3,000     76    76        0            0
-Tower builder, seed finder                 9,604      4,000     0     8         0            0
-Network lane, both heads                   25,477     22,000    4     16        144          96
-Calibration, energy code, output framing   807        2,500     0     4         2            4
-Accept pipeline, readout                   1,360      3,500     15    16        0            0
-Timing, clock loss, reset                  960        800       0     0         0            0
-Host bus, registers, counters              2,283      3,000     0     2         0            0
-No unit in the cell name                   250                  0               0
-Total                                      56,465     47,800    95    122       146          100
+Link receiver, training, demultiplexing    15,467     9,000     0     0         0            0
+Playback and spy memory                    902        3,000     76    76        0            0
+Tower builder, seed finder                 11,264     4,000     0     8         0            0
+Network lane, both heads                   25,478     22,000    4     16        144          96
+Calibration, energy code, output framing   806        2,500     0     4         2            4
+Accept pipeline, readout                   1,393      3,500     15    16        0            0
+Timing, clock loss, reset                  946        800       0     0         0            0
+Host bus, registers, counters              2,446      3,000     0     2         0            0
+No unit in the cell name                   285                  0               0
+Total                                      58,987     47,800    95    122       146          100
 =========================================  =========  ========  ====  ========  ===========  ========
+
+The pile-up subtraction is counted in the tower builder and seed finder, including the
+subtraction chains that sit inside the demultiplexer. That unit grows by 1,660 sites over
+release 1.1's 9,604 (db62522, same flow), against the specification's allowance of 960,
+and takes no block RAM or multiplier. Part of the growth is the demultiplexer's tower
+select, whose LUTs Yosys now names after the subtraction's nets. Synthesized alone, the
+demultiplexer, the level and the seed path grow by 1,262 sites (P6 of
+``runs/pileup-ooc.md``), of which the 36 subtraction chains take 576 and the 18 level
+compare chains 324. Either way the allowance is not met. The receivers' unit grows by 665
+sites with the crossing window and the kept turn of their controllers, net of the
+demultiplexer LUTs now counted with the pile-up, and the host by 163 with the pile-up,
+window and relock registers.
 
 A cell is given to a unit by the instance path at the start of its name. The parameter
 store and loader are counted with the lanes, and the sequencer, the clock monitor, the
 reset synchronizers and the phase probes with the timing unit. Yosys names a mapped cell
 after one of its nets, so a cell at the edge of a unit can land in its neighbour, and
-250 sites are named after top-level nets and have no unit (164 of them from Yosys's
+285 sites are named after top-level nets and have no unit (187 of them from Yosys's
 own LUT mapping, 36 from the array timebase, 20 from the host's top level). The rules
 are in ``flow/unit_sizes.py``.
 
-The design is 8,665 sites (18%) over the estimates in all and takes 68% of the
+The design is 11,187 sites (23%) over the estimates in all and takes 71% of the
 device's 83,640 LUTs, inside the 75% ceiling of ``flow/budget.txt``. Three units carry
 the excess. On the synthesis of commit 069fbdb, which had 254 sites fewer, the receivers
 took 9,450 sites, their delay sweeps 2,392, the demultiplexer 1,553 and the alignment
