@@ -404,6 +404,14 @@ def ci_cases():
     return cases + pileup_cases()
 
 
+def subtraction_use(case):
+    """Crossings per bin, and towers per layer that the subtraction changed."""
+    result = case.board().process_words(case.words)
+    bins = np.bincount(result.bin, minlength=8)
+    changed = (result.subtracted != result.codes).reshape(-1, 2, 36).any(axis=2).sum(axis=0)
+    return bins, changed
+
+
 def long_cases(crossings):
     cases = []
     for preset in range(4):
@@ -414,6 +422,21 @@ def long_cases(crossings):
                                   f"{crossings} mixed crossings on preset {preset}",
                                   codes, accepts=accepts, preset=preset, slice_count=5,
                                   slice_offset=2, first_bcn=preset * 1000))
+
+    # subtraction on, each preset from the geographic address with its own pedestal table
+    for preset in range(4):
+        generator = EventGenerator(1100 + preset, region=preset, pileup=(2.0, 12.0))
+        codes = events_case(generator, crossings, 0.3, 0.3)
+        accepts = list(range(12, crossings - 10, 127))
+        case = Case(f"long_pileup{preset}", "", codes, accepts=accepts, preset=preset,
+                    slice_count=5, slice_offset=2, first_bcn=500 + preset * 1000)
+        bins, changed = subtraction_use(case)
+        if not bins.all() or not changed.all():
+            raise AssertionError(f"{case.name} leaves a bin or a layer unused: bins {bins}, layers {changed}")
+        case.about = (f"{crossings} mixed crossings on preset {preset}, pile-up means 2 to 12, "
+                      f"subtraction on; crossings per bin {' '.join(map(str, bins))}, crossings "
+                      f"with a subtracted tower {changed[0]} in layer 0 and {changed[1]} in layer 1")
+        cases.append(case)
     return cases
 
 
@@ -433,10 +456,10 @@ def rate_case(accepts=520, mean=400, burst=48, seed=2000):
     ncross = int(times[-1]) + 20
     generator = EventGenerator(seed + 1, region=1, pileup=4.0, noise=1.0)
     codes = events_case(generator, ncross - 1, 0.3, 0.3)
-    return release_case("rate", f"{accepts} accepts at a mean spacing of {mean} crossings and a "
-                        f"burst of {burst}, five slices", codes, accepts=[int(t) for t in times],
-                        preset=1, slice_count=5, slice_offset=2, seed_threshold=20, first_bcn=0,
-                        burst_first=half, burst_length=burst)
+    return Case("rate", f"{accepts} accepts at a mean spacing of {mean} crossings and a burst of "
+                f"{burst}, five slices, preset 1 with the subtraction on", codes,
+                accepts=[int(t) for t in times], preset=1, slice_count=5, slice_offset=2,
+                seed_threshold=20, first_bcn=0, burst_first=half, burst_length=burst)
 
 
 def write_all(cases, folder):

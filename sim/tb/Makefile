@@ -159,8 +159,11 @@ cases: $(BIN)
 
 LONGDIR := $(ROOT)/build/model/cases-long
 
-long: $(BIN)
-	test -f $(LONGDIR)/index.txt || (cd $(ROOT) && $(PYTHON) model/gen_vectors.py --long)
+# Written again when the generator changes, so that an older set is not run in its place
+$(LONGDIR)/index.txt: $(ROOT)/model/gen_vectors.py
+	cd $(ROOT) && $(PYTHON) model/gen_vectors.py --long
+
+long: $(BIN) $(LONGDIR)/index.txt
 	cd $(ROOT) && $(BIN) $(RING) $(ARGS) --scenario sequence \
 	  $$(awk '!/^#/ && NF {print "$(LONGDIR)/" $$1}' $(LONGDIR)/index.txt)
 
