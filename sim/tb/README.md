@@ -191,9 +191,10 @@ goes on from that recording.
 `make -C sim/tb rate` writes one case with `model/gen_vectors.py --rate` into
 `build/model/cases-rate` (about 30 MB, so it is not kept in the repository; it takes about
 5 minutes and is written again when the generator changes) and runs the `rate` scenario on
-it. The case holds 211,794 crossings of taus, jets, noise and pile-up (preset 1), 520 random
-accepts at a mean spacing of 400 crossings (100 kHz), five slices each, and after the first
-half a burst of 48 accepts on consecutive crossings with a quiet stretch after it. The links
+it. The case holds 211,794 crossings of taus, jets, noise and pile-up (preset 1, with the
+pile-up subtraction on), 520 random accepts at a mean spacing of 400 crossings (100 kHz),
+five slices each, and after the first half a burst of 48 accepts on consecutive crossings
+with a quiet stretch after it. The links
 drift as in every scenario (2 ps/us over +-120 ps). Every output frame is compared with the
 model. Every accept must give one event in accept order; outside the burst it must be the
 model's event, and in the burst, past its first 16 accepts (the queue depth), it may be a

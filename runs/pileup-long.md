@@ -1,0 +1,150 @@
+# Long runs and the run at rate with the pile-up subtraction on
+
+The long set and the case at rate now run the pile-up subtraction. `model/gen_vectors.py
+--long` keeps the four release 1.1 cases (`long_preset0` to `long_preset3`, release 1.1
+parameter sets, subtraction off), which are byte-identical to what the generator of 79cad36
+writes, and adds `long_pileup0` to `long_pileup3`. Each of those runs on its preset from the
+geographic address, so the preset brings its own pedestal table, with the subtraction on at
+the default word level 1 and edges 7, 8, 9, 11, 12, 14 and 17. Every crossing draws its
+pile-up mean uniformly from 2 to 12 deposits. The generator refuses a case that leaves a bin
+without crossings or a layer without a subtracted tower.
+
+| Case | Crossings per bin 0 to 7 | Crossings with a subtracted tower, layer 0 / layer 1 |
+|---|---|---|
+| `long_pileup0` | 1263 384 348 708 331 603 717 647 | 2754 / 2878 |
+| `long_pileup1` | 1385 375 332 739 356 633 616 565 | 2163 / 2160 |
+| `long_pileup2` | 1447 402 391 715 317 553 620 556 | 2027 / 2035 |
+| `long_pileup3` | 1170 336 337 750 347 640 713 708 | 3096 / 3086 |
+
+The rate case keeps its traffic, accepts, length and burst (the same draws, so `links.txt`
+and `accepts.txt` are those of release 1.1's case) and now runs preset 1 from the address
+with the subtraction on at the default level and edges. In the model its 211,793 crossings
+fall into the bins as 76206 17800 16989 29965 12376 20176 21387 16894, the subtraction
+changes 1,499,626 tower codes and clears 464,442 of them, and 77,769 output crossings and
+520 of the 568 events differ from release 1.1's setting. Each event still holds 103 readout
+frames (58,504 in all on both settings), so the busy fraction compares directly with the
+earlier runs. `model/drop_frames.py` already reads `pileup_enable`, `pileup_level` and
+`pileup_edges` from the case and takes preset 1 when the case has no `params.txt`, so it
+needed no change.
+
+Both runs below are on the RTL of 79cad36 and the generator of 8abe243, with `JOBS=3
+RUN_JOBS=3`, and both fail. The two causes are in the interplay of the testbench with the
+crossing window of the edge measurements. No failure points at the subtraction.
+
+## Run at rate
+
+```
+  rate lag 3, seed 1: 0 frames written invalid outside the window 3445 to 3563, over 61.0 orbits
+FAIL rate lag 3, seed 1: 0 ring words differ from the words sent, 0 tag errors, 2 frames with data dropped outside the case
+  rate lag 3, seed 1: 122 measurements, 10290 frames written invalid, 10054 of them in case lines, 217231 ring slots watched
+FAIL rate lag 3, seed 1: frames written invalid exactly in the measurement windows
+drop_frames: 10054 frames dropped in 5292 crossings, 585 output crossings and 13 events changed
+  rate lag 3, seed 1: latency 19 crossings from the earliest link, 18 from the latest
+  rate lag 3, seed 1: 568 events, 32 header-only in the burst of 48 accepts, 32 of them without a crossing number
+  rate lag 3, seed 1: readout busy 25.9% of 206033 crossings outside the burst (RO_STAT busy in 29.1% of 3552 reads), specification 26%
+  rate lag 3, seed 1: RO_STAT busy bit as predicted in 3592 of 3592 reads (154 reads at a change not judged)
+211943 passed, 2 failed
+run time 225.14 s, 1846072 kB
+```
+
+| Figure | `window-rate.md` (release 1.1 setting, RTL 1540378) | This run (subtraction on) |
+|---|---|---|
+| Checks | 211,939 passed, 0 failed | 211,943 passed, 2 failed |
+| Latency, earliest / latest link | 19 / 18 crossings | 19 / 18 crossings |
+| Measurements | 122 | 122 |
+| Frames written invalid, in case lines | 10,446, 10,210 | 10,290, 10,054 |
+| Invalid frames outside the window | 0 | 0 |
+| Output crossings and events changed by the drops | 639, 14 | 585, 13 |
+| Readout busy outside the burst | 25.9% of 206,033 crossings | 25.9% of 206,033 crossings |
+| RO_STAT busy share | 29.1% of 3,553 reads | 29.1% of 3,552 reads |
+| Run time, largest resident size | 218 s, 1,476 MB | 225 s, 1,846 MB |
+
+Every output frame and every event agreed with the model's expectation with the dropped
+frames, so the subtraction on preset 1 matches the model over the whole case. The two
+failures have one cause. The case starts at crossing number 0, so the testbench puts its
+latency marker 30 crossings earlier at 3,534, inside the crossing window 3,445 to 3,563.
+A measurement of link 4 was already under way when the recording of the pass began
+(`probe_armed` up to receiver crossing 21,957 in `build/tb/rate/windows.txt`), and by our
+reading of the receiver counts it wrote invalid the marker crossing and the crossing after
+it. Link 4 carries marker towers (layer 0, row 1), and the testbench fails any dropped
+frame outside the case that carries data or follows one that does. The second FAIL line is
+the summary of the window check, which counts that failure. In `window-rate.md` the same
+case passed, with the measurement before the pass on other links. We did not trace why it
+fell on link 4 this time. The case on its preset skips the load of 360 parameter words,
+which moves the start of the pass against the side's round robin.
+
+## Long set
+
+`make -C sim/tb long` ran all eight cases in one `sequence` run (92 s) and failed in every
+pass.
+
+```
+  long_preset0 seed 1: latency 19 crossings from the earliest link, 18 from the latest
+FAIL long_preset0 seed 1: output crossing 106882 (case line 3447) is 245 21a 000 3c0, expected 0c5 27a 000 3c0
+  long_preset0 seed 1: 20 output crossings differ
+...
+latency 19 crossings in 8 passes
+40330 passed, 199 failed
+```
+
+| Case | First crossing number | Output crossings that differ | Readout frames that differ |
+|---|---|---|---|
+| `long_preset0` | 0 | 20 | 0 |
+| `long_preset1` | 1000 | 25 | 10 |
+| `long_preset2` | 2000 | 5 | 2 |
+| `long_preset3` | 3000 | 23 | 11 |
+| `long_pileup0` | 500 | 31 | 0 |
+| `long_pileup1` | 1500 | 27 | 0 |
+| `long_pileup2` | 2500 | 33 | 17 |
+| `long_pileup3` | 3500 | 8 | 12 |
+
+Every one of the 61 output crossings that the log lists falls at crossing number 3,445 to
+3,530, in the crossing window, or at 3,444, the crossing before it, whose tower B goes out
+in the window. A case of 5,000 crossings spans at least one window, and the link sides now
+measure one receiver per side in every orbit's window. The `sequence` scenario has no model
+of the frames that those measurements write invalid (only `rate` takes `--drops`), so it
+expects the frames as sent. Release 1.1's runs of the same four cases (`release-4.md`,
+20,289 checks, 0 failed) came before the window, when no measurement fell due within a long
+run. The release 1.1 cases fail here in the same way as the new ones, so the failures do not
+come from the subtraction.
+
+To confirm this, each long case was also run alone in the `rate` scenario, which drops
+those frames from the model's expectation (`Vtb_top --scenario rate --drops DIR CASE`, four
+at a time). All frames and events then agree in all eight. Each run fails the busy check,
+as it must, because one accept every 131 crossings with five slices is far above 26%
+(78.6% and 81.1%). `long_pileup3` also fails the check of data dropped outside the case,
+with its marker at crossing number 3,470 inside the window, which is the cause of the
+failure at rate.
+
+| Case | Checks | Frames dropped in case lines | Output crossings, events changed by the drops | Failures |
+|---|---|---|---|---|
+| `long_preset0` | 5,150 passed, 1 failed | 175 | 17, 0 | busy |
+| `long_preset1` | 5,150 passed, 1 failed | 175 | 17, 1 | busy |
+| `long_preset2` | 5,150 passed, 1 failed | 175 | 9, 1 | busy |
+| `long_preset3` | 5,150 passed, 1 failed | 342 | 29, 1 | busy |
+| `long_pileup0` | 5,151 passed, 1 failed | 175 | 5, 0 | busy |
+| `long_pileup1` | 5,151 passed, 1 failed | 176 | 6, 0 | busy |
+| `long_pileup2` | 5,151 passed, 1 failed | 352 | 33, 2 | busy |
+| `long_pileup3` | 5,150 passed, 3 failed | 242 | 19, 2 | busy, 4 frames with data dropped outside the case (and its summary) |
+
+No frame was written invalid outside the window in any of these runs, and the latency was
+19 crossings from the earliest link everywhere.
+
+## Open failures and fixes not made
+
+| Failure | Cause | Fix, not made here |
+|---|---|---|
+| `long`: 199 checks in all eight passes | measurements in the crossing window drop frames that `sequence` expects | give `sequence` the drop model of `rate`, or keep the window's crossings empty in the long cases as the colliders do |
+| `rate`: 2 checks, dropped marker frames | the latency marker lies in the crossing window for a case that starts at crossing number 3,474 to 3,563 or 0 to 29 | place the marker outside the window in the testbench |
+
+Both fixes are in the testbench, or would change the release 1.1 cases, so neither was
+made. The README's figures for the long runs (20,289 checks, 0 failed) come from the
+release runs before the window and were not repeated by this run.
+
+## Not checked
+
+Only seed 1 and the default drift ran. The long set ran with the subtraction on at the
+default level and edges only, and no long case sets its own edges or a `params.txt` of its
+own. The rate case was not run on other settings. The generator's check of bins and layers
+was seen to refuse a case of 20 crossings (`model/tests/test_long.py`), and `pytest
+model/tests` (652 tests) and `gen_vectors.py --check` pass.
