@@ -28,7 +28,8 @@ earlier runs. `model/drop_frames.py` already reads `pileup_enable`, `pileup_leve
 needed no change.
 
 Both runs below are on the RTL of 79cad36 and the generator of 8abe243, with `JOBS=3
-RUN_JOBS=3`, and both fail. The two causes are in the interplay of the testbench with the
+RUN_JOBS=3`, and both fail. After the runs, `gen_vectors.py --long --check` and `--rate --check`
+confirmed that the cases in the build folder are what the generator writes. The two causes are in the interplay of the testbench with the
 crossing window of the edge measurements. No failure points at the subtraction.
 
 ## Run at rate
