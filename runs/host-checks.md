@@ -41,7 +41,7 @@ step 4 does.
 
 | Procedure | `wrap` | `r3` | `lag` |
 |---|---|---|---|
-| entry 200 (d506c2b) | 45 passed, 32 failed (30 links at offset 21 or 22) | not rerun | not rerun |
+| entry 200 (1f4c5c9) | 45 passed, 32 failed (30 links at offset 21 or 22) | not rerun | not rerun |
 | entry away from the wrap | 180 passed, 0 failed | 173 passed, 0 failed | 794 passed, 0 failed |
 
 ## Phase not recovered

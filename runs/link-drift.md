@@ -139,7 +139,7 @@ RTL, so this is window length 0. A seed moves every link by 611 ps and draws the
 The run fails on any frame passed changed without a flag, any loss of alignment, a link
 that is not measured or not aligned again after the retrain, or a time-out, and only its
 report's pass line passes it. It takes about 2 minutes per seed on one core. The table is from ac1fedc's RTL with the
-harness of 439deaa. The last two rows take the Icarus test's eye instead (`--eye 2083`,
+harness of dbaadc1. The last two rows take the Icarus test's eye instead (`--eye 2083`,
 no closure, 12 ps rms jitter), in which the sweeps found half eyes of 36 to 41 taps.
 
 | Seed | Measurements | Wraps | Losses | Unflagged | Smallest margin (ps) | Result |
@@ -190,8 +190,8 @@ eye would lift such a half eye again after the first visit.
 
 ## With the crossing window
 
-The window RTL (commits 1540378 and ef4f280, with the two link tests before them) was
-run with this harness on a copy of 6f801c9 that has them applied, at its defaults (window 3445, 119
+The window RTL (commits 35328aa and 6e0121c, with the two link tests before them) was
+run with this harness on a copy of 4a64119 that has them applied, at its defaults (window 3445, 119
 crossings, arrival lag 1) and with window length 0.
 
 | Seed | Window | Measurements | Wraps | Losses | Unflagged | Smallest margin (ps) | Result |
@@ -240,7 +240,7 @@ smallest margins of 86 to 141 ps per link above).
 
 ## Turns kept until a measurement, and the half eye of open runs
 
-Two changes to `link_sweep.v` (64ee0a4) take out all three causes above.
+Two changes to `link_sweep.v` (41b5839) take out all three causes above.
 
 The round robin moves on only after the controller has started a measurement of the
 turn's receiver, or found it out of tracking (its retrain is a fix). A window taken by a
@@ -282,7 +282,7 @@ meets no edge. With that, every run passes:
 
 Before and after, in frames passed changed without a flag and losses of alignment:
 
-| Seed | Window, before | Window, first version | Window, 64ee0a4 | Length 0, before | Length 0, first version | Length 0, 64ee0a4 |
+| Seed | Window, before | Window, first version | Window, 41b5839 | Length 0, before | Length 0, first version | Length 0, 41b5839 |
 |---|---|---|---|---|---|---|
 | 1 | 15,706, 105 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | 2 | 16,989, 99 | 145, 1 | 0, 0 | 249, 2 | 288, 2 | 0, 0 |
@@ -339,15 +339,15 @@ if any of them fails. `make release` runs it as `link-drift`, and with it
 write ignores the quarantine, so the frames of a measurement reach the ring valid, and a
 run to 300 ps on it must fail with frames passed changed. It does, with 32 such frames in
 100,000 crossings (8 s). `flow/run_tests.py release --only link-drift link-drift-mutant`
-on 6f801c9 took 308 s: `link-drift` failed on seeds 2 and 3 as above and
+on 4a64119 took 308 s: `link-drift` failed on seeds 2 and 3 as above and
 `link-drift-mutant` passed.
 
-On bf04290 `make -C sim/drift release` passes seeds 1 to 3 (109, 125 and 204 s, the
+On 7a92ef4 `make -C sim/drift release` passes seeds 1 to 3 (109, 125 and 204 s, the
 last while other jobs shared the machine), and so does `make -C sim/drift release
 TAG=len0 ARGS="--window-length 0"` (121, 159 and 173 s), with the figures of the table
 above. `make -C sim/drift mutant` still fails the mutant as it must, now with 37 frames
 passed changed. The window bench `tb_link_window` now also checks that the window after a wrap
-goes to the wrapped link. On the controller of fa55e86 it fails two checks, since the
+goes to the wrapped link. On the controller of 67618ff it fails two checks, since the
 turn moved on from link 17 after its wrap:
 
 ```

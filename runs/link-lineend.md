@@ -83,12 +83,12 @@ PASS tb_link_lineend
 The changed bench still fails on the `rtl/link` of ac1fedc (release 1.1), taken into the
 build folder with `git archive` and compiled with the same command as the Makefile's,
 with the same 103 and 101 measurements, 102 and 100 gaps short and 6 checks failed. It
-passes on 64ee0a4 and later in `make -C sim/unit/link tb_link_lineend` (73 s).
+passes on 41b5839 and later in `make -C sim/unit/link tb_link_lineend` (73 s).
 
 ## Result on the crossing window design
 
-The bench was run again on commits 1540378 (window, round robin and the no-edge rule for
-receivers trained against a line end) and ef4f280 (their documents), picked onto this
+The bench was run again on commits 35328aa (window, round robin and the no-edge rule for
+receivers trained against a line end) and 6e0121c (their documents), picked onto this
 record's commit in a separate checkout. It passes with the same figures as the copy above.
 The bench connects only the ports of release 1.1, so there `start_bcn` is left open and
 the added configuration bits read as zero, which is WINDOW_LEN 0.
@@ -107,7 +107,7 @@ then measured once in the 24,000 crossings, with 84 frames written invalid and 2
 correct. That copy does not check where in the orbit the invalid frames fall, and the
 bounds of the bench are those of the schedule without a window.
 
-| Figure (link 0 / link 1) | ac1fedc | 1540378, no window | 1540378, default window |
+| Figure (link 0 / link 1) | ac1fedc | 35328aa, no window | 35328aa, default window |
 |---|---|---|---|
 | Measurements in 24,000 crossings | 103 / 101 | 5 / 5 | 1 / 1 |
 | Frames written invalid while aligned | 8,602 / 8,484 | 458 / 459 | 84 / 84 |

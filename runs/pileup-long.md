@@ -27,7 +27,7 @@ earlier runs. `model/drop_frames.py` already reads `pileup_enable`, `pileup_leve
 `pileup_edges` from the case and takes preset 1 when the case has no `params.txt`, so it
 needed no change.
 
-Both runs below are on the RTL of 79cad36 and the generator of 8abe243, with `JOBS=3
+Both runs below are on the RTL of 79cad36 and the generator of 6aa22a0, with `JOBS=3
 RUN_JOBS=3`, and both fail. After the runs, `gen_vectors.py --long --check` and `--rate --check`
 confirmed that the cases in the build folder are what the generator writes. The two causes are in the interplay of the testbench with the
 crossing window of the edge measurements. No failure points at the subtraction.
@@ -48,7 +48,7 @@ drop_frames: 10054 frames dropped in 5292 crossings, 585 output crossings and 13
 run time 225.14 s, 1846072 kB
 ```
 
-| Figure | `window-rate.md` (release 1.1 setting, RTL 1540378) | This run (subtraction on) |
+| Figure | `window-rate.md` (release 1.1 setting, RTL 35328aa) | This run (subtraction on) |
 |---|---|---|
 | Checks | 211,939 passed, 0 failed | 211,943 passed, 2 failed |
 | Latency, earliest / latest link | 19 / 18 crossings | 19 / 18 crossings |

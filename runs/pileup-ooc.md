@@ -15,7 +15,7 @@ run on release 1.1's RTL (ac1fedc, its own `seed_demux_ooc.v`) is the reference.
 |---|---|---|---|---|---|---|
 | R0 | release 1.1 (ac1fedc) | 11,701 | 10,731 | 5,090 | 111.5 | |
 | P1 | first version: level counted over 36 hits and binned in the slot's two cycles, parity in front of the compares (not committed) | 13,131 | | 5,299 | 68.5 | |
-| P2 | c611318: parity beside the compare chains, counts of four links registered | 13,132 | | 5,320 | 67.6 | |
+| P2 | c3eca82: parity beside the compare chains, counts of four links registered | 13,132 | | 5,320 | 67.6 | |
 | P3 | P2 with the bin from a 64-entry table rewritten from the edges | 13,181 | 11,959 | 5,335 | 80.1 | |
 | P4 | P3 with the carry-save stages of the count as LUT4 cells | 13,161 | 11,939 | 5,335 | 88.3 | 83.0 |
 | P5 | P4 with bin, bank and enable registered at the slot's end and the pedestal RAMs read from them in the next slot | 13,213 | 11,991 | 5,288 | 97.5 | 91.7 |
@@ -26,7 +26,7 @@ sites to R0 (7,153 LUT4, 2,355 CCU2C and 16 LUT RAMs against 6,989, 1,871 and no
 which the subtraction chains of the demultiplexer are
 576 (36 chains of 8 CCU2C), the level compares 324 (18 chains of 9 CCU2C), the pedestal
 and bin tables 96 and the counting, edge compares and registers the rest. The full
-synthesis of c611318 (`make synth-check`, passed) gives 57,743 sites against release
+synthesis of c3eca82 (`make synth-check`, passed) gives 57,743 sites against release
 1.1's 56,465 (+1,278), and `flow/unit_sizes.py` puts 11,087 in the tower builder and
 seed finder (+1,483), because some of the demultiplexer's select LUTs are now named
 after the subtraction's nets (the link unit drops by 300). No block RAM or multiplier

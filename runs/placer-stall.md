@@ -84,7 +84,7 @@ frequencies are the placer's estimates, which ran 8 to 17 MHz below the routed f
 |---|---|---|---|---|---|---|
 | 3 x 3 box (ac1fedc) | 1 | no end, stopped after 16 min by hand and after 10 min by `pnr_watch.py` | | | | |
 | 3 x 3 box | 2 | not timed | 535,426 | 86.4 | 100.4 | 126.5 |
-| bound sites (db5b460) | 1 | 0 s | 540,943 | 84.2 | 96.3 | 126.1 |
+| bound sites (4b560ed) | 1 | 0 s | 540,943 | 84.2 | 96.3 | 126.1 |
 | bound sites | 2 | 5 s | 537,440 | 84.2 | 119.0 | 118.2 |
 | bound sites | 3 | 10 s | 545,686 | 80.4 | 98.3 | 123.5 |
 | bound sites | 4 | 0 s | 532,298 | 85.2 | 120.3 | 123.3 |

@@ -3,7 +3,7 @@
 This run checks the crossing window of the link sides' edge measurements (`doc/units.rst`,
 Crossing window) on the long case at rate, with the window at its reset values (3,445 to
 3,563), an arrival lag of 3 and receivers trained against a line end. The RTL is that of
-commit 1540378, the testbench that of the commit that adds this record.
+commit 35328aa, the testbench that of the commit that adds this record.
 
 ## Setup
 
@@ -75,7 +75,7 @@ MHz, array clock at 133 MHz). The side's critical path is the measurement's way 
 an edge (`back_room` against `back_edge` into the move count), which release 1.1 has
 as well.
 
-| Target | Release 1.1 RTL (ac1fedc) | Window RTL (1540378) |
+| Target | Release 1.1 RTL (ac1fedc) | Window RTL (35328aa) |
 |---|---|---|
 | `ooc`, side alone, link clock | 152.5 MHz | 148.6 MHz |
 | `ooc`, LUT4 / CCU2C / flip-flops of one side | 4,537 / 463 / 3,209 | 4,991 / 586 / 3,481 |
@@ -85,7 +85,7 @@ as well.
 The release 1.1 figure comes from the same commands run on that commit's `rtl/link` and
 `rtl/common`. Both sides stay above the 120 MHz link clock, and the window logic adds
 about 580 LUT sites and 270 flip-flops per side. `make synth-check` of the whole design
-passes on 90ecd4b with 57,519 LUT sites, 146 MULT18X18D, 95 block RAMs and 33,137
+passes on 402b12f with 57,519 LUT sites, 146 MULT18X18D, 95 block RAMs and 33,137
 flip-flops, against 56,465 LUT sites and 32,457 flip-flops in the release 1.1 synthesis.
 No place and route of the whole design was run.
 

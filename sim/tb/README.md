@@ -148,7 +148,7 @@ through swap done clear, to the new bank done, and end there. A single read can 
 interval in which swap done is clear, so the scenario requires it read clear after one swap
 at least. After a toggle, PILEUP must read back what was written.
 
-On the RTL with the subtraction (commit 807cece) each scenario takes about 2.5 minutes and
+On the RTL with the subtraction (commit db22cd9) each scenario takes about 2.5 minutes and
 4.3 ms of simulated time, and every write lands where the middle of the case (line 21 or 22
 of 41) reaches the seed stage.
 
