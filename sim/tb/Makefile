@@ -163,9 +163,15 @@ LONGDIR := $(ROOT)/build/model/cases-long
 $(LONGDIR)/index.txt: $(ROOT)/model/gen_vectors.py
 	cd $(ROOT) && $(PYTHON) model/gen_vectors.py --long
 
+# The long cases cross the link sides' crossing window, so the measurements' invalid frames
+# are dropped from the expectation as in the rate run, each case's files in $(BUILD)/long/CASE
 long: $(BIN) $(LONGDIR)/index.txt
-	cd $(ROOT) && $(BIN) $(RING) $(ARGS) --scenario sequence \
-	  $$(awk '!/^#/ && NF {print "$(LONGDIR)/" $$1}' $(LONGDIR)/index.txt)
+	@mkdir -p $(BUILD)/logs
+	rm -rf $(BUILD)/long && mkdir -p $(BUILD)/long
+	cd $(ROOT) && /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/long.time $(BIN) $(RING) $(ARGS) --scenario long \
+		--drops $(BUILD)/long $$(awk '!/^#/ && NF {print "$(LONGDIR)/" $$1}' $(LONGDIR)/index.txt) \
+		> $(BUILD)/logs/long.log 2>&1; status=$$?; grep -v '^  *[0-9.]* us ' $(BUILD)/logs/long.log | tail -60; \
+		echo "run time $$(tail -1 $(BUILD)/logs/long.time)"; exit $$status
 
 # Long run at rate: the case (about 30 MB) is written into the build folder by the model and
 # not kept in the repository

@@ -24,6 +24,8 @@ const uint32_t LOCK_TIME = 0x022;    // microseconds
 inline uint32_t side_base(int link) { return link < 18 ? 0x100 : 0x200; }
 inline uint32_t LINK(int link) { return side_base(link) + link % 18; }            // 0 enable, 4:1 boundary, 6:5 offset
 inline uint32_t SIDE(int side) { return 0x120 + 0x100 * side; }                     // 15 retrain
+inline uint32_t WINDOW_START(int side) { return SIDE(side) + 1; }                   // 11:0, reset 3445
+inline uint32_t WINDOW_LEN(int side) { return SIDE(side) + 2; }                     // 11:0, reset 119
 inline uint32_t LINK_STAT(int link) { return side_base(link) + 0x40 + 2 * (link % 18); }  // 0 aligned, 6:3 arrival
 inline uint32_t LINK_ERR(int link) { return LINK_STAT(link) + 1; }
 

@@ -3,6 +3,7 @@
 #include <cctype>
 #include <cstdio>
 #include <cstdlib>
+#include <filesystem>
 #include <fstream>
 #include <set>
 #include <sstream>
@@ -232,9 +233,10 @@ struct Options {
     bool find_lag = false;
     bool spy_wrap = false;  // the offsets' recording is started so that its entry 200 straddles the orbit wrap
     bool rate = false;
-    std::string drops;  // rate: folder for the dropped frames and the model's new expectation
-    std::vector<std::pair<int, int>> extra_drops;  // rate: frames the model drops as well
-    int window_extra = 0;  // rate: crossings added to every measurement window
+    bool measured = false;  // rate, long: frames written invalid by measurements dropped from the expectation
+    std::string drops;  // rate, long: folder for the dropped frames and the model's new expectation
+    std::vector<std::pair<int, int>> extra_drops;  // rate, long: frames the model drops as well
+    int window_extra = 0;  // rate, long: crossings added to every measurement window
     int busy_shift = 0;    // rate: crossings by which the busy bit's prediction is moved
     int window_start = 3445, window_len = 119;  // rate: crossing window checked, the registers' reset values
 };
@@ -358,7 +360,9 @@ static void usage() {
         "                      resets (each domain reset alone in mid-traffic), swap (bank\n"
         "                      swap from the first case's parameters to the second's),\n"
         "                      sequence (all cases one after another in one run, each with\n"
-        "                      its own settings and parameters),\n"
+        "                      its own settings and parameters), long (sequence with the\n"
+        "                      frames that measurements write invalid dropped from the\n"
+        "                      expectation, as in rate),\n"
         "                      relock (PLL phase errors over +-12 ns and both divider start\n"
         "                      edges, each taken at a relock),\n"
         "                      relock-fixed (five relocks at PLL phase errors fixed from\n"
@@ -396,15 +400,15 @@ static void usage() {
         "  --idle-after-us X   idle frames required from this long into a loss (default 1250)\n"
         "  --ready-us X        time the board gets to become ready (default 6000)\n"
         "  --max-ms X          simulated time after which a run stops and fails (default 50)\n"
-        "  --drops DIR         rate: folder for the list of frames written invalid and for the\n"
-        "                      model's expectation with them dropped (required by rate)\n"
-        "  --drop-also C:L     rate: the model drops the frame of case line C on link L as well,\n"
-        "                      to see the comparison fail\n"
-        "  --window-extra N    rate: measurement windows taken N crossings longer, to see the\n"
+        "  --drops DIR         rate, long: folder for the list of frames written invalid and for\n"
+        "                      the model's expectation with them dropped (required by both)\n"
+        "  --drop-also C:L     rate, long: the model drops the frame of case line C on link L as\n"
+        "                      well, to see the comparison fail\n"
+        "  --window-extra N    rate, long: measurement windows taken N crossings longer, to see the\n"
         "                      window check fail\n"
         "  --busy-shift N      rate: the RO_STAT busy bit predicted N crossings later, to see\n"
         "                      its check fail\n"
-        "  --crossing-window S:L  rate: the crossing window that no invalid frame may leave\n"
+        "  --crossing-window S:L  rate, long: the crossing window that no invalid frame may leave\n"
         "                      (default 3445:119, the reset values), to see that check fail\n"
         "  --trace FILE        FST trace (build with TRACE=1)\n"
         "  --coverage PREFIX   line coverage data, one file per run (build with COVER=1)\n"
@@ -638,6 +642,7 @@ private:
     bool marker_shift(int64_t& shift);
     bool calibrate();
     bool pass(bool* skipped = nullptr);
+    bool marker_lead(int first_bcn, int& lead);
     bool read_pileup(Pileup& p);
     bool check_pileup_reset();
     bool write_pileup(const CaseData& c, bool first);
@@ -655,6 +660,7 @@ private:
     void check_busy_bit(size_t from, int64_t first);
     bool check_measurements(int64_t first, std::vector<std::pair<int, int>>& drops);
     bool remodel(const std::vector<std::pair<int, int>>& drops);
+    std::string drops_folder() const;
     bool disturb(const Step& step);
     void check_phase_report();
     void background_traffic(bool on);
@@ -1444,16 +1450,25 @@ void Run::check_readout(size_t from) {
 }
 
 // One pass of the case: the first crossing is the first one whose tag carries the case's first
-// bunch number, at least 60 crossings ahead, and the latency marker goes 30 crossings before it.
+// bunch number, at least 60 crossings ahead, and the latency marker goes 30 crossings before it
+// or further back (marker_lead).
 //
 // A pass with a change first probes where writes land, ahead of the marker. When neither
 // oscillator cycle parity lands at the target phase, it is skipped, and the next try comes an
 // orbit later, when the oscillator has moved against the array clock.
 bool Run::pass(bool* skipped) {
     bool changing = change.target >= 0;
-    int64_t first = std::max(board.crossing() + (changing ? 200 : 60), not_before + 30);
+    int lead = 30;
+    if (!marker_lead((int)kase->config.at("first_bcn"), lead))
+        return false;
+    int64_t first = std::max(board.crossing() + (changing ? 200 : 60) + lead - 30, not_before + lead);
     while (bcn_of(first + tag_shift) != kase->config.at("first_bcn"))
         first++;
+
+    // The marker goes into the stream now, because a long lead can put it ahead of the
+    // probes of a pass with a change
+    int64_t marker = first - lead;
+    board.links.words[marker] = marker_words();
     int parity = -1;
     Tick delay = 0;
     if (changing) {
@@ -1471,13 +1486,12 @@ bool Run::pass(bool* skipped) {
         if (parity < 0) {
             *skipped = true;
             not_before = first - 29;
+            board.links.words.clear();
             return true;
         }
     }
-    board.run_until(board.crossing_start(first - 50));
+    board.run_until(board.crossing_start(std::min(first - 50, marker - 20)));
     progress("pass of " + kase->name);
-    int64_t marker = first - 30;
-    board.links.words[marker] = marker_words();
     for (size_t c = 0; c < kase->links.size(); c++)
         board.links.words[first + (int64_t)c] = kase->links[c];
     int latency = (int)kase->config.at("accept_latency");
@@ -1505,11 +1519,14 @@ bool Run::pass(bool* skipped) {
             change.status.push_back({board.vme.strobe_time, value});
         }
     }
-    if (options.rate) {
+    if (options.measured) {
         watch.clear();
         watch.clock = &board.now;
         watch.recording = true;
-        sample_busy(board.crossing_start(end));
+        if (options.rate)
+            sample_busy(board.crossing_start(end));
+        else
+            board.run_until(board.crossing_start(end));
         watch.recording = false;
     } else {
         board.run_until(board.crossing_start(end));
@@ -1517,7 +1534,7 @@ bool Run::pass(bool* skipped) {
     if (board.halted)
         return false;
     const CaseData* own = kase;
-    if (options.rate) {
+    if (options.measured) {
         // The outputs are compared even when the window check fails, so that a run shows
         // everything that differs. A model that cannot run ends the pass as failed.
         std::vector<std::pair<int, int>> drops;
@@ -1546,6 +1563,35 @@ bool Run::pass(bool* skipped) {
     accepts_sent += kase->accepts.size();
     board.links.words.clear();
     return true;
+}
+
+// Crossings from the latency marker to the case. A measurement writes invalid only frames
+// of crossings in its side's crossing window (interface.rst), so the marker goes back from
+// 30 crossings until neither it nor the crossing after it, which holds its B towers, lies in
+// the window of either side as the board has it. With WINDOW_LEN 0 a measurement may fall
+// in any crossing, and the marker stays at 30.
+bool Run::marker_lead(int first_bcn, int& lead) {
+    std::vector<std::pair<int, int>> windows;
+    for (int side = 0; side < 2; side++) {
+        uint16_t start = 0, length = 0;
+        if (!read(reg::WINDOW_START(side), start) || !read(reg::WINDOW_LEN(side), length))
+            return false;
+        start &= 0xFFF;
+        length &= 0xFFF;
+        if (length)
+            windows.push_back({start > ORBIT - 1 ? start - ORBIT : start, std::min<int>(length, 3500)});
+    }
+    auto inside = [&](int64_t crossing) {
+        for (const auto& w : windows)
+            if (floor_mod(crossing - w.first, ORBIT) < w.second)
+                return true;
+        return false;
+    };
+    for (lead = 30; lead < 30 + ORBIT; lead++)
+        if (!inside(first_bcn - lead) && !inside(first_bcn - lead + 1))
+            return true;
+    verdict.fail(where() + ": no crossing for the latency marker outside the crossing windows");
+    return false;
 }
 
 // The readout of a case with every slice's output words taken from the frames the pass
@@ -2262,13 +2308,24 @@ bool Run::check_measurements(int64_t first, std::vector<std::pair<int, int>>& dr
     std::printf("  %s: %d measurements, %d frames written invalid, %zu of them in case lines, %zu ring slots watched\n",
                 where().c_str(), windows, invalid, drops.size(), watch.slots.size());
     if (!options.drops.empty()) {
-        std::ofstream file(options.drops + "/windows.txt");
+        std::ofstream file(drops_folder() + "/windows.txt");
         file << table.str();
         if (!file)
-            fail("cannot write " + options.drops + "/windows.txt");
+            fail("cannot write " + drops_folder() + "/windows.txt");
     }
     verdict.check(bad == 0, where() + ": frames written invalid exactly in the measurement windows");
     return bad == 0;
+}
+
+// The rate case keeps its files in the drops folder itself, and each case of a long run in
+// a folder of its own name there
+std::string Run::drops_folder() const {
+    std::string folder = options.drops;
+    if (!options.rate && kase) {
+        folder += "/" + kase->name;
+        std::filesystem::create_directories(folder);
+    }
+    return folder;
 }
 
 // Expectation of the case with the dropped frames, from the model
@@ -2277,7 +2334,7 @@ bool Run::remodel(const std::vector<std::pair<int, int>>& drops) {
         verdict.fail(where() + ": no --drops folder for the model's expectation");
         return false;
     }
-    std::string list = options.drops + "/drops.txt", out = options.drops + "/expect";
+    std::string list = drops_folder() + "/drops.txt", out = drops_folder() + "/expect";
     std::ofstream file(list);
     file << "# case line, link: frames written invalid in " << kase->name << " " << plan.label << "\n";
     for (const auto& d : drops)
@@ -2566,14 +2623,18 @@ int main(int argc, char** argv) {
     LinkPlan plan = random_plan(options.board.seed, "seed " + std::to_string(options.board.seed), CROSSING);
     if (cases.size() != options.cases.size()) {
         // A case that cannot be read is already a failure, and nothing runs
-    } else if (sc == "sequence" || sc == "swap") {
+    } else if (sc == "sequence" || sc == "swap" || sc == "long") {
+        // long is sequence with the frames that measurements write invalid dropped from the
+        // model's expectation, as in rate, but without rate's readout and busy checks
         std::vector<Step> steps;
         for (const CaseData& c : cases)
             steps.push_back({"pass", &c});
+        Options sequence = options;
+        sequence.measured = sc == "long";
         if (steps.size() < 2)
             verdict.fail("the " + sc + " scenario needs two cases or more");
         else
-            record(Run(options, plan, steps).execute());
+            record(Run(sequence, plan, steps).execute());
     } else {
         for (const CaseData& c : cases) {
             if (sc == "cases" || sc == "r2") {
@@ -2713,6 +2774,7 @@ int main(int argc, char** argv) {
                 // sets ARRIVAL_LAG 3 and the link sides count their window across it
                 Options rate = options;
                 rate.rate = true;
+                rate.measured = true;
                 rate.find_lag = true;
                 LinkPlan cabled = plan;
                 for (Tick& base : cabled.base)

@@ -61,6 +61,7 @@ is used. Objects go to `build/tb/`.
 | `presets` | three runs on the first case's preset: a mapped address whose slot is not the preset mod 4; an unmapped address, where SEQ bit 8 must be set and the outputs idle (also after a swap to a bank never loaded, and after the host's LOAD from staging until its swap), then the case, an array reset and the case again; and an address changed at SYSRESET* from mapped to unmapped to mapped on the last case's preset. The cases must run on their presets (no `params.txt`); CI runs it on `pileup_high`, whose subtraction is on, so a pass shows that the preset brought its pedestal table |
 | `pileup-toggle` | PU_STAT against steady link words (below), then passes of the case, each with a PILEUP write in its middle that flips the subtraction enable, until writes have landed at every array cycle phase (0 to 4) in both directions, and a last pass (run it on `pileup_toggle`) |
 | `pileup-swap` | the same with BANK writes that swap between the case's `params.txt` and `params_alt.txt` (run it on `pileup_swap`), with ARRAY_STAT read after every swap |
+| `long` | `sequence` with the frames that edge measurements write invalid dropped from the model's expectation, as in `rate` but without its readout busy checks; `make -C sim/tb long` runs it on the model's long cases (below) |
 | `rate` | one long case with a readout check per event and the readout busy fraction measured (below) |
 | `wrap` | `r3`'s cable skews with timing-in on the crossing count of `doc/interface.rst`, whose offsets' recording is started so that in entry 200 the newest links carry bunch crossing 0 and the links one crossing older 3,563 (below) |
 
@@ -99,7 +100,11 @@ invocations.
    output frame fixes how the board's crossings relate to the bunch clock.
 6. Each pass starts where the tag of its first crossing has the case's `first_bcn`, with
    the marker 30 crossings before it and empty crossings around it. Accepts are sent at
-   their crossing plus the accept latency.
+   their crossing plus the accept latency. A measurement may write invalid any frame of a
+   crossing in its side's crossing window, so the marker is moved further back when it or
+   the crossing after it (which holds its B towers) would lie in the window of either side.
+   The pass reads WINDOW_START and WINDOW_LEN of both sides for this. With the reset values
+   a case that starts at crossing number 0 gets its marker at 3,443, 121 crossings ahead.
 
 ## Starts and pile-up registers
 
@@ -185,6 +190,16 @@ newest link's count lies behind the board's number. A second recording is then s
 `START_X` that puts crossing 0 of the newest links at its entry 200, and the run fails unless
 its SPY_BCN is the one planned and entry 200 holds both code 1 and code 108. Timing-in then
 goes on from that recording.
+
+## Long cases
+
+`make -C sim/tb long` writes the long cases with `model/gen_vectors.py --long` into
+`build/model/cases-long` and runs all of them in one `long` run. Each case holds 5,000
+crossings, so it spans at least one crossing window, in which the link sides measure one
+receiver per side and orbit. Every pass is handled as in the rate run below: the
+measurements are watched and checked, and the output frames and the readout are compared
+with the model's expectation with the dropped frames. Each case keeps its files in
+`build/tb/long/CASE`.
 
 ## Long run at rate
 
