@@ -149,3 +149,96 @@ default level and edges only, and no long case sets its own edges or a `params.t
 own. The rate case was not run on other settings. The generator's check of bins and layers
 was seen to refuse a case of 20 crossings (`model/tests/test_long.py`), and `pytest
 model/tests` (652 tests) and `gen_vectors.py --check` pass.
+
+## Testbench with the crossing window (8656011)
+
+The fixes of the table above are now made in the testbench, on the same RTL (79cad36 has
+the RTL of this commit) and the same cases, which the generator wrote again before the runs.
+
+The long cases run in a new `long` scenario, which is `sequence` with the measurement
+handling of `rate`. Each pass watches the receivers, controllers and rings, checks every
+measurement against the specification's rule (a receiver that sees `probe_armed` in its
+crossings F to L writes invalid exactly F to L + 3, all inside the crossing window), and
+compares the outputs and the readout with the expectation of `model/drop_frames.py` with
+those frames dropped. Both scenarios call the same `check_measurements` and `remodel`. The
+readout busy checks stay in `rate` alone, and `long` compares the readout event by event as
+`sequence` does. Each case keeps its drops, windows and expectation in
+`build/tb/long/CASE`. The release 1.1 cases are unchanged.
+
+The latency marker is now placed by the crossing windows. Each pass reads WINDOW_START and
+WINDOW_LEN of both sides and moves the marker back from 30 crossings before the case until
+neither the marker nor the crossing after it (which holds its B towers) lies in a window. We
+chose this over keeping measurements off the marker, which the specification gives the host
+no means to do short of a shorter window for every pass. At the reset values a case that
+starts at crossing number 0 (the rate case, `long_preset0`) gets its marker at 3,443, 121
+crossings ahead, and `long_pileup3` (3,500) at 3,443, 57 ahead. The other long cases keep 30.
+With WINDOW_LEN 0 a measurement can fall anywhere, so the marker stays at 30.
+
+```
+  long_preset3 seed 1 pass 4: 0 frames written invalid outside the window 3445 to 3563, over 2.7 orbits
+  long_preset3 seed 1 pass 4: 6 measurements, 524 frames written invalid, 360 of them in case lines, 9449 ring slots watched
+drop_frames: 360 frames dropped in 184 crossings, 23 output crossings and 2 events changed
+  long_preset3 seed 1 pass 4: latency 19 crossings from the earliest link, 18 from the latest
+...
+latency 19 crossings in 8 passes
+40641 passed, 0 failed
+```
+
+| Run | Before (testbench of 0c8284d) | After (8656011) |
+|---|---|---|
+| `make -C sim/tb long` | 40,330 passed, 199 failed, 92 s | 40,641 passed, 0 failed, 108 s, 104 MB |
+| `make -C sim/tb rate` | 211,943 passed, 2 failed, 225 s | 212,035 passed, 0 failed, 231 s, 1,846 MB |
+| Rate case: frames written invalid, in case lines | 10,290, 10,054 | 10,416, 10,054 |
+| Rate case: output crossings and events changed by the drops | 585, 13 | 585, 13 |
+| Rate case: readout busy outside the burst | 25.9% | 25.9% (RO_STAT busy in 29.5% of 3,553 reads) |
+| Latency, earliest / latest link | 19 / 18 crossings | 19 / 18 crossings in every pass |
+
+The rate run gains 90 checks because the empty crossings between the marker and the case,
+now 91 more, are each compared. It also counts 126 more invalid frames outside the case
+lines. The recording now starts 20 crossings before the marker, 141 crossings ahead of the
+case instead of 50, and we take the extra frames to be those of measurements in that
+stretch (not traced). The drops in case lines are the same 10,054.
+
+| Case | Measurements in the pass | Frames dropped in case lines | Output crossings, events changed by the drops |
+|---|---|---|---|
+| `long_preset0` | 6 | 172 | 20, 0 |
+| `long_preset1` | 4 | 172 | 25, 1 |
+| `long_preset2` | 6 | 145 | 5, 1 |
+| `long_preset3` | 6 | 360 | 23, 2 |
+| `long_pileup0` | 4 | 188 | 31, 0 |
+| `long_pileup1` | 6 | 179 | 27, 0 |
+| `long_pileup2` | 6 | 352 | 33, 2 |
+| `long_pileup3` | 6 | 200 | 8, 2 |
+
+The output crossings changed by the drops equal, case by case, the output crossings that
+differed in the `sequence` run above, so the 199 failures were the measurements and nothing
+else. No frame was written invalid outside the window in any pass.
+
+### Checks seen failing
+
+`long` on `long_preset0` and `long_pileup0` with `--drop-also 1000:4`, a frame that the
+model drops but the board does not, failed the output compare once (line 999 holds that
+link's A tower):
+
+```
+FAIL long_preset0 seed 1: output crossing 104434 (case line 999) is 223 276 000 3c0, expected 003 276 000 3c0
+10283 passed, 1 failed
+```
+
+The same two cases with `--window-extra 1`, each measurement taken one crossing longer,
+failed the window check on every measured link (12 failures, 10,282 passed). The
+marker's guard, which fails a pass when the windows leave no crossing for the marker, was
+not seen failing, because no scenario writes the window registers.
+
+### Short set and what was not checked
+
+`make -C sim/tb run` (`RUN_JOBS=2`, beside the long and rate runs) passed all thirteen sets
+on 8656011, among them `sequence` over the 18 short cases with 3,169 checks, `lag` with
+1,074, `pileup-toggle` with 2,342 and `pileup-swap` with 2,343. The short cases start away
+from the window, so their markers stay 30 crossings ahead. The short set was not run on
+the testbench before this change, so the table has no before column for it.
+
+Only seed 1 and the default drift ran, with the windows at their reset values. The
+calibration marker of timing-in (`marker_shift`) is placed before the board's crossing
+numbers are known and still may fall in a window, which no run here showed. `make test`
+as a whole was not run; the short set is its part that this change touches.
