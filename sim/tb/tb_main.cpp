@@ -238,7 +238,7 @@ struct Options {
     std::vector<std::pair<int, int>> extra_drops;  // rate, long: frames the model drops as well
     int window_extra = 0;  // rate, long: crossings added to every measurement window
     int busy_shift = 0;    // rate: crossings by which the busy bit's prediction is moved
-    int window_start = 3445, window_len = 119;  // rate: crossing window checked, the registers' reset values
+    int window_start = 3445, window_len = 119;  // rate, long: crossing window checked, the registers' reset values
 };
 
 // Preset set that the geographic address selects, -1 for none
