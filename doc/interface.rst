@@ -129,60 +129,60 @@ then every register and window of that domain behaves as described there.
 Board and sequencer (``o``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=======  ============  ======  ========  =================================================
-Word     Name          Access  Reset     Bits
-=======  ============  ======  ========  =================================================
-0x000    ID            R       0x7A55    board identifier
-0x001    VERSION       R       0x0100    15:8 major, 7:0 minor
-0x002    GEO           R       pins      4:0 slot, 8:5 crate
-0x003    SCRATCH       RW      0         15:0
-0x004    SEQ           R       0x0020    3:0 sequencer state (``clocks.rst``), 5 reference is the
-                                         oscillator, 6 traffic enabled, 7 preset loaded
-                                         since power-up, 8 no preset for this geographic
-                                         address (reset 0x0120 then), 9 phase not
-                                         recovered (``clocks.rst``, Relock check)
-0x005    DOMAINS       R       0x000F    0 ``ll`` down, 1 ``lr`` down, 2 ``a`` down,
-                                         3 ``b`` down, 4 every domain holds a valid
-                                         configuration, 5 bunch clock present, 6 link PLL
-                                         locked, 7 array PLL locked, 8 left divider phase,
-                                         9 right divider phase, 10 bunch domain running,
-                                         11 bunch-clock edges seen now
-0x006    STICKY        R/W1C   0         0 to 3 read of a down domain (``ll``, ``lr``,
-                                         ``a``, ``b``), 4 write dropped, 5 bus timeout,
-                                         6 clock loss, 7 lock loss
-0x007    RESET         W       0         write 1 to reset a domain: 0 ``ll``, 1 ``lr``,
-                                         2 ``a``, 3 ``b``. Any of bits 0 to 2 resets all
-                                         three fast domains (Domain resets). Reads 0.
-0x010    DROPPED       R/WC    0         writes dropped because their domain was down
-0x011    LOSSES        R/WC    0         bunch-clock losses
-0x012    RELOCKS       R/WC    0         completed PLL locks, power-up included
-0x013    UNLOCKS       R/WC    0         lock losses outside a PLL reset
-0x014    RETRIES       R/WC    0         divider resyncs that gave the wrong phase
-0x015    TIMEOUTS      R/WC    0         sequence steps that ran out of time
-0x016    BUSTIMEOUTS   R/WC    0         VME accesses completed by the slave's limit
-0x017    PHASE_RETRIES R/WC    0         relocks repeated because the phase check failed
-0x018    PHASE_SEEN    R/W     0         2:0 link position and 6:4 array position at the
-                                         last check, 10:8 and 14:12 the figure kept,
-                                         11 the figure was taken by the host, 15 a figure
-                                         is kept. A write in state 15 with the bunch
-                                         clock as reference takes the running lock's
-                                         positions as the figure. A write in any other
-                                         state is ignored.
-0x019    PHASE_LIMIT   RW      16        7:0 failed phase checks in a row that set SEQ
-                                         bit 9 (0 acts as 1), 15:8 failed checks since
-                                         the last that passed (read only, saturates at
-                                         255)
-0x020    LOSS_TIME     RW      20        7:0 oscillator cycles without a bunch-clock edge
-                                         before the clock counts as lost
-0x021    RETURN_TIME   RW      1000      15:0 microseconds of clean bunch clock before it
-                                         counts as back
-0x022    LOCK_TIME     RW      100       15:0 microseconds that both LOCK outputs must stay
-                                         high after the PLLs leave reset
-0x023    PHASE         RW      0         0 left, 1 right: the divider phase to keep (0 is
-                                         the phase that the link timebase reports as low,
-                                         and the only one for operation, ``clocks.rst``).
-                                         A write that sets bit 0 or 1 is ignored.
-=======  ============  ======  ========  =================================================
+=======  =============  ======  ========  =================================================
+Word     Name           Access  Reset     Bits
+=======  =============  ======  ========  =================================================
+0x000    ID             R       0x7A55    board identifier
+0x001    VERSION        R       0x0100    15:8 major, 7:0 minor
+0x002    GEO            R       pins      4:0 slot, 8:5 crate
+0x003    SCRATCH        RW      0         15:0
+0x004    SEQ            R       0x0020    3:0 sequencer state (``clocks.rst``), 5 reference is the
+                                          oscillator, 6 traffic enabled, 7 preset loaded
+                                          since power-up, 8 no preset for this geographic
+                                          address (reset 0x0120 then), 9 phase not
+                                          recovered (``clocks.rst``, Relock check)
+0x005    DOMAINS        R       0x000F    0 ``ll`` down, 1 ``lr`` down, 2 ``a`` down,
+                                          3 ``b`` down, 4 every domain holds a valid
+                                          configuration, 5 bunch clock present, 6 link PLL
+                                          locked, 7 array PLL locked, 8 left divider phase,
+                                          9 right divider phase, 10 bunch domain running,
+                                          11 bunch-clock edges seen now
+0x006    STICKY         R/W1C   0         0 to 3 read of a down domain (``ll``, ``lr``,
+                                          ``a``, ``b``), 4 write dropped, 5 bus timeout,
+                                          6 clock loss, 7 lock loss
+0x007    RESET          W       0         write 1 to reset a domain: 0 ``ll``, 1 ``lr``,
+                                          2 ``a``, 3 ``b``. Any of bits 0 to 2 resets all
+                                          three fast domains (Domain resets). Reads 0.
+0x010    DROPPED        R/WC    0         writes dropped because their domain was down
+0x011    LOSSES         R/WC    0         bunch-clock losses
+0x012    RELOCKS        R/WC    0         completed PLL locks, power-up included
+0x013    UNLOCKS        R/WC    0         lock losses outside a PLL reset
+0x014    RETRIES        R/WC    0         divider resyncs that gave the wrong phase
+0x015    TIMEOUTS       R/WC    0         sequence steps that ran out of time
+0x016    BUSTIMEOUTS    R/WC    0         VME accesses completed by the slave's limit
+0x017    PHASE_RETRIES  R/WC    0         relocks repeated because the phase check failed
+0x018    PHASE_SEEN     R/W     0         2:0 link position and 6:4 array position at the
+                                          last check, 10:8 and 14:12 the figure kept,
+                                          11 the figure was taken by the host, 15 a figure
+                                          is kept. A write in state 15 with the bunch
+                                          clock as reference takes the running lock's
+                                          positions as the figure. A write in any other
+                                          state is ignored.
+0x019    PHASE_LIMIT    RW      16        7:0 failed phase checks in a row that set SEQ
+                                          bit 9 (0 acts as 1), 15:8 failed checks since
+                                          the last that passed (read only, saturates at
+                                          255)
+0x020    LOSS_TIME      RW      20        7:0 oscillator cycles without a bunch-clock edge
+                                          before the clock counts as lost
+0x021    RETURN_TIME    RW      1000      15:0 microseconds of clean bunch clock before it
+                                          counts as back
+0x022    LOCK_TIME      RW      100       15:0 microseconds that both LOCK outputs must stay
+                                          high after the PLLs leave reset
+0x023    PHASE          RW      0         0 left, 1 right: the divider phase to keep (0 is
+                                          the phase that the link timebase reports as low,
+                                          and the only one for operation, ``clocks.rst``).
+                                          A write that sets bit 0 or 1 is ignored.
+=======  =============  ======  ========  =================================================
 
 R/WC counters saturate at 0xFFFF and clear on any write. LOSS_TIME is at least 5, and
 a write of a smaller value stores 5. The clock monitor's timing is in ``clocks.rst``
