@@ -447,3 +447,118 @@ Each row names a check that fails on the design before the fix.
      - The write data and write address of the readout FIFOs pass a LUT of their own
        (``hold_delay.v``), as the LUT RAMs' write addresses do since N9.
      - ``flow/hold_check.py`` on every seed of the next release run.
+
+Pile-up release
+---------------
+
+The plan for pile-up subtraction and for edge measurements in a crossing window was
+reviewed before its RTL, by a reviewer who had no part in it and got the requirements,
+the plan and the specification of release 1.1 (rows D1 to D4). The design then changed
+the plan: the subtraction moved in front of the tower builder's code register, so that
+no crossing is added. That change was reviewed in the same way against the RTL as it
+was being written (rows E1 to E4). Rows that stay open say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A linear 12-bit subtraction per tower is 72 x 6 CCU2C (864 LUT sites) and
+       the pedestal RAMs add 144. E - P is not a 6+2 code, so the held values and
+       the window picks widen to 12 bits, about 512 sites more: at least 1,520
+       against the allowance of 960.
+     - High
+     - The subtraction works on the code at the tower's own scale and gives a code.
+       The model chose 4-bit pedestals on scale-0 codes (``runs/pileup-model.md``).
+       The demultiplexer, the level and the seed path were synthesized and timed
+       alone before the full design.
+     - ``runs/pileup-ooc.md`` and ``make unit-sizes`` in the release synthesis.
+       Not met: the unit grows by 1,660 sites in the release synthesis of b53ef6e and by
+       1,262 out of context (P6).
+   * - D2
+     - A retrain fixes all 18 receivers of a side within a tick or two, so they fall
+       due together. At one measurement per orbit the last waits 15 to 17 orbits,
+       6.7 to 7.6 taps at the followed drift, and leaves under 2 taps of the 17.
+     - High
+     - In window mode each side measures in a fixed round robin, one receiver per
+       window, whether due or not. A turn passes on only after its receiver was measured
+       or found out of tracking, so a turn lost to a wrap, a refused start or a busy
+       controller goes to the same receiver in the next window. A training run open at a
+       line end starts from the distance to the nearer of its closed edge and the line
+       end, not from HALF_EYE.
+     - The side drift run of ``sim/drift`` (both sides, real rate, from a retrain,
+       default window). On 026007f seeds 1 to 3 give 0 frames changed and unflagged and
+       0 losses of alignment (margins 42.8 to 74.4 ps), against 14,179 to 16,989 frames
+       and 91 to 105 losses before the turn was kept (``runs/link-drift.md``). A round
+       with more than 7 lost windows was never produced and is not covered.
+   * - D3
+     - Pedestals read in slot k and the bank stamped at the end of slot k+1: a BANK
+       write at the end of slot S0 subtracts that crossing on bank 0 and runs its
+       network on bank 1, and a load ending mid-slot mixes banks inside a crossing.
+     - Medium
+     - The bank is sampled once per crossing with the pedestal read, addresses the
+       pedestals and is carried to the window's bank stamp. Swap done waits ten
+       crossing boundaries instead of eight.
+     - Top-level scenario ``pileup-swap`` on ``pileup_swap``: BANK writes landing at
+       every array cycle phase, two banks with different pedestal tables and
+       networks, every frame wholly one bank's. 1,251 checks, 0 failed, in the CI run of
+       b53ef6e. With the stamp taken from the live bank the scenario fails on one mixed
+       frame per swap.
+   * - D4
+     - A receiver with a half eye of 36 that starts at bcn 3500 is still 19 taps out
+       at the window's end and writes frames invalid into the next orbit. A window
+       counted on the board's own crossing number with ARRIVAL_LAG 3 blanks data
+       crossings 3440 to 3442.
+     - Medium
+     - A measurement starts only if its longest run (2h + 14 crossings) ends inside
+       the window, a wrap only if 106 crossings do, and the window is counted in the
+       crossing numbers that the data carry.
+     - ``make -C sim/unit/link`` target ``tb_link_window`` (window straddling the
+       orbit wrap, lag 3: 0 of 2,123 invalid frames outside it). The long run at rate
+       with ARRIVAL_LAG 3 and links 6 and 17 trained open at a line end: 0 frames
+       written invalid outside the window over 61 orbits (``runs/window-rate.md``).
+   * - E1
+     - The change's logic takes about 1,180 LUT sites out of context: 576 in the 36
+       subtraction chains, 324 in the 18 level compare chains, 72 in the pedestal
+       RAMs. That is about 220 over the allowance.
+     - High
+     - None taken in this release. A count of non-zero words would save the compare
+       chains for about 72 LUTs, and the model rates it as well as a word level of 1.
+     - Open: the release synthesis of b53ef6e (1,660 sites over release 1.1 in the
+       unit).
+   * - E2
+     - The level's last cycle in a two-cycle slot (count sum, edge compares, bin,
+       pedestal RAM read) took 13.7 ns out of context against 10 ns.
+     - High
+     - The bin from a 64-entry table that a sweep rewrites from the edges, carry-save
+       stages in LUT4 cells, and the pedestal read moved behind a registered bin into
+       the next slot, with the group sums in the first cycle (P6 of
+       ``runs/pileup-ooc.md``: 93.8 and 103.1 MHz out of context on seeds 1 and 2,
+       against 83.0 to 88.3 before).
+     - ``runs/pileup-ooc.md`` and the release run's array clock. Not met: 87.2 to 90.5
+       MHz on the four seeds of the release run of b53ef6e (``runs/release-5.md``).
+   * - E3
+     - ``flow/unit_sizes.py`` left pile-up cells in other units (the below-flag select
+       in the demultiplexer, the registers in the host block), and synthesis names
+       some of the demultiplexer's select LUTs after the subtraction's nets.
+     - Low
+     - Every pile-up module, including the chains inside the demultiplexer, counts
+       in the tower builder unit. The host-side registers stay in the host unit,
+       and ``doc/design.rst`` gives the growth of both.
+     - ``make unit-sizes`` in the release synthesis.
+   * - E4
+     - With the subtraction off, a swap takes effect two crossings earlier than in
+       release 1.1, because the bank is sampled where the pedestals are read, and
+       swap done sets after ten boundaries, not eight. The pile-up registers and the
+       crossing at which a write takes effect were not specified.
+     - Low
+     - Release 1.1's results are kept bit for bit for traffic without a swap, and
+       ``interface.rst`` gives every new register and the outcomes of a swap, an
+       enable write, an edge write and a table write to the active bank.
+     - The 14 cases of release 1.1 in the short set with the subtraction off, and
+       ``pileup-toggle`` and ``pileup-swap``.

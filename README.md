@@ -36,6 +36,8 @@ make vectors     # rewrite tests/cases from the model
 make iofreeze    # the I/O-only placement run that froze the pinout
 make lane-ooc    # one network lane placed alone at 133 MHz
 make -C sim/tb rate        # long run at the stated accept rate, with a burst
+make -C sim/tb long        # the model's long cases, measurements' frames taken out
+make -C sim/drift release  # both link sides at the real drift, seeds 1 to 3
 ```
 
 `make test` lints the design, runs the model's unit tests, checks the constraints and
@@ -52,46 +54,62 @@ then writes the four seeds' figures as one table (`build/release/table.md`). The
 simulations share three of the seven default jobs beside the four routes. The flow uses
 the machine's Yosys, nextpnr-ecp5, ecppack with the Trellis database, Verilator, Icarus
 Verilog and Python with NumPy; `.ci/run` installs pytest.
-A run of `.ci/run` on a fresh clone of commit db62522 with an empty HOME passed every
-step (16 passed, 0 failed) in 9.4 minutes (565 s) on the 15 cores, beside the release
-run's synthesis and routes; the listed miss `unit-link-drift` (below) failed as listed.
-The planted faults (565 s) and the short set (534 s) are the longest steps.
+A route that stays more than `PNR_STALL` minutes (default 10) in one strict legalisation
+of the static placer is stopped by `flow/pnr_watch.py` with its cause. The release also
+runs both link sides at the real drift in Verilator (`sim/drift`).
+A run of `.ci/run` on a fresh clone of commit b53ef6e with an empty HOME passed every
+step (17 passed, 0 failed) in 29.6 minutes (1,777 s) on the 15 cores, beside the release
+run's routes and five other jobs; the listed miss `unit-link-drift` (below) failed as
+listed. The planted faults (1,777 s) and synthesis (1,172 s) are the longest steps.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit db62522. `make release` ran once on a fresh clone of it with no
-build folder, on 23 December 2026 (`runs/release-4.md`, placement picture
-`runs/release-4.png`). Every figure below is from that run, except the CI time.
-Release 1.0 was commit a1d0d3b (`runs/release-1.md`). The release runs of f0a1b47 and
-8604ee0 between them (`runs/release-2.md`, `runs/release-3.md`) each found one link-clock
-path, and db62522 takes both out.
+Release 1.2 is commit b53ef6e. It adds the pile-up subtraction in the tower builder, edge
+measurements in a crossing window, and a floorplan and flow in which every seed places.
+`make release` ran once on a fresh clone of it with no build folder, on 23 December 2026
+(`runs/release-5.md`, placement picture `runs/release-5.png`). Every figure below is from
+that run unless the row names another. The run had not ended when this README was
+written: seed 2 was still routing (105 nets overused after about 6,800 s, where seeds 3,
+1 and 4 took 1,572 to 4,385 s), and the coverage run and the netlist smoke test had not
+finished, so those three have no figure here. Release 1.1 was commit db62522
+(`runs/release-4.md`) and release 1.0 commit a1d0d3b (`runs/release-1.md`).
 
 | Target | Figure in the release run | Met |
 |---|---|---|
-| Array clock, 100 MHz | 100.3, 107.5 and 106.3 MHz on seeds 3, 2 and 4; seed 1 never left the static placer's legalisation and was ended by the flow's three-hour limit | seeds 3, 2 and 4 |
-| Link clocks, 120 MHz | clk_ll 133.4, 137.0 and 133.1 MHz, clk_lr 139.3, 142.5 and 144.4 MHz on seeds 3, 2 and 4; none on seed 1 | seeds 3, 2 and 4 |
-| Bunch and oscillator clocks, 40 MHz | 81.3 to 82.3 and 55.6 to 61.4 MHz on seeds 3, 2 and 4 | seeds 3, 2 and 4 |
+| Array clock, 100 MHz | 87.2, 88.3 and 90.5 MHz on seeds 3, 1 and 4, limited by the pile-up level unit's first cycle (playback select, level compare, group sums); seed 2 was still routing, with 105 nets overused after about 6,800 s of routing | no |
+| Link clocks, 120 MHz | clk_ll 124.3, 128.4 and 133.4 MHz, clk_lr 129.7, 135.2 and 127.5 MHz on seeds 3, 1 and 4 | seeds 3, 1 and 4 |
+| Bunch and oscillator clocks, 40 MHz | 82.7 to 86.9 and 54.0 to 64.1 MHz on seeds 3, 1 and 4 | yes |
 | Edge clocks, 240 MHz | they drive only the 40 gearing cells, and nextpnr times no register path on them | not timed |
-| Every clock on seed 3 and on one other seed | seeds 3, 2 and 4 | yes |
-| Hold, 300 ps skew assumed | no endpoint below zero on seeds 3, 2 and 4 (worst +63 ps) | yes |
-| Clock crossings | 2,707 paths in 23 clock pairs, none over its bound (seed 3) | yes |
-| Pins, I/O cells, trigger capture and readout launch | `check_io.py` and `check_io_cells.py` pass on seeds 3, 2 and 4 | yes |
-| Bitstream | ecppack wrote 1,435,562 bytes from seed 3 | yes |
-| Line coverage, at least 90% over the short set | 91.9% (2,284 of 2,484 RTL lines), with the short set passing in the coverage build | yes |
-| Netlist smoke test | the tau case bit-exact on the synthesized netlist, 173 checks, 0 failed, latency 19 | yes |
+| Every clock on seed 3 and on one other seed | the array clock misses on seeds 3, 1 and 4 | no |
+| Every seed places | all four seeds left the static placer's two strict legalisations within 5 s; seeds 3, 1 and 4 routed, seed 2 was still routing | placement yes, seed 2's route not finished |
+| Hold, 300 ps skew assumed | no endpoint below zero on seeds 3, 1 and 4 (worst +63 ps) | seeds 3, 1 and 4 |
+| Clock crossings | 2,851 paths in 23 clock pairs, none over its bound (seed 3) | yes |
+| Pins, I/O cells, trigger capture and readout launch | `check_io.py` and `check_io_cells.py` pass on seeds 3, 1 and 4 | seeds 3, 1 and 4 |
+| Bitstream | ecppack wrote 1,468,495 bytes from seed 3 | yes |
+| Line coverage, at least 90% over the short set | not finished: 9 of the short set's 13 runs in the coverage build had ended when this was written, all passing | not in the run |
+| Netlist smoke test | not finished: the step waits for the coverage run's cores and had not started when this README was written | not run |
 | Four-state run | 127,152 checks, 0 failed | yes |
-| Long runs | four long cases, 20,289 checks, 0 failed, latency 19 in every pass | yes |
-| Long run at rate | 211,932 checks, 0 failed, latency 19 | yes |
-| Resources | 56,465 LUT sites (68%), 146 MULT18X18D, 95 block RAMs, 32,457 flip-flops | within budget |
-| CI on a clean checkout, near 20 minutes | 9.4 minutes on db62522, beside the release run | yes |
+| Long runs | failed in the run (20,219 passed, 88 failed): the `sequence` scenario did not take out the frames that measurements now write invalid in every orbit. On afd7ad6, with the same RTL, the `long` scenario passes 40,641 checks over eight long cases, four with the subtraction on (`runs/pileup-long.md`) | not in the run |
+| Long run at rate | 211,943 checks, 0 failed, latency 19, with the subtraction off; 0 frames written invalid outside the crossing window. With the subtraction on, on afd7ad6: 212,035 checks, 0 failed | yes |
+| Side drift at the real rate | seeds 1 to 3: 0 frames changed and unflagged, 0 losses of alignment | yes |
+| Pile-up subtraction within a tenth of its unit | the tower builder and seed finder grow by 1,660 LUT sites against 960, with no block RAM or multiplier added | no |
+| Pile-up figures (model) | the change of the energy bias between pile-up means of 2 and 8 falls from +0.035 to +0.016 (`runs/pileup-model.md`) | yes |
+| Latency, at most 20 crossings | 19 in the run at rate; in the CI run of b53ef6e 19 in every pass of the short set but for `r3` and `wrap`, whose skews need a link offset of 2 and give 20. The subtraction added no crossing | yes |
+| Resources | 58,987 LUT sites (71%), 146 MULT18X18D, 95 block RAMs, 33,391 flip-flops | within budget |
+| CI on a clean checkout, near 20 minutes | 29.6 minutes on b53ef6e, beside the release run | no |
 
-The known issues of this release are the rows of the Open table below, each with its
-reason. The seed stage's out-of-context aim of 133 MHz stays listed after three
-attempts (the six-cycle seed stage of `runs/full-6.md` and `runs/full-7.md`, the
-changes of `runs/full-8.md`, and the compare chains of `runs/full-9.md`), and so does the
-floorplan of the seed path. The array clock has 0.3% of margin on seed 3. The run
-counts 22 steps passed and 5 failed, all five because of seed 1: its route, its three checks and
-the table of all four seeds.
+The array clock misses because of the pile-up level unit. Its count of the crossing's 36
+words must be binned and its pedestals ready within the two array cycles of the shortest
+slot, and the words come from the receivers' rings at both edges of the die. Four attempts
+are recorded in `runs/pileup-ooc.md` (parity beside the compares, the bin from a table,
+carry-save stages in LUT4 cells, the pedestal read moved behind a registered bin with the
+group sums in the first cycle), which took the unit alone from 67.6 to 93.8 and 103.1 MHz
+out of context; the full design gave 86.1 to 90.6 MHz before the last attempt
+(`runs/full-10.md`) and 87.2 to 90.5 MHz with it. The worst path now runs from the playback
+select through the word's level compare into the first cycle's group sums. The next step
+would register each word's level flag beside its ring and its playback word, so that the
+first cycle only counts. The known issues of this release are the rows of the Open table
+below, each with its reason.
 
 ## Status
 
@@ -101,31 +119,39 @@ Figures are from the runs named, on the RTL of the commit given with each.
 
 | Item | Figure | Run |
 |---|---|---|
-| Full function at full size | 36 links, 72 towers, nine seed positions, two 692-MAC lanes, readout, VME | `rtl/files.f` |
-| Bit-exact output and readout against the model | 1,269 checks over all 14 cases, 0 failed | top-level testbench, `sequence`, commit fd62892 |
+| Full function at full size | 36 links, 72 towers with pile-up subtraction, nine seed positions, two 692-MAC lanes, readout, VME | `rtl/files.f` |
+| Bit-exact output and readout against the model | 1,646 checks over all 18 cases, 0 failed. The 14 cases of release 1.1 run on release 1.1's parameter sets with the subtraction off, and their expected frames and readout are byte for byte those of release 1.1 | top-level testbench, `sequence`, CI run of commit b53ef6e |
+| Pile-up subtraction in mid-traffic (D3) | `pileup-toggle` 1,250 and `pileup-swap` 1,251 checks, 0 failed: enable and bank writes land at every array cycle phase in both directions, and every frame is wholly on one setting or one bank, with two banks of different pedestal tables and networks. With the bank stamp taken from the live bank `pileup-swap` fails one mixed frame per swap. Level, bins and PU_STAT on steady words in `pileup-toggle`, levels at every bin edge and one below in `pileup_edges` | CI run of commit b53ef6e; `sim/tb/README.md` |
 | Arrival phase swept over a crossing (R1) | 777 checks, 0 failed, one latency at every phase | `r1`, five phases, commit fd62892 |
 | Skews over a crossing, then timing-in (R3) | 173 checks, 0 failed | `r3`, commit fd62892 |
 | Clock loss and return, resets, bunch-clock glitches, relocks at fixed PLL phase errors | 330, 649, 357 and 814 checks, 0 failed | `clockloss`, `resets`, `glitch`, `relock-fixed`, commit fd62892 |
 | Relock with PLL phase moves of up to 23 ns (R4, R8) | 643 checks, 0 failed, latency 19 in all six passes, on seeds 1 to 5; after every lock on the bunch clock the board checks both PLL phases against the figure kept at timing-in and relocks with idle outputs until they match. This rests on the assumption that a relock can bring a PLL back to its earlier phase (below) | `relock`, commit b99ad0a |
+| Phase not recovered after relocks | the sequencer counts failed phase checks since the last one that passed (PHASE_LIMIT 15:8) and sets SEQ bit 9 at the limit (PHASE_LIMIT 7:0, 16 after reset), still relocking with idle outputs; the way out is SYSRESET* and a new timing-in. `tb_host` passes and fails on two mutants; `relock` requires bit 9 clear after every relock | `sim/unit/ctrl`, `relock`; `runs/host-checks.md` |
 | Arrival lag register (ARRIVAL_LAG, SPY_BCN) | cable lags of 0 to 3 crossings timed in through the spy memory: output frames and readout bit-exact, the output `bcn` equal to the sender's count, latency 19 at every lag (794 checks, 0 failed) | `lag`, commit fd62892; `runs/arrival-lag.md` |
-| Preset table over crate and slot | a mapped address loads its set, an unmapped one loads none, sets SEQ bit 8 and sends idle frames until the host loads and swaps in a set, and a changed address takes effect at the next SYSRESET* (781 checks, 0 failed) | `presets`, commit fd62892; `sim/unit/ctrl` `tb_host` |
+| Preset table over crate and slot | a mapped address loads its set, an unmapped one loads none, sets SEQ bit 8 and sends idle frames until the host loads and swaps in a set, and a changed address takes effect at the next SYSRESET*. The scenario runs on `pileup_high`, whose subtraction is on, so a pass also shows that the preset brings its pedestal table, after power-up and after SYSRESET* (800 checks, 0 failed) | `presets`, CI run of commit b53ef6e; `sim/unit/ctrl` `tb_host` |
 | Gearing start with the edge clock stopped | the short set passes on gearbox models that start at an unknown word phase when released with the edge clock running (without the sequence, `r1` fails 39 checks and the output pairs come up two bits apart) | short set, commit fd62892; `runs/gearing-start.md` |
 | Reference switch | a LUT replaces the DCSC; the testbench gives it a runt pulse at every switch and fails a run that switches with a PLL out of reset; every switch of `clockloss` and `glitch` is made under PLL reset | `runs/gearing-start.md` |
+| Idle frames before traffic (N8) | every output frame from power-up, and from each return of the bunch clock, is idle until SEQ bit 6 in every run of the testbench. A copy whose calibration ignores the traffic enable fails it (399 of 672 frames at power-up, 143 and 124 after the returns) | top-level testbench since d8bbb98 |
+| Guard flag timing | `tb_link_guard` checks LINK_STAT bit 2 in every aligned link cycle against the start bit and boundary the receiver held a cycle earlier, over trainings that take the start bit into and out of the band (2,489 checks). Copies that raise it a cycle later or in the same cycle fail it. A start bit changed by a wrap and a boundary written while aligned are not run | `make -C sim/unit/link run`, CI |
+| Receivers trained against a line end | a training run open at a line end starts from the distance to the nearer of its closed edge and the line end, and a run of more than 36 taps keeps the distance a measurement reached without an edge. `tb_link_lineend`: 5 measurements per link in 24,000 crossings, where the receivers of release 1.1 were measured 103 and 101 times | `runs/link-lineend.md` |
+| Edge measurements in a crossing window (D2, D4) | measurements and wraps start only inside WINDOW_START and WINDOW_LEN (reset 3,445 and 119) in the crossing numbers the data carry, one receiver per side and window in a fixed round robin whose turn passes on only after a measurement. `tb_link_window`: every turn in order across the orbit wrap with a lag of 3, 0 of 2,123 invalid frames outside the window. Run at rate with ARRIVAL_LAG 3 and links 6 and 17 trained open at a line end: 0 frames written invalid outside the window over 61 orbits, 3.9 to 6.1 invalid frames per link and orbit | `make -C sim/unit/link run`; release run of b53ef6e (`runs/release-5.md`, `runs/window-rate.md`) |
+| Side drift at the real rate | both sides' 36 receivers with their controllers (Verilator), drifted at 0.125 ps/us over the whole line and back from a retrain, 2,052,000 crossings, default window: 0 frames changed and unflagged and 0 losses of alignment on seeds 1 to 3, smallest margin 42.8 ps. A receiver that passes measured frames as valid fails it (32 frames). Before the turn was kept, the window run lost 91 to 105 links per seed | `make -C sim/drift release`, release run of b53ef6e; `runs/link-drift.md` |
+| Every seed places | each side's timebase capture flip-flops are bound to two tiles, where a 3 x 3 box had left the link-clock captures no legal tile on seed 1 of db62522. `flow/pnr_watch.py` ends a route that stays 10 minutes in one strict legalisation, with its cause; it stopped the old floorplan's seed 1 after 920 s. In the release run of b53ef6e all four seeds left both strict legalisations within 5 s, and seeds 3, 1 and 4 routed (seed 2 was still routing when this was written) | `runs/placer-stall.md`; release run of b53ef6e |
 | Timing-in near the orbit wrap | step 2 of timing-in reads its offsets at an entry that the board numbers 128 to 3,435, as step 4 does. The `wrap` scenario starts that recording so that entry 200 holds crossing 0 on the newest links and 3,563 on the older ones: 180 checks, 0 failed, where reading entry 200 gave 30 links offsets of 21 and 22 (45 passed, 32 failed); `r3` and `lag` pass as before (173 and 794 checks) | `wrap`, `r3`, `lag` on the RTL of ac1fedc (`runs/host-checks.md`) |
-| Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20), identical in every pass | short set, commit fd62892 |
+| Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20, `r3` and `wrap`), identical in every pass; the pile-up subtraction added no crossing | short set, CI run of commit b53ef6e |
 | Host acknowledge | 170 ns on writes and at most 246 ns on reads, against 200 and 275 ns | `sim/unit/ctrl`, `tb_host`; `rate` |
 | L1A and BCR in their I/O cells, readout launched from I/O cells | input registers on the falling edge at the L1A and BCR pads, 22 ODDRX1F cells on one clock branch at the readout pads, checked on the whole routed design (runs M1 and M2); setup 4.05 and hold 9.15 ns for L1A and BCR, setup 8.15 and hold 9.15 ns at the serializer, on assumed external figures (`doc/timing.rst`) | `flow/check_io_cells.py` on runs M1 and M2 of `runs/full-7.md` and on the I/O-only runs of `runs/io-cells.md` |
-| Full-design timing | every clock and hold met on seeds 3, 2 and 4 with the `make pnr` settings (router1): clk_a 100.3 to 107.5 MHz, clk_ll 133.1 to 137.0, clk_lr 139.3 to 144.4, clk_b above 81 and clk_o above 55 MHz; seed 1 never left the static placer's legalisation and was ended by the flow's three-hour limit. The array clock keeps 29 ps on seed 3, on the calibration multiplier into the energy code register. Router2 diverges on this design (`runs/full-4.md`) | release run, commit db62522; `runs/release-4.md` |
-| Clock crossings in the routed design | every one of 2,707 crossing paths in 23 clock pairs within its pair's bound, each pair listed | `flow/crossings.py`, seed 3 of the release run, commit db62522 |
-| Planted faults | P2 to P6 caught. P4 (synthesis without `-nodsp`) is caught by the multiplier budget, because the sequencer's phase check holds two constant products that yosys then maps to MULT18X18D (148 against 146, run of `runs/ci-time.md`) | `ci/plant.py check` |
+| Clock crossings in the routed design | every one of 2,851 crossing paths in 23 clock pairs within its pair's bound, each pair listed | `flow/crossings.py`, seed 3 of the release run of b53ef6e |
+| Planted faults | P2 to P7 caught. P7, drawn in the subtraction's chain operands, is caught by the short set. P4 (synthesis without `-nodsp`) is caught by the multiplier budget, because the sequencer's phase check holds two constant products that yosys then maps to MULT18X18D (148 against 146, run of `runs/ci-time.md`) | `ci/plant.py check`, CI run of b53ef6e |
 | Synthesis budget check seen failing | a 6x6 product synthesized without `-nodsp` gives one MULT18X18D and fails the exact count of 146 | `flow/check_synth.py` |
 | Pinout frozen, every I/O cell on its pin | 125 port bits, 40 gearing cells, four seeds | `runs/iofreeze.md` |
-| Resources after synthesis | 56,465 LUT sites (68%), 146 MULT18X18D, 95 block RAMs, 32,457 flip-flops | `make synth-check`, release run, commit db62522 |
+| Resources after synthesis | 58,987 LUT sites (71%), 146 MULT18X18D, 95 block RAMs, 33,391 flip-flops | `make synth-check`, release run of b53ef6e |
 | One lane alone at 133 MHz, in its half of the die | 142.4 to 147.4 MHz on four seeds, 12,669 LUTs packed | `runs/lane-ooc.md` |
-| Long run at rate | 211,932 checks, 0 failed, on the 211,794 crossings and 520 accepts of `model/gen_vectors.py --rate`. The 1,760 frames that 38 edge measurements wrote invalid are dropped from the model's expectation, and each measurement's window of invalid frames is checked against the specification's rule (crossings F to L + 3). Busy fraction 25.9% against the specification's 26% | `make -C sim/tb rate`, commit 8ab8c89 (`runs/rate-3.md`), and the release run of db62522 |
+| Long run at rate | with the subtraction on (preset 1 from the address, default level and edges) and the crossing window at its reset values: 212,035 checks, 0 failed, latency 19, busy fraction 25.9% against the specification's 26%, 0 frames written invalid outside the window; the frames that measurements wrote invalid are dropped from the model's expectation and each measurement's window of invalid frames is checked. The release run of b53ef6e ran the same traffic with the subtraction off: 211,943 checks, 0 failed | `make -C sim/tb rate` on afd7ad6 (`runs/pileup-long.md`); release run of b53ef6e |
 | RO_STAT busy bit | every read of the long run at rate agrees with the interval of `doc/interface.rst` (Readout), predicted from the accepts sent and the trailers on the readout lines: 3,593 reads judged, 0 wrong, 153 reads at a change not judged. The bit is set in 29.5% of reads against 25.9% of crossings with `ro_dav` high, because it also covers each accept's wait for its slices. With the prediction moved 4 crossings later or 8 earlier (`--busy-shift`) the check fails on 7 and 8 reads; 4 earlier still passes, since the read's span of 300 ns absorbs it | `make -C sim/tb rate` on the RTL of ac1fedc (`runs/host-checks.md`) |
-| Tau identification (model) | 0.967 efficiency at 90% jet rejection | `runs/model-figures.md` |
-| Energy resolution (model) | 5.6% core width, bias within 0.6% | `runs/model-figures.md` |
+| Tau identification (model) | 0.950 efficiency at 90% jet rejection at a pile-up mean of 2, on the network retrained on subtracted towers (release 1.1: 0.967) | `runs/model-figures.md` |
+| Energy resolution (model) | 6.2% core width and a bias of 0.993 at a pile-up mean of 2 (release 1.1: 5.6% and 1.001) | `runs/model-figures.md` |
+| Pile-up subtraction (model) | the change of the energy bias between pile-up means of 2 and 8 falls from +0.035 (release 1.1) to +0.016; efficiency at 90% jet rejection 0.949, 0.929 and 0.912 at means 2, 4 and 8 with the subtraction, 0.964, 0.947 and 0.922 for the same network without it | `runs/pileup-model.md` |
 
 ### Open
 
@@ -133,18 +159,20 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Seed stage alone | 120.6 to 121.5 MHz out of context on four seeds of f0a1b47, whose seed path is that of db62522, against 133 (`runs/full-9.md`). The cycle that limits it is the 2x2 sum, three carry chains in a row (phi pair, 2x2 sum and its compare) with the wire between them. The compare chains of `seed_compare.v` took it from 110.4 MHz; a six-cycle seed stage reached 125.8 to 137.2 MHz alone but did not finish routing in the full design (`runs/full-6.md`, `runs/full-7.md`), and a decode with a PFUMX stalled router1 (`runs/full-9.md`). The full design meets 100 MHz without it |
+| Seed stage alone | 120.6 to 121.5 MHz out of context on four seeds of f0a1b47, whose seed path is that of db62522, against 133 (`runs/full-9.md`). The cycle that limits it is the 2x2 sum, three carry chains in a row (phi pair, 2x2 sum and its compare) with the wire between them. The compare chains of `seed_compare.v` took it from 110.4 MHz; a six-cycle seed stage reached 125.8 to 137.2 MHz alone but did not finish routing in the full design (`runs/full-6.md`, `runs/full-7.md`), and a decode with a PFUMX stalled router1 (`runs/full-9.md`). On the pile-up RTL the seed stage alone reaches 115.0 MHz on seed 1 (heap placer) against 120.6 MHz for release 1.1's RTL in the same run, both limited by the same cycle (`runs/pileup-ooc.md`). In the release run of b53ef6e twelve seed-finder paths into the window cutter reach 10.5 ns on seed 3 |
+| Array clock with the pile-up level | 87.2 to 90.5 MHz on the seeds of the release run of b53ef6e against 100 MHz (`runs/release-5.md`). The level unit counts a crossing's 36 words, bins the count and has the pedestals ready within the two array cycles of the shortest slot, and the words come from the rings at both edges of the die. Four attempts (`runs/pileup-ooc.md`: parity beside the compares, the bin from a table, carry-save stages in LUT4 cells, the pedestal read behind a registered bin with the group sums in the first cycle) took the unit alone from 67.6 to 93.8 and 103.1 MHz out of context against its aim of 133, but the full design stayed at 86 to 91 MHz (`runs/full-10.md`). The worst path now runs from the playback select through a word's level compare into the group sums. Not tried: a level flag registered beside each ring and playback word, so that the first cycle only counts, and a floorplan region for the unit. Design review row E2 |
+| Pile-up unit size | the tower builder and seed finder take 11,264 LUT sites in the release synthesis of b53ef6e, 1,660 over release 1.1's 9,604 in the same flow, against the specification's allowance of 960; no block RAM or multiplier was added. Synthesized alone, the demultiplexer, the level and the seed path grow by 1,262 (P6 of `runs/pileup-ooc.md`): the 36 subtraction chains take 576 sites and the 18 compare chains of the word level 324, and part of the unit's figure is the demultiplexer's select, which Yosys names after the subtraction's nets. A count of non-zero words in place of the word level would save about 250 sites, and the model rates it as well (`runs/pileup-model.md`); it was not built. Design review row E1 |
 | Full-design floorplan | `flow/floorplan.py` places the lanes' multipliers and LUT RAMs and the link timebases' capture flip-flops (`doc/floorplan.rst`); the seed path, the window cutter and the lanes' input registers are placed freely, because boxes for them failed the static placer's legalisation or split carry chains (`runs/full-6.md`) |
-| Static placer on seed 1 | in the release run of db62522 seed 1 entered the static placer's strict legalisation and had not left it when the flow's three-hour limit ended it, so that seed has no figures (`runs/release-4.md`). The placer has no limit of its own there; seeds 2 to 4 of the same netlist passed the step with the same overlap. The cause inside the legaliser was not looked into |
-| Release | release 1.1 is commit db62522 (above). Its release run meets every target of the release except those listed in the release section |
+| Release | release 1.2 is commit b53ef6e (above). Its release run misses what the release section lists |
 | Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. In the release run of db62522 no endpoint of seeds 3, 2 and 4 is below zero (worst +63 ps). The skew figure is an assumption, not device data |
 | Relock check | `relock` passes under an assumption about the device: the testbench's PLL model lets a repeated lock land at the moved or at the earlier phase, each half the time. A PLL that always came back at the moved phase would keep the board relocking with idle outputs for good: the board retries without limit, and after PHASE_LIMIT failed checks in a row (16 by default, about 18 ms) it sets SEQ bit 9, whose way out is SYSRESET* and a new timing-in (`doc/clocks.rst`, When the phase does not come back; `runs/host-checks.md`). The flag has not been seen set in the top-level testbench, whose PLL model always comes back in time. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing, and the check holds the phase between the PLLs only to about 14 ns of its timed-in value (`doc/clocks.rst`, Relock check; `doc/design_review.rst`, N5b, N5c and N5e) |
-| Link tracking over a whole side | frames are passed only from the eye centre, and edge measurements write theirs invalid (about 40 frames each). The drift followed is 0.125 ps/us, 1.25 times the assumed 0.1 ps/us; one receiver drifted over the whole line and back at that rate passed no changed frame unflagged (`runs/tracking.md`). The side drift test (`make -C sim/unit/link drift`, all 18 links) is the listed miss `unit-link-drift`: at the real rate it takes hours in Icarus, and run 200 times faster 172 frames reach the rings changed and unflagged, with 38 losses of alignment; 50 times faster none does, but 45 links lose alignment. Whether the side passes at the real rate is not known (`runs/link-drift.md`). In the rate run a measurement wrote 75 to 86 frames invalid, and links 6 and 17 were measured at every visit for about 1,700 crossings: their half eye stayed at HALF_EYE (36) from a training run that ended open at a line end, while the eye reached 44 taps or more, so each measurement met no edge and the next was due at once, and link 6 lost about 60% of its frames in that stretch (`runs/rate-3.md`). `make -C sim/unit/link tb_link_lineend` reproduces this on two receivers trained against either end of the line, which were measured 101 and 103 times in 24,000 crossings against at most 8 (`runs/link-lineend.md`). It passes since a measurement that meets no edge on a receiver trained open at a line end is a fix that keeps the distance it reached as the half eye (5 measurements per link) |
-| Guard flag timing | each receiver's guard band is registered, so LINK_STAT bit 2 follows a new start bit one link cycle late. The host is the only reader. `tb_link_guard` (in `make -C sim/unit/link run`) checks the flag in every aligned link cycle across trainings that move the start bit into and out of the band; copies that raise it a cycle later or in the same cycle fail it. A start bit that changes while the receiver is not aligned (a wrap) cannot be told apart by the flag, and a boundary written while the link is aligned, without a retrain, was not run |
-| Idle frames before traffic (N8) | the output frames now stay idle until the sequencer enables traffic; no scenario checks the frames between a start and the traffic enable, so no test failed on the fault |
-| Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings, and ARRIVAL_LAG's reset value of 1 numbers the data one crossing late on the testbench's cabling |
+| Link tracking over a whole side | frames are passed only from the eye centre, and edge measurements write theirs invalid (75 to 86 frames each). The side drift run at the real rate passes (Met, above), but the Icarus side test `make -C sim/unit/link drift` stays the listed miss `unit-link-drift`: run 200 times faster it passes changed frames unflagged, because one controller measures one receiver at a time and a round of 18 measurements does not scale with the drift. At most 16 times the real rate passes without a window (`runs/link-drift.md`), and with the window no speed-up can pass, since the rounds are counted in orbits. Once a sample reaches an eye edge, frames with an even number of wrong bits pass parity until four framing errors lose the link. The window arithmetic covers a round with up to 7 windows lost to wraps or retrains; more was never produced. Only the nominal 25 ps tap step and the modelled 35-tap eye were run |
+| Long runs | in the release run of b53ef6e `tb-long` failed 88 checks on the four release 1.1 long cases: since the link sides measure in every orbit's window, 5,000-crossing cases lose frames to measurements, and the `sequence` scenario did not take them out of the expectation. The `long` scenario of afd7ad6 does, as the rate run does, and `make -C sim/tb long` passes there with 40,641 checks, 0 failed, on the four release 1.1 cases and four cases with the subtraction on (`runs/pileup-long.md`). The RTL is that of b53ef6e, but the long set has not run inside a release run |
+| Network at low pile-up | the network retrained on subtracted towers gives 0.950 efficiency at 90% jet rejection and a 6.2% core width at a pile-up mean of 2, against release 1.1's 0.967 and 5.6%, and 0.949 against 0.964 for the same network without the subtraction: a pedestal of one count clears towers of one count and some of the soft shape with them. The model's pedestals are only 0 or 1, so most of the 4-bit field is unused (`runs/pileup-model.md`) |
+| Pile-up outcomes not simulated | the crossing that a pedestal write to the active bank reaches, now that the read spans a slot, is worked out from the RTL in `doc/interface.rst`, not simulated. The testbench cannot time swap done's wait of ten crossing boundaries from host reads, only its order. After an edge write the bins follow within 64 array cycles, and crossings in between are not judged (the unit test skips 27 crossings after each change) |
+| CI time | `.ci/run` on a fresh clone of b53ef6e with an empty HOME passed (17 passed, 0 failed, the listed miss `unit-link-drift` failing as listed) in 29.6 minutes (1,777 s), beside the release run's routes and five other jobs; the planted faults (1,777 s, one testbench build per fault) and synthesis (1,172 s) are the longest steps. The aim is 20 minutes |
+| Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. The pile-up subtraction added no crossing. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings, and ARRIVAL_LAG's reset value of 1 numbers the data one crossing late on the testbench's cabling |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency and the ODDRX1F's are taken from the simulation models. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. The gearbox resets come straight from the sequencer, unretimed, and no timing report covers that path |
-| Unit sizes | the release synthesis (db62522) takes 56,465 LUT sites against the 47,800 estimated; the receivers with training and demultiplexing take 14,802 against 9,000, the tower builder and seed finder 9,604 against 4,000 and the lanes 25,477 against 22,000, while playback, calibration, readout and the host come in under their estimates (`doc/design.rst`, Resources by unit) |
+| Unit sizes | the release synthesis (b53ef6e) takes 58,987 LUT sites against the 47,800 estimated; the receivers with training and demultiplexing take 15,467 against 9,000, the tower builder and seed finder 11,264 against 4,000 and the lanes 25,478 against 22,000, while playback, calibration, readout and the host come in under their estimates (`doc/design.rst`, Resources by unit) |
 | Training time | all 18 links of a side align 81.8 us after configuration, since one controller per side serves them in turn |
 | Register faults found by reading the RTL (N10 to N14) | fixed: SYSRESET* clears the load done number with the LOAD number, a swap waits for a busy load, PHASE stays 0, a LOSS_TIME write below 5 stores 5, and PHASE_SEEN takes a write only in state 15 on the bunch clock. `make -C sim/unit/ctrl outcomes` (tb_host with the design's parameter loader) failed 13 checks on commit 069fbdb, at least one for each fault, and passes on the fix (`runs/register-outcomes.md`). PHASE_SEEN in state 15 on the oscillator is not tested, because the sequencer never reaches state 15 there; the writes in holdover (state 6) stand for it. On a board without a preset, a host that swaps to a bank while loading it now sends frames with the other bank's parameters until the load ends |
-| Pile-up subtraction | not started; it belongs to a later release |

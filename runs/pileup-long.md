@@ -150,7 +150,7 @@ own. The rate case was not run on other settings. The generator's check of bins 
 was seen to refuse a case of 20 crossings (`model/tests/test_long.py`), and `pytest
 model/tests` (652 tests) and `gen_vectors.py --check` pass.
 
-## Testbench with the crossing window (8656011)
+## Testbench with the crossing window (60395f8)
 
 The fixes of the table above are now made in the testbench, on the same RTL (79cad36 has
 the RTL of this commit) and the same cases, which the generator wrote again before the runs.
@@ -184,7 +184,7 @@ latency 19 crossings in 8 passes
 40641 passed, 0 failed
 ```
 
-| Run | Before (testbench of 0c8284d) | After (8656011) |
+| Run | Before (testbench of 0c8284d) | After (60395f8) |
 |---|---|---|
 | `make -C sim/tb long` | 40,330 passed, 199 failed, 92 s | 40,641 passed, 0 failed, 108 s, 104 MB |
 | `make -C sim/tb rate` | 211,943 passed, 2 failed, 225 s | 212,035 passed, 0 failed, 231 s, 1,846 MB |
@@ -233,7 +233,7 @@ not seen failing, because no scenario writes the window registers.
 ### Short set and what was not checked
 
 `make -C sim/tb run` (`RUN_JOBS=2`, beside the long and rate runs) passed all thirteen sets
-on 8656011, among them `sequence` over the 18 short cases with 3,169 checks, `lag` with
+on 60395f8, among them `sequence` over the 18 short cases with 3,169 checks, `lag` with
 1,074, `pileup-toggle` with 2,342 and `pileup-swap` with 2,343. The short cases start away
 from the window, so their markers stay 30 crossings ahead. The short set was not run on
 the testbench before this change, so the table has no before column for it.
