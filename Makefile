@@ -25,7 +25,7 @@ test:
 	$(PYTHON) flow/run_tests.py ci
 
 release:
-	$(PYTHON) flow/run_tests.py release
+	$(PYTHON) flow/run_tests.py release $(RELEASE_ARGS)
 
 # lint
 

@@ -53,12 +53,13 @@ COMMITTED_SEED = 3
 # Every nextpnr run and check takes one core. The simulations share SIM_CORES, and each
 # Verilator build and the short set's parallel runs are held to it, so that four routes and
 # the simulations together stay within the default jobs (7 on 15 cores) and no route waits.
+# On an otherwise idle machine RELEASE_ARGS="--jobs 13 --sim-cores 7" lets the simulations
+# end beside the routes instead of after them.
 SIM_CORES = 3
-POOLS = {"sim": SIM_CORES}
 
 
-def release_steps():
-    sim = ["make", "-s", "-C", "sim/tb", f"JOBS={SIM_CORES}", f"RUN_JOBS={SIM_CORES}"]
+def release_steps(sim_cores=SIM_CORES):
+    sim = ["make", "-s", "-C", "sim/tb", f"JOBS={sim_cores}", f"RUN_JOBS={sim_cores}"]
     steps = [Step("synth", ["make", "-s", "synth-check"]),
              Step("unit-sizes", ["make", "-s", "unit-sizes"], ["synth"])]
 
@@ -85,11 +86,11 @@ def release_steps():
 
     # tb-long and tb-rate share one testbench build, made once ahead of them
     steps += [
-        Step("tb-build", sim + ["build"], cores=SIM_CORES, pool="sim"),
+        Step("tb-build", sim + ["build"], cores=sim_cores, pool="sim"),
         Step("tb-long", sim + ["long"], ["tb-build"], pool="sim"),
         Step("tb-rate", sim + ["rate"], ["tb-build"], pool="sim"),
-        Step("coverage", sim + ["coverage"], cores=SIM_CORES, pool="sim"),
-        Step("netlist-smoke", sim + ["netlist"], ["synth"], cores=SIM_CORES, pool="sim"),
+        Step("coverage", sim + ["coverage"], cores=sim_cores, pool="sim"),
+        Step("netlist-smoke", sim + ["netlist"], ["synth"], cores=sim_cores, pool="sim"),
         Step("four-state", ["make", "-s", "-C", "sim/tb", "fourstate"], pool="sim"),
         Step("link-drift", ["make", "-s", "-C", "sim/drift", "release"], pool="sim"),
         Step("link-drift-mutant", ["make", "-s", "-C", "sim/drift", "mutant"], pool="sim"),
@@ -189,13 +190,18 @@ def main():
     ap.add_argument("set", choices=["ci", "unit", "release"])
     ap.add_argument("--jobs", type=int, default=max(2, NPROC // 2))
     ap.add_argument("--only", nargs="*", help="run only these steps")
+    ap.add_argument("--sim-cores", type=int, default=SIM_CORES,
+                    help="release: cores that the simulations share")
     args = ap.parse_args()
-    steps = {"ci": ci_steps, "unit": unit_steps, "release": release_steps}[args.set]()
+    if args.set == "release":
+        steps = release_steps(args.sim_cores)
+    else:
+        steps = {"ci": ci_steps, "unit": unit_steps}[args.set]()
     if not steps:
         print("no steps to run")
         return 1
     known = KNOWN_MISSES if args.set in ("ci", "unit") else set()
-    pools = POOLS if args.set == "release" else {}
+    pools = {"sim": args.sim_cores} if args.set == "release" else {}
     return run(steps, args.jobs, args.only, known, pools)
 
 
