@@ -257,13 +257,8 @@ counts as present again once it has run without such a gap for RETURN_TIME.
 
 The output pins are static from state 1 until the serializers are released in state 5,
 because the edge clock is stopped and the gearboxes are held in reset. From state 5 the
-frames are to be idle until traffic is enabled in state 14, so that nothing is sent from
-a lock that then fails its phase check. Note that the RTL does not do this yet. The
-synchronized traffic enable (``traffic_a`` of ``host_top``) is left unconnected in
-``tau_top``, so the frames turn to data 12 crossings after the start, once the
-calibration has refilled. The phase check comes some 65 crossings after the start, when
-the frames have been data for about 50 crossings. The links have not aligned again by
-then, so these frames carry no candidates unless playback is on.
+frames are idle until traffic is enabled in state 14, so that nothing is sent from
+a lock that then fails its phase check.
 
 Power-up
 --------

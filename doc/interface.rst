@@ -30,8 +30,7 @@ Port                   Dir  Width  Behaviour
                                    side's link domain is in reset.
 ``out_p``              out  4      Output frames at 480 Mb/s. Static from sequencer state 1
                                    until the serializers are released in state 5, then idle
-                                   frames until traffic is enabled (the RTL differs, see
-                                   ``clocks.rst``, Sequencer). Idle frames also whenever the
+                                   frames until traffic is enabled. Idle frames also whenever the
                                    array or right link domain is in reset and while the board
                                    has no parameter set (Presets).
 ``l1a``, ``bcr``       in   1      Sampled in the I/O cell on the falling edge of the bunch clock
