@@ -99,7 +99,9 @@ Crossing counters and the start
 
 The bunch domain keeps two counters: ``xcnt``, a 12-bit crossing count that wraps at
 4,096, and ``bcn``, the bunch-crossing number in the orbit, which wraps at 3,564 and is
-0 in the crossing after the one in which BCR is sampled. On a start request the bunch
+0 in the crossing after the one in which BCR is sampled. Until the first BCR after a
+reset of the bunch domain, ``bcn`` counts from 0 at the domain's release, as ``xcnt``
+does. On a start request the bunch
 timebase waits for the next crossing whose ``xcnt`` is even. On the edge that begins it,
 it toggles ``start_t`` and loads ``start_xcnt`` and ``start_bcn`` with that crossing's
 counts.

@@ -313,7 +313,8 @@ aligned input word and of every output pair. Frame ``f`` of a slice holds link
 ``2f+1`` in bits 19 to 10 and link ``2f`` in bits 9 to 0 for ``f`` up to 17,
 output pairs 1 and 0 for ``f = 18``, and output pairs 3 and 2 for ``f = 19``. Slice
 ``k`` is crossing ``c - offset + k`` for accepted crossing ``c``, with the slice
-count (1 to 5) and the offset (0 to count - 1) set by registers.
+count (1 to 5) and the offset (0 to count - 1) set by registers. A crossing whose frame
+left the framing as an idle frame has the idle frame's words in its slice.
 
 ============  ==========================================================
 Error flag    Meaning
@@ -334,7 +335,9 @@ until four crossings after its end (``units.rst``, Link training). A parity erro
 not set the flag, because the word is still read out as received, and neither do the
 output pairs. While playback runs every link word counts as usable.
 
-The accept queue holds 16 accepts. An accept that finds it full is only counted and
+The accept queue holds 16 accepts. An accept keeps its place until the event builder
+has made its event's trailer, so the event under way counts among the 16. An accept
+that finds it full is only counted and
 enters the queue as a header-only event once there is room, so its crossing number is
 not kept and header 0 gives 0. Its accept number in header 1 still identifies it, and
 no accept is ever dropped.

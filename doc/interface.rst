@@ -30,7 +30,12 @@ Port                   Dir  Width  Behaviour
                                    side's link domain is in reset.
 ``out_p``              out  4      Output frames at 480 Mb/s. Static from sequencer state 1
                                    until the serializers are released in state 5, then idle
-                                   frames until traffic is enabled. Idle frames also whenever the
+                                   frames until traffic is enabled. From the release the
+                                   serializers send whole idle frames on their own count of
+                                   link cycles. The start in state 10 moves them by whole link
+                                   cycles to the fixed phase of ``timing.rst``, and the frame
+                                   under way then can arrive with a framing or parity error.
+                                   Idle frames also whenever the
                                    array or right link domain is in reset and while the board
                                    has no parameter set (Presets).
 ``l1a``, ``bcr``       in   1      Sampled in the I/O cell on the falling edge of the bunch clock
@@ -49,8 +54,9 @@ Port                   Dir  Width  Behaviour
 ``vme_d``              io   16     D15 to D0. Driven only while ``vme_buf_dir`` is high.
 ``ro_d``, ``ro_dav``   out  21     Readout frames and data-available flag, one per bunch-clock
                                    cycle (``formats.rst``), launched from ODDRX1F cells on the
-                                   rising edge. Both are low while the bunch domain is in
-                                   reset.
+                                   rising edge. A reset of the bunch domain clears both at
+                                   once, also in mid-cycle, and the event under way ends there
+                                   without its trailer.
 ``ro_strobe``          out  1      Low in the first half of every bunch-clock cycle and high in
                                    the second, from an ODDRX1F like the data, so it rises in the
                                    middle of each frame. Runs in reset as well.
@@ -135,8 +141,8 @@ Word     Name           Access  Reset     Bits
 0x001    VERSION        R       0x0100    15:8 major, 7:0 minor
 0x002    GEO            R       pins      4:0 slot, 8:5 crate
 0x003    SCRATCH        RW      0         15:0
-0x004    SEQ            R       0x0020    3:0 sequencer state (``clocks.rst``), 5 reference is the
-                                          oscillator, 6 traffic enabled, 7 preset loaded
+0x004    SEQ            R       0x0020    3:0 sequencer state (``clocks.rst``), 5 chosen reference
+                                          is the oscillator, 6 traffic enabled, 7 preset loaded
                                           since power-up, 8 no preset for this geographic
                                           address (reset 0x0120 then), 9 phase not
                                           recovered (``clocks.rst``, Relock check)
@@ -183,7 +189,9 @@ Word     Name           Access  Reset     Bits
                                           A write that sets bit 0 or 1 is ignored.
 =======  =============  ======  ========  =================================================
 
-R/WC counters saturate at 0xFFFF and clear on any write. LOSS_TIME is at least 5, and
+SEQ bit 5 changes as the sequencer enters state 1 with a new reference, after a clock
+loss or once the clock has come back in state 6, and the reference is switched in state
+2. R/WC counters saturate at 0xFFFF and clear on any write. LOSS_TIME is at least 5, and
 a write of a smaller value stores 5. The clock monitor's timing is in ``clocks.rst``
 (Sequencer).
 
@@ -207,7 +215,11 @@ Offset      Name          Access  Reset    Bits
                                            no window
 0x40 + 2n   LINK_STAT     R       status   0 aligned, 1 training, 2 guard, 6:3 arrival
                                            bit, 13:7 delay tap
-0x41 + 2n   LINK_ERR      R       status   error count
+0x41 + 2n   LINK_ERR      R       status   frames with a framing or parity error
+                                           while the link is aligned or checks a
+                                           wrap, measurements included. Saturates at
+                                           0xFFFF, and restarts from 0 at a reset of
+                                           the side's link domain.
 0x64        SIDE_STAT     R       status   0 divider phase
 ==========  ============  ======  =======  ==========================================
 
@@ -352,7 +364,8 @@ Word     Name          Access  Reset  Bits
 0x412    EVENTS_LO     R       0      events 15:0; the read latches bits 19:16
 0x413    HIGH          R       0      same latch as 0x411
 0x414    HEADER_ONLY   R       0      header-only events
-0x415    RO_STAT       R       0      4:0 accept queue level, 5 readout busy
+0x415    RO_STAT       R       0      4:0 accept queue level, the event under way
+                                      included, 5 readout busy
 0x416    BCR_ERR       R       0      BCRs that did not fall where ``bcn`` wraps
 =======  ============  ======  =====  =======================================================
 
@@ -387,7 +400,10 @@ Staging            0x01000 + w         parameter word ``w`` (0 to 359 used, ``fo
 Playback           0x10000 + 1024 u    bits 9:0 are ``d9`` to ``d0`` of link ``u`` (0 to 35) at
                    + e                 entry ``e``; bits 15:10 are ignored
 Spy                0x20000 + 1024 u    bits 9:0 as above for link ``u`` (0 to 35) or output pair
-                   + e                 ``u - 36`` (36 to 39); read only, writes have no effect
+                   + e                 ``u - 36`` (36 to 39); read only, writes have no effect.
+                                       While playback runs the link entries hold the links' own
+                                       aligned words, and the pair entries the frames made from
+                                       the played words.
 =================  ==================  ==========================================================
 
 Domains that are down
@@ -533,7 +549,13 @@ Requests that meet
      - One resume, counted as ``clocks.rst`` (Sequencer) gives.
    * - BCR that does not fall at the wrap
      - BCR_ERR steps (after the first BCR since reset), ``bcn`` is cleared and the
-       sequencer issues a new start without any reset. Traffic stays enabled.
+       sequencer issues a new start without any reset. Traffic stays enabled. Slices are
+       kept by crossing count, so an accept that counts in crossing ``j`` gets the slices
+       of crossing ``j - LATENCY`` across the change, and header 0 gives that crossing in
+       the new numbering at once. The ``bcn`` bits of the output frames and SPY_BCN keep
+       the old numbering until the new start reaches the array domain. For a BCR that
+       counts in crossing ``k`` with the sequencer in state 15, the array domain numbers
+       crossing ``k + 11`` anew at the latest.
    * - Host retrain while the sequencer's retrain waits for its copy, or the reverse
      - One retrain if both reach the side in the same copy, two otherwise. The retrain
        count steps by two either way.
