@@ -8,6 +8,11 @@
 // slave waits for a cycle. A memory unit can then take the address straight from the
 // pins, because they have been stable for two cycles when the slave starts an access,
 // and keep it while bus_open is low.
+// A cycle is lost once DS0* has been sampled high. DTACK* and the buffer's drive onto
+// the bus are gated with the DS0* pin as well, so neither can start after the master
+// has given up, and a lost read's turn-round is unwound at once. A DTACK* that has
+// stayed low across an edge with DS0* still low is held until DS0* has been seen high
+// twice, so a master cannot take it for its next cycle.
 module vme_slave #(
     parameter BUS_WAIT = 6
 ) (
@@ -20,12 +25,12 @@ module vme_slave #(
     input  wire        vme_ds0_n,
     input  wire        vme_write_n,
     input  wire        vme_sysreset_n,
-    output reg         vme_dtack_oe,
+    output wire        vme_dtack_oe,
     input  wire [15:0] vme_d_in,
     output reg  [15:0] vme_d_out,
     output reg         vme_d_oe,
     output reg         vme_buf_dir,
-    output reg         vme_buf_oe_n,
+    output wire        vme_buf_oe_n,
 
     // system reset to the oscillator domain
     output wire        sys_reset,
@@ -71,6 +76,20 @@ module vme_slave #(
     wire ds_on  = ds_sync[1] && ds_last;
     wire ds_off = !ds_sync[1] && !ds_last;
 
+    // Lost cycles
+    reg gone;
+    reg held;
+    reg dtack_on;
+    reg buffer_off;
+
+    wire lost = gone || !ds_sync[0];
+    wire live = held || (!vme_ds0_n && !lost);
+
+    // DS0* reaches both pins through logic alone here, so that DTACK* and the read drive
+    // stop as soon as the master raises it (doc/timing.rst, VME bus).
+    assign vme_dtack_oe = dtack_on && live;
+    assign vme_buf_oe_n = buffer_off || (vme_buf_dir && !live);
+
     // Cycle states
     localparam [2:0] IDLE    = 3'd0,
                      WAIT    = 3'd1,
@@ -82,6 +101,7 @@ module vme_slave #(
                      OTHER   = 3'd7;
 
     reg [2:0] state;
+    reg       was_idle;
     reg       write;
     reg [3:0] wait_count;
 
@@ -93,6 +113,7 @@ module vme_slave #(
     always @(posedge clk or posedge rst)
         if (rst) begin
             state        <= IDLE;
+            was_idle     <= 1'b1;
             write        <= 1'b0;
             wait_count   <= 4'd0;
             bus_addr     <= 18'd0;
@@ -100,11 +121,13 @@ module vme_slave #(
             bus_we       <= 1'b0;
             bus_re       <= 1'b0;
             bus_tag      <= 1'b0;
-            vme_dtack_oe <= 1'b0;
+            gone         <= 1'b0;
+            held         <= 1'b0;
+            dtack_on     <= 1'b0;
+            buffer_off   <= 1'b0;
             vme_d_out    <= 16'd0;
             vme_d_oe     <= 1'b0;
             vme_buf_dir  <= 1'b0;
-            vme_buf_oe_n <= 1'b0;
             ev_timeout   <= 1'b0;
             ev_access    <= 1'b0;
         end else begin
@@ -113,10 +136,22 @@ module vme_slave #(
             ev_timeout <= 1'b0;
             ev_access  <= 1'b0;
 
+            was_idle <= state == IDLE;
+
+            // any high sample after the two that started the cycle
+            gone <= (gone && state != IDLE) || !ds_sync[0];
+
+            if (dtack_on && !lost && !vme_ds0_n)
+                held <= 1'b1;
+
+            // A lost cycle can reach IDLE as late as the next cycle's second low sample.
+            // IDLE is then kept for one more cycle, because the memories take the address
+            // from the pins in the cycle before a request. A cycle already lost when it
+            // would start makes no access, since the master may have moved the address.
             case (state)
                 IDLE:
-                    if (ds_on) begin
-                        if (selected) begin
+                    if (ds_on && was_idle) begin
+                        if (selected && ds_sync[0]) begin
                             write      <= !vme_write_n;
                             bus_addr   <= vme_a[18:1];
                             bus_wdata  <= vme_d_in;
@@ -133,64 +168,82 @@ module vme_slave #(
 
                 // register bus answer, or the local time limit
                 WAIT:
-                    if (ds_off) begin
-                        state <= IDLE;
+                    if (lost) begin
+                        state <= OTHER;
                     end else if (ack_ok || wait_count == BUS_WAIT - 1) begin
                         vme_d_out  <= ack_ok ? bus_rdata : 16'hDEAD;
                         ev_timeout <= !ack_ok;
                         if (write) begin
-                            vme_dtack_oe <= 1'b1;
-                            state        <= ACK;
+                            dtack_on <= 1'b1;
+                            state    <= ACK;
                         end else begin
-                            vme_buf_oe_n <= 1'b1;
-                            state        <= TURN;
+                            buffer_off <= 1'b1;
+                            state      <= TURN;
                         end
                     end else begin
                         wait_count <= wait_count + 4'd1;
                     end
 
                 // read: turn the data buffer round with its outputs off
-                TURN: begin
-                    vme_buf_dir <= 1'b1;
-                    vme_d_oe    <= 1'b1;
-                    state       <= DRIVE;
-                end
+                TURN:
+                    if (lost) begin
+                        state <= OTHER;
+                    end else begin
+                        vme_buf_dir <= 1'b1;
+                        vme_d_oe    <= 1'b1;
+                        state       <= DRIVE;
+                    end
 
-                DRIVE: begin
-                    vme_buf_oe_n <= 1'b0;
-                    state        <= ENABLE;
-                end
+                DRIVE:
+                    if (lost) begin
+                        state <= OTHER;
+                    end else begin
+                        buffer_off <= 1'b0;
+                        state      <= ENABLE;
+                    end
 
-                ENABLE: begin
-                    vme_dtack_oe <= 1'b1;
-                    state        <= ACK;
-                end
+                ENABLE:
+                    if (lost) begin
+                        state <= OTHER;
+                    end else begin
+                        dtack_on <= 1'b1;
+                        state    <= ACK;
+                    end
 
-                // hold DTACK* until DS0* rises
+                // hold DTACK* until DS0* has been seen high twice, or drop it now if not held
                 ACK:
                     if (ds_off) begin
-                        vme_dtack_oe <= 1'b0;
+                        dtack_on <= 1'b0;
+                        held     <= 1'b0;
                         if (vme_buf_dir) begin
-                            vme_buf_oe_n <= 1'b1;
-                            state        <= RELEASE;
+                            buffer_off <= 1'b1;
+                            state      <= RELEASE;
                         end else begin
                             state <= IDLE;
                         end
+                    end else if (lost && !held) begin
+                        dtack_on <= 1'b0;
+                        state    <= OTHER;
                     end
 
-                RELEASE:
-                    if (vme_d_oe) begin
+                // Put the buffer back towards the FPGA: off, turned, on. A lost cycle and
+                // another board's cycle wait in OTHER for DS0* to be seen high twice, which
+                // can pass while the buffer is still being put back.
+                default: begin
+                    if (ds_off)
+                        state <= RELEASE;
+
+                    if (vme_buf_dir && !buffer_off) begin
+                        buffer_off <= 1'b1;
+                    end else if (vme_buf_dir) begin
                         vme_buf_dir <= 1'b0;
                         vme_d_oe    <= 1'b0;
                     end else begin
-                        vme_buf_oe_n <= 1'b0;
-                        state        <= IDLE;
+                        buffer_off <= 1'b0;
+                        if (state == RELEASE || ds_off)
+                            state <= IDLE;
                     end
-
-                // another board's cycle
-                default:
-                    if (ds_off)
-                        state <= IDLE;
+                end
             endcase
         end
 

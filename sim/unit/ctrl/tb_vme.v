@@ -20,7 +20,7 @@ module tb_vme;
 
     wire [17:0] bus_addr;
     wire [15:0] bus_wdata;
-    wire        bus_we, bus_re, bus_tag;
+    wire        bus_we, bus_re, bus_tag, bus_open;
     reg  [15:0] bus_rdata = 0;
     reg         bus_ack = 0;
     reg         bus_ack_tag = 0;
@@ -34,7 +34,7 @@ module tb_vme;
         .vme_sysreset_n(vme_sysreset_n), .vme_dtack_oe(vme_dtack_oe),
         .vme_d_in(vme_d_in), .vme_d_out(vme_d_out), .vme_d_oe(vme_d_oe),
         .vme_buf_dir(vme_buf_dir), .vme_buf_oe_n(vme_buf_oe_n), .sys_reset(sys_reset),
-        .bus_addr(bus_addr), .bus_wdata(bus_wdata), .bus_we(bus_we), .bus_re(bus_re),
+        .bus_addr(bus_addr), .bus_open(bus_open), .bus_wdata(bus_wdata), .bus_we(bus_we), .bus_re(bus_re),
         .bus_tag(bus_tag), .bus_rdata(bus_rdata), .bus_ack(bus_ack), .bus_ack_tag(bus_ack_tag),
         .ev_timeout(ev_timeout), .ev_access(ev_access)
     );
@@ -75,7 +75,12 @@ module tb_vme;
     integer i;
     reg [15:0] rd;
 
-    localparam integer BOUND_NS = 350;
+    // Limits of the acknowledge and release times
+    localparam integer BOUND_NS   = 350;
+    localparam integer WRITE_NS   = 200;
+    localparam integer READ_NS    = 275;
+    localparam integer RELEASE_NS = 125;
+    localparam integer HELD_NS    = 75;
 
     task check(input cond, input [8*64-1:0] what);
         if (!cond) begin
@@ -83,6 +88,129 @@ module tb_vme;
             errors = errors + 1;
         end
     endtask
+
+    // Starts of DTACK* and of the buffer driving the bus. Each needs DS0* low at the pin
+    // and an access made since DS0* last fell.
+    wire       towards   = !vme_buf_oe_n && vme_buf_dir;
+    realtime   fall_at   = 0.0;
+    realtime   access_at = -1.0;
+    reg        dtack_seen = 0;
+    reg [15:0] dtack_data = 0;
+    integer    dtack_starts = 0;
+    integer    drive_starts = 0;
+
+    always @(negedge vme_ds0_n) begin
+        fall_at    = $realtime;
+        dtack_seen = 0;
+    end
+
+    always @(posedge bus_re or posedge bus_we) access_at = $realtime;
+
+    always @(posedge vme_dtack_oe) begin
+        dtack_starts = dtack_starts + 1;
+        dtack_seen   = 1;
+        dtack_data   = backplane;
+        check(!vme_ds0_n, "DTACK* starts with DS0* high");
+        check(access_at > fall_at, "DTACK* starts before this cycle's access");
+    end
+
+    always @(posedge towards) begin
+        drive_starts = drive_starts + 1;
+        check(!vme_ds0_n, "buffer drives the bus with DS0* high");
+        check(access_at > fall_at, "buffer drives the bus before this cycle's access");
+    end
+
+    // A memory takes the address from the pins while bus_open is high, and must have it
+    // one cycle before each request
+    reg [17:0] open_address = 0;
+    reg [17:0] taken_address = 0;
+
+    always @(posedge clk) begin
+        if (bus_re || bus_we)
+            check(taken_address === bus_addr, "address not open before the request");
+        taken_address <= open_address;
+        if (bus_open)
+            open_address <= vme_a[18:1];
+    end
+
+    // DS0* raised before DTACK*: the buffer stops driving at once
+    always @(posedge vme_ds0_n) begin
+        #0.001;
+        if (!dtack_seen)
+            check(!towards, "buffer drives the bus after DS0* rose");
+    end
+
+    // A master that keeps DS0* low for hold_ns from `phase` after an oscillator edge,
+    // whatever the slave does, and the address and data for 30 ns more. DS0* stays high
+    // for high_ns or until DTACK* is released, and then word 9 is read. That read must
+    // get its own data, or no DTACK* at all when DS0* was high for less than two cycles.
+    localparam integer SEEN_TWICE_NS = 55;
+    localparam integer TIMER_NS      = 800;
+
+    integer lost_writes = 0, lost_reads = 0, acked_writes = 0, acked_reads = 0;
+    integer next_missed = 0;
+
+    task abandon(input wr, input integer hold_ns, input realtime phase, input integer high_ns);
+        reg      acked;
+        realtime t0;
+        begin
+            wait (bus_open && !vme_dtack_oe);
+            vme_a        = {SLOT, 18'd6};
+            vme_write_n  = !wr;
+            master_d     = 16'hA000 + hold_ns;
+            master_drive = wr;
+            @(posedge clk);
+            #(phase);
+            vme_ds0_n = 0;
+            #(hold_ns);
+            acked = dtack_seen;
+            if (acked && !wr)
+                check(dtack_data == mem[6], "read data of a cycle ended early");
+            check(acked || hold_ns <= (wr ? WRITE_NS : READ_NS), "no DTACK* within the limit");
+            vme_ds0_n = 1;
+            #30;
+            master_drive = 0;
+            vme_a        = {SLOT, 18'd9};
+            vme_write_n  = 1;
+            if (wr) begin
+                lost_writes  = lost_writes + !acked;
+                acked_writes = acked_writes + acked;
+            end else begin
+                lost_reads  = lost_reads + !acked;
+                acked_reads = acked_reads + acked;
+            end
+
+            // next cycle
+            #(high_ns - 30);
+            t0 = $realtime;
+            while (vme_dtack_oe && $realtime - t0 < 1000) #1;
+            check(!vme_dtack_oe, "DTACK* not released");
+            vme_ds0_n = 0;
+            t0 = $realtime;
+            while (!vme_dtack_oe && $realtime - t0 < TIMER_NS) #1;
+            if (vme_dtack_oe) begin
+                check(dtack_data == mem[9], "next cycle got the wrong data");
+                #30;
+            end else begin
+                next_missed = next_missed + 1;
+                check(high_ns < SEEN_TWICE_NS, "next cycle not answered");
+            end
+            vme_ds0_n = 1;
+            #100;
+        end
+    endtask
+
+    integer hold;
+    integer phase_index;
+    integer write_sweep;
+    realtime phases [0:5];
+    integer highs [0:4];
+
+    initial begin
+        phases[0] = 0.3;  phases[1] = 4.6;  phases[2] = 9.1;
+        phases[3] = 13.4; phases[4] = 17.8; phases[5] = 22.2;
+        highs[0] = 30; highs[1] = 40; highs[2] = 50; highs[3] = 60; highs[4] = 80;
+    end
 
     initial begin
         #100 rst = 0;
@@ -98,7 +226,12 @@ module tb_vme;
             check(rd == 16'h1000 + i * 16'h0111, "read data");
             check(ack_ns <= BOUND_NS, "read acknowledge bound");
         end
-        $display("normal: acknowledge at most %0d ns, DTACK release at most %0d ns", ack_max_ns, release_max_ns);
+        $display("normal: acknowledge at most %0d ns for writes, %0d ns for reads, DTACK release after %0d to %0d ns",
+                 ack_max_wr, ack_max_rd, release_min_ns, release_max_ns);
+        check(ack_max_wr <= WRITE_NS, "write acknowledge limit");
+        check(ack_max_rd <= READ_NS, "read acknowledge limit");
+        check(release_max_ns <= RELEASE_NS, "DTACK release limit");
+        check(release_min_ns >= HELD_NS, "DTACK released before DS0* was seen high twice");
 
         // another slot
         vme_other({5'd8, 18'd3});
@@ -142,6 +275,19 @@ module tb_vme;
         delay = 2;
         vme_cycle(0, {SLOT, 18'd7}, 0, rd, ack_ns);
         check(rd == mem[7], "access after an abandoned cycle");
+
+        // DS0* held 25 to 300 ns at six phases, writes then reads
+        vme_cycle(1, {SLOT, 18'd9}, 16'h5A5A, rd, ack_ns);
+        for (write_sweep = 1; write_sweep >= 0; write_sweep = write_sweep - 1)
+            for (phase_index = 0; phase_index < 6; phase_index = phase_index + 1)
+                for (hold = 25; hold <= 300; hold = hold + 1)
+                    abandon(write_sweep, hold, phases[phase_index], highs[hold % 5]);
+        $display("DS0* raised before DTACK*: %0d writes, %0d reads; after it: %0d writes, %0d reads",
+                 lost_writes, lost_reads, acked_writes, acked_reads);
+        $display("%0d DTACK* starts and %0d buffer drives checked, %0d next cycles unanswered",
+                 dtack_starts, drive_starts, next_missed);
+        vme_cycle(0, {SLOT, 18'd9}, 0, rd, ack_ns);
+        check(rd == 16'h5A5A, "access after the sweep");
 
         // system reset needs two samples
         vme_sysreset_n = 0;

@@ -14,6 +14,7 @@
     integer ack_max_wr = 0;
     integer ack_max_rd = 0;
     integer release_max_ns = 0;
+    integer release_min_ns = 99999;
     integer cycles_done = 0;
 
     // contention on either side of the buffer
@@ -29,13 +30,15 @@
     end
 
     // Address and WRITE* set up setup_ns before DS0*, data as well on a write. DS0*
-    // rises hold_ns after DTACK*, and the next cycle starts gap_ns after its release.
-    // With high_ns set, the next cycle starts high_ns after DS0* rose instead, without
-    // waiting for the release, which is faster than the bus allows.
-    integer setup_ns = 35;
-    integer hold_ns  = 30;
-    integer gap_ns   = 20;
-    integer high_ns  = -1;
+    // rises hold_ns after DTACK*, and the next cycle starts gap_ns after its release,
+    // with DS0* high for at least min_high_ns. With high_ns set, the next cycle starts
+    // high_ns after DS0* rose instead, without waiting for the release, which is faster
+    // than the bus allows.
+    integer setup_ns    = 35;
+    integer hold_ns     = 30;
+    integer gap_ns      = 20;
+    integer min_high_ns = 55;
+    integer high_ns     = -1;
 
     task vme_cycle(input wr, input [23:1] addr, input [15:0] wdata, output [15:0] rdata,
                    output integer ack_ns);
@@ -79,6 +82,8 @@
                 rel_ns = $realtime - t0;
                 if (rel_ns > release_max_ns)
                     release_max_ns = rel_ns;
+                if (rel_ns < release_min_ns)
+                    release_min_ns = rel_ns;
                 if (vme_dtack_oe) begin
                     $display("FAIL %0t DTACK not released", $time);
                     bus_errors = bus_errors + 1;
@@ -86,6 +91,7 @@
                 master_drive = 0;
                 vme_a        = 23'h7FFFFF;
                 #(gap_ns);
+                while ($realtime - t0 < min_high_ns) #1;
             end
             cycles_done = cycles_done + 1;
         end
