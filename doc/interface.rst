@@ -86,6 +86,15 @@ and the buffer is switched on one cycle before DTACK* goes low. DTACK* stays low
 DS0* has been seen high twice, and a cycle is never acknowledged twice because the
 slave waits for DS0* to rise before it looks for the next one.
 
+A master may give up on a cycle by raising DS0* before DTACK*. The board then neither
+drives DTACK* nor switches the buffer on towards the bus for that cycle, even if the
+register file answers later, because both are gated with DS0* at the pin as well as
+with its samples. The access may still have taken effect. A DTACK* that has not yet
+been low across an oscillator edge when DS0* rises is released with DS0*, and the
+buffer with it. The next cycle is answered only if DS0* stays high for at least 55 ns
+in between. After a shorter high time that cycle gets no DTACK* and ends at the
+master's bus timer (``timing.rst``, VME bus).
+
 Every access carries a tag bit, and an answer with the wrong tag is discarded. If the
 register file does not answer within six cycles the slave completes the access itself,
 returns 0xDEAD on a read and counts a bus timeout. The register file in this design
@@ -96,14 +105,14 @@ From                                           Cycles (limit)      Measured in
                                                                    simulation
 =============================================  ==================  ===================
 DS0* low to DTACK* low, write                  8 (200 ns)          170 ns
-DS0* low to DTACK* low, read                   11 (275 ns)         245 ns
+DS0* low to DTACK* low, read                   11 (275 ns)         248 ns
 DS0* low to DTACK* low, no answer              14 (350 ns)         325 ns
 DS0* high to DTACK* released                   5 (125 ns)          95 ns
 =============================================  ==================  ===================
 
 The limits include one cycle for synchronizer resolution, and are far below any VME
-bus timer. A master that gives up before DTACK* gets no late DTACK*, and an access it
-abandoned may still have taken effect.
+bus timer. The measured times are the longest in ``make -C sim/unit/ctrl run``, from
+``tb_host`` with the register file and, for the no-answer case, ``tb_vme``.
 
 Register map
 ------------

@@ -387,10 +387,13 @@ Trigger*, section IV). It is asynchronous, and ``vme_slave`` samples it in the
 oscillator domain at 40 MHz. DS0* and SYSRESET* pass two synchronizer flops, which gives
 a full 25 ns cycle for metastability to settle. Address, WRITE* and write data are
 sampled directly at the edge after DS0* has been seen low in two successive cycles,
-which comes at least three oscillator cycles after DS0* falls at the pin. The DTACK*
-times and their limits are in ``interface.rst``. The master is taken to set address,
-WRITE* and write data no later than it asserts DS0*, and to hold them until it has seen
-DTACK* (assumed, as on the full VME bus, which the reduced bus follows).
+provided the newest sample is low as well. That edge comes at least three oscillator
+cycles after DS0* falls at the pin. The DTACK* times and their limits are in
+``interface.rst``. The master is taken to set address, WRITE* and write data no later
+than it asserts DS0*, and to hold them until it has seen DTACK* (assumed, as on the
+full VME bus, which the reduced bus follows). A master that gives up instead is taken
+to hold them for 40 ns after it raises DS0* (assumed), because the access can still
+start up to one cycle after the rise.
 
 =================================================  ======  ==================================
 Term, address, WRITE* and write data               ns      Basis
@@ -406,9 +409,22 @@ Sampling edge to DTACK* low, minimum               50.0    two cycles at least, 
 Hold margin                                        50.0    the master holds until DTACK*
 =================================================  ======  ==================================
 
+=================================================  ======  ==================================
+Term, a master that gives up                       ns      Basis
+=================================================  ======  ==================================
+Lines held after DS0* rises at the pin             40.0    (assumed) no master chosen
+DS0* high at the pin to the sampling edge, max.    -25.0   one cycle, the newest DS0* sample
+                                                           must be low for a start
+Skew between DS0* and the sampled lines            -10.0   (assumed) as above
+Pin-to-flop route, DS0* slower than the line       -3.0    (assumed) general routing
+Flop hold                                          0.0     (assumed)
+Hold margin                                        2.0
+=================================================  ======  ==================================
+
 For a read the slave drives the data onto its side of the buffer two cycles before
 DTACK*, switches the buffer on one cycle before, and keeps both until DS0* has been seen
-high twice.
+high twice. A DTACK* that DS0* rises against before it has been low across an
+oscillator edge is not held, and the buffer is then switched off with DS0* (below).
 
 =================================================  ======  ==================================
 Term, read data                                    ns      Basis
@@ -417,15 +433,50 @@ Buffer switched on before DTACK* is driven low     25.0    ``ENABLE`` state of `
 Buffer enable time                                 -8.0    (assumed) a 3.3 V bus transceiver
 Skew between the enable and DTACK* outputs         -3.0    (assumed) general routing
 Data valid on the bus before DTACK* falls          14.0    the master needs 0 (assumed)
-DS0* high at the pin to buffer off, minimum        75.0    three oscillator cycles
+DS0* high at the pin to buffer off, minimum        75.0    three oscillator cycles, DTACK* held
 Read hold margin                                   75.0    the master needs 0 (assumed)
+DS0* high at the pin to buffer off, not held       1.0     (assumed) the I/O buffers alone,
+                                                           DTACK* not held
+Read hold margin, DTACK* not held                  1.0     the master needs 0 (assumed)
 DS0* low to DTACK* low, limit                      350     ``interface.rst``, no answer case
 Master's bus timer, shortest setting               4,000   (assumed) no master chosen
 Bus timer margin                                   3,650
 =================================================  ======  ==================================
 
+DS0* also reaches the DTACK* output enable and ``vme_buf_oe_n`` through logic alone,
+two LUT levels in ``vme_slave`` without a flop, so that neither can start once the
+master has raised DS0*. nextpnr reports such paths only as its ``<async>`` to
+``<async>`` delay, without the I/O buffers, so the figures below are assumed. A clock
+edge that sets DTACK* just as DS0* rises can still give a short pulse on DTACK*, which
+ends at most 10.5 ns after the rise.
+
+=================================================  ======  ==================================
+Term, DS0* rising to DTACK* and the buffer off     ns      Basis
+=================================================  ======  ==================================
+Input buffer, LVCMOS33                             1.5     (assumed)
+Two LUT levels and general routing                 5.0     (assumed) no routed design
+Output buffer to high impedance or high            4.0     (assumed) LVCMOS33, 8 mA, DTACK*
+                                                           and ``vme_buf_oe_n``
+DS0* high to DTACK* and buffer off, maximum        10.5
+Transceiver disable time                           8.0     (assumed) a 3.3 V bus transceiver
+DS0* high to the data lines released, maximum      18.5
+Master's DS0* high time between cycles, minimum    55.0    (assumed) see below
+Margin to the next DS0* fall                       36.5
+=================================================  ======  ==================================
+
+The master is taken to keep DS0* high for at least 55 ns between cycles (assumed), which
+is two oscillator cycles and 5 ns for the input path and the flop's setup and hold. The
+slave waits for two successive high samples before it looks for a new cycle, so after a
+shorter high time the next cycle gets no DTACK* and ends at the master's bus timer. The
+rule that a master which gave up gets no late DTACK* needs less, a high time of 30 ns
+(one cycle and the same 5 ns). DS0* is then sampled high at least once, and from that
+sample on the cycle gives neither DTACK* nor a read drive, whatever follows. Below 30 ns
+the rise can fall between two samples, and the slave would take the next cycle for the
+one it is still serving.
+
 The VME margins are wide because each step of the slave waits for a whole oscillator
-cycle and the master waits for DTACK*.
+cycle and the master waits for DTACK*. The hold margin of a master that gives up is the
+exception, since it rests on the master's own hold time.
 
 Summary
 -------
@@ -445,6 +496,9 @@ L1A and BCR                setup 4.05 ns, hold 9.15 ns, captured in      shown, 
                            the I/O cell on the falling edge              assumed sender
 Readout port               setup 8.15 ns, hold 9.15 ns, 0 ps launch      shown, clock
                            skew in the SDF                               spread assumed
-VME bus                    61.8 ns setup, 50 ns hold, 14 ns read data    shown
-                           valid before DTACK*, 75 ns read hold
+VME bus                    61.8 ns setup, 50 ns hold (2 ns for a master  shown, on
+                           that gives up), 14 ns read data valid before  assumed master
+                           DTACK*, 75 ns read hold (1 ns without a held
+                           DTACK*), DTACK* and buffer off 10.5 ns after
+                           DS0* rises
 =========================  ============================================  =================
