@@ -1,4 +1,5 @@
-// vme_slave against a register bus that answers late, never or with a stale tag
+// vme_slave against a register bus that answers late, never or with a stale tag, and
+// against masters that give up
 `timescale 1ns/1ps
 module tb_vme;
 
@@ -143,7 +144,7 @@ module tb_vme;
     // A master that keeps DS0* low for hold_ns from `phase` after an oscillator edge,
     // whatever the slave does, and the address and data for 30 ns more. DS0* stays high
     // for high_ns or until DTACK* is released, and then word 9 is read. That read must
-    // get its own data, or no DTACK* at all when DS0* was high for less than two cycles.
+    // get its own data, or no DTACK* at all when DS0* was high for less than 55 ns.
     localparam integer SEEN_TWICE_NS = 55;
     localparam integer TIMER_NS      = 800;
 
