@@ -385,7 +385,10 @@ The reduced bus has DS0*, WRITE*, A23 to A1, D15 to D0, DTACK* and SYSRESET* onl
 (*One Size Fits All: Multiple Uses of Common Modules in the ATLAS Level-1 Calorimeter
 Trigger*, section IV). It is asynchronous, and ``vme_slave`` samples it in the
 oscillator domain at 40 MHz. DS0* and SYSRESET* pass two synchronizer flops, which gives
-a full 25 ns cycle for metastability to settle. Address, WRITE* and write data are
+a full 25 ns cycle for metastability to settle. The logic that ends a cycle the master
+has given up takes DS0* from the first of these flops and from one flop of its own,
+which leaves them the cycle less two LUT levels (about 20 ns, assumed). It cannot wait
+for the second flop, because DS0* may fall again for the next cycle by then. Address, WRITE* and write data are
 sampled directly at the edge after DS0* has been seen low in two successive cycles,
 provided the newest sample is low as well. That edge comes at least three oscillator
 cycles after DS0* falls at the pin. The DTACK* times and their limits are in
