@@ -4,23 +4,28 @@
 // that presents it, and the tag decides whether the word is used.
 //
 // Write and read times
-// The receiver writes the frame of crossing n at the link edge that ends cycle 2 of
-// link crossing n+2, so a link with offset o writes tag T at
-//     tw = (T + o + 3) x 25 ns + d
+// The receiver tags the frame of crossing n with n - 1 - o for link offset o and writes it
+// at the link edge that ends cycle 2 of crossing n + w, where w is 1, or 2 for a frame
+// that only ends in window n + 2 (start bit 13 bits or more into window n). Tag T is
+// written at
+//     tw = (T + o + w + 2) x 25 ns + d
 // in the link PLL's time, where d (under one edge-clock period) is how far the link
 // clock lags c40_l. The word that slot X of the array presents is registered at the
 // array edge that ends slot X-1, at X x 25 ns or X x 25 ns + 5 ns in the array PLL's
 // time, which is up to 12.5 ns away from the link PLL's time in either direction. With
 // X = T + R for read offset R, and tr for the RAM's write-to-output time plus the
 // register's setup:
-//   latest write first (o = 2):      (R - 5) x 25 ns - 12.5 ns > d + tr,  so R >= 6
-//                                    leaves 12.5 ns - d - tr, about 5 ns
-//   next write to the slot (tag T + 8, o = 0) after the latest read:
+//   latest write first:              (R - o - w - 2) x 25 ns - 12.5 ns > d + tr,
+//                                    so R >= o + w + 3, which leaves 12.5 ns - d - tr,
+//                                    about 5 ns
+//   next write to the slot (tag T + 8, o = 0, w = 1) after the latest read:
 //                                    (11 - R) x 25 ns + d > 17.5 ns,      so R <= 10
-// The safe read offsets are 6 to 10 for link offsets 0 to 2, which in the 3-bit field
-// leaves 6 and 7. A link offset of 3 would need R >= 7. Between the write and the next
-// write to the same slot all 15 bits stay still for at least 4 crossings, so the
-// asynchronous read never sees a torn slot.
+// With link offsets up to 2 the safe read offsets are 6 to 10 while every link with
+// offset 2 has w = 1, and 7 to 10 otherwise, which in the 3-bit field leaves 6 and 7, or
+// 7. Between the write and the next write to the same slot all 15 bits stay still for at
+// least 4 crossings, so the asynchronous read never sees a torn slot. A change of w comes
+// only with a new start bit, at an alignment or at the end of a wrap, whose frames are
+// all written invalid, so a tag that is then written twice or skipped holds no valid word.
 module link_ring (
     // link domain
     input  wire        clk_l,

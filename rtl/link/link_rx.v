@@ -1,7 +1,7 @@
 // Receiver of one 480 Mb/s input pair, with DELAYF and IDDRX2F on the pin. It keeps
 // only the work of every frame: frame assembly at the slip position, the frame checks,
-// the retiming to link cycle 2 of the second crossing after the frame's own, the ring
-// write and the error count. Training and tracking are run by the side's link_sweep,
+// the retiming to link cycle 2 of the first crossing in which the frame is complete, the
+// ring write and the error count. Training and tracking are run by the side's link_sweep,
 // which serves one receiver at a time and drives its mode, slip position and delay line.
 // The receiver keeps its own copies of the reset, timebase and configuration, so that
 // it can be placed at its pin, and drives the ring's write port from flops.
@@ -172,22 +172,21 @@ module link_rx #(
     wire [10:0] fresh_ahead  = {~frame_ahead[0] | frame_ahead[11], frame_ahead[10:1]};
 
     // Retiming
-    // completed is the frame that ends in this crossing's window, previous and older
-    // those of the two windows before. A frame of crossing n whose start bit is at s
-    // (counted from the start of window n) ends in window n + lag, and is written when
-    // window n+2 is complete, from completed, previous or older.
+    // completed is the frame that ends in this crossing's window, previous the one of the
+    // window before. A frame of crossing n whose start bit is at s (counted from the start
+    // of window n) ends in window n + lag. It is written at the end of window n + 1 from
+    // completed (lag 1) or previous (lag 0), and a frame with lag 2 at the end of window
+    // n + 2 from completed. Every frame of crossing n has the tag n - 1 - offset, so a
+    // change of lag moves no frame to another slot, only its write time.
     reg  [11:0] held;
     reg  [10:0] previous;
-    reg  [10:0] older;
     wire [11:0] completed = (done_cycle == 2'd2) ? fresh : held;
 
     always @(posedge clk) begin
         if (lcyc_here == done_cycle)
             held <= fresh;
-        if (cross_end) begin
+        if (cross_end)
             previous <= completed[10:0];
-            older    <= previous;
-        end
     end
 
     // start_bit is s + 2, 0 to 26
@@ -208,7 +207,7 @@ module link_rx #(
     reg  [3:0] tag;
 
     always @(posedge clk)
-        tag <= xnum_here - 4'd2 - {2'b00, offset_here};
+        tag <= xnum_here - 4'd2 - {2'b00, offset_here} - {3'b000, lag == 2'd2};
 
     // Frame checks on the frame that ended in this window, taken at the crossing edge.
     // The mode acts on them in link cycle 1, the same cycle as link_sweep.
@@ -373,8 +372,7 @@ module link_rx #(
 
     wire [10:0] completed_ahead = write_late ? fresh_ahead :
                                   (done_cycle == 2'd1) ? fresh[10:0] : held[10:0];
-    wire [10:0] outgoing_ahead  = (write_lag == 2'd2) ? completed_ahead :
-                                  (write_lag == 2'd1) ? previous : older;
+    wire [10:0] outgoing_ahead  = (write_lag == 2'd0) ? previous : completed_ahead;
     wire        mode_kept       = enable_here && run_here && !(act && request) &&
                                   !(act && mode == M_TRACK && framing && bad_run == LOSS_LAST);
     wire        valid_ahead     = mode_kept && delivering && !outgoing_ahead[10] &&

@@ -501,7 +501,9 @@ module link_sweep #(
     // Crossing window
     // Places count from the window's first crossing in the crossing numbers that the data
     // carry: a frame that a receiver with link offset o writes in link crossing w carries
-    // crossing bcn(w) - o - arrival_lag. A start planned for crossing c first writes
+    // crossing bcn(w) - o - arrival_lag, and one crossing less where the receiver's start
+    // bit lies 13 bits or more into its window (start bit field 15 and up), since such a
+    // frame is only complete a crossing later. A start planned for crossing c first writes
     // invalid in c + 1, so the flags of crossing c are for that frame. Every step below
     // is one register, the flags are taken at the end of cycle 2 of c - 1, and so they
     // come from the bcn of crossing c - 2, three crossings before the frame.
@@ -568,7 +570,8 @@ module link_sweep #(
 
     wire [12:0] behind  = {1'b0, bcn_ahead} - {1'b0, delay};
     wire [11:0] ahead   = bcn_ahead + delay_back;
-    wire [12:0] shifted = {1'b0, window_place} - {11'd0, sel_offset};
+    wire        late_start = visit_now[11:7] >= 5'd15;
+    wire [12:0] shifted    = {1'b0, window_place} - {11'd0, sel_offset} - {12'd0, late_start};
 
     always @(posedge clk) begin
         bcn_ahead    <= (bcn >= ORBIT - 12'd3) ? bcn - (ORBIT - 12'd3) : bcn + 12'd3;

@@ -228,9 +228,17 @@ module tb_link_rx;
 
     // Ring write monitor
     // Every crossing gets one write in link cycle 2 with tag xnum - 2 - offset. A valid
-    // frame must be the frame of crossing xnum - 2, which is frame xnum - 2 - frame_shift.
+    // frame must be the frame of crossing xnum - 1, which is frame xnum - 1 - frame_shift.
+    // Where the start bit lies 13 bits or more into the window (start bit field 15 and up,
+    // as seen in cycle 1), the frame is complete only a crossing later, and the write
+    // carries crossing xnum - 2 with the tag one lower.
     integer frame_shift = 0;
     reg     shift_known = 1'b0;
+    reg     start_late = 1'b0;
+
+    always @(posedge clk)
+        if (lcyc == 2'd1)
+            start_late <= u_rx.start_bit >= 5'd15;
     integer writes = 0, valid_writes = 0, invalid_aligned = 0, data_checked = 0;
     integer parity_passed = 0;
     integer unflagged = 0;
@@ -303,14 +311,14 @@ module tb_link_rx;
             check(we == (lcyc == 2'd2), "one write per crossing in cycle 2");
             if (we) begin
                 writes = writes + 1;
-                expect_tag = xnum[3:0] - 4'd2 - {2'b00, offset_seen};
+                expect_tag = xnum[3:0] - 4'd2 - {2'b00, offset_seen} - {3'b000, start_late};
                 if (steady > 3)
                     check(wdata[13:10] == expect_tag && waddr == expect_tag[2:0],
                           "write tag and address");
                 if (wdata[14]) begin
                     valid_writes = valid_writes + 1;
                     check(aligned_q, "valid frame only while aligned");
-                    expect_u = xabs - 2 - frame_shift;
+                    expect_u = xabs - 1 - start_late - frame_shift;
                     if (shift_known && expect_u >= 0) begin
                         data_checked = data_checked + 1;
                         if (wdata[9:0] != sent[expect_u % 4096])

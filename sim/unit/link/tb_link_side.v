@@ -200,11 +200,25 @@ module tb_link_side;
             check(dut.bcn == bcn_at[xnum], "link bcn follows the bunch count");
         end
 
+    // A receiver whose start bit lies 13 bits or more into its window (start bit field 15
+    // and up, as its write stage sees it in cycle 1) writes each frame a crossing later,
+    // with the same tag, so the write carries crossing xnum - 2 instead of xnum - 1.
+    reg [17:0] late = 18'd0;
+
+    genvar r;
+    generate
+        for (r = 0; r < 18; r = r + 1) begin : g_late
+            always @(posedge clk)
+                if (lcyc == 2'd1)
+                    late[r] <= dut.g_rx[r].u_rx.start_bit >= 5'd15;
+        end
+    endgenerate
+
     always @(posedge clk) begin
         xabs = xcount + (((xnum - xcount) % 4096 + 4096 + 2048) % 4096 - 2048);
         for (i = 0; i < 18; i = i + 1)
             if (window_mode && ring_we[i] && !ring_wdata[15*i + 14] && known[i]) begin
-                data_bcn = (dut.bcn - i % 3 - check_lag + 2 * 3564) % 3564;
+                data_bcn = (dut.bcn - i % 3 - check_lag - late[i] + 2 * 3564) % 3564;
                 place    = (data_bcn - WINDOW_START + 3564) % 3564;
                 if (place < place_low)
                     place_low = place;
@@ -222,8 +236,8 @@ module tb_link_side;
             end
         for (i = 0; i < 18; i = i + 1)
             if (ring_we[i] && ring_wdata[15*i + 14] && known[i]) begin
-                expect_u = xabs - 2 - shift[i];
-                check(ring_wdata[15*i + 10 +: 4] == ((xnum - 2 - i % 3) & 15), "tag carries the offset");
+                expect_u = xabs - 1 - late[i] - shift[i];
+                check(ring_wdata[15*i + 10 +: 4] == ((xnum - 2 - i % 3 - late[i]) & 15), "tag carries the offset");
                 check(ring_wdata[15*i +: 10] == sent[i][expect_u % 4096], "frame data bit-exact");
                 compared = compared + 1;
             end

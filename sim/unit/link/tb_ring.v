@@ -38,8 +38,9 @@ module tb_ring;
             clk_a = next_a % 2 == 0;
         end
 
-    // Link side: the frame of crossing n, tag n - offset, is written at the edge that
-    // ends link cycle 2 of crossing n + 2.
+    // Link side: the frame of crossing n, tag n - 1 - offset, is written at the edge that
+    // ends link cycle 2 of crossing n + 1. A frame complete only a crossing later is
+    // written as one with the next higher offset.
     integer    link_cycle = 0;
     reg [2:0]  we = 3'd0;
     reg [8:0]  waddr = 9'd0;
