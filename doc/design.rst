@@ -123,24 +123,39 @@ Playback, calibration, readout and the host come in under their estimates.
 Ring offsets
 ------------
 
-The receiver writes the frame of link crossing ``n`` at the link edge that ends cycle 2
-of crossing ``n+2``, tagged ``n`` minus its crossing offset ``o`` (0 to 2). In the link
-PLL's time a frame with tag ``T`` is written at ``(T + o + 3) x 25 ns + d``, where ``d``
-is under one edge-clock period. The array registers the word that slot ``X = T + R``
-presents at ``X x 25 ns`` or ``X x 25 ns + 5 ns`` in the array PLL's time, and the two
-PLLs can be up to 12.5 ns apart either way.
+The receiver tags the frame of link crossing ``n`` with ``n - 1`` minus its crossing
+offset ``o`` (0 to 2) and writes it as soon as it is complete, at the link edge that
+ends cycle 2 of crossing ``n + w``. A 12-bit frame whose start bit lies ``s`` bits into
+window ``n`` ends in window ``n + 1`` for ``s`` up to 12, so ``w`` is 1, and only in
+window ``n + 2`` for ``s`` from 13 on, so ``w`` is 2. The boundary gives ``s`` from 0 to
+11 bits past itself, and tracking can move it two bits either way, so both cases occur.
+The tag does not depend on ``w``, so a change of ``w`` moves no frame to another slot.
+In the link PLL's time a frame with tag ``T`` is written at ``(T + o + w + 2) x 25 ns +
+d``, where ``d`` is under one edge-clock period. The array registers the word that slot
+``X = T + R`` presents at ``X x 25 ns`` or ``X x 25 ns + 5 ns`` in the array PLL's time,
+and the two PLLs can be up to 12.5 ns apart either way.
 
-- The latest write (``o = 2``) must come first: ``(R - 5) x 25 ns - 12.5 ns > d`` plus the
-  RAM's write-to-output time and setup, so ``R >= 6``, which leaves about 5 ns.
-- The next write into the slot (tag ``T + 8``, ``o = 0``) must come after the latest
-  read: ``(11 - R) x 25 ns + d > 17.5 ns``, so ``R <= 10``.
+- The latest write must come first: ``(R - o - w - 2) x 25 ns - 12.5 ns > d`` plus the
+  RAM's write-to-output time and setup, so ``R >= o + w + 3``, which leaves about 5 ns.
+- The next write into the slot (tag ``T + 8``, ``o = 0``, ``w = 1``) must come after the
+  latest read: ``(11 - R) x 25 ns + d > 17.5 ns``, so ``R <= 10``.
 
-In general the read offset must be at least 4 plus the largest link offset in use, and
-at most 10. The timing-in step therefore sets it to 4 plus the largest offset that it
-gives a link, and the register resets to 6, which is safe for every offset. The ring test
-in ``sim/unit/link`` sweeps the phase between the PLLs from -12.4 to +12.4 ns and sees
-no miss at 6 and 7, and misses at 32 of 63 phases at 5. The output ring is read three
-crossings after its write, which leaves 26.7 ns at the extreme phases.
+The read offset must therefore be at least 3 plus the largest ``o + w`` of the links in
+use, and at most 10. The timing-in step sets it to exactly that, which is 4 plus the
+largest offset, or 5 plus it when a link with the largest offset has ``w = 2``. The
+register resets to 6, which is safe for every link while the offsets are 0, and 7 is
+safe for offsets up to 2 whatever ``w``. The ring test in ``sim/unit/link`` sweeps the
+phase between the PLLs from -12.4 to +12.4 ns with writes at ``o + w`` of 1 to 3, and
+sees no miss at 6 and 7, and misses at 32 of 63 phases at 5. The output ring is read
+three crossings after its write, which leaves 26.7 ns at the extreme phases.
+
+A change of ``w`` comes only with a new start bit, at an alignment or at the end of a
+wrap, and every frame of these is written invalid, so a tag that is written twice or
+skipped at the change holds no valid word. A wrap that takes a link of the largest
+offset from ``w = 1`` to ``w = 2`` (its start bit drifting from 12 to 13 bits into the
+window) leaves its later words too late for a read offset of 4 plus that offset. The
+ring then drops them and counts them in TAG_ERR, and the latency does not change. The
+link needs a new timing-in, which raises the read offset by one.
 
 Arrival crossing
 ----------------
@@ -150,15 +165,15 @@ later, depending on the upstream boards and the cables (11 m of cable alone is a
 two crossings). The crossing offsets only take out the differences between links, so
 the lag of the earliest links is left, and the host measures it at timing-in and
 writes it to ARRIVAL_LAG (``interface.rst``). The register counts from the bunch
-crossing ``b`` that a frame carries to the crossing ``w`` in which the receiver of a
-link with offset 0 writes it into the ring, the last crossing that the frame spends
-on its own link.
+crossing ``b`` that a frame carries to the crossing ``c = n + 1`` after the frame's own
+crossing ``n`` (the window of its boundary) on a link with offset 0. That is the
+crossing in which the receiver writes the frame into the ring, except for a frame that
+is only complete a crossing later (``w = 2`` above).
 
-The receiver writes the frame of its crossing ``n`` (the window of its boundary) at
-the end of crossing ``n + 2``, tagged ``n`` minus its offset, so an offset-0 link
-writes tag ``w - 2``. Slot ``X`` presents the frames tagged ``X - R``, which carry
-crossing ``X - R + 2 - ARRIVAL_LAG``. The board therefore gives the data of slot
-``X`` the bunch crossing ``X - L``, with
+The receiver tags the frame of crossing ``n`` with ``n - 1`` minus its offset, so an
+offset-0 link gives it the tag ``c - 2``. Slot ``X`` presents the frames tagged ``X -
+R``, which carry crossing ``X - R + 2 - ARRIVAL_LAG``. The board therefore gives the
+data of slot ``X`` the bunch crossing ``X - L``, with
 
 ``L = R + ARRIVAL_LAG - 2``
 
@@ -167,7 +182,7 @@ boundary on the bunch-clock edge as the link sees it, ``n`` is the crossing in w
 the start bit reaches the pin, and with the boundary six bits from the arrival bit
 it can be one crossing either side of that. Timing-in measures the board's own count,
 so the boundary does not matter as long as it is not moved afterwards. A frame that
-reaches its pin in the crossing that it carries has an ARRIVAL_LAG of 1 to 3, and the
+reaches its pin in the crossing that it carries has an ARRIVAL_LAG of 0 to 2, and the
 6-bit field covers lags up to 63 crossings. ``L`` is then 2 to 68 for read offsets 4
 to 7.
 
@@ -185,7 +200,8 @@ to 7.
 - SPY_BCN is ``(bcn - L) mod 3564`` of the slot that fills spy entry 0.
 
 For example, with a read offset of 5 and an ARRIVAL_LAG of 4, ``L`` is 7. Slot 1,000
-presents the frames tagged 995, written in crossing 997, which carry crossing 993.
+presents the frames tagged 995, of crossing 996 and written in crossing 997 (or 998 with
+``w = 2``), which carry crossing 993.
 The output frame made from them carries the ``bcn`` bits of crossing 993, and an
 accept of crossing 993 reads the words that slot 1,000 presented.
 
@@ -204,23 +220,49 @@ three cycles.
 ================================================================  =========  ============
 Step                                                              Crossings  Array cycles
 ================================================================  =========  ============
-Pins to aligned word read from the ring, latest link              4          10
+Pins to aligned word read from the ring, latest link              3 or 4     7.5 or 10
 Link crossing offset allowance (offsets 0 to 2)                   2          5
 Demultiplexer                                                     1          2 or 3
 Tower builder, 2x2 sums, local maximum, top-two sort, window cut  2          5
 Network lane                                                      6          15
 Calibration, energy code, framing                                 2          5
 Output ring, serializer, pins                                     3          7.5
-Total                                                             20         50
+Total                                                             19 or 20   47.5 or 50
 ================================================================  =========  ============
 
-The timing-in step sets the read offset to 4 plus the largest link offset, so the
-allowance is only spent when a link needs it. The top-level testbench measures, from
-the earliest link, 19 crossings with every link in one crossing (read offset 4) and
-with links spread over one crossing (read offset 5), and 20 crossings with cable skews
-that need a link offset of 2 (read offset 6), identical in every pass of a run. A
-read offset above this rule adds its excess to the latency, so the register's reset
-value of 6, safe for every offset, costs up to two crossings until timing-in has run.
+The first step depends on the arrival phase of the latest link. A frame whose start bit
+reaches its pin in crossing ``P`` is complete by the end of window ``P + 1`` and takes
+3 crossings, unless the link's window ``P + 1`` has already begun when the start bit
+arrives and the start bit falls on its bit 1 or later. The frame then ends in window
+``P + 2`` and the step takes 4 crossings. How far a link's windows lead the bunch-clock
+edge at its pin depends on the link PLL's phase and the delay tap. In the top-level
+testbench they lead by about 1.7 bit times, so this band is the part of the crossing
+from about 3.5 to 1.5 ns before the next bunch-clock edge, which is arrival bit 1.
+
+With ``d`` the number of crossings from the pin crossing of the earliest link to that
+of the latest link, the latency from the earliest link is therefore ``18 + d``
+crossings, or ``19 + d`` where the latest links arrive in the band. The timing-in step
+sets the read offset to the least safe value (``Ring offsets`` above), so the allowance
+is only spent when a link needs it. With every link at one arrival phase the largest
+offset equals ``d``, and the board gives 18, 19 and 20 crossings for largest offsets of
+0, 1 and 2. The read offset is then 4, 5 and 6 at arrival bits 6 to 11 and 0, and 5, 6
+and 7 at arrival bits 2 to 5, whose frames belong to the crossing before their pin
+crossing. In the band (arrival bit 1) the read offset is one higher as well, and the
+latency is 19, 20 and 21, so a skew that needs an offset of 2 there exceeds the
+specification's limit of 20 by one crossing. A read offset above the rule adds its
+excess to the latency, so the register's reset value of 6 costs up to two crossings
+until timing-in has run.
+
+The top-level testbench's short set on the RTL of commit c171654 measured, from the
+earliest link, 18 crossings in ``r1`` (every link at one of five phases, boundaries on
+the bunch-clock edge, read offset 4), 19 with the links at random phases over one
+crossing (``sequence`` and the other scenarios on that cabling, read offset 6), and 20
+with the cable skews of ``r3`` and ``wrap`` (read offset 7), identical in every pass of
+a run. The band was not among the phases that the set ran.
+
+The latency depends only on the arrival phases and the cabling, and is the same after
+every reset, relock and retraining that keeps them, because the tag of a frame follows
+from its boundary alone.
 
 Overlap
 -------

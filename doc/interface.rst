@@ -306,7 +306,7 @@ Array (``a`` at 0x300)
 ============  ===========  ======  =====  ==================================================
 Word          Name         Access  Reset  Bits
 ============  ===========  ======  =====  ==================================================
-0x300         RING_OFFSET  RW      6      2:0 ring read offset (6 or 7 are safe)
+0x300         RING_OFFSET  RW      6      2:0 ring read offset (timing-in, below)
 0x301         SEED_THR     RW      0      14:0 seed threshold
 0x302         BANK         RW      0      0 active bank; writing the other bank swaps
 0x303         LOAD         RW      0      write 4 target bank, 7:5 source (0 staging, 4 to
@@ -319,9 +319,9 @@ Word          Name         Access  Reset  Bits
 0x305         SPY_MODE     RW      0      1:0 spy: 0 off, 1 once, 2 or 3 looping
 0x306         START_X      RW      0      11:0 playback and spy start crossing
 0x307         ARRIVAL_LAG  RW      1      5:0 crossings from the bunch crossing that a
-                                          frame carries to the crossing in which its
-                                          receiver writes it into the ring, for a link
-                                          with crossing offset 0 (timing-in, below)
+                                          frame carries to the crossing after the one
+                                          that its receiver gives it, for a link with
+                                          crossing offset 0 (timing-in, below)
 0x310         TAG_ERR      R       0      ring tag errors
 0x311         PARITY_ERR   R       0      parity errors
 0x312         ARRAY_STAT   R       0      0 swap done, 1 active bank in use, 5:2 load done
@@ -611,8 +611,11 @@ The steps are:
    an older count than the newest link gets the difference, taken modulo 128 as -64 to
    63, as its offset, so that every link tags each crossing alike. An offset above 2 is
    outside the skew that the rings hold (``design.rst``).
-3. Read offset. RING_OFFSET is set to 4 plus the largest offset, and a second
-   recording must show one code on all 36 links in every entry.
+3. Read offset. RING_OFFSET is set to 4 plus the largest offset, or to 5 plus it when
+   a link with the largest offset has its arrival bit from 1 up to below its boundary,
+   and a second recording must show one code on all 36 links in every entry. Such a
+   link's frame starts in the window after its crossing's and is complete only a
+   crossing later (``design.rst``, Ring offsets).
 4. Arrival lag. The host picks an entry ``e`` whose number ``n = (SPY_BCN + e) mod
    3564`` lies between 128 and 3,435, so that no orbit wrap falls between ``n`` and
    the crossing that the links carry. With ``c`` the entry's code,

@@ -393,7 +393,7 @@ static void usage() {
         "                      as the link sees it; by default six bits from its arrival bit\n"
         "                      (edge in scenario r1)\n"
         "  --settle-us X       extra wait after the links report aligned again (default 0)\n"
-        "  --ring-offset N     RING_OFFSET to use; by default 4 plus the largest link offset\n"
+        "  --ring-offset N     RING_OFFSET to use; by default the timing-in rule of doc/interface.rst\n"
         "  --lock-time-us N    LOCK_TIME written at power-up, 0 to keep the reset value (default 10)\n"
         "  --return-time-us N  RETURN_TIME written at power-up, 0 to keep it (default 20)\n"
         "  --loss-us X         first clock loss (default 1500, the second is a third of it)\n"
@@ -1033,11 +1033,11 @@ bool Run::spy_capture(int start_x, std::array<int, LINKS>& entry, double limit_u
 // link carries a crossing count (codes 1 to 255), the ring is read as late as it can be, and
 // the spy memory takes one crossing of all links: a link that shows an older count than the
 // others gets the larger offset, so that all links tag each crossing alike. Last, the ring
-// read offset is brought down to the smallest at which every link still arrives in time.
+// read offset is set to the smallest that is safe for every link's offset and arrival bit.
 // With find_lag the frames carry known bunch crossings: a frame sent in system crossing s
 // carries crossing s + LAG_ONE_SHIFT, the tag shift that the board's reset ARRIVAL_LAG gives
 // on the cabling of the other scenarios, whatever the cable delay.
-static const int LAG_ONE_SHIFT = 1;
+static const int LAG_ONE_SHIFT = 0;
 
 // Entry 200 of a recording, or entry 456 when the board numbers entry 200 within 128 crossings
 // of the orbit wrap
@@ -1223,22 +1223,25 @@ bool Run::timing_in() {
         ahead[n] = (int)floor_mod(count[n] - count[0] + modulus / 2, modulus) - modulus / 2;
         most = std::max(most, ahead[n]);
     }
+    // Ring read offset: the given one, or the smallest that doc/design.rst derives safe over
+    // the whole PLL phase range, 4 plus the link's offset, or 5 plus it for a link whose
+    // arrival bit lies from 1 up to below its boundary (its frame is complete a crossing
+    // later), the largest over the links; every link's count must then come through in the
+    // same slot
     std::string offsets;
-    int largest = 0;
+    int needed = 0;
     for (int n = 0; n < LINKS && ok; n++) {
         int offset = most - ahead[n];
         verdict.check(offset >= 0 && offset <= 3, where() + ": link " + std::to_string(n) + " needs offset " +
                                                       std::to_string(offset) + ", within 0 to 3");
         offsets += " " + std::to_string(offset);
-        largest = std::max(largest, offset);
+        bool late = arrival[n] >= 1 && arrival[n] < boundary[n];
+        needed = std::max(needed, offset + (late ? 5 : 4));
         ok = write(reg::LINK(n), (uint16_t)(1 | boundary[n] << 1 | (offset & 3) << 5));
     }
     progress("offsets" + offsets);
 
-    // Ring read offset: the given one, or 4 plus the largest link offset, the smallest
-    // that doc/design.rst derives safe over the whole PLL phase range; every link's
-    // count must then come through in the same slot
-    int chosen = options.ring_offset >= 0 ? options.ring_offset : 4 + largest;
+    int chosen = options.ring_offset >= 0 ? options.ring_offset : needed;
     ok = ok && write(reg::RING_OFFSET, (uint16_t)chosen) && board.run_crossings(60) &&
          spy_capture((int)floor_mod(board.crossing() + xnum_offset + 200, 4096), entry, 200);
     for (int n = 0; n < LINKS && ok; n++)

@@ -171,7 +171,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Network at low pile-up | the network retrained on subtracted towers gives 0.950 efficiency at 90% jet rejection and a 6.2% core width at a pile-up mean of 2, against release 1.1's 0.967 and 5.6%, and 0.949 against 0.964 for the same network without the subtraction: a pedestal of one count clears towers of one count and some of the soft shape with them. The model's pedestals are only 0 or 1, so most of the 4-bit field is unused (`runs/pileup-model.md`) |
 | Pile-up outcomes not simulated | the crossing that a pedestal write to the active bank reaches, now that the read spans a slot, is worked out from the RTL in `doc/interface.rst`, not simulated. The testbench cannot time swap done's wait of ten crossing boundaries from host reads, only its order. After an edge write the bins follow within 64 array cycles, and crossings in between are not judged (the unit test skips 27 crossings after each change) |
 | CI time | `.ci/run` on a fresh clone of b53ef6e with an empty HOME passed (17 passed, 0 failed, the listed miss `unit-link-drift` failing as listed) in 29.6 minutes (1,777 s), beside the release run's routes and five other jobs; the planted faults (1,777 s, one testbench build per fault) and synthesis (1,172 s) are the longest steps. The aim is 20 minutes |
-| Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so the worst case, a link needing an offset of 2, measures exactly the limit of 20. The pile-up subtraction added no crossing. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings, and ARRIVAL_LAG's reset value of 1 numbers the data one crossing late on the testbench's cabling |
+| Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so a skew that needs a link offset of 2 gives exactly the limit of 20. Where the latest links' start bits reach their pins in the band of arrival phases whose frames end one bit into the window after next (arrival bit 1 with the boundary six bits away, about 3.5 to 1.5 ns before the bunch-clock edge in the testbench), the read offset must be one higher and that case gives 21, one over the limit (`doc/design.rst`, Latency). The band comes from the fixed write edge of the link domain and the read margin of the rings, and no change of the receiver removes it. The pile-up subtraction added no crossing. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency and the ODDRX1F's are taken from the simulation models. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. The gearbox resets come straight from the sequencer, unretimed, and no timing report covers that path |
 | Unit sizes | the release synthesis (b53ef6e) takes 58,987 LUT sites against the 47,800 estimated; the receivers with training and demultiplexing take 15,467 against 9,000, the tower builder and seed finder 11,264 against 4,000 and the lanes 25,478 against 22,000, while playback, calibration, readout and the host come in under their estimates (`doc/design.rst`, Resources by unit) |
 | Training time | all 18 links of a side align 81.8 us after configuration, since one controller per side serves them in turn |

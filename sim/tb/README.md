@@ -92,9 +92,11 @@ invocations.
    to the arrival bit, the crossing a frame falls into steps by one somewhere in a phase sweep. With RING_OFFSET at 7, every link carries a crossing count (codes 1 to 255) and
    the spy memory takes one crossing of all 36 links, read at entry 200, or at entry 456 when
    the board numbers entry 200 within 128 crossings of the orbit wrap. A link that shows an older count gets
-   a larger offset, so that all links tag each crossing alike. RING_OFFSET is then brought
-   down to the smallest value at which the spy still sees every link (`--ring-offset` fixes
-   it instead), and the value must be the same in every run of an invocation.
+   a larger offset, so that all links tag each crossing alike. RING_OFFSET is then set by
+   the rule of `doc/interface.rst` (4 plus the largest offset, or 5 plus it where a link of
+   that offset has its arrival bit from 1 up to below its boundary), a second recording
+   must show every link in the same slot (`--ring-offset` fixes the value instead), and the
+   value must be the same in every run of an invocation.
 5. A latency marker (the eight towers of the seed window at position 0, at full scale, so
    that no seed threshold hides it) gives the latency, and the crossing number in its
    output frame fixes how the board's crossings relate to the bunch clock.
@@ -172,9 +174,9 @@ bin.
 
 In the other scenarios a link's start bits reach its pin 3 to 28 ns after the bunch-clock
 edge, and the board's reset ARRIVAL_LAG of 1 then makes the frame sent in system crossing
-`s` carry bunch crossing `s + 1` (the tag shift that the marker finds in every scenario).
+`s` carry bunch crossing `s` (the tag shift of 0 that the marker finds in every scenario).
 `lag` keeps that relation and moves every cable by `L - 1` crossings for a lag `L`, so that
-the lag as `doc/interface.rst` counts it, to the crossing of the ring write, is `L`.
+the lag as `doc/interface.rst` counts it, to the crossing after the frame's own, is `L`.
 Timing-in follows the procedure there: the crossing count is `1 + (b mod 128)` for bunch
 crossing `b`, and after the read offset the host compares the count of the first spy entry
 from 200 on that lies away from the orbit wrap with the board's number for it (SPY_BCN
