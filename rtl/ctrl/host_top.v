@@ -220,6 +220,7 @@ module host_top #(
         .probe_l      (phase_probe_l),
         .probe_a      (phase_probe_a),
         .phase_take   (phase_take),
+        .loss_time    (loss_time),
         .lock_time    (lock_time),
         .phase_want   (phase_want),
         .phase_limit  (phase_limit),

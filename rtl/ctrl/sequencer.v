@@ -36,6 +36,7 @@ module sequencer #(
     input  wire        phase_take,
 
     // settings
+    input  wire [7:0]  loss_time,
     input  wire [15:0] lock_time,
     input  wire [1:0]  phase_want,
     input  wire [7:0]  phase_limit,
@@ -183,6 +184,24 @@ module sequencer #(
         else if (tick && !lock_stable)
             lock_run <= lock_run + 17'd1;
 
+    // Unlock filter
+    // The PLL drops LOCK within two periods of a stopped reference, long before the
+    // clock monitor gives up on the clock. On the bunch clock a LOCK low therefore counts
+    // only once it has outlasted loss_time by four cycles, by when a stopped clock has
+    // been seen as lost and is handled as a loss.
+    reg  [8:0] unlock_run;
+    wire       unlock_long = unlock_run > {1'b0, loss_time} + 9'd3;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            unlock_run <= 9'd0;
+        else if (locked)
+            unlock_run <= 9'd0;
+        else if (unlock_run != 9'h1FF)
+            unlock_run <= unlock_run + 9'd1;
+
+    wire unlock_seen = !locked && (ref_osc || unlock_long);
+
     // Step timers
     reg [7:0]  cyc;
     reg [15:0] us;
@@ -197,6 +216,7 @@ module sequencer #(
                       state == S_PARK || state == S_START || state == S_START_END ||
                       state == S_CONFIG || state == S_PRESET;
     wire watched    = state >= S_LOCK && state != S_HOLD;
+    wire loss_watch = state != S_POR && state != S_HOLD;
 
     // Next state
     reg [3:0] state_next;
@@ -205,6 +225,7 @@ module sequencer #(
     reg       unlocked;
     reg       timeout;
     reg       phase_fail;
+    reg       redown;
 
     always @* begin
         state_next = state;
@@ -213,6 +234,7 @@ module sequencer #(
         unlocked   = 1'b0;
         timeout    = 1'b0;
         phase_fail = 1'b0;
+        redown     = 1'b0;
 
         case (state)
             S_POR:       if (cyc == 8'd15) state_next = S_DOWN;
@@ -246,11 +268,13 @@ module sequencer #(
         endcase
 
         // Faults, most serious first
-        if (watched && !ref_osc && !clock_ok) begin
+        // A loss in state 1 starts it again, now with the oscillator.
+        if (loss_watch && !ref_osc && !clock_ok) begin
             loss       = 1'b1;
+            redown     = state == S_DOWN;
             state_next = S_DOWN;
             ref_next   = 1'b1;
-        end else if ((watched && state != S_LOCK || state == S_HOLD) && !locked) begin
+        end else if ((watched && state != S_LOCK || state == S_HOLD) && unlock_seen) begin
             unlocked   = 1'b1;
             state_next = S_DOWN;
         end else if (waiting && us >= TIMEOUT_US) begin
@@ -261,7 +285,7 @@ module sequencer #(
         end
     end
 
-    wire entering = state_next != state;
+    wire entering = state_next != state || redown;
 
     // State, timers and flags
     always @(posedge clk or posedge rst)

@@ -47,7 +47,8 @@ module tb_host;
     wire eclk_stop_l, eclk_stop_r, cdiv_rst_l, cdiv_rst_r;
     reg  lock_raw = 0;
     reg  never_fall = 0;
-    wire pll_lock = never_fall || lock_raw;
+    reg  lock_drop = 0;
+    wire pll_lock = (never_fall || lock_raw) && !lock_drop;
     reg  div_phase_l = 0;
     // Phase probes in Gray code: link position 3, array position 2
     reg  [2:0] probe_l = 3'b010;
@@ -1078,11 +1079,56 @@ module tb_host;
         never_fall = 0;
 
         // Clock loss with the lock following the reference
+        // LOCK falls within a reference period, but the loss decides: state 1 on the
+        // oscillator with the bunch domain reset, counted in LOSSES and not in UNLOCKS.
+        wr(18'h013, 16'h0000);
+        wr(18'h006, 16'h00FF);
         bunch_on = 0;
+        t_loss = $realtime;
+        wait_state(S_DOWN, 10);
+        $display("clock loss with the lock following seen after %0.0f ns", $realtime - t_loss);
+        repeat (3) @(posedge clk_osc);
+        check(dut.u_seq.ref_osc && rst_b, "lost clock with LOCK low taken as a lock loss");
+        check(dut.u_regs.unlocks == 0 && dut.u_regs.losses == 2, "lost clock counted in UNLOCKS");
+        check(dut.u_regs.sticky == 8'h40, "lost clock not in STICKY 6 alone");
         wait_state(S_HOLD, 500);
         bunch_on = 1;
         wait_state(S_RUN, 1000);
         rd_expect(18'h011, 16'd2);
+        rd_expect(18'h013, 16'd0);
+
+        // A loss in state 1 on the bunch clock starts state 1 again on the oscillator
+        wr(18'h007, 16'h0001);
+        wait_state(S_DOWN, 10);
+        repeat (20) @(posedge clk_osc);
+        check(!dut.u_seq.ref_osc, "RESET write kept the reference");
+        bunch_on = 0;
+        t_loss = $realtime;
+        for (i = 0; i < 40 && !dut.u_seq.ref_osc; i = i + 1) @(posedge clk_osc);
+        $display("clock loss in state 1 seen after %0.0f ns", $realtime - t_loss);
+        check(dut.u_seq.ref_osc && dut.u_seq.state == S_DOWN, "clock loss in state 1 not seen");
+        repeat (3) @(posedge clk_osc);
+        check(rst_b && dut.u_regs.losses == 3, "clock loss in state 1: bunch domain reset and LOSSES");
+        wait_state(S_HOLD, 500);
+        bunch_on = 1;
+        wait_state(S_RUN, 1000);
+
+        // LOCK low with the clock present counts only after LOSS_TIME + 4 cycles
+        // (20 + 4, and the two-flop synchronizer)
+        repeat (20) @(posedge clk_osc);
+        lock_drop = 1;
+        repeat (24) @(posedge clk_osc);
+        lock_drop = 0;
+        repeat (10) @(posedge clk_osc);
+        check(dut.u_seq.state == S_RUN && dut.u_regs.unlocks == 0, "LOCK low for LOSS_TIME cycles acted on");
+        lock_drop = 1;
+        for (i = 0; i < 100 && dut.u_seq.state == S_RUN; i = i + 1) @(posedge clk_osc);
+        lock_drop = 0;
+        $display("LOCK low acted on after %0d cycles", i);
+        check(i >= 26 && i <= 30 && !dut.u_seq.ref_osc, "LOCK low not acted on after LOSS_TIME + 4 cycles");
+        repeat (3) @(posedge clk_osc);
+        check(dut.u_regs.unlocks == 1 && dut.u_regs.losses == 3, "lock loss counted in UNLOCKS");
+        wait_state(S_RUN, 1000);
 
         // Phase check
         // The figure is kept at the first lock on the bunch clock. A lock that comes back
