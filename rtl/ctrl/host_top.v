@@ -55,6 +55,8 @@ module host_top #(
     input  wire         clk_lr,
     output wire         rst_lr,
     output wire         rst_tx,
+    output wire         tx_quiet,
+    input  wire         tx_silent,
     input  wire         load_lr,
     input  wire         div_phase_r,
     output wire [160:0] cfg_lr,
@@ -187,7 +189,7 @@ module host_top #(
     wire [3:0]  down;
     wire [6:0]  seen;
     wire        load_done, ref_osc, preset_done;
-    wire        rst_req_ll, rst_req_lr, rst_req_tx, rst_req_a, rst_req_b;
+    wire        rst_req_ll, rst_req_lr, rst_req_tx, rst_req_a, rst_req_b, tx_quiet_req;
     wire        traffic_en, retrain, preset_load;
     wire        ev_loss, ev_relock, ev_unlock, ev_retry, ev_timeout;
     wire        ev_phase_retry, phase_take;
@@ -220,6 +222,7 @@ module host_top #(
         .probe_l      (phase_probe_l),
         .probe_a      (phase_probe_a),
         .phase_take   (phase_take),
+        .tx_silent    (tx_silent),
         .loss_time    (loss_time),
         .lock_time    (lock_time),
         .phase_want   (phase_want),
@@ -235,6 +238,7 @@ module host_top #(
         .rst_req_ll   (rst_req_ll),
         .rst_req_lr   (rst_req_lr),
         .rst_req_tx   (rst_req_tx),
+        .tx_quiet     (tx_quiet_req),
         .rst_req_a    (rst_req_a),
         .rst_req_b    (rst_req_b),
         .start_req    (b_start_req),
@@ -262,6 +266,7 @@ module host_top #(
     reset_sync u_rst_ll (.clk(clk_ll), .arst(rst_req_ll), .rst(rst_ll));
     reset_sync u_rst_lr (.clk(clk_lr), .arst(rst_req_lr), .rst(rst_lr));
     reset_sync u_rst_tx (.clk(clk_lr), .arst(rst_req_tx), .rst(rst_tx));
+    sync_bit   u_quiet  (.clk(clk_lr), .d(tx_quiet_req), .q(tx_quiet));
     reset_sync u_rst_a  (.clk(clk_a),  .arst(rst_req_a),  .rst(rst_a));
     reset_sync u_rst_b  (.clk(clk_b),  .arst(rst_req_b),  .rst(rst_b));
 

@@ -10,7 +10,8 @@ module sequencer #(
     parameter TIMEOUT_US   = 50000,  // longest wait in any step
     parameter SETTLE       = 64,     // cycles for a new divider phase to be measured
     parameter CHECK_WAIT   = 64,     // cycles from the start to the phase check
-    parameter STEP         = 8       // cycles between domain releases
+    parameter STEP         = 8,      // cycles between domain releases
+    parameter QUIET_WAIT   = 40      // cycles for the serializers to go static
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -34,6 +35,7 @@ module sequencer #(
     input  wire [2:0]  probe_l,
     input  wire [2:0]  probe_a,
     input  wire        phase_take,
+    input  wire        tx_silent,
 
     // settings
     input  wire [7:0]  loss_time,
@@ -55,6 +57,7 @@ module sequencer #(
     output reg         rst_req_ll,
     output reg         rst_req_lr,
     output reg         rst_req_tx,
+    output reg         tx_quiet,
     output reg         rst_req_a,
     output reg         rst_req_b,
     output reg         start_req,
@@ -105,6 +108,7 @@ module sequencer #(
     wire lock_l, lock_a, phase_l, phase_r;
     wire run_b, start_t, start_done, restart;
     wire ready_ll, ready_lr, ready_a, ready_b;
+    wire silent;
 
     sync_bit u_lock_l  (.clk(clk), .d(pll_lock_l),   .q(lock_l));
     sync_bit u_lock_a  (.clk(clk), .d(pll_lock_a),   .q(lock_a));
@@ -118,6 +122,7 @@ module sequencer #(
     sync_bit u_rdy_lr  (.clk(clk), .d(cfg_valid_lr), .q(ready_lr));
     sync_bit u_rdy_a   (.clk(clk), .d(cfg_valid_a),  .q(ready_a));
     sync_bit u_rdy_b   (.clk(clk), .d(cfg_valid_b),  .q(ready_b));
+    sync_bit u_silent  (.clk(clk), .d(tx_silent),    .q(silent));
 
     wire locked = lock_l && lock_a;
 
@@ -209,6 +214,7 @@ module sequencer #(
     reg [1:0]  redo;
     reg        restart_only;
     reg        b_cmd;
+    reg        quieting;
 
     wire phase_ok_l = phase_l == phase_want[0];
     wire phase_ok_r = phase_r == phase_want[1];
@@ -238,7 +244,7 @@ module sequencer #(
 
         case (state)
             S_POR:       if (cyc == 8'd15) state_next = S_DOWN;
-            S_DOWN:      if (us >= PLL_RESET_US / 2) state_next = S_SWITCH;
+            S_DOWN:      if (!quieting && us >= PLL_RESET_US / 2) state_next = S_SWITCH;
             S_SWITCH:    if (us >= PLL_RESET_US / 2) state_next = S_LOCK;
             S_LOCK:      if (lock_stable) state_next = S_PHASE;
             S_PHASE:     if (step == 3'd4 && phase_ok_l && phase_ok_r) state_next = S_TX;
@@ -285,7 +291,8 @@ module sequencer #(
         end
     end
 
-    wire entering = state_next != state || redown;
+    wire entering  = state_next != state || redown;
+    wire quiet_end = state == S_DOWN && quieting && (silent || cyc == QUIET_WAIT - 1);
 
     // State, timers and flags
     always @(posedge clk or posedge rst)
@@ -298,6 +305,7 @@ module sequencer #(
             redo         <= 2'b11;
             restart_only <= 1'b0;
             b_cmd        <= 1'b0;
+            quieting     <= 1'b0;
             preset_done  <= 1'b0;
             ev_loss      <= 1'b0;
             ev_relock    <= 1'b0;
@@ -349,7 +357,17 @@ module sequencer #(
                 figure_a    <= position_a;
             end
 
-            if (entering) begin
+            // Serializers quiet before the clocks stop
+            // Every entry to state 1 with the serializers running first has them end the
+            // frame under way and go static. The PLLs, gearing and serializers are reset
+            // once they answer, or after QUIET_WAIT cycles if the link clock is dead, and
+            // state 1 is timed from then.
+            if (state_next == S_DOWN && entering)
+                quieting <= !rst_req_tx;
+            else if (quiet_end)
+                quieting <= 1'b0;
+
+            if (entering || quiet_end) begin
                 cyc <= 8'd0;
                 us  <= 16'd0;
             end else begin
@@ -417,6 +435,7 @@ module sequencer #(
             rst_req_ll  <= 1'b1;
             rst_req_lr  <= 1'b1;
             rst_req_tx  <= 1'b1;
+            tx_quiet    <= 1'b1;
             rst_req_a   <= 1'b1;
             rst_req_b   <= 1'b1;
             start_req   <= 1'b0;
@@ -425,20 +444,23 @@ module sequencer #(
             retrain     <= 1'b0;
             preset_load <= 1'b0;
         end else begin
-            pll_rst <= pll_down;
             if (state == S_SWITCH)
                 dcsc_sel <= ref_osc;
 
             // Gearing start, also the divider resync
             // cdiv_rst also resets the side's IDDRX2F and ODDRX2F cells. It falls one
             // step before STOP does, so every one of them leaves reset with the edge clock
-            // stopped and counts its word phase from the same first edge.
-            eclk_stop_l <= clk_down || in_phase && redo[0] && step <= 3'd2;
-            eclk_stop_r <= clk_down || in_phase && redo[1] && step <= 3'd2;
-            cdiv_rst_l  <= clk_down || in_phase && redo[0] && step <= 3'd1;
-            cdiv_rst_r  <= clk_down || in_phase && redo[1] && step <= 3'd1;
-
-            rst_req_tx <= clk_down || in_phase;
+            // stopped and counts its word phase from the same first edge. Everything that
+            // would cut a frame on the output pins waits while the serializers go quiet.
+            if (!quieting) begin
+                pll_rst     <= pll_down;
+                eclk_stop_l <= clk_down || in_phase && redo[0] && step <= 3'd2;
+                eclk_stop_r <= clk_down || in_phase && redo[1] && step <= 3'd2;
+                cdiv_rst_l  <= clk_down || in_phase && redo[0] && step <= 3'd1;
+                cdiv_rst_r  <= clk_down || in_phase && redo[1] && step <= 3'd1;
+                rst_req_tx  <= clk_down || in_phase;
+            end
+            tx_quiet <= clk_down || in_phase;
 
             // fast domains: ll, lr, then a
             rst_req_ll <= pre_rel || state == S_HOLD;

@@ -82,6 +82,8 @@ module tau_top (
     // Host bus, registers and sequencer
 
     wire         rst_osc, rst_ll, rst_lr, rst_tx, rst_a, rst_b;
+    wire         tx_quiet;
+    wire [3:0]   tx_silent;
     wire [160:0] cfg_ll, cfg_lr;
     wire [962:0] cfg_a;
     wire [14:0]  cfg_b;
@@ -151,6 +153,8 @@ module tau_top (
         .clk_lr         (clk_lr),
         .rst_lr         (rst_lr),
         .rst_tx         (rst_tx),
+        .tx_quiet       (tx_quiet),
+        .tx_silent      (&tx_silent),
         .load_lr        (lcyc_lr == 2'd2),
         .div_phase_r    (div_phase_r),
         .cfg_lr         (cfg_lr),
@@ -724,10 +728,12 @@ module tau_top (
                 .eclk     (eclk_r),
                 .rst      (rst_tx),
                 .gear_rst (gear_rst_r),
-                .lrun (run_lr),
-                .lcyc (lcyc_lr),
-                .word (tx_frame[10*p +: 10]),
-                .pin  (out_p[p])
+                .quiet    (tx_quiet),
+                .lrun     (run_lr),
+                .lcyc     (lcyc_lr),
+                .word     (tx_frame[10*p +: 10]),
+                .silent   (tx_silent[p]),
+                .pin      (out_p[p])
             );
         end
     endgenerate

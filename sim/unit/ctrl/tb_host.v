@@ -16,13 +16,14 @@ module tb_host;
     reg bunch_on = 1;
     reg clk_ll = 0;
     reg clk_lr = 0;
+    reg lr_on = 1;
     reg clk_a = 0;
     reg a_on = 1;
 
     always #12.5     clk_osc   = !clk_osc;
     always #12.49935 bunch_src = !bunch_src;
     always #4.16667  clk_ll    = !clk_ll;
-    always #4.16671  clk_lr    = !clk_lr;
+    always #4.16671  if (lr_on) clk_lr = !clk_lr;
     always #5.00013  if (a_on) clk_a = !clk_a;
 
     wire clk_b = bunch_src && bunch_on;
@@ -57,6 +58,8 @@ module tb_host;
 
     // Domain ends
     wire         rst_osc, rst_ll, rst_lr, rst_tx, rst_a, rst_b;
+    wire         tx_quiet;
+    reg          tx_silent = 0;
     wire [160:0] cfg_ll, cfg_lr;
     wire [962:0] cfg_a;
     wire [14:0]  cfg_b;
@@ -158,7 +161,8 @@ module tb_host;
         .phase_probe_l(probe_l), .phase_probe_a(probe_a),
         .clk_ll(clk_ll), .rst_ll(rst_ll), .load_ll(load_ll), .div_phase_l(div_phase_l),
         .cfg_ll(cfg_ll), .cfg_valid_ll(cfg_valid_ll), .stat_ll(stat_ll),
-        .clk_lr(clk_lr), .rst_lr(rst_lr), .rst_tx(rst_tx), .load_lr(load_lr),
+        .clk_lr(clk_lr), .rst_lr(rst_lr), .rst_tx(rst_tx), .tx_quiet(tx_quiet), .tx_silent(tx_silent),
+        .load_lr(load_lr),
         .div_phase_r(div_phase_r), .cfg_lr(cfg_lr), .cfg_valid_lr(cfg_valid_lr), .stat_lr(stat_lr),
         .clk_a(clk_a), .rst_a(rst_a), .load_a(load_a), .cfg_a(cfg_a),
         .cfg_valid_a(cfg_valid_a), .stat_a(stat_a), .traffic_a(traffic_a),
@@ -213,6 +217,34 @@ module tb_host;
     always @(posedge clk_ll) begin ll_phase <= ll_phase == 2 ? 0 : ll_phase + 1; load_ll <= ll_phase == 2; end
     always @(posedge clk_lr) begin lr_phase <= lr_phase == 2 ? 0 : lr_phase + 1; load_lr <= lr_phase == 2; end
     always @(posedge clk_a)  begin a_phase <= a_phase == 4 ? 0 : a_phase + 1; load_a <= a_phase == 1 || a_phase == 3; end
+
+    // Serializer answer as out_tx gives it: silent from the first frame boundary with
+    // quiet, cleared by the tx reset
+    always @(posedge clk_lr or posedge rst_tx)
+        if (rst_tx)              tx_silent <= 0;
+        else if (lr_phase == 2)  tx_silent <= tx_quiet;
+
+    // Nothing that cuts a frame on the pins (PLL reset, right edge-clock stop, gearing
+    // reset, tx reset) may start while the serializers still send, unless the link
+    // clock is dead
+    reg     tx_sending = 0;
+    integer quiet_checks = 0;
+    always @(negedge clk_osc) tx_sending = !rst_tx && !tx_silent;
+
+    task cut_check(input [8*16-1:0] name);
+        begin
+            quiet_checks = quiet_checks + 1;
+            if (tx_sending && lr_on) begin
+                $display("FAIL %0t %0s raised while the serializers were sending", $time, name);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    always @(posedge pll_rst)             if (!rst_osc) cut_check("pll_rst");
+    always @(posedge eclk_stop_r)         if (!rst_osc) cut_check("eclk_stop_r");
+    always @(posedge cdiv_rst_r)          if (!rst_osc) cut_check("cdiv_rst_r");
+    always @(posedge dut.rst_req_tx)      if (!rst_osc) cut_check("rst_req_tx");
 
     // Link status: every link reports its own number in every field
     integer n;
@@ -1130,6 +1162,17 @@ module tb_host;
         check(dut.u_regs.unlocks == 1 && dut.u_regs.losses == 3, "lock loss counted in UNLOCKS");
         wait_state(S_RUN, 1000);
 
+        // Link clock dead: the sequencer gives up on the serializers' answer after about
+        // a microsecond and resets them anyway
+        lr_on = 0;
+        wr(18'h007, 16'h0001);
+        wait_state(S_DOWN, 10);
+        for (i = 0; i < 100 && !pll_rst; i = i + 1) @(posedge clk_osc);
+        $display("PLL reset %0d cycles into state 1 with the link clock dead", i);
+        check(pll_rst && i >= 35 && i <= 44, "no time-out of the serializers' answer");
+        lr_on = 1;
+        wait_state(S_RUN, 1000);
+
         // Phase check
         // The figure is kept at the first lock on the bunch clock. A lock that comes back
         // two link positions away (5 against 3) is relocked and counted, with traffic off,
@@ -1258,6 +1301,7 @@ module tb_host;
         $display("%0d requests checked against waiting settings writes, closest after a write %0d cycles, longest wait %0d cycles, %0d settings changes",
                  set_requests, spacing_min, wait_max, set_moves);
         $display("%0d lock checks, %0d divider resyncs on the left", lock_checks, phase_tries);
+        $display("%0d resets checked against the serializers' answer", quiet_checks);
         check(lock_checks >= 5, "lock checks");
         errors = errors + bus_errors;
         if (errors == 0) $display("PASS tb_host");

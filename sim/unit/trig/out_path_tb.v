@@ -6,7 +6,7 @@ module out_path_tb;
     localparam real    XING = 25.0;
     localparam real    T0 = 200.0;
     localparam integer BCN0 = 3550;
-    localparam integer LAST = 420;
+    localparam integer LAST = 440;
 
     parameter READ_OFFSET = 3;
 
@@ -172,6 +172,9 @@ module out_path_tb;
     );
 
     wire [3:0] pins;
+    wire [3:0] silent;
+    reg        quiet = 1'b0;
+    reg        rst_alone = 1'b0;
 
     genvar p;
     generate
@@ -179,12 +182,14 @@ module out_path_tb;
             out_tx u_tx (
                 .clk      (clk_l),
                 .eclk     (eclk),
-                .rst      (rst_tx),
+                .rst      (rst_tx || rst_alone),
                 .gear_rst (rst_tx),
+                .quiet    (quiet),
                 .lrun     (lrun),
-                .lcyc (lcyc),
-                .word (tx_frame[10*p +: 10]),
-                .pin  (pins[p])
+                .lcyc     (lcyc),
+                .word     (tx_frame[10*p +: 10]),
+                .silent   (silent[p]),
+                .pin      (pins[p])
             );
         end
     endgenerate
@@ -238,6 +243,8 @@ module out_path_tb;
     integer     idle_frames = 0;
     reg         need_data = 1'b0;
     reg         need_idle = 1'b0;
+    reg         ignore = 1'b0;
+    integer     zero_frames = 0;
     integer     bit_index, crossing, i;
     reg [39:0]  got;
     reg         framed;
@@ -273,7 +280,18 @@ module out_path_tb;
                 framed = framed && bits[i][0] === 1'b1 && bits[i][11] === 1'b0;
                 got[10*i +: 10] = bits[i][10:1];
             end
-            if (!framed) begin
+            if (ignore) begin
+                // serializer reset under way
+            end else if (got === 40'd0 && bits[0] === 12'd0 && bits[1] === 12'd0 &&
+                         bits[2] === 12'd0 && bits[3] === 12'd0) begin
+                zero_frames = zero_frames + 1;
+                if (!quiet)
+                    fail("static frame without quiet");
+                else
+                    passed = passed + 1;
+            end else if (zero_frames > 0) begin
+                fail("frame after the serializers went static");
+            end else if (!framed) begin
                 fail("start or stop bit missing");
             end else if (got === IDLE) begin
                 idle_frames = idle_frames + 1;
@@ -356,9 +374,35 @@ module out_path_tb;
         at_crossing(353);
         need_idle = 1'b1;
 
+        // Serializer reset alone, released in link cycle 0 with the link domain stopped.
+        // The link domain's start afterwards must not move the frame boundary.
+        at_crossing(370);
+        need_idle = 1'b0;
+        ignore = 1'b1;
+        #3.3 rst_alone = 1'b1;
+        at_crossing(372);
+        @(posedge clk_l);
+        while (lcyc != 2'd0) @(posedge clk_l);
+        rst_alone <= 1'b0;
+        at_crossing(376);
+        ignore = 1'b0;
+        need_idle = 1'b1;
+        at_crossing(380);
+        need_idle = 1'b0;
+        @(posedge clk_l) lrun <= 1'b1;
+
+        // Quiet: the frame under way ends, then the pins stay low
+        at_crossing(400);
+        #7.7 quiet = 1'b1;
+        at_crossing(402);
+        if (silent !== 4'b1111)
+            fail("no answer two crossings after quiet");
+
         at_crossing(LAST);
-        $display("out_path_tb: %0d data frames, %0d idle frames, %0d tag errors",
-                 data_frames, idle_frames, tag_errors);
+        $display("out_path_tb: %0d data frames, %0d idle frames, %0d static frames, %0d tag errors",
+                 data_frames, idle_frames, zero_frames, tag_errors);
+        if (zero_frames < 30)
+            fail("serializers not static after quiet");
         $display("out_path_tb: %0d passed, %0d failed", passed, failed);
         if (failed != 0 || data_frames < 250)
             $fatal(1, "out_path_tb: FAIL");
