@@ -52,6 +52,8 @@ module sequencer #(
     output reg         eclk_stop_r,
     output reg         cdiv_rst_l,
     output reg         cdiv_rst_r,
+    output reg         release_fall_l,
+    output reg         release_fall_r,
 
     // domain resets and start
     output reg         rst_req_ll,
@@ -306,6 +308,8 @@ module sequencer #(
             restart_only <= 1'b0;
             b_cmd        <= 1'b0;
             quieting     <= 1'b0;
+            release_fall_l <= 1'b0;
+            release_fall_r <= 1'b0;
             preset_done  <= 1'b0;
             ev_loss      <= 1'b0;
             ev_relock    <= 1'b0;
@@ -402,6 +406,10 @@ module sequencer #(
                         if (cyc == 8'd3) begin
                             step <= step + 3'd1;
                             cyc  <= 8'd0;
+                            if (step == 3'd0) begin
+                                release_fall_l <= release_fall_l ^ redo[0];
+                                release_fall_r <= release_fall_r ^ redo[1];
+                            end
                         end
                     3'd3:
                         if (cyc == SETTLE - 1) begin

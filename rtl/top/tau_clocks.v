@@ -14,6 +14,8 @@ module tau_clocks (
     input  wire eclk_stop_r,
     input  wire cdiv_rst_l,
     input  wire cdiv_rst_r,
+    input  wire release_fall_l,
+    input  wire release_fall_r,
 
     output wire clk_b,
     output wire clk_o,
@@ -136,8 +138,37 @@ module tau_clocks (
     DCCA phase_buffer_l (.CLKI(phase_l), .CE(1'b1), .CLKO(c40_l));
     DCCA phase_buffer_a (.CLKI(phase_a), .CE(1'b1), .CLKO(c40_a));
 
+    // Edge-clock stop release
+    // A stop request sets its chain at once, and the chain releases STOP on a rising edge
+    // of c40_l or, with release_fall, on the falling edge after it. Half a crossing is
+    // three edge-clock periods, so the two releases start the divider on edges of opposite
+    // parity. The sequencer toggles release_fall at every try of a side, so each try
+    // flips the divider phase even when the bunch clock and the oscillator run at one
+    // frequency. release_fall changes only while the chain is set.
+    reg [1:0] stop_rise_l, stop_rise_r;
+    reg       stop_fall_l, stop_fall_r;
+
+    always @(posedge c40_l or posedge eclk_stop_l)
+        if (eclk_stop_l) stop_rise_l <= 2'b11;
+        else             stop_rise_l <= {stop_rise_l[0], 1'b0};
+
+    always @(negedge c40_l or posedge eclk_stop_l)
+        if (eclk_stop_l) stop_fall_l <= 1'b1;
+        else             stop_fall_l <= stop_rise_l[1];
+
+    always @(posedge c40_l or posedge eclk_stop_r)
+        if (eclk_stop_r) stop_rise_r <= 2'b11;
+        else             stop_rise_r <= {stop_rise_r[0], 1'b0};
+
+    always @(negedge c40_l or posedge eclk_stop_r)
+        if (eclk_stop_r) stop_fall_r <= 1'b1;
+        else             stop_fall_r <= stop_rise_r[1];
+
+    wire stop_l = stop_rise_l[1] || release_fall_l && stop_fall_l;
+    wire stop_r = stop_rise_r[1] || release_fall_r && stop_fall_r;
+
     // Left edge clock, bank 6
-    ECLKSYNCB eclk_sync_l (.ECLKI(clk_240), .STOP(eclk_stop_l), .ECLKO(eclk_l));
+    ECLKSYNCB eclk_sync_l (.ECLKI(clk_240), .STOP(stop_l), .ECLKO(eclk_l));
     CLKDIVF #(.DIV("2.0")) divider_l (.CLKI(eclk_l), .RST(cdiv_rst_l), .ALIGNWD(1'b0), .CDIVX(clk_ll));
 
     // Right edge clock, bank 3
@@ -147,7 +178,7 @@ module tau_clocks (
     wire clk_240_bridge;
 
     ECLKBRIDGECS eclk_bridge (.CLK0(clk_240), .CLK1(), .SEL(1'b0), .ECSOUT(clk_240_bridge));
-    ECLKSYNCB eclk_sync_r (.ECLKI(clk_240_bridge), .STOP(eclk_stop_r), .ECLKO(eclk_r));
+    ECLKSYNCB eclk_sync_r (.ECLKI(clk_240_bridge), .STOP(stop_r), .ECLKO(eclk_r));
     CLKDIVF #(.DIV("2.0")) divider_r (.CLKI(eclk_r), .RST(cdiv_rst_r), .ALIGNWD(1'b0), .CDIVX(clk_lr));
 
     /* verilator lint_on PINCONNECTEMPTY */

@@ -53,6 +53,7 @@ module tau_top (
     wire lock_l, lock_a;
     wire dcsc_sel, pll_rst;
     wire eclk_stop_l, eclk_stop_r, cdiv_rst_l, cdiv_rst_r;
+    wire release_fall_l, release_fall_r;
     wire gear_rst_l, gear_rst_r;
 
     tau_clocks u_clocks (
@@ -64,6 +65,8 @@ module tau_top (
         .eclk_stop_r (eclk_stop_r),
         .cdiv_rst_l  (cdiv_rst_l),
         .cdiv_rst_r  (cdiv_rst_r),
+        .release_fall_l (release_fall_l),
+        .release_fall_r (release_fall_r),
         .clk_b       (clk_b),
         .clk_o       (clk_o),
         .eclk_l      (eclk_l),
@@ -139,6 +142,8 @@ module tau_top (
         .eclk_stop_r    (eclk_stop_r),
         .cdiv_rst_l     (cdiv_rst_l),
         .cdiv_rst_r     (cdiv_rst_r),
+        .release_fall_l (release_fall_l),
+        .release_fall_r (release_fall_r),
         .pll_lock_l     (lock_l),
         .pll_lock_a     (lock_a),
         .phase_probe_l  (phase_probe_l),

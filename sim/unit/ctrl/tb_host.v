@@ -46,6 +46,7 @@ module tb_host;
     // Clocking primitives
     wire dcsc_sel, dcsc_modesel, pll_rst;
     wire eclk_stop_l, eclk_stop_r, cdiv_rst_l, cdiv_rst_r;
+    wire release_fall_l, release_fall_r;
     reg  lock_raw = 0;
     reg  never_fall = 0;
     reg  lock_drop = 0;
@@ -157,6 +158,7 @@ module tb_host;
         .dcsc_sel(dcsc_sel), .dcsc_modesel(dcsc_modesel), .pll_rst(pll_rst),
         .eclk_stop_l(eclk_stop_l), .eclk_stop_r(eclk_stop_r),
         .cdiv_rst_l(cdiv_rst_l), .cdiv_rst_r(cdiv_rst_r),
+        .release_fall_l(release_fall_l), .release_fall_r(release_fall_r),
         .pll_lock_l(pll_lock), .pll_lock_a(pll_lock),
         .phase_probe_l(probe_l), .phase_probe_a(probe_a),
         .clk_ll(clk_ll), .rst_ll(rst_ll), .load_ll(load_ll), .div_phase_l(div_phase_l),
@@ -245,6 +247,29 @@ module tb_host;
     always @(posedge eclk_stop_r)         if (!rst_osc) cut_check("eclk_stop_r");
     always @(posedge cdiv_rst_r)          if (!rst_osc) cut_check("cdiv_rst_r");
     always @(posedge dut.rst_req_tx)      if (!rst_osc) cut_check("rst_req_tx");
+
+    // Every try of a side releases its edge clock on the other c40 edge than the try
+    // before, and the choice changes only while the stop is held
+    reg     fall_last_l = 0, fall_last_r = 0;
+    integer releases_l = 0, releases_r = 0, release_checks = 0;
+    always @(negedge eclk_stop_l) if (!rst_osc) begin
+        check(releases_l == 0 || release_fall_l !== fall_last_l, "left edge clock released on the same c40 edge as the try before");
+        fall_last_l = release_fall_l;
+        releases_l = releases_l + 1;
+        release_checks = release_checks + 1;
+    end
+    always @(negedge eclk_stop_r) if (!rst_osc) begin
+        check(releases_r == 0 || release_fall_r !== fall_last_r, "right edge clock released on the same c40 edge as the try before");
+        fall_last_r = release_fall_r;
+        releases_r = releases_r + 1;
+        release_checks = release_checks + 1;
+    end
+    always @(posedge rst_osc) begin
+        releases_l = 0;
+        releases_r = 0;
+    end
+    always @(release_fall_l) if (!rst_osc) check(eclk_stop_l, "left release edge changed with the stop released");
+    always @(release_fall_r) if (!rst_osc) check(eclk_stop_r, "right release edge changed with the stop released");
 
     // Link status: every link reports its own number in every field
     integer n;
@@ -1301,7 +1326,8 @@ module tb_host;
         $display("%0d requests checked against waiting settings writes, closest after a write %0d cycles, longest wait %0d cycles, %0d settings changes",
                  set_requests, spacing_min, wait_max, set_moves);
         $display("%0d lock checks, %0d divider resyncs on the left", lock_checks, phase_tries);
-        $display("%0d resets checked against the serializers' answer", quiet_checks);
+        $display("%0d resets checked against the serializers' answer, %0d edge-clock releases",
+                 quiet_checks, release_checks);
         check(lock_checks >= 5, "lock checks");
         errors = errors + bus_errors;
         if (errors == 0) $display("PASS tb_host");
