@@ -142,7 +142,8 @@ Resets
 Every reset is active high. A domain reset is a registered output of the sequencer,
 one oscillator cycle behind its state, and enters its domain through ``reset_sync``,
 which asserts it at once and releases it on the second edge of the domain's clock. The
-clocking primitives take the sequencer's outputs directly. The sequencer states are
+clocking primitives take the sequencer's outputs directly, except that each ECLKSYNCB
+stop is released on an edge of ``c40_l`` (Sequencer). The sequencer states are
 numbered as in the next section.
 
 ==================  ===========  ===============================  =========================  =================================
@@ -151,14 +152,16 @@ Reset               Clock        Asserted in                      Released      
 ``rst_osc``         ``clk_o``    the first 255 cycles after       two edges after the        the oscillator domain, and through
                                  configuration, SYSRESET* low     cause ends                 the sequencer every reset below
                                  for two samples
-``pll_rst``         none         states 0 to 2                    on entering state 3        RST of both PLLs
-``eclk_stop_l/r``   none         states 0 to 3, first three       after the third step of    STOP of the side's ECLKSYNCB
-                                 steps of each try in state 4     each try
-``cdiv_rst_l/r``    none         states 0 to 3, first two steps   after the second step,     the side's CLKDIVF and every
-                                 of each try in state 4           with the edge clock        IDDRX2F and ODDRX2F of the side
+``pll_rst``         none         states 0 to 2, in state 1 once   on entering state 3        RST of both PLLs
+                                 the serializers are static
+``eclk_stop_l/r``   none         as ``pll_rst`` and in state 3,   on a ``c40_l`` edge after  STOP of the side's ECLKSYNCB
+                                 first three steps of each try    the third step of each
+                                 in state 4                       try (Sequencer)
+``cdiv_rst_l/r``    none         as ``eclk_stop_l/r``, first two  after the second step,     the side's CLKDIVF and every
+                                 steps of each try in state 4     with the edge clock        IDDRX2F and ODDRX2F of the side
                                                                   stopped
-``rst_tx``          ``clk_lr``   states 0 to 4                    on entering state 5        the link side of the output ring
-                                                                                             and the serializers' word registers
+``rst_tx``          ``clk_lr``   as ``eclk_stop_l/r``, and in     on entering state 5        the link side of the output ring
+                                 state 4                                                     and the serializers' word registers
 ``rst_b``           ``clk_b``    power-up, state 1 after a clock  on entering state 7        the bunch domain
                                  loss or RESET bit 3
 ``rst_ll``          ``clk_ll``   states 0 to 8                    on entering state 9        the left link domain
@@ -200,9 +203,10 @@ LOCK_TIME, and a microsecond is 40 oscillator cycles. The state reads in SEQ bit
 State   Name           Action                                                        Leaves when
 ======  =============  ============================================================  ==================
 0       power-up       every reset asserted, oscillator selected                     after 16 cycles
-1       down           PLLs, fast domains and serializers in reset, start parked.    500 us
-                       The bunch domain is reset too after a clock loss or its
-                       own reset request.
+1       down           serializers end their frame and go static, then PLLs, fast    500 us after
+                       domains and serializers in reset, start parked. The bunch     the serializers
+                       domain is reset too after a clock loss or its own reset       are static
+                       request.
 2       switch         reference selected while the PLLs stay in reset               500 us
 3       lock           PLLs released. LOCK of both must stay high for LOCK_TIME      LOCK_TIME
                        from the release.
@@ -233,6 +237,21 @@ A side that reports the wrong phase is started again on its own, and each such t
 counts in RETRIES. Both sides are started after every lock, and a try takes 76 cycles
 (1.9 us).
 
+The stop request sets a flop chain in ``tau_clocks`` at once, and the chain releases
+STOP on the second rising edge of ``c40_l`` or on the falling edge after it. Every try
+of a side takes the other edge than the try before. Half a crossing is three edge-clock
+periods, so the divider starts on an edge of the other parity and each try flips the
+divider phase. A side therefore reaches phase 0 at the first or second try even with the
+oscillator and the bunch clock at exactly one frequency, where a release timed on the
+oscillator would meet the edge clock at the same point every time.
+
+On every entry to state 1 with the serializers running, the sequencer first raises
+``tx_quiet``. Each serializer ends the frame under way, sends zeros from the next frame
+boundary on and answers. Only after that answer, or after 40 cycles (1 us) without one
+when the link clock is dead, are the PLLs, edge clocks, dividers, gearboxes and
+serializers reset, and the 500 us of state 1 are counted from then. So the last frame
+on ``out_p`` before the pins go static is always whole.
+
 Faults are checked in this order. The first that applies decides the next state and is
 the only one counted, except that a failed phase check also counts beside a RESET write
 in the same cycle.
@@ -240,9 +259,10 @@ in the same cycle.
 ==================================================  ==============================  ==================
 Fault                                               Next state and reference        Counted in
 ==================================================  ==============================  ==================
-Bunch clock lost in states 3 to 15 (except 6) on    1, with the oscillator          LOSSES, STICKY 6
+Bunch clock lost in states 1 to 15 (except 6) on    1, with the oscillator          LOSSES, STICKY 6
 the bunch-clock reference
-Either LOCK low in states 4 to 15                   1, same reference               UNLOCKS, STICKY 7
+Either LOCK low in states 4 to 15, on the bunch     1, same reference               UNLOCKS, STICKY 7
+clock once it has lasted LOSS_TIME + 4 cycles
 A wait in states 3, 4, 7, 8, 10, 11, 12 or 13 that  1, same reference               TIMEOUTS
 lasts 50 ms
 RESET written with any bit set, in states 1 to 15   1, same reference               none
@@ -257,10 +277,16 @@ synchronized edges come three to five oscillator cycles apart, so a LOSS_TIME be
 would count a running clock as lost, and a write of a smaller value stores 5. The clock
 counts as present again once it has run without such a gap for RETURN_TIME.
 
-The output pins are static from state 1 until the serializers are released in state 5,
-because the edge clock is stopped and the gearboxes are held in reset. From state 5 the
-frames are idle until traffic is enabled in state 14, so that nothing is sent from
-a lock that then fails its phase check.
+A PLL drops LOCK within two periods of a stopped reference, before the clock monitor can
+decide. On the bunch-clock reference a LOCK low is therefore acted on only once it has
+lasted LOSS_TIME + 4 cycles with the clock still present, so a stopped bunch clock is
+always taken as a clock loss. A loss in state 1 or 2 on the bunch-clock reference starts
+state 1 again with the oscillator.
+
+The output pins are static from state 1, once the serializers have ended their frame,
+until the serializers are released in state 5. From state 5 the frames are idle until
+traffic is enabled in state 14, so that nothing is sent from a lock that then fails its
+phase check.
 
 Power-up
 --------
@@ -298,8 +324,9 @@ Resume after a clock loss
 
 When the bunch clock stops, the bunch domain, the readout port and the readout strobe
 stop with it, and the PLLs run on without a reference. The sequencer sees the loss
-LOSS_TIME later, goes to state 1 and resets the PLLs, the fast domains, the serializers
-and then the bunch domain. It locks on the oscillator, releases the serializers so that
+LOSS_TIME later, goes to state 1 with the oscillator, resets the fast domains and the
+bunch domain, lets the serializers end their frame and then resets the PLLs and the
+serializers. It locks on the oscillator, releases the serializers so that
 idle frames flow, and waits in state 6. Once the bunch clock has been present for
 RETURN_TIME it runs states 1 to 15 on the bunch clock as at power-up, except that the
 preset is not copied again if a copy has already finished. ``xcnt`` restarts from 0, and
@@ -332,11 +359,12 @@ Resume after a lock loss
 ------------------------
 
 A LOCK that falls in state 4 or later sends the sequencer to state 1 with the same
-reference. The bunch domain keeps running, and the PLLs, the gearing and the fast domains
-are started again as at power-up, each state taking the same time. Every lock on the
-bunch clock is followed by the relock check, and a lock that fails it is thrown away
-with another pass from state 1. A host RESET write runs the same resume, and with bit 3
-set the bunch domain is reset as well.
+reference, on the bunch clock once it has stayed low for LOSS_TIME + 4 cycles (0.6 us at
+the defaults) with the clock present. The bunch domain keeps running, and the PLLs, the
+gearing and the fast domains are started again as at power-up, each state taking the
+same time. Every lock on the bunch clock is followed by the relock check, and a lock
+that fails it is thrown away with another pass from state 1. A host RESET write runs the
+same resume, and with bit 3 set the bunch domain is reset as well.
 
 Relock check
 ~~~~~~~~~~~~
@@ -406,7 +434,8 @@ and 2). Then the link PLL loses lock:
 ===============  ===============================================================
 Time             Event
 ===============  ===============================================================
-0                LOCK falls, state 1, UNLOCKS steps, output pins static
+0                LOCK falls
+0.65 us          state 1, UNLOCKS steps, output pins static
 1.1 ms           locked again with the link PLL now 11.5 ns ahead and the array PLL
                  unchanged, gearing start, idle frames, fast domains released, start
 1.1 ms + 2 us    check: link position 5, three steps from its figure, fails.

@@ -28,7 +28,8 @@ Port                   Dir  Width  Behaviour
 ``clk_osc``            in   1      40 MHz oscillator. Must always run.
 ``lnk_l``, ``lnk_r``   in   18     Link frames at 480 Mb/s (``formats.rst``). Ignored while the
                                    side's link domain is in reset.
-``out_p``              out  4      Output frames at 480 Mb/s. Static from sequencer state 1
+``out_p``              out  4      Output frames at 480 Mb/s. At every entry to sequencer state
+                                   1 the frame under way ends whole, and the pins are then static
                                    until the serializers are released in state 5, then idle
                                    frames until traffic is enabled. From the release the
                                    serializers send whole idle frames on their own count of
