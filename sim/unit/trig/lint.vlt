@@ -4,3 +4,7 @@
 lint_off -file "*/ecp5/cells_bb.v"
 lint_off -file "*/ecp5/cells_sim.v"
 lint_off -file "*/ecp5/*.vh"
+
+// out_tx's own cycle count takes rst as a plain input, to follow the link timebase while
+// the word registers are held in reset
+lint_off -rule SYNCASYNCNET -file "*rtl/trig/out_tx.v" -match "*rst*"
