@@ -84,11 +84,12 @@ def release_steps(sim_cores=SIM_CORES):
              wait=[step.name for step in checks]),
     ]
 
-    # tb-long and tb-rate share one testbench build, made once ahead of them
+    # tb-long, tb-rate and tb-latency-phase share one testbench build, made once ahead of them
     steps += [
         Step("tb-build", sim + ["build"], cores=sim_cores, pool="sim"),
         Step("tb-long", sim + ["long"], ["tb-build"], pool="sim"),
         Step("tb-rate", sim + ["rate"], ["tb-build"], pool="sim"),
+        Step("tb-latency-phase", sim + ["latency-phase"], ["tb-build"], pool="sim"),
         Step("coverage", sim + ["coverage"], cores=sim_cores, pool="sim"),
         Step("netlist-smoke", sim + ["netlist"], ["synth"], cores=sim_cores, pool="sim"),
         Step("four-state", ["make", "-s", "-C", "sim/tb", "fourstate"], pool="sim"),

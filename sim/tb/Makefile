@@ -5,6 +5,7 @@
 #   make -C sim/tb cases CASES="tau jet" ARGS="--scenario r1 --phases 7"
 #   make -C sim/tb long                        the model's long cases, outside CI
 #   make -C sim/tb rate                        the long run at rate, outside CI
+#   make -C sim/tb latency-phase               latency at thirteen arrival phases, outside CI
 #   make -C sim/tb coverage                    line coverage of the RTL over the short set
 #   make -C sim/tb netlist                     smoke test on the synthesized netlist
 #   make -C sim/tb fourstate                   Icarus run, no unknown output after reset
@@ -44,8 +45,8 @@ CELLS   := $(call listed,$(ROOT)/sim/cells/cells.f)
 VARIANT := $(XMODE)$(if $(filter-out 1,$(THREADS)),_t$(THREADS))$(if $(filter 1,$(TRACE)),_trace)$(if $(filter 1,$(COVER)),_cover)$(if $(TOP_PARAMS),_$(shell echo '$(TOP_PARAMS)' | md5sum | cut -c1-6))
 OBJ     := $(BUILD)/obj_$(VARIANT)
 BIN     := $(OBJ)/Vtb_top
-SOURCES := tb_main.cpp board.cpp streams.cpp cells.cpp watch.cpp
-HEADERS := harness.h board.h registers.h watch.h
+SOURCES := tb_main.cpp board.cpp streams.cpp cells.cpp watch.cpp ports.cpp
+HEADERS := harness.h board.h registers.h watch.h ports.h
 # Watchers bound into the receivers, controllers, rings and settings copies (RTL only, the
 # netlist has none)
 WATCH   ?= $(CURDIR)/link_watch.v $(CURDIR)/cfg_watch.v
@@ -64,7 +65,7 @@ ifeq ($(COVER),1)
 VFLAGS += --coverage-line
 endif
 
-.PHONY: fourstate-elab build relink run known cases long rate coverage netlist fourstate cells clean
+.PHONY: fourstate-elab build relink run known cases long rate latency-phase coverage netlist fourstate cells clean
 
 build: $(BIN)
 
@@ -106,7 +107,9 @@ SHORT = \
 	"--scenario relock $(CASEDIR)/jet" \
 	"--scenario wrap --seed 7 $(CASEDIR)/tau" \
 	"--scenario pileup-toggle $(CASEDIR)/pileup_toggle" \
-	"--scenario pileup-swap $(CASEDIR)/pileup_swap"
+	"--scenario pileup-swap $(CASEDIR)/pileup_swap" \
+	"--scenario vme-abandon $(CASEDIR)/tau" \
+	"--scenario latency-phase --phases 2 $(CASEDIR)/tau"
 
 # Scenarios that fail on the design as it stands, each a listed miss in the README
 KNOWN =
@@ -188,6 +191,15 @@ rate: $(BIN) $(RATEDIR)/index.txt
 	cd $(ROOT) && /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/rate.time $(BIN) $(RING) $(ARGS) --scenario rate \
 		--drops $(BUILD)/rate $(RATEDIR)/rate > $(BUILD)/logs/rate.log 2>&1; status=$$?; grep -v '^  *[0-9.]* us ' $(BUILD)/logs/rate.log | tail -25; \
 		echo "run time $$(tail -1 $(BUILD)/logs/rate.time)"; exit $$status
+
+# Latency with link offsets 0 to 2, the earliest links at 8.9 to 13.1 ns and at every bit time;
+# the short set runs three of them
+latency-phase: $(BIN)
+	@mkdir -p $(BUILD)/logs
+	cd $(ROOT) && /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/latency-phase.time $(BIN) $(RING) $(ARGS) \
+		--scenario latency-phase --phases 12 $(CASEDIR)/tau > $(BUILD)/logs/latency-phase.log 2>&1; status=$$?; \
+		grep -v '^  *[0-9.]* us ' $(BUILD)/logs/latency-phase.log | tail -30; \
+		echo "run time $$(tail -1 $(BUILD)/logs/latency-phase.time)"; exit $$status
 
 # Coverage: the short set on a build with line coverage, then the share of RTL lines hit. The
 # figure is printed even when a run of the set fails, and the target then fails as well.

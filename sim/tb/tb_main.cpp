@@ -9,6 +9,7 @@
 #include <sstream>
 
 #include "board.h"
+#include "ports.h"
 #include "registers.h"
 #include "watch.h"
 
@@ -221,6 +222,7 @@ struct Options {
     std::string scenario = "cases";
     int phases = 10;
     int expect_latency = -1;
+    int latency_limit = timing.latency_limit;
     double ready_us = 6000;
     double loss_us = 1500;
     double idle_after_us = 1250;
@@ -375,10 +377,14 @@ static void usage() {
         "                      pileup-toggle (PU_STAT on steady words, then the subtraction\n"
         "                      enable written in mid-traffic at every array cycle phase),\n"
         "                      pileup-swap (the bank swapped in mid-traffic at every phase,\n"
-        "                      between params.txt and params_alt.txt)\n"
-        "  --phases N          phase steps per crossing for r1 (default 10)\n"
+        "                      between params.txt and params_alt.txt), vme-abandon (reads\n"
+        "                      and writes given up before DTACK*), latency-phase (offsets\n"
+        "                      0 to 2 with the earliest links stepped over the crossing)\n"
+        "  --phases N          phase steps per crossing for r1 (default 10), and bit times for\n"
+        "                      latency-phase (at most 12)\n"
         "  --seed N            random seed (default 1)\n"
         "  --expect-latency N  pin-to-pin latency that every pass must show\n"
+        "  --latency-limit N   latency limit in crossings (default 20), to see the check fail\n"
         "  --osc-ppm X         oscillator offset from the bunch clock (default 50)\n"
         "  --jitter-ps X       peak link jitter (default 30)\n"
         "  --drift X           link drift in ps per us (default 2)\n"
@@ -433,6 +439,8 @@ static bool parse_options(int argc, char** argv, Options& o) {
             o.board.seed = std::strtoull(value().c_str(), nullptr, 0);
         else if (a == "--expect-latency")
             o.expect_latency = std::atoi(value().c_str());
+        else if (a == "--latency-limit")
+            o.latency_limit = std::atoi(value().c_str());
         else if (a == "--osc-ppm")
             o.board.osc_ppm = std::atof(value().c_str());
         else if (a == "--jitter-ps")
@@ -1275,9 +1283,9 @@ bool Run::marker_shift(int64_t& shift_found) {
     int64_t pin = INT64_MAX;
     for (int n = 0; n < LINKS; n++)
         pin = std::min(pin, board.links.pin_crossing(n, marker));
-    board.run_until(board.crossing_start(pin + timing.latency_limit + 10));
+    board.run_until(board.crossing_start(pin + options.latency_limit + 10));
     board.links.words.clear();
-    for (int64_t k = pin; k <= pin + timing.latency_limit + 8; k++) {
+    for (int64_t k = pin; k <= pin + options.latency_limit + 8; k++) {
         std::array<int, PAIRS> got{-1, -1, -1, -1};
         for (int p = 0; p < PAIRS; p++)
             for (auto it = board.out[p].frames.rbegin(); it != board.out[p].frames.rend(); ++it)
@@ -1347,9 +1355,9 @@ void Run::check_outputs(int64_t first, int64_t marker) {
     }
     int64_t latency = marker_out - marker_pin;
     result.latencies.push_back((int)latency);
-    verdict.check(latency <= timing.latency_limit, where() + ": latency " + std::to_string(latency) +
-                                                       " within the limit of " +
-                                                       std::to_string(timing.latency_limit) + " crossings");
+    verdict.check(latency <= options.latency_limit, where() + ": latency " + std::to_string(latency) +
+                                                        " within the limit of " +
+                                                        std::to_string(options.latency_limit) + " crossings");
     std::printf("  %s: latency %lld crossings from the earliest link, %lld from the latest\n", where().c_str(),
                 (long long)latency, (long long)(marker_out - marker_last));
 
@@ -2546,6 +2554,11 @@ RunResult Run::execute() {
                 return result;
             continue;
         }
+        if (step.kind == "abandon") {
+            if (!abandoned_cycles(board, where(), ns(1), ns(25), ns(300)))
+                return result;
+            continue;
+        }
         if (step.kind == "levels" || step.kind == "toggles" || step.kind == "swaps") {
             if (!kase || !timed_in) {
                 verdict.fail("step " + step.kind + " needs a pass of its case ahead of it");
@@ -2787,6 +2800,25 @@ int main(int argc, char** argv) {
                 record(Run(rate, cabled, {{"pass", &c}}).execute());
                 verdict.check(arrival_lags.size() == found + 1 && arrival_lags.back() == 3,
                               cabled.label + ": timing-in finds ARRIVAL_LAG 3");
+            } else if (sc == "vme-abandon") {
+                record(Run(options, plan, {{"abandon"}}).execute());
+            } else if (sc == "latency-phase") {
+                // Timing-in with the crossing count and ARRIVAL_LAG, as in lag. The latency may
+                // differ between phases, so it is judged per phase and not across the runs.
+                Options lagged = options;
+                lagged.find_lag = true;
+                std::vector<PhaseResult> results;
+                for (const PhasePlan& phase : phase_plans(options.phases)) {
+                    LinkPlan cabled;
+                    cabled.base = phase.base;
+                    cabled.label = phase.label;
+                    size_t offsets = ring_offsets.size(), lags = arrival_lags.size();
+                    RunResult r = Run(lagged, cabled, {{"pass", &c}, {"pass", &c}}).execute();
+                    verdict.check(r.ran, "run completes");
+                    results.push_back({phase.label, r.latencies, ring_offsets.size() > offsets ? ring_offsets.back() : -1,
+                                       arrival_lags.size() > lags ? arrival_lags.back() : -1});
+                }
+                judge_phases(results, options.latency_limit);
             } else if (sc == "resets") {
                 std::vector<Step> steps = {{"pass", &c}};
                 for (int d = 0; d < 4; d++) {

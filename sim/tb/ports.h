@@ -1,0 +1,26 @@
+// Top-level testbench of tau_top: scenarios at the host bus and link pins
+#pragma once
+
+#include <string>
+#include <vector>
+
+#include "board.h"
+
+// Reads of ID and writes of SCRATCH that the master gives up before DTACK*, DS0* held from
+// shortest to longest, each followed by a normal read
+bool abandoned_cycles(Board& board, const std::string& where, Tick step, Tick shortest, Tick longest);
+
+// Latency against the arrival phase: the earliest links' start bits at one phase of the
+// crossing, and the other links exactly one and two crossings later
+struct PhasePlan {
+    std::array<Tick, LINKS> base;
+    std::string label;
+};
+struct PhaseResult {
+    std::string label;
+    std::vector<int> latencies;
+    int ring_offset = -1;
+    int arrival_lag = -1;
+};
+std::vector<PhasePlan> phase_plans(int count);
+void judge_phases(const std::vector<PhaseResult>& results, int limit);

@@ -37,6 +37,7 @@ make iofreeze    # the I/O-only placement run that froze the pinout
 make lane-ooc    # one network lane placed alone at 133 MHz
 make -C sim/tb rate        # long run at the stated accept rate, with a burst
 make -C sim/tb long        # the model's long cases, measurements' frames taken out
+make -C sim/tb latency-phase  # latency at thirteen arrival phases, link offsets 0 to 2
 make -C sim/drift release  # both link sides at the real drift, seeds 1 to 3
 ```
 

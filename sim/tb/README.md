@@ -17,6 +17,7 @@ make -C sim/tb run STOP=1                       the same, ended at the first fai
 make -C sim/tb cases CASES="tau jet" ARGS="--scenario r1 --phases 7"
 make -C sim/tb long                             the model's long cases
 make -C sim/tb rate                             the long run at rate (below)
+make -C sim/tb latency-phase                    the latency at thirteen arrival phases
 make -C sim/tb coverage                         line coverage of the RTL over the short set
 make -C sim/tb netlist                          smoke test on the synthesized netlist
 make -C sim/tb fourstate                        Icarus run, no unknown output after reset
@@ -64,6 +65,8 @@ is used. Objects go to `build/tb/`.
 | `long` | `sequence` with the frames that edge measurements write invalid dropped from the model's expectation, as in `rate` but without its readout busy checks; `make -C sim/tb long` runs it on the model's long cases (below) |
 | `rate` | one long case with a readout check per event and the readout busy fraction measured (below) |
 | `wrap` | `r3`'s cable skews with timing-in on the crossing count of `doc/interface.rst`, whose offsets' recording is started so that in entry 200 the newest links carry bunch crossing 0 and the links one crossing older 3,563 (below) |
+| `vme-abandon` | reads of ID and writes of SCRATCH in state 15 whose DS0* rises before any DTACK*, held 25 to 300 ns in 1 ns steps with DS0* falling at phases 3.7 ns apart against the oscillator; from the rise to the next cycle's DS0* there must be no DTACK* and no drive of the bus (buffer on and turned towards it), and the read that follows 80 ns or 400 ns after the rise must be acknowledged once, no sooner than five oscillator cycles, with its data (either value of SCRATCH after a write) |
+| `latency-phase` | links 3m + 1 and 3m + 2 exactly one and two crossings behind link 3m (offsets 0 to 2); a run with the twelve earliest links spread over 8.9 to 13.1 ns after the bunch-clock edge, then runs with all of them at the middle of one bit time, `--phases` of the twelve (the phases keep 1 ns from the step of the arrival bit from 5 to 6 at 8.82 ns, since links on both sides of it need an offset of 3). Timing-in as in `lag`, RING_OFFSET 6 required, and two passes per run, each within 20 crossings (`--latency-limit` changes it) and alike within the run. The short set runs `--phases 2` (3.61 and 16.11 ns), and `make -C sim/tb latency-phase` all thirteen runs |
 
 Every pass of a case must give bit-exact output frames and readout, and the same pin-to-pin
 latency as every other pass in the invocation. `--expect-latency N` also pins it across
@@ -310,6 +313,8 @@ These are the testbench's readings where the documents leave room:
   host read.
 * A write lands at a phase of the array cycle pattern where the array domain first sees its
   copy's request. The setting itself changes at the next slot end, when the copy is taken.
+* A read whose DS0* rises while its buffer is already on towards the bus, one cycle ahead
+  of DTACK*, counts in `vme-abandon` as a drive after the rise.
 * PLL LOCK falls 2 us after the reference stops (`--pll-unlock-us`), after the clock
   monitor's 500 ns. With a faster fall the sequencer treats a clock loss as a lock loss
   first and reaches the oscillator one resume later.
