@@ -45,8 +45,8 @@ CELLS   := $(call listed,$(ROOT)/sim/cells/cells.f)
 VARIANT := $(XMODE)$(if $(filter-out 1,$(THREADS)),_t$(THREADS))$(if $(filter 1,$(TRACE)),_trace)$(if $(filter 1,$(COVER)),_cover)$(if $(TOP_PARAMS),_$(shell echo '$(TOP_PARAMS)' | md5sum | cut -c1-6))
 OBJ     := $(BUILD)/obj_$(VARIANT)
 BIN     := $(OBJ)/Vtb_top
-SOURCES := tb_main.cpp board.cpp streams.cpp cells.cpp watch.cpp ports.cpp
-HEADERS := harness.h board.h registers.h watch.h ports.h
+SOURCES := tb_main.cpp board.cpp streams.cpp cells.cpp watch.cpp ports.cpp resume.cpp
+HEADERS := harness.h board.h registers.h watch.h ports.h resume.h
 # Watchers bound into the receivers, controllers, rings and settings copies (RTL only, the
 # netlist has none)
 WATCH   ?= $(CURDIR)/link_watch.v $(CURDIR)/cfg_watch.v
@@ -109,7 +109,10 @@ SHORT = \
 	"--scenario pileup-toggle $(CASEDIR)/pileup_toggle" \
 	"--scenario pileup-swap $(CASEDIR)/pileup_swap" \
 	"--scenario vme-abandon $(CASEDIR)/tau" \
-	"--scenario latency-phase --phases 2 $(CASEDIR)/tau"
+	"--scenario latency-phase --phases 2 $(CASEDIR)/tau" \
+	"--scenario cut-frames" \
+	"--scenario equal-clocks" \
+	"--scenario clockloss-fault --pll-unlock-us 0.05"
 
 # Scenarios that fail on the design as it stands, each a listed miss in the README
 KNOWN =

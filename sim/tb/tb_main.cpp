@@ -10,6 +10,7 @@
 
 #include "board.h"
 #include "ports.h"
+#include "resume.h"
 #include "registers.h"
 #include "watch.h"
 
@@ -379,7 +380,12 @@ static void usage() {
         "                      pileup-swap (the bank swapped in mid-traffic at every phase,\n"
         "                      between params.txt and params_alt.txt), vme-abandon (reads\n"
         "                      and writes given up before DTACK*), latency-phase (offsets\n"
-        "                      0 to 2 with the earliest links stepped over the crossing)\n"
+        "                      0 to 2 with the earliest links stepped over the crossing),\n"
+        "                      cut-frames (entries to state 1 in mid-traffic, the last\n"
+        "                      frames judged), equal-clocks (the oscillator at the bunch\n"
+        "                      clock's frequency, divider resync), clockloss-fault (the\n"
+        "                      bunch clock stops, the fault and holdover judged); the\n"
+        "                      last three take no case folder\n"
         "  --phases N          phase steps per crossing for r1 (default 10), and bit times for\n"
         "                      latency-phase (at most 12)\n"
         "  --seed N            random seed (default 1)\n"
@@ -2610,7 +2616,7 @@ int main(int argc, char** argv) {
     if (!parse_options(argc, argv, options))
         return 2;
     Verilated::commandArgs(argc, argv);
-    if (options.cases.empty()) {
+    if (options.cases.empty() && !is_resume_scenario(options.scenario)) {
         usage();
         verdict.fail("no case folder given");
     }
@@ -2639,6 +2645,8 @@ int main(int argc, char** argv) {
     LinkPlan plan = random_plan(options.board.seed, "seed " + std::to_string(options.board.seed), CROSSING);
     if (cases.size() != options.cases.size()) {
         // A case that cannot be read is already a failure, and nothing runs
+    } else if (is_resume_scenario(sc)) {
+        run_resume_scenario(sc, options.board, options.ready_us);
     } else if (sc == "sequence" || sc == "swap" || sc == "long") {
         // long is sequence with the frames that measurements write invalid dropped from the
         // model's expectation, as in rate, but without rate's readout and busy checks

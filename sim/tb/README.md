@@ -64,6 +64,9 @@ is used. Objects go to `build/tb/`.
 | `pileup-swap` | the same with BANK writes that swap between the case's `params.txt` and `params_alt.txt` (run it on `pileup_swap`), with ARRAY_STAT read after every swap |
 | `long` | `sequence` with the frames that edge measurements write invalid dropped from the model's expectation, as in `rate` but without its readout busy checks; `make -C sim/tb long` runs it on the model's long cases (below) |
 | `rate` | one long case with a readout check per event and the readout busy fraction measured (below) |
+| `cut-frames` | one candidate on every crossing, then twelve entries to state 1 in mid-traffic: RESET writes with bit 0, 1 or 2 whose DS0* falls 0.8 to 22.8 ns into a crossing (nine), a missing bunch-clock pulse (lock loss), the bunch clock stopped for 100 us and SYSRESET*; every frame from the entry until the pins stop must be whole (below) |
+| `equal-clocks` | the oscillator at exactly 25 ns: with the CLKDIVF start fixed to the first and then the second edge-clock edge, the lock on the oscillator, and the lock on the bunch clock at seven offsets of the oscillator's rising edge (3.4 to 21.5 ns after the bunch clock's), must reach divider phase 0 on both sides with at most 4 wrong tries in RETRIES, the latter also state 15 |
+| `clockloss-fault` | the bunch clock stops low from a falling edge, LOSS_TIME 20: 1 us later SEQ must show state 1 on the oscillator, with LOSSES 1, UNLOCKS 0, STICKY bit 6 set and 7 clear, the bunch domain down and the pins static, and frames from 1.2 ms must be idle; then RETURN_TIME 5, three accepts, the clock away for 100 us, the same fault, state 15 on the bunch clock later and the next accept numbered 0. CI runs it with `--pll-unlock-us 0.05` (below) |
 | `wrap` | `r3`'s cable skews with timing-in on the crossing count of `doc/interface.rst`, whose offsets' recording is started so that in entry 200 the newest links carry bunch crossing 0 and the links one crossing older 3,563 (below) |
 | `vme-abandon` | reads of ID and writes of SCRATCH in state 15 whose DS0* rises before any DTACK*, held 25 to 300 ns in 1 ns steps with DS0* falling at phases 3.7 ns apart against the oscillator; from the rise to the next cycle's DS0* there must be no DTACK* and no drive of the bus (buffer on and turned towards it), and the read that follows 80 ns or 400 ns after the rise must be acknowledged once, no sooner than five oscillator cycles, with its data (either value of SCRATCH after a write). It takes about 24 s on 4fc25b4 |
 | `latency-phase` | links 3m + 1 and 3m + 2 exactly one and two crossings behind link 3m (offsets 0 to 2); a run with the twelve earliest links spread over 8.9 to 13.1 ns after the bunch-clock edge, then runs with all of them at the middle of one bit time, `--phases` of the twelve (the phases keep 1 ns from the bit edges, counted from the step of the arrival bit from 5 to 6 at 8.82 ns that the receivers of 4d0e69a show, since links on both sides of a step need an offset of 3). Timing-in as in `lag`, RING_OFFSET 6 required, and two passes per run, each within 20 crossings (`--latency-limit` changes it) and alike within the run. The short set runs `--phases 2` (3.61 and 16.11 ns), and `make -C sim/tb latency-phase` all thirteen runs (71 to 99 s and 347 s on 4fc25b4) |
@@ -172,6 +175,27 @@ and one below it, that many links carry codes above PU_LEVEL (level + 1, 0x40, 0
 or 0xFF, half of them with the multiplexing flag set) and the others the level itself, half
 of it, or 0xFF with a parity error. After 40 crossings PU_STAT must give the count and its
 bin.
+
+## Entries to state 1
+
+`cut-frames`, `equal-clocks` and `clockloss-fault` run boards of their own from SYSRESET*
+(LOCK_TIME 10, RETURN_TIME 20, and 2 and 5 in `equal-clocks`) without timing-in. They need
+no case folder and ignore one that is given
+(`make -C sim/tb cases CASES=tau ARGS="--scenario cut-frames"`). Their passing checks are listed with their figures.
+
+In `cut-frames` the links carry the latency marker's towers on every crossing once the
+links have aligned, so every data frame holds one candidate. Each entry comes 20 us after
+the links are aligned again, and the frames of the 2 us before it give the payloads a
+whole frame can have on each pair. From the entry until the pins stop, every frame must be
+idle or one of those payloads, and on pair 3 its bcn bits must be one up from the frame
+before. The merger frames on a fixed bit phase, so bits after the last whole frame that
+begin with a start bit are completed with the static pin level and judged the same way.
+A run takes about 2.5 minutes and 30 ms of simulated time.
+
+`equal-clocks` fixes the CLKDIVF start (`--divider-start`) only from the state 2 ahead of
+the lock that it judges, and alternates it before, so that a lock on the oscillator that
+never reaches phase 0 does not hide the lock on the bunch clock. RETRIES is read in that
+state 2 and again when state 4 is left, and a state 4 that lasts 60 us fails.
 
 ## Arrival lag
 
@@ -316,5 +340,7 @@ These are the testbench's readings where the documents leave room:
 * A read whose DS0* rises while its buffer is already on towards the bus, one cycle ahead
   of DTACK*, counts in `vme-abandon` as a drive after the rise.
 * PLL LOCK falls 2 us after the reference stops (`--pll-unlock-us`), after the clock
-  monitor's 500 ns. With a faster fall the sequencer treats a clock loss as a lock loss
-  first and reaches the oscillator one resume later.
+  monitor's 500 ns, except in `clockloss-fault`, which CI runs at 50 ns. The device drops
+  LOCK within about two missing reference periods, as the timed EHXPLLL model of
+  `sim/cells` does, so only the short fall shows a board that takes a clock loss for a
+  lock loss. `clockloss` keeps 2 us and does not see it.
