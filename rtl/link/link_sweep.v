@@ -427,6 +427,7 @@ module link_sweep #(
     reg [31:0] visits  [0:31];
     reg [21:0] result_now;
     reg [31:0] visit_now;
+    reg        visit_late;
 
     reg        visit_write;
     reg [4:0]  visit_index;
@@ -443,6 +444,7 @@ module link_sweep #(
             visits[visit_address] <= visit_data;
         result_now <= results[current];
         visit_now  <= visits[current];
+        visit_late <= visits[current][11:7] >= 5'd15;
     end
 
     // Control registers
@@ -570,8 +572,12 @@ module link_sweep #(
 
     wire [12:0] behind  = {1'b0, bcn_ahead} - {1'b0, delay};
     wire [11:0] ahead   = bcn_ahead + delay_back;
-    wire        late_start = visit_now[11:7] >= 5'd15;
-    wire [12:0] shifted    = {1'b0, window_place} - {11'd0, sel_offset} - {12'd0, late_start};
+    // The late start bit enters as the borrow into the lowest bit, so that the
+    // subtraction stays one carry chain.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [13:0] difference = {1'b0, window_place, 1'b0} - {11'd0, sel_offset, visit_late};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [12:0] shifted    = difference[13:1];
 
     always @(posedge clk) begin
         bcn_ahead    <= (bcn >= ORBIT - 12'd3) ? bcn - (ORBIT - 12'd3) : bcn + 12'd3;
