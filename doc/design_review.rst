@@ -235,9 +235,9 @@ Each row names a check that fails on the design before the fix.
        whose tag gives ``L = R + lag``, and its 2-bit field could not hold the lag
        of 11 m of cable (about two crossings) plus the upstream boards.
      - High
-     - The lag is counted to the crossing in which the receiver writes the frame
-       into the ring, two crossings after the window that gives its tag, which is
-       where the 2 comes from (``design.rst``). The field is 6 bits, lags 0 to 63.
+     - The lag is counted to the crossing after the frame's own crossing, whose tag
+       is one lower, which is where the 2 comes from (``design.rst``). The field is 6
+       bits, lags 0 to 63.
      - Derivation in ``design.rst``, ``runs/arrival-lag.md``, scenario ``lag``.
    * - N3.2
      - Measured from three ``bcn`` bits, a lag 8 crossings away from the register's

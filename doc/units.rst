@@ -249,7 +249,9 @@ With WINDOW_LEN above 0 (``interface.rst``) the controller starts measurements a
 wraps only where every frame they write invalid belongs to a crossing of the window.
 The window is counted in the crossing numbers that the data carry, as the slice buffer
 counts them, so a frame that a receiver with crossing offset ``o`` writes in link
-crossing ``w`` belongs to crossing ``bcn(w) - o - ARRIVAL_LAG`` (modulo 3,564). For
+crossing ``w`` belongs to crossing ``bcn(w) - o - ARRIVAL_LAG`` (modulo 3,564), or one
+less where the receiver's start bit lies 13 bits or more into its window and each frame
+is written a crossing later (``design.rst``, Ring offsets). For
 this the link timebase keeps its own ``bcn``, loaded by the start as the array's is,
 and each side gets a copy of ARRIVAL_LAG with its settings.
 
@@ -313,20 +315,21 @@ whole number of crossing slots.
 ================================================================  =========
 Step                                                              Crossings
 ================================================================  =========
-Pins to aligned word read from the ring, latest link              4
+Pins to aligned word read from the ring, latest link              3 or 4
 Link crossing offset allowance (offsets 0 to 2)                   2
 Demultiplexer                                                     1
 Tower builder, 2x2 sums, local maximum, top-two sort, window cut  2
 Network lane (15 array cycles from its first issue)               6
 Calibration, energy code, framing                                 2
 Output ring, serializer, pins                                     3
-Total                                                             20
+Total                                                             19 or 20
 ================================================================  =========
 
 The lane was planned at five crossings (12 array cycles). Its stages take two cycles
 per candidate, one per step, which gives 15 cycles and a sixth crossing, so the total
-sits exactly at the specification's limit of 20 with no reserve. The measured figures
-are in ``design.rst``. The pile-up subtraction adds no step, because its level is
+sits at the specification's limit of 20 with no reserve, and one over it where the
+latest link's frame ends one bit into the window after next (``design.rst``, Latency,
+where the measured figures are). The pile-up subtraction adds no step, because its level is
 counted in the slot in which the demultiplexer already holds the words and the
 subtraction sits in the demultiplexer's own slot.
 
