@@ -158,8 +158,9 @@ struct Bench {
 // Bits of every pair from a framed start ahead of an entry to state 1 up to where the pins
 // stop. The frames before the entry give the payloads that the steady candidate produces.
 // From the entry on each frame must be idle or one of those, with bcn bits one up from the
-// frame before. Bits after the last whole frame that begin with a start bit are completed
-// from the static pin, as the merger reads them, and judged alike.
+// frame before. Twelve zeros are the pin held low, no frame. Bits after the last whole
+// frame that begin with a start bit are completed from the static pin, as the merger reads
+// them, and judged alike.
 
 struct CutMark {
     size_t start[PAIRS];
@@ -236,6 +237,8 @@ void check_cut(Board& board, const CutMark& mark, Tick entry, const std::string&
                 after_idle = true;
                 continue;
             }
+            if (std::none_of(bits.begin() + s, bits.begin() + s + 12, [](uint8_t b) { return b; }))
+                continue;
             int next = (word >> 6) & 7;
             bool own = ok && seen.count(word & mask) && (p != 3 || bcn < 0 || after_idle || next == ((bcn + 1) & 7));
             bcn = next;

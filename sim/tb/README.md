@@ -180,8 +180,8 @@ bin.
 
 `cut-frames`, `equal-clocks` and `clockloss-fault` run boards of their own from SYSRESET*
 (LOCK_TIME 10, RETURN_TIME 20, and 2 and 5 in `equal-clocks`) without timing-in. They need
-no case folder and ignore one that is given
-(`make -C sim/tb cases CASES=tau ARGS="--scenario cut-frames"`). Their passing checks are listed with their figures.
+no case folder and ignore one that is given, as in `make -C sim/tb cases CASES=tau
+ARGS="--scenario cut-frames"`. Their passing checks are listed with their figures.
 
 In `cut-frames` the links carry the latency marker's towers on every crossing once the
 links have aligned, so every data frame holds one candidate. Each entry comes 20 us after
@@ -190,7 +190,8 @@ whole frame can have on each pair. From the entry until the pins stop, every fra
 idle or one of those payloads, and on pair 3 its bcn bits must be one up from the frame
 before. The merger frames on a fixed bit phase, so bits after the last whole frame that
 begin with a start bit are completed with the static pin level and judged the same way.
-A run takes about 2.5 minutes and 30 ms of simulated time.
+Twelve zero bits are the pin held low and no frame. On seed 1 a run simulates 17.9 ms
+in about 70 s.
 
 `equal-clocks` fixes the CLKDIVF start (`--divider-start`) only from the state 2 ahead of
 the lock that it judges, and alternates it before, so that a lock on the oscillator that
