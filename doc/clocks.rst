@@ -151,7 +151,8 @@ Reset               Clock        Asserted in                      Released      
 ==================  ===========  ===============================  =========================  =================================
 ``rst_osc``         ``clk_o``    the first 255 cycles after       two edges after the        the oscillator domain, and through
                                  configuration, SYSRESET* low     cause ends                 the sequencer every reset below
-                                 for two samples
+                                 for two samples, once the
+                                 serializers are static
 ``pll_rst``         none         states 0 to 2, in state 1 once   on entering state 3        RST of both PLLs
                                  the serializers are static
 ``eclk_stop_l/r``   none         as ``pll_rst`` and in state 3,   on a ``c40_l`` edge after  STOP of the side's ECLKSYNCB

@@ -48,7 +48,8 @@ Port                   Dir  Width  Behaviour
 ``vme_ds0_n``          in   1      Data strobe, synchronized to the oscillator.
 ``vme_write_n``        in   1      Low for a write, sampled with the address.
 ``vme_sysreset_n``     in   1      Low for two oscillator samples resets the oscillator domain and
-                                   with it the whole board.
+                                   with it the whole board, once the serializers have ended the
+                                   frame under way (at most 40 cycles).
 ``vme_dtack_n``        out  1      Driven low to acknowledge, otherwise high impedance.
 ``vme_buf_dir``        out  1      High while the board drives read data.
 ``vme_buf_oe_n``       out  1      Low (buffer on) except around a read's turn-round.

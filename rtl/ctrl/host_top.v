@@ -116,7 +116,42 @@ module host_top #(
         if (!por_done)
             por_count <= por_count + 8'd1;
 
-    reset_sync u_rst_osc (.clk(clk_osc), .arst(!por_done || sys_reset), .rst(rst_osc));
+    // SYSRESET* first has the serializers end the frame under way, as every entry to
+    // sequencer state 1 does, since the oscillator-domain reset stops the PLLs and edge
+    // clocks at once. The stage runs on its power-on values alone, because it drives the
+    // reset. Once started it waits for the answer, for serializers already held or for
+    // 40 cycles, and then gives the reset even if SYSRESET* has risen in the meantime.
+    reg       sys_quiet;
+    reg       sys_down;
+    reg [5:0] sys_wait;
+    wire      silent_osc;
+    wire      rst_req_tx;
+
+    initial begin
+        sys_quiet = 1'b0;
+        sys_down  = 1'b0;
+        sys_wait  = 6'd0;
+    end
+
+    sync_bit u_silent (.clk(clk_osc), .d(tx_silent), .q(silent_osc));
+
+    always @(posedge clk_osc)
+        if (sys_down) begin
+            if (!sys_reset) begin
+                sys_quiet <= 1'b0;
+                sys_down  <= 1'b0;
+                sys_wait  <= 6'd0;
+            end
+        end else if (sys_quiet) begin
+            if (sys_wait != 6'd39)
+                sys_wait <= sys_wait + 6'd1;
+            if (silent_osc || rst_req_tx || sys_wait == 6'd39)
+                sys_down <= 1'b1;
+        end else if (sys_reset) begin
+            sys_quiet <= 1'b1;
+        end
+
+    reset_sync u_rst_osc (.clk(clk_osc), .arst(!por_done || sys_down), .rst(rst_osc));
 
     // Geographic address, taken while the oscillator domain is in reset
     reg [8:0] ga_meta;
@@ -191,7 +226,7 @@ module host_top #(
     wire [3:0]  down;
     wire [6:0]  seen;
     wire        load_done, ref_osc, preset_done;
-    wire        rst_req_ll, rst_req_lr, rst_req_tx, rst_req_a, rst_req_b, tx_quiet_req;
+    wire        rst_req_ll, rst_req_lr, rst_req_a, rst_req_b, tx_quiet_req;
     wire        traffic_en, retrain, preset_load;
     wire        ev_loss, ev_relock, ev_unlock, ev_retry, ev_timeout;
     wire        ev_phase_retry, phase_take;
@@ -270,7 +305,12 @@ module host_top #(
     reset_sync u_rst_ll (.clk(clk_ll), .arst(rst_req_ll), .rst(rst_ll));
     reset_sync u_rst_lr (.clk(clk_lr), .arst(rst_req_lr), .rst(rst_lr));
     reset_sync u_rst_tx (.clk(clk_lr), .arst(rst_req_tx), .rst(rst_tx));
-    sync_bit   u_quiet  (.clk(clk_lr), .d(tx_quiet_req), .q(tx_quiet));
+    reg quiet_any;
+
+    always @(posedge clk_osc)
+        quiet_any <= tx_quiet_req || sys_quiet;
+
+    sync_bit   u_quiet  (.clk(clk_lr), .d(quiet_any), .q(tx_quiet));
     reset_sync u_rst_a  (.clk(clk_a),  .arst(rst_req_a),  .rst(rst_a));
     reset_sync u_rst_b  (.clk(clk_b),  .arst(rst_req_b),  .rst(rst_b));
 

@@ -7,7 +7,7 @@ module tb_host;
     localparam [3:0]   CRATE   = 4'd3;
     localparam integer BOUND_NS = 350;
 
-    localparam [3:0] S_DOWN = 4'd1, S_LOCK = 4'd3, S_PHASE = 4'd4, S_TX = 4'd5,
+    localparam [3:0] S_POR = 4'd0, S_DOWN = 4'd1, S_LOCK = 4'd3, S_PHASE = 4'd4, S_TX = 4'd5,
                      S_HOLD = 4'd6, S_START = 4'd10, S_CONFIG = 4'd12, S_RUN = 4'd15;
 
     // Clocks
@@ -736,6 +736,7 @@ module tb_host;
             vme_sysreset_n = 0;
             repeat (4) @(posedge clk_osc);
             vme_sysreset_n = 1;
+            wait_state(S_POR, 5);
             wait_state(S_RUN, 2000);
             wr(18'h021, 16'd20);
         end
@@ -1285,6 +1286,7 @@ module tb_host;
         vme_sysreset_n = 0;
         repeat (4) @(posedge clk_osc);
         vme_sysreset_n = 1;
+        wait_state(S_POR, 5);
         wait_state(S_RUN, 1000);
         repeat (200) @(posedge clk_a);
         check(loads == load_count && cfg_a[886:883] == 4'd0, "no preset load for an unmapped address");
@@ -1313,6 +1315,7 @@ module tb_host;
         vme_sysreset_n = 0;
         repeat (4) @(posedge clk_osc);
         vme_sysreset_n = 1;
+        wait_state(S_POR, 5);
         wait_state(S_RUN, 1000);
         repeat (200) @(posedge clk_a);
         check(cfg_a[890:883] == {3'd4 + CRATE[2:1], 1'b0, 4'd1} && !cfg_a[907],
