@@ -253,7 +253,8 @@ void judge_phases(const std::vector<PhaseResult>& results, int limit) {
                       std::all_of(r.latencies.begin(), r.latencies.end(), [&](int l) { return l <= limit; });
         verdict.check(r.latencies.size() >= 2 && same, r.label + ": the same latency in every pass");
         verdict.check(within, r.label + ": latency within " + std::to_string(limit) + " crossings");
-        verdict.check(r.ring_offset == 6, r.label + ": RING_OFFSET " + std::to_string(r.ring_offset) +
-                                              " from timing-in, expected 4 plus the largest offset 2");
+        verdict.check(r.ring_offset == 6 || r.ring_offset == 7,
+                      r.label + ": RING_OFFSET " + std::to_string(r.ring_offset) +
+                          " from timing-in, expected 4 or 5 plus the largest offset 2");
     }
 }

@@ -2841,7 +2841,8 @@ int main(int argc, char** argv) {
         }
     }
 
-    if (!ring_offsets.empty()) {
+    // latency-phase times each arrival phase in afresh, and the read offset follows the phase
+    if (!ring_offsets.empty() && options.scenario != "latency-phase") {
         bool same = std::all_of(ring_offsets.begin(), ring_offsets.end(), [&](int r) { return r == ring_offsets[0]; });
         verdict.check(same, "ring read offset identical in every run");
         std::printf("ring read offset %d in %zu runs%s\n", ring_offsets[0], ring_offsets.size(), same ? "" : " (varies)");
