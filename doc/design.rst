@@ -253,7 +253,7 @@ specification's limit of 20 by one crossing. A read offset above the rule adds i
 excess to the latency, so the register's reset value of 6 costs up to two crossings
 until timing-in has run.
 
-The top-level testbench's short set on the RTL of commit c171654 measured, from the
+The top-level testbench's short set on the RTL of commit 3da4fac measured, from the
 earliest link, 18 crossings in ``r1`` (every link at one of five phases, boundaries on
 the bunch-clock edge, read offset 4), 19 with the links at random phases over one
 crossing (``sequence`` and the other scenarios on that cabling, read offset 6), and 20
