@@ -31,12 +31,11 @@ Port                   Dir  Width  Behaviour
 ``out_p``              out  4      Output frames at 480 Mb/s. At every entry to sequencer state
                                    1 the frame under way ends whole, and the pins are then static
                                    until the serializers are released in state 5, then idle
-                                   frames until traffic is enabled. From the release the
-                                   serializers send whole idle frames on their own count of
-                                   link cycles. The start in state 10 moves them by whole link
-                                   cycles to the fixed phase of ``timing.rst``, and the frame
-                                   under way then can arrive with a framing or parity error.
-                                   Idle frames also whenever the
+                                   frames until traffic is enabled. The serializers' own
+                                   count of link cycles follows the link timebase while they
+                                   are held, so from the release they send whole frames at
+                                   the fixed phase of ``timing.rst``, and the start in state
+                                   10 does not move them. Idle frames also whenever the
                                    array or right link domain is in reset and while the board
                                    has no parameter set (Presets).
 ``l1a``, ``bcr``       in   1      Sampled in the I/O cell on the falling edge of the bunch clock

@@ -25,8 +25,7 @@ tb_clocks:
 	  test $$status -eq 0 && grep -q "^PASS $@" $(OUT)/$@.log
 
 # The PHASE, LOSS_TIME, PHASE_SEEN, BANK and LOAD outcomes of doc/interface.rst, on
-# tb_host with the design's parameter loader. They fail on the present RTL and run from
-# flow/run_tests.py as a listed miss, outside `run`.
+# tb_host with the design's parameter loader, run from flow/run_tests.py outside `run`
 outcomes:
 	@mkdir -p $(OUT)
 	iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array -o $(OUT)/outcomes.vvp -s tb_host tb_host.v $(RTL)
