@@ -373,12 +373,11 @@ void equal_clocks(const BoardOptions& options, double ready_us) {
         equal.osc_ppm = 0;
         equal.divider_start = mode;
         Bench bench(equal, std::string("oscillator reference, CLKDIVF ") + mode);
-        // Without the bunch clock the board stays in holdover, where DOMAINS still shows
+        // A RETURN_TIME of 60 ms keeps the board in holdover, where DOMAINS still shows
         // this lock's divider phases when it is read.
-        bench.board->bunch.outages.push_back({0, ns(50e6)});
         bench.board->sysreset = true;
         bench.board->run_until(ns(1000));
-        if (!bench.release(2, 5))
+        if (!bench.release(2, 60000))
             continue;
         LockResult r = watch_lock(bench, true, mode, ready_us);
         char text[200];
