@@ -68,8 +68,8 @@ is used. Objects go to `build/tb/`.
 | `equal-clocks` | the oscillator at exactly 25 ns: with the CLKDIVF start fixed to the first and then the second edge-clock edge, the lock on the oscillator, and the lock on the bunch clock at seven offsets of the oscillator's rising edge (3.4 to 21.5 ns after the bunch clock's), must reach divider phase 0 on both sides with at most 4 wrong tries in RETRIES, the latter also state 15 |
 | `clockloss-fault` | the bunch clock stops low from a falling edge, LOSS_TIME 20: 1 us later SEQ must show state 1 on the oscillator, with LOSSES 1, UNLOCKS 0, STICKY bit 6 set and 7 clear, the bunch domain down and the pins static, and frames from 1.2 ms must be idle; then RETURN_TIME 5, three accepts, the clock away for 100 us, the same fault, state 15 on the bunch clock later and the next accept numbered 0. CI runs it with `--pll-unlock-us 0.05` (below) |
 | `wrap` | `r3`'s cable skews with timing-in on the crossing count of `doc/interface.rst`, whose offsets' recording is started so that in entry 200 the newest links carry bunch crossing 0 and the links one crossing older 3,563 (below) |
-| `vme-abandon` | reads of ID and writes of SCRATCH in state 15 whose DS0* rises before any DTACK*, held 25 to 300 ns in 1 ns steps with DS0* falling at phases 3.7 ns apart against the oscillator; from the rise to the next cycle's DS0* there must be no DTACK* and no drive of the bus (buffer on and turned towards it), and the read that follows 80 ns or 400 ns after the rise must be acknowledged once, no sooner than five oscillator cycles, with its data (either value of SCRATCH after a write). It takes about 24 s on 12f1eb5 |
-| `latency-phase` | links 3m + 1 and 3m + 2 exactly one and two crossings behind link 3m (offsets 0 to 2); a run with the twelve earliest links spread over 8.9 to 13.1 ns after the bunch-clock edge, then runs with all of them at the middle of one bit time, `--phases` of the twelve (the phases keep 1 ns from the bit edges, counted from the step of the arrival bit from 5 to 6 at 8.82 ns that the receivers of 4d0e69a show, since links on both sides of a step need an offset of 3). Timing-in as in `lag`, RING_OFFSET 6 or 7 required (4 or 5 plus the largest offset, `interface.rst`, Timing-in), and two passes per run, each within 20 crossings (`--latency-limit` changes it) and alike within the run. The short set runs `--phases 2` (3.61 and 16.11 ns), and `make -C sim/tb latency-phase` all thirteen runs (71 to 99 s and 347 s on 12f1eb5) |
+| `vme-abandon` | reads of ID and writes of SCRATCH in state 15 whose DS0* rises before any DTACK*, held 25 to 300 ns in 1 ns steps with DS0* falling at phases 3.7 ns apart against the oscillator; from the rise to the next cycle's DS0* there must be no DTACK* and no drive of the bus (buffer on and turned towards it), and the read that follows 80 ns or 400 ns after the rise must be acknowledged once, no sooner than five oscillator cycles, with its data (either value of SCRATCH after a write). It takes about 24 s on 9a2735c |
+| `latency-phase` | links 3m + 1 and 3m + 2 exactly one and two crossings behind link 3m (offsets 0 to 2); a run with the twelve earliest links spread over 8.9 to 13.1 ns after the bunch-clock edge, then runs with all of them at the middle of one bit time, `--phases` of the twelve (the phases keep 1 ns from the bit edges, counted from the step of the arrival bit from 5 to 6 at 8.82 ns that the receivers of 4d0e69a show, since links on both sides of a step need an offset of 3). Timing-in as in `lag`, RING_OFFSET 6 or 7 required (4 or 5 plus the largest offset, `interface.rst`, Timing-in), and two passes per run, each within 20 crossings (`--latency-limit` changes it) and alike within the run. The short set runs `--phases 2` (3.61 and 16.11 ns), and `make -C sim/tb latency-phase` all thirteen runs (71 to 99 s and 347 s on 9a2735c) |
 
 Every pass of a case must give bit-exact output frames and readout, and the same pin-to-pin
 latency as every other pass in the invocation. `--expect-latency N` also pins it across
