@@ -196,6 +196,8 @@ struct Streams {
 struct Counts {
     long good = 0, invalid = 0, parity = 0, unflagged = 0, neighbour = 0;
     long losses = 0, wraps = 0, measurements = 0;
+    long later = 0;               // valid frames written a crossing later than the link's first
+    int first_delay = -1;
     double margin = 1e9;
 };
 
@@ -407,7 +409,8 @@ struct Harness {
             probing_last[n] = probe;
 
             if (top->ring_we >> n & 1)
-                ring_write(n, wide_bits(top->ring_wdata.data(), 15 * n, 15));
+                ring_write(n, wide_bits(top->ring_wdata.data(), 15 * n, 15),
+                           (int)wide_bits(top->ring_waddr.data(), 3 * n, 3));
         }
     }
 
@@ -416,8 +419,21 @@ struct Harness {
         return ((low - 31 * n - 17) % 512 + 512) % 512 * 189 % 512;   // 189 is 1 / 149 mod 512
     }
 
-    void ring_write(int n, uint32_t wdata) {
+    // Frames are judged by the crossing that their ring slot stands for, not by the
+    // crossing of the write: a frame that ends in the window after next is written a
+    // crossing later into the same slot. The write comes 2 to 5 crossings after the
+    // slot's crossing, so the 3-bit address names it.
+    void ring_write(int n, uint32_t wdata, int slot) {
+        int64_t tagged = xabs - ((xabs - slot) % 8 + 8) % 8;
         int data = wdata & 1023;
+        Counts& w = count[n];
+        if (counting && (wdata >> 14 & 1)) {
+            int delay = (int)(xabs - tagged);
+            if (w.first_delay < 0)
+                w.first_delay = delay;
+            else if (delay > w.first_delay)
+                w.later++;
+        }
         bool valid = wdata >> 14 & 1;
         Counts& c = count[n];
         if (!valid) {
@@ -432,7 +448,7 @@ struct Harness {
         }
         int u = decode(data, n);
         if (!known[n]) {
-            int s = (int)(((xabs - u) % 512 + 512) % 512);
+            int s = (int)(((tagged - u) % 512 + 512) % 512);
             agree[n] = s == candidate[n] ? agree[n] + 1 : 0;
             candidate[n] = s;
             if (agree[n] >= 3) {
@@ -445,7 +461,7 @@ struct Harness {
             }
             return;
         }
-        int expect = (int)(((xabs - shift_of[n]) % 512 + 512) % 512);
+        int expect = (int)(((tagged - shift_of[n]) % 512 + 512) % 512);
         if (u == expect) {
             if (counting)
                 c.good++;
@@ -619,6 +635,7 @@ int main(int argc, char** argv) {
     // Report
     Counts total;
     double least = 1e9;
+    int late_links = 0;
     int least_link = -1;
     std::string table;
     char line[256];
@@ -635,6 +652,8 @@ int main(int argc, char** argv) {
         total.parity += c.parity;
         total.unflagged += c.unflagged;
         total.neighbour += c.neighbour;
+        total.later += c.later;
+        late_links += c.later > 0;
         total.losses += c.losses;
         total.wraps += c.wraps;
         total.measurements += c.measurements;
@@ -657,6 +676,9 @@ int main(int argc, char** argv) {
     summary += line;
     std::snprintf(line, sizeof line, "UNFLAGGED %ld frames reached the ring changed without a flag (%ld from a neighbouring crossing)\n",
                   total.unflagged, total.neighbour);
+    summary += line;
+    std::snprintf(line, sizeof line, "%ld valid frames on %d links written a crossing later than their link's first, "
+                  "which a read offset set for the first write time would miss\n", total.later, late_links);
     summary += line;
     std::snprintf(line, sizeof line, "smallest margin from a tracking sample to the eye edge %.1f ps (link %d)\n", least,
                   least_link);

@@ -20,6 +20,7 @@ module drift_top (
 
     output wire [35:0]   ring_we,
     output wire [539:0]  ring_wdata,
+    output wire [107:0]  ring_waddr,
     output wire [1081:0] status,
     output wire [107:0]  link_mode,
     output wire [35:0]   probing,
@@ -40,6 +41,8 @@ module drift_top (
     localparam integer CFG = 131;
 `endif
     wire [53:0]  waddr_left, waddr_right;
+
+    assign ring_waddr = {waddr_right, waddr_left};
     wire [11:0]  xnum_right;
     wire [1:0]   lcyc_right;
 
