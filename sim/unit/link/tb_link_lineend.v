@@ -201,6 +201,20 @@ module tb_link_lineend;
         end
     endtask
 
+    // A receiver whose start bit lies 13 bits or more into its window (start bit field 15
+    // and up, as its write stage sees it in cycle 1) writes each frame a crossing later,
+    // so the write carries crossing xnum - 2 instead of xnum - 1.
+    reg [LINKS-1:0] late = 0;
+
+    genvar r;
+    generate
+        for (r = 0; r < LINKS; r = r + 1) begin : g_late
+            always @(posedge clk)
+                if (lcyc == 2'd1)
+                    late[r] <= dut.g_rx[r].u_rx.start_bit >= 5'd15;
+        end
+    endgenerate
+
     // Ring writes over the stretch
     reg     counting = 1'b0;
     integer valid_frames [0:LINKS-1];
@@ -214,7 +228,7 @@ module tb_link_lineend;
         for (i = 0; i < LINKS; i = i + 1)
             if (counting && ring_we[i] && known[i]) begin
                 if (ring_wdata[15*i + 14]) begin
-                    expect_u = xabs - 2 - frame_shift[i];
+                    expect_u = xabs - 1 - late[i] - frame_shift[i];
                     if (^ring_wdata[15*i +: 10])
                         parity_frames[i] = parity_frames[i] + 1;
                     else if (ring_wdata[15*i +: 10] == sent[i][expect_u % 4096])
