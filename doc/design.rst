@@ -68,39 +68,39 @@ Slice buffer
 Resources by unit
 -----------------
 
-The table gives what the synthesis of commit b53ef6e takes per unit, next to the
+The table gives what the synthesis of commit 2d1788a takes per unit, next to the
 specification's estimates (``make synth``, then ``make unit-sizes``, in the release run
-of ``runs/release-5.md``). LUT sites count a LUT4 as one, a CCU2C as two and a 16x4 LUT
-RAM as six, as in ``flow/budget.txt``, and the 58,987 sites are 25,059 LUT4, 14,351
+of ``runs/release-6.md``). LUT sites count a LUT4 as one, a CCU2C as two and a 16x4 LUT
+RAM as six, as in ``flow/budget.txt``, and the 58,732 sites are 24,762 LUT4, 14,372
 CCU2C and 871 LUT RAMs. RAMs are DP16KD block RAMs and multipliers are MULT18X18D. The
-design also has 33,391 flip-flops.
+design also has 32,995 flip-flops.
 
 =========================================  =========  ========  ====  ========  ===========  ========
 Unit                                       LUT sites  Estimate  RAMs  Estimate  Multipliers  Estimate
 =========================================  =========  ========  ====  ========  ===========  ========
-Link receiver, training, demultiplexing    15,467     9,000     0     0         0            0
-Playback and spy memory                    902        3,000     76    76        0            0
-Tower builder, seed finder                 11,264     4,000     0     8         0            0
-Network lane, both heads                   25,478     22,000    4     16        144          96
-Calibration, energy code, output framing   806        2,500     0     4         2            4
-Accept pipeline, readout                   1,393      3,500     15    16        0            0
-Timing, clock loss, reset                  946        800       0     0         0            0
-Host bus, registers, counters              2,446      3,000     0     2         0            0
-No unit in the cell name                   285                  0               0
-Total                                      58,987     47,800    95    122       146          100
+Link receiver, training, demultiplexing    15,188     9,000     0     0         0            0
+Playback and spy memory                    929        3,000     76    76        0            0
+Tower builder, seed finder                 11,156     4,000     0     8         0            0
+Network lane, both heads                   25,479     22,000    4     16        144          96
+Calibration, energy code, output framing   843        2,500     0     4         2            4
+Accept pipeline, readout                   1,388      3,500     15    16        0            0
+Timing, clock loss, reset                  1,053      800       0     0         0            0
+Host bus, registers, counters              2,424      3,000     0     2         0            0
+No unit in the cell name                   272                  0               0
+Total                                      58,732     47,800    95    122       146          100
 =========================================  =========  ========  ====  ========  ===========  ========
 
 The pile-up subtraction is counted in the tower builder and seed finder, including the
-subtraction chains that sit inside the demultiplexer. That unit grows by 1,660 sites over
+subtraction chains that sit inside the demultiplexer. That unit grows by 1,552 sites over
 release 1.1's 9,604 (db62522, same flow), against the specification's allowance of 960,
 and takes no block RAM or multiplier. Part of the growth is the demultiplexer's tower
 select, whose LUTs Yosys now names after the subtraction's nets. Synthesized alone, the
 demultiplexer, the level and the seed path grow by 1,262 sites (P6 of
 ``runs/pileup-ooc.md``), of which the 36 subtraction chains take 576 and the 18 level
-compare chains 324. Either way the allowance is not met. The receivers' unit grows by 665
-sites with the crossing window and the kept turn of their controllers, net of the
-demultiplexer LUTs now counted with the pile-up, and the host by 163 with the pile-up,
-window and relock registers.
+compare chains 324. Either way the allowance is not met. Against release 1.2 (b53ef6e)
+the receivers' unit is 279 sites smaller, since a frame is now written from at most the
+previous window and one retiming register per receiver is gone, and the timing unit is
+107 sites larger with the serializers' quiet handshake and the edge-clock stop retiming.
 
 A cell is given to a unit by the instance path at the start of its name. The parameter
 store and loader are counted with the lanes, and the sequencer, the clock monitor, the
@@ -235,9 +235,8 @@ reaches its pin in crossing ``P`` is complete by the end of window ``P + 1`` and
 3 crossings, unless the link's window ``P + 1`` has already begun when the start bit
 arrives and the start bit falls on its bit 1 or later. The frame then ends in window
 ``P + 2`` and the step takes 4 crossings. How far a link's windows lead the bunch-clock
-edge at its pin depends on the link PLL's phase and the delay tap. In the top-level
-testbench they lead by about 1.7 bit times, so this band is the part of the crossing
-from about 3.5 to 1.5 ns before the next bunch-clock edge, which is arrival bit 1.
+edge at its pin depends on the link PLL's phase and the delay tap, so the band is
+given by its arrival bit, bit 1, and not by a time.
 
 With ``d`` the number of crossings from the pin crossing of the earliest link to that
 of the latest link, the latency from the earliest link is therefore ``18 + d``
@@ -258,7 +257,10 @@ earliest link, 18 crossings in ``r1`` (every link at one of five phases, boundar
 the bunch-clock edge, read offset 4), 19 with the links at random phases over one
 crossing (``sequence`` and the other scenarios on that cabling, read offset 6), and 20
 with the cable skews of ``r3`` and ``wrap`` (read offset 7), identical in every pass of
-a run. The band was not among the phases that the set ran.
+a run. The band was not among the phases that the set ran. ``latency-phase``, with
+links one and two crossings behind the earliest at 13 arrival phases, gave 20 crossings
+at 12 of them and 21 with the earliest links 24.45 ns after the bunch-clock edge, the
+only phase in the band (release run of 2d1788a).
 
 The latency depends only on the arrival phases and the cabling, and is the same after
 every reset, relock and retraining that keeps them, because the tag of a frame follows

@@ -63,54 +63,46 @@ step (17 passed, 0 failed) in 29.6 minutes (1,777 s) on the 15 cores, beside the
 run's routes and five other jobs; the listed miss `unit-link-drift` (below) failed as
 listed. The planted faults (1,777 s) and synthesis (1,172 s) are the longest steps.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit b53ef6e. It adds the pile-up subtraction in the tower builder, edge
-measurements in a crossing window, and a floorplan and flow in which every seed places.
-`make release` ran once on a fresh clone of it with no build folder, on 23 December 2026
-(`runs/release-5.md`, placement picture `runs/release-5.png`). Every figure below is from
-that run unless the row names another. The run had not ended when this README was
-written: seed 2 was still routing (105 nets overused after about 6,800 s, where seeds 3,
-1 and 4 took 1,572 to 4,385 s), and the coverage run and the netlist smoke test had not
-finished, so those three have no figure here. Release 1.1 was commit db62522
-(`runs/release-4.md`) and release 1.0 commit a1d0d3b (`runs/release-1.md`).
+Release 1.3 is commit 2d1788a. It mends five faults found at the ports of `tau_top`:
+abandoned VME cycles that still got DTACK*, output frames cut at every entry to sequencer
+state 1, a divider resync that never ended with the oscillator at the bunch clock's
+frequency, a stopped bunch clock handled as a lock loss, and 21 crossings of latency at
+late arrival phases with a link offset of 2 (`runs/port-defects.md`). `make release` ran
+once on a fresh clone of it with no build folder, on 24 December 2026 (`runs/release-6.md`,
+placement picture `runs/release-6.png`). Every figure below is from that run unless the
+row names another. All four seeds routed, seed 1 last after 3,678 s. Release 1.2 was commit b53ef6e (`runs/release-5.md`),
+release 1.1 commit db62522 (`runs/release-4.md`) and release 1.0 commit a1d0d3b
+(`runs/release-1.md`).
 
 | Target | Figure in the release run | Met |
 |---|---|---|
-| Array clock, 100 MHz | 87.2, 88.3 and 90.5 MHz on seeds 3, 1 and 4, limited by the pile-up level unit's first cycle (playback select, level compare, group sums); seed 2 was still routing, with 105 nets overused after about 6,800 s of routing | no |
-| Link clocks, 120 MHz | clk_ll 124.3, 128.4 and 133.4 MHz, clk_lr 129.7, 135.2 and 127.5 MHz on seeds 3, 1 and 4 | seeds 3, 1 and 4 |
-| Bunch and oscillator clocks, 40 MHz | 82.7 to 86.9 and 54.0 to 64.1 MHz on seeds 3, 1 and 4 | yes |
-| Edge clocks, 240 MHz | they drive only the 40 gearing cells, and nextpnr times no register path on them | not timed |
-| Every clock on seed 3 and on one other seed | the array clock misses on seeds 3, 1 and 4 | no |
-| Every seed places | all four seeds left the static placer's two strict legalisations within 5 s; seeds 3, 1 and 4 routed, seed 2 was still routing | placement yes, seed 2's route not finished |
-| Hold, 300 ps skew assumed | no endpoint below zero on seeds 3, 1 and 4 (worst +63 ps) | seeds 3, 1 and 4 |
-| Clock crossings | 2,851 paths in 23 clock pairs, none over its bound (seed 3) | yes |
-| Pins, I/O cells, trigger capture and readout launch | `check_io.py` and `check_io_cells.py` pass on seeds 3, 1 and 4 | seeds 3, 1 and 4 |
-| Bitstream | ecppack wrote 1,468,495 bytes from seed 3 | yes |
-| Line coverage, at least 90% over the short set | not finished: 9 of the short set's 13 runs in the coverage build had ended when this was written, all passing | not in the run |
-| Netlist smoke test | not finished: the step waits for the coverage run's cores and had not started when this README was written | not run |
-| Four-state run | 127,152 checks, 0 failed | yes |
-| Long runs | failed in the run (20,219 passed, 88 failed): the `sequence` scenario did not take out the frames that measurements now write invalid in every orbit. On afd7ad6, with the same RTL, the `long` scenario passes 40,641 checks over eight long cases, four with the subtraction on (`runs/pileup-long.md`) | not in the run |
-| Long run at rate | 211,943 checks, 0 failed, latency 19, with the subtraction off; 0 frames written invalid outside the crossing window. With the subtraction on, on afd7ad6: 212,035 checks, 0 failed | yes |
-| Side drift at the real rate | seeds 1 to 3: 0 frames changed and unflagged, 0 losses of alignment | yes |
-| Pile-up subtraction within a tenth of its unit | the tower builder and seed finder grow by 1,660 LUT sites against 960, with no block RAM or multiplier added | no |
-| Pile-up figures (model) | the change of the energy bias between pile-up means of 2 and 8 falls from +0.035 to +0.016 (`runs/pileup-model.md`) | yes |
-| Latency, at most 20 crossings | 19 in the run at rate; in the CI run of b53ef6e 19 in every pass of the short set but for `r3` and `wrap`, whose skews need a link offset of 2 and give 20. The subtraction added no crossing | yes |
-| Resources | 58,987 LUT sites (71%), 146 MULT18X18D, 95 block RAMs, 33,391 flip-flops | within budget |
-| CI on a clean checkout, near 20 minutes | 29.6 minutes on b53ef6e, beside the release run | no |
+| Array clock, 100 MHz | 96.4, 86.2, 94.2 and 88.8 MHz on seeds 3, 1, 2 and 4, limited by the seed finder's compares into the window cutter and the pile-up level's first cycle | no |
+| Link clocks, 120 MHz | clk_ll 125.6, 123.6, 130.3 and 135.9 MHz, clk_lr 116.3, 128.7, 126.9 and 125.3 MHz on seeds 3, 1, 2 and 4; on seed 3 one endpoint of the right controller's drift compare misses by 264 ps, mostly wire | seeds 1, 2 and 4 |
+| Bunch and oscillator clocks, 40 MHz | 84.6 to 93.5 and 54.1 to 55.4 MHz on all four seeds | yes |
+| Edge clocks, 240 MHz | they drive only the 40 gearing cells, and nextpnr times no register path on them; the stop retiming on `c40_l` meets 280 to 316 MHz against 40 | not timed |
+| Every clock on seed 3 and on one other seed | the array clock misses on every seed, and the right link clock on seed 3 | no |
+| Hold, 300 ps skew assumed | no endpoint below zero on any seed (worst +63 ps) | yes |
+| Clock crossings | 2,859 paths in 24 clock pairs, none over its bound (seed 3) | yes |
+| Pins, I/O cells, trigger capture and readout launch | `check_io.py` and `check_io_cells.py` pass on all four seeds | yes |
+| Bitstream | ecppack wrote 1,462,852 bytes from seed 3 | yes |
+| Line coverage, at least 90% over the short set | not finished when this was written: the coverage build runs the short set with `equal-clocks` of 2d1788a, whose 50 ms outage makes it slow (`runs/release-6.md`) | not in the run |
+| Netlist smoke test | not run in the release run when this was written, since it waits for the coverage run's cores | not run |
+| Four-state run | 125,753 checks, 0 failed | yes |
+| Long runs | 40,641 checks, 0 failed, over the eight long cases | yes |
+| Long run at rate | 212,035 checks, 0 failed, latency 19, with the subtraction on; 0 frames written invalid outside the crossing window | yes |
+| Latency at every arrival phase, at most 20 crossings | `tb-latency-phase`: 20 at 12 of 13 phases with link offsets of 0 to 2, 21 at one (24.45 ns), where release 1.2's RTL gave 21 at 9 of them | no |
+| Side drift at the real rate | failed in the run on the bench, which judged frames by the crossing of their write; with the bench judging them by their ring slot (55306fe), seeds 1 to 3 give 0 frames changed and unflagged and 0 losses of alignment | yes, outside the run |
+| Pile-up subtraction within a tenth of its unit | the tower builder and seed finder take 11,156 LUT sites, 1,552 over release 1.1's 9,604, against 960 | no |
+| Resources | 58,732 LUT sites (70%), 146 MULT18X18D, 95 block RAMs, 32,995 flip-flops | within budget |
+| CI on a clean checkout, near 20 minutes | see CI time in the Open table | no |
 
-The array clock misses because of the pile-up level unit. Its count of the crossing's 36
-words must be binned and its pedestals ready within the two array cycles of the shortest
-slot, and the words come from the receivers' rings at both edges of the die. Four attempts
-are recorded in `runs/pileup-ooc.md` (parity beside the compares, the bin from a table,
-carry-save stages in LUT4 cells, the pedestal read moved behind a registered bin with the
-group sums in the first cycle), which took the unit alone from 67.6 to 93.8 and 103.1 MHz
-out of context; the full design gave 86.1 to 90.6 MHz before the last attempt
-(`runs/full-10.md`) and 87.2 to 90.5 MHz with it. The worst path now runs from the playback
-select through the word's level compare into the first cycle's group sums. The next step
-would register each word's level flag beside its ring and its playback word, so that the
-first cycle only counts. The known issues of this release are the rows of the Open table
-below, each with its reason.
+The array clock misses because of the seed finder and the pile-up level unit, whose
+count of the crossing's 36 words must be binned and its pedestals ready within two array
+cycles, with the words coming from rings at both edges of the die (Open, below). Release
+1.2's four attempts at the unit are recorded in `runs/pileup-ooc.md`. The known issues of
+this release are the rows of the Open table, each with its reason.
 
 ## Status
 
@@ -139,14 +131,18 @@ Figures are from the runs named, on the RTL of the commit given with each.
 | Side drift at the real rate | both sides' 36 receivers with their controllers (Verilator), drifted at 0.125 ps/us over the whole line and back from a retrain, 2,052,000 crossings, default window: 0 frames changed and unflagged and 0 losses of alignment on seeds 1 to 3, smallest margin 42.8 ps. A receiver that passes measured frames as valid fails it (32 frames). Before the turn was kept, the window run lost 91 to 105 links per seed | `make -C sim/drift release`, release run of b53ef6e; `runs/link-drift.md` |
 | Every seed places | each side's timebase capture flip-flops are bound to two tiles, where a 3 x 3 box had left the link-clock captures no legal tile on seed 1 of db62522. `flow/pnr_watch.py` ends a route that stays 10 minutes in one strict legalisation, with its cause; it stopped the old floorplan's seed 1 after 920 s. In the release run of b53ef6e all four seeds left both strict legalisations within 5 s, and seeds 3, 1 and 4 routed (seed 2 was still routing when this was written) | `runs/placer-stall.md`; release run of b53ef6e |
 | Timing-in near the orbit wrap | step 2 of timing-in reads its offsets at an entry that the board numbers 128 to 3,435, as step 4 does. The `wrap` scenario starts that recording so that entry 200 holds crossing 0 on the newest links and 3,563 on the older ones: 180 checks, 0 failed, where reading entry 200 gave 30 links offsets of 21 and 22 (45 passed, 32 failed); `r3` and `lag` pass as before (173 and 794 checks) | `wrap`, `r3`, `lag` on the RTL of ac1fedc (`runs/host-checks.md`) |
-| Pin-to-pin latency from the earliest link | 19 crossings with links in one crossing or spread over one, 20 with skews needing a link offset of 2 (limit 20, `r3` and `wrap`), identical in every pass; the pile-up subtraction added no crossing | short set, CI run of commit b53ef6e |
-| Host acknowledge | 170 ns on writes and at most 246 ns on reads, against 200 and 275 ns | `sim/unit/ctrl`, `tb_host`; `rate` |
+| Pin-to-pin latency from the earliest link | 18 crossings with every link at one phase and the boundaries on the bunch-clock edge (`r1`, read offset 4), 19 with links at random phases (read offset 6), 20 with skews needing a link offset of 2 (`r3`, `wrap`, read offset 7), identical in every pass. `latency-phase` (offsets 0, 1 and 2, timing-in as specified, 13 arrival phases): 20 at 12 phases, 21 at the 13th (Open, Latency reserve) | short set, CI run of 55306fe; `make -C sim/tb latency-phase`, release run of 2d1788a (`runs/release-6.md`) |
+| Abandoned VME cycles | a master that raises DS0* before DTACK* gets no DTACK* and no read drive afterwards: `vme-abandon` holds DS0* 25 to 300 ns in 1 ns steps on 276 reads and 276 writes, 17 checks, 0 failed, where the RTL of 4d0e69a gave 115 reads and 76 writes a late DTACK* and drove the bus after 129 reads. `tb_vme` sweeps six phases and fails 3,366 checks on the old slave | short set; `sim/unit/ctrl`; `runs/port-defects.md` |
+| Whole frames at every entry to state 1 | RESET writes with bits 0, 1 and 2 at nine points of a crossing, a lock loss, a clock loss and SYSRESET*: the last frame before the pins go static is whole on every pair (`cut-frames`, 13 checks, 0 failed; 9 of 12 entries cut a frame on 4d0e69a) | short set; `runs/port-defects.md` |
+| Divider resync with the oscillator at the bunch clock's frequency | `equal-clocks`: both clocks at exactly 25 ns, the oscillator 3.4 to 21.5 ns after the bunch clock at seven offsets and on the oscillator reference, both CLKDIVF start edges: both sides at phase 0 after at most one wrong try (16 checks, 0 failed; 8 locks stayed in state 4 on 4d0e69a). `tb_clocks` flips the divider phase at 7 of 7 tries on the timed cell models | short set; `sim/unit/ctrl` |
+| Bunch clock lost with a PLL that unlocks at once | `clockloss-fault` with LOCK dropped 50 ns after the reference stops: LOSSES 1, UNLOCKS 0, STICKY bit 6, state 1 on the oscillator and the bunch domain reset, pins static 0.73 us after the last edge, idle frames from 1,016.6 us, and after a 100 us outage the accept numbers restart at 0 (8 checks, 0 failed; all four fault checks failed on 4d0e69a) | short set; `runs/port-defects.md` |
+| Host acknowledge | 170 ns on writes and at most 248 ns on reads, against 200 and 275 ns | `sim/unit/ctrl`, `tb_host` |
 | L1A and BCR in their I/O cells, readout launched from I/O cells | input registers on the falling edge at the L1A and BCR pads, 22 ODDRX1F cells on one clock branch at the readout pads, checked on the whole routed design (runs M1 and M2); setup 4.05 and hold 9.15 ns for L1A and BCR, setup 8.15 and hold 9.15 ns at the serializer, on assumed external figures (`doc/timing.rst`) | `flow/check_io_cells.py` on runs M1 and M2 of `runs/full-7.md` and on the I/O-only runs of `runs/io-cells.md` |
-| Clock crossings in the routed design | every one of 2,851 crossing paths in 23 clock pairs within its pair's bound, each pair listed | `flow/crossings.py`, seed 3 of the release run of b53ef6e |
+| Clock crossings in the routed design | every one of 2,859 crossing paths in 24 clock pairs within its pair's bound, each pair listed | `flow/crossings.py`, seed 3 of the release run of 2d1788a |
 | Planted faults | P2 to P7 caught. P7, drawn in the subtraction's chain operands, is caught by the short set. P4 (synthesis without `-nodsp`) is caught by the multiplier budget, because the sequencer's phase check holds two constant products that yosys then maps to MULT18X18D (148 against 146, run of `runs/ci-time.md`) | `ci/plant.py check`, CI run of b53ef6e |
 | Synthesis budget check seen failing | a 6x6 product synthesized without `-nodsp` gives one MULT18X18D and fails the exact count of 146 | `flow/check_synth.py` |
 | Pinout frozen, every I/O cell on its pin | 125 port bits, 40 gearing cells, four seeds | `runs/iofreeze.md` |
-| Resources after synthesis | 58,987 LUT sites (71%), 146 MULT18X18D, 95 block RAMs, 33,391 flip-flops | `make synth-check`, release run of b53ef6e |
+| Resources after synthesis | 58,732 LUT sites (70%), 146 MULT18X18D, 95 block RAMs, 32,995 flip-flops | `make synth-check`, release run of 2d1788a |
 | One lane alone at 133 MHz, in its half of the die | 142.4 to 147.4 MHz on four seeds, 12,669 LUTs packed | `runs/lane-ooc.md` |
 | Long run at rate | with the subtraction on (preset 1 from the address, default level and edges) and the crossing window at its reset values: 212,035 checks, 0 failed, latency 19, busy fraction 25.9% against the specification's 26%, 0 frames written invalid outside the window; the frames that measurements wrote invalid are dropped from the model's expectation and each measurement's window of invalid frames is checked. The release run of b53ef6e ran the same traffic with the subtraction off: 211,943 checks, 0 failed | `make -C sim/tb rate` on afd7ad6 (`runs/pileup-long.md`); release run of b53ef6e |
 | RO_STAT busy bit | every read of the long run at rate agrees with the interval of `doc/interface.rst` (Readout), predicted from the accepts sent and the trailers on the readout lines: 3,593 reads judged, 0 wrong, 153 reads at a change not judged. The bit is set in 29.5% of reads against 25.9% of crossings with `ro_dav` high, because it also covers each accept's wait for its slices. With the prediction moved 4 crossings later or 8 earlier (`--busy-shift`) the check fails on 7 and 8 reads; 4 earlier still passes, since the read's span of 300 ns absorbs it | `make -C sim/tb rate` on the RTL of ac1fedc (`runs/host-checks.md`) |
@@ -161,19 +157,22 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Item | State and reason |
 |---|---|
 | Seed stage alone | 120.6 to 121.5 MHz out of context on four seeds of f0a1b47, whose seed path is that of db62522, against 133 (`runs/full-9.md`). The cycle that limits it is the 2x2 sum, three carry chains in a row (phi pair, 2x2 sum and its compare) with the wire between them. The compare chains of `seed_compare.v` took it from 110.4 MHz; a six-cycle seed stage reached 125.8 to 137.2 MHz alone but did not finish routing in the full design (`runs/full-6.md`, `runs/full-7.md`), and a decode with a PFUMX stalled router1 (`runs/full-9.md`). On the pile-up RTL the seed stage alone reaches 115.0 MHz on seed 1 (heap placer) against 120.6 MHz for release 1.1's RTL in the same run, both limited by the same cycle (`runs/pileup-ooc.md`). In the release run of b53ef6e twelve seed-finder paths into the window cutter reach 10.5 ns on seed 3 |
-| Array clock with the pile-up level | 87.2 to 90.5 MHz on the seeds of the release run of b53ef6e against 100 MHz (`runs/release-5.md`). The level unit counts a crossing's 36 words, bins the count and has the pedestals ready within the two array cycles of the shortest slot, and the words come from the rings at both edges of the die. Four attempts (`runs/pileup-ooc.md`: parity beside the compares, the bin from a table, carry-save stages in LUT4 cells, the pedestal read behind a registered bin with the group sums in the first cycle) took the unit alone from 67.6 to 93.8 and 103.1 MHz out of context against its aim of 133, but the full design stayed at 86 to 91 MHz (`runs/full-10.md`). The worst path now runs from the playback select through a word's level compare into the group sums. Not tried: a level flag registered beside each ring and playback word, so that the first cycle only counts, and a floorplan region for the unit. Design review row E2 |
-| Pile-up unit size | the tower builder and seed finder take 11,264 LUT sites in the release synthesis of b53ef6e, 1,660 over release 1.1's 9,604 in the same flow, against the specification's allowance of 960; no block RAM or multiplier was added. Synthesized alone, the demultiplexer, the level and the seed path grow by 1,262 (P6 of `runs/pileup-ooc.md`): the 36 subtraction chains take 576 sites and the 18 compare chains of the word level 324, and part of the unit's figure is the demultiplexer's select, which Yosys names after the subtraction's nets. A count of non-zero words in place of the word level would save about 250 sites, and the model rates it as well (`runs/pileup-model.md`); it was not built. Design review row E1 |
+| Array clock with the pile-up level | 88.8 to 96.4 MHz on the seeds of the release run of 2d1788a against 100 MHz (`runs/release-6.md`), 87.2 to 90.5 MHz in that of b53ef6e (`runs/release-5.md`). The level unit counts a crossing's 36 words, bins the count and has the pedestals ready within the two array cycles of the shortest slot, and the words come from the rings at both edges of the die. Four attempts (`runs/pileup-ooc.md`: parity beside the compares, the bin from a table, carry-save stages in LUT4 cells, the pedestal read behind a registered bin with the group sums in the first cycle) took the unit alone from 67.6 to 93.8 and 103.1 MHz out of context against its aim of 133, but the full design stayed at 86 to 91 MHz (`runs/full-10.md`). The worst path now runs from the playback select through a word's level compare into the group sums. Not tried: a level flag registered beside each ring and playback word, so that the first cycle only counts, and a floorplan region for the unit. Design review row E2 |
+| Pile-up unit size | the tower builder and seed finder take 11,156 LUT sites in the release synthesis of 2d1788a (11,264 in that of b53ef6e), 1,552 over release 1.1's 9,604 in the same flow, against the specification's allowance of 960; no block RAM or multiplier was added. Synthesized alone, the demultiplexer, the level and the seed path grow by 1,262 (P6 of `runs/pileup-ooc.md`): the 36 subtraction chains take 576 sites and the 18 compare chains of the word level 324, and part of the unit's figure is the demultiplexer's select, which Yosys names after the subtraction's nets. A count of non-zero words in place of the word level would save about 250 sites, and the model rates it as well (`runs/pileup-model.md`); it was not built. Design review row E1 |
 | Full-design floorplan | `flow/floorplan.py` places the lanes' multipliers and LUT RAMs and the link timebases' capture flip-flops (`doc/floorplan.rst`); the seed path, the window cutter and the lanes' input registers are placed freely, because boxes for them failed the static placer's legalisation or split carry chains (`runs/full-6.md`) |
-| Release | release 1.2 is commit b53ef6e (above). Its release run misses what the release section lists |
-| Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. In the release run of db62522 no endpoint of seeds 3, 2 and 4 is below zero (worst +63 ps). The skew figure is an assumption, not device data |
+| Release | release 1.3 is commit 2d1788a (above). Its release run misses what the release section lists |
+| Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. In the release run of 2d1788a no endpoint of any seed is below zero (worst +63 ps). The skew figure is an assumption, not device data |
 | Relock check | `relock` passes under an assumption about the device: the testbench's PLL model lets a repeated lock land at the moved or at the earlier phase, each half the time. A PLL that always came back at the moved phase would keep the board relocking with idle outputs for good: the board retries without limit, and after PHASE_LIMIT failed checks in a row (16 by default, about 18 ms) it sets SEQ bit 9, whose way out is SYSRESET* and a new timing-in (`doc/clocks.rst`, When the phase does not come back; `runs/host-checks.md`). The flag has not been seen set in the top-level testbench, whose PLL model always comes back in time. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing, and the check holds the phase between the PLLs only to about 14 ns of its timed-in value (`doc/clocks.rst`, Relock check; `doc/design_review.rst`, N5b, N5c and N5e) |
 | Link tracking over a whole side | frames are passed only from the eye centre, and edge measurements write theirs invalid (75 to 86 frames each). The side drift run at the real rate passes (Met, above), but the Icarus side test `make -C sim/unit/link drift` stays the listed miss `unit-link-drift`: run 200 times faster it passes changed frames unflagged, because one controller measures one receiver at a time and a round of 18 measurements does not scale with the drift. At most 16 times the real rate passes without a window (`runs/link-drift.md`), and with the window no speed-up can pass, since the rounds are counted in orbits. Once a sample reaches an eye edge, frames with an even number of wrong bits pass parity until four framing errors lose the link. The window arithmetic covers a round with up to 7 windows lost to wraps or retrains; more was never produced. Only the nominal 25 ps tap step and the modelled 35-tap eye were run |
 | Long runs | in the release run of b53ef6e `tb-long` failed 88 checks on the four release 1.1 long cases: since the link sides measure in every orbit's window, 5,000-crossing cases lose frames to measurements, and the `sequence` scenario did not take them out of the expectation. The `long` scenario of afd7ad6 does, as the rate run does, and `make -C sim/tb long` passes there with 40,641 checks, 0 failed, on the four release 1.1 cases and four cases with the subtraction on (`runs/pileup-long.md`). The RTL is that of b53ef6e, but the long set has not run inside a release run |
 | Network at low pile-up | the network retrained on subtracted towers gives 0.950 efficiency at 90% jet rejection and a 6.2% core width at a pile-up mean of 2, against release 1.1's 0.967 and 5.6%, and 0.949 against 0.964 for the same network without the subtraction: a pedestal of one count clears towers of one count and some of the soft shape with them. The model's pedestals are only 0 or 1, so most of the 4-bit field is unused (`runs/pileup-model.md`) |
 | Pile-up outcomes not simulated | the crossing that a pedestal write to the active bank reaches, now that the read spans a slot, is worked out from the RTL in `doc/interface.rst`, not simulated. The testbench cannot time swap done's wait of ten crossing boundaries from host reads, only its order. After an edge write the bins follow within 64 array cycles, and crossings in between are not judged (the unit test skips 27 crossings after each change) |
 | CI time | `.ci/run` on a fresh clone of b53ef6e with an empty HOME passed (17 passed, 0 failed, the listed miss `unit-link-drift` failing as listed) in 29.6 minutes (1,777 s), beside the release run's routes and five other jobs; the planted faults (1,777 s, one testbench build per fault) and synthesis (1,172 s) are the longest steps. The aim is 20 minutes |
-| Latency reserve | none: the lane takes six crossings (15 array cycles) instead of the planned five, so a skew that needs a link offset of 2 gives exactly the limit of 20. Where the latest links' start bits reach their pins in the band of arrival phases whose frames end one bit into the window after next (arrival bit 1 with the boundary six bits away, about 3.5 to 1.5 ns before the bunch-clock edge in the testbench), the read offset must be one higher and that case gives 21, one over the limit (`doc/design.rst`, Latency). The band comes from the fixed write edge of the link domain and the read margin of the rings, and no change of the receiver removes it. The pile-up subtraction added no crossing. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings |
+| Latency at every arrival phase | a link offset of 2 gives exactly the limit of 20, because the lane takes six crossings (15 array cycles) instead of the planned five. Where the latest links' start bits reach their pins in the band whose frames end one bit into the window after next (arrival bit 1 with the boundary six bits away, one bit time wide), timing-in must set the read offset one higher and the latency is 21: `latency-phase` gives 21 with the earliest links at 24.45 ns and 20 at its other 12 phases, 22.36 and 1.53 ns among them, so the release step `tb-latency-phase` fails (`runs/release-6.md`). The band comes from the link domain's fixed write edge and the rings' read margin, and no change of the receiver alone removes it; a crossing less in the lane or the calibration would. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings |
+| Write time that moves with drift | the receiver writes a frame at the end of the first window in which it is complete, so a start bit that drifts from 12 to 13 bits into its window after timing-in moves its writes a crossing later. On a link of the largest offset, with the read offset set for the earlier write, the ring then drops its words and counts them in TAG_ERR until the next timing-in (`doc/design.rst`, Ring offsets). In the side drift run at the real rate 2 or 3 of the 36 links per seed made that step (2.4 to 3.3 million valid frames written a crossing later than the link's first, `make -C sim/drift release` on 55306fe); the bench has no offsets and no read side, so the loss itself is not simulated. Setting the read offset one higher also for arrival bit 0 would cover a one-bit drift, at the cost of 21 crossings at that phase |
+| VME pin paths and the master's timing | DTACK* and the buffer enable are gated from the DS0* pin through logic, and nextpnr times no pin-to-pin path, so the 10.5 ns from DS0* to those pins in `doc/timing.rst` is assumed. The rules for abandoned cycles assume that a master keeps DS0* high for at least 30 ns between cycles, and for 55 ns if its next cycle is to be answered, and that a master that gives up holds the address about 40 ns after raising DS0* (2 ns of margin). The first DS0* synchronizer flop feeds logic, with about 20 ns to settle |
+| Lock loss on the bunch clock | a LOCK low is acted on only after LOSS_TIME + 4 oscillator cycles (0.6 us at the default), so that a stopped clock is taken as a loss. For that time the fast domains and the output pairs run on a PLL that has lost lock. The serializers' quiet wait of 40 cycles before the resets of state 1 does not scale with TICK, and its margin of about 37 ns from the last word to the reset is worked from the synchronizers, not from a timed simulation |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency and the ODDRX1F's are taken from the simulation models. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. The gearbox resets come straight from the sequencer, unretimed, and no timing report covers that path |
-| Unit sizes | the release synthesis (b53ef6e) takes 58,987 LUT sites against the 47,800 estimated; the receivers with training and demultiplexing take 15,467 against 9,000, the tower builder and seed finder 11,264 against 4,000 and the lanes 25,478 against 22,000, while playback, calibration, readout and the host come in under their estimates (`doc/design.rst`, Resources by unit) |
+| Unit sizes | the release synthesis (2d1788a) takes 58,732 LUT sites against the 47,800 estimated; the receivers with training and demultiplexing take 15,188 against 9,000, the tower builder and seed finder 11,156 against 4,000 and the lanes 25,479 against 22,000, while playback, calibration, readout and the host come in under their estimates (`doc/design.rst`, Resources by unit) |
 | Training time | all 18 links of a side align 81.8 us after configuration, since one controller per side serves them in turn |
 | Register faults found by reading the RTL (N10 to N14) | fixed: SYSRESET* clears the load done number with the LOAD number, a swap waits for a busy load, PHASE stays 0, a LOSS_TIME write below 5 stores 5, and PHASE_SEEN takes a write only in state 15 on the bunch clock. `make -C sim/unit/ctrl outcomes` (tb_host with the design's parameter loader) failed 13 checks on commit 069fbdb, at least one for each fault, and passes on the fix (`runs/register-outcomes.md`). PHASE_SEEN in state 15 on the oscillator is not tested, because the sequencer never reaches state 15 there; the writes in holdover (state 6) stand for it. On a board without a preset, a host that swaps to a bank while loading it now sends frames with the other bank's parameters until the load ends |

@@ -14,7 +14,7 @@ All runs below are the Verilator build of the top-level testbench, seed 1, unles
 | Scenario | RTL of 4d0e69a | Mended RTL | Run time |
 |---|---|---|---|
 | `vme-abandon` | 12 passed, 48 failed: of 276 reads and 276 writes whose DS0* was held 25 to 300 ns, 115 reads and 76 writes got a DTACK* up to 147.7 ns after DS0* rose, and 129 reads drove the bus up to 122.7 ns after it | 17 passed, 0 failed; 100 abandoned writes took effect, which the specification allows | 24 s |
-| `cut-frames` | 9 of 12 entries to state 1 stopped the pins 2 to 10 bits into a frame that began with a start bit; the lock loss, the clock loss and SYSRESET* among them left frames that read as well-framed data | 13 passed, 0 failed (fbceda7 and later; on 50fca83, before SYSRESET* waited for the serializers, SYSRESET* still stopped the pins 2 bits into a frame) | 71 to 88 s |
+| `cut-frames` | 9 of 12 entries to state 1 stopped the pins 2 to 10 bits into a frame that began with a start bit; the lock loss, the clock loss and SYSRESET* among them left frames that read as well-framed data | 13 passed, 0 failed (4de64dc and later; on 554600d, before SYSRESET* waited for the serializers, SYSRESET* still stopped the pins 2 bits into a frame) | 71 to 88 s |
 | `equal-clocks` | 8 of 16 locks never left state 4: 32 wrong tries in 60 us with the oscillator 3.4 to 4.9 ns and 21.5 ns after the bunch clock (first-edge start) or 9.3 and 16.0 ns (second-edge start), and on the oscillator reference with the second-edge start | 16 passed, 0 failed, at most 1 wrong try | 31 to 53 s |
 | `clockloss-fault` (`--pll-unlock-us 0.05`) | 1 us after the last edge SEQ 0x0081, LOSSES 0, UNLOCKS 1, STICKY 0x0080, bunch domain running; no idle frames at 1.2 to 1.5 ms; after a 100 us outage the next accept numbered 3 | 8 passed, 0 failed: state 1 on the oscillator, LOSSES 1, UNLOCKS 0, STICKY 0x0040, pins static 0.73 us after the last edge, idle frames from 1,016.6 us, the next accept numbered 0 | 125 to 280 s |
 | `latency-phase`, 13 phases | latency 21 at 9 phases (8.9 to 24.45 ns), 20 at 4 (1.53 to 7.78 ns) | 20 at 12 phases, 21 at 24.45 ns (release run, `release-6.md`) | 347 to 461 s |
