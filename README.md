@@ -52,7 +52,8 @@ Placement, routing, the crossing report and the bitstream are full-size runs of
 three more, so a missed clock on one seed still leaves that seed's other results, and the
 crossing report and the bitstream need only seed 3's route. `flow/release_table.py`
 then writes the four seeds' figures as one table (`build/release/table.md`). The
-simulations share three of the seven default jobs beside the four routes. The flow uses
+simulations share three of the seven default jobs beside the four routes; on an idle
+machine `make release RELEASE_ARGS="--jobs 9 --sim-cores 5"` gives them five. The flow uses
 the machine's Yosys, nextpnr-ecp5, ecppack with the Trellis database, Verilator, Icarus
 Verilog and Python with NumPy; `.ci/run` installs pytest.
 A route that stays more than `PNR_STALL` minutes (default 10) in one strict legalisation
@@ -129,7 +130,7 @@ Figures are from the runs named, on the RTL of the commit given with each.
 | Receivers trained against a line end | a training run open at a line end starts from the distance to the nearer of its closed edge and the line end, and a run of more than 36 taps keeps the distance a measurement reached without an edge. `tb_link_lineend`: 5 measurements per link in 24,000 crossings, where the receivers of release 1.1 were measured 103 and 101 times | `runs/link-lineend.md` |
 | Edge measurements in a crossing window (D2, D4) | measurements and wraps start only inside WINDOW_START and WINDOW_LEN (reset 3,445 and 119) in the crossing numbers the data carry, one receiver per side and window in a fixed round robin whose turn passes on only after a measurement. `tb_link_window`: every turn in order across the orbit wrap with a lag of 3, 0 of 2,123 invalid frames outside the window. Run at rate with ARRIVAL_LAG 3 and links 6 and 17 trained open at a line end: 0 frames written invalid outside the window over 61 orbits, 3.9 to 6.1 invalid frames per link and orbit | `make -C sim/unit/link run`; release run of b53ef6e (`runs/release-5.md`, `runs/window-rate.md`) |
 | Side drift at the real rate | both sides' 36 receivers with their controllers (Verilator), drifted at 0.125 ps/us over the whole line and back from a retrain, 2,052,000 crossings, default window: 0 frames changed and unflagged and 0 losses of alignment on seeds 1 to 3, smallest margin 42.8 ps. A receiver that passes measured frames as valid fails it (32 frames). Before the turn was kept, the window run lost 91 to 105 links per seed | `make -C sim/drift release`, release run of b53ef6e; `runs/link-drift.md` |
-| Every seed places | each side's timebase capture flip-flops are bound to two tiles, where a 3 x 3 box had left the link-clock captures no legal tile on seed 1 of db62522. `flow/pnr_watch.py` ends a route that stays 10 minutes in one strict legalisation, with its cause; it stopped the old floorplan's seed 1 after 920 s. In the release run of b53ef6e all four seeds left both strict legalisations within 5 s, and seeds 3, 1 and 4 routed (seed 2 was still routing when this was written) | `runs/placer-stall.md`; release run of b53ef6e |
+| Every seed places | each side's timebase capture flip-flops are bound to two tiles, where a 3 x 3 box had left the link-clock captures no legal tile on seed 1 of db62522. `flow/pnr_watch.py` ends a route that stays 10 minutes in one strict legalisation, with its cause; it stopped the old floorplan's seed 1 after 920 s. In the release runs of b53ef6e and 2d1788a all four seeds left both strict legalisations within 5 s, and in that of 2d1788a all four routed, the slowest in 3,678 s | `runs/placer-stall.md`; release runs of b53ef6e and 2d1788a |
 | Timing-in near the orbit wrap | step 2 of timing-in reads its offsets at an entry that the board numbers 128 to 3,435, as step 4 does. The `wrap` scenario starts that recording so that entry 200 holds crossing 0 on the newest links and 3,563 on the older ones: 180 checks, 0 failed, where reading entry 200 gave 30 links offsets of 21 and 22 (45 passed, 32 failed); `r3` and `lag` pass as before (173 and 794 checks) | `wrap`, `r3`, `lag` on the RTL of ac1fedc (`runs/host-checks.md`) |
 | Pin-to-pin latency from the earliest link | 18 crossings with every link at one phase and the boundaries on the bunch-clock edge (`r1`, read offset 4), 19 with links at random phases (read offset 6), 20 with skews needing a link offset of 2 (`r3`, `wrap`, read offset 7), identical in every pass. `latency-phase` (offsets 0, 1 and 2, timing-in as specified, 13 arrival phases): 20 at 12 phases, 21 at the 13th (Open, Latency reserve) | short set, CI run of 55306fe; `make -C sim/tb latency-phase`, release run of 2d1788a (`runs/release-6.md`) |
 | Abandoned VME cycles | a master that raises DS0* before DTACK* gets no DTACK* and no read drive afterwards: `vme-abandon` holds DS0* 25 to 300 ns in 1 ns steps on 276 reads and 276 writes, 17 checks, 0 failed, where the RTL of 4d0e69a gave 115 reads and 76 writes a late DTACK* and drove the bus after 129 reads. `tb_vme` sweeps six phases and fails 3,366 checks on the old slave | short set; `sim/unit/ctrl`; `runs/port-defects.md` |
