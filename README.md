@@ -59,10 +59,12 @@ Verilog and Python with NumPy; `.ci/run` installs pytest.
 A route that stays more than `PNR_STALL` minutes (default 10) in one strict legalisation
 of the static placer is stopped by `flow/pnr_watch.py` with its cause. The release also
 runs both link sides at the real drift in Verilator (`sim/drift`).
-A run of `.ci/run` on a fresh clone of commit b53ef6e with an empty HOME passed every
-step (17 passed, 0 failed) in 29.6 minutes (1,777 s) on the 15 cores, beside the release
-run's routes and five other jobs; the listed miss `unit-link-drift` (below) failed as
-listed. The planted faults (1,777 s) and synthesis (1,172 s) are the longest steps.
+A run of `.ci/run` on a fresh clone of commit 6398ad8 with an empty HOME passed every
+step (17 passed, 0 failed) in 26.6 minutes (1,594 s) on the 15 cores, beside the release
+run's coverage build and a netlist synthesis, at a load of 21 to 27; the listed miss
+`unit-link-drift` (below) failed as listed. The planted faults (1,594 s), the short set
+(1,484 s) and synthesis (1,174 s) are the longest steps. On the same machine with little
+else running, 4d0e69a took 19.8 minutes (1,187 s).
 
 ## Release 1.3
 
@@ -97,7 +99,7 @@ release 1.1 commit db62522 (`runs/release-4.md`) and release 1.0 commit a1d0d3b
 | Side drift at the real rate | failed in the run on the bench, which judged frames by the crossing of their write; with the bench judging them by their ring slot (55306fe), seeds 1 to 3 give 0 frames changed and unflagged and 0 losses of alignment | yes, outside the run |
 | Pile-up subtraction within a tenth of its unit | the tower builder and seed finder take 11,156 LUT sites, 1,552 over release 1.1's 9,604, against 960 | no |
 | Resources | 58,732 LUT sites (70%), 146 MULT18X18D, 95 block RAMs, 32,995 flip-flops | within budget |
-| CI on a clean checkout, near 20 minutes | see CI time in the Open table | no |
+| CI on a clean checkout, near 20 minutes | 26.6 minutes on 6398ad8 under load, 19.8 minutes on 4d0e69a on a quiet machine | no |
 
 The array clock misses because of the seed finder and the pile-up level unit, whose
 count of the crossing's 36 words must be binned and its pedestals ready within two array
@@ -168,7 +170,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Long runs | in the release run of b53ef6e `tb-long` failed 88 checks on the four release 1.1 long cases: since the link sides measure in every orbit's window, 5,000-crossing cases lose frames to measurements, and the `sequence` scenario did not take them out of the expectation. The `long` scenario of afd7ad6 does, as the rate run does, and `make -C sim/tb long` passes there with 40,641 checks, 0 failed, on the four release 1.1 cases and four cases with the subtraction on (`runs/pileup-long.md`). The RTL is that of b53ef6e, but the long set has not run inside a release run |
 | Network at low pile-up | the network retrained on subtracted towers gives 0.950 efficiency at 90% jet rejection and a 6.2% core width at a pile-up mean of 2, against release 1.1's 0.967 and 5.6%, and 0.949 against 0.964 for the same network without the subtraction: a pedestal of one count clears towers of one count and some of the soft shape with them. The model's pedestals are only 0 or 1, so most of the 4-bit field is unused (`runs/pileup-model.md`) |
 | Pile-up outcomes not simulated | the crossing that a pedestal write to the active bank reaches, now that the read spans a slot, is worked out from the RTL in `doc/interface.rst`, not simulated. The testbench cannot time swap done's wait of ten crossing boundaries from host reads, only its order. After an edge write the bins follow within 64 array cycles, and crossings in between are not judged (the unit test skips 27 crossings after each change) |
-| CI time | `.ci/run` on a fresh clone of b53ef6e with an empty HOME passed (17 passed, 0 failed, the listed miss `unit-link-drift` failing as listed) in 29.6 minutes (1,777 s), beside the release run's routes and five other jobs; the planted faults (1,777 s, one testbench build per fault) and synthesis (1,172 s) are the longest steps. The aim is 20 minutes |
+| CI time | `.ci/run` on a fresh clone of 6398ad8 with an empty HOME passed (17 passed, 0 failed, the listed miss `unit-link-drift` failing as listed) in 26.6 minutes (1,594 s) at a load of 21 to 27; 4d0e69a took 19.8 minutes on a quiet machine. The short set gained five scenarios (about 8 minutes of runs, `clockloss-fault` alone up to 280 s), and the planted faults, the short set and synthesis are the longest steps. The aim is 20 minutes |
 | Latency at every arrival phase | a link offset of 2 gives exactly the limit of 20, because the lane takes six crossings (15 array cycles) instead of the planned five. Where the latest links' start bits reach their pins in the band whose frames end one bit into the window after next (arrival bit 1 with the boundary six bits away, one bit time wide), timing-in must set the read offset one higher and the latency is 21: `latency-phase` gives 21 with the earliest links at 24.45 ns and 20 at its other 12 phases, 22.36 and 1.53 ns among them, so the release step `tb-latency-phase` fails (`runs/release-6.md`). The band comes from the link domain's fixed write edge and the rings' read margin, and no change of the receiver alone removes it; a crossing less in the lane or the calibration would. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings |
 | Write time that moves with drift | the receiver writes a frame at the end of the first window in which it is complete, so a start bit that drifts from 12 to 13 bits into its window after timing-in moves its writes a crossing later. On a link of the largest offset, with the read offset set for the earlier write, the ring then drops its words and counts them in TAG_ERR until the next timing-in (`doc/design.rst`, Ring offsets). In the side drift run at the real rate 2 or 3 of the 36 links per seed made that step (2.4 to 3.3 million valid frames written a crossing later than the link's first, `make -C sim/drift release` on 55306fe); the bench has no offsets and no read side, so the loss itself is not simulated. Setting the read offset one higher also for arrival bit 0 would cover a one-bit drift, at the cost of 21 crossings at that phase |
 | VME pin paths and the master's timing | DTACK* and the buffer enable are gated from the DS0* pin through logic, and nextpnr times no pin-to-pin path, so the 10.5 ns from DS0* to those pins in `doc/timing.rst` is assumed. The rules for abandoned cycles assume that a master keeps DS0* high for at least 30 ns between cycles, and for 55 ns if its next cycle is to be answered, and that a master that gives up holds the address about 40 ns after raising DS0* (2 ns of margin). The first DS0* synchronizer flop feeds logic, with about 20 ns to settle |
