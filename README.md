@@ -90,8 +90,8 @@ release 1.1 commit db62522 (`runs/release-4.md`) and release 1.0 commit a1d0d3b
 | Clock crossings | 2,859 paths in 24 clock pairs, none over its bound (seed 3) | yes |
 | Pins, I/O cells, trigger capture and readout launch | `check_io.py` and `check_io_cells.py` pass on all four seeds | yes |
 | Bitstream | ecppack wrote 1,462,852 bytes from seed 3 | yes |
-| Line coverage, at least 90% over the short set | not finished when this was written: the coverage build runs the short set with `equal-clocks` of 2d1788a, whose 50 ms outage makes it slow (`runs/release-6.md`) | not in the run |
-| Netlist smoke test | not run in the release run when this was written, since it waits for the coverage run's cores | not run |
+| Line coverage, at least 90% over the short set | not measured: the run was stopped after 85 minutes of coverage, with 5 of the short set's 18 runs ended (all passing), to free the machine before landing | not in the run |
+| Netlist smoke test | not run in the release run, which was stopped before it started; a separate `make -C sim/tb netlist` on 55306fe (same RTL, its own synthesis) passed 267 checks, 0 failed, latency 19 | yes, outside the run |
 | Four-state run | 125,753 checks, 0 failed | yes |
 | Long runs | 40,641 checks, 0 failed, over the eight long cases | yes |
 | Long run at rate | 212,035 checks, 0 failed, latency 19, with the subtraction on; 0 frames written invalid outside the crossing window | yes |

@@ -72,8 +72,8 @@ clock pairs, none over its bound; the new pair is the serializers' quiet request
 | `four-state` | 125,753 passed, 0 failed |
 | `link-drift` | failed on the bench, not on the design: 0 losses of alignment, but 4,693,283 to 6,858,744 frames per seed counted as changed, all from a neighbouring crossing (below) |
 | `link-drift-mutant` | the mutant was caught (40 unflagged frames) |
-| `coverage` | not finished when this record was written |
-| `netlist-smoke` | not started when this record was written; it waits for the coverage run's cores |
+| `coverage` | stopped unfinished at 23:25 UTC after 85 minutes, with 5 of its 18 runs ended, all passing |
+| `netlist-smoke` | not started: it waits for the coverage run's cores, and the run was stopped (below) |
 
 The drift bench judged every frame by the crossing in which it was written. The receiver
 now writes a frame as soon as it is complete, so a link whose start bit moved from 12 to
@@ -94,3 +94,7 @@ words in the ring (README, Open).
 - The release run's `coverage` ran the `equal-clocks` scenario of 2d1788a, which holds
   the bunch clock off for 50 ms and made that scenario run for more than 15 minutes;
   6299245 and later use a long RETURN_TIME instead.
+- The run was stopped at 23:25 UTC, with coverage unfinished and the netlist smoke test
+  not started, so that the machine could serve the CI run and a separate netlist smoke
+  test. That test, `make -C sim/tb netlist` on 55306fe (the same RTL, with its own
+  synthesis), passed 267 checks, 0 failed, latency 19, in 62 s of simulation.
