@@ -321,15 +321,15 @@ Demultiplexer                                                     1
 Tower builder, 2x2 sums, local maximum, top-two sort, window cut  2
 Network lane (15 array cycles from its first issue)               6
 Calibration, energy code, framing                                 2
-Output ring, serializer, pins                                     3
-Total                                                             19 or 20
+Output ring, serializer, pins                                     2
+Total                                                             18 or 19
 ================================================================  =========
 
 The lane was planned at five crossings (12 array cycles). Its stages take two cycles
-per candidate, one per step, which gives 15 cycles and a sixth crossing, so the total
-sits at the specification's limit of 20 with no reserve, and one over it where the
-latest link's frame ends one bit into the window after next (``design.rst``, Latency,
-where the measured figures are). The pile-up subtraction adds no step, because its level is
+per candidate, one per step, which gives 15 cycles and a sixth crossing. The output ring
+gives that crossing back, since it is read two crossings after its write where the plan
+had three, so the total is 19 at most and reaches the specification's limit of 20 only
+with arrival bits 11, 0 or 1 (``design.rst``, Latency, where the measured figures are). The pile-up subtraction adds no step, because its level is
 counted in the slot in which the demultiplexer already holds the words and the
 subtraction sits in the demultiplexer's own slot.
 

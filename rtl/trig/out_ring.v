@@ -4,7 +4,7 @@
 // n+1-READ_OFFSET, checks the tag and holds the frame for the serializers to send in
 // crossing n+1; a slot from a stopped array domain or a wrong tag gives the idle frame.
 module out_ring #(
-    parameter integer READ_OFFSET = 3
+    parameter integer READ_OFFSET = 2
 ) (
     // array domain
     input  wire        clk_a,
@@ -61,18 +61,15 @@ module out_ring #(
 
     // Read offset
     // We count time from the start of bunch crossing k, with ea and el the phases of
-    // the array and link PLLs' 40 MHz outputs, each within +-12.5 ns. The array slot of
-    // crossing k starts between ea-5 and ea+5 ns (see array_timebase) and is written at
-    // the end of its first cycle, so the ring holds crossing k from ea+15 ns at the
-    // latest. With offset D the slot is read at the end of link cycle 1 of crossing
-    // k+D-1, at 25(D-1)+16.7+el ns, which follows the write when 25(D-1)+1.7 > ea-el.
-    // Since ea-el stays below 25 ns, D = 2 leaves 1.7 ns at the extreme phases, less
-    // than the write and setup times, and D = 3 leaves 26.7 ns. The slot is written
-    // again for crossing k+8 from ea+205 ns, which stays after the read for every phase
-    // up to D = 7. We use D = 3, so the read register never samples a slot while it
-    // changes and the cross-clock path from the ring cells needs no tighter bound. The
-    // 4-bit tag catches any other offset, a slot left from eight crossings before
-    // included.
+    // the array and link PLLs' 40 MHz outputs. The array slot of crossing k starts
+    // between ea-5 and ea+5 ns (see array_timebase) and is written at the end of its
+    // first cycle, so the ring holds crossing k from ea+15 ns at the latest. With offset
+    // D the slot is read at the end of link cycle 1 of crossing k+D-1, at
+    // 25(D-1)+16.7+el ns, which follows the write when 25(D-1)+1.7 > ea-el. The input
+    // rings already need the two PLLs within 12.5 ns of each other, and with that bound
+    // D = 2 leaves 14.2 ns for the write and the read register's setup. The slot is
+    // written again for crossing k+8 from ea+205 ns, long after the read. The 4-bit tag
+    // catches any other offset, a slot left from eight crossings before included.
 
     // Read side
     wire arun_l;

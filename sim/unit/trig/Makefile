@@ -19,9 +19,10 @@ CALIB_RTL := $(RTL)/calib_frame.v $(RTL)/cal_mult.v $(CELLS)/MULT18X18D.v
 OUT_RTL   := $(RTL)/array_timebase.v $(RTL)/out_ring.v $(RTL)/out_tx.v \
              $(ROOT)/rtl/common/sync_bit.v $(CELLS)/ODDRX2F.v
 
-# array PLL phase (ps), link PLL phase (ps), shared 100 MHz edge on odd crossings
-PHASES := 0:0:0 0:0:1 -12000:-12000:0 -12000:12000:1 12000:-12000:0 12000:12000:1 \
-          -12000:0:1 12000:0:0 7300:-3100:1 -4900:8800:0 2500:-9600:1 -9100:4400:0
+# array PLL phase (ps), link PLL phase (ps), shared 100 MHz edge on odd crossings, with
+# the two PLLs within 12.5 ns of each other
+PHASES := 0:0:0 0:0:1 -12000:-12000:0 12000:12000:1 12400:0:1 0:-12400:0 -12400:0:0 \
+          0:12400:1 7300:-3100:1 -4900:7400:0 2500:-9600:1 -9100:3300:0
 
 .PHONY: run lint seed pileup calib out delay negative ooc ooc-seed ooc-demux ooc-calib clean
 
@@ -122,7 +123,7 @@ negative: $(OUT)/seed_path_tb $(OUT)/calib_frame_tb $(OUT)/seed/count.txt $(OUT)
 	grep -q "seed_path_tb: [0-9]* passed, [1-9][0-9]* failed" $(OUT)/bad_seed.log
 	! vvp -n $(OUT)/calib_frame_tb +dir=$(OUT)/bad_calib +n=$$(cat $(OUT)/calib/count.txt) > $(OUT)/bad_calib.log 2>&1
 	grep -q "calib_frame_tb: [0-9]* passed, [1-9][0-9]* failed" $(OUT)/bad_calib.log
-	$(IVL) -P out_path_tb.READ_OFFSET=4 -o $(OUT)/bad_out_tb out_path_tb.v $(OUT_RTL)
+	$(IVL) -P out_path_tb.READ_OFFSET=3 -o $(OUT)/bad_out_tb out_path_tb.v $(OUT_RTL)
 	! vvp -n $(OUT)/bad_out_tb > $(OUT)/bad_out.log 2>&1
 	grep -q "out_path_tb: [0-9]* passed, [1-9][0-9]* failed" $(OUT)/bad_out.log
 	@mkdir -p $(OUT)/bad_rtl

@@ -8,7 +8,10 @@ module out_path_tb;
     localparam integer BCN0 = 3550;
     localparam integer LAST = 440;
 
-    parameter READ_OFFSET = 3;
+    parameter READ_OFFSET = 2;
+
+    // crossings from the array slot to the wire, as the latency table gives them
+    localparam integer OUT_DELAY = 2;
 
     // Array and link PLL phases against the bunch clock, in ps, and whether the
     // 100 MHz edge lines up with the 40 MHz edge of odd crossings instead of even ones
@@ -299,14 +302,14 @@ module out_path_tb;
                     fail("idle frame where data is due");
                 else
                     passed = passed + 1;
-            end else if (got === frame_of(crossing - 3)) begin
+            end else if (got === frame_of(crossing - OUT_DELAY)) begin
                 data_frames = data_frames + 1;
                 if (need_idle)
                     fail("data frame where the idle frame is due");
                 else
                     passed = passed + 1;
             end else begin
-                fail("frame is neither idle nor that of three crossings before");
+                fail("frame is neither idle nor that of two crossings before");
             end
         end
     end
