@@ -613,10 +613,10 @@ The steps are:
    63, as its offset, so that every link tags each crossing alike. An offset above 2 is
    outside the skew that the rings hold (``design.rst``).
 3. Read offset. RING_OFFSET is set to 4 plus the largest offset, or to 5 plus it when
-   a link with the largest offset has its arrival bit from 1 up to below its boundary,
+   a link with the largest offset has its arrival bit below its boundary or at bit 11,
    and a second recording must show one code on all 36 links in every entry. Such a
-   link's frame starts in the window after its crossing's and is complete only a
-   crossing later (``design.rst``, Ring offsets).
+   link's frame is complete a crossing later, or will be once tracking has moved its
+   start bit by up to two bits (``design.rst``, Ring offsets).
 4. Arrival lag. The host picks an entry ``e`` whose number ``n = (SPY_BCN + e) mod
    3564`` lies between 128 and 3,435, so that no orbit wrap falls between ``n`` and
    the crossing that the links carry. With ``c`` the entry's code,

@@ -1237,10 +1237,10 @@ bool Run::timing_in() {
         ahead[n] = (int)floor_mod(count[n] - count[0] + modulus / 2, modulus) - modulus / 2;
         most = std::max(most, ahead[n]);
     }
-    // Ring read offset: the given one, or the smallest that doc/design.rst derives safe over
-    // the whole PLL phase range, 4 plus the link's offset, or 5 plus it for a link whose
-    // arrival bit lies from 1 up to below its boundary (its frame is complete a crossing
-    // later), the largest over the links; every link's count must then come through in the
+    // Ring read offset: the given one, or the timing-in rule of doc/interface.rst, 4 plus the
+    // link's offset, or 5 plus it for a link whose start bit lies 11 bits or more into the
+    // window of its frame's write (complete a crossing later now or after two bits of
+    // drift), the largest over the links; every link's count must then come through in the
     // same slot
     std::string offsets;
     int needed = 0;
@@ -1249,7 +1249,7 @@ bool Run::timing_in() {
         verdict.check(offset >= 0 && offset <= 3, where() + ": link " + std::to_string(n) + " needs offset " +
                                                       std::to_string(offset) + ", within 0 to 3");
         offsets += " " + std::to_string(offset);
-        bool late = arrival[n] >= 1 && arrival[n] < boundary[n];
+        bool late = arrival[n] + (arrival[n] < boundary[n] ? 12 : 0) >= 11;
         needed = std::max(needed, offset + (late ? 5 : 4));
         ok = write(reg::LINK(n), (uint16_t)(1 | boundary[n] << 1 | (offset & 3) << 5));
     }
