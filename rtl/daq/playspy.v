@@ -125,20 +125,21 @@ module playspy #(
         if (xlast)
             play_word <= play_read;
 
-    // Output select, one copy of play_on per group of six links, because a single flop
-    // drove about 450 select inputs spread over the demultiplexer. The copies take the
-    // flop's reset and next value, so they equal it in every cycle.
+    // Output select, one copy of play_on per pair of links, so that the placer can put each
+    // beside the pair's demultiplexer and pile-up compare chains, which take the words in
+    // the first cycle of their slot. The copies take the flop's reset and next value, so
+    // they equal it in every cycle.
     wire play_on_next = !arun ? 1'b0 : xlast ? play_next_on && play_mode != 2'd0 : play_on;
 
     genvar s;
     generate
-        for (s = 0; s < 6; s = s + 1) begin : g_select
+        for (s = 0; s < 18; s = s + 1) begin : g_select
             wire select;
 
             copy_clear u_play_on (.clk(clk_a), .clr(rst_a), .d(play_on_next), .q(select));
 
-            assign out_word[60*s +: 60] = select ? play_word[60*s +: 60] : link_word[60*s +: 60];
-            assign out_ok[6*s +: 6]     = select ? 6'b111111 : link_ok[6*s +: 6];
+            assign out_word[20*s +: 20] = select ? play_word[20*s +: 20] : link_word[20*s +: 20];
+            assign out_ok[2*s +: 2]     = select ? 2'b11 : link_ok[2*s +: 2];
         end
     endgenerate
 
