@@ -258,3 +258,37 @@ void judge_phases(const std::vector<PhaseResult>& results, int limit) {
                           " from timing-in, expected 4 or 5 plus the largest offset 2");
     }
 }
+
+// Late start bits
+// Every link at the middle of one arrival bit, as in the later runs of phase_plans, with
+// links 3m + 1 and 3m + 2 one and two crossings behind link 3m
+PhasePlan arrival_bit_plan(int bit) {
+    const double width = 25.0 / 12, step = 8.82;
+    double phase = std::fmod(step + width * ((bit + 6) % 12 + 0.5), 25.0);
+    PhasePlan plan;
+    for (int n = 0; n < LINKS; n++)
+        plan.base[n] = ns(phase) + (n % 3) * CROSSING;
+    char label[80];
+    std::snprintf(label, sizeof label, "arrival bit %d (%.2f ns)", bit, phase);
+    plan.label = label;
+    return plan;
+}
+
+void judge_steps(const std::vector<StepResult>& results, int limit, bool forced) {
+    std::printf("  %-30s  %-12s  %s\n", "arrival", "RING_OFFSET", "latency before and after the steps");
+    for (const StepResult& r : results) {
+        std::string passes;
+        for (int latency : r.latencies)
+            passes += " " + std::to_string(latency);
+        std::printf("  %-30s  %-12d %s\n", r.label.c_str(), r.ring_offset, passes.c_str());
+        bool same = !r.latencies.empty() &&
+                    std::all_of(r.latencies.begin(), r.latencies.end(), [&](int l) { return l == r.latencies[0]; });
+        bool within = !r.latencies.empty() &&
+                      std::all_of(r.latencies.begin(), r.latencies.end(), [&](int l) { return l <= limit; });
+        verdict.check(r.latencies.size() == 3 && same, r.label + ": the same latency before and after the steps");
+        verdict.check(within, r.label + ": latency within " + std::to_string(limit) + " crossings");
+        if (!forced)
+            verdict.check(r.ring_offset == 7, r.label + ": RING_OFFSET " + std::to_string(r.ring_offset) +
+                                                  " from timing-in, expected 5 plus the largest offset 2");
+    }
+}

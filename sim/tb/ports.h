@@ -24,3 +24,13 @@ struct PhaseResult {
 };
 std::vector<PhasePlan> phase_plans(int count);
 void judge_phases(const std::vector<PhaseResult>& results, int limit);
+
+// Start bits moved after timing-in: the cabling of phase_plans with every link at the middle
+// of one arrival bit, and the runs' figures
+PhasePlan arrival_bit_plan(int bit);
+struct StepResult {
+    std::string label;
+    std::vector<int> latencies;
+    int ring_offset = -1;
+};
+void judge_steps(const std::vector<StepResult>& results, int limit, bool forced);

@@ -381,6 +381,8 @@ static void usage() {
         "                      between params.txt and params_alt.txt), vme-abandon (reads\n"
         "                      and writes given up before DTACK*), latency-phase (offsets\n"
         "                      0 to 2 with the earliest links stepped over the crossing),\n"
+        "                      bit-step (latency-phase's offsets at arrival bits 0 and 11,\n"
+        "                      then the links of offset 2 one and two bit times later),\n"
         "                      cut-frames (entries to state 1 in mid-traffic, the last\n"
         "                      frames judged), equal-clocks (the oscillator at the bunch\n"
         "                      clock's frequency, divider resync), clockloss-fault (the\n"
@@ -547,6 +549,7 @@ struct Step {
     int domain = 0;
     std::vector<Tick> pll_errors;  // new PLL phase errors, taken at the relock that the reset causes
     int crate = -1, slot = -1;     // address: geographic address for the next power-up
+    int arrival = -1;              // late-bit: arrival bit of the moved links ahead of the step
 };
 
 struct RunResult {
@@ -588,6 +591,7 @@ private:
     int main_bank = 0, alt_bank = 1;
     int swaps_seen_clear = 0;
     const CaseData* mixed_source = nullptr;
+    int tag_errors = -1;  // TAG_ERR ahead of the first late-bit step
 
     // A host write in the middle of a pass that flips the case between its two expectations.
     // It is steered to land at one phase of the array cycle pattern.
@@ -676,6 +680,8 @@ private:
     bool remodel(const std::vector<std::pair<int, int>>& drops);
     std::string drops_folder() const;
     bool disturb(const Step& step);
+    bool late_bit(const Step& step);
+    bool check_tag_errors();
     void check_phase_report();
     void background_traffic(bool on);
     void check_outputs(int64_t first, int64_t marker);
@@ -2490,6 +2496,70 @@ bool Run::disturb(const Step& step) {
     return true;
 }
 
+// Links 3m + 2 start one bit time later. The eye keeps its place against the link clock, so
+// every frame fails its framing at the centre and the receivers lose alignment and train
+// again at the same tap, with the start bit one later. TAG_ERR must not move from its
+// count ahead of the first step.
+bool Run::late_bit(const Step& step) {
+    if (!check_tag_errors())
+        return false;
+    std::array<int, LINKS> before{}, after{};
+    std::string taps;
+    uint16_t value = 0;
+    for (int n = 2; n < LINKS; n += 3) {
+        if (!read(reg::LINK_STAT(n), value))
+            return false;
+        before[n] = (value >> 3) & 15;
+        taps += " " + std::to_string((value >> 7) & 127);
+        if (step.arrival >= 0)
+            verdict.check(before[n] == step.arrival, where() + ": link " + std::to_string(n) + " at arrival bit " +
+                                                         std::to_string(before[n]) + " ahead of the step, planned " +
+                                                         std::to_string(step.arrival));
+    }
+    background_traffic(true);
+    for (int n = 2; n < LINKS; n += 3)
+        board.links.timing[n].base += BIT_TIME;
+    progress("links 3m + 2 one bit time later");
+
+    // Lost first, then aligned and trained again as wait_ready asks
+    for (int n = 2; n < LINKS; n += 3)
+        if (!poll(reg::LINK_STAT(n), value, [](uint16_t v) { return v != reg::DEAD && (v & 3) != 1; }, 20,
+                  "link " + std::to_string(n) + " loses its alignment after the step"))
+            return false;
+    if (!wait_ready())
+        return false;
+    background_traffic(false);
+    std::string bits;
+    taps += " before, and";
+    for (int n = 2; n < LINKS; n += 3) {
+        if (!read(reg::LINK_STAT(n), value))
+            return false;
+        after[n] = (value >> 3) & 15;
+        bits += " " + std::to_string(after[n]);
+        taps += " " + std::to_string((value >> 7) & 127);
+        verdict.check(after[n] == (before[n] + 1) % 12,
+                      where() + ": link " + std::to_string(n) + " at arrival bit " + std::to_string(after[n]) +
+                          " after the step, from " + std::to_string(before[n]));
+    }
+    std::printf("  %s: links 3m + 2 moved one bit time later, arrival bits now%s, taps%s after\n", where().c_str(),
+                bits.c_str(), taps.c_str());
+    return true;
+}
+
+bool Run::check_tag_errors() {
+    uint16_t value = 0;
+    if (!read(reg::TAG_ERR, value))
+        return false;
+    if (tag_errors < 0) {
+        tag_errors = value;
+        std::printf("  %s: TAG_ERR %d ahead of the steps\n", where().c_str(), value);
+        return true;
+    }
+    verdict.check(value == tag_errors, where() + ": TAG_ERR " + std::to_string(value) + ", " +
+                                           std::to_string(tag_errors) + " ahead of the steps");
+    return true;
+}
+
 // A board that runs again after a relock has passed its last phase check, so SEQ bit 9 is clear
 // and PHASE_LIMIT counts no failed check, whatever PHASE_RETRIES has counted on the way
 void Run::check_phase_report() {
@@ -2573,6 +2643,11 @@ RunResult Run::execute() {
             if (!(step.kind == "levels" ? level_check() : change_passes(step)))
                 return result;
             passes = pass_number;
+            continue;
+        }
+        if (step.kind == "late-bit" || step.kind == "tag-errors") {
+            if (!(step.kind == "late-bit" ? late_bit(step) : check_tag_errors()))
+                return result;
             continue;
         }
         if (step.kind != "pass") {
@@ -2827,6 +2902,25 @@ int main(int argc, char** argv) {
                                        arrival_lags.size() > lags ? arrival_lags.back() : -1});
                 }
                 judge_phases(results, options.latency_limit);
+            } else if (sc == "bit-step") {
+                // Timing-in as in latency-phase, then the largest-offset links one and two bits later
+                Options lagged = options;
+                lagged.find_lag = true;
+                std::vector<StepResult> results;
+                for (int bit : {0, 11}) {
+                    PhasePlan phase = arrival_bit_plan(bit);
+                    LinkPlan cabled;
+                    cabled.base = phase.base;
+                    cabled.label = phase.label;
+                    Step first{"late-bit"};
+                    first.arrival = bit;
+                    size_t offsets = ring_offsets.size();
+                    RunResult r = Run(lagged, cabled, {{"pass", &c}, first, {"pass", &c}, {"late-bit"}, {"pass", &c},
+                                                       {"tag-errors"}}).execute();
+                    verdict.check(r.ran, "run completes");
+                    results.push_back({phase.label, r.latencies, ring_offsets.size() > offsets ? ring_offsets.back() : -1});
+                }
+                judge_steps(results, options.latency_limit, options.ring_offset >= 0);
             } else if (sc == "resets") {
                 std::vector<Step> steps = {{"pass", &c}};
                 for (int d = 0; d < 4; d++) {
@@ -2841,8 +2935,8 @@ int main(int argc, char** argv) {
         }
     }
 
-    // latency-phase times each arrival phase in afresh, and the read offset follows the phase
-    if (!ring_offsets.empty() && options.scenario != "latency-phase") {
+    // latency-phase and bit-step time each arrival phase in afresh and judge the read offset per run
+    if (!ring_offsets.empty() && options.scenario != "latency-phase" && options.scenario != "bit-step") {
         bool same = std::all_of(ring_offsets.begin(), ring_offsets.end(), [&](int r) { return r == ring_offsets[0]; });
         verdict.check(same, "ring read offset identical in every run");
         std::printf("ring read offset %d in %zu runs%s\n", ring_offsets[0], ring_offsets.size(), same ? "" : " (varies)");

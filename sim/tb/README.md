@@ -70,6 +70,7 @@ is used. Objects go to `build/tb/`.
 | `wrap` | `r3`'s cable skews with timing-in on the crossing count of `doc/interface.rst`, whose offsets' recording is started so that in entry 200 the newest links carry bunch crossing 0 and the links one crossing older 3,563 (below) |
 | `vme-abandon` | reads of ID and writes of SCRATCH in state 15 whose DS0* rises before any DTACK*, held 25 to 300 ns in 1 ns steps with DS0* falling at phases 3.7 ns apart against the oscillator; from the rise to the next cycle's DS0* there must be no DTACK* and no drive of the bus (buffer on and turned towards it), and the read that follows 80 ns or 400 ns after the rise must be acknowledged once, no sooner than five oscillator cycles, with its data (either value of SCRATCH after a write). It takes about 24 s on 9a2735c |
 | `latency-phase` | links 3m + 1 and 3m + 2 exactly one and two crossings behind link 3m (offsets 0 to 2); a run with the twelve earliest links spread over 8.9 to 13.1 ns after the bunch-clock edge, then runs with all of them at the middle of one bit time, `--phases` of the twelve (the phases keep 1 ns from the bit edges, counted from the step of the arrival bit from 5 to 6 at 8.82 ns that the receivers of 4d0e69a show, since links on both sides of a step need an offset of 3). Timing-in as in `lag`, RING_OFFSET 6 or 7 required (4 or 5 plus the largest offset, `interface.rst`, Timing-in), and two passes per run, each within 20 crossings (`--latency-limit` changes it) and alike within the run. The short set runs `--phases 2` (3.61 and 16.11 ns), and `make -C sim/tb latency-phase` all thirteen runs (71 to 99 s and 347 s on 9a2735c) |
+| `bit-step` | `latency-phase`'s cabling with every link at the middle of arrival bit 0 (22.36 ns) in one run and of bit 11 (20.28 ns) in the other, timed in as in `lag`, and RING_OFFSET 7 required (5 plus the largest offset of 2). After the first pass the twelve links of offset 2 start one bit time later, and after the second pass one more, so that their start bits go from 12 to 14 and from 11 to 13 bits into their windows (below). All three passes must be bit-exact with one latency within 20 crossings, TAG_ERR must keep its count from before the first step, and each step must raise the moved links' arrival bit by one. It takes 53 to 73 s on f2b0ff4 |
 
 Every pass of a case must give bit-exact output frames and readout, and the same pin-to-pin
 latency as every other pass in the invocation. `--expect-latency N` also pins it across
@@ -100,7 +101,7 @@ invocations.
    the board numbers entry 200 within 128 crossings of the orbit wrap. A link that shows an older count gets
    a larger offset, so that all links tag each crossing alike. RING_OFFSET is then set by
    the rule of `doc/interface.rst` (4 plus the largest offset, or 5 plus it where a link of
-   that offset has its arrival bit from 1 up to below its boundary), a second recording
+   that offset has its arrival bit below its boundary or at bit 11), a second recording
    must show every link in the same slot (`--ring-offset` fixes the value instead), and the
    value must be the same in every run of an invocation.
 5. A latency marker (the eight towers of the seed window at position 0, at full scale, so
@@ -197,6 +198,35 @@ in about 70 s.
 the lock that it judges, and alternates it before, so that a lock on the oscillator that
 never reaches phase 0 does not hide the lock on the bunch clock. RETRIES is read in that
 state 2 and again when state 4 is left, and a state 4 that lasts 60 us fails.
+
+## Late start bits
+
+A link of the largest offset whose start bit lies 11 or more bits into its window gets one
+more crossing of read offset at timing-in (`doc/interface.rst`, Timing-in, step 3).
+Tracking can move that start bit to 13 bits or more, and its frames are then written a
+crossing later (`doc/design.rst`, Ring offsets). `bit-step` makes that move on the twelve
+links of offset 2 and checks that no word is lost.
+
+The start bits move by a whole bit time at once and not by drift. Following one bit time
+at the tracked rate of 0.125 ps/us takes about 17 ms and a wrap in the crossing window,
+which is too long for the short set, and the testbench's 79-tap eyes are not measured
+within a run anyway. After a step of exactly one bit time the eye lies where it was
+against the link clock, so every frame fails its framing at the centre. The receiver
+loses its alignment after four of them, and its training centres it in the same eye
+(the taps of the runs below came back within 9 of their old values) with the start bit
+one later. That is the start bit a wrap would give, but the wrap itself (83 taps, its
+frames written invalid) is not run here. Each step comes between two passes,
+with the case's words repeated on the links, and waits until every moved link has lost
+its alignment and every link is aligned and trained again.
+
+On the RTL of f2b0ff4 both runs time in with RING_OFFSET 7 and give 20 crossings in all
+three passes with TAG_ERR at 0, and the arrival bits go from 0 to 1 to 2 and from 11 to
+0 to 1 (seeds 1 to 3). With `--ring-offset 6`, the value of the rule before f2b0ff4, the
+latency is 19 and the scenario fails with 36 failed checks. At arrival bit 0 the passes
+after each step have 11 wrong output crossings, and TAG_ERR reads 17,858 after the first
+of them and 38,330 at the end. At bit 11 only the pass after the second step fails, with
+11 wrong crossings and TAG_ERR at 60,387. The counts depend on how long the links run
+between the step and the read.
 
 ## Arrival lag
 
