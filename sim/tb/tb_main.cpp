@@ -2497,9 +2497,9 @@ bool Run::disturb(const Step& step) {
 }
 
 // Links 3m + 2 start one bit time later. The eye keeps its place against the link clock, so
-// every frame fails its framing at the centre and the receivers lose alignment and train
-// again at the same tap, with the start bit one later. TAG_ERR must not move from its
-// count ahead of the first step.
+// every frame fails its framing at the centre, and the receivers lose alignment and train
+// again in the same eye with the start bit one later. TAG_ERR must not move from its count
+// ahead of the first step.
 bool Run::late_bit(const Step& step) {
     if (!check_tag_errors())
         return false;
