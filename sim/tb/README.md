@@ -209,8 +209,7 @@ links of offset 2 and checks that no word is lost.
 
 The start bits move by a whole bit time at once and not by drift. Following one bit time
 at the tracked rate of 0.125 ps/us takes about 17 ms and a wrap in the crossing window,
-which is too long for the short set, and the testbench's 79-tap eyes are not measured
-within a run anyway. After a step of exactly one bit time the eye lies where it was
+which is too long for the short set. After a step of exactly one bit time the eye lies where it was
 against the link clock, so every frame fails its framing at the centre. The receiver
 loses its alignment after four of them, and its training centres it in the same eye
 (the taps of the runs below came back within 9 of their old values) with the start bit
