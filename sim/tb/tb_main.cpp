@@ -2703,10 +2703,13 @@ int main(int argc, char** argv) {
             cases.push_back(c);
     }
 
-    std::vector<int> latencies;
+    // past_read: each pass's latency less the read offset of its run's timing-in
+    std::vector<int> latencies, past_read;
     auto record = [&](const RunResult& r) {
         for (int latency : r.latencies) {
             latencies.push_back(latency);
+            if (!ring_offsets.empty())
+                past_read.push_back(latency - ring_offsets.back());
             if (options.expect_latency >= 0)
                 verdict.check(latency == options.expect_latency, "latency " + std::to_string(latency) +
                                                                      " is the expected " +
@@ -2935,13 +2938,25 @@ int main(int argc, char** argv) {
         }
     }
 
-    // latency-phase and bit-step time each arrival phase in afresh and judge the read offset per run
-    if (!ring_offsets.empty() && options.scenario != "latency-phase" && options.scenario != "bit-step") {
+    // latency-phase and bit-step time each arrival phase in afresh and judge the read offset per
+    // run. r1 does too, and with every link at offset 0 its latency may differ between phases
+    // only by the read offset's step for a start bit late in its window.
+    bool phased = options.scenario == "latency-phase" || options.scenario == "bit-step" || options.scenario == "r1";
+    if (!ring_offsets.empty() && !phased) {
         bool same = std::all_of(ring_offsets.begin(), ring_offsets.end(), [&](int r) { return r == ring_offsets[0]; });
         verdict.check(same, "ring read offset identical in every run");
         std::printf("ring read offset %d in %zu runs%s\n", ring_offsets[0], ring_offsets.size(), same ? "" : " (varies)");
     }
-    if (!latencies.empty()) {
+    if (options.scenario == "r1" && !past_read.empty()) {
+        bool same = std::all_of(past_read.begin(), past_read.end(), [&](int l) { return l == past_read[0]; });
+        verdict.check(same && past_read.size() == latencies.size(), "latency less the read offset identical in every pass");
+        std::printf("latency %d crossings plus the read offset in %zu passes%s\n", past_read[0], past_read.size(),
+                    same ? "" : " (varies)");
+        for (size_t n = 0; n < ring_offsets.size(); n++)
+            verdict.check(ring_offsets[n] == 4 || ring_offsets[n] == 5,
+                          "read offset " + std::to_string(ring_offsets[n]) + " of run " + std::to_string(n + 1) +
+                              " is 4 or 5 with every link at offset 0");
+    } else if (!latencies.empty()) {
         bool same = std::all_of(latencies.begin(), latencies.end(), [&](int l) { return l == latencies[0]; });
         verdict.check(same, "latency identical in every pass");
         std::printf("latency %d crossings in %zu passes%s\n", latencies[0], latencies.size(), same ? "" : " (varies)");

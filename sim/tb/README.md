@@ -49,7 +49,7 @@ is used. Objects go to `build/tb/`.
 | Scenario | What it does |
 |---|---|
 | `cases` | every case once, links at random phases over a crossing |
-| `r1` | every link at the same arrival phase, stepped over a whole crossing (`--phases`, default 10, steps of a non-whole number of bit times), one run per phase, identical latency required; boundaries on the bunch-clock edge (below) |
+| `r1` | every link at the same arrival phase, stepped over a whole crossing (`--phases`, default 10, steps of a non-whole number of bit times), one run per phase, boundaries on the bunch-clock edge (below); the read offset must be 4 or 5 in every run and the latency less the read offset identical in every pass, since timing-in raises the offset for start bits late in their window |
 | `r2` | the multiplexing case on every link (run it on `mux_patterns`) |
 | `r3` | cable skews spread over one crossing on top of the phases, then timing-in and the case |
 | `clockloss` | the bunch clock is lost for 1.5 ms and then 0.5 ms, with the host bus read during the loss, idle frames required from 1.25 ms into the longer one, and the case after each |
