@@ -24,7 +24,7 @@ crossing's own words, on one chain per link (``pileup_subtract``). The seed stag
 kept compare takes a tower's below flag (``tower_compare``), turns them into two
 normalized windows two crossings after that, and each window goes through its own network lane in six
 crossings. Calibration and framing take two crossings, and the output ring hands the
-frame to the right link domain, whose four ODDRX2F send it three crossings later.
+frame to the right link domain, whose four ODDRX2F send it two crossings later.
 
 Every crossing's ring words and output frame also go into the slice buffer, from
 which the accept pipeline copies up to five slices per accept into the readout FIFO.
@@ -141,21 +141,25 @@ and the two PLLs can be up to 12.5 ns apart either way.
   latest read: ``(11 - R) x 25 ns + d > 17.5 ns``, so ``R <= 10``.
 
 The read offset must therefore be at least 3 plus the largest ``o + w`` of the links in
-use, and at most 10. The timing-in step sets it to exactly that, which is 4 plus the
-largest offset, or 5 plus it when a link with the largest offset has ``w = 2``. The
-register resets to 6, which is safe for every link while the offsets are 0, and 7 is
-safe for offsets up to 2 whatever ``w``. The ring test in ``sim/unit/link`` sweeps the
-phase between the PLLs from -12.4 to +12.4 ns with writes at ``o + w`` of 1 to 3, and
-sees no miss at 6 and 7, and misses at 32 of 63 phases at 5. The output ring is read
-three crossings after its write, which leaves 26.7 ns at the extreme phases.
+use, and at most 10. Tracking can move a start bit two bits either way after timing-in,
+and a link whose ``s`` goes from 12 to 13 then writes a crossing later. The timing-in step
+therefore takes ``w = 2`` for every link with ``s`` of 11 or more and sets the read
+offset to 4 plus the largest offset, or 5 plus it when a link with the largest offset has
+``s`` of 11 or more. With the boundary six bits from the arrival bit, ``s`` is 11 or more
+for arrival bits 0 to 5 and 11. The register resets to 6, which is safe for every link
+while the offsets are 0, and 7 is safe for offsets up to 2 whatever ``w``. The ring test
+in ``sim/unit/link`` sweeps the phase between the PLLs from -12.4 to +12.4 ns with writes
+at ``o + w`` of 1 to 3, and sees no miss at 6 and 7, and misses at 32 of 63 phases at 5.
+
+The output ring is read two crossings after its write, in link cycle 1 of the crossing
+before the frame leaves. Its slot is written by ``ea + 15`` ns into its crossing and read
+at ``41.7 + el`` ns, with ``ea`` and ``el`` the array and link PLLs' phases, so the same
+12.5 ns bound between the PLLs leaves 14.2 ns for the write and the read register's
+setup.
 
 A change of ``w`` comes only with a new start bit, at an alignment or at the end of a
 wrap, and every frame of these is written invalid, so a tag that is written twice or
-skipped at the change holds no valid word. A wrap that takes a link of the largest
-offset from ``w = 1`` to ``w = 2`` (its start bit drifting from 12 to 13 bits into the
-window) leaves its later words too late for a read offset of 4 plus that offset. The
-ring then drops them and counts them in TAG_ERR, and the latency does not change. The
-link needs a new timing-in, which raises the read offset by one.
+skipped at the change holds no valid word.
 
 Arrival crossing
 ----------------
@@ -226,41 +230,43 @@ Demultiplexer                                                     1          2 o
 Tower builder, 2x2 sums, local maximum, top-two sort, window cut  2          5
 Network lane                                                      6          15
 Calibration, energy code, framing                                 2          5
-Output ring, serializer, pins                                     3          7.5
-Total                                                             19 or 20   47.5 or 50
+Output ring, serializer, pins                                     2          5
+Total                                                             18 or 19   45 or 47.5
 ================================================================  =========  ============
 
 The first step depends on the arrival phase of the latest link. A frame whose start bit
 reaches its pin in crossing ``P`` is complete by the end of window ``P + 1`` and takes
 3 crossings, unless the link's window ``P + 1`` has already begun when the start bit
 arrives and the start bit falls on its bit 1 or later. The frame then ends in window
-``P + 2`` and the step takes 4 crossings. How far a link's windows lead the bunch-clock
-edge at its pin depends on the link PLL's phase and the delay tap, so the band is
-given by its arrival bit, bit 1, and not by a time.
+``P + 2`` and the step takes 4 crossings. It also takes 4 at arrival bits 11 and 0,
+where the read offset keeps a crossing for two bits of drift (``Ring offsets`` above).
+How far a link's windows lead the bunch-clock edge at its pin depends on the link PLL's
+phase and the delay tap, so these phases are given by their arrival bits and not by a
+time.
 
 With ``d`` the number of crossings from the pin crossing of the earliest link to that
-of the latest link, the latency from the earliest link is therefore ``18 + d``
-crossings, or ``19 + d`` where the latest links arrive in the band. The timing-in step
-sets the read offset to the least safe value (``Ring offsets`` above), so the allowance
-is only spent when a link needs it. With every link at one arrival phase the largest
-offset equals ``d``, and the board gives 18, 19 and 20 crossings for largest offsets of
-0, 1 and 2. The read offset is then 4, 5 and 6 at arrival bits 6 to 11 and 0, and 5, 6
-and 7 at arrival bits 2 to 5, whose frames belong to the crossing before their pin
-crossing. In the band (arrival bit 1) the read offset is one higher as well, and the
-latency is 19, 20 and 21, so a skew that needs an offset of 2 there exceeds the
-specification's limit of 20 by one crossing. A read offset above the rule adds its
-excess to the latency, so the register's reset value of 6 costs up to two crossings
-until timing-in has run.
+of the latest link, the latency from the earliest link is therefore ``17 + d``
+crossings, or ``18 + d`` where the latest links arrive at bits 11, 0 or 1. Timing-in
+sets the read offset to the least value that stays safe under that drift, so the
+allowance is only spent when a link needs it. With every link at one arrival phase the
+largest offset equals ``d``, and the board gives 17, 18 and 19 crossings for largest
+offsets of 0, 1 and 2 at arrival bits 2 to 10, and 18, 19 and 20 at bits 11, 0 and 1.
+The read offset is 4, 5 and 6 at bits 6 to 10, and 5, 6 and 7 at the other bits, where
+at bits 2 to 5 the frames belong to the crossing before their pin crossing. A read
+offset above the rule adds its excess to the latency, so the register's reset value of
+6 costs up to two crossings until timing-in has run.
 
-The top-level testbench's short set on the RTL of commit 3da4fac measured, from the
-earliest link, 18 crossings in ``r1`` (every link at one of five phases, boundaries on
-the bunch-clock edge, read offset 4), 19 with the links at random phases over one
-crossing (``sequence`` and the other scenarios on that cabling, read offset 6), and 20
-with the cable skews of ``r3`` and ``wrap`` (read offset 7), identical in every pass of
-a run. The band was not among the phases that the set ran. ``latency-phase``, with
-links one and two crossings behind the earliest at 13 arrival phases, gave 20 crossings
-at 12 of them and 21 with the earliest links 24.45 ns after the bunch-clock edge, the
-only phase in the band (release run of 2d1788a).
+The top-level testbench's short set on the RTL of commit f2b0ff4 measured, from the
+earliest link, 17 crossings in ``r1`` (every link at one of five phases, boundaries on
+the bunch-clock edge, read offset 4) and 18 at its 20 ns phase, whose start bits lie late
+in their window (read offset 5), 18 with links at random phases over one crossing
+(``sequence`` and the other scenarios on that cabling, read offset 6), and 19 with the
+cable skews of ``r3`` and ``wrap`` (read offset 7), identical in every pass of a run.
+``latency-phase``, with links one and two crossings behind the earliest at 13 arrival
+phases, gave 19 crossings at ten of them and 20 with the earliest links at 20.28, 22.36
+and 24.45 ns (arrival bits 11, 0 and 1, read offset 7). ``bit-step`` moves the start
+bits of the links of offset 2 two bits later after timing-in, and the board keeps 20
+crossings and every word.
 
 The latency depends only on the arrival phases and the cabling, and is the same after
 every reset, relock and retraining that keeps them, because the tag of a frame follows

@@ -29,7 +29,8 @@ First review
        read offset is derived from the latest write, the gearing, one array cycle and
        the phase error (``link_ring.v`` gives the derivation).
      - Top-level testbench scenario ``r1``: the arrival phase stepped over a whole
-       crossing on every link, bit-exact output and one latency at every phase.
+       crossing on every link, bit-exact output and one latency less the read offset
+       at every phase.
    * - R2
      - Tower B alone in crossing n, sent with the flag clear, is decoded as tower A
        and the seed moves by one tower.

@@ -17,7 +17,7 @@ All runs below are the Verilator build of the top-level testbench, seed 1, unles
 | `cut-frames` | 9 of 12 entries to state 1 stopped the pins 2 to 10 bits into a frame that began with a start bit; the lock loss, the clock loss and SYSRESET* among them left frames that read as well-framed data | 13 passed, 0 failed (4de64dc and later; on 554600d, before SYSRESET* waited for the serializers, SYSRESET* still stopped the pins 2 bits into a frame) | 71 to 88 s |
 | `equal-clocks` | 8 of 16 locks never left state 4: 32 wrong tries in 60 us with the oscillator 3.4 to 4.9 ns and 21.5 ns after the bunch clock (first-edge start) or 9.3 and 16.0 ns (second-edge start), and on the oscillator reference with the second-edge start | 16 passed, 0 failed, at most 1 wrong try | 31 to 53 s |
 | `clockloss-fault` (`--pll-unlock-us 0.05`) | 1 us after the last edge SEQ 0x0081, LOSSES 0, UNLOCKS 1, STICKY 0x0080, bunch domain running; no idle frames at 1.2 to 1.5 ms; after a 100 us outage the next accept numbered 3 | 8 passed, 0 failed: state 1 on the oscillator, LOSSES 1, UNLOCKS 0, STICKY 0x0040, pins static 0.73 us after the last edge, idle frames from 1,016.6 us, the next accept numbered 0 | 125 to 280 s |
-| `latency-phase`, 13 phases | latency 21 at 9 phases (8.9 to 24.45 ns), 20 at 4 (1.53 to 7.78 ns) | 20 at 12 phases, 21 at 24.45 ns (release run, `release-6.md`) | 347 to 461 s |
+| `latency-phase`, 13 phases | latency 21 at 9 phases (8.9 to 24.45 ns), 20 at 4 (1.53 to 7.78 ns) | on 2d1788a 20 at 12 phases and 21 at 24.45 ns (release run, `release-6.md`); on f2b0ff4 19 at 10 phases and 20 at 20.28, 22.36 and 24.45 ns, 5,941 passed, 0 failed | 347 to 461 s, 371 s on f2b0ff4 |
 
 `clockloss-fault` with the harness's old LOCK delay of 2 us passes on the old RTL, which
 is why `clockloss` never saw the fault: the clock monitor's 0.5 us then came first. The
@@ -60,16 +60,22 @@ the tag does not depend on the write time. At 24.45 ns the latest links' frames 
 bit into the window after next, the read offset must be 7, and the latency stays 21
 (`doc/design.rst`, Latency).
 
+The output ring gave that crossing back (6b52ece). It was read three crossings after its
+write, a margin derived for PLLs up to 25 ns apart, while the input rings already need
+them within 12.5 ns of each other. Read two crossings after the write, it keeps 14.2 ns
+under that bound, and every output frame leaves a crossing earlier. Timing-in then takes
+the extra read-offset crossing also at arrival bits 11 and 0 (f2b0ff4), so that a start
+bit moved two bits by tracking after timing-in cannot make a largest-offset link's write
+a crossing too late for the ring. Those phases reach the limit of 20 with an offset of 2,
+and `latency-phase` gives 19 or 20 at all 13 phases.
+
 ## Not run or still open
 
-- The 21 crossings at 24.45 ns: a band about one bit time wide at a link offset of 2.
-- A link of the largest offset whose start bit drifts from 12 to 13 bits into its window
-  after timing-in is written a crossing later than its read offset allows. The ring then
-  drops its words and counts them in TAG_ERR until a new timing-in. `sim/drift` watches
-  only the ring writes, and it first judged the frames by the crossing of the write, which
-  reported the frames of every link that made this step as changed
-  (4,693,283 to 6,858,744 per seed in the release run). It now judges them by the
-  crossing that their ring slot stands for.
+- `sim/drift` watches only the ring writes, and it first judged the frames by the
+  crossing of the write, which reported the frames of every link whose start bit moved
+  from 12 to 13 bits into its window as changed (4,693,283 to 6,858,744 per seed in the
+  release run of 2d1788a). It now judges them by the crossing that their ring slot
+  stands for. It has no read side, so the ring's tolerance of that step is not run there.
 - The VME paths from the DS0* pin to the DTACK* and buffer-enable pins are combinational.
   Their delays in `doc/timing.rst` are assumed, since nextpnr times no pin-to-pin path.
 - The quiet handshake's margin (about 37 ns from the last word to the reset) comes from
