@@ -120,7 +120,11 @@ module host_top #(
     // sequencer state 1 does, since the oscillator-domain reset stops the PLLs and edge
     // clocks at once. The stage runs on its power-on values alone, because it drives the
     // reset. Once started it waits for the answer, for serializers already held or for
-    // 40 cycles, and then gives the reset even if SYSRESET* has risen in the meantime.
+    // QUIET_WAIT cycles, and then gives the reset even if SYSRESET* has risen in the
+    // meantime. The answer comes through the sequencer's synchronizer, which has no
+    // reset and so keeps running while rst_osc is asserted.
+    localparam QUIET_WAIT = 40;
+
     reg       sys_quiet;
     reg       sys_down;
     reg [5:0] sys_wait;
@@ -133,8 +137,6 @@ module host_top #(
         sys_wait  = 6'd0;
     end
 
-    sync_bit u_silent (.clk(clk_osc), .d(tx_silent), .q(silent_osc));
-
     always @(posedge clk_osc)
         if (sys_down) begin
             if (!sys_reset) begin
@@ -143,9 +145,9 @@ module host_top #(
                 sys_wait  <= 6'd0;
             end
         end else if (sys_quiet) begin
-            if (sys_wait != 6'd39)
+            if (sys_wait != QUIET_WAIT - 1)
                 sys_wait <= sys_wait + 6'd1;
-            if (silent_osc || rst_req_tx || sys_wait == 6'd39)
+            if (silent_osc || rst_req_tx || sys_wait == QUIET_WAIT - 1)
                 sys_down <= 1'b1;
         end else if (sys_reset) begin
             sys_quiet <= 1'b1;
@@ -237,7 +239,8 @@ module host_top #(
     sequencer #(
         .TICK         (TICK),
         .PLL_RESET_US (PLL_RESET_US),
-        .TIMEOUT_US   (TIMEOUT_US)
+        .TIMEOUT_US   (TIMEOUT_US),
+        .QUIET_WAIT   (QUIET_WAIT)
     ) u_seq (
         .clk          (clk_osc),
         .rst          (rst_osc),
@@ -278,6 +281,7 @@ module host_top #(
         .rst_req_lr   (rst_req_lr),
         .rst_req_tx   (rst_req_tx),
         .tx_quiet     (tx_quiet_req),
+        .silent       (silent_osc),
         .rst_req_a    (rst_req_a),
         .rst_req_b    (rst_req_b),
         .start_req    (b_start_req),

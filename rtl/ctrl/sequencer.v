@@ -60,6 +60,7 @@ module sequencer #(
     output reg         rst_req_lr,
     output reg         rst_req_tx,
     output reg         tx_quiet,
+    output wire        silent,
     output reg         rst_req_a,
     output reg         rst_req_b,
     output reg         start_req,
@@ -110,7 +111,6 @@ module sequencer #(
     wire lock_l, lock_a, phase_l, phase_r;
     wire run_b, start_t, start_done, restart;
     wire ready_ll, ready_lr, ready_a, ready_b;
-    wire silent;
 
     sync_bit u_lock_l  (.clk(clk), .d(pll_lock_l),   .q(lock_l));
     sync_bit u_lock_a  (.clk(clk), .d(pll_lock_a),   .q(lock_a));
