@@ -61,6 +61,7 @@ rtl/daq/readout_event.v
 rtl/daq/readout_fifo.v
 rtl/daq/slice_buffer.v
 rtl/top/readout_launch.v
+rtl/top/stop_release.v
 rtl/top/tau_clocks.v
 rtl/top/trigger_capture.v
 rtl/top/tau_top.v

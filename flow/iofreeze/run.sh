@@ -14,7 +14,7 @@ python3 flow/iofreeze/pins.py --check
 
 # Lint, with the vendor cell declarations of yosys in place
 DATDIR=$(yosys-config --datdir)
-SOURCES="rtl/common/reset_sync.v rtl/common/sync_bit.v rtl/top/tau_clocks.v"
+SOURCES="rtl/common/reset_sync.v rtl/common/sync_bit.v rtl/top/stop_release.v rtl/top/tau_clocks.v"
 SOURCES="$SOURCES rtl/top/trigger_capture.v rtl/top/readout_launch.v flow/iofreeze/tau_top_io.v"
 printf '`verilator_config\nlint_off -file "%s/ecp5/*"\n' "$DATDIR" > "$OUT/vendor.vlt"
 verilator --lint-only -Wall -Wno-MODDUP -Wno-SPECIFYIGN --top-module tau_top_io -I"$DATDIR/ecp5" "$OUT/vendor.vlt" $SOURCES \

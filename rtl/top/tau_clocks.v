@@ -145,27 +145,21 @@ module tau_clocks (
     // parity. The sequencer toggles release_fall at every try of a side, so each try
     // flips the divider phase even when the bunch clock and the oscillator run at one
     // frequency. release_fall changes only while the chain is set.
-    reg [1:0] stop_rise_l, stop_rise_r;
-    reg       stop_fall_l, stop_fall_r;
+    wire stop_l, stop_r;
 
-    always @(posedge c40_l or posedge eclk_stop_l)
-        if (eclk_stop_l) stop_rise_l <= 2'b11;
-        else             stop_rise_l <= {stop_rise_l[0], 1'b0};
+    stop_release stop_chain_l (
+        .clk          (c40_l),
+        .request      (eclk_stop_l),
+        .release_fall (release_fall_l),
+        .stop         (stop_l)
+    );
 
-    always @(negedge c40_l or posedge eclk_stop_l)
-        if (eclk_stop_l) stop_fall_l <= 1'b1;
-        else             stop_fall_l <= stop_rise_l[1];
-
-    always @(posedge c40_l or posedge eclk_stop_r)
-        if (eclk_stop_r) stop_rise_r <= 2'b11;
-        else             stop_rise_r <= {stop_rise_r[0], 1'b0};
-
-    always @(negedge c40_l or posedge eclk_stop_r)
-        if (eclk_stop_r) stop_fall_r <= 1'b1;
-        else             stop_fall_r <= stop_rise_r[1];
-
-    wire stop_l = stop_rise_l[1] || release_fall_l && stop_fall_l;
-    wire stop_r = stop_rise_r[1] || release_fall_r && stop_fall_r;
+    stop_release stop_chain_r (
+        .clk          (c40_l),
+        .request      (eclk_stop_r),
+        .release_fall (release_fall_r),
+        .stop         (stop_r)
+    );
 
     // Left edge clock, bank 6
     ECLKSYNCB eclk_sync_l (.ECLKI(clk_240), .STOP(stop_l), .ECLKO(eclk_l));

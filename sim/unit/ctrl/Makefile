@@ -3,7 +3,7 @@ ROOT  := ../../..
 OUT   ?= $(ROOT)/build/ctrl/sim
 RTL   := $(wildcard $(ROOT)/rtl/common/*.v) $(wildcard $(ROOT)/rtl/ctrl/*.v) $(ROOT)/rtl/lane/param_loader.v
 TESTS := tb_sync tb_timebase tb_vme tb_host
-CLOCKS := $(ROOT)/rtl/top/tau_clocks.v $(addprefix $(ROOT)/sim/cells/,EHXPLLL.v DCCA.v ECLKSYNCB.v CLKDIVF.v ECLKBRIDGECS.v)
+CLOCKS := $(ROOT)/rtl/top/stop_release.v $(ROOT)/rtl/top/tau_clocks.v $(addprefix $(ROOT)/sim/cells/,EHXPLLL.v DCCA.v ECLKSYNCB.v CLKDIVF.v ECLKBRIDGECS.v)
 
 .PHONY: run outcomes mutants clean $(TESTS) tb_clocks
 
