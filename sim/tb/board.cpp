@@ -314,14 +314,15 @@ void Board::drive_vme_data() {
     top->vme_d = (into_fpga && vme.write && vme.phase != VmeMaster::IDLE) ? vme.data : 0xFFFF;
 }
 
-void Board::vme_start(bool write, uint32_t address, uint16_t data) {
+// The master's fields are set from now on, and DS0* falls at the strobe time
+void Board::vme_start(bool write, uint32_t address, uint16_t data, Tick strobe) {
     vme.write = write;
     vme.address = address;
     vme.data = data;
     vme.done = false;
     vme.timed_out = false;
     vme.phase = VmeMaster::SETUP;
-    vme.next = now + vme.setup;
+    vme.next = strobe;
 }
 
 void Board::vme_action() {
@@ -383,7 +384,7 @@ void Board::vme_observe() {
 }
 
 bool Board::vme_write(uint32_t address, uint16_t data) {
-    vme_start(true, address, data);
+    vme_start(true, address, data, now + vme.setup);
     while (!vme.done && !halted)
         step();
     if (vme.timed_out)
@@ -394,8 +395,7 @@ bool Board::vme_write(uint32_t address, uint16_t data) {
 // DS0* falls exactly at the strobe time, which lies beyond the setup time from now
 bool Board::vme_write_at(Tick strobe, uint32_t address, uint16_t data) {
     run_until(strobe - vme.setup);
-    vme_start(true, address, data);
-    vme.next = std::max(strobe, now + 1);
+    vme_start(true, address, data, std::max(strobe, now + 1));
     while (!vme.done && !halted)
         step();
     if (vme.timed_out)
@@ -404,7 +404,7 @@ bool Board::vme_write_at(Tick strobe, uint32_t address, uint16_t data) {
 }
 
 bool Board::vme_read(uint32_t address, uint16_t& data) {
-    vme_start(false, address, 0);
+    vme_start(false, address, 0, now + vme.setup);
     while (!vme.done && !halted)
         step();
     data = vme.read_data;

@@ -65,6 +65,7 @@ public:
     int64_t crossing() const { return crossing_at(now); }
     Tick crossing_start(int64_t k) const { return bunch.phase + k * CROSSING; }
 
+    void vme_start(bool write, uint32_t address, uint16_t data, Tick strobe);
     bool vme_write(uint32_t address, uint16_t data);
     bool vme_write_at(Tick strobe, uint32_t address, uint16_t data);
     bool vme_read(uint32_t address, uint16_t& data);
@@ -75,7 +76,6 @@ private:
     bool bcr_level(Tick t) const;
     bool pulse_level(const std::set<int64_t>& crossings, Tick t, bool orbit) const;
     Tick next_pulse_change(Tick after) const;
-    void vme_start(bool write, uint32_t address, uint16_t data);
     void vme_action();
     void vme_observe();
     void drive_vme_data();

@@ -83,18 +83,6 @@ static Tick oscillator_phase(const Board& board, Tick t, Tick offset) {
     return osc.edge_time(2 * k) + offset;
 }
 
-// DS0* falls at the strobe time with the master's fields set from now on
-static void start_cycle(Board& board, Tick strobe, bool write, uint32_t address, uint16_t data) {
-    VmeMaster& vme = board.vme;
-    vme.write = write;
-    vme.address = address;
-    vme.data = data;
-    vme.done = false;
-    vme.timed_out = false;
-    vme.phase = VmeMaster::SETUP;
-    vme.next = strobe;
-}
-
 bool abandoned_cycles(Board& board, const std::string& where, Tick step, Tick shortest, Tick longest) {
     const uint32_t SCRATCH = 0x003;
 
@@ -122,7 +110,7 @@ bool abandoned_cycles(Board& board, const std::string& where, Tick step, Tick sh
             uint32_t address = write ? SCRATCH : reg::ID;
             Tick strobe = oscillator_phase(board, board.now + ns(200), phase);
             watch.run_until(strobe - vme.setup);
-            start_cycle(board, strobe, write, address, value);
+            board.vme_start(write, address, value, strobe);
             watch.run_until(strobe);
             stray += watch.dtack_falls(idle, strobe);
 
@@ -144,7 +132,7 @@ bool abandoned_cycles(Board& board, const std::string& where, Tick step, Tick sh
                 next = std::max(next, board.now + vme.gap + vme.setup);
             }
             watch.run_until(next - vme.setup);
-            start_cycle(board, next, false, write ? SCRATCH : reg::ID, 0);
+            board.vme_start(false, write ? SCRATCH : reg::ID, 0, next);
             watch.run_until(next);
             Tick late = watch.first(rise, next, &BusWatch::Change::dtack);
             Tick drive = watch.first(rise, next, &BusWatch::Change::drive);
