@@ -250,24 +250,24 @@ module tb_host;
 
     // Every try of a side releases its edge clock on the other c40 edge than the try
     // before, and the choice changes only while the stop is held
-    reg     fall_last_l = 0, fall_last_r = 0;
-    integer releases_l = 0, releases_r = 0, release_checks = 0;
-    always @(negedge eclk_stop_l) if (!rst_osc) begin
-        check(releases_l == 0 || release_fall_l !== fall_last_l, "left edge clock released on the same c40 edge as the try before");
-        fall_last_l = release_fall_l;
-        releases_l = releases_l + 1;
-        release_checks = release_checks + 1;
-    end
-    always @(negedge eclk_stop_r) if (!rst_osc) begin
-        check(releases_r == 0 || release_fall_r !== fall_last_r, "right edge clock released on the same c40 edge as the try before");
-        fall_last_r = release_fall_r;
-        releases_r = releases_r + 1;
-        release_checks = release_checks + 1;
-    end
-    always @(posedge rst_osc) begin
-        releases_l = 0;
-        releases_r = 0;
-    end
+    reg [1:0] fall_last = 2'b00;
+    reg [1:0] released  = 2'b00;
+    integer   release_checks = 0;
+
+    task release_check(input integer side, input fall, input [8*72-1:0] what);
+        begin
+            check(!released[side] || fall !== fall_last[side], what);
+            fall_last[side] = fall;
+            released[side]  = 1'b1;
+            release_checks  = release_checks + 1;
+        end
+    endtask
+
+    always @(negedge eclk_stop_l) if (!rst_osc)
+        release_check(0, release_fall_l, "left edge clock released on the same c40 edge as the try before");
+    always @(negedge eclk_stop_r) if (!rst_osc)
+        release_check(1, release_fall_r, "right edge clock released on the same c40 edge as the try before");
+    always @(posedge rst_osc) released = 2'b00;
     always @(release_fall_l) if (!rst_osc) check(eclk_stop_l, "left release edge changed with the stop released");
     always @(release_fall_r) if (!rst_osc) check(eclk_stop_r, "right release edge changed with the stop released");
 
