@@ -506,8 +506,9 @@ Requests that meet
        wholly not. The change takes effect from the first crossing boundary after it
        reaches the array domain.
    * - PU_LEVEL changed while traffic runs
-     - The array settings change only at a crossing boundary, so the new level counts
-       from the first whole crossing after it reaches the array domain.
+     - The array settings change only at a crossing boundary, and the level unit takes
+       its copies of the level at the next one, so the new level counts from the second
+       whole crossing after it reaches the array domain.
    * - PU_EDGE12 to PU_EDGE7 changed while traffic runs
      - The bin table follows the new edges within 64 array cycles (about 26
        crossings). Meanwhile each crossing's bin comes from the old or the new edges.

@@ -35,6 +35,23 @@ module pileup_level (
 
     genvar n, e, x;
 
+    // Level copies, one per six links, so that no single register drives all 18 compare
+    // chains across the die. Each takes the level at a slot's end, the edge on which the
+    // settings themselves change, so a new level counts from one crossing later than the
+    // settings' boundary.
+    wire [6*6-1:0] level_copy;
+
+    generate
+        for (n = 0; n < 6; n = n + 1) begin : level_reg
+            copy_clear #(.W(6)) u_level (
+                .clk (clk),
+                .clr (rst),
+                .d   (xlast ? level : level_copy[6*n +: 6]),
+                .q   (level_copy[6*n +: 6])
+            );
+        end
+    endgenerate
+
     // Cycle 1: level compares, parity, counts of four links and their sums over three
     // groups of twelve. The compare chains take ok, and the parity joins in the first
     // LUT of the count, so that it runs beside the chains and not in front of them.
@@ -46,7 +63,7 @@ module pileup_level (
             pileup_hits #(.N(2)) u_hits (
                 .code  ({word[10*(n+1) +: 8], word[10*n +: 8]}),
                 .ok    (ok[n +: 2]),
-                .level (level),
+                .level (level_copy[6*(n/6) +: 6]),
                 .hit   (above[n +: 2])
             );
         end

@@ -14,7 +14,7 @@ SEED_IVL  := $(IVL) -DNO_INCLUDES -I$(ECP5)
 
 SEED_RTL  := $(ROOT)/rtl/common/copy_reg.v $(addprefix $(RTL)/,seed_path.v tower_builder.v tower_compare.v seed_finder.v \
              seed_add.v seed_compare.v group_winner.v window_cutter.v window_slice.v)
-PILEUP_RTL := $(addprefix $(RTL)/,pileup_level.v pileup_hits.v pileup_subtract.v)
+PILEUP_RTL := $(addprefix $(RTL)/,pileup_level.v pileup_hits.v pileup_subtract.v) $(ROOT)/rtl/common/copy_clear.v
 CALIB_RTL := $(RTL)/calib_frame.v $(RTL)/cal_mult.v $(CELLS)/MULT18X18D.v
 OUT_RTL   := $(RTL)/array_timebase.v $(RTL)/out_ring.v $(RTL)/out_tx.v \
              $(ROOT)/rtl/common/sync_bit.v $(CELLS)/ODDRX2F.v

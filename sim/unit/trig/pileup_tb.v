@@ -26,7 +26,8 @@ module pileup_tb;
     always @(posedge clk)
         aph <= (aph == 3'd4) ? 3'd0 : aph + 3'd1;
 
-    // Words and settings of each crossing, changed at the end of a slot
+    // Words and settings of each crossing, changed at the end of a slot. The level goes
+    // one crossing ahead, since the unit takes its copies of it at the end of a slot.
     integer slot = -1;
     reg [359:0] word = 360'd0;
     reg [35:0]  ok = 36'd0;
@@ -39,9 +40,11 @@ module pileup_tb;
         if (xlast && arun) begin
             slot <= slot + 1;
             if (slot + 1 < n_cross)
-                {bank, enable, level, edges, ok, word} <= stimulus[slot+1];
+                {bank, enable, edges, ok, word} <= {stimulus[slot+1][445:444], stimulus[slot+1][437:0]};
             else
                 {ok, word} <= 396'd0;
+            if (slot + 2 < n_cross)
+                level <= stimulus[slot+2][443:438];
         end
 
     // Pedestal writes
@@ -157,6 +160,7 @@ module pileup_tb;
         $readmemh({dir, "/words.hex"}, stimulus, 0, n_cross - 1);
         $readmemh({dir, "/expect.hex"}, expected, 0, n_cross - 1);
         $readmemh({dir, "/table.hex"}, table_words, 0, 47);
+        level = stimulus[0][443:438];
 
         repeat (7) @(posedge clk);
         rst <= 1'b0;
