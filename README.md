@@ -134,7 +134,8 @@ Figures are from the runs named, on the RTL of the commit given with each.
 | Side drift at the real rate | both sides' 36 receivers with their controllers (Verilator), drifted at 0.125 ps/us over the whole line and back from a retrain, 2,052,000 crossings, default window: 0 frames changed and unflagged and 0 losses of alignment on seeds 1 to 3, smallest margin 42.8 ps. A receiver that passes measured frames as valid fails it (32 frames). Before the turn was kept, the window run lost 91 to 105 links per seed | `make -C sim/drift release`, release run of b53ef6e; `runs/link-drift.md` |
 | Every seed places | each side's timebase capture flip-flops are bound to two tiles, where a 3 x 3 box had left the link-clock captures no legal tile on seed 1 of db62522. `flow/pnr_watch.py` ends a route that stays 10 minutes in one strict legalisation, with its cause; it stopped the old floorplan's seed 1 after 920 s. In the release runs of b53ef6e and 2d1788a all four seeds left both strict legalisations within 5 s, and in that of 2d1788a all four routed, the slowest in 3,678 s | `runs/placer-stall.md`; release runs of b53ef6e and 2d1788a |
 | Timing-in near the orbit wrap | step 2 of timing-in reads its offsets at an entry that the board numbers 128 to 3,435, as step 4 does. The `wrap` scenario starts that recording so that entry 200 holds crossing 0 on the newest links and 3,563 on the older ones: 180 checks, 0 failed, where reading entry 200 gave 30 links offsets of 21 and 22 (45 passed, 32 failed); `r3` and `lag` pass as before (173 and 794 checks) | `wrap`, `r3`, `lag` on the RTL of ac1fedc (`runs/host-checks.md`) |
-| Pin-to-pin latency from the earliest link | 18 crossings with every link at one phase and the boundaries on the bunch-clock edge (`r1`, read offset 4), 19 with links at random phases (read offset 6), 20 with skews needing a link offset of 2 (`r3`, `wrap`, read offset 7), identical in every pass. `latency-phase` (offsets 0, 1 and 2, timing-in as specified, 13 arrival phases): 20 at 12 phases, 21 at the 13th (Open, Latency reserve) | short set, CI run of 55306fe; `make -C sim/tb latency-phase`, release run of 2d1788a (`runs/release-6.md`) |
+| Pin-to-pin latency from the earliest link | 17 crossings with every link at one phase and the boundaries on the bunch-clock edge (`r1`, read offset 4) and 18 at its phase whose start bits lie late in their window (read offset 5), 18 with links at random phases (read offset 6), 19 with skews needing a link offset of 2 (`r3`, `wrap`, read offset 7), identical in every pass. `latency-phase` (offsets 0, 1 and 2, timing-in as specified, 13 arrival phases): 19 at ten phases and 20 at the three whose latest links arrive at bits 11, 0 and 1 (`doc/design.rst`, Latency), where the RTL of 2d1788a gave 21 at one of them. The output ring is read two crossings after its write, which gave back the crossing that the six-crossing lane took from the plan | short set and `make -C sim/tb latency-phase` on f2b0ff4 |
+| Start bits moved after timing-in | `bit-step` moves the start bits of the 12 links of offset 2 one and then two bit times later after timing-in, from arrival bit 0 and from bit 11: 1,356 checks, 0 failed, 20 crossings in all three passes and TAG_ERR at 0, on seeds 1 to 3. With the read offset of the old rule (`--ring-offset 6`) 36 checks fail and TAG_ERR counts the dropped words | `bit-step` on f2b0ff4 (`sim/tb/README.md`, Late start bits) |
 | Abandoned VME cycles | a master that raises DS0* before DTACK* gets no DTACK* and no read drive afterwards: `vme-abandon` holds DS0* 25 to 300 ns in 1 ns steps on 276 reads and 276 writes, 17 checks, 0 failed, where the RTL of 4d0e69a gave 115 reads and 76 writes a late DTACK* and drove the bus after 129 reads. `tb_vme` sweeps six phases and fails 3,366 checks on the old slave | short set; `sim/unit/ctrl`; `runs/port-defects.md` |
 | Whole frames at every entry to state 1 | RESET writes with bits 0, 1 and 2 at nine points of a crossing, a lock loss, a clock loss and SYSRESET*: the last frame before the pins go static is whole on every pair (`cut-frames`, 13 checks, 0 failed; 9 of 12 entries cut a frame on 4d0e69a) | short set; `runs/port-defects.md` |
 | Divider resync with the oscillator at the bunch clock's frequency | `equal-clocks`: both clocks at exactly 25 ns, the oscillator 3.4 to 21.5 ns after the bunch clock at seven offsets and on the oscillator reference, both CLKDIVF start edges: both sides at phase 0 after at most one wrong try (16 checks, 0 failed; 8 locks stayed in state 4 on 4d0e69a). `tb_clocks` flips the divider phase at 7 of 7 tries on the timed cell models | short set; `sim/unit/ctrl` |
@@ -171,8 +172,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Network at low pile-up | the network retrained on subtracted towers gives 0.950 efficiency at 90% jet rejection and a 6.2% core width at a pile-up mean of 2, against release 1.1's 0.967 and 5.6%, and 0.949 against 0.964 for the same network without the subtraction: a pedestal of one count clears towers of one count and some of the soft shape with them. The model's pedestals are only 0 or 1, so most of the 4-bit field is unused (`runs/pileup-model.md`) |
 | Pile-up outcomes not simulated | the crossing that a pedestal write to the active bank reaches, now that the read spans a slot, is worked out from the RTL in `doc/interface.rst`, not simulated. The testbench cannot time swap done's wait of ten crossing boundaries from host reads, only its order. After an edge write the bins follow within 64 array cycles, and crossings in between are not judged (the unit test skips 27 crossings after each change) |
 | CI time | `.ci/run` on a fresh clone of 6398ad8 with an empty HOME passed (17 passed, 0 failed, the listed miss `unit-link-drift` failing as listed) in 26.6 minutes (1,594 s) at a load of 21 to 27; 4d0e69a took 19.8 minutes on a quiet machine. The short set gained five scenarios (about 8 minutes of runs, `clockloss-fault` alone up to 280 s), and the planted faults, the short set and synthesis are the longest steps. The aim is 20 minutes |
-| Latency at every arrival phase | a link offset of 2 gives exactly the limit of 20, because the lane takes six crossings (15 array cycles) instead of the planned five. Where the latest links' start bits reach their pins in the band whose frames end one bit into the window after next (arrival bit 1 with the boundary six bits away, one bit time wide), timing-in must set the read offset one higher and the latency is 21: `latency-phase` gives 21 with the earliest links at 24.45 ns and 20 at its other 12 phases, 22.36 and 1.53 ns among them, so the release step `tb-latency-phase` fails (`runs/release-6.md`). The band comes from the link domain's fixed write edge and the rings' read margin, and no change of the receiver alone removes it; a crossing less in the lane or the calibration would. Until timing-in has run, the ring offset's reset value of 6 adds up to two crossings |
-| Write time that moves with drift | the receiver writes a frame at the end of the first window in which it is complete, so a start bit that drifts from 12 to 13 bits into its window after timing-in moves its writes a crossing later. On a link of the largest offset, with the read offset set for the earlier write, the ring then drops its words and counts them in TAG_ERR until the next timing-in (`doc/design.rst`, Ring offsets). In the side drift run at the real rate 2 or 3 of the 36 links per seed made that step (2.4 to 3.3 million valid frames written a crossing later than the link's first, `make -C sim/drift release` on 55306fe); the bench has no offsets and no read side, so the loss itself is not simulated. Setting the read offset one higher also for arrival bit 0 would cover a one-bit drift, at the cost of 21 crossings at that phase |
+| Start bits moved by tracking after timing-in | the rule that keeps a crossing of read offset for two bits of movement is tested by `bit-step` with whole-bit steps, which make the receivers realign. The tracking wrap that moves a start bit in operation is run only in `sim/drift`, which has no read side, so the ring's tolerance of it is not simulated. A move of more than two bits after timing-in, beyond what tracking gives, is not covered by the rule |
 | VME pin paths and the master's timing | DTACK* and the buffer enable are gated from the DS0* pin through logic, and nextpnr times no pin-to-pin path, so the 10.5 ns from DS0* to those pins in `doc/timing.rst` is assumed. The rules for abandoned cycles assume that a master keeps DS0* high for at least 30 ns between cycles, and for 55 ns if its next cycle is to be answered, and that a master that gives up holds the address about 40 ns after raising DS0* (2 ns of margin). The first DS0* synchronizer flop feeds logic, with about 20 ns to settle |
 | Lock loss on the bunch clock | a LOCK low is acted on only after LOSS_TIME + 4 oscillator cycles (0.6 us at the default), so that a stopped clock is taken as a loss. For that time the fast domains and the output pairs run on a PLL that has lost lock. The serializers' quiet wait of 40 cycles before the resets of state 1 does not scale with TICK, and its margin of about 37 ns from the last word to the reset is worked from the synchronizers, not from a timed simulation |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency and the ODDRX1F's are taken from the simulation models. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. The gearbox resets come straight from the sequencer, unretimed, and no timing report covers that path |
