@@ -28,7 +28,8 @@ module tau_top_io (
     // Clock network
     wire clk_b, clk_o, eclk_l, eclk_r, clk_ll, clk_lr, clk_a, c40_l, c40_a;
     wire lock_l, lock_a;
-    reg  [5:0] control;
+    reg  [7:0] control;
+    wire       gear_rst_l, gear_rst_r;
 
     tau_clocks u_clocks (
         .pin_bunch   (clk_bunch),
@@ -39,6 +40,10 @@ module tau_top_io (
         .eclk_stop_r (control[3]),
         .cdiv_rst_l  (control[4]),
         .cdiv_rst_r  (control[5]),
+        .release_fall_l (control[6]),
+        .release_fall_r (control[7]),
+        .gear_rst_l  (gear_rst_l),
+        .gear_rst_r  (gear_rst_r),
         .clk_b       (clk_b),
         .clk_o       (clk_o),
         .eclk_l      (eclk_l),
@@ -82,7 +87,7 @@ module tau_top_io (
             selected    <= 1'b0;
             reading     <= 1'b0;
             acknowledge <= 1'b0;
-            control     <= 6'd0;
+            control     <= 8'd0;
         end else begin
             address     <= vme_a;
             data_in     <= vme_d;
@@ -93,7 +98,7 @@ module tau_top_io (
             acknowledge <= strobe[2] && selected;
             data_out    <= {status_o, status_o} ^ address[16:1];
             if (strobe[2] && !strobe[1] && selected && writing)
-                control <= data_in[5:0] ^ data_in[11:6] ^ {2'b00, data_in[15:12]};
+                control <= data_in[7:0] ^ data_in[15:8];
         end
 
     assign vme_d        = reading ? data_out : 16'bz;
@@ -183,7 +188,7 @@ module tau_top_io (
                 .A(lnk_l[i]), .LOADN(!rst_ll), .MOVE(tick_l[7:3] == 5'd0),
                 .DIRECTION(tick_l[0]), .Z(delayed), .CFLAG(flag_l[i]));
             IDDRX2F deserializer (
-                .D(delayed), .SCLK(clk_ll), .ECLK(eclk_l), .RST(rst_ll), .ALIGNWD(tick_l[7]),
+                .D(delayed), .SCLK(clk_ll), .ECLK(eclk_l), .RST(gear_rst_l), .ALIGNWD(tick_l[7]),
                 .Q3(word_l[4*i+3]), .Q2(word_l[4*i+2]), .Q1(word_l[4*i+1]), .Q0(word_l[4*i]));
         end
     endgenerate
@@ -214,7 +219,7 @@ module tau_top_io (
                 .A(lnk_r[i]), .LOADN(!rst_lr), .MOVE(tick_r[7:3] == 5'd0),
                 .DIRECTION(tick_r[0]), .Z(delayed), .CFLAG(flag_r[i]));
             IDDRX2F deserializer (
-                .D(delayed), .SCLK(clk_lr), .ECLK(eclk_r), .RST(rst_lr), .ALIGNWD(tick_r[7]),
+                .D(delayed), .SCLK(clk_lr), .ECLK(eclk_r), .RST(gear_rst_r), .ALIGNWD(tick_r[7]),
                 .Q3(word_r[4*i+3]), .Q2(word_r[4*i+2]), .Q1(word_r[4*i+1]), .Q0(word_r[4*i]));
         end
     endgenerate
@@ -269,7 +274,7 @@ module tau_top_io (
     generate
         for (i = 0; i < 4; i = i + 1) begin : transmitter
             ODDRX2F serializer (
-                .SCLK(clk_lr), .ECLK(eclk_r), .RST(rst_lr),
+                .SCLK(clk_lr), .ECLK(eclk_r), .RST(gear_rst_r),
                 .D3(frame_out[4*i+3]), .D2(frame_out[4*i+2]), .D1(frame_out[4*i+1]), .D0(frame_out[4*i]),
                 .Q(out_p[i]));
         end
