@@ -37,6 +37,8 @@ module playspy #(
     input  wire         fvalid,
     output wire [359:0] out_word,
     output wire [35:0]  out_ok,
+    output wire [359:0] level_word,
+    output wire [35:0]  level_ok,
     input  wire [1:0]   play_mode,
     input  wire [1:0]   spy_mode,
     input  wire [11:0]  start_crossing,
@@ -125,21 +127,25 @@ module playspy #(
         if (xlast)
             play_word <= play_read;
 
-    // Output select, one copy of play_on per pair of links, so that the placer can put each
-    // beside the pair's demultiplexer and pile-up compare chains, which take the words in
-    // the first cycle of their slot. The copies take the flop's reset and next value, so
-    // they equal it in every cycle.
+    // Output select, two copies of play_on per pair of links, one for the demultiplexer's
+    // words and one for the pile-up level's. The level's compare chains take the words in
+    // the first cycle of their slot and sit apart from the demultiplexer's chains, so each
+    // consumer gets its own select LUTs beside its chains. The copies take the flop's reset
+    // and next value, so they equal it in every cycle.
     wire play_on_next = !arun ? 1'b0 : xlast ? play_next_on && play_mode != 2'd0 : play_on;
 
     genvar s;
     generate
         for (s = 0; s < 18; s = s + 1) begin : g_select
-            wire select;
+            wire select, level_select;
 
-            copy_clear u_play_on (.clk(clk_a), .clr(rst_a), .d(play_on_next), .q(select));
+            copy_clear u_play_on  (.clk(clk_a), .clr(rst_a), .d(play_on_next), .q(select));
+            copy_clear u_level_on (.clk(clk_a), .clr(rst_a), .d(play_on_next), .q(level_select));
 
-            assign out_word[20*s +: 20] = select ? play_word[20*s +: 20] : link_word[20*s +: 20];
-            assign out_ok[2*s +: 2]     = select ? 2'b11 : link_ok[2*s +: 2];
+            assign out_word[20*s +: 20]   = select ? play_word[20*s +: 20] : link_word[20*s +: 20];
+            assign out_ok[2*s +: 2]       = select ? 2'b11 : link_ok[2*s +: 2];
+            assign level_word[20*s +: 20] = level_select ? play_word[20*s +: 20] : link_word[20*s +: 20];
+            assign level_ok[2*s +: 2]     = level_select ? 2'b11 : link_ok[2*s +: 2];
         end
     endgenerate
 

@@ -427,8 +427,8 @@ module tau_top (
 
     // Playback and spy
 
-    wire [359:0] word;
-    wire [35:0]  word_ok;
+    wire [359:0] word, level_word;
+    wire [35:0]  word_ok, level_ok;
     wire [39:0]  frame;
     wire         fvalid, spy_done;
 
@@ -444,6 +444,8 @@ module tau_top (
         .fvalid         (fvalid),
         .out_word       (word),
         .out_ok         (word_ok),
+        .level_word     (level_word),
+        .level_ok       (level_ok),
         .play_mode      (play_mode),
         .spy_mode       (spy_mode),
         .start_crossing (start_crossing),
@@ -492,8 +494,8 @@ module tau_top (
         .clk            (clk_a),
         .rst            (rst_a),
         .xlast          (xlast_pileup),
-        .word           (word),
-        .ok             (word_ok),
+        .word           (level_word),
+        .ok             (level_ok),
         .enable         (pileup_enable),
         .level          (pileup_level),
         .edges          (pileup_edges),

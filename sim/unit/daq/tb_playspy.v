@@ -106,8 +106,8 @@ module tb_playspy;
     wire [15:0] play_rdata;
     wire [15:0] spy_rdata;
 
-    wire [359:0] out_word;
-    wire [35:0]  out_ok;
+    wire [359:0] out_word, level_word;
+    wire [35:0]  out_ok, level_ok;
     wire         spy_done;
 
     playspy #(.FRAME_DELAY(FRAME_DELAY)) dut (
@@ -122,6 +122,8 @@ module tb_playspy;
         .fvalid         (fvalid),
         .out_word       (out_word),
         .out_ok         (out_ok),
+        .level_word     (level_word),
+        .level_ok       (level_ok),
         .play_mode      (play_mode),
         .spy_mode       (spy_mode),
         .start_crossing (start_crossing),
@@ -179,6 +181,8 @@ module tb_playspy;
             want_word[30] = ~want_word[30];
         if (c_seen >= 0) begin
             result(out_word == want_word && out_ok == want_ok, "output word at crossing",
+                   c_seen, entry);
+            result(level_word == want_word && level_ok == want_ok, "pile-up level word at crossing",
                    c_seen, entry);
             if (on && xlast)
                 played = played + 1;
