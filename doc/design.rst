@@ -68,45 +68,44 @@ Slice buffer
 Resources by unit
 -----------------
 
-The table gives what the synthesis of commit 2d1788a takes per unit, next to the
+The table gives what the synthesis of commit e5fedfe takes per unit, next to the
 specification's estimates (``make synth``, then ``make unit-sizes``, in the release run
-of ``runs/release-6.md``). LUT sites count a LUT4 as one, a CCU2C as two and a 16x4 LUT
-RAM as six, as in ``flow/budget.txt``, and the 58,732 sites are 24,762 LUT4, 14,372
+of ``runs/release-7.md``). LUT sites count a LUT4 as one, a CCU2C as two and a 16x4 LUT
+RAM as six, as in ``flow/budget.txt``, and the 58,701 sites are 24,731 LUT4, 14,372
 CCU2C and 871 LUT RAMs. RAMs are DP16KD block RAMs and multipliers are MULT18X18D. The
-design also has 32,995 flip-flops.
+design also has 33,043 flip-flops.
 
 =========================================  =========  ========  ====  ========  ===========  ========
 Unit                                       LUT sites  Estimate  RAMs  Estimate  Multipliers  Estimate
 =========================================  =========  ========  ====  ========  ===========  ========
-Link receiver, training, demultiplexing    15,188     9,000     0     0         0            0
-Playback and spy memory                    929        3,000     76    76        0            0
-Tower builder, seed finder                 11,156     4,000     0     8         0            0
-Network lane, both heads                   25,479     22,000    4     16        144          96
+Link receiver, training, demultiplexing    15,008     9,000     0     0         0            0
+Playback and spy memory                    899        3,000     76    76        0            0
+Tower builder, seed finder                 11,302     4,000     0     8         0            0
+Network lane, both heads                   25,477     22,000    4     16        144          96
 Calibration, energy code, output framing   843        2,500     0     4         2            4
 Accept pipeline, readout                   1,388      3,500     15    16        0            0
-Timing, clock loss, reset                  1,053      800       0     0         0            0
-Host bus, registers, counters              2,424      3,000     0     2         0            0
-No unit in the cell name                   272                  0               0
-Total                                      58,732     47,800    95    122       146          100
+Timing, clock loss, reset                  682        800       0     0         0            0
+Host bus, registers, counters              2,795      3,000     0     2         0            0
+No unit in the cell name                   307                  0               0
+Total                                      58,701     47,800    95    122       146          100
 =========================================  =========  ========  ====  ========  ===========  ========
 
 The pile-up subtraction is counted in the tower builder and seed finder, including the
-subtraction chains that sit inside the demultiplexer. That unit grows by 1,552 sites over
+subtraction chains that sit inside the demultiplexer. That unit grows by 1,698 sites over
 release 1.1's 9,604 (db62522, same flow), against the specification's allowance of 960,
 and takes no block RAM or multiplier. Part of the growth is the demultiplexer's tower
 select, whose LUTs Yosys now names after the subtraction's nets. Synthesized alone, the
 demultiplexer, the level and the seed path grow by 1,262 sites (P6 of
 ``runs/pileup-ooc.md``), of which the 36 subtraction chains take 576 and the 18 level
-compare chains 324. Either way the allowance is not met. Against release 1.2 (b53ef6e)
-the receivers' unit is 279 sites smaller, since a frame is now written from at most the
-previous window and one retiming register per receiver is gone, and the timing unit is
-107 sites larger with the serializers' quiet handshake and the edge-clock stop retiming.
+compare chains 324. Either way the allowance is not met. Against the synthesis of
+2d1788a, the timing unit is 371 sites smaller and the host unit exactly 371 larger, and
+the receivers' unit is 180 sites smaller. Neither change was traced to its cells.
 
 A cell is given to a unit by the instance path at the start of its name. The parameter
 store and loader are counted with the lanes, and the sequencer, the clock monitor, the
 reset synchronizers and the phase probes with the timing unit. Yosys names a mapped cell
 after one of its nets, so a cell at the edge of a unit can land in its neighbour, and
-285 sites are named after top-level nets and have no unit (187 of them from Yosys's
+307 sites are named after top-level nets and have no unit (209 of them from Yosys's
 own LUT mapping, 36 from the array timebase, 20 from the host's top level). The rules
 are in ``flow/unit_sizes.py``.
 

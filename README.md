@@ -59,53 +59,55 @@ Verilog and Python with NumPy; `.ci/run` installs pytest.
 A route that stays more than `PNR_STALL` minutes (default 10) in one strict legalisation
 of the static placer is stopped by `flow/pnr_watch.py` with its cause. The release also
 runs both link sides at the real drift in Verilator (`sim/drift`).
-A run of `.ci/run` on a fresh clone of commit 6398ad8 with an empty HOME passed every
-step (17 passed, 0 failed) in 26.6 minutes (1,594 s) on the 15 cores, beside the release
-run's coverage build and a netlist synthesis, at a load of 21 to 27; the listed miss
-`unit-link-drift` (below) failed as listed. The planted faults (1,594 s), the short set
-(1,484 s) and synthesis (1,174 s) are the longest steps. On the same machine with little
-else running, 4d0e69a took 19.8 minutes (1,187 s).
+A run of `.ci/run` on a fresh clone of commit 5da9345 with an empty HOME passed every
+step (17 passed, 0 failed) in 29.5 minutes (1,771 s) on the 15 cores, beside the release
+run of e5fedfe; the listed miss `unit-link-drift` (below) failed as listed. The planted
+faults (1,769 s), the short set (1,759 s) and the trigger unit tests (1,417 s) are the
+longest steps. On the same machine with little else running, 4d0e69a took 19.8 minutes
+(1,187 s).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 2d1788a. It mends five faults found at the ports of `tau_top`:
-abandoned VME cycles that still got DTACK*, output frames cut at every entry to sequencer
-state 1, a divider resync that never ended with the oscillator at the bunch clock's
-frequency, a stopped bunch clock handled as a lock loss, and 21 crossings of latency at
-late arrival phases with a link offset of 2 (`runs/port-defects.md`). `make release` ran
-once on a fresh clone of it with no build folder, on 24 December 2026 (`runs/release-6.md`,
-placement picture `runs/release-6.png`). Every figure below is from that run unless the
-row names another. All four seeds routed, seed 1 last after 3,678 s. Release 1.2 was commit b53ef6e (`runs/release-5.md`),
-release 1.1 commit db62522 (`runs/release-4.md`) and release 1.0 commit a1d0d3b
-(`runs/release-1.md`).
+Release 1.4 is commit e5fedfe. Against release 1.3 (2d1788a) it reads the output ring two
+crossings after its write, so that the latency is at most 20 crossings at every arrival
+phase with link offsets up to 2, keeps a crossing of read offset at timing-in for start
+bits that tracking can move into a later write, and copies the playback select and the
+pile-up level's setting closer to their loads. `make release` ran once on a fresh clone of
+it with no build folder, on 25 December 2026 (`runs/release-7.md`, placement picture
+`runs/release-7.png`). Every figure below is from that run unless the row names another.
+Only seed 2 routed: router1 stopped making progress on seeds 1, 3 and 4, which were
+stopped by hand after 5,360 s. Head differs from e5fedfe in the RTL by c45242e, which
+gives the pile-up level its own word select, and by the I/O freeze harness
+(`runs/release-7-trial.md`). Release 1.3 was commit 2d1788a (`runs/release-6.md`),
+release 1.2 commit b53ef6e (`runs/release-5.md`), release 1.1 commit db62522
+(`runs/release-4.md`) and release 1.0 commit a1d0d3b (`runs/release-1.md`).
 
 | Target | Figure in the release run | Met |
 |---|---|---|
-| Array clock, 100 MHz | 96.4, 86.2, 94.2 and 88.8 MHz on seeds 3, 1, 2 and 4, limited by the seed finder's compares into the window cutter and the pile-up level's first cycle | no |
-| Link clocks, 120 MHz | clk_ll 125.6, 123.6, 130.3 and 135.9 MHz, clk_lr 116.3, 128.7, 126.9 and 125.3 MHz on seeds 3, 1, 2 and 4; on seed 3 one endpoint of the right controller's drift compare misses by 264 ps, mostly wire | seeds 1, 2 and 4 |
-| Bunch and oscillator clocks, 40 MHz | 84.6 to 93.5 and 54.1 to 55.4 MHz on all four seeds | yes |
-| Edge clocks, 240 MHz | they drive only the 40 gearing cells, and nextpnr times no register path on them; the stop retiming on `c40_l` meets 280 to 316 MHz against 40 | not timed |
-| Every clock on seed 3 and on one other seed | the array clock misses on every seed, and the right link clock on seed 3 | no |
-| Hold, 300 ps skew assumed | no endpoint below zero on any seed (worst +63 ps) | yes |
-| Clock crossings | 2,859 paths in 24 clock pairs, none over its bound (seed 3) | yes |
-| Pins, I/O cells, trigger capture and readout launch | `check_io.py` and `check_io_cells.py` pass on all four seeds | yes |
-| Bitstream | ecppack wrote 1,462,852 bytes from seed 3 | yes |
-| Line coverage, at least 90% over the short set | not measured: the run was stopped after 85 minutes of coverage, with 5 of the short set's 18 runs ended (all passing), to free the machine before landing | not in the run |
-| Netlist smoke test | not run in the release run, which was stopped before it started; a separate `make -C sim/tb netlist` on 55306fe (same RTL, its own synthesis) passed 267 checks, 0 failed, latency 19 | yes, outside the run |
+| Array clock, 100 MHz | 90.3 MHz on seed 2, limited by the pile-up level's first cycle (seven of the eight endpoints over 10 ns) | no |
+| Link clocks, 120 MHz | clk_ll 138.2 and clk_lr 131.1 MHz on seed 2 | seed 2 |
+| Bunch and oscillator clocks, 40 MHz | 80.5 and 50.3 MHz on seed 2 | seed 2 |
+| Edge clocks, 240 MHz | they drive only the 40 gearing cells, and nextpnr times no register path on them | not timed |
+| Every clock on seed 3 and on one other seed | seeds 1, 3 and 4 did not route, and the array clock misses on seed 2 | no |
+| Hold, 300 ps skew assumed | no endpoint below zero on seed 2 (worst +94 ps) | seed 2 |
+| Clock crossings | 2,859 paths in 24 clock pairs, none over its bound, on seed 2 by hand, since the release step takes seed 3 | outside the run |
+| Pins, I/O cells, trigger capture and readout launch | `check_io.py` and `check_io_cells.py` pass on seed 2 | seed 2 |
+| Bitstream | ecppack wrote 1,463,297 bytes from seed 2, by hand, since the release step takes seed 3 | outside the run |
+| Line coverage, at least 90% over the short set | 93.9% of 2,723 lines over the short set's 19 runs, all passing | yes |
+| Netlist smoke test | `make -C sim/tb netlist`: 267 checks, 0 failed, latency 18 | yes |
 | Four-state run | 125,753 checks, 0 failed | yes |
-| Long runs | 40,641 checks, 0 failed, over the eight long cases | yes |
-| Long run at rate | 212,035 checks, 0 failed, latency 19, with the subtraction on; 0 frames written invalid outside the crossing window | yes |
-| Latency at every arrival phase, at most 20 crossings | `tb-latency-phase`: 20 at 12 of 13 phases with link offsets of 0 to 2, 21 at one (24.45 ns), where release 1.2's RTL gave 21 at 9 of them | no |
-| Side drift at the real rate | failed in the run on the bench, which judged frames by the crossing of their write; with the bench judging them by their ring slot (55306fe), seeds 1 to 3 give 0 frames changed and unflagged and 0 losses of alignment | yes, outside the run |
-| Pile-up subtraction within a tenth of its unit | the tower builder and seed finder take 11,156 LUT sites, 1,552 over release 1.1's 9,604, against 960 | no |
-| Resources | 58,732 LUT sites (70%), 146 MULT18X18D, 95 block RAMs, 32,995 flip-flops | within budget |
-| CI on a clean checkout, near 20 minutes | 26.6 minutes on 6398ad8 under load, 19.8 minutes on 4d0e69a on a quiet machine | no |
+| Long runs | 40,641 checks, 0 failed, over the eight long cases, latency 18 | yes |
+| Long run at rate | 212,035 checks, 0 failed, latency 18, busy 25.9% against 26%, with the subtraction on; 0 frames written invalid outside the crossing window | yes |
+| Latency at every arrival phase, at most 20 crossings | `tb-latency-phase`: 19 at ten of 13 phases with link offsets of 0 to 2 and 20 at the three whose latest links arrive at bits 11, 0 and 1, where release 1.3 gave 21 at one | yes |
+| Side drift at the real rate | seeds 1 to 3: 0 frames changed and unflagged, 0 losses of alignment, smallest margin 42.8 ps | yes |
+| Pile-up subtraction within a tenth of its unit | the tower builder and seed finder take 11,302 LUT sites, 1,698 over release 1.1's 9,604, against 960 | no |
+| Resources | 58,701 LUT sites (70%), 146 MULT18X18D, 95 block RAMs, 33,043 flip-flops | within budget |
+| CI on a clean checkout, near 20 minutes | `.ci/run` on a fresh clone of 5da9345 with an empty HOME: 17 passed, 0 failed, in 29.5 minutes (1,771 s) beside the release run | no |
 
-The array clock misses because of the seed finder and the pile-up level unit, whose
-count of the crossing's 36 words must be binned and its pedestals ready within two array
-cycles, with the words coming from rings at both edges of the die (Open, below). Release
-1.2's four attempts at the unit are recorded in `runs/pileup-ooc.md`. The known issues of
-this release are the rows of the Open table, each with its reason.
+The array clock misses because of the pile-up level unit, whose count of the crossing's
+36 words must be binned and its pedestals ready within two array cycles, with the words
+coming from rings at both edges of the die (Open, below). The known issues of this
+release are the rows of the Open table, each with its reason.
 
 ## Status
 
@@ -161,21 +163,21 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Item | State and reason |
 |---|---|
 | Seed stage alone | 120.6 to 121.5 MHz out of context on four seeds of f0a1b47, whose seed path is that of db62522, against 133 (`runs/full-9.md`). The cycle that limits it is the 2x2 sum, three carry chains in a row (phi pair, 2x2 sum and its compare) with the wire between them. The compare chains of `seed_compare.v` took it from 110.4 MHz; a six-cycle seed stage reached 125.8 to 137.2 MHz alone but did not finish routing in the full design (`runs/full-6.md`, `runs/full-7.md`), and a decode with a PFUMX stalled router1 (`runs/full-9.md`). On the pile-up RTL the seed stage alone reaches 115.0 MHz on seed 1 (heap placer) against 120.6 MHz for release 1.1's RTL in the same run, both limited by the same cycle (`runs/pileup-ooc.md`). In the release run of b53ef6e twelve seed-finder paths into the window cutter reach 10.5 ns on seed 3 |
-| Array clock with the pile-up level | 88.8 to 96.4 MHz on the seeds of the release run of 2d1788a against 100 MHz (`runs/release-6.md`), 87.2 to 90.5 MHz in that of b53ef6e (`runs/release-5.md`). The level unit counts a crossing's 36 words, bins the count and has the pedestals ready within the two array cycles of the shortest slot, and the words come from the rings at both edges of the die. Four attempts (`runs/pileup-ooc.md`: parity beside the compares, the bin from a table, carry-save stages in LUT4 cells, the pedestal read behind a registered bin with the group sums in the first cycle) took the unit alone from 67.6 to 93.8 and 103.1 MHz out of context against its aim of 133, but the full design stayed at 86 to 91 MHz (`runs/full-10.md`). The worst path now runs from the playback select through a word's level compare into the group sums. Not tried: a level flag registered beside each ring and playback word, so that the first cycle only counts, and a floorplan region for the unit. Design review row E2 |
-| Pile-up unit size | the tower builder and seed finder take 11,156 LUT sites in the release synthesis of 2d1788a (11,264 in that of b53ef6e), 1,552 over release 1.1's 9,604 in the same flow, against the specification's allowance of 960; no block RAM or multiplier was added. Synthesized alone, the demultiplexer, the level and the seed path grow by 1,262 (P6 of `runs/pileup-ooc.md`): the 36 subtraction chains take 576 sites and the 18 compare chains of the word level 324, and part of the unit's figure is the demultiplexer's select, which Yosys names after the subtraction's nets. A count of non-zero words in place of the word level would save about 250 sites, and the model rates it as well (`runs/pileup-model.md`); it was not built. Design review row E1 |
+| Array clock with the pile-up level | 90.3 MHz on seed 2 of the release run of e5fedfe, the only seed that routed (`runs/release-7.md`), 86.2 to 96.4 MHz on the seeds of that of 2d1788a (`runs/release-6.md`), against 100 MHz. The level unit counts a crossing's 36 words, bins the count and has the pedestals ready within the two array cycles of the shortest slot, and the words come from the rings at both edges of the die. Four attempts (`runs/pileup-ooc.md`: parity beside the compares, the bin from a table, carry-save stages in LUT4 cells, the pedestal read behind a registered bin with the group sums in the first cycle) took the unit alone from 67.6 to 93.8 and 103.1 MHz out of context against its aim of 133, but the full design stayed at 86 to 91 MHz (`runs/full-10.md`). The worst path runs from the playback select through a word's level compare into the group sums: synthesis folds the select into the demultiplexer's subtraction inputs, so one LUT feeds two sets of chains placed apart, and one select copy per pair of links did not shorten it. c45242e gives the level its own select (`runs/release-7-trial.md`). Not tried: a level flag registered beside each ring and playback word, so that the first cycle only counts, and a floorplan region for the unit. Design review row E2 |
+| Pile-up unit size | the tower builder and seed finder take 11,302 LUT sites in the release synthesis of e5fedfe (11,156 in that of 2d1788a), 1,698 over release 1.1's 9,604 in the same flow, against the specification's allowance of 960; no block RAM or multiplier was added. Synthesized alone, the demultiplexer, the level and the seed path grow by 1,262 (P6 of `runs/pileup-ooc.md`): the 36 subtraction chains take 576 sites and the 18 compare chains of the word level 324, and part of the unit's figure is the demultiplexer's select, which Yosys names after the subtraction's nets. A count of non-zero words in place of the word level would save about 250 sites, and the model rates it as well (`runs/pileup-model.md`); it was not built. Design review row E1 |
 | Full-design floorplan | `flow/floorplan.py` places the lanes' multipliers and LUT RAMs and the link timebases' capture flip-flops (`doc/floorplan.rst`); the seed path, the window cutter and the lanes' input registers are placed freely, because boxes for them failed the static placer's legalisation or split carry chains (`runs/full-6.md`) |
-| Release | release 1.3 is commit 2d1788a (above). Its release run misses what the release section lists |
-| Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. In the release run of 2d1788a no endpoint of any seed is below zero (worst +63 ps). The skew figure is an assumption, not device data |
+| Release | release 1.4 is commit e5fedfe (above). Its release run misses what the release section lists, and three of its four seeds did not route |
+| Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. In the release run of e5fedfe no endpoint of seed 2 is below zero (worst +94 ps), and in that of 2d1788a none of any seed (worst +63 ps). The skew figure is an assumption, not device data |
 | Relock check | `relock` passes under an assumption about the device: the testbench's PLL model lets a repeated lock land at the moved or at the earlier phase, each half the time. A PLL that always came back at the moved phase would keep the board relocking with idle outputs for good: the board retries without limit, and after PHASE_LIMIT failed checks in a row (16 by default, about 18 ms) it sets SEQ bit 9, whose way out is SYSRESET* and a new timing-in (`doc/clocks.rst`, When the phase does not come back; `runs/host-checks.md`). The flag has not been seen set in the top-level testbench, whose PLL model always comes back in time. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing, and the check holds the phase between the PLLs only to about 14 ns of its timed-in value (`doc/clocks.rst`, Relock check; `doc/design_review.rst`, N5b, N5c and N5e) |
 | Link tracking over a whole side | frames are passed only from the eye centre, and edge measurements write theirs invalid (75 to 86 frames each). The side drift run at the real rate passes (Met, above), but the Icarus side test `make -C sim/unit/link drift` stays the listed miss `unit-link-drift`: run 200 times faster it passes changed frames unflagged, because one controller measures one receiver at a time and a round of 18 measurements does not scale with the drift. At most 16 times the real rate passes without a window (`runs/link-drift.md`), and with the window no speed-up can pass, since the rounds are counted in orbits. Once a sample reaches an eye edge, frames with an even number of wrong bits pass parity until four framing errors lose the link. The window arithmetic covers a round with up to 7 windows lost to wraps or retrains; more was never produced. Only the nominal 25 ps tap step and the modelled 35-tap eye were run |
 | Long runs | in the release run of b53ef6e `tb-long` failed 88 checks on the four release 1.1 long cases: since the link sides measure in every orbit's window, 5,000-crossing cases lose frames to measurements, and the `sequence` scenario did not take them out of the expectation. The `long` scenario of afd7ad6 does, as the rate run does, and `make -C sim/tb long` passes there with 40,641 checks, 0 failed, on the four release 1.1 cases and four cases with the subtraction on (`runs/pileup-long.md`). The RTL is that of b53ef6e, but the long set has not run inside a release run |
 | Network at low pile-up | the network retrained on subtracted towers gives 0.950 efficiency at 90% jet rejection and a 6.2% core width at a pile-up mean of 2, against release 1.1's 0.967 and 5.6%, and 0.949 against 0.964 for the same network without the subtraction: a pedestal of one count clears towers of one count and some of the soft shape with them. The model's pedestals are only 0 or 1, so most of the 4-bit field is unused (`runs/pileup-model.md`) |
 | Pile-up outcomes not simulated | the crossing that a pedestal write to the active bank reaches, now that the read spans a slot, is worked out from the RTL in `doc/interface.rst`, not simulated. The testbench cannot time swap done's wait of ten crossing boundaries from host reads, only its order. After an edge write the bins follow within 64 array cycles, and crossings in between are not judged (the unit test skips 27 crossings after each change) |
-| CI time | `.ci/run` on a fresh clone of 6398ad8 with an empty HOME passed (17 passed, 0 failed, the listed miss `unit-link-drift` failing as listed) in 26.6 minutes (1,594 s) at a load of 21 to 27; 4d0e69a took 19.8 minutes on a quiet machine. The short set gained five scenarios (about 8 minutes of runs, `clockloss-fault` alone up to 280 s), and the planted faults, the short set and synthesis are the longest steps. The aim is 20 minutes |
+| CI time | `.ci/run` on a fresh clone of 5da9345 with an empty HOME passed (17 passed, 0 failed, the listed miss `unit-link-drift` failing as listed) in 29.5 minutes (1,771 s) beside the release run's routes and simulations; 4d0e69a took 19.8 minutes on a quiet machine. The short set has 19 runs (`bit-step` about 60 s, `clockloss-fault` up to 280 s), and the planted faults, the short set and synthesis are the longest steps. The aim is 20 minutes |
 | Start bits moved by tracking after timing-in | the rule that keeps a crossing of read offset for two bits of movement is tested by `bit-step` with whole-bit steps, which make the receivers realign. The tracking wrap that moves a start bit in operation is run only in `sim/drift`, which has no read side, so the ring's tolerance of it is not simulated. A move of more than two bits after timing-in, beyond what tracking gives, is not covered by the rule |
 | VME pin paths and the master's timing | DTACK* and the buffer enable are gated from the DS0* pin through logic, and nextpnr times no pin-to-pin path, so the 10.5 ns from DS0* to those pins in `doc/timing.rst` is assumed. The rules for abandoned cycles assume that a master keeps DS0* high for at least 30 ns between cycles, and for 55 ns if its next cycle is to be answered, and that a master that gives up holds the address about 40 ns after raising DS0* (2 ns of margin). The first DS0* synchronizer flop feeds logic, with about 20 ns to settle |
 | Lock loss on the bunch clock | a LOCK low is acted on only after LOSS_TIME + 4 oscillator cycles (0.6 us at the default), so that a stopped clock is taken as a loss. For that time the fast domains and the output pairs run on a PLL that has lost lock. The serializers' quiet wait of 40 cycles before the resets of state 1 does not scale with TICK, and its margin of about 37 ns from the last word to the reset is worked from the synchronizers, not from a timed simulation |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency and the ODDRX1F's are taken from the simulation models. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. The gearbox resets come straight from the sequencer, unretimed, and no timing report covers that path |
-| Unit sizes | the release synthesis (2d1788a) takes 58,732 LUT sites against the 47,800 estimated; the receivers with training and demultiplexing take 15,188 against 9,000, the tower builder and seed finder 11,156 against 4,000 and the lanes 25,479 against 22,000, while playback, calibration, readout and the host come in under their estimates (`doc/design.rst`, Resources by unit) |
+| Unit sizes | the release synthesis (e5fedfe) takes 58,701 LUT sites against the 47,800 estimated; the receivers with training and demultiplexing take 15,008 against 9,000, the tower builder and seed finder 11,302 against 4,000 and the lanes 25,477 against 22,000, while playback, calibration, readout and the host come in under their estimates (`doc/design.rst`, Resources by unit) |
 | Training time | all 18 links of a side align 81.8 us after configuration, since one controller per side serves them in turn |
 | Register faults found by reading the RTL (N10 to N14) | fixed: SYSRESET* clears the load done number with the LOAD number, a swap waits for a busy load, PHASE stays 0, a LOSS_TIME write below 5 stores 5, and PHASE_SEEN takes a write only in state 15 on the bunch clock. `make -C sim/unit/ctrl outcomes` (tb_host with the design's parameter loader) failed 13 checks on commit 069fbdb, at least one for each fault, and passes on the fix (`runs/register-outcomes.md`). PHASE_SEEN in state 15 on the oscillator is not tested, because the sequencer never reaches state 15 there; the writes in holdover (state 6) stand for it. On a board without a preset, a host that swaps to a bank while loading it now sends frames with the other bank's parameters until the load ends |
