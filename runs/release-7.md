@@ -67,7 +67,7 @@ seeds 5 and 6, to see whether the stall belongs to the netlist. Seed 6 routed in
 of router time, with batches of up to 65 s near the end, and gives the same picture as
 seed 2: clk_a 90.2 MHz, clk_ll 136.5, clk_lr 129.9, clk_b 82.5 and clk_o 51.6 MHz, and its
 five endpoints over 10 ns all run from a select copy into the level's group counts
-(worst 11,081 ps). Seed 5 stalled like seeds 1, 3 and 4 after 590,000 arcs and left 3,004 arcs after 4,668 s of router time, with batches of 300 to 540 s.
+(worst 11,081 ps). Seed 5 slowed the same way near its end (batches of 300 to 540 s with 3,000 arcs left) but finished after 6,489 s of router time: clk_a 94.3 MHz, clk_ll 139.2, clk_lr 124.6, clk_b 78.4 and clk_o 61.2 MHz, and its four endpoints over 10 ns again run from a select copy into the group counts (worst 10,601 ps).
 
 Done by hand on seed 2's route, outside the release's steps: `flow/crossings.py` found
 2,859 paths in 24 clock pairs, none over its bound, and ecppack wrote 1,463,297 bytes
