@@ -163,10 +163,11 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Item | State and reason |
 |---|---|
 | Seed stage alone | 120.6 to 121.5 MHz out of context on four seeds of f0a1b47, whose seed path is that of db62522, against 133 (`runs/full-9.md`). The cycle that limits it is the 2x2 sum, three carry chains in a row (phi pair, 2x2 sum and its compare) with the wire between them. The compare chains of `seed_compare.v` took it from 110.4 MHz; a six-cycle seed stage reached 125.8 to 137.2 MHz alone but did not finish routing in the full design (`runs/full-6.md`, `runs/full-7.md`), and a decode with a PFUMX stalled router1 (`runs/full-9.md`). On the pile-up RTL the seed stage alone reaches 115.0 MHz on seed 1 (heap placer) against 120.6 MHz for release 1.1's RTL in the same run, both limited by the same cycle (`runs/pileup-ooc.md`). In the release run of b53ef6e twelve seed-finder paths into the window cutter reach 10.5 ns on seed 3 |
-| Array clock with the pile-up level | 90.3 MHz on seed 2 of the release run of e5fedfe, the only seed that routed (`runs/release-7.md`), 86.2 to 96.4 MHz on the seeds of that of 2d1788a (`runs/release-6.md`), against 100 MHz. The level unit counts a crossing's 36 words, bins the count and has the pedestals ready within the two array cycles of the shortest slot, and the words come from the rings at both edges of the die. Four attempts (`runs/pileup-ooc.md`: parity beside the compares, the bin from a table, carry-save stages in LUT4 cells, the pedestal read behind a registered bin with the group sums in the first cycle) took the unit alone from 67.6 to 93.8 and 103.1 MHz out of context against its aim of 133, but the full design stayed at 86 to 91 MHz (`runs/full-10.md`). The worst path runs from the playback select through a word's level compare into the group sums: synthesis folds the select into the demultiplexer's subtraction inputs, so one LUT feeds two sets of chains placed apart, and one select copy per pair of links did not shorten it. c45242e gives the level its own select (`runs/release-7-trial.md`). Not tried: a level flag registered beside each ring and playback word, so that the first cycle only counts, and a floorplan region for the unit. Design review row E2 |
+| Array clock with the pile-up level | 90.3 MHz on seed 2 of the release run of e5fedfe, the only seed that routed (`runs/release-7.md`), 86.2 to 96.4 MHz on the seeds of that of 2d1788a (`runs/release-6.md`), against 100 MHz. The level unit counts a crossing's 36 words, bins the count and has the pedestals ready within the two array cycles of the shortest slot, and the words come from the rings at both edges of the die. Four attempts (`runs/pileup-ooc.md`: parity beside the compares, the bin from a table, carry-save stages in LUT4 cells, the pedestal read behind a registered bin with the group sums in the first cycle) took the unit alone from 67.6 to 93.8 and 103.1 MHz out of context against its aim of 133, but the full design stayed at 86 to 91 MHz (`runs/full-10.md`). The worst path runs from the playback select through a word's level compare into the group sums: synthesis folds the select into the demultiplexer's subtraction inputs, so one LUT feeds two sets of chains placed apart, and one select copy per pair of links did not shorten it. c45242e gives the level its own select; its three trial routes stalled before finishing, so its effect is not known (`runs/release-7-trial.md`). Not tried: a level flag registered beside each ring and playback word, so that the first cycle only counts, and a floorplan region for the unit. Design review row E2 |
 | Pile-up unit size | the tower builder and seed finder take 11,302 LUT sites in the release synthesis of e5fedfe (11,156 in that of 2d1788a), 1,698 over release 1.1's 9,604 in the same flow, against the specification's allowance of 960; no block RAM or multiplier was added. Synthesized alone, the demultiplexer, the level and the seed path grow by 1,262 (P6 of `runs/pileup-ooc.md`): the 36 subtraction chains take 576 sites and the 18 compare chains of the word level 324, and part of the unit's figure is the demultiplexer's select, which Yosys names after the subtraction's nets. A count of non-zero words in place of the word level would save about 250 sites, and the model rates it as well (`runs/pileup-model.md`); it was not built. Design review row E1 |
 | Full-design floorplan | `flow/floorplan.py` places the lanes' multipliers and LUT RAMs and the link timebases' capture flip-flops (`doc/floorplan.rst`); the seed path, the window cutter and the lanes' input registers are placed freely, because boxes for them failed the static placer's legalisation or split carry chains (`runs/full-6.md`) |
 | Release | release 1.4 is commit e5fedfe (above). Its release run misses what the release section lists, and three of its four seeds did not route |
+| Router1 stalls | on the netlists of e5fedfe and c45242e most routes slow to 100 to 1,350 s per 1,000 arcs with thousands of arcs left, and in the release run seeds 1, 3 and 4 were stopped after 5,360 s; seeds 2, 5 and 6 of e5fedfe finished. The cause was not traced, and no other router setting was tried (`runs/release-7.md`) |
 | Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. In the release run of e5fedfe no endpoint of seed 2 is below zero (worst +94 ps), and in that of 2d1788a none of any seed (worst +63 ps). The skew figure is an assumption, not device data |
 | Relock check | `relock` passes under an assumption about the device: the testbench's PLL model lets a repeated lock land at the moved or at the earlier phase, each half the time. A PLL that always came back at the moved phase would keep the board relocking with idle outputs for good: the board retries without limit, and after PHASE_LIMIT failed checks in a row (16 by default, about 18 ms) it sets SEQ bit 9, whose way out is SYSRESET* and a new timing-in (`doc/clocks.rst`, When the phase does not come back; `runs/host-checks.md`). The flag has not been seen set in the top-level testbench, whose PLL model always comes back in time. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing, and the check holds the phase between the PLLs only to about 14 ns of its timed-in value (`doc/clocks.rst`, Relock check; `doc/design_review.rst`, N5b, N5c and N5e) |
 | Link tracking over a whole side | frames are passed only from the eye centre, and edge measurements write theirs invalid (75 to 86 frames each). The side drift run at the real rate passes (Met, above), but the Icarus side test `make -C sim/unit/link drift` stays the listed miss `unit-link-drift`: run 200 times faster it passes changed frames unflagged, because one controller measures one receiver at a time and a round of 18 measurements does not scale with the drift. At most 16 times the real rate passes without a window (`runs/link-drift.md`), and with the window no speed-up can pass, since the rounds are counted in orbits. Once a sample reaches an eye edge, frames with an even number of wrong bits pass parity until four framing errors lose the link. The window arithmetic covers a round with up to 7 windows lost to wraps or retrains; more was never produced. Only the nominal 25 ps tap step and the modelled 35-tap eye were run |
