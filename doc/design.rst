@@ -99,7 +99,7 @@ demultiplexer, the level and the seed path grow by 1,262 sites (P6 of
 ``runs/pileup-ooc.md``), of which the 36 subtraction chains take 576 and the 18 level
 compare chains 324. Either way the allowance is not met. Against the synthesis of
 2d1788a, the timing unit is 371 sites smaller and the host unit exactly 371 larger, and
-the receivers' unit is 180 sites smaller. Neither change was traced to its cells.
+the receivers' unit is 180 sites smaller. None of these changes was traced to its cells.
 
 A cell is given to a unit by the instance path at the start of its name. The parameter
 store and loader are counted with the lanes, and the sequencer, the clock monitor, the
