@@ -250,8 +250,7 @@ On every entry to state 1 with the serializers running, the sequencer first rais
 ``tx_quiet``. Each serializer ends the frame under way, sends zeros from the next frame
 boundary on and answers. Only after that answer, or after 40 cycles (1 us) without one
 when the link clock is dead, are the PLLs, edge clocks, dividers, gearboxes and
-serializers reset, and the 500 us of state 1 are counted from then. So the last frame
-on ``out_p`` before the pins go static is always whole.
+serializers reset, and the 500 us of state 1 are counted from then.
 
 Faults are checked in this order. The first that applies decides the next state and is
 the only one counted, except that a failed phase check also counts beside a RESET write
@@ -324,11 +323,11 @@ Resume after a clock loss
 -------------------------
 
 When the bunch clock stops, the bunch domain, the readout port and the readout strobe
-stop with it, and the PLLs run on without a reference. The sequencer sees the loss
-LOSS_TIME later, goes to state 1 with the oscillator, resets the fast domains and the
-bunch domain, lets the serializers end their frame and then resets the PLLs and the
-serializers. It locks on the oscillator, releases the serializers so that
-idle frames flow, and waits in state 6. Once the bunch clock has been present for
+stop with it, and so do the PLLs' outputs once they lose lock. The sequencer sees the
+loss LOSS_TIME later, goes to state 1 with the oscillator, resets the fast domains and
+the bunch domain, and resets the PLLs and the serializers after the serializers' quiet
+wait. It locks on the oscillator, releases the serializers so that idle frames flow,
+and waits in state 6. Once the bunch clock has been present for
 RETURN_TIME it runs states 1 to 15 on the bunch clock as at power-up, except that the
 preset is not copied again if a copy has already finished. ``xcnt`` restarts from 0, and
 ``bcn`` is aligned again by the next BCR, which also starts the fast domains again.

@@ -29,9 +29,11 @@ Port                   Dir  Width  Behaviour
 ``lnk_l``, ``lnk_r``   in   18     Link frames at 480 Mb/s (``formats.rst``). Ignored while the
                                    side's link domain is in reset.
 ``out_p``              out  4      Output frames at 480 Mb/s. At every entry to sequencer state
-                                   1 the frame under way ends whole, and the pins are then static
-                                   until the serializers are released in state 5, then idle
-                                   frames until traffic is enabled. The serializers' own
+                                   1 the frame under way ends whole, unless the PLLs have
+                                   already stopped on a lost or disturbed bunch clock, which
+                                   cuts it. The pins are then static until the serializers are
+                                   released in state 5, then idle frames until traffic is
+                                   enabled. The serializers' own
                                    count of link cycles follows the link timebase while they
                                    are held, so from the release they send whole frames at
                                    the fixed phase of ``timing.rst``, and the start in state

@@ -139,7 +139,7 @@ Figures are from the runs named, on the RTL of the commit given with each.
 | Pin-to-pin latency from the earliest link | 17 crossings with every link at one phase and the boundaries on the bunch-clock edge (`r1`, read offset 4) and 18 at its phase whose start bits lie late in their window (read offset 5), 18 with links at random phases (read offset 6), 19 with skews needing a link offset of 2 (`r3`, `wrap`, read offset 7), identical in every pass. `latency-phase` (offsets 0, 1 and 2, timing-in as specified, 13 arrival phases): 19 at ten phases and 20 at the three whose latest links arrive at bits 11, 0 and 1 (`doc/design.rst`, Latency), where the RTL of 2d1788a gave 21 at one of them. The output ring is read two crossings after its write, which gave back the crossing that the six-crossing lane took from the plan | short set and `make -C sim/tb latency-phase` on f2b0ff4 |
 | Start bits moved after timing-in | `bit-step` moves the start bits of the 12 links of offset 2 one and then two bit times later after timing-in, from arrival bit 0 and from bit 11: 1,356 checks, 0 failed, 20 crossings in all three passes and TAG_ERR at 0, on seeds 1 to 3. With the read offset of the old rule (`--ring-offset 6`) 36 checks fail and TAG_ERR counts the dropped words | `bit-step` on f2b0ff4 (`sim/tb/README.md`, Late start bits) |
 | Abandoned VME cycles | a master that raises DS0* before DTACK* gets no DTACK* and no read drive afterwards: `vme-abandon` holds DS0* 25 to 300 ns in 1 ns steps on 276 reads and 276 writes, 17 checks, 0 failed, where the RTL of 4d0e69a gave 115 reads and 76 writes a late DTACK* and drove the bus after 129 reads. `tb_vme` sweeps six phases and fails 3,366 checks on the old slave | short set; `sim/unit/ctrl`; `runs/port-defects.md` |
-| Whole frames at every entry to state 1 | RESET writes with bits 0, 1 and 2 at nine points of a crossing, a lock loss, a clock loss and SYSRESET*: the last frame before the pins go static is whole on every pair (`cut-frames`, 13 checks, 0 failed; 9 of 12 entries cut a frame on 4d0e69a) | short set; `runs/port-defects.md` |
+| Whole frames at every entry to state 1 | RESET writes with bits 0, 1 and 2 at nine points of a crossing, a lock loss, a clock loss and SYSRESET*: the last frame before the pins go static is whole on every pair (`cut-frames`, 13 checks, 0 failed; 9 of 12 entries cut a frame on 4d0e69a). A bunch clock that stops the PLLs before state 1 cuts the frame under way, which no RTL can end (`doc/interface.rst`, `out_p`) | short set; `runs/port-defects.md` |
 | Divider resync with the oscillator at the bunch clock's frequency | `equal-clocks`: both clocks at exactly 25 ns, the oscillator 3.4 to 21.5 ns after the bunch clock at seven offsets and on the oscillator reference, both CLKDIVF start edges: both sides at phase 0 after at most one wrong try (16 checks, 0 failed; 8 locks stayed in state 4 on 4d0e69a). `tb_clocks` flips the divider phase at 7 of 7 tries on the timed cell models | short set; `sim/unit/ctrl` |
 | Bunch clock lost with a PLL that unlocks at once | `clockloss-fault` with LOCK dropped 50 ns after the reference stops: LOSSES 1, UNLOCKS 0, STICKY bit 6, state 1 on the oscillator and the bunch domain reset, pins static 0.73 us after the last edge, idle frames from 1,016.6 us, and after a 100 us outage the accept numbers restart at 0 (8 checks, 0 failed; all four fault checks failed on 4d0e69a) | short set; `runs/port-defects.md` |
 | Host acknowledge | 170 ns on writes and at most 248 ns on reads, against 200 and 275 ns | `sim/unit/ctrl`, `tb_host` |
