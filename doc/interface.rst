@@ -92,11 +92,9 @@ slave waits for DS0* to rise before it looks for the next one.
 A master may give up on a cycle by raising DS0* before DTACK*. The board then neither
 drives DTACK* nor switches the buffer on towards the bus for that cycle, even if the
 register file answers later, because both are gated with DS0* at the pin as well as
-with its samples. The access may still have taken effect. A DTACK* that has not yet
-been low across an oscillator edge when DS0* rises is released with DS0*, and the
-buffer with it. The next cycle is answered only if DS0* stays high for at least 55 ns
-in between. After a shorter high time that cycle gets no DTACK* and ends at the
-master's bus timer (``timing.rst``, VME bus).
+with its samples. The access may still have taken effect. The master's next cycle is
+answered only if DS0* stays high for at least 55 ns after a cycle given up, and
+otherwise ends at the master's bus timer (``timing.rst``, VME bus).
 
 Every access carries a tag bit, and an answer with the wrong tag is discarded. If the
 register file does not answer within six cycles the slave completes the access itself,

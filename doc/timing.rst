@@ -426,8 +426,7 @@ Hold margin                                        2.0
 
 For a read the slave drives the data onto its side of the buffer two cycles before
 DTACK*, switches the buffer on one cycle before, and keeps both until DS0* has been seen
-high twice. A DTACK* that DS0* rises against before it has been low across an
-oscillator edge is not held, and the buffer is then switched off with DS0* (below).
+high twice, however soon after DTACK* the master raises DS0*.
 
 =================================================  ======  ==================================
 Term, read data                                    ns      Basis
@@ -438,20 +437,18 @@ Skew between the enable and DTACK* outputs         -3.0    (assumed) general rou
 Data valid on the bus before DTACK* falls          14.0    the master needs 0 (assumed)
 DS0* high at the pin to buffer off, minimum        75.0    three oscillator cycles, DTACK* held
 Read hold margin                                   75.0    the master needs 0 (assumed)
-DS0* high at the pin to buffer off, not held       1.0     (assumed) the I/O buffers alone,
-                                                           DTACK* not held
-Read hold margin, DTACK* not held                  1.0     the master needs 0 (assumed)
 DS0* low to DTACK* low, limit                      350     ``interface.rst``, no answer case
 Master's bus timer, shortest setting               4,000   (assumed) no master chosen
 Bus timer margin                                   3,650
 =================================================  ======  ==================================
 
-DS0* also reaches the DTACK* output enable and ``vme_buf_oe_n`` through logic alone,
-two LUT levels in ``vme_slave`` without a flop, so that neither can start once the
-master has raised DS0*. nextpnr reports such paths only as its ``<async>`` to
-``<async>`` delay, without the I/O buffers, so the figures below are assumed. A clock
-edge that sets DTACK* just as DS0* rises can still give a short pulse on DTACK*, which
-ends at most 10.5 ns after the rise.
+DS0* also reaches the DTACK* output enable, ``vme_buf_oe_n`` and the set input of the
+flop that holds DTACK* through logic alone, two LUT levels in ``vme_slave`` without a
+flop, so that neither DTACK* nor the read drive can start once the master has raised
+DS0*. nextpnr reports such paths only as its ``<async>`` to ``<async>`` delay, without
+the I/O buffers, so the figures below are assumed. They apply to a read that the master
+gives up before DTACK*. A clock edge that sets DTACK* just as DS0* rises can still start
+it up to 6.5 ns after the rise, and such a DTACK* is then held like any other.
 
 =================================================  ======  ==================================
 Term, DS0* rising to DTACK* and the buffer off     ns      Basis
@@ -463,19 +460,18 @@ Output buffer to high impedance or high            4.0     (assumed) LVCMOS33, 8
 DS0* high to DTACK* and buffer off, maximum        10.5
 Transceiver disable time                           8.0     (assumed) a 3.3 V bus transceiver
 DS0* high to the data lines released, maximum      18.5
-Master's DS0* high time between cycles, minimum    55.0    (assumed) see below
+DS0* high after a cycle given up, minimum          55.0    (assumed) see below
 Margin to the next DS0* fall                       36.5
 =================================================  ======  ==================================
 
-The master is taken to keep DS0* high for at least 55 ns between cycles (assumed), which
-is two oscillator cycles and 5 ns for the input path and the flop's setup and hold. The
-slave waits for two successive high samples before it looks for a new cycle, so after a
-shorter high time the next cycle gets no DTACK* and ends at the master's bus timer. The
-rule that a master which gave up gets no late DTACK* needs less, a high time of 30 ns
-(one cycle and the same 5 ns). DS0* is then sampled high at least once, and from that
-sample on the cycle gives neither DTACK* nor a read drive, whatever follows. Below 30 ns
-the rise can fall between two samples, and the slave would take the next cycle for the
-one it is still serving.
+A master that gives up on a cycle is taken to keep DS0* high for at least 55 ns before
+its next cycle (assumed), which is two oscillator cycles and 5 ns for the input path and
+the flop's setup and hold. The slave waits for two successive high samples before it
+looks for a new cycle, so after a shorter high time the next cycle gets no DTACK* and
+ends at the master's bus timer. Below 30 ns (one cycle and the same 5 ns) the rise can
+fall between two samples, and the slave would take the next cycle for the one given up.
+A cycle that has had its DTACK* needs no such time, because the master waits for DTACK*
+to go high, and it is released only once the slave has seen DS0* high twice.
 
 The VME margins are wide because each step of the slave waits for a whole oscillator
 cycle and the master waits for DTACK*. The hold margin of a master that gives up is the
@@ -501,7 +497,6 @@ Readout port               setup 8.15 ns, hold 9.15 ns, 0 ps launch      shown, 
                            skew in the SDF                               spread assumed
 VME bus                    61.8 ns setup, 50 ns hold (2 ns for a master  shown, on
                            that gives up), 14 ns read data valid before  assumed master
-                           DTACK*, 75 ns read hold (1 ns without a held
-                           DTACK*), DTACK* and buffer off 10.5 ns after
-                           DS0* rises
+                           DTACK*, 75 ns read hold, buffer off 10.5 ns
+                           after DS0* rises on a read given up
 =========================  ============================================  =================

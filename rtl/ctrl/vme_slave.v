@@ -10,9 +10,9 @@
 // and keep it while bus_open is low.
 // A cycle is lost once DS0* has been sampled high. DTACK* and the buffer's drive onto
 // the bus are gated with the DS0* pin as well, so neither can start after the master
-// has given up, and a lost read's turn-round is unwound at once. A DTACK* that has
-// stayed low across an edge with DS0* still low is held until DS0* has been seen high
-// twice, so a master cannot take it for its next cycle.
+// has given up, and a lost read's turn-round is unwound at once. A DTACK* that has gone
+// low is held until DS0* has been seen high twice, however soon the master raises it,
+// so the master cannot start its next cycle before the slave looks for one.
 module vme_slave #(
     parameter BUS_WAIT = 6
 ) (
@@ -85,6 +85,12 @@ module vme_slave #(
     wire lost = gone || !ds_sync[0];
     wire live = held || (!vme_ds0_n && !lost);
 
+    // DTACK* held
+    // Set from the pin through logic as soon as DTACK* is driven, because the master may
+    // raise DS0* before the next edge. A set that races a DS0* rise can leave the flop
+    // metastable, and it then has the rest of the cycle to settle before ACK reads it.
+    wire dtack_driven = dtack_on && !vme_ds0_n && !lost;
+
     // DS0* reaches both pins through logic alone here, so that DTACK* and the read drive
     // stop as soon as the master raises it (doc/timing.rst, VME bus).
     assign vme_dtack_oe = dtack_on && live;
@@ -110,6 +116,12 @@ module vme_slave #(
 
     assign bus_open = state == IDLE;
 
+    always @(posedge clk or posedge dtack_driven)
+        if (dtack_driven)
+            held <= 1'b1;
+        else if (rst || (state == ACK && ds_off))
+            held <= 1'b0;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             state        <= IDLE;
@@ -122,7 +134,6 @@ module vme_slave #(
             bus_re       <= 1'b0;
             bus_tag      <= 1'b0;
             gone         <= 1'b0;
-            held         <= 1'b0;
             dtack_on     <= 1'b0;
             buffer_off   <= 1'b0;
             vme_d_out    <= 16'd0;
@@ -140,9 +151,6 @@ module vme_slave #(
 
             // any high sample after the two that started the cycle
             gone <= (gone && state != IDLE) || !ds_sync[0];
-
-            if (dtack_on && !lost && !vme_ds0_n)
-                held <= 1'b1;
 
             // A lost cycle can reach IDLE as late as the next cycle's second low sample.
             // IDLE is then kept for one more cycle, because the memories take the address
@@ -210,11 +218,10 @@ module vme_slave #(
                         state    <= ACK;
                     end
 
-                // hold DTACK* until DS0* has been seen high twice, or drop it now if not held
+                // hold DTACK* until DS0* has been seen high twice, or drop it now if it never fell
                 ACK:
                     if (ds_off) begin
                         dtack_on <= 1'b0;
-                        held     <= 1'b0;
                         if (vme_buf_dir) begin
                             buffer_off <= 1'b1;
                             state      <= RELEASE;
