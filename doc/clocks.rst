@@ -261,8 +261,9 @@ Fault                                               Next state and reference    
 ==================================================  ==============================  ==================
 Bunch clock lost in states 1 to 15 (except 6) on    1, with the oscillator          LOSSES, STICKY 6
 the bunch-clock reference
-Either LOCK low in states 4 to 15, on the bunch     1, same reference               UNLOCKS, STICKY 7
-clock once it has lasted LOSS_TIME + 4 cycles
+Either LOCK low in states 4 to 15                   1, same reference               UNLOCKS, STICKY 7,
+                                                                                    unless a loss
+                                                                                    follows (below)
 A wait in states 3, 4, 7, 8, 10, 11, 12 or 13 that  1, same reference               TIMEOUTS
 lasts 50 ms
 RESET written with any bit set, in states 1 to 15   1, same reference               none
@@ -278,10 +279,10 @@ would count a running clock as lost, and a write of a smaller value stores 5. Th
 counts as present again once it has run without such a gap for RETURN_TIME.
 
 A PLL drops LOCK within two periods of a stopped reference, before the clock monitor can
-decide. On the bunch-clock reference a LOCK low is therefore acted on only once it has
-lasted LOSS_TIME + 4 cycles with the clock still present, so a stopped bunch clock is
-always taken as a clock loss. A loss in state 1 or 2 on the bunch-clock reference starts
-state 1 again with the oscillator.
+decide. A LOCK low on the bunch-clock reference is acted on at once, but it is counted
+only once LOSS_TIME + 4 cycles have passed without a clock loss, so a stopped bunch
+clock counts as a clock loss alone. A loss in state 1 or 2 on the bunch-clock reference
+starts state 1 again with the oscillator.
 
 The output pins are static from state 1, once the serializers have ended their frame,
 until the serializers are released in state 5. From state 5 the frames are idle until
@@ -359,8 +360,7 @@ Resume after a lock loss
 ------------------------
 
 A LOCK that falls in state 4 or later sends the sequencer to state 1 with the same
-reference, on the bunch clock once it has stayed low for LOSS_TIME + 4 cycles (0.6 us at
-the defaults) with the clock present. The bunch domain keeps running, and the PLLs, the
+reference within three oscillator cycles. The bunch domain keeps running, and the PLLs, the
 gearing and the fast domains are started again as at power-up, each state taking the
 same time. Every lock on the bunch clock is followed by the relock check, and a lock
 that fails it is thrown away with another pass from state 1. A host RESET write runs the
@@ -435,7 +435,8 @@ and 2). Then the link PLL loses lock:
 Time             Event
 ===============  ===============================================================
 0                LOCK falls
-0.65 us          state 1, UNLOCKS steps, output pins static
+0.1 us           state 1
+0.7 us           UNLOCKS steps, since no clock loss has followed
 1.1 ms           locked again with the link PLL now 11.5 ns ahead and the array PLL
                  unchanged, gearing start, idle frames, fast domains released, start
 1.1 ms + 2 us    check: link position 5, three steps from its figure, fails.

@@ -191,23 +191,14 @@ module sequencer #(
         else if (tick && !lock_stable)
             lock_run <= lock_run + 17'd1;
 
-    // Unlock filter
+    // Unlock count
     // The PLL drops LOCK within two periods of a stopped reference, long before the
-    // clock monitor gives up on the clock. On the bunch clock a LOCK low therefore counts
-    // only once it has outlasted loss_time by four cycles, by when a stopped clock has
-    // been seen as lost and is handled as a loss.
-    reg  [8:0] unlock_run;
-    wire       unlock_long = unlock_run > {1'b0, loss_time} + 9'd3;
-
-    always @(posedge clk or posedge rst)
-        if (rst)
-            unlock_run <= 9'd0;
-        else if (locked)
-            unlock_run <= 9'd0;
-        else if (unlock_run != 9'h1FF)
-            unlock_run <= unlock_run + 9'd1;
-
-    wire unlock_seen = !locked && (ref_osc || unlock_long);
+    // clock monitor gives up on the clock. A LOCK low is acted on at once, but on the
+    // bunch clock it is counted only if no loss is seen within loss_time + 4 cycles,
+    // so that a stopped clock counts as a loss alone.
+    reg       unlock_pending;
+    reg [8:0] unlock_wait;
+    wire      unlock_due = unlock_wait > {1'b0, loss_time} + 9'd3;
 
     // Step timers
     reg [7:0]  cyc;
@@ -282,7 +273,7 @@ module sequencer #(
             redown     = state == S_DOWN;
             state_next = S_DOWN;
             ref_next   = 1'b1;
-        end else if ((watched && state != S_LOCK || state == S_HOLD) && unlock_seen) begin
+        end else if ((watched && state != S_LOCK || state == S_HOLD) && !locked) begin
             unlocked   = 1'b1;
             state_next = S_DOWN;
         end else if (waiting && us >= TIMEOUT_US) begin
@@ -314,6 +305,8 @@ module sequencer #(
             ev_loss      <= 1'b0;
             ev_relock    <= 1'b0;
             ev_unlock    <= 1'b0;
+            unlock_pending <= 1'b0;
+            unlock_wait  <= 9'd0;
             ev_retry     <= 1'b0;
             ev_timeout   <= 1'b0;
             ev_phase_retry <= 1'b0;
@@ -329,10 +322,19 @@ module sequencer #(
             ref_osc    <= ref_next;
             ev_loss    <= loss;
             ev_relock  <= state == S_LOCK && state_next == S_PHASE;
-            ev_unlock  <= unlocked;
+            ev_unlock  <= unlocked && ref_osc || unlock_pending && unlock_due && !loss;
             ev_retry   <= 1'b0;
             ev_timeout <= timeout;
             ev_phase_retry <= phase_fail && !loss && !unlocked && !timeout;
+
+            if (unlocked && !ref_osc) begin
+                unlock_pending <= 1'b1;
+                unlock_wait    <= 9'd0;
+            end else if (loss || unlock_due) begin
+                unlock_pending <= 1'b0;
+            end else if (unlock_pending) begin
+                unlock_wait <= unlock_wait + 9'd1;
+            end
 
             // Phase check
             // The first check on the bunch clock keeps a provisional figure. A host write

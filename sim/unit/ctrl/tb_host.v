@@ -1137,16 +1137,20 @@ module tb_host;
         never_fall = 0;
 
         // Clock loss with the lock following the reference
-        // LOCK falls within a reference period, but the loss decides: state 1 on the
-        // oscillator with the bunch domain reset, counted in LOSSES and not in UNLOCKS.
+        // LOCK falls within a reference period and sends the sequencer to state 1 at once,
+        // but the loss decides the count: state 1 again on the oscillator with the bunch
+        // domain reset, counted in LOSSES and not in UNLOCKS.
         wr(18'h013, 16'h0000);
         wr(18'h006, 16'h00FF);
         bunch_on = 0;
         t_loss = $realtime;
         wait_state(S_DOWN, 10);
+        $display("lock following the lost clock acted on after %0.0f ns", $realtime - t_loss);
+        for (i = 0; i < 40 && !dut.u_seq.ref_osc; i = i + 1) @(posedge clk_osc);
         $display("clock loss with the lock following seen after %0.0f ns", $realtime - t_loss);
         repeat (3) @(posedge clk_osc);
-        check(dut.u_seq.ref_osc && rst_b, "lost clock with LOCK low taken as a lock loss");
+        check(dut.u_seq.ref_osc && dut.u_seq.state == S_DOWN && rst_b, "lost clock with LOCK low not taken as a loss");
+        repeat (30) @(posedge clk_osc);
         check(dut.u_regs.unlocks == 0 && dut.u_regs.losses == 2, "lost clock counted in UNLOCKS");
         check(dut.u_regs.sticky == 8'h40, "lost clock not in STICKY 6 alone");
         wait_state(S_HOLD, 500);
@@ -1171,21 +1175,20 @@ module tb_host;
         bunch_on = 1;
         wait_state(S_RUN, 1000);
 
-        // LOCK low with the clock present counts only after LOSS_TIME + 4 cycles
-        // (20 + 4, and the two-flop synchronizer)
+        // A short LOCK low with the clock present is acted on at once, and counted in
+        // UNLOCKS once LOSS_TIME + 4 cycles (20 + 4) have passed without a loss
+        wr(18'h006, 16'h00FF);
         repeat (20) @(posedge clk_osc);
         lock_drop = 1;
-        repeat (24) @(posedge clk_osc);
+        repeat (2) @(posedge clk_osc);
         lock_drop = 0;
-        repeat (10) @(posedge clk_osc);
-        check(dut.u_seq.state == S_RUN && dut.u_regs.unlocks == 0, "LOCK low for LOSS_TIME cycles acted on");
-        lock_drop = 1;
         for (i = 0; i < 100 && dut.u_seq.state == S_RUN; i = i + 1) @(posedge clk_osc);
-        lock_drop = 0;
-        $display("LOCK low acted on after %0d cycles", i);
-        check(i >= 26 && i <= 30 && !dut.u_seq.ref_osc, "LOCK low not acted on after LOSS_TIME + 4 cycles");
-        repeat (3) @(posedge clk_osc);
+        $display("short LOCK low acted on after %0d cycles", i);
+        check(i <= 3 && dut.u_seq.state == S_DOWN && !dut.u_seq.ref_osc, "short LOCK low not acted on at once");
+        check(dut.u_regs.unlocks == 0, "lock loss counted before the loss window");
+        repeat (30) @(posedge clk_osc);
         check(dut.u_regs.unlocks == 1 && dut.u_regs.losses == 3, "lock loss counted in UNLOCKS");
+        check(dut.u_regs.sticky == 8'h80, "lock loss not in STICKY 7 alone");
         wait_state(S_RUN, 1000);
 
         // Link clock dead: the sequencer gives up on the serializers' answer after about
