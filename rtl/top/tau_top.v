@@ -386,15 +386,20 @@ module tau_top (
     copy_reg u_xlast_left (.clk(clk_a), .d(xlast_next), .q(xlast_rings[0]));
     copy_reg u_xlast_right (.clk(clk_a), .d(xlast_next), .q(xlast_rings[1]));
 
-    // Crossing number copies for the rings of each side and for the readout. Each is
-    // loaded from the timebase's next value, so it equals xnum_a in every cycle, and
-    // sits beside its loads rather than where the timebase is placed.
+    // Crossing number copies for the rings of each side. Each is loaded from the
+    // timebase's next value, so it equals xnum_a in every cycle, and sits beside its
+    // loads rather than where the timebase is placed.
     wire [3:0]  xnum_rings [0:1];
-    wire [11:0] xnum_readout;
 
     copy_reg #(.W(4)) u_xnum_left (.clk(clk_a), .d(xnum_next[3:0]), .q(xnum_rings[0]));
     copy_reg #(.W(4)) u_xnum_right (.clk(clk_a), .d(xnum_next[3:0]), .q(xnum_rings[1]));
-    copy_reg #(.W(12)) u_xnum_readout (.clk(clk_a), .d(xnum_next), .q(xnum_readout));
+
+    // Slices are kept by the bunch crossing that their data carry. The readout's copy
+    // takes the lag off before its flops, so that the far lag register does not lie on
+    // the slice buffer's addresses, and it sees a new lag a cycle after the other users.
+    wire [11:0] xnum_data;
+
+    copy_reg #(.W(12)) u_xnum_data (.clk(clk_a), .d(xnum_next - {5'd0, data_lag}), .q(xnum_data));
 
     genvar n;
     generate
@@ -747,8 +752,6 @@ module tau_top (
 
     // Readout
 
-    // Slices are kept by the bunch crossing that their data carry
-    wire [11:0] xnum_data = xnum_readout - {5'd0, data_lag};
     wire [19:0] ro_frame;
     wire        ro_available;
 
