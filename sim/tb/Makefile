@@ -109,6 +109,7 @@ SHORT = \
 	"--scenario pileup-toggle $(CASEDIR)/pileup_toggle" \
 	"--scenario pileup-swap $(CASEDIR)/pileup_swap" \
 	"--scenario vme-abandon $(CASEDIR)/tau" \
+	"--scenario vme-release $(CASEDIR)/tau" \
 	"--scenario latency-phase --phases 2 $(CASEDIR)/tau" \
 	"--scenario bit-step $(CASEDIR)/tau" \
 	"--scenario cut-frames" \

@@ -280,3 +280,329 @@ void judge_steps(const std::vector<StepResult>& results, int limit, bool forced)
                                                   " from timing-in, expected 5 plus the largest offset 2");
     }
 }
+
+// Cycles after a released DTACK*
+
+namespace {
+
+const double HOLD_LIMIT_NS = 125;  // DS0* high to DTACK* released, the DTACK* table's 5 cycles
+
+enum Fault { UNANSWERED, TWICE, EARLY, LATE, STRAY, SHORT_HOLD, LONG_HOLD, DRIVE_HIGH, DRIVE_WRITE, WRONG, KINDS };
+
+const char* const FAULT_NAMES[KINDS] = {
+    "unanswered", "acknowledged twice", "acknowledged too early", "acknowledged too late",
+    "DTACK* falls with DS0* high", "DTACK* released under one oscillator cycle after DS0* rose",
+    "DTACK* held past 125 ns", "read drives with DS0* high", "read drives in a write", "reads with wrong data"};
+
+struct Faults {
+    std::array<int, KINDS> count{};
+    int total() const {
+        int sum = 0;
+        for (int c : count)
+            sum += c;
+        return sum;
+    }
+    Faults since(const Faults& o) const {
+        Faults d;
+        for (int k = 0; k < KINDS; k++)
+            d.count[k] = count[k] - o.count[k];
+        return d;
+    }
+    std::string text() const {
+        std::string t;
+        for (int k = 0; k < KINDS; k++)
+            t += (k ? ", " : "") + std::to_string(count[k]) + " " + FAULT_NAMES[k];
+        return t;
+    }
+};
+
+// DS0*, DTACK* and the read drive at every evaluation. A cycle runs from one fall of DS0* to
+// the next, and is judged when the next one starts.
+struct CycleCheck {
+    Board& board;
+    std::string where;
+    Tick period, earliest;
+    bool low = false, dtack = false, drive = false;
+    struct Cycle {
+        bool write = false;
+        uint32_t address = 0;
+        Tick fell = -1, rose = -1;
+        int falls = 0;
+        Tick ack = NEVER, release = NEVER;
+        bool long_hold = false, drive_high = false, drive_write = false;
+    } cycle;
+    int cycles = 0;
+    Faults faults;
+    Span acks[2], holds;  // DS0* low to DTACK* low for writes and reads, DS0* high to DTACK* released
+    std::map<uint32_t, std::vector<uint16_t>> values;  // what each word may hold
+    std::array<int, KINDS> notes{};
+
+    CycleCheck(Board& b, const std::string& w) : board(b), where(w) {
+        period = std::llround(2 * board.osc.half_period);
+        earliest = 5 * period - 1;
+    }
+
+    // Every fault counts, and the first three of each kind are listed
+    void fault(Fault kind, const std::string& text) {
+        faults.count[kind]++;
+        if (notes[kind]++ < 3)
+            verdict.fail(where + ": " + text);
+    }
+
+    std::string cycle_text() const {
+        char buffer[160];
+        std::snprintf(buffer, sizeof buffer, "%s of word %05x at %.3f us", cycle.write ? "write" : "read",
+                      cycle.address, to_ns(cycle.fell) / 1000);
+        return buffer;
+    }
+
+    void judge() {
+        if (cycle.fell < 0)
+            return;
+        cycles++;
+        double limit = cycle.write ? 200 : 275;
+        char text[240];
+        if (cycle.falls == 0) {
+            fault(UNANSWERED, cycle_text() + " got no DTACK*");
+        } else {
+            acks[cycle.write ? 0 : 1].add(cycle.ack);
+            if (cycle.falls > 1)
+                fault(TWICE, cycle_text() + " got " + std::to_string(cycle.falls) + " DTACK* falls");
+            if (cycle.ack < earliest || to_ns(cycle.ack) > limit) {
+                std::snprintf(text, sizeof text, "%s acknowledged %.1f ns after DS0* fell (from %.1f to %.0f ns)",
+                              cycle_text().c_str(), to_ns(cycle.ack), to_ns(earliest), limit);
+                fault(cycle.ack < earliest ? EARLY : LATE, text);
+            }
+            if (cycle.release != NEVER) {
+                Tick hold = cycle.release - cycle.rose;
+                holds.add(hold);
+                std::snprintf(text, sizeof text, "%s: DTACK* released %.1f ns after DS0* rose", cycle_text().c_str(),
+                              to_ns(hold));
+                if (hold < period - ns(0.5))
+                    fault(SHORT_HOLD, text);
+            }
+        }
+        if (cycle.long_hold)
+            fault(LONG_HOLD, cycle_text() + ": DTACK* still low 125 ns after DS0* rose");
+        if (cycle.drive_high)
+            fault(DRIVE_HIGH, cycle_text() + ": buffer on towards the bus with DS0* high");
+        if (cycle.drive_write)
+            fault(DRIVE_WRITE, cycle_text() + ": buffer on towards the bus in a write");
+    }
+
+    // Judged now, with DS0* high and the cycle over
+    void close() {
+        judge();
+        cycle = Cycle();
+    }
+
+    void step() {
+        board.step();
+        bool ds = !board.top->vme_ds0_n;
+        bool ack = !board.top->vme_dtack_n;
+        bool on = !board.top->vme_buf_oe_n && board.top->vme_buf_dir;
+        Tick now = board.now;
+        if (ds && !low) {
+            judge();
+            cycle = Cycle();
+            cycle.write = board.vme.write;
+            cycle.address = board.vme.address;
+            cycle.fell = now;
+        }
+        if (!ds && low)
+            cycle.rose = now;
+        if (ack && !dtack) {
+            if (ds) {
+                if (cycle.falls++ == 0)
+                    cycle.ack = now - cycle.fell;
+            } else {
+                fault(STRAY, "DTACK* fell with DS0* high at " + std::to_string(to_ns(now) / 1000) + " us, after the " +
+                                 cycle_text());
+            }
+        }
+        if (!ack && dtack && !ds && cycle.falls > 0 && cycle.release == NEVER)
+            cycle.release = now;
+        if (ack && !ds && cycle.rose >= 0 && now - cycle.rose > ns(HOLD_LIMIT_NS))
+            cycle.long_hold = true;
+        if (on && !ds && (!drive || cycle.write || cycle.falls == 0 || now - cycle.rose > ns(HOLD_LIMIT_NS)))
+            cycle.drive_high = true;
+        if (on && ds && cycle.write)
+            cycle.drive_write = true;
+        low = ds;
+        dtack = ack;
+        drive = on;
+    }
+
+    // What the master saw of one cycle, against what the words may hold
+    void account(bool write, uint32_t address, uint16_t data, bool acked, uint16_t got) {
+        std::vector<uint16_t>& may = values[address];
+        if (write) {
+            if (acked)
+                may.assign(1, data);
+            else
+                may.push_back(data);
+            return;
+        }
+        if (!acked || may.empty())
+            return;
+        if (std::find(may.begin(), may.end(), got) == may.end()) {
+            char text[200];
+            std::snprintf(text, sizeof text, "read of word %05x at %.3f us gives %04x, last written %04x", address,
+                          to_ns(board.vme.strobe_time) / 1000, got, may.back());
+            fault(WRONG, text);
+        }
+        may.assign(1, got);
+    }
+
+    // One cycle: DS0* falls at the strobe and rises `hold` after the master sees DTACK* low.
+    // The call returns once the master has seen DTACK* high again, or once its timer has run
+    // out and it has raised DS0*.
+    bool run(bool write, uint32_t address, uint16_t data, Tick strobe, Tick hold, uint16_t* got = nullptr) {
+        VmeMaster& vme = board.vme;
+        vme.hold = hold;
+        vme.bus_timer = ns(1000);
+        board.vme_start(write, address, data, std::max(strobe, board.now + 1));
+        while (vme.phase != VmeMaster::GAP && vme.phase != VmeMaster::IDLE && !board.halted)
+            step();
+        account(write, address, data, !vme.timed_out, vme.read_data);
+        if (got)
+            *got = vme.read_data;
+        if (vme.timed_out) {
+            Tick until = board.now + ns(500);
+            while (board.now < until && !board.halted)
+                step();
+        }
+        vme.hold = ns(30);
+        vme.bus_timer = ns(20000);
+        return !board.halted;
+    }
+
+    // At the master's own pace: setup 40 ns, hold 30 ns and 40 ns after the release
+    bool normal(bool write, uint32_t address, uint16_t data, uint16_t* got = nullptr) {
+        if (!run(write, address, data, board.now + board.vme.setup, ns(30), got))
+            return false;
+        Tick until = board.now + board.vme.gap;
+        while (board.now < until && !board.halted)
+            step();
+        return !board.halted;
+    }
+
+    void idle(Tick length) {
+        Tick until = board.now + length;
+        while (board.now < until && !board.halted)
+            step();
+    }
+};
+
+double fraction(double x) { return x - std::floor(x); }
+
+}  // namespace
+
+bool released_cycles(Board& board, const std::string& where) {
+    const uint32_t SCRATCH = 0x003;
+    const int STAGED = 64;
+    CycleCheck check(board, where);
+    std::mt19937_64 chance(mix_hash(board.options.seed, 0x7E1, 3));
+    auto report = [&](const std::string& part, const Faults& f) {
+        std::string text = where + ": " + part + ": " + f.text();
+        if (f.total() == 0)
+            std::printf("  pass %s\n", text.c_str());
+        verdict.check(f.total() == 0, text);
+    };
+    if (!check.normal(true, SCRATCH, 0x0F0F))
+        return false;
+    check.close();
+
+    // Write and read pairs. The write's DS0* rises 2 to 20 ns after DTACK* falls, which is
+    // before the next oscillator edge, and the read's DS0* falls 40 to 54 ns after that rise,
+    // or 6 ns after the master sees DTACK* high if that comes later.
+    Faults start = check.faults;
+    Span highs;
+    int read_misses = 0;
+    const int pairs = 40;
+    for (int i = 0; i < pairs && !board.halted; i++) {
+        Tick hold = ns(2 + 18 * fraction(i * 0.618034));
+        Tick gap = ns(40 + 14.0 * i / (pairs - 1));
+        uint16_t value = (uint16_t)(0xC000 + 17 * i);
+        Tick strobe = oscillator_phase(board, board.now + ns(300), ns(std::fmod(i * 3.7, 25.0)));
+        if (!check.run(true, SCRATCH, value, strobe, hold))
+            return false;
+        Tick rise = board.vme.release_time;
+        Tick next = std::max(rise + gap, board.now + ns(6));
+        if (!check.run(false, SCRATCH, 0, next, ns(30)))
+            return false;
+        read_misses += board.vme.timed_out;
+        highs.add(next - rise);
+        check.idle(board.vme.gap);
+    }
+    check.close();
+    std::printf("  %s: %d write and read pairs, write DS0* held 2 to 20 ns past DTACK*, the read's DS0* falling %s "
+                "after the write's rose, %d reads unanswered\n",
+                where.c_str(), pairs, highs.range().c_str(), read_misses);
+    report("write and read pairs", check.faults.since(start));
+
+    // Staging writes at full speed: DS0* up 2 to 20 ns after DTACK* falls, and down again 5 to 7
+    // ns after DTACK* rises. The words are cleared at the master's own pace first and read
+    // back at it afterwards.
+    for (int w = 0; w < STAGED && !board.halted; w++)
+        if (!check.normal(true, reg::STAGING(w), 0))
+            return false;
+    check.close();
+    start = check.faults;
+    Span gaps;
+    std::vector<bool> acked(STAGED);
+    Tick next = oscillator_phase(board, board.now + ns(300), ns(9.4));
+    for (int w = 0; w < STAGED && !board.halted; w++) {
+        Tick hold = ns(2 + 18 * fraction(w * 0.618034));
+        if (!check.run(true, reg::STAGING(w), (uint16_t)(0x5A00 + w), next, hold))
+            return false;
+        acked[w] = !board.vme.timed_out;
+        next = board.now + ns(5 + 2 * fraction(w * 0.381966));
+        if (acked[w])
+            gaps.add(next - board.vme.release_time);
+    }
+    check.idle(board.vme.gap);
+    int unanswered = 0, without = 0;
+    for (int w = 0; w < STAGED && !board.halted; w++) {
+        uint16_t got = 0;
+        if (!check.normal(false, reg::STAGING(w), 0, &got))
+            return false;
+        unanswered += !acked[w];
+        without += acked[w] && got != 0x5A00 + w;
+    }
+    check.close();
+    std::printf("  %s: %d staging writes at full speed, DS0* high %s between them, %d unanswered, %d acknowledged "
+                "without taking effect\n",
+                where.c_str(), STAGED, gaps.range().c_str(), unanswered, without);
+    report("staging writes at full speed", check.faults.since(start));
+
+    // Random master: ID, SCRATCH and eight staging words, DS0* held 1 to 60 ns past DTACK*,
+    // and the next DS0* from 0 to 60 ns after the rise and 1 to 20 ns after DTACK* rises
+    start = check.faults;
+    const int random_cycles = 300;
+    auto uniform = [&](double low, double high) {
+        return low + (high - low) * (double)(chance() >> 11) / 9007199254740992.0;
+    };
+    check.values[reg::ID].assign(1, reg::ID_VALUE);
+    next = board.now + ns(100);
+    for (int n = 0; n < random_cycles && !board.halted; n++) {
+        int pick = (int)(chance() % 12);
+        uint32_t address = pick == 0 ? reg::ID : pick < 4 ? SCRATCH : reg::STAGING(96 + pick);
+        bool write = pick != 0 && (chance() & 1);
+        if (!check.run(write, address, (uint16_t)chance(), next, ns(uniform(1, 60))))
+            return false;
+        next = std::max(board.vme.release_time + ns(uniform(0, 60)), board.now + ns(uniform(1, 20)));
+    }
+    check.idle(board.vme.gap);
+    check.close();
+    std::printf("  %s: %d cycles of a random master (seed %llu)\n", where.c_str(), random_cycles,
+                (unsigned long long)board.options.seed);
+    report("random master", check.faults.since(start));
+
+    std::printf("  %s: %d cycles judged, writes acknowledged %s and reads %s after DS0* fell, DTACK* released %s "
+                "after DS0* rose\n",
+                where.c_str(), check.cycles, check.acks[0].range().c_str(), check.acks[1].range().c_str(),
+                check.holds.range().c_str());
+    report("every cycle", check.faults);
+    return !board.halted;
+}

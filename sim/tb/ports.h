@@ -10,6 +10,11 @@
 // shortest to longest, each followed by a normal read
 bool abandoned_cycles(Board& board, const std::string& where, Tick step, Tick shortest, Tick longest);
 
+// Cycles that follow a DTACK* which DS0* rises against before the next oscillator edge: write
+// and read pairs, staging writes at full speed and a random master, every cycle judged at the
+// pins
+bool released_cycles(Board& board, const std::string& where);
+
 // Latency against the arrival phase: the earliest links' start bits at one phase of the
 // crossing, and the other links exactly one and two crossings later
 struct PhasePlan {

@@ -379,7 +379,9 @@ static void usage() {
         "                      enable written in mid-traffic at every array cycle phase),\n"
         "                      pileup-swap (the bank swapped in mid-traffic at every phase,\n"
         "                      between params.txt and params_alt.txt), vme-abandon (reads\n"
-        "                      and writes given up before DTACK*), latency-phase (offsets\n"
+        "                      and writes given up before DTACK*), vme-release (cycles after\n"
+        "                      a DTACK* that DS0* rises against before the next oscillator\n"
+        "                      edge), latency-phase (offsets\n"
         "                      0 to 2 with the earliest links stepped over the crossing),\n"
         "                      bit-step (latency-phase's offsets at arrival bits 0 and 11,\n"
         "                      then the links of offset 2 one and two bit times later),\n"
@@ -2635,6 +2637,11 @@ RunResult Run::execute() {
                 return result;
             continue;
         }
+        if (step.kind == "release") {
+            if (!released_cycles(board, where()))
+                return result;
+            continue;
+        }
         if (step.kind == "levels" || step.kind == "toggles" || step.kind == "swaps") {
             if (!kase || !timed_in) {
                 verdict.fail("step " + step.kind + " needs a pass of its case ahead of it");
@@ -2888,6 +2895,8 @@ int main(int argc, char** argv) {
                               cabled.label + ": timing-in finds ARRIVAL_LAG 3");
             } else if (sc == "vme-abandon") {
                 record(Run(options, plan, {{"abandon"}}).execute());
+            } else if (sc == "vme-release") {
+                record(Run(options, plan, {{"release"}}).execute());
             } else if (sc == "latency-phase") {
                 // Timing-in with the crossing count and ARRIVAL_LAG, as in lag. The latency may
                 // differ between phases, so it is judged per phase and not across the runs.

@@ -201,6 +201,83 @@ module tb_vme;
         end
     endtask
 
+    // A write whose DS0* rises hold_ns after DTACK* falls, before the next clock edge, and a
+    // next cycle whose DS0* falls high_ns after that rise, or settle_ns after DTACK* is
+    // released if that comes later. The next cycle reads word 10 back, or writes word 11,
+    // which is then read at the normal pace. Either must be answered within its limit and
+    // not sooner than an access can be, and the write's DTACK* must stay low until DS0* can
+    // have been seen high twice.
+    localparam integer EARLIEST_NS = 125;
+
+    realtime released_at = 0.0;
+    integer  released_cycles = 0, released_misses = 0;
+    realtime released_min = 1.0e9, released_max = 0.0;
+
+    always @(negedge vme_dtack_oe) released_at = $realtime;
+
+    task released(input integer hold_ns, input integer high_ns, input integer settle_ns, input write_next);
+        realtime t0, rise, start;
+        reg [15:0] value, next_value;
+        reg        acked;
+        begin
+            wait (bus_open && !vme_dtack_oe);
+            value        = 16'h6000 + hold_ns * 64 + high_ns;
+            next_value   = ~value;
+            vme_a        = {SLOT, 18'd10};
+            vme_write_n  = 0;
+            master_d     = value;
+            master_drive = 1;
+            #35 vme_ds0_n = 0;
+            t0 = $realtime;
+            while (!vme_dtack_oe && $realtime - t0 < 1000) #0.1;
+            check(vme_dtack_oe, "no DTACK* for the write ahead of the next cycle");
+            #(hold_ns);
+            vme_ds0_n = 1;
+            rise = $realtime;
+            master_drive = 0;
+            t0 = $realtime;
+            while (vme_dtack_oe && $realtime - t0 < 1000) #0.1;
+            check(!vme_dtack_oe, "write's DTACK* not released");
+            if (released_at - rise < released_min) released_min = released_at - rise;
+            if (released_at - rise > released_max) released_max = released_at - rise;
+            check(released_at - rise >= 24.5, "DTACK* released before DS0* can have been seen high twice");
+            check(released_at - rise <= RELEASE_NS, "DTACK* held past its release limit");
+
+            // next cycle
+            start = rise + high_ns;
+            if (released_at + settle_ns > start)
+                start = released_at + settle_ns;
+            if (start > $realtime)
+                #(start - $realtime);
+            vme_a        = {SLOT, write_next ? 18'd11 : 18'd10};
+            vme_write_n  = !write_next;
+            master_d     = next_value;
+            master_drive = write_next;
+            vme_ds0_n    = 0;
+            t0 = $realtime;
+            while (!vme_dtack_oe && $realtime - t0 < TIMER_NS) #0.1;
+            released_cycles = released_cycles + 1;
+            acked = vme_dtack_oe;
+            if (acked) begin
+                check($realtime - t0 >= EARLIEST_NS, "next cycle acknowledged before an access can answer");
+                check($realtime - t0 <= (write_next ? WRITE_NS : READ_NS), "next cycle acknowledged late");
+                if (!write_next)
+                    check(dtack_data == value, "next cycle reads other data than the write's");
+                #30;
+            end else begin
+                released_misses = released_misses + 1;
+                check(0, "next cycle not answered");
+            end
+            vme_ds0_n = 1;
+            master_drive = 0;
+            #200;
+            if (write_next) begin
+                vme_cycle(0, {SLOT, 18'd11}, 0, rd, ack_ns);
+                check(!acked || rd == next_value, "write after a released DTACK* acknowledged without effect");
+            end
+        end
+    endtask
+
     integer hold;
     integer phase_index;
     integer write_sweep;
@@ -289,6 +366,15 @@ module tb_vme;
                  dtack_starts, drive_starts, next_missed);
         vme_cycle(0, {SLOT, 18'd9}, 0, rd, ack_ns);
         check(rd == 16'h5A5A, "access after the sweep");
+
+        // next cycles after a write's DS0* rose before the next clock edge
+        for (hold = 2; hold <= 20; hold = hold + 2) begin
+            for (i = 40; i <= 54; i = i + 1)
+                released(hold, i, 0, 0);
+            released(hold, 0, 6, 1);
+        end
+        $display("released DTACK*: %0d next cycles, %0d unanswered, write's DTACK* released %.1f to %.1f ns after DS0* rose",
+                 released_cycles, released_misses, released_min, released_max);
 
         // system reset needs two samples
         vme_sysreset_n = 0;

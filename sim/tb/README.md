@@ -69,6 +69,7 @@ is used. Objects go to `build/tb/`.
 | `clockloss-fault` | the bunch clock stops low from a falling edge, LOSS_TIME 20: 1 us later SEQ must show state 1 on the oscillator, with LOSSES 1, UNLOCKS 0, STICKY bit 6 set and 7 clear, the bunch domain down and the pins static, and frames from 1.2 ms must be idle; then RETURN_TIME 5, three accepts, the clock away for 100 us, the same fault, state 15 on the bunch clock later and the next accept numbered 0. CI runs it with `--pll-unlock-us 0.05` (below) |
 | `wrap` | `r3`'s cable skews with timing-in on the crossing count of `doc/interface.rst`, whose offsets' recording is started so that in entry 200 the newest links carry bunch crossing 0 and the links one crossing older 3,563 (below) |
 | `vme-abandon` | reads of ID and writes of SCRATCH in state 15 whose DS0* rises before any DTACK*, held 25 to 300 ns in 1 ns steps with DS0* falling at phases 3.7 ns apart against the oscillator; from the rise to the next cycle's DS0* there must be no DTACK* and no drive of the bus (buffer on and turned towards it), and the read that follows 80 ns or 400 ns after the rise must be acknowledged once, no sooner than five oscillator cycles, with its data (either value of SCRATCH after a write). It takes about 24 s on 9a2735c |
+| `vme-release` | cycles in state 15 after a DTACK* that the master's DS0* rises against 2 to 20 ns after it falls, before the next oscillator edge: 40 writes of SCRATCH, each followed by a read of it 40 to 54 ns after the rise; 64 staging writes at full speed, DS0* falling again 5 to 7 ns after DTACK* rises, read back afterwards; and 300 cycles of a random master. Every cycle is judged at the pins (below) |
 | `latency-phase` | links 3m + 1 and 3m + 2 exactly one and two crossings behind link 3m (offsets 0 to 2); a run with the twelve earliest links spread over 8.9 to 13.1 ns after the bunch-clock edge, then runs with all of them at the middle of one bit time, `--phases` of the twelve (the phases keep 1 ns from the bit edges, counted from the step of the arrival bit from 5 to 6 at 8.82 ns that the receivers of 4d0e69a show, since links on both sides of a step need an offset of 3). Timing-in as in `lag`, RING_OFFSET 6 or 7 required (4 or 5 plus the largest offset, `interface.rst`, Timing-in), and two passes per run, each within 20 crossings (`--latency-limit` changes it) and alike within the run. The short set runs `--phases 2` (3.61 and 16.11 ns), and `make -C sim/tb latency-phase` all thirteen runs (71 to 99 s and 347 s on 9a2735c) |
 | `bit-step` | `latency-phase`'s cabling with every link at the middle of arrival bit 0 (22.36 ns) in one run and of bit 11 (20.28 ns) in the other, timed in as in `lag`, and RING_OFFSET 7 required (5 plus the largest offset of 2). After the first pass the twelve links of offset 2 start one bit time later, and after the second pass one more, so that their start bits go from 12 to 14 and from 11 to 13 bits into their windows (below). All three passes must be bit-exact with one latency within 20 crossings, TAG_ERR must keep its count from before the first step, and each step must raise the moved links' arrival bit by one. It takes 53 to 73 s on f2b0ff4 |
 
@@ -198,6 +199,43 @@ in about 70 s.
 the lock that it judges, and alternates it before, so that a lock on the oscillator that
 never reaches phase 0 does not hide the lock on the bunch clock. RETRIES is read in that
 state 2 and again when state 4 is left, and a state 4 that lasts 60 us fails.
+
+## Cycles after a released DTACK*
+
+`vme-release` runs once the board has powered up and is in state 15, at its own slot. Its
+master raises DS0* a set time after it sees DTACK* fall and lowers it for the next cycle only
+once it sees DTACK* high. A board that releases DTACK* together with DS0* therefore lets the
+master start the next cycle before DS0* can have been sampled high. The master gives up on
+a cycle after 1 us without DTACK*, and the bus is then left idle for 500 ns. The cycles
+come in three parts:
+
+* 40 pairs of a write of SCRATCH and a read of it. The write's DS0* falls at phases 3.7 ns
+  apart against the oscillator and rises 2 to 20 ns after DTACK* falls, which is before the
+  next oscillator edge. The read's DS0* falls 40 to 54 ns after that rise, in steps of 0.36
+  ns, or 6 ns after DTACK* rises if that comes later.
+* 64 writes of staging words 0 to 63 at full speed. Each DS0* rises 2 to 20 ns after DTACK*
+  falls and falls again 5 to 7 ns after DTACK* rises. The words are cleared beforehand and
+  read back afterwards at the master's own pace (setup 40 ns, hold 30 ns, 40 ns after the
+  release).
+* 300 cycles of a random master drawn from `--seed`: reads of ID, reads and writes of
+  SCRATCH and of staging words 100 to 107, DS0* held 1 to 60 ns past DTACK*, and the next
+  DS0* falling 0 to 60 ns after the rise and 1 to 20 ns after DTACK* rises, whichever is
+  later.
+
+A cycle runs from one fall of DS0* to the next, and every cycle must meet these rules:
+
+| Rule | Source |
+|---|---|
+| exactly one DTACK* fall, with DS0* low, no sooner than five oscillator cycles after DS0* fell and within 200 ns for a write and 275 ns for a read | DTACK* table and VME cycles in `doc/interface.rst`, VME bus in `doc/timing.rst` |
+| DTACK* never falls with DS0* high | |
+| a DTACK* that fell with DS0* low stays low until DS0* has been high for one oscillator cycle, so that it can have been seen high twice, and is released within 125 ns of the rise | VME cycles, DTACK* table |
+| the buffer is on towards the bus only in a read, and with DS0* high only from before the rise of a read that had its DTACK*, for at most 125 ns | VME cycles |
+| a read gives the value last written, or either value after a write that the master gave up | |
+
+The first three faults of each kind are listed, and each part reports its counts.
+`tb_vme` in `sim/unit/ctrl` has the same case on the slave alone: writes whose DS0* rises 2
+to 20 ns after DTACK*, each followed by a read 40 to 54 ns after the rise or by a write 6 ns
+after DTACK* rises.
 
 ## Late start bits
 
