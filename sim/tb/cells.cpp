@@ -153,6 +153,7 @@ void Pll::advance(Tick now) {
         lock_at = -1;
         outputs |= 16;
         lock_count++;
+        lock_rise = now;
         for (int i = 0; i < 4; i++) {
             rises[i] = 0;
             first_rise[i] = -1;
@@ -164,8 +165,10 @@ void Pll::advance(Tick now) {
         last_pfd = -1;
         stable_since = -1;
         lock_at = -1;
-        if (outputs & 16)
+        if (outputs & 16) {
             unlock_count++;
+            lock_fall = now;
+        }
         outputs &= 15;
         state = FREE;
         if (settings.stop_when_lost) {
@@ -200,7 +203,9 @@ void Pll::acquire(Tick now, bool keep_lock) {
     }
 
     // Phase step onto the reference: the feedback edge at least half a PFD period ahead is put
-    // on the next PFD edge, and the ticks before it are spread evenly up to there.
+    // on the next PFD edge, and the ticks before it are spread evenly up to there. A VCO that
+    // was stopped starts on that edge instead, every output at its level there.
+    bool stopped = segments.empty();
     double step = pfd_period / period8;
     Tick target = now + (Tick)std::llround(pfd_period) + settings.phase_error;
     int64_t first = next_tick;
@@ -208,7 +213,10 @@ void Pll::acquire(Tick now, bool keep_lock) {
     int64_t edge = offset8[feedback] +
                    (floor_div(first + period8 / 2 - offset8[feedback], div8[feedback]) + 1) * div8[feedback];
     segments.clear();
-    segments.push_back({first, first_time, (target - first_time) / (double)(edge - first)});
+    if (stopped)
+        next_tick = edge;
+    else
+        segments.push_back({first, first_time, (target - first_time) / (double)(edge - first)});
     segments.push_back({edge, (double)target, step});
     feedback_tick = edge;
     state = LOCKED;
@@ -260,13 +268,19 @@ void Pll::reference_edge(Tick now) {
     if (!steady && std::fabs(now - expected) <= settings.tolerance)
         return;
     if (settings.unlock_on_step) {
-        if (outputs & 16)
+        if (outputs & 16) {
             unlock_count++;
+            lock_fall = now;
+        }
         outputs &= 15;
         lock_at = -1;
         stable_since = -1;
         state = FREE;
         dirty = true;
+        if (settings.stop_on_step) {
+            outputs = 0;
+            segments.clear();
+        }
     } else if (steady) {
         acquire(now, true);
     }
@@ -308,8 +322,11 @@ void Pll::push_and_sense(Tick now) {
         if (!reset) {
             state = IDLE;
             segments.clear();
-            if (outputs & 16)
+            reset_rise = now;
+            if (outputs & 16) {
                 unlock_count++;
+                lock_fall = now;
+            }
             outputs = 0;
             lock_at = -1;
             last_pfd = -1;

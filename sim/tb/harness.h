@@ -44,14 +44,16 @@ struct Verdict {
 };
 extern Verdict verdict;
 
-// Bunch clock with outages, runt pulses and missing pulses
+// Bunch clock with outages, runt pulses, missing pulses and moved pulses
 struct BunchClock {
     Tick phase = 0;
     struct Outage { Tick from, to; };
     struct Runt { Tick at, width; };
+    struct Moved { int64_t crossing; Tick by; };  // the whole pulse, later for a positive `by`
     std::vector<Outage> outages;
     std::vector<Runt> runts;
     std::vector<int64_t> missing;  // crossings whose pulse is left out
+    std::vector<Moved> moved;      // each by less than half a crossing
     bool level = false;
 
     bool nominal_suppressed(int64_t edge) const;
@@ -76,6 +78,7 @@ struct PllSettings {
     Tick tolerance = ps(400);
     Tick unlock_delay = ns(2000);  // LOCK falls this long after the last reference edge
     bool unlock_on_step = true;  // a reference phase step drops LOCK until relock
+    bool stop_on_step = false;   // and stops the outputs until then
     bool stop_when_lost = false;  // outputs stop when the reference stops
     uint64_t seed = 1;  // draws of the locks that follow a moved one
 };
@@ -90,6 +93,7 @@ public:
     int outputs = 0;  // bit 0 CLKOP, 1 CLKOS, 2 CLKOS2, 3 CLKOS3, 4 LOCK
     int lock_count = 0;
     int unlock_count = 0;
+    Tick lock_rise = -1, lock_fall = -1, reset_rise = -1;  // latest LOCK edges and RST rise
     int switches = 0;  // reference switches seen on CLKI, and those made out of reset
     int live_switches = 0;
     bool dirty = true;

@@ -14,6 +14,7 @@ const uint32_t STICKY = 0x006;
 const uint32_t RESET = 0x007;        // 0 ll, 1 lr, 2 a, 3 b
 const uint32_t LOSSES = 0x011;
 const uint32_t RELOCKS = 0x012;
+const uint32_t UNLOCKS = 0x013;
 const uint32_t PHASE_RETRIES = 0x017;
 const uint32_t PHASE_SEEN = 0x018;
 const uint32_t PHASE_LIMIT = 0x019;  // 7:0 limit, 15:8 failed checks since the last that passed
@@ -26,6 +27,7 @@ inline uint32_t LINK(int link) { return side_base(link) + link % 18; }          
 inline uint32_t SIDE(int side) { return 0x120 + 0x100 * side; }                     // 15 retrain
 inline uint32_t WINDOW_START(int side) { return SIDE(side) + 1; }                   // 11:0, reset 3445
 inline uint32_t WINDOW_LEN(int side) { return SIDE(side) + 2; }                     // 11:0, reset 119
+inline uint32_t SIDE_STAT(int side) { return 0x164 + 0x100 * side; }                // 0 divider phase
 inline uint32_t LINK_STAT(int link) { return side_base(link) + 0x40 + 2 * (link % 18); }  // 0 aligned, 6:3 arrival
 inline uint32_t LINK_ERR(int link) { return LINK_STAT(link) + 1; }
 

@@ -381,7 +381,8 @@ static void usage() {
         "                      between params.txt and params_alt.txt), vme-abandon (reads\n"
         "                      and writes given up before DTACK*), vme-release (cycles after\n"
         "                      a DTACK* that DS0* rises against before the next oscillator\n"
-        "                      edge), latency-phase (offsets\n"
+        "                      edge), late-edge (one bunch-clock pulse moved at a time, the\n"
+        "                      lock loss and relock judged), latency-phase (offsets\n"
         "                      0 to 2 with the earliest links stepped over the crossing),\n"
         "                      bit-step (latency-phase's offsets at arrival bits 0 and 11,\n"
         "                      then the links of offset 2 one and two bit times later),\n"
@@ -404,7 +405,8 @@ static void usage() {
         "  --pll-error [I:]PS  PLL phase error, for PLL I or all (default 150)\n"
         "  --pll-lock-us X     PLL lock delay (default 3)\n"
         "  --pll-unlock-us X   LOCK falls this long after the reference stops (default 2)\n"
-        "  --pll-step M        unlock (default) or keep: LOCK when the reference steps in phase\n"
+        "  --pll-step M        unlock (default), keep or stop: LOCK when the reference steps in\n"
+        "                      phase, and with stop the outputs too until the next lock\n"
         "  --boundary B        boundary of every link: a bit time, or edge for the bunch-clock edge\n"
         "                      as the link sees it; by default six bits from its arrival bit\n"
         "                      (edge in scenario r1)\n"
@@ -472,8 +474,11 @@ static bool parse_options(int argc, char** argv, Options& o) {
             o.board.pll.lock_delay = ns(1000 * std::atof(value().c_str()));
         else if (a == "--pll-unlock-us")
             o.board.pll.unlock_delay = ns(1000 * std::atof(value().c_str()));
-        else if (a == "--pll-step")
-            o.board.pll.unlock_on_step = value() != "keep";
+        else if (a == "--pll-step") {
+            std::string v = value();
+            o.board.pll.unlock_on_step = v != "keep";
+            o.board.pll.stop_on_step = v == "stop";
+        }
         else if (a == "--boundary") {
             std::string v = value();
             o.boundary_edge = v == "edge";
@@ -537,6 +542,13 @@ static bool parse_options(int argc, char** argv, Options& o) {
     return true;
 }
 
+// A check whose figures are printed when it passes as well
+static void judge_line(bool ok, const std::string& text) {
+    if (ok)
+        std::printf("  pass %s\n", text.c_str());
+    verdict.check(ok, text);
+}
+
 // One run: power-up, setup and timing-in, then passes of cases with disturbances between
 
 struct LinkPlan {
@@ -552,6 +564,8 @@ struct Step {
     std::vector<Tick> pll_errors;  // new PLL phase errors, taken at the relock that the reset causes
     int crate = -1, slot = -1;     // address: geographic address for the next power-up
     int arrival = -1;              // late-bit: arrival bit of the moved links ahead of the step
+    Tick shift = 0;                // moved-edge: the pulse later by this, earlier if negative
+    int parity = 0;                // moved-edge: on an even or an odd crossing
 };
 
 struct RunResult {
@@ -682,6 +696,8 @@ private:
     bool remodel(const std::vector<std::pair<int, int>>& drops);
     std::string drops_folder() const;
     bool disturb(const Step& step);
+    bool moved_edge(const Step& step, Tick start, uint16_t& relocks);
+    void after_relock(uint16_t relocks);
     bool late_bit(const Step& step);
     bool check_tag_errors();
     void check_phase_report();
@@ -2418,7 +2434,7 @@ bool Run::disturb(const Step& step) {
     for (int p = 0; p < PAIRS; p++)
         frames_before[p] = board.out[p].frames.size();
     background_traffic(true);
-    uint16_t value = 0;
+    uint16_t value = 0, relocks = 0;
 
     if (step.kind == "clockloss") {
         // The board keeps answering, sends idle frames on the oscillator, and comes back alone
@@ -2458,6 +2474,9 @@ bool Run::disturb(const Step& step) {
     } else if (step.kind == "missing") {
         board.bunch.missing.push_back(board.crossing_at(start) + 1);
         board.run_until(start + ns(1000));
+    } else if (step.kind == "moved-edge") {
+        if (!moved_edge(step, start, relocks))
+            return false;
     } else if (step.kind == "reset") {
         for (size_t i = 0; i < step.pll_errors.size() && i < registry.plls.size(); i++)
             registry.plls[i]->settings.phase_error = step.pll_errors[i];
@@ -2486,9 +2505,14 @@ bool Run::disturb(const Step& step) {
     progress("waiting for the board to resume after " + step.kind);
     if (step.kind == "clockloss")
         idle_from = start + step.length;
-    if (!wait_ready())
+    // After a moved edge the counts are read even when the board does not come back, to show
+    // what it did instead
+    bool ready = wait_ready();
+    if (step.kind == "moved-edge")
+        after_relock(relocks);
+    if (!ready)
         return false;
-    if (!step.pll_errors.empty())
+    if (!step.pll_errors.empty() || step.kind == "moved-edge")
         check_phase_report();
     background_traffic(false);
 
@@ -2496,6 +2520,122 @@ bool Run::disturb(const Step& step) {
     // right again
     not_before = orbit_start + (floor_div(board.crossing() - orbit_start, ORBIT) + 1) * ORBIT + 40;
     return true;
+}
+
+// One bunch-clock pulse moved by step.shift, which puts one period out of range and the
+// next one back. The PLLs drop LOCK there and come back within LOSS_TIME + 4 oscillator
+// cycles, and the board must take it as a lock loss on the bunch clock at once. LOCK falls
+// at the PLLs in the harness, and SEQ is read 200 ns later. The pins are judged from the
+// latest instant at which that read can sample SEQ.
+bool Run::moved_edge(const Step& step, Tick start, uint16_t& relocks) {
+    uint16_t loss_time = 0, seq = 0, losses = 0, unlocks = 0, sticky = 0;
+    bool ok = read(reg::LOSS_TIME, loss_time) && read(reg::RELOCKS, relocks) && write(reg::LOSSES, 0) &&
+              write(reg::UNLOCKS, 0) && write(reg::STICKY, 0xFFFF);
+    if (!ok)
+        return false;
+    size_t boundary[PAIRS];
+    for (int p = 0; p < PAIRS; p++) {
+        if (board.out[p].phase < 0) {
+            verdict.fail(where() + ": output pair " + std::to_string(p) + " not framed ahead of the moved edge");
+            return false;
+        }
+        boundary[p] = board.out[p].next_start;
+    }
+
+    int64_t crossing = board.crossing_at(std::max(start, board.now + ns(1000)));
+    if (floor_mod(crossing, 2) != step.parity)
+        crossing++;
+    Tick nominal = board.crossing_start(crossing);
+    board.bunch.moved.push_back({crossing, step.shift});
+    board.run_until(nominal + ns(100));
+    Tick fell = NEVER;
+    for (const auto& pll : registry.plls)
+        if (pll->lock_fall >= nominal - CROSSING)
+            fell = std::min(fell, pll->lock_fall);
+    Tick osc = nominal + step.shift - board.osc.edge_time(2 * (int64_t)std::floor((nominal + step.shift - board.osc.phase) /
+                                                                                (2 * board.osc.half_period)));
+    char text[600];
+    std::snprintf(text, sizeof text, "%s: bunch-clock pulse %+.1f ns on crossing %lld, %.1f ns after an oscillator "
+                  "rising edge", where().c_str(), to_ns(step.shift), (long long)crossing, to_ns(osc));
+    std::printf("  %s\n", text);
+    if (fell == NEVER) {
+        verdict.fail(std::string(text) + ": no PLL dropped LOCK");
+        return false;
+    }
+
+    // SEQ 200 ns after LOCK fell, then the counts once the clock monitor has had its time
+    board.run_until(fell + ns(200) - board.vme.setup);
+    if (!read(reg::SEQ, seq))
+        return false;
+    Tick asked = board.vme.strobe_time, entry = asked + ns(125);
+    board.run_until(fell + ns(2000));
+    ok = read(reg::LOSSES, losses) && read(reg::UNLOCKS, unlocks) && read(reg::STICKY, sticky);
+
+    // LOCK back by itself within the filter time, or the PLL reset by the board before
+    Tick limit = (loss_time + 4) * std::llround(2 * board.osc.half_period);
+    std::string lows;
+    bool short_loss = true;
+    for (const auto& pll : registry.plls) {
+        bool relocked = pll->lock_rise > fell && (pll->reset_rise < fell || pll->reset_rise > pll->lock_rise);
+        bool reset = pll->reset_rise > fell && !relocked;
+        Tick end = relocked ? pll->lock_rise : reset ? pll->reset_rise : NEVER;
+        char item[80];
+        std::snprintf(item, sizeof item, ", PLL %d LOCK low %.0f ns%s", pll->index, end == NEVER ? -1.0 : to_ns(end - fell),
+                      reset ? " to its reset" : "");
+        lows += item;
+        short_loss = short_loss && end != NEVER && end - fell < limit;
+    }
+    std::snprintf(text, sizeof text, "%s: LOCK low for less than LOSS_TIME + 4 cycles (%d cycles)%s", where().c_str(),
+                  loss_time + 4, lows.c_str());
+    judge_line(short_loss, text);
+    std::snprintf(text, sizeof text, "%s: SEQ %04x at the read whose DS0* fell %.0f ns after LOCK, state 1 on the "
+                  "bunch clock expected", where().c_str(), seq, to_ns(asked - fell));
+    judge_line((seq & 15) == 1 && !(seq & 32), text);
+    std::snprintf(text, sizeof text, "%s: LOSSES %d, UNLOCKS %d, STICKY %04x 2 us after LOCK fell, a lock loss expected",
+                  where().c_str(), losses, unlocks, sticky);
+    judge_line(ok && losses == 0 && unlocks == 1 && (sticky & 0x80) && !(sticky & 0x40), text);
+
+    // Pins from the entry: the frame under way may end or be cut, then the pins stay low and
+    // stop as the PLLs are reset
+    board.run_until(entry + ns(8000));
+    int moving = 0;
+    std::string after;
+    for (int p = 0; p < PAIRS; p++) {
+        const OutputPair& out = board.out[p];
+        size_t from = (size_t)(std::lower_bound(out.times.begin(), out.times.end(), entry) - out.times.begin());
+        size_t s = from <= boundary[p] ? boundary[p] : boundary[p] + (from - boundary[p] + 11) / 12 * 12;
+        int ones = 0, late = 0;
+        for (size_t i = s; i < out.bits.size(); i++)
+            ones += out.bits[i];
+        for (size_t i = from; i < out.times.size(); i++)
+            late += out.times[i] >= entry + ns(5000);
+        moving += ones + late;
+        char item[120];
+        std::snprintf(item, sizeof item, "%s pair %d %zu bits to the frame end and %zu after, %d of them high, %d from 5 us",
+                      p ? "," : "", p, s > from ? s - from : 0, out.bits.size() > s ? out.bits.size() - s : 0, ones, late);
+        after += item;
+    }
+    std::snprintf(text, sizeof text, "%s: pins low after the frame under way at the entry and stopped from 5 us:%s",
+                  where().c_str(), after.c_str());
+    judge_line(moving == 0, text);
+    idle_from = entry + ns(10000);
+    return true;
+}
+
+// Back in state 15: on the bunch clock after a relock, both divider phases right, and no tag
+// error for 2,000 crossings
+void Run::after_relock(uint16_t relocks) {
+    uint16_t seq = 0, now_relocks = 0, left = 0, right = 0, tags = 0, later = 0;
+    bool ok = read(reg::SEQ, seq) && read(reg::RELOCKS, now_relocks) && read(reg::SIDE_STAT(0), left) &&
+              read(reg::SIDE_STAT(1), right) && read(reg::TAG_ERR, tags);
+    board.run_crossings(2000);
+    ok = ok && read(reg::TAG_ERR, later);
+    char text[300];
+    std::snprintf(text, sizeof text, "%s: back with SEQ %04x, RELOCKS %d from %d, SIDE_STAT %04x and %04x, TAG_ERR %d "
+                  "and %d 2,000 crossings later", where().c_str(), seq, now_relocks, relocks, left, right, tags, later);
+    judge_line(ok && (seq & 15) == reg::STATE_RUNNING && !(seq & 32) && (uint16_t)(now_relocks - relocks) >= 1 &&
+                   !(left & 1) && !(right & 1) && later == tags,
+               text);
 }
 
 // Links 3m + 2 start one bit time later. The eye keeps its place against the link clock, so
@@ -2897,6 +3037,24 @@ int main(int argc, char** argv) {
                 record(Run(options, plan, {{"abandon"}}).execute());
             } else if (sc == "vme-release") {
                 record(Run(options, plan, {{"release"}}).execute());
+            } else if (sc == "late-edge") {
+                // The PLLs drop LOCK and stop their outputs on a period out of range and lock
+                // again after 16 steady periods, as the EHXPLLL model of sim/cells does, so a
+                // moved pulse gives a lock loss of about 470 ns
+                Options edge = options;
+                edge.board.pll.unlock_on_step = true;
+                edge.board.pll.stop_on_step = true;
+                edge.board.pll.lock_delay = 15 * CROSSING;
+                std::vector<Step> steps = {{"pass", &c}};
+                const double shifts[] = {3, 5, -3, 3};
+                for (int i = 0; i < 4; i++) {
+                    Step moved{"moved-edge"};
+                    moved.shift = ns(shifts[i]);
+                    moved.parity = i & 1;
+                    steps.push_back(moved);
+                    steps.push_back({"pass", &c});
+                }
+                record(Run(edge, plan, steps).execute());
             } else if (sc == "latency-phase") {
                 // Timing-in with the crossing count and ARRIVAL_LAG, as in lag. The latency may
                 // differ between phases, so it is judged per phase and not across the runs.

@@ -70,6 +70,7 @@ is used. Objects go to `build/tb/`.
 | `wrap` | `r3`'s cable skews with timing-in on the crossing count of `doc/interface.rst`, whose offsets' recording is started so that in entry 200 the newest links carry bunch crossing 0 and the links one crossing older 3,563 (below) |
 | `vme-abandon` | reads of ID and writes of SCRATCH in state 15 whose DS0* rises before any DTACK*, held 25 to 300 ns in 1 ns steps with DS0* falling at phases 3.7 ns apart against the oscillator; from the rise to the next cycle's DS0* there must be no DTACK* and no drive of the bus (buffer on and turned towards it), and the read that follows 80 ns or 400 ns after the rise must be acknowledged once, no sooner than five oscillator cycles, with its data (either value of SCRATCH after a write). It takes about 24 s on 9a2735c |
 | `vme-release` | cycles in state 15 after a DTACK* that the master's DS0* rises against 2 to 20 ns after it falls, before the next oscillator edge: 40 writes of SCRATCH, each followed by a read of it 40 to 54 ns after the rise; 64 staging writes at full speed, DS0* falling again 5 to 7 ns after DTACK* rises, read back afterwards; and 300 cycles of a random master. Every cycle is judged at the pins (below) |
+| `late-edge` | one bunch-clock pulse at a time moved 3 ns late, 5 ns late, 3 ns early and 3 ns late, between passes of the case, with PLLs that drop LOCK and stop on the moved period and lock again after 16 steady periods; each must be taken at once as a lock loss on the bunch clock and followed by a relock with the same latency (below) |
 | `latency-phase` | links 3m + 1 and 3m + 2 exactly one and two crossings behind link 3m (offsets 0 to 2); a run with the twelve earliest links spread over 8.9 to 13.1 ns after the bunch-clock edge, then runs with all of them at the middle of one bit time, `--phases` of the twelve (the phases keep 1 ns from the bit edges, counted from the step of the arrival bit from 5 to 6 at 8.82 ns that the receivers of 4d0e69a show, since links on both sides of a step need an offset of 3). Timing-in as in `lag`, RING_OFFSET 6 or 7 required (4 or 5 plus the largest offset, `interface.rst`, Timing-in), and two passes per run, each within 20 crossings (`--latency-limit` changes it) and alike within the run. The short set runs `--phases 2` (3.61 and 16.11 ns), and `make -C sim/tb latency-phase` all thirteen runs (71 to 99 s and 347 s on 9a2735c) |
 | `bit-step` | `latency-phase`'s cabling with every link at the middle of arrival bit 0 (22.36 ns) in one run and of bit 11 (20.28 ns) in the other, timed in as in `lag`, and RING_OFFSET 7 required (5 plus the largest offset of 2). After the first pass the twelve links of offset 2 start one bit time later, and after the second pass one more, so that their start bits go from 12 to 14 and from 11 to 13 bits into their windows (below). All three passes must be bit-exact with one latency within 20 crossings, TAG_ERR must keep its count from before the first step, and each step must raise the moved links' arrival bit by one. It takes 53 to 73 s on f2b0ff4 |
 
@@ -237,6 +238,38 @@ The first three faults of each kind are listed, and each part reports its counts
 to 20 ns after DTACK*, each followed by a read 40 to 54 ns after the rise or by a write 6 ns
 after DTACK* rises.
 
+## A moved bunch-clock edge
+
+`late-edge` moves one whole bunch-clock pulse between passes of the case, 3 ns late, 5 ns
+late, 3 ns early and 3 ns late again, on crossings of even, odd, even and odd number in the
+harness's count, so
+that one period is 28 or 22 ns and the next one 22 or 28 ns. The PLLs are run as the timed
+EHXPLLL model of `sim/cells` behaves. They drop LOCK and stop their outputs on the moved
+period (`--pll-step stop`) and lock again after 16 steady periods, so LOCK is low for about
+470 ns. That is shorter than the LOSS_TIME + 4 oscillator cycles (600 ns at the reset value
+of 20) that the clock monitor gets to see a stopped clock, so the board must act on the
+LOCK low itself. Each move is judged as follows:
+
+* LOCK, as the harness drives it, is low for less than LOSS_TIME + 4 cycles, or until the
+  board resets the PLL, whichever comes first.
+* SEQ read with DS0* falling 200 ns after LOCK fell shows state 1 with the bunch clock as
+  reference.
+* 2 us after LOCK fell, LOSSES reads 0, UNLOCKS 1, and STICKY has bit 7 set and bit 6
+  clear. `clockloss-fault` requires the opposite for a stopped clock, so the two faults
+  cannot pass for each other.
+* From the latest instant at which that SEQ read can have been sampled (125 ns after its
+  DS0* fell), every bit from the next frame boundary on is low, and no bit leaves from 5 to
+  8 us after it. The frame under way may be completed or cut, since the PLLs stopped first.
+* From 10 us after that instant, every frame up to the last read of SEQ with traffic
+  disabled is idle, as after a start.
+* Back in state 15, the reference is the bunch clock, RELOCKS has stepped, SIDE_STAT bit 0
+  reads 0 on both sides, TAG_ERR does not change over 2,000 crossings, SEQ bit 9 is clear
+  and PHASE_LIMIT counts no failed check. The next pass must be bit-exact with the latency
+  of the first.
+
+The counts and SIDE_STAT are read even when the board does not come back to state 15, so a
+failing run shows what the board did instead.
+
 ## Late start bits
 
 A link of the largest offset whose start bit lies 11 or more bits into its window gets one
@@ -346,6 +379,9 @@ frame to drop and `--window-extra N` lengthens every window, each to see its che
 
 ## Models behind the pins
 
+The bunch clock can lose a pulse, get a runt pulse, stop for a while or have one pulse moved
+earlier or later by less than half a crossing.
+
 Time runs on a grid of 25 ns / 24,000 (about 1.04 ps). The 40, 100, 120 and 240 MHz edges,
 the 480 Mb/s bit times and a 25 ps DELAYF tap (24 ticks) are whole numbers on it. The loop
 evaluates the design only at instants where some clock, pulse or bus signal changes.
@@ -361,7 +397,8 @@ Each EHXPLLL is followed by the harness: it measures its CLKI, locks after `--pl
 on a steady reference, and then puts the feedback output's rising edge at every reference
 edge plus the phase error. Outputs keep the CPHASE and FPHASE offsets of the cell, run on
 at the last frequency when the reference stops, and drop LOCK on a reference phase step
-(`--pll-step keep` holds it). On the oscillator they run at its frequency (+50 ppm). A
+(`--pll-step keep` holds it, and `--pll-step stop` also stops the outputs until the next
+lock, which then starts them on the feedback edge). On the oscillator they run at its frequency (+50 ppm). A
 new phase error set by a scenario (`relock`, `relock-fixed`) is taken by the next lock.
 Every lock after it that the board causes lands at the moved error or back at the one from
 before the move, each half the time (drawn from `--seed`), so a board that relocks after a
