@@ -144,12 +144,13 @@ module tb_vme;
     // A master that keeps DS0* low for hold_ns from `phase` after an oscillator edge,
     // whatever the slave does, and the address and data for 30 ns more. DS0* stays high
     // for high_ns or until DTACK* is released, and then word 9 is read. That read must
-    // get its own data, or no DTACK* at all when DS0* was high for less than 55 ns.
+    // get its own data. Only after a cycle given up before DTACK* may it get no DTACK* at
+    // all, and only when DS0* was high for less than 55 ns.
     localparam integer SEEN_TWICE_NS = 55;
     localparam integer TIMER_NS      = 800;
 
     integer lost_writes = 0, lost_reads = 0, acked_writes = 0, acked_reads = 0;
-    integer next_missed = 0;
+    integer next_missed = 0, next_missed_acked = 0;
 
     task abandon(input wr, input integer hold_ns, input realtime phase, input integer high_ns);
         reg      acked;
@@ -194,7 +195,8 @@ module tb_vme;
                 #30;
             end else begin
                 next_missed = next_missed + 1;
-                check(high_ns < SEEN_TWICE_NS, "next cycle not answered");
+                next_missed_acked = next_missed_acked + acked;
+                check(!acked && high_ns < SEEN_TWICE_NS, "next cycle not answered");
             end
             vme_ds0_n = 1;
             #100;
@@ -364,6 +366,7 @@ module tb_vme;
                  lost_writes, lost_reads, acked_writes, acked_reads);
         $display("%0d DTACK* starts and %0d buffer drives checked, %0d next cycles unanswered",
                  dtack_starts, drive_starts, next_missed);
+        $display("%0d of the unanswered next cycles followed a cycle that had its DTACK*", next_missed_acked);
         vme_cycle(0, {SLOT, 18'd9}, 0, rd, ack_ns);
         check(rd == 16'h5A5A, "access after the sweep");
 
