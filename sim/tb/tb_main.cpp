@@ -2554,7 +2554,7 @@ bool Run::moved_edge(const Step& step, Tick start, uint16_t& relocks) {
             fell = std::min(fell, pll->lock_fall);
     Tick osc = nominal + step.shift - board.osc.edge_time(2 * (int64_t)std::floor((nominal + step.shift - board.osc.phase) /
                                                                                 (2 * board.osc.half_period)));
-    char text[600];
+    char text[800];
     std::snprintf(text, sizeof text, "%s: bunch-clock pulse %+.1f ns on crossing %lld, %.1f ns after an oscillator "
                   "rising edge", where().c_str(), to_ns(step.shift), (long long)crossing, to_ns(osc));
     std::printf("  %s\n", text);
@@ -2599,7 +2599,7 @@ bool Run::moved_edge(const Step& step, Tick start, uint16_t& relocks) {
     // stop as the PLLs are reset
     board.run_until(entry + ns(8000));
     int moving = 0;
-    std::string after;
+    std::string after, shown;
     for (int p = 0; p < PAIRS; p++) {
         const OutputPair& out = board.out[p];
         size_t from = (size_t)(std::lower_bound(out.times.begin(), out.times.end(), entry) - out.times.begin());
@@ -2610,11 +2610,16 @@ bool Run::moved_edge(const Step& step, Tick start, uint16_t& relocks) {
         for (size_t i = from; i < out.times.size(); i++)
             late += out.times[i] >= entry + ns(5000);
         moving += ones + late;
+        if (ones && shown.empty())
+            for (size_t i = from; i < out.bits.size() && i < s + 36; i++)
+                shown += (i == s ? " | " : "") + std::to_string(out.bits[i]);
         char item[120];
         std::snprintf(item, sizeof item, "%s pair %d %zu bits to the frame end and %zu after, %d of them high, %d from 5 us",
                       p ? "," : "", p, s > from ? s - from : 0, out.bits.size() > s ? out.bits.size() - s : 0, ones, late);
         after += item;
     }
+    if (!shown.empty())
+        after += ", the first pair with a high bit from the entry: " + shown;
     std::snprintf(text, sizeof text, "%s: pins low after the frame under way at the entry and stopped from 5 us:%s",
                   where().c_str(), after.c_str());
     judge_line(moving == 0, text);

@@ -233,7 +233,10 @@ A cycle runs from one fall of DS0* to the next, and every cycle must meet these 
 | the buffer is on towards the bus only in a read, and with DS0* high only from before the rise of a read that had its DTACK*, for at most 125 ns | VME cycles |
 | a read gives the value last written, or either value after a write that the master gave up | |
 
-The first three faults of each kind are listed, and each part reports its counts.
+The first three faults of each kind are listed, and each part reports its counts. On the
+slave of bfcdfda, seed 1 passes all 573 cycles in 13 s (2.4 ms simulated): writes are
+acknowledged 150 to 174 ns and reads 230 to 249 ns after DS0* falls, and DTACK* is released
+75 to 100 ns after DS0* rises.
 `tb_vme` in `sim/unit/ctrl` has the same case on the slave alone: writes whose DS0* rises 2
 to 20 ns after DTACK*, each followed by a read 40 to 54 ns after the rise or by a write 6 ns
 after DTACK* rises.
@@ -268,7 +271,18 @@ LOCK low itself. Each move is judged as follows:
   of the first.
 
 The counts and SIDE_STAT are read even when the board does not come back to state 15, so a
-failing run shows what the board did instead.
+failing run shows what the board did instead. A failing pin check lists the bits of the
+first pair with a high bit, from the entry, with the frame boundary marked.
+
+On the RTL of 085d059 (with bfcdfda) a run on `tau`, seed 1, takes 65 to 69 s for 7.9 ms
+simulated and passes every check but the pins, 1,023 passed and 4 failed. At each move LOCK
+is low for 470 to 478 ns, SEQ reads 0081 about 205 ns after LOCK fell, LOSSES 0, UNLOCKS 1
+and STICKY 0080 follow, RELOCKS steps by one, and all five passes give latency 18. The pin
+check fails at every move, and the scenario stays in the short set as a failing test. The
+PLLs come back about 470 ns after LOCK fell, before the board has reset them, and every
+pair then completes its cut frame, sends one more whole frame and only then goes low. Pair 0 at the first move reads
+`000100 | 111110000000` and zeros after it, which `doc/interface.rst` (`out_p`) does not
+allow, since it keeps the pins static after the frame under way.
 
 ## Late start bits
 
