@@ -248,9 +248,13 @@ oscillator would meet the edge clock at the same point every time.
 
 On every entry to state 1 with the serializers running, the sequencer first raises
 ``tx_quiet``. Each serializer ends the frame under way, sends zeros from the next frame
-boundary on and answers. Only after that answer, or after 40 cycles (1 us) without one
-when the link clock is dead, are the PLLs, edge clocks, dividers, gearboxes and
-serializers reset, and the 500 us of state 1 are counted from then.
+boundary on and answers. Only after that answer are the PLLs, edge clocks, dividers,
+gearboxes and serializers reset, and the 500 us of state 1 are counted from then. A
+stopped link clock cannot answer, so the sequencer also watches a beat from the link
+domain, one level every eight link cycles, and resets at once when it has not changed
+for seven oscillator cycles, at most 300 ns after the clock stopped. A PLL that stopped
+on a disturbed reference is then held in reset before it can start again and send the
+rest of its frames. After 40 cycles (1 us) the reset is given in any case.
 
 Faults are checked in this order. The first that applies decides the next state and is
 the only one counted, except that a failed phase check also counts beside a RESET write

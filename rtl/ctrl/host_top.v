@@ -119,16 +119,18 @@ module host_top #(
     // SYSRESET* first has the serializers end the frame under way, as every entry to
     // sequencer state 1 does, since the oscillator-domain reset stops the PLLs and edge
     // clocks at once. The stage runs on its power-on values alone, because it drives the
-    // reset. Once started it waits for the answer, for serializers already held or for
-    // QUIET_WAIT cycles, and then gives the reset even if SYSRESET* has risen in the
-    // meantime. The answer comes through the sequencer's synchronizer, which has no
-    // reset and so keeps running while rst_osc is asserted.
+    // reset. Once started it waits for the answer, for serializers already held, for a
+    // stopped link clock or for QUIET_WAIT cycles, and then gives the reset even if
+    // SYSRESET* has risen in the meantime. The answer and the link clock watch come from
+    // the sequencer, whose synchronizers have no reset and so keep running while rst_osc
+    // is asserted.
     localparam QUIET_WAIT = 40;
 
     reg       sys_quiet;
     reg       sys_down;
     reg [5:0] sys_wait;
     wire      silent_osc;
+    wire      link_stopped;
     wire      rst_req_tx;
 
     initial begin
@@ -147,7 +149,7 @@ module host_top #(
         end else if (sys_quiet) begin
             if (sys_wait != QUIET_WAIT - 1)
                 sys_wait <= sys_wait + 6'd1;
-            if (silent_osc || rst_req_tx || sys_wait == QUIET_WAIT - 1)
+            if (silent_osc || link_stopped || rst_req_tx || sys_wait == QUIET_WAIT - 1)
                 sys_down <= 1'b1;
         end else if (sys_reset) begin
             sys_quiet <= 1'b1;
@@ -236,6 +238,14 @@ module host_top #(
     wire [7:0]  phase_limit, phase_fails;
     wire        phase_fault;
 
+    // Link clock beat, eight link cycles (67 ns) per level
+    reg [3:0] link_beat;
+
+    initial link_beat = 4'd0;
+
+    always @(posedge clk_lr)
+        link_beat <= link_beat + 4'd1;
+
     sequencer #(
         .TICK         (TICK),
         .PLL_RESET_US (PLL_RESET_US),
@@ -263,6 +273,7 @@ module host_top #(
         .probe_a      (phase_probe_a),
         .phase_take   (phase_take),
         .tx_silent    (tx_silent),
+        .tx_beat      (link_beat[3]),
         .loss_time    (loss_time),
         .lock_time    (lock_time),
         .phase_want   (phase_want),
@@ -282,6 +293,7 @@ module host_top #(
         .rst_req_tx   (rst_req_tx),
         .tx_quiet     (tx_quiet_req),
         .silent       (silent_osc),
+        .link_stopped (link_stopped),
         .rst_req_a    (rst_req_a),
         .rst_req_b    (rst_req_b),
         .start_req    (b_start_req),

@@ -36,6 +36,7 @@ module sequencer #(
     input  wire [2:0]  probe_a,
     input  wire        phase_take,
     input  wire        tx_silent,
+    input  wire        tx_beat,
 
     // settings
     input  wire [7:0]  loss_time,
@@ -61,6 +62,7 @@ module sequencer #(
     output reg         rst_req_tx,
     output reg         tx_quiet,
     output wire        silent,
+    output wire        link_stopped,
     output reg         rst_req_a,
     output reg         rst_req_b,
     output reg         start_req,
@@ -127,6 +129,32 @@ module sequencer #(
     sync_bit u_silent  (.clk(clk), .d(tx_silent),    .q(silent));
 
     wire locked = lock_l && lock_a;
+
+    // Link clock watch
+    // The beat from the link domain changes at least every third sample while the link
+    // clock runs, so seven samples without a change mean that it has stopped and the
+    // serializers cannot answer. Like the silent synchronizer it has no reset, because
+    // the SYSRESET* stage uses it while the oscillator domain is held.
+    wire      beat;
+    reg       beat_last;
+    reg [2:0] beat_still;
+
+    sync_bit u_beat (.clk(clk), .d(tx_beat), .q(beat));
+
+    initial begin
+        beat_last  = 1'b0;
+        beat_still = 3'd0;
+    end
+
+    always @(posedge clk) begin
+        beat_last <= beat;
+        if (beat != beat_last)
+            beat_still <= 3'd0;
+        else if (!link_stopped)
+            beat_still <= beat_still + 3'd1;
+    end
+
+    assign link_stopped = beat_still == 3'd7;
 
     assign seen = {run_b, phase_r, phase_l, lock_a, lock_l, clock_ok, ready_ll && ready_lr && ready_a && ready_b};
 
@@ -285,7 +313,7 @@ module sequencer #(
     end
 
     wire entering  = state_next != state || redown;
-    wire quiet_end = state == S_DOWN && quieting && (silent || cyc == QUIET_WAIT - 1);
+    wire quiet_end = state == S_DOWN && quieting && (silent || link_stopped || cyc == QUIET_WAIT - 1);
 
     // State, timers and flags
     always @(posedge clk or posedge rst)
@@ -366,8 +394,9 @@ module sequencer #(
             // Serializers quiet before the clocks stop
             // Every entry to state 1 with the serializers running first has them end the
             // frame under way and go static. The PLLs, gearing and serializers are reset
-            // once they answer, or after QUIET_WAIT cycles if the link clock is dead, and
-            // state 1 is timed from then.
+            // once they answer, or as soon as the link clock is seen stopped, before a PLL
+            // that stopped on a disturbed reference can start again and send more frames.
+            // QUIET_WAIT bounds the wait, and state 1 is timed from its end.
             if (state_next == S_DOWN && entering)
                 quieting <= !rst_req_tx;
             else if (quiet_end)

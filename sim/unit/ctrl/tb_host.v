@@ -24,6 +24,16 @@ module tb_host;
     always #12.49935 bunch_src = !bunch_src;
     always #4.16667  clk_ll    = !clk_ll;
     always #4.16671  if (lr_on) clk_lr = !clk_lr;
+
+    // A running link clock is never taken for a stopped one
+    realtime lr_stop_at = 0.0;
+    realtime lr_start_at = 0.0;
+
+    always @(posedge lr_on) lr_start_at = $realtime;
+
+    always @(posedge clk_osc)
+        if (lr_on && $realtime - lr_start_at > 500 && dut.u_seq.link_stopped)
+            check(0, "running link clock taken as stopped");
     always #5.00013  if (a_on) clk_a = !clk_a;
 
     wire clk_b = bunch_src && bunch_on;
@@ -1191,14 +1201,18 @@ module tb_host;
         check(dut.u_regs.sticky == 8'h80, "lock loss not in STICKY 7 alone");
         wait_state(S_RUN, 1000);
 
-        // Link clock dead: the sequencer gives up on the serializers' answer after about
-        // a microsecond and resets them anyway
+        // Link clock stopped: seen within 300 ns, and the sequencer then resets the
+        // serializers at the entry to state 1 without waiting for their answer
         lr_on = 0;
+        lr_stop_at = $realtime;
+        for (i = 0; i < 100 && !dut.u_seq.link_stopped; i = i + 1) @(posedge clk_osc);
+        $display("link clock seen stopped %0.0f ns after it stopped", $realtime - lr_stop_at);
+        check(dut.u_seq.link_stopped && $realtime - lr_stop_at <= 300, "stopped link clock not seen within 300 ns");
         wr(18'h007, 16'h0001);
         wait_state(S_DOWN, 10);
         for (i = 0; i < 100 && !pll_rst; i = i + 1) @(posedge clk_osc);
-        $display("PLL reset %0d cycles into state 1 with the link clock dead", i);
-        check(pll_rst && i >= 35 && i <= 44, "no time-out of the serializers' answer");
+        $display("PLL reset %0d cycles into state 1 with the link clock stopped", i);
+        check(pll_rst && i <= 3, "serializers' answer awaited with the link clock stopped");
         lr_on = 1;
         wait_state(S_RUN, 1000);
 

@@ -177,7 +177,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | CI time | `.ci/run` on a fresh clone of 5da9345 with an empty HOME passed (17 passed, 0 failed, the listed miss `unit-link-drift` failing as listed) in 29.5 minutes (1,771 s) beside the release run's routes and simulations; 4d0e69a took 19.8 minutes on a quiet machine. The short set has 19 runs (`bit-step` about 60 s, `clockloss-fault` up to 280 s), and the planted faults, the short set and synthesis are the longest steps. The aim is 20 minutes |
 | Start bits moved by tracking after timing-in | the rule that keeps a crossing of read offset for two bits of movement is tested by `bit-step` with whole-bit steps, which make the receivers realign. The tracking wrap that moves a start bit in operation is run only in `sim/drift`, which has no read side, so the ring's tolerance of it is not simulated. A move of more than two bits after timing-in, beyond what tracking gives, is not covered by the rule |
 | VME pin paths and abandoned cycles | DTACK*, the buffer enable and the set of the flop that holds DTACK* are gated from the DS0* pin through logic, and nextpnr times no pin-to-pin path, so the 10.5 ns from DS0* to those pins in `doc/timing.rst` is assumed. A master that gives up on a cycle is assumed to keep DS0* high for at least 30 ns before its next cycle, and for 55 ns if that cycle is to be answered, and to hold the address about 40 ns after raising DS0* (2 ns of margin). The first DS0* synchronizer flop feeds logic, with about 20 ns to settle, and so does the DTACK* hold flop, which can go metastable when its set races a DS0* rise (not simulated) |
-| Serializers' quiet wait | the serializers' quiet wait of 40 cycles before the resets of state 1 does not scale with TICK, and its margin of about 37 ns from the last word to the reset is worked from the synchronizers, not from a timed simulation |
+| Serializers' quiet wait | the serializers' quiet wait of 40 cycles before the resets of state 1 does not scale with TICK, and its margin of about 37 ns from the last word to the reset is worked from the synchronizers, not from a timed simulation. The link clock watch that ends the wait when the link clock has stopped assumes a 120 MHz link clock and a 40 MHz oscillator |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency and the ODDRX1F's are taken from the simulation models. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. The gearbox resets come straight from the sequencer, unretimed, and no timing report covers that path |
 | Unit sizes | the release synthesis (e5fedfe) takes 58,701 LUT sites against the 47,800 estimated; the receivers with training and demultiplexing take 15,008 against 9,000, the tower builder and seed finder 11,302 against 4,000 and the lanes 25,477 against 22,000, while playback, calibration, readout and the host come in under their estimates (`doc/design.rst`, Resources by unit) |
 | Training time | all 18 links of a side align 81.8 us after configuration, since one controller per side serves them in turn |
