@@ -274,15 +274,13 @@ The counts and SIDE_STAT are read even when the board does not come back to stat
 failing run shows what the board did instead. A failing pin check lists the bits of the
 first pair with a high bit, from the entry, with the frame boundary marked.
 
-On the RTL of 085d059 (with bfcdfda) a run on `tau`, seed 1, takes 65 to 69 s for 7.9 ms
-simulated and passes every check but the pins, 1,023 passed and 4 failed. At each move LOCK
-is low for 470 to 478 ns, SEQ reads 0081 about 205 ns after LOCK fell, LOSSES 0, UNLOCKS 1
-and STICKY 0080 follow, RELOCKS steps by one, and all five passes give latency 18. The pin
-check fails at every move, and the scenario stays in the short set as a failing test. The
-PLLs come back about 470 ns after LOCK fell, before the board has reset them, and every
-pair then completes its cut frame, sends one more whole frame and only then goes low. Pair 0 at the first move reads
-`000100 | 111110000000` and zeros after it, which `doc/interface.rst` (`out_p`) does not
-allow, since it keeps the pins static after the frame under way.
+On the RTL of 9a52fcd a run on `tau`, seed 1, passes all 1,027 checks. At each move SEQ
+reads 0081 about 205 ns after LOCK fell, the board resets the PLLs 222 to 256 ns after
+LOCK fell, before they can lock again by themselves, the pins stay low from the end of the
+cut frame, LOSSES 0, UNLOCKS 1 and STICKY 0080 follow, RELOCKS steps by one, and all five
+passes give latency 18. The pin check is the one that catches a board whose PLLs are left
+free to start again while it waits for the serializers: every pair then completes its cut
+frame and sends one more whole frame (4 failures on 085d059, one per move).
 
 ## Late start bits
 
