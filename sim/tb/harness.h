@@ -44,16 +44,14 @@ struct Verdict {
 };
 extern Verdict verdict;
 
-// Bunch clock with outages, runt pulses, missing pulses and moved pulses
+// Bunch clock with outages, runt pulses and missing pulses
 struct BunchClock {
     Tick phase = 0;
     struct Outage { Tick from, to; };
     struct Runt { Tick at, width; };
-    struct Moved { int64_t crossing; Tick by; };  // the whole pulse, later for a positive `by`
     std::vector<Outage> outages;
     std::vector<Runt> runts;
     std::vector<int64_t> missing;  // crossings whose pulse is left out
-    std::vector<Moved> moved;      // each by less than half a crossing
     bool level = false;
 
     bool nominal_suppressed(int64_t edge) const;

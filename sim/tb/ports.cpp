@@ -467,11 +467,8 @@ struct CycleCheck {
         account(write, address, data, !vme.timed_out, vme.read_data);
         if (got)
             *got = vme.read_data;
-        if (vme.timed_out) {
-            Tick until = board.now + ns(500);
-            while (board.now < until && !board.halted)
-                step();
-        }
+        if (vme.timed_out)
+            idle(ns(500));
         vme.hold = ns(30);
         vme.bus_timer = ns(20000);
         return !board.halted;
@@ -481,9 +478,7 @@ struct CycleCheck {
     bool normal(bool write, uint32_t address, uint16_t data, uint16_t* got = nullptr) {
         if (!run(write, address, data, board.now + board.vme.setup, ns(30), got))
             return false;
-        Tick until = board.now + board.vme.gap;
-        while (board.now < until && !board.halted)
-            step();
+        idle(board.vme.gap);
         return !board.halted;
     }
 

@@ -13,8 +13,7 @@ uint64_t mix_hash(uint64_t a, uint64_t b, uint64_t c) {
 
 // Bunch clock
 // Rising edges fall at phase + k x 24,000 ticks. An outage holds the pin low, a missing
-// crossing loses its whole pulse, a moved crossing has its whole pulse earlier or later,
-// and a runt adds a short high pulse.
+// crossing loses its whole pulse, and a runt adds a high pulse of its own width.
 
 bool BunchClock::nominal_suppressed(int64_t edge) const {
     Tick t = phase + edge * (CROSSING / 2);
@@ -22,9 +21,6 @@ bool BunchClock::nominal_suppressed(int64_t edge) const {
         if (t >= o.from && t < o.to)
             return true;
     int64_t crossing = floor_div(edge, 2);
-    for (const Moved& m : moved)
-        if (m.crossing == crossing)
-            return true;
     return std::find(missing.begin(), missing.end(), crossing) != missing.end();
 }
 
@@ -32,11 +28,6 @@ bool BunchClock::level_at(Tick t) const {
     for (const Runt& r : runts)
         if (t >= r.at && t < r.at + r.width)
             return true;
-    for (const Moved& m : moved) {
-        Tick rise = phase + m.crossing * CROSSING + m.by;
-        if (t >= rise && t < rise + CROSSING / 2)
-            return true;
-    }
     int64_t edge = floor_div(t - phase, CROSSING / 2);
     if (floor_mod(edge, 2) != 0 || nominal_suppressed(edge))
         return false;
@@ -50,13 +41,6 @@ Tick BunchClock::next_change(Tick after) const {
             best = std::min(best, r.at);
         if (r.at + r.width > after)
             best = std::min(best, r.at + r.width);
-    }
-    for (const Moved& m : moved) {
-        Tick rise = phase + m.crossing * CROSSING + m.by;
-        if (rise > after)
-            best = std::min(best, rise);
-        if (rise + CROSSING / 2 > after)
-            best = std::min(best, rise + CROSSING / 2);
     }
     int64_t edge = floor_div(after - phase, CROSSING / 2) + 1;
     for (int i = 0; i < 400000; i++, edge++) {

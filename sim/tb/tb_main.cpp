@@ -2546,7 +2546,9 @@ bool Run::moved_edge(const Step& step, Tick start, uint16_t& relocks) {
     if (floor_mod(crossing, 2) != step.parity)
         crossing++;
     Tick nominal = board.crossing_start(crossing);
-    board.bunch.moved.push_back({crossing, step.shift});
+    // The nominal pulse is left out and a whole one put in its place, moved
+    board.bunch.missing.push_back(crossing);
+    board.bunch.runts.push_back({nominal + step.shift, CROSSING / 2});
     board.run_until(nominal + ns(100));
     Tick fell = NEVER;
     for (const auto& pll : registry.plls)
