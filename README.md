@@ -76,8 +76,8 @@ the data lag off before the readout's crossing copy. It is a new place and route
 whole design, with no ECO. `make release` ran once on a fresh clone of it with no build
 folder, on 25 December 2026 (`runs/release-8.md`, placement picture of seed 4
 `runs/release-8.png`). Every figure below is from that run unless the row names another.
-Head differs from 9a52fcd only in documents, run records and the unit testbench's list of
-planted faults. Release 1.4 was commit e5fedfe (`runs/release-7.md`), release 1.3 commit
+Head differs from 9a52fcd only in documents, run records, the unit testbench's list of
+planted faults and a testbench cleanup that leaves every output as it was. Release 1.4 was commit e5fedfe (`runs/release-7.md`), release 1.3 commit
 2d1788a (`runs/release-6.md`), release 1.2 commit b53ef6e (`runs/release-5.md`), release
 1.1 commit db62522 (`runs/release-4.md`) and release 1.0 commit a1d0d3b
 (`runs/release-1.md`).
