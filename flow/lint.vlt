@@ -12,3 +12,7 @@ lint_off -rule SYNCASYNCNET -file "*rtl/*" -match "*rst*"
 // hold_delay's LUTs leave their unused inputs open, which nextpnr would otherwise route
 // from the ground net
 lint_off -rule PINCONNECTEMPTY -file "*rtl/common/hold_delay.v"
+
+// vme_slave samples DS0* in its synchronizer and also catches every high between two
+// samples in a flop that DS0* sets directly
+lint_off -rule SYNCASYNCNET -file "*rtl/*" -match "*vme_ds0_n*"

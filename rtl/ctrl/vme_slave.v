@@ -8,11 +8,12 @@
 // slave waits for a cycle. A memory unit can then take the address straight from the
 // pins, because they have been stable for two cycles when the slave starts an access,
 // and keep it while bus_open is low.
-// A cycle is lost once DS0* has been sampled high. DTACK* and the buffer's drive onto
-// the bus are gated with the DS0* pin as well, so neither can start after the master
-// has given up, and a lost read's turn-round is unwound at once. A DTACK* that has gone
-// low is held until DS0* has been seen high twice, however soon the master raises it,
-// so the master cannot start its next cycle before the slave looks for one.
+// A flop set by DS0* itself catches every high between two samples, however short, so
+// the slave sees every rise that ends a cycle. A cycle is lost, and ends, once DS0*
+// has been high at all after its start. DTACK* and the buffer's drive onto the bus are
+// gated with the DS0* pin as well, so neither can start after the master has given up,
+// and a lost read's turn-round is unwound at once. A DTACK* that has gone low is held
+// until DS0* has been seen high twice, however soon the master raises it.
 module vme_slave #(
     parameter BUS_WAIT = 6
 ) (
@@ -76,13 +77,34 @@ module vme_slave #(
     wire ds_on  = ds_sync[1] && ds_last;
     wire ds_off = !ds_sync[1] && !ds_last;
 
+    // High catcher: set while DS0* is high, cleared by the next edge at which it is low,
+    // so ds_rose is high after every edge that follows a high of any length. Its sample
+    // has a cycle less two LUT levels to settle, like ds_sync[0].
+    reg ds_caught;
+    (* ASYNC_REG = "TRUE" *) reg ds_rose;
+
+    always @(posedge clk or posedge vme_ds0_n)
+        if (vme_ds0_n)
+            ds_caught <= 1'b1;
+        else
+            ds_caught <= 1'b0;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            ds_rose <= 1'b1;
+        else
+            ds_rose <= ds_caught;
+
+    // DS0* high at the newest sample or at any time in the cycle before it
+    wire ds_high = !ds_sync[0] || ds_rose;
+
     // Lost cycles
     reg gone;
     reg held;
     reg dtack_on;
     reg buffer_off;
 
-    wire lost = gone || !ds_sync[0];
+    wire lost = gone || ds_high;
     wire live = held || (!vme_ds0_n && !lost);
 
     // DTACK* held
@@ -149,17 +171,18 @@ module vme_slave #(
 
             was_idle <= state == IDLE;
 
-            // any high sample after the two that started the cycle
-            gone <= (gone && state != IDLE) || !ds_sync[0];
+            // any high after the two samples that started the cycle
+            gone <= (gone && state != IDLE) || ds_high;
 
-            // A lost cycle can reach IDLE as late as the next cycle's second low sample.
-            // IDLE is then kept for one more cycle, because the memories take the address
-            // from the pins in the cycle before a request. A cycle already lost when it
-            // would start makes no access, since the master may have moved the address.
+            // A lost cycle can reach IDLE after the next cycle's DS0* has been sampled
+            // low twice. IDLE is then kept for one more cycle, because the memories take
+            // the address from the pins in the cycle before a request. A cycle already
+            // lost when it would start makes no access, since the master may have moved
+            // the address, and the slave stays idle for the next one.
             case (state)
                 IDLE:
                     if (ds_on && was_idle) begin
-                        if (selected && ds_sync[0]) begin
+                        if (selected && !lost) begin
                             write      <= !vme_write_n;
                             bus_addr   <= vme_a[18:1];
                             bus_wdata  <= vme_d_in;
@@ -169,15 +192,19 @@ module vme_slave #(
                             wait_count <= 4'd0;
                             ev_access  <= 1'b1;
                             state      <= WAIT;
-                        end else begin
+                        end else if (!lost) begin
                             state <= OTHER;
                         end
                     end
 
-                // register bus answer, or the local time limit
+                // Register bus answer, or the local time limit. A lost cycle stays here for
+                // the cycle after the start, so that the memories keep its address through
+                // the cycle in which a write strobes them.
                 WAIT:
                     if (lost) begin
-                        state <= OTHER;
+                        wait_count <= wait_count + 4'd1;
+                        if (wait_count != 4'd0)
+                            state <= IDLE;
                     end else if (ack_ok || wait_count == BUS_WAIT - 1) begin
                         vme_d_out  <= ack_ok ? bus_rdata : 16'hDEAD;
                         ev_timeout <= !ack_ok;
@@ -195,7 +222,8 @@ module vme_slave #(
                 // read: turn the data buffer round with its outputs off
                 TURN:
                     if (lost) begin
-                        state <= OTHER;
+                        buffer_off <= 1'b0;
+                        state      <= IDLE;
                     end else begin
                         vme_buf_dir <= 1'b1;
                         vme_d_oe    <= 1'b1;
@@ -204,7 +232,9 @@ module vme_slave #(
 
                 DRIVE:
                     if (lost) begin
-                        state <= OTHER;
+                        vme_buf_dir <= 1'b0;
+                        vme_d_oe    <= 1'b0;
+                        state       <= RELEASE;
                     end else begin
                         buffer_off <= 1'b0;
                         state      <= ENABLE;
@@ -212,15 +242,17 @@ module vme_slave #(
 
                 ENABLE:
                     if (lost) begin
-                        state <= OTHER;
+                        buffer_off <= 1'b1;
+                        state      <= RELEASE;
                     end else begin
                         dtack_on <= 1'b1;
                         state    <= ACK;
                     end
 
-                // hold DTACK* until DS0* has been seen high twice, or drop it now if it never fell
+                // Hold DTACK* until DS0* has been seen high twice, or drop it now if it
+                // never went low.
                 ACK:
-                    if (ds_off) begin
+                    if (ds_off || (lost && !held)) begin
                         dtack_on <= 1'b0;
                         if (vme_buf_dir) begin
                             buffer_off <= 1'b1;
@@ -228,29 +260,23 @@ module vme_slave #(
                         end else begin
                             state <= IDLE;
                         end
-                    end else if (lost && !held) begin
-                        dtack_on <= 1'b0;
-                        state    <= OTHER;
                     end
 
-                // Put the buffer back towards the FPGA: off, turned, on. A lost cycle and
-                // another board's cycle wait in OTHER for DS0* to be seen high twice, which
-                // can pass while the buffer is still being put back.
-                default: begin
-                    if (ds_off)
-                        state <= RELEASE;
-
-                    if (vme_buf_dir && !buffer_off) begin
-                        buffer_off <= 1'b1;
-                    end else if (vme_buf_dir) begin
+                // Put the buffer back towards the FPGA, one step a cycle: it enters off,
+                // is turned, then switched on.
+                RELEASE:
+                    if (vme_buf_dir) begin
                         vme_buf_dir <= 1'b0;
                         vme_d_oe    <= 1'b0;
                     end else begin
                         buffer_off <= 1'b0;
-                        if (state == RELEASE || ds_off)
-                            state <= IDLE;
+                        state      <= IDLE;
                     end
-                end
+
+                // another board's cycle
+                default:
+                    if (lost)
+                        state <= IDLE;
             endcase
         end
 

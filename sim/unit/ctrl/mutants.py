@@ -55,11 +55,13 @@ FAULTS = [
     ("ctrl/sequencer.v", "&& !locked) begin", "&& !locked && ref_osc) begin", "tb_host"),
     ("ctrl/vme_slave.v", "wire live = held || (!vme_ds0_n && !lost);", "wire live = held || !lost;",
      "tb_vme"),
-    ("ctrl/vme_slave.v", "wire lost = gone || !ds_sync[0];", "wire lost = !ds_sync[0];", "tb_vme"),
+    ("ctrl/vme_slave.v", "wire lost = gone || ds_high;", "wire lost = ds_high;", "tb_vme"),
+    ("ctrl/vme_slave.v", "wire ds_high = !ds_sync[0] || ds_rose;", "wire ds_high = !ds_sync[0];",
+     "tb_vme"),
     ("ctrl/vme_slave.v", "wire dtack_driven = dtack_on && !vme_ds0_n && !lost;",
      "wire dtack_driven = 1'b0;", "tb_vme"),
     ("ctrl/vme_slave.v", "if (ds_on && was_idle) begin", "if (ds_on) begin", "tb_vme"),
-    ("ctrl/vme_slave.v", "if (selected && ds_sync[0]) begin", "if (selected) begin", "tb_vme"),
+    ("ctrl/vme_slave.v", "if (selected && !lost) begin", "if (selected) begin", "tb_vme"),
 ]
 
 
