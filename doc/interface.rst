@@ -86,15 +86,19 @@ WRITE* and write data have then been stable for at least two cycles and are samp
 directly. The access goes to the register file, which always answers two cycles later.
 For a read the data buffer is turned round with its outputs off, the data are driven
 and the buffer is switched on one cycle before DTACK* goes low. DTACK* stays low until
-DS0* has been seen high twice, and a cycle is never acknowledged twice because the
-slave waits for DS0* to rise before it looks for the next one.
+DS0* has been seen high twice. A cycle is never acknowledged twice, because the slave
+waits for DS0* to rise before it looks for the next one. A flop that DS0* sets directly
+catches every high between two samples, so the slave sees every rise, however short
+the high time that follows. A cycle to another slot, which another board acknowledges,
+therefore ends with its rise, and the master may start its next cycle at once.
 
 A master may give up on a cycle by raising DS0* before DTACK*. The board then neither
 drives DTACK* nor switches the buffer on towards the bus for that cycle, even if the
 register file answers later, because both are gated with DS0* at the pin as well as
-with its samples. The access may still have taken effect. The master's next cycle is
-answered only if DS0* stays high for at least 55 ns after a cycle given up, and
-otherwise ends at the master's bus timer (``timing.rst``, VME bus).
+with its samples. The access may still have taken effect. The next cycle is answered
+however short the high time before it. When that time is below 55 ns its DTACK* can
+come up to two cycles later than the limits below, because the slave first turns the
+data buffer back, or keeps the address of the access under way for its write strobe.
 
 Every access carries a tag bit, and an answer with the wrong tag is discarded. If the
 register file does not answer within six cycles the slave completes the access itself,

@@ -385,12 +385,16 @@ The reduced bus has DS0*, WRITE*, A23 to A1, D15 to D0, DTACK* and SYSRESET* onl
 (*One Size Fits All: Multiple Uses of Common Modules in the ATLAS Level-1 Calorimeter
 Trigger*, section IV). It is asynchronous, and ``vme_slave`` samples it in the
 oscillator domain at 40 MHz. DS0* and SYSRESET* pass two synchronizer flops, which gives
-a full 25 ns cycle for metastability to settle. The logic that ends a cycle the master
-has given up takes DS0* from the first of these flops and from one flop of its own,
-which leaves them the cycle less two LUT levels (about 20 ns, assumed). It cannot wait
-for the second flop, because DS0* may fall again for the next cycle by then. Address, WRITE* and write data are
-sampled directly at the edge after DS0* has been seen low in two successive cycles,
-provided the newest sample is low as well. That edge comes at least three oscillator
+a full 25 ns cycle for metastability to settle. A third flop, which DS0* sets directly
+and each edge clears while DS0* is low, catches a high that falls between two edges,
+and its sample tells the slave that DS0* has been high in the cycle before. The logic
+that ends a cycle takes DS0* from the first synchronizer flop, from that sample and
+from one flop of its own, which leaves them the cycle less two LUT levels (about
+20 ns, assumed). It cannot wait for the second flop, because DS0* may fall again for
+the next cycle by then. The catcher can itself go metastable when DS0* falls at an
+edge, and its sample then has a whole cycle to settle. Address, WRITE* and write data
+are sampled directly at the edge after DS0* has been seen low in two successive
+cycles, provided it has not been high since. That edge comes at least three oscillator
 cycles after DS0* falls at the pin. The DTACK* times and their limits are in
 ``interface.rst``. The master is taken to set address, WRITE* and write data no later
 than it asserts DS0*, and to hold them until it has seen DTACK* (assumed, as on the
@@ -460,18 +464,23 @@ Output buffer to high impedance or high            4.0     (assumed) LVCMOS33, 8
 DS0* high to DTACK* and buffer off, maximum        10.5
 Transceiver disable time                           8.0     (assumed) a 3.3 V bus transceiver
 DS0* high to the data lines released, maximum      18.5
-DS0* high after a cycle given up, minimum          55.0    (assumed) see below
-Margin to the next DS0* fall                       36.5
 =================================================  ======  ==================================
 
-A master that gives up on a cycle is taken to keep DS0* high for at least 55 ns before
-its next cycle (assumed), which is two oscillator cycles and 5 ns for the input path and
-the flop's setup and hold. The slave waits for two successive high samples before it
-looks for a new cycle, so after a shorter high time the next cycle gets no DTACK* and
-ends at the master's bus timer. Below 30 ns (one cycle and the same 5 ns) the rise can
-fall between two samples, and the slave would take the next cycle for the one given up.
-A cycle that has had its DTACK* needs no such time, because the master waits for DTACK*
-to go high, and it is released only once the slave has seen DS0* high twice.
+A master that gives up a read and drives the data lines for a write sooner than this
+meets the board's drive until then. The write data are sampled at least 75 ns after
+DS0* falls, so they are not affected.
+
+The bus needs no DS0* high time between cycles. The slave ends a cycle that is not its
+own, and a cycle given up, on the first high that the catcher or the first
+synchronizer flop reports. A glitch on DS0* therefore ends the cycle under way, since
+it cannot be told from a short high (DS0* is assumed to have clean edges). After a
+cycle given up, the slave puts the data buffer back in up to two cycles, and the
+address of an access under way is kept for the cycle after its start, for the
+memories' write strobe. When DS0* was high for less than 55 ns (two cycles and 5 ns
+for the input path and the flops), the next DTACK* can then come up to two cycles
+later than its limit. A cycle that has had its DTACK* needs none of this, because the
+master waits for DTACK* to go high, and DTACK* is released only once the slave has seen
+DS0* high twice.
 
 The VME margins are wide because each step of the slave waits for a whole oscillator
 cycle and the master waits for DTACK*. The hold margin of a master that gives up is the
