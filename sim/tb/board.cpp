@@ -209,6 +209,7 @@ void Board::step() {
     for (auto& pll : registry.plls)
         t = std::min(t, pll->next_event());
     t = std::min(t, vme.next);
+    t = std::min(t, other.next);
     t = std::min(t, next_pulse_change(now));
     now = t;
     context->time(now);
@@ -229,6 +230,11 @@ void Board::step() {
     }
     if (vme.next <= now)
         vme_action();
+    if (other.next <= now) {
+        other.dtack = other.pending;
+        other.answered += other.dtack;
+        other.next = NEVER;
+    }
     top->clk_bunch = bunch.level_at(now);
     top->clk_osc = osc.level_at(now);
     top->l1a = l1a_level(now);
@@ -236,7 +242,7 @@ void Board::step() {
     top->vme_sysreset_n = !sysreset;
     top->vme_ds0_n = vme.ds_n;
     top->vme_write_n = !vme.write;
-    top->vme_a = ((uint32_t)options.ga_slot << 18 | vme.address) & 0x7FFFFF;
+    top->vme_a = ((uint32_t)(vme.slot < 0 ? options.ga_slot : vme.slot) << 18 | vme.address) & 0x7FFFFF;
     drive_vme_data();
 
     // Link pins matter only where an edge clock can sample them
@@ -315,7 +321,8 @@ void Board::drive_vme_data() {
 }
 
 // The master's fields are set from now on, and DS0* falls at the strobe time
-void Board::vme_start(bool write, uint32_t address, uint16_t data, Tick strobe) {
+void Board::vme_start(bool write, uint32_t address, uint16_t data, Tick strobe, int slot) {
+    vme.slot = slot;
     vme.write = write;
     vme.address = address;
     vme.data = data;
@@ -330,17 +337,23 @@ void Board::vme_action() {
     case VmeMaster::SETUP:
         vme.ds_n = false;
         vme.strobe_time = now;
+        if (other.present && vme.slot >= 0 && vme.slot != options.ga_slot) {
+            other.pending = true;
+            other.next = now + other.answer;
+        }
         vme.phase = VmeMaster::WAIT_ACK;
         vme.next = now + vme.bus_timer;
         break;
     case VmeMaster::WAIT_ACK:
         vme.timed_out = true;
         vme.ds_n = true;
+        other_release();
         vme.phase = VmeMaster::GAP;
         vme.next = now + vme.gap;
         break;
     case VmeMaster::HOLD:
         vme.ds_n = true;
+        other_release();
         vme.release_time = now;
         vme.phase = VmeMaster::WAIT_RELEASE;
         vme.next = now + vme.bus_timer;
@@ -361,18 +374,32 @@ void Board::vme_action() {
     }
 }
 
+// The other board lets DTACK* go a little after DS0* rises, and one that has not answered yet
+// stays quiet
+void Board::other_release() {
+    if (other.dtack || other.next != NEVER) {
+        other.pending = false;
+        other.next = now + other.release;
+    }
+}
+
 void Board::vme_observe() {
-    bool low = dtack_low(top.get(), 0);
+    bool low = dtack_low(top.get(), 0) || other.dtack;
+    bool own = vme.slot < 0 || vme.slot == options.ga_slot;
     if (vme.phase == VmeMaster::WAIT_ACK && low) {
         Tick ack = now - vme.strobe_time;
-        (vme.write ? vme.write_acks : vme.read_acks).push_back(ack);
-        if (ack > (vme.write ? vme.write_limit : vme.read_limit))
-            vme.slow.push_back({vme.write, vme.address, vme.strobe_time, ack});
-        if (!vme.write) {
+        if (own && vme.counted) {
+            (vme.write ? vme.write_acks : vme.read_acks).push_back(ack);
+            if (ack > (vme.write ? vme.write_limit : vme.read_limit))
+                vme.slow.push_back({vme.write, vme.address, vme.strobe_time, ack});
+        }
+        if (!vme.write && own) {
             bool driven = !top->vme_buf_oe_n && top->vme_buf_dir && top->vme_d__en == 0xFFFF;
             vme.read_data = driven ? top->vme_d__out : 0xFFFF;
             if (!driven)
                 verdict.fail("read of word " + std::to_string(vme.address) + " acknowledged without driving the data bus");
+        } else if (!vme.write) {
+            vme.read_data = 0xFFFF;  // the other board's data are not modelled
         }
         vme.phase = VmeMaster::HOLD;
         vme.next = now + vme.hold;

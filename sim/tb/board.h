@@ -44,6 +44,7 @@ public:
     LinkStreams links;
     OutputPair out[PAIRS];
     VmeMaster vme;
+    OtherBoard other;
     std::set<int64_t> l1a_crossings;
     std::set<int64_t> bcr_crossings;
     int64_t orbit_first = -1;  // crossing of the first orbit BCR, -1 for none
@@ -65,7 +66,7 @@ public:
     int64_t crossing() const { return crossing_at(now); }
     Tick crossing_start(int64_t k) const { return bunch.phase + k * CROSSING; }
 
-    void vme_start(bool write, uint32_t address, uint16_t data, Tick strobe);
+    void vme_start(bool write, uint32_t address, uint16_t data, Tick strobe, int slot = -1);
     bool vme_write(uint32_t address, uint16_t data);
     bool vme_write_at(Tick strobe, uint32_t address, uint16_t data);
     bool vme_read(uint32_t address, uint16_t& data);
@@ -78,6 +79,7 @@ private:
     Tick next_pulse_change(Tick after) const;
     void vme_action();
     void vme_observe();
+    void other_release();
     void drive_vme_data();
     void map_delay_cells();
     uint32_t prev_ro_d = 0;

@@ -222,6 +222,20 @@ struct VmeMaster {
     std::vector<Slow> slow;  // accesses past the limit below
     Tick write_limit = NEVER, read_limit = NEVER;
     Tick setup = ns(40), hold = ns(30), gap = ns(40), bus_timer = ns(20000);
+    int slot = -1;         // A23 to A19 of the cycle, -1 for the board's own slot
+    bool counted = true;   // an acknowledge of this board's goes into write_acks or read_acks
+};
+
+// Other boards in the crate. One pulls the shared DTACK* line low for a cycle to its slot and
+// releases it once DS0* is high again. The line is low while any board pulls it.
+struct OtherBoard {
+    bool present = false;    // a board in every other slot
+    Tick answer = ns(200);   // DS0* low to its DTACK* low
+    Tick release = ns(2);    // DS0* high to its DTACK* released
+    bool dtack = false;
+    bool pending = false;    // the level that DTACK* takes at `next`
+    Tick next = NEVER;
+    int answered = 0;
 };
 
 struct Captured { int frame; Tick time; };
