@@ -110,6 +110,7 @@ SHORT = \
 	"--scenario pileup-swap $(CASEDIR)/pileup_swap" \
 	"--scenario vme-abandon $(CASEDIR)/tau" \
 	"--scenario vme-release $(CASEDIR)/tau" \
+	"--scenario vme-other $(CASEDIR)/tau" \
 	"--scenario late-edge $(CASEDIR)/tau" \
 	"--scenario latency-phase --phases 2 $(CASEDIR)/tau" \
 	"--scenario bit-step $(CASEDIR)/tau" \

@@ -287,12 +287,24 @@ namespace {
 
 const double HOLD_LIMIT_NS = 125;  // DS0* high to DTACK* released, the DTACK* table's 5 cycles
 
-enum Fault { UNANSWERED, TWICE, EARLY, LATE, STRAY, SHORT_HOLD, LONG_HOLD, DRIVE_HIGH, DRIVE_WRITE, WRONG, KINDS };
+enum Fault {
+    UNANSWERED, TWICE, EARLY, LATE, STRAY, SHORT_HOLD, LONG_HOLD, DRIVE_HIGH, DRIVE_WRITE, DRIVE_EARLY, WRONG,
+    OTHER_DTACK, OTHER_DRIVE, KINDS
+};
 
 const char* const FAULT_NAMES[KINDS] = {
     "unanswered", "acknowledged twice", "acknowledged too early", "acknowledged too late",
     "DTACK* falls with DS0* high", "DTACK* released under one oscillator cycle after DS0* rose",
-    "DTACK* held past 125 ns", "read drives with DS0* high", "read drives in a write", "reads with wrong data"};
+    "DTACK* held past 125 ns", "read drives with DS0* high", "read drives in a write",
+    "read drives before an answer can come", "reads with wrong data",
+    "DTACK* on another slot's cycle", "bus driven on another slot's cycle"};
+
+// What came before a cycle of this board's, and DS0* high times in bands of 10 ns
+enum Before { ANSWERED, OTHER_SLOT, GIVEN_UP, FIRST };
+const int BANDS = 6;
+const char* const BAND_NAMES[BANDS] = {"under 15", "15 to 25", "25 to 35", "35 to 45", "45 to 55", "55 or more"};
+
+int band(Tick high) { return high < ns(15) ? 0 : high >= ns(55) ? 5 : (int)((to_ns(high) - 5) / 10); }
 
 struct Faults {
     std::array<int, KINDS> count{};
@@ -326,14 +338,21 @@ struct CycleCheck {
     struct Cycle {
         bool write = false;
         uint32_t address = 0;
+        int slot = -1;  // A23 to A19, -1 for this board's
         Tick fell = -1, rose = -1;
         int falls = 0;
         Tick ack = NEVER, release = NEVER;
-        bool long_hold = false, drive_high = false, drive_write = false;
+        bool long_hold = false, drive_high = false, drive_write = false, drive_early = false, drive_other = false;
+        bool given_up = false;         // DS0* rose before this board's DTACK*, and not at the master's timer
+        bool turned = false, on = false;  // at the rise: buffer turned towards the bus, and switched on
+        Before before = FIRST;
+        Tick high = NEVER;   // DS0* high ahead of this cycle
+        Tick extra = 0;      // on top of the DTACK* limit
     } cycle;
     int cycles = 0;
     Faults faults;
     Span acks[2], holds;  // DS0* low to DTACK* low for writes and reads, DS0* high to DTACK* released
+    Span banded[FIRST][BANDS][2];  // acknowledges by what came before, DS0* high ahead, write and read
     std::map<uint32_t, std::vector<uint16_t>> values;  // what each word may hold
     std::array<int, KINDS> notes{};
 
@@ -350,25 +369,42 @@ struct CycleCheck {
     }
 
     std::string cycle_text() const {
-        char buffer[160];
-        std::snprintf(buffer, sizeof buffer, "%s of word %05x at %.3f us", cycle.write ? "write" : "read",
-                      cycle.address, to_ns(cycle.fell) / 1000);
-        return buffer;
+        char buffer[200];
+        std::snprintf(buffer, sizeof buffer, "%s of word %05x%s at %.3f us", cycle.write ? "write" : "read",
+                      cycle.address, cycle.slot >= 0 ? (" in slot " + std::to_string(cycle.slot)).c_str() : "",
+                      to_ns(cycle.fell) / 1000);
+        std::string text = buffer;
+        if (cycle.before == GIVEN_UP || cycle.before == OTHER_SLOT) {
+            std::snprintf(buffer, sizeof buffer, " (DS0* high %.1f ns after %s)", to_ns(cycle.high),
+                          cycle.before == GIVEN_UP ? "a cycle given up" : "another slot's cycle");
+            text += buffer;
+        }
+        return text;
     }
 
     void judge() {
         if (cycle.fell < 0)
             return;
         cycles++;
-        double limit = cycle.write ? 200 : 275;
-        char text[240];
+        if (cycle.slot >= 0) {
+            if (cycle.falls > 0)
+                fault(OTHER_DTACK, cycle_text() + " got DTACK* from this board");
+            if (cycle.drive_other)
+                fault(OTHER_DRIVE, cycle_text() + ": buffer on towards the bus");
+            return;
+        }
+        double limit = (cycle.write ? 200 : 275) + to_ns(cycle.extra);
+        char text[360];
         if (cycle.falls == 0) {
-            fault(UNANSWERED, cycle_text() + " got no DTACK*");
+            if (!cycle.given_up)
+                fault(UNANSWERED, cycle_text() + " got no DTACK*");
         } else {
             acks[cycle.write ? 0 : 1].add(cycle.ack);
+            if (cycle.before != FIRST)
+                banded[cycle.before][band(cycle.high)][cycle.write ? 0 : 1].add(cycle.ack);
             if (cycle.falls > 1)
                 fault(TWICE, cycle_text() + " got " + std::to_string(cycle.falls) + " DTACK* falls");
-            if (cycle.ack < earliest || to_ns(cycle.ack) > limit) {
+            if (cycle.ack < earliest || cycle.ack > ns(limit)) {
                 std::snprintf(text, sizeof text, "%s acknowledged %.1f ns after DS0* fell (from %.1f to %.0f ns)",
                               cycle_text().c_str(), to_ns(cycle.ack), to_ns(earliest), limit);
                 fault(cycle.ack < earliest ? EARLY : LATE, text);
@@ -388,6 +424,8 @@ struct CycleCheck {
             fault(DRIVE_HIGH, cycle_text() + ": buffer on towards the bus with DS0* high");
         if (cycle.drive_write)
             fault(DRIVE_WRITE, cycle_text() + ": buffer on towards the bus in a write");
+        if (cycle.drive_early)
+            fault(DRIVE_EARLY, cycle_text() + ": buffer on towards the bus before the cycle can be answered");
     }
 
     // Judged now, with DS0* high and the cycle over
@@ -404,13 +442,28 @@ struct CycleCheck {
         Tick now = board.now;
         if (ds && !low) {
             judge();
+            Cycle previous = cycle;
             cycle = Cycle();
             cycle.write = board.vme.write;
             cycle.address = board.vme.address;
+            if (board.vme.slot >= 0 && board.vme.slot != board.options.ga_slot)
+                cycle.slot = board.vme.slot;
             cycle.fell = now;
+
+            // A cycle given up that DS0* rose on less than 55 ns ago may be answered 50 ns later
+            if (previous.fell >= 0 && previous.rose >= 0) {
+                cycle.before = previous.slot >= 0 ? OTHER_SLOT : previous.given_up ? GIVEN_UP : ANSWERED;
+                cycle.high = now - previous.rose;
+                if (cycle.before == GIVEN_UP && cycle.high < ns(55))
+                    cycle.extra = ns(50);
+            }
         }
-        if (!ds && low)
+        if (!ds && low) {
             cycle.rose = now;
+            cycle.given_up = cycle.slot < 0 && cycle.falls == 0 && !board.vme.timed_out;
+            cycle.turned = board.top->vme_buf_dir;
+            cycle.on = drive;
+        }
         if (ack && !dtack) {
             if (ds) {
                 if (cycle.falls++ == 0)
@@ -428,6 +481,10 @@ struct CycleCheck {
             cycle.drive_high = true;
         if (on && ds && cycle.write)
             cycle.drive_write = true;
+        if (on && cycle.slot >= 0)
+            cycle.drive_other = true;
+        if (on && ds && cycle.slot < 0 && now - cycle.fell < earliest)
+            cycle.drive_early = true;
         low = ds;
         dtack = ack;
         drive = on;
@@ -457,14 +514,16 @@ struct CycleCheck {
     // One cycle: DS0* falls at the strobe and rises `hold` after the master sees DTACK* low.
     // The call returns once the master has seen DTACK* high again, or once its timer has run
     // out and it has raised DS0*.
-    bool run(bool write, uint32_t address, uint16_t data, Tick strobe, Tick hold, uint16_t* got = nullptr) {
+    bool run(bool write, uint32_t address, uint16_t data, Tick strobe, Tick hold, uint16_t* got = nullptr,
+             int slot = -1) {
         VmeMaster& vme = board.vme;
         vme.hold = hold;
         vme.bus_timer = ns(1000);
-        board.vme_start(write, address, data, std::max(strobe, board.now + 1));
+        board.vme_start(write, address, data, std::max(strobe, board.now + 1), slot);
         while (vme.phase != VmeMaster::GAP && vme.phase != VmeMaster::IDLE && !board.halted)
             step();
-        account(write, address, data, !vme.timed_out, vme.read_data);
+        if (slot < 0)
+            account(write, address, data, !vme.timed_out, vme.read_data);
         if (got)
             *got = vme.read_data;
         if (vme.timed_out)
@@ -482,9 +541,25 @@ struct CycleCheck {
         return !board.halted;
     }
 
-    void idle(Tick length) {
-        Tick until = board.now + length;
-        while (board.now < until && !board.halted)
+    // DS0* raised `held` after it fell, whatever the board does. The call returns once DS0* is
+    // high and DTACK* released.
+    bool give_up(bool write, uint32_t address, uint16_t data, Tick strobe, Tick held) {
+        VmeMaster& vme = board.vme;
+        board.vme_start(write, address, data, std::max(strobe, board.now + 1));
+        while (vme.phase == VmeMaster::SETUP && !board.halted)
+            step();
+        vme.phase = VmeMaster::HOLD;
+        vme.next = vme.strobe_time + held;
+        while (vme.phase != VmeMaster::GAP && vme.phase != VmeMaster::IDLE && !board.halted)
+            step();
+        account(write, address, data, write && cycle.falls > 0, 0);
+        return !board.halted;
+    }
+
+    void idle(Tick length) { until(board.now + length); }
+
+    void until(Tick t) {
+        while (board.now < t && !board.halted)
             step();
     }
 };
@@ -599,5 +674,142 @@ bool released_cycles(Board& board, const std::string& where) {
                 where.c_str(), check.cycles, check.acks[0].range().c_str(), check.acks[1].range().c_str(),
                 check.holds.range().c_str());
     report("every cycle", check.faults);
+    return !board.halted;
+}
+
+// Cycles after another slot's cycle and after cycles given up
+
+bool other_cycles(Board& board, const std::string& where) {
+    const uint32_t SCRATCH = 0x003;
+    CycleCheck check(board, where);
+    VmeMaster& vme = board.vme;
+    board.other.present = true;
+    const int slots[2] = {board.options.ga_slot ^ 1, board.options.ga_slot ^ 16};
+    auto report = [&](const std::string& part, const Faults& f) {
+        std::string text = where + ": " + part + ": " + f.text();
+        if (f.total() == 0)
+            std::printf("  pass %s\n", text.c_str());
+        verdict.check(f.total() == 0, text);
+    };
+    if (!check.normal(true, SCRATCH, 0x0F0F))
+        return false;
+    check.close();
+
+    // Another slot's cycle, answered by its board 100 to 300 ns after DS0* falls and released 1
+    // to 4 ns after DS0* rises. DS0* rises 5 to 55 ns after that DTACK*, at phases spread over
+    // the oscillator cycle, and falls again for a read or a write of SCRATCH 5 to 54 ns later.
+    // Each sweep steps the high time by 0.98 ns, and the four are 0.25 ns apart.
+    const int sweeps = 4, steps = 50;
+    int k = 0;
+    for (int sweep = 0; sweep < sweeps && !board.halted; sweep++) {
+        Faults start = check.faults;
+        Span highs, answers;
+        int misses[2] = {0, 0};
+        int answered = board.other.answered;
+        for (int j = 0; j < 2 * steps && !board.halted; j++, k++) {
+            bool write = j & 1;
+            Tick high = ns(5 + (4 * (j / 2) + sweep) * 49.0 / (4 * steps - 1));
+            board.other.answer = ns(100 + 200 * fraction(k * 0.381966));
+            board.other.release = ns(1 + 3 * fraction(k * 0.754878));
+            Tick strobe = board.now + vme.setup;
+            Tick rise = oscillator_phase(board, strobe + board.other.answer + ns(5), ns(25 * fraction(k * 0.618034)));
+            if (!check.run((k >> 1) & 1, SCRATCH, (uint16_t)(0x0F00 + k), strobe, rise - strobe - board.other.answer,
+                           nullptr, slots[k & 1]))
+                return false;
+            answers.add(board.other.answer);
+            Tick rose = vme.release_time;
+            uint16_t value = (uint16_t)(0xB000 + k);
+            if (!check.run(write, SCRATCH, value, rose + high, ns(30)))
+                return false;
+            highs.add(vme.strobe_time - rose);
+            misses[write] += vme.timed_out;
+            check.idle(vme.gap);
+            if (write && !check.normal(false, SCRATCH, 0))
+                return false;
+        }
+        check.close();
+        std::printf("  %s: sweep %d: %d reads and %d writes of SCRATCH after another slot's cycle answered %s after "
+                    "DS0* fell, DS0* high %s ahead of them, %d reads and %d writes unanswered\n",
+                    where.c_str(), sweep + 1, steps, steps, answers.range().c_str(), highs.range().c_str(), misses[0],
+                    misses[1]);
+        verdict.check(board.other.answered - answered == 2 * steps,
+                      where + ": sweep " + std::to_string(sweep + 1) + ": the other board answered " +
+                          std::to_string(board.other.answered - answered) + " of " + std::to_string(2 * steps) +
+                          " cycles");
+        report("sweep " + std::to_string(sweep + 1) + " after another slot's cycle", check.faults.since(start));
+    }
+
+    // This board's cycles given up at hold times from 20 ns to just short of DTACK*, reads in
+    // 2 ns steps to 268 ns and writes to 198 ns, twice each. The next cycle goes to another
+    // word, SCRATCH or a staging word, so that it cannot pass for the one given up, and DS0*
+    // falls for it 5 to 54 ns after the rise, or 55 to 90 ns in every sixth. The lines of the
+    // cycle given up are held until 40 ns after the rise, or until the next DS0* falls.
+    const uint32_t words[4] = {SCRATCH, reg::STAGING(200), reg::STAGING(201), reg::STAGING(202)};
+    for (int w = 0; w < 4 && !board.halted; w++)
+        if (!check.normal(true, words[w], (uint16_t)(0x1100 * (w + 1))))
+            return false;
+    check.close();
+    Faults start = check.faults;
+    int given_up[2] = {0, 0}, acknowledged[2] = {0, 0}, turned = 0, driving = 0, misses = 0;
+    Span highs[2];
+    for (int pass = 0; pass < 2 && !board.halted; pass++)
+        for (int write = 0; write < 2 && !board.halted; write++)
+            for (Tick held = ns(20); held <= ns(write ? 198 : 268) && !board.halted; held += ns(2), k++) {
+                uint32_t first = words[k % 4], next = words[(k + 1 + (k >> 2) % 3) % 4];
+                bool next_write = (k >> 1) & 1;
+                bool short_high = k % 6 != 5;
+                Tick high = short_high ? ns(5 + 49 * fraction(k * 0.618034)) : ns(55 + 35 * fraction(k * 0.618034));
+                Tick strobe = oscillator_phase(board, board.now + vme.setup, ns(25 * fraction(k * 0.754878)));
+                if (!check.give_up(write, first, (uint16_t)(0x3000 + k), strobe, held))
+                    return false;
+                Tick rose = vme.release_time;
+                bool lost = check.cycle.given_up;
+                if (lost) {
+                    given_up[write]++;
+                    turned += !write && check.cycle.turned;
+                    driving += !write && check.cycle.on;
+                } else {
+                    acknowledged[write]++;
+                }
+                Tick fall = lost ? rose + high : std::max(rose + high, board.now + ns(5));
+                if (lost)
+                    check.until(std::min(rose + ns(40), fall) - 1);
+                if (lost)
+                    highs[short_high ? 0 : 1].add(fall - rose);
+                vme.counted = !(lost && fall - rose < ns(55));
+                if (!check.run(next_write, next, (uint16_t)(0xC000 + k), fall, ns(30)))
+                    return false;
+                vme.counted = true;
+                misses += vme.timed_out;
+                check.idle(vme.gap);
+            }
+    for (int w = 0; w < 4 && !board.halted; w++)
+        if (!check.normal(false, words[w], 0))
+            return false;
+    check.close();
+    std::printf("  %s: cycles given up: %d reads (%d with the buffer turned at the rise, %d of them with it on "
+                "towards the bus) and %d writes, and %d reads and %d writes acknowledged before DS0* rose; the "
+                "next cycle after DS0* high %s and %s, %d unanswered\n",
+                where.c_str(), given_up[0], turned, driving, given_up[1], acknowledged[0], acknowledged[1],
+                highs[0].range().c_str(), highs[1].range().c_str(), misses);
+    verdict.check(given_up[0] > 0 && given_up[1] > 0 && driving > 0,
+                  where + ": reads and writes given up, reads among them with the buffer on towards the bus");
+    report("cycles after a cycle given up", check.faults.since(start));
+
+    // Acknowledge times by what came before, in bands of DS0* high time
+    const char* const befores[2] = {"another slot's cycle", "a cycle given up"};
+    for (int b = 0; b < 2; b++)
+        for (int h = 0; h < BANDS; h++) {
+            const Span* span = check.banded[b == 0 ? OTHER_SLOT : GIVEN_UP][h];
+            if (span[0].count + span[1].count == 0)
+                continue;
+            std::printf("  %s: after %s, DS0* high %s ns: %d writes acknowledged %s, %d reads %s\n", where.c_str(),
+                        befores[b], BAND_NAMES[h], span[0].count, span[0].range().c_str(), span[1].count,
+                        span[1].range().c_str());
+        }
+    std::printf("  %s: %d cycles judged, DTACK* released %s after DS0* rose\n", where.c_str(), check.cycles,
+                check.holds.range().c_str());
+    report("every cycle", check.faults);
+    board.other.present = false;
     return !board.halted;
 }

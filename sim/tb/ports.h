@@ -15,6 +15,10 @@ bool abandoned_cycles(Board& board, const std::string& where, Tick step, Tick sh
 // pins
 bool released_cycles(Board& board, const std::string& where);
 
+// Cycles of this board's after another board's cycle with DS0* high 5 to 54 ns between them, and
+// after cycles of its own that the master gives up, every cycle judged at the pins
+bool other_cycles(Board& board, const std::string& where);
+
 // Latency against the arrival phase: the earliest links' start bits at one phase of the
 // crossing, and the other links exactly one and two crossings later
 struct PhasePlan {

@@ -381,7 +381,9 @@ static void usage() {
         "                      between params.txt and params_alt.txt), vme-abandon (reads\n"
         "                      and writes given up before DTACK*), vme-release (cycles after\n"
         "                      a DTACK* that DS0* rises against before the next oscillator\n"
-        "                      edge), late-edge (one bunch-clock pulse moved at a time, the\n"
+        "                      edge), vme-other (cycles after another slot's cycle and after\n"
+        "                      cycles given up, DS0* high 5 ns and more between them),\n"
+        "                      late-edge (one bunch-clock pulse moved at a time, the\n"
         "                      lock loss and relock judged), latency-phase (offsets\n"
         "                      0 to 2 with the earliest links stepped over the crossing),\n"
         "                      bit-step (latency-phase's offsets at arrival bits 0 and 11,\n"
@@ -2789,6 +2791,11 @@ RunResult Run::execute() {
                 return result;
             continue;
         }
+        if (step.kind == "other") {
+            if (!other_cycles(board, where()))
+                return result;
+            continue;
+        }
         if (step.kind == "levels" || step.kind == "toggles" || step.kind == "swaps") {
             if (!kase || !timed_in) {
                 verdict.fail("step " + step.kind + " needs a pass of its case ahead of it");
@@ -3044,6 +3051,8 @@ int main(int argc, char** argv) {
                 record(Run(options, plan, {{"abandon"}}).execute());
             } else if (sc == "vme-release") {
                 record(Run(options, plan, {{"release"}}).execute());
+            } else if (sc == "vme-other") {
+                record(Run(options, plan, {{"pass", &c}, {"other"}}).execute());
             } else if (sc == "late-edge") {
                 // The PLLs drop LOCK and stop their outputs on a period out of range and lock
                 // again after 16 steady periods, as the EHXPLLL model of sim/cells does, so a

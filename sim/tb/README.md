@@ -70,6 +70,7 @@ is used. Objects go to `build/tb/`.
 | `wrap` | `r3`'s cable skews with timing-in on the crossing count of `doc/interface.rst`, whose offsets' recording is started so that in entry 200 the newest links carry bunch crossing 0 and the links one crossing older 3,563 (below) |
 | `vme-abandon` | reads of ID and writes of SCRATCH in state 15 whose DS0* rises before any DTACK*, held 25 to 300 ns in 1 ns steps with DS0* falling at phases 3.7 ns apart against the oscillator; from the rise to the next cycle's DS0* there must be no DTACK* and no drive of the bus (buffer on and turned towards it), and the read that follows 80 ns or 400 ns after the rise must be acknowledged once, no sooner than five oscillator cycles, with its data (either value of SCRATCH after a write). It takes about 24 s on 9a2735c |
 | `vme-release` | cycles in state 15 after a DTACK* that the master's DS0* rises against 2 to 20 ns after it falls, before the next oscillator edge: 40 writes of SCRATCH, each followed by a read of it 40 to 54 ns after the rise; 64 staging writes at full speed, DS0* falling again 5 to 7 ns after DTACK* rises, read back afterwards; and 300 cycles of a random master. Every cycle is judged at the pins (below) |
+| `vme-other` | after a pass of the case, 400 reads and writes of SCRATCH that follow another slot's cycle, answered by the board in that slot, with DS0* high 5 to 54 ns between the two, and 430 cycles of this board's given up at hold times of 20 to 268 ns, each followed by a cycle to another word 5 to 90 ns after the rise. Every cycle is judged at the pins as in `vme-release`, with rules for another slot's cycles and for cycles given up (below) |
 | `late-edge` | one bunch-clock pulse at a time moved 3 ns late, 5 ns late, 3 ns early and 3 ns late, between passes of the case, with PLLs that drop LOCK and stop on the moved period and lock again after 16 steady periods; each must be taken at once as a lock loss on the bunch clock and followed by a relock with the same latency (below) |
 | `latency-phase` | links 3m + 1 and 3m + 2 exactly one and two crossings behind link 3m (offsets 0 to 2); a run with the twelve earliest links spread over 8.9 to 13.1 ns after the bunch-clock edge, then runs with all of them at the middle of one bit time, `--phases` of the twelve (the phases keep 1 ns from the bit edges, counted from the step of the arrival bit from 5 to 6 at 8.82 ns that the receivers of 4d0e69a show, since links on both sides of a step need an offset of 3). Timing-in as in `lag`, RING_OFFSET 6 or 7 required (4 or 5 plus the largest offset, `interface.rst`, Timing-in), and two passes per run, each within 20 crossings (`--latency-limit` changes it) and alike within the run. The short set runs `--phases 2` (3.61 and 16.11 ns), and `make -C sim/tb latency-phase` all thirteen runs (71 to 99 s and 347 s on 9a2735c) |
 | `bit-step` | `latency-phase`'s cabling with every link at the middle of arrival bit 0 (22.36 ns) in one run and of bit 11 (20.28 ns) in the other, timed in as in `lag`, and RING_OFFSET 7 required (5 plus the largest offset of 2). After the first pass the twelve links of offset 2 start one bit time later, and after the second pass one more, so that their start bits go from 12 to 14 and from 11 to 13 bits into their windows (below). All three passes must be bit-exact with one latency within 20 crossings, TAG_ERR must keep its count from before the first step, and each step must raise the moved links' arrival bit by one. It takes 53 to 73 s on f2b0ff4 |
@@ -240,6 +241,61 @@ acknowledged 150 to 174 ns and reads 230 to 249 ns after DS0* falls, and DTACK* 
 `tb_vme` in `sim/unit/ctrl` has the same case on the slave alone: writes whose DS0* rises 2
 to 20 ns after DTACK*, each followed by a read 40 to 54 ns after the rise or by a write 6 ns
 after DTACK* rises.
+
+## Cycles after another slot's cycle
+
+The bus is shared by the boards of a crate, and each board answers only the cycles whose
+A23 to A19 equal its `ga_slot`. The harness places a board in every other slot
+(`OtherBoard` in `harness.h`). For a cycle to another slot that board pulls DTACK* low a
+set time after DS0* falls and lets it go a set time after DS0* rises. The master sees the
+wired line, which is low while any board pulls it, and the checks see this board's DTACK*
+and buffer pins alone. Acknowledges of this board's that are judged with the allowance below
+are left out of the run's slowest acknowledge.
+
+`vme-other` runs after one pass of the case, so the board is timed in and in state 15. Its
+cycles come in two parts:
+
+* Four sweeps of 100 pairs. The master reads or writes word 3 in slot `ga_slot ^ 1` or
+  `ga_slot ^ 16`, and the board there answers 100 to 300 ns after DS0* falls. DS0* rises 5
+  to 55 ns after that DTACK*, at phases spread over the oscillator cycle, and the other board
+  lets DTACK* go 1 to 4 ns later, when the master puts this slot on the lines. DS0* then
+  falls for a read or a write of SCRATCH. Each sweep has 50 reads and 50 writes with DS0*
+  high 5 to 54 ns in steps of 0.98 ns, the sweeps lie 0.25 ns apart, and every write is read
+  back at the master's own pace.
+* Cycles of this board's that the master gives up: reads held 20 to 268 ns and writes 20 to
+  198 ns, in steps of 2 ns, twice each, at phases spread over the oscillator cycle. The reads
+  include some given up with the buffer turned and some with it on towards the bus. The next
+  cycle reads or writes another of SCRATCH and staging words 200 to 202, so that it cannot
+  pass for the one given up. Its DS0* falls 5 to 54 ns after the rise, or 55 to 90 ns in
+  every sixth, and the master holds the lines of the cycle given up for 40 ns after the rise
+  or until just before that fall. A cycle whose DTACK* came before DS0* rose is an ordinary
+  one, and the next DS0* falls once DTACK* is high. The four words are read back at the end.
+
+Every cycle must meet the rules of `vme-release` above, with these added:
+
+| Rule | Source |
+|---|---|
+| on another slot's cycle this board drives no DTACK* and never has the buffer on towards the bus | VME cycles in `doc/interface.rst` |
+| a cycle given up (DS0* raised before DTACK*) gets no DTACK* after the rise and no read drive, and a drive in the first five oscillator cycles of the next cycle counts as its drive, since no answer can come sooner | VME cycles |
+| every next cycle is answered, a read with its own word's data and a write at its own word | VME cycles |
+| after a cycle given up and DS0* high for less than 55 ns, DTACK* may come up to 50 ns later than the limits of 200 ns (write) and 275 ns (read), and otherwise within them | DTACK* table and VME cycles |
+
+On the slave of 750aefc, seed 1 fails 6 of 282 checks in 52 s (3.2 ms simulated). All 400
+cycles after another slot's cycle are answered within the limits, writes in 150 to 175 ns
+and reads in 225 to 250 ns, and no DTACK* or drive of this board's comes on another slot's
+cycle. Every cycle after a cycle given up is answered with its own data, within 213 ns for
+writes and 292 ns for reads after DS0* high under 15 ns, within 203 and 282 ns at 15 to 25
+ns, and within 171 and 250 ns at 55 ns or more. The failures come from reads given up with
+the buffer on towards the bus whose DS0* falls again before the next oscillator edge. The
+buffer then comes on towards the bus again in the next cycle until that edge, which
+happened in four reads and one write, after DS0* high of 5.9 to 21.8 ns. On e9ac235's
+slave the run fails 32 checks: 263 of the 400 cycles after another slot's cycle and 137
+after a cycle given up get no DTACK*, 37 get one too early, 31 reads return wrong data,
+and 23 cycles have the buffer on towards the bus in their first five oscillator cycles.
+
+`tb_vme` in `sim/unit/ctrl` runs the slave alone with another slot's cycle followed by one
+of its own after DS0* high 5 to 54 ns in 1 ns steps at six phases, and with cycles given up
+at 25 to 300 ns followed after 5 to 80 ns by a read or a write of another word.
 
 ## A moved bunch-clock edge
 
@@ -456,6 +512,10 @@ These are the testbench's readings where the documents leave room:
   copy's request. The setting itself changes at the next slot end, when the copy is taken.
 * A read whose DS0* rises while its buffer is already on towards the bus, one cycle ahead
   of DTACK*, counts in `vme-abandon` as a drive after the rise.
+* A drive of the bus in the first five oscillator cycles of a cycle belongs to the cycle
+  before it, since no answer can come sooner.
+* Another board answers a cycle to its slot and no other, and lets DTACK* go a few ns after
+  DS0* rises. Its read data are not modelled on the bus.
 * PLL LOCK falls 2 us after the reference stops (`--pll-unlock-us`), after the clock
   monitor's 500 ns, except in `clockloss-fault`, which CI runs at 50 ns. The device drops
   LOCK within about two missing reference periods, as the timed EHXPLLL model of
