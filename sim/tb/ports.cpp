@@ -68,8 +68,9 @@ struct Tally {
     Span late_dtack, late_held;  // from DS0* rising, and how long those cycles held DS0*
     Span drive, drive_held;      // bus driven after DS0* rose
     int drive_through = 0;   // of those, the buffer already on towards the bus at the rise
-    int next_bad = 0;        // following cycle not acknowledged once, too early, or with wrong data
+    int next_bad = 0;        // following cycle not acknowledged once, too early, too late, or with wrong data
     int took_effect = 0;     // abandoned writes that reached SCRATCH
+    Span next_short, next_long;  // the following read's acknowledge after DS0* high under 55 ns, and longer
 };
 
 }  // namespace
@@ -102,10 +103,13 @@ bool abandoned_cycles(Board& board, const std::string& where, Tick step, Tick sh
     for (int write = 0; write < 2; write++) {
         Tally& tally = tallies[write];
         for (Tick held = shortest; held <= longest && !board.halted; held += step, index++) {
-            // DS0* at phases 3.7 ns apart against the oscillator, and the next cycle either at
-            // the master's own pace (80 ns after the rise) or well after any late DTACK*
+            // DS0* at phases 3.7 ns apart against the oscillator, and the next cycle at the
+            // master's own pace (80 ns after the rise), well after any late DTACK* (400 ns) or
+            // after 5 to 54 ns of DS0* high
             Tick phase = ns(std::fmod(index * 3.7, 25.0));
-            Tick gap = (index & 1) ? ns(400) : vme.gap + vme.setup;
+            Tick gap = index % 3 == 0   ? vme.gap + vme.setup
+                       : index % 3 == 1 ? ns(400)
+                                        : ns(5 + 49 * (index * 0.618034 - std::floor(index * 0.618034)));
             uint16_t value = (uint16_t)(0xA000 + index);
             uint32_t address = write ? SCRATCH : reg::ID;
             Tick strobe = oscillator_phase(board, board.now + ns(200), phase);
@@ -124,52 +128,61 @@ bool abandoned_cycles(Board& board, const std::string& where, Tick step, Tick sh
             (acked ? tally.acknowledged : tally.abandoned)++;
 
             // From the rise up to the next cycle's DS0*. After an acknowledge the master waits
-            // for DTACK* to be released first.
+            // for DTACK* to be released first. The lines of a cycle given up are held for 40 ns
+            // after the rise, or until just before the next DS0* falls if that comes sooner.
             Tick next = rise + gap;
             if (acked) {
                 while (vme.phase == VmeMaster::WAIT_RELEASE && !board.halted)
                     watch.step();
                 next = std::max(next, board.now + vme.gap + vme.setup);
             }
-            watch.run_until(next - vme.setup);
+            watch.run_until(std::max(next - vme.setup, std::min(rise + ns(40), next - 1)));
+            Tick high = next - rise;
+            Tick limit = ns(275) + (!acked && high < ns(55) ? ns(50) : 0);
+            vme.counted = acked || high >= ns(55);
             board.vme_start(false, write ? SCRATCH : reg::ID, 0, next);
             watch.run_until(next);
             Tick late = watch.first(rise, next, &BusWatch::Change::dtack);
-            Tick drive = watch.first(rise, next, &BusWatch::Change::drive);
             if (!acked && late != NEVER) {
                 tally.late_dtack.add(late - rise);
                 tally.late_held.add(held);
-            }
-            if (!acked && drive != NEVER) {
-                tally.drive.add(drive - rise);
-                tally.drive_held.add(held);
-                tally.drive_through += drive == rise;
             }
             if (acked && watch.dtack_falls(rise, next) > 0)
                 verdict.fail(where + ": a cycle acknowledged before DS0* rose got a second DTACK*");
 
             // The following normal cycle reads what the abandoned one touched. An abandoned write
             // may have taken effect.
-            size_t acks = vme.read_acks.size();
             while (!vme.done && !board.halted)
                 watch.step();
+            vme.counted = true;
             idle = board.now;
+
+            // A drive in the first five oscillator cycles of the next cycle is still the
+            // abandoned one's, since no answer can come sooner
+            Tick drive = watch.first(rise, next + earliest_ack, &BusWatch::Change::drive);
+            if (!acked && drive != NEVER) {
+                tally.drive.add(drive - rise);
+                tally.drive_held.add(held);
+                tally.drive_through += drive == rise;
+            }
             int falls = watch.dtack_falls(next, idle);
             Tick first = watch.first(next, idle, &BusWatch::Change::dtack);
             Tick ack = first == NEVER ? NEVER : first - next;
-            bool good = vme.read_acks.size() == acks + 1 && falls == 1 && ack >= earliest_ack && !vme.timed_out;
+            bool good = falls == 1 && ack >= earliest_ack && ack <= limit && !vme.timed_out;
+            if (ack != NEVER)
+                (!acked && high < ns(55) ? tally.next_short : tally.next_long).add(ack);
             if (write && vme.read_data == value) {
                 tally.took_effect += !acked;
                 scratch = value;
             }
             good = good && vme.read_data == (write ? scratch : reg::ID_VALUE);
             if (!good && tally.next_bad++ < 5) {
-                char text[240];
+                char text[360];
                 std::snprintf(text, sizeof text,
-                              "%s: %s held %.1f ns, the following read of word %03x got %d DTACK* falls, the first "
-                              "%.1f ns after its DS0*, and reads %04x",
-                              where.c_str(), write ? "write" : "read", to_ns(held), address, falls,
-                              ack == NEVER ? -1.0 : to_ns(ack), vme.read_data);
+                              "%s: %s held %.1f ns, the following read of word %03x %.1f ns after the rise got %d "
+                              "DTACK* falls, the first %.1f ns after its DS0* (limit %.0f ns), and reads %04x",
+                              where.c_str(), write ? "write" : "read", to_ns(held), address, to_ns(high), falls,
+                              ack == NEVER ? -1.0 : to_ns(ack), to_ns(limit), vme.read_data);
                 verdict.fail(text);
             }
         }
@@ -185,6 +198,9 @@ bool abandoned_cycles(Board& board, const std::string& where, Tick step, Tick sh
                     "buffer on at the rise)\n",
                     where.c_str(), tally.drive.count, kind, tally.drive.range().c_str(), tally.drive_held.range().c_str(),
                     tally.drive_through);
+        std::printf("  %s: the following reads acknowledged %s after DS0* high under 55 ns following a cycle "
+                    "abandoned, %s otherwise\n",
+                    where.c_str(), tally.next_short.range().c_str(), tally.next_long.range().c_str());
         if (write)
             std::printf("  %s: %d abandoned writes took effect\n", where.c_str(), tally.took_effect);
         verdict.check(tally.abandoned > 0, where + ": " + std::to_string(tally.abandoned) + " " + kind + " abandoned");
@@ -193,7 +209,8 @@ bool abandoned_cycles(Board& board, const std::string& where, Tick step, Tick sh
         verdict.check(tally.drive.count == 0, where + ": " + std::to_string(tally.drive.count) + " abandoned " + kind +
                                                   " drove the data bus after DS0* rose");
         verdict.check(tally.next_bad == 0, where + ": " + std::to_string(tally.next_bad) + " " + kind +
-                                               " followed by a read not acknowledged once with its data");
+                                               " followed by a read not acknowledged once, within its limit, with "
+                                               "its data");
     }
     verdict.check(stray == 0, where + ": " + std::to_string(stray) + " DTACK* with no cycle on the bus");
     return !board.halted;
