@@ -142,21 +142,34 @@ module tb_vme;
     end
 
     // A master that keeps DS0* low for hold_ns from `phase` after an oscillator edge,
-    // whatever the slave does, and the address and data for 30 ns more. DS0* stays high
-    // for high_ns or until DTACK* is released, and then word 9 is read. That read must
-    // get its own data. Only after a cycle given up before DTACK* may it get no DTACK* at
-    // all, and only when DS0* was high for less than 55 ns.
-    localparam integer SEEN_TWICE_NS = 55;
+    // whatever the slave does, and the address and data for 30 ns more or until its next
+    // cycle. DS0* stays high for high_ns or until DTACK* is released, and then word 9 is
+    // read or word 12 written. Every next cycle must be answered with its own data or at
+    // its own word, within its limit. After a cycle given up before DTACK* with DS0* high
+    // for less than 55 ns, the slave may first put the buffer back, so 50 ns more are
+    // allowed.
+    localparam integer SHORT_HIGH_NS = 55;
+    localparam integer UNWIND_NS     = 50;
     localparam integer TIMER_NS      = 800;
 
     integer lost_writes = 0, lost_reads = 0, acked_writes = 0, acked_reads = 0;
     integer next_missed = 0, next_missed_acked = 0;
+    integer next_max_short = 0, next_max_long = 0;
 
-    task abandon(input wr, input integer hold_ns, input realtime phase, input integer high_ns);
-        reg      acked;
-        realtime t0;
+    task abandon(input wr, input integer hold_ns, input realtime phase, input integer high_ns,
+                 input next_write);
+        reg        acked;
+        reg        short_high;
+        reg [15:0] word6;
+        reg [15:0] next_value;
+        realtime   t0, rise;
+        integer    lines_ns;
+        integer    limit_ns;
+        integer    next_ns;
         begin
             wait (bus_open && !vme_dtack_oe);
+            word6        = mem[6];
+            next_value   = 16'h5000 + hold_ns * 8 + high_ns;
             vme_a        = {SLOT, 18'd6};
             vme_write_n  = !wr;
             master_d     = 16'hA000 + hold_ns;
@@ -170,10 +183,20 @@ module tb_vme;
                 check(dtack_data == mem[6], "read data of a cycle ended early");
             check(acked || hold_ns <= (wr ? WRITE_NS : READ_NS), "no DTACK* within the limit");
             vme_ds0_n = 1;
-            #30;
-            master_drive = 0;
-            vme_a        = {SLOT, 18'd9};
-            vme_write_n  = 1;
+            rise      = $realtime;
+            lines_ns  = high_ns < 30 ? high_ns : 30;
+            #(lines_ns);
+
+            // after a DTACK* the master drives new data only once DTACK* is released
+            if (acked) begin
+                t0 = $realtime;
+                while (vme_dtack_oe && $realtime - t0 < 1000) #1;
+                check(!vme_dtack_oe, "DTACK* not released");
+            end
+            vme_a        = {SLOT, next_write ? 18'd12 : 18'd9};
+            vme_write_n  = !next_write;
+            master_d     = next_value;
+            master_drive = next_write;
             if (wr) begin
                 lost_writes  = lost_writes + !acked;
                 acked_writes = acked_writes + acked;
@@ -183,23 +206,95 @@ module tb_vme;
             end
 
             // next cycle
-            #(high_ns - 30);
-            t0 = $realtime;
-            while (vme_dtack_oe && $realtime - t0 < 1000) #1;
-            check(!vme_dtack_oe, "DTACK* not released");
+            if ($realtime < rise + high_ns)
+                #(rise + high_ns - $realtime);
+            short_high = !acked && high_ns < SHORT_HIGH_NS;
+            limit_ns = (next_write ? WRITE_NS : READ_NS) + (short_high ? UNWIND_NS : 0);
             vme_ds0_n = 0;
             t0 = $realtime;
             while (!vme_dtack_oe && $realtime - t0 < TIMER_NS) #1;
+            next_ns = $realtime - t0;
             if (vme_dtack_oe) begin
-                check(dtack_data == mem[9], "next cycle got the wrong data");
+                check(next_ns <= limit_ns, "next cycle acknowledged late");
+                if (short_high && next_ns > next_max_short)
+                    next_max_short = next_ns;
+                if (!short_high && next_ns > next_max_long)
+                    next_max_long = next_ns;
+                if (!next_write)
+                    check(dtack_data == mem[9], "next cycle got the wrong data");
                 #30;
             end else begin
                 next_missed = next_missed + 1;
                 next_missed_acked = next_missed_acked + acked;
-                check(!acked && high_ns < SEEN_TWICE_NS, "next cycle not answered");
+                check(0, "next cycle not answered");
             end
             vme_ds0_n = 1;
+            master_drive = 0;
             #100;
+            if (next_write) begin
+                check(mem[12] == next_value, "next write not at its own word");
+                check(mem[6] == word6 || mem[6] == 16'hA000 + hold_ns, "next write taken for the one given up");
+            end
+        end
+    endtask
+
+    // Another slot's cycle, which another board answers other_ns after DS0* falls, and this
+    // slot's cycle with DS0* falling high_ns after the rise. This board must neither drive
+    // DTACK* nor turn the buffer on towards the bus for the other slot's cycle, and must
+    // answer its own within the limit. The lines change to this slot 2 ns after the rise.
+    reg     other_cycle = 0;
+    integer after_other = 0, after_other_missed = 0, after_other_max_wr = 0, after_other_max_rd = 0;
+
+    always @(posedge vme_dtack_oe) if (other_cycle) check(0, "DTACK* on another slot's cycle");
+    always @(posedge towards) if (other_cycle) check(0, "buffer drives the bus on another slot's cycle");
+
+    task other_then_own(input integer high_ns, input realtime phase, input integer other_ns, input next_write);
+        reg [15:0] value;
+        realtime   t0;
+        integer    next_ns;
+        begin
+            wait (bus_open && !vme_dtack_oe);
+            value        = 16'h7000 + high_ns * 16 + other_ns % 16;
+            vme_a        = {SLOT ^ 5'd1, 18'd3};
+            vme_write_n  = !next_write;
+            master_d     = ~value;
+            master_drive = !next_write;
+            other_cycle  = 1;
+            @(posedge clk);
+            #(phase);
+            vme_ds0_n = 0;
+            #(other_ns + 10);
+            vme_ds0_n = 1;
+            #2;
+            other_cycle  = 0;
+            vme_a        = {SLOT, next_write ? 18'd13 : 18'd9};
+            vme_write_n  = !next_write;
+            master_d     = value;
+            master_drive = next_write;
+            #(high_ns - 2);
+            vme_ds0_n = 0;
+            t0 = $realtime;
+            while (!vme_dtack_oe && $realtime - t0 < TIMER_NS) #1;
+            next_ns = $realtime - t0;
+            after_other = after_other + 1;
+            if (vme_dtack_oe) begin
+                check(next_ns <= (next_write ? WRITE_NS : READ_NS), "cycle after another slot's acknowledged late");
+                if (next_write && next_ns > after_other_max_wr)
+                    after_other_max_wr = next_ns;
+                if (!next_write && next_ns > after_other_max_rd)
+                    after_other_max_rd = next_ns;
+                if (!next_write)
+                    check(dtack_data == mem[9], "cycle after another slot's got the wrong data");
+                #30;
+            end else begin
+                after_other_missed = after_other_missed + 1;
+                check(0, "cycle after another slot's not answered");
+            end
+            vme_ds0_n = 1;
+            master_drive = 0;
+            #100;
+            if (next_write)
+                check(mem[13] == value, "write after another slot's cycle not at its own word");
         end
     endtask
 
@@ -281,15 +376,17 @@ module tb_vme;
     endtask
 
     integer hold;
+    integer high;
     integer phase_index;
     integer write_sweep;
     realtime phases [0:5];
-    integer highs [0:4];
+    integer highs [0:7];
 
     initial begin
         phases[0] = 0.3;  phases[1] = 4.6;  phases[2] = 9.1;
         phases[3] = 13.4; phases[4] = 17.8; phases[5] = 22.2;
-        highs[0] = 30; highs[1] = 40; highs[2] = 50; highs[3] = 60; highs[4] = 80;
+        highs[0] = 5;  highs[1] = 10; highs[2] = 20; highs[3] = 30;
+        highs[4] = 40; highs[5] = 50; highs[6] = 60; highs[7] = 80;
     end
 
     initial begin
@@ -361,12 +458,22 @@ module tb_vme;
         for (write_sweep = 1; write_sweep >= 0; write_sweep = write_sweep - 1)
             for (phase_index = 0; phase_index < 6; phase_index = phase_index + 1)
                 for (hold = 25; hold <= 300; hold = hold + 1)
-                    abandon(write_sweep, hold, phases[phase_index], highs[hold % 5]);
+                    abandon(write_sweep, hold, phases[phase_index], highs[hold % 8], hold[3] ^ phase_index[0]);
         $display("DS0* raised before DTACK*: %0d writes, %0d reads; after it: %0d writes, %0d reads",
                  lost_writes, lost_reads, acked_writes, acked_reads);
         $display("%0d DTACK* starts and %0d buffer drives checked, %0d next cycles unanswered",
                  dtack_starts, drive_starts, next_missed);
         $display("%0d of the unanswered next cycles followed a cycle that had its DTACK*", next_missed_acked);
+        $display("next cycle acknowledged within %0d ns after DS0* high under 55 ns following a cycle given up, %0d ns otherwise",
+                 next_max_short, next_max_long);
+
+        // another slot's cycle, then this slot's after DS0* high 5 to 54 ns
+        for (phase_index = 0; phase_index < 6; phase_index = phase_index + 1)
+            for (high = 5; high <= 54; high = high + 1)
+                other_then_own(high, phases[phase_index], 100 + (high * 37 + phase_index * 53) % 201,
+                               high[0] ^ phase_index[0]);
+        $display("after another slot's cycle: %0d cycles, %0d unanswered, acknowledged within %0d ns (writes) and %0d ns (reads)",
+                 after_other, after_other_missed, after_other_max_wr, after_other_max_rd);
         vme_cycle(0, {SLOT, 18'd9}, 0, rd, ack_ns);
         check(rd == 16'h5A5A, "access after the sweep");
 
