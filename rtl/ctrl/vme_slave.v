@@ -8,12 +8,13 @@
 // slave waits for a cycle. A memory unit can then take the address straight from the
 // pins, because they have been stable for two cycles when the slave starts an access,
 // and keep it while bus_open is low.
-// A flop set by DS0* itself catches every high between two samples, however short, so
+// Flops set by DS0* itself catch every high between two samples, however short, so
 // the slave sees every rise that ends a cycle. A cycle is lost, and ends, once DS0*
-// has been high at all after its start. DTACK* and the buffer's drive onto the bus are
-// gated with the DS0* pin as well, so neither can start after the master has given up,
-// and a lost read's turn-round is unwound at once. A DTACK* that has gone low is held
-// until DS0* has been seen high twice, however soon the master raises it.
+// has been high at all after its start, and an access whose DS0* rose before its start
+// edge is dropped. DTACK* and the buffer's drive onto the bus are gated with the DS0*
+// pin and its catcher as well, so neither can start after the master has given up, and
+// a lost read's turn-round is unwound at once. A DTACK* that has gone low is held until
+// DS0* has been seen high twice, however soon the master raises it.
 module vme_slave #(
     parameter BUS_WAIT = 6
 ) (
@@ -40,8 +41,8 @@ module vme_slave #(
     output reg  [17:0] bus_addr,
     output wire        bus_open,
     output reg  [15:0] bus_wdata,
-    output reg         bus_we,
-    output reg         bus_re,
+    output wire        bus_we,
+    output wire        bus_re,
     output reg         bus_tag,
     input  wire [15:0] bus_rdata,
     input  wire        bus_ack,
@@ -77,17 +78,31 @@ module vme_slave #(
     wire ds_on  = ds_sync[1] && ds_last;
     wire ds_off = !ds_sync[1] && !ds_last;
 
-    // High catcher: set while DS0* is high, cleared by the next edge at which it is low,
-    // so ds_rose is high after every edge that follows a high of any length. Its sample
-    // has a cycle less two LUT levels to settle, like ds_sync[0].
+    // High catchers
+    // DS0* sets both. ds_caught is cleared by the next edge at which DS0* is low, so its
+    // sample ds_rose is high after every edge that follows a high of any length, and has
+    // a cycle less two LUT levels to settle, like ds_sync[0]. ds_kept stays set to the
+    // end of the cycle and gates the pins, so that a high that has come and gone before
+    // the next edge still keeps DTACK* and the buffer off, with no flop changing under
+    // the gate when the samples take over.
+    reg [2:0] state;
     reg ds_caught;
+    reg ds_kept;
     (* ASYNC_REG = "TRUE" *) reg ds_rose;
+
+    localparam [2:0] IDLE = 3'd0;
 
     always @(posedge clk or posedge vme_ds0_n)
         if (vme_ds0_n)
             ds_caught <= 1'b1;
         else
             ds_caught <= 1'b0;
+
+    always @(posedge clk or posedge vme_ds0_n)
+        if (vme_ds0_n)
+            ds_kept <= 1'b1;
+        else
+            ds_kept <= ds_kept && state != IDLE;
 
     always @(posedge clk or posedge rst)
         if (rst)
@@ -105,13 +120,13 @@ module vme_slave #(
     reg buffer_off;
 
     wire lost = gone || ds_high;
-    wire live = held || (!vme_ds0_n && !lost);
+    wire live = held || (!vme_ds0_n && !ds_kept && !lost);
 
     // DTACK* held
     // Set from the pin through logic as soon as DTACK* is driven, because the master may
     // raise DS0* before the next edge. A set that races a DS0* rise can leave the flop
     // metastable, and it then has the rest of the cycle to settle before ACK reads it.
-    wire dtack_driven = dtack_on && !vme_ds0_n && !lost;
+    wire dtack_driven = dtack_on && !vme_ds0_n && !ds_kept && !lost;
 
     // DS0* reaches both pins through logic alone here, so that DTACK* and the read drive
     // stop as soon as the master raises it (doc/timing.rst, VME bus).
@@ -119,8 +134,7 @@ module vme_slave #(
     assign vme_buf_oe_n = buffer_off || (vme_buf_dir && !live);
 
     // Cycle states
-    localparam [2:0] IDLE    = 3'd0,
-                     WAIT    = 3'd1,
+    localparam [2:0] WAIT    = 3'd1,
                      TURN    = 3'd2,
                      DRIVE   = 3'd3,
                      ENABLE  = 3'd4,
@@ -128,8 +142,6 @@ module vme_slave #(
                      RELEASE = 3'd6,
                      OTHER   = 3'd7;
 
-    reg [2:0] state;
-    reg       was_idle;
     reg       write;
     reg [3:0] wait_count;
 
@@ -137,6 +149,14 @@ module vme_slave #(
     wire ack_ok   = bus_ack && bus_ack_tag == bus_tag;
 
     assign bus_open = state == IDLE;
+
+    // An access whose DS0* was high at its start edge or in the cycle before goes no
+    // further, because the master may have moved its lines by then.
+    reg write_strobe;
+    reg read_strobe;
+
+    assign bus_we = write_strobe && !ds_high;
+    assign bus_re = read_strobe && !ds_high;
 
     always @(posedge clk or posedge dtack_driven)
         if (dtack_driven)
@@ -147,13 +167,12 @@ module vme_slave #(
     always @(posedge clk or posedge rst)
         if (rst) begin
             state        <= IDLE;
-            was_idle     <= 1'b1;
             write        <= 1'b0;
             wait_count   <= 4'd0;
             bus_addr     <= 18'd0;
             bus_wdata    <= 16'd0;
-            bus_we       <= 1'b0;
-            bus_re       <= 1'b0;
+            write_strobe <= 1'b0;
+            read_strobe  <= 1'b0;
             bus_tag      <= 1'b0;
             gone         <= 1'b0;
             dtack_on     <= 1'b0;
@@ -164,47 +183,43 @@ module vme_slave #(
             ev_timeout   <= 1'b0;
             ev_access    <= 1'b0;
         end else begin
-            bus_we     <= 1'b0;
-            bus_re     <= 1'b0;
-            ev_timeout <= 1'b0;
-            ev_access  <= 1'b0;
-
-            was_idle <= state == IDLE;
+            write_strobe <= 1'b0;
+            read_strobe  <= 1'b0;
+            ev_timeout   <= 1'b0;
+            ev_access    <= 1'b0;
 
             // any high after the two samples that started the cycle
             gone <= (gone && state != IDLE) || ds_high;
 
-            // A lost cycle can reach IDLE after the next cycle's DS0* has been sampled
-            // low twice. IDLE is then kept for one more cycle, because the memories take
-            // the address from the pins in the cycle before a request. A cycle already
-            // lost when it would start makes no access, since the master may have moved
-            // the address, and the slave stays idle for the next one.
+            // A cycle ends on a high, which gone still holds in the first idle cycle, so
+            // nothing starts then. The memories, which take the address from the pins
+            // while the slave is idle, have it a cycle before every request. A cycle
+            // already lost when it would start makes no access, since the master may
+            // have moved the address, and the slave stays idle for the next one.
             case (state)
                 IDLE:
-                    if (ds_on && was_idle) begin
+                    if (ds_on) begin
                         if (selected && !lost) begin
-                            write      <= !vme_write_n;
-                            bus_addr   <= vme_a[18:1];
-                            bus_wdata  <= vme_d_in;
-                            bus_we     <= !vme_write_n;
-                            bus_re     <= vme_write_n;
-                            bus_tag    <= !bus_tag;
-                            wait_count <= 4'd0;
-                            ev_access  <= 1'b1;
-                            state      <= WAIT;
+                            write        <= !vme_write_n;
+                            bus_addr     <= vme_a[18:1];
+                            bus_wdata    <= vme_d_in;
+                            write_strobe <= !vme_write_n;
+                            read_strobe  <= vme_write_n;
+                            bus_tag      <= !bus_tag;
+                            wait_count   <= 4'd0;
+                            ev_access    <= 1'b1;
+                            state        <= WAIT;
                         end else if (!lost) begin
                             state <= OTHER;
                         end
                     end
 
-                // Register bus answer, or the local time limit. A lost cycle stays here for
-                // the cycle after the start, so that the memories keep its address through
-                // the cycle in which a write strobes them.
+                // Register bus answer, or the local time limit. A cycle lost in the first
+                // of these cycles had its strobes dropped, and one lost later has passed the
+                // cycle in which a write strobes the memories, so either can leave at once.
                 WAIT:
                     if (lost) begin
-                        wait_count <= wait_count + 4'd1;
-                        if (wait_count != 4'd0)
-                            state <= IDLE;
+                        state <= IDLE;
                     end else if (ack_ok || wait_count == BUS_WAIT - 1) begin
                         vme_d_out  <= ack_ok ? bus_rdata : 16'hDEAD;
                         ev_timeout <= !ack_ok;
