@@ -95,10 +95,12 @@ therefore ends with its rise, and the master may start its next cycle at once.
 A master may give up on a cycle by raising DS0* before DTACK*. The board then neither
 drives DTACK* nor switches the buffer on towards the bus for that cycle, even if the
 register file answers later, because both are gated with DS0* at the pin as well as
-with its samples. The access may still have taken effect. The next cycle is answered
-however short the high time before it. When that time is below 55 ns its DTACK* can
-come up to two cycles later than the limits below, because the slave first turns the
-data buffer back, or keeps the address of the access under way for its write strobe.
+with its samples. An access whose DS0* rose before the slave sampled its address is
+dropped, and one given up later may still have taken effect. The next cycle is
+answered however short the high time before it. After a read given up once the
+buffer had turned towards the bus, the slave first turns it back, and when DS0* was
+high for less than 55 ns the next DTACK* can come up to two cycles later than the
+limits below.
 
 Every access carries a tag bit, and an answer with the wrong tag is discarded. If the
 register file does not answer within six cycles the slave completes the access itself,

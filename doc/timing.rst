@@ -385,22 +385,25 @@ The reduced bus has DS0*, WRITE*, A23 to A1, D15 to D0, DTACK* and SYSRESET* onl
 (*One Size Fits All: Multiple Uses of Common Modules in the ATLAS Level-1 Calorimeter
 Trigger*, section IV). It is asynchronous, and ``vme_slave`` samples it in the
 oscillator domain at 40 MHz. DS0* and SYSRESET* pass two synchronizer flops, which gives
-a full 25 ns cycle for metastability to settle. A third flop, which DS0* sets directly
-and each edge clears while DS0* is low, catches a high that falls between two edges,
-and its sample tells the slave that DS0* has been high in the cycle before. The logic
-that ends a cycle takes DS0* from the first synchronizer flop, from that sample and
-from one flop of its own, which leaves them the cycle less two LUT levels (about
-20 ns, assumed). It cannot wait for the second flop, because DS0* may fall again for
-the next cycle by then. The catcher can itself go metastable when DS0* falls at an
+a full 25 ns cycle for metastability to settle. Two more flops, which DS0* sets
+directly, catch a high that falls between two edges. One is cleared by each edge at
+which DS0* is low, and its sample tells the slave that DS0* has been high in the cycle
+before. The other stays set to the end of the cycle and gates the pins (below). The
+logic that ends a cycle takes DS0* from the first synchronizer flop, from the catcher's
+sample and from one flop of its own, which leaves them the cycle less two LUT levels
+(about 20 ns, assumed). It cannot wait for the second flop, because DS0* may fall again
+for the next cycle by then. A catcher can itself go metastable when DS0* falls at an
 edge, and its sample then has a whole cycle to settle. Address, WRITE* and write data
 are sampled directly at the edge after DS0* has been seen low in two successive
 cycles, provided it has not been high since. That edge comes at least three oscillator
-cycles after DS0* falls at the pin. The DTACK* times and their limits are in
+cycles after DS0* falls at the pin. An access whose DS0* was high at that edge or in
+the cycle before it goes no further than the slave, because the master may have moved
+the lines by then. The DTACK* times and their limits are in
 ``interface.rst``. The master is taken to set address, WRITE* and write data no later
 than it asserts DS0*, and to hold them until it has seen DTACK* (assumed, as on the
 full VME bus, which the reduced bus follows). A master that gives up instead is taken
-to hold them for 40 ns after it raises DS0* (assumed), because the access can still
-start up to one cycle after the rise.
+to hold them for 15 ns after it raises DS0* (assumed), because a rise that reaches the
+flops only after the sampling edge does not stop the access.
 
 =================================================  ======  ==================================
 Term, address, WRITE* and write data               ns      Basis
@@ -419,9 +422,7 @@ Hold margin                                        50.0    the master holds unti
 =================================================  ======  ==================================
 Term, a master that gives up                       ns      Basis
 =================================================  ======  ==================================
-Lines held after DS0* rises at the pin             40.0    (assumed) no master chosen
-DS0* high at the pin to the sampling edge, max.    -25.0   one cycle, the newest DS0* sample
-                                                           must be low for a start
+Lines held after DS0* rises at the pin             15.0    (assumed) no master chosen
 Skew between DS0* and the sampled lines            -10.0   (assumed) as above
 Pin-to-flop route, DS0* slower than the line       -3.0    (assumed) general routing
 Flop hold                                          0.0     (assumed)
@@ -449,7 +450,8 @@ Bus timer margin                                   3,650
 DS0* also reaches the DTACK* output enable, ``vme_buf_oe_n`` and the set input of the
 flop that holds DTACK* through logic alone, two LUT levels in ``vme_slave`` without a
 flop, so that neither DTACK* nor the read drive can start once the master has raised
-DS0*. nextpnr reports such paths only as its ``<async>`` to ``<async>`` delay, without
+DS0*. The catcher that stays set to the end of the cycle joins DS0* there, so that a
+high which has come and gone before the next edge keeps them off as well. nextpnr reports such paths only as its ``<async>`` to ``<async>`` delay, without
 the I/O buffers, so the figures below are assumed. They apply to a read that the master
 gives up before DTACK*. A clock edge that sets DTACK* just as DS0* rises can still start
 it up to 6.5 ns after the rise, and such a DTACK* is then held like any other.
@@ -474,9 +476,8 @@ The bus needs no DS0* high time between cycles. The slave ends a cycle that is n
 own, and a cycle given up, on the first high that the catcher or the first
 synchronizer flop reports. A glitch on DS0* therefore ends the cycle under way, since
 it cannot be told from a short high (DS0* is assumed to have clean edges). After a
-cycle given up, the slave puts the data buffer back in up to two cycles, and the
-address of an access under way is kept for the cycle after its start, for the
-memories' write strobe. When DS0* was high for less than 55 ns (two cycles and 5 ns
+read given up once the buffer had turned towards the bus, the slave puts the buffer
+back in up to two cycles. When DS0* was high for less than 55 ns (two cycles and 5 ns
 for the input path and the flops), the next DTACK* can then come up to two cycles
 later than its limit. A cycle that has had its DTACK* needs none of this, because the
 master waits for DTACK* to go high, and DTACK* is released only once the slave has seen

@@ -180,7 +180,7 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Pile-up outcomes not simulated | the crossing that a pedestal write to the active bank reaches, now that the read spans a slot, is worked out from the RTL in `doc/interface.rst`, not simulated. The testbench cannot time swap done's wait of ten crossing boundaries from host reads, only its order. After an edge write the bins follow within 64 array cycles, and crossings in between are not judged (the unit test skips 27 crossings after each change) |
 | CI time | `.ci/run` on a fresh clone of 67cc62c with an empty HOME passed (17 passed, 0 failed, the listed miss `unit-link-drift` failing as listed) in 35.6 minutes (2,137 s) beside the release run's routes and simulations; 4d0e69a took 19.8 minutes on a quiet machine. The short set has 21 runs (`late-edge` about 70 s, `clockloss-fault` up to 280 s), and the short set, the planted faults and the trigger unit tests are the longest steps. The aim is 20 minutes |
 | Start bits moved by tracking after timing-in | the rule that keeps a crossing of read offset for two bits of movement is tested by `bit-step` with whole-bit steps, which make the receivers realign. The tracking wrap that moves a start bit in operation is run only in `sim/drift`, which has no read side, so the ring's tolerance of it is not simulated. A move of more than two bits after timing-in, beyond what tracking gives, is not covered by the rule |
-| VME pin paths and abandoned cycles | DTACK*, the buffer enable and the set of the flop that holds DTACK* are gated from the DS0* pin through logic, and nextpnr times no pin-to-pin path, so the 10.5 ns from DS0* to those pins in `doc/timing.rst` is assumed. A master that gives up on a cycle is assumed to hold the address about 40 ns after raising DS0* (2 ns of margin). After a cycle given up with DS0* high for less than 55 ns, the next DTACK* can come up to two cycles after its limit. A glitch on DS0* ends the cycle under way, as a short high would. The first DS0* synchronizer flop and the sample of the flop that catches short DS0* highs feed logic, with about 20 ns to settle, and so does the DTACK* hold flop, which can go metastable when its set races a DS0* rise (not simulated) |
+| VME pin paths and abandoned cycles | DTACK*, the buffer enable and the set of the flop that holds DTACK* are gated from the DS0* pin through logic, and nextpnr times no pin-to-pin path, so the 10.5 ns from DS0* to those pins in `doc/timing.rst` is assumed. A master that gives up on a cycle is assumed to hold the address 15 ns after raising DS0* (2 ns of margin). After a read given up once the buffer had turned towards the bus, with DS0* then high for less than 55 ns, the next DTACK* can come up to two cycles after its limit. A glitch on DS0* ends the cycle under way, as a short high would. The first DS0* synchronizer flop and the sample of the flop that catches short DS0* highs feed logic, with about 20 ns to settle, and so does the DTACK* hold flop, which can go metastable when its set races a DS0* rise (not simulated) |
 | Serializers' quiet wait | the serializers' quiet wait of 40 cycles before the resets of state 1 does not scale with TICK, and its margin of about 37 ns from the last word to the reset is worked from the synchronizers, not from a timed simulation. The link clock watch that ends the wait when the link clock has stopped assumes a 120 MHz link clock and a 40 MHz oscillator |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency and the ODDRX1F's are taken from the simulation models. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. The gearbox resets come straight from the sequencer, unretimed, and no timing report covers that path |
 | Unit sizes | the release synthesis (9a52fcd) takes 59,249 LUT sites against the 47,800 estimated; the receivers with training and demultiplexing take 14,962 against 9,000, the tower builder and seed finder 11,845 against 4,000 and the lanes 25,477 against 22,000, while playback, calibration, readout and the host come in under their estimates (`doc/design.rst`, Resources by unit) |
