@@ -68,7 +68,7 @@ is used. Objects go to `build/tb/`.
 | `equal-clocks` | the oscillator at exactly 25 ns: with the CLKDIVF start fixed to the first and then the second edge-clock edge, the lock on the oscillator, and the lock on the bunch clock at seven offsets of the oscillator's rising edge (3.4 to 21.5 ns after the bunch clock's), must reach divider phase 0 on both sides with at most 4 wrong tries in RETRIES, the latter also state 15 |
 | `clockloss-fault` | the bunch clock stops low from a falling edge, LOSS_TIME 20: 1 us later SEQ must show state 1 on the oscillator, with LOSSES 1, UNLOCKS 0, STICKY bit 6 set and 7 clear, the bunch domain down and the pins static, and frames from 1.2 ms must be idle; then RETURN_TIME 5, three accepts, the clock away for 100 us, the same fault, state 15 on the bunch clock later and the next accept numbered 0. CI runs it with `--pll-unlock-us 0.05` (below) |
 | `wrap` | `r3`'s cable skews with timing-in on the crossing count of `doc/interface.rst`, whose offsets' recording is started so that in entry 200 the newest links carry bunch crossing 0 and the links one crossing older 3,563 (below) |
-| `vme-abandon` | reads of ID and writes of SCRATCH in state 15 whose DS0* rises before any DTACK*, held 25 to 300 ns in 1 ns steps with DS0* falling at phases 3.7 ns apart against the oscillator, each followed by a read of the same word 80 ns or 400 ns after the rise or, in every third, 5 to 54 ns after it. The master holds the lines of the cycle given up for 40 ns after the rise, or until just before the read's DS0* falls. There must be no DTACK* from the rise to the read's DS0*, no drive of the bus (buffer on and turned towards it) from the rise to five oscillator cycles into the read, and the read must be acknowledged once, no sooner than five oscillator cycles and within 275 ns, or 325 ns when DS0* was high for less than 55 ns, with its data (either value of SCRATCH after a write). It takes about 9 s on 750aefc |
+| `vme-abandon` | reads of ID and writes of SCRATCH in state 15 whose DS0* rises before any DTACK*, held 25 to 300 ns in 1 ns steps with DS0* falling at phases 3.7 ns apart against the oscillator, each followed by a read of the same word 80 ns or 400 ns after the rise or, in every third, 5 to 54 ns after it. The master holds the lines of the cycle given up for 40 ns after the rise, or until just before the read's DS0* falls. There must be no DTACK* from the rise to the read's DS0*, no drive of the bus (buffer on and turned towards it) from the rise to five oscillator cycles into the read, and the read must be acknowledged once, no sooner than five oscillator cycles and within 275 ns, or 325 ns when DS0* was high for less than 55 ns, with its data (either value of SCRATCH after a write). It takes about 8 s on f7ae73b |
 | `vme-release` | cycles in state 15 after a DTACK* that the master's DS0* rises against 2 to 20 ns after it falls, before the next oscillator edge: 40 writes of SCRATCH, each followed by a read of it 40 to 54 ns after the rise; 64 staging writes at full speed, DS0* falling again 5 to 7 ns after DTACK* rises, read back afterwards; and 300 cycles of a random master. Every cycle is judged at the pins (below) |
 | `vme-other` | after a pass of the case, 400 reads and writes of SCRATCH that follow another slot's cycle, answered by the board in that slot, with DS0* high 5 to 54 ns between the two, and 430 cycles of this board's given up at hold times of 20 to 268 ns, each followed by a cycle to another word 5 to 90 ns after the rise. Every cycle is judged at the pins as in `vme-release`, with rules for another slot's cycles and for cycles given up (below) |
 | `late-edge` | one bunch-clock pulse at a time moved 3 ns late, 5 ns late, 3 ns early and 3 ns late, between passes of the case, with PLLs that drop LOCK and stop on the moved period and lock again after 16 steady periods; each must be taken at once as a lock loss on the bunch clock and followed by a relock with the same latency (below) |
@@ -280,18 +280,13 @@ Every cycle must meet the rules of `vme-release` above, with these added:
 | every next cycle is answered, a read with its own word's data and a write at its own word | VME cycles |
 | after a cycle given up and DS0* high for less than 55 ns, DTACK* may come up to 50 ns later than the limits of 200 ns (write) and 275 ns (read), and otherwise within them | DTACK* table and VME cycles |
 
-On the slave of 750aefc, seed 1 fails 6 of 282 checks in 52 s (3.2 ms simulated). All 400
-cycles after another slot's cycle are answered within the limits, writes in 150 to 175 ns
-and reads in 225 to 250 ns, and no DTACK* or drive of this board's comes on another slot's
-cycle. Every cycle after a cycle given up is answered with its own data, within 213 ns for
-writes and 292 ns for reads after DS0* high under 15 ns, within 203 and 282 ns at 15 to 25
-ns, and within 171 and 250 ns at 55 ns or more. The failures come from reads given up with
-the buffer on towards the bus whose DS0* falls again before the next oscillator edge. The
-buffer then comes on towards the bus again in the next cycle until that edge, which
-happened in four reads and one write, after DS0* high of 5.9 to 21.8 ns. On e9ac235's
-slave the run fails 32 checks: 263 of the 400 cycles after another slot's cycle and 137
-after a cycle given up get no DTACK*, 37 get one too early, 31 reads return wrong data,
-and 23 cycles have the buffer on towards the bus in their first five oscillator cycles.
+On f7ae73b, seed 1 passes 278 of 278 checks in 44 s (3.2 ms simulated). The 400 cycles
+after another slot's cycle are answered within the limits in every band of high time,
+writes in 150 to 175 ns and reads in 225 to 250 ns, and this board drives no DTACK* and
+never turns the buffer towards the bus on another slot's cycle. Every cycle after a
+cycle given up is answered with its own data, within 213 ns for writes and 292 ns for
+reads after DS0* high under 15 ns, 203 and 282 ns at 15 to 25 ns, and 171 and 250 ns at
+55 ns or more.
 
 `tb_vme` in `sim/unit/ctrl` runs the slave alone with another slot's cycle followed by one
 of its own after DS0* high 5 to 54 ns in 1 ns steps at six phases, and with cycles given up
