@@ -140,12 +140,13 @@ Figures are from the runs named, on the RTL of the commit given with each.
 | Timing-in near the orbit wrap | step 2 of timing-in reads its offsets at an entry that the board numbers 128 to 3,435, as step 4 does. The `wrap` scenario starts that recording so that entry 200 holds crossing 0 on the newest links and 3,563 on the older ones: 180 checks, 0 failed, where reading entry 200 gave 30 links offsets of 21 and 22 (45 passed, 32 failed); `r3` and `lag` pass as before (173 and 794 checks) | `wrap`, `r3`, `lag` on the RTL of ac1fedc (`runs/host-checks.md`) |
 | Pin-to-pin latency from the earliest link | 17 crossings with every link at one phase and the boundaries on the bunch-clock edge (`r1`, read offset 4) and 18 at its phase whose start bits lie late in their window (read offset 5), 18 with links at random phases (read offset 6), 19 with skews needing a link offset of 2 (`r3`, `wrap`, read offset 7), identical in every pass. `latency-phase` (offsets 0, 1 and 2, timing-in as specified, 13 arrival phases): 19 at ten phases and 20 at the three whose latest links arrive at bits 11, 0 and 1 (`doc/design.rst`, Latency), where the RTL of 2d1788a gave 21 at one of them. The output ring is read two crossings after its write, which gave back the crossing that the six-crossing lane took from the plan | short set and `make -C sim/tb latency-phase` on f2b0ff4 |
 | Start bits moved after timing-in | `bit-step` moves the start bits of the 12 links of offset 2 one and then two bit times later after timing-in, from arrival bit 0 and from bit 11: 1,356 checks, 0 failed, 20 crossings in all three passes and TAG_ERR at 0, on seeds 1 to 3. With the read offset of the old rule (`--ring-offset 6`) 36 checks fail and TAG_ERR counts the dropped words | `bit-step` on f2b0ff4 (`sim/tb/README.md`, Late start bits) |
-| Abandoned VME cycles | a master that raises DS0* before DTACK* gets no DTACK* and no read drive afterwards: `vme-abandon` holds DS0* 25 to 300 ns in 1 ns steps on 276 reads and 276 writes, 17 checks, 0 failed, where the RTL of 4d0e69a gave 115 reads and 76 writes a late DTACK* and drove the bus after 129 reads. `tb_vme` sweeps six phases and fails 3,366 checks on the old slave | short set; `sim/unit/ctrl`; `runs/port-defects.md` |
+| Abandoned VME cycles | a master that raises DS0* before DTACK* gets no DTACK* and no read drive afterwards, and its next read, in every third case 5 to 54 ns after the rise, is answered with its own data within 275 ns, or 325 ns after DS0* high under 55 ns: `vme-abandon` holds DS0* 25 to 300 ns in 1 ns steps on 276 reads and 276 writes, 17 checks, 0 failed. `tb_vme` sweeps six phases with high times of 5 to 80 ns | short set; `sim/unit/ctrl`; `runs/port-defects.md` |
 | Whole frames at every entry to state 1 | RESET writes with bits 0, 1 and 2 at nine points of a crossing, a lock loss, a clock loss and SYSRESET*: the last frame before the pins go static is whole on every pair (`cut-frames`, 13 checks, 0 failed; 9 of 12 entries cut a frame on 4d0e69a). A bunch clock that stops the PLLs before state 1 cuts the frame under way, which no RTL can end (`doc/interface.rst`, `out_p`) | short set; `runs/port-defects.md` |
 | Cycles after a released DTACK* | `vme-release`: 40 writes whose DS0* rises 2 to 20 ns after DTACK* falls, each followed by a read 40 to 54 ns after the rise, 64 staging writes at full speed with DS0* high 5 to 7 ns after DTACK* rises, and 300 cycles of a random master: every one of the 573 cycles answered once and in time, every write taken, DTACK* released 75 to 100 ns after DS0* rises (12 checks, 0 failed). On a1b22c5 26 checks failed: 5 of 40 reads got no DTACK* and 26 staging writes were acknowledged without effect. `tb_vme` has the same case on the slave alone (208 errors on a1b22c5, 0 on the mend) | short set and `sim/unit/ctrl` on 9a52fcd |
 | Short lock loss on the bunch clock | `late-edge`: four moved bunch-clock pulses (3 and 5 ns late, 3 ns early, 3 ns late) with PLLs that stop on the moved period and lock again after 16 periods: state 1 on the bunch clock about 205 ns after LOCK fell, the PLLs reset 222 to 256 ns after it, before they could start again, pins low after the cut frame, LOSSES 0, UNLOCKS 1, STICKY 0080, then the relock with its check and latency 18 in all five passes (1,027 checks, 0 failed). On a1b22c5 the board stayed in state 15 with UNLOCKS 0 (7 failed), and on 085d059 the PLLs started again before the reset and every pair sent one more frame (4 failed) | short set on 9a52fcd |
 | Divider resync with the oscillator at the bunch clock's frequency | `equal-clocks`: both clocks at exactly 25 ns, the oscillator 3.4 to 21.5 ns after the bunch clock at seven offsets and on the oscillator reference, both CLKDIVF start edges: both sides at phase 0 after at most one wrong try (16 checks, 0 failed; 8 locks stayed in state 4 on 4d0e69a). `tb_clocks` flips the divider phase at 7 of 7 tries on the timed cell models | short set; `sim/unit/ctrl` |
 | Bunch clock lost with a PLL that unlocks at once | `clockloss-fault` with LOCK dropped 50 ns after the reference stops: LOSSES 1, UNLOCKS 0, STICKY bit 6, state 1 on the oscillator and the bunch domain reset, pins static 0.255 us after the last edge on 9a52fcd, idle frames from 1,016.6 us, and after a 100 us outage the accept numbers restart at 0 (8 checks, 0 failed; all four fault checks failed on 4d0e69a) | short set; `runs/port-defects.md` |
+| Cycles after another slot's cycle | `vme-other`: 400 reads and writes of SCRATCH after a cycle to another slot, answered by a model of the board there, with DS0* high 5 to 54 ns between the two, all answered within the limits (writes 150 to 175 ns, reads 225 to 250 ns) with no DTACK* and no bus drive from this board on the other slot's cycles; and 430 cycles given up at 20 to 268 ns, each followed 5 to 90 ns after the rise by a cycle to another word, all answered with their own data, within 213 and 292 ns after DS0* high under 15 ns. 278 checks, 0 failed, in 44 s. On e9ac235 32 checks failed: 263 of the 400 cycles after another slot's cycle and 137 after a cycle given up got no DTACK*. `tb_vme` has both cases on the slave alone (2,391 errors on e9ac235, 0 on f7ae73b) | short set and `sim/unit/ctrl` on f7ae73b |
 | Host acknowledge | 170 ns on writes and at most 248 ns on reads, against 200 and 275 ns | `sim/unit/ctrl`, `tb_host` |
 | L1A and BCR in their I/O cells, readout launched from I/O cells | input registers on the falling edge at the L1A and BCR pads, 22 ODDRX1F cells on one clock branch at the readout pads, checked on the whole routed design (runs M1 and M2); setup 4.05 and hold 9.15 ns for L1A and BCR, setup 8.15 and hold 9.15 ns at the serializer, on assumed external figures (`doc/timing.rst`) | `flow/check_io_cells.py` on runs M1 and M2 of `runs/full-7.md` and on the I/O-only runs of `runs/io-cells.md` |
 | Clock crossings in the routed design | every one of 2,859 crossing paths in 24 clock pairs within its pair's bound, each pair listed | `flow/crossings.py`, seed 3 of the release run of 2d1788a |
