@@ -68,49 +68,50 @@ Slice buffer
 Resources by unit
 -----------------
 
-The table gives what the synthesis of commit 9a52fcd takes per unit, next to the
+The table gives what the synthesis of commit 15ac4da takes per unit, next to the
 specification's estimates (``make synth``, then ``make unit-sizes``, in the release run
-of ``runs/release-8.md``). LUT sites count a LUT4 as one, a CCU2C as two and a 16x4 LUT
-RAM as six, as in ``flow/budget.txt``, and the 59,249 sites are 25,279 LUT4, 14,372
+of ``runs/release-9.md``). LUT sites count a LUT4 as one, a CCU2C as two and a 16x4 LUT
+RAM as six, as in ``flow/budget.txt``, and the 59,254 sites are 25,284 LUT4, 14,372
 CCU2C and 871 LUT RAMs. RAMs are DP16KD block RAMs and multipliers are MULT18X18D. The
-design also has 33,072 flip-flops.
+design also has 33,074 flip-flops.
 
 =========================================  =========  ========  ====  ========  ===========  ========
 Unit                                       LUT sites  Estimate  RAMs  Estimate  Multipliers  Estimate
 =========================================  =========  ========  ====  ========  ===========  ========
-Link receiver, training, demultiplexing    14,962     9,000     0     0         0            0
-Playback and spy memory                    989        3,000     76    76        0            0
-Tower builder, seed finder                 11,845     4,000     0     8         0            0
+Link receiver, training, demultiplexing    14,940     9,000     0     0         0            0
+Playback and spy memory                    964        3,000     76    76        0            0
+Tower builder, seed finder                 11,849     4,000     0     8         0            0
 Network lane, both heads                   25,477     22,000    4     16        144          96
-Calibration, energy code, output framing   844        2,500     0     4         2            4
-Accept pipeline, readout                   1,347      3,500     15    16        0            0
-Timing, clock loss, reset                  961        800       0     0         0            0
-Host bus, registers, counters              2,573      3,000     0     2         0            0
-No unit in the cell name                   251                  0               0
-Total                                      59,249     47,800    95    122       146          100
+Calibration, energy code, output framing   843        2,500     0     4         2            4
+Accept pipeline, readout                   1,354      3,500     15    16        0            0
+Timing, clock loss, reset                  865        800       0     0         0            0
+Host bus, registers, counters              2,670      3,000     0     2         0            0
+No unit in the cell name                   292                  0               0
+Total                                      59,254     47,800    95    122       146          100
 =========================================  =========  ========  ====  ========  ===========  ========
 
 The pile-up subtraction is counted in the tower builder and seed finder, including the
 subtraction chains that sit inside the demultiplexer and the level's own word select.
-That unit grows by 2,241 sites over release 1.1's 9,604 (db62522, same flow), against the
+That unit grows by 2,245 sites over release 1.1's 9,604 (db62522, same flow), against the
 specification's allowance of 960, and takes no block RAM or multiplier. Part of the
 growth is the demultiplexer's tower select, whose LUTs Yosys now names after the
 subtraction's nets, and 543 sites came with the level's word select (c45242e) against
 the synthesis of e5fedfe. Synthesized alone, the demultiplexer, the level and the seed
 path grow by 1,262 sites (P6 of ``runs/pileup-ooc.md``, before that select), of which
 the 36 subtraction chains take 576 and the 18 level compare chains 324. Either way the
-allowance is not met. Against the synthesis of e5fedfe, the timing unit is 279 sites
-larger and the host unit 222 smaller, while the sequencer gained only the unlock count
-and the link clock watch, so most of that is cells named across the boundary. None of
+allowance is not met. Against the synthesis of e5fedfe, the timing unit is 183 sites
+larger and the host unit 125 smaller, while the sequencer gained only the unlock count
+and the link clock watch and the VME slave its two catchers, so most of that is cells
+named across the boundary. None of
 these changes was traced to its cells.
 
 A cell is given to a unit by the instance path at the start of its name. The parameter
 store and loader are counted with the lanes, and the sequencer, the clock monitor, the
 reset synchronizers and the phase probes with the timing unit. Yosys names a mapped cell
 after one of its nets, so a cell at the edge of a unit can land in its neighbour, and
-251 sites are named after top-level nets and have no unit (153 of them from Yosys's
-own LUT mapping, 36 from the array timebase, 20 from the host's top level). The rules
-are in ``flow/unit_sizes.py``.
+292 sites are named after top-level nets and have no unit (182 of them from Yosys's
+own LUT mapping, 36 from the array timebase, 24 from the top level, 20 from the host's
+top level). The rules are in ``flow/unit_sizes.py``.
 
 The design is 11,449 sites (24%) over the estimates in all and takes 71% of the
 device's 83,640 LUTs, inside the 75% ceiling of ``flow/budget.txt``. Three units carry
