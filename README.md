@@ -59,57 +59,60 @@ Verilog and Python with NumPy; `.ci/run` installs pytest.
 A route that stays more than `PNR_STALL` minutes (default 10) in one strict legalisation
 of the static placer is stopped by `flow/pnr_watch.py` with its cause. The release also
 runs both link sides at the real drift in Verilator (`sim/drift`).
-A run of `.ci/run` on a fresh clone of commit 67cc62c with an empty HOME passed every
-step (17 passed, 0 failed) in 35.6 minutes (2,137 s) on the 15 cores, beside the release
-run of 9a52fcd and five extra routes; the listed miss `unit-link-drift` (below) failed as
-listed. The short set (2,134 s), the planted faults (2,108 s) and the trigger unit tests
-(1,554 s) are the longest steps. On the same machine with little else running, 4d0e69a
-took 19.8 minutes (1,187 s).
+A run of `.ci/run` on a fresh clone of commit 7322e99 with an empty HOME passed every
+step (17 passed, 0 failed) in 23.7 minutes (1,423 s) on the 15 cores, beside the release
+run's coverage and netlist steps; the listed miss `unit-link-drift` (below) failed as
+listed. The planted faults (1,420 s), the short set (1,362 s) and the trigger unit tests
+(1,146 s) are the longest steps. An earlier run of the same commit at low priority beside
+five routes failed its planted-fault step, whose checks ran past their 3,600 s limit
+(`runs/release-9.md`). On the same machine with little else running, 4d0e69a took 19.8
+minutes (1,187 s).
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit 9a52fcd. Against release 1.4 (e5fedfe) it holds every DTACK* that
-has gone low until DS0* has been seen high twice, acts on a LOCK low at once and lets the
-clock monitor decide only which fault is counted, ends the serializers' quiet wait as soon
-as the link clock is seen stopped, gives the pile-up level its own word select and takes
-the data lag off before the readout's crossing copy. It is a new place and route of the
-whole design, with no ECO. `make release` ran once on a fresh clone of it with no build
-folder, on 25 December 2026 (`runs/release-8.md`, placement picture of seed 4
-`runs/release-8.png`). Every figure below is from that run unless the row names another.
-Head differs from 9a52fcd only in documents, run records, the unit testbench's list of
-planted faults and a testbench cleanup that leaves every output as it was. Release 1.4 was commit e5fedfe (`runs/release-7.md`), release 1.3 commit
-2d1788a (`runs/release-6.md`), release 1.2 commit b53ef6e (`runs/release-5.md`), release
-1.1 commit db62522 (`runs/release-4.md`) and release 1.0 commit a1d0d3b
-(`runs/release-1.md`).
+Release 1.6 is commit 15ac4da. Against release 1.5 (9a52fcd) only the VME slave has
+changed. Flops that DS0* sets directly catch every high between two oscillator edges,
+so a cycle that follows another board's cycle, or one given up, is answered however
+short the DS0* high time between them, and a high that has come and gone before the
+next edge keeps DTACK* and the buffer gated off. An access whose DS0* rose before its
+start edge is dropped. It is a new place and route of the whole design, with no ECO.
+`make release` ran once on a fresh clone of it with no build folder, on 25 December 2026
+(`runs/release-9.md`, placement picture of seed 2 `runs/release-9.png`). Every figure
+below is from that run unless the row names another. Head differs from 15ac4da only in
+documents, run records and the top-level testbench's README. Release 1.5 was commit
+9a52fcd (`runs/release-8.md`), release 1.4 commit e5fedfe (`runs/release-7.md`), release
+1.3 commit 2d1788a (`runs/release-6.md`), release 1.2 commit b53ef6e
+(`runs/release-5.md`), release 1.1 commit db62522 (`runs/release-4.md`) and release 1.0
+commit a1d0d3b (`runs/release-1.md`).
 
 | Target | Figure in the release run | Met |
 |---|---|---|
-| Array clock, 100 MHz | 100.2 MHz on seed 4 (worst path 9,982 ps); 97.6 on seed 3, 96.8 on seed 1 and 94.3 on seed 2, with one or two endpoints over 10 ns each in the pile-up level's first cycle | seed 4 |
-| Link clocks, 120 MHz | clk_ll 125.0 to 133.1 MHz and clk_lr 125.3 to 134.6 MHz on the four seeds | yes |
-| Bunch and oscillator clocks, 40 MHz | clk_b 79.7 to 86.1 and clk_o 51.5 to 62.8 MHz on the four seeds | yes |
+| Array clock, 100 MHz | 100.3 MHz on seed 2 (worst path 9,969 ps); 95.8 on seed 4, one endpoint over 10 ns in the pile-up level's first cycle; seeds 3 and 1 stopped in router stalls | seed 2 |
+| Link clocks, 120 MHz | clk_ll 134.7 and 138.7 MHz, clk_lr 122.1 and 127.7 MHz on seeds 2 and 4 | yes |
+| Bunch and oscillator clocks, 40 MHz | clk_b 82.8 and 88.6, clk_o 49.7 and 51.5 MHz on seeds 2 and 4 | yes |
 | Edge clocks, 240 MHz | they drive only the 40 gearing cells, and nextpnr times no register path on them | not timed |
-| Every clock on seed 3 and on one other seed | every clock met on seed 4; seed 3 misses the array clock by 243 ps | no |
-| Hold, 300 ps skew assumed | no endpoint below zero on any seed (worst +63 ps on seed 3, +94 ps on the others) | yes |
-| Clock crossings | 2,860 paths in 24 clock pairs, none over its bound, on seed 3 in the release and on seed 4 by hand | yes |
-| Pins, I/O cells, trigger capture and readout launch | `check_io.py` and `check_io_cells.py` pass on all four seeds | yes |
-| Bitstream | ecppack wrote 1,472,595 bytes from seed 3 in the release, and 1,470,291 bytes from seed 4 by hand, the one that meets every clock | seed 4 outside the run |
-| Line coverage, at least 90% over the short set | 93.9% of 2,740 lines over the short set's 21 runs, all passing (`vme_slave.v` 100%, `sequencer.v` 98.2%) | yes |
-| Netlist smoke test | `make -C sim/tb netlist`: 267 checks, 0 failed, latency 18 | yes |
+| Every clock on seed 3 and on one other seed | every clock met on seed 2; seed 3 stopped before it routed | no |
+| Hold, 300 ps skew assumed | no endpoint below zero on seeds 2 and 4 (worst +94 and +63 ps) | yes |
+| Clock crossings | 2,860 paths in 24 clock pairs, none over its bound, on seed 2 by hand | seed 2 outside the run |
+| Pins, I/O cells, trigger capture and readout launch | `check_io.py` and `check_io_cells.py` pass on seeds 2 and 4 | yes |
+| Bitstream | ecppack wrote 1,471,993 bytes from seed 2 by hand, the seed that meets every clock | seed 2 outside the run |
+| Line coverage, at least 90% over the short set | 94.0% of 2,749 lines over the short set's 22 runs, all passing (`vme_slave.v` 100%, `sequencer.v` 98.2%) | yes |
+| Netlist smoke test | `make -C sim/tb netlist` had not finished when this was written; on release 1.5 it gave 267 checks, 0 failed, latency 18 | not yet |
 | Four-state run | 127,152 checks, 0 failed | yes |
 | Long runs | 40,641 checks, 0 failed, over the eight long cases, latency 18 | yes |
 | Long run at rate | 212,035 checks, 0 failed, latency 18, busy 25.9% against 26%, with the subtraction on; 0 frames written invalid outside the crossing window | yes |
-| Latency at every arrival phase, at most 20 crossings | `tb-latency-phase`: 19 at ten of 13 phases with link offsets of 0 to 2 and 20 at the three whose latest links arrive at bits 11, 0 and 1 | yes |
-| Side drift at the real rate | seeds 1 to 3: 0 frames changed and unflagged, 0 losses of alignment, smallest margin 42.8 ps | yes |
-| Pile-up subtraction within a tenth of its unit | the tower builder and seed finder take 11,845 LUT sites, 2,241 over release 1.1's 9,604, against 960 | no |
-| Resources | 59,249 LUT sites (71%), 146 MULT18X18D, 95 block RAMs, 33,072 flip-flops | within budget |
-| CI on a clean checkout, near 20 minutes | `.ci/run` on a fresh clone of 67cc62c with an empty HOME: 17 passed, 0 failed, in 35.6 minutes (2,137 s) beside the release run | no |
+| Latency at every arrival phase, at most 20 crossings | `tb-latency-phase`: 5,941 checks, 0 failed, every run within 20 crossings | yes |
+| Side drift at the real rate | seeds 1 to 3: 0 losses of alignment, smallest margin 42.8 ps | yes |
+| Pile-up subtraction within a tenth of its unit | the tower builder and seed finder take 11,849 LUT sites, 2,245 over release 1.1's 9,604, against 960 | no |
+| Resources | 59,254 LUT sites (71%), 146 MULT18X18D, 95 block RAMs, 33,074 flip-flops | within budget |
+| CI on a clean checkout, near 20 minutes | `.ci/run` on a fresh clone of 7322e99 with an empty HOME: 17 passed, 0 failed, in 23.7 minutes (1,423 s) beside the release run's last steps | no |
 
-The array clock is met on one seed of four and missed by 0.2 to 0.6 ns on the others,
-always in the pile-up level's first cycle: the parity check of the 36 level words, which
-takes the ring words after their long wire, sits in front of the count (Open, below).
-All four seeds routed, in 3,518 to 8,454 s of router time, though seeds 1 and 2 had
-batches of up to 710 s. The known issues of this release are the rows of the Open table,
-each with its reason.
+The array clock is met on one seed of the two that routed, with 31 ps, and missed by
+0.4 ns on the other, always in the pile-up level's first cycle: the parity check of the
+36 level words, which takes the ring words after their long wire, sits in front of the
+count (Open, below). Router1 stalled on the committed seed 3, on seed 1 and on three of
+four extra seeds, which were stopped. The known issues of this release are the rows of
+the Open table, each with its reason.
 
 ## Status
 
@@ -168,22 +171,22 @@ Every item below is unmet, unchecked or unbuilt, with its reason.
 | Item | State and reason |
 |---|---|
 | Seed stage alone | 120.6 to 121.5 MHz out of context on four seeds of f0a1b47, whose seed path is that of db62522, against 133 (`runs/full-9.md`). The cycle that limits it is the 2x2 sum, three carry chains in a row (phi pair, 2x2 sum and its compare) with the wire between them. The compare chains of `seed_compare.v` took it from 110.4 MHz; a six-cycle seed stage reached 125.8 to 137.2 MHz alone but did not finish routing in the full design (`runs/full-6.md`, `runs/full-7.md`), and a decode with a PFUMX stalled router1 (`runs/full-9.md`). On the pile-up RTL the seed stage alone reaches 115.0 MHz on seed 1 (heap placer) against 120.6 MHz for release 1.1's RTL in the same run, both limited by the same cycle (`runs/pileup-ooc.md`). In the release run of b53ef6e twelve seed-finder paths into the window cutter reach 10.5 ns on seed 3 |
-| Array clock with the pile-up level | 100.2 MHz on seed 4 of the release run of 9a52fcd, 97.6, 96.8 and 94.3 MHz on seeds 3, 1 and 2, and 93.6 and 95.3 MHz on two extra routes of the same netlist (`runs/release-8.md`), against 100 MHz; so the committed seed 3 misses by 243 ps. Every miss is one endpoint in the level unit's first cycle, which counts a crossing's 36 words and must have the count binned and the pedestals ready within the two array cycles of the shortest slot, with the words coming from rings at both edges of the die. The level's own word select (c45242e) removed the select wires that limited release 1.4 (90.3 MHz); the paths left run from a ring's word flop through the parity check of the level words, which synthesis merges with the hit flags and the first count LUTs, nine LUT levels to the group sums. Not tried: a parity flag registered beside each ring and playback word, so that the first cycle only compares and counts, and a floorplan region for the unit. Design review row E2 |
-| Pile-up unit size | the tower builder and seed finder take 11,845 LUT sites in the release synthesis of 9a52fcd (11,302 in that of e5fedfe, before the level's own word select), 2,241 over release 1.1's 9,604 in the same flow, against the specification's allowance of 960; no block RAM or multiplier was added. Synthesized alone, the demultiplexer, the level and the seed path grow by 1,262 (P6 of `runs/pileup-ooc.md`, before that select): the 36 subtraction chains take 576 sites and the 18 compare chains of the word level 324, and part of the unit's figure is the demultiplexer's select, which Yosys names after the subtraction's nets. A count of non-zero words in place of the word level would save about 250 sites, and the model rates it as well (`runs/pileup-model.md`); it was not built. Design review row E1 |
+| Array clock with the pile-up level | 100.3 MHz on seed 2 of the release run of 15ac4da (worst path 9,969 ps), 95.8 MHz on seed 4 and 82.0 MHz on an extra route of the same netlist (`runs/release-9.md`), against 100 MHz; in the release run of 9a52fcd one seed of four met it. Every miss lies in the level unit's first cycle (one endpoint on seed 4, five on the extra route), which counts a crossing's 36 words and must have the count binned and the pedestals ready within the two array cycles of the shortest slot, with the words coming from rings at both edges of the die. The level's own word select (c45242e) removed the select wires that limited release 1.4 (90.3 MHz); the paths left run from a ring's word flop through the parity check of the level words, which synthesis merges with the hit flags and the first count LUTs, nine LUT levels to the group sums. Not tried: a parity flag registered beside each ring and playback word, so that the first cycle only compares and counts, and a floorplan region for the unit. Design review row E2 |
+| Pile-up unit size | the tower builder and seed finder take 11,849 LUT sites in the release synthesis of 15ac4da (11,302 in that of e5fedfe, before the level's own word select), 2,245 over release 1.1's 9,604 in the same flow, against the specification's allowance of 960; no block RAM or multiplier was added. Synthesized alone, the demultiplexer, the level and the seed path grow by 1,262 (P6 of `runs/pileup-ooc.md`, before that select): the 36 subtraction chains take 576 sites and the 18 compare chains of the word level 324, and part of the unit's figure is the demultiplexer's select, which Yosys names after the subtraction's nets. A count of non-zero words in place of the word level would save about 250 sites, and the model rates it as well (`runs/pileup-model.md`); it was not built. Design review row E1 |
 | Full-design floorplan | `flow/floorplan.py` places the lanes' multipliers and LUT RAMs and the link timebases' capture flip-flops (`doc/floorplan.rst`); the seed path, the window cutter and the lanes' input registers are placed freely, because boxes for them failed the static placer's legalisation or split carry chains (`runs/full-6.md`) |
-| Release | release 1.5 is commit 9a52fcd (above). Its release run misses what the release section lists: the committed seed misses the array clock, and only seed 4 meets every clock |
-| Router1 stalls | all four seeds of the release run of 9a52fcd routed, in 3,518 to 8,454 s of router time, but seeds 1, 2 and 4 spent stretches of up to 710 s per 1,000 arcs, and of the extra routes and trials of this and the two netlists before it, seed 5 of 9a52fcd, seed 3 of dd55d0c and seeds 5, 7 and 8 of c45242e slowed to 80 to 570 s per 1,000 arcs with 168,000 to 199,000 arcs left and were stopped (`runs/release-8.md`). In release 1.4 three of four seeds stalled. The cause was not traced, and no other router setting was tried |
-| Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. In the release run of 9a52fcd no endpoint of any routed seed is below zero (worst +63 ps on seed 3). The skew figure is an assumption, not device data, and it is not in the setup figures either, so seed 4's 18 ps of setup margin on the array clock is thinner than it reads |
+| Release | release 1.6 is commit 15ac4da (above). Its release run misses what the release section lists: the committed seed 3 did not route, and only seed 2 meets every clock, with its crossing report and bitstream made by hand |
+| Router1 stalls | in the release run of 15ac4da the committed seed 3 and seed 1 stalled in batches of 1,000 to 1,600 s per 1,000 arcs with 190,000 to 202,000 arcs left and were stopped, seeds 2 and 4 routed in about 7,000 s of router time with batches of up to 674 s, and three of four extra routes of the same netlist stalled and were stopped (`runs/release-9.md`). The machine's load was 18 to 25 on 15 cores then. In the release run of 9a52fcd all four seeds routed, in 3,518 to 8,454 s, and in release 1.4 three of four seeds stalled. The cause was not traced, and no other router setting was tried |
+| Hold timing | `flow/hold_check.py` with the skew inside one clock assumed to be 300 ps for the whole device, since nextpnr-ecp5 0.11.1 reports no hold analysis. In the release run of 15ac4da no endpoint of the two routed seeds is below zero (worst +63 ps on seed 4). The skew figure is an assumption, not device data, and it is not in the setup figures either, so seed 2's 31 ps of setup margin on the array clock is thinner than it reads |
 | Relock check | `relock` passes under an assumption about the device: the testbench's PLL model lets a repeated lock land at the moved or at the earlier phase, each half the time. A PLL that always came back at the moved phase would keep the board relocking with idle outputs for good: the board retries without limit, and after PHASE_LIMIT failed checks in a row (16 by default, about 18 ms) it sets SEQ bit 9, whose way out is SYSRESET* and a new timing-in (`doc/clocks.rst`, When the phase does not come back; `runs/host-checks.md`). The flag has not been seen set in the top-level testbench, whose PLL model always comes back in time. A CLKOP that comes up one VCO period (2.08 ns) off CLKOS is not seen by the check and would move the output frames by a crossing, and the check holds the phase between the PLLs only to about 14 ns of its timed-in value (`doc/clocks.rst`, Relock check; `doc/design_review.rst`, N5b, N5c and N5e) |
 | Link tracking over a whole side | frames are passed only from the eye centre, and edge measurements write theirs invalid (75 to 86 frames each). The side drift run at the real rate passes (Met, above), but the Icarus side test `make -C sim/unit/link drift` stays the listed miss `unit-link-drift`: run 200 times faster it passes changed frames unflagged, because one controller measures one receiver at a time and a round of 18 measurements does not scale with the drift. At most 16 times the real rate passes without a window (`runs/link-drift.md`), and with the window no speed-up can pass, since the rounds are counted in orbits. Once a sample reaches an eye edge, frames with an even number of wrong bits pass parity until four framing errors lose the link. The window arithmetic covers a round with up to 7 windows lost to wraps or retrains; more was never produced. Only the nominal 25 ps tap step and the modelled 35-tap eye were run |
 | Long runs | in the release run of b53ef6e `tb-long` failed 88 checks on the four release 1.1 long cases: since the link sides measure in every orbit's window, 5,000-crossing cases lose frames to measurements, and the `sequence` scenario did not take them out of the expectation. The `long` scenario of afd7ad6 does, as the rate run does, and `make -C sim/tb long` passes there with 40,641 checks, 0 failed, on the four release 1.1 cases and four cases with the subtraction on (`runs/pileup-long.md`). The RTL is that of b53ef6e, but the long set has not run inside a release run |
 | Network at low pile-up | the network retrained on subtracted towers gives 0.950 efficiency at 90% jet rejection and a 6.2% core width at a pile-up mean of 2, against release 1.1's 0.967 and 5.6%, and 0.949 against 0.964 for the same network without the subtraction: a pedestal of one count clears towers of one count and some of the soft shape with them. The model's pedestals are only 0 or 1, so most of the 4-bit field is unused (`runs/pileup-model.md`) |
 | Pile-up outcomes not simulated | the crossing that a pedestal write to the active bank reaches, now that the read spans a slot, is worked out from the RTL in `doc/interface.rst`, not simulated. The testbench cannot time swap done's wait of ten crossing boundaries from host reads, only its order. After an edge write the bins follow within 64 array cycles, and crossings in between are not judged (the unit test skips 27 crossings after each change) |
-| CI time | `.ci/run` on a fresh clone of 67cc62c with an empty HOME passed (17 passed, 0 failed, the listed miss `unit-link-drift` failing as listed) in 35.6 minutes (2,137 s) beside the release run's routes and simulations; 4d0e69a took 19.8 minutes on a quiet machine. The short set has 21 runs (`late-edge` about 70 s, `clockloss-fault` up to 280 s), and the short set, the planted faults and the trigger unit tests are the longest steps. The aim is 20 minutes |
+| CI time | `.ci/run` on a fresh clone of 7322e99 with an empty HOME passed (17 passed, 0 failed, the listed miss `unit-link-drift` failing as listed) in 23.7 minutes (1,423 s) beside the release run's coverage and netlist steps; 4d0e69a took 19.8 minutes on a quiet machine. The short set has 22 runs (`vme-other` about 44 s, `late-edge` about 70 s, `clockloss-fault` up to 280 s), and the planted faults, the short set and the trigger unit tests are the longest steps. The aim is 20 minutes |
 | Start bits moved by tracking after timing-in | the rule that keeps a crossing of read offset for two bits of movement is tested by `bit-step` with whole-bit steps, which make the receivers realign. The tracking wrap that moves a start bit in operation is run only in `sim/drift`, which has no read side, so the ring's tolerance of it is not simulated. A move of more than two bits after timing-in, beyond what tracking gives, is not covered by the rule |
 | VME pin paths and abandoned cycles | DTACK*, the buffer enable and the set of the flop that holds DTACK* are gated from the DS0* pin through logic, and nextpnr times no pin-to-pin path, so the 10.5 ns from DS0* to those pins in `doc/timing.rst` is assumed. A master that gives up on a cycle is assumed to hold the address 15 ns after raising DS0* (2 ns of margin). After a read given up once the buffer had turned towards the bus, with DS0* then high for less than 55 ns, the next DTACK* can come up to two cycles after its limit. A glitch on DS0* ends the cycle under way, as a short high would. The first DS0* synchronizer flop and the sample of the flop that catches short DS0* highs feed logic, with about 20 ns to settle, and so does the DTACK* hold flop, which can go metastable when its set races a DS0* rise (not simulated) |
 | Serializers' quiet wait | the serializers' quiet wait of 40 cycles before the resets of state 1 does not scale with TICK, and its margin of about 37 ns from the last word to the reset is worked from the synchronizers, not from a timed simulation. The link clock watch that ends the wait when the link clock has stopped assumes a 120 MHz link clock and a 40 MHz oscillator |
 | External interface timing | budgets in `doc/timing.rst`, worked by hand with the figures that no document here gives marked as assumed, since nextpnr ignores input and output delays. The output serializer's latency and the ODDRX1F's are taken from the simulation models. The readout launch skew read from the SDF is 0 ps only because nextpnr-ecp5 gives global clock loads no delay, so the clock spread along the top edge is an assumed 0.3 ns. The gearbox resets come straight from the sequencer, unretimed, and no timing report covers that path |
-| Unit sizes | the release synthesis (9a52fcd) takes 59,249 LUT sites against the 47,800 estimated; the receivers with training and demultiplexing take 14,962 against 9,000, the tower builder and seed finder 11,845 against 4,000 and the lanes 25,477 against 22,000, while playback, calibration, readout and the host come in under their estimates (`doc/design.rst`, Resources by unit) |
+| Unit sizes | the release synthesis (15ac4da) takes 59,254 LUT sites against the 47,800 estimated; the receivers with training and demultiplexing take 14,940 against 9,000, the tower builder and seed finder 11,849 against 4,000 and the lanes 25,477 against 22,000, while playback, calibration, readout and the host come in under their estimates (`doc/design.rst`, Resources by unit) |
 | Training time | all 18 links of a side align 81.8 us after configuration, since one controller per side serves them in turn |
 | Register faults found by reading the RTL (N10 to N14) | fixed: SYSRESET* clears the load done number with the LOAD number, a swap waits for a busy load, PHASE stays 0, a LOSS_TIME write below 5 stores 5, and PHASE_SEEN takes a write only in state 15 on the bunch clock. `make -C sim/unit/ctrl outcomes` (tb_host with the design's parameter loader) failed 13 checks on commit 069fbdb, at least one for each fault, and passes on the fix (`runs/register-outcomes.md`). PHASE_SEEN in state 15 on the oscillator is not tested, because the sequencer never reaches state 15 there; the writes in holdover (state 6) stand for it. On a board without a preset, a host that swaps to a bank while loading it now sends frames with the other bank's parameters until the load ends |
