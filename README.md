@@ -97,7 +97,7 @@ commit a1d0d3b (`runs/release-1.md`).
 | Pins, I/O cells, trigger capture and readout launch | `check_io.py` and `check_io_cells.py` pass on seeds 2 and 4 | yes |
 | Bitstream | ecppack wrote 1,471,993 bytes from seed 2 by hand, the seed that meets every clock | seed 2 outside the run |
 | Line coverage, at least 90% over the short set | 94.0% of 2,749 lines over the short set's 22 runs, all passing (`vme_slave.v` 100%, `sequencer.v` 98.2%) | yes |
-| Netlist smoke test | `make -C sim/tb netlist` had not finished when this was written; on release 1.5 it gave 267 checks, 0 failed, latency 18 | not yet |
+| Netlist smoke test | `make -C sim/tb netlist`: 267 checks, 0 failed, latency 18 | yes |
 | Four-state run | 127,152 checks, 0 failed | yes |
 | Long runs | 40,641 checks, 0 failed, over the eight long cases, latency 18 | yes |
 | Long run at rate | 212,035 checks, 0 failed, latency 18, busy 25.9% against 26%, with the subtraction on; 0 frames written invalid outside the crossing window | yes |

@@ -11,11 +11,12 @@ the cycle. The register bus strobes of an access whose DS0* was high at its star
 or in the cycle before are dropped. The layout is a new place and route of the whole
 design; no ECO was made, and none from an earlier layout is kept in the tree.
 
-The run stopped two of its four routes and met every clock on seed 2, the array clock at
-100.3 MHz. The routes of seeds 1 and 3, the committed seed, were stopped at 20:40 after
-more than 40 minutes in router batches of 700 to 1,600 s with no arcs gained, so the
-release's clock, hold and I/O steps of those seeds and its crossing and bitstream steps,
-which take seed 3, did not run. Seed 4 routed and misses the array clock. The crossing
+The release took 11,786 s and ended with 18 steps passed and 12 failed or skipped. It met
+every clock on seed 2, the array clock at 100.3 MHz, and every simulation passed. The
+routes of seeds 1 and 3, the committed seed, were stopped at 20:40 after more than 40
+minutes in router batches of 700 to 1,600 s with no arcs gained, so the release's clock,
+hold and I/O steps of those seeds and its crossing and bitstream steps, which take seed
+3, did not run. Seed 4 routed and misses the array clock. The crossing
 report and the bitstream of seed 2 were made by hand in the same clone.
 
 ## Place and route
@@ -69,6 +70,7 @@ picture, `release-9.png`, is of seed 2.
 | `four-state` | 127,152 passed, 0 failed |
 | `link-drift` | seeds 1 to 3 pass: 0 losses of alignment, smallest margins 42.8, 46.8 and 60.0 ps |
 | `link-drift-mutant` | caught (39 unflagged frames) |
+| `netlist-smoke` | 267 passed, 0 failed, latency 18 |
 | `coverage` | 94.0% of 2,749 RTL lines over the short set of 22 runs, all passing (7,090 s); `vme_slave.v` 100% and `sequencer.v` 98.2% |
 
 The clone of 15ac4da holds the new scenario `vme-other` in the short set, so the coverage
@@ -115,6 +117,8 @@ above. Its three other seeds and four extra seeds were still routing.
   skew. The cause of the stalls was not traced.
 - The crossing report and bitstream of seed 2 come from hand runs, not from the
   release's steps.
-- The by-hand CI run at low priority beside the routes (ci clone of 7322e99) failed its
-  planted-fault step: four of the six checks ran past the step's 3,600 s limit. Every
-  other step passed.
+- A by-hand run of `.ci/run` on a clone of 7322e99, at low priority beside the routes,
+  failed its planted-fault step: four of its six checks ran past their 3,600 s limit.
+  Every other step passed. A second run of the same commit at normal priority, from
+  21:23 beside the coverage and netlist steps, passed every step (17 passed, 0 failed)
+  in 1,423 s.
