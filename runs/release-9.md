@@ -16,8 +16,8 @@ every clock on seed 2, the array clock at 100.3 MHz, and every simulation passed
 routes of seeds 1 and 3, the committed seed, were stopped at 20:40 after more than 40
 minutes in router batches of 700 to 1,600 s with no arcs gained, so the release's clock,
 hold and I/O steps of those seeds and its crossing and bitstream steps, which take seed
-3, did not run. Seed 4 routed and misses the array clock. The crossing
-report and the bitstream of seed 2 were made by hand in the same clone.
+3, did not run. Seed 4 routed and misses the array clock. The crossing report and the
+bitstream of seed 2 were made by hand in the same clone.
 
 ## Place and route
 
@@ -36,8 +36,9 @@ Seeds 2 and 4 had batches of up to 674 and 380 s and routed in 7,013 and 7,011 s
 
 Four extra routes of the release's netlist ran beside it with the same settings, from
 19:08. Seed 7 routed in 6,620 s with the array clock at 82.0 MHz (clk_ll 132.9, clk_lr
-124.2 MHz), five endpoints over 10 ns in the pile-up level, the worst at 12,198 ps. Seeds 8, 5 and 6 stalled in the same way and were stopped at 20:09, 21:07
-and 21:07, with 216,954, 144,090 and 160,510 arcs left. The machine ran the coverage
+124.2 MHz), five endpoints over 10 ns in the pile-up level, the worst at 12,198 ps.
+Seeds 8, 5 and 6 stalled in the same way and were stopped at 20:09, 21:07 and 21:07,
+with 216,954, 144,090 and 160,510 arcs left. The machine ran the coverage
 step, a by-hand CI run at low priority and, until 19:40, the unit mutants beside them,
 with a load of 18 to 25 on its 15 cores.
 
