@@ -583,6 +583,13 @@ struct CycleCheck {
 
 double fraction(double x) { return x - std::floor(x); }
 
+void report(const std::string& where, const std::string& part, const Faults& f) {
+    std::string text = where + ": " + part + ": " + f.text();
+    if (f.total() == 0)
+        std::printf("  pass %s\n", text.c_str());
+    verdict.check(f.total() == 0, text);
+}
+
 }  // namespace
 
 bool released_cycles(Board& board, const std::string& where) {
@@ -590,12 +597,6 @@ bool released_cycles(Board& board, const std::string& where) {
     const int STAGED = 64;
     CycleCheck check(board, where);
     std::mt19937_64 chance(mix_hash(board.options.seed, 0x7E1, 3));
-    auto report = [&](const std::string& part, const Faults& f) {
-        std::string text = where + ": " + part + ": " + f.text();
-        if (f.total() == 0)
-            std::printf("  pass %s\n", text.c_str());
-        verdict.check(f.total() == 0, text);
-    };
     if (!check.normal(true, SCRATCH, 0x0F0F))
         return false;
     check.close();
@@ -626,7 +627,7 @@ bool released_cycles(Board& board, const std::string& where) {
     std::printf("  %s: %d write and read pairs, write DS0* held 2 to 20 ns past DTACK*, the read's DS0* falling %s "
                 "after the write's rose, %d reads unanswered\n",
                 where.c_str(), pairs, highs.range().c_str(), read_misses);
-    report("write and read pairs", check.faults.since(start));
+    report(where, "write and read pairs", check.faults.since(start));
 
     // Staging writes at full speed: DS0* up 2 to 20 ns after DTACK* falls, and down again 5 to 7
     // ns after DTACK* rises. The words are cleared at the master's own pace first and read
@@ -661,7 +662,7 @@ bool released_cycles(Board& board, const std::string& where) {
     std::printf("  %s: %d staging writes at full speed, DS0* high %s between them, %d unanswered, %d acknowledged "
                 "without taking effect\n",
                 where.c_str(), STAGED, gaps.range().c_str(), unanswered, without);
-    report("staging writes at full speed", check.faults.since(start));
+    report(where, "staging writes at full speed", check.faults.since(start));
 
     // Random master: ID, SCRATCH and eight staging words, DS0* held 1 to 60 ns past DTACK*,
     // and the next DS0* from 0 to 60 ns after the rise and 1 to 20 ns after DTACK* rises
@@ -684,13 +685,13 @@ bool released_cycles(Board& board, const std::string& where) {
     check.close();
     std::printf("  %s: %d cycles of a random master (seed %llu)\n", where.c_str(), random_cycles,
                 (unsigned long long)board.options.seed);
-    report("random master", check.faults.since(start));
+    report(where, "random master", check.faults.since(start));
 
     std::printf("  %s: %d cycles judged, writes acknowledged %s and reads %s after DS0* fell, DTACK* released %s "
                 "after DS0* rose\n",
                 where.c_str(), check.cycles, check.acks[0].range().c_str(), check.acks[1].range().c_str(),
                 check.holds.range().c_str());
-    report("every cycle", check.faults);
+    report(where, "every cycle", check.faults);
     return !board.halted;
 }
 
@@ -702,12 +703,6 @@ bool other_cycles(Board& board, const std::string& where) {
     VmeMaster& vme = board.vme;
     board.other.present = true;
     const int slots[2] = {board.options.ga_slot ^ 1, board.options.ga_slot ^ 16};
-    auto report = [&](const std::string& part, const Faults& f) {
-        std::string text = where + ": " + part + ": " + f.text();
-        if (f.total() == 0)
-            std::printf("  pass %s\n", text.c_str());
-        verdict.check(f.total() == 0, text);
-    };
     if (!check.normal(true, SCRATCH, 0x0F0F))
         return false;
     check.close();
@@ -753,7 +748,7 @@ bool other_cycles(Board& board, const std::string& where) {
                       where + ": sweep " + std::to_string(sweep + 1) + ": the other board answered " +
                           std::to_string(board.other.answered - answered) + " of " + std::to_string(2 * steps) +
                           " cycles");
-        report("sweep " + std::to_string(sweep + 1) + " after another slot's cycle", check.faults.since(start));
+        report(where, "sweep " + std::to_string(sweep + 1) + " after another slot's cycle", check.faults.since(start));
     }
 
     // This board's cycles given up at hold times from 20 ns to just short of DTACK*, reads in
@@ -811,7 +806,7 @@ bool other_cycles(Board& board, const std::string& where) {
                 highs[0].range().c_str(), highs[1].range().c_str(), misses);
     verdict.check(given_up[0] > 0 && given_up[1] > 0 && driving > 0,
                   where + ": reads and writes given up, reads among them with the buffer on towards the bus");
-    report("cycles after a cycle given up", check.faults.since(start));
+    report(where, "cycles after a cycle given up", check.faults.since(start));
 
     // Acknowledge times by what came before, in bands of DS0* high time
     const char* const befores[2] = {"another slot's cycle", "a cycle given up"};
@@ -826,7 +821,7 @@ bool other_cycles(Board& board, const std::string& where) {
         }
     std::printf("  %s: %d cycles judged, DTACK* released %s after DS0* rose\n", where.c_str(), check.cycles,
                 check.holds.range().c_str());
-    report("every cycle", check.faults);
+    report(where, "every cycle", check.faults);
     board.other.present = false;
     return !board.halted;
 }
